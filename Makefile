@@ -1,0 +1,54 @@
+# Madagascar-DAQ: one entry point for every result.
+#
+#   make test          unit benches, both system benches, and signoff's design,bench checks
+#   make lane          the partition from RTL to its placed (and later routed) layout
+#   make top           the top from RTL to its placed (and later routed) layout
+#   make signoff       a whole signoff run at each level (lane first, then top)
+#   make views         the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC)
+#
+# build/ may be a link to a folder under /var/cache; it is made here when missing.
+
+SHELL := /bin/bash
+BUILD := build
+THREADS ?= 4
+
+.PHONY: all test unit bench bench-lane bench-top check-design early signoff signoff-lane signoff-top views kit clean-stamps
+
+all: test lane top
+
+$(BUILD):
+	mkdir -p $(BUILD)
+
+kit: | $(BUILD)
+	bash flow/common/make_kit.sh $(BUILD)/kit
+
+-include mk/lane.mk
+-include mk/top.mk
+-include mk/measure.mk
+
+# Unit benches of single units (poppy), then the system benches (Verilator).
+unit: | $(BUILD)
+	bash tests/run_units.sh
+
+bench-lane: | $(BUILD)
+	bash tests/run_bench.sh lane
+
+bench-top: | $(BUILD)
+	bash tests/run_bench.sh top
+
+bench: bench-lane bench-top
+
+# signoff's own checks that need only the sources.
+check-design: | $(BUILD)
+	signoff run signoff/mdaq_lane.toml --only design,bench --out $(BUILD)/signoff/mdaq_lane.design
+	signoff run signoff/mdaq_top.toml --only design,bench --out $(BUILD)/signoff/mdaq_top.design
+
+test: unit bench check-design
+
+signoff-lane:
+	signoff run signoff/mdaq_lane.toml -j $(THREADS)
+
+signoff-top:
+	signoff run signoff/mdaq_top.toml -j $(THREADS)
+
+signoff: signoff-lane signoff-top

@@ -1,0 +1,33 @@
+{
+  "top": "mdaq_lane",
+  "files": [
+    "rtl/mdaq_pkg.sv",
+    "rtl/mdaq_icg.sv",
+    "rtl/mdaq_sram_128x128.sv",
+    "rtl/mdaq_ret_land.sv",
+    "rtl/mdaq_ldq.sv",
+    "rtl/mdaq_align.sv",
+    "rtl/mdaq_st_align.sv",
+    "rtl/mdaq_stq.sv",
+    "rtl/mdaq_lane_ctl.sv",
+    "rtl/mdaq_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk_core", "period_ns": 0.7407, "target_ns": 0.7407}],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "mdaq_lane_tb",
+    "files": ["tb/mdaq_lane_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 20,
+    "plusargs": ["+test=workload", "+test=idle", "+test=partial"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/mdaq_ref_pkg.sv",
+  "macros": ["fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/lane/config.tcl", "sdc": ["constraints/mdaq_lane/func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

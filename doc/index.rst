@@ -1,0 +1,23 @@
+==============
+Madagascar-DAQ
+==============
+
+Madagascar-DAQ is the decoupled access-execute queue unit of one core of a
+long-vector processor, in ASAP7 at 1.35 GHz. It is built as eight hardened
+lane partitions (``mdaq_lane``) under a top strip (``mdaq_top``).
+
+.. toctree::
+   :maxdepth: 2
+
+   plan
+   interface
+   integration
+   review
+   design_review
+
+* ``plan``: the specification, with floorplan and clocking.
+* ``interface``: ports, protocols and registers, bit by bit.
+* ``integration``: notes for the chip integrator.
+* ``review``: the review table, one row per finding of the architecture plan's review,
+  and the findings of this project's own reading.
+* ``design_review``: the second review of the architecture plan, six cases.

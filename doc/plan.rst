@@ -1,0 +1,940 @@
+=====================================================
+Madagascar-DAQ: specification, floorplan and clocking
+=====================================================
+
+This document is the specification of Madagascar-DAQ. It covers the
+parameters, units, pipeline, memories, ordering rules, clocks, resets,
+clock gating, scan, floorplan, power grid, timing budgets, verification
+plan and size. The ports and registers are defined bit by bit in
+*Madagascar-DAQ: ports, protocols, registers* (``doc/interface.rst``). This
+document calls that the interface specification and cites it by section.
+It does not repeat its bit tables.
+
+Figures marked *planned* are design values. The first synthesis or layout
+may change them. A change is written here with its reason and the run that
+showed it. When this revision was written, no synthesis, layout or bench
+run of the design existed. Every result therefore reads "not yet
+measured".
+
+.. contents::
+   :local:
+   :depth: 2
+
+1. Purpose and context
+======================
+
+Madagascar-DAQ is the decoupled access-execute queue unit of one core of a
+long-vector processor. The chip has eight such cores, each with one unit.
+The unit sits between the core's address processor and its execution
+lanes.
+
+The top takes decoded vector memory operations on a 128-bit valid/ready
+port (``cmd_``). It checks each operation's byte range against a 32-entry
+range table, and holds the operation until those that it overlaps have
+completed. It allocates rows in the lanes' queues and sends one request per
+operation to memory on a 64-bit valid/ready port (``req_``). From per-lane
+credit pools it grants memory its return credits (``rcrd_``).
+
+Each lane takes two 128-bit load-return streams (``ret0_``, ``ret1_``).
+These are credit-based and out of order, and each beat carries its row
+index. The lane writes them into two load-data queues. It releases the
+elements in order, through an element aligner (offset rotate, sign or zero
+extension), on two 128-bit valid/ready ports to execution (``exl0_``,
+``exl1_``). It takes 128-bit store data from execution (``exs_``) into a
+store-data queue, which drains to memory on a credit-based port
+(``drn_``). Configuration, status and counters are on a 32-bit AHB-Lite
+slave (``ahb_``) on the fabric clock.
+
+Each lane sustains two load returns and one store per cycle: 32 load bytes
+and 16 store bytes per cycle. At ``LANES`` = 8, a 256-element 64-bit load
+on one stream passes through in 16 cycles.
+
+The design has two levels. The partition ``mdaq_lane`` is hardened once
+and placed ``LANES`` times. The top ``mdaq_top`` holds the partitions and
+its own logic in a strip north of them. The technology is ASAP7 (7.5-track
+cells, LVT and SLVT), signed off at the slow corner (SS, 0.63 V, 100 C).
+
+1.1 Targets
+-----------
+
+The targets come from the block's requirements (*Madagascar-DAQ:
+requirements*). Sign-off checks the limits in
+``signoff/mdaq_top.limits.toml`` and ``signoff/mdaq_lane.limits.toml``.
+
+=========================================  ========================================  =================
+target                                     limit                                     result
+=========================================  ========================================  =================
+``clk_core``                               1.35 GHz (0.7407 ns) at the slow corner   not yet measured
+``clk_fab``                                400 MHz (2.5 ns), asynchronous            not yet measured
+scan shift                                 100 MHz (10 ns) on both clock ports       not yet measured
+clock uncertainty                          setup 22 ps, hold 8 ps                    (a constraint)
+SLVT share, each level                     at most 28% of cells                      not yet measured
+static IR drop                             3% per rail at 1.25 x full load           not yet measured
+idle standard-cell power                   at most 15% of full load                  not yet measured
+partial-load standard-cell power           at most 35% of full load                  not yet measured
+flops behind clock gates, each level       at least 92%                              not yet measured
+macro enables                              none in idle; active stream's in partial  not yet measured
+return port to element at execution        at most 8 cycles (6 by design)            not yet measured
+command to release decision                at most 4 cycles (3 by design)            not yet measured
+``vload256_cycles``                        at most 16 cycles                         not yet measured
+``ld_rate``, ``st_rate``                   at least 2.0 and 1.0 per lane and cycle   not yet measured
+=========================================  ========================================  =================
+
+2. Parameters and data layout
+=============================
+
+2.1 LANES and N_EL
+------------------
+
+``LANES`` is the number of lane partitions: 4, 6 or 8. The build uses 8
+until the first synthesis decides (section 13). ``LANES`` is set in the
+package ``mdaq_pkg`` (``rtl/mdaq_pkg.sv``), because the hardened lane
+derives its element count from it. ``mdaq_top`` takes it from there.
+
+``N_EL``, the number of elements per lane, is ``256 / LANES`` rounded up to
+a multiple of 16. Lane L holds elements ``[L*N_EL, min((L+1)*N_EL, 256))``
+of every operation, whatever ``vl`` is, so the execution lanes see a fixed
+register layout (interface specification, sections 1 and 2). This replaces
+``n = 256 / LANES`` of the architecture plan, for two reasons:
+
+* 256/6 is not an integer.
+* Lane L's segment starts at ``base + L*N_EL*EB``. Its offset in a 16-byte
+  row equals ``base mod 16`` in every lane only if ``N_EL*EB`` is a
+  multiple of 16 for every element size ``EB``. With ``EB`` = 1 byte this
+  needs ``N_EL`` to be a multiple of 16.
+
+=========  ======  =================================  =========  ======  =============================
+``LANES``  N_EL    elements per lane                  largest R  macros  rows of lane 0 for 256 x 64 b
+=========  ======  =================================  =========  ======  =============================
+4          64      64 in each lane                    33         24      32
+6          48      48 in lanes 0 to 4, 16 in lane 5   25         36      24
+8          32      32 in each lane                    17         48      16
+=========  ======  =================================  =========  ======  =============================
+
+2.2 Rows and runs
+-----------------
+
+The interface specification (section 2) defines, for lane L and an
+operation of ``vl`` elements of ``EB`` bytes at ``base``, the lane's
+element count ``cnt_L``, the offset ``off = base mod 16`` (the same in
+every lane) and the lane's row count ``rows_L``.
+
+Every operation takes the same run of ``R`` consecutive rows (modulo 128)
+of its queue in every lane. ``R`` is the row count of lane 0, which has
+the most elements:
+
+   ``R = ceil((off + min(vl, N_EL)*EB) / 16)``
+
+A short vector therefore takes few rows. The largest ``R`` comes from a
+64-bit load with ``off`` = 8: ``N_EL/2 + 1`` rows, which is 17 at 8 lanes,
+25 at 6 and 33 at 4. A lane with fewer rows releases the rest of the run
+itself. An element never straddles a row, because elements are naturally
+aligned.
+
+2.3 Queues, tables and rates
+----------------------------
+
+* Queues per lane: LDQ0 (load stream 0), LDQ1 (load stream 1) and SDQ
+  (stores). Each has 128 rows of 128 bits and 16 descriptor entries.
+* Range table: 32 entries in the top, taken by legal loads and stores
+  (section 5.3).
+* Full rate is one row per cycle per queue in each lane.
+* Requests are two 64-bit words per operation (interface specification,
+  section 5). At full rate the three queues take 3 operations of 16 rows
+  per 16 cycles: 6 request words per 16 cycles.
+* The 128 rows of a load queue sustain one row per cycle while the round
+  trip from request to release stays under about 110 cycles. This is a
+  planning figure. The interface specification (section 5) states it as
+  memory's assumption. The bench's memory answers in 20 to 100 cycles.
+
+3. Units and pipeline
+=====================
+
+3.1 Top units (``mdaq_top``, about 38,000 cells planned)
+---------------------------------------------------------
+
+====================  =====================================================  ===============
+unit                  function                                               place
+====================  =====================================================  ===============
+``mdaq_cmd_in``       input register and skid buffer (C0); decode, range     west end
+                      end and malformed check (C1)
+``mdaq_range_check``  32-entry table of loads and stores; compare and hold   west, beside
+                      decision (C2); hold slot with the overlap mask         ``mdaq_cmd_in``
+``mdaq_issue``        per-lane credit pools (rows, descriptor entries),      west third
+                      lockstep allocation, request words, ``alc_``
+                      descriptors, drain permissions
+``mdaq_req_out``      request output register and skid buffer                north edge,
+                                                                             west third
+``mdaq_rcrd``         one register stage over each lane for its release      north edge,
+                      counts; summary; ``rcrd_`` output registers            centre
+``mdaq_pipe``         register stages for ``alc_``, ``rel_``, ``evt_``,      along the strip
+                      one per about 250 um
+``mdaq_ahb_regs``     AHB-Lite slave on ``clk_fab``                          west end
+``mdaq_cdc``          four-phase crossing between the clocks, cleared by     west end
+                      either reset; ``rst_core_n`` synchronized into
+                      ``clk_fab``
+``mdaq_counters``     event counters on ``clk_core``                         west third
+``mdaq_rst``          reset synchronizers, pipelined synchronous reset tree  west end
+====================  =====================================================  ===============
+
+3.2 Lane units (``mdaq_lane``, about 28,000 cells and 6 macros planned)
+------------------------------------------------------------------------
+
+======================  ====================================================================
+unit                    function
+======================  ====================================================================
+``mdaq_ret_land`` (x2)  return input registers in the north band; row index decode; drop and
+                        count of beats for rows not allocated or already landed
+``mdaq_ldq`` (x2)       one ``mdaq_sram_128x128``, 128 slot-valid flops, in-order head,
+                        16-entry descriptor FIFO, macro enable control
+``mdaq_align`` (x2)     two-row window, byte rotate by ``off``, element extraction, sign or
+                        zero extension, output register and skid buffer
+``mdaq_st_align``       rotates each ``exs_`` beat by ``off``, keeps the spill in a carry
+                        register, writes each row once with a byte mask
+``mdaq_stq``            one ``mdaq_sram_128x128``, 16 byte-valid flops and one row-complete
+                        flop per row, 16-entry descriptor FIFO, drain permission count,
+                        in-order drain with a credit counter, ``drn_`` output registers
+``mdaq_lane_ctl``       ``alc_`` intake, ``rel_`` and ``evt_`` reporting, root gate enables
+======================  ====================================================================
+
+Wrappers: ``mdaq_sram_128x128`` (section 4); ``mdaq_icg``, the ASAP7 clock
+gate ``ICGx2_ASAP7_75t_L``, whose ``test_en`` opens the gate whatever the
+enable is; ``mdaq_sync2``, a two-flop synchronizer whose two stages are
+the only flops with an asynchronous reset. No other module instantiates a
+kit cell or a macro.
+
+3.3 Command pipeline
+--------------------
+
+=====  ======================  ==================================================================
+stage  unit                    work
+=====  ======================  ==================================================================
+C0     ``mdaq_cmd_in``         handshake on ``cmd_``, input register, skid buffer
+C1     ``mdaq_cmd_in``         decode; ``hi = base + vl*EB - 1`` (48-bit add) and its carry out
+                               of bit 47; malformed check (interface specification, section
+                               3.2); the range register copied once per group of eight entries
+C2     ``mdaq_range_check``    compare ``[lo, hi]`` with all 32 entries, OR of the overlaps,
+                               hold decision, registered at the end of C2
+=====  ======================  ==================================================================
+
+From command to release decision takes 3 cycles. The limit is 4.
+
+* A legal load or store takes its table entry at the end of its C2. A store
+  taken in cycle t enters the table at the end of t+2. The command taken in
+  t+1 compares in t+3 and sees it. This is the one-cycle visibility of the
+  interface specification, section 4.
+* A held command moves into the hold slot with the mask of the entries it
+  overlapped. It issues when all of them have been freed.
+* The stall of C0 to C2 comes from the registered hold, not from the
+  compare in the same cycle. The compare stays within one cycle (section
+  11.3).
+* After the decision, ``mdaq_issue`` waits until every lane has the run of
+  rows and one descriptor entry free. A null operation needs only the
+  entry. It then allocates the run in lockstep, sends the descriptor on
+  ``alc_`` and queues the request's two words (section 5.1). While it
+  waits, C0 to C2 stall as for a hold.
+* Commands are taken and issued in order, one per cycle at most.
+
+3.4 Load-return pipeline
+------------------------
+
+=====  ===================  ==========================================================
+cycle  unit                 work
+=====  ===================  ==========================================================
+1      ``mdaq_ret_land``    land register at the north edge (valid, row index, data)
+2      ``mdaq_ldq``         macro write, slot valid set
+3      ``mdaq_ldq``         head check (slot valid of the next row in order), macro read
+4      ``mdaq_ldq``         read-data register beside the macro
+5      ``mdaq_align``       two-row window, rotate by ``off``, extraction, extension
+6      ``mdaq_align``       output register on ``exlS_``
+=====  ===================  ==========================================================
+
+A return beat at ``retS_`` in cycle t has every element that it completes
+valid on ``exlS_`` by cycle t+6 when execution is ready. The limit is 8
+(interface specification, section 7). A row is never read in the cycle in
+which it is written, because the write sets the slot valid that allows the
+read.
+
+A load with ``sew`` = ``eew`` sends one beat per row. A widening load sends
+``2**(sew-eew)`` beats per row. The ``exlS_`` port then limits its stream
+to one beat per cycle, so its rows are released more slowly.
+
+3.5 Store pipeline
+------------------
+
+=====  ===================  ==========================================================
+cycle  unit                 work
+=====  ===================  ==========================================================
+1      ``mdaq_st_align``    ``exs_`` input register
+2      ``mdaq_st_align``    rotate by ``off``, merge with the carry, row byte mask
+3      ``mdaq_stq``         macro write with byte mask; byte valids and row-complete set
+4      ``mdaq_stq``         drain read (drain permission and credit held)
+5      ``mdaq_stq``         read-data register beside the macro
+6      ``mdaq_stq``         ``drn_`` output register at the north edge
+=====  ===================  ==========================================================
+
+The store path is 6 cycles from a beat on ``exs_`` to its row on ``drn_``,
+when the store's drain permission and a credit are held. A store with
+``off`` not 0 can need one row more than it has beats. The aligner then
+writes the last row from the carry register, and the lane takes no beat
+in that cycle.
+
+3.6 Release and credit path
+---------------------------
+
+Each lane reports on ``rel_`` the rows and descriptors of each queue that
+it has released since reset. These are counts that leave from flops
+(interface specification, section 12). ``mdaq_pipe`` carries them along
+the strip. ``mdaq_rcrd`` registers them once over each lane. It then forms,
+for each load queue, the number of rows that every lane has released.
+Lanes release rows in allocation order, so this is the smallest of the
+lanes' counts, taken modulo 256 from the count already granted. Its
+increase in a cycle is the credit count on ``rcrd_cnt0`` or
+``rcrd_cnt1``. The ``rcrd_`` outputs leave from flops next to their pins.
+``mdaq_issue`` keeps its row and descriptor pools from the same counts.
+
+4. Memories
+===========
+
+Each queue is one ``mdaq_sram_128x128``: two ``fakeregfile_128x64``
+macros side by side, holding the low and the high 64 bits at the same
+addresses. Together they give 128 rows of 128 bits, with one read and one
+write per cycle. Read for this specification from the kit's LEF and
+Liberty of ``fakeregfile_128x64``:
+
+* size 8.36 x 33.6 um, with pins on M4 along one long edge;
+* separate ``rclk`` and ``wclk``, and a write mask per bit, which the
+  wrapper drives per byte;
+* one Liberty view only, typical (0.7 V, 25 C), with a clock-to-output
+  time of 218 ps. Sign-off derates the macros by 10%.
+
+Read data are registered next to the macro in the cycle after the read.
+The wrapper gates ``rclk`` and ``wclk`` by their own enables, with one gate
+per clock, common to the low and the high macro. ``ren`` and ``wen`` are
+asserted only in cycles that read or write. No macro is enabled in idle.
+In partial load only the two macros of the active stream's queue are
+enabled. In ``scan_mode`` the enables are held low. Slot valids, byte
+valids and row-complete bits are flops outside the macros. Six macros per
+lane give 48 at ``LANES`` = 8.
+
+Macro power: the kit's Liberty gives 1.345 pJ for each rising and falling
+edge of each clock. That is about 7.3 mW per macro at 1.35 GHz with both
+clocks running. The requirements fix 1.8 mW per macro at full access. The
+flow therefore reads a run-time copy of that Liberty, written into the
+build directory (not committed) by ``flow/common/prepare_kit.py``, without
+the macro's internal and leakage power. Sign-off adds 1.8 mW per instance
+(``power.macro_mw`` in ``signoff/mdaq_lane.limits.toml``). That is
+10.8 mW per lane and 86.4 mW at 8 lanes. Every power and IR report marks
+this figure as an estimate (review finding B1).
+
+The kit ships no simulation model with the LEF's pins. The repository's
+model is ``tb/models/fakeregfile_128x64.sv``. A read and a write of one
+address at one edge return the old word; the design does not depend on
+this.
+
+5. Ordering rules inside the design
+===================================
+
+These rules keep the promises of the interface specification, sections
+4 to 8.
+
+5.1 Request after descriptor (loads)
+------------------------------------
+
+A load's request leaves on ``req_`` only after every lane has taken its
+descriptor. The ``alc_`` pipeline depth to the farthest lane sets this
+delay. No return beat can then reach a lane before the lane knows its
+operation. The lane opens the stream's root gate when it takes the
+descriptor (section 7). Requests leave in issue order, so a store's
+request may wait behind a load's.
+
+5.2 Drain permission (stores)
+-----------------------------
+
+A store's rows leave on ``drn_`` only after its request's last word has
+been taken on ``req_``. ``mdaq_req_out`` reports each store request taken.
+``mdaq_issue`` then sends one drain permission (``alc_perm``) to every
+lane through the ``alc_`` pipeline. Each lane counts the permissions, and
+drains rows only of stores that hold one. Memory therefore has a row's
+address before the row (interface specification, sections 5 and 8).
+
+5.3 Range table with load entries
+---------------------------------
+
+The table holds loads and stores. Each entry has ``lo``, ``hi``, the kind
+and a valid bit. Ranges are inclusive: ``[lo_a, hi_a]`` and
+``[lo_b, hi_b]`` overlap when ``lo_a <= hi_b`` and ``lo_b <= hi_a``.
+
+* A load is held until every older store that it overlaps has drained in
+  every lane.
+* A store is held until every older store that it overlaps has drained,
+  and every older load that it overlaps has had all its rows read out of
+  every lane's queue.
+* Loads do not hold loads.
+* A store entry is freed when every lane has sent its last row. A load
+  entry is freed when every lane has released all its rows. The top learns
+  both from the ``rel_desc_*`` counts.
+
+A younger store therefore cannot overwrite memory before an older
+overlapping load has read it (interface specification, section 4). The 32
+entries serve loads and stores alike, so fewer than 32 remain for stores
+while loads are pending. When all 32 are in use, commands wait. Malformed
+commands take no entry.
+
+5.4 Store row-complete flop
+---------------------------
+
+Each SDQ row has one row-complete flop beside its 16 byte-valid flops. The
+store aligner's single write of the row sets it, whatever the row's mask
+is. A row is complete when the store aligner has written it. The byte
+valids give ``drn_mask``. A row whose elements are all masked is complete
+and leaves with ``drn_mask`` = 0, so a masked element never stops the
+drain. A row leaves when it is complete, its store holds a drain
+permission and the lane holds a credit (interface specification, section
+8).
+
+5.5 Malformed commands and null operations
+------------------------------------------
+
+The classes are those of the interface specification, section 3.2.
+
+* A command with a valid length (codes 3 to 7) becomes a null operation.
+  It takes one descriptor entry and no rows in every lane, no table entry
+  and no request. Its descriptor carries ``alc_null`` = 1 and
+  ``alc_rows`` = 0. A null load sends its ``cnt_L`` elements in each lane
+  as beats of zeros. A null store takes its beats on ``exs_`` and discards
+  them. Execution therefore stays aligned with the command stream.
+* A command with no valid length (codes 1 and 2) has no elements on either
+  side. It sends nothing to the lanes.
+
+Both are counted in ``CNT_MALFORMED``, flagged in ``STATUS.malformed``,
+and never wait for a hazard.
+
+5.6 Beats for unknown rows
+--------------------------
+
+A return beat for a row that the lane has not allocated, or that has
+landed and not yet been read out, is dropped and counted (``evt_proto``,
+``CNT_PROTO``; interface specification, section 6). The land register is
+never behind a gate that can be closed when a beat arrives (section 7), so
+such a beat is seen even while no rows are outstanding.
+
+6. Clocks, modes and resets
+===========================
+
+6.1 Clocks
+----------
+
+=============  ======================  =====  ========================  ==========================================
+clock (port)   ``func``                shift  enters at                 reaches
+=============  ======================  =====  ========================  ==========================================
+``clk_core``   0.7407 ns (1.35 GHz)    10 ns  north edge, centre        the strip's core logic, every partition
+``clk_fab``    2.5 ns (400 MHz),       10 ns  west edge, in the strip   ``mdaq_ahb_regs``, ``mdaq_cdc``, its own
+               asynchronous                                             reset synchronizer
+=============  ======================  =====  ========================  ==========================================
+
+* Top tree: a buffered trunk along the strip from the entry, with one tap
+  over each partition's clock pin (centre of its north edge) and leaf
+  clusters for the strip's registers. The trunk is balanced to the
+  partitions' insertion delay as their timing views give it.
+* Partition tree: from the clock pin, one root gate for each stream path
+  (LDQ0, LDQ1, SDQ) and an ungated branch (section 7). Register-bank gates
+  and the macro clock gates follow.
+* ``clk_fab`` reaches ``clk_core`` logic only through ``mdaq_cdc`` and the
+  synchronizers. The constraints declare the clocks asynchronous.
+
+6.2 Modes
+---------
+
+======  =============  ===========  ================  ===========================================
+mode    ``scan_mode``  ``scan_en``  clocks            constraints (each level)
+======  =============  ===========  ================  ===========================================
+func    0              0            section 6.1       ``constraints/mdaq_top/func.sdc``,
+                                                      ``constraints/mdaq_lane/func.sdc``
+shift   1              1            both ports 10 ns  ``constraints/mdaq_top/shift.sdc``,
+                                                      ``constraints/mdaq_lane/shift.sdc``
+======  =============  ===========  ================  ===========================================
+
+Chains stay inside one clock domain, so the two shift clocks share no
+path.
+
+6.3 Resets
+----------
+
+``rst_core_n`` and ``rst_fab_n`` are active low. Each is asserted
+asynchronously and released through a ``mdaq_sync2`` in its own domain
+(``mdaq_rst``). Flops have a synchronous reset from their domain's reset
+pipeline, because the ASAP7 scan flops have no asynchronous reset. Only
+the synchronizer stages are reset asynchronously. A lane's ``rst_core_n``
+is synchronous to ``clk_core``. It comes from the pipelined reset tree of
+``mdaq_rst``, which has one register stage per about 250 um of strip.
+
+Each reset alone (interface specification, section 10):
+
+* ``rst_core_n`` returns every core-domain register to its reset state.
+  ``cmd_ready``, ``exs_ready``, ``req_valid``, ``exlS_valid`` and
+  ``drn_valid`` are 0 and no credit is granted. ``rcrd_rst`` and every
+  ``drn_rst`` are 1. Operations in flight are lost, and memory drops its
+  state for this core. The fabric domain runs on and answers core-register
+  accesses with ERROR.
+* ``rst_fab_n`` returns the fabric registers to their reset state and
+  abandons an AHB access in flight. The core runs on.
+* The first cycle after a reset ends accepts an access.
+
+The reset release reaches each lane through the same strip as the
+descriptors. The reset pipeline to a lane is no longer than the path of a
+first command to that lane (C0 to C2, issue and the ``alc_`` stages). A
+lane is therefore out of reset before its first descriptor arrives.
+
+While a domain's reset is active, every functional clock gate of that
+domain is forced open through ``test_en``. A flop behind a root gate that
+was closed when the reset began therefore still sees the synchronous
+reset. The macro clock gates are not forced open, because the macros hold
+no reset state.
+
+Minimum lengths (interface specification, section 10):
+
+==============  ==================  =======  =================
+reset           ``clk_core``        time     ``clk_fab``
+==============  ==================  =======  =================
+``rst_core_n``  32 cycles           23.7 ns  9 cycles
+``rst_fab_n``   27 cycles           20 ns    8 cycles
+==============  ==================  =======  =================
+
+23.7 ns holds 9 whole ``clk_fab`` periods, and 20 ns holds 27 whole
+``clk_core`` periods. Each length covers the chains below. Each bound is
+one that the RTL keeps (planned). The bench's reset runs test each length
+(section 12).
+
+``rst_core_n``, 32 ``clk_core`` cycles:
+
+============================  ==============================================================
+bound                         what the length covers
+============================  ==============================================================
+2 ``clk_core`` cycles         core reset synchronizer
+4 ``clk_core`` cycles         reset pipeline to the farthest lane (about 560 um) and the
+(planned)                     lane's input register
+2 ``clk_core`` cycles         gates forced open from the next edge; the flops behind them
+                              reset at the edge after
+2 + 4 + 2 = 8 cycles          every flop of the farthest lane reset
+2 + 4 + 16 = 22 cycles        memory ports: ``rcrd_rst`` from the second edge, the farthest
+                              ``drn_rst`` after the pipeline, then memory's 16 cycles
+4 ``clk_fab`` cycles = 10 ns  crossing: the fabric side sees the core reset through its
+                              synchronizer (at most 3 ``clk_fab`` cycles) and drops its
+                              request (1 cycle), before the core's synchronizer of that
+                              request leaves reset
+22 of 32 cycles;              longest chains against the length
+10 ns of 23.7 ns
+============================  ==============================================================
+
+``rst_fab_n``, 8 ``clk_fab`` cycles:
+
+============================  ==============================================================
+bound                         what the length covers
+============================  ==============================================================
+2 ``clk_fab`` cycles          fabric reset synchronizer
+2 ``clk_fab`` cycles          gates forced open; the flops behind them, among them the
+                              crossing's request register, reset at the edge after
+4 ``clk_core`` cycles =       crossing: the core side sees the request fall through its
+3.0 ns                        synchronizer (at most 3 ``clk_core`` cycles) and drops its
+                              acknowledge (1 cycle), before the fabric's synchronizer of the
+                              acknowledge leaves reset
+13.0 ns of 20 ns              longest chain against the length: 4 x 2.5 ns + 3.0 ns
+============================  ==============================================================
+
+Memory ports in reset (interface specification, sections 6 and 8): memory
+is not reset with the core. On ``rcrd_rst`` and ``drn_rst`` it drops this
+core's outstanding requests, return beats and credit state within 16
+cycles. After reset the lanes' drain credit counts start at 0. Memory
+grants drain credits again after ``drn_rst`` falls. In the first cycle
+after ``rcrd_rst`` falls, the DAQ grants 128 return credits per stream.
+
+7. Clock gating
+===============
+
+Gating is at three levels:
+
+a. Root gates, one per lane and stream path (LDQ0, LDQ1, SDQ) and one per
+   top unit. Each gate's enable comes straight from a register placed next
+   to the gate, so that it settles early in the cycle without SLVT. A root
+   gate is open while its path has work outstanding: descriptors held,
+   rows outstanding or data in flight. This is known a cycle ahead from
+   the descriptors.
+b. Register-bank gates for every register group that has an enable.
+c. The macros' ``rclk`` and ``wclk``, gated by their own enables (section
+   4).
+
+The target is at least 92% of flops behind a gate at each level
+(``mdaq_lane`` and ``mdaq_top``). The rules:
+
+* The return land registers and the ``drn_credit`` counters are never
+  behind a gate that can be closed when a beat or a credit arrives,
+  because beats and credits arrive unannounced. A land register's valid
+  flop and each ``drn_credit`` counter are on the ungated branch. The
+  land register's row-index and data flops are on the ungated branch too,
+  or behind a register-bank gate whose enable is the arriving beat's own
+  valid. Either way every beat, a stray one included, is captured and
+  counted.
+* The root gate of a stream path opens when the lane takes a descriptor
+  with rows for that stream. The top sends the request only after that
+  (section 5.1), so the queue logic behind the root gate is clocked before
+  the first beat of the run lands.
+* Synchronizer stages, the reset pipeline and the root-gate enable
+  registers are never gated.
+* Every gate of levels (a) and (b) is forced open while its domain's reset
+  is active (section 6.3), and in ``scan_mode`` (section 8).
+
+The gating serves the idle and partial-load power targets of section
+1.1. Power comes from the routed design, with the activity of the bench's
+``idle``, ``partial`` and ``workload`` runs. Result: not yet measured.
+
+8. Scan
+=======
+
+Every flop except the synchronizer stages is a scan flop (full scan).
+Chains stay inside one level and one clock domain. The macros are not in
+the chains. The scan ports are declared in the RTL.
+
+===================  ==========================  =====================================================
+level                chains                      ports at the top
+===================  ==========================  =====================================================
+each ``mdaq_lane``   8, ``clk_core``             ``scan_in[8*L +: 8]``, ``scan_out[8*L +: 8]``, north
+                                                 edge over partition L
+``mdaq_top``         4 ``clk_core``,             ``scan_in[LANES*8 +: 5]``, ``scan_out[LANES*8 +: 5]``,
+                     1 ``clk_fab``               west edge
+===================  ==========================  =====================================================
+
+At ``LANES`` = 8 that is 69 scan inputs and 69 outputs (interface
+specification, section 11). Chains are balanced within each level. Chain
+lengths: not yet measured.
+
+``scan_mode`` forces every root and register-bank gate open through
+``test_en``. It takes the reset synchronizers out, so the reset ports reach
+the reset pipeline directly. It holds the macro enables low, so the macro
+clock gates stay closed. ``scan_en`` selects shift. In ``func`` the scan
+outputs carry the last flop of each chain. They are timed against 50% of
+the ``clk_core`` period. A lane's chains end in its north band, under its
+own scan ports (review finding B4).
+
+9. Floorplan
+============
+
+Sizes are planned. The first synthesis fixes them.
+
+9.1 Partition ``mdaq_lane``
+---------------------------
+
+* Outline about 74 x 148 um (height twice the width), 63% utilization.
+* Macros flush with the west and east core edges in two columns of three,
+  with pins facing the centre. West column, north to south: LDQ0 low,
+  LDQ0 high, SDQ low. East column: LDQ1 low, LDQ1 high, SDQ high.
+* Bands, as in the figure: land and ``drn_`` registers north, under their
+  pins; queue control in the centre; aligners and ``exl``/``exs``
+  registers south, over their pins.
+* Pins are on the north and south edges only, on M3 and M5.
+  North: ``ret0_``, ``ret1_``, ``drn_``, ``scan_``, ``alc_``, ``rel_``,
+  ``evt_``, ``cfg_lane``, ``rst_core_n``, and ``clk_core`` at the centre.
+  South: ``exl0_``, ``exl1_``, ``exs_``.
+* Signal routing uses M1 to M6. Grid: M1 and M2 rails, M5 and M6 straps,
+  supply pins on M6. M7 stays free for the top.
+
+::
+
+              north edge: ret0_ ret1_ drn_ scan_ alc_ rel_ evt_ (M3, M5)
+                                   clk_core (centre)
+       +------+-----------------------------------------------+------+
+       |      | north band: land registers x2, drn_ registers |      |
+       | LDQ0 +-----------------------------------------------+ LDQ1 |
+       | low  |                                               | low  |
+       +------+                                               +------+
+       | LDQ0 |   centre: mdaq_ldq x2, mdaq_stq,              | LDQ1 |
+       | high |   mdaq_st_align, mdaq_lane_ctl                | high |
+       +------+                                               +------+
+       | SDQ  |                                               | SDQ  |
+       | low  +-----------------------------------------------+ high |
+       |      | south band: mdaq_align x2, exl/exs registers  |      |
+       +------+-----------------------------------------------+------+
+              south edge: exl0_ exl1_ exs_ (M3, M5)
+       <----------------------- about 74 um ------------------------>
+       height about 148 um; macros 8.36 x 33.6 um, pins on M4 inward
+
+9.2 Top ``mdaq_top``
+--------------------
+
+* ``LANES`` partitions in a row, with channels of at most 12 um between
+  them (planned 6 um). North of them is a strip about 30 um high. South of
+  them is a band of at most 12 um for the execution ports' buffers. The
+  die is about 650 x 190 um at ``LANES`` = 8.
+* Lane L's ``ret``, ``drn`` and scan ports are on the north edge, in line
+  with partition L. Its ``exl0_``, ``exl1_`` and ``exs_`` ports are on the
+  south edge, in line with it.
+* ``cmd_``, ``ahb_``, the top's ``scan_`` ports, ``clk_fab`` and both
+  resets are on the west edge, within the strip. ``scan_en`` and
+  ``scan_mode`` are there too (planned). ``req_`` is on the north
+  edge of the west third. ``rcrd_`` and ``clk_core`` are at the north
+  centre.
+* The top routes signals on M2 to M7 (M7 vertical, over the partitions).
+  M8 and M9 carry the grid only.
+
+::
+
+                 north edge: ret, drn, scan of lane L over partition L;
+                 req_ in the west third; rcrd_ and clk_core at the centre
+               +-------------------------------------------------------+
+   west edge:  | strip, about 30 um high:                              |
+   cmd_        |  west end: cmd_in, range_check, issue, counters,      |
+   ahb_        |  ahb_regs, cdc, rst;  north, west third: req_out;     |
+   scan (top)  |  north centre: rcrd;  along the strip: pipe stages    |
+   clk_fab     +------+--+------+--+------+- ... -+------+--+------+---+
+   rst_core_n  |  L0  |ch|  L1  |ch|  L2  |       |  L6  |ch|  L7  |   |
+   rst_fab_n   | 74 x |  |      |  |      |  ...  |      |  |      |   |
+               | 148  |  |      |  |      |       |      |  |      |   |
+               |  um  |  |      |  |      |       |      |  |      |   |
+               +------+--+------+--+------+- ... -+------+--+------+---+
+               | south band, at most 12 um: execution port buffers     |
+               +-------------------------------------------------------+
+                 south edge: exl0_, exl1_, exs_ of lane L under partition L
+               <-------------------- about 650 um --------------------->
+               ch: channel, at most 12 um (planned 6 um); height about 190 um
+
+10. Power grid and IR
+=====================
+
+* Bumps lie on a 50 um array over the whole outline, alternating VDD and
+  VSS. They are the top's supply sources on M9. Each rail has one bump per
+  5,000 um2.
+* Top mesh: M9 straps (vertical) and M8 straps (horizontal) under the
+  bumps, with feed points that cover each bump's pad. Vias run down
+  through M7 to the partitions' M6 supply pins and to the strip's own M5
+  and M6 straps. M8 and M9 are wider and denser than the stock grid, sized
+  for the planned density of about 2 W/mm2.
+* Partition grid: M1 and M2 rails, M5 and M6 straps, supply pins on M6.
+
+Static drop is linear in current. The limit of 3% per rail at 1.25 times
+full-load power therefore equals 2.4% at full-load power. The drops of the
+two levels add, so the 2.4% is divided between them:
+
+=============  =====================  =========  ===================================
+level          share at full load     at 0.63 V  measured from
+=============  =====================  =========  ===================================
+``mdaq_lane``  0.4%                   2.5 mV     its M6 supply pins
+``mdaq_top``   2.0%                   12.6 mV    the bumps to the partitions' pins
+sum            2.4% (3% at 1.25 x)    15.1 mV
+=============  =====================  =========  ===================================
+
+Macros count 1.8 mW each at full access. That figure is an estimate, and
+every IR report says so. A grid-only drop run at the planned density comes
+before placement (review finding B2). Results: not yet measured.
+
+11. Timing budgets
+==================
+
+Budgets are at the slow corner, with a 740.7 ps period. The uncertainty is
+22 ps for setup and 8 ps for hold. Derates are 5% on cells and nets and
+10% on the macros. Every port is driven by ``BUFx4_ASAP7_75t_L`` and
+loaded with 5 fF.
+
+11.1 Top ports
+--------------
+
+The share is the external delay, as part of the period of the port's
+clock. The rest is left inside the design.
+
+=================================  =================  ===========
+ports                              share outside      left inside
+=================================  =================  ===========
+``ret*`` inputs                    65%                259 ps
+``rcrd_*`` outputs                 65%                259 ps
+``req_*``, ``drn_*``               50%                370 ps
+``cmd_*``                          45%                407 ps
+``exl*``, ``exs_*``                40%                444 ps
+``ahb_*`` (``clk_fab``)            50%                1.25 ns
+``scan_*`` in ``func``             50%                370 ps
+every port in ``shift``            50% of 10 ns       5 ns
+=================================  =================  ===========
+
+11.2 Partition ports
+--------------------
+
+Each north and south port of ``mdaq_lane`` gets the top's budget plus the
+top's share of the path. These budgets go into the partition's own
+constraints.
+
+=============================================================  =======  ============================  ===========
+ports of ``mdaq_lane``                                         outside  top's share                   left inside
+=============================================================  =======  ============================  ===========
+``ret*`` inputs                                                75%      10%: input buffer, 30 um      185 ps
+``drn_*``                                                      60%      10%: strip to the north edge  296 ps
+``exl*``, ``exs_*``                                            45%      5%: south band buffers        407 ps
+``alc_*``, ``rel_*``, ``evt_*``, ``rst_core_n``, ``cfg_lane``  30%      30%: ``mdaq_pipe`` flop       518 ps
+``scan_*``                                                     50%      none: ports over the lane     370 ps
+=============================================================  =======  ============================  ===========
+
+11.3 Critical paths
+-------------------
+
+* Load returns: 259 ps from the top's port to the first flops in each
+  partition's north band, through the top's input buffer and about 30 um
+  of strip. The partition's part is 185 ps.
+* Credits: ``rcrd_`` leaves from flops next to its pins. They take the
+  summary of one register stage over each lane (section 3.6), so no path
+  crosses the die in the output cycle.
+* Range check: one cycle. The path is the fan-out of the range to 32
+  entries through four register copies, two 48-bit magnitude compares per
+  entry, a 32-input OR and the hold decision into a register. The planning
+  estimate is about 600 ps on LVT, from cell delays read in the
+  slow-corner Liberty; it is not a timing run. SLVT goes along it only
+  where the placed timing needs it. Placed timing: not yet measured
+  (review finding B3).
+* Root-gate enables come from registers next to the gates, so they settle
+  early without SLVT.
+* ``scan_out`` in ``func``: each lane's chains leave from the north edge
+  over the partition, not across the die (review finding B4).
+* SLVT: at most 28% of cells at each level. Result: not yet measured.
+
+12. Verification plan
+=====================
+
+12.1 Benches
+------------
+
+``mdaq_tb`` has 11 of the 12 allowed runs, each named ``+test=NAME``:
+
+=====================  =====================================================================
+run                    content
+=====================  =====================================================================
+``workload``           both load streams and stores on all lanes, memory latency 20 to 100
+                       cycles; prints ``ld_rate``, ``st_rate``; full-load activity for power
+``idle``               clock running, no commands, queues empty; no macro enabled
+``partial``            one load stream at a quarter of its rate, no stores; only that
+                       stream's macros enabled
+``vload256``           256-element 64-bit load, aligned base, stream 0, execution always
+                       ready; prints ``vload256_cycles``
+``hazard``             store-to-load, load-to-store and store-to-store overlaps, stores
+                       drained by different lanes in either order, the one-cycle
+                       visibility, ranges touching and crossing the top of the address
+                       space; checks the final memory image
+``random +seed=1``,    short vectors, misaligned bases, every ``eew``, ``sew`` and
+``random +seed=2``     ``sext``, masked elements, malformed commands of every code,
+                       back-pressure on every port, full tables and queues, memory down to
+                       its minimum latency
+``reset_core``         ``rst_core_n`` alone in mid-traffic at its minimum length, with
+                       requests and drain credits outstanding and an AHB access waiting;
+                       an access in the first cycle after; traffic checked to the last
+                       element
+``reset_fab``          ``rst_fab_n`` alone in mid-traffic at its minimum length, in each
+                       cycle of an AHB access's crossing; an access in the first cycle after
+``reset_both``         both resets together at their minimum lengths, in each cycle of a
+                       transfer between the clocks
+``ahb``                every register, access sizes, unmapped addresses, ERROR responses,
+                       ``ERR_INFO`` write-one-to-clear, ``cnt_clear``
+=====================  =====================================================================
+
+The ``idle``, ``partial`` and ``workload`` runs give the activity for the
+power figures.
+
+``mdaq_lane_tb`` holds one ``mdaq_lane`` and has runs ``workload``,
+``idle`` and ``partial``. It drives ``alc_`` as the top does and models
+memory on ``ret`` and ``drn``. Its gate-level runs simulate one copy of the
+lane, not eight (review finding B5).
+
+The benches check at the ports only. Sign-off runs every bench run on the
+synthesized and the final netlist, from three random start states and
+from all ones. Those gate-level runs are the test of the resets from a
+random start state.
+
+12.2 Reference model and assertions
+-----------------------------------
+
+The reference model (``tb/mdaq_ref_pkg.sv``) is written from the interface
+specification. It checks every element on ``exlS_``, every row on
+``drn_``, the request words and the counters. The benches also assert:
+
+* command to release decision within 4 cycles, and return beat to element
+  within 8 cycles;
+* no return beat for a row without a descriptor in the lane;
+* every request's rows hold credits when it leaves, and the DAQ never
+  withholds a credit that a released row allows;
+* no row on ``drn_`` before its store's request word 1 was taken;
+* no port accepts a transfer while its domain is in reset;
+* no macro enable in ``idle``, and only the active stream's in
+  ``partial``.
+
+12.3 Figures
+------------
+
+The benches print ``FIGURE`` lines, which sign-off reads as
+``bench_NAME``.
+
+===================  ========================================================================  ============
+figure               definition (run)                                                          goal
+===================  ========================================================================  ============
+``vload256_cycles``  first to last released beat, inclusive, of a 256-element 64-bit           at most 16
+                     load, aligned base, stream 0, every lane, execution ready (``vload256``)
+``ld_rate``          load-return beats accepted per lane per cycle over a steady window        at least 2.0
+                     of at least 1,000 cycles (``workload``)
+``st_rate``          store beats accepted per lane per cycle, same window (``workload``)       at least 1.0
+===================  ========================================================================  ============
+
+Results: not yet measured.
+
+12.4 The project's own measurements
+-----------------------------------
+
+Scripts under ``scripts/`` measure what sign-off does not: idle and
+partial-load power against full load, macro enables per run, the gated
+flop share and the SLVT share at each level, utilization and channel
+widths, flat timing across the hierarchy, static IR at 1.25 times full
+load, and, if the SDC limits clock-path transition, the slew at every
+clock-tree pin at each corner and mode. Their limits and results are in
+section 1.1. When this revision was written, none of these scripts
+existed.
+
+13. Size and the LANES rule
+===========================
+
+Planned: 28,000 cells and 6 macros per ``mdaq_lane``, and 38,000 cells of
+the top's own logic. At ``LANES`` = 8 that is 8 x 28,000 + 38,000 =
+262,000 cells and 48 macros. The cell limit of each level is twice its
+estimate: 56,000 for the lane and 76,000 for the top (the locked limits
+files).
+
+The rule: after the first synthesis, ``LANES`` is set to the value in 4,
+6, 8 whose total comes nearest 262,000 cells. If the count is still off,
+the planned size is corrected in this specification. The design is never
+padded or cut to meet the estimate.
+
+Consequences below 8 lanes:
+
+* The 16-cycle figure cannot be met. 2,048 bytes at 16 bytes per lane and
+  cycle need 8 lanes. ``vload256_cycles`` becomes 24 at 6 lanes and 32 at
+  4 (section 2.1), and its locked goal of 16 fails.
+* The outline has 6 or 4 partitions. Partitions and channels span about
+  6 x 74 + 5 x 6 = 474 um or 4 x 74 + 3 x 6 = 314 um, against 634 um at
+  8.
+* ``N_EL`` becomes 48 or 64, and the largest run ``R`` 25 or 33 rows.
+
+13.1 First synthesis and the LANES decision
+-------------------------------------------
+
+This subsection is to be filled in from the first synthesis runs, each
+figure with its run.
+
+=========  ==================  ==================  ==================  =======  ========
+``LANES``  cells per lane      cells of the top    total cells         macros   run
+=========  ==================  ==================  ==================  =======  ========
+8          not yet measured    not yet measured    not yet measured    48       none yet
+6          not yet measured    not yet measured    not yet measured    36       none yet
+4          not yet measured    not yet measured    not yet measured    24       none yet
+=========  ==================  ==================  ==================  =======  ========
+
+The macro counts follow from six per lane. Decision on ``LANES``: not yet
+measured.
+
+14. Status
+==========
+
+14.1 RTL freeze
+---------------
+
+Not declared.
