@@ -1,0 +1,65 @@
+# Clock tree of mdaq_lane, then timing repair behind the tree.
+#
+#   laypnr -exit flow/lane/cts.tcl      (from the repository root)
+#
+# Reads build/lane/3_place.odb; writes build/lane/4_cts.odb and .def and
+# build/lane/reports/4_cts.*.
+#
+# The tree: clk_core enters at the centre of the north edge; the RTL's root
+# gates (one per stream and the store path), the inferred register-bank
+# gates and the macros' read and write gates are its branch points. Buffers
+# are LVT. Clock wires are estimated on M5, where the tree's upper levels
+# run, not by the platform's mean. The skew limit keeps the registers on
+# port paths near the mean arrival that the port budgets count from.
+
+source flow/lane/config.tcl
+source flow/lane/report.tcl
+
+set out $LANE_BUILD
+file mkdir $out/reports
+set_thread_count $LANE_THREADS
+
+foreach lef $LANE_LEFS {
+  read_lef $lef
+}
+source flow/lane/corners.tcl
+read_db $out/3_place.odb
+set ::MDAQ_SCAN_FREE 1
+read_sdc $LANE_SDC
+source $KIT_PLATFORM/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $LANE_DONT_USE
+set_routing_layers -signal ${LANE_MIN_LAYER}-${LANE_MAX_LAYER}
+
+estimate_parasitics -placement
+clock_tree_synthesis \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf BUFx16f_ASAP7_75t_L \
+  -max_skew 25 \
+  -max_slew 50
+
+# Port budgets follow the tree from here on (at_mean_arrival).
+set ::clock_tree_built 1
+read_sdc $LANE_SDC
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Setup first, then hold at the fast corner with a few ps in hand for the
+# flat timing at the top (a block's hold reads a few ps worse there).
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -report_file_name $out/reports/4_cts.check
+estimate_parasitics -placement
+
+mdaq_lane_report::summary $out/reports/4_cts.summary cts
+mdaq_lane_report::paths $out/reports/4_cts.paths 10
+report_clock_skew > $out/reports/4_cts.skew
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} \
+  -digits 1 > $out/reports/4_cts.full_paths
+report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} \
+  -digits 1 > $out/reports/4_cts.hold_paths
+
+write_db $out/4_cts.odb
+write_def $out/4_cts.def
+puts "cts: done"

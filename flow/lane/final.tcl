@@ -1,0 +1,60 @@
+# Final stage of mdaq_lane: filler cells, supply connections and checks,
+# then the final database, DEF, netlist and GDS.
+#
+#   laypnr -exit flow/lane/final.tcl      (from the repository root)
+#
+# Reads build/lane/5_route.odb; writes build/lane/6_final.odb, .def, .v and
+# .gds, and build/lane/reports/6_final.*. Fillers carry no metal but the
+# supply rails, so they go in after routing; decap cells would meet the
+# signal wires on M1, so none are added. The macro has no GDS in the kit:
+# its cell stays empty in the GDS (write_gds -allow_empty).
+
+source flow/lane/config.tcl
+source flow/lane/report.tcl
+source flow/lane/scan.tcl
+
+set out $LANE_BUILD
+file mkdir $out/reports
+set_thread_count $LANE_THREADS
+
+foreach lef $LANE_LEFS {
+  read_lef $lef
+}
+source flow/lane/corners.tcl
+read_db $out/5_route.odb
+set ::MDAQ_SCAN_FREE 1
+set ::clock_tree_built 1
+read_sdc $LANE_SDC
+set_propagated_clock [all_clocks]
+source $KIT_PLATFORM/setRC.tcl
+
+filler_placement $LANE_FILL
+global_connect
+check_placement -report_file_name $out/reports/6_final.check
+
+# Every supply shape joined, and every signal wire free of opens.
+check_power_grid -net VDD -error_file $out/reports/6_final.grid_vdd
+check_power_grid -net VSS -error_file $out/reports/6_final.grid_vss
+set opens [check_wiring]
+if {$opens != 0} {
+  error "final: check_wiring found $opens faults"
+}
+detailed_route -check_only -output_drc $out/reports/6_final.drc.rpt
+# The scan chains, through the buffers that repair put on them.
+mdaq_lane_scan::check $LANE_SCAN_CHAINS
+
+write_db $out/6_final.odb
+write_def $out/6_final.def
+write_verilog -remove_cells $LANE_FILL $out/6_final.v
+write_gds -tech $KIT_PLATFORM/KLayout/asap7.lyt \
+  -cells [list $KIT_PLATFORM/gds/asap7sc7p5t_28_L_220121a.gds \
+    $KIT_PLATFORM/gds/asap7sc7p5t_28_SL_220121a.gds] \
+  -allow_empty {fakeregfile_128x64} \
+  $out/6_final.gds
+
+set_extraction_rules_file $KIT_PLATFORM/rcx_patterns.rules
+extract_parasitics -for_timing
+mdaq_lane_report::summary $out/reports/6_final.summary final
+mdaq_lane_report::paths $out/reports/6_final.paths 10
+report_power -corner ss > $out/reports/6_final.power
+puts "final: done"

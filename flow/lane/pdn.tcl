@@ -1,0 +1,41 @@
+# Power grid of mdaq_lane (plan, sections 6 and 7).
+#
+# - M1 and M2 rails along the cell rows (the cells' supply pins).
+# - M5 straps, vertical, over the whole core and over the macros, where they
+#   join the macros' M4 supply stripes (a macro grid with an M4-M5 connect).
+# - M6 straps, horizontal, over the whole core: the lane's supply pins
+#   (top_supply_layer M6). The top joins them from M7.
+# The partition's share of the static drop is 0.4% of the supply (about
+# 2.5 mV at 0.63 V); with feed points on every M6 strap the longest path is
+# half an M5 pitch on the rails and half an M6 pitch on M5.
+# Pitches: M5 2.7 um (pairs of VDD and VSS), M6 5.4 um. The straps stay
+# inside the core, which stops 1.08 um short of the north and south edges,
+# so they never touch the signal pins there.
+
+namespace eval mdaq_lane_pdn {
+  proc build {} {
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    global_connect
+
+    set_voltage_domain -name CORE -power VDD -ground VSS
+
+    define_pdn_grid -name lane -voltage_domains CORE -pins M6
+    add_pdn_stripe -grid lane -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+    add_pdn_stripe -grid lane -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+    add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+    add_pdn_stripe -grid lane -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.8
+    add_pdn_connect -grid lane -layers {M1 M2}
+    add_pdn_connect -grid lane -layers {M2 M5}
+    add_pdn_connect -grid lane -layers {M5 M6}
+
+    # Macros: their M4 supply stripes join the M5 straps above them.
+    define_pdn_grid -name macros -voltage_domains CORE -macro \
+      -cells fakeregfile_128x64 -halo {0.0 0.0 0.0 0.0}
+    add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+    add_pdn_connect -grid macros -layers {M4 M5}
+    add_pdn_connect -grid macros -layers {M5 M6}
+
+    pdngen
+  }
+}

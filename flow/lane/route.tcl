@@ -1,0 +1,55 @@
+# Routing of mdaq_lane: global route, timing repair on the global routes,
+# detailed route.
+#
+#   laypnr -exit flow/lane/route.tcl      (from the repository root)
+#
+# Reads build/lane/4_cts.odb; writes build/lane/5_route.odb and .def and
+# build/lane/reports/5_route.*. Signals and clocks on M2 to M6 (the locked
+# top layer); clock nets from M4 up, as the platform does, where the wires
+# are wider apart and less resistive. Global-route capacity is cut by 25%
+# on every layer (the platform's figure) to leave room for the detailed
+# router at the macro pins.
+
+source flow/lane/config.tcl
+source flow/lane/report.tcl
+
+set out $LANE_BUILD
+file mkdir $out/reports
+set_thread_count $LANE_THREADS
+
+foreach lef $LANE_LEFS {
+  read_lef $lef
+}
+source flow/lane/corners.tcl
+read_db $out/4_cts.odb
+set ::MDAQ_SCAN_FREE 1
+set ::clock_tree_built 1
+read_sdc $LANE_SDC
+set_propagated_clock [all_clocks]
+source $KIT_PLATFORM/setRC.tcl
+set_dont_use $LANE_DONT_USE
+
+set_global_routing_layer_adjustment ${LANE_MIN_LAYER}-${LANE_MAX_LAYER} 0.25
+set_routing_layers -signal ${LANE_MIN_LAYER}-${LANE_MAX_LAYER} -clock M4-${LANE_MAX_LAYER}
+
+global_route -congestion_report_file $out/reports/5_route.congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 3
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -report_file_name $out/reports/5_route.check
+global_route -start_incremental
+global_route -end_incremental
+
+detailed_route -output_drc $out/reports/5_route.drc.rpt -verbose 1
+
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+write_db $out/5_route.odb
+write_def $out/5_route.def
+
+set_extraction_rules_file $KIT_PLATFORM/rcx_patterns.rules
+extract_parasitics -for_timing
+mdaq_lane_report::summary $out/reports/5_route.summary route
+mdaq_lane_report::paths $out/reports/5_route.paths 10
+puts "route: done"

@@ -1,0 +1,61 @@
+# Views of mdaq_lane for the top: the abstract LEF and one Liberty timing
+# model per corner.
+#
+#   env LANE_VIEW_CORNER=SS laypnr -exit flow/lane/views.tcl   (then TT, FF)
+#
+# One session per corner: with several corners loaded, every view would get
+# the slow corner's clock-to-output. The timing model is written from a
+# copy of func.sdc without its set_driving_cell lines (made here under
+# build/lane/views/), since write_timing_model would count the clock port's
+# driving cell into every arc. The LEF is written in the SS session.
+# Reads build/lane/6_final.odb; writes build/lane/views/mdaq_lane.lef and
+# build/lane/views/mdaq_lane_CORNER.lib.
+
+source flow/lane/config.tcl
+
+set corner $::env(LANE_VIEW_CORNER)
+if {$corner ni {SS TT FF}} {
+  error "views: LANE_VIEW_CORNER must be SS, TT or FF, not $corner"
+}
+set out $LANE_BUILD
+set views $out/views
+file mkdir $views
+
+foreach lef $LANE_LEFS {
+  read_lef $lef
+}
+foreach lib [set LANE_LIBS_$corner] {
+  read_liberty $lib
+}
+read_db $out/6_final.odb
+
+# func.sdc without the driving cells, for the views alone.
+set src [open $LANE_SDC r]
+set text [read $src]
+close $src
+set kept {}
+foreach line [split $text \n] {
+  if {[string match "set_driving_cell*" [string trim $line]]} {
+    continue
+  }
+  lappend kept $line
+}
+set sdc $views/func_no_driver_$corner.sdc
+set dst [open $sdc w]
+puts $dst "# Written by flow/lane/views.tcl from $LANE_SDC, without set_driving_cell."
+puts $dst [join $kept \n]
+close $dst
+
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+source $KIT_PLATFORM/setRC.tcl
+set_extraction_rules_file $KIT_PLATFORM/rcx_patterns.rules
+extract_parasitics -for_timing
+
+write_timing_model -library_name mdaq_lane_$corner -cell_name mdaq_lane \
+  $views/mdaq_lane_$corner.lib
+if {$corner eq "SS"} {
+  write_abstract_lef $views/mdaq_lane.lef
+}
+puts "views: $corner done"

@@ -1,0 +1,115 @@
+# Flow of the partition mdaq_lane, included by the project Makefile.
+#
+#   make lane-synth       gatesyn: build/lane/synth/1_synth.v
+#   make lane-floorplan   outline, macros, pins, taps, grid, scan swap:
+#                         build/lane/2_floorplan.odb and .def
+#   make lane-place       global placement, scan stitch, repair, detailed
+#                         placement: build/lane/3_place.odb and .def
+#   make lane-cts         clock tree: build/lane/4_cts.odb and .def
+#   make lane-route       global and detailed routing: build/lane/5_route.odb
+#   make lane-final       final checks, netlist and GDS: build/lane/6_final.*
+#   make lane-views       LEF and timing views for the top: build/lane/views/
+#   make lane-image       PNG of the placed lane (openroad, offscreen)
+#   make lane-doc-image   the small copy for the documents:
+#                         doc/images/mdaq_lane_placed.png (under 300 KB)
+#   make lane-early       signoff --early on the placed DEF
+#
+# Each stage keeps a SHA-256 stamp of the content of its inputs (scripts,
+# constraints, the previous stage's database, the kit) and of its command,
+# and runs again only when that content changes (flow/common/stage.py), not
+# when dates change. Each stage depends on the one before, so
+# 'make lane-place' brings synthesis and the floorplan up to date first.
+# Threads: LANE_THREADS (4) for synthesis, LANE_PNR_THREADS for layout; the
+# thread count is part of a stage's command, so a change of it runs the
+# stage again (the results of the runs here were the same at 4 and 8).
+
+LANE_DIR := $(BUILD)/lane
+LANE_STAGE := python3 flow/common/stage.py
+LANE_THREADS ?= 4
+LANE_PNR_THREADS ?= $(LANE_THREADS)
+LANE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/mdaq_lane.json"))["files"]))')
+LANE_COMMON := flow/lane/config.tcl $(BUILD)/kit/kit.stamp
+LANE_PNR := env MDAQ_THREADS=$(LANE_PNR_THREADS) laypnr -exit
+
+.PHONY: lane lane-synth lane-floorplan lane-place lane-cts lane-route \
+	lane-final lane-views lane-image lane-doc-image lane-early
+
+lane: lane-views lane-doc-image
+
+lane-synth: kit
+	$(LANE_STAGE) --name lane-synth --stamp $(LANE_DIR)/stamps/1_synth \
+	  --log $(LANE_DIR)/logs/1_synth.log \
+	  --in $(LANE_RTL) designs/mdaq_lane.json \
+	    flow/lane/synth.tcl $(LANE_COMMON) constraints/mdaq_lane/func.sdc \
+	  --out $(LANE_DIR)/synth/1_synth.v \
+	  -- env MDAQ_THREADS=$(LANE_THREADS) gatesyn flow/lane/synth.tcl $(LANE_DIR)/synth $(LANE_RTL)
+
+lane-floorplan: lane-synth
+	$(LANE_STAGE) --name lane-floorplan --stamp $(LANE_DIR)/stamps/2_floorplan \
+	  --log $(LANE_DIR)/logs/2_floorplan.log \
+	  --in $(LANE_DIR)/synth/1_synth.v flow/lane/floorplan.tcl flow/lane/outline.tcl \
+	    flow/lane/pin_order.tcl flow/lane/macros.tcl flow/lane/pdn.tcl \
+	    flow/lane/scan.tcl $(LANE_COMMON) constraints/mdaq_lane/func.sdc \
+	  --out $(LANE_DIR)/2_floorplan.odb $(LANE_DIR)/2_floorplan.def \
+	  -- $(LANE_PNR) flow/lane/floorplan.tcl
+
+lane-place: lane-floorplan
+	$(LANE_STAGE) --name lane-place --stamp $(LANE_DIR)/stamps/3_place \
+	  --log $(LANE_DIR)/logs/3_place.log \
+	  --in $(LANE_DIR)/2_floorplan.odb flow/lane/place.tcl flow/lane/scan.tcl \
+	    flow/lane/report.tcl flow/lane/corners.tcl $(LANE_COMMON) constraints/mdaq_lane/func.sdc \
+	  --out $(LANE_DIR)/3_place.odb $(LANE_DIR)/3_place.def \
+	  -- $(LANE_PNR) flow/lane/place.tcl
+
+lane-cts: lane-place
+	$(LANE_STAGE) --name lane-cts --stamp $(LANE_DIR)/stamps/4_cts \
+	  --log $(LANE_DIR)/logs/4_cts.log \
+	  --in $(LANE_DIR)/3_place.odb flow/lane/cts.tcl flow/lane/report.tcl flow/lane/corners.tcl \
+	    $(LANE_COMMON) constraints/mdaq_lane/func.sdc \
+	  --out $(LANE_DIR)/4_cts.odb $(LANE_DIR)/4_cts.def \
+	  -- $(LANE_PNR) flow/lane/cts.tcl
+
+lane-route: lane-cts
+	$(LANE_STAGE) --name lane-route --stamp $(LANE_DIR)/stamps/5_route \
+	  --log $(LANE_DIR)/logs/5_route.log \
+	  --in $(LANE_DIR)/4_cts.odb flow/lane/route.tcl flow/lane/report.tcl flow/lane/corners.tcl \
+	    $(LANE_COMMON) constraints/mdaq_lane/func.sdc \
+	  --out $(LANE_DIR)/5_route.odb $(LANE_DIR)/5_route.def \
+	  -- $(LANE_PNR) flow/lane/route.tcl
+
+lane-final: lane-route
+	$(LANE_STAGE) --name lane-final --stamp $(LANE_DIR)/stamps/6_final \
+	  --log $(LANE_DIR)/logs/6_final.log \
+	  --in $(LANE_DIR)/5_route.odb flow/lane/final.tcl flow/lane/report.tcl flow/lane/corners.tcl flow/lane/scan.tcl \
+	    $(LANE_COMMON) constraints/mdaq_lane/func.sdc \
+	  --out $(LANE_DIR)/6_final.odb $(LANE_DIR)/6_final.def $(LANE_DIR)/6_final.gds $(LANE_DIR)/6_final.v \
+	  -- $(LANE_PNR) flow/lane/final.tcl
+
+lane-views: lane-final
+	$(LANE_STAGE) --name lane-views --stamp $(LANE_DIR)/stamps/7_views \
+	  --log $(LANE_DIR)/logs/7_views.log \
+	  --in $(LANE_DIR)/6_final.odb flow/lane/views.tcl \
+	    $(LANE_COMMON) constraints/mdaq_lane/func.sdc \
+	  --out $(LANE_DIR)/views/mdaq_lane.lef $(LANE_DIR)/views/mdaq_lane_SS.lib $(LANE_DIR)/views/mdaq_lane_TT.lib $(LANE_DIR)/views/mdaq_lane_FF.lib \
+	  -- bash -c 'for c in SS TT FF; do env LANE_VIEW_CORNER=$$c MDAQ_THREADS=$(LANE_PNR_THREADS) laypnr -exit flow/lane/views.tcl || exit 1; done'
+
+lane-image: lane-place
+	$(LANE_STAGE) --name lane-image --stamp $(LANE_DIR)/stamps/3_image \
+	  --log $(LANE_DIR)/logs/3_image.log \
+	  --in $(LANE_DIR)/3_place.def flow/lane/image.tcl $(LANE_COMMON) \
+	  --out $(LANE_DIR)/3_place.png \
+	  -- env QT_QPA_PLATFORM=offscreen LANE_DEF=$(LANE_DIR)/3_place.def LANE_PNG=$(LANE_DIR)/3_place.png openroad -exit flow/lane/image.tcl
+
+# The copy in doc/ is drawn at 0.26 um per pixel and carries a note that
+# names the run that made it; png_note.tcl fails above 300,000 bytes.
+lane-doc-image: lane-place
+	mkdir -p doc/images
+	$(LANE_STAGE) --name lane-doc-image --stamp $(LANE_DIR)/stamps/3_doc_image \
+	  --log $(LANE_DIR)/logs/3_doc_image.log \
+	  --in $(LANE_DIR)/3_place.def flow/lane/image.tcl flow/lane/png_note.tcl $(LANE_COMMON) \
+	  --out doc/images/mdaq_lane_placed.png \
+	  -- bash -c 'env QT_QPA_PLATFORM=offscreen LANE_DEF=$(LANE_DIR)/3_place.def LANE_PNG=doc/images/mdaq_lane_placed.png LANE_RES=0.26 openroad -exit flow/lane/image.tcl && env PNG_MAX_BYTES=300000 tclsh flow/lane/png_note.tcl doc/images/mdaq_lane_placed.png "mdaq_lane after placement (build/lane/3_place.def), drawn by make lane-doc-image: flow/lane/image.tcl, openroad save_image at 0.26 um per pixel. Generated file."'
+
+lane-early: lane-place
+	signoff run signoff/mdaq_lane.toml --early $(LANE_DIR)/3_place.def \
+	  --out $(LANE_DIR)/signoff_early
