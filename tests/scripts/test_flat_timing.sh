@@ -1,0 +1,17 @@
+# Tests of scripts/flat_timing.py and flat_timing.tcl (sta, the kit's
+# Liberty at SS and FF) on tests/cases/flat: chip.v with two copies of blk.v.
+T=tests/cases/flat
+flat() {
+  python3 scripts/flat_timing.py --top-netlist $T/chip.v --top chip --block-netlist $T/blk.v --block blk \
+    --top-spef $T/chip.spef --lib "$ASAP7_NLDM/asap7sc7p5t_SEQ_LVT_{corner}_nldm_220123.lib" \
+    --lib "$ASAP7_NLDM/asap7sc7p5t_INVBUF_LVT_{corner}_nldm_220122.lib.gz" --logs $SCRIPTS_OUT/flat_timing "$@"
+}
+check flat.met 0 'RESULT flat_timing: MET' -- flat --block-spef $T/blk.spef --mode ok=$T/chip.sdc
+check flat.table 0 '^  SS +ok +2 +0\.33[0-9]+ +0\.0000 +0 +0\.3312 ' -- flat --block-spef $T/blk.spef --mode ok=$T/chip.sdc --top-report $T/chip_report.json
+check flat.crossing_path 0 'g\[0\]\.u_b/r0/D' -- flat --block-spef $T/blk.spef --mode ok=$T/chip.sdc
+check flat.setup 1 '^flat_setup_wns = -0\.1[0-9]+ ns' -- flat --block-spef $T/blk.spef --mode setup=$T/chip_setup.sdc
+check flat.hold 1 'flat_hold_wns = -0\.1[0-9]+ ns' -- flat --block-spef $T/blk.spef --mode hold=$T/chip_hold.sdc
+check flat.block_spef_partial 2 'CANNOT MEASURE: .*4 drivers without parasitics' -- flat --block-spef $T/partial.spef --mode ok=$T/chip.sdc
+check flat.block_spef_wrong 2 'CANNOT MEASURE: .*chip\.spef line [0-9]+, instance .* not found' -- flat --block-spef $T/chip.spef --mode ok=$T/chip.sdc
+check flat.wrong_block 2 'CANNOT MEASURE: .*no instance of nothere' -- flat --block-spef $T/blk.spef --mode ok=$T/chip.sdc --block nothere
+check flat.missing 2 'CANNOT MEASURE: missing file' -- flat --block-spef $T/nothere.spef --mode ok=$T/chip.sdc
