@@ -1,0 +1,102 @@
+# Reads the libraries and views that every laypnr stage of mdaq_top needs.
+# Sourced from the repository root after flow/top/config.tcl.
+#
+# The partition's abstract is build/lane/mdaq_lane.lef once the partition
+# flow has written it, else the planning abstract. Its slow-corner timing
+# view is read when it exists; without it, paths into and out of the
+# partitions are not timed (each stage says so in its log).
+
+proc mdaq_top_read_views {} {
+  read_lef $::KIT_TECH_LEF
+  foreach lef $::KIT_CELL_LEF {
+    read_lef $lef
+  }
+  set lane_lef [mdaq_top_lane_lef]
+  if {![file exists $lane_lef]} {
+    error "load: no abstract of $::TOP_LANE_CELL: $lane_lef is missing"
+  }
+  puts "load: partition abstract $lane_lef"
+  read_lef $lane_lef
+  foreach lib $::TOP_LIBS_SS {
+    read_liberty $lib
+  }
+  set lane_lib [dict get $::TOP_LANE_LIB_BUILT slow]
+  if {[file exists $lane_lib]} {
+    puts "load: partition timing view $lane_lib"
+    read_liberty $lane_lib
+  } else {
+    puts "load: NOTE no timing view of $::TOP_LANE_CELL ($lane_lib is missing):\
+      paths into and out of the partitions are not timed"
+  }
+}
+
+# The layer and via resistances of the platform (setRC.tcl), with M8 and M9
+# given M7's figure per um of their minimum width; the tool's own drop
+# analysis stops on a layer without resistance (PSM-0021).
+proc mdaq_top_set_rc {} {
+  source $::KIT_PLATFORM/setRC.tcl
+  set_layer_rc -layer M8 -resistance 1.0025E-02 -capacitance 1.47030E-01
+  set_layer_rc -layer M9 -resistance 1.0025E-02 -capacitance 1.47030E-01
+}
+
+# Every supply pin of every cell and partition on VDD or VSS.
+proc mdaq_top_connect_supplies {} {
+  add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+  global_connect
+}
+
+# The partitions of the design, by lane index. The index of a partition is
+# the bit of ret0_valid that its ret0_valid pin carries.
+proc mdaq_top_lanes_by_index {} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::TOP_LANE_CELL} {
+      continue
+    }
+    set iterm [$inst findITerm ret0_valid]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "load: [$inst getName] has no net on ret0_valid"
+    }
+    set index ""
+    foreach bterm [[$iterm getNet] getBTerms] {
+      if {[regexp {^ret0_valid\[(\d+)\]$} [$bterm getName] -> index]} {
+        break
+      }
+    }
+    if {$index eq ""} {
+      error "load: ret0_valid of [$inst getName] reaches no port ret0_valid\[L\]"
+    }
+    if {[dict exists $found $index]} {
+      error "load: two partitions on ret0_valid\[$index\]"
+    }
+    dict set found $index $inst
+  }
+  if {[dict size $found] != $::TOP_LANES} {
+    error "load: [dict size $found] partitions found, LANES is $::TOP_LANES"
+  }
+  set out {}
+  for {set l 0} {$l < $::TOP_LANES} {incr l} {
+    if {![dict exists $found $l]} {
+      error "load: no partition on ret0_valid\[$l\]"
+    }
+    lappend out [dict get $found $l]
+  }
+  return $out
+}
+
+proc mdaq_top_um {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc mdaq_top_dbu {um} {
+  return [expr {int(round($um * [[ord::get_db_block] getDbUnitsPerMicron]))}]
+}
+
+# Saves a stage: database and DEF.
+proc mdaq_top_save {stem} {
+  write_db $::TOP_BUILD/$stem.odb
+  write_def $::TOP_BUILD/$stem.def
+  puts "saved $::TOP_BUILD/$stem.odb and $::TOP_BUILD/$stem.def"
+}
