@@ -13,7 +13,8 @@
 // Release timing at LANES = 8: rst_core_n rises; the synchronizer output
 // rises on the second clk_core edge; core_rst_n, every lane_rst_n and the
 // fall of mem_rst follow 3 edges later; core_gate_force falls one edge after
-// that.
+// that. On assertion, core_gate_force rises on the second clk_core edge after
+// the synchronizer asserts (west_n[1] first, then core_gate_force).
 //
 // Fabric domain. rst_fab_n is released through a two-flop synchronizer and
 // one register stage, fab_rst_n.
@@ -105,8 +106,12 @@ module mdaq_rst #(
     assign lane_rst_n[l] = group_n[lane_stages(l)];
   end
 
-  // 1 once every stage of the tree is out of reset.
-  assign tree_done = core_src_n & (&west_n[GROUPS:1]) & (&group_all_n);
+  // 1 once every stage of the tree is out of reset. Only register stages
+  // are read here, never the synchronizer's output itself: that output falls
+  // asynchronously when rst_core_n asserts, so the first register that
+  // samples it (west_n[1]) is the only one allowed to see it, and
+  // core_gate_force takes the assertion one edge later from the stages.
+  assign tree_done = (&west_n[GROUPS:1]) & (&group_all_n);
 
   // Clock gates stay forced open from the first edge after the synchronizer
   // asserts until one edge after the last stage has left reset, so that

@@ -10,8 +10,9 @@
 //   scan   the same pulses with scan_mode = 1 (synchronizers bypassed).
 //
 // Each pulse is checked edge by edge against the timing stated in
-// mdaq_rst.sv: on assertion, core_gate_force rises on the first clk_core
-// edge, mem_rst on the second, core_rst_n and every lane_rst_n together on
+// mdaq_rst.sv: on assertion, core_gate_force rises on the second clk_core
+// edge (it reads only register stages, never the synchronizer's output),
+// mem_rst on the second, core_rst_n and every lane_rst_n together on
 // edge GROUPS; on release, core_rst_n, every lane_rst_n and the fall of
 // mem_rst on edge 2 + GROUPS (GROUPS in scan mode), core_gate_force one
 // edge later; fab_rst_n falls on the first clk_fab edge and rises on the
@@ -251,7 +252,9 @@ module mdaq_rst_tb;
     for (int e = 1; e <= gmax + 1; e++) begin
       @(posedge clk_core);
       #1;
-      expect_bits($sformatf("core_gate_force after edge %0d of the core reset", e), gate_force, '1);
+      if (e >= 2) begin
+        expect_bits($sformatf("core_gate_force after edge %0d of the core reset", e), gate_force, '1);
+      end
       if (e == 1) begin
         if (tree_known) begin
           expect_bits("mem_rst after the first edge", mem_rst, ~was_out);
