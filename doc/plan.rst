@@ -917,19 +917,34 @@ Consequences below 8 lanes:
 13.1 First synthesis and the LANES decision
 -------------------------------------------
 
-This subsection is to be filled in from the first synthesis runs, each
-figure with its run.
+Counts of the synthesized netlists (gatesyn 0.19.0, ASAP7 LVT and SLVT at
+the slow corner, registers kept, clock gates inferred). The lane count is
+``build/lane/synth/1_synth.stat`` of ``make lane-synth`` (flow/lane/synth.tcl)
+on the lane RTL of commit 584d7ad: 20,761 cells, of which 6 macros and
+20,755 standard cells. The top count is ``build/top/1_synth.counts`` of
+``make top-synth`` (flow/top/synth.tcl, partitions as black boxes) on the
+RTL of commit fd39534: 22,739 logic cells (22,746 with buffers and ties).
+Only ``LANES`` = 8 was synthesized; the rows for 6 and 4 lanes multiply the
+lane count and keep the top's 8-lane count, so they are upper bounds (the
+top's per-lane pipeline and credit logic shrink with fewer lanes).
 
-=========  ==================  ==================  ==================  =======  ========
-``LANES``  cells per lane      cells of the top    total cells         macros   run
-=========  ==================  ==================  ==================  =======  ========
-8          not yet measured    not yet measured    not yet measured    48       none yet
-6          not yet measured    not yet measured    not yet measured    36       none yet
-4          not yet measured    not yet measured    not yet measured    24       none yet
-=========  ==================  ==================  ==================  =======  ========
+=========  ================  ================  =================  =======
+``LANES``  cells per lane    cells of the top  total cells        macros
+=========  ================  ================  =================  =======
+8          20,755            22,739            188,779            48
+6          20,755            22,739 or less    147,269 or less    36
+4          20,755            22,739 or less    105,759 or less    24
+=========  ================  ================  =================  =======
 
-The macro counts follow from six per lane. Decision on ``LANES``: not yet
-measured.
+Decision: ``LANES`` = 8. Its total, 188,779 cells, is nearest to 262,000
+(73,221 away; 6 lanes would be at least 114,731 away). The count is still
+off the estimate, so the planned size is corrected here, not padded: about
+21,000 standard cells and 6 macros per lane and about 23,000 cells of the
+top's own logic at synthesis, about 189,000 cells and 48 macros in all. Scan
+flops, the clock trees and hold repair add to these in layout: the routed
+lane of ``make lane`` held 28,142 instances without macros and fill (about
+2,540 of them hold delay cells).
+The consequences of fewer lanes listed above do not apply.
 
 14. Status
 ==========
