@@ -6,13 +6,28 @@
 #   make lane-place       global placement, scan stitch, repair, detailed
 #                         placement: build/lane/3_place.odb and .def
 #   make lane-cts         clock tree: build/lane/4_cts.odb and .def
-#   make lane-route       global and detailed routing: build/lane/5_route.odb
-#   make lane-final       final checks, netlist and GDS: build/lane/6_final.*
+#   make lane-route       global and detailed routing, extraction:
+#                         build/lane/5_route.odb and .spef
+#   make lane-eco         repair of what is left on the extracted parasitics,
+#                         incremental routing: build/lane/5_eco.odb
+#   make lane-eco-trial   the ECO stage on a copy of 5_route.odb with cells
+#                         sized down (flow/lane/eco_trial.tcl); fails unless
+#                         the stage finds violations and clears them
+#   make lane-final       final checks, netlist, GDS and SPEF:
+#                         build/lane/6_final.*
 #   make lane-views       LEF and timing views for the top: build/lane/views/
 #   make lane-image       PNG of the placed lane (openroad, offscreen)
 #   make lane-doc-image   the small copy for the documents:
 #                         doc/images/mdaq_lane_placed.png (under 300 KB)
 #   make lane-early       signoff --early on the placed DEF
+#   make lane-clock-slew  slew at every clock-network pin of the final layout
+#                         at SS, TT and FF, func and shift, against the SDC's
+#                         set_max_transition -clock_path; fails where a pin is
+#                         over (a prerequisite of make signoff-lane)
+#   make lane-scan-flush  flush of the eight scan chains in a gate-level
+#                         simulation of build/lane/6_final.v, and the checks
+#                         of the clock gates' test pins
+#                         (tests/unit/run_scan_lane.sh)
 #
 # Each stage keeps a SHA-256 stamp of the content of its inputs (scripts,
 # constraints, the previous stage's database, the kit) and of its command,
@@ -32,7 +47,8 @@ LANE_COMMON := flow/lane/config.tcl $(BUILD)/kit/kit.stamp
 LANE_PNR := env MDAQ_THREADS=$(LANE_PNR_THREADS) laypnr -exit
 
 .PHONY: lane lane-synth lane-floorplan lane-place lane-cts lane-route \
-	lane-final lane-views lane-image lane-doc-image lane-early
+	lane-eco lane-eco-trial lane-final lane-views lane-image lane-doc-image lane-early \
+	lane-clock-slew lane-scan-flush
 
 lane: lane-views lane-doc-image
 
@@ -56,7 +72,7 @@ lane-floorplan: lane-synth
 lane-place: lane-floorplan
 	$(LANE_STAGE) --name lane-place --stamp $(LANE_DIR)/stamps/3_place \
 	  --log $(LANE_DIR)/logs/3_place.log \
-	  --in $(LANE_DIR)/2_floorplan.odb flow/lane/place.tcl flow/lane/scan.tcl \
+	  --in $(LANE_DIR)/2_floorplan.odb flow/lane/place.tcl flow/lane/outline.tcl flow/lane/scan.tcl \
 	    flow/lane/report.tcl flow/lane/corners.tcl $(LANE_COMMON) constraints/mdaq_lane/func.sdc \
 	  --out $(LANE_DIR)/3_place.odb $(LANE_DIR)/3_place.def \
 	  -- $(LANE_PNR) flow/lane/place.tcl
@@ -74,15 +90,41 @@ lane-route: lane-cts
 	  --log $(LANE_DIR)/logs/5_route.log \
 	  --in $(LANE_DIR)/4_cts.odb flow/lane/route.tcl flow/lane/report.tcl flow/lane/corners.tcl \
 	    $(LANE_COMMON) constraints/mdaq_lane/func.sdc \
-	  --out $(LANE_DIR)/5_route.odb $(LANE_DIR)/5_route.def \
+	  --out $(LANE_DIR)/5_route.odb $(LANE_DIR)/5_route.def $(LANE_DIR)/5_route.spef \
 	  -- $(LANE_PNR) flow/lane/route.tcl
 
-lane-final: lane-route
+lane-eco: lane-route
+	$(LANE_STAGE) --name lane-eco --stamp $(LANE_DIR)/stamps/5_eco \
+	  --log $(LANE_DIR)/logs/5_eco.log \
+	  --in $(LANE_DIR)/5_route.odb $(LANE_DIR)/5_route.spef flow/lane/eco.tcl flow/lane/report.tcl \
+	    flow/lane/corners.tcl $(LANE_COMMON) constraints/mdaq_lane/func.sdc \
+	  --out $(LANE_DIR)/5_eco.odb $(LANE_DIR)/5_eco.def \
+	  -- $(LANE_PNR) flow/lane/eco.tcl
+
+# A trial of the ECO stage on a copy of the routed database in which
+# eco_trial.tcl sizes a few cells down, under build/lane/eco_trial/. It fails
+# unless the copy has violations before the ECO and none after it.
+LANE_ECO_TRIAL := $(LANE_DIR)/eco_trial
+lane-eco-trial: lane-route
+	mkdir -p $(LANE_ECO_TRIAL)
+	env MDAQ_THREADS=$(LANE_PNR_THREADS) LANE_ECO_TRIAL=$(LANE_ECO_TRIAL) \
+	  laypnr -exit flow/lane/eco_trial.tcl > $(LANE_ECO_TRIAL)/degrade.log 2>&1 \
+	  || { tail -20 $(LANE_ECO_TRIAL)/degrade.log; exit 1; }
+	grep '^eco_trial:' $(LANE_ECO_TRIAL)/degrade.log
+	env MDAQ_THREADS=$(LANE_PNR_THREADS) LANE_ECO_IN=$(LANE_ECO_TRIAL)/degraded.odb \
+	  LANE_ECO_SPEF=$(LANE_ECO_TRIAL)/degraded.spef LANE_ECO_OUT=$(LANE_ECO_TRIAL)/eco \
+	  LANE_ECO_REPORTS=$(LANE_ECO_TRIAL)/eco laypnr -exit flow/lane/eco.tcl \
+	  > $(LANE_ECO_TRIAL)/eco.log 2>&1 || { tail -20 $(LANE_ECO_TRIAL)/eco.log; exit 1; }
+	cat $(LANE_ECO_TRIAL)/eco.summary
+	python3 flow/lane/eco_judge.py $(LANE_ECO_TRIAL)/eco.summary
+
+lane-final: lane-eco
 	$(LANE_STAGE) --name lane-final --stamp $(LANE_DIR)/stamps/6_final \
 	  --log $(LANE_DIR)/logs/6_final.log \
-	  --in $(LANE_DIR)/5_route.odb flow/lane/final.tcl flow/lane/report.tcl flow/lane/corners.tcl flow/lane/scan.tcl \
+	  --in $(LANE_DIR)/5_eco.odb flow/lane/final.tcl flow/lane/report.tcl flow/lane/corners.tcl flow/lane/scan.tcl \
 	    $(LANE_COMMON) constraints/mdaq_lane/func.sdc \
 	  --out $(LANE_DIR)/6_final.odb $(LANE_DIR)/6_final.def $(LANE_DIR)/6_final.gds $(LANE_DIR)/6_final.v \
+	    $(LANE_DIR)/6_final.spef $(LANE_DIR)/reports/6_final.scan_gates \
 	  -- $(LANE_PNR) flow/lane/final.tcl
 
 lane-views: lane-final
@@ -113,3 +155,32 @@ lane-doc-image: lane-place
 lane-early: lane-place
 	signoff run signoff/mdaq_lane.toml --early $(LANE_DIR)/3_place.def \
 	  --out $(LANE_DIR)/signoff_early
+
+# Clock-path slew on the final layout (requirements: where the SDC sets
+# set_max_transition -clock_path, the project measures it at each corner and
+# mode, and make signoff fails where a pin is over). scripts/clock_slew.py
+# reads every clock-network pin at SS, TT and FF in func and shift, with the
+# parasitics that the final stage extracted (ASAP7 has one set of extraction
+# rules, so the one SPEF serves the three corners), and takes each pin's
+# limit from the SDC's set_max_transition -clock_path (60 ps on clk_core).
+# A pin that carries no clock in a mode has no SDC limit: in shift, 54 pins
+# of the macros' clock branches, whose gates scan_mode holds closed. Those
+# get LANE_CLOCK_SLEW_PS, the same 60 ps (the script cannot measure without
+# it). Exit 1 when a pin is over, 2 when it cannot measure.
+LANE_SLEW_DIR := $(LANE_DIR)/clock_slew
+LANE_CLOCK_SLEW_PS := 60
+lane-clock-slew: lane-final
+	mkdir -p $(LANE_SLEW_DIR)
+	set -o pipefail; python3 scripts/clock_slew.py --netlist $(LANE_DIR)/6_final.v --top mdaq_lane \
+	  --spef $(LANE_DIR)/6_final.spef \
+	  --lib '$(BUILD)/kit/lib/*_{corner}_*.lib' --lib $(BUILD)/kit/lib/fakeregfile_128x64.lib \
+	  --mode func=constraints/mdaq_lane/func.sdc --mode shift=constraints/mdaq_lane/shift.sdc \
+	  --corner SS --corner TT --corner FF --limit $(LANE_CLOCK_SLEW_PS) --worst 5 --logs $(LANE_SLEW_DIR) \
+	  | tee $(LANE_SLEW_DIR)/clock_slew.txt
+
+# make signoff (signoff-lane in the Makefile) fails when a clock pin is over.
+signoff-lane: lane-clock-slew
+
+# Scan flush of the final netlist and the clock gates' test pins.
+lane-scan-flush: lane-final
+	env SCAN_NO_BUILD=1 bash tests/unit/run_scan_lane.sh

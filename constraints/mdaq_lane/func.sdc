@@ -17,6 +17,14 @@ create_clock -name clk_core -period $period [get_ports clk_core]
 set_clock_uncertainty -setup 22.0 [get_clocks clk_core]
 set_clock_uncertainty -hold 8.0 [get_clocks clk_core]
 
+# Clock-path slew: at most 60 ps on every pin of the clock network (the
+# clock port, tree buffers, clock gates, register and macro clock pins), at
+# every corner. 60 ps is sign-off's bar for ASAP7 at the typical corner;
+# here it binds at the slow and fast corners too. The tree is built to 50 ps
+# at the slow corner (flow/lane/cts.tcl), and make lane-clock-slew measures
+# every clock pin of the final layout against this limit at SS, TT and FF.
+set_max_transition 60.0 -clock_path [get_clocks clk_core]
+
 # On-chip variation: 5% on every cell and net, early and late.
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

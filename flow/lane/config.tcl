@@ -42,7 +42,9 @@ set LANE_LEFS [concat [list $KIT_TECH_LEF] $KIT_CELL_LEF [list $KIT_MACRO_LEF]]
 #   floorplan (flow/lane/scan.tcl);
 # - every clock gate but the LVT ICGx2, which the RTL instantiates and
 #   synthesis infers (LANE_CLOCK_GATE);
-# - SLVT flops and clock gates: sequential cells stay LVT.
+# - SLVT flops and clock gates: sequential cells stay LVT, but for the clock
+#   gates whose enable comes straight from an input port, which
+#   flow/lane/cts.tcl makes SLVT for their shorter setup time.
 set LANE_DONT_USE {
   *x1p*_ASAP7* A*xp*_ASAP7* O*xp*_ASAP7* FILLERxp5_ASAP7* HAxp5_ASAP7*
   INVxp*_ASAP7* MAJIxp5_ASAP7* NAND*xp*_ASAP7* NOR*xp*_ASAP7*

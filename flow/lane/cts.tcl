@@ -10,7 +10,10 @@
 # gates and the macros' read and write gates are its branch points. Buffers
 # are LVT. Clock wires are estimated on M5, where the tree's upper levels
 # run, not by the platform's mean. The skew limit keeps the registers on
-# port paths near the mean arrival that the port budgets count from.
+# port paths near the mean arrival that the port budgets count from. The
+# tree aims at 50 ps of slew on the register clock pins, 10 ps under the
+# SDC's clock-path limit of 60 ps (set_max_transition -clock_path), which
+# make lane-clock-slew checks on the final layout at SS, TT and FF.
 
 source flow/lane/config.tcl
 source flow/lane/report.tcl
@@ -30,6 +33,63 @@ source $KIT_PLATFORM/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $LANE_DONT_USE
 set_routing_layers -signal ${LANE_MIN_LAYER}-${LANE_MAX_LAYER}
+
+# Clock gates whose enable comes straight from an input port: the land
+# registers' banks, enabled by the arriving beat's own valid (ret0_valid,
+# ret1_valid), which the SDC gives 75% of the period. Such a gate's clock
+# pin is reached about 90 ps before the mean arrival at the registers that
+# the port budgets count from (the gate's own delay, the buffer behind it,
+# and the 5% derates on the tree), so its enable has under 90 ps for the
+# input buffer, the wire and the gate's setup time. With the LVT gate the
+# build of 24 Dec 2026 in the 70.848 x 141.480 um outline missed there by
+# 3.1 ps after routing (ret0_valid to clockgate$_646/ENA), and repair found
+# no move. These gates become the SLVT ICGx2, whose setup time at SS is
+# about 10 ps shorter (34.8 against 44.5 ps at the smallest slews of the
+# Liberty tables); same pins, same footprint. This is done before the tree
+# is built, so that the tree balances to their delay.
+proc mdaq_lane_enable_port {net} {
+  for {set step 0} {$step < 20} {incr step} {
+    if {$net eq "NULL" || $net eq ""} {
+      return ""
+    }
+    foreach bt [$net getBTerms] {
+      if {[$bt getIoType] eq "INPUT"} {
+        return [$bt getName]
+      }
+    }
+    set driver ""
+    foreach it [$net getITerms] {
+      if {[$it isOutputSignal]} {
+        set driver [$it getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set next ""
+    foreach it [$driver getITerms] {
+      if {[$it isInputSignal]} {
+        set next [$it getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+set fast_gate [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+set fast_gates {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $LANE_CLOCK_GATE} {
+    continue
+  }
+  set port [mdaq_lane_enable_port [[$inst findITerm ENA] getNet]]
+  if {$port ne ""} {
+    $inst swapMaster $fast_gate
+    lappend fast_gates "[$inst getName] ($port)"
+  }
+}
+puts "cts: [llength $fast_gates] clock gates with an enable from a port made\
+  SLVT: [join $fast_gates {, }]"
 
 estimate_parasitics -placement
 clock_tree_synthesis \

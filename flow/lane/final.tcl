@@ -3,8 +3,11 @@
 #
 #   laypnr -exit flow/lane/final.tcl      (from the repository root)
 #
-# Reads build/lane/5_route.odb; writes build/lane/6_final.odb, .def, .v and
-# .gds, and build/lane/reports/6_final.*. Fillers carry no metal but the
+# Reads build/lane/5_eco.odb (the routed database after the ECO stage);
+# writes build/lane/6_final.odb, .def, .v, .gds and .spef (the extracted
+# parasitics, one file for every corner, as ASAP7 has one set of extraction
+# rules), and build/lane/reports/6_final.*, among them 6_final.scan_gates
+# (the test pins of the clock gates). Fillers carry no metal but the
 # supply rails, so they go in after routing; decap cells would meet the
 # signal wires on M1, so none are added. The macro has no GDS in the kit:
 # its cell stays empty in the GDS (write_gds -allow_empty).
@@ -21,7 +24,7 @@ foreach lef $LANE_LEFS {
   read_lef $lef
 }
 source flow/lane/corners.tcl
-read_db $out/5_route.odb
+read_db $out/5_eco.odb
 set ::MDAQ_SCAN_FREE 1
 set ::clock_tree_built 1
 read_sdc $LANE_SDC
@@ -40,8 +43,10 @@ if {$opens != 0} {
   error "final: check_wiring found $opens faults"
 }
 detailed_route -check_only -output_drc $out/reports/6_final.drc.rpt
-# The scan chains, through the buffers that repair put on them.
+# The scan chains, through the buffers that repair put on them, and the
+# test pin of every clock gate on scan_mode.
 mdaq_lane_scan::check $LANE_SCAN_CHAINS
+mdaq_lane_scan::check_gates $out/reports/6_final.scan_gates
 
 write_db $out/6_final.odb
 write_def $out/6_final.def
@@ -54,6 +59,7 @@ write_gds -tech $KIT_PLATFORM/KLayout/asap7.lyt \
 
 set_extraction_rules_file $KIT_PLATFORM/rcx_patterns.rules
 extract_parasitics -for_timing
+write_spef $out/6_final.spef
 mdaq_lane_report::summary $out/reports/6_final.summary final
 mdaq_lane_report::paths $out/reports/6_final.paths 10
 report_power -corner ss > $out/reports/6_final.power

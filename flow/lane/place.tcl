@@ -6,9 +6,11 @@
 #
 # Reads build/lane/2_floorplan.odb; writes build/lane/3_place.odb and .def,
 # build/lane/reports/3_place.* (timing summary, the ten worst paths,
-# check_placement).
+# check_placement, utilization). Fails when the utilization after placement
+# is above LANE_UTIL_PLACED_MAX (flow/lane/outline.tcl).
 
 source flow/lane/config.tcl
+source flow/lane/outline.tcl
 source flow/lane/scan.tcl
 source flow/lane/report.tcl
 
@@ -51,6 +53,8 @@ repair_design
 detailed_placement
 check_placement -report_file_name $out/reports/3_place.check
 mdaq_lane_scan::check $LANE_SCAN_CHAINS
+# The requirement's utilization, after placement: at most LANE_UTIL_PLACED_MAX.
+mdaq_lane_report::utilization $out/reports/3_place.util $LANE_UTIL_PLACED_MAX
 estimate_parasitics -placement
 
 mdaq_lane_report::summary $out/reports/3_place.summary place

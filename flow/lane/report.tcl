@@ -8,6 +8,10 @@
 #                                    the ports in SKIP are left out.
 #   mdaq_lane_report::summary FILE   worst and total negative slack (setup
 #                                    and hold), cell count and area.
+#   mdaq_lane_report::utilization FILE MAX
+#                                    utilization of the placed design (cells
+#                                    with taps, and macros, over the core);
+#                                    fails above MAX.
 
 namespace eval mdaq_lane_report {
   proc depth {path_end} {
@@ -68,5 +72,68 @@ namespace eval mdaq_lane_report {
     }
     puts $f "instances_without_macros $cells"
     close $f
+  }
+
+  # Utilization as the requirement counts it (and as
+  # scripts/floorplan_figures.py reads it from the DEF): the area of the
+  # standard cells, taps included, fill and decap cells (class CORE SPACER)
+  # left out, plus the area of the macros inside the core, over the core.
+  # The core is the box around the rows. Writes the figures to FILE and
+  # fails when the share is above MAX (a fraction, 0.63 for 63%).
+  proc utilization {file max} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set x0 {}
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {$x0 eq ""} {
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      } else {
+        set x0 [expr {min($x0, [$box xMin])}]
+        set y0 [expr {min($y0, [$box yMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]
+        set y1 [expr {max($y1, [$box yMax])}]
+      }
+    }
+    if {$x0 eq ""} {
+      error "mdaq_lane_report: the design has no rows, so the core is not known"
+    }
+    set core [expr {double($x1 - $x0) * ($y1 - $y0) / $dbu / $dbu}]
+    set cells 0.0
+    set macros 0.0
+    set count 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master getType] eq "CORE_SPACER"} {
+        continue
+      }
+      set box [$inst getBBox]
+      if {[$master isBlock]} {
+        set w [expr {min($x1, [$box xMax]) - max($x0, [$box xMin])}]
+        set h [expr {min($y1, [$box yMax]) - max($y0, [$box yMin])}]
+        if {$w > 0 && $h > 0} {
+          set macros [expr {$macros + double($w) * $h / $dbu / $dbu}]
+        }
+      } else {
+        set cells [expr {$cells + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        incr count
+      }
+    }
+    set util [expr {($cells + $macros) / $core}]
+    set f [open $file w]
+    puts $f "core_area_um2 [format %.1f $core]"
+    puts $f "cells_with_taps $count"
+    puts $f "cell_area_with_taps_um2 [format %.1f $cells]"
+    puts $f "macro_area_um2 [format %.1f $macros]"
+    puts $f "utilization_pct [format %.2f [expr {100.0 * $util}]]"
+    puts $f "limit_pct [format %.2f [expr {100.0 * $max}]]"
+    close $f
+    puts "utilization: [format %.2f [expr {100.0 * $util}]]% of a\
+      [format %.1f $core] um2 core (limit [format %.2f [expr {100.0 * $max}]]%)"
+    if {$util > $max} {
+      error "mdaq_lane_report: utilization [format %.2f [expr {100.0 * $util}]]%\
+        is above [format %.2f [expr {100.0 * $max}]]%: size flow/lane/outline.tcl anew"
+    }
+    return $util
   }
 }

@@ -3,8 +3,8 @@
 #
 #   laypnr -exit flow/lane/route.tcl      (from the repository root)
 #
-# Reads build/lane/4_cts.odb; writes build/lane/5_route.odb and .def and
-# build/lane/reports/5_route.*. Signals and clocks on M2 to M6 (the locked
+# Reads build/lane/4_cts.odb; writes build/lane/5_route.odb, .def and .spef
+# (the extracted parasitics) and build/lane/reports/5_route.*. Signals and clocks on M2 to M6 (the locked
 # top layer); clock nets from M4 up, as the platform does, where the wires
 # are wider apart and less resistive. Global-route capacity is cut by 25%
 # on every layer (the platform's figure) to leave room for the detailed
@@ -48,8 +48,10 @@ detailed_route -output_drc $out/reports/5_route.drc.rpt -verbose 1
 write_db $out/5_route.odb
 write_def $out/5_route.def
 
+# The parasitics of the routed wires, for the ECO stage (flow/lane/eco.tcl).
 set_extraction_rules_file $KIT_PLATFORM/rcx_patterns.rules
 extract_parasitics -for_timing
+write_spef $out/5_route.spef
 mdaq_lane_report::summary $out/reports/5_route.summary route
 mdaq_lane_report::paths $out/reports/5_route.paths 10
 puts "route: done"

@@ -7,6 +7,11 @@
 #                             scan_mode on SE, so scan_mode opens every gate.
 #   mdaq_lane_scan::stitch N  after a first global placement: N chains by
 #                             location, from scan_in[i] to scan_out[i].
+#   mdaq_lane_scan::check N   the chains, walked from each scan_in[i].
+#   mdaq_lane_scan::check_gates FILE
+#                             the test pin (SE) of every clock gate: each gate
+#                             whose clock reaches no macro must take scan_mode
+#                             through buffers only; writes the counts to FILE.
 #
 # Chains: the flops are split by x into N stripes of equal count, west to
 # east, chain i in stripe i. In a stripe the chain runs down the west half
@@ -337,5 +342,146 @@ namespace eval mdaq_lane_scan {
     }
     puts "mdaq_lane_scan: check passed, $total flops on $chains chains"
     return $total
+  }
+
+  # The driver of net, followed back through buffers, delay cells and
+  # inverters: {kind name inversions}, kind PORT (an input port), TIE (a
+  # TIEHI or TIELO cell: name is its master), NONE (no driver) or CELL (other
+  # logic: name is the instance and its master).
+  proc source_of {net} {
+    set inversions 0
+    for {set step 0} {$step < 100} {incr step} {
+      if {$net eq "NULL" || $net eq ""} {
+        return [list NONE "" $inversions]
+      }
+      foreach bt [$net getBTerms] {
+        if {[$bt getIoType] eq "INPUT"} {
+          return [list PORT [$bt getName] $inversions]
+        }
+      }
+      set driver ""
+      foreach it [$net getITerms] {
+        if {[$it isOutputSignal]} {
+          set driver $it
+        }
+      }
+      if {$driver eq ""} {
+        return [list NONE "" $inversions]
+      }
+      set inst [$driver getInst]
+      set mname [[$inst getMaster] getName]
+      if {[string match TIE* $mname]} {
+        return [list TIE $mname $inversions]
+      }
+      if {![regexp {^(BUF|HB|INV)} $mname]} {
+        return [list CELL "[$inst getName] ($mname)" $inversions]
+      }
+      if {[string match INV* $mname]} {
+        incr inversions
+      }
+      set next ""
+      foreach it [$inst getITerms] {
+        if {[$it isInputSignal]} {
+          set next [$it getNet]
+        }
+      }
+      set net $next
+    }
+    error "mdaq_lane_scan: a chain of over 100 buffers"
+  }
+
+  # 1 when the clock of net reaches a macro's pin, through clock buffers and
+  # inverters.
+  proc clock_reaches_macro {net} {
+    set todo [list $net]
+    set seen {}
+    while {[llength $todo] > 0} {
+      set n [lindex $todo 0]
+      set todo [lrange $todo 1 end]
+      if {$n eq "NULL" || $n eq "" || [dict exists $seen [$n getName]]} {
+        continue
+      }
+      dict set seen [$n getName] 1
+      foreach it [$n getITerms] {
+        if {[$it isOutputSignal]} {
+          continue
+        }
+        set inst [$it getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+          return 1
+        }
+        if {[regexp {^(BUF|HB|INV)} [$master getName]]} {
+          foreach o [$inst getITerms] {
+            if {[$o isOutputSignal]} {
+              lappend todo [$o getNet]
+            }
+          }
+        }
+      }
+    }
+    return 0
+  }
+
+  # Checks the test pin of every clock gate. A gate whose clock reaches no
+  # macro (a register-bank gate that synthesis inferred, or one of the RTL's
+  # root gates) must take scan_mode on SE, through buffers or an even number
+  # of inverters, so that scan_mode opens it. The macros' read and write
+  # gates keep the RTL's SE (tied low: scan_mode holds the macros' enables
+  # low instead); they are counted apart. The RTL's gates are the cells
+  # u_icg of its wrapper mdaq_icg; every other gate was inferred. Writes the
+  # counts to file and fails when a gate is not on scan_mode.
+  proc check_gates {file} {
+    set inferred 0
+    set rtl 0
+    set macro_gates {}
+    set bad {}
+    foreach inst [[block] getInsts] {
+      set mname [[$inst getMaster] getName]
+      if {![string match ICG* $mname]} {
+        continue
+      }
+      set name [$inst getName]
+      set se [$inst findITerm SE]
+      set gclk [$inst findITerm GCLK]
+      if {$se eq "NULL" || $se eq "" || $gclk eq "NULL" || $gclk eq ""} {
+        error "mdaq_lane_scan: clock gate $name ($mname) has no SE or GCLK pin"
+      }
+      lassign [source_of [$se getNet]] kind src inversions
+      if {[clock_reaches_macro [$gclk getNet]]} {
+        lappend macro_gates "$name: SE from $kind $src"
+        continue
+      }
+      if {$kind ne "PORT" || $src ne "scan_mode" || $inversions % 2 != 0} {
+        lappend bad "$name: SE from $kind $src ($inversions inverters)"
+        continue
+      }
+      if {[string match *u_icg $name]} {
+        incr rtl
+      } else {
+        incr inferred
+      }
+    }
+    set lines [list \
+      "inferred_gates_on_scan_mode $inferred" \
+      "rtl_gates_on_scan_mode $rtl" \
+      "macro_gates [llength $macro_gates]" \
+      "gates_not_on_scan_mode [llength $bad]"]
+    foreach m $macro_gates {
+      lappend lines "macro_gate $m"
+    }
+    foreach b $bad {
+      lappend lines "not_on_scan_mode $b"
+    }
+    set f [open $file w]
+    puts $f [join $lines \n]
+    close $f
+    puts "mdaq_lane_scan: SE on scan_mode at $inferred inferred and $rtl RTL clock\
+      gates; [llength $macro_gates] macro clock gates apart; [llength $bad] not on scan_mode"
+    if {[llength $bad] > 0} {
+      error "mdaq_lane_scan: [llength $bad] clock gates do not take scan_mode on SE:\
+        [join [lrange $bad 0 9] {; }]"
+    }
+    return $inferred
   }
 }

@@ -1,0 +1,314 @@
+# ECO stage of mdaq_lane, on the routed database: repairs the setup, hold,
+# slew and capacitance violations that remain after routing, legalizes only
+# the cells that the repair added or resized, and routes again only the nets
+# whose pins changed or moved.
+#
+#   laypnr -exit flow/lane/eco.tcl      (from the repository root)
+#
+# Reads build/lane/5_route.odb and the parasitics that the routing stage
+# extracted from its wires (build/lane/5_route.spef); writes
+# build/lane/5_eco.odb and .def and build/lane/reports/5_eco.*:
+#   5_eco.summary  the violations before and after, and the counts of cells
+#                  added, removed, resized and moved, and of nets routed again
+#   5_eco.changes  one line for each changed cell and each net routed again
+# Other files for a trial on a copy (mk/lane.mk, lane-eco-trial):
+# LANE_ECO_IN (database), LANE_ECO_SPEF, LANE_ECO_OUT (output path without
+# its suffix), LANE_ECO_REPORTS (report path without its suffix).
+#
+# A violation here is: setup slack under 0 at the slow corner; hold slack
+# under LANE_ECO_HOLD_MARGIN at the fast corner (the 5 ps that the clock-tree
+# and routing stages keep in hand, because a lane's hold reads a few ps worse
+# in the top's flat timing); a slew, capacitance or fanout limit broken
+# (Liberty's limits and the SDC's set_max_transition) at either corner. When
+# there is none the stage says so and writes the database unchanged.
+#
+# The repair uses both corners of flow/lane/corners.tcl (ss for setup and
+# limits, ff for hold), and each kind of repair runs only where its kind of
+# violation is found. It moves no cell of its own accord
+# (repair_timing -skip_cell_moves), so the clock tree stays. Before
+# legalization every placed cell that the repair left as it was is LOCKED,
+# so that detailed_placement moves only new and resized cells; those cells
+# are PLACED again after it. The touched nets lose their wires, the
+# incremental global route gives them new guides, and detailed_route routes
+# them and leaves the other wires in place. The result is extracted again
+# and timed; the stage fails if the router leaves a violation of its rules.
+
+source flow/lane/config.tcl
+source flow/lane/report.tcl
+
+set out $LANE_BUILD
+file mkdir $out/reports
+set_thread_count $LANE_THREADS
+
+proc eco_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set eco_in [eco_env LANE_ECO_IN $out/5_route.odb]
+set eco_spef [eco_env LANE_ECO_SPEF $out/5_route.spef]
+set eco_out [eco_env LANE_ECO_OUT $out/5_eco]
+set eco_rpt [eco_env LANE_ECO_REPORTS $out/reports/5_eco]
+set LANE_ECO_HOLD_MARGIN 5.0
+file mkdir [file dirname $eco_out] [file dirname $eco_rpt]
+
+foreach lef $LANE_LEFS {
+  read_lef $lef
+}
+source flow/lane/corners.tcl
+read_db $eco_in
+set ::MDAQ_SCAN_FREE 1
+set ::clock_tree_built 1
+read_sdc $LANE_SDC
+set_propagated_clock [all_clocks]
+source $KIT_PLATFORM/setRC.tcl
+set_extraction_rules_file $KIT_PLATFORM/rcx_patterns.rules
+set_dont_use $LANE_DONT_USE
+set_routing_layers -signal ${LANE_MIN_LAYER}-${LANE_MAX_LAYER} -clock M4-${LANE_MAX_LAYER}
+
+# ASAP7 has one set of extraction rules, so the one file serves both corners.
+read_spef -corner ss $eco_spef
+read_spef -corner ff $eco_spef
+
+# Figures of the design as timed now: {setup_ps hold_ps setup_ends hold_ends
+# slew cap fanout}.
+proc eco_figures {hold_margin} {
+  set setup [get_property [lindex [find_timing_paths -corner ss -path_delay max \
+    -group_path_count 1] 0] slack]
+  set hold [get_property [lindex [find_timing_paths -corner ff -path_delay min \
+    -group_path_count 1] 0] slack]
+  set setup_ends 0
+  foreach e [find_timing_paths -corner ss -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max 0.0] {
+    incr setup_ends
+  }
+  set hold_ends 0
+  foreach e [find_timing_paths -corner ff -path_delay min -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max $hold_margin] {
+    incr hold_ends
+  }
+  return [list $setup $hold $setup_ends $hold_ends \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [sta::max_fanout_violation_count]]
+}
+
+proc eco_figure_text {figures} {
+  lassign $figures setup hold setup_ends hold_ends slew cap fanout
+  return [format "setup_wns_ss_ps %.1f; hold_wns_ff_ps %.1f; setup_ends_under_0 %d;\
+    hold_ends_under_margin %d; slew_violations %d; cap_violations %d;\
+    fanout_violations %d" $setup $hold $setup_ends $hold_ends $slew $cap $fanout]
+}
+
+proc eco_needed {figures hold_margin} {
+  lassign $figures setup hold setup_ends hold_ends slew cap fanout
+  return [expr {$setup < 0.0 || $hold < $hold_margin || $slew > 0 || $cap > 0 || $fanout > 0}]
+}
+
+set block [ord::get_db_block]
+set before [eco_figures $LANE_ECO_HOLD_MARGIN]
+puts "eco: before: [eco_figure_text $before]"
+
+set summary [list "input $eco_in" "parasitics $eco_spef" \
+  "hold_margin_ps $LANE_ECO_HOLD_MARGIN" "before [eco_figure_text $before]"]
+set changes {}
+
+if {![eco_needed $before $LANE_ECO_HOLD_MARGIN]} {
+  puts "eco: nothing to fix: setup, hold, slew, capacitance and fanout all meet\
+    their limits; the database is written unchanged"
+  lappend summary "result nothing to fix; the database is written unchanged" \
+    "cells_added 0" "cells_removed 0" "cells_resized 0" "cells_moved 0" \
+    "nets_rerouted 0" "after [eco_figure_text $before]"
+} else {
+  # The design before the repair: each cell's master and place, and each
+  # net's pins.
+  set was_master [dict create]
+  set was_place [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set was_master $name [[$inst getMaster] getName]
+    dict set was_place $name [$inst getLocation]
+  }
+  proc net_pins {net} {
+    set pins {}
+    foreach it [$net getITerms] {
+      lappend pins "[[$it getInst] getName]/[[$it getMTerm] getName]"
+    }
+    foreach bt [$net getBTerms] {
+      lappend pins [$bt getName]
+    }
+    return [lsort $pins]
+  }
+  set was_pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    dict set was_pins [$net getName] [net_pins $net]
+  }
+
+  # Each repair runs only for its own kind of violation. Hold repair keeps
+  # nothing in hand at the ends that already meet the margin
+  # (-hold_missed_only): else it pads hundreds of ends that meet hold.
+  lassign $before setup hold setup_ends hold_ends slew cap fanout
+  global_route -start_incremental
+  if {$slew > 0 || $cap > 0 || $fanout > 0} {
+    repair_design
+    lappend summary "ran repair_design"
+  }
+  if {$setup < 0.0} {
+    repair_timing -setup -skip_cell_moves -setup_margin 0
+    lappend summary "ran repair_timing -setup"
+  }
+  if {$hold < $LANE_ECO_HOLD_MARGIN} {
+    repair_timing -hold -skip_cell_moves -hold_margin $LANE_ECO_HOLD_MARGIN \
+      -hold_missed_only
+    lappend summary "ran repair_timing -hold"
+  }
+
+  # Legalize the new and resized cells alone.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $was_master $name]} {
+      continue
+    }
+    if {[[$inst getMaster] getName] ne [dict get $was_master $name]} {
+      continue
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -report_file_name $eco_rpt.check
+
+  # What changed.
+  set added 0
+  set resized 0
+  set moved 0
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    set why ""
+    if {![dict exists $was_master $name]} {
+      incr added
+      set why "added $name $master"
+    } else {
+      if {$master ne [dict get $was_master $name]} {
+        incr resized
+        set why "resized $name [dict get $was_master $name] -> $master"
+      }
+      if {[$inst getLocation] ne [dict get $was_place $name]} {
+        incr moved
+        lassign [dict get $was_place $name] x0 y0
+        lassign [$inst getLocation] x1 y1
+        append why [expr {$why eq "" ? "" : "; "}] \
+          "moved $name by ([expr {$x1 - $x0}], [expr {$y1 - $y0}]) dbu"
+      }
+    }
+    if {$why ne ""} {
+      lappend changes $why
+      foreach it [$inst getITerms] {
+        set net [$it getNet]
+        if {$net ne "NULL" && $net ne "" && ![$net isSpecial]} {
+          dict set touched [$net getName] 1
+        }
+      }
+    }
+  }
+  set now [dict create]
+  foreach inst [$block getInsts] {
+    dict set now [$inst getName] 1
+  }
+  set removed 0
+  dict for {name master} $was_master {
+    if {![dict exists $now $name]} {
+      incr removed
+      lappend changes "removed $name $master"
+    }
+  }
+  # Nets that are new or whose pins changed (buffers put in or taken out).
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $was_pins $name] || [dict get $was_pins $name] ne [net_pins $net]} {
+      dict set touched $name 1
+    }
+  }
+
+  # Only the touched nets lose their wires and are routed again.
+  set rerouted 0
+  foreach name [lsort [dict keys $touched]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || $net eq ""} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL" && $wire ne ""} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+    lappend changes "rerouted $name"
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $eco_rpt.drc.rpt -verbose 1
+
+  lappend summary "cells_added $added" "cells_removed $removed" \
+    "cells_resized $resized" "cells_moved $moved" "nets_rerouted $rerouted"
+  puts "eco: $added cells added, $removed removed, $resized resized, $moved moved;\
+    $rerouted nets routed again"
+}
+
+# The router's check of the whole layout, whatever the ECO did, and every
+# signal wire free of opens.
+file delete -force $eco_rpt.drc_check.rpt
+detailed_route -check_only -output_drc $eco_rpt.drc_check.rpt
+set opens [check_wiring]
+if {$opens != 0} {
+  error "eco: check_wiring found $opens faults"
+}
+
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+write_db $eco_out.odb
+write_def $eco_out.def
+
+# The result, timed on parasitics extracted afresh from the wires.
+extract_parasitics -for_timing
+set after [eco_figures $LANE_ECO_HOLD_MARGIN]
+puts "eco: after: [eco_figure_text $after]"
+lappend summary "after_extracted [eco_figure_text $after]"
+set f [open $eco_rpt.summary w]
+puts $f [join $summary \n]
+close $f
+set f [open $eco_rpt.changes w]
+puts $f [join $changes \n]
+close $f
+mdaq_lane_report::summary $eco_rpt.timing eco
+mdaq_lane_report::paths $eco_rpt.paths 10
+
+# A report with text in it but no violation line is one that this stage
+# cannot read, and fails too.
+set violations 0
+if {[file exists $eco_rpt.drc_check.rpt]} {
+  set fh [open $eco_rpt.drc_check.rpt]
+  set text [read $fh]
+  close $fh
+  set violations [regexp -all -nocase -line {violation type} $text]
+  if {$violations == 0 && [string trim $text] ne ""} {
+    error "eco: cannot read the router's report $eco_rpt.drc_check.rpt"
+  }
+}
+if {$violations > 0} {
+  error "eco: the router left $violations violations of its rules\
+    (see $eco_rpt.drc_check.rpt)"
+}
+puts "eco: done"

@@ -1,0 +1,150 @@
+#!/usr/bin/env bash
+# Scan tests of the final lane (build/lane/6_final.v and .odb):
+#   1. the lane is built up to its final stage (make lane-final; a stage whose
+#      inputs have not changed is not run again), unless SCAN_NO_BUILD=1;
+#   2. cell models are written from the TT Liberty (LVT and SLVT) by gatesyn
+#      models; the clock gates and the macro take the models of tb/models/
+#      and tests/scan/;
+#   3. flush of the eight scan chains in poppy (tests/scan/mdaq_lane_scan_tb.sv):
+#      must pass on the final netlist;
+#   4. the same flush on a copy of the netlist in which the SI pin of one
+#      scan flop is tied low (one chain link broken): must fail;
+#   5. the test pin (SE) of every clock gate whose clock reaches no macro is
+#      on scan_mode (tests/scan/check_gates.tcl): must pass on the final
+#      database;
+#   6. the same check with one inferred gate's SE tied low: must fail.
+# Prints one line per check and 'N passed, N failed'; exits 1 if any check
+# fails or cannot run.
+#
+#   tests/unit/run_scan_lane.sh              from any folder
+#   OUT_DIR=DIR ...                          logs and models (default
+#                                            build/lane/scan)
+#   SCAN_SEED=N ...                          seed of the pattern (default 1)
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root" || exit 1
+out=${OUT_DIR:-build/lane/scan}
+seed=${SCAN_SEED:-1}
+netlist=build/lane/6_final.v
+odb=build/lane/6_final.odb
+threads=4
+
+passed=0
+failed=0
+pass() {
+  echo "PASS $1"
+  passed=$((passed + 1))
+}
+fail() {
+  echo "FAIL $1"
+  failed=$((failed + 1))
+}
+finish() {
+  echo "$passed passed, $failed failed"
+  [ "$failed" -eq 0 ]
+  exit $?
+}
+
+mkdir -p "$out" || exit 1
+
+# 1. The final lane.
+if [ "${SCAN_NO_BUILD:-0}" != "1" ]; then
+  if make --no-print-directory lane-final >"$out/build.log" 2>&1; then
+    pass "build of the final lane (make lane-final)"
+  else
+    fail "build of the final lane (make lane-final; log $out/build.log)"
+    finish
+  fi
+fi
+for f in "$netlist" "$odb" build/kit/kit.stamp; do
+  if [ ! -f "$f" ]; then
+    fail "missing input $f"
+    finish
+  fi
+done
+
+# 2. Cell models from the Liberty.
+libs=()
+for lib in build/kit/lib/*_LVT_TT_*.lib build/kit/lib/*_SLVT_TT_*.lib; do
+  libs+=(--lib "$lib")
+done
+if gatesyn models "${libs[@]}" -o "$out/cells.v" >"$out/models.log" 2>&1 && [ -s "$out/cells.v" ]; then
+  pass "cell models from the Liberty ($out/cells.v)"
+else
+  fail "cell models from the Liberty (log $out/models.log)"
+  finish
+fi
+models=("$out/cells.v" tb/models/asap7_cells.sv tb/models/fakeregfile_128x64.sv
+        tests/scan/mdaq_lane_scan_cells.sv tests/scan/mdaq_lane_scan_tap.sv)
+
+# Scan flops in a netlist: instances of the SDFH cells.
+count_flops() {
+  grep -cE '^\s*SDFH[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ ' "$1"
+}
+
+# flush NAME NETLIST EXPECT: EXPECT is pass or fail.
+flush() {
+  local name=$1 file=$2 expect=$3 log=$out/flush_$1.log rc flops
+  flops=$(count_flops "$file")
+  poppy sim --threads $threads --build-threads $threads --timescale 1ns/1ps \
+    "${models[@]}" "$file" tests/scan/mdaq_lane_scan_tb.sv --top mdaq_lane_scan_tb \
+    "+flops=$flops" "+seed=$seed" >"$log" 2>&1
+  rc=$?
+  local ran=fail
+  if [ "$rc" -eq 0 ] && grep -q '^SCAN FLUSH PASS$' "$log" && ! grep -q 'SCAN FLUSH FAIL' "$log"; then
+    ran=pass
+  elif grep -q 'SCAN FLUSH FAIL' "$log"; then
+    ran=fail
+  else
+    ran=error
+  fi
+  if [ "$ran" = "$expect" ]; then
+    pass "flush $name: $ran as expected ($flops scan flops, log $log)"
+  else
+    fail "flush $name: $ran, expected $expect (exit $rc, log $log)"
+    grep -m 8 -e '^ERROR' -e 'rror' "$log" | sed 's/^/    /'
+  fi
+  grep -e '^chain ' -e '^scan flush:' "$log" | sed 's/^/    /'
+}
+
+# 3. The final netlist.
+flush final "$netlist" pass
+
+# 4. A copy with one link broken: the SI pin of the 1000th scan flop of the
+#    netlist is tied low.
+broken=$out/6_final_broken_link.v
+awk '
+  /^[ \t]*SDFH[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ / { n++; inside = (n == 1000) }
+  inside && /\.SI\(/ { sub(/\.SI\([^)]*\)/, ".SI(1'"'"'b0)"); print "// broken link" > "/dev/stderr"; inside = 0 }
+  { print }
+' "$netlist" >"$broken" 2>"$out/broken_link.txt"
+if grep -q 'broken link' "$out/broken_link.txt" && ! cmp -s "$netlist" "$broken"; then
+  flush broken_link "$broken" fail
+else
+  fail "flush broken_link: the copy could not be made"
+fi
+
+# 5. and 6. The clock gates' test pins.
+gates() {
+  local name=$1 expect=$2 break=$3 log=$out/gates_$1.log rc
+  env SCAN_ODB="$odb" SCAN_GATES_REPORT="$out/gates_$name.txt" SCAN_BREAK_GATE="$break" \
+    MDAQ_THREADS=$threads laypnr -exit tests/scan/check_gates.tcl >"$log" 2>&1
+  rc=$?
+  local ran=error
+  if [ "$rc" -eq 0 ] && grep -q 'mdaq_lane_scan: SE on scan_mode' "$log"; then
+    ran=pass
+  elif grep -q 'do not take scan_mode on SE' "$log"; then
+    ran=fail
+  fi
+  if [ "$ran" = "$expect" ]; then
+    pass "clock-gate test pins $name: $ran as expected (log $log)"
+  else
+    fail "clock-gate test pins $name: $ran, expected $expect (exit $rc, log $log)"
+  fi
+  grep 'mdaq_lane_scan: SE on scan_mode' "$log" | sed 's/^/    /'
+}
+gates final pass 0
+gates broken_gate fail 1
+
+finish
