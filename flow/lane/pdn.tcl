@@ -8,7 +8,15 @@
 # The partition's share of the static drop is 0.4% of the supply (about
 # 2.5 mV at 0.63 V); with feed points on every M6 strap the longest path is
 # half an M5 pitch on the rails and half an M6 pitch on M5.
-# Pitches: M5 2.7 um (pairs of VDD and VSS), M6 5.4 um. The straps stay
+# Pitches: M5 2.7 um (pairs of VDD and VSS), M6 2.7 um. The M5 offset,
+# 1.464 um, puts a VSS/VDD pair at x = 9.56/9.76 um, just inside the first
+# row beside the west macro column (rows start at 9.36 um, after the halo),
+# and another at 60.86/61.06 um, just inside the last row before the east
+# column. With the offset of 0.6 um the nearest pair fell inside the halo,
+# where there are no rails, and a BUFx12f clock leaf buffer at the end of a
+# 2 um rail stub dropped 3.18 mV on VSS (0.454%; signoff ir, run
+# build/signoff/mdaq_lane of 24 Dec 2026). Halving the M6 pitch from 5.4 um
+# alone took it to 0.433%. The straps stay
 # inside the core, which stops 1.08 um short of the north and south edges,
 # so they never touch the signal pins there.
 
@@ -23,8 +31,8 @@ namespace eval mdaq_lane_pdn {
     define_pdn_grid -name lane -voltage_domains CORE -pins M6
     add_pdn_stripe -grid lane -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
     add_pdn_stripe -grid lane -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-    add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
-    add_pdn_stripe -grid lane -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.8
+    add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.464
+    add_pdn_stripe -grid lane -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.8
     add_pdn_connect -grid lane -layers {M1 M2}
     add_pdn_connect -grid lane -layers {M2 M5}
     add_pdn_connect -grid lane -layers {M5 M6}
