@@ -99,7 +99,7 @@ the memory crossbar's last arbiter registers neither.
 Memory is not reset with the core. The block drives two kinds of reset
 level to it:
 
-* ``rcrd_rst`` is 1 from the second rising edge of ``clk_core`` after
+* ``rcrd_rst`` is 1 from the third rising edge of ``clk_core`` after
   ``rst_core_n`` falls, until the core's reset has ended. While it is 1,
   memory must drop this core's outstanding requests, return beats and
   return credit counts within 16 cycles, and send no return beat.

@@ -310,7 +310,7 @@ credits for all of the request's rows. The DAQ allocates only rows that every
 lane has released, so a request's rows always hold credits when it leaves;
 the bench asserts this.
 
-Reset level: ``rcrd_rst`` is 1 from the second rising edge of ``clk_core``
+Reset level: ``rcrd_rst`` is 1 from the third rising edge of ``clk_core``
 after ``rst_core_n`` falls until the core domain's reset has ended
 (section 10). On ``rcrd_rst`` = 1 memory drops this core's outstanding
 requests, return beats and credit counts within 16 cycles, and sends no

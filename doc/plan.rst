@@ -517,7 +517,7 @@ bound                         what the length covers
 2 ``clk_core`` cycles         gates forced open from the next edge; the flops behind them
                               reset at the edge after
 2 + 4 + 2 = 8 cycles          every flop of the farthest lane reset
-2 + 4 + 16 = 22 cycles        memory ports: ``rcrd_rst`` from the second edge, the farthest
+2 + 4 + 16 = 22 cycles        memory ports: ``rcrd_rst`` from the third edge, the farthest
                               ``drn_rst`` after the pipeline, then memory's 16 cycles
 4 ``clk_fab`` cycles = 10 ns  crossing: the fabric side sees the core reset through its
                               synchronizer (at most 3 ``clk_fab`` cycles) and drops its

@@ -23,10 +23,11 @@
 //
 // Reset (doc/interface.rst, section 6). The memory-reset level here is
 // mem_rst | gate_force, both registers of mdaq_rst: gate_force (its
-// core_gate_force) rises on the first clk_core edge after rst_core_n falls
-// and falls one edge after the core domain leaves reset; mem_rst lies within
-// it. rcrd_rst is that level registered once, so it is 1 from the second
-// edge after rst_core_n falls, and falls two edges after the release. While
+// core_gate_force) and mem_rst both rise on the second clk_core edge after
+// rst_core_n falls; gate_force falls one edge after the core domain leaves
+// reset, and mem_rst lies within it. rcrd_rst is that level registered once,
+// so it is 1 from the third edge after rst_core_n falls, and falls two edges
+// after the release. While
 // the level is 1, B, G and the outputs are held at 0. In the first cycle in
 // which rcrd_rst is 0, rcrd_cnt0 and rcrd_cnt1 are 128: every lane's count
 // is then 0, so T - G = 128.
