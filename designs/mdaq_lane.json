@@ -17,11 +17,13 @@
   "reset": {"port": "rst_core_n", "active": "low", "sync": true},
   "bench": {
     "top": "mdaq_lane_tb",
-    "files": ["tb/mdaq_lane_tb.sv"],
+    "files": ["tb/mdaq_ref_pkg.sv", "tb/mdaq_tb_lane_issue.sv", "tb/mdaq_tb_mem.sv", "tb/mdaq_tb_exe.sv",
+              "tb/mdaq_lane_tb.sv"],
+    "timescale": "1ns/1ps",
     "inc": [],
     "data": [],
     "seconds": 20,
-    "plusargs": ["+test=workload", "+test=idle", "+test=partial"]
+    "plusargs": ["+test=workload", "+test=idle", "+test=partial", "+test=random +seed=1"]
   },
   "spec": "doc/plan.rst",
   "model": "tb/mdaq_ref_pkg.sv",

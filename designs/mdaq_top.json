@@ -33,7 +33,9 @@
   "more_resets": [{"port": "rst_fab_n", "active": "low", "sync": false}],
   "bench": {
     "top": "mdaq_tb",
-    "files": ["tb/mdaq_tb.sv"],
+    "files": ["tb/mdaq_ref_pkg.sv", "tb/mdaq_tb_cmd.sv", "tb/mdaq_tb_mem.sv", "tb/mdaq_tb_exe.sv", "tb/mdaq_tb_ahb.sv",
+              "tb/mdaq_tb.sv"],
+    "timescale": "1ns/1ps",
     "inc": [],
     "data": [],
     "seconds": 40,

@@ -1,0 +1,131 @@
+#!/usr/bin/env bash
+# Builds a bench once with Verilator and runs its runs, as listed in
+# designs/mdaq_lane.json or designs/mdaq_top.json ("bench" key).
+#
+#   tests/run_bench.sh [lane|top] [run ...]
+#
+# With no level, both levels run (lane first). A run is selected by its name,
+# the plusargs with '+' dropped and ' ' turned into ',' (as signoff names
+# them: test=random,seed=2), or by a part of that name; with none, every run
+# of the level goes.
+#
+# The bench is built with --x-assign unique --x-initial unique, and every run
+# gets +verilator+rand+reset+2 +verilator+seed+S (S = 1 + the run's index in
+# the list): the design starts from random two-state values, clock-gate
+# latches and synchronizers included, and the first reset of each run must
+# bring it to its reset state.
+#
+# Prints one line per run and a closing 'N passed, N failed' line; exits 1
+# if a run failed, if the build failed, or if no run was selected.
+# Build folder: build/bench/LEVEL (never committed).
+#
+# For trials on a changed copy of the RTL: BENCH_RTL=DIR takes the design's
+# files from DIR in place of rtl/, and BENCH_OUT=DIR builds in DIR/LEVEL.
+set -u
+cd "$(dirname "$0")/.."
+root=$(pwd)
+
+levels=()
+case "${1:-}" in
+  lane|top) levels=("$1"); shift ;;
+  "") levels=(lane top) ;;
+  *) echo "usage: tests/run_bench.sh [lane|top] [run ...]" >&2; exit 2 ;;
+esac
+want=("$@")
+
+threads=${BENCH_THREADS:-4}
+period=0.7407
+passed=0
+failed=0
+
+for level in "${levels[@]}"; do
+  json="designs/mdaq_${level}.json"
+  out="${BENCH_OUT:-build/bench}/${level}"
+  mkdir -p "$out"
+  # Source files, bench top and runs from the design file.
+  if ! python3 - "$json" > "$out/files.txt" <<'EOF'
+import json, sys
+d = json.load(open(sys.argv[1]))
+b = d["bench"]
+print(b["top"])
+print(" ".join(d["files"]))
+print(" ".join(b["files"]))
+for p in b["plusargs"]:
+    print(p)
+EOF
+  then
+    echo "FAIL ${level}: cannot read ${json}"
+    failed=$((failed + 1))
+    continue
+  fi
+  top=$(sed -n 1p "$out/files.txt")
+  rtl=$(sed -n 2p "$out/files.txt")
+  if [ -n "${BENCH_RTL:-}" ]; then
+    rtl=$(echo "$rtl" | sed "s#rtl/#${BENCH_RTL}/#g")
+  fi
+  bench=$(sed -n 3p "$out/files.txt")
+  mapfile -t runs < <(sed -n '4,$p' "$out/files.txt")
+
+  # The kit's cells and macro are not in the repository's file lists:
+  # signoff brings the kit's models; this script uses the project's own
+  # simulation models in tb/models.
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  if ! verilator --binary --timing -j "$threads" --timescale 1ns/1ps \
+      -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+      --x-assign unique --x-initial unique \
+      --top-module "$top" -Mdir "$out/obj" -o sim \
+      tb/models/asap7_cells.sv tb/models/fakeregfile_128x64.sv $rtl $bench \
+      > "$out/build.log" 2>&1; then
+    echo "FAIL ${level}: build, see ${out}/build.log"
+    grep -m 20 -E '%Error' "$out/build.log"
+    failed=$((failed + 1))
+    continue
+  fi
+  bsec=$(echo "$(date +%s.%N) - $start" | bc)
+  printf 'BUILD %s: %s in %.1f s\n' "$level" "$top" "$bsec"
+
+  total=0
+  idx=0
+  nsel=0
+  for args in "${runs[@]}"; do
+    idx=$((idx + 1))
+    name=$(echo "$args" | sed -e 's/+//g' -e 's/ /,/g')
+    if [ ${#want[@]} -gt 0 ]; then
+      hit=0
+      for w in "${want[@]}"; do
+        case "$name" in *"$w"*) hit=1 ;; esac
+      done
+      [ $hit -eq 1 ] || continue
+    fi
+    nsel=$((nsel + 1))
+    log="$out/$(echo "$name" | tr '=,' '__').log"
+    t0=$(date +%s.%N)
+    # shellcheck disable=SC2086
+    timeout 600 "$out/obj/sim" $args +verilator+rand+reset+2 +verilator+seed+$idx \
+      +period_ns=$period > "$log" 2>&1
+    rc=$?
+    sec=$(echo "$(date +%s.%N) - $t0" | bc)
+    total=$(echo "$total + $sec" | bc)
+    last=$(grep -v '^\s*$' "$log" | grep -v '^- ' | tail -n 1)
+    cycles=$(grep -o 'SUMMARY: .*: [0-9]* clk_core cycles' "$log" | grep -o '[0-9]* clk_core' | cut -d' ' -f1)
+    figs=$(grep '^FIGURE' "$log" | cut -d' ' -f2,3 | tr '\n' ' ')
+    if [ $rc -eq 0 ] && [ "$last" = "BENCH PASS" ] \
+        && ! grep -q -E 'BENCH FAIL|%Error|Assertion failed|%Fatal' "$log"; then
+      printf 'PASS %-24s %6.1f s %8s cycles  %s\n' "$name" "$sec" "${cycles:-?}" "$figs"
+      passed=$((passed + 1))
+    else
+      printf 'FAIL %-24s %6.1f s %8s cycles  exit %d, see %s\n' "$name" "$sec" "${cycles:-?}" "$rc" "$log"
+      grep -m 5 -E 'BENCH FAIL|%Error|Assertion failed|%Fatal' "$log" | sed 's/^/     /'
+      failed=$((failed + 1))
+    fi
+  done
+  if [ $nsel -eq 0 ]; then
+    echo "FAIL ${level}: no run selected"
+    failed=$((failed + 1))
+  fi
+  printf 'TOTAL %s: %.1f s of run time\n' "$level" "$total"
+done
+
+echo "${passed} passed, ${failed} failed"
+[ $failed -eq 0 ] && [ $passed -gt 0 ]
