@@ -23,7 +23,7 @@
     "inc": [],
     "data": [],
     "seconds": 20,
-    "plusargs": ["+test=workload", "+test=idle", "+test=partial", "+test=random +seed=1"]
+    "plusargs": ["+test=workload", "+test=idle", "+test=partial", "+test=random +seed=1", "+test=directed"]
   },
   "spec": "doc/plan.rst",
   "model": "tb/mdaq_ref_pkg.sv",

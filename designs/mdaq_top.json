@@ -41,7 +41,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=idle", "+test=partial", "+test=vload256", "+test=hazard",
                  "+test=random +seed=1", "+test=random +seed=2", "+test=reset_core", "+test=reset_fab",
-                 "+test=reset_both", "+test=ahb"]
+                 "+test=reset_both", "+test=ahb", "+test=credit"]
   },
   "spec": "doc/plan.rst",
   "model": "tb/mdaq_ref_pkg.sv",

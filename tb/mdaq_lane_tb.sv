@@ -11,6 +11,9 @@
 //   random     random operations of every width, offset and length, null
 //              operations, back-pressure on every port, a stray return beat,
 //              and a reset in mid-traffic, on lanes 0, 7 and 3 in turn.
+//   directed   the aligner's start from its second row register, the rate
+//              of each stream, the complete flag of every SDQ row (lane 7)
+//              and the completion of a store at its last row.
 //
 // The bench acts as the top (mdaq_tb_lane_issue: alc_ descriptors, alc_perm,
 // credit pools from rel_, return credits) and as memory and execution
@@ -641,6 +644,155 @@ module mdaq_lane_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Directed run (bench checks block).
+  // ---------------------------------------------------------------------
+
+  // D1: a load whose first row waits in the aligner's second row register
+  // (hi) because execution holds the load before it: the load before it
+  // has three rows of one beat each, so that with execution stalled two
+  // beats wait at the port, its third row waits in lo and the next load's
+  // first row in hi. For each stream, each load of 1 to 16 bytes in the
+  // lane, once with sew = eew and once with a random sew, every element is
+  // checked (section 7).
+  task automatic d_hi_start();
+    u_mem.lat_min = 0;
+    u_mem.lat_max = 3;
+    for (int s = 0; s < 2; s++) begin
+      for (int n = 1; n <= 32; n++) begin
+        int eew;
+        int nb;
+        int sew;
+        nb = (n - 1) % 16 + 1;
+        eew = (nb % 8 == 0) ? 3 : (nb % 4 == 0) ? 2 : (nb % 2 == 0) ? 1 : 0;
+        sew = (n <= 16) ? eew : rnd_range(eew, 3);
+        u_exe.stall_exl[s] = 1'b1;
+        u_iss.push(mk_load(s, 3, 3, rnd_pct(50), 6, next_addr), 0);
+        next_addr += 64'h100;
+        // nb bytes in the lane: nb >> eew elements of eew.
+        u_iss.push(mk_load(s, eew, sew, rnd_pct(50), nb >> eew, next_addr), 0);
+        next_addr += 64'h100;
+        wait_core(40);
+        u_exe.stall_exl[s] = 1'b0;
+        wait_quiet(2000);
+      end
+    end
+  endtask
+
+  // D2: rate of one stream (requirement 1): a 256-element 64-bit load,
+  // aligned and at byte offset 8, with memory sending its rows back to back:
+  // the lane's 16 beats leave in 16 consecutive cycles. Then both streams at
+  // once.
+  task automatic d_rate();
+    u_mem.b2b = 1'b1;
+    for (int v = 0; v < 5; v++) begin
+      int s;
+      int off;
+      s = v % 2;
+      off = (v / 2 == 1) ? 8 : 0;
+      u_exe.clear_times();
+      if (v == 4) begin
+        u_iss.push(mk_load(0, 3, 3, 1'b0, 256, next_addr + 64'd8), 0);
+        u_iss.push(mk_load(1, 3, 3, 1'b0, 256, next_addr + 64'h1000 + 64'd8), 0);
+      end else begin
+        u_iss.push(mk_load(s, 3, 3, 1'b0, 256, next_addr + 64'(off)), 0);
+      end
+      next_addr += 64'h2000;
+      wait_quiet(3000);
+      for (int t = 0; t < 2; t++) begin
+        longint c;
+        if (v < 4 && t != s) begin
+          continue;
+        end
+        c = u_exe.exl_last_t[0][t] - u_exe.exl_first[0][t] + 1;
+        if (u_exe.exl_first[0][t] < 0 || c != 16) begin
+          fail($sformatf("directed D2.%0d: stream %0d gave its 16 beats over %0d cycles, expected 16", v, t, c));
+        end
+      end
+    end
+    u_mem.b2b = 1'b0;
+  endtask
+
+  // D3: the complete flag of every SDQ row (section 8). On lane 7, stores of
+  // 240 elements of 8 bits (16 bytes in lane 7) use one row of a two-row
+  // run, so the row after
+  // each used row is never sent. Each pass of 64 such stores covers the 128
+  // rows once; the next pass reuses them with store beats 12 cycles apart,
+  // so the drain head reaches each row before its beat: a row must not leave
+  // before it is written. Even rows first, then, after one three-row run,
+  // odd rows.
+  task automatic d_sdq_rows();
+    lane_reset(7);
+    u_mem.lat_min = 0;
+    u_mem.lat_max = 3;
+    // Every element written, so every row has bytes to compare.
+    rm.mask_pct = 0;
+    for (int ph = 0; ph < 2; ph++) begin
+      if (ph == 1) begin
+        u_iss.push(mk_store(0, 225, next_addr + 64'd1), 0);
+        next_addr += 64'h1000;
+        wait_quiet(4000);
+      end
+      for (int pass = 0; pass < 2; pass++) begin
+        u_exe.exs_gap = (pass == 1) ? 12 : 0;
+        // The first beat of the pass comes late as well.
+        u_exe.gap_left[0] = (pass == 1) ? 40 : 0;
+        for (int j = 0; j < 64; j++) begin
+          u_iss.push(mk_store(0, 240, next_addr), 0);
+          next_addr += 64'h400;
+        end
+        wait_quiet(8000);
+      end
+    end
+    u_exe.exs_gap = 0;
+    rm.mask_pct = 10;
+  endtask
+
+  // D4: a store completes when its last row is sent (section 12): with the
+  // next store's beats held back, rel_desc_sdq counts the first store within
+  // 16 cycles of its row on drn_.
+  task automatic d_st_done();
+    for (int v = 0; v < 4; v++) begin
+      longint d0;
+      longint r0;
+      int n;
+      wait_quiet(4000);
+      d0 = u_mem.drn_rows;
+      r0 = u_iss.rel_desc[2];
+      u_exe.exs_allow[0] = 1;
+      // Two elements of 64 bits in this lane (one row), then four of the
+      // next store.
+      u_iss.push(mk_store(3, int'(cfg_lane) * NEL + 2, next_addr), 0);
+      u_iss.push(mk_store(v % 4, int'(cfg_lane) * NEL + 4, next_addr + 64'h1000), 0);
+      next_addr += 64'h2000;
+      n = 0;
+      while (u_mem.drn_rows == d0 && n < 400) begin
+        @(posedge clk_core);
+        n++;
+      end
+      wait_core(16);
+      if (u_mem.drn_rows == d0 || u_iss.rel_desc[2] != r0 + 1) begin
+        fail($sformatf("directed D4.%0d: %0d rows drained, %0d stores completed; expected the first store complete 16 cycles after its row",
+                       v, u_mem.drn_rows - d0, u_iss.rel_desc[2] - r0));
+      end
+      u_exe.exs_allow[0] = -1;
+    end
+    wait_quiet(4000);
+  endtask
+
+  task automatic run_directed();
+    d_hi_start();
+    d_rate();
+    d_st_done();
+    d_sdq_rows();
+    d_st_done();
+    final_checks();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // End of the directed run (bench checks block).
+  // ---------------------------------------------------------------------
+
+  // ---------------------------------------------------------------------
   // Main.
   // ---------------------------------------------------------------------
   initial begin
@@ -662,6 +814,7 @@ module mdaq_lane_tb;
       "idle": run_idle();
       "partial": run_partial();
       "random": run_random();
+      "directed": run_directed();
       default: fail($sformatf("no run named %s", test));
     endcase
     finish_run();

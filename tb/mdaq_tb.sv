@@ -13,15 +13,23 @@
 //              FIGURE vload256_cycles.
 //   hazard     store-to-load, store-to-store (across lanes) and load-to-store
 //              overlaps, the one-cycle visibility, the top of the address
-//              space, every malformed code.
+//              space, every malformed code; every entry of the range table
+//              as a store entry and as a load entry (H8).
 //   random     random operations, back-pressure on every port, full
 //              descriptor credits, rows and range table, minimum latency.
 //   reset_core, reset_fab, reset_both
 //              each reset alone and both together in mid-traffic, at the
 //              minimum lengths of section 10, in each cycle of a register
 //              transfer between the clocks, with an access in the first
-//              cycle after each reset; traffic checked to the last element.
+//              cycle after each reset; traffic checked to the last element;
+//              for the core resets, dropped return beats at each of the
+//              edges around the reset's fall, and every counter read as 0
+//              right after it.
 //   ahb        every register and every response of section 9.
+//   credit     each queue filled to its 128 rows while one lane keeps every
+//              row, for every lane and both load streams, across the
+//              128-row and 256-count wraps: all fitting operations issue,
+//              the next waits, and the return credits are exact.
 //
 // Every run starts with a reset at the minimum lengths, from whatever state
 // the simulator gives (tests/run_bench.sh starts Verilator from random
@@ -970,6 +978,8 @@ module mdaq_tb;
     if (rm.rows_empty_mask == 0) begin
       fail("hazard H7: no row with an empty byte mask was drained");
     end
+    // H8: every entry of the range table (bench checks block).
+    run_table();
     final_checks();
     report_o1(1'b0);
     $display("FIGURE one_cycle_visibility_pairs %0d", rm.vis_pairs);
@@ -1292,6 +1302,15 @@ module mdaq_tb;
       access_after_core_reset();
     end
 
+    // Dropped return beats around the fall of rst_core_n (bench checks
+    // block).
+    if (which != 2) begin
+      for (int e = 0; e < 4; e++) begin
+        drop_reset(e);
+      end
+      drop_count();
+    end
+
     push_traffic(60, win + 64'h100_0000);
     final_checks();
   endtask
@@ -1472,6 +1491,325 @@ module mdaq_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Bench checks block, start: range-table entries (H8), credit pools (the
+  // credit run), dropped return beats around a core reset.
+  // ---------------------------------------------------------------------
+
+  // Number of load (0) or store (1) requests that memory has taken.
+  function automatic longint n_req_of(input bit st);
+    return st ? u_mem.n_st_req : u_mem.n_ld_req;
+  endfunction
+
+  // Waits until `want` requests of the kind have been taken since `base`
+  // (at most `limit` cycles), then `settle` cycles more, and checks that
+  // exactly `want` were taken.
+  task automatic expect_reqs(input bit st, input longint base, input longint want, input int limit,
+                             input int settle, input string what);
+    int n;
+    n = 0;
+    while (n_req_of(st) - base < want && n < limit) begin
+      @(posedge clk_core);
+      n++;
+    end
+    wait_core(settle);
+    if (n_req_of(st) - base != want) begin
+      fail($sformatf("%s: %0d %s requests taken, expected %0d", what, n_req_of(st) - base,
+                     st ? "store" : "load", want));
+    end
+  endtask
+
+  // H8, one round on the range table (interface.rst section 4). The table
+  // is filled, from empty, with `nfill` one-row operations in 32-byte steps:
+  // stores S_k at ws + 32k, loads L_k at wl + 32k (stream 0), stores first
+  // (layout 0) or loads first (layout 1), so that operation number j takes
+  // entry j. Memory keeps back every beat of the loads (gate) and lane 0
+  // gets no drain credit, so none of them completes. Then:
+  //   - with 31 entries filled, a null load over every range and a legal
+  //     load over every load range pass without a hold;
+  //   - stores S_0..S_{p_from-1} and loads L_0..L_{q_from-1} are let go;
+  //   - P chain: a load probe over S_k alone, for each remaining store in
+  //     order, is held until S_k has drained; lane 0 gets one drain credit at
+  //     a time and the probes taken are counted after each;
+  //   - Q chain: a store probe over L_k alone, for each remaining load in
+  //     order, is held until L_k's rows are read out; memory sends one
+  //     load's beats at a time.
+  // A probe that leaves early also trips memory's ordering checks.
+  task automatic table_round(input int layout, input int nfill, input int p_from, input int q_from,
+                             input longint unsigned w);
+    longint unsigned ws;
+    longint unsigned wl;
+    int ns;
+    int nl;
+    int g0;
+    longint b;
+    bit [31:0] h0;
+    string tag;
+    ws = w;
+    wl = w + 64'd1024;
+    ns = (layout == 0) ? 16 : nfill - 16;
+    nl = nfill - ns;
+    tag = $sformatf("hazard H8 (layout %0d, %0d entries)", layout, nfill);
+    wait_quiet(4000);
+    // Lane 0 must hold no drain credit: the credits it holds are used up by
+    // one-row stores first.
+    u_mem.drn_hold[0] = 1'b1;
+    wait_core(3);
+    for (int j = 0; j < u_mem.dcred[0]; j++) begin
+      u_cmd.push(mk_store(3, 2, w + 64'h1000 + 64'(j * 16)), 0);
+    end
+    wait_quiet(4000);
+    if (u_mem.dcred[0] != 0) begin
+      fail($sformatf("%s: stimulus: lane 0 still holds %0d drain credits", tag, u_mem.dcred[0]));
+    end
+    g0 = u_mem.gate_seq;
+    u_mem.gate_open = g0;
+    u_mem.gate_left = nl;
+    for (int j = 0; j < nfill; j++) begin
+      bit st;
+      int k;
+      st = (layout == 0) ? (j < ns) : (j >= nl);
+      k = (layout == 0) ? (st ? j : j - ns) : (st ? j - nl : j);
+      u_cmd.push(st ? mk_store(3, 2, ws + 64'(k * 32)) : mk_load(0, 3, 3, 1'b0, 2, wl + 64'(k * 32)), 0);
+    end
+    wait_core(80);
+    if (nfill == 32) begin
+      expect_status(4'b0101, 4'b0111, $sformatf("%s: table full", tag));
+    end else begin
+      expect_status(4'b0001, 4'b0111, $sformatf("%s: busy", tag));
+      // Operations that must not wait: a null load (code 3) over every
+      // range, and a legal load over the load ranges only (loads do not hold
+      // loads).
+      read_hold(h0);
+      b = u_mem.n_ld_req;
+      begin
+        cmd_t c;
+        c = mk_load(1, 3, 3, 1'b0, 256, ws);
+        c.resv = 64'h1;
+        u_cmd.push(c, 0);
+      end
+      u_cmd.push(mk_load(1, 3, 3, 1'b0, 128, wl), 0);
+      expect_reqs(1'b0, b, 1, 200, 20, $sformatf("%s: legal load over the load entries", tag));
+      expect_no_hold(h0, $sformatf("%s: null load and load over load entries", tag));
+    end
+    // Let the first stores and loads go.
+    if (p_from > 0) begin
+      u_mem.drn_give[0] = p_from;
+    end
+    u_mem.gate_open = g0 + q_from;
+    wait_core(150);
+    read_hold(h0);
+    // P chain.
+    b = u_mem.n_ld_req;
+    for (int k = p_from; k < ns; k++) begin
+      u_cmd.push(mk_load(1, 3, 3, 1'b0, 1, ws + 64'(k * 32 + 8)), 0);
+    end
+    for (int k = p_from; k < ns; k++) begin
+      int e;
+      e = (layout == 0) ? k : nl + k;
+      expect_reqs(1'b0, b, k - p_from, 200, 40, $sformatf("%s: load probe over the store in entry %0d", tag, e));
+      u_mem.drn_give[0] = 1;
+    end
+    expect_reqs(1'b0, b, ns - p_from, 200, 10, $sformatf("%s: P chain end", tag));
+    // Q chain: drain credits free again, loads let go one at a time.
+    u_mem.drn_hold[0] = 1'b0;
+    b = u_mem.n_st_req;
+    for (int k = q_from; k < nl; k++) begin
+      u_cmd.push(mk_store(3, 1, wl + 64'(k * 32 + 8)), 0);
+    end
+    for (int k = q_from; k < nl; k++) begin
+      int e;
+      e = (layout == 0) ? ns + k : k;
+      expect_reqs(1'b1, b, k - q_from, 200, 40, $sformatf("%s: store probe over the load in entry %0d", tag, e));
+      u_mem.gate_open = g0 + k + 1;
+    end
+    expect_reqs(1'b1, b, nl - q_from, 300, 10, $sformatf("%s: Q chain end", tag));
+    u_mem.gate_open = u_mem.gate_seq;
+    wait_quiet(4000);
+    if (ns + nl - p_from - q_from > 0) begin
+      expect_hold_growth(h0, 20 * (ns + nl - p_from - q_from), tag);
+    end
+  endtask
+
+  // H8: every entry index of the range table, as a store entry and as a
+  // load entry, against the matching probe. Rounds of 31 entries cover
+  // entries 0 to 30 (the probes take entry 31); rounds of 32 entries cover
+  // entry 31 as a load (after the 16 stores and 15 loads before it are let
+  // go) and as a store.
+  task automatic run_table();
+    table_round(0, 31, 0, 0, 64'h0000_5700_0000);
+    table_round(1, 31, 0, 0, 64'h0000_5710_0000);
+    table_round(0, 32, 16, 15, 64'h0000_5720_0000);
+    table_round(1, 32, 15, 16, 64'h0000_5730_0000);
+  endtask
+
+  // The credit run (interface.rst sections 2, 4 and 6). In each pass one
+  // lane of each queue keeps every row: memory keeps back the beats of lane
+  // x0 on stream 0 and of lane x1 on stream 1, and gives lane z no drain
+  // credit. Eight operations of 16 rows on each queue fill its 128 rows
+  // exactly; all 24 must issue, the ninth ones must wait (queue p mod 3
+  // first, the others behind it in order), and the return credits must stay
+  // at 128 plus the rows that lanes
+  // x0 and x1 had released before the pass. Each pass ends with the holds
+  // lifted and every row credited again. The ninth operations take 5, 11
+  // and 16 rows, so the allocation pointers move by 133, 139 and 144 rows a
+  // pass and cross the 128-row and 256-count wraps at varied values.
+  task automatic credit_pass(input int p, input int x0, input int x1, input int z, input longint unsigned w);
+    longint a[3];
+    longint c0;
+    int q9;
+    int r9[3];
+    int dz;
+    string tag;
+    r9 = '{5, 11, 16};
+    q9 = p % 3;
+    tag = $sformatf("credit pass %0d (lanes %0d, %0d, %0d held)", p, x0, x1, z);
+    wait_quiet(6000);
+    for (int s = 0; s < 2; s++) begin
+      if (u_mem.cred_tot[s] != 128 + u_mem.alloc_tot[s]) begin
+        fail($sformatf("%s: stream %0d: %0d credits with every row released, expected %0d", tag, s,
+                       u_mem.cred_tot[s], 128 + u_mem.alloc_tot[s]));
+      end
+    end
+    u_mem.ret_hold[x0][0] = 1'b1;
+    u_mem.ret_hold[x1][1] = 1'b1;
+    u_mem.drn_hold[z] = 1'b1;
+    wait_core(3);
+    dz = u_mem.dcred[z];
+    for (int q = 0; q < 3; q++) begin
+      a[q] = u_mem.alloc_tot[q];
+    end
+    for (int j = 0; j < 8; j++) begin
+      u_cmd.push(mk_load(0, 3, 3, 1'b0, 256, w + 64'(j * 2048)), 0);
+      u_cmd.push(mk_load(1, 3, 3, 1'b1, 256, w + 64'h1_0000 + 64'(j * 2048)), 0);
+      u_cmd.push(mk_store(3, 256, w + 64'h2_0000 + 64'(j * 2048)), 0);
+    end
+    // The ninth operation of each queue, queue q9 first: vl = 2 * rows at 64
+    // bits fills rows of lane 0 only. In-order issue holds the two behind
+    // the first.
+    for (int j = 0; j < 3; j++) begin
+      int q;
+      q = (q9 + j) % 3;
+      if (q == 2) begin
+        u_cmd.push(mk_store(3, 2 * r9[2], w + 64'h2_8000), 0);
+      end else begin
+        u_cmd.push(mk_load(q, 3, 3, 1'b0, 2 * r9[q], w + 64'h3_0000 + 64'(q * 4096)), 0);
+      end
+    end
+    begin
+      int n;
+      n = 0;
+      while ((u_mem.alloc_tot[0] - a[0] < 128 || u_mem.alloc_tot[1] - a[1] < 128
+              || u_mem.alloc_tot[2] - a[2] < 128) && n < 800) begin
+        @(posedge clk_core);
+        n++;
+      end
+    end
+    wait_core(150);
+    for (int q = 0; q < 3; q++) begin
+      longint want;
+      want = 128;
+      // Lane z drains the rows that its leftover drain credits allow.
+      if (q == q9 && q == 2 && dz >= r9[2]) begin
+        want = 128 + r9[2];
+      end
+      if (u_mem.alloc_tot[q] - a[q] != want) begin
+        fail($sformatf("%s: queue %0d: %0d rows allocated, expected %0d (128 rows per queue)", tag, q,
+                       u_mem.alloc_tot[q] - a[q], want));
+      end
+    end
+    c0 = u_mem.cred_tot[0];
+    if (c0 != 128 + a[0] || u_mem.cred_tot[1] != 128 + a[1]) begin
+      fail($sformatf("%s: credits %0d and %0d while the held lanes keep every new row, expected %0d and %0d",
+                     tag, c0, u_mem.cred_tot[1], 128 + a[0], 128 + a[1]));
+    end
+    expect_status(4'b0001, 4'b0111, tag);
+    u_mem.ret_hold[x0][0] = 1'b0;
+    u_mem.ret_hold[x1][1] = 1'b0;
+    u_mem.drn_hold[z] = 1'b0;
+    wait_quiet(6000);
+    for (int s = 0; s < 2; s++) begin
+      if (u_mem.cred_tot[s] != 128 + u_mem.alloc_tot[s]) begin
+        fail($sformatf("%s: stream %0d: %0d credits after the pass, expected %0d", tag, s,
+                       u_mem.cred_tot[s], 128 + u_mem.alloc_tot[s]));
+      end
+    end
+  endtask
+
+  task automatic run_credit();
+    u_mem.lat_min = 0;
+    u_mem.lat_max = 3;
+    for (int p = 0; p < 16; p++) begin
+      credit_pass(p, p % L, (p + 3 + p / L) % L, (p + 5) % L, 64'h0000_9000_0000 + 64'(p % 4) * 64'h10_0000);
+    end
+    check_all_regs();
+    final_checks();
+  endtask
+
+  // Return beats dropped in the cycles around the fall of rst_core_n: a
+  // beat for a row that no operation owns (counted in CNT_PROTO, section 6)
+  // reaches every lane and both streams at rising edge `e` after the fall
+  // (0: the edge before it; 3: the last edge before rcrd_rst is 1, which
+  // section 6 allows). Whatever was counted,
+  // every counter is 0 after the reset (section 10); the registers are read
+  // in the first accesses after it.
+  task automatic drop_reset(input int e);
+    wait_quiet(4000);
+    n_core_resets++;
+    u_mem.rst_window = 1'b1;
+    u_exe.rst_window = 1'b1;
+    @(posedge clk_core);
+    if (e == 0) begin
+      inject_all();
+    end
+    @(posedge clk_core);
+    if (e == 1) begin
+      inject_all();
+    end
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    for (int k = 1; k <= 2; k++) begin
+      @(posedge clk_core);
+      if (e == k + 1) begin
+        inject_all();
+      end
+    end
+    wait_core(RST_CORE_MIN - 2);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    rm.reset_core();
+    rm.mem.copy_from(u_mem.img);
+    u_exe.flush();
+    wait_for_ready(400);
+    access_after_core_reset();
+    check_all_regs();
+    end_rst_window();
+  endtask
+
+  // Dropped beats counted: one beat for a row that no operation owns on
+  // every lane and both streams in one cycle, then CNT_PROTO, twice.
+  task automatic drop_count();
+    for (int j = 0; j < 2; j++) begin
+      wait_quiet(4000);
+      @(posedge clk_core);
+      inject_all();
+      wait_core(40);
+      rm.n_proto += longint'(2 * L);
+      check_reg(R_CNT_PROTO);
+    end
+  endtask
+
+  task automatic inject_all();
+    for (int i = 0; i < L; i++) begin
+      u_mem.inject(i, 0, rnd_range(0, 127), rnd128());
+      u_mem.inject(i, 1, rnd_range(0, 127), rnd128());
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Bench checks block, end.
+  // ---------------------------------------------------------------------
+
+  // ---------------------------------------------------------------------
   // Main.
   // ---------------------------------------------------------------------
   // The design's own assertions judge its state; before the first reset has
@@ -1509,6 +1847,7 @@ module mdaq_tb;
       "reset_fab": run_reset(2);
       "reset_both": run_reset(3);
       "ahb": run_ahb();
+      "credit": run_credit();
       default: fail($sformatf("no run named %s", test));
     endcase
     finish_run();

@@ -9,7 +9,8 @@
 //     beat for that lane and stream (data and last);
 //   - exs_ offers the reference model's store beats of each lane in order,
 //     with random gaps (exs_valid_pct), none for a lane in stall_exs, and
-//     holds each beat stable until the lane takes it.
+//     holds each beat stable until the lane takes it; exs_gap and exs_allow
+//     pace the beats for directed tests.
 // Assertions on the ports:
 //   - exlS_valid, once raised, stays with stable data and last until taken;
 //   - requirement 3 latency (lat_chk, set only where execution is always
@@ -49,6 +50,12 @@ module mdaq_tb_exe #(
   logic [NL-1:0] stall_exs = '0;
   bit            lat_chk = 1'b0;
   bit            offered[NL];
+  // Store beat pacing (directed tests): at least exs_gap cycles from a beat
+  // taken to the next one offered, and at most exs_allow[i] more beats on
+  // lane i (-1: no limit).
+  int            exs_gap = 0;
+  int            exs_allow[NL];
+  int            gap_left[NL];
 
   // Counts and figures.
   longint        exl_beats[2] = '{0, 0};
@@ -68,6 +75,8 @@ module mdaq_tb_exe #(
         wait_d[i][s] = '0;
         wait_l[i][s] = 1'b0;
         offered[i] = 1'b0;
+        exs_allow[i] = -1;
+        gap_left[i] = 0;
         exl_first[i][s] = -1;
         exl_last_t[i][s] = -1;
       end
@@ -135,6 +144,10 @@ module mdaq_tb_exe #(
       if (active && exs_valid[i] && exs_ready[i] && offered[i]) begin
         exs_beats++;
         offered[i] = 1'b0;
+        gap_left[i] = exs_gap;
+        if (exs_allow[i] > 0) begin
+          exs_allow[i]--;
+        end
         if (rm != null) begin
           void'(rm.exs_taken(lane_base + i));
         end
@@ -159,7 +172,10 @@ module mdaq_tb_exe #(
       if (!active || rm == null || rm.exs_q[lane_base + i].size() == 0) begin
         offered[i] = 1'b0;
       end else if (!offered[i]) begin
-        offered[i] = !stall_exs[i] && rnd_pct(exs_valid_pct);
+        offered[i] = !stall_exs[i] && gap_left[i] == 0 && exs_allow[i] != 0 && rnd_pct(exs_valid_pct);
+      end
+      if (gap_left[i] > 0) begin
+        gap_left[i]--;
       end
       sv[i] = offered[i];
       if (sv[i]) begin

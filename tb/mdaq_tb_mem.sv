@@ -92,6 +92,17 @@ module mdaq_tb_mem #(
   logic [NL-1:0] drn_hold = '0;   // lanes that get no drain credit for now
   bit          chk_o6 = 1'b1;
   int          o6_lag = 24;
+  // Held load returns and counted drain credits (the credit and hazard
+  // tests): ret_hold holds every beat of one lane and stream; gate_left
+  // marks the next load requests taken, whose beats wait until gate_open
+  // passes their number (gate_seq counts the marked requests); drn_give
+  // grants that many drain credits to a lane, one a cycle, also while
+  // drn_hold is set.
+  bit          ret_hold[NL][2];
+  int          gate_left = 0;
+  int          gate_seq = 0;
+  int          gate_open = 0;
+  int          drn_give[NL];
 
   // Figures and counts.
   longint      ret_beats = 0;     // beats sent, both streams, all NL lanes
@@ -130,6 +141,7 @@ module mdaq_tb_mem #(
     longint          due;
     bit              snap;
     int              remaining;   // beats not sent (loads) or rows not drained (stores)
+    int              gidx;        // number of a marked load (gate_left), else -1
   } mreq_t;
 
   typedef struct {
@@ -198,6 +210,9 @@ module mdaq_tb_mem #(
     img = new();
     for (int i = 0; i < NL; i++) begin
       dcred[i] = 0;
+      drn_give[i] = 0;
+      ret_hold[i][0] = 1'b0;
+      ret_hold[i][1] = 1'b0;
       drst_seen[i] = 1'b0;
       drst_rise[i] = 0;
       dforget[i] = -1;
@@ -317,6 +332,7 @@ module mdaq_tb_mem #(
     r.hi = r.base + longint'(r.vl) * longint'(r.eb) - 1;
     r.snap = 1'b0;
     r.remaining = 0;
+    r.gidx = -1;
     if (a[63:61] != 0 || b[63:13] != 0 || q == 3) begin
       fail($sformatf("req: reserved bits set or queue 3 in words 0x%016h 0x%016h", a, b));
       return;
@@ -338,6 +354,11 @@ module mdaq_tb_mem #(
     if (q < 2) begin
       int lat;
       n_ld_req++;
+      if (gate_left > 0) begin
+        r.gidx = gate_seq;
+        gate_seq++;
+        gate_left--;
+      end
       if (cred_tot[q] < alloc_tot[q] + longint'(r.rr)) begin
         fail($sformatf("req: load request on stream %0d taken for rows up to allocation %0d with %0d credits",
                        q, alloc_tot[q] + longint'(r.rr), cred_tot[q]));
@@ -405,7 +426,7 @@ module mdaq_tb_mem #(
       mreq_t r;
       rid = waitq[j];
       r = reqs[rid];
-      if (r.due <= cyc && cred_tot[r.q] >= r.alloc0 + longint'(r.rr)) begin
+      if (r.due <= cyc && cred_tot[r.q] >= r.alloc0 + longint'(r.rr) && (r.gidx < gate_open)) begin
         for (int i = 0; i < NL; i++) begin
           int rows;
           rows = lane_rows(r.off, lane_cnt(r.vl, lane_base + i, NEL), r.eb);
@@ -740,7 +761,7 @@ module mdaq_tb_mem #(
             ret1_slot[7*i +: 7] <= 7'(inj_slot[i][s]);
             ret1_data[128*i +: 128] <= inj_data[i][s];
           end
-        end else if (!rcrd_rst && !rrst_seen && elig[2*i+s].size() > 0) begin
+        end else if (!rcrd_rst && !rrst_seen && elig[2*i+s].size() > 0 && !ret_hold[i][s]) begin
           int idx;
           mbeat_t bt;
           bit [127:0] d;
@@ -801,8 +822,13 @@ module mdaq_tb_mem #(
     // this core's requests.
     req_ready <= active && !rcrd_rst && !rrst_seen && rnd_pct(req_ready_pct);
     for (int i = 0; i < NL; i++) begin
-      drn_credit[i] <= active && !drn_rst[i] && !drst_seen[i] && !drn_hold[i]
-                       && (dcred[i] < drn_credit_max) && rnd_pct(drn_credit_pct);
+      if (active && !drn_rst[i] && !drst_seen[i] && drn_give[i] > 0) begin
+        drn_give[i]--;
+        drn_credit[i] <= 1'b1;
+      end else begin
+        drn_credit[i] <= active && !drn_rst[i] && !drst_seen[i] && !drn_hold[i]
+                         && (dcred[i] < drn_credit_max) && rnd_pct(drn_credit_pct);
+      end
     end
   end
 
