@@ -51,7 +51,72 @@ proc mdaq_top_grid {} {
   add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch $::TOP_CUT_PITCH_M6_M7
 
   pdngen
+  mdaq_top_drop_nested_vias
   mdaq_top_check_grid
+}
+
+# Where a strap of the top's M6 ends under an M7 strap beside a partition,
+# pdngen lays a full via array over the overlap and, at its edges, narrow
+# arrays of single cuts that overlap it, whose cuts stand a few nm from the
+# full array's (V6 cut spacing, seen by the router's checker on a routed
+# top). A via that overlaps a larger via of the same net between the same
+# layers lies on the same two straps and adds no connection: such vias are
+# removed here, and their count is printed.
+proc mdaq_top_drop_nested_vias {} {
+  set block [ord::get_db_block]
+  foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    set vias {}
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} {
+          continue
+        }
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getTechVia]
+        }
+        set b [$sbox getBox]
+        lappend vias [list $sbox [[$via getBottomLayer] getName] \
+          [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+      }
+    }
+    # Buckets of 5 um by the via's west edge, so that each via is compared
+    # only with its neighbours: no via here is wider than 5 um, so one that
+    # overlaps another starts at most one bucket to its west or east.
+    set bucket {}
+    set width [expr {5 * [$block getDbUnitsPerMicron]}]
+    foreach v $vias {
+      dict lappend bucket "[lindex $v 1],[expr {[lindex $v 2] / $width}]" $v
+    }
+    set dropped {}
+    foreach a $vias {
+      lassign $a sa la ax0 ay0 ax1 ay1
+      set k [expr {$ax0 / $width}]
+      set near {}
+      foreach kk [list [expr {$k - 1}] $k [expr {$k + 1}]] {
+        if {[dict exists $bucket "$la,$kk"]} {
+          lappend near {*}[dict get $bucket "$la,$kk"]
+        }
+      }
+      foreach b $near {
+        lassign $b sb lb bx0 by0 bx1 by1
+        if {$sa eq $sb} {
+          continue
+        }
+        set overlap [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+        set smaller [expr {($ax1 - $ax0) * ($ay1 - $ay0) < ($bx1 - $bx0) * ($by1 - $by0)}]
+        if {$overlap && $smaller} {
+          lappend dropped $sa
+          break
+        }
+      }
+    }
+    foreach sbox $dropped {
+      odb::dbSBox_destroy $sbox
+    }
+    puts "pdn: $name [llength $dropped] vias that overlap larger vias removed"
+  }
 }
 
 # Every partition's VDD and VSS pins carry vias from M7, and each supply net

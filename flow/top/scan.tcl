@@ -410,7 +410,44 @@ namespace eval mdaq_top_scan {
     error "mdaq_top_scan: port net [$net getName] has no buffer"
   }
 
-  # Walks each chain from scan_in to scan_out; fails if one breaks, loops,
+  # The net and the nets behind the buffers that it drives (BUF* and the
+  # HB* delay cells, which repair puts on scan paths for hold), in turn.
+  proc buffered {net} {
+    set nets [list $net]
+    for {set i 0} {$i < [llength $nets]} {incr i} {
+      foreach it [[lindex $nets $i] getITerms] {
+        set master [[[$it getInst] getMaster] getName]
+        if {[$it isInputSignal] && ([string match BUF* $master] || [string match HB* $master])} {
+          set y [[[$it getInst] findITerm Y] getNet]
+          if {$y ne "NULL"} {
+            lappend nets $y
+          }
+        }
+      }
+    }
+    return $nets
+  }
+
+  # The scan flop whose SI the net reaches, through buffers; "" if none,
+  # an error if more than one.
+  proc next_flop {net} {
+    set found {}
+    foreach n [buffered $net] {
+      foreach it [$n getITerms] {
+        set inst [$it getInst]
+        if {[[$it getMTerm] getName] eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
+          lappend found $inst
+        }
+      }
+    }
+    if {[llength $found] > 1} {
+      error "mdaq_top_scan: [$net getName] reaches the SI of [llength $found] flops"
+    }
+    return [lindex $found 0]
+  }
+
+  # Walks each chain from scan_in to scan_out, through the buffers that
+  # repair put on it; fails if one breaks, loops,
   # holds flops of the other clock, or a scan flop is on no chain.
   proc check {lanes core_chains} {
     set by_clock [flops_by_clock]
@@ -429,13 +466,7 @@ namespace eval mdaq_top_scan {
       set out [through_buffer [[[block] findBTerm "scan_out\[$bit\]"] getNet] bwd]
       set len 0
       while {1} {
-        set next ""
-        foreach it [$net getITerms] {
-          set inst [$it getInst]
-          if {[[$it getMTerm] getName] eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
-            set next $inst
-          }
-        }
+        set next [next_flop $net]
         if {$next eq ""} {
           break
         }
@@ -450,7 +481,7 @@ namespace eval mdaq_top_scan {
         incr len
         set net [[$next findITerm QN] getNet]
       }
-      if {$net ne $out} {
+      if {$net ne $out && [lsearch -exact [buffered $net] $out] < 0} {
         error "mdaq_top_scan: chain $bit ends at [$net getName], not at scan_out\[$bit\]"
       }
       if {$len == 0} {
