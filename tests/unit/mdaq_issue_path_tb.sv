@@ -15,11 +15,9 @@
 //     previous R, modulo 128, per queue;
 //   - no lane ever holds more than 128 rows or 16 descriptors of a queue;
 //   - each legal operation sends one request of two words, in issue order,
-//     in the format of section 5; word 0 is offered no earlier than 4 cycles
-//     (REQ_DELAY) after the descriptor's alc_valid at mdaq_issue, and only
-//     after the cycle in which the descriptor is at the farthest lane's alc_
-//     port (the lane's intake and gate-enable registers take it at the end
-//     of that cycle);
+//     in the format of section 5; word 0 is offered no earlier than 8 cycles
+//     after the descriptor's alc_valid at mdaq_issue, and at least 5 cycles
+//     after the descriptor is at the farthest lane's alc_ port;
 //   - each lane receives one alc_perm for each legal store, after memory took
 //     the store's last request word, and none other;
 //   - done_* never runs ahead of the lanes' completed counts, and equals the
@@ -34,7 +32,7 @@
 //     evt_load and evt_store come with the descriptor of a legal load or
 //     store.
 //
-// +fault=1 checks the request delay against 5 cycles in place of 4; the run
+// +fault=1 checks the request delay against 9 cycles in place of 8; the run
 // must then fail.
 module mdaq_issue_path_tb;
   // The pipe's stage-1 clock gates are forced open in reset, as mdaq_top
@@ -47,8 +45,6 @@ module mdaq_issue_path_tb;
   localparam int CW = mdaq_pkg::RCNT_W;
   localparam int DW = mdaq_pkg::DCNT_W;
   localparam int NOPS = 4000;
-  // Request delay of mdaq_req_out, in cycles from alc_valid at mdaq_issue.
-  localparam int REQ_DELAY = 4;
 
   function automatic int stages(input int lane);
     return 1 + (lane * 80 + 40) / 250;
@@ -331,7 +327,7 @@ module mdaq_issue_path_tb;
   int          lane_stall;
   int          ready_rate;
   int          push_rate;
-  int          cov_delay_min;
+  int          cov_delay8;
   int          cov_rows_full;
   int          cov_desc_full;
   int          cov_perm;
@@ -489,15 +485,15 @@ module mdaq_issue_path_tb;
           if ((m_word == 0) && !w0_seen) begin
             // First cycle in which word 0 is offered.
             w0_seen = 1'b1;
-            if (cycle - o_alc_cycle[id] < ((fault == 1) ? REQ_DELAY + 1 : REQ_DELAY)) begin
+            if (cycle - o_alc_cycle[id] < ((fault == 1) ? 9 : 8)) begin
               fail($sformatf("word 0 of operation %0d offered %0d cycles after alc_valid", id,
                              cycle - o_alc_cycle[id]));
             end
-            if (cycle - o_alc_cycle[id] == REQ_DELAY) begin
-              cov_delay_min++;
+            if (cycle - o_alc_cycle[id] == 8) begin
+              cov_delay8++;
             end
-            if (cycle < o_lane_cycle[id] + 1) begin
-              fail($sformatf("word 0 of operation %0d offered before the farthest lane took its descriptor", id));
+            if (cycle < o_lane_cycle[id] + 5) begin
+              fail($sformatf("word 0 of operation %0d offered before the farthest lane plus 5", id));
             end
           end
           if (req_ready) begin
@@ -771,10 +767,10 @@ module mdaq_issue_path_tb;
       fail("busy when idle");
     end
     $display("issue path: %0d operations, %0d legal, %0d cycles", n_issued, legal_order.size(), cycle);
-    $display("covered: delay of exactly %0d %0d, rows near full %0d, descriptors full %0d, permissions %0d",
-             REQ_DELAY, cov_delay_min, cov_rows_full, cov_desc_full, cov_perm);
+    $display("covered: delay of exactly 8 %0d, rows near full %0d, descriptors full %0d, permissions %0d",
+             cov_delay8, cov_rows_full, cov_desc_full, cov_perm);
     $display("covered: requests at the credit limit %0d, 128 after reset %0d", cov_credit_tight, cov_128);
-    if ((cov_delay_min == 0) || (cov_rows_full == 0) || (cov_desc_full == 0) || (cov_perm == 0)
+    if ((cov_delay8 == 0) || (cov_rows_full == 0) || (cov_desc_full == 0) || (cov_perm == 0)
         || (cov_128 != 1)) begin
       fail("a case counted as covered did not happen");
     end
