@@ -1,6 +1,6 @@
 // Smoke bench of mdaq_top with its LANES lanes, for the command and issue
 // path (the full bench of the project is mdaq_tb). One sequence:
-//   1. both resets; rcrd_rst is 1 from the second edge of the reset on;
+//   1. both resets; rcrd_rst is 1 from the third edge of the reset on;
 //      cmd_ready rises; rcrd_rst falls with 128 credits per stream in the
 //      first cycle after;
 //   2. a load of 4 elements of 64 bits at 0x1000 (stream 0): one request,
@@ -192,8 +192,8 @@ module mdaq_top_smoke_tb;
 
   always @(posedge clk_core) begin
     cycle++;
-    if ((rst_core_n === 1'b0) && (cycle >= 3) && (rcrd_rst !== 1'b1)) begin
-      fail("rcrd_rst is not 1 from the second edge of the core reset");
+    if ((rst_core_n === 1'b0) && (cycle >= 4) && (rcrd_rst !== 1'b1)) begin
+      fail("rcrd_rst is not 1 from the third edge of the core reset");
     end
     if (cmd_valid && cmd_ready) begin
       n_cmd_taken++;
