@@ -12,20 +12,21 @@
 // Per queue (LDQ0, LDQ1, SDQ): the row allocation pointer (modulo 256; the
 // first row of a run is its low 7 bits), the descriptor allocation count
 // (modulo 64), and the lanes' counts of released rows and completed
-// descriptors, which arrive through the register stages of mdaq_pipe. The
-// largest outstanding count over the lanes, alloc - rel (rows) and
-// dalloc - drel (descriptors), is registered each cycle. A lane's released
-// counts only grow, so in the next cycle the true count in any lane is at
-// most that register plus what issued in the cycle of the register. The
-// check is therefore
-//   used_rows + rows issued last cycle + R <= 128, and
-//   used_descs + descriptors issued last cycle + 1 <= 16,
-// which never allocates a row or an entry that some lane still holds.
+// descriptors, which arrive through the register stages of mdaq_pipe. One
+// register for each pair of lanes holds the counts of the lane of the pair
+// that is further behind (the larger alloc - rel). A lane's counts only
+// grow, so a pair register is never above the true count of either lane,
+// and the free-space checks read it with the pointers of their own cycle,
+// which include every operation issued before:
+//   R <= 128 - (alloc - pair) for every pair (modulo 256), and
+//   dalloc - dpair < 16 for every pair (modulo 64),
+// which never allocates a row or an entry that some lane still holds. The
+// head can issue in the cycle after a pair register takes a release.
 //
 // done_* is the count of descriptors completed in every lane, the minimum
-// over lanes: the count of the lane with the largest dalloc - drel. All
-// lanes' counts lie within 16 below dalloc, so the modulo-64 differences
-// order them exactly.
+// over lanes: the pair count with the largest dalloc - dpair, registered.
+// All lanes' counts lie within 16 below dalloc, so the modulo-64
+// differences order them exactly.
 //
 // A store's descriptor carries no permission to drain; alc_perm pulses once
 // for each store when mdaq_req_out has had its last request word taken.
@@ -136,16 +137,10 @@ module mdaq_issue (
   // pointer's fan-out is split. Synthesis must keep it.
   logic [CW-1:0] alloc_cmp [QN];
   logic [DW-1:0] dalloc [QN];
-  logic [CW-1:0] used_q [QN];
-  logic [DW-1:0] dused_q [QN];
   logic [DW-1:0] done_q [QN];
-  logic [RW-1:0] last_rows [QN];
-  logic [QN-1:0] last_desc;
 
   logic [CW-1:0] rel_r [QN][LANES];
   logic [DW-1:0] rel_d [QN][LANES];
-  logic [CW-1:0] used_c [QN];
-  logic [DW-1:0] dused_c [QN];
   logic [DW-1:0] done_c [QN];
   logic [QN-1:0] rows_ok;
   logic [QN-1:0] desc_ok;
@@ -239,22 +234,20 @@ module mdaq_issue (
     assign rel_d[2][l] = rel_desc_sdq[l*DW +: DW];
   end
 
-  // Largest outstanding count over the lanes, in two register levels.
-  // Level 1, one register for each pair of lanes: the count of the lane that
-  // is further behind (the larger alloc - rel). Level 2: the larger of
-  // alloc - pair over the pairs, with the current alloc, into used_q; the
-  // completed count done_q is the pair count that wins. A level-1 register
-  // holds a count one cycle old, which only overstates the outstanding rows;
-  // level 2 uses the pointer of its own cycle, so used_q still lacks only
-  // the operation issued in the cycle of its load.
+  // Level 1, one register for each pair of lanes: the counts of the lane
+  // that is further behind (the larger alloc - rel), chosen with the
+  // pointer copy of the cycle. The free-space checks read these registers
+  // with the pointers of their own cycle, so the outstanding count that they
+  // see is alloc - pair: never below the true count in either lane, and at
+  // most 128 (rows) and 16 (descriptors), so the modulo differences do not
+  // wrap.
   for (genvar q = 0; q < QN; q++) begin : g_used
     logic [CW-1:0]      pr_q [PAIRS];
     logic [DW-1:0]      pd_q [PAIRS];
-    logic [2*CW-1:0]    rv [4];
+    logic [PAIRS-1:0]   rows_fit;
+    logic [PAIRS-1:0]   desc_fit;
     logic [2*DW-1:0]    dv [4];
-    logic [2*CW-1:0]    r1 [2];
     logic [2*DW-1:0]    d1 [2];
-    logic [2*CW-1:0]    rmax;
     logic [2*DW-1:0]    dmax;
 
     for (genvar p = 0; p < PAIRS; p++) begin : g_pair
@@ -264,6 +257,8 @@ module mdaq_issue (
       logic [DW-1:0] db;
       logic [2*CW-1:0] rw;
       logic [2*DW-1:0] dw;
+      logic [CW-1:0] r_free;
+      logic [DW-1:0] d_gap;
       assign ra = rel_r[q][2*p];
       assign rb = rel_r[q][2*p+1];
       assign da = rel_d[q][2*p];
@@ -279,33 +274,41 @@ module mdaq_issue (
           pd_q[p] <= dw[DW-1:0];
         end
       end
+
+      // Free-space checks against this pair: r_free is the count of free
+      // rows, 128 - (alloc - pair), 0 to 128; the head's run fits when R is
+      // at most that. d_gap is the count of outstanding descriptors, 0 to
+      // 16. Neither depends on the head, so the head's R meets them only in
+      // the last compare.
+      assign r_free = pr_q[p] - alloc[q] + CW'(mdaq_pkg::ROWS);
+      assign d_gap = dalloc[q] - pd_q[p];
+      assign rows_fit[p] = CW'(h_rows) <= r_free;
+      assign desc_fit[p] = d_gap < DW'(mdaq_pkg::DESCS);
+
+      // Outstanding counts stay within the pools.
+      a_rows_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        CW'(alloc[q] - pr_q[p]) <= CW'(mdaq_pkg::ROWS));
+      a_desc_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        DW'(dalloc[q] - pd_q[p]) <= DW'(mdaq_pkg::DESCS));
     end
 
-    // Slots without a pair of lanes count nothing outstanding.
+    assign rows_ok[q] = &rows_fit;
+    assign desc_ok[q] = &desc_fit;
+
+    // Level 2, for done_q only: the pair count with the most descriptors
+    // outstanding. A slot without a pair of lanes counts nothing
+    // outstanding.
     for (genvar p = 0; p < 4; p++) begin : g_slot
       if (p < PAIRS) begin : g_used
-        assign rv[p] = {alloc[q] - pr_q[p], pr_q[p]};
         assign dv[p] = {dalloc[q] - pd_q[p], pd_q[p]};
       end else begin : g_none
-        assign rv[p] = '0;
         assign dv[p] = '0;
       end
     end
-    assign r1[0] = behind_rows(rv[0], rv[1]);
-    assign r1[1] = behind_rows(rv[2], rv[3]);
-    assign rmax = behind_rows(r1[0], r1[1]);
     assign d1[0] = behind_desc(dv[0], dv[1]);
     assign d1[1] = behind_desc(dv[2], dv[3]);
     assign dmax = behind_desc(d1[0], d1[1]);
-    assign used_c[q] = rmax[2*CW-1:CW];
-    assign dused_c[q] = dmax[2*DW-1:DW];
     assign done_c[q] = dmax[DW-1:0];
-
-    // Free-space checks for a head of this queue.
-    assign rows_ok[q] = ({1'b0, used_q[q]} + {{(CW + 1 - RW){1'b0}}, last_rows[q]}
-                         + {{(CW + 1 - RW){1'b0}}, h_rows}) <= (CW + 1)'(mdaq_pkg::ROWS);
-    assign desc_ok[q] = ({1'b0, dused_q[q]} + {{DW{1'b0}}, last_desc[q]})
-                        < (DW + 1)'(mdaq_pkg::DESCS);
   end
 
   always_comb begin
@@ -326,17 +329,9 @@ module mdaq_issue (
         alloc[q] <= '0;
         alloc_cmp[q] <= '0;
         dalloc[q] <= '0;
-        used_q[q] <= '0;
-        dused_q[q] <= '0;
         done_q[q] <= '0;
-        last_rows[q] <= '0;
-        last_desc[q] <= 1'b0;
       end else begin
-        used_q[q] <= used_c[q];
-        dused_q[q] <= dused_c[q];
         done_q[q] <= done_c[q];
-        last_rows[q] <= hit ? h_rows : '0;
-        last_desc[q] <= hit;
         if (hit) begin
           alloc[q] <= alloc[q] + CW'(h_rows);
           alloc_cmp[q] <= alloc[q] + CW'(h_rows);
@@ -440,7 +435,7 @@ module mdaq_issue (
   assign outstanding = (dalloc[0] != done_q[0]) | (dalloc[1] != done_q[1])
                        | (dalloc[2] != done_q[2]);
   assign busy = (|iq_v) | alc_valid_q | alc_perm_q | evt_load_q | evt_store_q | rq_push_q
-                | (|last_desc) | outstanding;
+                | outstanding;
 
   // The input queue is never pushed while full.
   a_iq_push: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
@@ -448,12 +443,5 @@ module mdaq_issue (
   // The copy of the pointer equals it.
   a_alloc_copy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (alloc_cmp[0] == alloc[0]) && (alloc_cmp[1] == alloc[1]) && (alloc_cmp[2] == alloc[2]));
-  // Outstanding counts stay within the pools.
-  a_rows_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    (used_q[0] <= CW'(mdaq_pkg::ROWS)) && (used_q[1] <= CW'(mdaq_pkg::ROWS))
-    && (used_q[2] <= CW'(mdaq_pkg::ROWS)));
-  a_desc_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    (dused_q[0] <= DW'(mdaq_pkg::DESCS)) && (dused_q[1] <= DW'(mdaq_pkg::DESCS))
-    && (dused_q[2] <= DW'(mdaq_pkg::DESCS)));
 
 endmodule

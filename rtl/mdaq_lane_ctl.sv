@@ -221,28 +221,24 @@ module mdaq_lane_ctl (
     .gclk    (gclk_sdq)
   );
 
-  // Release reporting: the queues' pulses are registered first, then added
-  // to the counters in the next cycle.
-  logic             row_ldq0_q;
-  logic             fin_ldq0_q;
-  logic             row_ldq1_q;
-  logic             fin_ldq1_q;
+  // Release reporting. A load queue's row pulse (rel_row) comes in the
+  // cycle of the head step that reads the row out of the macro, and is
+  // added to the count at the edge of that read, so the row is in
+  // rel_rows_ldqS from the cycle after its read: the release point of
+  // doc/interface.rst, section 12, with no cycle lost on the credit loop.
+  // The completion pulse (rel_fin) comes with the last step of a load. The
+  // store queue's amount (the row sent on drn_ in the cycle plus the unused
+  // rows of a run that the lane passes) is registered first and added in
+  // the next cycle: it is a multi-bit sum from the drain logic, and the
+  // store path sustains its rate without that cycle.
   logic [RUN_W-1:0] amt_sdq_q;
   logic             fin_sdq_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      row_ldq0_q <= 1'b0;
-      fin_ldq0_q <= 1'b0;
-      row_ldq1_q <= 1'b0;
-      fin_ldq1_q <= 1'b0;
       amt_sdq_q <= '0;
       fin_sdq_q <= 1'b0;
     end else begin
-      row_ldq0_q <= rel_row_ldq0;
-      fin_ldq0_q <= rel_fin_ldq0;
-      row_ldq1_q <= rel_row_ldq1;
-      fin_ldq1_q <= rel_fin_ldq1;
       amt_sdq_q <= rel_amt_sdq;
       fin_sdq_q <= rel_fin_sdq;
     end
@@ -251,7 +247,7 @@ module mdaq_lane_ctl (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rel_rows_ldq0 <= '0;
-    end else if (row_ldq0_q) begin
+    end else if (rel_row_ldq0) begin
       rel_rows_ldq0 <= rel_rows_ldq0 + 8'd1;
     end
   end
@@ -259,7 +255,7 @@ module mdaq_lane_ctl (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rel_desc_ldq0 <= '0;
-    end else if (fin_ldq0_q) begin
+    end else if (rel_fin_ldq0) begin
       rel_desc_ldq0 <= rel_desc_ldq0 + 6'd1;
     end
   end
@@ -267,7 +263,7 @@ module mdaq_lane_ctl (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rel_rows_ldq1 <= '0;
-    end else if (row_ldq1_q) begin
+    end else if (rel_row_ldq1) begin
       rel_rows_ldq1 <= rel_rows_ldq1 + 8'd1;
     end
   end
@@ -275,7 +271,7 @@ module mdaq_lane_ctl (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rel_desc_ldq1 <= '0;
-    end else if (fin_ldq1_q) begin
+    end else if (rel_fin_ldq1) begin
       rel_desc_ldq1 <= rel_desc_ldq1 + 6'd1;
     end
   end

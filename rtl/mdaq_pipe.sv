@@ -1,12 +1,16 @@
 // Register stages along the top strip: alc_ from mdaq_issue out to the
-// lanes, and each lane's rel_ and evt_ outputs back to the west end.
+// lanes, and each lane's rel_ and evt_ outputs back to the west third.
 //
-// The strip carries one stage for about every 250 um of wire. mdaq_issue sits
-// at the west end; lane L's centre lies about L*80 + 40 um east of it (lane
-// pitch about 80 um: a 74 um partition and a 6 um channel). Lane L therefore
-// gets STAGES(L) = 1 + (L*80 + 40) / 250 stages: 1 for lanes 0 to 2, 2 for
-// lanes 3 to 5 and 3 for lanes 6 and 7. mdaq_req_out's request delay counts
-// the largest of them.
+// The strip carries one stage for about every 250 um of wire, counted from
+// the units that the stages serve: mdaq_issue (alc_ and rel_), and
+// mdaq_counters (evt_) beside it, in the west third of the strip, about
+// 200 um from the west edge (doc/plan.rst, section 3.1; flow/top/config.tcl
+// places them between 26% and 38% of the die width). Lane L's centre lies
+// about L*80 + 40 um from the west edge (lane pitch about 80 um: a 74 um
+// partition and a 6 um channel), so |L*80 + 40 - 200| um from them. Lane L
+// gets STAGES(L) = 1 + |L*80 + 40 - 200| / 250 stages: 1 for lanes 0 to 5
+// (at most 240 um) and 2 for lanes 6 and 7 (320 and 400 um). mdaq_req_out's
+// request delay counts the largest of them.
 //
 // alc_: the stages form one trunk that all lanes share, and one last stage
 // for each lane, placed over it. Trunk stage k (1 <= k < largest STAGES)
@@ -16,12 +20,13 @@
 // or output.
 //
 // rel_ and evt_: for each lane, stage 1 sits over the lane, and the later
-// stages along the strip towards the west end. Stage 1 is clocked through a
+// stages along the strip towards mdaq_issue. Stage 1 is clocked through a
 // clock gate (mdaq_icg) that opens when the lane's counts differ from it or
-// an event pulse is present, and is forced open by gate_force; a later stage
-// loads in the cycle after the stage before it loaded. The counts after stage 1 go to mdaq_rcrd; after the last
-// stage, to mdaq_issue. evt_ stages load while a pulse is at their input or
-// output, and deliver to mdaq_counters.
+// an event pulse is present, and is forced open by gate_force; a later
+// stage loads in the cycle after the stage before it loaded. The counts
+// after stage 1 go to mdaq_rcrd; after the last stage, to mdaq_issue, whose
+// pair registers take them. evt_ stages load while a pulse is at their
+// input or output, and deliver to mdaq_counters.
 //
 // Every value reaches its destination a fixed number of cycles later; the
 // lanes' protocol depends on no such number except the request delay
@@ -93,10 +98,11 @@ module mdaq_pipe (
   localparam int LANES = mdaq_pkg::LANES;
   localparam int CW = mdaq_pkg::RCNT_W;
   localparam int DW = mdaq_pkg::DCNT_W;
-  // Strip geometry in um: lane pitch, the first lane's centre and the wire
-  // length that one stage covers.
+  // Strip geometry in um: lane pitch, the first lane's centre, the place of
+  // mdaq_issue and mdaq_counters, and the wire length that one stage covers.
   localparam int PITCH_UM = 80;
   localparam int FIRST_UM = 40;
+  localparam int ISSUE_UM = 200;
   localparam int SPAN_UM = 250;
   // Descriptor fields: queue, first, rows, off, eew, sew, sext, vl, null.
   localparam int FW = 2 + mdaq_pkg::ROW_W + mdaq_pkg::RUN_W + 4 + 2 + 2 + 1 + 9 + 1;
@@ -105,7 +111,9 @@ module mdaq_pipe (
   localparam int EW = 7;
 
   function automatic int stages(input int lane);
-    return 1 + (lane * PITCH_UM + FIRST_UM) / SPAN_UM;
+    int x;
+    x = lane * PITCH_UM + FIRST_UM - ISSUE_UM;
+    return 1 + ((x < 0) ? -x : x) / SPAN_UM;
   endfunction
 
   localparam int MAXS = stages(LANES - 1);

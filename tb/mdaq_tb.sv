@@ -661,6 +661,11 @@ module mdaq_tb;
     st_rate = real'(s1 - s0) / real'(L * window);
     $display("FIGURE ld_rate %0.3f", ld_rate);
     $display("FIGURE st_rate %0.3f", st_rate);
+    // The counts behind the two rates: full rate is two return beats and one
+    // store beat per lane and cycle.
+    $display("workload: %0d return beats in the window, %0d at full rate (%0d lanes x %0d cycles x 2)",
+             b1 - b0, 2 * L * window, L, window);
+    $display("workload: %0d store beats in the window, %0d at full rate", s1 - s0, L * window);
     u_mem.rows_in_order = 1'b0;
     wait_core(300);
     b0 = u_mem.ret_beats;

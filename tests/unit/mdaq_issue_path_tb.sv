@@ -15,9 +15,11 @@
 //     previous R, modulo 128, per queue;
 //   - no lane ever holds more than 128 rows or 16 descriptors of a queue;
 //   - each legal operation sends one request of two words, in issue order,
-//     in the format of section 5; word 0 is offered no earlier than 8 cycles
-//     after the descriptor's alc_valid at mdaq_issue, and at least 5 cycles
-//     after the descriptor is at the farthest lane's alc_ port;
+//     in the format of section 5; word 0 is offered no earlier than 3 cycles
+//     (REQ_DELAY) after the descriptor's alc_valid at mdaq_issue, and only
+//     after the cycle in which the descriptor is at the farthest lane's alc_
+//     port (the lane's intake and gate-enable registers take it at the end
+//     of that cycle);
 //   - each lane receives one alc_perm for each legal store, after memory took
 //     the store's last request word, and none other;
 //   - done_* never runs ahead of the lanes' completed counts, and equals the
@@ -32,7 +34,7 @@
 //     evt_load and evt_store come with the descriptor of a legal load or
 //     store.
 //
-// +fault=1 checks the request delay against 9 cycles in place of 8; the run
+// +fault=1 checks the request delay against 4 cycles in place of 3; the run
 // must then fail.
 module mdaq_issue_path_tb;
   // The pipe's stage-1 clock gates are forced open in reset, as mdaq_top
@@ -45,9 +47,15 @@ module mdaq_issue_path_tb;
   localparam int CW = mdaq_pkg::RCNT_W;
   localparam int DW = mdaq_pkg::DCNT_W;
   localparam int NOPS = 4000;
+  // Request delay of mdaq_req_out, in cycles from alc_valid at mdaq_issue.
+  localparam int REQ_DELAY = 3;
 
+  // Register stages of mdaq_pipe to lane L: one per 250 um from the place of
+  // mdaq_issue, 200 um from the west edge, to the lane's centre.
   function automatic int stages(input int lane);
-    return 1 + (lane * 80 + 40) / 250;
+    int x;
+    x = lane * 80 + 40 - 200;
+    return 1 + ((x < 0) ? -x : x) / 250;
   endfunction
 
   logic clk;
@@ -327,7 +335,7 @@ module mdaq_issue_path_tb;
   int          lane_stall;
   int          ready_rate;
   int          push_rate;
-  int          cov_delay8;
+  int          cov_delay_min;
   int          cov_rows_full;
   int          cov_desc_full;
   int          cov_perm;
@@ -485,15 +493,15 @@ module mdaq_issue_path_tb;
           if ((m_word == 0) && !w0_seen) begin
             // First cycle in which word 0 is offered.
             w0_seen = 1'b1;
-            if (cycle - o_alc_cycle[id] < ((fault == 1) ? 9 : 8)) begin
+            if (cycle - o_alc_cycle[id] < ((fault == 1) ? REQ_DELAY + 1 : REQ_DELAY)) begin
               fail($sformatf("word 0 of operation %0d offered %0d cycles after alc_valid", id,
                              cycle - o_alc_cycle[id]));
             end
-            if (cycle - o_alc_cycle[id] == 8) begin
-              cov_delay8++;
+            if (cycle - o_alc_cycle[id] == REQ_DELAY) begin
+              cov_delay_min++;
             end
-            if (cycle < o_lane_cycle[id] + 5) begin
-              fail($sformatf("word 0 of operation %0d offered before the farthest lane plus 5", id));
+            if (cycle < o_lane_cycle[id] + 1) begin
+              fail($sformatf("word 0 of operation %0d offered before the farthest lane took its descriptor", id));
             end
           end
           if (req_ready) begin
@@ -767,10 +775,10 @@ module mdaq_issue_path_tb;
       fail("busy when idle");
     end
     $display("issue path: %0d operations, %0d legal, %0d cycles", n_issued, legal_order.size(), cycle);
-    $display("covered: delay of exactly 8 %0d, rows near full %0d, descriptors full %0d, permissions %0d",
-             cov_delay8, cov_rows_full, cov_desc_full, cov_perm);
+    $display("covered: delay of exactly %0d %0d, rows near full %0d, descriptors full %0d, permissions %0d",
+             REQ_DELAY, cov_delay_min, cov_rows_full, cov_desc_full, cov_perm);
     $display("covered: requests at the credit limit %0d, 128 after reset %0d", cov_credit_tight, cov_128);
-    if ((cov_delay8 == 0) || (cov_rows_full == 0) || (cov_desc_full == 0) || (cov_perm == 0)
+    if ((cov_delay_min == 0) || (cov_rows_full == 0) || (cov_desc_full == 0) || (cov_perm == 0)
         || (cov_128 != 1)) begin
       fail("a case counted as covered did not happen");
     end

@@ -27,6 +27,7 @@ fi
 RTL="$ROOT/rtl"
 TB="$ROOT/tests/unit"
 
+PKG_FILES="$RTL/mdaq_pkg.sv $TB/mdaq_pkg_tb.sv"
 RC_FILES="$RTL/mdaq_pkg.sv $RTL/mdaq_range_check.sv $TB/mdaq_range_check_tb.sv"
 CMD_FILES="$RTL/mdaq_pkg.sv $RTL/mdaq_cmd_in.sv $TB/mdaq_cmd_in_tb.sv"
 TOP_FILES="$RTL/mdaq_pkg.sv $(ls "$RTL"/mdaq_*.sv | grep -v mdaq_pkg.sv | tr '\n' ' ') $ROOT/tb/models/asap7_cells.sv $ROOT/tb/models/fakeregfile_128x64.sv $TB/mdaq_top_smoke_tb.sv"
@@ -67,6 +68,8 @@ run() {
   fi
 }
 
+run pkg_lanes pass mdaq_pkg_tb "$PKG_FILES" --seed 1
+run pkg_lanes_fault_42 fail mdaq_pkg_tb "$PKG_FILES" --seed 1 +fault=1
 run range_check_seed1 pass mdaq_range_check_tb "$RC_FILES" --seed 1
 run range_check_seed2 pass mdaq_range_check_tb "$RC_FILES" --seed 2
 run range_check_fault_copy2 fail mdaq_range_check_tb "$RC_FILES" --seed 1 +fault=2
