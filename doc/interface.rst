@@ -390,8 +390,9 @@ last bytes of the segment spill into a row that no beat starts, which needs
 no beat for one cycle at the end of that store.
 
 Latency: a return beat at ``retS_`` in cycle t has every element that it
-completes valid on ``exlS_`` by cycle t+8 when execution is ready (6 cycles
-by design, section 3 of the plan).
+completes valid on ``exlS_`` by cycle t+8 when execution is ready (7 cycles
+by design: one in the top's return register, six in the lane; section 3 of
+the plan).
 
 8. Store drain (``drn_``, north, over each lane)
 ================================================

@@ -74,7 +74,7 @@ idle standard-cell power                   at most 15% of full load             
 partial-load standard-cell power           at most 35% of full load                  not yet measured
 flops behind clock gates, each level       at least 92%                              not yet measured
 macro enables                              none in idle; active stream's in partial  not yet measured
-return port to element at execution        at most 8 cycles (6 by design)            not yet measured
+return port to element at execution        at most 8 cycles (7 by design)            not yet measured
 command to release decision                at most 4 cycles (3 by design)            not yet measured
 ``vload256_cycles``                        at most 16 cycles                         not yet measured
 ``ld_rate``, ``st_rate``                   at least 2.0 and 1.0 per lane and cycle   not yet measured
@@ -174,6 +174,8 @@ unit                  function                                               pla
                       either reset; ``rst_core_n`` synchronized into
                       ``clk_fab``
 ``mdaq_counters``     event counters on ``clk_core``                         west third
+``mdaq_top``          return registers (``g_ret``) of each lane's            north edge,
+                      ``retS_``; the valid is reset with the lane            over each lane
 ``mdaq_rst``          reset synchronizers, pipelined synchronous reset tree  west end
 ====================  =====================================================  ===============
 
@@ -241,16 +243,19 @@ From command to release decision takes 3 cycles. The limit is 4.
 =====  ===================  ==========================================================
 cycle  unit                 work
 =====  ===================  ==========================================================
-1      ``mdaq_ret_land``    land register at the north edge (valid, row index, data)
-2      ``mdaq_ldq``         macro write, slot valid set
-3      ``mdaq_ldq``         head check (slot valid of the next row in order), macro read
-4      ``mdaq_ldq``         read-data register beside the macro
-5      ``mdaq_align``       two-row window, rotate by ``off``, extraction, extension
-6      ``mdaq_align``       output register on ``exlS_``
+1      ``mdaq_top``         return register in the strip, next to the north ports
+2      ``mdaq_ret_land``    land register at the lane's north edge (valid, row index, data)
+3      ``mdaq_ldq``         macro write, slot valid set
+4      ``mdaq_ldq``         head check (slot valid of the next row in order), macro read
+5      ``mdaq_ldq``         read-data register beside the macro
+6      ``mdaq_align``       two-row window, rotate by ``off``, extraction, extension
+7      ``mdaq_align``       output register on ``exlS_``
 =====  ===================  ==========================================================
 
 A return beat at ``retS_`` in cycle t has every element that it completes
-valid on ``exlS_`` by cycle t+6 when execution is ready. The limit is 8
+valid on ``exlS_`` by cycle t+7 when execution is ready (the partition
+alone: t+6, from its own ``retS_`` pins). The top's return register was
+added after the first routed top (section 11.3). The limit is 8
 (interface specification, section 7). A row is never read in the cycle in
 which it is written, because the write sets the slot valid that allows the
 read.
@@ -763,9 +768,10 @@ constraints.
 =============================================================  =======  ============================  ===========
 ports of ``mdaq_lane``                                         outside  top's share                   left inside
 =============================================================  =======  ============================  ===========
-``ret*`` inputs                                                75%      10%: input buffer, 30 um      185 ps
+``ret*`` inputs                                                30%      30%: top's return register    518 ps
 ``drn_*``                                                      60%      10%: strip to the north edge  296 ps
-``exl*``, ``exs_*``                                            45%      5%: south band buffers        407 ps
+``exl*``, ``exs_*`` inputs                                     48%      8%: south band, derates       385 ps
+``exl*``, ``exs_*`` outputs                                    45%      5%: south band buffers        407 ps
 ``alc_*``, ``rel_*``, ``evt_*``, ``rst_core_n``, ``cfg_lane``  30%      30%: ``mdaq_pipe`` flop       518 ps
 ``scan_*``                                                     50%      none: ports over the lane     370 ps
 =============================================================  =======  ============================  ===========
@@ -773,9 +779,20 @@ ports of ``mdaq_lane``                                         outside  top's sh
 11.3 Critical paths
 -------------------
 
-* Load returns: 259 ps from the top's port to the first flops in each
-  partition's north band, through the top's input buffer and about 30 um
-  of strip. The partition's part is 185 ps.
+* Load returns: 259 ps from the top's port to the return registers in
+  the strip (``mdaq_top``, ``g_ret``), next to the north ports; from
+  there a full cycle to the first flops in each partition's north band.
+  The first layout wired the ports straight to the partitions, with 10% of
+  the period for the top and 25% inside the partition. The sign-off timing
+  of that routed top (2026-12-24, 11:56) missed setup at SS by up to
+  20.1 ps on 2,094 return inputs while their hold at FF was met by -1.1 to
+  0 ps: the 5% derates on two clock paths with no common part (the top's
+  reference register and the partition's flops) took more than the top's
+  10%. The register stage costs one cycle of return latency (7 cycles to
+  the execution port, limit 8).
+* Execution inputs (``exl*_ready``, ``exs_*``): the top's share is 8%, as
+  the same derates apply; the partition had 33 to 54 ps of setup to spare
+  on them at 45% (final lane layout of 2026-12-24, 15:42).
 * Credits: ``rcrd_`` leaves from flops next to its pins. They take the
   summary of one register stage over each lane (section 3.6), so no path
   crosses the die in the output cycle.

@@ -23,6 +23,20 @@
 // its own, opened by a change at its input; it is forced open like the
 // root gate.
 //
+// Load returns. ret0_ and ret1_ of each lane are registered in the strip,
+// next to the north ports, before they go to the lane (g_ret): the memory
+// crossbar leaves 35% of the period to the DAQ (65% outside), and a port
+// wired straight to the partition had to share that 35% with the
+// partition's own input path, under the 5% derates of two clock paths with
+// no common part (the top's reference register and the partition's flops).
+// In the sign-off timing of the routed top of 2026-12-24 (11:56) that
+// window was closed: 2,094 return inputs missed setup at SS by up to
+// 20.1 ps while their hold at FF was met by only -1.1 to 0 ps. The stage
+// costs one cycle from the return port to the execution port (7 cycles,
+// limit 8). The valid flop is reset with the lane; the slot and data flops
+// load only with a valid beat, through clock gates opened by it, and need
+// no reset.
+//
 // Scan. Bits [8*L +: 8] of scan_in and scan_out are lane L's chains and go
 // straight to its ports. The top's own chains, bits [LANES*8 +: 5], are
 // stitched by the flow after the floorplan; in this RTL their outputs are
@@ -571,6 +585,91 @@ module mdaq_top #(
     .ev_proto      (p_evt_proto)
   );
 
+  // ------------------------------------------------------- load returns
+
+  wire [LANES-1:0]       q_ret0_valid;
+  wire [7*LANES-1:0]     q_ret0_slot;
+  wire [128*LANES-1:0]   q_ret0_data;
+  wire [LANES-1:0]       q_ret1_valid;
+  wire [7*LANES-1:0]     q_ret1_slot;
+  wire [128*LANES-1:0]   q_ret1_data;
+
+  // Each lane's slot and data flops of a stream are clocked through nine
+  // gates of their own (the 7 slot bits, then 16 data bits a gate), opened
+  // by the port's valid. A gate drives a leaf cluster of at most 16 flops,
+  // so its clock arrives close to the flops' own: the enable comes from the
+  // port with 35% of the period left, and a gate at the root of a larger
+  // subtree (the first layout of this stage, 2026-12-24 16:45) saw its
+  // clock up to 100 ps earlier than the flops and missed setup on the
+  // enable by up to 102 ps at SS after the clock tree.
+  for (genvar l = 0; l < LANES; l++) begin : g_ret
+    logic         valid0_q;
+    logic [6:0]   slot0_q;
+    wire  [127:0] data0_q;
+    logic         valid1_q;
+    logic [6:0]   slot1_q;
+    wire  [127:0] data1_q;
+    logic [8:0]   gclk0;
+    logic [8:0]   gclk1;
+
+    always_ff @(posedge clk_core) begin
+      if (!lane_rst_n[l]) begin
+        valid0_q <= 1'b0;
+        valid1_q <= 1'b0;
+      end else begin
+        valid0_q <= ret0_valid[l];
+        valid1_q <= ret1_valid[l];
+      end
+    end
+
+    for (genvar g = 0; g < 9; g++) begin : g_gate
+      mdaq_icg u_gate0 (
+        .clk     (clk_core),
+        .en      (ret0_valid[l]),
+        .test_en (scan_mode),
+        .gclk    (gclk0[g])
+      );
+
+      mdaq_icg u_gate1 (
+        .clk     (clk_core),
+        .en      (ret1_valid[l]),
+        .test_en (scan_mode),
+        .gclk    (gclk1[g])
+      );
+    end
+
+    always_ff @(posedge gclk0[0]) begin
+      slot0_q <= ret0_slot[7*l +: 7];
+    end
+
+    always_ff @(posedge gclk1[0]) begin
+      slot1_q <= ret1_slot[7*l +: 7];
+    end
+
+    for (genvar g = 0; g < 8; g++) begin : g_data
+      logic [15:0] d0_q;
+      logic [15:0] d1_q;
+
+      always_ff @(posedge gclk0[g+1]) begin
+        d0_q <= ret0_data[128*l + 16*g +: 16];
+      end
+
+      always_ff @(posedge gclk1[g+1]) begin
+        d1_q <= ret1_data[128*l + 16*g +: 16];
+      end
+
+      assign data0_q[16*g +: 16] = d0_q;
+      assign data1_q[16*g +: 16] = d1_q;
+    end
+
+    assign q_ret0_valid[l] = valid0_q;
+    assign q_ret0_slot[7*l +: 7] = slot0_q;
+    assign q_ret0_data[128*l +: 128] = data0_q;
+    assign q_ret1_valid[l] = valid1_q;
+    assign q_ret1_slot[7*l +: 7] = slot1_q;
+    assign q_ret1_data[128*l +: 128] = data1_q;
+  end
+
   // ------------------------------------------------------------------ lanes
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
@@ -606,12 +705,12 @@ module mdaq_top #(
       .evt_exs       (l_evt_exs[l]),
       .evt_drn       (l_evt_drn[l]),
       .evt_proto     (l_evt_proto[l]),
-      .ret0_valid    (ret0_valid[l]),
-      .ret0_slot     (ret0_slot[7*l +: 7]),
-      .ret0_data     (ret0_data[128*l +: 128]),
-      .ret1_valid    (ret1_valid[l]),
-      .ret1_slot     (ret1_slot[7*l +: 7]),
-      .ret1_data     (ret1_data[128*l +: 128]),
+      .ret0_valid    (q_ret0_valid[l]),
+      .ret0_slot     (q_ret0_slot[7*l +: 7]),
+      .ret0_data     (q_ret0_data[128*l +: 128]),
+      .ret1_valid    (q_ret1_valid[l]),
+      .ret1_slot     (q_ret1_slot[7*l +: 7]),
+      .ret1_data     (q_ret1_data[128*l +: 128]),
       .drn_valid     (drn_valid[l]),
       .drn_slot      (drn_slot[7*l +: 7]),
       .drn_data      (drn_data[128*l +: 128]),

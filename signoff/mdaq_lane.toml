@@ -46,12 +46,13 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 against = "mean"
 
-# ret0_*, ret1_*: top budget 65%, top's share 10% (input buffer and about
-# 30 um of strip): 75%.
+# ret0_*, ret1_*: from the top's return registers in the strip (mdaq_top,
+# g_ret), which take the ports' 65%: 30%, as the other inputs from the
+# top's flops.
 [[timing.port]]
 name = ["ret0_*", "ret1_*"]
 modes = ["func"]
-input_pct = [2, 75]
+input_pct = [2, 30]
 
 # drn_* out and drn_credit in: top budget 50%, top's share 10%: 60%.
 [[timing.port]]
@@ -60,12 +61,15 @@ modes = ["func"]
 input_pct = [2, 60]
 output_pct = [0, 60]
 
-# exl0_*, exl1_*, exs_*: top budget 40%, top's share 5% (south band of at
-# most 12 um): 45%.
+# exl0_*, exl1_*, exs_*: top budget 40%. The top's share is 8% on the
+# inputs (its input buffer in the south band of at most 12 um, and the 5%
+# derates of two clock paths without a common part, which only the top's
+# check sees) and 5% on the outputs: 48% in, 45% out
+# (constraints/mdaq_lane/func.sdc).
 [[timing.port]]
 name = ["exl0_*", "exl1_*", "exs_*"]
 modes = ["func"]
-input_pct = [2, 45]
+input_pct = [2, 48]
 output_pct = [0, 45]
 
 # scan_*: 50% in func (the chains' ports sit over the lane).

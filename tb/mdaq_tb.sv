@@ -1142,6 +1142,21 @@ module mdaq_tb;
     wait_quiet(10000);
     u_mem.lat_min = 20;
     u_mem.lat_max = 100;
+
+    // R7, second review case 2: memory holds req_ready low for 24 cycles
+    // after each first request word, while execution offers every store
+    // beat and memory grants drain credits. The memory model fails any row
+    // on drn_ whose store's request word 1 has not been taken.
+    u_mem.w1_hold = 24;
+    for (int j = 0; j < 24; j++) begin
+      u_cmd.push(mk_store(j % 4, rnd_range(1, 256), win + 64'h3_0000 + 64'(j * 2048 + 8)), 0);
+    end
+    wait_quiet(10000);
+    u_mem.w1_hold = 0;
+    $display("NOTE: random R7: req_ready held low after %0d first request words", u_mem.w1_holds);
+    if (u_mem.w1_holds < 24) begin
+      fail($sformatf("random R7: req_ready held low after %0d first words, expected 24", u_mem.w1_holds));
+    end
     final_checks();
     report_o1(1'b1);
   endtask

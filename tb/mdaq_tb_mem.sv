@@ -4,7 +4,8 @@
 // sections 5, 6, 8 and 10.
 //
 // Behaviour:
-//   - takes request words with random back-pressure (req_ready_pct) and
+//   - takes request words with random back-pressure (req_ready_pct), or
+//     with req_ready held low for w1_hold cycles after each first word, and
 //     checks each word against the reference model's prediction;
 //   - answers each load request after a latency drawn in [lat_min, lat_max]
 //     cycles (lat_next overrides it once), one beat per cycle per lane and
@@ -90,6 +91,12 @@ module mdaq_tb_mem #(
   int          drn_credit_pct = 100;
   int          drn_credit_max = 16;
   logic [NL-1:0] drn_hold = '0;   // lanes that get no drain credit for now
+  // Cycles that req_ready stays low after memory takes a first request
+  // word (0: no hold), so that word 1 of the request waits while the
+  // lanes hold its store's beats and drain credits.
+  int          w1_hold = 0;
+  int          w1_left = 0;
+  longint      w1_holds = 0;    // first words after which req_ready was held low
   bit          chk_o6 = 1'b1;
   int          o6_lag = 24;
   // Held load returns and counted drain credits (the credit and hazard
@@ -680,6 +687,12 @@ module mdaq_tb_mem #(
       have_w0 = 1'b0;
     end
 
+    // Hold req_ready low after a first word (w1_hold).
+    if (active && req_take && !req_last && w1_hold > 0) begin
+      w1_left = w1_hold;
+      w1_holds++;
+    end
+
     // Drain credits that the DAQ latched at this edge.
     for (int i = 0; i < NL; i++) begin
       if (drn_credit[i]) begin
@@ -820,7 +833,12 @@ module mdaq_tb_mem #(
     ret1_valid <= v1;
     // No request word is taken while rcrd_rst is 1: memory is dropping
     // this core's requests.
-    req_ready <= active && !rcrd_rst && !rrst_seen && rnd_pct(req_ready_pct);
+    if (w1_left > 0) begin
+      w1_left--;
+      req_ready <= 1'b0;
+    end else begin
+      req_ready <= active && !rcrd_rst && !rrst_seen && rnd_pct(req_ready_pct);
+    end
     for (int i = 0; i < NL; i++) begin
       if (active && !drn_rst[i] && !drst_seen[i] && drn_give[i] > 0) begin
         drn_give[i]--;

@@ -69,10 +69,11 @@ proc mdaq_lane_budget {share} {
 # Outputs: the top's flops need nothing after the edge.
 set hold_in [mdaq_lane_budget 0.02]
 
-# ret0_*, ret1_* (inputs): top budget 65%, plus 10% for the top's input
-# buffer and about 30 um of strip to the lane's north edge: 75%.
+# ret0_*, ret1_* (inputs): from the top's return registers in the strip
+# (mdaq_top, g_ret), which take the ports' 65% budget; like the other
+# inputs from the top's flops placed over the lane: 30% (below).
 set ret_in [get_ports {ret0_* ret1_*}]
-set_input_delay {*}$outside -max [mdaq_lane_budget 0.75] $ret_in
+set_input_delay {*}$outside -max [mdaq_lane_budget 0.30] $ret_in
 set_input_delay {*}$outside -min $hold_in $ret_in
 
 # drn_* (outputs) and drn_credit (input): top budget 50%, plus 10% for the
@@ -84,10 +85,17 @@ set drn_in [get_ports drn_credit]
 set_input_delay {*}$outside -max [mdaq_lane_budget 0.60] $drn_in
 set_input_delay {*}$outside -min $hold_in $drn_in
 
-# exl0_*, exl1_*, exs_* (south edge): top budget 40%, plus 5% for the south
-# band of at most 12 um: 45%.
+# exl0_*, exl1_*, exs_* (south edge): top budget 40%, plus 8% for the top:
+# its input buffer in the south band of at most 12 um, and the 5% derates
+# of two clock paths without a common part (the top's reference register
+# and the lane's flops), which the top's check sees and this one does not.
+# With 5% for the top, the routed top of 2026-12-24 (ECO stage, 17:00)
+# missed setup at SS on exl0_ready by up to 40 ps once its hold at FF was
+# padded; this level had 33 to 54 ps of setup to spare on these inputs
+# (exl0_ready 35.8 ps, exl1_ready 33.3 ps, exs_valid 53.8 ps, final
+# layout of 15:42). 48%.
 set ex_in [get_ports {exl0_ready exl1_ready exs_valid exs_data* exs_mask*}]
-set_input_delay {*}$outside -max [mdaq_lane_budget 0.45] $ex_in
+set_input_delay {*}$outside -max [mdaq_lane_budget 0.48] $ex_in
 set_input_delay {*}$outside -min $hold_in $ex_in
 set ex_out [get_ports {exl0_valid exl0_data* exl0_last exl1_valid exl1_data* exl1_last exs_ready}]
 set_output_delay {*}$outside -max [mdaq_lane_budget 0.45] $ex_out

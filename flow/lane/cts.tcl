@@ -104,10 +104,11 @@ read_sdc $LANE_SDC
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Setup first, then hold at the fast corner with a few ps in hand for the
-# flat timing at the top (a block's hold reads a few ps worse there).
+# Setup first, then hold at the fast corner with 10 ps in hand for the
+# flat timing at the top (a block's hold reads 4 to 6 ps worse there) and
+# for the routed wires (see eco.tcl).
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -report_file_name $out/reports/4_cts.check
 estimate_parasitics -placement

@@ -16,9 +16,10 @@
 # its suffix), LANE_ECO_REPORTS (report path without its suffix).
 #
 # A violation here is: setup slack under 0 at the slow corner; hold slack
-# under LANE_ECO_HOLD_MARGIN at the fast corner (the 5 ps that the clock-tree
-# and routing stages keep in hand, because a lane's hold reads a few ps worse
-# in the top's flat timing); a slew, capacitance or fanout limit broken
+# under LANE_ECO_HOLD_MARGIN at the fast corner (the 10 ps that the
+# clock-tree stage keeps in hand, because a lane's hold reads 4 to 6 ps
+# worse in the top's flat timing, and the final lane of 2026-12-24 15:42
+# came out with 0.3 ps of hold at FF from a margin of 5 ps); a slew, capacitance or fanout limit broken
 # (Liberty's limits and the SDC's set_max_transition) at either corner. When
 # there is none the stage says so and writes the database unchanged.
 #
@@ -50,7 +51,7 @@ set eco_in [eco_env LANE_ECO_IN $out/5_route.odb]
 set eco_spef [eco_env LANE_ECO_SPEF $out/5_route.spef]
 set eco_out [eco_env LANE_ECO_OUT $out/5_eco]
 set eco_rpt [eco_env LANE_ECO_REPORTS $out/reports/5_eco]
-set LANE_ECO_HOLD_MARGIN 5.0
+set LANE_ECO_HOLD_MARGIN 10.0
 file mkdir [file dirname $eco_out] [file dirname $eco_rpt]
 
 foreach lef $LANE_LEFS {

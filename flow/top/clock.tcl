@@ -37,6 +37,8 @@ namespace eval mdaq_top_clock {
   variable node_cell BUFx16f_ASAP7_75t_L
   variable tap_cell BUFx12f_ASAP7_75t_L
   variable delay_cell BUFx4_ASAP7_75t_L
+  # The wire stage of the register tree's chain (see above).
+  variable wire_cell BUFx16f_ASAP7_75t_L
   # Sizes that the fine step of the balance may give the last delay buffer.
   variable fine_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
     BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
@@ -280,7 +282,7 @@ namespace eval mdaq_top_clock {
           continue
         }
         set name [[$iterm getInst] getName]
-        if {[string match ${stem}_${side}_delay* $name]} {
+        if {[string match ${stem}_${side}_delay* $name] || [string match ${stem}_${side}_wire* $name]} {
           set next [$iterm getInst]
         } elseif {$side eq "lane" && $name eq "${stem}_root"} {
           set target $iterm
@@ -311,35 +313,108 @@ namespace eval mdaq_top_clock {
     }
   }
 
-  # Adds one delay buffer at the end of a side's chain, next to the pin it
-  # feeds.
-  proc add_delay {clock side} {
+  # The stage's kind from its name: wire or delay (cell).
+  proc kind {inst} {
+    variable stem
+    if {[string match ${stem}_*_wire* [$inst getName]]} {
+      return wire
+    }
+    return delay
+  }
+
+  # Adds one delay stage to a side's chain. A cell stage (kind delay) goes
+  # at the end of the chain, next to the pin it feeds. A wire stage (kind
+  # wire, register side only) goes after the chain's last wire stage and
+  # ahead of its cell stages, one trunk piece away from the stage before it:
+  # the wire stages stand at stations alternately half a piece west and east
+  # of the register tree's root, so that each drives one piece of wire.
+  proc add_delay {clock side {kind delay}} {
     variable delay_cell
+    variable wire_cell
     variable stem
     lassign [chain $clock $side] buffers target
-    note_net [$target getNet]
-    set inst [$target getInst]
-    lassign [$inst getLocation] x y
-    set new [insert_buffer -buffer_cell $delay_cell \
-      -load_pins [list "[$inst getName]/[[$target getMTerm] getName]"] \
+    set root [$target getInst]
+    set load $target
+    set cell $delay_cell
+    lassign [$root getLocation] x y
+    if {$kind eq "wire"} {
+      if {$side ne "reg"} {
+        error "clock: wire stages are for the register tree's chain only"
+      }
+      set wires 0
+      foreach b $buffers {
+        if {[kind $b] eq "wire"} {
+          incr wires
+        } else {
+          set load [$b findITerm A]
+          break
+        }
+      }
+      set half [dbu [expr {$::TOP_CLOCK_TRUNK_SEGMENT / 2.0}]]
+      set x [expr {$wires % 2 == 0 ? $x - $half : $x + $half}]
+      set core [[block] getCoreArea]
+      set x [expr {max([$core xMin], min($x, [$core xMax] - [[[ord::get_db] findMaster $wire_cell] getWidth]))}]
+      set cell $wire_cell
+    }
+    note_net [$load getNet]
+    # The load may be the trunk's root, which is kept as built (dont-touch):
+    # the flag is lifted for the insertion only.
+    set load_inst [$load getInst]
+    set touch [$load_inst isDoNotTouch]
+    $load_inst setDoNotTouch 0
+    set new [insert_buffer -buffer_cell $cell \
+      -load_pins [list "[$load_inst getName]/[[$load getMTerm] getName]"] \
       -location [list [um $x] [um $y]] \
-      -buffer_name ${stem}_${side}_delay -net_name ${stem}_${side}_delay_net]
+      -buffer_name ${stem}_${side}_${kind} -net_name ${stem}_${side}_${kind}_net]
+    $load_inst setDoNotTouch $touch
     set db_inst [[block] findInst [get_full_name $new]]
     $db_inst setDoNotTouch 1
-    note_net [[$db_inst findITerm Y] getNet]
+    set out_net [[$db_inst findITerm Y] getNet]
+    note_net $out_net
+    if {$kind eq "wire"} {
+      # The piece that the stage before it drives gets the trunk's rule and
+      # layers, as the trunk's pieces do (cts.tcl).
+      set in_net [[$db_inst findITerm A] getNet]
+      foreach net [list $in_net $out_net] {
+        if {[llength [$net getBTerms]] > 0} {
+          continue
+        }
+        assign_ndr -ndr clk_trunk -net [$net getName]
+        set_net_routing -layers $::TOP_CLOCK_TRUNK_LAYERS [get_nets [$net getName]]
+      }
+    }
     return [$db_inst getName]
   }
 
-  # Removes the last delay buffer of a side's chain.
-  proc remove_delay {clock side} {
+  # Removes the last stage of a kind from a side's chain.
+  proc remove_delay {clock side {kind delay}} {
     lassign [chain $clock $side] buffers target
-    set last [lindex $buffers end]
+    set last ""
+    foreach b $buffers {
+      if {[kind $b] eq $kind} {
+        set last $b
+      }
+    }
+    if {$last eq ""} {
+      error "clock: the $side chain of $clock has no $kind stage"
+    }
     $last setDoNotTouch 0
     note_net [[$last findITerm A] getNet]
     note_net [[$last findITerm Y] getNet]
     set name [$last getName]
     remove_buffers [list $name]
     return $name
+  }
+
+  # The number of stages of a kind in a side's chain.
+  proc count {clock side kind} {
+    set n 0
+    foreach b [lindex [chain $clock $side] 0] {
+      if {[kind $b] eq $kind} {
+        incr n
+      }
+    }
+    return $n
   }
 
   # Difference (ps) at one scene between the strip registers' mean arrival
@@ -355,73 +430,108 @@ namespace eval mdaq_top_clock {
     return [list $diff $text]
   }
 
-  # Balances the two trees at one scene. Each step takes one delay buffer
-  # off the late side's chain, if it has one, or adds one to the early
-  # side's, and only when that brings the difference nearer zero by the
-  # step one buffer makes (measured on the first step, 24 ps before that,
-  # the figure of a BUFx4 with its wire at the slow corner in the first
-  # CTS runs). before and after are scripts run around each edit to bring
-  # the parasitics up to date (estimates, global routes or extraction).
-  # Returns {difference log}.
-  proc balance {clock scene insertion target max_steps before after} {
+  # Balances the two trees at the slow (ss) and the fast (ff) scene
+  # together. insertion is the partition's insertion delay per corner (a
+  # dict of SS and FF to ps); target_ss and target_ff are the wanted
+  # differences (registers less partition registers) at each. Each step
+  # takes the edit that brings the larger of the two misses, |difference -
+  # target| at ss and at ff, down the most, by the steps that each kind of
+  # stage made so far (at first: a wire stage 45 ps at ss and 35 at ff, a
+  # cell stage 24 and 13, the figures of the routed runs of 2026-12-24):
+  # add or remove a wire stage or a cell stage on the register side, or add
+  # or remove a cell stage ahead of the trunk. It stops when no edit would
+  # gain 2 ps. Then the last cell stage's size is chosen (fine_cells).
+  # before and after are scripts run around each edit to bring the
+  # parasitics up to date (estimates, global routes or extraction).
+  # Returns {miss log}, miss being the larger miss in ps.
+  proc balance2 {clock insertion target_ss target_ff max_steps before after} {
+    variable fine_cells
+    set step [dict create wire {45.0 35.0} delay {24.0 13.0}]
     set log {}
-    set step 24.0
-    lassign [difference $clock $scene $insertion] diff text
-    set diff [expr {$diff - $target}]
+    set measure {
+      lassign [difference $clock ss [dict get $insertion SS]] d_ss text_ss
+      lassign [difference $clock ff [dict get $insertion FF]] d_ff text_ff
+      set m_ss [expr {$d_ss - $target_ss}]
+      set m_ff [expr {$d_ff - $target_ff}]
+      set miss [expr {max(abs($m_ss), abs($m_ff))}]
+      set text [format "ss: %s; ff: %s; misses %.1f ps at ss, %.1f ps at ff" $text_ss $text_ff $m_ss $m_ff]
+    }
+    eval $measure
     lappend log "step 0: $text"
     puts "clock: [lindex $log end]"
     for {set n 1} {$n <= $max_steps} {incr n} {
-      if {abs($diff) <= $step / 2.0} {
+      # Candidate edits: {gain what kind sign}.
+      set best ""
+      foreach {side kind sign} {reg wire 1 reg wire -1 reg delay 1 reg delay -1 lane delay 1 lane delay -1} {
+        if {$side eq "lane" && $kind eq "delay"} {
+          set have [count $clock lane delay]
+        } else {
+          set have [count $clock reg $kind]
+        }
+        if {$sign < 0 && $have == 0} {
+          continue
+        }
+        # Registers later by the stage's delay for a register stage added
+        # or a trunk stage removed.
+        set dir [expr {$side eq "reg" ? $sign : -$sign}]
+        lassign [dict get $step $kind] s_ss s_ff
+        set p_ss [expr {$m_ss + $dir * $s_ss}]
+        set p_ff [expr {$m_ff + $dir * $s_ff}]
+        set gain [expr {$miss - max(abs($p_ss), abs($p_ff))}]
+        if {$best eq "" || $gain > [lindex $best 0]} {
+          set best [list $gain $side $kind $sign $dir]
+        }
+      }
+      lassign $best gain side kind sign dir
+      if {$gain < 2.0} {
         break
       }
       uplevel #0 $before
-      if {$diff < 0} {
-        # The strip's registers are early.
-        if {[llength [lindex [chain $clock lane] 0]] > 0} {
-          set what "removed [remove_delay $clock lane] ahead of the trunk"
-        } else {
-          set what "added [add_delay $clock reg] ahead of the register tree"
-        }
+      if {$sign > 0} {
+        set what "added [add_delay $clock $side $kind] ($kind) to the $side chain"
       } else {
-        if {[llength [lindex [chain $clock reg] 0]] > 0} {
-          set what "removed [remove_delay $clock reg] ahead of the register tree"
-        } else {
-          set what "added [add_delay $clock lane] ahead of the trunk"
-        }
+        set what "removed [remove_delay $clock $side $kind] ($kind) from the $side chain"
       }
       uplevel #0 $after
-      set last $diff
-      lassign [difference $clock $scene $insertion] diff text
-      set diff [expr {$diff - $target}]
-      set step [expr {max(abs($diff - $last), 1.0)}]
+      set last_ss $m_ss
+      set last_ff $m_ff
+      eval $measure
+      # The step that this kind made, as measured.
+      set got_ss [expr {abs($m_ss - $last_ss)}]
+      set got_ff [expr {abs($m_ff - $last_ff)}]
+      if {$got_ss > 1.0 && $got_ff > 1.0} {
+        dict set step $kind [list $got_ss $got_ff]
+      }
       lappend log "step $n: $what; $text"
       puts "clock: [lindex $log end]"
     }
-    # Fine step: the size of the last delay buffer of either chain, whose
-    # delay moves by a few ps from one size to the next, chosen on the
-    # parasitics at hand (the wires of a routed net stay as they are); the
-    # after script then brings them up to date once.
+    # Fine step: the size of the last cell stage of either chain, chosen on
+    # the parasitics at hand (the wires of a routed net stay as they are);
+    # the after script then brings them up to date once.
     foreach side {reg lane} {
-      set buffers [lindex [chain $clock $side] 0]
-      if {[llength $buffers] == 0} {
+      set cells {}
+      foreach b [lindex [chain $clock $side] 0] {
+        if {[kind $b] eq "delay"} {
+          lappend cells $b
+        }
+      }
+      if {[llength $cells] == 0} {
         continue
       }
-      variable fine_cells
       uplevel #0 $before
-      set last_buf [lindex $buffers end]
+      set last_buf [lindex $cells end]
       set name [$last_buf getName]
       set was [[$last_buf getMaster] getName]
       set touch [$last_buf isDoNotTouch]
       $last_buf setDoNotTouch 0
       set best $was
-      set best_diff $diff
+      set best_miss $miss
       foreach cell $fine_cells {
         replace_cell $name $cell
-        lassign [difference $clock $scene $insertion] d text
-        set d [expr {$d - $target}]
-        if {abs($d) < abs($best_diff) - 0.5} {
+        eval $measure
+        if {$miss < $best_miss - 0.5} {
           set best $cell
-          set best_diff $d
+          set best_miss $miss
         }
       }
       replace_cell $name $best
@@ -431,22 +541,22 @@ namespace eval mdaq_top_clock {
         note_net [[$last_buf findITerm Y] getNet]
       }
       uplevel #0 $after
-      lassign [difference $clock $scene $insertion] diff text
-      set diff [expr {$diff - $target}]
+      eval $measure
       lappend log "fine step: $name from $was to $best; $text"
       puts "clock: [lindex $log end]"
     }
-    lappend log [format "target: registers minus (pins + insertion) %.1f ps; left from it %.1f ps" $target $diff]
-    lappend log [format "chains: %d buffers ahead of the register tree, %d ahead of the trunk" \
-      [llength [lindex [chain $clock reg] 0]] [llength [lindex [chain $clock lane] 0]]]
-    return [list $diff $log]
+    lappend log [format "targets: registers minus (pins + insertion) %.1f ps at ss, %.1f ps at ff; left %.1f ps at ss, %.1f ps at ff" \
+      $target_ss $target_ff $m_ss $m_ff]
+    lappend log [format "chains: %d wire and %d cell stages ahead of the register tree, %d cell stages ahead of the trunk" \
+      [count $clock reg wire] [count $clock reg delay] [count $clock lane delay]]
+    return [list $miss $log]
   }
 
   proc write_balance {file parasitics diff log} {
     set f [open $file w]
-    puts $f "# Balance of the clk_core trees at ss (flow/top/clock.tcl), on $parasitics."
+    puts $f "# Balance of the clk_core trees at ss and ff (flow/top/clock.tcl), on $parasitics."
     puts $f [join $log \n]
-    puts $f [format "final: registers minus (partition pins + insertion), less the target, %.1f ps" $diff]
+    puts $f [format "final: larger miss from the targets %.1f ps" $diff]
     close $f
   }
 

@@ -171,6 +171,11 @@ set TOP_FENCE_FOOT 4.0
 # the longest wire of that cycle).
 if {![info exists ::env(MDAQ_FENCE_REL0)]} { set TOP_FENCE_REL0 0 } else { set TOP_FENCE_REL0 $::env(MDAQ_FENCE_REL0) }
 set TOP_FENCE_HEAD 2.0
+# Height of the band along the top of the strip (um) that holds the return
+# registers of each lane (mdaq_top g_ret) over their lane: about 150 um2 of
+# cells a lane (272 flops, 18 clock gates and the ports' input buffers) in
+# 71 um x 8 um, under half full.
+set TOP_FENCE_RET 8.0
 # Target density of global placement (cells over free rows).
 set TOP_PLACE_DENSITY 0.60
 

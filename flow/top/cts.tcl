@@ -24,9 +24,9 @@
 #      upper net of 230 um, from the centre to the issue unit's gate, reached
 #      72 ps of slew at TT once routed, over sign-off's 60 ps;
 #   3. the partition trunk is built from the same pin (clock.tcl);
-#   4. the two are balanced at the slow corner: the strip registers' mean
-#      arrival against the partition pins' mean arrival plus the insertion
-#      delay.
+#   4. the two are balanced at the slow and the fast corner together: the
+#      strip registers' mean arrival against the partition pins' mean
+#      arrival plus the insertion delay (clock.tcl, balance2).
 # clk_fab enters on the west edge; the tree builder builds its tree to the
 # fabric units (mdaq_ahb_regs, mdaq_cdc and its reset synchronizer), which
 # are the only loads of the port.
@@ -94,8 +94,8 @@ set ::clock_tree_built 1
 read_sdc $TOP_SDC
 set_propagated_clock [all_clocks]
 
-# 4: balance at the slow corner, on estimated wires.
-lassign [mdaq_top_clock::balance clk_core ss [dict get $latency SS] $TOP_CLOCK_BALANCE_PS 12 \
+# 4: balance at the slow and fast corners, on estimated wires.
+lassign [mdaq_top_clock::balance2 clk_core $latency $TOP_CLOCK_BALANCE_PS $TOP_CLOCK_BALANCE_FF_PS 12 \
   {} {estimate_parasitics -placement}] diff log
 mdaq_top_clock::write_balance $out/reports/4_cts.balance "estimated wires" $diff $log
 foreach inst [mdaq_top_clock::trunk_insts] {
@@ -116,9 +116,9 @@ repair_timing -setup -setup_margin 5
 # ECO stage (see late.tcl, TOP_CLOCK_BALANCE_PS): here, in this session
 # only, their hold is not timed, so that estimates do not pad them with
 # delay that their setup at SS cannot spare.
-set_false_path -hold -from [get_ports {ret0_* ret1_*}]
+set_false_path -hold -from [get_ports $TOP_ECO_HOLD_INPUTS]
 repair_timing -hold -hold_margin 5 -max_buffer_percent $TOP_HOLD_BUFFER_PERCENT
-unset_path_exceptions -hold -from [get_ports {ret0_* ret1_*}]
+unset_path_exceptions -hold -from [get_ports $TOP_ECO_HOLD_INPUTS]
 detailed_placement
 global_connect
 check_placement -verbose -report_file_name $out/reports/4_cts.check

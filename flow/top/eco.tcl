@@ -17,7 +17,7 @@
 #   drc       the router's check of the result
 #
 # What it does, in order, each step only where something fails:
-#   1. The clk_core trees are balanced again at the slow corner on the
+#   1. The clk_core trees are balanced again at the slow and fast corners on the
 #      extracted wires (clock.tcl), to the offset that leaves the inputs
 #      into the partitions least short of setup at SS and hold at FF
 #      together (mdaq_top_eco_offset): the routed register tree came out about
@@ -226,7 +226,7 @@ proc mdaq_top_eco_size_window {sizes} {
 # returned with a log.
 proc mdaq_top_eco_offset {ratio} {
   set pairs {}
-  foreach e [find_timing_paths -from [get_ports {ret0_* ret1_*}] -path_delay min -scene ff \
+  foreach e [find_timing_paths -from [get_ports $::TOP_LANE_INPUTS] -path_delay min -scene ff \
     -group_path_count 100000 -endpoint_path_count 1] {
     lappend pairs [list [get_full_name [get_property $e startpoint]] [get_full_name [get_property $e endpoint]] \
       [get_property $e slack]]
@@ -295,22 +295,26 @@ proc mdaq_top_eco_reroute {} {
 }
 
 # 1. Clock balance, to the offset that suits the inputs into the
-#    partitions best on the extracted wires (mdaq_top_eco_offset).
+#    partitions best on the extracted wires (mdaq_top_eco_offset): a shift
+#    of delta ps at ss is a shift of delta / TOP_ECO_PAD_RATIO at ff.
 lassign [mdaq_top_clock::difference clk_core ss [dict get $latency SS]] diff text
+lassign [mdaq_top_clock::difference clk_core ff [dict get $latency FF]] diff_ff text_ff
 lassign [mdaq_top_eco_offset $TOP_ECO_PAD_RATIO] delta offset_log
 set target [expr {$diff + $delta}]
+set target_ff [expr {$diff_ff + $delta / $TOP_ECO_PAD_RATIO}]
 set f [open $out/reports/5_4_eco.offset w]
 puts $f [join $offset_log \n]
-puts $f [format "balance now %.1f ps; target %.1f ps" $diff $target]
+puts $f [format "balance now %.1f ps at ss, %.1f ps at ff; targets %.1f ps at ss, %.1f ps at ff" \
+  $diff $diff_ff $target $target_ff]
 close $f
 if {abs($delta) > 3.0} {
   remove_fillers
   set fillers_removed 1
-  lassign [mdaq_top_clock::balance clk_core ss [dict get $latency SS] $target 4 \
+  lassign [mdaq_top_clock::balance2 clk_core $latency $target $target_ff 4 \
     {global_route -start_incremental} {mdaq_top_eco_reroute}] diff log
-  lappend edits "clock balance to [format %.1f $target] ps: [lindex $log end]"
+  lappend edits "clock balance to [format %.1f $target] ps at ss: [lindex $log end]"
 } else {
-  set log [list "step 0: $text" [format "within 3 ps of the target %.1f ps: no edit" $target]]
+  set log [list "step 0: ss: $text; ff: $text_ff" [format "within 3 ps of the target %.1f ps at ss: no edit" $target]]
 }
 mdaq_top_clock::write_balance $out/reports/5_4_eco.balance "extracted parasitics" $diff $log
 

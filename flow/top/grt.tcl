@@ -54,10 +54,10 @@ set_routing_layers -signal ${TOP_MIN_LAYER}-${TOP_MAX_LAYER} -clock $TOP_CLOCK_L
 global_route -congestion_report_file $out/reports/5_1_grt.congestion.rpt -verbose
 estimate_parasitics -global_routing
 
-# The two clk_core trees balanced again at the slow corner, now on the
+# The two clk_core trees balanced again at the slow and fast corners, now on the
 # global routes: their estimates moved by up to 30 ps from those of the
 # CTS stage in the runs of 2026-12-24.
-lassign [mdaq_top_clock::balance clk_core ss [dict get $latency SS] $TOP_CLOCK_BALANCE_PS 6 \
+lassign [mdaq_top_clock::balance2 clk_core $latency $TOP_CLOCK_BALANCE_PS $TOP_CLOCK_BALANCE_FF_PS 6 \
   {global_route -start_incremental} \
   {detailed_placement; global_route -end_incremental; estimate_parasitics -global_routing}] diff log
 mdaq_top_clock::write_balance $out/reports/5_1_grt.balance "global routes" $diff $log
@@ -68,9 +68,9 @@ repair_timing -setup -setup_margin 3
 # ECO stage (see late.tcl, TOP_CLOCK_BALANCE_PS): here, in this session
 # only, their hold is not timed, so that estimates do not pad them with
 # delay that their setup at SS cannot spare.
-set_false_path -hold -from [get_ports {ret0_* ret1_*}]
+set_false_path -hold -from [get_ports $TOP_ECO_HOLD_INPUTS]
 repair_timing -hold -hold_margin 5 -max_buffer_percent $TOP_HOLD_BUFFER_PERCENT
-unset_path_exceptions -hold -from [get_ports {ret0_* ret1_*}]
+unset_path_exceptions -hold -from [get_ports $TOP_ECO_HOLD_INPUTS]
 detailed_placement
 global_connect
 check_placement -verbose -report_file_name $out/reports/5_1_grt.check
@@ -94,9 +94,9 @@ set worst_setup [tcl::mathfunc::min {*}[lmap s {ss tt ff} {worst_slack -max -sce
 # Hold of the inputs into the partitions is left to the ECO stage (see the
 # hold repair above): it is reported apart and does not judge.
 set ret_hold [tcl::mathfunc::min {*}[lmap s {ss tt ff} {worst_slack -min -scene $s}]]
-set_false_path -hold -from [get_ports {ret0_* ret1_*}]
+set_false_path -hold -from [get_ports $TOP_ECO_HOLD_INPUTS]
 set worst_hold [tcl::mathfunc::min {*}[lmap s {ss tt ff} {worst_slack -min -scene $s}]]
-unset_path_exceptions -hold -from [get_ports {ret0_* ret1_*}]
+unset_path_exceptions -hold -from [get_ports $TOP_ECO_HOLD_INPUTS]
 set f [open $out/reports/5_1_grt.verdict w]
 puts $f "edges_over_adjusted_capacity $over_adjusted"
 puts $f "edges_over_real_tracks $overflow"

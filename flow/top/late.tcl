@@ -22,17 +22,37 @@ set TOP_CLOCK_TRUNK_LAYERS M6-M7
 set TOP_CLOCK_TRUNK_SEGMENT 100.0
 # Longest wire between two cells of the register tree (cts.tcl), in um.
 set TOP_CLOCK_TREE_WIRE 80.0
-# Target of the balance of the two clk_core trees (clock.tcl), at SS: the
-# strip registers' mean arrival less the partition registers' (partition
-# pins plus insertion delay), in ps. The inputs into the partitions (ret0_,
-# ret1_: 65% of the period outside, the partition's own 75%) bind both
-# ways: setup at SS gains what the strip's registers are early, hold at FF
-# loses it. On a routed top of 2026-12-24, with the strip's
-# registers 10.9 ps early at SS, every input that failed hold at FF (655
-# bits, by -0.1 to -6.9 ps) had setup to spare at SS for the delay that
-# would mend it (SS setup + 1.6 x FF hold at least 7 ps); made 4 ps later
-# they still all had, made 6 ps later 43 did not. Hence -8.
+# Targets of the balance of the two clk_core trees (clock.tcl, balance2):
+# the strip registers' mean arrival less the partition registers'
+# (partition pins plus insertion delay), in ps, at SS and at FF. The inputs
+# into the partitions (TOP_LANE_INPUTS; until 2026-12-24 17:00 the load
+# returns, 65% of the period outside, the partition's own 75%) bind both
+# ways: setup at SS gains what the strip's registers are early at SS, hold
+# at FF what they are late at FF. On a
+# routed top of 2026-12-24, with the strip's registers 10.9 ps early at SS,
+# every input that failed hold at FF (655 bits, by -0.1 to -6.9 ps) had
+# setup to spare at SS for the delay that would mend it; made 4 ps later
+# they still all had, made 6 ps later 43 did not. Hence -8 at SS. At FF the
+# registers are aimed 4 ps late, which the wire stages of the register
+# tree's chain make possible (clock.tcl); the paths out of the partitions
+# into the strip's registers lose those 4 ps of hold at FF, and they had
+# 40 ps of it on the routed top of 2026-12-24 (sign-off's slack check).
 set TOP_CLOCK_BALANCE_PS -8.0
+set TOP_CLOCK_BALANCE_FF_PS 4.0
+# Input ports wired straight to the partitions' pins, with no register of
+# the top between (the load returns go through the top's return registers,
+# mdaq_top g_ret): the ECO stage chooses the clock offset that suits them
+# (eco.tcl, mdaq_top_eco_offset).
+set TOP_LANE_INPUTS {exl0_ready* exl1_ready* exs_valid* exs_data* exs_mask* drn_credit*}
+# Inputs whose hold is repaired only in the ECO stage, once, on extracted
+# wires (cts.tcl and grt.tcl leave it untimed): those above, and the load
+# returns. In the run of 2026-12-24 16:45 the hold of the load returns into
+# the top's return registers was repaired at the clock-tree stage and
+# again at global routing, on estimates, and the second round stacked 2 to
+# 4 more buffers on paths that already held: ret1_slot[0] carried 11
+# buffers, 41 ps more hold than it needed at FF, and missed setup at SS by
+# 49 ps.
+set TOP_ECO_HOLD_INPUTS [concat {ret0_* ret1_*} $TOP_LANE_INPUTS]
 # Cells of the register tree (LVT, like the partition's tree).
 set TOP_CLOCK_BUFFERS {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set TOP_CLOCK_ROOT BUFx16f_ASAP7_75t_L

@@ -47,7 +47,9 @@ proc mdaq_top_connect_supplies {} {
 }
 
 # The partitions of the design, by lane index. The index of a partition is
-# the bit of ret0_valid that its ret0_valid pin carries.
+# the bit of exs_valid that its exs_valid pin carries (the port reaches the
+# partition's pin directly; ret0_valid now goes through the top's return
+# register).
 proc mdaq_top_lanes_by_index {} {
   set block [ord::get_db_block]
   set found {}
@@ -55,21 +57,21 @@ proc mdaq_top_lanes_by_index {} {
     if {[[$inst getMaster] getName] ne $::TOP_LANE_CELL} {
       continue
     }
-    set iterm [$inst findITerm ret0_valid]
+    set iterm [$inst findITerm exs_valid]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "load: [$inst getName] has no net on ret0_valid"
+      error "load: [$inst getName] has no net on exs_valid"
     }
     set index ""
     foreach bterm [[$iterm getNet] getBTerms] {
-      if {[regexp {^ret0_valid\[(\d+)\]$} [$bterm getName] -> index]} {
+      if {[regexp {^exs_valid\[(\d+)\]$} [$bterm getName] -> index]} {
         break
       }
     }
     if {$index eq ""} {
-      error "load: ret0_valid of [$inst getName] reaches no port ret0_valid\[L\]"
+      error "load: exs_valid of [$inst getName] reaches no port exs_valid\[L\]"
     }
     if {[dict exists $found $index]} {
-      error "load: two partitions on ret0_valid\[$index\]"
+      error "load: two partitions on exs_valid\[$index\]"
     }
     dict set found $index $inst
   }
@@ -79,7 +81,7 @@ proc mdaq_top_lanes_by_index {} {
   set out {}
   for {set l 0} {$l < $::TOP_LANES} {incr l} {
     if {![dict exists $found $l]} {
-      error "load: no partition on ret0_valid\[$l\]"
+      error "load: no partition on exs_valid\[$l\]"
     }
     lappend out [dict get $found $l]
   }

@@ -96,6 +96,39 @@ proc mdaq_top_lane_pin_table {width} {
   return $out
 }
 
+# The place of a lane port in line with a partition pin: {edge layer x}, x
+# in um, for pin mterm of partition inst; checked against the order of
+# flow/lane/pin_order.tcl (pin_table).
+proc mdaq_top_lane_pin_place {inst mterm pin_table} {
+  set box ""
+  foreach mpin [$mterm getMPins] {
+    foreach geom [$mpin getGeometry] {
+      set box $geom
+      break
+    }
+  }
+  if {$box eq ""} {
+    error "pins: [$mterm getName] of $::TOP_LANE_CELL has no shape"
+  }
+  set layer [[$box getTechLayer] getName]
+  lassign [$inst getOrigin] ox oy
+  set cx [mdaq_top_um [expr {$ox + ([$box xMin] + [$box xMax]) / 2}]]
+  set cy [mdaq_top_um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set lane_h [mdaq_top_um [[$inst getMaster] getHeight]]
+  set edge [expr {$cy > $lane_h / 2 ? "north" : "south"}]
+  set pin [$mterm getName]
+  set offset [expr {$cx - [mdaq_top_um $ox]}]
+  if {![dict exists $pin_table $pin]} {
+    error "pins: partition pin $pin is not in flow/lane/pin_order.tcl"
+  }
+  lassign [dict get $pin_table $pin] t_edge t_layer t_x
+  if {$t_edge ne $edge || $t_layer ne $layer || abs($t_x - $offset) > 0.001} {
+    error [format "pins: partition pin %s is %s %s %.3f in the abstract, %s %s %.3f in flow/lane/pin_order.tcl" \
+      $pin $edge $layer $offset $t_edge $t_layer $t_x]
+  }
+  return [list $edge $layer $cx]
+}
+
 proc mdaq_top_place_pins {} {
   set block [ord::get_db_block]
   set lanes [mdaq_top_lanes_by_index]
@@ -126,39 +159,40 @@ proc mdaq_top_place_pins {} {
       continue
     }
     set iterm [lindex $hits 0]
-    set inst [$iterm getInst]
-    set mterm [$iterm getMTerm]
-    set box ""
-    foreach mpin [$mterm getMPins] {
-      foreach geom [$mpin getGeometry] {
-        set box $geom
-        break
-      }
-    }
-    if {$box eq ""} {
-      error "pins: [$mterm getName] of $::TOP_LANE_CELL has no shape"
-    }
-    set layer [[$box getTechLayer] getName]
-    lassign [$inst getOrigin] ox oy
-    set cx [mdaq_top_um [expr {$ox + ([$box xMin] + [$box xMax]) / 2}]]
-    set cy [mdaq_top_um [expr {([$box yMin] + [$box yMax]) / 2}]]
-    set lane_h [mdaq_top_um [[$inst getMaster] getHeight]]
-    set edge [expr {$cy > $lane_h / 2 ? "north" : "south"}]
-    set pin [$mterm getName]
-    set offset [expr {$cx - [mdaq_top_um $ox]}]
-    if {![dict exists $pin_table $pin]} {
-      error "pins: partition pin $pin is not in flow/lane/pin_order.tcl"
-    }
-    lassign [dict get $pin_table $pin] t_edge t_layer t_x
-    if {$t_edge ne $edge || $t_layer ne $layer || abs($t_x - $offset) > 0.001} {
-      error [format "pins: partition pin %s is %s %s %.3f in the abstract, %s %s %.3f in flow/lane/pin_order.tcl" \
-        $pin $edge $layer $offset $t_edge $t_layer $t_x]
-    }
+    lassign [mdaq_top_lane_pin_place [$iterm getInst] [$iterm getMTerm] $pin_table] edge layer cx
     mdaq_top_pin [$bterm getName] $edge $layer $cx
     dict set placed [$bterm getName] 1
     incr lane_count
   }
   puts "pins: $lane_count lane ports in line with their partition pins"
+
+  # Load-return ports: they reach the partition through the top's return
+  # register (mdaq_top, g_ret), and sit in line with the partition pin of
+  # the same bit: retS_valid[L], retS_slot[7*L+i], retS_data[128*L+i] over
+  # lane L's retS_valid, retS_slot[i], retS_data[i].
+  set ret_count 0
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^(ret[01]_(valid|slot|data))(\[(\d+)\])?$} [$bterm getName] -> base field - bit]} {
+      continue
+    }
+    if {[dict exists $placed [$bterm getName]]} {
+      continue
+    }
+    set width [dict get {valid 1 slot 7 data 128} $field]
+    set l [expr {$bit / $width}]
+    set i [expr {$bit % $width}]
+    set inst [lindex $lanes $l]
+    set name [expr {$width == 1 ? $base : "$base\[$i\]"}]
+    set mterm [[$inst getMaster] findMTerm $name]
+    if {$mterm eq "NULL"} {
+      error "pins: $::TOP_LANE_CELL has no pin $name for port [$bterm getName]"
+    }
+    lassign [mdaq_top_lane_pin_place $inst $mterm $pin_table] edge layer cx
+    mdaq_top_pin [$bterm getName] $edge $layer $cx
+    dict set placed [$bterm getName] 1
+    incr ret_count
+  }
+  puts "pins: $ret_count load-return ports in line with their partition pins"
 
   # The rest, by rule.
   set rest {}

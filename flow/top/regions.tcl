@@ -8,7 +8,10 @@
 #   west third    mdaq_issue, mdaq_req_out, mdaq_counters and the issue
 #                 clock gate: next to the request pins
 #   centre        mdaq_rcrd: next to the rcrd_ pins
-#   over lane L   the last alc_ stage of lane L (mdaq_pipe g_alc[L]); stage
+#   over lane L   the return registers of lane L (mdaq_top g_ret[L]), in a
+#                 band of TOP_FENCE_RET um along the top of the strip under
+#                 the ret ports; the last alc_ stage of lane L (mdaq_pipe
+#                 g_alc[L]); stage
 #                 1 of its rel_ and evt_ stages (g_rel[L] index 0) is
 #                 measured against the lane but fenced only with
 #                 TOP_FENCE_REL0 (config.tcl)
@@ -72,6 +75,12 @@ namespace eval mdaq_top_regions {
       set lx1 [expr {$lx0 + $::TOP_G_lane_w}]
       set xl [expr {($lx0 + $lx1) / 2.0}]
       add lane${l}_last "^u_pipe\\.g_alc\\\[$l\\\]\\." $lx0 $lx1
+      # The return registers of lane l (mdaq_top g_ret[l]) and their clock
+      # gates: between the lane's ret ports on the north edge and its ret
+      # pins. Left free, in the run of 2026-12-24 16:45, a valid flop of
+      # lane 7 went 420 um west (pulled by its reset from mdaq_rst) and
+      # missed setup at SS by 130 ps.
+      add lane${l}_ret "^g_ret\\\[$l\\\]\\." $lx0 $lx1
       # Stage 1 of the lane's rel_ and evt_ stages feeds mdaq_rcrd's
       # summary at the centre in the same cycle. With TOP_FENCE_REL0 0,
       # placement leaves it free between the lane and the centre, and the
@@ -246,7 +255,10 @@ namespace eval mdaq_top_regions {
     set xmax [$core xMax]
     set y_foot [expr {int(round(($::TOP_G_strip_y0 + $::TOP_LANE_HALO) * $dbu))}]
     set y_band [expr {int(round(($::TOP_G_strip_y0 + $::TOP_FENCE_FOOT) * $dbu))}]
-    set y_head [expr {[$core yMax] - int(round($::TOP_FENCE_HEAD * $dbu))}]
+    # The return registers' band along the top of the strip, under the ret
+    # ports; the units' boxes end below it.
+    set y_ret [expr {[$core yMax] - int(round($::TOP_FENCE_RET * $dbu))}]
+    set y_head [expr {min([$core yMax] - int(round($::TOP_FENCE_HEAD * $dbu)), $y_ret)}]
     # Fences: name {x0 x1 y0 y1 regs} in dbu.
     set fences {}
     set stage_rows {}
@@ -261,6 +273,8 @@ namespace eval mdaq_top_regions {
       }
       if {$name in $::TOP_FENCED_UNITS} {
         dict set fences $name [list [expr {int(round($x0 * $dbu))}] [expr {int(round($x1 * $dbu))}] $y_band $y_head $regs]
+      } elseif {[string match lane*_ret $name]} {
+        dict set fences $name [list [expr {int(round($x0 * $dbu))}] [expr {int(round($x1 * $dbu))}] $y_ret [$core yMax] $regs]
       } else {
         lappend stage_rows [list $name $x0 $x1 $regs]
       }

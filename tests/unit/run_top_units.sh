@@ -70,6 +70,8 @@ run() {
 
 run pkg_lanes pass mdaq_pkg_tb "$PKG_FILES" --seed 1
 run pkg_lanes_fault_42 fail mdaq_pkg_tb "$PKG_FILES" --seed 1 +fault=1
+run pkg_lanes_fault_last fail mdaq_pkg_tb "$PKG_FILES" --seed 1 +fault=2
+run pkg_lanes_fault_run fail mdaq_pkg_tb "$PKG_FILES" --seed 1 +fault=3
 run range_check_seed1 pass mdaq_range_check_tb "$RC_FILES" --seed 1
 run range_check_seed2 pass mdaq_range_check_tb "$RC_FILES" --seed 2
 run range_check_fault_copy2 fail mdaq_range_check_tb "$RC_FILES" --seed 1 +fault=2
