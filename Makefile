@@ -25,6 +25,7 @@ kit: | $(BUILD)
 -include mk/lane.mk
 -include mk/top.mk
 -include mk/measure.mk
+-include mk/bench_vcd.mk
 
 # Unit benches of single units (poppy), then the system benches (Verilator).
 unit: | $(BUILD)

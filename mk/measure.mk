@@ -64,7 +64,9 @@ MEASURE_SIGNOFF_TOP ?= $(BUILD)/signoff/mdaq_top
 # Bench runs. Memory enables read an RTL or gate-level VCD that dumps the
 # macros' ren_in and wen_in; power reads gate-level VCDs of the final
 # netlists with the cells' pins (power_run.tcl fails below 90% of the pins
-# annotated). Names: LEVEL_RUN.vcd, RUN in idle, partial, workload.
+# annotated). Names: LEVEL_RUN.vcd, RUN in idle, partial, workload. make
+# bench-vcd writes the RTL ones and make bench-vcd-gl the gate-level ones
+# (mk/bench_vcd.mk).
 MEASURE_MEM_VCD_DIR ?= $(BUILD)/bench/vcd
 MEASURE_POWER_VCD_DIR ?= $(BUILD)/bench/vcd_gl
 MEASURE_LANE_SCOPE ?= mdaq_lane_tb/dut
@@ -118,24 +120,31 @@ measure-util:
 
 # One report per level and run (openroad, typical corner), then the ratios
 # of each level and of the whole design (the top's own cells plus LANES
-# copies of the lane).
+# copies of the lane). A level whose inputs are missing, or on which
+# power_run.tcl fails, is reported as CANNOT MEASURE (exit 2) and its old
+# reports are removed; the other level is still measured.
 MEASURE_POWER_LIBS = $(subst {corner},TT,$(MEASURE_KIT_LIB)/*_{corner}_*.lib) $(MEASURE_MACRO_LIB)
 measure-power:
-	@$(MEASURE_RUN) for level in lane top; do \
+	@$(MEASURE_RUN) status=0; p=$(MEASURE_DIR)/power; mkdir -p $$p; \
+	for level in lane top; do \
 	  if [ $$level = lane ]; then out=$(MEASURE_SIGNOFF_LANE); scope=$(MEASURE_LANE_SCOPE); extra=; \
 	  else out=$(MEASURE_SIGNOFF_TOP); scope=$(MEASURE_TOP_SCOPE); extra=$(subst {corner},TT,$(MEASURE_LANE_VIEW_LIB)); fi; \
-	  for run in $(MEASURE_RUNS); do \
-	    for file in $$out/layout/final.odb $$out/parasitics/TT.spef $(MEASURE_POWER_VCD_DIR)/$${level}_$$run.vcd; do \
-	      [ -f $$file ] || { echo "CANNOT MEASURE: missing file: $$file"; exit 2; }; done; \
+	  rm -f $$p/$${level}_*.rpt; missing=; \
+	  for file in $$out/layout/final.odb $$out/parasitics/TT.spef $$extra \
+	      $(foreach run,$(MEASURE_RUNS),$(MEASURE_POWER_VCD_DIR)/$${level}_$(run).vcd); do \
+	    [ -f $$file ] || missing="$$missing $$file"; done; \
+	  if [ -n "$$missing" ]; then \
+	    echo "CANNOT MEASURE: $$level: missing file:$$missing" | tee $(MEASURE_DIR)/power_$$level.txt; status=2; continue; fi; \
+	  code=0; for run in $(MEASURE_RUNS); do \
 	    env POWER_LIBS="$$(ls $(MEASURE_POWER_LIBS)) $$extra" POWER_ODB=$$out/layout/final.odb \
 	      POWER_SPEF=$$out/parasitics/TT.spef POWER_SDC=constraints/mdaq_$$level/func.sdc \
 	      POWER_VCD=$(MEASURE_POWER_VCD_DIR)/$${level}_$$run.vcd POWER_SCOPE=$$scope POWER_RUN=$$run \
-	      POWER_OUT=$(MEASURE_DIR)/power/$${level}_$$run.rpt \
-	      openroad -no_init -threads 2 -exit scripts/power_run.tcl || exit 2; \
+	      POWER_OUT=$$p/$${level}_$$run.rpt \
+	      openroad -no_init -threads 2 -exit scripts/power_run.tcl || { code=2; break; }; \
 	  done; \
-	done; \
-	status=0; p=$(MEASURE_DIR)/power; \
-	for level in lane top; do \
+	  if [ $$code -ne 0 ]; then \
+	    echo "CANNOT MEASURE: $$level: power_run.tcl failed on the $$run run" | tee $(MEASURE_DIR)/power_$$level.txt; \
+	    rm -f $$p/$${level}_*.rpt; status=2; continue; fi; \
 	  $(MEASURE_PY) scripts/power_ratio.py --full $$p/$${level}_workload.rpt --idle $$p/$${level}_idle.rpt \
 	    --partial $$p/$${level}_partial.rpt | tee $(MEASURE_DIR)/power_$$level.txt; code=$$?; \
 	  [ $$code -le $$status ] || status=$$code; \

@@ -21,6 +21,10 @@
 #
 # For trials on a changed copy of the RTL: BENCH_RTL=DIR takes the design's
 # files from DIR in place of rtl/, and BENCH_OUT=DIR builds in DIR/LEVEL.
+# For the VCD runs of tests/vcd/bench_vcd.sh: BENCH_FILES="F ..." replaces the
+# design's files (a netlist with its cell models, for example), BENCH_VFLAGS
+# adds Verilator options and files, and BENCH_PLUSARGS adds plusargs to every
+# run, in which {run} stands for the run's log name without .log (test_idle).
 set -u
 cd "$(dirname "$0")/.."
 root=$(pwd)
@@ -63,6 +67,9 @@ EOF
   if [ -n "${BENCH_RTL:-}" ]; then
     rtl=$(echo "$rtl" | sed "s#rtl/#${BENCH_RTL}/#g")
   fi
+  if [ -n "${BENCH_FILES:-}" ]; then
+    rtl=$BENCH_FILES
+  fi
   bench=$(sed -n 3p "$out/files.txt")
   mapfile -t runs < <(sed -n '4,$p' "$out/files.txt")
 
@@ -74,7 +81,7 @@ EOF
   if ! verilator --binary --timing -j "$threads" --timescale 1ns/1ps \
       -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
       --x-assign unique --x-initial unique \
-      --top-module "$top" -Mdir "$out/obj" -o sim \
+      --top-module "$top" -Mdir "$out/obj" -o sim ${BENCH_VFLAGS:-} \
       tb/models/asap7_cells.sv tb/models/fakeregfile_128x64.sv $rtl $bench \
       > "$out/build.log" 2>&1; then
     echo "FAIL ${level}: build, see ${out}/build.log"
@@ -100,9 +107,11 @@ EOF
     fi
     nsel=$((nsel + 1))
     log="$out/$(echo "$name" | tr '=,' '__').log"
+    extra=${BENCH_PLUSARGS:-}
+    extra=${extra//\{run\}/$(basename "$log" .log)}
     t0=$(date +%s.%N)
     # shellcheck disable=SC2086
-    timeout 600 "$out/obj/sim" $args +verilator+rand+reset+2 +verilator+seed+$idx \
+    timeout 600 "$out/obj/sim" $args $extra +verilator+rand+reset+2 +verilator+seed+$idx \
       +period_ns=$period > "$log" 2>&1
     rc=$?
     sec=$(echo "$(date +%s.%N) - $t0" | bc)
