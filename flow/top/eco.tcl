@@ -78,6 +78,32 @@ proc mdaq_top_eco_lane_hold_margin {} {
     }
   }
   set_clock_uncertainty -hold [expr {8.0 + $::TOP_ECO_LANE_HOLD_EXTRA}] [get_pins $pins]
+  # The return registers and their clock gates (mdaq_top g_ret): on the
+  # top of 2026-12-24 17:00 sign-off read their hold at FF 8.1 ps worse
+  # than this stage (ret0_valid[0] into g_ret[0].valid0_q: -6.1 ps against
+  # +2.0 ps; 354 ends below 0) and their setup at SS 10.7 ps better
+  # (+15.5 ps against +4.8 ps): its reference register for the port
+  # budgets (at_mean_arrival, one corner loaded) is about 9 ps earlier
+  # than this session's (three corners loaded). The checks at these pins
+  # are therefore shifted by TOP_ECO_RET_HOLD_EXTRA ps: that much more
+  # hold uncertainty, that much less setup uncertainty. A hold margin
+  # alone (the run of 17:20) made the hold repair break setup in this
+  # session, and its rounds were undone.
+  set ret_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match {g_ret\[*} [string map {\\ {}} [$inst getName]]]} {
+      continue
+    }
+    set master [$inst getMaster]
+    if {[$master isSequential] || [string match ICG* [$master getName]]} {
+      lappend ret_pins "[$inst getName]/CLK"
+    }
+  }
+  if {[llength $ret_pins] == 0} {
+    error "eco: no return register (g_ret) found"
+  }
+  set_clock_uncertainty -hold [expr {8.0 + $::TOP_ECO_RET_HOLD_EXTRA}] [get_pins $ret_pins]
+  set_clock_uncertainty -setup [expr {22.0 - $::TOP_ECO_RET_HOLD_EXTRA}] [get_pins $ret_pins]
 }
 
 # The layout as it came, saved before extraction (which drops the router's
@@ -326,6 +352,33 @@ if {[dict size $fail] > 0} {
     remove_fillers
     set fillers_removed 1
   }
+  # Hold first, alone, on the extracted wires, and routed at once: where
+  # an end's hold and setup cannot both be met with whole buffers, hold is
+  # mended and setup left a few ps short for step 3's sizes. Inside
+  # repair_routed_timing such a round is undone as a whole (the run of
+  # 2026-12-24 17:30: 15,576 hold buffers mended 2,291 ends and left setup
+  # at -3.6 ps; undone, it left hold at -54 ps at FF).
+  if {[dict exists $fail ss_min] || [dict exists $fail tt_min] || [dict exists $fail ff_min]} {
+    global_route -start_incremental
+    set had {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      dict set had [$inst getName] 1
+    }
+    repair_timing -hold -hold_margin 2 -max_buffer_percent $TOP_HOLD_BUFFER_PERCENT -allow_setup_violations
+    # The nets of every new buffer lose their wires (mdaq_top_eco_reroute).
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![dict exists $had [$inst getName]]} {
+        foreach it [$inst getITerms] {
+          if {[$it getNet] ne "NULL" && [[$it getNet] getSigType] ni {POWER GROUND}} {
+            mdaq_top_clock::note_net [$it getNet]
+          }
+        }
+      }
+    }
+    mdaq_top_eco_reroute
+    lappend edits "hold repair on the routed layout: failing before [list $fail], after [list [mdaq_top_eco_failures]]"
+    set fail [mdaq_top_eco_failures]
+  }
   repair_routed_timing -setup_margin 2 -hold_margin 2 \
     -hold_args [list -max_buffer_percent $TOP_HOLD_BUFFER_PERCENT -allow_setup_violations] \
     -route_args [list -bottom_routing_layer $TOP_MIN_LAYER -top_routing_layer $TOP_MAX_LAYER] \
@@ -357,6 +410,55 @@ if {[llength [lsearch -all -inline -regexp [dict keys $fail] {_(min|max)$}]] > 0
       break
     }
   }
+}
+
+# 4. Ends that sign-off's slack check found failing on this stage's
+#    result, with the edit that mends them, found by query on this
+#    session's worst path: {end pin, side, cell now, new cell}. The last
+#    buffer of the hold repairs (hold*) on the path that has the cell now
+#    gets the new cell. Sign-off (--only slack, 2026-12-24 17:50, on the
+#    result of this stage with steps 1 to 3 as above): ret0_valid[0] into
+#    g_ret[0].valid0_q missed setup at SS by 0.7 ps and held at FF with
+#    9.0 ps to spare; the only failing end. On its path, behind the input
+#    buffer that drives ten loads, a hold BUFx4 took 42.1 ps at SS and the
+#    last hold BUFx2 23.6 ps. At a load of about 1 fF the BUFx4 is the
+#    slower cell: made BUFx4 in a trial (18:06), the last buffer took
+#    31.4 ps and the end missed by 9.2 ps. The BUFx4 becomes a BUFx2.
+set signoff_edits {
+  {g_ret\[0\].valid0_q$_SDFF_PP0_/D max BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+}
+foreach edit $signoff_edits {
+  lassign $edit end side cell_now cell
+  set pin [get_pins -quiet $end]
+  if {[llength $pin] != 1} {
+    error "eco: sign-off edit: no pin $end"
+  }
+  set path [lindex [find_timing_paths -to $pin -path_delay $side -scene ss] 0]
+  set target ""
+  foreach point [get_property $path points] {
+    set p [get_property $point pin]
+    if {[get_property $p is_port] || [get_property $p direction] ne "output"} {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst [get_full_name [get_property $p instance]]]
+    if {$inst ne "NULL" && [string match hold* [$inst getName]] && [[$inst getMaster] getName] eq $cell_now} {
+      set target $inst
+    }
+  }
+  if {$target eq ""} {
+    error "eco: sign-off edit: no hold buffer $cell_now on the worst path to $end"
+  }
+  if {!$fillers_removed} {
+    remove_fillers
+    set fillers_removed 1
+  }
+  global_route -start_incremental
+  set was [[$target getMaster] getName]
+  replace_cell [$target getName] $cell
+  mdaq_top_clock::note_net [[$target findITerm A] getNet]
+  mdaq_top_clock::note_net [[$target findITerm Y] getNet]
+  mdaq_top_eco_reroute
+  lappend edits "sign-off edit: [$target getName] from $was to $cell on the path to $end; failing after [list [mdaq_top_eco_failures]]"
 }
 
 if {$fillers_removed} {

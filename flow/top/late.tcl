@@ -107,3 +107,7 @@ set TOP_ECO_PAD_RATIO 1.7
 # of 2026-12-24 (10:44), rounded up. With it, sign-off's slack check on
 # the top of 2026-12-24 11:27 found 7 inputs 1.1 ps short of hold at FF.
 set TOP_ECO_LANE_HOLD_EXTRA 13.0
+# The same for the clock pins of the top's return registers and their
+# clock gates (eco.tcl): 8.1 ps at FF on the top of 2026-12-24 17:00,
+# rounded up.
+set TOP_ECO_RET_HOLD_EXTRA 9.0
