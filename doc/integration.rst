@@ -74,7 +74,9 @@ west   ``clk_fab``, ``rst_core_n``, ``rst_fab_n``              strip         clo
 Every port is timed with a ``BUFx4_ASAP7_75t_L`` driver and a 5 fF load.
 The chip's wiring to each port must keep its delay within the port's
 budget. The load returns and their credits get 65% of the period, because
-the memory crossbar's last arbiter registers neither.
+the memory crossbar's last arbiter registers neither. The block registers
+each load-return port once, in the strip next to the port, before the
+partition (return latency to the execution port: 7 cycles).
 
 2.2 Clocks and resets
 ---------------------

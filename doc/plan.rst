@@ -591,7 +591,11 @@ The target is at least 92% of flops behind a gate at each level
 
 The gating serves the idle and partial-load power targets of section
 1.1. Power comes from the routed design, with the activity of the bench's
-``idle``, ``partial`` and ``workload`` runs. Result: not yet measured.
+``idle``, ``partial`` and ``workload`` runs (``make bench-vcd-gl``,
+``make measure-power``). Result for the signed-off lane (typical corner,
+standard cells, 2026-12-24, commit d9a2594): idle 0.281 mW, partial
+2.501 mW, workload 19.22 mW, that is 1.46% and 13.01% of full load. The
+top's and the whole design's figures are in the README.
 
 8. Scan
 =======
@@ -629,7 +633,10 @@ Sizes are planned. The first synthesis fixes them.
 9.1 Partition ``mdaq_lane``
 ---------------------------
 
-* Outline about 74 x 148 um (height twice the width), 63% utilization.
+* Outline about 74 x 148 um (height twice the width), 63% utilization,
+  as planned. As built (``flow/lane/outline.tcl``, from the synthesized
+  area): die 70.848 x 141.480 um, core 70.848 x 139.320 um; 62.04% of the
+  core at placement (``make measure-util``, lane of commit d9a2594).
 * Macros flush with the west and east core edges in two columns of three,
   with pins facing the centre. West column, north to south: LDQ0 low,
   LDQ0 high, SDQ low. East column: LDQ1 low, LDQ1 high, SDQ high.
@@ -807,7 +814,9 @@ ports of ``mdaq_lane``                                         outside  top's sh
   early without SLVT.
 * ``scan_out`` in ``func``: each lane's chains leave from the north edge
   over the partition, not across the die (review finding B4).
-* SLVT: at most 28% of cells at each level. Result: not yet measured.
+* SLVT: at most 28% of cells at each level. Result (``make
+  measure-vt`` on the final netlists, 2026-12-24): lane 5.33% (1,459 of
+  27,399 cells, commit d9a2594); the top's figure is in the README.
 
 12. Verification plan
 =====================

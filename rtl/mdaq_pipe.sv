@@ -174,12 +174,16 @@ module mdaq_pipe (
   for (genvar l = 0; l < LANES; l++) begin : g_rel
     localparam int S = stages(l);
     logic [RELW-1:0] r_in;
-    logic [RELW-1:0] r_st [S];
+    // Packed arrays: stage 1 and the later stages load on different clocks
+    // (s1_clk and clk), and an unpacked array written on two clocks reads
+    // as a two-clock memory to a synthesis front end (signoff's rtl check,
+    // 2026-12-24: $mem_v2 left unmapped for lanes 6 and 7).
+    logic [S-1:0][RELW-1:0] r_st;
     // r_en[0]: stage 1 loads in this cycle; r_en[k], k >= 1: a flop, set
     // when stage k loaded in the cycle before, so stage k+1 loads now.
     logic            r_en [S];
     logic [EW-1:0]   e_in;
-    logic [EW-1:0]   e_st [S];
+    logic [S-1:0][EW-1:0] e_st;
     logic            s1_en;
     logic            s1_clk;
 

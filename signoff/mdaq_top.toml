@@ -51,9 +51,11 @@ reason = "doc/interface.rst section 9: ahb_hburst and ahb_hprot are not used, ah
 
 [power]
 mode = "func"
-# Per SRAM macro at full access, from the requirements: an estimate. The
-# partitions count with their own runs' power, which holds it.
-macro_mw.fakeregfile_128x64 = 1.8
+# The SRAM macros sit inside the partitions, not in the top's layout: each
+# partition counts with its own run's power, which holds the requirements'
+# estimate of 1.8 mW per macro at full access (signoff/mdaq_lane.limits.toml).
+# Named here, the macro stopped the power and ir checks of the top's whole
+# run of 2026-12-24 18:38 ("must be a macro of the layout").
 
 # Scan of the top's own logic is added after synthesis (flow/top/scan.tcl):
 # scan flops, four clk_core chains and one clk_fab chain from scan_in to

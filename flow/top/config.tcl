@@ -153,8 +153,13 @@ set TOP_LANE_HALO 1.0
 # registers, crossing and resets at the west end; issue, request output and
 # counters in the west third; the credit summary at the centre. Stages of
 # mdaq_pipe get boxes TOP_REGION_STAGE_HALF um either side of their place.
-set TOP_REGION_WEST_END 0.26
-set TOP_REGION_ISSUE {0.26 0.38}
+# The west end was 0.26 of the width until the run of 2026-12-24 19:20,
+# whose west box was 92% full; global routing then overflowed the real
+# tracks on one edge over lane 0's north pins (x 50 to 67 um, y 151 to
+# 165 um), where the load returns leave the strip. 0.28 leaves it about
+# 85% full.
+set TOP_REGION_WEST_END 0.28
+set TOP_REGION_ISSUE {0.28 0.40}
 set TOP_REGION_CENTRE 0.10
 set TOP_REGION_STAGE_HALF 12.0
 # 1: every box is a fence for global placement (regions.tcl, apply), then

@@ -446,7 +446,10 @@ foreach edit $signoff_edits {
     }
   }
   if {$target eq ""} {
-    error "eco: sign-off edit: no hold buffer $cell_now on the worst path to $end"
+    # A rebuilt layout may route the end otherwise: the edit is then left
+    # out, and said so; the sign-off run judges the result.
+    lappend edits "sign-off edit left out: no hold buffer $cell_now on the worst path to $end"
+    continue
   }
   if {!$fillers_removed} {
     remove_fillers

@@ -52,6 +52,36 @@ namespace eval mdaq_top_regions {
     lappend table [list $name $re $x0 $x1 $fence]
   }
 
+  # Regexp of the registers of stage k of lane l's rel_ and evt_ stages in
+  # mdaq_pipe (stages in all): r_en[k] (k >= 1) and the bits of stage k in
+  # the packed arrays r_st and e_st. A flop carries the array's flat bit
+  # index, stage k holding bits k*W to k*W+W-1, where W is the array's
+  # highest index plus one over the stages.
+  proc stage_re {l k stages} {
+    set pre "^u_pipe\\.g_rel\\\[$l\\\]\\."
+    set alts {}
+    foreach name {r_st e_st} {
+      set top -1
+      foreach inst [match "${pre}${name}\\\[\\d+\\\]"] {
+        regexp "${name}\\\[(\\d+)\\\]" [string map {\\ {}} [$inst getName]] -> bit
+        set top [expr {max($top, $bit)}]
+      }
+      if {$top < 0 || ($top + 1) % $stages != 0} {
+        error "regions: g_rel\[$l\].$name ends at bit $top, not a whole number of $stages stages"
+      }
+      set w [expr {($top + 1) / $stages}]
+      set bits {}
+      for {set b [expr {$k * $w}]} {$b < ($k + 1) * $w} {incr b} {
+        lappend bits $b
+      }
+      lappend alts "${name}\\\[([join $bits |])\\\]"
+    }
+    if {$k > 0} {
+      lappend alts "r_en\\\[$k\\\]"
+    }
+    return "${pre}([join $alts |])"
+  }
+
   # The table, from the floorplan's geometry (TOP_G_* of
   # 2_floorplan.geometry.tcl) and the region shares of config.tcl.
   proc build {lanes} {
@@ -85,19 +115,21 @@ namespace eval mdaq_top_regions {
       # summary at the centre in the same cycle. With TOP_FENCE_REL0 0,
       # placement leaves it free between the lane and the centre, and the
       # report measures it against the lane.
-      add lane${l}_rel0 "^u_pipe\\.g_rel\\\[$l\\\]\\.(r_st|e_st)\\\[0\\\]" $lx0 $lx1 $::TOP_FENCE_REL0
-      # Later stages of lane l: how many the netlist has.
+      # Stages of lane l: r_en[k] marks stage k from 1 on; r_st and e_st
+      # are packed arrays, whose flops carry the flat bit index (stage k of
+      # r_st holds bits k*W to k*W+W-1).
       set k 1
-      while {[llength [match "^u_pipe\\.g_rel\\\[$l\\\]\\.(r_st|e_st|r_en)\\\[$k\\\]"]] > 0} {
+      while {[llength [match "^u_pipe\\.g_rel\\\[$l\\\]\\.r_en\\\[$k\\\]"]] > 0} {
         incr k
       }
       set stages $k
+      add lane${l}_rel0 [stage_re $l 0 $stages] $lx0 $lx1 $::TOP_FENCE_REL0
       if {$stages > $stages_max} {
         set stages_max $stages
       }
       for {set k 1} {$k < $stages} {incr k} {
         set x [expr {$xl - $k * ($xl - $x_dest) / $stages}]
-        add lane${l}_rel$k "^u_pipe\\.g_rel\\\[$l\\\]\\.(r_st|e_st|r_en)\\\[$k\\\]" \
+        add lane${l}_rel$k [stage_re $l $k $stages] \
           [expr {$x - $half}] [expr {$x + $half}]
       }
     }
