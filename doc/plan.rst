@@ -978,4 +978,17 @@ The consequences of fewer lanes listed above do not apply.
 14.1 RTL freeze
 ---------------
 
-Not declared.
+Declared at commit 7cfebcd (2026-12-24). The last RTL changes before it,
+each with the report that called for it:
+
+* f53b509: the load-return credit loop shortened (request delay 8 to 3
+  edges, lane release counted at the read edge), for the ``ld_rate`` goal
+  (bench ``workload``: 1.955 to 1.984).
+* fdd5dad: the top's return registers (``g_ret``), for the sign-off
+  timing of the first routed top (2,094 return inputs 20.1 ps short of
+  setup at SS, hold met by -1.1 to 0 ps at FF).
+* 7cfebcd: ``mdaq_pipe``'s stage registers as packed arrays, for
+  sign-off's ``rtl`` check (two-clock memories left unmapped).
+
+After the freeze an RTL change needs a reason from a report, a review or
+a failing test, named in its commit.

@@ -78,17 +78,14 @@ proc mdaq_top_eco_lane_hold_margin {} {
     }
   }
   set_clock_uncertainty -hold [expr {8.0 + $::TOP_ECO_LANE_HOLD_EXTRA}] [get_pins $pins]
-  # The return registers and their clock gates (mdaq_top g_ret): on the
-  # top of 2026-12-24 17:00 sign-off read their hold at FF 8.1 ps worse
-  # than this stage (ret0_valid[0] into g_ret[0].valid0_q: -6.1 ps against
-  # +2.0 ps; 354 ends below 0) and their setup at SS 10.7 ps better
-  # (+15.5 ps against +4.8 ps): its reference register for the port
-  # budgets (at_mean_arrival, one corner loaded) is about 9 ps earlier
-  # than this session's (three corners loaded). The checks at these pins
-  # are therefore shifted by TOP_ECO_RET_HOLD_EXTRA ps: that much more
-  # hold uncertainty, that much less setup uncertainty. A hold margin
-  # alone (the run of 17:20) made the hold repair break setup in this
-  # session, and its rounds were undone.
+  # The return registers and their clock gates (mdaq_top g_ret): sign-off,
+  # with one corner loaded, takes another reference register for the port
+  # budgets than this session, with three (at_mean_arrival), and reads
+  # these ends some ps towards setup or hold (by 9 ps and by -13 ps on two
+  # builds of 2026-12-24): their checks get TOP_ECO_RET_HOLD_EXTRA and
+  # TOP_ECO_RET_SETUP_EXTRA ps of extra uncertainty (late.tcl), which may be
+  # below 0. A hold margin alone (the run of 17:20) made the hold repair
+  # break setup in this session, and its rounds were undone.
   set ret_pins {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match {g_ret\[*} [string map {\\ {}} [$inst getName]]]} {
@@ -103,7 +100,7 @@ proc mdaq_top_eco_lane_hold_margin {} {
     error "eco: no return register (g_ret) found"
   }
   set_clock_uncertainty -hold [expr {8.0 + $::TOP_ECO_RET_HOLD_EXTRA}] [get_pins $ret_pins]
-  set_clock_uncertainty -setup [expr {22.0 - $::TOP_ECO_RET_HOLD_EXTRA}] [get_pins $ret_pins]
+  set_clock_uncertainty -setup [expr {22.0 + $::TOP_ECO_RET_SETUP_EXTRA}] [get_pins $ret_pins]
 }
 
 # The layout as it came, saved before extraction (which drops the router's

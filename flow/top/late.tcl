@@ -107,7 +107,15 @@ set TOP_ECO_PAD_RATIO 1.7
 # of 2026-12-24 (10:44), rounded up. With it, sign-off's slack check on
 # the top of 2026-12-24 11:27 found 7 inputs 1.1 ps short of hold at FF.
 set TOP_ECO_LANE_HOLD_EXTRA 13.0
-# The same for the clock pins of the top's return registers and their
-# clock gates (eco.tcl): 8.1 ps at FF on the top of 2026-12-24 17:00,
-# rounded up.
-set TOP_ECO_RET_HOLD_EXTRA 9.0
+# Extra hold and setup uncertainty (ps) of the ECO stage at the top's
+# return registers and their clock gates (eco.tcl), for the reference
+# register that sign-off takes for the port budgets (one corner loaded)
+# against this flow's (three corners). It depends on the clock tree, which
+# the flow builds the same way each time from the same inputs. On the top
+# of 2026-12-24 17:00 sign-off read these ends 9 ps towards setup; on the
+# rebuilt top of 19:50, built for that, 13 ps the other way (setup -12.8 ps
+# at SS, hold +14.6 ps at FF). With the checks moved 4 ps towards setup
+# (20:10) setup held (+2.9 ps) and 24 ends missed hold at FF by up to
+# 3.2 ps, each with 21.8 ps or more of setup at SS: hold gets 5 ps more.
+set TOP_ECO_RET_HOLD_EXTRA 1.0
+set TOP_ECO_RET_SETUP_EXTRA 4.0
