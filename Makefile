@@ -53,3 +53,7 @@ signoff-top:
 	signoff run signoff/mdaq_top.toml -j $(THREADS)
 
 signoff: signoff-lane signoff-top
+
+# Hand-off views of both levels: GDS, LEF, Liberty (a model a corner),
+# netlist, SPEF and SDC, under build/lane/views and build/top/views.
+views: lane-views top-views

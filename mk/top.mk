@@ -198,18 +198,20 @@ top-final: top-eco
 	    $(TOP_DIR)/6_final_SS.spef $(TOP_DIR)/6_final_TT.spef $(TOP_DIR)/6_final_FF.spef \
 	  -- bash -c '$(TOP_ROUTE_PNR) flow/top/final.tcl && for c in SS TT FF; do for m in func shift; do env MDAQ_CORNER=$$c MDAQ_MODE=$$m $(TOP_ROUTE_PNR) flow/top/final_corner.tcl || exit 1; done; done'
 
-# Hand-off views: copies of the final GDS, netlist and SPEF, and the
+# Hand-off views: copies of the final GDS, netlist and SPEF, the abstract
+# LEF and a Liberty timing model a corner (views_model.tcl), and the
 # constraints of each mode as read on the final layout (write_sdc).
 top-views: top-final
 	$(TOP_STAGE) --name top-views --stamp $(TOP_DIR)/stamps/7_views \
 	  --log $(TOP_DIR)/logs/7_views.log \
 	  --in $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.v \
 	    $(TOP_DIR)/6_final_SS.spef $(TOP_DIR)/6_final_TT.spef $(TOP_DIR)/6_final_FF.spef \
-	    flow/top/views.tcl constraints/mdaq_top/shift.sdc $(TOP_LATE_COMMON) \
+	    flow/top/views.tcl flow/top/views_model.tcl constraints/mdaq_top/shift.sdc $(TOP_LATE_COMMON) \
 	  --out $(TOP_DIR)/views/mdaq_top.gds $(TOP_DIR)/views/mdaq_top.v \
+	    $(TOP_DIR)/views/mdaq_top.lef $(TOP_DIR)/views/mdaq_top_SS.lib $(TOP_DIR)/views/mdaq_top_TT.lib $(TOP_DIR)/views/mdaq_top_FF.lib \
 	    $(TOP_DIR)/views/mdaq_top_SS.spef $(TOP_DIR)/views/mdaq_top_TT.spef $(TOP_DIR)/views/mdaq_top_FF.spef \
 	    $(TOP_DIR)/views/mdaq_top_func.sdc $(TOP_DIR)/views/mdaq_top_shift.sdc \
-	  -- bash -c 'mkdir -p $(TOP_DIR)/views && cp $(TOP_DIR)/6_final.gds $(TOP_DIR)/views/mdaq_top.gds && cp $(TOP_DIR)/6_final.v $(TOP_DIR)/views/mdaq_top.v && for c in SS TT FF; do cp $(TOP_DIR)/6_final_$$c.spef $(TOP_DIR)/views/mdaq_top_$$c.spef || exit 1; done && for m in func shift; do env MDAQ_MODE=$$m $(TOP_ROUTE_PNR) flow/top/views.tcl || exit 1; done && ls -l $(TOP_DIR)/views'
+	  -- bash -c 'mkdir -p $(TOP_DIR)/views && cp $(TOP_DIR)/6_final.gds $(TOP_DIR)/views/mdaq_top.gds && cp $(TOP_DIR)/6_final.v $(TOP_DIR)/views/mdaq_top.v && for c in SS TT FF; do cp $(TOP_DIR)/6_final_$$c.spef $(TOP_DIR)/views/mdaq_top_$$c.spef || exit 1; done && for m in func shift; do env MDAQ_MODE=$$m $(TOP_ROUTE_PNR) flow/top/views.tcl || exit 1; done && for c in SS TT FF; do env MDAQ_CORNER=$$c $(TOP_ROUTE_PNR) flow/top/views_model.tcl || exit 1; done && ls -l $(TOP_DIR)/views'
 
 # The picture of the routed top, drawn from the final DEF at 2400 pixels,
 # and its copy in doc/images/ scaled to 800 pixels in 128 colours by
