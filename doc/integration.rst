@@ -84,7 +84,9 @@ partition (return latency to the execution port: 7 cycles).
 * ``clk_core``: 1.35 GHz (0.7407 ns) in ``func``, 10 ns in ``shift``. It
   enters at the centre of the north edge. The top's tree is balanced to
   the partitions' insertion delay. Its insertion delay is in the top's
-  Liberty model: not yet measured.
+  Liberty model (``make views``: build/top/views/mdaq_top_CORNER.lib).
+  Sign-off read the strip registers' mean clock arrival as 461 ps at SS
+  (top sign-off of 2026-12-24, figure ``clock_latency_ns``).
 * ``clk_fab``: 400 MHz (2.5 ns) in ``func``, asynchronous to ``clk_core``;
   10 ns in ``shift``. It enters on the west edge.
 * ``rst_core_n`` and ``rst_fab_n``: active low. Either may be asserted
@@ -145,7 +147,10 @@ The memory side must keep the contracts of interface sections 5, 6 and 8:
   the block this is divided into 2.0% in the top and 0.4% in each partition,
   2.4% at full-load power, measured from the bumps down. Drop above the
   bumps is the chip's.
-* Full-load, idle and partial-load power: not yet measured.
+* Full-load, idle and partial-load power: sign-off's full load 266.5 mW
+  at TT (the top run with the partitions, 1.8 mW a macro estimated);
+  standard cells of the whole design 182.6 mW at full load, idle 2.69% and
+  partial 15.13% of it (``make measure-power``, 2026-12-24).
 
 4. Scan
 =======

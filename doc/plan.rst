@@ -61,24 +61,62 @@ The targets come from the block's requirements (*Madagascar-DAQ:
 requirements*). Sign-off checks the limits in
 ``signoff/mdaq_top.limits.toml`` and ``signoff/mdaq_lane.limits.toml``.
 
-=========================================  ========================================  =================
-target                                     limit                                     result
-=========================================  ========================================  =================
-``clk_core``                               1.35 GHz (0.7407 ns) at the slow corner   not yet measured
-``clk_fab``                                400 MHz (2.5 ns), asynchronous            not yet measured
-scan shift                                 100 MHz (10 ns) on both clock ports       not yet measured
-clock uncertainty                          setup 22 ps, hold 8 ps                    (a constraint)
-SLVT share, each level                     at most 28% of cells                      not yet measured
-static IR drop                             3% per rail at 1.25 x full load           not yet measured
-idle standard-cell power                   at most 15% of full load                  not yet measured
-partial-load standard-cell power           at most 35% of full load                  not yet measured
-flops behind clock gates, each level       at least 92%                              not yet measured
-macro enables                              none in idle; active stream's in partial  not yet measured
-return port to element at execution        at most 8 cycles (7 by design)            not yet measured
-command to release decision                at most 4 cycles (3 by design)            not yet measured
-``vload256_cycles``                        at most 16 cycles                         not yet measured
-``ld_rate``, ``st_rate``                   at least 2.0 and 1.0 per lane and cycle   not yet measured
-=========================================  ========================================  =================
+The results are those of the sign-off runs and measurements of
+2026-12-24 on the commits named in the README (``README.md``, "Targets
+and results"): lane sign-off on fdd5dad, top sign-off on 4fe2919.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - result
+   * - ``clk_core``
+     - 1.35 GHz (0.7407 ns) at the slow corner
+     - met at each level: lane +43.8 ps setup (SS), +9.5 ps hold (FF);
+       top +2.7 ps, +1.6 ps. Flat timing misses hold at FF by up to
+       6.4 ps (open, README)
+   * - ``clk_fab``
+     - 400 MHz (2.5 ns), asynchronous
+     - met (top sign-off: slack and crossings)
+   * - scan shift
+     - 100 MHz (10 ns) on both clock ports
+     - met: setup +4.53 ns (lane), +4.34 ns (top)
+   * - clock uncertainty
+     - setup 22 ps, hold 8 ps
+     - (a constraint)
+   * - SLVT share, each level
+     - at most 28% of cells
+     - lane 5.33%, top 6.81% (``make measure-vt``)
+   * - static IR drop
+     - 3% per rail at 1.25 x full load
+     - 1.178% (VDD), 1.147% (VSS), levels summed (``make measure-ir``;
+       an estimate with 1.8 mW a macro)
+   * - idle standard-cell power
+     - at most 15% of full load
+     - lane 1.46%, top 9.24%, whole design 2.69% (``make measure-power``)
+   * - partial-load standard-cell power
+     - at most 35% of full load
+     - lane 13.01%, top 26.43%, whole design 15.13%
+   * - flops behind clock gates, each level
+     - at least 92%
+     - lane 99.63%, top 97.54% (``make measure-gating``)
+   * - macro enables
+     - none in idle; active stream's in partial
+     - met at both levels (``make measure-mem``)
+   * - return port to element at execution
+     - at most 8 cycles (7 by design)
+     - 7 cycles (bench ``ret_to_exl_max_cycles``)
+   * - command to release decision
+     - at most 4 cycles (3 by design)
+     - 3 cycles: assertion ``a_decision_latency`` of ``mdaq_top`` holds in
+       every run of ``mdaq_tb``
+   * - ``vload256_cycles``
+     - at most 16 cycles
+     - 16
+   * - ``ld_rate``, ``st_rate``
+     - at least 2.0 and 1.0 per lane and cycle
+     - 1.982 (open, ``tb/pending``) and 1.000
 
 2. Parameters and data layout
 =============================
@@ -736,7 +774,10 @@ sum            2.4% (3% at 1.25 x)    15.1 mV
 
 Macros count 1.8 mW each at full access. That figure is an estimate, and
 every IR report says so. A grid-only drop run at the planned density comes
-before placement (review finding B2). Results: not yet measured.
+before placement (review finding B2). Results: the routed levels'
+sign-off drops are 0.242% (lane, VSS) and 0.633% (top, VDD) at full
+load, 1.178% summed at 1.25 x (``make measure-ir``, 2026-12-24); the
+grid-only run's figures are in ``doc/review.rst`` (B2).
 
 11. Timing budgets
 ==================
@@ -808,7 +849,9 @@ ports of ``mdaq_lane``                                         outside  top's sh
   entry, a 32-input OR and the hold decision into a register. The planning
   estimate is about 600 ps on LVT, from cell delays read in the
   slow-corner Liberty; it is not a timing run. SLVT goes along it only
-  where the placed timing needs it. Placed timing: not yet measured
+  where the placed timing needs it. Placed timing: see ``doc/review.rst``
+  (B3); the routed top meets setup at SS in sign-off (+2.7 ps worst end,
+  2026-12-24)
   (review finding B3).
 * Root-gate enables come from registers next to the gates, so they settle
   early without SLVT.
@@ -902,7 +945,10 @@ figure               definition (run)                                           
 ``st_rate``          store beats accepted per lane per cycle, same window (``workload``)       at least 1.0
 ===================  ========================================================================  ============
 
-Results: not yet measured.
+Results (``tests/run_bench.sh top``, RTL of 7cfebcd, 2026-12-24):
+``vload256_cycles`` 16, ``ld_rate`` 1.982 (below the goal; ``tb/pending``),
+``st_rate`` 1.000; all twelve runs of ``mdaq_tb`` and all five of
+``mdaq_lane_tb`` pass.
 
 12.4 The project's own measurements
 -----------------------------------
