@@ -47,7 +47,7 @@ Closed:
 
 Open:
 - `ld_rate` is 1.982 load beats per lane and cycle against the goal of 2.0 (pending row in `tb/pending`, with its reason): each stream's 128 rows do not cover memory's out-of-order latency of 20 to 100 cycles plus the DAQ's 12 cycles of the credit loop. The top's sign-off is therefore SIGNOFF OPEN at best, not PASS.
-- Flat timing across the hierarchy (`make measure-flat`, both final netlists and SPEFs, 2026-12-24 21:20) misses hold at FF by up to 6.4 ps on 1,030 ends, which the top's own sign-off with the lane's Liberty view does not see (+1.6 ps); the ends have not been read yet. The same run counts 236 drivers without parasitics: cell outputs left open in the netlists (in each lane 8 HB1xp67 cells whose output drives no net, and unused outputs of adder cells), so the script's verdict is CANNOT MEASURE. The open HB1xp67 cells serve no function and are a listed defect of the lane's ECO output.
+- Flat timing across the hierarchy (`make measure-flat`, both final netlists and SPEFs, 2026-12-24 21:20) misses hold at FF by up to 6.4 ps on 1,030 ends, which the top's own sign-off with the lane's Liberty view does not see (+1.6 ps). The five worst ends listed are the top's return registers (`g_ret[3]`, `g_ret[4]` data flops), whose inputs count from the port budgets' reference register; the flat session picks that register among the registers of both levels, so its reference differs from sign-off's. No end inside a lane is among the listed ones; the other ends have not been read. The same run counts 236 drivers without parasitics: cell outputs left open in the netlists (in each lane 8 HB1xp67 cells whose output drives no net, and unused outputs of adder cells), so the script's verdict is CANNOT MEASURE. The open HB1xp67 cells serve no function and are a listed defect of the lane's ECO output.
 - The top closes timing with a few ps to spare (+2.7 ps setup, +1.6 ps hold); its ECO stage moves the checks at the return registers by offsets measured against sign-off's reading on this clock tree (`flow/top/late.tcl`), which a changed tree would need measured again.
 - `duplicates` lists the Liberty-reading lines of `flow/top/views_model.tcl`, `views.tcl` and `final_corner.tcl` as repeats; they are not yet one procedure.
 - The macro power in the lane's figure (11.17 mW of 28.98 mW) uses the requirements' estimate of 1.8 mW per macro at full access; there is no power model of the macro.
