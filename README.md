@@ -1,6 +1,6 @@
 # Madagascar-DAQ
 
-Madagascar-DAQ is the decoupled access-execute queue unit of a long-vector processor. It takes vector load and store commands, checks them against the older ones in flight, issues memory requests, lands the returned rows and hands the elements to execution, and drains the store rows to memory. It is built in ASAP7 at 1.35 GHz (SS, 0.63 V, 100 C): eight hardened `mdaq_lane` partitions, each with six fakeregfile_128x64 macros, under the `mdaq_top` strip (48 macros, 193,022 cells of both levels at synthesis).
+Madagascar-DAQ is the decoupled access-execute queue unit of a long-vector processor. It takes vector load and store commands, checks them against the older ones in flight, issues memory requests, lands the returned rows and hands the elements to execution, and drains the store rows to memory. It is built in ASAP7 at 1.35 GHz (SS, 0.63 V, 100 C): eight hardened `mdaq_lane` partitions, each with six fakeregfile_128x64 macros, under the `mdaq_top` strip (48 macros, 193,022 logic cells of both levels at synthesis).
 
 ![mdaq_top after routing](doc/images/mdaq_top_routed.png)
 
@@ -15,7 +15,7 @@ Every figure names the run that gave it and the commit of the files it ran on. S
 | sign-off, `mdaq_lane` | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed (6 not applicable) | `signoff run signoff/mdaq_lane.toml --record`, 2026-12-24 17:04, fdd5dad |
 | sign-off, `mdaq_top` | SIGNOFF PASS | **SIGNOFF OPEN**: 28 checks passed; open: goals (`ld_rate`, on the pending list); 5 not applicable | `signoff run signoff/mdaq_top.toml --record`, 2026-12-24 20:40, 4fe2919 |
 | lane setup / hold, func | >= 0 ps | +43.8 ps (SS) / +9.5 ps (FF) | lane sign-off above |
-| top setup / hold, func | >= 0 ps | +2.7 ps (SS) / +1.6 ps (FF), 52,000 timed ends | top sign-off above |
+| top setup / hold, func | >= 0 ps | +2.7 ps (SS) / +1.6 ps (FF), 52,248 timed ends | top sign-off above |
 | scan shift (10 ns), setup | >= 0 | lane +4.53 ns, top +4.34 ns | sign-off runs above |
 | clock slew at clock pins, TT | <= 60 ps | lane 34.4 ps, top 32.9 ps | sign-off runs above |
 | static IR drop, each level | lane <= 0.4% | lane 0.242% (VSS), top 0.633% (VDD, limit 2%), estimate with 1.8 mW a macro | sign-off runs above |
