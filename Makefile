@@ -22,10 +22,11 @@ $(BUILD):
 kit: | $(BUILD)
 	bash flow/common/make_kit.sh $(BUILD)/kit
 
--include mk/lane.mk
--include mk/top.mk
--include mk/measure.mk
--include mk/bench_vcd.mk
+# The tools' own make variables first, then every stage file under mk/.
+include tools/tools.mk
+MK_ORDERED := mk/lane.mk mk/top.mk mk/measure.mk mk/bench_vcd.mk
+include $(MK_ORDERED)
+include $(filter-out $(MK_ORDERED),$(sort $(wildcard mk/*.mk)))
 
 # Unit benches of single units (poppy), then the system benches (Verilator).
 unit: | $(BUILD)

@@ -24,3 +24,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0                   # scan shift 100 MHz
 uncertainty_ns = [0.008, 0.022]
+
+# Outline, fixed at RTL freeze: 63% utilization, height about twice the width.
+[[goal]]
+figure = "die_area_um2"            # 10,024 um2 (70.848 x 141.480 um) as built at freeze
+max = 10100

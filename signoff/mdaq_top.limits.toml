@@ -93,3 +93,8 @@ min = 2.0
 [[goal]]
 figure = "bench_st_rate"           # store beats accepted per lane per cycle, workload's steady window
 min = 1.0
+
+# Outline, fixed at RTL freeze: eight partitions at 63% utilization in a row, channels, top strip and south band.
+[[goal]]
+figure = "die_area_um2"            # 114,143 um2 as built at freeze; the rest is rounding to the placement grid
+max = 114500
