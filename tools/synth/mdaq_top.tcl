@@ -1,6 +1,6 @@
 # Synthesis of the top mdaq_top with gatesyn, the partitions as black boxes.
 #
-#   gatesyn flow/top/synth.tcl OUT_DIR RTL_FILES...
+#   gatesyn tools/synth/mdaq_top.tcl OUT_DIR RTL_FILES...
 #
 # Run from the repository root (mk/top.mk passes the RTL files of
 # designs/mdaq_top.json). Builds the top's own logic only: every mdaq_lane
@@ -27,7 +27,7 @@
 # - A late derate of 10%, 5% over the SDC's, as margin for placement.
 
 if {[llength $argv] < 2} {
-  error "usage: gatesyn flow/top/synth.tcl OUT_DIR RTL_FILES..."
+  error "usage: gatesyn tools/synth/mdaq_top.tcl OUT_DIR RTL_FILES..."
 }
 set out_dir [lindex $argv 0]
 set rtl_files [lrange $argv 1 end]

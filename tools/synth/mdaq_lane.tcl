@@ -1,6 +1,6 @@
 # Synthesis of the partition mdaq_lane with gatesyn.
 #
-#   gatesyn flow/lane/synth.tcl OUT_DIR RTL_FILES...
+#   gatesyn tools/synth/mdaq_lane.tcl OUT_DIR RTL_FILES...
 #
 # Run from the repository root (mk/lane.mk passes the RTL files of
 # designs/mdaq_lane.json). Writes OUT_DIR/1_synth.v (the netlist),
@@ -18,7 +18,7 @@
 # - Every flop is a DFFHQNx1..x3, which has a scan twin (SDFHx1..x3).
 
 if {[llength $argv] < 2} {
-  error "usage: gatesyn flow/lane/synth.tcl OUT_DIR RTL_FILES..."
+  error "usage: gatesyn tools/synth/mdaq_lane.tcl OUT_DIR RTL_FILES..."
 }
 set out_dir [lindex $argv 0]
 set rtl_files [lrange $argv 1 end]

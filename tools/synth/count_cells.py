@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Cell counts of the top's own logic, from gatesyn's cell report.
 
-    python3 flow/top/count_cells.py build/top/1_synth.stat > build/top/1_synth.counts
+    python3 tools/synth/count_cells.py build/top/1_synth.stat > build/top/1_synth.counts
 
 Counts as signoff's size check does (signoff help logic, "size, structure"):
 synth_cells is every cell but the partitions (mdaq_lane) and physical
