@@ -28,7 +28,7 @@ MK_ORDERED := mk/lane.mk mk/top.mk mk/measure.mk mk/bench_vcd.mk
 include $(MK_ORDERED)
 include $(filter-out $(MK_ORDERED),$(sort $(wildcard mk/*.mk)))
 
-# Unit benches of single units (poppy), then the system benches (Verilator).
+# Unit benches of single units (the simulator), then the system benches (Verilator).
 unit: | $(BUILD)
 	bash tests/run_units.sh
 

@@ -12,7 +12,7 @@ that fails when the rule is broken, and the status.
 
 The statuses come from runs made on 2026-12-24 with
 ``tests/run_bench.sh`` (Verilator 5.046) and
-``tests/unit/run_top_units.sh`` (poppy). They ran on the RTL of commit
+``tests/unit/run_top_units.sh`` (the simulator of tools/README.rst). They ran on the RTL of commit
 f53b509, with the benches as they stand in the working tree: checks were
 added to ``tb/mdaq_tb.sv``, ``tb/mdaq_tb_mem.sv`` and
 ``tests/unit/mdaq_pkg_tb.sv`` for cases 2 and 6. For cases 1 to 5 a

@@ -989,7 +989,7 @@ Consequences below 8 lanes:
 13.1 First synthesis and the LANES decision
 -------------------------------------------
 
-Counts of the synthesized netlists (gatesyn 0.19.0, ASAP7 LVT and SLVT at
+Counts of the synthesized netlists (synthesis as in tools/README.rst, ASAP7 LVT and SLVT at
 the slow corner, registers kept, clock gates inferred). The lane count is
 ``build/lane/synth/1_synth.stat`` of ``make lane-synth`` (flow/lane/synth.tcl)
 on the lane RTL of commit 584d7ad: 20,761 cells, of which 6 macros and

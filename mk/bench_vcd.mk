@@ -1,21 +1,5 @@
-# Bench runs with a VCD dump, included by the project Makefile. They write
-# the inputs of make measure-mem and make measure-power (mk/measure.mk):
-#
-#   make bench-vcd       the idle, partial and workload runs of the lane bench
-#                        (mdaq_lane_tb) and of the top bench (mdaq_tb) on the
-#                        RTL: MEASURE_MEM_VCD_DIR/LEVEL_RUN.vcd, with clk_core
-#                        and every macro's ren_in and wen_in
-#   make bench-vcd-gl    the same runs at gate level: the lane bench on the
-#                        lane's final netlist, the top bench on the top's
-#                        final netlist with the lanes as RTL (the top's own
-#                        cells dumped): MEASURE_POWER_VCD_DIR/LEVEL_RUN.vcd
-#
-# One level alone: bench-vcd-lane, bench-vcd-top, bench-vcd-gl-lane,
-# bench-vcd-gl-top. tests/vcd/bench_vcd.sh does the work; each run must pass
-# its bench. idle and partial are dumped from 16 cycles after the first
-# reset to the end of the run, workload over its steady window. The netlists
-# are read through the variables below; the gate-level runs need make kit
-# (the typical Liberty for the cell models) and the final netlists.
+# Bench runs with a VCD dump, the activity for make measure-mem and
+# make measure-power.
 
 BENCH_VCD_BUILD ?= $(BUILD)/bench/vcd_build
 BENCH_VCD_LANE_NETLIST ?= $(BUILD)/lane/6_final.v

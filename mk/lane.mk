@@ -1,50 +1,14 @@
-# Flow of the partition mdaq_lane, included by the project Makefile.
-#
-#   make lane-synth       gatesyn: build/lane/synth/1_synth.v
-#   make lane-floorplan   outline, macros, pins, taps, grid, scan swap:
-#                         build/lane/2_floorplan.odb and .def
-#   make lane-place       global placement, scan stitch, repair, detailed
-#                         placement: build/lane/3_place.odb and .def
-#   make lane-cts         clock tree: build/lane/4_cts.odb and .def
-#   make lane-route       global and detailed routing, extraction:
-#                         build/lane/5_route.odb and .spef
-#   make lane-eco         repair of what is left on the extracted parasitics,
-#                         incremental routing: build/lane/5_eco.odb
-#   make lane-eco-trial   the ECO stage on a copy of 5_route.odb with cells
-#                         sized down (flow/lane/eco_trial.tcl); fails unless
-#                         the stage finds violations and clears them
-#   make lane-final       final checks, netlist, GDS and SPEF:
-#                         build/lane/6_final.*
-#   make lane-views       LEF and timing views for the top: build/lane/views/
-#   make lane-image       PNG of the placed lane (openroad, offscreen)
-#   make lane-doc-image   the small copy for the documents:
-#                         doc/images/mdaq_lane_placed.png (under 300 KB)
-#   make lane-early       signoff --early on the placed DEF
-#   make lane-clock-slew  slew at every clock-network pin of the final layout
-#                         at SS, TT and FF, func and shift, against the SDC's
-#                         set_max_transition -clock_path; fails where a pin is
-#                         over (a prerequisite of make signoff-lane)
-#   make lane-scan-flush  flush of the eight scan chains in a gate-level
-#                         simulation of build/lane/6_final.v, and the checks
-#                         of the clock gates' test pins
-#                         (tests/unit/run_scan_lane.sh)
-#
-# Each stage keeps a SHA-256 stamp of the content of its inputs (scripts,
-# constraints, the previous stage's database, the kit) and of its command,
-# and runs again only when that content changes (flow/common/stage.py), not
-# when dates change. Each stage depends on the one before, so
-# 'make lane-place' brings synthesis and the floorplan up to date first.
-# Threads: LANE_THREADS (4) for synthesis, LANE_PNR_THREADS for layout; the
-# thread count is part of a stage's command, so a change of it runs the
-# stage again (the results of the runs here were the same at 4 and 8).
+# The layout flow of the partition mdaq_lane, stage by stage (doc/plan.rst,
+# section on the flow). A stage runs again only when the content of its
+# inputs or its command changes (flow/common/stage.py).
 
 LANE_DIR := $(BUILD)/lane
 LANE_STAGE := python3 flow/common/stage.py
 LANE_THREADS ?= 4
 LANE_PNR_THREADS ?= $(LANE_THREADS)
 LANE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/mdaq_lane.json"))["files"]))')
-LANE_COMMON := flow/lane/config.tcl $(BUILD)/kit/kit.stamp
-LANE_PNR := env MDAQ_THREADS=$(LANE_PNR_THREADS) laypnr -exit
+LANE_COMMON := flow/lane/config.tcl $(BUILD)/kit/kit.stamp tools/hooks/pnr_hooks.tcl
+LANE_PNR := env MDAQ_THREADS=$(LANE_PNR_THREADS) $(PNR)
 
 .PHONY: lane lane-synth lane-floorplan lane-place lane-cts lane-route \
 	lane-eco lane-eco-trial lane-final lane-views lane-image lane-doc-image lane-early \
@@ -56,9 +20,9 @@ lane-synth: kit
 	$(LANE_STAGE) --name lane-synth --stamp $(LANE_DIR)/stamps/1_synth \
 	  --log $(LANE_DIR)/logs/1_synth.log \
 	  --in $(LANE_RTL) designs/mdaq_lane.json \
-	    flow/lane/synth.tcl $(LANE_COMMON) constraints/mdaq_lane/func.sdc \
+	    tools/synth/mdaq_lane.tcl $(LANE_COMMON) constraints/mdaq_lane/func.sdc \
 	  --out $(LANE_DIR)/synth/1_synth.v \
-	  -- env MDAQ_THREADS=$(LANE_THREADS) gatesyn flow/lane/synth.tcl $(LANE_DIR)/synth $(LANE_RTL)
+	  -- env MDAQ_THREADS=$(LANE_THREADS) $(SYNTH) tools/synth/mdaq_lane.tcl $(LANE_DIR)/synth $(LANE_RTL)
 
 lane-floorplan: lane-synth
 	$(LANE_STAGE) --name lane-floorplan --stamp $(LANE_DIR)/stamps/2_floorplan \
@@ -108,12 +72,12 @@ LANE_ECO_TRIAL := $(LANE_DIR)/eco_trial
 lane-eco-trial: lane-route
 	mkdir -p $(LANE_ECO_TRIAL)
 	env MDAQ_THREADS=$(LANE_PNR_THREADS) LANE_ECO_TRIAL=$(LANE_ECO_TRIAL) \
-	  laypnr -exit flow/lane/eco_trial.tcl > $(LANE_ECO_TRIAL)/degrade.log 2>&1 \
+	  $(PNR) flow/lane/eco_trial.tcl > $(LANE_ECO_TRIAL)/degrade.log 2>&1 \
 	  || { tail -20 $(LANE_ECO_TRIAL)/degrade.log; exit 1; }
 	grep '^eco_trial:' $(LANE_ECO_TRIAL)/degrade.log
 	env MDAQ_THREADS=$(LANE_PNR_THREADS) LANE_ECO_IN=$(LANE_ECO_TRIAL)/degraded.odb \
 	  LANE_ECO_SPEF=$(LANE_ECO_TRIAL)/degraded.spef LANE_ECO_OUT=$(LANE_ECO_TRIAL)/eco \
-	  LANE_ECO_REPORTS=$(LANE_ECO_TRIAL)/eco laypnr -exit flow/lane/eco.tcl \
+	  LANE_ECO_REPORTS=$(LANE_ECO_TRIAL)/eco $(PNR) flow/lane/eco.tcl \
 	  > $(LANE_ECO_TRIAL)/eco.log 2>&1 || { tail -20 $(LANE_ECO_TRIAL)/eco.log; exit 1; }
 	cat $(LANE_ECO_TRIAL)/eco.summary
 	python3 flow/lane/eco_judge.py $(LANE_ECO_TRIAL)/eco.summary
@@ -133,7 +97,7 @@ lane-views: lane-final
 	  --in $(LANE_DIR)/6_final.odb flow/lane/views.tcl \
 	    $(LANE_COMMON) constraints/mdaq_lane/func.sdc \
 	  --out $(LANE_DIR)/views/mdaq_lane.lef $(LANE_DIR)/views/mdaq_lane_SS.lib $(LANE_DIR)/views/mdaq_lane_TT.lib $(LANE_DIR)/views/mdaq_lane_FF.lib \
-	  -- bash -c 'for c in SS TT FF; do env LANE_VIEW_CORNER=$$c MDAQ_THREADS=$(LANE_PNR_THREADS) laypnr -exit flow/lane/views.tcl || exit 1; done'
+	  -- bash -c 'for c in SS TT FF; do env LANE_VIEW_CORNER=$$c MDAQ_THREADS=$(LANE_PNR_THREADS) $(PNR) flow/lane/views.tcl || exit 1; done'
 
 lane-image: lane-place
 	$(LANE_STAGE) --name lane-image --stamp $(LANE_DIR)/stamps/3_image \

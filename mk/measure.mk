@@ -1,30 +1,6 @@
-# The project's own measurements, included by the project Makefile. Each
-# target runs one script of scripts/ and fails when the figure misses its
-# limit (script exit 1) or cannot be measured (exit 2: a missing input, a
-# line that cannot be read). Sign-off measures the rest; these scripts
-# measure only what it does not (doc/plan.rst, section 12.4).
-#
-#   make measure-gating      flops behind clock gates, each level (>= 92%)
-#   make measure-vt          SLVT share of cells, each level (<= 28%)
-#   make measure-util        partition utilization at placement (<= 63%);
-#                            channels (<= 12 um) and south band (<= 12 um)
-#   make measure-power       power of the idle, partial and full-load runs:
-#                            standard cells, idle <= 15% and partial <= 35%
-#                            of full load
-#   make measure-mem         macro enables in the idle, partial and
-#                            full-load runs
-#   make measure-clock-slew  slew at every clock-network pin, SS/TT/FF,
-#                            func and shift
-#   make measure-ir          static drop at 1.25 x full load, levels summed
-#                            (<= 3% of 0.63 V)
-#   make measure-flat        flat timing across the hierarchy, SS and FF,
-#                            func and shift
-#   make measure             all of them; prints each one's exit code and
-#                            fails if one failed
-#   make measure-test        the scripts' own tests (tests/unit/run_scripts.sh)
-#
-# Every input is a variable; the defaults are the paths that the flows and
-# sign-off write. Outputs go to build/measure/ (NAME.txt per target).
+# The project's own measurements of what sign-off does not measure
+# (doc/plan.rst, section 12.4). Each target fails when its figure misses the
+# limit (script exit 1) or cannot be measured (exit 2).
 
 MEASURE_DIR := $(BUILD)/measure
 MEASURE_PY := python3

@@ -1,61 +1,14 @@
-# Flow of the top mdaq_top, included by the project Makefile.
-#
-#   make top-synth       gatesyn, the partitions as black boxes:
-#                        build/top/1_synth.v and 1_synth.counts
-#   make top-plan-lef    planning abstract of the partition, used until
-#                        build/lane/views/mdaq_lane.lef exists
-#   make top-floorplan   die, partitions, rows, taps, pins, power grid:
-#                        build/top/2_floorplan.odb and .def
-#   make top-grid-ir     bump feed points and the grid-only static drop at
-#                        the planned density: build/top/grid_ir/grid_ir.rpt,
-#                        build/top/mdaq_top.bumps.toml
-#   make top-bumps       copies the feed points to signoff/mdaq_top.bumps.toml
-#                        (a generated file that is committed)
-#   make top-bumps-check fails when signoff/mdaq_top.bumps.toml differs from
-#                        the feed points of the present grid
-#   make top-place       placement of the top's logic, repair and placed
-#                        timing: build/top/3_place.odb and .def, reports
-#   make top-image       PNG of the placement: build/top/3_place.png (OpenROAD,
-#                        2400 pixels wide)
-#   make top-early       signoff --early on the placed DEF
-#   make top-logic       signoff's size, structure and crossings checks on the
-#                        placed layout
-#   make top-lane-latency  the partition's clock insertion delay at SS, TT and
-#                        FF, measured on its routed layout:
-#                        build/top/lane_latency.txt
-#   make top-cts         clock trees (partition trunk and register tree),
-#                        balance, setup and hold repair: build/top/4_cts.odb
-#   make top-grt         global routing, repair on the global routes, and the
-#                        judgement whether detailed routing may start:
-#                        build/top/5_1_grt.odb, reports/5_1_grt.verdict
-#   make top-route       detailed routing: build/top/5_2_route.odb and .def
-#   make top-fill        filler cells: build/top/5_3_fill.odb and .def
-#   make top-eco         the ECO stage on the routed layout (flow/top/eco.tcl):
-#                        build/top/5_4_eco.odb and .def
-#   make top-final       checks, netlist, GDS with the partitions' layout
-#                        merged: build/top/6_final.odb, .def, .v, .gds; then
-#                        one session a corner: SPEF, timing and clock reports
-#   make top-views       the hand-off views of the top in build/top/views/:
-#                        GDS, netlist, SPEF at SS, TT and FF, SDC of the modes
-#                        func and shift
-#   make top-routed-image  PNG of the routed top: build/top/6_final.png and
-#                        doc/images/mdaq_top_routed.png (under 300,000 bytes)
-#
-# Each stage keeps a SHA-256 stamp of the content of its inputs and of its
-# command (flow/common/stage.py), and runs again only when that content
-# changes. Each stage depends on the one before.
-# Threads: TOP_THREADS (4) for synthesis and the grid, TOP_PNR_THREADS for
-# placement, TOP_ROUTE_THREADS for the clock tree and every later stage (8
-# were used for the runs here; the thread count is part of each stage's
-# command, so a change of it runs the stage again).
+# The layout flow of the top mdaq_top, stage by stage (doc/plan.rst, section
+# on the flow). A stage runs again only when the content of its inputs or its
+# command changes (flow/common/stage.py).
 
 TOP_DIR := $(BUILD)/top
 TOP_STAGE := python3 flow/common/stage.py
 TOP_THREADS ?= 4
 TOP_PNR_THREADS ?= $(TOP_THREADS)
 TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/mdaq_top.json"))["files"]))')
-TOP_COMMON := flow/top/config.tcl flow/top/load.tcl $(BUILD)/kit/kit.stamp rtl/mdaq_pkg.sv
-TOP_PNR := env MDAQ_THREADS=$(TOP_PNR_THREADS) laypnr -exit
+TOP_COMMON := flow/top/config.tcl flow/top/load.tcl $(BUILD)/kit/kit.stamp rtl/mdaq_pkg.sv tools/hooks/pnr_hooks.tcl
+TOP_PNR := env MDAQ_THREADS=$(TOP_PNR_THREADS) $(PNR)
 # The partition's abstract: its own once the partition flow has written it,
 # else the planning abstract (the same rule as mdaq_top_lane_lef in
 # flow/top/config.tcl).
@@ -65,7 +18,7 @@ TOP_LANE_LEF_RULE := $(if $(wildcard $(TOP_LANE_LEF_BUILT)),,top-plan-lef)
 TOP_LANE_LIB := $(wildcard $(BUILD)/lane/views/mdaq_lane_SS.lib)
 
 TOP_ROUTE_THREADS ?= $(TOP_PNR_THREADS)
-TOP_ROUTE_PNR := env MDAQ_THREADS=$(TOP_ROUTE_THREADS) laypnr -exit
+TOP_ROUTE_PNR := env MDAQ_THREADS=$(TOP_ROUTE_THREADS) $(PNR)
 TOP_LANE_LIBS := $(BUILD)/lane/views/mdaq_lane_SS.lib $(BUILD)/lane/views/mdaq_lane_TT.lib $(BUILD)/lane/views/mdaq_lane_FF.lib
 # Inputs of every stage from the clock tree on.
 TOP_LATE_COMMON := $(TOP_COMMON) $(TOP_LANE_LEF) $(TOP_LANE_LIBS) flow/top/corners.tcl \
@@ -80,18 +33,18 @@ top: top-final top-routed-image
 top-synth: kit
 	$(TOP_STAGE) --name top-synth --stamp $(TOP_DIR)/stamps/1_synth \
 	  --log $(TOP_DIR)/logs/1_synth.log \
-	  --in $(TOP_RTL) designs/mdaq_top.json flow/top/synth.tcl flow/top/count_cells.py \
+	  --in $(TOP_RTL) designs/mdaq_top.json tools/synth/mdaq_top.tcl tools/synth/count_cells.py \
 	    $(TOP_COMMON) constraints/mdaq_top/func.sdc \
 	  --out $(TOP_DIR)/1_synth.v $(TOP_DIR)/1_synth.counts \
-	  -- sh -c 'env MDAQ_THREADS=$(TOP_THREADS) gatesyn flow/top/synth.tcl $(TOP_DIR) $(TOP_RTL) && python3 flow/top/count_cells.py $(TOP_DIR)/1_synth.stat > $(TOP_DIR)/1_synth.counts && cat $(TOP_DIR)/1_synth.counts'
+	  -- sh -c 'env MDAQ_THREADS=$(TOP_THREADS) $(SYNTH) tools/synth/mdaq_top.tcl $(TOP_DIR) $(TOP_RTL) && python3 tools/synth/count_cells.py $(TOP_DIR)/1_synth.stat > $(TOP_DIR)/1_synth.counts && cat $(TOP_DIR)/1_synth.counts'
 
 top-plan-lef: kit
 	$(TOP_STAGE) --name top-plan-lef --stamp $(TOP_DIR)/stamps/plan_lef \
 	  --log $(TOP_DIR)/logs/plan_lef.log \
-	  --in rtl/mdaq_lane.sv flow/lane/pin_order.tcl flow/lane/outline.tcl \
+	  --in rtl/mdaq_lane.sv tools/hooks/ports.sh flow/lane/pin_order.tcl flow/lane/outline.tcl \
 	    flow/top/lane_plan_lef.tcl $(TOP_COMMON) \
 	  --out $(TOP_DIR)/plan/mdaq_lane_plan.lef \
-	  -- sh -c 'mkdir -p $(TOP_DIR)/plan && gatesyn ports --top mdaq_lane -o $(TOP_DIR)/plan/mdaq_lane.ports.json rtl/mdaq_pkg.sv rtl/mdaq_lane.sv && tclsh flow/top/lane_plan_lef.tcl $(TOP_DIR)/plan/mdaq_lane.ports.json $(TOP_DIR)/plan/mdaq_lane_plan.lef'
+	  -- sh -c 'mkdir -p $(TOP_DIR)/plan && tools/hooks/ports.sh mdaq_lane $(TOP_DIR)/plan/mdaq_lane.ports.json rtl/mdaq_pkg.sv rtl/mdaq_lane.sv && tclsh flow/top/lane_plan_lef.tcl $(TOP_DIR)/plan/mdaq_lane.ports.json $(TOP_DIR)/plan/mdaq_lane_plan.lef'
 
 top-floorplan: top-synth $(TOP_LANE_LEF_RULE)
 	$(TOP_STAGE) --name top-floorplan --stamp $(TOP_DIR)/stamps/2_floorplan \
@@ -151,7 +104,7 @@ top-lane-latency: kit
 	    $(BUILD)/lane/views/func_no_driver_TT.sdc $(BUILD)/lane/views/func_no_driver_FF.sdc \
 	    flow/top/lane_latency.tcl flow/lane/config.tcl $(BUILD)/kit/kit.stamp \
 	  --out $(TOP_DIR)/lane_latency.txt \
-	  -- bash -c 'rm -f $(TOP_DIR)/lane_latency.txt && for c in SS TT FF; do env MDAQ_CORNER=$$c MDAQ_THREADS=$(TOP_ROUTE_THREADS) laypnr -exit flow/top/lane_latency.tcl || exit 1; done && cat $(TOP_DIR)/lane_latency.txt'
+	  -- bash -c 'rm -f $(TOP_DIR)/lane_latency.txt && for c in SS TT FF; do env MDAQ_CORNER=$$c MDAQ_THREADS=$(TOP_ROUTE_THREADS) $(PNR) flow/top/lane_latency.tcl || exit 1; done && cat $(TOP_DIR)/lane_latency.txt'
 
 top-cts: top-place top-lane-latency
 	$(TOP_STAGE) --name top-cts --stamp $(TOP_DIR)/stamps/4_cts \

@@ -4,9 +4,9 @@
 # signoff/mdaq_top.limits.toml. The lanes are hardened partitions; their
 # Liberty views carry the timing inside them.
 #
-# The file is read by gatesyn (synthesis), laypnr (every layout stage) and
-# signoff. It needs /opt/signoff/sdc.tcl for at_mean_arrival (gatesyn:
-# read_sdc -read_dir /opt/signoff).
+# The file is read by synthesis, every layout stage and signoff. It needs
+# /opt/signoff/sdc.tcl for at_mean_arrival (synthesis is told where to find
+# it: tools/synth/mdaq_top.tcl).
 
 # ---------------------------------------------------------------------------
 # Clocks

@@ -13,8 +13,8 @@ writes outside the repository, under build/kit/ by default:
   full access; the requirements fix 1.8 mW per macro, which sign-off adds
   per instance (power.macro_mw in signoff/mdaq_lane.limits.toml). The copy
   says so in its header. Timing arcs and pins are unchanged.
-* kit.tcl: Tcl variables that list the files by corner, for gatesyn and
-  laypnr scripts (KIT_LIB_SS, KIT_LIB_TT, KIT_LIB_FF, KIT_MACRO_LIB,
+* kit.tcl: Tcl variables that list the files by corner, for the synthesis
+  and layout scripts (KIT_LIB_SS, KIT_LIB_TT, KIT_LIB_FF, KIT_MACRO_LIB,
   KIT_TECH_LEF, KIT_CELL_LEF, KIT_MACRO_LEF, KIT_DIR).
 * kit.stamp: a SHA-256 of this script and of every kit file read. A second
   call with the same content rewrites nothing.

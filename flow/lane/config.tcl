@@ -1,7 +1,10 @@
-# Settings common to every stage of the mdaq_lane flow: the gatesyn script
-# (synth.tcl) and the laypnr stages. Plain Tcl, read from the repository
-# root. The kit's run-time copies come from flow/common/prepare_kit.py
-# (build/kit/kit.tcl).
+# Settings common to every stage of the mdaq_lane flow: the synthesis script
+# (tools/synth/mdaq_lane.tcl) and the layout stages. Plain Tcl, read from the
+# repository root. The kit's run-time copies come from
+# flow/common/prepare_kit.py (build/kit/kit.tcl); the router's own commands
+# stand behind the procedures of tools/hooks/pnr_hooks.tcl.
+
+source tools/hooks/pnr_hooks.tcl
 
 set LANE_TOP mdaq_lane
 set LANE_BUILD build/lane

@@ -1,6 +1,6 @@
 # Clock tree of mdaq_lane, then timing repair behind the tree.
 #
-#   laypnr -exit flow/lane/cts.tcl      (from the repository root)
+#   tools/hooks/pnr.sh flow/lane/cts.tcl      (from the repository root)
 #
 # Reads build/lane/3_place.odb; writes build/lane/4_cts.odb and .def and
 # build/lane/reports/4_cts.*.
@@ -92,11 +92,9 @@ puts "cts: [llength $fast_gates] clock gates with an enable from a port made\
   SLVT: [join $fast_gates {, }]"
 
 estimate_parasitics -placement
-clock_tree_synthesis \
+mdaq_pnr::clock_tree 25 50 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -root_buf BUFx16f_ASAP7_75t_L \
-  -max_skew 25 \
-  -max_slew 50
+  -root_buf BUFx16f_ASAP7_75t_L
 
 # Port budgets follow the tree from here on (at_mean_arrival).
 set ::clock_tree_built 1

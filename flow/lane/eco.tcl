@@ -3,7 +3,7 @@
 # the cells that the repair added or resized, and routes again only the nets
 # whose pins changed or moved.
 #
-#   laypnr -exit flow/lane/eco.tcl      (from the repository root)
+#   tools/hooks/pnr.sh flow/lane/eco.tcl      (from the repository root)
 #
 # Reads build/lane/5_route.odb and the parasitics that the routing stage
 # extracted from its wires (build/lane/5_route.spef); writes
@@ -26,7 +26,7 @@
 # The repair uses both corners of flow/lane/corners.tcl (ss for setup and
 # limits, ff for hold), and each kind of repair runs only where its kind of
 # violation is found. It moves no cell of its own accord
-# (repair_timing -skip_cell_moves), so the clock tree stays. Before
+# (mdaq_pnr::repair_in_place), so the clock tree stays. Before
 # legalization every placed cell that the repair left as it was is LOCKED,
 # so that detailed_placement moves only new and resized cells; those cells
 # are PLACED again after it. The touched nets lose their wires, the
@@ -150,7 +150,7 @@ if {![eco_needed $before $LANE_ECO_HOLD_MARGIN]} {
 
   # Each repair runs only for its own kind of violation. Hold repair keeps
   # nothing in hand at the ends that already meet the margin
-  # (-hold_missed_only): else it pads hundreds of ends that meet hold.
+  # (mdaq_pnr::repair_hold_missed): else it pads hundreds of ends that meet hold.
   lassign $before setup hold setup_ends hold_ends slew cap fanout
   global_route -start_incremental
   if {$slew > 0 || $cap > 0 || $fanout > 0} {
@@ -158,12 +158,11 @@ if {![eco_needed $before $LANE_ECO_HOLD_MARGIN]} {
     lappend summary "ran repair_design"
   }
   if {$setup < 0.0} {
-    repair_timing -setup -skip_cell_moves -setup_margin 0
+    mdaq_pnr::repair_in_place -setup -setup_margin 0
     lappend summary "ran repair_timing -setup"
   }
   if {$hold < $LANE_ECO_HOLD_MARGIN} {
-    repair_timing -hold -skip_cell_moves -hold_margin $LANE_ECO_HOLD_MARGIN \
-      -hold_missed_only
+    mdaq_pnr::repair_hold_missed $LANE_ECO_HOLD_MARGIN
     lappend summary "ran repair_timing -hold"
   }
 
@@ -271,10 +270,10 @@ if {![eco_needed $before $LANE_ECO_HOLD_MARGIN]} {
 # The router's check of the whole layout, whatever the ECO did, and every
 # signal wire free of opens.
 file delete -force $eco_rpt.drc_check.rpt
-detailed_route -check_only -output_drc $eco_rpt.drc_check.rpt
-set opens [check_wiring]
+mdaq_pnr::check_drc $eco_rpt.drc_check.rpt
+set opens [mdaq_pnr::count_opens]
 if {$opens != 0} {
-  error "eco: check_wiring found $opens faults"
+  error "eco: the wiring check found $opens faults"
 }
 
 # The database and DEF are written before extraction, which drops the
@@ -283,7 +282,7 @@ write_db $eco_out.odb
 write_def $eco_out.def
 
 # The result, timed on parasitics extracted afresh from the wires.
-extract_parasitics -for_timing
+mdaq_pnr::extract
 set after [eco_figures $LANE_ECO_HOLD_MARGIN]
 puts "eco: after: [eco_figure_text $after]"
 lappend summary "after_extracted [eco_figure_text $after]"

@@ -1,7 +1,7 @@
 # A degraded copy of the routed lane, on which make lane-eco-trial runs the
 # ECO stage (flow/lane/eco.tcl) to show that it finds and clears violations.
 #
-#   env LANE_ECO_TRIAL=DIR laypnr -exit flow/lane/eco_trial.tcl
+#   env LANE_ECO_TRIAL=DIR tools/hooks/pnr.sh flow/lane/eco_trial.tcl
 #
 # Reads build/lane/5_route.odb and 5_route.spef; writes DIR/degraded.odb and
 # DIR/degraded.spef. It changes a few cells and nothing else:
@@ -228,6 +228,6 @@ foreach line $lines {
 }
 puts "eco_trial: [dict size $changed] cells changed, [dict size $nets] nets routed again"
 write_db $trial/degraded.odb
-extract_parasitics -for_timing
+mdaq_pnr::extract
 write_spef $trial/degraded.spef
 puts "eco_trial: done"

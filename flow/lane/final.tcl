@@ -1,7 +1,7 @@
 # Final stage of mdaq_lane: filler cells, supply connections and checks,
 # then the final database, DEF, netlist and GDS.
 #
-#   laypnr -exit flow/lane/final.tcl      (from the repository root)
+#   tools/hooks/pnr.sh flow/lane/final.tcl      (from the repository root)
 #
 # Reads build/lane/5_eco.odb (the routed database after the ECO stage);
 # writes build/lane/6_final.odb, .def, .v, .gds and .spef (the extracted
@@ -10,7 +10,7 @@
 # (the test pins of the clock gates). Fillers carry no metal but the
 # supply rails, so they go in after routing; decap cells would meet the
 # signal wires on M1, so none are added. The macro has no GDS in the kit:
-# its cell stays empty in the GDS (write_gds -allow_empty).
+# its cell stays empty in the GDS (mdaq_pnr::write_gds).
 
 source flow/lane/config.tcl
 source flow/lane/report.tcl
@@ -38,11 +38,11 @@ check_placement -report_file_name $out/reports/6_final.check
 # Every supply shape joined, and every signal wire free of opens.
 check_power_grid -net VDD -error_file $out/reports/6_final.grid_vdd
 check_power_grid -net VSS -error_file $out/reports/6_final.grid_vss
-set opens [check_wiring]
+set opens [mdaq_pnr::count_opens]
 if {$opens != 0} {
-  error "final: check_wiring found $opens faults"
+  error "final: the wiring check found $opens faults"
 }
-detailed_route -check_only -output_drc $out/reports/6_final.drc.rpt
+mdaq_pnr::check_drc $out/reports/6_final.drc.rpt
 # The scan chains, through the buffers that repair put on them, and the
 # test pin of every clock gate on scan_mode.
 mdaq_lane_scan::check $LANE_SCAN_CHAINS
@@ -51,16 +51,16 @@ mdaq_lane_scan::check_gates $out/reports/6_final.scan_gates
 write_db $out/6_final.odb
 write_def $out/6_final.def
 write_verilog -remove_cells $LANE_FILL $out/6_final.v
-write_gds -tech $KIT_PLATFORM/KLayout/asap7.lyt \
-  -cells [list $KIT_PLATFORM/gds/asap7sc7p5t_28_L_220121a.gds \
+mdaq_pnr::write_gds $KIT_PLATFORM/KLayout/asap7.lyt \
+  [list $KIT_PLATFORM/gds/asap7sc7p5t_28_L_220121a.gds \
     $KIT_PLATFORM/gds/asap7sc7p5t_28_SL_220121a.gds] \
-  -allow_empty {fakeregfile_128x64} \
+  {fakeregfile_128x64} \
   $out/6_final.gds
 
 set_extraction_rules_file $KIT_PLATFORM/rcx_patterns.rules
-extract_parasitics -for_timing
+mdaq_pnr::extract
 write_spef $out/6_final.spef
 mdaq_lane_report::summary $out/reports/6_final.summary final
 mdaq_lane_report::paths $out/reports/6_final.paths 10
-report_power -corner ss > $out/reports/6_final.power
+mdaq_pnr::report_power_at ss > $out/reports/6_final.power
 puts "final: done"

@@ -1,6 +1,6 @@
 # Floorplan of mdaq_lane: outline, macros, pins, taps, power grid, scan swap.
 #
-#   laypnr -exit flow/lane/floorplan.tcl      (from the repository root)
+#   tools/hooks/pnr.sh flow/lane/floorplan.tcl      (from the repository root)
 #
 # Reads build/lane/synth/1_synth.v; writes build/lane/2_floorplan.odb and .def and
 # build/lane/reports/2_floorplan.txt.

@@ -1,4 +1,4 @@
-# PNG of a lane layout, drawn by openroad (laypnr draws no pictures):
+# PNG of a lane layout, drawn by openroad (the router draws no pictures):
 #   QT_QPA_PLATFORM=offscreen LANE_DEF=X.def LANE_PNG=X.png [LANE_RES=um_per_pixel] \
 #     openroad -exit flow/lane/image.tcl
 # The picture shows cells, macros and pins; the supply nets are hidden, as

@@ -5,7 +5,7 @@
 # with taps, and the macros, over the core, after placement (as
 # flow/lane/place.tcl and scripts/floorplan_figures.py measure it).
 #
-# Sized from the synthesis of 24 Dec 2026 (build/lane/synth, gatesyn 0.19.0,
+# Sized from the synthesis of 24 Dec 2026 (build/lane/synth, synthesis of tools/README.rst,
 # flow/lane/synth.tcl): 20,761 cells, of which 7,500 flops, and 3,639.6 um2
 # of standard cells; the scan swap adds 546.8 um2 (each DFFHQNxN becomes an
 # SDFHxN); the six macros take 6 x 280.9 = 1,685.4 um2 (LEF outline). The

@@ -33,7 +33,7 @@
 #
 # Use: source this file, then
 #   mdaq_lane_pins::table WIDTH     -> list of {port edge layer x_offset}
-#   mdaq_lane_pins::place WIDTH HEIGHT   (inside laypnr, after the floorplan)
+#   mdaq_lane_pins::place WIDTH HEIGHT   (in the router, after the floorplan)
 
 namespace eval mdaq_lane_pins {
   # Distance from the west and east die edges that stays free of pins (um):
@@ -153,7 +153,7 @@ namespace eval mdaq_lane_pins {
     return $out
   }
 
-  # Places every pin of the table in the current laypnr design. Fails when a
+  # Places every pin of the table in the current design of the router session. Fails when a
   # port of the design is missing from the table or the table names a port
   # that the design lacks.
   proc place {width height} {

@@ -2,7 +2,7 @@
 # port buffers, timing-driven global placement, design repair, detailed
 # placement.
 #
-#   laypnr -exit flow/lane/place.tcl      (from the repository root)
+#   tools/hooks/pnr.sh flow/lane/place.tcl      (from the repository root)
 #
 # Reads build/lane/2_floorplan.odb; writes build/lane/3_place.odb and .def,
 # build/lane/reports/3_place.* (timing summary, the ten worst paths,

@@ -1,7 +1,7 @@
 # Routing of mdaq_lane: global route, timing repair on the global routes,
 # detailed route.
 #
-#   laypnr -exit flow/lane/route.tcl      (from the repository root)
+#   tools/hooks/pnr.sh flow/lane/route.tcl      (from the repository root)
 #
 # Reads build/lane/4_cts.odb; writes build/lane/5_route.odb, .def and .spef
 # (the extracted parasitics) and build/lane/reports/5_route.*. Signals and clocks on M2 to M6 (the locked
@@ -50,7 +50,7 @@ write_def $out/5_route.def
 
 # The parasitics of the routed wires, for the ECO stage (flow/lane/eco.tcl).
 set_extraction_rules_file $KIT_PLATFORM/rcx_patterns.rules
-extract_parasitics -for_timing
+mdaq_pnr::extract
 write_spef $out/5_route.spef
 mdaq_lane_report::summary $out/reports/5_route.summary route
 mdaq_lane_report::paths $out/reports/5_route.paths 10

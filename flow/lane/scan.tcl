@@ -1,4 +1,4 @@
-# Scan insertion for mdaq_lane by odb: laypnr has no scan commands.
+# Scan insertion for mdaq_lane by odb: the router has no scan commands.
 #
 #   mdaq_lane_scan::swap      after the floorplan: each DFFHQNxN becomes its
 #                             scan twin SDFHxN (same drive, same QN output);

@@ -1,7 +1,7 @@
 # Views of mdaq_lane for the top: the abstract LEF and one Liberty timing
 # model per corner.
 #
-#   env LANE_VIEW_CORNER=SS laypnr -exit flow/lane/views.tcl   (then TT, FF)
+#   env LANE_VIEW_CORNER=SS tools/hooks/pnr.sh flow/lane/views.tcl   (then TT, FF)
 #
 # One session per corner: with several corners loaded, every view would get
 # the slow corner's clock-to-output. The timing model is written from a
@@ -51,8 +51,7 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 source $KIT_PLATFORM/setRC.tcl
 set_extraction_rules_file $KIT_PLATFORM/rcx_patterns.rules
-extract_parasitics -for_timing
-
+mdaq_pnr::extract
 write_timing_model -library_name mdaq_lane_$corner -cell_name mdaq_lane \
   $views/mdaq_lane_$corner.lib
 if {$corner eq "SS"} {

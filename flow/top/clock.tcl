@@ -380,7 +380,7 @@ namespace eval mdaq_top_clock {
           continue
         }
         assign_ndr -ndr clk_trunk -net [$net getName]
-        set_net_routing -layers $::TOP_CLOCK_TRUNK_LAYERS [get_nets [$net getName]]
+        mdaq_pnr::route_net_on_layers $::TOP_CLOCK_TRUNK_LAYERS [get_nets [$net getName]]
       }
     }
     return [$db_inst getName]

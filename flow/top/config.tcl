@@ -1,11 +1,14 @@
-# Settings common to every stage of the mdaq_top flow: the gatesyn script
-# (synth.tcl), the laypnr stages and the tclsh scripts. Plain Tcl, read from
-# the repository root. The kit's run-time copies come from
-# flow/common/prepare_kit.py (build/kit/kit.tcl).
+# Settings common to every stage of the mdaq_top flow: the synthesis script
+# (tools/synth/mdaq_top.tcl), the layout stages and the tclsh scripts. Plain
+# Tcl, read from the repository root. The kit's run-time copies come from
+# flow/common/prepare_kit.py (build/kit/kit.tcl); the router's own commands
+# stand behind the procedures of tools/hooks/pnr_hooks.tcl.
 #
 # The top holds LANES hardened mdaq_lane partitions in a row under a strip
 # of its own logic (doc/plan.rst ("Madagascar-DAQ: specification, floorplan and clocking"), section 9.2). The numbers below are the planned
 # ones; the floorplan script derives the die from the lane's abstract.
+
+source tools/hooks/pnr_hooks.tcl
 
 set TOP_NAME mdaq_top
 # The build folder; MDAQ_TOP_BUILD names another one for a trial run that

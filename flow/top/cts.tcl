@@ -1,6 +1,6 @@
 # Clock trees of mdaq_top, then timing repair behind them.
 #
-#   laypnr -exit flow/top/cts.tcl      (from the repository root)
+#   tools/hooks/pnr.sh flow/top/cts.tcl      (from the repository root)
 #
 # Reads build/top/3_place.odb and build/top/lane_latency.txt (the
 # partition's insertion delay at each corner, flow/top/lane_latency.tcl);
@@ -71,14 +71,12 @@ estimate_parasitics -placement
 
 # 1 and 2: the register tree.
 mdaq_top_clock::detach_lanes clk_core
-clock_tree_synthesis \
+mdaq_pnr::clock_tree 25 50 \
   -buf_list $TOP_CLOCK_BUFFERS \
   -root_buf $TOP_CLOCK_ROOT \
   -sink_clustering_size 24 \
   -sink_clustering_max_diameter 40 \
-  -distance_between_buffers $TOP_CLOCK_TREE_WIRE \
-  -max_skew 25 \
-  -max_slew 50
+  -distance_between_buffers $TOP_CLOCK_TREE_WIRE
 
 # 3: the partition trunk.
 set trunk [mdaq_top_clock::build_trunk clk_core $TOP_CLOCK_TRUNK_SEGMENT]
@@ -86,7 +84,7 @@ create_ndr -name clk_trunk -width *2 -spacing *2
 foreach name $trunk {
   set net [[[[ord::get_db_block] findInst $name] findITerm Y] getNet]
   assign_ndr -ndr clk_trunk -net [$net getName]
-  set_net_routing -layers $TOP_CLOCK_TRUNK_LAYERS [get_nets [$net getName]]
+  mdaq_pnr::route_net_on_layers $TOP_CLOCK_TRUNK_LAYERS [get_nets [$net getName]]
 }
 
 # Port budgets follow the tree from here on (at_mean_arrival).

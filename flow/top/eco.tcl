@@ -1,7 +1,7 @@
 # The ECO stage of mdaq_top: the last violations, mended on the routed and
 # filled layout.
 #
-#   laypnr -exit flow/top/eco.tcl      (from the repository root)
+#   tools/hooks/pnr.sh flow/top/eco.tcl      (from the repository root)
 #
 # Reads build/top/5_3_fill.odb; writes build/top/5_4_eco.odb and .def and
 # build/top/reports/5_4_eco.*:
@@ -26,7 +26,7 @@
 #      added to or taken off a chain next to the clock pin; the wires of the
 #      nets it touches are removed and routed again.
 #   2. Setup, hold, slew and capacitance are repaired on extracted
-#      parasitics by repair_routed_timing, which routes and extracts again
+#      parasitics by mdaq_pnr::repair_routed, which routes and extracts again
 #      after each round and undoes rounds that lose. Hold comes first: where
 #      an end's hold and setup cannot both be met, hold is mended and setup
 #      left short (a setup miss costs frequency, a hold miss the part).
@@ -107,8 +107,7 @@ proc mdaq_top_eco_lane_hold_margin {} {
 # patches): the stage's result when nothing fails.
 mdaq_top_save 5_4_eco
 set_extraction_rules_file $KIT_PLATFORM/rcx_patterns.rules
-extract_parasitics -for_timing
-
+mdaq_pnr::extract
 # Counts of what fails: setup and hold ends below 0 at any corner, slew and
 # capacitance violations.
 proc mdaq_top_eco_failures {} {
@@ -314,7 +313,7 @@ proc mdaq_top_eco_reroute {} {
   set mdaq_top_clock::edited_nets {}
   global_route -end_incremental
   detailed_route -bottom_routing_layer $::TOP_MIN_LAYER -top_routing_layer $::TOP_MAX_LAYER -verbose 0
-  extract_parasitics -for_timing
+  mdaq_pnr::extract
 }
 
 # 1. Clock balance, to the offset that suits the inputs into the
@@ -352,7 +351,7 @@ if {[dict size $fail] > 0} {
   # Hold first, alone, on the extracted wires, and routed at once: where
   # an end's hold and setup cannot both be met with whole buffers, hold is
   # mended and setup left a few ps short for step 3's sizes. Inside
-  # repair_routed_timing such a round is undone as a whole (the run of
+  # mdaq_pnr::repair_routed such a round is undone as a whole (the run of
   # 2026-12-24 17:30: 15,576 hold buffers mended 2,291 ends and left setup
   # at -3.6 ps; undone, it left hold at -54 ps at FF).
   if {[dict exists $fail ss_min] || [dict exists $fail tt_min] || [dict exists $fail ff_min]} {
@@ -376,10 +375,8 @@ if {[dict size $fail] > 0} {
     lappend edits "hold repair on the routed layout: failing before [list $fail], after [list [mdaq_top_eco_failures]]"
     set fail [mdaq_top_eco_failures]
   }
-  repair_routed_timing -setup_margin 2 -hold_margin 2 \
-    -hold_args [list -max_buffer_percent $TOP_HOLD_BUFFER_PERCENT -allow_setup_violations] \
-    -route_args [list -bottom_routing_layer $TOP_MIN_LAYER -top_routing_layer $TOP_MAX_LAYER] \
-    -extract_args [list -ext_model_file $KIT_PLATFORM/rcx_patterns.rules -exact]
+  mdaq_pnr::repair_routed 2 2 $TOP_HOLD_BUFFER_PERCENT $TOP_MIN_LAYER $TOP_MAX_LAYER \
+    $KIT_PLATFORM/rcx_patterns.rules
   lappend edits "timing repair on the routed layout: failing before [list $fail], after [list [mdaq_top_eco_failures]]"
 }
 
@@ -472,19 +469,19 @@ if {$fillers_removed} {
   # Markers that the router left next to the edits, as its checker finds
   # them afresh (the final stage's check), are mended in place.
   for {set i 1} {$i <= 3} {incr i} {
-    detailed_route -check_only -output_drc $out/reports/5_4_eco.drc.rpt
+    mdaq_pnr::check_drc $out/reports/5_4_eco.drc.rpt
     set n [mdaq_top_report::drc_count $out/reports/5_4_eco.drc.rpt]
     puts "eco: the router's check finds $n markers"
     if {$n == 0} {
       break
     }
-    set left [finish_route]
-    puts "eco: finish_route left $left markers"
+    set left [mdaq_pnr::finish_route]
+    puts "eco: the router's finishing pass left $left markers"
   }
   mdaq_top_save 5_4_eco
-  extract_parasitics -for_timing
+  mdaq_pnr::extract
 } else {
-  detailed_route -check_only -output_drc $out/reports/5_4_eco.drc.rpt
+  mdaq_pnr::check_drc $out/reports/5_4_eco.drc.rpt
 }
 
 set f [open $out/reports/5_4_eco.edits w]

@@ -1,6 +1,6 @@
 # Filler cells of mdaq_top.
 #
-#   laypnr -exit flow/top/fill.tcl      (from the repository root)
+#   tools/hooks/pnr.sh flow/top/fill.tcl      (from the repository root)
 #
 # Reads build/top/5_2_route.odb; writes build/top/5_3_fill.odb and .def and
 # build/top/reports/5_3_fill.*. Fillers (LVT and SLVT, TOP_FILL in

@@ -1,7 +1,7 @@
 # Final stage of mdaq_top: checks, then the final database, DEF, netlist
 # and GDS.
 #
-#   laypnr -exit flow/top/final.tcl      (from the repository root)
+#   tools/hooks/pnr.sh flow/top/final.tcl      (from the repository root)
 #
 # Reads build/top/5_4_eco.odb; writes build/top/6_final.odb, .def, .v and
 # .gds, and build/top/reports/6_final.*:
@@ -20,7 +20,7 @@
 # partition's own GDS (build/lane/6_final.gds, from the partition flow) for
 # the eight mdaq_lane instances. The SRAM macro fakeregfile_128x64 has no
 # layout in the kit; the partition's GDS holds it as an empty cell, and
-# -allow_empty lets it stay so here too (the platform's GDS_ALLOW_EMPTY).
+# it stays so here too (the platform's GDS_ALLOW_EMPTY).
 
 source flow/top/config.tcl
 source flow/top/late.tcl
@@ -47,9 +47,9 @@ check_placement -verbose -report_file_name $out/reports/6_final.check
 # them.
 check_power_grid -net VDD -error_file $out/reports/6_final.grid_vdd
 check_power_grid -net VSS -error_file $out/reports/6_final.grid_vss
-set opens [check_wiring]
+set opens [mdaq_pnr::count_opens]
 set antennas [check_antennas -report_file $out/reports/6_final.antenna]
-detailed_route -check_only -output_drc $out/reports/6_final.drc.rpt
+mdaq_pnr::check_drc $out/reports/6_final.drc.rpt
 set drc [mdaq_top_report::drc_count $out/reports/6_final.drc.rpt]
 # A marker that the router's check finds on the saved layout, but that the
 # ECO session's own check did not show (one 3 nm M3 spacing at a
@@ -73,8 +73,8 @@ if {$drc > 0} {
   global_route -end_incremental
   detailed_route -bottom_routing_layer $TOP_MIN_LAYER -top_routing_layer $TOP_MAX_LAYER -verbose 0
   puts "final: routed again [llength $rerouted] nets of $drc markers: $rerouted"
-  set opens [check_wiring]
-  detailed_route -check_only -output_drc $out/reports/6_final.drc.rpt
+  set opens [mdaq_pnr::count_opens]
+  mdaq_pnr::check_drc $out/reports/6_final.drc.rpt
   set drc [mdaq_top_report::drc_count $out/reports/6_final.drc.rpt]
 }
 mdaq_top_scan::check $TOP_LANES 4
@@ -98,7 +98,7 @@ puts $f "router_violations $drc"
 puts $f "antenna_violations $antennas (the technology LEF has no antenna rules)"
 close $f
 if {$opens != 0} {
-  error "final: check_wiring found $opens faults"
+  error "final: the wiring check found $opens faults"
 }
 if {$drc != 0} {
   error "final: the router's check found $drc violations ($out/reports/6_final.drc.rpt)"
@@ -106,10 +106,10 @@ if {$drc != 0} {
 
 mdaq_top_save 6_final
 write_verilog -remove_cells $TOP_FILL $out/6_final.v
-write_gds -tech $KIT_PLATFORM/KLayout/asap7.lyt \
-  -cells [list $KIT_PLATFORM/gds/asap7sc7p5t_28_L_220121a.gds \
+mdaq_pnr::write_gds $KIT_PLATFORM/KLayout/asap7.lyt \
+  [list $KIT_PLATFORM/gds/asap7sc7p5t_28_L_220121a.gds \
     $KIT_PLATFORM/gds/asap7sc7p5t_28_SL_220121a.gds \
     $TOP_LANE_GDS] \
-  -allow_empty {fakeregfile_128x64} \
+  {fakeregfile_128x64} \
   $out/6_final.gds
 puts "final: done"

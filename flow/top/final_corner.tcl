@@ -1,6 +1,6 @@
 # Timing of the final mdaq_top at one corner, and its SPEF.
 #
-#   env MDAQ_CORNER=SS MDAQ_MODE=func laypnr -exit flow/top/final_corner.tcl
+#   env MDAQ_CORNER=SS MDAQ_MODE=func tools/hooks/pnr.sh flow/top/final_corner.tcl
 #   (then TT and FF, and each corner again with MDAQ_MODE=shift)
 #
 # One corner is loaded in the session, as sign-off times it: the kit's
@@ -53,7 +53,7 @@ read_sdc constraints/mdaq_top/$mode.sdc
 set_propagated_clock [all_clocks]
 mdaq_top_set_rc
 set_extraction_rules_file $KIT_PLATFORM/rcx_patterns.rules
-extract_parasitics -for_timing
+mdaq_pnr::extract
 if {$mode eq "func"} {
   write_spef $out/6_final_$corner.spef
 }

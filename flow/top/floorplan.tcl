@@ -1,6 +1,6 @@
 # Floorplan of mdaq_top: die, rows, partitions, taps and tracks.
 #
-#   laypnr -exit flow/top/floorplan.tcl        (from the repository root)
+#   tools/hooks/pnr.sh flow/top/floorplan.tcl        (from the repository root)
 #
 # Reads build/top/1_synth.v. The die follows from the partition's abstract:
 #

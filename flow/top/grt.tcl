@@ -1,7 +1,7 @@
 # Global routing of mdaq_top, timing repair on the global routes, and the
 # judgement whether detailed routing may start.
 #
-#   laypnr -exit flow/top/grt.tcl      (from the repository root)
+#   tools/hooks/pnr.sh flow/top/grt.tcl      (from the repository root)
 #
 # Reads build/top/4_cts.odb; writes build/top/5_1_grt.odb and
 # build/top/reports/5_1_grt.*:

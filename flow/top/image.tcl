@@ -3,7 +3,7 @@
 #   QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/top/image.tcl
 #   (with MDAQ_IMAGE_DEF and MDAQ_IMAGE_PNG set; MDAQ_IMAGE_WIDTH in pixels)
 #
-# laypnr draws no pictures, so OpenROAD reads the stage's DEF. The picture
+# the router draws no pictures, so OpenROAD reads the stage's DEF. The picture
 # shows the partitions, the standard cells and the pins; with
 # MDAQ_IMAGE_GRID=1 also the power grid.
 

@@ -1,6 +1,6 @@
 # Clock insertion delay of the routed partition, for the top's clock tree.
 #
-#   env MDAQ_CORNER=SS laypnr -exit flow/top/lane_latency.tcl   (then TT, FF)
+#   env MDAQ_CORNER=SS tools/hooks/pnr.sh flow/top/lane_latency.tcl   (then TT, FF)
 #
 # The partition's timing views (build/lane/views/mdaq_lane_CORNER.lib) carry
 # its clock tree inside their arcs, not as a figure of its own. The top's
@@ -46,12 +46,11 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 source $KIT_PLATFORM/setRC.tcl
 set_extraction_rules_file $KIT_PLATFORM/rcx_patterns.rules
-extract_parasitics -for_timing
-
+mdaq_pnr::extract
 # Mean, least and greatest arrival over the rising-edge registers (the
 # sinks that mean_clock_arrival counts).
 set mean [mean_clock_arrival clk_core]
-# ::clock_arrival::sinks (/opt/signoff/sdc.tcl, as laypnr loads it) gives
+# ::clock_arrival::sinks (/opt/signoff/sdc.tcl, as the router loads it) gives
 # {corner {pin latency}} for the same registers.
 set values {}
 dict for {c pins} [::clock_arrival::sinks clk_core] {

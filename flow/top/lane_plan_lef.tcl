@@ -3,7 +3,7 @@
 #
 #   tclsh flow/top/lane_plan_lef.tcl PORTS_JSON OUT_LEF
 #
-# PORTS_JSON is `gatesyn ports --top mdaq_lane -o PORTS_JSON <lane RTL>`.
+# PORTS_JSON is written by tools/hooks/ports.sh from the lane's RTL.
 # The abstract has the partition's outline (LANE_DIE_W x LANE_DIE_H in
 # flow/lane/outline.tcl), every signal pin where the partition's own pin table
 # puts it (flow/lane/pin_order.tcl: edge, layer and offset), supply pins on
@@ -29,7 +29,7 @@ source flow/lane/pin_order.tcl
 set f [open $ports_json r]
 set text [read $f]
 close $f
-# gatesyn may put a line before the JSON.
+# Anything before the JSON object is skipped.
 set text [string range $text [string first "\{" $text] end]
 set doc [::json::json2dict $text]
 set ports [dict get $doc modules $TOP_LANE_CELL ports]

@@ -1,4 +1,4 @@
-# Reads the libraries and views that every laypnr stage of mdaq_top needs.
+# Reads the libraries and views that every layout stage of mdaq_top needs.
 # Sourced from the repository root after flow/top/config.tcl.
 #
 # The partition's abstract is build/lane/mdaq_lane.lef once the partition

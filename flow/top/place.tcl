@@ -2,7 +2,7 @@
 # placement, scan stitch by location, timing-driven global placement,
 # design and setup repair, detailed placement, placed timing.
 #
-#   laypnr -exit flow/top/place.tcl       (from the repository root)
+#   tools/hooks/pnr.sh flow/top/place.tcl       (from the repository root)
 #
 # Reads build/top/2_floorplan.odb and 2_floorplan.geometry.tcl; writes
 # build/top/3_place.odb and .def and build/top/reports/3_place.*:
@@ -26,7 +26,7 @@ set out $TOP_BUILD
 file mkdir $out/reports
 set_thread_count $TOP_THREADS
 # High effort: more setup repair, and placement again on new logic.
-set_effort high
+mdaq_pnr::set_effort high
 
 foreach lib $TOP_LIBS_SS {
   read_liberty $lib
@@ -56,7 +56,7 @@ if {$TOP_PLACE_FENCES} {
 
 # Every port gets a buffer of its own next to its pin (buffer_ports leaves
 # out the inputs that nothing reads).
-set_opt_config -keep_port_buffers 1
+mdaq_pnr::keep_port_buffers
 buffer_ports -buffer_cell $TOP_PORT_BUFFER
 
 # The placer's seed: 1, or MDAQ_PLACE_SEED for a trial of how much the
@@ -67,12 +67,12 @@ if {[info exists ::env(MDAQ_PLACE_SEED)]} {
 }
 
 # 1. A first placement for wire length alone, which the stitch reads.
-global_placement -density $TOP_PLACE_DENSITY -random_seed $seed
+mdaq_pnr::global_place $seed -density $TOP_PLACE_DENSITY
 mdaq_top_scan::stitch $TOP_LANES 4
 mdaq_top_scan::check $TOP_LANES 4
 
 # 2. Timing-driven global placement from these places, with the chains.
-global_placement -timing_driven -skip_initial_place -density $TOP_PLACE_DENSITY -random_seed $seed
+mdaq_pnr::global_place $seed -timing_driven -skip_initial_place -density $TOP_PLACE_DENSITY
 if {$TOP_PLACE_FENCES} {
   mdaq_top_regions::release
 }

@@ -1,6 +1,6 @@
 # Detailed routing of mdaq_top.
 #
-#   laypnr -exit flow/top/route.tcl      (from the repository root)
+#   tools/hooks/pnr.sh flow/top/route.tcl      (from the repository root)
 #
 # Reads build/top/5_1_grt.odb, whose global routes passed the judgement of
 # grt.tcl (no overflow, slack within TOP_GRT_SLACK_LIMIT); writes
@@ -55,7 +55,7 @@ detailed_route -output_drc $out/reports/5_2_route.drc.rpt \
 mdaq_top_save 5_2_route
 
 set antennas [check_antennas -report_file $out/reports/5_2_route.antenna]
-detailed_route -check_only -output_drc $out/reports/5_2_route.drc_check.rpt
+mdaq_pnr::check_drc $out/reports/5_2_route.drc_check.rpt
 set drc [mdaq_top_report::drc_count $out/reports/5_2_route.drc_check.rpt]
 set f [open $out/reports/5_2_route.counts w]
 puts $f "antenna_violations $antennas"
@@ -63,7 +63,7 @@ puts $f "router_violations $drc"
 close $f
 
 set_extraction_rules_file $KIT_PLATFORM/rcx_patterns.rules
-extract_parasitics -for_timing
+mdaq_pnr::extract
 mdaq_top_report::corners $out/reports/5_2_route.summary route
 mdaq_top_report::clocks $out/reports/5_2_route.clocks $latency
 mdaq_top_report::paths $out/reports/5_2_route.paths 40

@@ -1,7 +1,7 @@
 # Hand-off constraints of mdaq_top, one file a mode, as read on the final
 # layout.
 #
-#   env MDAQ_MODE=func laypnr -exit flow/top/views.tcl     (then shift)
+#   env MDAQ_MODE=func tools/hooks/pnr.sh flow/top/views.tcl     (then shift)
 #
 # Reads build/top/6_final.odb with the slow corner's libraries and the
 # SPEF of the final stage (build/top/6_final_SS.spef), reads the mode's

@@ -1,6 +1,6 @@
 # Hand-off abstract and timing views of mdaq_top, one corner a session.
 #
-#   env MDAQ_CORNER=SS laypnr -exit flow/top/views_model.tcl   (then TT, FF)
+#   env MDAQ_CORNER=SS tools/hooks/pnr.sh flow/top/views_model.tcl   (then TT, FF)
 #
 # With several corners loaded in one session, every view would get the
 # slow corner's clock-to-output, so each corner runs alone: the kit's

@@ -2,7 +2,7 @@
 # flow/lane/scan.tcl) on a lane database, for tests/unit/run_scan_lane.sh:
 #
 #   env SCAN_ODB=build/lane/6_final.odb SCAN_GATES_REPORT=FILE \
-#     [SCAN_BREAK_GATE=1] laypnr -exit tests/scan/check_gates.tcl
+#     [SCAN_BREAK_GATE=1] tools/hooks/pnr.sh tests/scan/check_gates.tcl
 #
 # With SCAN_BREAK_GATE=1 it first ties the test pin (SE) of one inferred
 # clock gate low in the session's copy of the design, as synthesis leaves

@@ -1,5 +1,5 @@
 // Models of the ASAP7 cells in the final lane netlist that neither
-// gatesyn's models (written from the Liberty, which skips clock gates) nor
+// the models that synthesis writes from the Liberty (which skip clock gates) nor
 // tb/models/asap7_cells.sv (the LVT clock gate) cover. Written here, for the
 // scan flush of tests/scan/mdaq_lane_scan_tb.sv.
 

@@ -1,16 +1,7 @@
 #!/usr/bin/env bash
-# Runs the unit benches of the two aligners, mdaq_align and mdaq_st_align:
-# a lint of each RTL file in Verilator, each bench under poppy (four-state,
-# and two-state from a random start of the aligner's registers), and each
-# bench built and run in Verilator (--binary --timing). Prints one line per
-# check and 'N passed, N failed'; exits 1 if any check fails or cannot run.
-#
-#   tests/unit/run_aligners.sh            from any folder
-#   RTL_DIR=DIR tests/unit/run_aligners.sh   takes the RTL from DIR instead
-#   OUT_DIR=DIR ...                       logs and builds (default
-#                                         build/unit_align)
-#
-# Threads are pinned to 4 (poppy --threads and --build-threads, Verilator -j).
+# Unit benches of the two aligners, mdaq_align and mdaq_st_align: a lint of
+# each file, each bench in the simulator (four-state, and two-state from a
+# random start) and in Verilator. Prints 'N passed, N failed'.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -55,15 +46,15 @@ lint() {
   fi
 }
 
-# poppy run: MOD SEED [EXTRA OPTIONS]
-poppy_run() {
+# sim_run MOD SEED TAG [EXTRA OPTIONS of tools/hooks/sim.sh]
+sim_run() {
   local mod=$1 seed=$2 tag=$3
   shift 3
-  local log=$out/poppy_${mod}_${tag}.log rc
-  (cd "$out" && poppy sim --threads $threads --build-threads $threads --timescale 1ns/1ps "$@" \
+  local log=$out/sim_${mod}_${tag}.log rc
+  (cd "$out" && "$root/tools/hooks/sim.sh" --threads $threads --timescale 1ns/1ps "$@" \
      "$rtl/$mod.sv" "$tb/${mod}_tb.sv" --top "${mod}_tb" "+seed=$seed") >"$log" 2>&1
   rc=$?
-  judge "poppy $mod $tag" $rc "$log"
+  judge "simulator $mod $tag" $rc "$log"
 }
 
 # Verilator build, then runs with the seeds given: MOD SEED..
@@ -91,8 +82,8 @@ verilator_run() {
 
 for mod in mdaq_align mdaq_st_align; do
   lint $mod
-  poppy_run $mod 1 seed1
-  poppy_run $mod 2 seed2_random_start --two-state=random:2 --two-state-module $mod
+  sim_run $mod 1 seed1
+  sim_run $mod 2 seed2_random_start --random-start 2 --random-module $mod
   verilator_run $mod 1 2
 done
 

@@ -1,22 +1,7 @@
 #!/bin/bash
-# Runs the unit benches of the top's fabric side under poppy:
-#   tests/unit/mdaq_rst_tb.sv  (mdaq_rst)
-#   tests/unit/mdaq_ahb_tb.sv  (mdaq_ahb_regs, mdaq_cdc, mdaq_counters, mdaq_rst)
-# Each run of each bench goes once from the four-state start (registers at
-# X) and once per seed from a random two-state start of the design's
-# registers (poppy --two-state=random:SEED). The AHB bench's runs also go
-# once with clk_core at 270 MHz and at 4 GHz, to exercise the crossing at
-# other clock ratios. A run passes when poppy exits 0,
-# its last line is BENCH PASS, and it printed no ERROR or BENCH FAIL.
-#
-# Usage, from the repository's root:
-#   tests/unit/run_fab_units.sh [SEED ...]      default seeds: 1 2 3
-# Environment:
-#   OUT      folder for the logs (default build/fab_rtl/units)
-#   RTL_DIR  folder of the RTL under test (default rtl)
-#   JOBS     runs at once (default 4); each run uses one thread
-# Prints one line a run, then 'N passed, N failed'; exits 1 if any run
-# failed or none ran.
+# Unit benches of the top's fabric side (mdaq_rst; mdaq_ahb_regs with
+# mdaq_cdc and mdaq_counters), from a four-state start and from random
+# two-state starts. Prints 'N passed, N failed'.
 
 set -u
 
@@ -32,8 +17,7 @@ else
   SEEDS="1 2 3"
 fi
 
-if ! command -v poppy >/dev/null 2>&1; then
-  echo "poppy not found"
+if ! tools/hooks/sim.sh --check; then
   echo "0 passed, 1 failed"
   exit 1
 fi
@@ -49,7 +33,7 @@ for f in $RTL_FILES tests/unit/mdaq_rst_tb.sv tests/unit/mdaq_ahb_tb.sv; do
   fi
 done
 
-RANDOM_PART="--two-state-module mdaq_rst --two-state-module mdaq_sync2 --two-state-module mdaq_cdc --two-state-module mdaq_counters --two-state-module mdaq_ahb_regs"
+RANDOM_PART="--random-module mdaq_rst --random-module mdaq_sync2 --random-module mdaq_cdc --random-module mdaq_counters --random-module mdaq_ahb_regs"
 
 # One line per run: NAME BENCH TEST SEED ('x' for the four-state start)
 # [PLUSARG].
@@ -76,16 +60,16 @@ done
 run_one() {
   local name=$1 bench=$2 test=$3 seed=$4 extra=${5:-}
   local log="$OUT/$name.log"
-  local args=(sim --threads 1 --timescale 1ps/100fs $RTL_FILES "tests/unit/$bench.sv" --top "$bench" "+test=$test")
+  local args=(--threads 1 --timescale 1ps/100fs $RTL_FILES "tests/unit/$bench.sv" --top "$bench" "+test=$test")
   if [ -n "$extra" ]; then
     args+=("$extra")
   fi
   if [ "$seed" = "x" ]; then
     args+=(--seed 1)
   else
-    args+=(--seed "$seed" "--two-state=random:$seed" $RANDOM_PART)
+    args+=(--seed "$seed" --random-start "$seed" $RANDOM_PART)
   fi
-  timeout 600 poppy "${args[@]}" > "$log" 2>&1
+  timeout 600 tools/hooks/sim.sh "${args[@]}" > "$log" 2>&1
   local rc=$?
   local last
   last=$(grep -v '^\s*$' "$log" | tail -n 1)

@@ -1,25 +1,7 @@
 #!/usr/bin/env bash
-# Scan tests of the final lane (build/lane/6_final.v and .odb):
-#   1. the lane is built up to its final stage (make lane-final; a stage whose
-#      inputs have not changed is not run again), unless SCAN_NO_BUILD=1;
-#   2. cell models are written from the TT Liberty (LVT and SLVT) by gatesyn
-#      models; the clock gates and the macro take the models of tb/models/
-#      and tests/scan/;
-#   3. flush of the eight scan chains in poppy (tests/scan/mdaq_lane_scan_tb.sv):
-#      must pass on the final netlist;
-#   4. the same flush on a copy of the netlist in which the SI pin of one
-#      scan flop is tied low (one chain link broken): must fail;
-#   5. the test pin (SE) of every clock gate whose clock reaches no macro is
-#      on scan_mode (tests/scan/check_gates.tcl): must pass on the final
-#      database;
-#   6. the same check with one inferred gate's SE tied low: must fail.
-# Prints one line per check and 'N passed, N failed'; exits 1 if any check
-# fails or cannot run.
-#
-#   tests/unit/run_scan_lane.sh              from any folder
-#   OUT_DIR=DIR ...                          logs and models (default
-#                                            build/lane/scan)
-#   SCAN_SEED=N ...                          seed of the pattern (default 1)
+# Scan tests of the final lane: the flush of its eight chains in a
+# gate-level simulation, on the netlist and on a copy with one link broken,
+# and the clock gates' test pins on the database, with one gate broken.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -65,11 +47,7 @@ for f in "$netlist" "$odb" build/kit/kit.stamp; do
 done
 
 # 2. Cell models from the Liberty.
-libs=()
-for lib in build/kit/lib/*_LVT_TT_*.lib build/kit/lib/*_SLVT_TT_*.lib; do
-  libs+=(--lib "$lib")
-done
-if gatesyn models "${libs[@]}" -o "$out/cells.v" >"$out/models.log" 2>&1 && [ -s "$out/cells.v" ]; then
+if tools/hooks/cell_models.sh "$out/cells.v" build/kit/lib/*_LVT_TT_*.lib build/kit/lib/*_SLVT_TT_*.lib >"$out/models.log" 2>&1; then
   pass "cell models from the Liberty ($out/cells.v)"
 else
   fail "cell models from the Liberty (log $out/models.log)"
@@ -87,7 +65,7 @@ count_flops() {
 flush() {
   local name=$1 file=$2 expect=$3 log=$out/flush_$1.log rc flops
   flops=$(count_flops "$file")
-  poppy sim --threads $threads --build-threads $threads --timescale 1ns/1ps \
+  tools/hooks/sim.sh --threads $threads --timescale 1ns/1ps \
     "${models[@]}" "$file" tests/scan/mdaq_lane_scan_tb.sv --top mdaq_lane_scan_tb \
     "+flops=$flops" "+seed=$seed" >"$log" 2>&1
   rc=$?
@@ -129,7 +107,7 @@ fi
 gates() {
   local name=$1 expect=$2 break=$3 log=$out/gates_$1.log rc
   env SCAN_ODB="$odb" SCAN_GATES_REPORT="$out/gates_$name.txt" SCAN_BREAK_GATE="$break" \
-    MDAQ_THREADS=$threads laypnr -exit tests/scan/check_gates.tcl >"$log" 2>&1
+    MDAQ_THREADS=$threads tools/hooks/pnr.sh tests/scan/check_gates.tcl >"$log" 2>&1
   rc=$?
   local ran=error
   if [ "$rc" -eq 0 ] && grep -q 'mdaq_lane_scan: SE on scan_mode' "$log"; then

@@ -1,16 +1,7 @@
 #!/usr/bin/env bash
-# Runs the unit benches of the top's command and issue path under poppy.
-#
-# Each bench prints "TEST PASS <name>" as its last verdict and exits 0, or
-# prints "TEST FAIL <name>" and exits non-zero. A run with +fault=N makes its
-# bench check against a deliberately wrong value; such a run counts as passed
-# only if the bench reports TEST FAIL, which shows that its checks can fail.
-# A run that ends otherwise (no verdict, a compile error, the bench's
-# watchdog, a time-out) fails, whatever was expected.
-#
-# Usage, from the repository root: tests/unit/run_top_units.sh
-# The work folder is $UNIT_BUILD_DIR (default build/top_rtl/units).
-# Prints "N passed, N failed" and exits non-zero if any run failed.
+# Unit benches of the top's command and issue path. A run with +fault=N must
+# end in TEST FAIL, which shows that its bench's checks can fail. Prints
+# 'N passed, N failed'.
 
 set -u
 
@@ -18,8 +9,7 @@ ROOT="$(cd "$(dirname "${BASH_SOURCE[0]}")/../.." && pwd)"
 WORK="${UNIT_BUILD_DIR:-$ROOT/build/top_rtl/units}"
 mkdir -p "$WORK"
 
-if ! command -v poppy >/dev/null 2>&1; then
-  echo "poppy not found"
+if ! "$ROOT/tools/hooks/sim.sh" --check; then
   echo "0 passed, 1 failed"
   exit 1
 fi
@@ -50,7 +40,7 @@ run() {
   local start
   start=$(date +%s)
   # shellcheck disable=SC2086
-  (cd "$WORK" && timeout 1800 poppy sim $files --top "$top" --threads 1 "$@") >"$log" 2>&1
+  (cd "$WORK" && timeout 1800 "$ROOT/tools/hooks/sim.sh" $files --top "$top" --threads 1 "$@") >"$log" 2>&1
   rc=$?
   if [ "$rc" -eq 0 ] && grep -q "^TEST PASS $top" "$log" && ! grep -q "TEST FAIL" "$log"; then
     verdict=pass

@@ -12,7 +12,7 @@
 #      for the bench's package. The dump holds clk_core of the bench and every
 #      signal below the bench's dut: the netlist's nets and its cells' pins.
 #      At the top, the lanes' insides are left out, so the dump holds the top's
-#      own cells only. Cell models: gatesyn's models of the kit's typical
+#      own cells only. Cell models: synthesis's models of the kit's typical
 #      Liberty (LVT and SLVT), tb/models/asap7_cells.sv,
 #      tests/scan/mdaq_lane_scan_cells.sv, tests/scan/mdaq_lane_scan_tap.sv
 #      and tb/models/fakeregfile_128x64.sv.
@@ -105,7 +105,7 @@ else
   fi
   libs=()
   for lib in "$kit_lib"/*_LVT_TT_*.lib "$kit_lib"/*_SLVT_TT_*.lib; do
-    [ -f "$lib" ] && libs+=(--lib "$lib")
+    [ -f "$lib" ] && libs+=("$lib")
   done
   missing=""
   for f in "$netlist" tests/scan/mdaq_lane_scan_cells.sv tests/scan/mdaq_lane_scan_tap.sv; do
@@ -116,7 +116,7 @@ else
     fail "missing or empty input:$missing"
     finish
   fi
-  if gatesyn models "${libs[@]}" -o "$build/cells.v" >"$build/models.log" 2>&1 && [ -s "$build/cells.v" ]; then
+  if tools/hooks/cell_models.sh "$build/cells.v" "${libs[@]}" >"$build/models.log" 2>&1; then
     pass "cell models from the typical Liberty ($build/cells.v)"
   else
     fail "cell models from the typical Liberty (log $build/models.log)"

@@ -55,7 +55,7 @@ Open:
 
 ## Tools
 
-The project needs the machine's `signoff` command (the sign-off; nothing in this repository re-implements its checks), gatesyn (synthesis), laypnr and openroad (layout and the measurement scripts), poppy (unit benches), Verilator (system benches) and eqcheck. `.ci/run` installs the Debian packages that the scripts use and fails when one of these tools is missing.
+The project needs the machine's `signoff` command (the sign-off; nothing in this repository re-implements its checks), synthesis, the router, the simulator and the equivalence checker named in `tools/README.rst` (with their versions and the step each runs), OpenROAD and Verilator. Everything that names those four tools stands in `tools/`. `.ci/run` installs the Debian packages that the scripts use and fails when a tool is missing.
 
 ## Commands
 
