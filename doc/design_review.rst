@@ -1,316 +1,562 @@
-======================================================
-Madagascar-DAQ: second review of the architecture plan
-======================================================
+=================================
+Madagascar-DAQ: review table
+=================================
 
-This document records a second review of the architecture plan. It was
-made by reading only, against the requirements and the interface
-specification, while the specification was being written. It found six
-cases in which the architecture plan, as written, would lose data, hang or give wrong
-results. For each case it gives the failing case, the rule now in the
-specification, the test that is to show the rule working, the bench check
-that fails when the rule is broken, and the status.
+This table follows every finding on the design and its plan, each with the
+test or run that covers it and a status taken from that run:
 
-The statuses come from runs made on 2026-12-24 with
-``tests/run_bench.sh`` (Verilator 5.046) and
-``tests/unit/run_top_units.sh`` (the simulator of tools/README.rst). They ran on the RTL of commit
-f53b509, with the benches as they stand in the working tree: checks were
-added to ``tb/mdaq_tb.sv``, ``tb/mdaq_tb_mem.sv`` and
-``tests/unit/mdaq_pkg_tb.sv`` for cases 2 and 6. For cases 1 to 5 a
-copy of that RTL with the case's rule broken, and nothing else changed,
-was built outside the repository and run with
-``BENCH_RTL=<copy> tests/run_bench.sh top <run>``. Each such run had to
-fail on the named check. The broken copies are not kept; each case gives
-its one change. The gate-level runs that case 4 names belong to sign-off
-and were not run for this document.
+* the findings O1 to O6, L1 to L5 and B1 to B5 of *Madagascar-DAQ: design
+  review of the architecture plan* (one round, by reading only, in three
+  passes: ordinary operation, limits and errors, budgets);
+* the six cases C1 to C6 of the second review of the architecture plan,
+  made by reading against the requirements and the interface
+  specification while the specification was being written;
+* the findings P1 to P9 of this project's own reading, and the mutants that
+  sign-off left alive;
+* the counterexamples of the protocol models (section 6).
 
-Section numbers refer to *Madagascar-DAQ: ports, protocols, registers*
-(``doc/interface.rst``, "interface") and *Madagascar-DAQ: specification,
-floorplan and clocking* (``doc/plan.rst``, "spec"). The first review's
-findings are in ``doc/review.rst``.
+The figures in the "finding" columns are the reviews' estimates by reading.
+None comes from a run of this design. The statuses do: each names its run
+from section 1. "Closed" means that the run passes and gives the evidence
+that the finding asks for; "open" says what is missing.
+
+Section numbers refer to *Madagascar-DAQ: specification, floorplan and
+clocking* (``doc/plan.rst``, "spec") and *Madagascar-DAQ: ports, protocols,
+registers* (``doc/interface.rst``, "interface"). Bench runs are named by
+their plusargs: ``mdaq_tb +test=NAME`` (top) and ``mdaq_lane_tb
++test=NAME`` (lane).
 
 .. contents::
    :local:
 
-Case 1: a younger store overwrites data that an older load has not read
-=======================================================================
+1. Runs named in the table
+==========================
 
-Failing case
-   In the architecture plan, only stores were held, and only by older stores. A load
-   issues and its request leaves. Before memory has read the load's rows, a
-   younger store to an overlapping range issues and drains. Memory then
-   returns the store's data to the older load.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 18 10 22
 
-Rule now in the specification
-   The range table holds load entries as well as store entries. A store
-   that overlaps an older load is held until that load's rows have all
-   been read out of every lane's queue. Memory then needs no other
-   ordering between reads and later drained rows (interface 4, 5; spec
-   5.3).
+   * - run
+     - command
+     - date
+     - commit
+     - result
+   * - SO-TOP
+     - ``signoff run signoff/mdaq_top.toml -j 12 --record`` (signoff 1.6d).
+       Its ``bench`` check runs the 12 runs of ``mdaq_tb`` on the RTL; its
+       ``gatesim`` check runs the same 12 on the synthesized and on the
+       final netlist, each from three random start states and from all
+       ones.
+     - 2026-12-24 20:40 to 21:19
+     - 4fe2919 (RTL and benches as at 7cfebcd)
+     - SIGNOFF OPEN: 28 checks pass; the goal ``bench_ld_rate`` is open
+       (``runs/mdaq_top.signoff.txt``)
+   * - SO-LANE
+     - ``signoff run signoff/mdaq_lane.toml -j 4 --record`` (signoff
+       1.6d), with the 5 runs of ``mdaq_lane_tb`` in ``bench`` and
+       ``gatesim``
+     - 2026-12-24 17:04 to 17:20
+     - fdd5dad
+     - SIGNOFF PASS: 27 checks pass (``runs/mdaq_lane.signoff.txt``)
+   * - BROKEN
+     - ``BENCH_RTL=<copy> tests/run_bench.sh top <run>``: a copy of the RTL
+       with one rule broken (the change is given in the row), built
+       outside the repository; each such run must fail on the named check.
+       The copies are not kept.
+     - 2026-12-24
+     - RTL of f53b509
+     - as given in each row
+   * - UNITS
+     - ``tests/unit/run_top_units.sh`` (``UNIT_BUILD_DIR`` outside the
+       repository)
+     - 2026-12-24
+     - ``rtl/mdaq_pkg.sv`` of f53b509
+     - 15 passed, 0 failed; the three fault runs of ``mdaq_pkg_tb`` end
+       with TEST FAIL, as they must
+   * - GRID
+     - the grid-only static drop of ``make top`` (``flow/top/grid_ir.tcl``),
+       before placement
+     - 2026-12-24 07:35
+     - 91de3c2
+     - VDD 1.266%, VSS 1.149% at 2.0 W/mm2 (share 2.0%)
+   * - IR
+     - ``make measure-ir`` on the reports of SO-LANE and SO-TOP
+     - 2026-12-24 21:19
+     - 4fe2919
+     - 1.178% (VDD), 1.147% (VSS) at 1.25 x full load, levels summed
+       (limit 3%)
+   * - SYNTH
+     - ``make lane-synth`` and ``make top-synth``: the first synthesis of
+       each level in the flow, and the netlists that SO-LANE and SO-TOP
+       signed
+     - 2026-12-24
+     - lane RTL of 584d7ad, top RTL of fd39534; netlists of 7cfebcd
+     - spec 13.1
 
-Test
-   ``mdaq_tb +test=hazard``: a load followed by an overlapping store, with
-   the load's returns at memory's longest latency. The load must return
-   the old data, and the final memory image must hold the store's.
+2. Findings of the architecture plan's review
+=============================================
 
-Check that fails when the rule is broken
-   ``tb/mdaq_tb_mem.sv``, function ``hazard_check``: "req: store request
-   [...] taken while the older load [...] has N beats not returned". The
-   bench's memory runs it when it takes the last word of each request.
-   Run ``hazard`` part H3 gives the load a latency of 150 cycles and reads
-   its data when the beats are sent. A store that drained early would
-   also change the load's elements, which the reference model compares
-   on ``exlS_`` (``tb/mdaq_ref_pkg.sv``, ``exl_taken``: "exlS lane L op N:
-   beat ... expected ..."). The final memory image is compared in
-   ``final_checks`` ("memory image differs from the model"). Part H8 places
-   a load in every entry of the range table and requires a store probe
-   over it to wait ("store probe over the load in entry N").
+.. list-table::
+   :header-rows: 1
+   :widths: 6 20 20 22 32
 
-Status
-   fixed: ``tests/run_bench.sh top test=hazard`` passed on 2026-12-24
-   (RTL of commit f53b509, benches of the working tree; 17,777
-   ``clk_core`` cycles, 0 errors). With the rule broken
-   (``rtl/mdaq_range_check.sv``: ``kinds = c2_legal & e_store[e]``, so that
-   a store is compared with store entries only), the same run failed with
-   "req: store request [0x000052000008, 0x000052000047] taken while the
-   older load [0x000052000000, 0x0000520000ff] has 16 beats not
-   returned", followed by element mismatches of that load on ``exl1_``.
+   * - id
+     - finding
+     - fix in this design
+     - test or run that covers it
+     - status
+   * - O1
+     - The store path had no aligner. A lane's segment can start inside a
+       row (byte 8 for a 64-bit store with ``base`` mod 16 = 8), so one
+       ``exs_`` beat covers two rows; the store queue wrote one row per
+       beat.
+     - ``mdaq_st_align`` rotates each beat by the segment offset, keeps the
+       spill in a carry register and writes each row once with the macro's
+       byte mask (spec 3.2, 3.5).
+     - ``mdaq_tb +test=random +seed=1`` and ``+seed=2``: misaligned stores
+       of every ``eew``, each row on ``drn_`` checked by the reference
+       model; the run fails if an ``eew`` has no misaligned row
+       (``report_o1`` in ``tb/mdaq_tb.sv``). ``mdaq_lane_tb +test=workload``.
+     - closed (SO-TOP): both ``random`` runs pass; misaligned rows checked
+       for ``eew`` 8, 16, 32 and 64: 553, 897, 1,316 and 1,677 (seed 1),
+       461, 1,048, 1,212 and 1,580 (seed 2); both pass at gate level from
+       every start state. SO-LANE: lane ``workload`` passes. No run with
+       the aligner broken was made.
+   * - O2
+     - An element's lane depended on ``vl``: element 13 sat in lane 0 for
+       ``vl`` = 256 and in lane 1 for ``vl`` = 100.
+     - Fixed blocks: lane L holds elements ``[L*N_EL, (L+1)*N_EL)``
+       whatever ``vl`` is; every lane's offset equals ``base`` mod 16
+       (spec 2.1; interface 1, 2).
+     - ``mdaq_tb +test=random``, part R5: ``vl`` = 1, 100 and 256 from one
+       base for each ``eew``; the model places element e in lane
+       e / ``N_EL`` and checks every beat.
+     - closed (SO-TOP): ``random`` seeds 1 and 2 pass, at RTL and at gate
+       level.
+   * - O3 / L3
+     - The descriptor FIFOs had no credit: many one-row loads with
+       execution stalled overflow a FIFO of unstated depth. Found in two
+       passes.
+     - The credit pools count descriptor entries (16 per queue and lane)
+       as well as rows; an operation issues only when both are free in
+       every lane (spec 2.3, 3.3; interface 2).
+     - ``mdaq_tb +test=random``, part R2: 60 one-row loads on one stream
+       with ``exl0_ready`` low; the run fails outside 16 to 24 issued
+       while stalled. Part R2b: 10 loads of 17 rows.
+     - closed (SO-TOP): R2 issued 22 and 21 of 60 loads while stalled
+       (seeds 1 and 2), R2b 7 of 10, as 128 rows allow; every element was
+       checked after the stall.
+   * - O4
+     - Memory ordering was unstated: a held load could issue before the
+       store's last row reached memory; overlapping stores drained by
+       different lanes could land out of order.
+     - Memory's contract: a row sent on ``drn_`` is visible to every read
+       requested after it (interface 5, 8). A store that overlaps a
+       pending store is held until the older one has drained (spec 5.3).
+     - ``mdaq_tb +test=hazard``, parts H4.0 and H4.1: lane 3 of the older
+       store held back (its beats, then its drain credits); the memory's
+       ``hazard_check`` fails a request taken while an overlapping older
+       store has rows not drained; the final memory image is compared.
+     - closed (SO-TOP): ``hazard`` passes (17,750 cycles, 709 rows
+       drained, 0 errors), at RTL and at gate level.
+   * - O5
+     - ``LANES`` set by cell count to 6 or 4 cannot meet the 16-cycle
+       figure (2,048 bytes at 16 bytes per lane and cycle need 8 lanes).
+     - The rule stands; its consequences are recorded (spec 13).
+     - First-synthesis cell count of each level, and the ``LANES``
+       decision with its figures (spec 13.1).
+     - closed (SYNTH): 20,755 cells a lane and 22,739 in the top at the
+       first synthesis, 188,779 at 8 lanes, nearest to 262,000, so
+       ``LANES`` = 8. The signed netlists have 20,862 and 26,213
+       (spec 13.1). SO-TOP: ``vload256_cycles`` = 16 (goal at most 16).
+   * - O6
+     - A misaligned 256-element 64-bit load needs 17 rows a lane, more
+       than the 16 one request was to cover; released beats per cycle
+       fall to 16/17.
+     - One request covers up to 17 rows; ``ld_rate`` counts return beats
+       accepted; ``vload256_cycles`` uses an aligned base; the round trip
+       under about 110 cycles is memory's stated assumption (spec 2.3,
+       12.3; interface 5).
+     - ``mdaq_tb +test=workload`` (``ld_rate``, ``st_rate``),
+       ``+test=vload256``; the assertion "rcrd (O6)" of
+       ``tb/mdaq_tb_mem.sv`` (rows credited again within 24 cycles of a
+       load's last beat in every lane).
+     - open (SO-TOP, goal ``bench_ld_rate``): ``ld_rate`` 1.982 (goal
+       2.0; ``tb/pending``), ``st_rate`` 1.000, ``vload256_cycles`` 16.
+       The bench's memory returned requests after 98.3 cycles on average,
+       and a row's round trip took 120.7 cycles on average and 186 at most
+       (figures of the same run); 128 rows a stream cover 128 cycles. The
+       O6 assertion did not fire in any run.
+   * - L1
+     - Core reset in mid-traffic: memory keeps its return credits and
+       returns rows into rows that new operations own; a drain credit
+       counter reset to full overruns memory, reset to zero deadlocks.
+     - Reset levels ``rcrd_rst`` and ``drn_rst``; memory drops this core's
+       state within 16 cycles, inside the 32-cycle minimum reset; drain
+       credits restart at 0; 128 return credits a stream after reset
+       (spec 6.3; interface 6, 8, 10).
+     - ``mdaq_tb +test=reset_core`` with requests and drain credits
+       outstanding, traffic checked to the last element;
+       ``+test=reset_both``. The memory model fails a credit count other
+       than 128 a stream after ``rcrd_rst`` falls, and a row on ``drn_``
+       without a credit.
+     - closed (SO-TOP): ``reset_core`` (37 core resets) and
+       ``reset_both`` (17 core, 12 fabric resets) pass at RTL and on both
+       netlists from every start state.
+   * - L2
+     - A return beat could reach the farthest lane before its ``alc_``
+       descriptor, and a root gate opened a cycle ahead missed it; the
+       same for ``drn_credit`` and synchronizers behind a gate.
+     - A load's request leaves only after every lane has its descriptor
+       (spec 5.1); land registers, ``drn_credit`` counters and
+       synchronizers are never behind a gate that can be closed when a
+       beat or credit arrives (spec 7).
+     - ``mdaq_tb +test=random``, part R4 at memory latency 0, on the final
+       netlist of the routed top; ``mdaq_lane_tb +test=workload``.
+     - closed (SO-TOP: ``random`` seeds 1 and 2 pass on the final
+       netlist from every start state; SO-LANE: ``workload`` passes), with
+       a listed weakness: no assertion names the case. A beat ahead of
+       its descriptor is dropped and counted in ``CNT_PROTO``, which
+       ``check_all_regs`` compares with the model, and its row never
+       lands, which the hang check of ``wait_quiet`` reports; the "(L2)"
+       monitor of ``tb/mdaq_tb_mem.sv`` checks only the memory model's own
+       beats.
+   * - L4
+     - AHB read of a core register when ``rst_core_n`` asserts mid
+       handshake: a four-phase handshake stalls the bus for the reset; a
+       toggle handshake stays one access behind.
+     - ``rst_core_n`` synchronized into ``clk_fab``; core registers answer
+       ERROR in reset; the four-phase crossing is cleared by either reset;
+       minimum lengths cover its round trip (spec 3.1, 6.3; interface 9,
+       10).
+     - ``mdaq_tb +test=reset_core`` (a core-register access waiting when
+       the reset begins, at 31 offsets in the crossing; an access in the
+       first cycle after), ``+test=reset_both``, ``+test=ahb``.
+     - closed (SO-TOP): the three runs pass at RTL and on both netlists
+       from every start state; the crossings check passes (10 of 10).
+   * - L5
+     - A range that wraps at 2^48 (16 x 64 bits at 0xFFFF_FFFF_FFC0) ended
+       at 0x40 and overlapped nothing.
+     - A range whose end carries out of bit 47 is malformed (code 7),
+       counted, flagged and made a null operation (spec 5.5; interface
+       3.2).
+     - ``mdaq_tb +test=hazard``, part H5: a store ending on the last byte
+       holds an overlapping load; ranges one element or one byte past the
+       end are code 7; a wrapped store holds nothing.
+     - closed (SO-TOP): ``hazard`` passes.
+   * - B1
+     - The kit's macro Liberty gives 1.345 pJ a clock edge, about 7.3 mW
+       a macro at full access, on top of the 1.8 mW that sign-off adds.
+     - A run-time copy of the Liberty without the macro's internal and
+       leakage power (``flow/common/prepare_kit.py``); sign-off adds
+       1.8 mW an instance (spec 4).
+     - Sign-off power of ``mdaq_lane``, with the macro share equal to
+       6 x 1.8 mW = 10.8 mW.
+     - open (SO-LANE): power 28.98 mW on ``workload`` at TT, of which
+       11.17 mW is the macro share, not 10.8 mW. The 0.37 mW difference
+       has not been traced. The macro figure is the requirements'
+       estimate, not a model.
+   * - B2
+     - IR at about 2 W/mm2 with one bump per 5,000 um2 a rail: the top's
+       drop was estimated near 6% with one feed point a bump, near 3%
+       with pad-wide feed points, against a share of 1.8%.
+     - Shares 0.4% in a partition and 2.0% in the top; pad-wide feed
+       points; M8 and M9 sized for the array (spec 10).
+     - Grid-only drop at the planned density before placement, then
+       sign-off IR at both levels.
+     - closed: GRID 1.266% (VDD) and 1.149% (VSS), within 2.0%; SO-LANE
+       0.216% and 0.242% (limit 0.4%); SO-TOP 0.633% and 0.585% (limit
+       2.0%); IR 1.178% at 1.25 x, levels summed (limit 3%). Every figure
+       holds the macros' estimated 1.8 mW each.
+   * - B3
+     - The one-cycle range check, with the stall in the same cycle, added
+       to about 736 ps on LVT (770 ps with derates) against 719 ps.
+     - The hold decision is registered and the stall comes from that
+       register; a hold slot takes the held command; the range register
+       is copied once per group of eight entries (spec 3.3, 11.3).
+     - Slow-corner timing of the range check on the layout, with scan,
+       clock gates, derates and uncertainty.
+     - closed (SO-TOP): every one of the 52,248 timed ends meets setup at
+       SS in ``func`` (worst +2.7 ps, a return register), so the range
+       check's decision register has at least that; its own slack was not
+       read from this run. On the first routed top (sign-off timing of
+       2026-12-24 11:56, RTL of 477a013) the worst path into it,
+       ``u_cmd.c1_hi[2][46]`` to ``u_rc.d_held``, had +40.5 ps.
+   * - B4
+     - ``scan_out`` in ``func`` had 348 ps; the farthest lane's chains
+       ending about 560 um from the west edge needed 305 to 350 ps in the
+       top alone.
+     - Each lane's scan ports sit on the north edge over its partition
+       (spec 8, 9).
+     - ``func`` timing of every ``scan_out``.
+     - closed (SO-TOP): the worst output of all in ``func`` at SS has
+       +68.7 ps (``drn_data[912]``), so every ``scan_out`` has at least
+       that; the worst output hold is ``scan_out[68]``, +42.3 ps at FF. See
+       P7: the flow's own report reads these outputs about 64 ps worse.
+   * - B5
+     - Testing the partition in place simulates all eight gate-level
+       copies (about 224,000 cells) for each netlist and start state.
+     - ``mdaq_lane`` has its own bench with one instance and its own
+       ``idle``, ``partial`` and ``workload`` runs (spec 12.1).
+     - Time and memory of the lane's gate-level simulation.
+     - closed (SO-LANE): the 5 runs pass on both netlists from every
+       start state; the final netlist took 24.0 s and 364 MB to build,
+       and its ``workload`` run (seed 1) 0.72 s and 14 MB.
 
-Case 2: store rows reach memory before the request that gives their address
-===========================================================================
+3. Cases of the second review
+=============================
 
-Failing case
-   A store's rows could drain as soon as they were written and a drain
-   credit was held. Its request could still wait on ``req_``, behind
-   back-pressure or older requests. Memory then receives rows whose row
-   index it cannot map to an address.
+For each case the rule was broken in a copy of the RTL (BROKEN) and the
+named check had to fail; the row gives the change and the message.
 
-Rule now in the specification
-   A store's rows leave on ``drn_`` only after its request's last word has
-   been taken on ``req_``. The top then sends one drain permission
-   (``alc_perm``) to every lane. A lane drains only rows of stores that
-   hold a permission (interface 5, 8, 12; spec 5.2).
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 22 22 28
 
-Test
-   ``mdaq_tb +test=random +seed=1`` and ``+seed=2``: ``req_ready`` held low
-   while store beats and drain credits are available. An assertion checks
-   that no row leaves on ``drn_`` before its request's word 1 was taken.
+   * - id
+     - failing case
+     - rule now in the specification
+     - test, and the check that fails when the rule is broken
+     - status
+   * - C1
+     - A younger store overwrites data that an older load has not read:
+       only stores were held, and only by older stores.
+     - The range table holds load entries too; a store that overlaps an
+       older load waits until its rows are read out of every lane
+       (interface 4, 5; spec 5.3).
+     - ``mdaq_tb +test=hazard``, parts H3 (load latency 150 cycles) and
+       H8 (a load in every entry). ``hazard_check`` of
+       ``tb/mdaq_tb_mem.sv``: "req: store request [...] taken while the
+       older load [...] has N beats not returned"; element checks on
+       ``exlS_``; final memory image.
+     - closed (SO-TOP: ``hazard`` passes at RTL and at gate level).
+       BROKEN (``rtl/mdaq_range_check.sv``: ``kinds = c2_legal &
+       e_store[e]``): failed with "req: store request [0x000052000008,
+       0x000052000047] taken while the older load [0x000052000000,
+       0x0000520000ff] has 16 beats not returned".
+   * - C2
+     - Store rows reach memory before the request that gives their
+       address.
+     - A store's rows leave only after its request's last word is taken;
+       the top then sends a drain permission (``alc_perm``) to every lane
+       (interface 5, 8, 12; spec 5.2).
+     - ``mdaq_tb +test=random`` part R7: 24 stores with ``req_ready``
+       held low for 24 cycles after each first word (the run fails if
+       fewer were held). Check: "drn lane L: row slot S sent before its
+       store's request was taken".
+     - closed (SO-TOP: both ``random`` runs pass, "req_ready held low
+       after 24 first request words"). BROKEN (``rtl/mdaq_req_out.sv``:
+       ``st_perm <= taken & ~o_last & o_store``): the runs without R7
+       passed, which is why R7 was added; with R7 both seeds failed, "drn
+       lane 0: row slot 55 sent before its store's request was taken".
+   * - C3
+     - A masked store element never set its bytes' valid flops, the row
+       never became complete and the drain stopped.
+     - A row-complete flop a row, set by the aligner's single write
+       whatever the mask; a row of masked elements leaves with
+       ``drn_mask`` = 0 (interface 7, 8; spec 5.4).
+     - ``mdaq_tb +test=random`` (masked elements, rows with every element
+       masked), ``+test=hazard`` part H7 (fails if no row with an empty
+       mask drained); hang check of ``wait_quiet``.
+     - closed (SO-TOP): rows with an empty mask drained and checked: 369
+       and 238 (``random`` seeds 1 and 2), 27 (``hazard``). BROKEN
+       (``rtl/mdaq_stq.sv``: the complete flop set only by a write with a
+       mask other than 0): both ``random`` runs failed, "hang: still busy
+       after 30000 cycles".
+   * - C4
+     - Flops behind a closed root gate never see the synchronous reset and
+       keep a stale state.
+     - Every functional clock gate is forced open while its domain is in
+       reset; the minimum lengths include the two cycles this takes
+       (interface 10; spec 6.3, 7).
+     - ``mdaq_tb +test=reset_core``, ``reset_fab``, ``reset_both`` at the
+       minimum lengths, from random start states; checks "reset: lane
+       ports active while rst_core_n is low" and the design's assertions.
+     - closed (SO-TOP): the three runs pass at RTL and on the synthesized
+       and final netlists from three random start states and from all
+       ones. BROKEN (``rtl/mdaq_rst.sv``: ``core_gate_force`` held at 0;
+       ``rtl/mdaq_lane_ctl.sv``: root-gate enables reset to 0):
+       ``reset_both`` failed with "reset: lane ports active while
+       rst_core_n is low", ``reset_core`` on the assertion of
+       ``rtl/mdaq_ldq.sv`` line 361; ``reset_fab`` passed, as it must.
+   * - C5
+     - A malformed command consumed without effect shifts execution data:
+       execution still sends or expects its beats.
+     - A malformed command with a valid length (codes 3 to 7) becomes a
+       null operation (one descriptor entry, no rows); a null load gives
+       zeros, a null store discards its beats (interface 3.2; spec 5.5).
+     - ``mdaq_tb +test=random`` (about 4% of part R1's commands
+       malformed) and ``+test=hazard`` part H6 (every code); the model
+       checks every beat on ``exlS_``, ``drn_`` and ``exs_``.
+     - closed (SO-TOP: both runs pass). Which codes the ``random`` runs
+       drew was not counted; H6 sends each. BROKEN
+       (``rtl/mdaq_cmd_in.sv``: every malformed command classed as
+       no-length): seed 1 failed "exl1 lane 0 op 10: beat 0xdd33... last
+       0, expected 0x0000... last 0", seed 2 "drn lane 0 op 8: slot 15
+       mask ff00 ..., expected slot 15 mask 0000 ...".
+   * - C6
+     - ``n = 256 / LANES`` is 42.67 at 6 lanes; 43 breaks the equal row
+       offset in every lane.
+     - ``N_EL`` is ``256 / LANES`` rounded up to a multiple of 16: 64, 48,
+       32 for 4, 6, 8 lanes (interface 1, 2; spec 2.1).
+     - ``tests/unit/mdaq_pkg_tb.sv`` (``check_lanes`` for 4, 6 and 8
+       lanes) with fault runs ``pkg_lanes_fault_42``, ``_last`` and
+       ``_run``; ``mdaq_tb +test=random`` at ``LANES`` = 8.
+     - closed for the package (UNITS: ``pkg_lanes`` passes, the three
+       fault runs fail as they must) and at 8 lanes (SO-TOP). No bench
+       builds the design at 4 or 6 lanes.
 
-Check that fails when the rule is broken
-   ``tb/mdaq_tb_mem.sv``, drained rows: "drn lane L: row slot S sent
-   before its store's request was taken" (no row of a taken request is
-   due), and "drn lane L: row slot S, the oldest taken store row is slot
-   T". The memory registers a store's rows only when it takes word 1 of
-   its request, and it checks the rows of an edge before it registers the
-   request of that edge, so a row sent in the cycle in which word 1 is
-   taken also fails.
+4. Findings of this project's own reading
+=========================================
 
-   The check existed, but the test did not reach it. Runs ``random
-   +seed=1`` and ``+seed=2`` only lowered ``req_ready`` at random: it was
-   high in 40% to 100% of cycles. With the rule broken, both runs passed
-   (see the status). Part R7 is therefore added to ``random`` in
-   ``tb/mdaq_tb.sv``: 24 stores, six of each ``eew``, with every store beat
-   offered and drain credits granted, while the memory holds ``req_ready``
-   low for 24 cycles after each first request word (new setting
-   ``w1_hold`` in ``tb/mdaq_tb_mem.sv``). The run fails if fewer than 24
-   first words were held ("random R7: req_ready held low after N first
-   words, expected 24").
+P1 to P6 are contract decisions of the interface specification that
+differ from the architecture plan. P7 to P9 are weaknesses found in the
+reports and scripts while this table was written.
 
-Status
-   fixed: ``tests/run_bench.sh top test=random,seed=1`` and
-   ``test=random,seed=2`` passed on 2026-12-24 (RTL of commit f53b509,
-   benches of the working tree with part R7; "req_ready held low after 24
-   first request words" in both). With the rule broken
-   (``rtl/mdaq_req_out.sv``: ``st_perm <= taken & ~o_last & o_store``, the
-   drain permission sent when word 0 is taken), the runs without part R7
-   passed both seeds, and the runs with part R7 failed both seeds with
-   "drn lane 0: row slot 55 sent before its store's request was taken"
-   (seed 1, cycle 17,145) and "drn lane 0: row slot 18 sent before its
-   store's request was taken" (seed 2, cycle 17,623).
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 24 20 28
 
-Case 3: a masked store element stops the drain
-==============================================
+   * - id
+     - finding
+     - decision or reason
+     - test or run that covers it
+     - status
+   * - P1
+     - The plan gave ``n = 256 / LANES`` elements a lane.
+     - ``N_EL`` rounded up to a multiple of 16, so that the row offset is
+       equal in every lane for ``EB`` = 1 (interface 1, 2; spec 2.1).
+     - As C6.
+     - closed as C6.
+   * - P2
+     - The plan took ``R`` from ``n`` whatever ``vl`` is.
+     - ``R`` is lane 0's row count, ``ceil((off + min(vl, N_EL)*EB) /
+       16)``, at most 17 at 8 lanes (interface 2; spec 2.2).
+     - ``mdaq_tb +test=random``: memory fails a word 1 whose ``R`` is not
+       lane 0's row count ("req: R is N, the operation needs M rows").
+     - closed (SO-TOP: both ``random`` runs pass).
+   * - P3
+     - The plan's range ``[lo, hi)`` made a range ending on the last byte
+       malformed.
+     - Inclusive range ``[lo, hi]``, ``hi = base + vl*EB - 1``; a range
+       ending on 0xFFFF_FFFF_FFFF is legal (interface 2, 3.2).
+     - ``mdaq_tb +test=hazard`` part H5.
+     - closed (SO-TOP), as L5.
+   * - P4
+     - The plan's request had one or two words.
+     - Always two words: ``base``, ``eew``, ``vl`` and the queue do not
+       leave room for ``first`` and ``R`` (interface 5).
+     - ``mdaq_tb +test=workload`` and ``+test=random``: memory compares
+       every word with the model, and fails two first words in a row or a
+       last word without a first.
+     - closed (SO-TOP).
+   * - P5
+     - The plan granted credits per row index, with no port format.
+     - ``rcrd_cnt0`` and ``rcrd_cnt1``: 8-bit counts of credits granted in
+       the cycle; 128 a stream in the first cycle after reset (interface
+       6).
+     - ``mdaq_tb +test=workload``, ``+test=reset_core``,
+       ``+test=credit`` (128-row fills with one lane holding rows, across
+       the row and count wraps); memory fails a credit beyond the rows
+       returned in every lane.
+     - closed (SO-TOP: the three runs pass; ``credit`` moved 33,024
+       return beats).
+   * - P6
+     - The plan said nothing of a beat for a row with no owner.
+     - Dropped and counted in ``CNT_PROTO`` (interface 6, 9; spec 5.6).
+     - ``mdaq_lane_tb +test=random +seed=1`` (a stray beat, ``evt_proto``
+       checked); ``mdaq_tb +test=ahb``, ``reset_core``, ``reset_both``
+       (stray beats, ``CNT_PROTO`` compared with the model).
+     - closed (SO-LANE, SO-TOP).
+   * - P7
+     - The flow's final timing of the signed top and sign-off disagree:
+       the flow reads ``drn_data[912]`` at +3.9 ps and ``scan_out[43]`` at
+       +4.5 ps of setup at SS (``reports/6_final_SS_func.paths``), sign-off
+       reads the same ``drn_data[912]`` path at +68.7 ps; the flow reads
+       hold at FF at -2.1 ps (``6_final_FF_func.summary``), sign-off at
+       +1.6 ps.
+     - Not explained. The ECO stage moves the return registers' checks by
+       offsets measured against sign-off (commit 4fe2919); whether that
+       explains the hold difference was not read.
+     - Sign-off is the judge (SO-TOP passes both).
+     - open: the cause of the output difference has not been read.
+   * - P8
+     - ``flow/top/report_late.tcl`` counts 0 congestion edges and 0 DRC
+       markers when the report file is missing, so a missing report reads
+       as clean in ``5_1_grt.verdict`` and the stage counts.
+     - A missing report should stop the stage. ``scripts/run_table.py``
+       refuses a missing report.
+     - None yet.
+     - open.
+   * - P9
+     - The signed lane's stage reports give no standard-cell area at the
+       final stage (``6_final.summary`` has slacks and the instance count
+       only), and ``flow/lane/report.tcl`` said that it did.
+     - The run table takes the die area; the comment now says what the
+       summary holds.
+     - ``scripts/run_table.py`` on the signed lane.
+     - closed for the comment; the area of the final lane is read from
+       SO-LANE (``cell_area_um2`` 4,774.6 um2).
 
-Failing case
-   In the architecture plan, a store row drained once every byte that the operation
-   placed in it was valid. An element with its ``exs_mask`` bit at 0 never
-   sets its bytes' valid flops. The row never became complete, and the
-   lane's drain stopped.
+5. Mutants that sign-off left alive
+===================================
 
-Rule now in the specification
-   Each store-queue row has a row-complete flop. The store aligner's single
-   write of the row sets it, whatever the row's mask is. The byte valids
-   only give ``drn_mask``. A row whose elements are all masked leaves with
-   ``drn_mask`` = 0 (interface 7, 8; spec 5.4).
+The mutants check of SO-TOP caught 29 of the 30 mutants of the whole draw
+(bar 85%) with 2 more proved equivalent, and 17 of the 20 of the control
+draw (bar 70%) with 1 more proved equivalent. SO-LANE caught 30 of 30 and
+20 of 20. Mutant numbers are those of that run's ``mutants.csv``; each
+draw numbers its mutants anew. The design was not changed for any mutant.
 
-Test
-   ``mdaq_tb +test=random +seed=1`` and ``+seed=2``: masked elements,
-   including rows with every element masked, with every row on ``drn_``
-   checked by the reference model. ``mdaq_lane_tb +test=workload``.
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 36 26
 
-Check that fails when the rule is broken
-   A stopped drain ends the run in ``wait_quiet`` of ``tb/mdaq_tb.sv``:
-   "hang: still busy after N cycles". Every row on ``drn_`` is compared
-   with the reference model, mask included (``tb/mdaq_ref_pkg.sv``,
-   ``drn_check``: "drn lane L op N: slot S mask M at A, expected ..."), so
-   a row with every element masked must leave with ``drn_mask`` = 0. The
-   runs ``random`` print "CHECK O1: ... rows with an empty mask: N". Run
-   ``hazard`` part H7 fails when no row with an empty mask was drained
-   ("hazard H7: no row with an empty byte mask was drained").
+   * - mutant
+     - change
+     - reading
+     - status
+   * - 25 (all)
+     - ``rtl/mdaq_issue.sv`` line 283: bit 6 of ``pr_q[p] - alloc[q]``
+       stuck at 1 in ``u_iss.g_used[2].g_pair[3].r_free``.
+     - Not yet read.
+     - open: no test catches it.
+   * - 94 (control)
+     - ``rtl/mdaq_ldq.sv`` line 331: ``issue`` stuck at 0 in ``issue &&
+       h_first`` (``add_q`` of lane 1's LDQ0).
+     - Not yet read.
+     - open: no test catches it.
+   * - 93, 96 (control)
+     - ``rtl/mdaq_stq.sv`` line 212, lanes 5 and 7: the load enable
+       ``c_en`` of ``sa_d_eew`` stuck at 1.
+     - Without a push or a pop ``sa_d_eew`` reloads the entry it copies;
+       the descriptor credit keeps a push off entry ``ap`` while it is
+       held; with the FIFO empty the stale value is read only into
+       registers that need ``d_valid``. By reading, not proved; the same
+       mutants survived the check of 2026-12-24 12:49 on the RTL of
+       477a013.
+     - output-equivalent by reading; no test at the ports can catch them.
+   * - 9, 30, 100 (proved)
+     - ``rtl/mdaq_counters.sv`` line 245 (reset value of ``sum_exs``);
+       ``rtl/mdaq_issue.sv`` line 286 (``d_gap[0]`` stuck at 0);
+       ``rtl/mdaq_stq.sv`` line 126 (``!b_v`` stuck at 1).
+     - Proved equivalent by sign-off's prover in SO-TOP.
+     - closed.
 
-Status
-   fixed: ``tests/run_bench.sh top test=random,seed=1`` and
-   ``test=random,seed=2`` passed on 2026-12-24 (RTL of commit f53b509,
-   benches of the working tree). They drained 7,482 and 7,094 rows, of
-   which 214 and 196 had an empty mask, each checked by the model.
-   ``test=hazard`` passed (27 rows with an empty mask).
-   ``tests/run_bench.sh lane test=workload`` passed (1,760 rows drained
-   and checked; the lane bench does not count rows with an empty mask).
-   With the rule broken (``rtl/mdaq_stq.sv``: a row's complete flop, and
-   its bypass into ``h_comp``, set only by a write with a byte mask other
-   than 0), both ``random`` runs failed with "hang: still busy after 30000
-   cycles" and then the watchdog at 40,000 cycles.
+6. Protocol models
+==================
 
-Case 4: flops behind a closed root gate never see the synchronous reset
-=======================================================================
+The rows of this section come from ``make model``: each counterexample
+that a protocol model finds, with the model, the property, the trace's
+length and the change it led to. No run of ``make model`` is recorded for
+this revision, so the section has no row yet.
 
-Failing case
-   Flops have a synchronous reset, because the ASAP7 scan flops have no
-   asynchronous one. A reset that begins while a root gate is closed gives
-   the flops behind it no clock edge. They keep their old state, which may
-   be a stale valid bit, and the path starts from it after reset.
+7. What is not yet run
+======================
 
-Rule now in the specification
-   Every functional clock gate is forced open while its domain's reset is
-   active. The minimum reset lengths include the two cycles that this
-   takes (interface 10; spec 6.3, 7). The macro clock gates are not forced
-   open, because the macros hold no reset state.
-
-Test
-   ``mdaq_tb +test=reset_core``, ``+test=reset_fab`` and
-   ``+test=reset_both`` at the minimum lengths. Sign-off runs them on the
-   synthesized and the final netlist from three random start states and
-   from all ones.
-
-Check that fails when the rule is broken
-   The reset checks of ``tb/mdaq_tb.sv`` (the ``always`` block on
-   ``clk_core`` under "Reset checks"): from the 7th edge after
-   ``rst_core_n`` falls, "reset: lane ports active while rst_core_n is
-   low" and "reset: cmd_ready ... req_valid ... while rst_core_n is low";
-   then the reference model on all traffic after each reset. Every run
-   starts from random two-state values (``+verilator+rand+reset+2``), so
-   the flops behind a root gate hold a random state when the first reset
-   begins. The design's own assertions also judge the state after reset,
-   for example ``rtl/mdaq_ldq.sv`` line 361 (a normal load's first row
-   follows the last allocated row).
-
-Status
-   fixed at RTL level: ``tests/run_bench.sh top test=reset_core``,
-   ``test=reset_fab`` and ``test=reset_both`` passed on 2026-12-24 (RTL
-   of commit f53b509, benches of the working tree; 37, 0 and 17 core
-   resets, 0, 12 and 12 fabric resets, 0 errors). With the rule broken
-   (``rtl/mdaq_rst.sv``: ``core_gate_force`` held at 0;
-   ``rtl/mdaq_lane_ctl.sv``: the root-gate enable registers reset to 0
-   instead of 1), ``reset_both`` failed with "reset: lane ports active
-   while rst_core_n is low: ... exl1_valid 80 ..." in the first reset of
-   the run, ``reset_core`` stopped on the assertion at
-   ``rtl/mdaq_ldq.sv`` line 361 in lane 0, and ``reset_fab`` passed, as it
-   must: the fabric reset alone does not reset the core. Not run here:
-   the gate-level runs from three random start states and from all ones,
-   which belong to sign-off. No gate-level run of the top exists under
-   ``build/``. The lane's gate-level runs (``build/signoff/mdaq_lane``,
-   2026-12-24 09:01, lane RTL of commit 477a013) passed from seeds 1 to 3
-   and from all ones, but the lane bench has no reset run of this kind.
-
-Case 5: a dropped malformed command shifts execution data
-=========================================================
-
-Failing case
-   In the architecture plan, a malformed command was consumed without effect.
-   Execution decodes the same instruction stream. It still sends the store
-   beats of a malformed store, or waits for the beats of a malformed load.
-   Those beats are then matched to the next operation, and every later
-   element is wrong.
-
-Rule now in the specification
-   A malformed command with a valid length (codes 3 to 7) becomes a null
-   operation: a descriptor without memory access. It takes one descriptor
-   entry and no rows in every lane. A null load delivers its elements as
-   zeros. A null store takes its beats and discards them. A command with
-   no valid length (``vl`` = 0 or ``vl`` > 256, codes 1 and 2) carries no
-   elements on either side, so execution sends and expects no beats for
-   it (interface 3.2; spec 5.5).
-
-Test
-   ``mdaq_tb +test=random +seed=1`` and ``+seed=2``: malformed commands of
-   every code between legal ones, with every later element and drained row
-   checked by the reference model.
-
-Check that fails when the rule is broken
-   The reference model compares every beat on ``exlS_`` (``exl_taken``:
-   "exlS lane L op N: beat ... expected ..."; a null load's elements are
-   0), every row on ``drn_`` (``drn_check``) and every beat taken on
-   ``exs_`` (``exs_taken``: "exs lane L: beat taken with no store beat
-   due"). A beat matched to the wrong operation fails one of them. In the
-   ``random`` runs, about 4% of the 900 commands of part R1 are malformed, with
-   a code drawn from 1 to 7. Run ``hazard`` part H6 sends every code, as
-   a load and as a store where the code allows, between legal operations
-   and checks ``ERR_INFO``, ``ERR_CMD`` and ``STATUS`` after each.
-
-Status
-   fixed: ``tests/run_bench.sh top test=random,seed=1``,
-   ``test=random,seed=2`` and ``test=hazard`` passed on 2026-12-24 (RTL
-   of commit f53b509, benches of the working tree). Which codes the two
-   ``random`` runs drew was not counted; part H6 of ``hazard`` sends each
-   code. With the rule broken (``rtl/mdaq_cmd_in.sv``: every malformed
-   command classed as no-length, so that it is consumed without effect,
-   as in the architecture plan), seed 1 failed with "exl1 lane 0 op 10:
-   beat 0xdd33... last 0, expected 0x0000... last 0" and seed 2 with "drn
-   lane 0 op 8: slot 15 mask ff00 ..., expected slot 15 mask 0000 ...".
-
-Case 6: n = 256 / LANES is not an integer at 6 lanes
-====================================================
-
-Failing case
-   The architecture plan gave each lane ``n = 256 / LANES`` elements. At 6 lanes that
-   is 42.67. Rounding it to 43 breaks the equal row offset in every lane,
-   because ``43*EB`` is not a multiple of 16.
-
-Rule now in the specification
-   ``N_EL`` = ``256 / LANES`` rounded up to a multiple of 16: 64, 48 and
-   32 for 4, 6 and 8 lanes. At 6 lanes, lanes 0 to 4 hold 48 elements and
-   lane 5 holds 16 (interface 1, 2; spec 2.1).
-
-Test
-   ``mdaq_tb +test=random +seed=1`` and ``+seed=2`` at the chosen
-   ``LANES``, with every element's lane and row checked by the reference
-   model. The benches do not override parameters, so the values for the
-   other lane counts need a separate check of ``N_EL`` and ``R`` for 4, 6
-   and 8 lanes. That check is the unit test ``tests/unit/mdaq_pkg_tb.sv``,
-   run by ``tests/unit/run_top_units.sh`` (runs ``pkg_lanes`` and
-   ``pkg_lanes_fault_42``, ``pkg_lanes_fault_last`` and
-   ``pkg_lanes_fault_run``).
-
-Check that fails when the rule is broken
-   ``tests/unit/mdaq_pkg_tb.sv``, task ``check_lanes``, for 4, 6 and 8
-   lanes: "LANES n: n_el N, expected M" and "n_el N is not a multiple of
-   16" on ``mdaq_pkg::n_el``; added here, "the last lane holds N elements,
-   expected M" (64, 16 and 32) and "largest run N rows, expected M" (33,
-   25 and 17, figures of spec 2.1). The largest run is computed in the
-   unit bench from ``n_el``; the design's own ``R`` is checked only at the
-   built ``LANES`` = 8, by the top bench on every request's word 1
-   (``tb/mdaq_tb_mem.sv``: "req: R is N, the operation needs M rows"). The
-   top bench also fails when its model's ``N_EL`` differs from the
-   package's ("model: N_EL is N, the design's package gives M") and runs
-   the model's distribution check for 4, 6 and 8 lanes ("model: element
-   distribution check for 4, 6 and 8 lanes failed").
-
-Status
-   fixed: ``tests/unit/run_top_units.sh`` (``UNIT_BUILD_DIR`` outside the
-   repository) gave 15 passed, 0 failed on 2026-12-24 (``rtl/mdaq_pkg.sv``
-   as in commit f53b509, unit benches of the working tree). ``pkg_lanes``
-   passed; ``pkg_lanes_fault_42`` (42 elements expected at 6 lanes),
-   ``pkg_lanes_fault_last`` (48 in the last of 6 lanes) and
-   ``pkg_lanes_fault_run`` (a largest run of 24 rows at 6 lanes) each
-   ended with TEST FAIL, as they must. ``tests/run_bench.sh top
-   test=random,seed=1`` and ``test=random,seed=2`` passed at ``LANES`` = 8.
-   No bench builds the design at 4 or 6 lanes.
+* O6: ``ld_rate`` 1.982 against 2.0, open in SO-TOP; ``tb/pending`` gives
+  the reason (128 rows a stream against memory's 20 to 100 cycles).
+* B1: the 0.37 mW between the lane's macro share and 6 x 1.8 mW.
+* Mutants 25 and 94 of SO-TOP have no test that catches them.
+* P7 and P8.
+* No run with the store aligner broken (O1); no bench at 4 or 6 lanes
+  (C6).

@@ -12,12 +12,11 @@ lane partitions (``mdaq_lane``) under a top strip (``mdaq_top``).
    plan
    interface
    integration
-   review
    design_review
 
 * ``plan``: the specification, with floorplan and clocking.
 * ``interface``: ports, protocols and registers, bit by bit.
 * ``integration``: notes for the chip integrator.
-* ``review``: the review table, one row per finding of the architecture plan's review,
-  and the findings of this project's own reading.
-* ``design_review``: the second review of the architecture plan, six cases.
+* ``design_review``: the review table: every finding of the reviews of the
+  architecture plan and of this project's own reading, each with the run
+  that covers it and its status.

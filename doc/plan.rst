@@ -12,9 +12,8 @@ It does not repeat its bit tables.
 
 Figures marked *planned* are design values. The first synthesis or layout
 may change them. A change is written here with its reason and the run that
-showed it. When this revision was written, no synthesis, layout or bench
-run of the design existed. Every result therefore reads "not yet
-measured".
+showed it. Every measured figure names the run that gave it, and the
+commit of the files it ran on.
 
 .. contents::
    :local:
@@ -61,9 +60,11 @@ The targets come from the block's requirements (*Madagascar-DAQ:
 requirements*). Sign-off checks the limits in
 ``signoff/mdaq_top.limits.toml`` and ``signoff/mdaq_lane.limits.toml``.
 
-The results are those of the sign-off runs and measurements of
-2026-12-24 on the commits named in the README (``README.md``, "Targets
-and results"): lane sign-off on fdd5dad, top sign-off on 4fe2919.
+The results are those of the runs of 2026-12-24: the lane's sign-off on
+fdd5dad (``runs/mdaq_lane.signoff.txt``), the top's sign-off on 4fe2919
+(``runs/mdaq_top.signoff.txt``), the project's measurements (``make
+measure-*``) on 4fe2919 and the benches on the RTL of 7cfebcd, unless a
+row names another run.
 
 .. list-table::
    :header-rows: 1
@@ -74,8 +75,9 @@ and results"): lane sign-off on fdd5dad, top sign-off on 4fe2919.
    * - ``clk_core``
      - 1.35 GHz (0.7407 ns) at the slow corner
      - met at each level: lane +43.8 ps setup (SS), +9.5 ps hold (FF);
-       top +2.7 ps, +1.6 ps. Flat timing misses hold at FF by up to
-       6.4 ps (open, README)
+       top +2.7 ps, +1.6 ps. Flat timing across the hierarchy (``make
+       measure-flat``, 4fe2919) misses hold at FF by up to 6.4 ps, and its
+       verdict is CANNOT MEASURE: 236 drivers have no parasitics (open)
    * - ``clk_fab``
      - 400 MHz (2.5 ns), asynchronous
      - met (top sign-off: slack and crossings)
@@ -124,8 +126,8 @@ and results"): lane sign-off on fdd5dad, top sign-off on 4fe2919.
 2.1 LANES and N_EL
 ------------------
 
-``LANES`` is the number of lane partitions: 4, 6 or 8. The build uses 8
-until the first synthesis decides (section 13). ``LANES`` is set in the
+``LANES`` is the number of lane partitions: 4, 6 or 8. The first
+synthesis set it to 8 (section 13.1). ``LANES`` is set in the
 package ``mdaq_pkg`` (``rtl/mdaq_pkg.sv``), because the hardened lane
 derives its element count from it. ``mdaq_top`` takes it from there.
 
@@ -188,8 +190,8 @@ aligned.
 3. Units and pipeline
 =====================
 
-3.1 Top units (``mdaq_top``, about 38,000 cells planned)
----------------------------------------------------------
+3.1 Top units (``mdaq_top``, 26,213 cells at synthesis)
+-------------------------------------------------------
 
 ====================  =====================================================  ===============
 unit                  function                                               place
@@ -217,8 +219,8 @@ unit                  function                                               pla
 ``mdaq_rst``          reset synchronizers, pipelined synchronous reset tree  west end
 ====================  =====================================================  ===============
 
-3.2 Lane units (``mdaq_lane``, about 28,000 cells and 6 macros planned)
-------------------------------------------------------------------------
+3.2 Lane units (``mdaq_lane``, 20,862 cells and 6 macros at synthesis)
+-----------------------------------------------------------------------
 
 ======================  ====================================================================
 unit                    function
@@ -633,7 +635,9 @@ The gating serves the idle and partial-load power targets of section
 ``make measure-power``). Result for the signed-off lane (typical corner,
 standard cells, 2026-12-24, commit d9a2594): idle 0.281 mW, partial
 2.501 mW, workload 19.22 mW, that is 1.46% and 13.01% of full load. The
-top's and the whole design's figures are in the README.
+top's own cells (commit 4fe2919): idle 2.664 mW, partial 7.622 mW,
+workload 28.84 mW, that is 9.24% and 26.43%; the whole design, eight
+lanes and the top: 2.69% and 15.13% of 182.6 mW.
 
 8. Scan
 =======
@@ -653,7 +657,10 @@ each ``mdaq_lane``   8, ``clk_core``             ``scan_in[8*L +: 8]``, ``scan_o
 
 At ``LANES`` = 8 that is 69 scan inputs and 69 outputs (interface
 specification, section 11). Chains are balanced within each level. Chain
-lengths: not yet measured.
+lengths, from the scan stitch of the signed layouts (placement logs of the
+lane of fdd5dad and the top of 4fe2919): 937 flops in each of a lane's 8
+chains (7,496 flops); 2,263 or 2,264 flops in each of the top's 4
+``clk_core`` chains and 99 in its ``clk_fab`` chain (9,153 flops).
 
 ``scan_mode`` forces every root and register-bank gate open through
 ``test_en``. It takes the reset synchronizers out, so the reset ports reach
@@ -714,7 +721,9 @@ Sizes are planned. The first synthesis fixes them.
 * ``LANES`` partitions in a row, with channels of at most 12 um between
   them (planned 6 um). North of them is a strip about 30 um high. South of
   them is a band of at most 12 um for the execution ports' buffers. The
-  die is about 650 x 190 um at ``LANES`` = 8.
+  die is about 650 x 190 um at ``LANES`` = 8 (planned). As built
+  (``flow/top/floorplan.tcl``, top of 4fe2919): die 625.374 x 182.520 um,
+  channels 6.048 um, strip 30.24 um, south band 10.80 um.
 * Lane L's ``ret``, ``drn`` and scan ports are on the north edge, in line
   with partition L. Its ``exl0_``, ``exl1_`` and ``exs_`` ports are on the
   south edge, in line with it.
@@ -776,8 +785,10 @@ Macros count 1.8 mW each at full access. That figure is an estimate, and
 every IR report says so. A grid-only drop run at the planned density comes
 before placement (review finding B2). Results: the routed levels'
 sign-off drops are 0.242% (lane, VSS) and 0.633% (top, VDD) at full
-load, 1.178% summed at 1.25 x (``make measure-ir``, 2026-12-24); the
-grid-only run's figures are in ``doc/review.rst`` (B2).
+load, 1.178% summed at 1.25 x (``make measure-ir``, 2026-12-24). The
+grid-only run before placement (``make top``, commit 91de3c2, 2026-12-24)
+gave 1.266% on VDD and 1.149% on VSS at 2 W/mm2, within the top's 2.0%
+(*Madagascar-DAQ: review table*, section 2, B2).
 
 11. Timing budgets
 ==================
@@ -849,17 +860,18 @@ ports of ``mdaq_lane``                                         outside  top's sh
   entry, a 32-input OR and the hold decision into a register. The planning
   estimate is about 600 ps on LVT, from cell delays read in the
   slow-corner Liberty; it is not a timing run. SLVT goes along it only
-  where the placed timing needs it. Placed timing: see ``doc/review.rst``
-  (B3); the routed top meets setup at SS in sign-off (+2.7 ps worst end,
-  2026-12-24)
-  (review finding B3).
+  where the placed timing needs it. The routed top meets setup at SS in
+  its sign-off (+2.7 ps at the worst end, commit 4fe2919, 2026-12-24), so
+  the range check has at least that; its own path was last read on the
+  first routed top, +40.5 ps (review finding B3; *Madagascar-DAQ: review
+  table*, section 2).
 * Root-gate enables come from registers next to the gates, so they settle
   early without SLVT.
 * ``scan_out`` in ``func``: each lane's chains leave from the north edge
   over the partition, not across the die (review finding B4).
 * SLVT: at most 28% of cells at each level. Result (``make
   measure-vt`` on the final netlists, 2026-12-24): lane 5.33% (1,459 of
-  27,399 cells, commit d9a2594); the top's figure is in the README.
+  27,399 cells, commit d9a2594), top 6.81% (commit 4fe2919).
 
 12. Verification plan
 =====================
@@ -867,7 +879,7 @@ ports of ``mdaq_lane``                                         outside  top's sh
 12.1 Benches
 ------------
 
-``mdaq_tb`` has 11 of the 12 allowed runs, each named ``+test=NAME``:
+``mdaq_tb`` has all 12 allowed runs, each named ``+test=NAME``:
 
 =====================  =====================================================================
 run                    content
@@ -897,13 +909,15 @@ run                    content
                        transfer between the clocks
 ``ahb``                every register, access sizes, unmapped addresses, ERROR responses,
                        ``ERR_INFO`` write-one-to-clear, ``cnt_clear``
+``credit``             each load queue's 128 rows filled while one lane keeps its rows,
+                       across the 128-row and 256-count wraps; credits checked exactly
 =====================  =====================================================================
 
 The ``idle``, ``partial`` and ``workload`` runs give the activity for the
 power figures.
 
 ``mdaq_lane_tb`` holds one ``mdaq_lane`` and has runs ``workload``,
-``idle`` and ``partial``. It drives ``alc_`` as the top does and models
+``idle``, ``partial``, ``random +seed=1`` and ``directed``. It drives ``alc_`` as the top does and models
 memory on ``ret`` and ``drn``. Its gate-level runs simulate one copy of the
 lane, not eight (review finding B5).
 
@@ -919,15 +933,23 @@ The reference model (``tb/mdaq_ref_pkg.sv``) is written from the interface
 specification. It checks every element on ``exlS_``, every row on
 ``drn_``, the request words and the counters. The benches also assert:
 
-* command to release decision within 4 cycles, and return beat to element
-  within 8 cycles;
-* no return beat for a row without a descriptor in the lane;
+* return beat to element within 8 cycles (the design's own assertion
+  ``a_decision_latency`` in ``mdaq_top`` checks command to release
+  decision within 4 cycles);
+* no return beat from the bench's memory for a row whose request has not
+  been taken. A beat from elsewhere that reaches a lane ahead of its
+  descriptor is not asserted on directly: it is dropped and counted in
+  ``CNT_PROTO``, which the model compares, and its row never lands, which
+  the hang check reports;
 * every request's rows hold credits when it leaves, and the DAQ never
   withholds a credit that a released row allows;
 * no row on ``drn_`` before its store's request word 1 was taken;
-* no port accepts a transfer while its domain is in reset;
-* no macro enable in ``idle``, and only the active stream's in
-  ``partial``.
+* no port accepts a transfer while its domain is in reset.
+
+Macro enables are not seen at the ports, so the benches do not check them.
+``make measure-mem`` reads them from the activity dumps of the ``idle``,
+``partial`` and ``workload`` runs: none in ``idle`` and only the active
+stream's in ``partial``, at both levels (RTL of 19a7743).
 
 12.3 Figures
 ------------
@@ -958,9 +980,11 @@ partial-load power against full load, macro enables per run, the gated
 flop share and the SLVT share at each level, utilization and channel
 widths, flat timing across the hierarchy, static IR at 1.25 times full
 load, and, if the SDC limits clock-path transition, the slew at every
-clock-tree pin at each corner and mode. Their limits and results are in
-section 1.1. When this revision was written, none of these scripts
-existed.
+clock-tree pin at each corner and mode. ``mk/measure.mk`` runs them as
+``make measure-gating``, ``measure-vt``, ``measure-util``,
+``measure-power``, ``measure-mem``, ``measure-clock-slew``,
+``measure-ir`` and ``measure-flat``, and ``make measure-test`` runs their
+tests (``tests/scripts``). Their limits and results are in section 1.1.
 
 13. Size and the LANES rule
 ===========================
@@ -989,16 +1013,45 @@ Consequences below 8 lanes:
 13.1 First synthesis and the LANES decision
 -------------------------------------------
 
-Counts of the synthesized netlists (synthesis as in tools/README.rst, ASAP7 LVT and SLVT at
-the slow corner, registers kept, clock gates inferred). The lane count is
-``build/lane/synth/1_synth.stat`` of ``make lane-synth`` (flow/lane/synth.tcl)
-on the lane RTL of commit 584d7ad: 20,761 cells, of which 6 macros and
-20,755 standard cells. The top count is ``build/top/1_synth.counts`` of
-``make top-synth`` (flow/top/synth.tcl, partitions as black boxes) on the
-RTL of commit fd39534: 22,739 logic cells (22,746 with buffers and ties).
-Only ``LANES`` = 8 was synthesized; the rows for 6 and 4 lanes multiply the
-lane count and keep the top's 8-lane count, so they are upper bounds (the
-top's per-lane pipeline and credit logic shrink with fewer lanes).
+Counts of the synthesized netlists (synthesis as in ``tools/README.rst``,
+ASAP7 LVT and SLVT at the slow corner, registers kept, clock gates
+inferred; the top with its partitions as black boxes). "Cells" counts the
+standard cells with buffers and ties, macros and partitions aside; sign-off
+leaves buffers and ties out as well.
+
+=========================  ============  ============  ==================================
+netlist                    lane          top           where the figure comes from
+=========================  ============  ============  ==================================
+first synthesis            20,755        22,739        commits 9cc4ff5, 91de3c2 and
+                                         (22,746 with  5d23d0e: ``make lane-synth`` on the
+                                         buffers and   lane RTL of 584d7ad (20,761 cells
+                                         ties)         with the 6 macros), ``make
+                                                       top-synth`` on the RTL of fd39534
+                                                       (``1_synth.counts``, logic cells)
+signed netlists            20,862        26,213        ``make lane-synth`` of 2026-12-24
+(RTL of 7cfebcd)           (20,852       (26,206       16:35 (20,868 cells with the 6
+                           without       without       macros) and ``make top-synth`` of
+                           buffers and   buffers and   20:45 (``1_synth.counts``;
+                           ties)         ties)         log excerpts in ``tools/logs/``);
+                                                       sign-off's ``size`` check and
+                                                       ``runs/signoff.csv``
+=========================  ============  ============  ==================================
+
+The build folders of the first synthesis were written over by later runs,
+so its two counts stand only in the commit messages and in this section;
+they were not read again. Two trial synthesis runs before the flow
+existed, with their own scripts, gave 21,799 cells for the lane and 25,892
+for the top; they did not decide ``LANES``. Between the first synthesis
+and 7cfebcd the lane's RTL changed only in ``mdaq_lane_ctl`` (credit loop,
+f53b509), and the top's in ``mdaq_rcrd`` (2bd6d07), ``mdaq_issue`` and
+``mdaq_req_out`` (f53b509), ``mdaq_top`` (return registers, fdd5dad) and
+``mdaq_pipe`` (7cfebcd); the synthesis scripts changed as well. Which
+change gave how many cells was not measured.
+
+Only ``LANES`` = 8 was synthesized. The rows for 6 and 4 lanes multiply
+the lane count of the first synthesis and keep the top's 8-lane count, so
+they are upper bounds (the top's per-lane pipeline and credit logic shrink
+with fewer lanes).
 
 =========  ================  ================  =================  =======
 ``LANES``  cells per lane    cells of the top  total cells        macros
@@ -1009,14 +1062,21 @@ top's per-lane pipeline and credit logic shrink with fewer lanes).
 =========  ================  ================  =================  =======
 
 Decision: ``LANES`` = 8. Its total, 188,779 cells, is nearest to 262,000
-(73,221 away; 6 lanes would be at least 114,731 away). The count is still
-off the estimate, so the planned size is corrected here, not padded: about
-21,000 standard cells and 6 macros per lane and about 23,000 cells of the
-top's own logic at synthesis, about 189,000 cells and 48 macros in all. Scan
-flops, the clock trees and hold repair add to these in layout: the routed
-lane of ``make lane`` held 28,142 instances without macros and fill (about
-2,540 of them hold delay cells).
-The consequences of fewer lanes listed above do not apply.
+(73,221 away; 6 lanes would be at least 114,731 away). The consequences of
+fewer lanes listed above do not apply.
+
+Corrected size. The count is off the estimate, so the planned size is
+corrected here, not padded. At synthesis, on the signed netlists: 20,862
+cells and 6 macros a lane and 26,213 cells of the top's own logic, in all
+8 x 20,862 + 26,213 = 193,109 cells and 48 macros (sign-off counts 193,022
+without buffers and ties, ``all_levels_cells`` of the top's sign-off of
+4fe2919). The planned figures of sections 3.1 and 3.2 and of the locked
+limits (28,000 a lane, 38,000 in the top, each level's cell limit twice
+that) stay as the plan set them. Scan flops, the clock trees and hold
+repair add cells in layout: the signed lane holds 28,950 instances besides
+its macros after its ECO stage (1,551 taps among them; fill comes at the
+final stage), and the signed top 68,578 cells besides its partitions, taps
+and fill (``reports/5_4_eco.summary``).
 
 14. Status
 ==========

@@ -1,9 +1,5 @@
-# Settings common to every stage of the mdaq_lane flow: the synthesis script
-# (tools/synth/mdaq_lane.tcl) and the layout stages. Plain Tcl, read from the
-# repository root. The kit's run-time copies come from
-# flow/common/prepare_kit.py (build/kit/kit.tcl); the router's own commands
-# stand behind the procedures of tools/hooks/pnr_hooks.tcl.
-
+# The router's own commands stand behind these procedures, so that the
+# stages keep to OpenROAD's commands.
 source tools/hooks/pnr_hooks.tcl
 
 set LANE_TOP mdaq_lane
@@ -16,6 +12,8 @@ if {[info exists ::env(MDAQ_THREADS)] && $::env(MDAQ_THREADS) ne ""} {
   set LANE_THREADS $::env(MDAQ_THREADS)
 }
 
+# Run-time copies of the kit's files (flow/common/prepare_kit.py): the
+# macro's Liberty without its internal and leakage power.
 source build/kit/kit.tcl
 
 # Liberty at the slow corner, LVT first: the first file sets the units and

@@ -1,7 +1,6 @@
-# Libraries of mdaq_lane's layout stages at two corners: ss (SS, 0.63 V,
-# 100 C) for setup and ff (FF) for hold, so that repair sees both. The
-# macro has a typical view only; it serves both corners (the SDC derates it
-# by 10%). Source after config.tcl, before any read_liberty.
+# Two corners, ss (SS, 0.63 V, 100 C) for setup and ff (FF) for hold, so
+# that repair sees both. The macro has a typical view only, which serves
+# both corners (the SDC derates it by 10%).
 
 define_corners ss ff
 foreach lib $LANE_LIBS_SS {

@@ -1,20 +1,3 @@
-# Clock tree of mdaq_lane, then timing repair behind the tree.
-#
-#   tools/hooks/pnr.sh flow/lane/cts.tcl      (from the repository root)
-#
-# Reads build/lane/3_place.odb; writes build/lane/4_cts.odb and .def and
-# build/lane/reports/4_cts.*.
-#
-# The tree: clk_core enters at the centre of the north edge; the RTL's root
-# gates (one per stream and the store path), the inferred register-bank
-# gates and the macros' read and write gates are its branch points. Buffers
-# are LVT. Clock wires are estimated on M5, where the tree's upper levels
-# run, not by the platform's mean. The skew limit keeps the registers on
-# port paths near the mean arrival that the port budgets count from. The
-# tree aims at 50 ps of slew on the register clock pins, 10 ps under the
-# SDC's clock-path limit of 60 ps (set_max_transition -clock_path), which
-# make lane-clock-slew checks on the final layout at SS, TT and FF.
-
 source flow/lane/config.tcl
 source flow/lane/report.tcl
 
@@ -30,6 +13,8 @@ read_db $out/3_place.odb
 set ::MDAQ_SCAN_FREE 1
 read_sdc $LANE_SDC
 source $KIT_PLATFORM/setRC.tcl
+# Clock wires are estimated on M5, where the tree's upper levels run, not by
+# the platform's mean.
 set_wire_rc -clock -layer M5
 set_dont_use $LANE_DONT_USE
 set_routing_layers -signal ${LANE_MIN_LAYER}-${LANE_MAX_LAYER}
@@ -40,13 +25,12 @@ set_routing_layers -signal ${LANE_MIN_LAYER}-${LANE_MAX_LAYER}
 # pin is reached about 90 ps before the mean arrival at the registers that
 # the port budgets count from (the gate's own delay, the buffer behind it,
 # and the 5% derates on the tree), so its enable has under 90 ps for the
-# input buffer, the wire and the gate's setup time. With the LVT gate the
-# build of 24 Dec 2026 in the 70.848 x 141.480 um outline missed there by
-# 3.1 ps after routing (ret0_valid to clockgate$_646/ENA), and repair found
-# no move. These gates become the SLVT ICGx2, whose setup time at SS is
-# about 10 ps shorter (34.8 against 44.5 ps at the smallest slews of the
-# Liberty tables); same pins, same footprint. This is done before the tree
-# is built, so that the tree balances to their delay.
+# input buffer, the wire and the gate's setup time, which the LVT gate does
+# not leave (runs/lane_outline.rst). These gates become the SLVT ICGx2,
+# whose setup time at SS is about 10 ps shorter (34.8 against 44.5 ps at
+# the smallest slews of the Liberty tables); same pins, same footprint.
+# This is done before the tree is built, so that the tree balances to
+# their delay.
 proc mdaq_lane_enable_port {net} {
   for {set step 0} {$step < 20} {incr step} {
     if {$net eq "NULL" || $net eq ""} {
@@ -92,6 +76,12 @@ puts "cts: [llength $fast_gates] clock gates with an enable from a port made\
   SLVT: [join $fast_gates {, }]"
 
 estimate_parasitics -placement
+# The tree's branch points are the RTL's root gates (one per stream and the
+# store path), the inferred register-bank gates and the macros' read and
+# write gates. Buffers are LVT. The skew limit keeps the registers on
+# port paths near the mean arrival that the port budgets count from. The
+# tree aims at 50 ps of slew on the register clock pins, 10 ps under the
+# SDC's clock-path limit of 60 ps (set_max_transition -clock_path).
 mdaq_pnr::clock_tree 25 50 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -root_buf BUFx16f_ASAP7_75t_L

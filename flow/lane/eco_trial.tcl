@@ -1,22 +1,7 @@
-# A degraded copy of the routed lane, on which make lane-eco-trial runs the
-# ECO stage (flow/lane/eco.tcl) to show that it finds and clears violations.
-#
-#   env LANE_ECO_TRIAL=DIR tools/hooks/pnr.sh flow/lane/eco_trial.tcl
-#
-# Reads build/lane/5_route.odb and 5_route.spef; writes DIR/degraded.odb and
-# DIR/degraded.spef. It changes a few cells and nothing else:
-#   - twelve cells on the worst setup paths at the slow corner that are not
-#     registers, clock cells or port buffers become the smallest cell of the
-#     same function, in LVT (setup violations);
-#   - the buffers that drive the three data nets with the most pins become
-#     the delay cell HB1xp67, whose capacitance limit is 23 fF (capacitance
-#     and slew violations);
-#   - twelve delay cells (HB*) that hold repair put on the worst hold paths
-#     at the fast corner become SLVT BUFx2 cells, which are far faster (hold
-#     violations).
+# The ECO stage (flow/lane/eco.tcl) is shown to find and clear violations
+# on a copy of the routed lane with a few cells changed and nothing else.
 # Only cells no wider than before are taken, so that no cell overlaps
-# another. The nets of the changed cells are routed again and the copy is
-# extracted, so that its wires and parasitics fit its cells.
+# another.
 
 source flow/lane/config.tcl
 
@@ -112,7 +97,9 @@ proc plain_logic {inst} {
 set changed [dict create]
 set lines {}
 
-# 1. Setup: twelve cells of the worst paths at the slow corner.
+# 1. Setup violations: twelve cells on the worst setup paths at the slow
+#    corner that are not registers, clock cells or port buffers become the
+#    smallest cell of the same function, in LVT.
 set count 0
 foreach path [find_timing_paths -corner ss -path_delay max -group_path_count 500 \
     -endpoint_path_count 1] {
@@ -137,7 +124,9 @@ foreach path [find_timing_paths -corner ss -path_delay max -group_path_count 500
   }
 }
 
-# 2. Limits: the buffers that drive the three data nets with the most pins.
+# 2. Capacitance and slew violations: the buffers that drive the three
+#    data nets with the most pins become the delay cell HB1xp67, whose
+#    capacitance limit is 23 fF.
 set loads {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
@@ -170,7 +159,9 @@ foreach row [lsort -integer -decreasing -index 0 $loads] {
   }
 }
 
-# 3. Hold: twelve delay cells of the worst hold paths at the fast corner.
+# 3. Hold violations: twelve delay cells (HB*) that hold repair put on the
+#    worst hold paths at the fast corner become SLVT BUFx2 cells, which are
+#    far faster.
 set fast [$db findMaster BUFx2_ASAP7_75t_SL]
 set count 0
 foreach path [find_timing_paths -corner ff -path_delay min -group_path_count 2000 \
@@ -200,7 +191,8 @@ if {[dict size $changed] == 0} {
   error "eco_trial: no cell could be changed"
 }
 
-# Swap, then route the nets of the changed cells again.
+# Swap, then route the nets of the changed cells again and extract the
+# copy, so that its wires and parasitics fit its cells.
 global_route -start_incremental
 set nets [dict create]
 dict for {name master} $changed {

@@ -1,17 +1,3 @@
-# Final stage of mdaq_lane: filler cells, supply connections and checks,
-# then the final database, DEF, netlist and GDS.
-#
-#   tools/hooks/pnr.sh flow/lane/final.tcl      (from the repository root)
-#
-# Reads build/lane/5_eco.odb (the routed database after the ECO stage);
-# writes build/lane/6_final.odb, .def, .v, .gds and .spef (the extracted
-# parasitics, one file for every corner, as ASAP7 has one set of extraction
-# rules), and build/lane/reports/6_final.*, among them 6_final.scan_gates
-# (the test pins of the clock gates). Fillers carry no metal but the
-# supply rails, so they go in after routing; decap cells would meet the
-# signal wires on M1, so none are added. The macro has no GDS in the kit:
-# its cell stays empty in the GDS (mdaq_pnr::write_gds).
-
 source flow/lane/config.tcl
 source flow/lane/report.tcl
 source flow/lane/scan.tcl
@@ -31,6 +17,8 @@ read_sdc $LANE_SDC
 set_propagated_clock [all_clocks]
 source $KIT_PLATFORM/setRC.tcl
 
+# Fillers carry no metal but the supply rails, so they go in after
+# routing; decap cells would meet the signal wires on M1, so none are added.
 filler_placement $LANE_FILL
 global_connect
 check_placement -report_file_name $out/reports/6_final.check
@@ -51,12 +39,14 @@ mdaq_lane_scan::check_gates $out/reports/6_final.scan_gates
 write_db $out/6_final.odb
 write_def $out/6_final.def
 write_verilog -remove_cells $LANE_FILL $out/6_final.v
+# The kit has no GDS of the macro: its cell stays empty in the GDS.
 mdaq_pnr::write_gds $KIT_PLATFORM/KLayout/asap7.lyt \
   [list $KIT_PLATFORM/gds/asap7sc7p5t_28_L_220121a.gds \
     $KIT_PLATFORM/gds/asap7sc7p5t_28_SL_220121a.gds] \
   {fakeregfile_128x64} \
   $out/6_final.gds
 
+# One SPEF serves every corner: ASAP7 has one set of extraction rules.
 set_extraction_rules_file $KIT_PLATFORM/rcx_patterns.rules
 mdaq_pnr::extract
 write_spef $out/6_final.spef

@@ -1,10 +1,3 @@
-# Floorplan of mdaq_lane: outline, macros, pins, taps, power grid, scan swap.
-#
-#   tools/hooks/pnr.sh flow/lane/floorplan.tcl      (from the repository root)
-#
-# Reads build/lane/synth/1_synth.v; writes build/lane/2_floorplan.odb and .def and
-# build/lane/reports/2_floorplan.txt.
-
 source flow/lane/config.tcl
 source flow/lane/outline.tcl
 source flow/lane/pin_order.tcl

@@ -1,5 +1,3 @@
-# Macro placement of mdaq_lane (plan, section 6).
-#
 # The six fakeregfile_128x64 macros are found by query: the instances of that
 # master whose names hold the queue (ldq0, ldq1, stq) and the half (u_lo,
 # u_hi) of mdaq_sram_128x128. They stand in two columns of three, flush with

@@ -1,24 +1,13 @@
-# Power grid of mdaq_lane (plan, sections 6 and 7).
-#
-# - M1 and M2 rails along the cell rows (the cells' supply pins).
-# - M5 straps, vertical, over the whole core and over the macros, where they
-#   join the macros' M4 supply stripes (a macro grid with an M4-M5 connect).
-# - M6 straps, horizontal, over the whole core: the lane's supply pins
-#   (top_supply_layer M6). The top joins them from M7.
 # The partition's share of the static drop is 0.4% of the supply (about
 # 2.5 mV at 0.63 V); with feed points on every M6 strap the longest path is
-# half an M5 pitch on the rails and half an M6 pitch on M5.
-# Pitches: M5 2.7 um (pairs of VDD and VSS), M6 2.7 um. The M5 offset,
+# half an M5 pitch on the rails and half an M6 pitch on M5. The M5 offset,
 # 1.464 um, puts a VSS/VDD pair at x = 9.56/9.76 um, just inside the first
 # row beside the west macro column (rows start at 9.36 um, after the halo),
 # and another at 60.86/61.06 um, just inside the last row before the east
-# column. With the offset of 0.6 um the nearest pair fell inside the halo,
-# where there are no rails, and a BUFx12f clock leaf buffer at the end of a
-# 2 um rail stub dropped 3.18 mV on VSS (0.454%; signoff ir, run
-# build/signoff/mdaq_lane of 24 Dec 2026). Halving the M6 pitch from 5.4 um
-# alone took it to 0.433%. The straps stay
-# inside the core, which stops 1.08 um short of the north and south edges,
-# so they never touch the signal pins there.
+# column: a pair inside the halo, where there are no rails, leaves cells at
+# the end of rail stubs (runs/lane_grid_ir.rst). The straps stay inside
+# the core, which stops 1.08 um short of the north and south edges, so they
+# never touch the signal pins there.
 
 namespace eval mdaq_lane_pdn {
   proc build {} {
@@ -28,6 +17,9 @@ namespace eval mdaq_lane_pdn {
 
     set_voltage_domain -name CORE -power VDD -ground VSS
 
+    # M1 and M2 rails on the cells' supply pins; M5 straps (VDD and VSS
+    # pairs) and M6 straps, both at 2.7 um; M6 carries the lane's supply
+    # pins, which the top joins from M7.
     define_pdn_grid -name lane -voltage_domains CORE -pins M6
     add_pdn_stripe -grid lane -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
     add_pdn_stripe -grid lane -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

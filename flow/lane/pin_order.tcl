@@ -1,6 +1,5 @@
-# Pin order of the partition mdaq_lane, read by the lane's floorplan
-# (flow/lane/floorplan.tcl) and by the top's flow, so that the top's lane
-# ports and wires line up with the partition's pins.
+# The lane's floorplan and the top's flow read this one pin order, so that
+# the top's lane ports and wires line up with the partition's pins.
 #
 # Source: doc/interface.rst, section 12 (partition ports) and sections 6 to 8
 # and 11 (the lane buses). All pins lie on the north and south edges, on M3
@@ -30,10 +29,6 @@
 # They stay on the top's tracks when the top places each lane's origin at a
 # multiple of 0.432 um (the 0.054 um site, 0.036 um M3 and 0.048 um M5
 # pitches).
-#
-# Use: source this file, then
-#   mdaq_lane_pins::table WIDTH     -> list of {port edge layer x_offset}
-#   mdaq_lane_pins::place WIDTH HEIGHT   (in the router, after the floorplan)
 
 namespace eval mdaq_lane_pins {
   # Distance from the west and east die edges that stays free of pins (um):

@@ -1,14 +1,3 @@
-# Placement of mdaq_lane: first global placement, scan stitch by location,
-# port buffers, timing-driven global placement, design repair, detailed
-# placement.
-#
-#   tools/hooks/pnr.sh flow/lane/place.tcl      (from the repository root)
-#
-# Reads build/lane/2_floorplan.odb; writes build/lane/3_place.odb and .def,
-# build/lane/reports/3_place.* (timing summary, the ten worst paths,
-# check_placement, utilization). Fails when the utilization after placement
-# is above LANE_UTIL_PLACED_MAX (flow/lane/outline.tcl).
-
 source flow/lane/config.tcl
 source flow/lane/outline.tcl
 source flow/lane/scan.tcl
@@ -30,7 +19,7 @@ set_dont_use $LANE_DONT_USE
 set_routing_layers -signal ${LANE_MIN_LAYER}-${LANE_MAX_LAYER}
 
 # Target density 0.72: above the 0.58 to 0.60 that the cells need in the
-# free rows (GPL-1004 in build/lane/logs/3_place.log), so that the placer
+# free rows (the placement log gives it), so that the placer
 # keeps connected cells together and leaves room between groups for the
 # clock tree and repair.
 set density 0.72

@@ -1,18 +1,3 @@
-# Timing report procedures used by the lane's stages.
-#
-#   mdaq_lane_report::paths FILE N [SKIP]
-#                                    the N worst setup paths, one line each:
-#                                    slack (ps), logic depth (cells between
-#                                    the launching register or port and the
-#                                    end), start and end; paths that start at
-#                                    the ports in SKIP are left out.
-#   mdaq_lane_report::summary FILE   worst and total negative slack (setup
-#                                    and hold), cell count and area.
-#   mdaq_lane_report::utilization FILE MAX
-#                                    utilization of the placed design (cells
-#                                    with taps, and macros, over the core);
-#                                    fails above MAX.
-
 namespace eval mdaq_lane_report {
   proc depth {path_end} {
     set n 0
@@ -33,6 +18,9 @@ namespace eval mdaq_lane_report {
     return $n
   }
 
+  # The count worst setup paths, one line each: slack (ps), logic depth
+  # (cells between the launching register or port and the end), start and
+  # end; paths that start at the ports in skip are left out.
   proc paths {file count {skip {}}} {
     set ends [find_timing_paths -path_delay max \
       -group_path_count [expr {$count * 50}] -endpoint_path_count 1 -sort_by_slack]
@@ -54,6 +42,9 @@ namespace eval mdaq_lane_report {
     close $f
   }
 
+  # Worst and total negative slack (setup and hold) over the loaded
+  # corners, and the count of instances that are not macros. It gives no
+  # area.
   proc summary {file stage} {
     set block [ord::get_db_block]
     set cells 0

@@ -1,15 +1,3 @@
-# Routing of mdaq_lane: global route, timing repair on the global routes,
-# detailed route.
-#
-#   tools/hooks/pnr.sh flow/lane/route.tcl      (from the repository root)
-#
-# Reads build/lane/4_cts.odb; writes build/lane/5_route.odb, .def and .spef
-# (the extracted parasitics) and build/lane/reports/5_route.*. Signals and clocks on M2 to M6 (the locked
-# top layer); clock nets from M4 up, as the platform does, where the wires
-# are wider apart and less resistive. Global-route capacity is cut by 25%
-# on every layer (the platform's figure) to leave room for the detailed
-# router at the macro pins.
-
 source flow/lane/config.tcl
 source flow/lane/report.tcl
 
@@ -29,6 +17,10 @@ set_propagated_clock [all_clocks]
 source $KIT_PLATFORM/setRC.tcl
 set_dont_use $LANE_DONT_USE
 
+# Global-route capacity is cut by 25% on every layer (the platform's
+# figure) to leave room for the detailed router at the macro pins. Signals
+# stay at M6 (the locked top layer); clock nets run from M4 up, as the
+# platform does, where the wires are wider apart and less resistive.
 set_global_routing_layer_adjustment ${LANE_MIN_LAYER}-${LANE_MAX_LAYER} 0.25
 set_routing_layers -signal ${LANE_MIN_LAYER}-${LANE_MAX_LAYER} -clock M4-${LANE_MAX_LAYER}
 

@@ -1,26 +1,4 @@
-# Scan insertion for mdaq_lane by odb: the router has no scan commands.
-#
-#   mdaq_lane_scan::swap      after the floorplan: each DFFHQNxN becomes its
-#                             scan twin SDFHxN (same drive, same QN output);
-#                             every SE pin joins scan_en; register-bank clock
-#                             gates that synthesis left with SE tied low get
-#                             scan_mode on SE, so scan_mode opens every gate.
-#   mdaq_lane_scan::stitch N  after a first global placement: N chains by
-#                             location, from scan_in[i] to scan_out[i].
-#   mdaq_lane_scan::check N   the chains, walked from each scan_in[i].
-#   mdaq_lane_scan::check_gates FILE
-#                             the test pin (SE) of every clock gate: each gate
-#                             whose clock reaches no macro must take scan_mode
-#                             through buffers only; writes the counts to FILE.
-#
-# Chains: the flops are split by x into N stripes of equal count, west to
-# east, chain i in stripe i. In a stripe the chain runs down the west half
-# and back up the east half, so it starts and ends at the north edge, where
-# scan_in[i] and scan_out[i] stand (flow/lane/pin_order.tcl). ASAP7's scan
-# flops have only QN, so each chain inverts at every stage; a pattern takes
-# that into account. The lane has one clock (clk_core) and no synchronizer,
-# so no chain crosses a clock domain or ends on a synchronizer's first stage;
-# swap fails if a flop without a scan twin is left.
+# The router has no scan commands, so scan goes in through the database.
 
 namespace eval mdaq_lane_scan {
   proc block {} {
@@ -121,6 +99,12 @@ namespace eval mdaq_lane_scan {
     return $inst
   }
 
+  # Each DFFHQNxN becomes its scan twin SDFHxN (same drive, same QN
+  # output); every SE pin joins scan_en; register-bank clock gates that
+  # synthesis left with SE tied low get scan_mode on SE, so scan_mode opens
+  # every gate. The lane has one clock (clk_core) and no synchronizer, so no
+  # chain crosses a clock domain or ends on a synchronizer's first stage;
+  # swap fails if a flop without a scan twin is left.
   proc swap {scan_map} {
     set db [ord::get_db]
     set twin [dict create {*}$scan_map]
@@ -193,6 +177,13 @@ namespace eval mdaq_lane_scan {
     return $order
   }
 
+  # The flops are split by x into stripes of equal count, west to east,
+  # chain i in stripe i. In a stripe the chain runs down the west half and
+  # back up the east half, so it starts and ends at the north edge, where
+  # scan_in[i] and scan_out[i] stand (flow/lane/pin_order.tcl). ASAP7's scan
+  # flops have only QN, so each chain inverts at every stage; a pattern
+  # takes that into account. Run after a first global placement, so that
+  # the chains follow the cells' places.
   proc stitch {chains} {
     set flops {}
     foreach inst [[block] getInsts] {

@@ -1,17 +1,7 @@
-# Views of mdaq_lane for the top: the abstract LEF and one Liberty timing
-# model per corner.
-#
-#   env LANE_VIEW_CORNER=SS tools/hooks/pnr.sh flow/lane/views.tcl   (then TT, FF)
-#
-# One session per corner: with several corners loaded, every view would get
-# the slow corner's clock-to-output. The timing model is written from a
-# copy of func.sdc without its set_driving_cell lines (made here under
-# build/lane/views/), since write_timing_model would count the clock port's
-# driving cell into every arc. The LEF is written in the SS session.
-# Reads build/lane/6_final.odb; writes build/lane/views/mdaq_lane.lef and
-# build/lane/views/mdaq_lane_CORNER.lib.
-
 source flow/lane/config.tcl
+
+# One session per corner: with several corners loaded, every view would get
+# the slow corner's clock-to-output.
 
 set corner $::env(LANE_VIEW_CORNER)
 if {$corner ni {SS TT FF}} {
@@ -29,7 +19,9 @@ foreach lib [set LANE_LIBS_$corner] {
 }
 read_db $out/6_final.odb
 
-# func.sdc without the driving cells, for the views alone.
+# func.sdc without the driving cells, for the views alone:
+# write_timing_model would count the clock port's driving cell into every
+# arc.
 set src [open $LANE_SDC r]
 set text [read $src]
 close $src

@@ -1,0 +1,5 @@
+level,date,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,grt_overflow_edges,drc_count,die_area_um2,source
+mdaq_lane,2026-12-24 16:37,fdd5dad,final,36.4,0.0,10.1,1,0,10023.6,signed-off layout (lane sign-off of 2026-12-24 17:04)
+mdaq_top,2026-12-24 20:49,4fe2919,final,3.9,0.0,-2.1,108,0,114143.3,signed-off layout (top sign-off of 2026-12-24 20:40)
+mdaq_lane,2026-12-24 22:27,4aa67c4,final,36.4,0.0,10.1,1,0,10023.6,rebuild on main (make lane)
+mdaq_top,2026-12-24 22:33,4aa67c4,final,3.9,0.0,-2.1,108,0,114143.3,rebuild on main (make top)

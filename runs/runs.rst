@@ -1,0 +1,57 @@
+====================
+Table of layout runs
+====================
+
+``runs/runs.csv`` is generated: ``scripts/run_table.py`` writes each row
+from the reports of one build folder. It holds the builds whose reports
+could be read when the table was written:
+
+* ``mdaq_lane`` of fdd5dad, the signed-off layout (built 2026-12-24 16:35
+  to 16:37);
+* ``mdaq_top`` of 4fe2919, the signed-off layout (built 20:45 to 20:49);
+* ``mdaq_lane`` and ``mdaq_top`` rebuilt on main (4aa67c4; lane 22:26 to
+  22:27, top 22:28 to 22:34), with the same figures as the signed-off
+  layouts.
+
+The earlier builds were written over by later ones; their records below
+take their figures from the commit messages and the sign-off excerpts.
+
+Commands (the folders are the build copies of each run)::
+
+  python3 scripts/run_table.py LANE_BUILD --level lane --commit fdd5dad \
+    --source "signed-off layout (lane sign-off of 2026-12-24 17:04)" --csv runs/runs.csv
+  python3 scripts/run_table.py TOP_BUILD --level top --commit 4fe2919 \
+    --source "signed-off layout (top sign-off of 2026-12-24 20:40)" --csv runs/runs.csv
+  python3 scripts/run_table.py LANE_BUILD --level lane --commit 4aa67c4 \
+    --source "rebuild on main (make lane)" --csv runs/runs.csv
+  python3 scripts/run_table.py TOP_BUILD --level top --commit 4aa67c4 \
+    --source "rebuild on main (make top)" --csv runs/runs.csv
+
+Columns:
+
+``stage``
+   the last stage whose report exists and is not older than the report of
+   the stage before it.
+``setup_wns_ps``, ``setup_tns_ps``, ``hold_wns_ps``
+   the flow's own timing at that stage: the lane's summary (both corners of
+   the stage), the top's worst over SS, TT and FF (``func`` summaries at the
+   final stage). Sign-off reads the same layouts differently: the top's
+   sign-off has +2.7 ps setup and +1.6 ps hold where the flow reads +3.9 ps
+   and -2.1 ps (*Madagascar-DAQ: review table*, section 4, P7).
+``grt_overflow_edges``
+   the gcell edges that the global router's last congestion report lists.
+``drc_count``
+   markers in the router's DRC report of that stage (an empty report is 0;
+   a missing one stops the script).
+``die_area_um2``
+   from the floorplan's report.
+
+The commit is given on the command line: a build folder does not record
+it. Records of the runs that decided something:
+
+* ``lane_first_layout.rst``, ``lane_outline.rst``, ``lane_grid_ir.rst``,
+  ``lane_signoff.rst``;
+* ``top_first_layout.rst``, ``top_crossings.rst``,
+  ``top_return_inputs.rst``, ``top_eco_hold.rst``,
+  ``top_signoff_1838.rst``, ``top_eco_offsets.rst``, ``top_signoff.rst``;
+* ``first_synthesis.rst``, ``credit_loop.rst``.
