@@ -1,218 +1,472 @@
 =====================================
-Madagascar-DAQ: integration notes
+Madagascar-DAQ: integration datasheet
 =====================================
 
-These notes are for the chip integrator who places ``mdaq_top`` once for
-each vector core. They say what is handed over, how the block connects,
-how its power grid is fed, how scan is reached, and which assumptions the
-chip must keep. The port and protocol contract is *Madagascar-DAQ: ports,
-protocols, registers* (``doc/interface.rst``, "interface"). The design is
-specified in *Madagascar-DAQ: specification, floorplan and clocking*
-(``doc/plan.rst``, "plan"). Figures are at ``LANES`` = 8 unless stated.
-
-When these notes were written, no view had been built. Every view below is
-marked "not yet built", and every measured figure reads "not yet
-measured".
+This datasheet is for the chip integrator who places ``mdaq_top`` once for
+each vector core. It lists the files handed over and the make target that
+writes each, the clocks, resets, port budgets, memory-side contracts, power
+grid connection, scan, pin orders, power and IR figures, and the open
+items. The port and protocol contract is *Madagascar-DAQ: ports,
+protocols, registers* (``doc/interface.rst``, "interface" below); the
+design is specified in *Madagascar-DAQ: specification, floorplan and
+clocking* (``doc/plan.rst``, "plan"). Figures are at ``LANES`` = 8.
 
 .. contents::
    :local:
 
-1. What is handed over
-======================
+0. Runs cited
+=============
 
-* the routed partition ``mdaq_lane`` (placed ``LANES`` times) and the
-  routed top ``mdaq_top``;
-* GDS of both levels;
-* LEF abstracts of both levels;
-* Liberty timing models of both levels, one for each corner (slow,
-  typical, fast);
-* final netlists of both levels, with scan inserted;
-* SPEF of both levels, one for each corner;
-* SDC for each mode (``func``, ``shift``) at each level;
-* pin orders of both levels;
-* power reports (full load, idle, partial load) and static IR reports at
-  both levels.
+Every figure below names one of these runs.
 
-Every power and IR report counts the macros at 1.8 mW each at full access.
-That figure is an estimate fixed by the requirements; the reports mark it
-so (plan 4).
+=========  ==========================================================================================
+run        what was run, on which files
+=========  ==========================================================================================
+L-SO       ``signoff run signoff/mdaq_lane.toml --record``, 2026-12-24 17:04, commit fdd5dad:
+           SIGNOFF PASS
+T-SO       ``signoff run signoff/mdaq_top.toml --record``, 2026-12-24 20:40, commit 4fe2919:
+           SIGNOFF OPEN (every check passes but the ``ld_rate`` goal, section 10)
+T-FLOW     ``make top``, final stage of the top (``flow/top/final_corner.tcl``, one session a
+           corner; ``build/top/reports/6_final_CORNER.clocks`` and ``build/top/lane_latency.txt``),
+           build of commit 4fe2919, 2026-12-24 20:49
+T-VIEWS    ``make top-views`` on that build, 2026-12-24 20:50
+HO         ``make handoff-views handoff-pins handoff-power handoff-mem handoff-ir
+           handoff-test`` (``mk/handoff.mk``), 2026-12-24 22:33 to 22:50, run on kept copies
+           of the builds and sign-off outputs of L-SO and T-SO, not on a release rebuild;
+           checkouts at 4aa67c4 and 5168591 with the hand-off files not yet committed
+           ("-dirty" in each excerpt's header). Excerpts, each naming its run, inputs and
+           script: ``runs/handoff/``
+=========  ==========================================================================================
 
-2. How the top connects
-=======================
+1. Views
+========
 
-2.1 Ports by edge
------------------
+``make views`` builds the hand-off views of both levels: the flows' own
+targets ``lane-views`` and ``top-views`` (``mk/lane.mk``, ``mk/top.mk``),
+then ``handoff-views`` (``mk/handoff.mk``), which collects and completes
+them under ``build/handoff/mdaq_lane/`` and ``build/handoff/mdaq_top/``
+and writes ``MANIFEST.txt`` there (file, size, MD5, what was checked:
+each Liberty names its cell, the LEF its macro and size, the netlist its
+module, each SPEF its design, each SDC a clock). Views are built, never
+committed; the listings of run HO are ``runs/handoff/views_mdaq_lane.txt``
+and ``runs/handoff/views_mdaq_top.txt``.
 
-Lane L's ports lie in line with partition L. Widths are per lane where
-marked. The budget is the external delay as a share of the period of the
-port's clock (plan 11.1).
+.. list-table::
+   :header-rows: 1
 
-=====  ======================================================  ============  ===========
-edge   ports                                                   where         budget
-=====  ======================================================  ============  ===========
-north  ``ret0_``, ``ret1_``: valid, slot (7), data (128) in,   over lane L   65%
-       per lane
-north  ``drn_``: valid, slot (7), data (128), mask (16),       over lane L   50%
-       ``drn_rst`` out; ``drn_credit`` in; per lane
-north  ``scan_in[8*L +: 8]``, ``scan_out[8*L +: 8]``           over lane L   50%
-north  ``req_``: valid, data (64), last out; ready in          west third    50%
-north  ``rcrd_cnt0`` (8), ``rcrd_cnt1`` (8), ``rcrd_rst`` out  centre        65%
-north  ``clk_core``                                            centre        clock
-south  ``exl0_``, ``exl1_``: valid, data (128), last out;      under lane L  40%
-       ready in; per lane
-south  ``exs_``: valid, data (128), mask (16) in; ready out;   under lane L  40%
-       per lane
-west   ``cmd_``: valid, data (128) in; ready out               strip         45%
-west   ``ahb_*``: AHB-Lite slave, 32-bit                       strip         50% of
-                                                                             ``clk_fab``
-west   ``scan_in[LANES*8 +: 5]``, ``scan_out[LANES*8 +: 5]``,  strip         50%
-       ``scan_en``, ``scan_mode``
-west   ``clk_fab``, ``rst_core_n``, ``rst_fab_n``              strip         clock,
-                                                                             async
-=====  ======================================================  ============  ===========
+   * - file (under ``build/handoff/``)
+     - corner, mode
+     - written by
+     - rests on the SRAM's typical view
+   * - ``mdaq_lane/mdaq_lane.gds``
+     - --
+     - ``lane-final`` (``flow/lane/final.tcl``), copied
+     - no (macro cell empty, 1.1)
+   * - ``mdaq_lane/mdaq_lane.lef``
+     - --
+     - ``lane-views`` (``flow/lane/views.tcl``)
+     - no
+   * - ``mdaq_lane/mdaq_lane_C.lib``
+     - SS, TT, FF
+     - ``lane-views``, one session a corner, func
+     - yes (1.2)
+   * - ``mdaq_lane/mdaq_lane.v``
+     - --
+     - ``lane-final``, copied
+     - no
+   * - ``mdaq_lane/mdaq_lane_C.spef``
+     - SS, TT, FF
+     - ``handoff-views-lane`` (``scripts/handoff_views.tcl``), one session a corner
+     - no
+   * - ``mdaq_lane/mdaq_lane_M.sdc``
+     - func, shift
+     - ``handoff-views-lane`` (``scripts/handoff_views.tcl``), one session a mode
+     - no
+   * - ``mdaq_top/mdaq_top.gds``
+     - --
+     - ``top-final`` (``flow/top/final.tcl``, the lane's GDS merged), copied
+     - no (macro cell empty, 1.1)
+   * - ``mdaq_top/mdaq_top.lef``
+     - --
+     - ``top-views`` (``flow/top/views_model.tcl``)
+     - no
+   * - ``mdaq_top/mdaq_top_C.lib``
+     - SS, TT, FF
+     - ``top-views`` (``views_model.tcl``), one session a corner, func
+     - yes, through the lane's model (1.2)
+   * - ``mdaq_top/mdaq_top.v``
+     - --
+     - ``top-final``, copied
+     - no
+   * - ``mdaq_top/mdaq_top_C.spef``
+     - SS, TT, FF
+     - ``top-final`` (``flow/top/final_corner.tcl``), copied
+     - no
+   * - ``mdaq_top/mdaq_top_M.sdc``
+     - func, shift
+     - ``top-views`` (``flow/top/views.tcl``)
+     - no
+   * - ``mdaq_top/mdaq_top.bumps.txt``
+     - --
+     - ``top-grid-ir`` (``flow/top/bumps.tcl``: ``build/top/bumps.txt``), copied
+     - no
 
-Every port is timed with a ``BUFx4_ASAP7_75t_L`` driver and a 5 fF load.
-The chip's wiring to each port must keep its delay within the port's
-budget. The load returns and their credits get 65% of the period, because
-the memory crossbar's last arbiter registers neither. The block registers
-each load-return port once, in the strip next to the port, before the
-partition (return latency to the execution port: 7 cycles).
+C is SS, TT or FF; M is func or shift.
 
-2.2 Clocks and resets
----------------------
+* Liberty: a timing model of each level at one corner a session, written
+  from the mode's constraints without their ``set_driving_cell`` lines
+  (``func_no_driver_C.sdc``, written beside the view), with propagated
+  clocks on the final layout and its extracted parasitics. The top's
+  models read the lane's model of the same corner.
+* SDC: the committed constraints of the mode (``constraints/LEVEL/M.sdc``)
+  read on the final layout with the clock tree built, and written back with
+  ``write_sdc``; the port budgets count from the registers' mean clock
+  arrival, which the written file holds as numbers. The committed files
+  stay the source.
+* SPEF: the platform has one extraction rules file (one process corner),
+  so the three files of a level carry the same parasitics; each is written
+  by its corner's session. The lane flow itself writes one SPEF
+  (``build/lane/6_final.spef``); ``handoff-views-lane`` extracts one a
+  corner from ``build/lane/6_final.odb``.
+* Pin orders (section 8) and the power and IR reports (section 9) have
+  their own targets: ``make handoff-pins``, ``handoff-power``,
+  ``handoff-mem`` and ``handoff-ir``; ``make handoff`` runs all.
 
-* ``clk_core``: 1.35 GHz (0.7407 ns) in ``func``, 10 ns in ``shift``. It
-  enters at the centre of the north edge. The top's tree is balanced to
-  the partitions' insertion delay. Its insertion delay is in the top's
-  Liberty model (``make views``: build/top/views/mdaq_top_CORNER.lib).
-  Sign-off read the strip registers' mean clock arrival as 461 ps at SS
-  (top sign-off of 2026-12-24, figure ``clock_latency_ns``).
-* ``clk_fab``: 400 MHz (2.5 ns) in ``func``, asynchronous to ``clk_core``;
-  10 ns in ``shift``. It enters on the west edge.
-* ``rst_core_n`` and ``rst_fab_n``: active low. Either may be asserted
-  alone, asynchronously. Each is released through a synchronizer inside
-  the block. The minimum assertion is 32 ``clk_core`` cycles (23.7 ns) for
-  ``rst_core_n`` and 8 ``clk_fab`` cycles (20 ns) for ``rst_fab_n``. The
-  chip must hold each reset at least that long (interface 10; plan 6.3).
-* While the core is in reset, AHB accesses to core registers get ERROR.
-  ``FAB_STATUS.core_in_reset`` shows the state (interface 9).
-
-2.3 Reset levels on the memory ports
-------------------------------------
-
-Memory is not reset with the core. The block drives two kinds of reset
-level to it:
-
-* ``rcrd_rst`` is 1 from the third rising edge of ``clk_core`` after
-  ``rst_core_n`` falls, until the core's reset has ended. While it is 1,
-  memory must drop this core's outstanding requests, return beats and
-  return credit counts within 16 cycles, and send no return beat.
-* ``drn_rst`` of lane L is 1 while that lane is in reset. While it is 1,
-  memory must forget the drain credits it has granted to the lane within
-  16 cycles. It grants new ones only after the level falls.
-
-After reset, each lane's drain credit count is 0. In the first cycle after
-``rcrd_rst`` falls, the block grants 128 return credits per stream
-(interface 6, 8).
-
-2.4 Memory's contracts
+1.1 The macro's layout
 ----------------------
 
-The memory side must keep the contracts of interface sections 5, 6 and 8:
+The kit has no layout of ``fakeregfile_128x64``. Both GDS files hold it as
+an empty cell, placed 6 times in each lane; the integrator merges the
+macro's layout from its own source. The top's GDS holds the partition's
+layout: ``mdaq_lane`` placed 8 times, with 300,054 shapes and 462,089
+cell instances, 70.848 x 141.480 um (``handoff-views-top``'s GDS check,
+run HO on the GDS of T-VIEWS).
 
-* Requests (interface 5): each legal operation sends one request of two
-  words, in issue order. Memory computes each lane's row addresses from
-  word 0. A load's rows are read after its request is taken. A row sent on
-  ``drn_`` before the request was taken is visible to the read.
-* Returns (interface 6): memory sends exactly one beat per used row of
-  each lane, in any order, and only for rows it holds credits for. It
-  returns rows of a request only after it has received credits for all of
-  the request's rows. A beat for a row without an owner is dropped and
-  counted in ``CNT_PROTO``.
-* Drain (interface 8): memory applies a row's bytes under ``drn_mask`` at
-  the address of the row's slot for the store that owns it. A row sent on
-  ``drn_`` is visible to every read requested on ``req_`` after it. Each
-  ``drn_credit`` pulse grants one row.
+1.2 Figures on the typical-only SRAM view
+-----------------------------------------
 
-3. Power grid hook-up
-=====================
+The kit gives ``fakeregfile_128x64`` one Liberty view, typical, and no
+power data. At every corner the macro's arcs come from that view, with
+10% derates on its delays and checks (``constraints/mdaq_lane/func.sdc``).
+So these rest on it: the lane's SS and FF Liberty models and the top's
+(whose lane arcs come from them), every lane setup and hold slack through
+a macro at SS and FF (L-SO), and the lane's clock insertion delay (the
+macro clock pins' load, section 2). No power figure uses a macro power
+model: the macros count 1.8 mW each at full access, the requirements'
+estimate (section 9).
 
-* Bumps lie on a 50 um array over the whole outline, alternating VDD and
-  VSS. The top's supply pins are on M9, under the bump sites. The chip's
-  bump array must use the same 50 um pitch and origin as the block's M9
-  supply pins, with VDD and VSS at the same sites.
-* M9 (vertical) and M8 (horizontal) carry the top's grid. They feed down
-  through M7 to the partitions' M6 supply pins (plan 10).
-* The static IR limit is 3% per rail at 1.25 times full-load power. Inside
-  the block this is divided into 2.0% in the top and 0.4% in each partition,
-  2.4% at full-load power, measured from the bumps down. Drop above the
-  bumps is the chip's.
-* Full-load, idle and partial-load power: sign-off's full load 266.5 mW
-  at TT (the top run with the partitions, 1.8 mW a macro estimated);
-  standard cells of the whole design 182.6 mW at full load, idle 2.69% and
-  partial 15.13% of it (``make measure-power``, 2026-12-24).
+2. Clocks
+=========
 
-4. Scan
-=======
+=============  ====================  =====  ==================  ============================================
+clock (port)   ``func``              shift  enters at           reaches
+=============  ====================  =====  ==================  ============================================
+``clk_core``   0.7407 ns (1.35 GHz)  10 ns  north edge, centre  the strip's core logic and every partition
+``clk_fab``    2.5 ns (400 MHz),     10 ns  west edge, strip    ``mdaq_ahb_regs``, ``mdaq_cdc``, its reset
+               asynchronous                                     synchronizer
+=============  ====================  =====  ==================  ============================================
 
-* Chains: 8 per lane on ``clk_core``, 4 on ``clk_core`` and 1 on
-  ``clk_fab`` in the top. That is 69 chains at ``LANES`` = 8, each with
-  one ``scan_in`` and one ``scan_out`` bit (interface 11; plan 8).
-* A lane's ports are on the north edge over its partition. The top's are
-  on the west edge, and so are ``scan_en`` and ``scan_mode`` (planned).
-* ``scan_mode`` = 1 forces every clock gate of the logic open, takes the
-  reset synchronizers out and holds the macro enables low. ``scan_en``
-  selects shift. Shift runs at 10 ns on both clock ports.
-* The macros are not in the chains. The synchronizer stages are not scan
-  flops.
-* Chain lengths: not yet measured.
-* In ``func``, with ``scan_en`` = 0, each ``scan_out`` carries the last
-  flop of its chain. It is timed against 50% of the ``clk_core`` period.
+Insertion delay, from the port to the registers' clock pins (mean of
+early and late arrival, extracted parasitics), in ps:
 
-5. Assumptions the chip must keep
-=================================
+=============================================  =====  =====  =====  ======
+clock path                                     SS     TT     FF     run
+=============================================  =====  =====  =====  ======
+``clk_core`` to the top's strip registers      461.0  349.6  286.8  T-SO
+``clk_core`` to the partitions' clock pins     224.5  168.9  137.6  T-FLOW
+inside ``mdaq_lane``, pin to its registers     213.8  160.9  131.3  T-FLOW
+inside ``mdaq_lane``, sign-off's reading       233.4  172.6  138.8  L-SO
+``clk_fab`` to its 105 registers               88.2   64.9   51.7   T-SO
+=============================================  =====  =====  =====  ======
 
-* Memory round trip: the block sustains full rate while the time from a
-  request to the release of its rows stays under about 110 ``clk_core``
-  cycles. This is a planning figure. The bench's memory answers in 20 to
-  100 cycles. A longer round trip lowers the load rate; it does not break
-  the protocol (interface 5).
-* Memory reset protocol: memory completes the drop of its state within
-  16 cycles of ``rcrd_rst`` or ``drn_rst`` rising. The minimum reset
-  lengths rely on this (section 2.3).
-* Drain credits start at 0 after reset. Memory grants them again after
-  ``drn_rst`` falls.
-* Resets are held at least their minimum lengths (section 2.2).
-* ``clk_fab`` is asynchronous to ``clk_core``. The block needs no phase
-  relation between them.
-* AHB accesses are single words (``ahb_hsize`` = 2). Other sizes get
-  ERROR (interface 9).
+At SS the 8 partitions' clock pins are reached between 217.4 and 233.0 ps,
+and inside a lane its 7,502 clock pins (flops and macros) between 206.6
+and 222.0 ps after its own pin (T-FLOW). Sign-off's reading of the lane
+(L-SO) reads its constraints with the ``BUFx4_ASAP7_75t_L`` driver on the
+clock port; the flow's reading (T-FLOW) reads them without drivers, as the
+timing models are written (``flow/top/lane_latency.tcl``).
 
-6. Views and build targets
-==========================
+The top's trunk is balanced to the partitions' insertion delay: at SS the
+strip's registers sit 24.5 ps after the partitions' registers (T-FLOW).
+Skew: lane 15.2 ps (L-SO), top 29.5 ps (T-SO). Worst clock slew at a clock
+pin at TT: lane 34.4 ps, top 32.9 ps (L-SO, T-SO); at SS the top's worst
+is 52.4 ps (T-FLOW), under the 60 ps of the constraints. The same
+insertion holds in shift (T-SO, L-SO). The chip supplies ``clk_core``
+with no phase relation to ``clk_fab``.
 
-The repository's ``Makefile`` builds the views from a clean checkout.
-``make views`` is its target for the hand-off views. When these notes were
-written, the ``Makefile`` named that target but had no rule for it yet.
-The top's flow fragment (``mk/top.mk``) was not yet in the repository.
-``make lane-views`` (``mk/lane.mk``) writes the lane's LEF and its
-Liberty at the slow, typical and fast corners to ``build/lane/views/``.
-The ``Makefile`` lists GDS, LEF, Liberty, netlist, SPEF and SDC under
-``make views``. The targets for pin orders and for the power and IR
-reports were not yet named.
+3. Resets
+=========
 
-=========================================  ====================  ==============
-view                                       target                status
-=========================================  ====================  ==============
-LEF abstract of ``mdaq_lane``              ``make lane-views``   not yet built
-Liberty of ``mdaq_lane``, SS, TT and FF    ``make lane-views``   not yet built
-LEF abstract of ``mdaq_top``               ``make views``        not yet built
-Liberty of ``mdaq_top``, each corner       ``make views``        not yet built
-GDS, both levels                           ``make views``        not yet built
-final netlists, both levels                ``make views``        not yet built
-SPEF, both levels, each corner             ``make views``        not yet built
-SDC by mode, both levels                   ``make views``        not yet built
-pin orders, both levels                    not yet named         not yet built
-power reports (full, idle, partial)        not yet named         not yet built
-static IR reports, both levels             not yet named         not yet built
-=========================================  ====================  ==============
+``rst_core_n`` and ``rst_fab_n`` are active low, asserted asynchronously,
+released through a two-flop synchronizer in their own domain (interface
+10; plan 6.3). Either may be asserted alone; the other domain runs on.
+
+==============  ===========================  ========  ======================
+reset           minimum assertion            time      in the other clock
+==============  ===========================  ========  ======================
+``rst_core_n``  32 ``clk_core`` cycles       23.7 ns   9 ``clk_fab`` cycles
+``rst_fab_n``   8 ``clk_fab`` cycles         20 ns     27 ``clk_core`` cycles
+==============  ===========================  ========  ======================
+
+Each length covers the synchronizer, the reset pipeline to the farthest
+lane, the clearing of every register behind a clock gate, the crossing
+handshake and the memory ports' 16-cycle reset protocol (interface 10;
+the budget of each is in plan 6.3). While the core is in reset,
+``cmd_ready``, ``exs_ready`` and ``req_valid`` are 0, no credit is
+granted, ``rcrd_rst`` and every ``drn_rst`` are 1, and AHB accesses to
+core registers get ERROR (``FAB_STATUS.core_in_reset``, interface 9).
+Every core-domain port is in its reset state within 6 ``clk_core`` cycles
+of ``rst_core_n`` falling. The first cycle after a reset ends accepts an
+access. A partition's ``rst_core_n`` is internal: it is synchronous to
+``clk_core``, from the top's reset pipeline.
+
+4. Port budgets
+===============
+
+Every port is timed with a ``BUFx4_ASAP7_75t_L`` driver and a 5 fF load,
+uncertainty 22 ps (setup) and 8 ps (hold), 5% derates. The share is the
+external delay as part of the period of the port's clock, counted from the
+registers' mean clock arrival; the rest is the block's (plan 11.1). The
+chip's wiring to each port keeps within the share outside.
+
+=================================  =====  ==============  ===========
+``mdaq_top`` ports                 edge   share outside   left inside
+=================================  =====  ==============  ===========
+``ret0_*``, ``ret1_*`` inputs      north  65%             259 ps
+``rcrd_*`` outputs                 north  65%             259 ps
+``req_*``, ``drn_*``               north  50%             370 ps
+``cmd_*``                          west   45%             407 ps
+``exl0_*``, ``exl1_*``, ``exs_*``  south  40%             444 ps
+``ahb_*`` (``clk_fab``)            west   50%             1.25 ns
+``scan_*`` in ``func``             both   50%             370 ps
+every port in ``shift``            --     50% of 10 ns    5 ns
+=================================  =====  ==============  ===========
+
+The partitions' budgets derive from the top's: each north and south port
+of ``mdaq_lane`` gets the top's share plus the part of the path that lies
+in the top (plan 11.2; ``constraints/mdaq_lane/func.sdc``):
+
+=========================================  =======  =========================================
+``mdaq_lane`` ports                        outside  derivation
+=========================================  =======  =========================================
+``ret*`` inputs                            30%      the top registers the returns in the strip
+                                                    (65% outside the top, then a full cycle);
+                                                    30% for the strip's flop and wire
+``drn_*``                                  60%      top 50% + 10% strip to the north edge
+``exl*_ready``, ``exs_*`` inputs           48%      top 40% + 8%: south band and the derates
+                                                    of two clock paths with no common part
+``exl*`` outputs, ``exs_ready``            45%      top 40% + 5%: south band buffers
+``alc_*``, ``rel_*``, ``evt_*``,           30%      from and to the top's pipeline flops over
+``rst_core_n``, ``cfg_lane``                        the lane
+``scan_*``                                 50%      none: the ports lie over the lane
+=========================================  =======  =========================================
+
+Hold: each lane input holds 2% of the period (14.8 ps) after the mean
+clock arrival. Slack at the worst end: lane setup +43.8 ps (SS), hold
++9.5 ps (FF) (L-SO); top setup +2.7 ps (SS), hold +1.6 ps (FF), with the
+lane's Liberty models (T-SO).
+
+5. Memory-side protocols and ordering
+=====================================
+
+The memory side keeps the contracts of interface 5 (requests), 6 (load
+returns and credits) and 8 (store drain); the ordering of commands, the
+range check and the one-cycle visibility of a store to the next command's
+check are interface 4. In short, and binding only as worded there:
+
+* ``req_``: one two-word request per legal operation, in issue order
+  (interface 5).
+* ``ret0_``, ``ret1_``: no ready; memory sends exactly one beat per used
+  row of each lane, in any order, only for rows it holds credits for, and
+  returns a request's rows only after it has credits for all of them.
+  ``rcrd_cnt0`` and ``rcrd_cnt1`` grant credits, 128 per stream in the
+  first cycle after ``rcrd_rst`` falls (interface 6).
+* ``drn_``: one credit a row; a row sent on ``drn_`` is visible to every
+  read requested on ``req_`` after it (interface 8).
+* Reset levels: ``rcrd_rst`` is 1 from the third ``clk_core`` edge after
+  ``rst_core_n`` falls until the core's reset ends; ``drn_rst`` of a lane
+  is 1 while that lane is in reset. Memory drops its state for this core
+  within 16 cycles of the level rising and grants drain credits again only
+  after ``drn_rst`` falls (interface 6, 8, 10).
+* Round trip: full load rate needs memory to answer within about 110
+  ``clk_core`` cycles from request to release (a planning figure; the
+  bench's memory answers in 20 to 100 cycles). A longer round trip lowers
+  the rate and breaks no protocol (interface 5).
+* AHB-Lite: single words only (``ahb_hsize`` = 2); other sizes get ERROR
+  (interface 9).
+
+6. Bumps and power grid
+=======================
+
+* Bumps: a 50 um array over the whole outline, VDD and VSS alternating in
+  both directions, 12 columns by 4 rows (48 bumps, 24 a rail; one bump a
+  rail per 5,000 um2); the first VDD bump at (27.319, 13.830) um from the
+  die origin, a 16 um pad assumed (``flow/top/config.tcl``). The bump map
+  is ``build/handoff/mdaq_top/mdaq_top.bumps.txt`` (net, x, y a line). The
+  chip's bump array keeps this pitch, origin and assignment.
+* Supply pins of ``mdaq_top``: ``VDD`` and ``VSS`` on M9 (240 shapes each,
+  under the bump sites), M8 (70 and 68 shapes) and M7 (287 and 285
+  shapes) (``runs/handoff/mdaq_top.pins``, header; run HO on the final DEF
+  of T-SO's build).
+* Top mesh: M9 vertical and M8 horizontal straps, 1.6 um wide, VDD and VSS
+  pairs at a 5.2 um pitch (1.0 um apart); M7 straps 0.544 um at 4.32 um;
+  the strip's own M6 (0.288 um at 4.32 um) and M5 (0.12 um at 2.16 um);
+  M1 and M2 rails at 0.54 um (``flow/top/config.tcl``, ``flow/top/pdn.tcl``).
+* Partition: M1 and M2 rails, M5 straps (0.12 um at 2.7 um), M6 straps
+  (0.288 um at 2.7 um); supply pins on M6, 156 shapes a rail, and the M1
+  and M2 rail ends at the west and east edges, 130 (VDD) and 132 (VSS) a
+  layer (``runs/handoff/mdaq_lane.pins``, header; ``flow/lane/pdn.tcl``).
+  The top feeds the M6 pins through M7.
+* Supply: 0.63 V at SS (the limits' reference); sign-off's IR solve uses
+  0.7 V (TT).
+
+7. Scan and test modes
+======================
+
+=====  =============  ===========  ================  =====================================
+mode   ``scan_mode``  ``scan_en``  clocks            constraints (each level)
+=====  =============  ===========  ================  =====================================
+func   0              0            section 2         ``constraints/LEVEL/func.sdc``
+shift  1              1            both ports 10 ns  ``constraints/LEVEL/shift.sdc``
+=====  =============  ===========  ================  =====================================
+
+* Chains (interface 11; plan 8): 8 per lane on ``clk_core``, ports
+  ``scan_in[8*L +: 8]`` and ``scan_out[8*L +: 8]`` on the north edge over
+  partition L; 4 on ``clk_core`` and 1 on ``clk_fab`` in the top, ports
+  ``scan_in[64 +: 5]`` and ``scan_out[64 +: 5]`` on the west edge with
+  ``scan_en`` and ``scan_mode``. 69 chains.
+* Lengths (plan 8, from the scan stitch of L-SO's and T-SO's builds): 937
+  flops in each lane chain (7,496 a lane); 2,263 or 2,264 in each of the
+  top's ``clk_core`` chains and 99 in its ``clk_fab`` chain.
+* ``scan_mode`` = 1 forces every functional clock gate open, takes the
+  reset synchronizers out and holds the macro enables low. The macros and
+  the synchronizer stages are not in the chains.
+* Shift timing: setup +4.53 ns (lane, L-SO) and +4.34 ns (top, T-SO) at
+  SS. In ``func`` each ``scan_out`` carries the last flop of its chain,
+  timed at 50% of the ``clk_core`` period.
+
+8. Pin orders
+=============
+
+``make handoff-pins`` writes a pin-order file of each level from its final
+DEF (``scripts/pin_order.py``): one line a signal pin with its direction,
+edge, layer, order on the edge (from the west on the north and south
+edges, from the north on the west edge) and offset in um; the top's file
+also names the lane and partition pin each lane port lines up with. The
+files of run HO are ``runs/handoff/mdaq_lane.pins`` (942 pins: north 534
+on M3 and M5, south 408 on M3 and M5) and ``runs/handoff/mdaq_top.pins``
+(7,143 pins: north 3,621 on M3, M5, M7; south 3,264 on M3, M5; west 258 on
+M4, M6).
+
+The same target checks the order against the floorplan scripts, not
+against the DEF: the lane's pins against the partition's table
+(``flow/lane/pin_order.tcl``, edge, layer and offset of every pin, within
+1 nm); the top's lane ports against that table at each partition's
+origin, so each lane's bus lies in line with its partition on the north
+and south edges; the other top ports against the lists and rules of
+``flow/top/pins.tcl``. Run HO: both orders kept; 6,800 lane ports in line
+with the 8 partitions (``runs/handoff/pin_check.txt``). The check was seen
+to fail on swapped pins, moved pins and a wrong layer, both on DEFs
+written from the table and on copies of the final DEFs
+(``tests/scripts/test_pin_order.sh``, inputs written by
+``tests/cases/pins/edit_def.py``; ``make handoff-test``).
+
+The plan puts ``req_`` on the north edge of the west third; the script
+centres it on the issue unit's region, so 55 of the 67 request ports lie
+east of the third, up to 218.96 um against 208.46 um (run HO). The order
+check follows the script; this is listed in section 10.
+
+9. Power and IR
+===============
+
+Power at TT from the routed layouts of L-SO and T-SO with each level's
+gate-level activity of the benches' idle, partial-load (one load stream at
+a quarter of its rate, no stores) and workload runs
+(``scripts/power_run.tcl``, run HO; ``runs/handoff/power.txt``), in mW:
+
+=======================  ========  ======  =========  ======  ==========  ============
+level                    run       clock   registers  logic   std. cells  of full load
+=======================  ========  ======  =========  ======  ==========  ============
+``mdaq_lane``            idle      0.168   0.070      0.043   0.281       1.46%
+``mdaq_lane``            partial   1.278   0.809      0.414   2.501       13.01%
+``mdaq_lane``            workload  6.961   7.573      4.688   19.222      100%
+``mdaq_top``, own cells  idle      2.135   0.362      0.167   2.664       9.24%
+``mdaq_top``, own cells  partial   4.398   1.915      1.309   7.622       26.43%
+``mdaq_top``, own cells  workload  7.957   8.790      12.094  28.841      100%
+top + 8 lanes            idle      3.479   0.924      0.512   4.915       2.69%
+top + 8 lanes            partial   14.623  8.390      4.619   27.633      15.13%
+top + 8 lanes            workload  63.642  69.375     49.594  182.617     100%
+=======================  ========  ======  =========  ======  ==========  ============
+
+Clock is report_power's clock-network group (tree buffers, inverters and
+clock gates); registers are the flops, their clock pins included; logic
+is the combinational cells. The limits, at most 15% in idle and 35% in
+partial load, are met at each level and for the whole design
+(``scripts/power_ratio.py``). The same figures came out of ``make
+measure-power`` on the same inputs (2026-12-24, 4fe2919).
+
+Macros: the macro's Liberty has no power data, so the report's macro row
+reads 0. At full access each macro counts 1.8 mW, the requirements'
+estimate: 10.8 mW a lane, 86.4 mW for the 48 macros. Sign-off's full load
+of the whole design is 266.5 mW at TT with its own activity and that
+estimate (T-SO).
+
+Memory enables per macro and run (``scripts/mem_enables.py`` on the RTL
+benches' VCDs, run HO; ``runs/handoff/mem_enables.txt``): in idle no
+macro is enabled in any cycle (0 of 6 in the lane bench, 0 of 48 in the
+top bench); in partial load only the active stream's macros, LDQ0's (2 a
+lane, 16 in the top), are enabled, in 41.85% (lane) and 35.23% (top) of
+their cycles, and LDQ1's and SDQ's in none; in the workload run every
+macro is enabled in every cycle of the measured window. Both limits are
+met.
+
+Static IR at 1.25 times full-load power, each rail (sign-off's solve at
+full load, scaled; static drop is linear in current), percent of 0.63 V
+(``scripts/ir_scaled.py``, run HO on the reports of L-SO and T-SO;
+``runs/handoff/ir.txt``):
+
+=========  ====  =============  ============  ===============  ===========================
+level      rail  at full load   at 1.25 x     of 0.63 V        limit at 1.25 x
+=========  ====  =============  ============  ===============  ===========================
+lane       VDD   1.510 mV       1.887 mV      0.300%           0.5% (plan 10: 0.4% x 1.25)
+lane       VSS   1.692 mV       2.115 mV      0.336%           0.5%
+top        VDD   4.429 mV       5.536 mV      0.879%           2.5% (2.0% x 1.25)
+top        VSS   4.090 mV       5.112 mV      0.812%           2.5%
+summed     VDD                  7.424 mV      1.178%           3%
+summed     VSS                  7.227 mV      1.147%           3%
+=========  ====  =============  ============  ===============  ===========================
+
+The worst pins (``scripts/ir_map.py``, run HO): in the lane, VDD at a
+clock buffer at (46.28, 4.05) um and VSS at one at (9.99, 104.22) um; in
+the top, VDD at a clock buffer of the strip at (23.06, 175.77) um and VSS
+at (184.14, 174.96) um. The lane figures are measured from its M6 supply
+pins, the top's from the bumps to the partitions' pins (plan 10).
+
+Every IR figure counts the macros at 1.8 mW each: an estimate, so the
+drops are estimates too. The drop maps of run HO, both rails at 1.25 times
+full load, are ``runs/handoff/mdaq_lane_ir.png`` and
+``runs/handoff/mdaq_top_ir.png`` (``scripts/ir_map.py``, from sign-off's
+per-pin voltages). In the top's map the partitions are grey: the top's
+solve takes each partition as one instance, shown as a dot.
+
+10. Open items
+==============
+
+* ``ld_rate``: 1.982 load beats a lane and cycle against the goal of 2.0
+  (``tests/run_bench.sh top``, commit 7cfebcd); the top's sign-off is
+  therefore SIGNOFF OPEN (T-SO). Each stream's 128 rows do not cover
+  memory's out-of-order latency of 20 to 100 cycles plus the credit loop.
+* Flat timing across the hierarchy (``make measure-flat``, 2026-12-24,
+  4fe2919): FF hold misses up to 6.4 ps on 1,030 ends at the top's return
+  registers, which the top's sign-off with the lane's Liberty model does
+  not see (+1.6 ps); 236 drivers without parasitics make the script's
+  verdict CANNOT MEASURE. A flat timing run on the netlists and SPEF of
+  both levels shows these ends.
+* Thin timing margin of the top: +2.7 ps setup at SS, +1.6 ps hold at FF
+  (T-SO).
+* Macro power is the requirements' estimate (1.8 mW at full access); there
+  is no power model of the macro, and its layout is an empty cell (1.1).
+* ``req_`` lies partly outside the plan's west third (section 8).
+* The views and figures of this datasheet come from the signed-off builds
+  (runs L-SO, T-SO, T-VIEWS, HO). They are to be written again from the
+  release build with ``make views handoff`` (section 1).
