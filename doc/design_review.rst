@@ -545,10 +545,62 @@ draw numbers its mutants anew. The design was not changed for any mutant.
 6. Protocol models
 ==================
 
-The rows of this section come from ``make model``: each counterexample
-that a protocol model finds, with the model, the property, the trace's
-length and the change it led to. No run of ``make model`` is recorded for
-this revision, so the section has no row yet.
+The rows of this section come from the protocol models of
+``doc/models.rst``: ``make model`` (both models as specified; run on
+2026-12-24 at 23:45 on the files of this revision: range check 913,761
+states, message model 480,280 states without resets and 8,560,388 with
+the core reset, crossing 4,440 states, no error found),
+``make model-check-bad`` (six broken rules, each reported) and
+``make model-reset-gap`` (the first finding below, kept as a failing
+variant). Each row gives what the model found and what changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 36 26
+
+   * - id
+     - finding
+     - outcome
+     - status
+   * - M1
+     - Message model with memory taking rows and request words as usual
+       while ``rcrd_rst`` is 1: ``memory: a drn_ row with no store request
+       taken`` (trace in ``tests/cases/models/reset_level_drain_row.txt``).
+       ``rcrd_rst`` rises at the third ``clk_core`` edge after
+       ``rst_core_n`` falls; ``req_valid`` can be 1 until the fourth edge
+       and ``drn_valid`` until the fifth.
+     - The outcome is now specified (interface 13, decision 1): memory
+       discards request words and ``drn_`` rows while ``rcrd_rst`` is 1;
+       a store in flight at a core reset is lost, possibly after landing
+       in some lanes. No RTL change.
+     - closed by specification: ``make model`` passes with the rule,
+       ``make model-reset-gap`` reports the trace without it.
+   * - M2
+     - An AHB access waiting when the core reset begins ends with OKAY
+       and its own answer when the acknowledge reaches ``clk_fab`` before
+       ``core_in_reset``; interface 9 said it ends with ERROR.
+     - Interface 9 now states the RTL's outcome (decision 2 of
+       interface 13).
+     - closed by specification; ``mdaq_ahb_tb`` core-reset sweeps (unit
+       benches) see both outcomes.
+   * - M3
+     - A store descriptor counts as complete at the drain read, two edges
+       before its row is on ``drn_``; a held load's request follows the
+       row only because the release path to the top is longer than that.
+       Interface 12 says the protocol rests on no fixed delay but the
+       request delay.
+     - Stated in interface 13 (decision 3); the models check the
+       documented order (report after the row).
+     - open weakness: the order rests on the release path's latency; no
+       RTL change in this revision.
+   * - M4
+     - ``messages_bad3``: with a fabric reset shorter than the crossing's
+       round trip, an abandoned acknowledge is taken as the next access's
+       answer.
+     - The minimum ``rst_fab_n`` length of interface 10 covers it; the
+       comment in ``mdaq_cdc`` needs that condition too.
+     - closed by the stated minimum reset length (the models pass with
+       it).
 
 7. What is not yet run
 ======================

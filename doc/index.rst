@@ -12,11 +12,14 @@ lane partitions (``mdaq_lane``) under a top strip (``mdaq_top``).
    plan
    interface
    integration
+   models
    design_review
 
 * ``plan``: the specification, with floorplan and clocking.
 * ``interface``: ports, protocols and registers, bit by bit.
 * ``integration``: notes for the chip integrator.
+* ``models``: the protocol models (Murphi, checked with rumur) and what
+  they leave out.
 * ``design_review``: the review table: every finding of the reviews of the
   architecture plan and of this project's own reading, each with the run
   that covers it and its status.

@@ -466,8 +466,11 @@ Responses:
   1.35 GHz).
 * While the core domain is in reset, as the fabric side sees it
   (``FAB_STATUS.core_in_reset``), a core register access gets ERROR. An access
-  waiting when the core reset begins is ended with ERROR; its write may or may
-  not have taken effect (stated freedom).
+  waiting when the core reset begins is ended with ERROR if the fabric side
+  sees ``core_in_reset`` before the core's acknowledge; if the acknowledge
+  reaches ``clk_fab`` first, the access ends with OKAY and carries the answer
+  that the core gave before its reset took effect. A write of an access ended
+  with ERROR may or may not have taken effect (stated freedom).
 * A write to a read-only register is ignored with OKAY.
 
 Register map (byte offsets in ``ahb_haddr[11:0]``; bits [31:12] are
@@ -726,3 +729,36 @@ its last beat is taken). All ``rel_`` and ``evt_`` outputs leave from flops.
 The top carries ``alc_`` to each lane and ``rel_``/``evt_`` back through
 register stages, so every value is later by a fixed number of cycles; the
 protocol depends on no such number except the request delay of section 5.
+
+13. Decisions taken for the protocol models
+===========================================
+
+The protocol models (``doc/models.rst``) needed an outcome where sections
+6, 8, 9 and 12 left one open. The outcomes below are part of this
+specification, and the models check them.
+
+1. Memory while ``rcrd_rst`` is 1. ``rcrd_rst`` rises at the third
+   ``clk_core`` edge after ``rst_core_n`` falls, while a request word can
+   still be offered until the fourth edge and a lane can still send
+   ``drn_`` rows until the fifth (``drn_rst`` rises then). Memory takes and
+   discards every request word and every ``drn_`` row that arrives while
+   ``rcrd_rst`` is 1. A store in flight at the reset may therefore have
+   landed in some lanes and not in others; it is lost like every
+   operation in flight. Without this decision, memory may have dropped a
+   store's request when its row arrives (case
+   ``tests/cases/models/reset_level_drain_row.txt``).
+2. An AHB access waiting when ``rst_core_n`` falls is ended with ERROR
+   when the fabric side sees the core in reset (``core_in_reset``) before
+   the acknowledge. If the acknowledge reaches ``clk_fab`` first, the
+   access ends with OKAY and carries its own answer, which the core gave
+   before its reset took effect (section 9 states the same).
+3. A store descriptor's completion (section 12) reaches the top later
+   than its last row leaves on ``drn_``. The design counts it at the drain
+   read, two edges before the row is on ``drn_``, and relies on the fixed
+   latency of the release path (at least the ``rel_`` flop, ``mdaq_pipe``,
+   the pair register, ``done_q``, the pending test, the hold flag, the
+   issue queue, the ``alc_`` register and the request delay of section 5)
+   to send a held load's request after the row. The models take the order
+   of section 12: the report follows the row. That the design meets this
+   order only through the fixed latency of its release path is a listed
+   weakness (``doc/design_review.rst``).

@@ -1,0 +1,286 @@
+=====================================
+Madagascar-DAQ: protocol models
+=====================================
+
+Two Murphi models are checked with rumur, an explicit-state model checker
+(Debian package ``rumur``). They are not part of ``make test`` or CI.
+
+* ``models/range_check.m``: the pipeline model of ``mdaq_range_check``,
+  one rule firing per ``clk_core`` edge.
+* ``models/messages.m``: the message model of the ports and of the
+  ``alc_``/``rel_`` traffic between the top and the lanes, with the core
+  reset, and the clock crossing of ``mdaq_cdc`` with both resets.
+* ``models/run_models.sh``: turns one configuration into C (rumur, 4
+  threads; 1 thread for a broken-rule variant), compiles it with
+  ``gcc -O2 -mcx16``, runs it with a 300 s limit and prints one line with
+  the state count, run time and verdict. It fails on a missing tool, a
+  translation or compile error, a time-out, a summary it cannot read, or any
+  outcome other than the expected one.
+* ``mk/model.mk``: the make targets.
+
+Commands::
+
+   make model BUILD=/var/cache/mdaq-models            # both models, must pass
+   make model-check-bad BUILD=/var/cache/mdaq-models  # broken rules, must fail
+   make model-reset-gap BUILD=/var/cache/mdaq-models  # without decision 1, must fail
+
+The verifiers, logs and counterexample traces are written to
+``$(BUILD)/model``. Idle fields are left undefined (Murphi ``undefine``),
+so that stale values do not multiply the states.
+
+1. Pipeline model of mdaq_range_check
+=====================================
+
+What it holds
+-------------
+
+The RTL of ``rtl/mdaq_range_check.sv``, register by register: the table
+(valid, ``lo``, ``hi``, kind, queue, descriptor sequence number and the
+registered pending test ``pend_q`` of every entry), the registered
+table-full flag, the three sequence counters, the decision register (hold
+slot) with its hold flag and overlap mask. Only the stalls and bypasses of
+*Madagascar-DAQ: specification, floorplan and clocking* (``doc/plan.rst``),
+section 3.3, are in it: a legal command takes the lowest free entry at the
+end of its C2 whatever the decision; C2 stalls on the registered full flag
+and on an occupied decision register that does not move on; the decision
+register moves on when it is not held and the issue queue's registered room
+flag is 1; a held command's mask bit clears when its entry retires. The
+environment is the C1 result register of ``mdaq_cmd_in`` (loaded with any
+command, or none, when it is empty or C2 advances), the two-entry input
+queue of ``mdaq_issue`` with its room flag and descriptor pools, and the
+lanes, which complete descriptors in order, at most one per queue and
+cycle. The lanes' completed counts reach the range check through two
+registers, the pair register and ``done_q`` of ``mdaq_issue``.
+
+Commands: legal loads (LDQ0) and stores over every range, null loads and
+stores (a descriptor, no entry) and no-length commands (consumed at C2).
+
+What it checks
+--------------
+
+* A store that took an entry in one cycle is in the overlap mask of an
+  overlapping command checked in the next cycle (the one-cycle visibility).
+* A command leaves the decision register only when every older
+  overlapping store (for a load) or older overlapping load or store (for a
+  store) has completed in every lane.
+* An entry is freed only once and only after its operation has completed
+  in every lane; no command takes an entry that still holds a pending
+  operation; every pending operation keeps its entry with its own range,
+  kind, queue and descriptor number.
+* The RTL's own assertions ``a_mask_valid``, ``a_held_mask``,
+  ``a_insert_free`` and ``a_iq_push``.
+* No hold lasts forever: a held command waits only on older operations,
+  which have left the decision register and complete.
+
+What it leaves out
+------------------
+
+* Sizes: 2 table entries (32), addresses 0 and 1 with the three ranges
+  [0,0], [0,1], [1,1] (48-bit), descriptor counts modulo 16 with the
+  pending window of 8 (modulo 64, window 32), 1 descriptor entry a queue
+  (16). The RTL bounds a pending entry at 16 + 3 = 19 descriptors ahead of
+  ``done_q`` in a window of 32; here 1 + 3 = 4 in a window of 8. With 2
+  descriptor entries the state space grew past 20 million states without
+  finishing in 5 minutes, so 1 was kept.
+* LDQ1: loads use LDQ0 only (the queue selects only which count an entry
+  compares with; LDQ1's count is held at 0).
+* The four copies of the range (one per group of eight entries; they are
+  loaded together and equal) and the byte-wise magnitude compare, which is
+  taken as ``<=``.
+* C0 and the skid buffer of ``mdaq_cmd_in``; the register stages of
+  ``mdaq_pipe`` before the pair register (pure delays of a count that only
+  grows); rows and the request port (``go`` stands for rows and request
+  room); reset; the status outputs.
+* Liveness over the whole state graph: rumur's liveness check did not end
+  within 15 minutes at this size, so the invariant on held commands above
+  stands in for it.
+* Counts of one queue are shifted after each edge so that ``done_q`` is 0.
+  The logic uses only differences modulo 16 and equalities of these
+  counts, so the shifted state behaves as the original; wrap-around is
+  still reached.
+
+Result (``make model BUILD=/var/cache/mdaq-models``, 2026-12-24): 913,761
+states, 8,758,014 rules fired, 46 s on 4 threads; no error found.
+
+2. Message model
+================
+
+What it holds
+-------------
+
+Two lanes, one load queue (LDQ0) and the store queue, two rows a queue, at
+most two operations in flight (which also bounds the range table at two
+entries), every operation legal with one row in each lane (R = 1). Memory
+has three rows; an operation at base b uses row b in lane 0 and row b+1 in
+lane 1, so operations at base 0 and 1 meet on row 1 from different lanes.
+Stores write the values 1 and 2 in turn; memory starts at 0.
+
+Every rule is one message or one local step, and rules interleave in any
+order, so every latency is arbitrary:
+
+* command, taken in program order (the reference image of memory is
+  updated here, and a load records the value that program order gives it);
+* issue: the range check of interface section 4 (the pipeline model checks
+  the RTL's form of it), lockstep allocation of a row that every lane has
+  released, a descriptor on each lane's ``alc_`` FIFO;
+* request, taken by memory in issue order and only after every lane has
+  taken the descriptor; a store's request sends one drain permission on
+  each lane's ``alc_`` FIFO;
+* return beat with its slot, in any order, only for a row index that holds
+  a return credit; memory reads the row when it takes the request and marks
+  it poisoned if a ``drn_`` row writes the address before the beat;
+* the load queue's in-order head, the row released at its read into the
+  aligner, ``exl0_`` to execution; ``rel_`` report to the top; a return
+  credit for the row index once every lane has released it;
+* store beat on ``exs_`` (in program order of the lane), row complete,
+  in-order drain with a permission and a drain credit, ``drn_`` row to
+  memory, ``rel_`` report; drain credits granted by memory;
+* the core reset in two phases: the reset level ``rcrd_rst`` (memory may
+  drop this core's requests, beats and return credits at any time from
+  here) while the lanes and the request port still run, then the cleared
+  core domain with ``drn_rst`` (memory forgets the lanes' drain credits).
+  The reset ends only when memory holds nothing of this core, which is
+  what the minimum length assures; then the DAQ grants the return credits
+  of every row and the drain credits start at 0;
+* the crossing of ``mdaq_cdc`` (configuration ``CDC = 1``): the fabric
+  side's request and hold registers, the core side's capture, answer and
+  acknowledge, both synchronizers (each copies its source at any time), the
+  start condition of ``mdaq_ahb_regs``, the fabric reset and the core
+  reset. The answer registers of ``mdaq_counters`` have no reset, as in the
+  RTL. Each reset ends only when its minimum length's round trip of
+  ``doc/plan.rst``, section 6.3, has settled.
+
+A message that a state does not expect is an error: a beat for a row the
+lane has not allocated or that has landed, a ``drn_`` row without a drain
+credit, with no store request or out of order, a release for no operation,
+a credit for a row index that holds one, a load element out of program
+order.
+
+What it checks
+--------------
+
+* Data: every load element equals the value that program order gives it.
+* Order: store rows of a lane reach memory in request order; with nothing
+  in flight, memory equals the program-order image.
+* Row ownership: a landed or written row belongs to an operation that its
+  lane holds; no two pending operations of one queue own one row.
+* Deadlock: configuration ``RESETS = 0`` (no reset rule, which would
+  otherwise always be enabled) with rumur's ``stuck`` detection.
+* Crossing: an answered AHB access receives the answer of that same access,
+  performed exactly once; the core side never captures the hold registers
+  while the fabric side may load them.
+
+What it leaves out
+------------------
+
+LDQ1 and the second return stream; runs of more than one row, short
+vectors, unused rows and the lanes' own release of them; null and
+no-length commands (their effect on the table's sequence numbers is in the
+pipeline model); the descriptor-entry limit (two rows a queue bound the
+operations first); byte masks and partial rows; the aligners and the
+element layout; the two request words (one message); every fixed latency,
+among them the request delay after the descriptor (the model waits for
+every lane's intake instead); the counters and ``CNT_PROTO``; AHB
+registers other than the crossing; the data path and the crossing run in
+separate configurations (the data path with the fabric idle, the crossing
+with no command), since they meet only in the core reset and their product
+would multiply the states. Value aliasing: store values repeat every two
+stores.
+
+Results (``make model BUILD=/var/cache/mdaq-models``, 2026-12-24, 4
+threads):
+
+=====================  ======================  ==========  ========  ===============
+configuration          switches                states      time      verdict
+=====================  ======================  ==========  ========  ===============
+``messages_deadlock``  ``RESETS=0``            480,280     3 s       no error found
+``messages_reset``     ``RESETS=1``            8,560,388   44-50 s   no error found
+``messages_cdc``       ``CDC=1``               4,440       0.1 s     no error found
+=====================  ======================  ==========  ========  ===============
+
+3. Broken rules (``make model-check-bad``)
+==========================================
+
+Each variant changes one rule through a constant of the model; each run
+must report its named error, on one thread, or the target fails. Results
+of 2026-12-24 (states to the error):
+
+* ``range_check_bad1`` (``BROKEN=1``): a store is compared with store
+  entries only (``kinds = c2_legal & e_store``). rumur: "a command is
+  released before an older overlapping operation has completed", 961
+  states. Trace: load [0,0], then store [0,0] one cycle later; the store
+  leaves the decision register two edges later while the load is pending.
+* ``range_check_bad2`` (``BROKEN=2``): the table entry is written one cycle
+  after C2. rumur: "a store that entered the table in the last cycle is not
+  seen by the command checked now", 371 states. Trace: store [0,0] in C2,
+  load [0,0] in C2 in the next cycle.
+* ``range_check_bad3`` (``BROKEN=3``): an entry takes the sequence number
+  after its own. rumur: invariant "an entry holds the range, kind and
+  descriptor number of its operation" failed, 811 states, when the load
+  issues with descriptor 0 and its entry holds 1.
+* ``messages_bad1`` (``BROKEN=1``): a request leaves before every lane has
+  taken its descriptor. rumur: "lane: a return beat for a row that the lane
+  has not allocated", 201 states. Trace: load taken, issued, request taken
+  by memory, beat for row 0 in lane 0 before lane 0 took the descriptor.
+* ``messages_bad2`` (``BROKEN=2``): a store is not held by an older
+  overlapping load. rumur: "data: a load sees a value other than program
+  order gives", 79,545 states. Trace: load at base 0, store at base 1 (they
+  meet on memory row 1: lane 1 of the load, lane 0 of the store); both
+  issue; the store's lane 0 row drains before the load's lane 1 beat is
+  sent; the load reads 1 instead of 0.
+* ``messages_bad3`` (``BROKEN=3 CDC=1``): ``rst_fab_n`` may end before the
+  crossing's round trip has settled. rumur: "crossing: the core captures
+  the hold registers while the fabric may load them", 182 states. Trace:
+  access starts, the request reaches ``clk_core``, the fabric resets and
+  leaves reset at once, the core takes the abandoned request.
+
+4. Findings
+===========
+
+Reset level and late rows (``make model-reset-gap``)
+----------------------------------------------------
+
+With ``STRICT=1`` memory treats a ``drn_`` row or a request word that
+arrives while ``rcrd_rst`` is 1 like any other. rumur then reports
+``memory: a drn_ row with no store request taken``, after 2,000 to 8,000
+states on 4 threads (the count depends on the order of the threads). The
+trace and the RTL's edge-by-edge timing are in
+``tests/cases/models/reset_level_drain_row.txt``: ``rcrd_rst`` rises at
+the third ``clk_core`` edge after ``rst_core_n`` falls, while
+``req_valid`` can be 1 until the fourth edge and ``drn_valid`` until the
+fifth, with ``drn_rst`` still 0. Interface section 6 lets memory drop the
+store's request from the third edge; section 8 does not say what memory
+does with the row. A request word taken in that cycle and kept by memory
+past the reset would map new rows (slots restart at 0) to a lost
+operation's addresses. The specification now states the outcome
+(decision 1 of section 13 of ``doc/interface.rst``: memory discards request
+words and ``drn_`` rows while ``rcrd_rst`` is 1), which ``make model``
+checks; ``make model-reset-gap`` keeps the variant without it, which must
+report this counterexample.
+
+Differences between the RTL and the documents
+---------------------------------------------
+
+* Store completion: interface section 12 completes a store descriptor
+  "when its last row is sent"; ``mdaq_stq`` counts it at the drain read
+  (cycle 4), two edges before the row is on ``drn_`` (cycle 6). A held
+  load's request still follows the row, because the report passes the
+  ``rel_`` flop, ``mdaq_pipe``, the pair register, ``done_q``, ``pend_q``,
+  the hold flag, the issue queue, the ``alc_`` register and the request
+  delay of 3 edges; the order rests on that latency. The message model
+  takes the documented order (the report after the row).
+* Crossing and core reset: interface section 9 ended an access waiting when
+  the core reset begins with ERROR; it now states the RTL's outcome. In
+  ``mdaq_cdc`` the access ends with
+  OKAY when the acknowledge reaches ``clk_fab`` before ``core_in_reset``
+  does (the core answered in the edges before its reset took effect); the
+  answer is that access's own, because ``acc_rdata`` and ``acc_err`` have
+  no reset. The model accepts this reading (decision 2 of
+  ``doc/interface.rst``).
+* ``mdaq_cdc`` says that the unreset acknowledge synchronizer makes a new
+  access after a fabric reset wait for the acknowledge to be low. The
+  model shows that this needs the minimum length of ``rst_fab_n`` as well:
+  an acknowledge pulse of an abandoned access that has not yet reached
+  ``clk_fab`` when the reset ends is taken as the answer of the next
+  access, and a request still seen by the core is captured while the
+  fabric may load its hold registers (``messages_bad3``).
