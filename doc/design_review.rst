@@ -547,7 +547,7 @@ draw numbers its mutants anew. The design was not changed for any mutant.
 
 The rows of this section come from the protocol models of
 ``doc/models.rst``: ``make model`` (both models as specified; run on
-2026-12-24 at 23:45 on the files of this revision: range check 913,761
+2026-12-24 at 23:28 on the files of commit 5e4535a: range check 913,761
 states, message model 480,280 states without resets and 8,560,388 with
 the core reset, crossing 4,440 states, no error found),
 ``make model-check-bad`` (six broken rules, each reported) and
