@@ -653,7 +653,9 @@ module mdaq_tb;
     $display("FIGURE steady_from_ns %0.1f", $realtime);
     b0 = u_mem.ret_beats;
     s0 = u_exe.exs_beats;
+    diag_on = 1'b1;
     wait_core(window);
+    diag_on = 1'b0;
     $display("FIGURE steady_to_ns %0.1f", $realtime);
     b1 = u_mem.ret_beats;
     s1 = u_exe.exs_beats;
@@ -666,6 +668,7 @@ module mdaq_tb;
     $display("workload: %0d return beats in the window, %0d at full rate (%0d lanes x %0d cycles x 2)",
              b1 - b0, 2 * L * window, L, window);
     $display("workload: %0d store beats in the window, %0d at full rate", s1 - s0, L * window);
+    diag_report(window);
     u_mem.rows_in_order = 1'b0;
     wait_core(300);
     b0 = u_mem.ret_beats;
@@ -1828,6 +1831,228 @@ module mdaq_tb;
   // ---------------------------------------------------------------------
   // Bench checks block, end.
   // ---------------------------------------------------------------------
+
+  // ---------------------------------------------------------------------
+  // Gaps of the return ports in the workload's steady window. For each
+  // lane and load stream, each cycle in which memory sends no beat is given
+  // one cause, the first that applies in this order (the causes overlap):
+  //   1 no_credit   a request of the stream with rows in this lane has passed
+  //                 its latency but lacks credits for its rows (an older
+  //                 row still holds them);
+  //   2 latency     requests of the stream with rows in this lane are at
+  //                 memory, all still in their latency;
+  //   3 exl_bp      no request of the stream at memory, and exlS_ready of
+  //                 the lane is low;
+  //   4 rows_own    no request at memory; the stream's next load has been
+  //                 taken on cmd_ but its rows are not free (credits held
+  //                 by memory short of its run);
+  //   5 rows_other  no request at memory; an older command of another queue,
+  //                 not yet requested, waits for rows of its queue (in-order
+  //                 issue);
+  //   6 req_port    no request at memory; req_valid is 1 and req_ready 0;
+  //   7 range       no request at memory; the range table is full (or the
+  //                 load is held by an overlap: none in the workload);
+  //   8 daq_pipe    no request at memory; the stream's next load has its
+  //                 rows free as the credits show, and its request has not
+  //                 left the DAQ yet (release to issue, issue to req_);
+  //   9 no_cmd      no request at memory and no load of the stream taken on
+  //                 cmd_ and not yet requested.
+  // The bench observes the ports and the memory model's own state (its
+  // requests, their due cycles and its credit count); free rows of a load
+  // queue are memory's credits beyond the rows of taken requests, free rows
+  // of the store queue are 128 less the rows requested and not yet drained
+  // in every lane. Sampled after memory has chosen the next cycle's beats.
+  localparam int NDC = 10;
+  bit     diag_on = 1'b0;
+  longint diag_n[L][2][NDC];
+  // Latency cycles (cause 2) by the state of the stream's next load that
+  // memory has not taken, as causes 4 to 9 classify it.
+  longint diag_c2[2][NDC];
+  longint diag_tbl_max = 0;
+  longint diag_drained[L];
+
+  initial begin
+    for (int i = 0; i < L; i++) begin
+      diag_drained[i] = 0;
+      for (int s = 0; s < 2; s++) begin
+        for (int c = 0; c < NDC; c++) begin
+          diag_n[i][s][c] = 0;
+        end
+      end
+    end
+    for (int s = 0; s < 2; s++) begin
+      for (int c = 0; c < NDC; c++) begin
+        diag_c2[s][c] = 0;
+      end
+    end
+  end
+
+  always @(posedge clk_core) begin
+    for (int i = 0; i < L; i++) begin
+      if (drn_valid[i] === 1'b1) begin
+        diag_drained[i]++;
+      end
+    end
+  end
+
+  function automatic void diag_sample();
+    int     oq[$];
+    int     orr[$];
+    bit     blk[$];
+    longint avail[3];
+    longint need[3];
+    longint dmin;
+    int     nxt[2];
+    int     tbl;
+    // Commands taken on cmd_ whose request memory has not taken, oldest
+    // first, from the model's expected request words. A request whose
+    // first word memory holds is the oldest.
+    if (rm.req_q.size() > 0 && rm.req_q[0].last) begin
+      oq.push_back(int'(u_mem.w0[60:59]));
+      orr.push_back(int'(rm.req_q[0].data[12:7]));
+    end
+    for (int j = 0; j < rm.req_q.size(); j++) begin
+      if (!rm.req_q[j].last) begin
+        oq.push_back(int'(rm.req_q[j].data[60:59]));
+        orr.push_back((j + 1 < rm.req_q.size()) ? int'(rm.req_q[j + 1].data[12:7]) : 0);
+      end
+    end
+    dmin = diag_drained[0];
+    for (int i = 1; i < L; i++) begin
+      if (diag_drained[i] < dmin) begin
+        dmin = diag_drained[i];
+      end
+    end
+    avail[0] = u_mem.cred_tot[0] - u_mem.alloc_tot[0];
+    avail[1] = u_mem.cred_tot[1] - u_mem.alloc_tot[1];
+    avail[2] = 128 - (u_mem.alloc_tot[2] - dmin);
+    need = '{0, 0, 0};
+    nxt = '{-1, -1};
+    tbl = rm.ld_op_id[0].size() + rm.ld_op_id[1].size() + u_mem.st_pend.size();
+    foreach (oq[j]) begin
+      blk.push_back((need[oq[j]] + longint'(orr[j])) > avail[oq[j]]);
+      need[oq[j]] += longint'(orr[j]);
+      if (oq[j] < 2 && nxt[oq[j]] < 0) begin
+        nxt[oq[j]] = j;
+      end
+      if (oq[j] == 2) begin
+        tbl++;
+      end
+    end
+    if (tbl > diag_tbl_max) begin
+      diag_tbl_max = tbl;
+    end
+    for (int i = 0; i < L; i++) begin
+      for (int s = 0; s < 2; s++) begin
+        bit v;
+        bit rdy;
+        bit at_mem;
+        bit due_nc;
+        bit older_blk;
+        int c;
+        int nc;
+        v = (s == 0) ? ret0_valid[i] : ret1_valid[i];
+        rdy = (s == 0) ? exl0_ready[i] : exl1_ready[i];
+        if (v === 1'b1) begin
+          c = 0;
+        end else begin
+          at_mem = 1'b0;
+          due_nc = 1'b0;
+          foreach (u_mem.waitq[j]) begin
+            int rid;
+            rid = u_mem.waitq[j];
+            if (u_mem.reqs.exists(rid) && u_mem.reqs[rid].q == s
+                && lane_rows(u_mem.reqs[rid].off, lane_cnt(u_mem.reqs[rid].vl, i, NEL), u_mem.reqs[rid].eb) > 0) begin
+              at_mem = 1'b1;
+              if (u_mem.reqs[rid].due <= cyc - 1
+                  && u_mem.cred_tot[s] < u_mem.reqs[rid].alloc0 + longint'(u_mem.reqs[rid].rr)) begin
+                due_nc = 1'b1;
+              end
+            end
+          end
+          older_blk = 1'b0;
+          foreach (oq[j]) begin
+            if ((nxt[s] < 0 || j < nxt[s]) && oq[j] != s && blk[j]) begin
+              older_blk = 1'b1;
+            end
+          end
+          // The state of the stream's next load not yet at memory.
+          if (nxt[s] >= 0 && blk[nxt[s]]) begin
+            nc = 4;
+          end else if (older_blk) begin
+            nc = 5;
+          end else if (req_valid === 1'b1 && req_ready !== 1'b1) begin
+            nc = 6;
+          end else if (tbl >= 32) begin
+            nc = 7;
+          end else if (nxt[s] >= 0) begin
+            nc = 8;
+          end else begin
+            nc = 9;
+          end
+          if (due_nc) begin
+            c = 1;
+          end else if (at_mem) begin
+            c = 2;
+            diag_c2[s][nc]++;
+          end else if (rdy !== 1'b1) begin
+            c = 3;
+          end else begin
+            c = nc;
+          end
+        end
+        diag_n[i][s][c]++;
+      end
+    end
+  endfunction
+
+  always @(negedge clk_core) begin
+    #(period_ns / 4.0);
+    if (diag_on) begin
+      diag_sample();
+    end
+  end
+
+  function automatic void diag_report(input int window);
+    string nm[NDC];
+    string line;
+    longint tot[NDC];
+    nm = '{"beat", "no_credit", "latency", "exl_bp", "rows_own", "rows_other", "req_port", "range", "daq_pipe", "no_cmd"};
+    $display("ld_gap: cycles of the steady window (%0d) per lane and stream, by cause", window);
+    line = "ld_gap: lane.stream";
+    for (int c = 0; c < NDC; c++) begin
+      line = {line, $sformatf(" %10s", nm[c])};
+    end
+    $display("%s", line);
+    for (int c = 0; c < NDC; c++) begin
+      tot[c] = 0;
+    end
+    for (int i = 0; i < L; i++) begin
+      for (int s = 0; s < 2; s++) begin
+        line = $sformatf("ld_gap: %6d.%0d     ", i, s);
+        for (int c = 0; c < NDC; c++) begin
+          line = {line, $sformatf(" %10d", diag_n[i][s][c])};
+          tot[c] += diag_n[i][s][c];
+        end
+        $display("%s", line);
+      end
+    end
+    line = "ld_gap: total        ";
+    for (int c = 0; c < NDC; c++) begin
+      line = {line, $sformatf(" %10d", tot[c])};
+    end
+    $display("%s", line);
+    for (int s = 0; s < 2; s++) begin
+      line = $sformatf("ld_gap: latency cycles of stream %0d by its next load:", s);
+      for (int c = 4; c < NDC; c++) begin
+        line = {line, $sformatf(" %s %0d", nm[c], diag_c2[s][c])};
+      end
+      $display("%s", line);
+    end
+    $display("ld_gap: range table entries in use, at most %0d of 32", diag_tbl_max);
+    $display("FIGURE ld_gap_latency %0d", tot[2]);
+    $display("FIGURE ld_gap_other %0d", (L * 2 * window) - tot[0] - tot[2]);
+  endfunction
 
   // ---------------------------------------------------------------------
   // Main.
