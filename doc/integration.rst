@@ -280,7 +280,10 @@ check are interface 4. In short, and binding only as worded there:
   row of each lane, in any order, only for rows it holds credits for, and
   returns a request's rows only after it has credits for all of them.
   ``rcrd_cnt0`` and ``rcrd_cnt1`` grant credits, 128 per stream in the
-  first cycle after ``rcrd_rst`` falls (interface 6).
+  first cycle after ``rcrd_rst`` falls (interface 6). A load's request can
+  arrive with up to 96 of its rows not yet credited (they are still held
+  by older loads); memory keeps it, up to 16 requests per stream, and may
+  run its latency meanwhile (interface 6).
 * ``drn_``: one credit a row; a row sent on ``drn_`` is visible to every
   read requested on ``req_`` after it (interface 8).
 * Reset levels: ``rcrd_rst`` is 1 from the third ``clk_core`` edge after
@@ -288,10 +291,12 @@ check are interface 4. In short, and binding only as worded there:
   is 1 while that lane is in reset. Memory drops its state for this core
   within 16 cycles of the level rising and grants drain credits again only
   after ``drn_rst`` falls (interface 6, 8, 10).
-* Round trip: full load rate needs memory to answer within about 110
-  ``clk_core`` cycles from request to release (a planning figure; the
-  bench's memory answers in 20 to 100 cycles). A longer round trip lowers
-  the rate and breaks no protocol (interface 5).
+* Round trip: a load's request may leave before older loads have released
+  its rows, so memory's latency overlaps the wait for them. The bench's
+  memory answers in 20 to 100 cycles; its workload (256-element loads on
+  both streams and stores, back to back) runs at full rate with latencies
+  drawn from 20 up to 116 cycles. A longer round trip lowers the rate and
+  breaks no protocol (interface 5).
 * AHB-Lite: single words only (``ahb_hsize`` = 2); other sizes get ERROR
   (interface 9).
 

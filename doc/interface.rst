@@ -58,7 +58,11 @@ most elements, so ``R`` is the largest ``rows_L``; at 8 lanes ``R`` is at most
 run itself. A null operation (section 3.3) takes ``R = 0`` rows.
 
 Queues: LDQ0 (load stream 0), LDQ1 (load stream 1), SDQ (stores). Each has
-128 rows and 16 descriptor entries in every lane.
+128 rows and 16 descriptor entries in every lane. The DAQ allocates the rows
+of the store queue only once every lane has released them; it allocates the
+rows of a load queue up to 224 rows (``LD_ALLOC``) ahead of the slowest
+lane's releases, so a load's run may name rows that older loads still hold
+(section 6).
 
 3. Command port (``cmd_``, west)
 ================================
@@ -245,9 +249,11 @@ Memory's contracts:
   rows have all been read out of every lane's queue (so they have all
   returned), so memory needs no other ordering between reads and later
   drained rows.
-* Return latency: any. The DAQ sustains full rate while the round trip from
-  a request to the release of its rows stays under about 110 cycles. The
-  bench's memory answers in 20 to 100 cycles.
+* Return latency: any. A load's request may leave before older loads have
+  released its rows (section 6), so memory's latency overlaps the wait for
+  them. The bench's memory answers in 20 to 100 cycles; the workload of
+  the bench (256-element loads on both streams and stores, back to back)
+  runs at full rate with latencies drawn from 20 up to 116 cycles.
 
 6. Load returns (``ret0_``, ``ret1_``, north, over each lane) and credits (``rcrd_``, north centre)
 ===================================================================================================
@@ -306,9 +312,16 @@ Memory keeps per stream the count of credits received since ``rcrd_rst``
 last fell. Row indices receive credits in allocation order (0, 1, ... 127,
 0, ...). A credit for a row index is granted once every lane has released
 that row. Memory may return rows of a request only once it has received
-credits for all of the request's rows. The DAQ allocates only rows that every
-lane has released, so a request's rows always hold credits when it leaves;
-the bench asserts this.
+credits for all of the request's rows. A load's request may leave before
+its rows hold credits: the DAQ allocates a load queue's rows up to 224 rows
+ahead of the slowest lane's releases, so when memory takes a request at most
+96 of its rows (224 - 128) lack credits, the rows that older loads of the
+stream still hold in some lane. Memory keeps such a request, and may run
+its latency and read its data, until the credits for all its rows have
+arrived; it must be able to keep 16 requests per stream (the descriptor
+entries). Credits come in allocation order and each depends only on older
+loads, so a request waiting for credits never blocks an older one. The
+bench asserts the 96-row bound when memory takes a request.
 
 Reset level: ``rcrd_rst`` is 1 from the third rising edge of ``clk_core``
 after ``rst_core_n`` falls until the core domain's reset has ended

@@ -182,10 +182,17 @@ aligned.
 * Requests are two 64-bit words per operation (interface specification,
   section 5). At full rate the three queues take 3 operations of 16 rows
   per 16 cycles: 6 request words per 16 cycles.
-* The 128 rows of a load queue sustain one row per cycle while the round
-  trip from request to release stays under about 110 cycles. This is a
-  planning figure. The interface specification (section 5) states it as
-  memory's assumption. The bench's memory answers in 20 to 100 cycles.
+* A load queue allocates its rows up to 224 rows (``LD_ALLOC``) ahead of
+  the slowest lane's releases; the store queue only rows that every lane
+  has released. A load's request may therefore leave while up to 96 of its
+  rows are still held by older loads, and memory keeps it until the return
+  credits for all its rows have arrived (interface specification, section
+  6), so memory's latency overlaps the wait for the older loads. With 128
+  rows alone, one row per cycle needs the round trip from request to
+  release under about 110 cycles, which memory's out-of-order latency of 20
+  to 100 cycles does not meet (``ld_rate`` 1.982); with the 96 rows ahead
+  the bench's memory is met with margin (section 5 of the interface
+  specification states the assumption).
 
 3. Units and pipeline
 =====================
@@ -941,8 +948,9 @@ specification. It checks every element on ``exlS_``, every row on
   descriptor is not asserted on directly: it is dropped and counted in
   ``CNT_PROTO``, which the model compares, and its row never lands, which
   the hang check reports;
-* every request's rows hold credits when it leaves, and the DAQ never
-  withholds a credit that a released row allows;
+* a load request leaves lacking credits for at most 96 of its rows, a
+  store request with all its rows free, and the DAQ never withholds a
+  credit that a released row allows;
 * no row on ``drn_`` before its store's request word 1 was taken;
 * no port accepts a transfer while its domain is in reset.
 

@@ -18,10 +18,17 @@
 // grow, so a pair register is never above the true count of either lane,
 // and the free-space checks read it with the pointers of their own cycle,
 // which include every operation issued before:
-//   R <= 128 - (alloc - pair) for every pair (modulo 256), and
-//   dalloc - dpair < 16 for every pair (modulo 64),
-// which never allocates a row or an entry that some lane still holds. The
-// head can issue in the cycle after a pair register takes a release.
+//   R <= LIM - (alloc - pair) for every pair (modulo 256), and
+//   dalloc - dpair < 16 for every pair (modulo 64).
+// For the store queue LIM is 128, so a store never gets a row that some lane
+// still holds. For a load queue LIM is LD_ALLOC (224): a load may be issued
+// while up to 96 rows of its run are still held by older loads in some
+// lane. Its descriptor still reaches every lane before its request leaves,
+// and memory returns none of its rows before it holds their credits, which
+// the DAQ grants only once every lane has released them (doc/interface.rst,
+// section 6); the request's latency at memory then overlaps the wait for
+// the older loads. The head can issue in the cycle after a pair register
+// takes a release.
 //
 // done_* is the count of descriptors completed in every lane, the minimum
 // over lanes: the pair count with the largest dalloc - dpair, registered.
@@ -239,9 +246,11 @@ module mdaq_issue (
   // pointer copy of the cycle. The free-space checks read these registers
   // with the pointers of their own cycle, so the outstanding count that they
   // see is alloc - pair: never below the true count in either lane, and at
-  // most 128 (rows) and 16 (descriptors), so the modulo differences do not
-  // wrap.
+  // most LIM (rows: 224 for a load queue, 128 for the store queue) and 16
+  // (descriptors), so the modulo differences do not wrap.
   for (genvar q = 0; q < QN; q++) begin : g_used
+    // Rows that may be allocated ahead of the lanes' releases.
+    localparam int LIM = (q == 2) ? mdaq_pkg::ROWS : mdaq_pkg::LD_ALLOC;
     logic [CW-1:0]      pr_q [PAIRS];
     logic [DW-1:0]      pd_q [PAIRS];
     logic [PAIRS-1:0]   rows_fit;
@@ -275,19 +284,20 @@ module mdaq_issue (
         end
       end
 
-      // Free-space checks against this pair: r_free is the count of free
-      // rows, 128 - (alloc - pair), 0 to 128; the head's run fits when R is
+      // Free-space checks against this pair: r_free is the count of rows
+      // that may still be allocated, LIM - (alloc - pair), 0 to LIM; the
+      // head's run fits when R is
       // at most that. d_gap is the count of outstanding descriptors, 0 to
       // 16. Neither depends on the head, so the head's R meets them only in
       // the last compare.
-      assign r_free = pr_q[p] - alloc[q] + CW'(mdaq_pkg::ROWS);
+      assign r_free = pr_q[p] - alloc[q] + CW'(LIM);
       assign d_gap = dalloc[q] - pd_q[p];
       assign rows_fit[p] = CW'(h_rows) <= r_free;
       assign desc_fit[p] = d_gap < DW'(mdaq_pkg::DESCS);
 
       // Outstanding counts stay within the pools.
       a_rows_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        CW'(alloc[q] - pr_q[p]) <= CW'(mdaq_pkg::ROWS));
+        CW'(alloc[q] - pr_q[p]) <= CW'(LIM));
       a_desc_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         DW'(dalloc[q] - pd_q[p]) <= DW'(mdaq_pkg::DESCS));
     end

@@ -5,7 +5,11 @@
 // cycle that writes the macro, and cleared when the head reads or passes
 // its row.
 //
-// Descriptors wait in a 16-entry FIFO. The head register holds the oldest
+// Descriptors wait in a 16-entry FIFO. Up to LD_ALLOC (224) rows are
+// allocated and not yet released, so a descriptor may name rows that older
+// loads still hold: a row is reused only after the head has read or passed
+// it, and its beat never comes before that (memory holds no credit for it
+// until every lane has released the row). The head register holds the oldest
 // load and steps through it one row a cycle:
 //   - data rows k < rows_L: a normal load reads row rd_row once it has
 //     landed; a null load sends a row of zeros and reads nothing;
@@ -352,9 +356,9 @@ module mdaq_ldq (
 
   // Protocol assumptions of the lane (doc/interface.rst, section 2): runs
   // follow one another, so a normal load's first row is the row after the
-  // last allocated one; the top never holds more than 16 descriptors or 128
-  // rows in this queue; the aligner sends the beats that the descriptor
-  // counts.
+  // last allocated one; the top never holds more than 16 descriptors or
+  // LD_ALLOC (224) rows in this queue; the aligner sends the beats that the
+  // descriptor counts.
   always_ff @(posedge gclk) begin
     if (rst_n) begin
       if (push && !a_null) begin
@@ -362,7 +366,7 @@ module mdaq_ldq (
       end
       if (push) begin
         assert (5'(wp - rp) + 5'(h_v) < 5'd16);
-        assert (9'(outstanding) + 9'(a_run) <= 9'd128);
+        assert (9'(outstanding) + 9'(a_run) <= 9'(mdaq_pkg::LD_ALLOC));
       end
       if (exl_take && !add_q) begin
         assert (owed != '0);

@@ -12,6 +12,12 @@ package mdaq_pkg;
   localparam int ROW_W = 7;
   // Row counters that the lanes report run modulo 256.
   localparam int RCNT_W = 8;
+  // Rows of a load queue that may be allocated and not yet released in
+  // some lane: the 128 rows, plus up to 96 rows of operations whose
+  // requests wait at memory for their return credits. It stays below 256
+  // by more than the few rows that a count can lag, so that the modulo-256
+  // differences of the counts order them.
+  localparam int LD_ALLOC = 224;
   // Descriptor entries per queue and lane, and their counters (modulo 64).
   localparam int DESCS = 16;
   localparam int DCNT_W = 6;

@@ -5,7 +5,8 @@
 // credit for a row index once every lane has released it, so the summary is
 // the minimum over lanes of the released counts (modulo 256), kept in the
 // register B. B is an earlier minimum, so every lane's count lies at or above
-// it and at most 128 plus a few cycles of releases above it: the count whose
+// it and at most LD_ALLOC (224, the rows that mdaq_issue allocates ahead of
+// the releases) plus a few cycles of releases above it: the count whose
 // modulo-256 difference from B is the smallest is the minimum. This is the
 // same as the largest outstanding count against the granted total.
 //

@@ -13,6 +13,11 @@
 // and reported on ev_drop. While the gate was closed, no row was
 // outstanding, so a beat registered then is dropped whatever its slot.
 //
+// With more than 128 rows outstanding (a load queue allocates up to
+// LD_ALLOC = 224), every row index lies in the window: the row belongs to
+// its oldest owner that has not read it out, and memory sends the beat of
+// a younger owner only after every lane has released the row.
+//
 // The window covers the whole run of each operation, including rows
 // rows_L..R-1 that this lane does not use. A beat for such a row is taken;
 // the queue's head clears its landed flop when it passes the row.

@@ -28,8 +28,9 @@
 //   ahb        every register and every response of section 9.
 //   credit     each queue filled to its 128 rows while one lane keeps every
 //              row, for every lane and both load streams, across the
-//              128-row and 256-count wraps: all fitting operations issue,
-//              the next waits, and the return credits are exact.
+//              128-row and 256-count wraps: all fitting operations issue
+//              (a load queue allocates up to 224 rows ahead of the
+//              releases), the next waits, and the return credits are exact.
 //
 // Every run starts with a reset at the minimum lengths, from whatever state
 // the simulator gives (tests/run_bench.sh starts Verilator from random
@@ -1080,19 +1081,22 @@ module mdaq_tb;
     u_exe.stall_exl[0] = 1'b0;
     wait_quiet(6000);
 
-    // R2b: rows full: 17-row loads on stream 1 with execution stalled.
+    // R2b: rows full: 17-row loads on stream 1 with execution stalled. A
+    // load queue allocates up to LD_ALLOC (224) rows ahead of the releases
+    // (interface.rst section 2): 13 runs of 17 rows.
     u_exe.stall_exl[1] = 1'b1;
     n_l0 = int'(u_mem.n_ld_req);
-    for (int j = 0; j < 10; j++) begin
+    for (int j = 0; j < 15; j++) begin
       u_cmd.push(mk_load(1, 3, 3, 1'b0, 256, win + 64'(j * 2048 + 8)), 0);
     end
     wait_core(600);
     begin
       int issued;
       issued = int'(u_mem.n_ld_req) - n_l0;
-      $display("NOTE: random R2b: %0d of 10 17-row loads issued with exl1_ready low", issued);
-      if (issued != 7) begin
-        fail($sformatf("random R2b: %0d 17-row loads issued with execution stalled; 128 rows allow 7", issued));
+      $display("NOTE: random R2b: %0d of 15 17-row loads issued with exl1_ready low", issued);
+      if (issued != mdaq_pkg::LD_ALLOC / 17) begin
+        fail($sformatf("random R2b: %0d 17-row loads issued with execution stalled; %0d rows allow %0d",
+                       issued, mdaq_pkg::LD_ALLOC, mdaq_pkg::LD_ALLOC / 17));
       end
     end
     u_exe.stall_exl[1] = 1'b0;
@@ -1707,8 +1711,9 @@ module mdaq_tb;
       u_cmd.push(mk_store(3, 256, w + 64'h2_0000 + 64'(j * 2048)), 0);
     end
     // The ninth operation of each queue, queue q9 first: vl = 2 * rows at 64
-    // bits fills rows of lane 0 only. In-order issue holds the two behind
-    // the first.
+    // bits fills rows of lane 0 only. The ninth store waits for its rows,
+    // and in-order issue holds what follows it; the ninth loads fit in the
+    // LD_ALLOC rows of their queues.
     for (int j = 0; j < 3; j++) begin
       int q;
       q = (q9 + j) % 3;
@@ -1730,10 +1735,18 @@ module mdaq_tb;
     wait_core(150);
     for (int q = 0; q < 3; q++) begin
       longint want;
+      bit st_ahead;
       want = 128;
       // Lane z drains the rows that its leftover drain credits allow.
-      if (q == q9 && q == 2 && dz >= r9[2]) begin
+      if (q == 2 && dz >= r9[2]) begin
         want = 128 + r9[2];
+      end
+      // A load queue allocates up to LD_ALLOC rows ahead of the releases
+      // (section 2), so the ninth load of its queue issues, unless the
+      // ninth store, ahead of it in order, waits for its rows.
+      st_ahead = ((2 - q9 + 3) % 3) < ((q - q9 + 3) % 3);
+      if (q < 2 && !(st_ahead && dz < r9[2])) begin
+        want = 128 + r9[q];
       end
       if (u_mem.alloc_tot[q] - a[q] != want) begin
         fail($sformatf("%s: queue %0d: %0d rows allocated, expected %0d (128 rows per queue)", tag, q,

@@ -224,7 +224,8 @@ module mdaq_tb_lane_issue (
             void'(gap_q.pop_front());
             gap_left = -1;
             taken++;
-          end else if (alloc_rows[o.queue] - rel_rows[o.queue] + longint'(o.rr) <= 128
+          end else if (alloc_rows[o.queue] - rel_rows[o.queue] + longint'(o.rr)
+                       <= ((o.queue == 2) ? 128 : mdaq_pkg::LD_ALLOC)
                        && alloc_desc[o.queue] - rel_desc[o.queue] < 16) begin
             int cnt;
             nx_alc = 1'b1;

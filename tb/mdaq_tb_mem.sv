@@ -25,7 +25,10 @@
 //     sends no beat while rcrd_rst is 1; on drn_rst forgets the lane's drain
 //     credits within 16 cycles and grants none while it is 1.
 // Assertions on the ports (each names its source):
-//   - a request's rows hold credits when its last word is taken (section 6);
+//   - a load request's rows lack credits, when its last word is taken, for
+//     at most LD_AHEAD = LD_ALLOC - 128 (96) rows: the rows that older loads
+//     still hold in some lane (section 6); memory sends none of them before
+//     their credits arrive;
 //   - no credit is granted beyond the rows released (a credit for a row index
 //     that has not returned in every lane), and none while rcrd_rst is 1;
 //   - O6: the DAQ never withholds a credit that a free row allows: o6_lag
@@ -69,6 +72,10 @@ module mdaq_tb_mem #(
 );
 
   import mdaq_ref_pkg::*;
+
+  // Rows of a load request that may lack credits when memory takes it
+  // (doc/interface.rst, section 6).
+  localparam int LD_AHEAD = mdaq_pkg::LD_ALLOC - 128;
 
   // Index of the first lane of this model: LANE0, or what the lane bench
   // sets before its reset (the lane's cfg_lane).
@@ -186,7 +193,7 @@ module mdaq_tb_mem #(
   longint      alloc_tot[3] = '{0, 0, 0};
   int          rem_aidx[2][longint];
   longint      sent_prefix[2] = '{0, 0};
-  int          out_rows[longint];  // L2 monitor: rows of taken requests not yet returned
+  int          out_rows[longint];  // L2 monitor: owners of a row index (taken requests) not yet returned
 
   bit          have_w0 = 1'b0;
   logic [63:0] w0 = '0;
@@ -366,9 +373,9 @@ module mdaq_tb_mem #(
         gate_seq++;
         gate_left--;
       end
-      if (cred_tot[q] < alloc_tot[q] + longint'(r.rr)) begin
-        fail($sformatf("req: load request on stream %0d taken for rows up to allocation %0d with %0d credits",
-                       q, alloc_tot[q] + longint'(r.rr), cred_tot[q]));
+      if (cred_tot[q] + longint'(LD_AHEAD) < alloc_tot[q] + longint'(r.rr)) begin
+        fail($sformatf("req: load request on stream %0d taken for rows up to allocation %0d with %0d credits (at most %0d rows ahead)",
+                       q, alloc_tot[q] + longint'(r.rr), cred_tot[q], LD_AHEAD));
       end
       lat = (lat_next >= 0) ? lat_next : rnd_range(lat_min, lat_max);
       lat_next = -1;
@@ -394,7 +401,14 @@ module mdaq_tb_mem #(
           end else begin
             rem_aidx[q][aidx] = 1;
           end
-          out_rows[out_key(i, q, (r.first + k) % QROWS)] = 1;
+          // A row index can have two taken owners: an older load that has
+          // not returned it yet, and a younger one issued ahead of its
+          // release.
+          if (out_rows.exists(out_key(i, q, (r.first + k) % QROWS))) begin
+            out_rows[out_key(i, q, (r.first + k) % QROWS)]++;
+          end else begin
+            out_rows[out_key(i, q, (r.first + k) % QROWS)] = 1;
+          end
           r.remaining++;
           if (r.snap) begin
             snapd[rid * 4096 + i * 64 + k] = img.rd_row(row_addr(r, lane_base + i, k));
@@ -738,6 +752,8 @@ module mdaq_tb_mem #(
           k = out_key(i, s, int'(sl));
           if (!out_rows.exists(k)) begin
             fail($sformatf("ret%0d lane %0d (L2): beat for slot %0d, which no taken request owns", s, lane_base + i, sl));
+          end else if (out_rows[k] > 1) begin
+            out_rows[k]--;
           end else begin
             out_rows.delete(k);
           end

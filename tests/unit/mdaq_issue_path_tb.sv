@@ -13,7 +13,8 @@
 //     issued, STAGES(L) cycles after mdaq_issue's alc_ register;
 //   - runs are allocated in lockstep: first is the previous first plus the
 //     previous R, modulo 128, per queue;
-//   - no lane ever holds more than 128 rows or 16 descriptors of a queue;
+//   - no lane ever holds more than 128 rows of the store queue, LD_ALLOC
+//     (224) of a load queue, or 16 descriptors of a queue;
 //   - each legal operation sends one request of two words, in issue order,
 //     in the format of section 5; word 0 is offered no earlier than 3 cycles
 //     (REQ_DELAY) after the descriptor's alc_valid at mdaq_issue, and only
@@ -26,8 +27,9 @@
 //     descriptor count once the lanes are idle;
 //   - credits: rcrd_cntS is 0 while rcrd_rst is 1 and 128 in the first cycle
 //     after it falls; the total granted never exceeds the lanes' minimum
-//     released count plus 128, equals it once idle, and covers every row of
-//     a load request when the request's last word is taken;
+//     released count plus 128, equals it once idle, and, when a load
+//     request's last word is taken, lacks for at most LD_ALLOC - 128 (96) of
+//     its rows (the rows that older loads still hold);
 //   - each lane's rel_ counts reach mdaq_issue STAGES(L) cycles after the
 //     lane drives them, and mdaq_rcrd one cycle after;
 //   - evt_ pulses reach mdaq_counters STAGES(L) cycles after the lane's;
@@ -452,10 +454,11 @@ module mdaq_issue_path_tb;
           ln_delay[l][q].push_back($urandom_range(1, 25));
           ln_rows_in[l][q] += o_rows[id];
           ln_desc_in[l][q]++;
-          if (ln_rows_in[l][q] - ln_rows_rel[l][q] > 128) begin
-            fail($sformatf("lane %0d queue %0d holds more than 128 rows", l, q));
+          if (ln_rows_in[l][q] - ln_rows_rel[l][q] > ((q == 2) ? 128 : mdaq_pkg::LD_ALLOC)) begin
+            fail($sformatf("lane %0d queue %0d holds more than %0d rows", l, q,
+                           (q == 2) ? 128 : mdaq_pkg::LD_ALLOC));
           end
-          if (ln_rows_in[l][q] - ln_rows_rel[l][q] > 120) begin
+          if (ln_rows_in[l][q] - ln_rows_rel[l][q] > ((q == 2) ? 120 : mdaq_pkg::LD_ALLOC - 8)) begin
             cov_rows_full++;
           end
           if (ln_desc_in[l][q] - ln_desc_done[l][q] > 16) begin
@@ -506,10 +509,11 @@ module mdaq_issue_path_tb;
           end
           if (req_ready) begin
             if ((m_word == 1) && (o_queue[id] != 2)) begin
-              if (granted[o_queue[id]] < o_row_end[id]) begin
-                fail($sformatf("request %0d leaves without credits for its rows", id));
+              if (granted[o_queue[id]] + (mdaq_pkg::LD_ALLOC - 128) < o_row_end[id]) begin
+                fail($sformatf("request %0d leaves lacking credits for more than %0d of its rows", id,
+                               mdaq_pkg::LD_ALLOC - 128));
               end
-              if (granted[o_queue[id]] == o_row_end[id]) begin
+              if (granted[o_queue[id]] + (mdaq_pkg::LD_ALLOC - 128) == o_row_end[id]) begin
                 cov_credit_tight++;
               end
             end
