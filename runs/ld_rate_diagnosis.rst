@@ -116,3 +116,26 @@ What it says
   cycles (out of order) is the larger part, the DAQ's 12 cycles the smaller.
   The measures against it are to start a load's latency before its rows
   are free, or to shorten the DAQ's part of the loop.
+
+Latency reach of the design
+===========================
+
+The longest upper end of memory's latency range (lower end 20) at which
+the design of commit 3150786 keeps ``ld_rate`` at 2.000 in the workload,
+with the bench's existing plusarg ``+lat_max=N`` (default 100; the
+sign-off runs of ``designs/mdaq_top.json`` are unchanged) and ``+seed=S``
+for the draw of the latencies, on the bench built above::
+
+   /var/cache/mdaq-rate/base/top/obj/sim +test=workload +seed=S +lat_max=N \
+       +verilator+rand+reset+2 +verilator+seed+1 +period_ns=0.7407
+
+* Seeds 1 to 3 at ``lat_max`` 100, 96, 92, 90, 88, 86, 84, 82, 80, 76, 72,
+  68, 64 and 60; seeds 1 to 8 at 78 to 64 in steps of 2; seeds 9 to 16 at
+  66, 64, 62 and 60; seeds 1 to 16 at 67 and 100.
+* With seed 1 alone (the sign-off draw) the figure is not monotonic:
+  2.000 at 92, 90, 82, 76 and below 72, 1.989 at 88, 1.992 at 80.
+* All 16 seeds give 2.000 at ``lat_max`` 67, 66 and 64 (and every seed
+  run at 62 and 60); at 68, seeds 3 and 4 give 1.999; at 70 to 78 at least one seed of 8 falls short; at 100
+  the 16 seeds give 1.962 to 1.995 (mean 1.980).
+
+The design sustains 2.0 with memory latencies of 20 to 67 cycles.
