@@ -237,11 +237,8 @@ Each legal operation sends one request of two words, in issue order:
 * word 1 (``req_last`` = 1): [6:0] ``first``, [12:7] ``R``, [63:13] 0.
 
 From ``base``, ``eew`` and ``vl`` memory computes ``cnt_L``, ``rows_L`` and
-every row address of section 2. Memory acts on a request when it takes its
-last word. A load's request leaves only after its descriptor has reached
-every lane: word 0 is offered from the cycle in which the descriptor is at
-the farthest lane's ``alc_`` port, and word 1 from the cycle after it, when
-every lane has taken the descriptor. A store's rows are drained only after its
+every row address of section 2. A load's request leaves only after its
+descriptor has reached every lane. A store's rows are drained only after its
 request's last word has been taken (section 8).
 
 Memory's contracts:

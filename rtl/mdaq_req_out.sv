@@ -9,20 +9,19 @@
 //   word 0: [47:0] base, [49:48] eew, [58:50] vl, [60:59] queue, [63:61] 0;
 //   word 1: [6:0] first, [12:7] R, [63:13] 0, with req_last = 1.
 //
-// REQ_DELAY = 2: after the alc_ register of mdaq_issue loads (edge 0), the
+// REQ_DELAY = 3, the edges that the descriptor needs to be taken by the
+// farthest lane: after the alc_ register of mdaq_issue loads (edge 0), the
 // register stages of mdaq_pipe to lanes 6 and 7 load at edges 1 and 2, and
 // the lane's intake register and its root gate-enable register load
 // together at edge 3 (both from the descriptor at the lane's alc_ port).
-// Word 0 is loaded into the output register at edge 2 at the earliest, so
-// it is offered from the cycle in which the descriptor is at the farthest
-// lane's alc_ port; memory takes it at edge 3 at the earliest, the edge at
-// which every lane takes the descriptor. Memory acts on a request only with
-// its last word (doc/interface.rst, section 5), which it takes at edge 4 at
-// the earliest: the stream's gated clock runs from edge 4, at which the
-// descriptor enters the lane's queue, and a return beat sent in the cycle
-// after word 1 is taken reaches the land register at edge 5, one edge after
-// the lane is ready for it. With fewer lanes the pipe has no more stages,
-// so the delay covers them too.
+// Word 0 is loaded into the output register at edge 3 at the earliest, so
+// it is offered from the cycle after that edge: every lane has then taken
+// the descriptor, and the stream's gated clock runs from edge 4, at which
+// the descriptor enters the lane's queue. Memory takes word 0 at edge 4 and
+// word 1 at edge 5 at the earliest, and a return beat sent in the cycle
+// after word 1 is taken reaches the land register at edge 6, two edges
+// after the lane is ready for it. With fewer lanes the pipe has no more
+// stages, so the delay covers them too.
 //
 // The output register and the skid buffer take req_ready into flops only:
 // the queue side sees a registered ready, and a word that it sends while
@@ -57,11 +56,12 @@ module mdaq_req_out (
   localparam int AW = mdaq_pkg::AW;
   localparam int DEPTH = 8;
   localparam int PW = 3;
-  localparam int REQ_DELAY = 2;
-  // The push comes one edge after the descriptor's load and makes the
-  // request eligible in the eligible count at once (REQ_DELAY - 2 = 0 token
-  // flops); word 0 is loaded into the output register at the next edge, the
-  // REQ_DELAY-th after the descriptor's load.
+  localparam int REQ_DELAY = 3;
+  // The token line: the push comes one edge after the descriptor's load; the
+  // request becomes eligible REQ_DELAY - 2 edges after the push (TOK flops
+  // and the eligible count), and word 0 is loaded into the output register
+  // at the next edge, the REQ_DELAY-th after the descriptor's load.
+  localparam int TOK = REQ_DELAY - 2;
 
   // Request queue.
   logic          q_store [DEPTH];
@@ -77,7 +77,8 @@ module mdaq_req_out (
   logic [PW:0]   count_next;
   logic          room_q;
 
-  // Release delay: the count of eligible requests.
+  // Release delay: one token a request, and the count of eligible requests.
+  logic [TOK-1:0] tok;
   logic [PW:0]   elig;
   logic          phase;
 
@@ -130,6 +131,7 @@ module mdaq_req_out (
       rp <= '0;
       count <= '0;
       room_q <= 1'b0;
+      tok <= '0;
       elig <= '0;
       phase <= 1'b0;
     end else begin
@@ -137,7 +139,8 @@ module mdaq_req_out (
       // One entry is kept for the request that mdaq_issue may have issued
       // in this cycle and pushes in the next.
       room_q <= count_next < (PW + 1)'(DEPTH - 1);
-      elig <= elig + (PW + 1)'(rq_push) - (PW + 1)'(pop);
+      tok <= TOK'({tok, rq_push});
+      elig <= elig + (PW + 1)'(tok[TOK-1]) - (PW + 1)'(pop);
       if (rq_push) begin
         wp <= wp + 1'b1;
       end

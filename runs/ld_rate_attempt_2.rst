@@ -78,3 +78,16 @@ bench): with both, top 12 of 12, lane 5 of 5 and ``tests/run_units.sh``
 ``vload256_cycles`` 16, ``ret_to_exl_max_cycles`` 7; the latency reach is
 that of attempt 1 within the seeds' spread (``lat_max`` 118: 16 of 16
 seeds at 2.000; 116 and 120: 15 of 16).
+
+Not adopted
+===========
+
+The change was reverted (request delay back to 3) and this note is kept as
+the record of the attempt. Attempt 1 alone (runs/ld_rate_attempt_1.rst)
+reaches ``ld_rate`` 2.000 on the top and lane workloads, and this change
+would cut the margin between the farthest lane taking a descriptor and the
+first possible return beat from 2 edges to 1. Its measured figures, from the
+table above: alone, top workload ``ld_rate`` 1.982 to 1.994 (seed 1), mean
+of seeds 1 to 16 1.980 to 1.986, lane workload 1.994 unchanged, longest
+``lat_max`` at 2.000 67 to 68 cycles; with attempt 1, ``ld_rate`` 2.000 as
+with attempt 1 alone and the same latency reach within the seeds' spread.

@@ -16,11 +16,11 @@
 //   - no lane ever holds more than 128 rows of the store queue, LD_ALLOC
 //     (224) of a load queue, or 16 descriptors of a queue;
 //   - each legal operation sends one request of two words, in issue order,
-//     in the format of section 5; word 0 is offered no earlier than 2 cycles
-//     (REQ_DELAY) after the descriptor's alc_valid at mdaq_issue, and not
-//     before the cycle in which the descriptor is at the farthest lane's alc_
+//     in the format of section 5; word 0 is offered no earlier than 3 cycles
+//     (REQ_DELAY) after the descriptor's alc_valid at mdaq_issue, and only
+//     after the cycle in which the descriptor is at the farthest lane's alc_
 //     port (the lane's intake and gate-enable registers take it at the end
-//     of that cycle); word 1, on which memory acts, only after that cycle;
+//     of that cycle);
 //   - each lane receives one alc_perm for each legal store, after memory took
 //     the store's last request word, and none other;
 //   - done_* never runs ahead of the lanes' completed counts, and equals the
@@ -36,7 +36,7 @@
 //     evt_load and evt_store come with the descriptor of a legal load or
 //     store.
 //
-// +fault=1 checks the request delay against 3 cycles in place of 2; the run
+// +fault=1 checks the request delay against 4 cycles in place of 3; the run
 // must then fail.
 module mdaq_issue_path_tb;
   // The pipe's stage-1 clock gates are forced open in reset, as mdaq_top
@@ -50,7 +50,7 @@ module mdaq_issue_path_tb;
   localparam int DW = mdaq_pkg::DCNT_W;
   localparam int NOPS = 4000;
   // Request delay of mdaq_req_out, in cycles from alc_valid at mdaq_issue.
-  localparam int REQ_DELAY = 2;
+  localparam int REQ_DELAY = 3;
 
   // Register stages of mdaq_pipe to lane L: one per 250 um from the place of
   // mdaq_issue, 200 um from the west edge, to the lane's centre.
@@ -503,12 +503,9 @@ module mdaq_issue_path_tb;
             if (cycle - o_alc_cycle[id] == REQ_DELAY) begin
               cov_delay_min++;
             end
-            if (cycle < o_lane_cycle[id]) begin
-              fail($sformatf("word 0 of operation %0d offered before the descriptor is at the farthest lane's port", id));
+            if (cycle < o_lane_cycle[id] + 1) begin
+              fail($sformatf("word 0 of operation %0d offered before the farthest lane took its descriptor", id));
             end
-          end
-          if ((m_word == 1) && (cycle < o_lane_cycle[id] + 1)) begin
-            fail($sformatf("word 1 of operation %0d offered before the farthest lane took its descriptor", id));
           end
           if (req_ready) begin
             if ((m_word == 1) && (o_queue[id] != 2)) begin
