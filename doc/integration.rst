@@ -274,16 +274,25 @@ returns and credits) and 8 (store drain); the ordering of commands, the
 range check and the one-cycle visibility of a store to the next command's
 check are interface 4. In short, and binding only as worded there:
 
-* ``req_``: one two-word request per legal operation, in issue order
-  (interface 5).
+* ``req_``: one two-word request per legal operation, in issue order;
+  word 1 carries the run's allocation count modulo 256 (``count``, bits 13
+  and 6:0) (interface 5).
 * ``ret0_``, ``ret1_``: no ready; memory sends exactly one beat per used
-  row of each lane, in any order, only for rows it holds credits for, and
-  returns a request's rows only after it has credits for all of them.
-  ``rcrd_cnt0`` and ``rcrd_cnt1`` grant credits, 128 per stream in the
-  first cycle after ``rcrd_rst`` falls (interface 6). A load's request can
-  arrive with up to 96 of its rows not yet credited (they are still held
-  by older loads); memory keeps it, up to 16 requests per stream, and may
-  run its latency meanwhile (interface 6).
+  row of each lane, in any order. ``rcrd_cnt0`` and ``rcrd_cnt1`` grant
+  credits, 128 per stream in the first cycle after ``rcrd_rst`` falls
+  (interface 6). Credits are counted in allocation order since
+  ``rcrd_rst`` fell, not per row index: a request whose rows start at
+  allocation count ``c`` (counted since ``rcrd_rst`` fell, as the credits
+  are) with ``R`` rows may return its row ``k`` only once (credits
+  received) > ``c + k``, that is once (credits received - (``count`` +
+  ``k``)) mod 256 lies in 1 to 128; memory returns a request's rows only
+  once all of them pass. Both counts restart at 0 when ``rcrd_rst`` falls.
+  A memory that counts credits per row index sends a younger load's beat
+  for row index ``r`` on the credit granted for the older owner of ``r``,
+  and the lane takes it as the older owner's data (interface 4, 6).
+* A load's request can arrive with up to 96 of its rows not yet credited
+  (they are still held by older loads); memory keeps it, up to 16 requests
+  per stream, and may run its latency meanwhile (interface 6).
 * ``drn_``: one credit a row; a row sent on ``drn_`` is visible to every
   read requested on ``req_`` after it (interface 8).
 * Reset levels: ``rcrd_rst`` is 1 from the third ``clk_core`` edge after

@@ -64,6 +64,16 @@ rows of a load queue up to 224 rows (``LD_ALLOC``) ahead of the slowest
 lane's releases, so a load's run may name rows that older loads still hold
 (section 6).
 
+Allocation count: per queue, the number of rows allocated since
+``rcrd_rst`` last fell (0 when it falls; the core domain's reset clears it,
+section 10). A run that starts at allocation count ``c`` takes the
+allocation counts ``c .. c+R-1``; its ``first`` is ``c mod 128``, and its
+request carries ``c mod 256`` (section 5). Return credits are counted in the
+same order (section 6). Because a load queue allocates up to 224 rows ahead
+of the releases, one row index can belong to two loads of one stream at
+once, at allocation counts 128 apart: a row index alone does not name an
+owner, the allocation count does.
+
 3. Command port (``cmd_``, west)
 ================================
 
@@ -192,6 +202,15 @@ Commands are taken in order and issued in order, one per cycle at most.
 * Loads do not hold loads.
 * Two loads of one row index, one from each stream, do not meet: streams
   have their own queues.
+* Two loads of one stream can hold the same row index at once (section 2):
+  an older load whose row has not been read out of some lane, and a younger
+  one allocated up to 96 rows ahead of that release. The row belongs to the
+  older owner until the lane has read it out. A beat for that row index that
+  arrives before then is taken as the older owner's data if the older
+  owner's row has not landed, and is dropped and counted in ``CNT_PROTO`` if
+  it has. Memory must not send the younger owner's beat before then: by the
+  count rule of section 6 its credit comes only after every lane has
+  released the row.
 
 The range table has 32 entries, shared by pending loads and stores; an
 entry is taken by each legal load and store at its check and freed when the
@@ -234,7 +253,18 @@ Each legal operation sends one request of two words, in issue order:
 
 * word 0 (``req_last`` = 0): [47:0] ``base``, [49:48] ``eew``, [58:50]
   ``vl``, [60:59] queue (0 LDQ0, 1 LDQ1, 2 SDQ), [63:61] 0.
-* word 1 (``req_last`` = 1): [6:0] ``first``, [12:7] ``R``, [63:13] 0.
+* word 1 (``req_last`` = 1): [6:0] ``first``, [12:7] ``R``, [13] bit 7 of
+  ``count``, [63:14] 0.
+
+``count``, the bits [13] and [6:0] of word 1, is the allocation count of the
+run's first row modulo 256 (section 2): the rows allocated in the queue
+since ``rcrd_rst`` last fell, modulo 256. ``first`` is its low 7 bits.
+Memory places a load's request among the return credits by ``count``
+(section 6). It may keep its own running sum of the ``R`` fields of the
+queue's requests since ``rcrd_rst`` fell, which equals ``count`` modulo 256
+at every request; the bench's memory checks this and reports a difference
+as an error. A store's request carries its count in the same form; memory
+does not need it.
 
 From ``base``, ``eew`` and ``vl`` memory computes ``cnt_L``, ``rows_L`` and
 every row address of section 2. A load's request leaves only after its
@@ -280,15 +310,30 @@ Per lane L and stream S:
      - 128
      - the row's 16 bytes
 
-No ready: memory sends beats only for rows it holds credits for. Memory sends
-exactly one beat per used row (``k < rows_L``) of each lane, in any order,
-and none for the unused rows of the run.
+No ready: memory sends a beat only for a row whose credit it has received,
+by the count rule below (credits are counted in allocation order, not per
+row index). Memory sends exactly one beat per used row (``k < rows_L``) of
+each lane, in any order, and none for the unused rows of the run.
 
 A beat for a row index that the lane has not allocated, or that has already
 landed and not yet been read out, is dropped and counted in
 ``CNT_PROTO``. A beat that arrives after its row has been read out and
 reallocated is taken as a beat of the new owner; the credit protocol below
 prevents it.
+
+Two owners of one row index (section 2): while more than 128 rows of the
+stream are outstanding, every row index is allocated, and a row index can
+belong to an older load not yet read out of the lane and to a younger load
+allocated 128 counts later. The row belongs to the older owner. A younger
+owner's beat that arrives before the older owner's row is read out is taken
+as the older owner's data if that row has not landed (the older load's own
+beat is then dropped and counted, or, once the row has been read out, taken
+as the younger load's data), and is dropped and counted in ``CNT_PROTO`` if
+it has landed. Either way the data is wrong or the load
+never completes; the DAQ cannot tell such a beat from a correct one while
+the row index has an owner. Memory must not send it: by the count rule, the
+credit for the younger owner's row is the one granted after every lane has
+released the older owner's row.
 
 Credits, one group per stream:
 
@@ -308,20 +353,38 @@ Credits, one group per stream:
      - 1
      - the reset level of the memory ports
 
-Memory keeps per stream the count of credits received since ``rcrd_rst``
-last fell. Row indices receive credits in allocation order (0, 1, ... 127,
-0, ...). A credit for a row index is granted once every lane has released
-that row. Memory may return rows of a request only once it has received
-credits for all of the request's rows. A load's request may leave before
-its rows hold credits: the DAQ allocates a load queue's rows up to 224 rows
-ahead of the slowest lane's releases, so when memory takes a request at most
-96 of its rows (224 - 128) lack credits, the rows that older loads of the
-stream still hold in some lane. Memory keeps such a request, and may run
-its latency and read its data, until the credits for all its rows have
-arrived; it must be able to keep 16 requests per stream (the descriptor
-entries). Credits come in allocation order and each depends only on older
-loads, so a request waiting for credits never blocks an older one. The
-bench asserts the 96-row bound when memory takes a request.
+Count rule. Memory keeps per stream the count of credits received since
+``rcrd_rst`` last fell; the DAQ's allocation count of the stream's queue
+(section 2) restarts at 0 at the same fall. Credits are counted in
+allocation order: credit number ``n`` (from 0) is for the row at allocation
+count ``n``, row index ``n mod 128``. The first 128 come in the first cycle
+after ``rcrd_rst`` falls; credit ``n + 128`` is granted once every lane has
+released the row at allocation count ``n``. A request whose rows start at
+allocation count ``c`` with ``R`` rows may return its row ``k``
+(``0 <= k < R``) only once (credits received) > ``c + k``. Memory reads
+``c mod 256`` from word 1 (``count``, section 5) and keeps its credit count
+modulo 256 or wider; the rule then reads: row ``k`` may return once
+(credits received - (``count`` + ``k``)) mod 256 lies in 1 to 128. The
+difference is exact modulo 256 because, while the row has not returned, it
+lies in -95 to 128: at most 96 rows of a request lack credits when memory
+takes it (below), and a row not yet returned keeps the credit count at most
+128 above its allocation count. A credit received for a row index does not
+let memory send a younger owner's beat for the same index: that beat needs
+the credit 128 counts later.
+
+Memory may return rows of a request only once every used row of the
+request (every row ``k < R``: lane 0 uses them all) passes the count
+rule. A load's request may leave before its rows hold
+credits: the DAQ allocates a load queue's rows up to 224 rows ahead of the
+slowest lane's releases, so when memory takes a request at most 96 of its
+rows (224 - 128) lack credits, the rows that older loads of the stream
+still hold in some lane. Memory keeps such a request, and may run its
+latency and read its data, until the credits for all its rows have arrived;
+it must be able to keep 16 requests per stream (the descriptor entries).
+Credits come in allocation order and each depends only on older loads, so a
+request waiting for credits never blocks an older one. The bench asserts
+the 96-row bound when memory takes a request, places each request by its
+``count`` and checks ``count`` against its own running sum.
 
 Reset level: ``rcrd_rst`` is 1 from the third rising edge of ``clk_core``
 after ``rst_core_n`` falls until the core domain's reset has ended

@@ -193,6 +193,24 @@ aligned.
   to 100 cycles does not meet (``ld_rate`` 1.982); with the 96 rows ahead
   the bench's memory is met with margin (section 5 of the interface
   specification states the assumption).
+* The rule of *Madagascar-DAQ: architecture plan*, section 2, that an
+  operation is issued only when its run of rows and one descriptor entry
+  are free in every lane, now holds for stores only. For loads it cost
+  rate: every idle cycle of the return ports in the workload run had the
+  stream's requests in memory's latency while the next load waited for
+  rows that older loads held or passed through the DAQ
+  (``runs/ld_rate_diagnosis.rst``), and allocating ahead of the releases
+  closed the gap (``runs/ld_rate_attempt_1.rst``). A load's rows are
+  guarded by the return credits alone, and these are counted per
+  allocation, not per row index: with 224 rows allocated one row index can
+  belong to two loads of a stream, so a credit for row index ``r`` granted
+  for the older owner must not let memory send the younger owner's beat
+  for ``r``. Credits are counted in allocation order since ``rcrd_rst``
+  fell; a request whose rows start at allocation count ``c`` with ``R``
+  rows may return its row ``k`` only once (credits received) > ``c + k``.
+  Word 1 of the request carries ``c mod 256`` (``count``), and memory
+  applies the rule modulo 256 (interface specification, sections 2, 5 and
+  6).
 
 3. Units and pipeline
 =====================
@@ -343,6 +361,10 @@ Lanes release rows in allocation order, so this is the smallest of the
 lanes' counts, taken modulo 256 from the count already granted. Its
 increase in a cycle is the credit count on ``rcrd_cnt0`` or
 ``rcrd_cnt1``. The ``rcrd_`` outputs leave from flops next to their pins.
+Credit number ``n + 128`` since ``rcrd_rst`` fell is granted once every
+lane has released the row at allocation count ``n``, so memory counts the
+credits against the allocation count that each request carries (section
+2.3), not per row index.
 ``mdaq_issue`` keeps its row and descriptor pools from the same counts.
 
 4. Memories
