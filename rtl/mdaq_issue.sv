@@ -10,7 +10,9 @@
 // request from them in the next cycle.
 //
 // Per queue (LDQ0, LDQ1, SDQ): the row allocation pointer (modulo 256; the
-// first row of a run is its low 7 bits), the descriptor allocation count
+// first row of a run is its low 7 bits, and the request carries all 8 bits,
+// the run's allocation count since reset, so that memory can place it among
+// the return credits), the descriptor allocation count
 // (modulo 64), and the lanes' counts of released rows and completed
 // descriptors, which arrive through the register stages of mdaq_pipe. One
 // register for each pair of lanes holds the counts of the lane of the pair
@@ -71,7 +73,7 @@ module mdaq_issue (
   output logic [mdaq_pkg::AW-1:0]              rq_base,
   output logic [1:0]                           rq_eew,
   output logic [8:0]                           rq_vl,
-  output logic [mdaq_pkg::ROW_W-1:0]           rq_first,
+  output logic [mdaq_pkg::RCNT_W-1:0]          rq_count,
   output logic [mdaq_pkg::RUN_W-1:0]           rq_rows,
   // A store's last request word was taken (from mdaq_req_out).
   input  logic                                 st_perm,
@@ -170,7 +172,9 @@ module mdaq_issue (
   logic          evt_store_q;
   logic          outstanding;
   logic [mdaq_pkg::ROW_W-1:0] h_first;
+  logic          h_count_hi;
   logic          rq_push_q;
+  logic          rq_count_hi_q;
   logic          rq_store_q;
   logic [AW-1:0] rq_base_q;
 
@@ -357,12 +361,21 @@ module mdaq_issue (
 
   // ---------------------------------------------------------- request
 
-  // First row of the head's run.
+  // First row of the head's run, and the top bit of its allocation count
+  // (the count modulo 256 is {h_count_hi, h_first}).
   always_comb begin
     case (h_queue)
       mdaq_pkg::Q_LDQ0: h_first = alloc[0][mdaq_pkg::ROW_W-1:0];
       mdaq_pkg::Q_LDQ1: h_first = alloc[1][mdaq_pkg::ROW_W-1:0];
       default: h_first = alloc[2][mdaq_pkg::ROW_W-1:0];
+    endcase
+  end
+
+  always_comb begin
+    case (h_queue)
+      mdaq_pkg::Q_LDQ0: h_count_hi = alloc[0][CW-1];
+      mdaq_pkg::Q_LDQ1: h_count_hi = alloc[1][CW-1];
+      default: h_count_hi = alloc[2][CW-1];
     endcase
   end
 
@@ -382,6 +395,7 @@ module mdaq_issue (
     if (fire & ~h_null) begin
       rq_store_q <= h_store;
       rq_base_q <= h_base;
+      rq_count_hi_q <= h_count_hi;
     end
   end
 
@@ -391,7 +405,7 @@ module mdaq_issue (
   assign rq_base = rq_base_q;
   assign rq_eew = alc_eew_q;
   assign rq_vl = alc_vl_q;
-  assign rq_first = alc_first_q;
+  assign rq_count = {rq_count_hi_q, alc_first_q};
   assign rq_rows = alc_rows_q;
 
   // ---------------------------------------------------------- descriptor

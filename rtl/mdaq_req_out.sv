@@ -7,7 +7,9 @@
 // REQ_DELAY clock edges have passed since that load, and then leaves as two
 // words (doc/interface.rst, section 5):
 //   word 0: [47:0] base, [49:48] eew, [58:50] vl, [60:59] queue, [63:61] 0;
-//   word 1: [6:0] first, [12:7] R, [63:13] 0, with req_last = 1.
+//   word 1: [6:0] first, [12:7] R, [13] count bit 7, [63:14] 0, with
+//   req_last = 1; the run's allocation count modulo 256 is {[13], [6:0]},
+//   and first is its low 7 bits.
 //
 // REQ_DELAY = 3, the edges that the descriptor needs to be taken by the
 // farthest lane: after the alc_ register of mdaq_issue loads (edge 0), the
@@ -39,7 +41,7 @@ module mdaq_req_out (
   input  logic [mdaq_pkg::AW-1:0]     rq_base,
   input  logic [1:0]                  rq_eew,
   input  logic [8:0]                  rq_vl,
-  input  logic [mdaq_pkg::ROW_W-1:0]  rq_first,
+  input  logic [mdaq_pkg::RCNT_W-1:0] rq_count,
   input  logic [mdaq_pkg::RUN_W-1:0]  rq_rows,
   output logic                        rq_room,
   // Request port.
@@ -69,7 +71,7 @@ module mdaq_req_out (
   logic [AW-1:0] q_base [DEPTH];
   logic [1:0]    q_eew [DEPTH];
   logic [8:0]    q_vl [DEPTH];
-  logic [mdaq_pkg::ROW_W-1:0] q_first [DEPTH];
+  logic [mdaq_pkg::RCNT_W-1:0] q_count [DEPTH];
   logic [mdaq_pkg::RUN_W-1:0] q_rows [DEPTH];
   logic [PW-1:0] wp;
   logic [PW-1:0] rp;
@@ -112,7 +114,7 @@ module mdaq_req_out (
         q_base[i] <= rq_base;
         q_eew[i] <= rq_eew;
         q_vl[i] <= rq_vl;
-        q_first[i] <= rq_first;
+        q_count[i] <= rq_count;
         q_rows[i] <= rq_rows;
       end
     end
@@ -156,7 +158,10 @@ module mdaq_req_out (
   assign rq_room = room_q;
 
   assign word0 = {3'b000, q_queue[rp], q_vl[rp], q_eew[rp], q_base[rp]};
-  assign word1 = {{(64 - mdaq_pkg::RUN_W - mdaq_pkg::ROW_W){1'b0}}, q_rows[rp], q_first[rp]};
+  assign word1 = {{(63 - mdaq_pkg::RUN_W - mdaq_pkg::ROW_W){1'b0}},
+                  q_count[rp][mdaq_pkg::RCNT_W-1],
+                  q_rows[rp],
+                  q_count[rp][mdaq_pkg::ROW_W-1:0]};
   assign word = phase ? word1 : word0;
 
   // ---------------------------------------------------------- output stage

@@ -264,7 +264,7 @@ module mdaq_top #(
   logic [AW-1:0]     rq_base;
   logic [1:0]        rq_eew;
   logic [8:0]        rq_vl;
-  logic [FW-1:0]     rq_first;
+  logic [CW-1:0]     rq_count;
   logic [RW-1:0]     rq_rows;
   logic              st_perm;
   logic              ev_req;
@@ -443,7 +443,7 @@ module mdaq_top #(
     .rq_base       (rq_base),
     .rq_eew        (rq_eew),
     .rq_vl         (rq_vl),
-    .rq_first      (rq_first),
+    .rq_count      (rq_count),
     .rq_rows       (rq_rows),
     .st_perm       (st_perm),
     .alc_valid     (alc_valid),
@@ -471,7 +471,7 @@ module mdaq_top #(
     .rq_base   (rq_base),
     .rq_eew    (rq_eew),
     .rq_vl     (rq_vl),
-    .rq_first  (rq_first),
+    .rq_count  (rq_count),
     .rq_rows   (rq_rows),
     .rq_room   (rq_room),
     .req_valid (req_valid),

@@ -621,6 +621,7 @@ package mdaq_ref_pkg;
         w.data = '0;
         w.data[6:0] = first[6:0];
         w.data[12:7] = o.rr[5:0];
+        w.data[13] = alloc[o.queue][7];
         w.last = 1'b1;
         req_q.push_back(w);
         n_req += 2;

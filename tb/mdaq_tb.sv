@@ -1081,9 +1081,11 @@ module mdaq_tb;
     u_exe.stall_exl[0] = 1'b0;
     wait_quiet(6000);
 
-    // R2b: rows full: 17-row loads on stream 1 with execution stalled. A
-    // load queue allocates up to LD_ALLOC (224) rows ahead of the releases
-    // (interface.rst section 2): 13 runs of 17 rows.
+    // R2b: rows full: misaligned 256-element 64-bit loads on stream 1 with
+    // execution stalled. Each takes a run of N_EL / 2 + 1 rows (17 at
+    // LANES = 8, 25 at 6, 33 at 4), and a load queue allocates up to
+    // LD_ALLOC (224) rows ahead of the releases (interface.rst section 2):
+    // LD_ALLOC / run loads issue (13 at LANES = 8).
     u_exe.stall_exl[1] = 1'b1;
     n_l0 = int'(u_mem.n_ld_req);
     for (int j = 0; j < 15; j++) begin
@@ -1092,11 +1094,13 @@ module mdaq_tb;
     wait_core(600);
     begin
       int issued;
+      int run;
+      run = mdaq_pkg::N_EL / 2 + 1;
       issued = int'(u_mem.n_ld_req) - n_l0;
-      $display("NOTE: random R2b: %0d of 15 17-row loads issued with exl1_ready low", issued);
-      if (issued != mdaq_pkg::LD_ALLOC / 17) begin
-        fail($sformatf("random R2b: %0d 17-row loads issued with execution stalled; %0d rows allow %0d",
-                       issued, mdaq_pkg::LD_ALLOC, mdaq_pkg::LD_ALLOC / 17));
+      $display("NOTE: random R2b: %0d of 15 %0d-row loads issued with exl1_ready low", issued, run);
+      if (issued != mdaq_pkg::LD_ALLOC / run) begin
+        fail($sformatf("random R2b: %0d %0d-row loads issued with execution stalled; %0d rows allow %0d",
+                       issued, run, mdaq_pkg::LD_ALLOC, mdaq_pkg::LD_ALLOC / run));
       end
     end
     u_exe.stall_exl[1] = 1'b0;

@@ -17,14 +17,21 @@
 //   - reads load data from its own image when it sends the beat, or, for a
 //     share of the requests (snap_pct, snap_next), when it takes the request:
 //     both are allowed by section 5;
-//   - counts return credits (rcrd_cnt0, rcrd_cnt1) and sends a request's
-//     beats only when it holds credits for all its rows;
+//   - counts return credits (rcrd_cnt0, rcrd_cnt1) since rcrd_rst fell and
+//     places each load request among them by the allocation count of its
+//     word 1 (bits 13 and 6:0, modulo 256): it sends the request's beats
+//     only once (credits - (count + k)) modulo 256 lies in 1 to 128 for
+//     every row k of the request (section 6), so never on a credit granted
+//     for an older owner of the same row index;
 //   - grants drain credits (drn_credit) at random and applies each drained
 //     row with its byte mask at the address of its store's row;
 //   - on rcrd_rst drops its requests, beats and credits within 16 cycles and
 //     sends no beat while rcrd_rst is 1; on drn_rst forgets the lane's drain
 //     credits within 16 cycles and grants none while it is 1.
 // Assertions on the ports (each names its source):
+//   - word 1's allocation count equals this model's own running sum of the
+//     R fields of the queue's requests since rcrd_rst fell, modulo 256
+//     (section 5);
 //   - a load request's rows lack credits, when its last word is taken, for
 //     at most LD_AHEAD = LD_ALLOC - 128 (96) rows: the rows that older loads
 //     still hold in some lane (section 6); memory sends none of them before
@@ -148,6 +155,7 @@ module mdaq_tb_mem #(
     int              vl;
     int              off;
     int              first;
+    int              cnt;          // allocation count of word 1, modulo 256
     int              rr;
     longint          alloc0;
     longint unsigned lo;
@@ -341,13 +349,14 @@ module mdaq_tb_mem #(
     r.eb = 1 << r.eew;
     r.off = int'(r.base % 16);
     r.first = int'(b[6:0]);
+    r.cnt = int'({b[13], b[6:0]});
     r.rr = int'(b[12:7]);
     r.lo = r.base;
     r.hi = r.base + longint'(r.vl) * longint'(r.eb) - 1;
     r.snap = 1'b0;
     r.remaining = 0;
     r.gidx = -1;
-    if (a[63:61] != 0 || b[63:13] != 0 || q == 3) begin
+    if (a[63:61] != 0 || b[63:14] != 0 || q == 3) begin
       fail($sformatf("req: reserved bits set or queue 3 in words 0x%016h 0x%016h", a, b));
       return;
     end
@@ -358,10 +367,28 @@ module mdaq_tb_mem #(
     if (r.rr != lane_rows(r.off, lane_cnt(r.vl, 0, NEL), r.eb)) begin
       fail($sformatf("req: R is %0d, the operation needs %0d rows", r.rr, lane_rows(r.off, lane_cnt(r.vl, 0, NEL), r.eb)));
     end
-    if (longint'(r.first) != alloc_tot[q] % QROWS) begin
-      fail($sformatf("req: queue %0d first row %0d, allocation order gives %0d", q, r.first, alloc_tot[q] % QROWS));
+    if (longint'(r.cnt) != alloc_tot[q] % 256) begin
+      fail($sformatf("req: queue %0d allocation count %0d in word 1, the running sum of R gives %0d (modulo 256)",
+                     q, r.cnt, alloc_tot[q] % 256));
     end
-    r.alloc0 = alloc_tot[q];
+    // The request is placed by its own count: a load at the count c whose
+    // distance below the credits received, (credits - c) modulo 256, is
+    // taken in -127 to 128 (section 6 bounds it to -95 to 128: at most 96
+    // rows lack credits, and a row not yet returned is at most 128 below
+    // the credits); a store at the running sum.
+    if (q < 2) begin
+      longint below;
+      below = (cred_tot[q] - longint'(r.cnt)) % 256;
+      if (below < 0) begin
+        below += 256;
+      end
+      if (below > 128) begin
+        below -= 256;
+      end
+      r.alloc0 = cred_tot[q] - below;
+    end else begin
+      r.alloc0 = alloc_tot[q];
+    end
     hazard_check(r);
     rid = next_rid;
     next_rid++;
@@ -438,6 +465,36 @@ module mdaq_tb_mem #(
     alloc_tot[q] += longint'(r.rr);
   endfunction
 
+  // The count rule of section 6: row k of a request at allocation count c
+  // (modulo 256) may return once (credits - (c + k)) modulo 256 lies in 1 to
+  // 128, credits counted since rcrd_rst fell. 1 for a request all of whose
+  // rows that this model returns pass. These are the rows used by one of its
+  // lanes: a row of the run that none of them uses gets no beat here, and
+  // when the model covers one lane (the lane bench) the credits follow that
+  // lane's releases alone, which pass such a row without a beat.
+  function automatic bit rows_credited(input mreq_t r);
+    int used;
+    used = 0;
+    for (int i = 0; i < NL; i++) begin
+      int rows;
+      rows = lane_rows(r.off, lane_cnt(r.vl, lane_base + i, NEL), r.eb);
+      if (rows > used) begin
+        used = rows;
+      end
+    end
+    for (int k = 0; k < used; k++) begin
+      int d;
+      d = int'((cred_tot[r.q] - longint'(r.cnt + k)) % 256);
+      if (d < 0) begin
+        d += 256;
+      end
+      if (d < 1 || d > 128) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   // Loads whose latency has passed and whose rows hold credits become
   // eligible to be sent.
   function automatic void release_due();
@@ -447,7 +504,7 @@ module mdaq_tb_mem #(
       mreq_t r;
       rid = waitq[j];
       r = reqs[rid];
-      if (r.due <= cyc && cred_tot[r.q] >= r.alloc0 + longint'(r.rr) && (r.gidx < gate_open)) begin
+      if (r.due <= cyc && rows_credited(r) && (r.gidx < gate_open)) begin
         for (int i = 0; i < NL; i++) begin
           int rows;
           rows = lane_rows(r.off, lane_cnt(r.vl, lane_base + i, NEL), r.eb);

@@ -16,7 +16,8 @@
 //   - no lane ever holds more than 128 rows of the store queue, LD_ALLOC
 //     (224) of a load queue, or 16 descriptors of a queue;
 //   - each legal operation sends one request of two words, in issue order,
-//     in the format of section 5; word 0 is offered no earlier than 3 cycles
+//     in the format of section 5 (word 1 with the run's allocation count
+//     modulo 256 in bits 13 and 6:0); word 0 is offered no earlier than 3 cycles
 //     (REQ_DELAY) after the descriptor's alc_valid at mdaq_issue, and only
 //     after the cycle in which the descriptor is at the farthest lane's alc_
 //     port (the lane's intake and gate-enable registers take it at the end
@@ -89,7 +90,7 @@ module mdaq_issue_path_tb;
   logic [AW-1:0]       rq_base;
   logic [1:0]          rq_eew;
   logic [8:0]          rq_vl;
-  logic [FW-1:0]       rq_first;
+  logic [mdaq_pkg::RCNT_W-1:0] rq_count;
   logic [RW-1:0]       rq_rows;
   logic                st_perm;
   logic                evt_req;
@@ -169,7 +170,7 @@ module mdaq_issue_path_tb;
     .rq_base       (rq_base),
     .rq_eew        (rq_eew),
     .rq_vl         (rq_vl),
-    .rq_first      (rq_first),
+    .rq_count      (rq_count),
     .rq_rows       (rq_rows),
     .st_perm       (st_perm),
     .alc_valid     (alc_valid),
@@ -197,7 +198,7 @@ module mdaq_issue_path_tb;
     .rq_base   (rq_base),
     .rq_eew    (rq_eew),
     .rq_vl     (rq_vl),
-    .rq_first  (rq_first),
+    .rq_count  (rq_count),
     .rq_rows   (rq_rows),
     .rq_room   (rq_room),
     .req_valid (req_valid),
@@ -290,6 +291,7 @@ module mdaq_issue_path_tb;
   bit [AW-1:0] o_base [NOPS];
   // Filled in by the checks.
   int          o_first [NOPS];
+  int          o_count [NOPS];
   longint      o_row_end [NOPS];
   int          o_alc_cycle [NOPS];
   int          o_lane_cycle [NOPS];
@@ -410,6 +412,7 @@ module mdaq_issue_path_tb;
         end
         q = o_queue[id];
         o_first[id] = int'(alloc_abs[q] % 128);
+        o_count[id] = int'(alloc_abs[q] % 256);
         if (alc_first !== FW'(o_first[id])) begin
           fail($sformatf("descriptor %0d: first %0d, expected %0d", id, alc_first, o_first[id]));
         end
@@ -487,7 +490,7 @@ module mdaq_issue_path_tb;
           if (m_word == 0) begin
             w = {3'b000, 2'(o_queue[id]), o_vl[id], o_eew[id], o_base[id]};
           end else begin
-            w = {51'd0, o_rows[id], 7'(o_first[id])};
+            w = {50'd0, 1'(o_count[id] / 128), o_rows[id], 7'(o_first[id])};
           end
           if ((req_data !== w) || (req_last !== (m_word == 1))) begin
             fail($sformatf("request word %0d of operation %0d: %h last %b, expected %h", m_word, id,
