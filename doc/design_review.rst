@@ -13,7 +13,9 @@ test or run that covers it and a status taken from that run:
   specification while the specification was being written;
 * the findings P1 to P9 of this project's own reading, and the mutants that
   sign-off left alive;
-* the counterexamples of the protocol models (section 6).
+* the change that lets the load queues allocate ahead of the releases,
+  and the findings F1 to F4 of a review of it by reading (section 5);
+* the counterexamples of the protocol models (section 7).
 
 The figures in the "finding" columns are the reviews' estimates by reading.
 None comes from a run of this design. The statuses do: each names its run
@@ -73,6 +75,51 @@ their plusargs: ``mdaq_tb +test=NAME`` (top) and ``mdaq_lane_tb
      - ``rtl/mdaq_pkg.sv`` of f53b509
      - 15 passed, 0 failed; the three fault runs of ``mdaq_pkg_tb`` end
        with TEST FAIL, as they must
+   * - RATE-BENCH
+     - ``tests/run_bench.sh top`` and ``tests/run_bench.sh lane``
+       (Verilator 5.046, build folder outside the repository). The RATE
+       runs were made before the branch was placed on 4d88220, on
+       ``rtl/``, ``tb/`` and ``tests/unit/`` files identical to those of
+       the commit named
+     - 2026-12-24 23:56 (top), 23:44 (lane)
+     - RTL and benches of 8b86f3b
+     - top 12 of 12 runs pass, lane 5 of 5; ``ld_rate`` 2.000 (top and
+       lane ``workload``), ``st_rate`` 1.000, ``vload256_cycles`` 16,
+       ``ret_to_exl_max_cycles`` 7 (top), 6 (lane); top ``workload``:
+       memory latency 156.8 cycles on average, row round trip 182.3 on
+       average and 222 at most
+   * - RATE-SO
+     - ``signoff run signoff/mdaq_lane.toml --only design,bench`` and the
+       same for ``signoff/mdaq_top.toml`` (signoff 1.6d, ``-j 2``, output
+       folders outside the repository)
+     - 2026-12-24 23:59 to 00:02
+     - 8b86f3b
+     - SIGNOFF PARTIAL at both levels (only these two groups run):
+       ``design`` 14 of 14 and ``bench`` 8 of 8 items (lane), ``design``
+       14 of 14 and ``bench`` 16 of 16 items (top); ``bench_ld_rate`` 2 at
+       both levels
+   * - RATE-UNITS
+     - ``tests/unit/run_top_units.sh``, ``run_fab_units.sh``,
+       ``run_aligners.sh`` and ``run_scripts.sh``, each with its output
+       folder outside the repository; ``run_scripts.sh`` read the final
+       DEFs and lane LEF of the builds of SO-LANE and SO-TOP through
+       ``PINS_LANE_DEF``, ``PINS_TOP_DEF`` and ``PINS_LANE_LEF``.
+       ``run_scan_lane.sh`` was not run: it builds the final lane layout
+       (``make lane-final``) first
+     - 2026-12-24 23:59 to 00:05
+     - 8b86f3b
+     - 15 of 15, 46 of 46, 10 of 10 and 172 of 172 pass (without the
+       final DEFs, ``run_scripts.sh`` gave 164 passed and 8 failed: the
+       eight pin-order checks that read them)
+   * - RATE-BROKEN
+     - ``BENCH_RTL=<copy> tests/run_bench.sh top workload``: a copy of the
+       RTL of 8b86f3b in which ``mdaq_req_out`` ties word 1's ``count``
+       (bits 13 and 6:0) to 0, built outside the repository; not kept
+     - 2026-12-24 23:58
+     - 8b86f3b
+     - fails as it must: "req: queue 0 allocation count 0 in word 1, the
+       running sum of R gives 16 (modulo 256)" at cycle 61, with the
+       reference model's word compare
    * - GRID
      - the grid-only static drop of ``make top`` (``flow/top/grid_ir.tcl``),
        before placement
@@ -145,7 +192,9 @@ their plusargs: ``mdaq_tb +test=NAME`` (top) and ``mdaq_lane_tb
        while stalled. Part R2b: 10 loads of 17 rows.
      - closed (SO-TOP): R2 issued 22 and 21 of 60 loads while stalled
        (seeds 1 and 2), R2b 7 of 10, as 128 rows allow; every element was
-       checked after the stall.
+       checked after the stall. Since the load queues allocate 224 rows,
+       R2b sends 15 loads and expects ``LD_ALLOC`` / (``N_EL`` / 2 + 1)
+       to issue (rows A1 and F4 of section 5).
    * - O4
      - Memory ordering was unstated: a held load could issue before the
        store's last row reached memory; overlapping stores drained by
@@ -498,7 +547,112 @@ reports and scripts while this table was written.
      - closed for the comment; the area of the final lane is read from
        SO-LANE (``cell_area_um2`` 4,774.6 um2).
 
-5. Mutants that sign-off left alive
+5. Load queues allocated ahead of the releases
+==============================================
+
+The change that closes ``ld_rate`` (O6) and the findings F1 to F4 of a
+review of it, made by reading only, against the requirements, the
+architecture plan and the change (commit 4b7ae7f). The causes of the miss
+are in ``runs/ld_rate_diagnosis.rst``; the change is
+``runs/ld_rate_attempt_1.rst``. A second change, request word 0 one cycle
+earlier (``runs/ld_rate_attempt_2.rst``), was measured and not adopted:
+alone it gave ``ld_rate`` 1.994, and it cut the margin between the
+farthest lane taking a descriptor and the first possible return beat from
+2 edges to 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 24 20 28
+
+   * - id
+     - finding
+     - fix in this design
+     - test or run that covers it
+     - status
+   * - A1
+     - ``ld_rate`` 1.982 against 2.0 (O6): every idle cycle of the return
+       ports had the stream's requests in memory's latency while the next
+       load waited for rows that older loads held (120 of 176 cycles) or
+       passed through the DAQ (56) (``runs/ld_rate_diagnosis.rst``).
+     - A load queue allocates up to ``LD_ALLOC`` = 224 rows ahead of the
+       slowest lane's releases (``mdaq_pkg``, ``mdaq_issue``), the store
+       queue 128; a load's request may leave with up to 96 rows not yet
+       credited, and memory keeps it until their credits arrive
+       (interface 2, 5, 6; spec 2.3; ``runs/ld_rate_attempt_1.rst``).
+     - ``mdaq_tb +test=workload`` (``ld_rate``), ``+test=credit``,
+       ``+test=random`` part R2b; ``mdaq_lane_tb +test=workload``; the
+       memory model's assertion of the 96-row bound at each request;
+       ``mdaq_issue_path_tb`` (``LD_ALLOC`` bound per lane).
+     - closed at RTL level (RATE-BENCH, RATE-SO): ``ld_rate`` 2.000 in
+       the top and lane ``workload`` runs (1.982 and 1.994 before), with
+       memory latencies of 20 to 100 cycles; ``credit`` and ``random``
+       pass. Synthesis, layout, gate-level and full sign-off runs of this
+       RTL have not been made.
+   * - F1 (high)
+     - Architecture plan section 2, interface 6 and the integration notes
+       spoke of credits per row index ("memory sends beats only for rows
+       it holds credits for"). With 224 rows allocated, a memory built to
+       that wording sends a younger load's beats for row index r as soon
+       as it holds a credit for r granted for the older owner: wrong data.
+     - The count rule stated in interface 2, 4, 5 and 6, spec 2.3 and 3.6
+       and integration 5: credits are counted in allocation order since
+       ``rcrd_rst`` fell; a request whose rows start at allocation count
+       c may return its row k only once (credits received) > c + k. Spec
+       2.3 says that the plan's rule "issued only when its run of rows
+       ... are free in every lane" holds for stores only, and why.
+     - The memory model of ``tb/mdaq_tb_mem.sv`` sends a load's beats
+       only when every used row passes the rule modulo 256, from word 1's
+       count: every run of ``mdaq_tb`` and ``mdaq_lane_tb``; its L2
+       monitor fails a beat for a row index with no taken owner.
+     - closed for the documents and the bench's memory (RATE-BENCH:
+       every run of both benches passes with the memory model keeping the
+       rule). The architecture plan itself is not part of this
+       repository and still has the per-index wording.
+   * - F2 (medium)
+     - Word 1 carried a 7-bit ``first`` only; memory could not place a
+       request among the credits with up to 224 rows allocated, and the
+       reset of its own running count was unstated.
+     - Word 1 carries the allocation count modulo 256 (``count``: bit 13
+       is its bit 7, bits 6:0 are ``first``); one register bit in
+       ``mdaq_issue`` (``rq_count_hi_q``, loaded with the request) and one
+       bit in each of the 8 entries of ``mdaq_req_out``'s queue, no new
+       compare. Row k may return once (credits received - (count + k))
+       mod 256 lies in 1 to 128; both counts restart at 0 when
+       ``rcrd_rst`` falls (interface 5, 6).
+     - Memory places each load request by ``count`` and fails a
+       ``count`` that differs from its own running sum of ``R`` modulo 256
+       ("req: queue N allocation count"), in every run of both benches;
+       the reference model and ``mdaq_issue_path_tb`` compare word 1 with
+       bit 13. Seen to fail: RATE-BROKEN.
+     - closed at RTL level (RATE-BENCH, RATE-SO, RATE-UNITS:
+       ``issue_path_seed1`` and ``seed2`` pass; RATE-BROKEN fails on the
+       count check). Not synthesized.
+   * - F3 (low)
+     - Two loads of one stream can now hold the same row index at once;
+       the interface did not give the outcome.
+     - Interface 4 and 6: the row belongs to the older owner until read
+       out; a younger owner's beat that comes before then is taken as the
+       older owner's data (or dropped and counted in ``CNT_PROTO`` if that
+       row has landed); memory must not send it, by the count rule.
+     - By reading; no run sends such a beat (the memory model keeps the
+       count rule).
+     - open, a listed weakness: while more than 128 rows of a stream are
+       outstanding every row index has an owner, so a beat that memory
+       sends early against the rule is taken as another load's data and
+       not counted in ``CNT_PROTO``; with at most 128 rows it was dropped
+       and counted. No bench run injects such a beat.
+   * - F4 (low)
+     - ``tb/mdaq_tb.sv`` part R2b expected ``LD_ALLOC`` / 17 loads, wrong
+       at ``LANES`` = 4 or 6.
+     - R2b expects ``LD_ALLOC`` / (``N_EL`` / 2 + 1): the run length of a
+       misaligned 256-element 64-bit load (17 at 8 lanes, 25 at 6, 33 at
+       4).
+     - ``mdaq_tb +test=random`` part R2b, at 8 lanes.
+     - closed at 8 lanes (RATE-BENCH: ``random`` seeds 1 and 2 pass,
+       13 of 15 loads of 17 rows issued, as 224 rows allow); no bench at
+       4 or 6 lanes (C6).
+
+6. Mutants that sign-off left alive
 ===================================
 
 The mutants check of SO-TOP caught 29 of the 30 mutants of the whole draw
@@ -542,7 +696,7 @@ draw numbers its mutants anew. The design was not changed for any mutant.
      - Proved equivalent by sign-off's prover in SO-TOP.
      - closed.
 
-6. Protocol models
+7. Protocol models
 ==================
 
 The rows of this section come from the protocol models of
@@ -602,11 +756,21 @@ variant). Each row gives what the model found and what changed.
      - closed by the stated minimum reset length (the models pass with
        it).
 
-7. What is not yet run
+8. What is not yet run
 ======================
 
-* O6: ``ld_rate`` 1.982 against 2.0, open in SO-TOP; ``tb/pending`` gives
-  the reason (128 rows a stream against memory's 20 to 100 cycles).
+* O6 and A1: ``ld_rate`` is 2.000 at RTL (RATE-BENCH, RATE-SO) since the
+  load queues allocate ahead of the releases; the RTL of 8b86f3b has not
+  been synthesized, laid out or signed off in full, so SO-TOP (1.982,
+  open) is the last full sign-off.
+* F3: a return beat sent against the count rule while more than 128 rows
+  of a stream are outstanding is taken as another load's data, and
+  ``CNT_PROTO`` no longer counts it; no run injects such a beat.
+* The message model (``models/messages.m``, ``doc/models.rst``) still
+  holds return credits per row index and allocates a load queue's rows
+  only once every lane has released them: it has not been brought to the
+  count rule and to ``LD_ALLOC`` (section 5), and ``make model`` has not
+  been run on this revision.
 * B1: the 0.37 mW between the lane's macro share and 6 x 1.8 mW.
 * Mutants 25 and 94 of SO-TOP have no test that catches them.
 * P7 and P8.

@@ -467,9 +467,13 @@ solve takes each partition as one instance, shown as a dot.
 ==============
 
 * ``ld_rate``: 1.982 load beats a lane and cycle against the goal of 2.0
-  (``tests/run_bench.sh top``, commit 7cfebcd); the top's sign-off is
-  therefore SIGNOFF OPEN (T-SO). Each stream's 128 rows do not cover
-  memory's out-of-order latency of 20 to 100 cycles plus the credit loop.
+  in the signed-off build (``tests/run_bench.sh top``, commit 7cfebcd);
+  the top's sign-off is therefore SIGNOFF OPEN (T-SO). Since the load
+  queues allocate up to 224 rows ahead of the releases and word 1 carries
+  the allocation count (commit 8b86f3b), the RTL benches give 2.000 (top
+  and lane workloads); that RTL has not been synthesized, laid out or
+  signed off, so the views and figures of this datasheet are of the
+  earlier RTL.
 * Flat timing across the hierarchy (``make measure-flat``, 2026-12-24,
   4fe2919): FF hold misses up to 6.4 ps on 1,030 ends at the top's return
   registers, which the top's sign-off with the lane's Liberty model does

@@ -118,7 +118,7 @@ row names another run.
      - 16
    * - ``ld_rate``, ``st_rate``
      - at least 2.0 and 1.0 per lane and cycle
-     - 1.982 (open, ``tb/pending``) and 1.000
+     - 2.000 and 1.000 (``tests/run_bench.sh top``, RTL of 8b86f3b)
 
 2. Parameters and data layout
 =============================
@@ -973,6 +973,10 @@ specification. It checks every element on ``exlS_``, every row on
 * a load request leaves lacking credits for at most 96 of its rows, a
   store request with all its rows free, and the DAQ never withholds a
   credit that a released row allows;
+* word 1's allocation count equals the memory model's own running sum of
+  ``R`` modulo 256; the model places each load request by that count and
+  sends its rows only by the count rule (interface specification,
+  section 6);
 * no row on ``drn_`` before its store's request word 1 was taken;
 * no port accepts a transfer while its domain is in reset.
 
@@ -997,10 +1001,12 @@ figure               definition (run)                                           
 ``st_rate``          store beats accepted per lane per cycle, same window (``workload``)       at least 1.0
 ===================  ========================================================================  ============
 
-Results (``tests/run_bench.sh top``, RTL of 7cfebcd, 2026-12-24):
-``vload256_cycles`` 16, ``ld_rate`` 1.982 (below the goal; ``tb/pending``),
-``st_rate`` 1.000; all twelve runs of ``mdaq_tb`` and all five of
-``mdaq_lane_tb`` pass.
+Results (``tests/run_bench.sh top`` and ``lane``, RTL and benches of
+8b86f3b, 2026-12-24): ``vload256_cycles`` 16, ``ld_rate`` 2.000 (top and
+lane), ``st_rate`` 1.000, ``ret_to_exl_max_cycles`` 7 (top); all twelve
+runs of ``mdaq_tb`` and all five of ``mdaq_lane_tb`` pass. Before the load
+queues allocated ahead of the releases (RTL of 7cfebcd), ``ld_rate`` was
+1.982 (section 2.3).
 
 12.4 The project's own measurements
 -----------------------------------

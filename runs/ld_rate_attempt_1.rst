@@ -81,3 +81,29 @@ longest ``lat_max`` at 2.000, 16 seeds  67      116
 Top 12 of 12 runs pass, lane 5 of 5, top unit benches 15 of 15. Left for
 review: architecture.md section 2, and re-synthesis, gate-level and
 sign-off runs of both levels.
+
+After review
+============
+
+A review of this change by reading (against the requirements, the
+architecture plan and the change) gave four findings; their fixes and runs
+are rows F1 to F4 of ``doc/design_review.rst``, section 5:
+
+* F1: credits are stated as counted in allocation order since ``rcrd_rst``
+  fell, not per row index (interface 2, 4, 5, 6; plan 2.3, 3.6;
+  integration 5); a request at allocation count c may return its row k
+  once the credits received exceed c + k.
+* F2: request word 1 carries the allocation count modulo 256 (bit 13 is
+  its bit 7); the bench's memory places each load request by it, applies
+  the rule modulo 256 and fails a count that differs from its own running
+  sum. RTL: one register bit in ``mdaq_issue``, one bit in each of the 8
+  entries of ``mdaq_req_out``'s queue.
+* F3: the outcome of two loads of one stream on one row index is given
+  (interface 4, 6); the lost ``CNT_PROTO`` count of a beat sent against
+  the rule is a listed weakness.
+* F4: bench part R2b expects ``LD_ALLOC`` / (``N_EL`` / 2 + 1) loads.
+
+With these (RTL and benches of 8b86f3b): top 12 of 12 and lane 5 of 5
+runs pass, ``ld_rate`` 2.000 (top and lane), ``st_rate`` 1.000,
+``vload256_cycles`` 16, ``ret_to_exl_max_cycles`` 7
+(``tests/run_bench.sh``, 2026-12-24).
