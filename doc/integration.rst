@@ -274,13 +274,25 @@ returns and credits) and 8 (store drain); the ordering of commands, the
 range check and the one-cycle visibility of a store to the next command's
 check are interface 4. In short, and binding only as worded there:
 
-* ``req_``: one two-word request per legal operation, in issue order
-  (interface 5).
+* ``req_``: one two-word request per legal operation, in issue order;
+  word 1 carries the run's allocation count modulo 256 (``count``, bits 13
+  and 6:0) (interface 5).
 * ``ret0_``, ``ret1_``: no ready; memory sends exactly one beat per used
-  row of each lane, in any order, only for rows it holds credits for, and
-  returns a request's rows only after it has credits for all of them.
-  ``rcrd_cnt0`` and ``rcrd_cnt1`` grant credits, 128 per stream in the
-  first cycle after ``rcrd_rst`` falls (interface 6).
+  row of each lane, in any order. ``rcrd_cnt0`` and ``rcrd_cnt1`` grant
+  credits, 128 per stream in the first cycle after ``rcrd_rst`` falls
+  (interface 6). Credits are counted in allocation order since
+  ``rcrd_rst`` fell, not per row index: a request whose rows start at
+  allocation count ``c`` (counted since ``rcrd_rst`` fell, as the credits
+  are) with ``R`` rows may return its row ``k`` only once (credits
+  received) > ``c + k``, that is once (credits received - (``count`` +
+  ``k``)) mod 256 lies in 1 to 128; memory returns a request's rows only
+  once all of them pass. Both counts restart at 0 when ``rcrd_rst`` falls.
+  A memory that counts credits per row index sends a younger load's beat
+  for row index ``r`` on the credit granted for the older owner of ``r``,
+  and the lane takes it as the older owner's data (interface 4, 6).
+* A load's request can arrive with up to 96 of its rows not yet credited
+  (they are still held by older loads); memory keeps it, up to 16 requests
+  per stream, and may run its latency meanwhile (interface 6).
 * ``drn_``: one credit a row; a row sent on ``drn_`` is visible to every
   read requested on ``req_`` after it (interface 8).
 * Reset levels: ``rcrd_rst`` is 1 from the third ``clk_core`` edge after
@@ -288,10 +300,12 @@ check are interface 4. In short, and binding only as worded there:
   is 1 while that lane is in reset. Memory drops its state for this core
   within 16 cycles of the level rising and grants drain credits again only
   after ``drn_rst`` falls (interface 6, 8, 10).
-* Round trip: full load rate needs memory to answer within about 110
-  ``clk_core`` cycles from request to release (a planning figure; the
-  bench's memory answers in 20 to 100 cycles). A longer round trip lowers
-  the rate and breaks no protocol (interface 5).
+* Round trip: a load's request may leave before older loads have released
+  its rows, so memory's latency overlaps the wait for them. The bench's
+  memory answers in 20 to 100 cycles; its workload (256-element loads on
+  both streams and stores, back to back) runs at full rate with latencies
+  drawn from 20 up to 116 cycles. A longer round trip lowers the rate and
+  breaks no protocol (interface 5).
 * AHB-Lite: single words only (``ahb_hsize`` = 2); other sizes get ERROR
   (interface 9).
 
@@ -453,9 +467,13 @@ solve takes each partition as one instance, shown as a dot.
 ==============
 
 * ``ld_rate``: 1.982 load beats a lane and cycle against the goal of 2.0
-  (``tests/run_bench.sh top``, commit 7cfebcd); the top's sign-off is
-  therefore SIGNOFF OPEN (T-SO). Each stream's 128 rows do not cover
-  memory's out-of-order latency of 20 to 100 cycles plus the credit loop.
+  in the signed-off build (``tests/run_bench.sh top``, commit 7cfebcd);
+  the top's sign-off is therefore SIGNOFF OPEN (T-SO). Since the load
+  queues allocate up to 224 rows ahead of the releases and word 1 carries
+  the allocation count (commit 8b86f3b), the RTL benches give 2.000 (top
+  and lane workloads); that RTL has not been synthesized, laid out or
+  signed off, so the views and figures of this datasheet are of the
+  earlier RTL.
 * Flat timing across the hierarchy (``make measure-flat``, 2026-12-24,
   4fe2919): FF hold misses up to 6.4 ps on 1,030 ends at the top's return
   registers, which the top's sign-off with the lane's Liberty model does

@@ -118,7 +118,7 @@ row names another run.
      - 16
    * - ``ld_rate``, ``st_rate``
      - at least 2.0 and 1.0 per lane and cycle
-     - 1.982 (open, ``tb/pending``) and 1.000
+     - 2.000 and 1.000 (``tests/run_bench.sh top``, RTL of 8b86f3b)
 
 2. Parameters and data layout
 =============================
@@ -182,10 +182,35 @@ aligned.
 * Requests are two 64-bit words per operation (interface specification,
   section 5). At full rate the three queues take 3 operations of 16 rows
   per 16 cycles: 6 request words per 16 cycles.
-* The 128 rows of a load queue sustain one row per cycle while the round
-  trip from request to release stays under about 110 cycles. This is a
-  planning figure. The interface specification (section 5) states it as
-  memory's assumption. The bench's memory answers in 20 to 100 cycles.
+* A load queue allocates its rows up to 224 rows (``LD_ALLOC``) ahead of
+  the slowest lane's releases; the store queue only rows that every lane
+  has released. A load's request may therefore leave while up to 96 of its
+  rows are still held by older loads, and memory keeps it until the return
+  credits for all its rows have arrived (interface specification, section
+  6), so memory's latency overlaps the wait for the older loads. With 128
+  rows alone, one row per cycle needs the round trip from request to
+  release under about 110 cycles, which memory's out-of-order latency of 20
+  to 100 cycles does not meet (``ld_rate`` 1.982); with the 96 rows ahead
+  the bench's memory is met with margin (section 5 of the interface
+  specification states the assumption).
+* The rule of *Madagascar-DAQ: architecture plan*, section 2, that an
+  operation is issued only when its run of rows and one descriptor entry
+  are free in every lane, now holds for stores only. For loads it cost
+  rate: every idle cycle of the return ports in the workload run had the
+  stream's requests in memory's latency while the next load waited for
+  rows that older loads held or passed through the DAQ
+  (``runs/ld_rate_diagnosis.rst``), and allocating ahead of the releases
+  closed the gap (``runs/ld_rate_attempt_1.rst``). A load's rows are
+  guarded by the return credits alone, and these are counted per
+  allocation, not per row index: with 224 rows allocated one row index can
+  belong to two loads of a stream, so a credit for row index ``r`` granted
+  for the older owner must not let memory send the younger owner's beat
+  for ``r``. Credits are counted in allocation order since ``rcrd_rst``
+  fell; a request whose rows start at allocation count ``c`` with ``R``
+  rows may return its row ``k`` only once (credits received) > ``c + k``.
+  Word 1 of the request carries ``c mod 256`` (``count``), and memory
+  applies the rule modulo 256 (interface specification, sections 2, 5 and
+  6).
 
 3. Units and pipeline
 =====================
@@ -336,6 +361,10 @@ Lanes release rows in allocation order, so this is the smallest of the
 lanes' counts, taken modulo 256 from the count already granted. Its
 increase in a cycle is the credit count on ``rcrd_cnt0`` or
 ``rcrd_cnt1``. The ``rcrd_`` outputs leave from flops next to their pins.
+Credit number ``n + 128`` since ``rcrd_rst`` fell is granted once every
+lane has released the row at allocation count ``n``, so memory counts the
+credits against the allocation count that each request carries (section
+2.3), not per row index.
 ``mdaq_issue`` keeps its row and descriptor pools from the same counts.
 
 4. Memories
@@ -941,8 +970,13 @@ specification. It checks every element on ``exlS_``, every row on
   descriptor is not asserted on directly: it is dropped and counted in
   ``CNT_PROTO``, which the model compares, and its row never lands, which
   the hang check reports;
-* every request's rows hold credits when it leaves, and the DAQ never
-  withholds a credit that a released row allows;
+* a load request leaves lacking credits for at most 96 of its rows, a
+  store request with all its rows free, and the DAQ never withholds a
+  credit that a released row allows;
+* word 1's allocation count equals the memory model's own running sum of
+  ``R`` modulo 256; the model places each load request by that count and
+  sends its rows only by the count rule (interface specification,
+  section 6);
 * no row on ``drn_`` before its store's request word 1 was taken;
 * no port accepts a transfer while its domain is in reset.
 
@@ -967,10 +1001,12 @@ figure               definition (run)                                           
 ``st_rate``          store beats accepted per lane per cycle, same window (``workload``)       at least 1.0
 ===================  ========================================================================  ============
 
-Results (``tests/run_bench.sh top``, RTL of 7cfebcd, 2026-12-24):
-``vload256_cycles`` 16, ``ld_rate`` 1.982 (below the goal; ``tb/pending``),
-``st_rate`` 1.000; all twelve runs of ``mdaq_tb`` and all five of
-``mdaq_lane_tb`` pass.
+Results (``tests/run_bench.sh top`` and ``lane``, RTL and benches of
+8b86f3b, 2026-12-24): ``vload256_cycles`` 16, ``ld_rate`` 2.000 (top and
+lane), ``st_rate`` 1.000, ``ret_to_exl_max_cycles`` 7 (top); all twelve
+runs of ``mdaq_tb`` and all five of ``mdaq_lane_tb`` pass. Before the load
+queues allocated ahead of the releases (RTL of 7cfebcd), ``ld_rate`` was
+1.982 (section 2.3).
 
 12.4 The project's own measurements
 -----------------------------------

@@ -10,7 +10,9 @@
 // request from them in the next cycle.
 //
 // Per queue (LDQ0, LDQ1, SDQ): the row allocation pointer (modulo 256; the
-// first row of a run is its low 7 bits), the descriptor allocation count
+// first row of a run is its low 7 bits, and the request carries all 8 bits,
+// the run's allocation count since reset, so that memory can place it among
+// the return credits), the descriptor allocation count
 // (modulo 64), and the lanes' counts of released rows and completed
 // descriptors, which arrive through the register stages of mdaq_pipe. One
 // register for each pair of lanes holds the counts of the lane of the pair
@@ -18,10 +20,17 @@
 // grow, so a pair register is never above the true count of either lane,
 // and the free-space checks read it with the pointers of their own cycle,
 // which include every operation issued before:
-//   R <= 128 - (alloc - pair) for every pair (modulo 256), and
-//   dalloc - dpair < 16 for every pair (modulo 64),
-// which never allocates a row or an entry that some lane still holds. The
-// head can issue in the cycle after a pair register takes a release.
+//   R <= LIM - (alloc - pair) for every pair (modulo 256), and
+//   dalloc - dpair < 16 for every pair (modulo 64).
+// For the store queue LIM is 128, so a store never gets a row that some lane
+// still holds. For a load queue LIM is LD_ALLOC (224): a load may be issued
+// while up to 96 rows of its run are still held by older loads in some
+// lane. Its descriptor still reaches every lane before its request leaves,
+// and memory returns none of its rows before it holds their credits, which
+// the DAQ grants only once every lane has released them (doc/interface.rst,
+// section 6); the request's latency at memory then overlaps the wait for
+// the older loads. The head can issue in the cycle after a pair register
+// takes a release.
 //
 // done_* is the count of descriptors completed in every lane, the minimum
 // over lanes: the pair count with the largest dalloc - dpair, registered.
@@ -64,7 +73,7 @@ module mdaq_issue (
   output logic [mdaq_pkg::AW-1:0]              rq_base,
   output logic [1:0]                           rq_eew,
   output logic [8:0]                           rq_vl,
-  output logic [mdaq_pkg::ROW_W-1:0]           rq_first,
+  output logic [mdaq_pkg::RCNT_W-1:0]          rq_count,
   output logic [mdaq_pkg::RUN_W-1:0]           rq_rows,
   // A store's last request word was taken (from mdaq_req_out).
   input  logic                                 st_perm,
@@ -163,7 +172,9 @@ module mdaq_issue (
   logic          evt_store_q;
   logic          outstanding;
   logic [mdaq_pkg::ROW_W-1:0] h_first;
+  logic          h_count_hi;
   logic          rq_push_q;
+  logic          rq_count_hi_q;
   logic          rq_store_q;
   logic [AW-1:0] rq_base_q;
 
@@ -239,9 +250,11 @@ module mdaq_issue (
   // pointer copy of the cycle. The free-space checks read these registers
   // with the pointers of their own cycle, so the outstanding count that they
   // see is alloc - pair: never below the true count in either lane, and at
-  // most 128 (rows) and 16 (descriptors), so the modulo differences do not
-  // wrap.
+  // most LIM (rows: 224 for a load queue, 128 for the store queue) and 16
+  // (descriptors), so the modulo differences do not wrap.
   for (genvar q = 0; q < QN; q++) begin : g_used
+    // Rows that may be allocated ahead of the lanes' releases.
+    localparam int LIM = (q == 2) ? mdaq_pkg::ROWS : mdaq_pkg::LD_ALLOC;
     logic [CW-1:0]      pr_q [PAIRS];
     logic [DW-1:0]      pd_q [PAIRS];
     logic [PAIRS-1:0]   rows_fit;
@@ -275,19 +288,20 @@ module mdaq_issue (
         end
       end
 
-      // Free-space checks against this pair: r_free is the count of free
-      // rows, 128 - (alloc - pair), 0 to 128; the head's run fits when R is
+      // Free-space checks against this pair: r_free is the count of rows
+      // that may still be allocated, LIM - (alloc - pair), 0 to LIM; the
+      // head's run fits when R is
       // at most that. d_gap is the count of outstanding descriptors, 0 to
       // 16. Neither depends on the head, so the head's R meets them only in
       // the last compare.
-      assign r_free = pr_q[p] - alloc[q] + CW'(mdaq_pkg::ROWS);
+      assign r_free = pr_q[p] - alloc[q] + CW'(LIM);
       assign d_gap = dalloc[q] - pd_q[p];
       assign rows_fit[p] = CW'(h_rows) <= r_free;
       assign desc_fit[p] = d_gap < DW'(mdaq_pkg::DESCS);
 
       // Outstanding counts stay within the pools.
       a_rows_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        CW'(alloc[q] - pr_q[p]) <= CW'(mdaq_pkg::ROWS));
+        CW'(alloc[q] - pr_q[p]) <= CW'(LIM));
       a_desc_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         DW'(dalloc[q] - pd_q[p]) <= DW'(mdaq_pkg::DESCS));
     end
@@ -347,12 +361,21 @@ module mdaq_issue (
 
   // ---------------------------------------------------------- request
 
-  // First row of the head's run.
+  // First row of the head's run, and the top bit of its allocation count
+  // (the count modulo 256 is {h_count_hi, h_first}).
   always_comb begin
     case (h_queue)
       mdaq_pkg::Q_LDQ0: h_first = alloc[0][mdaq_pkg::ROW_W-1:0];
       mdaq_pkg::Q_LDQ1: h_first = alloc[1][mdaq_pkg::ROW_W-1:0];
       default: h_first = alloc[2][mdaq_pkg::ROW_W-1:0];
+    endcase
+  end
+
+  always_comb begin
+    case (h_queue)
+      mdaq_pkg::Q_LDQ0: h_count_hi = alloc[0][CW-1];
+      mdaq_pkg::Q_LDQ1: h_count_hi = alloc[1][CW-1];
+      default: h_count_hi = alloc[2][CW-1];
     endcase
   end
 
@@ -372,6 +395,7 @@ module mdaq_issue (
     if (fire & ~h_null) begin
       rq_store_q <= h_store;
       rq_base_q <= h_base;
+      rq_count_hi_q <= h_count_hi;
     end
   end
 
@@ -381,7 +405,7 @@ module mdaq_issue (
   assign rq_base = rq_base_q;
   assign rq_eew = alc_eew_q;
   assign rq_vl = alc_vl_q;
-  assign rq_first = alc_first_q;
+  assign rq_count = {rq_count_hi_q, alc_first_q};
   assign rq_rows = alc_rows_q;
 
   // ---------------------------------------------------------- descriptor

@@ -13,9 +13,11 @@
 //     issued, STAGES(L) cycles after mdaq_issue's alc_ register;
 //   - runs are allocated in lockstep: first is the previous first plus the
 //     previous R, modulo 128, per queue;
-//   - no lane ever holds more than 128 rows or 16 descriptors of a queue;
+//   - no lane ever holds more than 128 rows of the store queue, LD_ALLOC
+//     (224) of a load queue, or 16 descriptors of a queue;
 //   - each legal operation sends one request of two words, in issue order,
-//     in the format of section 5; word 0 is offered no earlier than 3 cycles
+//     in the format of section 5 (word 1 with the run's allocation count
+//     modulo 256 in bits 13 and 6:0); word 0 is offered no earlier than 3 cycles
 //     (REQ_DELAY) after the descriptor's alc_valid at mdaq_issue, and only
 //     after the cycle in which the descriptor is at the farthest lane's alc_
 //     port (the lane's intake and gate-enable registers take it at the end
@@ -26,8 +28,9 @@
 //     descriptor count once the lanes are idle;
 //   - credits: rcrd_cntS is 0 while rcrd_rst is 1 and 128 in the first cycle
 //     after it falls; the total granted never exceeds the lanes' minimum
-//     released count plus 128, equals it once idle, and covers every row of
-//     a load request when the request's last word is taken;
+//     released count plus 128, equals it once idle, and, when a load
+//     request's last word is taken, lacks for at most LD_ALLOC - 128 (96) of
+//     its rows (the rows that older loads still hold);
 //   - each lane's rel_ counts reach mdaq_issue STAGES(L) cycles after the
 //     lane drives them, and mdaq_rcrd one cycle after;
 //   - evt_ pulses reach mdaq_counters STAGES(L) cycles after the lane's;
@@ -87,7 +90,7 @@ module mdaq_issue_path_tb;
   logic [AW-1:0]       rq_base;
   logic [1:0]          rq_eew;
   logic [8:0]          rq_vl;
-  logic [FW-1:0]       rq_first;
+  logic [mdaq_pkg::RCNT_W-1:0] rq_count;
   logic [RW-1:0]       rq_rows;
   logic                st_perm;
   logic                evt_req;
@@ -167,7 +170,7 @@ module mdaq_issue_path_tb;
     .rq_base       (rq_base),
     .rq_eew        (rq_eew),
     .rq_vl         (rq_vl),
-    .rq_first      (rq_first),
+    .rq_count      (rq_count),
     .rq_rows       (rq_rows),
     .st_perm       (st_perm),
     .alc_valid     (alc_valid),
@@ -195,7 +198,7 @@ module mdaq_issue_path_tb;
     .rq_base   (rq_base),
     .rq_eew    (rq_eew),
     .rq_vl     (rq_vl),
-    .rq_first  (rq_first),
+    .rq_count  (rq_count),
     .rq_rows   (rq_rows),
     .rq_room   (rq_room),
     .req_valid (req_valid),
@@ -288,6 +291,7 @@ module mdaq_issue_path_tb;
   bit [AW-1:0] o_base [NOPS];
   // Filled in by the checks.
   int          o_first [NOPS];
+  int          o_count [NOPS];
   longint      o_row_end [NOPS];
   int          o_alc_cycle [NOPS];
   int          o_lane_cycle [NOPS];
@@ -408,6 +412,7 @@ module mdaq_issue_path_tb;
         end
         q = o_queue[id];
         o_first[id] = int'(alloc_abs[q] % 128);
+        o_count[id] = int'(alloc_abs[q] % 256);
         if (alc_first !== FW'(o_first[id])) begin
           fail($sformatf("descriptor %0d: first %0d, expected %0d", id, alc_first, o_first[id]));
         end
@@ -452,10 +457,11 @@ module mdaq_issue_path_tb;
           ln_delay[l][q].push_back($urandom_range(1, 25));
           ln_rows_in[l][q] += o_rows[id];
           ln_desc_in[l][q]++;
-          if (ln_rows_in[l][q] - ln_rows_rel[l][q] > 128) begin
-            fail($sformatf("lane %0d queue %0d holds more than 128 rows", l, q));
+          if (ln_rows_in[l][q] - ln_rows_rel[l][q] > ((q == 2) ? 128 : mdaq_pkg::LD_ALLOC)) begin
+            fail($sformatf("lane %0d queue %0d holds more than %0d rows", l, q,
+                           (q == 2) ? 128 : mdaq_pkg::LD_ALLOC));
           end
-          if (ln_rows_in[l][q] - ln_rows_rel[l][q] > 120) begin
+          if (ln_rows_in[l][q] - ln_rows_rel[l][q] > ((q == 2) ? 120 : mdaq_pkg::LD_ALLOC - 8)) begin
             cov_rows_full++;
           end
           if (ln_desc_in[l][q] - ln_desc_done[l][q] > 16) begin
@@ -484,7 +490,7 @@ module mdaq_issue_path_tb;
           if (m_word == 0) begin
             w = {3'b000, 2'(o_queue[id]), o_vl[id], o_eew[id], o_base[id]};
           end else begin
-            w = {51'd0, o_rows[id], 7'(o_first[id])};
+            w = {50'd0, 1'(o_count[id] / 128), o_rows[id], 7'(o_first[id])};
           end
           if ((req_data !== w) || (req_last !== (m_word == 1))) begin
             fail($sformatf("request word %0d of operation %0d: %h last %b, expected %h", m_word, id,
@@ -506,10 +512,11 @@ module mdaq_issue_path_tb;
           end
           if (req_ready) begin
             if ((m_word == 1) && (o_queue[id] != 2)) begin
-              if (granted[o_queue[id]] < o_row_end[id]) begin
-                fail($sformatf("request %0d leaves without credits for its rows", id));
+              if (granted[o_queue[id]] + (mdaq_pkg::LD_ALLOC - 128) < o_row_end[id]) begin
+                fail($sformatf("request %0d leaves lacking credits for more than %0d of its rows", id,
+                               mdaq_pkg::LD_ALLOC - 128));
               end
-              if (granted[o_queue[id]] == o_row_end[id]) begin
+              if (granted[o_queue[id]] + (mdaq_pkg::LD_ALLOC - 128) == o_row_end[id]) begin
                 cov_credit_tight++;
               end
             end
