@@ -1755,11 +1755,50 @@ module mdaq_tb;
     end
   endtask
 
+  // The store queue's pool against each lane as the one that keeps its
+  // rows (interface.rst sections 2, 4 and 8). Lane z gets no new drain
+  // credit and drains only the dz rows of the credits it holds; eight stores
+  // of 16 rows fill the 128 rows. A ninth store of dz + 1 rows (lane 0's
+  // rows of a short store; its run takes dz + 1 rows in every lane) finds
+  // dz rows free in lane z and must wait until lane z drains again; then it
+  // issues. With z at each lane, every pair of lanes in the free-row check
+  // sees the lane that is behind holding 112 to 128 rows.
+  task automatic sdq_hold_pass(input int z, input longint unsigned w);
+    longint a2;
+    longint b;
+    int dz;
+    string tag;
+    tag = $sformatf("credit: store rows held by lane %0d", z);
+    wait_quiet(6000);
+    u_mem.drn_hold[z] = 1'b1;
+    wait_core(3);
+    dz = u_mem.dcred[z];
+    a2 = u_mem.alloc_tot[2];
+    b = u_mem.n_st_req;
+    for (int j = 0; j < 8; j++) begin
+      u_cmd.push(mk_store(3, 256, w + 64'(j * 2048)), 0);
+    end
+    // dz + 1 rows: 2(dz + 1) - 1 64-bit elements from byte 8 of a row, or
+    // at dz = 16 all 32 elements of lane 0 from byte 8.
+    u_cmd.push(mk_store(3, (2 * dz + 1 < NEL) ? 2 * dz + 1 : NEL, w + 64'h8008), 0);
+    expect_reqs(1'b1, b, 8, 800, 150, $sformatf("%s (%0d drain credits): eight 16-row stores", tag, dz));
+    if (u_mem.alloc_tot[2] - a2 != 128) begin
+      fail($sformatf("%s: %0d rows allocated with %0d rows free in lane %0d, expected 128", tag,
+                     u_mem.alloc_tot[2] - a2, dz, z));
+    end
+    u_mem.drn_hold[z] = 1'b0;
+    expect_reqs(1'b1, b, 9, 800, 10, $sformatf("%s: the ninth store after the hold", tag));
+    wait_quiet(6000);
+  endtask
+
   task automatic run_credit();
     u_mem.lat_min = 0;
     u_mem.lat_max = 3;
     for (int p = 0; p < 16; p++) begin
       credit_pass(p, p % L, (p + 3 + p / L) % L, (p + 5) % L, 64'h0000_9000_0000 + 64'(p % 4) * 64'h10_0000);
+    end
+    for (int z = 0; z < L; z++) begin
+      sdq_hold_pass(z, 64'h0000_9900_0000 + 64'(z) * 64'h1_0000);
     end
     check_all_regs();
     final_checks();
