@@ -1755,6 +1755,40 @@ module mdaq_tb;
     end
   endtask
 
+  // The first loads after the reset, with execution stalled (interface.rst
+  // sections 2 and 7). One byte load on each stream gives every lane two
+  // rows and two beats; the rows reach the aligners while exl_ready is low
+  // on every lane. The beats must stay offered, unchanged, until execution
+  // takes them, and each must be taken once: the stream's logic has to keep
+  // running while its aligner still owes beats, with nothing else in the
+  // queue. This is the first work after the reset, while the count of beats
+  // owed is at its reset value.
+  task automatic first_loads_stalled(input longint unsigned w);
+    int n;
+    u_exe.stall_exl = '{1'b1, 1'b1};
+    u_cmd.push(mk_load(0, 0, 0, 1'b0, NEL * L, w), 0);
+    u_cmd.push(mk_load(1, 0, 0, 1'b0, NEL * L, w + 64'h1000), 0);
+    n = 0;
+    while ((exl0_valid !== '1 || exl1_valid !== '1) && n < 600) begin
+      @(posedge clk_core);
+      n++;
+    end
+    if (exl0_valid !== '1 || exl1_valid !== '1) begin
+      fail($sformatf("credit: first loads: exl0_valid %h exl1_valid %h, 600 cycles after two one-row loads",
+                     exl0_valid, exl1_valid));
+    end
+    // Long enough for any root clock gate to close behind an idle queue.
+    wait_core(24);
+    u_exe.stall_exl = '{1'b0, 1'b0};
+    wait_quiet(2000);
+    for (int i = 0; i < L; i++) begin
+      if (rm.exl_q[i][0].size() != 0 || rm.exl_q[i][1].size() != 0) begin
+        fail($sformatf("credit: first loads: lane %0d still expects %0d and %0d beats", i,
+                       rm.exl_q[i][0].size(), rm.exl_q[i][1].size()));
+      end
+    end
+  endtask
+
   // The store queue's pool against each lane as the one that keeps its
   // rows (interface.rst sections 2, 4 and 8). Lane z gets no new drain
   // credit and drains only the dz rows of the credits it holds; eight stores
@@ -1794,6 +1828,7 @@ module mdaq_tb;
   task automatic run_credit();
     u_mem.lat_min = 0;
     u_mem.lat_max = 3;
+    first_loads_stalled(64'h0000_9800_0000);
     for (int p = 0; p < 16; p++) begin
       credit_pass(p, p % L, (p + 3 + p / L) % L, (p + 5) % L, 64'h0000_9000_0000 + 64'(p % 4) * 64'h10_0000);
     end
