@@ -672,13 +672,26 @@ draw numbers its mutants anew. The design was not changed for any mutant.
    * - 25 (all)
      - ``rtl/mdaq_issue.sv`` line 283: bit 6 of ``pr_q[p] - alloc[q]``
        stuck at 1 in ``u_iss.g_used[2].g_pair[3].r_free``.
-     - Not yet read.
-     - open: no test catches it.
+     - The store pool was filled only where the held lane had enough
+       drain credits for a ninth store. ``mdaq_tb +test=credit`` part
+       ``sdq_hold_pass`` now holds each lane's drain credits in turn while
+       eight 16-row stores fill the 128 rows; a ninth store must wait. On a
+       copy of the RTL with the mutant: "credit: store rows held by lane 6
+       (16 drain credits): eight 16-row stores: 9 store requests taken,
+       expected 8".
+     - closed: caught by ``test=credit`` in ``signoff run
+       signoff/mdaq_top.toml --only mutants`` (2026-12-25, RTL of 5168591
+       with the bench of 37b8a38; 30 of 32 caught in the whole draw).
    * - 94 (control)
      - ``rtl/mdaq_ldq.sv`` line 331: ``issue`` stuck at 0 in ``issue &&
        h_first`` (``add_q`` of lane 1's LDQ0).
-     - Not yet read.
-     - open: no test catches it.
+     - ``owed`` never takes a load's beats, so with execution stalled the
+       stream's clock gate closes while the aligner holds beats.
+       ``mdaq_tb +test=credit`` part ``first_loads_stalled`` (first work
+       after reset, execution held until every lane shows valid) catches
+       it: "exl0 lane 1 op 0: beat ... last 0, expected ... last 1".
+     - closed: caught by ``test=credit`` in the same ``--only mutants``
+       run.
    * - 93, 96 (control)
      - ``rtl/mdaq_stq.sv`` line 212, lanes 5 and 7: the load enable
        ``c_en`` of ``sa_d_eew`` stuck at 1.
@@ -688,7 +701,14 @@ draw numbers its mutants anew. The design was not changed for any mutant.
        registers that need ``d_valid``. By reading, not proved; the same
        mutants survived the check of 2026-12-24 12:49 on the RTL of
        477a013.
-     - output-equivalent by reading; no test at the ports can catch them.
+     - open: they survived again in the ``--only mutants`` run above
+       (18 caught, 2 survived, 1 proved equivalent in the control draw).
+       A proof that the aligner gives the same outputs whenever ``d_eew``
+       agrees while ``d_valid`` is 1 passed (SymbiYosys, abc pdr, 137 s);
+       the register invariant that ``sa_d_eew`` equals ``f_eew[ap]``
+       while ``sa_d_valid`` is 1 passed a bounded check of 12 steps and
+       was undecided after 25 minutes of abc pdr. Not proved; no test at
+       the ports catches them.
    * - 9, 30, 100 (proved)
      - ``rtl/mdaq_counters.sv`` line 245 (reset value of ``sum_exs``);
        ``rtl/mdaq_issue.sv`` line 286 (``d_gap[0]`` stuck at 0);
