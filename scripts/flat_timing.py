@@ -98,14 +98,16 @@ def main():
             code, output = run_tool(args.tool, os.path.join(HERE, "flat_timing.tcl"), env, log)
             mismatch = spef_mismatch(output)
             found = re.search(r"^flat_timing: corner \S+ mode \S+ setup_wns (\S+) setup_tns (\S+) setup_violations (\d+) "
-                              r"hold_wns (\S+) hold_tns (\S+) hold_violations (\d+) blocks (\d+) unannotated (\d+) partial (\d+)$",
+                              r"hold_wns (\S+) hold_tns (\S+) hold_violations (\d+) blocks (\d+) unannotated (\d+) partial (\d+) "
+                              r"open_outputs (\d+) idle_drivers (\d+)$",
                               output, re.M)
             if code != 0 or mismatch or not found:
                 error = re.search(r"^flat_timing: ERROR: (.*)$", output, re.M)
                 failures.append(f"{corner} {mode}: " + (mismatch or (error.group(1) if error else f"{args.tool} exit {code}, see {log}")))
                 continue
             values = found.groups()
-            unannotated, partial = int(values[7]), int(values[8])
+            unannotated, partial, open_outputs, idle = int(values[7]), int(values[8]), int(values[9]), int(values[10])
+            references = re.findall(r"^flat_timing: reference (\S+) (\S+)$", output, re.M)
             if unannotated + partial > args.max_unannotated:
                 failures.append(f"{corner} {mode}: {unannotated} drivers without parasitics and {partial} partly without "
                                 f"(most {args.max_unannotated}); see {log}")
@@ -113,7 +115,7 @@ def main():
             rows.append((corner, mode, float(values[0]), float(values[1]), int(values[2]),
                          float(values[3]), float(values[4]), int(values[5]), int(values[6])))
             ends = re.findall(r"^(\S+ \(.*?\)|\S+ \((?:in|out)put\))\s+\S+\s+\S+\s+(-?\d+\.\d+) \((VIOLATED|MET)\)$", output, re.M)
-            reports.append((corner, mode, log, ends[:2 * args.paths]))
+            reports.append((corner, mode, log, ends[:2 * args.paths], references, open_outputs, idle))
 
     print(f"flat_timing: {args.top_netlist} ({args.top}) with {args.block_netlist} ({args.block}); slack in ns")
     print(f"  the top's own figures: {source}")
@@ -127,7 +129,13 @@ def main():
     for corner, mode, setup, setup_tns, setup_count, hold, hold_tns, hold_count, copies in rows:
         print(f"  {corner:6s} {mode:6s} {copies:6d} {setup:10.4f} {setup_tns:10.4f} {setup_count:6d} {own('setup', mode, corner)} "
               f"{hold:10.4f} {hold_tns:10.4f} {hold_count:6d} {own('hold', mode, corner)}")
-    for corner, mode, log, ends in reports:
+    for corner, mode, log, ends, references, open_outputs, idle in reports:
+        for clock, pin in references:
+            print(f"  {corner} {mode}: port budgets of {clock} count from {pin} (the top's own registers)")
+        if open_outputs:
+            print(f"  {corner} {mode}: {open_outputs} output pins on no net, nothing to annotate (listed in {log})")
+        if idle:
+            print(f"  {corner} {mode}: {idle} drivers of nets with no load, nothing to annotate (listed in {log})")
         print(f"  {corner} {mode}: worst end points, setup then hold, slack in the SDC's time unit (ps for ASAP7); paths in {log}")
         for end, slack, state in ends:
             print(f"    {float(slack):10.3f} {state:8s} {end}")

@@ -8,6 +8,9 @@ python3 make_spefs.py):
                      unannotated in both copies
   flat/chip.spef     parasitics of flat/chip.v, the top's own nets; the
                      copies' pins named as an OpenROAD SPEF escapes them
+  flat/blk_ref.spef  parasitics of flat/blk_ref.v
+  flat/blk_open.spef parasitics of flat/blk_open.v (b1's output has no net);
+                     with flat/blk_dangling.v the net nd has none
 
 Each net has its capacitance on its driver's node and a 10-ohm resistor
 from the driver to each load, so that every load is annotated.
@@ -85,5 +88,23 @@ write("flat/chip.spef", "chip", [("clk", "I"), ("din", "I"), ("dout0", "O"), ("d
 write("flat/partial.spef", "blk", [("clk", "I"), ("d", "I"), ("q", "O")], [
     ("clk", 0.0010, "clk", ["r0:CLK"]),
     ("d", 0.0020, "d", ["r0:D"]),
+    ("q", 0.0010, "b0:Y", ["q"]),
+])
+write("flat/blk_ref.spef", "blk", [("clk", "I"), ("d", "I"), ("q", "O")], [
+    ("clk", 0.0005, "clk", ["cb1:A"]),
+    ("c1", 0.0005, "cb1:Y", ["cb2:A"]),
+    ("c2", 0.0020, "cb2:Y", ["r0:CLK", "r1:CLK", "r2:CLK"]),
+    ("d", 0.0020, "d", ["r0:D"]),
+    ("n0", 0.0005, "r0:QN", ["r1:D"]),
+    ("n1", 0.0005, "r1:QN", ["r2:D"]),
+    ("n2", 0.0005, "r2:QN", ["i0:A"]),
+    ("q0", 0.0005, "i0:Y", ["b0:A"]),
+    ("q", 0.0010, "b0:Y", ["q"]),
+])
+write("flat/blk_open.spef", "blk", [("clk", "I"), ("d", "I"), ("q", "O")], [
+    ("clk", 0.0010, "clk", ["r0:CLK"]),
+    ("d", 0.0020, "d", ["r0:D"]),
+    ("n1", 0.0005, "r0:QN", ["i0:A"]),
+    ("n2", 0.0007, "i0:Y", ["b0:A", "b1:A"]),
     ("q", 0.0010, "b0:Y", ["q"]),
 ])

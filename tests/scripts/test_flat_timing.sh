@@ -15,3 +15,11 @@ check flat.block_spef_partial 2 'CANNOT MEASURE: .*4 drivers without parasitics'
 check flat.block_spef_wrong 2 'CANNOT MEASURE: .*chip\.spef line [0-9]+, instance .* not found' -- flat --block-spef $T/chip.spef --mode ok=$T/chip.sdc
 check flat.wrong_block 2 'CANNOT MEASURE: .*no instance of nothere' -- flat --block-spef $T/blk.spef --mode ok=$T/chip.sdc --block nothere
 check flat.missing 2 'CANNOT MEASURE: missing file' -- flat --block-spef $T/nothere.spef --mode ok=$T/chip.sdc
+# Port budgets count from the top's own registers: blk_ref's late registers
+# outnumber the top's, yet the reference is one of chip's registers.
+check flat.reference 0 'port budgets of clk count from r_(in|o0|o1)/CLK' -- flat --block-netlist $T/blk_ref.v --block-spef $T/blk_ref.spef --mode ref=$T/chip_ref.sdc
+# An output pin on no net, and a net with no load, have nothing to annotate
+# and are not counted; a net with loads that the SPEF leaves out is (partial).
+check flat.open_output 0 '2 output pins on no net' -- flat --block-netlist $T/blk_open.v --block-spef $T/blk_open.spef --mode ok=$T/chip.sdc
+check flat.idle_net 0 '2 drivers of nets with no load' -- flat --block-netlist $T/blk_dangling.v --block-spef $T/blk_open.spef --mode ok=$T/chip.sdc
+check flat.load_missing 2 'CANNOT MEASURE: .*0 drivers without parasitics and 2 partly without' -- flat --block-netlist $T/blk_open.v --block-spef $T/blk.spef --mode ok=$T/chip.sdc
