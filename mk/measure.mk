@@ -157,8 +157,12 @@ measure-ir:
 	@$(MEASURE_RUN) $(MEASURE_PY) scripts/ir_scaled.py --level mdaq_lane=$(MEASURE_SIGNOFF_LANE)/report.json \
 	  --level mdaq_top=$(MEASURE_SIGNOFF_TOP)/report.json | tee $(MEASURE_DIR)/ir.txt ; $(MEASURE_END)
 
+# Flat timing: one sta session for each corner and mode (about four
+# minutes each at LANES = 8), MEASURE_FLAT_JOBS of them at once, two
+# threads each.
+MEASURE_FLAT_JOBS ?= 2
 measure-flat:
-	@$(MEASURE_RUN) $(MEASURE_PY) scripts/flat_timing.py \
+	@$(MEASURE_RUN) $(MEASURE_PY) scripts/flat_timing.py --jobs $(MEASURE_FLAT_JOBS) \
 	  --top-netlist $(MEASURE_SIGNOFF_TOP)/layout/final.v --top mdaq_top \
 	  --block-netlist $(MEASURE_SIGNOFF_LANE)/layout/final.v --block mdaq_lane \
 	  --top-spef '$(MEASURE_SIGNOFF_TOP)/parasitics/{corner}.spef' \

@@ -9,7 +9,7 @@
         --lib 'build/kit/lib/*_{corner}_*.lib' --lib build/kit/lib/fakeregfile_128x64.lib
         --mode func=constraints/mdaq_top/func.sdc --mode shift=constraints/mdaq_top/shift.sdc
         [--corner SS --corner FF] [--top-report build/signoff/mdaq_top/report.json]
-        [--max-unannotated 0] [--tool sta] [--logs DIR]
+        [--max-unannotated 0] [--tool sta] [--jobs 1] [--logs DIR]
 
 For each corner and mode it runs scripts/flat_timing.tcl in its own sta
 session: the top's final netlist linked with the partition's final netlist
@@ -26,6 +26,7 @@ unannotated drivers than --max-unannotated, a tool error).
 """
 
 import argparse
+import concurrent.futures
 import json
 import os
 import re
@@ -69,6 +70,7 @@ def main():
     parser.add_argument("--max-unannotated", type=int, default=0, help="most drivers left without parasitics (default 0)")
     parser.add_argument("--paths", type=int, default=5, help="worst end points listed per check (default 5)")
     parser.add_argument("--tool", default="sta", choices=("sta", "openroad"))
+    parser.add_argument("--jobs", type=int, default=1, help="sessions run at once, two threads each (default 1)")
     parser.add_argument("--logs", default="build/measure/flat_timing", help="folder for the sessions' logs")
     args = parser.parse_args()
     corners = args.corner or ["SS", "FF"]
@@ -85,7 +87,8 @@ def main():
             raise CannotMeasure(f"missing file: {path}")
     figures, source = own_figures(args.top_report)
 
-    rows, failures, reports = [], [], []
+    rows, failures, reports, sessions = [], [], [], []
+    pool = concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs))
     for corner in corners:
         libs = expand_libs(args.lib, corner)
         for mode, sdc in modes:
@@ -95,27 +98,30 @@ def main():
                    "FLAT_BLOCK_SPEF": args.block_spef.replace("{corner}", corner),
                    "FLAT_SDC": sdc, "FLAT_CORNER": corner, "FLAT_MODE": mode, "FLAT_PATHS": str(args.paths)}
             log = os.path.join(args.logs, f"{corner}_{mode}.log")
-            code, output = run_tool(args.tool, os.path.join(HERE, "flat_timing.tcl"), env, log)
-            mismatch = spef_mismatch(output)
-            found = re.search(r"^flat_timing: corner \S+ mode \S+ setup_wns (\S+) setup_tns (\S+) setup_violations (\d+) "
-                              r"hold_wns (\S+) hold_tns (\S+) hold_violations (\d+) blocks (\d+) unannotated (\d+) partial (\d+) "
-                              r"open_outputs (\d+) idle_drivers (\d+)$",
-                              output, re.M)
-            if code != 0 or mismatch or not found:
-                error = re.search(r"^flat_timing: ERROR: (.*)$", output, re.M)
-                failures.append(f"{corner} {mode}: " + (mismatch or (error.group(1) if error else f"{args.tool} exit {code}, see {log}")))
-                continue
-            values = found.groups()
-            unannotated, partial, open_outputs, idle = int(values[7]), int(values[8]), int(values[9]), int(values[10])
-            references = re.findall(r"^flat_timing: reference (\S+) (\S+)$", output, re.M)
-            if unannotated + partial > args.max_unannotated:
-                failures.append(f"{corner} {mode}: {unannotated} drivers without parasitics and {partial} partly without "
-                                f"(most {args.max_unannotated}); see {log}")
-                continue
-            rows.append((corner, mode, float(values[0]), float(values[1]), int(values[2]),
-                         float(values[3]), float(values[4]), int(values[5]), int(values[6])))
-            ends = re.findall(r"^(\S+ \(.*?\)|\S+ \((?:in|out)put\))\s+\S+\s+\S+\s+(-?\d+\.\d+) \((VIOLATED|MET)\)$", output, re.M)
-            reports.append((corner, mode, log, ends[:2 * args.paths], references, open_outputs, idle))
+            sessions.append((corner, mode, log, pool.submit(run_tool, args.tool, os.path.join(HERE, "flat_timing.tcl"),
+                                                            env, log)))
+    for corner, mode, log, session in sessions:
+        code, output = session.result()
+        mismatch = spef_mismatch(output)
+        found = re.search(r"^flat_timing: corner \S+ mode \S+ setup_wns (\S+) setup_tns (\S+) setup_violations (\d+) "
+                          r"hold_wns (\S+) hold_tns (\S+) hold_violations (\d+) blocks (\d+) unannotated (\d+) partial (\d+) "
+                          r"open_outputs (\d+) idle_drivers (\d+)$",
+                          output, re.M)
+        if code != 0 or mismatch or not found:
+            error = re.search(r"^flat_timing: ERROR: (.*)$", output, re.M)
+            failures.append(f"{corner} {mode}: " + (mismatch or (error.group(1) if error else f"{args.tool} exit {code}, see {log}")))
+            continue
+        values = found.groups()
+        unannotated, partial, open_outputs, idle = int(values[7]), int(values[8]), int(values[9]), int(values[10])
+        references = re.findall(r"^flat_timing: reference (\S+) (\S+)$", output, re.M)
+        if unannotated + partial > args.max_unannotated:
+            failures.append(f"{corner} {mode}: {unannotated} drivers without parasitics and {partial} partly without "
+                            f"(most {args.max_unannotated}); see {log}")
+            continue
+        rows.append((corner, mode, float(values[0]), float(values[1]), int(values[2]),
+                     float(values[3]), float(values[4]), int(values[5]), int(values[6])))
+        ends = re.findall(r"^(\S+ \(.*?\)|\S+ \((?:in|out)put\))\s+\S+\s+\S+\s+(-?\d+\.\d+) \((VIOLATED|MET)\)$", output, re.M)
+        reports.append((corner, mode, log, ends[:2 * args.paths], references, open_outputs, idle))
 
     print(f"flat_timing: {args.top_netlist} ({args.top}) with {args.block_netlist} ({args.block}); slack in ns")
     print(f"  the top's own figures: {source}")
