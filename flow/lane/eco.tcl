@@ -17,9 +17,9 @@
 #
 # A violation here is: setup slack under 0 at the slow corner; hold slack
 # under LANE_ECO_HOLD_MARGIN at the fast corner (the 10 ps that the
-# clock-tree stage keeps in hand, because a lane's hold reads 4 to 6 ps
-# worse in the top's flat timing, and the final lane of 2026-12-24 15:42
-# came out with 0.3 ps of hold at FF from a margin of 5 ps); a slew, capacitance or fanout limit broken
+# clock-tree stage keeps in hand, because a lane's hold reads a few ps
+# worse in the top's flat timing than alone; runs/timing_lane_hold.rst);
+# a slew, capacitance or fanout limit broken
 # (Liberty's limits and the SDC's set_max_transition) at either corner. When
 # there is none the stage says so and writes the database unchanged.
 #
@@ -265,6 +265,47 @@ if {![eco_needed $before $LANE_ECO_HOLD_MARGIN]} {
     "cells_resized $resized" "cells_moved $moved" "nets_rerouted $rerouted"
   puts "eco: $added cells added, $removed removed, $resized resized, $moved moved;\
     $rerouted nets routed again"
+}
+
+# Every cell serves the function: a cell whose outputs all drive nothing
+# (each output on no net, or on a net with no load and no port) fails the
+# stage. The scan stitch once left 8 buffers a lane so (flow/lane/scan.tcl,
+# drop_constant); a repair that moved a buffer's load away would too.
+proc eco_unloaded_cells {block} {
+  set found {}
+  foreach inst [$block getInsts] {
+    set outputs 0
+    set driving 0
+    foreach it [$inst getITerms] {
+      if {![$it isOutputSignal]} {
+        continue
+      }
+      incr outputs
+      set net [$it getNet]
+      if {$net eq "NULL" || $net eq ""} {
+        continue
+      }
+      if {[llength [$net getBTerms]] > 0} {
+        incr driving
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal]} {
+          incr driving
+          break
+        }
+      }
+    }
+    if {$outputs > 0 && $driving == 0} {
+      lappend found "[$inst getName] [[$inst getMaster] getName]"
+    }
+  }
+  return $found
+}
+set unloaded [eco_unloaded_cells $block]
+lappend summary "cells_without_load [llength $unloaded]"
+if {[llength $unloaded] > 0} {
+  error "eco: [llength $unloaded] cells drive no load: [join [lrange $unloaded 0 19] {, }]"
 }
 
 # The router's check of the whole layout, whatever the ECO did, and every

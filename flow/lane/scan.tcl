@@ -90,6 +90,43 @@ namespace eval mdaq_lane_scan {
     }
   }
 
+  # Removes what drove a port's constant once the port has left its net:
+  # synthesis drives each scan_out port of the RTL (tied low) through a
+  # buffer (HB1xp67) from a TIELO cell. The buffer, left with no load, is
+  # removed with its net, then the tie cell if it drives nothing else, so
+  # that no buffer is left with its output on no net.
+  proc drop_constant {net} {
+    if {$net eq "NULL" || $net eq ""} {
+      return
+    }
+    set drivers {}
+    set loads 0
+    foreach it [$net getITerms] {
+      if {[$it isOutputSignal]} {
+        lappend drivers [$it getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || [llength [$net getBTerms]] > 0} {
+      return
+    }
+    foreach inst $drivers {
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match HB* $master]} {
+        set in [[$inst findITerm A] getNet]
+        if {![tied_low $in]} {
+          continue
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        drop_idle_tie $in
+        return
+      }
+    }
+    drop_idle_tie $net
+  }
+
   # Replaces inst by an instance of master new with the same name, place
   # and connections of its common pins; returns the new instance.
   proc replace {inst new} {
@@ -242,7 +279,7 @@ namespace eval mdaq_lane_scan {
       set old [$bterm getNet]
       if {$old ne "NULL" && $old ne ""} {
         $bterm disconnect
-        drop_idle_tie $old
+        drop_constant $old
       }
       $bterm connect $prev
       lappend report "chain $c: [llength $order] flops"
