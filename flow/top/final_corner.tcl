@@ -36,16 +36,7 @@ set out $TOP_BUILD
 file mkdir $out/reports
 set_thread_count $TOP_THREADS
 
-read_lef $KIT_TECH_LEF
-foreach lef $KIT_CELL_LEF {
-  read_lef $lef
-}
-read_lef [mdaq_top_lane_lef]
-foreach lib [set TOP_LIBS_$corner] {
-  read_liberty $lib
-}
-read_liberty build/lane/views/mdaq_lane_$corner.lib
-read_db $out/6_final.odb
+mdaq_top_read_final $corner
 set latency [mdaq_top_clock::read_latency $out/lane_latency.txt]
 
 set ::clock_tree_built 1

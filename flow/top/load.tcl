@@ -30,6 +30,28 @@ proc mdaq_top_read_views {} {
   }
 }
 
+# Reads the final layout for the timing of one corner (SS, TT or FF): the
+# kit's and the partition's LEF, the kit's Liberty of that corner, the
+# partition's timing view of the same corner
+# (build/lane/views/mdaq_lane_CORNER.lib), then build/top/6_final.odb. The
+# sessions after the final layout (final_corner.tcl, views.tcl,
+# views_model.tcl) load one corner each, as sign-off times them.
+proc mdaq_top_read_final {corner} {
+  if {$corner ni {SS TT FF}} {
+    error "load: the corner must be SS, TT or FF, not $corner"
+  }
+  read_lef $::KIT_TECH_LEF
+  foreach lef $::KIT_CELL_LEF {
+    read_lef $lef
+  }
+  read_lef [mdaq_top_lane_lef]
+  foreach lib [set ::TOP_LIBS_$corner] {
+    read_liberty $lib
+  }
+  read_liberty build/lane/views/mdaq_lane_$corner.lib
+  read_db $::TOP_BUILD/6_final.odb
+}
+
 # The layer and via resistances of the platform (setRC.tcl), with M8 and M9
 # given M7's figure per um of their minimum width; the tool's own drop
 # analysis stops on a layer without resistance (PSM-0021).

@@ -24,16 +24,7 @@ set out $TOP_BUILD
 set views $out/views
 file mkdir $views
 
-read_lef $KIT_TECH_LEF
-foreach lef $KIT_CELL_LEF {
-  read_lef $lef
-}
-read_lef [mdaq_top_lane_lef]
-foreach lib $TOP_LIBS_SS {
-  read_liberty $lib
-}
-read_liberty build/lane/views/mdaq_lane_SS.lib
-read_db $out/6_final.odb
+mdaq_top_read_final SS
 read_spef $out/6_final_SS.spef
 set ::clock_tree_built 1
 read_sdc constraints/mdaq_top/$mode.sdc

@@ -23,16 +23,7 @@ set out $TOP_BUILD
 set views $out/views
 file mkdir $views
 
-read_lef $KIT_TECH_LEF
-foreach lef $KIT_CELL_LEF {
-  read_lef $lef
-}
-read_lef [mdaq_top_lane_lef]
-foreach lib [set TOP_LIBS_$corner] {
-  read_liberty $lib
-}
-read_liberty build/lane/views/mdaq_lane_$corner.lib
-read_db $out/6_final.odb
+mdaq_top_read_final $corner
 read_spef $out/6_final_$corner.spef
 
 # func.sdc without the driving cells, for the model alone.
