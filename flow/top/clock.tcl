@@ -233,15 +233,21 @@ namespace eval mdaq_top_clock {
     return $made
   }
 
-  # Clock arrival at a pin, midway between early and late, in ps, at one
-  # scene: read from report_arrival as /opt/signoff/sdc.tcl does.
-  proc arrival {pin clock scene} {
+  # Early and late arrival of the clock's rising edge at a pin, in ps, at
+  # one scene: read from report_arrival as /opt/signoff/sdc.tcl does.
+  proc edges {pin clock scene} {
     set head "($clock ^) r "
     with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
     set at [string first $head $text]
     if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
       error "clock: no arrival of $clock at [get_full_name $pin] in scene $scene"
     }
+    return [list $early $late]
+  }
+
+  # Clock arrival at a pin, midway between early and late, in ps.
+  proc arrival {pin clock scene} {
+    lassign [edges $pin $clock $scene] early late
     return [expr {($early + $late) / 2.0}]
   }
 

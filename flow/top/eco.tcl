@@ -11,6 +11,8 @@
 #   offset    the shift of the strip registers' clock that suits the
 #             inputs into the partitions best (mdaq_top_eco_offset)
 #   balance   the balance of the clk_core trees on extracted parasitics
+#   correlation  the port references of this session and of sign-off, and
+#             the shifts that the return registers' checks get from them
 #   summary   the same figures after the ECO
 #   clocks    clock arrival and slew after the ECO
 #   edits     what the stage changed, or that it changed nothing
@@ -20,11 +22,13 @@
 #   1. The clk_core trees are balanced again at the slow and fast corners on the
 #      extracted wires (clock.tcl), to the offset that leaves the inputs
 #      into the partitions least short of setup at SS and hold at FF
-#      together (mdaq_top_eco_offset): the routed register tree came out about
-#      25 ps faster than its global-route estimate in the runs of 2026-12-24, which
-#      the hold of every input into a partition feels. A delay buffer is
+#      together (mdaq_top_eco_offset): the routed register tree comes out
+#      faster than its global-route estimate, which the hold of every input
+#      into a partition feels. A delay buffer is
 #      added to or taken off a chain next to the clock pin; the wires of the
 #      nets it touches are removed and routed again.
+#      The return registers' checks are then made to read as sign-off
+#      will read them on this tree (mdaq_top_eco_ret_correlation).
 #   2. Setup, hold, slew and capacitance are repaired on extracted
 #      parasitics by mdaq_pnr::repair_routed, which routes and extracts again
 #      after each round and undoes rounds that lose. Hold comes first: where
@@ -62,12 +66,13 @@ mdaq_top_set_rc
 set_dont_use $TOP_DONT_USE
 set latency [mdaq_top_clock::read_latency $out/lane_latency.txt]
 set_routing_layers -signal ${TOP_MIN_LAYER}-${TOP_MAX_LAYER} -clock $TOP_CLOCK_LAYERS
-# Correlation with sign-off at the partitions' clock pins: on the routed top
-# of a run on 2026-12-24 (10:44), sign-off read the partition trunk 12.5 ps slower at
-# FF than this flow's extraction (rcx_patterns.rules) reads it (the hold of
-# ret1_data[10] into g_lane[0]: -17.0 ps against -4.5 ps), and the setup of
-# the inputs into the partitions at SS 14 ps better. Checks captured at the
-# partitions' clock pins therefore get TOP_ECO_LANE_HOLD_EXTRA ps of hold
+# The register from which the constraints just read count the port budgets
+# (at_mean_arrival with the three corners loaded).
+set port_reference [lindex [at_mean_arrival clk_core] 3]
+# Correlation with sign-off at the partitions' clock pins: sign-off reads
+# the partition trunk slower at FF than this flow's extraction
+# (rcx_patterns.rules) does (runs/timing_lane_inputs.rst). Checks captured
+# at the partitions' clock pins therefore get TOP_ECO_LANE_HOLD_EXTRA ps of hold
 # uncertainty on top of the constraints' 8 ps, in this session only, so
 # that the ECO mends their hold as sign-off will read it.
 proc mdaq_top_eco_lane_hold_margin {} {
@@ -78,14 +83,20 @@ proc mdaq_top_eco_lane_hold_margin {} {
     }
   }
   set_clock_uncertainty -hold [expr {8.0 + $::TOP_ECO_LANE_HOLD_EXTRA}] [get_pins $pins]
-  # The return registers and their clock gates (mdaq_top g_ret): sign-off,
-  # with one corner loaded, takes another reference register for the port
-  # budgets than this session, with three (at_mean_arrival), and reads
-  # these ends some ps towards setup or hold (by 9 ps and by -13 ps on two
-  # builds of 2026-12-24): their checks get TOP_ECO_RET_HOLD_EXTRA and
-  # TOP_ECO_RET_SETUP_EXTRA ps of extra uncertainty (late.tcl), which may be
-  # below 0. A hold margin alone (the run of 17:20) made the hold repair
-  # break setup in this session, and its rounds were undone.
+}
+
+# The return registers and their clock gates (mdaq_top g_ret): their D and
+# ENA pins capture the load returns, whose budgets count from the port
+# reference (at_mean_arrival). Sign-off times one corner a session and takes
+# at each the register nearest that corner's mean arrival; this session,
+# with ss, tt and ff loaded, takes the one register nearest the mean at all
+# three. The checks at the return registers are read here as sign-off will
+# read them on this layout: the difference between the two references'
+# late arrival at ss (setup) and early arrival at ff (hold) becomes extra
+# uncertainty at these registers' clock pins, computed afresh in each run
+# from the clock tree at hand (mdaq_top_eco_ret_correlation), plus
+# TOP_ECO_RET_MARGIN_PS on each side.
+proc mdaq_top_eco_ret_pins {} {
   set ret_pins {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match {g_ret\[*} [string map {\\ {}} [$inst getName]]]} {
@@ -99,8 +110,42 @@ proc mdaq_top_eco_lane_hold_margin {} {
   if {[llength $ret_pins] == 0} {
     error "eco: no return register (g_ret) found"
   }
-  set_clock_uncertainty -hold [expr {8.0 + $::TOP_ECO_RET_HOLD_EXTRA}] [get_pins $ret_pins]
-  set_clock_uncertainty -setup [expr {22.0 + $::TOP_ECO_RET_SETUP_EXTRA}] [get_pins $ret_pins]
+  return $ret_pins
+}
+
+# The register that sign-off takes as the port reference at one scene: the
+# one nearest the mean arrival of that scene alone (at_mean_arrival with
+# one corner loaded; equal distances go to the first name).
+proc mdaq_top_eco_scene_reference {sinks scene} {
+  set pins [dict get $sinks $scene]
+  set mean [expr {[tcl::mathop::+ {*}[dict values $pins]] / double([dict size $pins])}]
+  set ranked {}
+  dict for {pin time} $pins {
+    lappend ranked [list [expr {abs($time - $mean)}] [get_full_name $pin] $pin]
+  }
+  return [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+}
+
+# Sets the extra uncertainty at the return registers (see above); ours is
+# the reference pin that this session's constraints took. Returns a line
+# for the report.
+proc mdaq_top_eco_ret_correlation {clock ours} {
+  set sinks [::clock_arrival::sinks $clock]
+  set ref_ss [mdaq_top_eco_scene_reference $sinks ss]
+  set ref_ff [mdaq_top_eco_scene_reference $sinks ff]
+  set late_ours [lindex [mdaq_top_clock::edges $ours $clock ss] 1]
+  set late_ss [lindex [mdaq_top_clock::edges $ref_ss $clock ss] 1]
+  set early_ours [lindex [mdaq_top_clock::edges $ours $clock ff] 0]
+  set early_ff [lindex [mdaq_top_clock::edges $ref_ff $clock ff] 0]
+  # Sign-off launches the returns later at ss by setup_shift and earlier
+  # at ff by hold_shift than this session does.
+  set setup_shift [expr {$late_ss - $late_ours}]
+  set hold_shift [expr {$early_ours - $early_ff}]
+  set pins [get_pins [mdaq_top_eco_ret_pins]]
+  set_clock_uncertainty -setup [expr {22.0 + $setup_shift + $::TOP_ECO_RET_MARGIN_PS}] $pins
+  set_clock_uncertainty -hold [expr {8.0 + $hold_shift + $::TOP_ECO_RET_MARGIN_PS}] $pins
+  return [format "port reference here %s; sign-off's at ss %s, at ff %s; sign-off reads the return registers' setup at ss %+.1f ps and their hold at ff %+.1f ps from this session's figures; margin %.1f ps on each side" \
+    [get_full_name $ours] [get_full_name $ref_ss] [get_full_name $ref_ff] [expr {-$setup_shift}] [expr {-$hold_shift}] $::TOP_ECO_RET_MARGIN_PS]
 }
 
 # The layout as it came, saved before extraction (which drops the router's
@@ -340,6 +385,14 @@ if {abs($delta) > 3.0} {
 }
 mdaq_top_clock::write_balance $out/reports/5_4_eco.balance "extracted parasitics" $diff $log
 
+# The return registers' checks as sign-off will read them on this clock
+# tree (see mdaq_top_eco_ret_correlation).
+set correlation [mdaq_top_eco_ret_correlation clk_core $port_reference]
+puts "eco: $correlation"
+set f [open $out/reports/5_4_eco.correlation w]
+puts $f $correlation
+close $f
+
 # 2. Timing repair on the routed layout.
 set fail [mdaq_top_eco_failures]
 if {[dict size $fail] > 0} {
@@ -351,9 +404,8 @@ if {[dict size $fail] > 0} {
   # Hold first, alone, on the extracted wires, and routed at once: where
   # an end's hold and setup cannot both be met with whole buffers, hold is
   # mended and setup left a few ps short for step 3's sizes. Inside
-  # mdaq_pnr::repair_routed such a round is undone as a whole (the run of
-  # 2026-12-24 17:30: 15,576 hold buffers mended 2,291 ends and left setup
-  # at -3.6 ps; undone, it left hold at -54 ps at FF).
+  # mdaq_pnr::repair_routed such a round would be undone as a whole, hold
+  # misses and all (runs/timing_return_registers.rst).
   if {[dict exists $fail ss_min] || [dict exists $fail tt_min] || [dict exists $fail ff_min]} {
     global_route -start_incremental
     set had {}
@@ -404,58 +456,6 @@ if {[llength [lsearch -all -inline -regexp [dict keys $fail] {_(min|max)$}]] > 0
       break
     }
   }
-}
-
-# 4. Ends that sign-off's slack check found failing on this stage's
-#    result, with the edit that mends them, found by query on this
-#    session's worst path: {end pin, side, cell now, new cell}. The last
-#    buffer of the hold repairs (hold*) on the path that has the cell now
-#    gets the new cell. Sign-off (--only slack, 2026-12-24 17:50, on the
-#    result of this stage with steps 1 to 3 as above): ret0_valid[0] into
-#    g_ret[0].valid0_q missed setup at SS by 0.7 ps and held at FF with
-#    9.0 ps to spare; the only failing end. On its path, behind the input
-#    buffer that drives ten loads, a hold BUFx4 took 42.1 ps at SS and the
-#    last hold BUFx2 23.6 ps. At a load of about 1 fF the BUFx4 is the
-#    slower cell: made BUFx4 in a trial (18:06), the last buffer took
-#    31.4 ps and the end missed by 9.2 ps. The BUFx4 becomes a BUFx2.
-set signoff_edits {
-  {g_ret\[0\].valid0_q$_SDFF_PP0_/D max BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L}
-}
-foreach edit $signoff_edits {
-  lassign $edit end side cell_now cell
-  set pin [get_pins -quiet $end]
-  if {[llength $pin] != 1} {
-    error "eco: sign-off edit: no pin $end"
-  }
-  set path [lindex [find_timing_paths -to $pin -path_delay $side -scene ss] 0]
-  set target ""
-  foreach point [get_property $path points] {
-    set p [get_property $point pin]
-    if {[get_property $p is_port] || [get_property $p direction] ne "output"} {
-      continue
-    }
-    set inst [[ord::get_db_block] findInst [get_full_name [get_property $p instance]]]
-    if {$inst ne "NULL" && [string match hold* [$inst getName]] && [[$inst getMaster] getName] eq $cell_now} {
-      set target $inst
-    }
-  }
-  if {$target eq ""} {
-    # A rebuilt layout may route the end otherwise: the edit is then left
-    # out, and said so; the sign-off run judges the result.
-    lappend edits "sign-off edit left out: no hold buffer $cell_now on the worst path to $end"
-    continue
-  }
-  if {!$fillers_removed} {
-    remove_fillers
-    set fillers_removed 1
-  }
-  global_route -start_incremental
-  set was [[$target getMaster] getName]
-  replace_cell [$target getName] $cell
-  mdaq_top_clock::note_net [[$target findITerm A] getNet]
-  mdaq_top_clock::note_net [[$target findITerm Y] getNet]
-  mdaq_top_eco_reroute
-  lappend edits "sign-off edit: [$target getName] from $was to $cell on the path to $end; failing after [list [mdaq_top_eco_failures]]"
 }
 
 if {$fillers_removed} {
