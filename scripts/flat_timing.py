@@ -12,7 +12,7 @@
         [--max-unannotated 0] [--tool sta] [--jobs 1] [--logs DIR]
 
 For each corner and mode it runs scripts/flat_timing.tcl in its own sta
-session: the top's final netlist linked with the partition's final netlist
+session (every end's setup and hold slack goes to LOGS/CORNER_MODE.ends.tsv): the top's final netlist linked with the partition's final netlist
 (so the partition's paths are timed through its cells, not through its
 timing view), the top's SPEF, the partition's SPEF once for each instance
 (read_spef -path), the mode's SDC, clocks propagated. It prints worst and
@@ -96,8 +96,10 @@ def main():
                    "FLAT_BLOCK": args.block, "FLAT_BLOCK_NETLIST": args.block_netlist,
                    "FLAT_TOP_SPEF": args.top_spef.replace("{corner}", corner),
                    "FLAT_BLOCK_SPEF": args.block_spef.replace("{corner}", corner),
-                   "FLAT_SDC": sdc, "FLAT_CORNER": corner, "FLAT_MODE": mode, "FLAT_PATHS": str(args.paths)}
+                   "FLAT_SDC": sdc, "FLAT_CORNER": corner, "FLAT_MODE": mode, "FLAT_PATHS": str(args.paths),
+                   "FLAT_ENDS": os.path.abspath(os.path.join(args.logs, f"{corner}_{mode}.ends.tsv"))}
             log = os.path.join(args.logs, f"{corner}_{mode}.log")
+            os.makedirs(args.logs, exist_ok=True)
             sessions.append((corner, mode, log, pool.submit(run_tool, args.tool, os.path.join(HERE, "flat_timing.tcl"),
                                                             env, log)))
     for corner, mode, log, session in sessions:

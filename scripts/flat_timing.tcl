@@ -21,6 +21,10 @@
 #   FLAT_SDC            the top's SDC of the mode
 #   FLAT_CORNER, FLAT_MODE   names printed with the results
 #   FLAT_PATHS          number of worst paths reported per check (default 5)
+#   FLAT_ENDS           optional: a file to which every timed end is written,
+#                       one line each: the end, its worst setup slack and its
+#                       worst hold slack in the SDC's time unit (for a
+#                       comparison, end by end, with the top's sign-off)
 #
 # Output lines that flat_timing.py reads (times in ns):
 #   flat_timing: corner C mode M setup_wns W setup_tns T setup_violations N
@@ -267,6 +271,15 @@ proc flat_main {} {
           $corner $mode [expr {$setup_wns / $scale}] [expr {$setup_tns / $scale}] $setup_count \
           [expr {$hold_wns / $scale}] [expr {$hold_tns / $scale}] $hold_count [llength $copies] \
           [llength $unannotated] [llength $partial] [llength $open] [llength $idle]]
+  set ends_file [flat_env FLAT_ENDS]
+  if {$ends_file ne ""} {
+    set stream [open $ends_file w]
+    puts $stream "# end\tsetup slack\thold slack ([sta::unit_scale_abbreviation time]s); corner $corner mode $mode"
+    foreach pin [sta::endpoints] {
+      puts $stream [format "%s\t%s\t%s" [get_full_name $pin] [get_property $pin slack_max] [get_property $pin slack_min]]
+    }
+    close $stream
+  }
   report_checks -path_delay max -format end -group_path_count $paths
   report_checks -path_delay min -format end -group_path_count $paths
   report_checks -path_delay max -digits 3

@@ -7,6 +7,8 @@ flat() {
     --lib "$ASAP7_NLDM/asap7sc7p5t_INVBUF_LVT_{corner}_nldm_220122.lib.gz" --logs $SCRIPTS_OUT/flat_timing "$@"
 }
 check flat.met 0 'RESULT flat_timing: MET' -- flat --block-spef $T/blk.spef --mode ok=$T/chip.sdc
+# Every end, the partition copies' too, with its setup and hold slack.
+check flat.ends 0 '^g\[1\]\.u_b/r0/D	[0-9.]+	[0-9.]+$' -- cat $SCRIPTS_OUT/flat_timing/SS_ok.ends.tsv
 check flat.table 0 '^  SS +ok +2 +0\.33[0-9]+ +0\.0000 +0 +0\.3312 ' -- flat --block-spef $T/blk.spef --mode ok=$T/chip.sdc --top-report $T/chip_report.json --jobs 2
 check flat.crossing_path 0 'g\[0\]\.u_b/r0/D' -- flat --block-spef $T/blk.spef --mode ok=$T/chip.sdc
 check flat.setup 1 '^flat_setup_wns = -0\.1[0-9]+ ns' -- flat --block-spef $T/blk.spef --mode setup=$T/chip_setup.sdc
