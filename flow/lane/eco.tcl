@@ -153,8 +153,11 @@ if {![eco_needed $before $LANE_ECO_HOLD_MARGIN]} {
   # (mdaq_pnr::repair_hold_missed): else it pads hundreds of ends that meet hold.
   lassign $before setup hold setup_ends hold_ends slew cap fanout
   global_route -start_incremental
+  # Repaired with 10% in hand: the wires routed again after the edits
+  # read a little slower once extracted (hold4178/Y: 321 ps against 320
+  # at SS on the lane rebuilt on 2026-12-24, unseen before extraction).
   if {$slew > 0 || $cap > 0 || $fanout > 0} {
-    repair_design
+    repair_design -slew_margin 10 -cap_margin 10
     lappend summary "ran repair_design"
   }
   if {$setup < 0.0} {
@@ -164,6 +167,13 @@ if {![eco_needed $before $LANE_ECO_HOLD_MARGIN]} {
   if {$hold < $LANE_ECO_HOLD_MARGIN} {
     mdaq_pnr::repair_hold_missed $LANE_ECO_HOLD_MARGIN
     lappend summary "ran repair_timing -hold"
+    # The hold buffers load the nets they join, so the limits are repaired
+    # again, with the same margin; the sizes that this repair changes can
+    # take hold below the margin again, which a second hold repair mends
+    # (hold at FF came out at 5.0 ps without it).
+    repair_design -slew_margin 10 -cap_margin 10
+    mdaq_pnr::repair_hold_missed $LANE_ECO_HOLD_MARGIN
+    lappend summary "ran repair_design and repair_timing -hold again"
   }
 
   # Legalize the new and resized cells alone.
@@ -335,6 +345,13 @@ puts $f [join $changes \n]
 close $f
 mdaq_lane_report::summary $eco_rpt.timing eco
 mdaq_lane_report::paths $eco_rpt.paths 10
+# A slew, capacitance or fanout limit still broken on the extracted result
+# fails the stage, as it would fail sign-off's electrical check.
+lassign $after a_setup a_hold a_setup_ends a_hold_ends a_slew a_cap a_fanout
+if {$a_slew > 0 || $a_cap > 0 || $a_fanout > 0} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  error "eco: limits broken after the ECO: $a_slew slew, $a_cap capacitance, $a_fanout fanout"
+}
 
 # A report with text in it but no violation line is one that this stage
 # cannot read, and fails too.
