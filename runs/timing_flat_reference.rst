@@ -47,3 +47,34 @@ Figures (after)
   equal to the top's own sign-off at FF (+103.4 ps, +1.6 ps); the 1,030
   hold misses are gone. The full measurement on the rebuilt layouts is in
   ``timing_return_registers.rst``.
+
+Figures on the rebuilt layouts (ba454d0)
+  ``make measure-flat MEASURE_SIGNOFF_TOP=... MEASURE_SIGNOFF_LANE=...`` on
+  the ``--only slack`` runs of both levels (2026-12-24 23:36, 9.5 minutes
+  with two sessions at once): MET. Func: setup +7.2 ps at SS, hold +2.3 ps
+  at FF, equal to the top's sign-off (+7.2, +2.3); shift: hold +17.4 ps at
+  SS and +7.1 ps at FF. 18 output pins on no net (adder carries) and 147
+  drivers of nets with no load are listed, not counted.
+
+End by end against the top's sign-off (``LOGS/CORNER_MODE.ends.tsv``
+against sign-off's ``timing/MODE/CORNER/sta.tsv``; 18,911 ends of the top;
+the 3,720 ends at partition pins in sign-off are flops inside the
+partitions in the flat run):
+  * func, SS: 39 setup ends and 382 hold ends differ by more than 3 ps
+    (at most 8.6 ps), all in ``u_pipe.g_rel`` (the register stage that
+    takes each partition's ``rel_`` outputs): flat setup is better by up to
+    8.6 ps and flat hold worse by up to 7.1 ps. These paths start inside a
+    partition; sign-off times them with the partition's Liberty model (one
+    arc from its clock pin, written in a session of its own corner), the
+    flat run through the partition's own clock tree and cells. The least
+    slack among them is 55.0 ps of hold and 78.0 ps of setup (flat).
+  * func, FF: 3 setup and 5 hold ends differ, by at most 3.3 ps, the same
+    ``u_pipe.g_rel`` registers; least slack 54.7 ps.
+  * shift: 21,707 ends that sign-off's shift run times (the scan flops' D
+    pins, with the same slack as in func) are untimed in the flat session,
+    which runs in sta with ``scan_en`` held at 1. Of the ends timed in
+    both, about 340 at SS and 110 at FF differ by more than 3 ps (ports such
+    as ``cmd_ready`` by -5.3 ps at SS; ``u_pipe.g_rel[7].r_en[1]`` hold by
+    +134 ps at FF). These are not explained yet and stay open.
+  * The return registers, the 1,030 ends of the earlier run included,
+    agree within 3 ps in func at both corners.

@@ -31,5 +31,10 @@ Figures (after)
   ``make lane`` on the fixed scripts (2026-12-24): no ``HB1xp67`` cell with
   an open output in ``build/lane/6_final.v``; ``cells_without_load 0``. The
   rebuilt lane's ECO ends at setup +33.1 ps at SS and hold +10.0 ps at FF
-  (the flow's own reading); sign-off figures in
-  ``timing_return_registers.rst``.
+  (the flow's own reading). The rebuilt lane first failed sign-off's
+  electrical check on one slew (``hold4178/Y``, 323 ps against 320 at
+  SS), left by the hold buffers after the limits' repair; the ECO now
+  repairs the limits with 10% in hand and again after its hold buffers,
+  then hold again, and fails on a limit left broken. Lane sign-off
+  (``--only slack,electrical,clocks``, ba454d0's lane): all PASS, setup
+  +41.6 ps at SS, hold +9.3 ps at FF.

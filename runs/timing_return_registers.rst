@@ -62,3 +62,33 @@ Figures
   runs; window = the least, over the ``g_ret`` D and ENA ends, of setup
   slack at SS plus three times hold slack at FF, three being the ratio of a
   hold buffer's delay at SS to its delay at FF).
+
+==============================  ==================  ==================  ==================
+figure (ps)                     before (4fe2919's   rebuild 1           rebuild 3
+                                build)              (002de0f, margin    (ba454d0, margin
+                                                    1 ps)               3 ps, new lane)
+==============================  ==================  ==================  ==================
+flow, ECO stage: setup SS       +1.1                +4.6                +4.0 [1]_
+flow, ECO stage: hold FF        -0.1                +2.0                +2.1
+flow, final: setup SS           +3.9 (g_ret +5.1)   -0.6 (g_ret)        +3.9 (g_ret)
+flow, final: hold FF            -2.1                +2.1                +3.8
+sign-off: g_ret setup SS        +2.7                +6.1                +7.2
+sign-off: g_ret hold FF         +1.6                +1.3                +2.3
+sign-off: g_ret window          17.1                33.8                30.1
+sign-off: top setup / hold      +2.7 / +1.6         +6.1 / +1.3         +7.2 / +2.3
+==============================  ==================  ==================  ==================
+
+.. [1] The ECO stage's worst setup end of rebuild 3 is ``scan_en`` into SE
+   pins at -2.3 ps, a check of the flow's own reading only (scan_en free
+   and at the clock edge); its ``g_ret`` ends read with the 3 ps margin.
+
+Flow figures from ``build/top/reports/5_4_eco.summary`` and
+``6_final_*_func.summary``/``.paths``; sign-off figures from ``signoff run
+signoff/mdaq_top.toml --only slack,electrical,clocks`` (``so_top_0`` on the
+signed-off build, ``so_top_1`` and ``so_top_3`` on the rebuilds; slack and
+electrical PASS on each; the clocks check of ``so_top_0`` and ``so_top_1``
+was stopped unfinished). The ECO's computed shifts: rebuild 1, sign-off
+reads setup at SS 7.4 ps better and hold at FF 6.8 ps worse than the
+session (the fixed offsets were +4 and +1 ps); rebuild 3, 3.8 ps better
+and 0.0 ps. Each rebuild was a clean one from synthesis or the clock tree,
+with no figure measured between them.
