@@ -86,7 +86,7 @@ Flow figures from ``build/top/reports/5_4_eco.summary`` and
 ``6_final_*_func.summary``/``.paths``; sign-off figures from ``signoff run
 signoff/mdaq_top.toml --only slack,electrical,clocks`` (``so_top_0`` on the
 signed-off build, ``so_top_1`` and ``so_top_3`` on the rebuilds; slack and
-electrical PASS on each; the clocks check of ``so_top_0`` and ``so_top_1``
+electrical PASS on each, clocks PASS on ``so_top_3`` (39 minutes); the clocks check of ``so_top_0`` and ``so_top_1``
 was stopped unfinished). The ECO's computed shifts: rebuild 1, sign-off
 reads setup at SS 7.4 ps better and hold at FF 6.8 ps worse than the
 session (the fixed offsets were +4 and +1 ps); rebuild 3, 3.8 ps better

@@ -15,7 +15,7 @@ Every figure names the run that gave it and the commit of the files it ran on. S
 | sign-off, `mdaq_lane` | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed (6 not applicable) | `signoff run signoff/mdaq_lane.toml --record`, 2026-12-24 17:04, fdd5dad |
 | sign-off, `mdaq_top` | SIGNOFF PASS | **SIGNOFF OPEN**: 28 checks passed; open: goals (`ld_rate`, on the pending list); 5 not applicable | `signoff run signoff/mdaq_top.toml --record`, 2026-12-24 20:40, 4fe2919 |
 | lane setup / hold, func | >= 0 ps | +41.6 ps (SS) / +9.3 ps (FF) after the rebuild (was +43.8 / +9.5) | `signoff run signoff/mdaq_lane.toml --only slack,electrical,clocks` (all PASS), 2026-12-24 23:30, ba454d0 |
-| top setup / hold, func | >= 0 ps | +7.2 ps (SS) / +2.3 ps (FF) after the rebuild (was +2.7 / +1.6); return registers: the least of setup at SS plus three times hold at FF over their ends 30.1 ps (was 17.1) | `signoff run signoff/mdaq_top.toml --only slack,electrical,clocks` (slack and electrical PASS), 2026-12-24 23:36, ba454d0 |
+| top setup / hold, func | >= 0 ps | +7.2 ps (SS) / +2.3 ps (FF) after the rebuild (was +2.7 / +1.6); return registers: the least of setup at SS plus three times hold at FF over their ends 30.1 ps (was 17.1) | `signoff run signoff/mdaq_top.toml --only slack,electrical,clocks` (all PASS), 2026-12-24 23:36, ba454d0 |
 | scan shift (10 ns), setup | >= 0 | lane +4.53 ns, top +4.34 ns | sign-off runs above |
 | clock slew at clock pins, TT | <= 60 ps | lane 34.4 ps, top 32.9 ps | sign-off runs above |
 | static IR drop, each level | lane <= 0.4% | lane 0.242% (VSS), top 0.633% (VDD, limit 2%), estimate with 1.8 mW a macro | sign-off runs above |
