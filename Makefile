@@ -1,11 +1,4 @@
-# Madagascar-DAQ: one entry point for every result.
-#
-#   make test          unit benches, both system benches, and signoff's design,bench checks
-#   make lane          the partition from RTL to its placed (and later routed) layout
-#   make top           the top from RTL to its placed (and later routed) layout
-#   make signoff       a whole signoff run at each level (lane first, then top)
-#   make views         the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC)
-#
+# Madagascar-DAQ: one entry point for every result (README.md, "Commands").
 # build/ may be a link to a folder under /var/cache; it is made here when missing.
 
 SHELL := /bin/bash
@@ -47,13 +40,14 @@ check-design: | $(BUILD)
 
 test: unit bench check-design
 
+# A whole run at each level, recorded in runs/signoff.csv. Each builds its
+# level first (lane-build, top-build in mk/signoff.mk); make signoff runs
+# both and the scripts after them (mk/signoff.mk).
 signoff-lane:
-	signoff run signoff/mdaq_lane.toml -j $(THREADS)
+	signoff run signoff/mdaq_lane.toml --record -j $(THREADS)
 
 signoff-top:
-	signoff run signoff/mdaq_top.toml -j $(THREADS)
-
-signoff: signoff-lane signoff-top
+	signoff run signoff/mdaq_top.toml --record -j $(THREADS)
 
 # Hand-off views of both levels: GDS, LEF, Liberty (a model a corner),
 # netlist, SPEF and SDC, under build/lane/views and build/top/views.
