@@ -775,6 +775,29 @@ variant). Each row gives what the model found and what changed.
        comment in ``mdaq_cdc`` needs that condition too.
      - closed by the stated minimum reset length (the models pass with
        it).
+   * - M5
+     - Message model brought to the count rule (interface 6) with load rows
+       allocated ahead of the releases (``LD_ALLOC`` scaled to one row
+       beyond the physical rows: 1 + 1 with stores, 2 + 1 with three
+       loads), ``count`` in word 1 against memory's running sum, a ghost
+       check of each beat against its credit by count and against the
+       oldest owner of its row index. ``make model BUILD=/var/cache/mdaq-models2``
+       (2026-12-25): no error found in any of its seven configurations
+       (4,440 to 6,923,012 states, each under 90 s; ``doc/models.rst``,
+       section 2).
+       With credits per row index (the former rule) the model fails:
+       ``messages_bad4`` "ownership: a beat is taken by an owner of the row
+       index other than its own", ``messages_bad5`` "data: a load sees a
+       value other than program order gives" (trace in
+       ``tests/cases/models/per_index_credit_two_owners.txt``).
+     - No counterexample in the protocol as merged (the model follows
+       interface 2, 4, 5 and 6 and the parts of the RTL that
+       ``doc/models.rst`` names); no change.
+     - open limits of the check: no configuration holds a load back at the
+       ``LD_ALLOC`` limit (four loads did not finish in 5 minutes), runs
+       are one row, and the credit path and the issue's pair registers
+       have no latency in the model, so the 32-count margin of the
+       modulo-256 difference is not checked.
 
 8. What is not yet run
 ======================
@@ -786,13 +809,12 @@ variant). Each row gives what the model found and what changed.
 * F3: a return beat sent against the count rule while more than 128 rows
   of a stream are outstanding is taken as another load's data, and
   ``CNT_PROTO`` no longer counts it; no run injects such a beat.
-* The message model (``models/messages.m``, ``doc/models.rst``) still
-  holds return credits per row index and allocates a load queue's rows
-  only once every lane has released them: it has not been brought to the
-  count rule and to ``LD_ALLOC`` (section 5), and ``make model`` has not
-  been run on this revision.
+* The message model holds the count rule with loads allocated one row
+  ahead of the releases (row M5); no model run holds a load back at the
+  ``LD_ALLOC`` limit, and the credit path's latency is not modelled.
 * B1: the 0.37 mW between the lane's macro share and 6 x 1.8 mW.
-* Mutants 25 and 94 of SO-TOP have no test that catches them.
+* Mutants 93 and 96 survive (section 6): no test catches them and the
+  proof that they change no output is not complete.
 * P7 and P8.
 * No run with the store aligner broken (O1); no bench at 4 or 6 lanes
   (C6).

@@ -3,32 +3,57 @@
 -- sections 3.3 to 3.6, 5 and 6.3). Each rule is one message or one local
 -- step; rules interleave in any order, so every latency is arbitrary.
 --
--- Sizes (the design's in brackets): LANES = 2 [8]; one load queue (LDQ0)
--- and the store queue [LDQ0, LDQ1, SDQ]; ROWS = 2 rows a queue [128]; at
--- most OPS = 2 operations in flight, which also bounds the range table
--- (one entry an operation) [32 entries]; every operation is legal and has
--- one row in each lane (R = 1) [up to 17]; memory has 3 rows, an operation
--- at base b uses row b in lane 0 and row b+1 in lane 1, so operations at
--- base 0 and 1 meet on row 1 from different lanes; store values 1 and 2,
--- memory starts at 0.
+-- Sizes (the design's in brackets; defaults, with the other size that
+-- make model runs in parentheses): LANES = 2 [8]; one load queue (LDQ0)
+-- and the store queue [LDQ0, LDQ1, SDQ]; ROWS = 1 (2) rows a queue [128];
+-- a load queue allocates up to LDA = 2 (3) rows ahead of the slowest
+-- lane's releases [LD_ALLOC = 224], one row beyond the physical rows, so
+-- the loads at allocation counts c and c + ROWS own row index c mod ROWS
+-- at once; allocation counts, the count of request word 1 and memory's
+-- credit count are kept modulo CM = 2 (4) [256]; at most OPS = 2 (3)
+-- operations in flight, which also bounds the range table (one entry an
+-- operation) [32 entries]; every operation is legal and has one row in
+-- each lane (R = 1) [up to 17]; memory has 3 rows, an operation at base b
+-- uses row b in lane 0 and row b+1 in lane 1, so operations at base 0 and
+-- 1 meet on row 1 from different lanes; store values 1 and 2, memory
+-- starts at 0.
 --
 -- Messages: command (taken in program order), descriptor and drain
 -- permission (alc_, one FIFO a lane), request (req_, taken by memory in
 -- issue order), return beat with its slot (ret0_, any order, only for
--- credited rows), return credit (rcrd_), store beat (exs_), store row
--- (drn_) and drain credit (drn_credit), release report (rel_, one FIFO a
--- lane), load element (exl0_). The core reset is modelled in its two
--- phases: the memory-port reset level (rcrd_rst, from the third clk_core
--- edge) while the lanes still run, then the cleared core domain; memory
--- drops its state while the level is 1, and the reset ends only when memory
--- holds nothing of this core (the minimum length covers memory's 16
--- cycles).
+-- rows credited by count), return credit (rcrd_), store beat (exs_),
+-- store row (drn_) and drain credit (drn_credit), release report (rel_,
+-- one FIFO a lane), load element (exl0_). Return credits follow the
+-- count rule of doc/interface.rst, section 6: memory counts the credits
+-- received since rcrd_rst fell, and returns the row of a request whose
+-- word 1 carries count c once (credits received - c) mod CM lies in
+-- 1..ROWS. Memory keeps a request that lacks its credit. A credit reaches
+-- memory in the step in which the top takes the release that grants it. The core reset is
+-- modelled in its two phases: the memory-port reset level (rcrd_rst,
+-- from the third clk_core edge) while the lanes still run, then the
+-- cleared core domain; memory drops its state while the level is 1, and
+-- the reset ends only when memory holds nothing of this core (the minimum
+-- length covers memory's 16 cycles).
 --
 -- Switches (models/run_models.sh sets them):
 --   BROKEN = 1  a request leaves before every lane has taken its descriptor;
 --   BROKEN = 2  a store is not held by an older overlapping load;
 --   BROKEN = 3  (with CDC = 1) rst_fab_n may end before the crossing's
 --               round trip has settled (a reset shorter than its minimum);
+--   BROKEN = 4  memory holds return credits per row index (the rule before
+--               the count rule): it sends a beat for a row index that holds
+--               a credit, whichever owner of the index it belongs to; the
+--               check of the credit by count is off in this variant;
+--   BROKEN = 5  as 4, with the ownership check off and a beat for a landed
+--               row dropped (counted in CNT_PROTO, as mdaq_ret_land does),
+--               to show what the lane then does with the beat;
+--   BROKEN = 6  memory's count rule is one short: it returns a row once the
+--               credits received reach count + k (not exceed it);
+--   BROKEN = 7  word 1 carries the allocation count after the run (count +
+--               R) instead of before it;
+--   LOADONLY = 1  every command is a load and memory starts with the value
+--               a at address a (so loads of different bases see different
+--               values); for the size with three loads in flight;
 --   RESETS = 0  no core reset: with the reset rule always enabled, a state
 --               with no enabled rule (deadlock) could not exist, so the
 --               deadlock check runs without resets;
@@ -43,7 +68,9 @@
 
 const
   LANES : 2;
-  ROWS : 2;
+  ROWS : 1;
+  LDA : 2;
+  CM : 2;
   OPS : 2;
   NA : 3;
   NV : 3;
@@ -51,6 +78,7 @@ const
   STRICT : 0;
   CDC : 0;
   RESETS : 1;
+  LOADONLY : 0;
 
 type
   lane_t : 0..LANES-1;
@@ -61,6 +89,7 @@ type
   val_t : 0..NV-1;
   snap_t : 0..NV;            -- NV: poisoned (written after the request)
   rank_t : 0..OPS-1;
+  cnt_t : 0..CM-1;
   phase_t : enum { RUN, LEVEL, CLEARED };
   fifo_i : 0..OPS;
   id_t : 0..1;               -- AHB access identity (ghost, in the hold registers)
@@ -72,6 +101,8 @@ type
     rank : rank_t;             -- program order among ops in flight
     issued : boolean;
     row : row_t;
+    cnt : cnt_t;               -- load: allocation count modulo CM (word 1)
+    cred : boolean;            -- ghost: memory has received its credit
     took : array [lane_t] of boolean;
     req : boolean;             -- request taken by memory
     exp : array [lane_t] of val_t;   -- ghost: value a load must see
@@ -85,10 +116,14 @@ type
     op : op_t;
   end;
 
-  pend_rec : record
+  -- A load request kept by memory (indexed by the operation as a ghost;
+  -- memory itself places it by its count).
+  mreq_rec : record
     v : boolean;
-    addr : addr_t;
-    snap : snap_t;
+    cnt : cnt_t;
+    due : array [lane_t] of boolean;
+    addr : array [lane_t] of addr_t;
+    snap : array [lane_t] of snap_t;
   end;
 
   drn_exp : record
@@ -103,7 +138,8 @@ var
   ref : array [addr_t] of val_t; -- ghost: memory in program order
   -- top
   nxt : array [boolean] of row_t;            -- allocation pointer (false LDQ, true SDQ)
-  freer : array [boolean] of array [lane_t] of 0..ROWS;
+  acnt : cnt_t;                              -- LDQ allocation count modulo CM
+  freer : array [boolean] of array [lane_t] of 0..LDA;
   -- top to lanes and back
   alc : array [lane_t] of array [fifo_i] of alc_msg;
   alc_n : array [lane_t] of 0..OPS+1;
@@ -125,8 +161,11 @@ var
   lcred : array [lane_t] of 0..1;
   -- memory
   mem : array [addr_t] of val_t;
-  rcred : array [row_t] of boolean;          -- return credit held for a row index
-  pend : array [lane_t] of array [row_t] of pend_rec;
+  mcnt : cnt_t;                              -- return credits received, modulo CM
+  msum : cnt_t;                              -- sum of R of the load requests, modulo CM
+  ridx : array [row_t] of boolean;           -- BROKEN = 4: credit held for a row index
+  mq : array [op_t] of mreq_rec;
+  cahead : 0..ROWS;                          -- ghost: credits received beyond the allocations
   mdrn : array [lane_t] of array [op_t] of drn_exp;
   mdrn_n : array [lane_t] of 0..OPS;
   mcred : array [lane_t] of 0..1;            -- drain credits granted, not used
@@ -206,13 +245,81 @@ begin
   endfor;
 end;
 
+-- Loads issued and not yet released by lane l.
+function nunrel(l : lane_t) : 0..OPS;
+var k : 0..OPS;
+begin
+  k := 0;
+  for o : op_t do
+    if op[o].used then
+      if op[o].issued & !op[o].store & !op[o].rel[l] then k := k + 1; endif;
+    endif;
+  endfor;
+  return k;
+end;
+
+-- The oldest issued load that memory has no credit for (ghost).
+function oldest_uncredited(o : op_t) : boolean;
+begin
+  if !op[o].used | !op[o].issued | op[o].store | op[o].cred then return false; endif;
+  for p : op_t do
+    if p != o & op[p].used & op[p].issued & !op[p].store & !op[p].cred
+       & op[p].rank < op[o].rank then return false; endif;
+  endfor;
+  return true;
+end;
+
+-- Memory's count rule (doc/interface.rst, section 6), R = 1: the row may
+-- return once (credits received - count) mod CM lies in 1..ROWS.
+function count_ok(c : cnt_t) : boolean;
+var d : 0..CM-1;
+begin
+  d := (mcnt + CM - c) % CM;
+  if BROKEN = 6 then return d <= ROWS; endif;
+  return d >= 1 & d <= ROWS;
+end;
+
+-- FIFO removal of the first entry.
+procedure pop_ldq(l : lane_t);
+begin
+  for i : op_t do
+    if i + 1 < ldq_n[l] then ldq[l][i] := ldq[l][i + 1]; else undefine ldq[l][i]; endif;
+  endfor;
+  ldq_n[l] := ldq_n[l] - 1;
+end;
+
+procedure pop_sdq(l : lane_t);
+begin
+  for i : op_t do
+    if i + 1 < sdq_n[l] then sdq[l][i] := sdq[l][i + 1]; else undefine sdq[l][i]; endif;
+  endfor;
+  sdq_n[l] := sdq_n[l] - 1;
+end;
+
+procedure pop_rel(l : lane_t);
+begin
+  for i : op_t do
+    if i + 1 < rel_n[l] then rel[l][i] := rel[l][i + 1]; else undefine rel[l][i]; endif;
+  endfor;
+  rel_n[l] := rel_n[l] - 1;
+end;
+
+procedure pop_mdrn(l : lane_t);
+begin
+  for i : op_t do
+    if i + 1 < mdrn_n[l] then mdrn[l][i] := mdrn[l][i + 1]; else undefine mdrn[l][i]; endif;
+  endfor;
+  mdrn_n[l] := mdrn_n[l] - 1;
+end;
+
 procedure clear_core();
 begin
   for o : op_t do undefine op[o]; op[o].used := false; endfor;
   for q : boolean do
     nxt[q] := 0;
-    for l : lane_t do freer[q][l] := ROWS; endfor;
   endfor;
+  acnt := 0;
+  for l : lane_t do freer[false][l] := LDA; freer[true][l] := ROWS; endfor;
   for l : lane_t do
     undefine alc[l]; alc_n[l] := 0;
     undefine rel[l]; rel_n[l] := 0;
@@ -232,9 +339,11 @@ end;
 -- return credits (doc/interface.rst, section 6).
 procedure mem_drop();
 begin
-  for r : row_t do rcred[r] := false; endfor;
+  mcnt := 0;
+  msum := 0;
+  for r : row_t do ridx[r] := false; endfor;
+  for o : op_t do undefine mq[o]; mq[o].v := false; endfor;
   for l : lane_t do
-    for r : row_t do undefine pend[l][r]; pend[l][r].v := false; endfor;
     undefine mdrn[l]; mdrn_n[l] := 0;
   endfor;
 end;
@@ -261,7 +370,9 @@ begin
   clear_core();
   mem_drop();
   mem_forget_drain();
-  for r : row_t do rcred[r] := true; endfor;   -- 128 credits after reset
+  mcnt := ROWS;                                -- 128 credits after reset
+  for r : row_t do ridx[r] := true; endfor;
+  cahead := ROWS;
   cdc_reset_core();
   undefine c_ans;
   f_rst := false;
@@ -273,14 +384,16 @@ begin
   undefine acc_id;
   f_next := 0;
   for i : id_t do exec[i] := 0; endfor;
-  for a : addr_t do mem[a] := 0; ref[a] := 0; endfor;
+  for a : addr_t do
+    if LOADONLY = 1 then mem[a] := a; ref[a] := a; else mem[a] := 0; ref[a] := 0; endif;
+  endfor;
   nstore := 0;
 end;
 
 ------------------------------------------------------------------ command
 ruleset st : boolean; b : base_t do
 rule "cmd_ taken"
-  CDC = 0 & phase = RUN & nused() < OPS
+  CDC = 0 & phase = RUN & nused() < OPS & !(LOADONLY = 1 & st)
 ==>
 var o : op_t; found : boolean;
 begin
@@ -294,6 +407,8 @@ begin
   op[o].rank := nused() - 1;
   op[o].issued := false;
   undefine op[o].row;
+  undefine op[o].cnt;
+  op[o].cred := false;
   for l : lane_t do
     op[o].took[l] := false; op[o].rel[l] := false; op[o].exe[l] := false;
   endfor;
@@ -321,8 +436,19 @@ var q : boolean;
 begin
   q := op[o].store;
   op[o].issued := true;
-  op[o].row := nxt[q];
-  nxt[q] := (nxt[q] + 1) % ROWS;
+  if q then
+    op[o].row := nxt[q];
+    nxt[q] := (nxt[q] + 1) % ROWS;
+    op[o].cred := true;
+  else
+    -- first = allocation count mod 128, word 1 carries it mod 256
+    op[o].row := acnt % ROWS;
+    op[o].cnt := acnt;
+    if BROKEN = 7 then op[o].cnt := (acnt + 1) % CM; endif;
+    acnt := (acnt + 1) % CM;
+    -- ghost: the credit for this allocation count has arrived already
+    if cahead > 0 then op[o].cred := true; cahead := cahead - 1; endif;
+  endif;
   for l : lane_t do
     freer[q][l] := freer[q][l] - 1;
     alc[l][alc_n[l]].perm := false;
@@ -354,11 +480,18 @@ begin
       mdrn_n[l] := mdrn_n[l] + 1;
     endfor;
   else
+    -- memory's own running sum of R since rcrd_rst fell
+    if phase = RUN then
+      assert op[o].cnt = msum "memory: the count of request word 1 differs from the running sum of R";
+    endif;
+    msum := (msum + 1) % CM;
+    assert !mq[o].v "memory: a load request kept twice";
+    mq[o].v := true;
+    mq[o].cnt := op[o].cnt;
     for l : lane_t do
-      assert !pend[l][r].v "memory: a load request for a row index whose beat is still due";
-      pend[l][r].v := true;
-      pend[l][r].addr := addr_of(op[o].base, l);
-      pend[l][r].snap := mem[addr_of(op[o].base, l)];
+      mq[o].due[l] := true;
+      mq[o].addr[l] := addr_of(op[o].base, l);
+      mq[o].snap[l] := mem[addr_of(op[o].base, l)];
     endfor;
   endif;
   -- st_perm: one drain permission to every lane through alc_.
@@ -398,27 +531,51 @@ begin
   endif;
 end;
 
--- Memory sends a return beat for a credited row; the lane must expect it.
-ruleset r : row_t do
+-- Memory sends a return beat of a load request it keeps, in any order, once
+-- the count rule lets it (BROKEN = 4: once the row index holds a credit).
+-- The lane takes the beat by its slot (the row index).
+ruleset o : op_t do
 rule "ret0_ beat"
-  phase = RUN & pend[l][r].v & rcred[r]
+  phase = RUN & mq[o].v & mq[o].due[l]
+  & ((BROKEN = 4 | BROKEN = 5) -> ridx[mq[o].cnt % ROWS])
+  & ((BROKEN < 4 | BROKEN > 5) -> count_ok(mq[o].cnt))
 ==>
-var ok : boolean;
+var ok : boolean; r : row_t; first : boolean; owner : op_t;
 begin
+  r := mq[o].cnt % ROWS;
   ok := false;
+  first := true;
   for i : op_t do
     if i < ldq_n[l] then
-      if op[ldq[l][i]].row = r then ok := true; endif;
+      if op[ldq[l][i]].row = r then
+        ok := true;
+        if first then owner := ldq[l][i]; first := false; endif;
+      endif;
     endif;
   endfor;
   assert ok "lane: a return beat for a row that the lane has not allocated";
-  assert !landed[l][r] "lane: a return beat for a row that has landed and not been read";
-  landed[l][r] := true;
-  ldata[l][r] := pend[l][r].snap;
-  undefine pend[l][r];
-  pend[l][r].v := false;
-  -- The credit of the row index is used once every lane has its beat.
-  if !pend[1 - l][r].v then rcred[r] := false; endif;
+  if BROKEN < 4 | BROKEN > 5 then
+    assert op[o].cred "memory: a row sent before its credit by count";
+  endif;
+  if BROKEN != 5 then
+    assert owner = o "ownership: a beat is taken by an owner of the row index other than its own";
+  endif;
+  if BROKEN != 5 then
+    assert !landed[l][r] "lane: a return beat for a row that has landed and not been read";
+  endif;
+  -- (BROKEN = 5: a beat for a landed row is dropped and counted in
+  -- CNT_PROTO, as mdaq_ret_land does)
+  if !landed[l][r] then
+    landed[l][r] := true;
+    ldata[l][r] := mq[o].snap[l];
+  endif;
+  mq[o].due[l] := false;
+  if forall k : lane_t do !mq[o].due[k] endforall then
+    undefine mq[o];
+    mq[o].v := false;
+    -- BROKEN = 4: the row index's credit is used once every lane has its beat
+    ridx[r] := false;
+  endif;
 end;
 end;
 
@@ -432,9 +589,7 @@ begin
   r := op[o].row;
   exl_v[l] := true; exl_op[l] := o; exl_d[l] := ldata[l][r];
   landed[l][r] := false; undefine ldata[l][r];
-  if ldq_n[l] = 2 then ldq[l][0] := ldq[l][1]; else undefine ldq[l][0]; endif;
-  undefine ldq[l][1];
-  ldq_n[l] := ldq_n[l] - 1;
+  pop_ldq(l);
   rel[l][rel_n[l]] := o; rel_n[l] := rel_n[l] + 1;
 end;
 
@@ -485,22 +640,18 @@ begin
     mcred[l] := mcred[l] - 1;
     mem[mdrn[l][0].addr] := sdata[l][r];
     for k : lane_t do
-      for j : row_t do
-        if pend[k][j].v then
-          if pend[k][j].addr = mdrn[l][0].addr then pend[k][j].snap := NV; endif;
+      for j : op_t do
+        if mq[j].v then
+          if mq[j].due[k] & mq[j].addr[k] = mdrn[l][0].addr then mq[j].snap[k] := NV; endif;
         endif;
       endfor;
     endfor;
-    if mdrn_n[l] = 2 then mdrn[l][0] := mdrn[l][1]; else undefine mdrn[l][0]; endif;
-    undefine mdrn[l][1];
-    mdrn_n[l] := mdrn_n[l] - 1;
+    pop_mdrn(l);
   endif;
   lcred[l] := lcred[l] - 1;
   perms[l] := perms[l] - 1;
   comp[l][r] := false; undefine sdata[l][r];
-  if sdq_n[l] = 2 then sdq[l][0] := sdq[l][1]; else undefine sdq[l][0]; endif;
-  undefine sdq[l][1];
-  sdq_n[l] := sdq_n[l] - 1;
+  pop_sdq(l);
   rel[l][rel_n[l]] := o; rel_n[l] := rel_n[l] + 1;
 end;
 
@@ -518,17 +669,27 @@ rule "rel_ taken by the top (row released, descriptor completed)"
 var o : op_t; q : boolean;
 begin
   o := rel[l][0];
-  if rel_n[l] = 2 then rel[l][0] := rel[l][1]; else undefine rel[l][0]; endif;
-  undefine rel[l][1];
-  rel_n[l] := rel_n[l] - 1;
+  pop_rel(l);
   assert op[o].used & op[o].issued & !op[o].rel[l] "top: a release for no operation of the lane";
   op[o].rel[l] := true;
   q := op[o].store;
   freer[q][l] := freer[q][l] + 1;
-  -- rcrd_: a load row index is credited once every lane has released it.
+  -- rcrd_: once every lane has released the load's row, the credit for
+  -- allocation count (its count + ROWS) is granted; memory adds it to its
+  -- count. Loads are released in allocation order in every lane, so the
+  -- credit is for the oldest issued load without one, or for a load not
+  -- yet allocated (ghost).
   if !q & op[o].rel[1 - l] & phase = RUN then
-    assert !rcred[op[o].row] "rcrd_: a credit for a row index that holds one";
-    rcred[op[o].row] := true;
+    mcnt := (mcnt + 1) % CM;
+    ridx[op[o].row] := true;
+    if exists p : op_t do oldest_uncredited(p) endexists then
+      for p : op_t do
+        if oldest_uncredited(p) then op[p].cred := true; endif;
+      endfor;
+    else
+      assert cahead < ROWS "rcrd_: more than 128 credits ahead of the allocations";
+      cahead := cahead + 1;
+    endif;
   endif;
   if op[o].rel[0] & op[o].rel[1] & op[o].exe[0] & op[o].exe[1] then free_op(o); endif;
 end;
@@ -567,16 +728,18 @@ end;
 
 rule "reset ends: 128 return credits a stream, drain credits from 0"
   phase = CLEARED
-  & (forall l : lane_t do mdrn_n[l] = 0 & mcred[l] = 0
-       & forall r : row_t do !pend[l][r].v endforall endforall)
-  & (forall r : row_t do !rcred[r] endforall)
+  & (forall l : lane_t do mdrn_n[l] = 0 & mcred[l] = 0 endforall)
+  & (forall o : op_t do !mq[o].v endforall)
+  & mcnt = 0 & msum = 0
   -- the length also covers the crossing: the fabric side has seen the core
   -- reset and dropped its request (doc/plan.rst, section 6.3)
   & (CDC = 0 | (cir_f & !req_q))
 ==>
 begin
   phase := RUN;
-  for r : row_t do rcred[r] := true; endfor;
+  mcnt := ROWS;
+  for r : row_t do ridx[r] := true; endfor;
+  cahead := ROWS;
   -- Operations in flight are lost; program order restarts from memory.
   for a : addr_t do ref[a] := mem[a]; endfor;
 end;
@@ -695,9 +858,16 @@ invariant "row ownership: a landed or written row belongs to an operation of its
     & (comp[l][r] -> exists i : op_t do i < sdq_n[l] & op[sdq[l][i]].row = r endexists)
   endforall endforall;
 
-invariant "no two operations of one queue own one row"
+invariant "no two stores own one row"
   forall o : op_t do forall p : op_t do
     (o != p & op[o].used & op[p].used & op[o].issued & op[p].issued
-     & op[o].store = op[p].store & !(op[o].rel[0] & op[o].rel[1])
+     & op[o].store & op[p].store & !(op[o].rel[0] & op[o].rel[1])
      & !(op[p].rel[0] & op[p].rel[1])) -> op[o].row != op[p].row
   endforall endforall;
+
+-- LD_ALLOC: the loads issued and not released by some lane hold at most
+-- LDA allocation counts (each load one row).
+invariant "a load queue allocates at most LD_ALLOC rows ahead of a lane's releases"
+  forall l : lane_t do
+    nunrel(l) <= LDA & nunrel(l) = LDA - freer[false][l]
+  endforall;

@@ -6,7 +6,7 @@
 # MODEL is models/range_check.m or models/messages.m. Each CONST=VALUE
 # replaces the value of a constant declared as "  CONST : 0;" (or 1) in the
 # model; the variant is written to OUTDIR/NAME.m, translated by rumur into
-# C (4 threads; 1 for a broken-rule variant), compiled with -O2 -mcx16 and run with a 300 s limit.
+# C (4 threads, or MODEL_THREADS; 1 for a broken-rule variant), compiled with -O2 -mcx16 and run with a 300 s limit.
 # EXPECT is "pass" (the run must end with "No error found") or the text of
 # the error that the run must report (a broken-rule variant). The script
 # prints one line "MODEL NAME: states S, rules R, T s, VERDICT" and exits 0
@@ -50,7 +50,7 @@ esac
 
 # A broken-rule variant runs on one thread, so that the search, its first
 # error and its trace are the same in every run (the shortest trace).
-threads=4
+threads=${MODEL_THREADS:-4}
 if [ "$expect" != "pass" ]; then
   threads=1
 fi
