@@ -385,10 +385,9 @@ written from the table and on copies of the final DEFs
 (``tests/scripts/test_pin_order.sh``, inputs written by
 ``tests/cases/pins/edit_def.py``; ``make handoff-test``).
 
-The plan puts ``req_`` on the north edge of the west third; the script
-centres it on the issue unit's region, so 55 of the 67 request ports lie
-east of the third, up to 218.96 um against 208.46 um (run HO). The order
-check follows the script; this is listed in section 10.
+``req_`` is centred on the request path's region at 0.34 of the die width
+(plan, section on the top's floorplan): 55 of the 67 request ports lie
+east of the west third, up to 218.96 um against 208.46 um (run HO).
 
 9. Power and IR
 ===============
@@ -484,7 +483,6 @@ solve takes each partition as one instance, shown as a dot.
   (T-SO).
 * Macro power is the requirements' estimate (1.8 mW at full access); there
   is no power model of the macro, and its layout is an empty cell (1.1).
-* ``req_`` lies partly outside the plan's west third (section 8).
 * The views and figures of this datasheet come from the signed-off builds
   (runs L-SO, T-SO, T-VIEWS, HO). They are to be written again from the
   release build with ``make views handoff`` (section 1).

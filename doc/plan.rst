@@ -759,15 +759,19 @@ Sizes are planned. The first synthesis fixes them.
 * ``cmd_``, ``ahb_``, the top's ``scan_`` ports, ``clk_fab`` and both
   resets are on the west edge, within the strip. ``scan_en`` and
   ``scan_mode`` are there too (planned). ``req_`` is on the north
-  edge of the west third. ``rcrd_`` and ``clk_core`` are at the north
-  centre.
+  edge over the request path's region (``TOP_REGION_ISSUE``, 0.28 to 0.40
+  of the die width in ``flow/top/config.tcl``), centred at 0.34 of the
+  width: the architecture plan's west third (to 208.5 um) holds 12 of the
+  67 request ports, the others lie up to 219.0 um from the west edge
+  (pin-order check of ``make handoff-pins``). ``rcrd_`` and ``clk_core``
+  are at the north centre.
 * The top routes signals on M2 to M7 (M7 vertical, over the partitions).
   M8 and M9 carry the grid only.
 
 ::
 
                  north edge: ret, drn, scan of lane L over partition L;
-                 req_ in the west third; rcrd_ and clk_core at the centre
+                 req_ near the west third; rcrd_ and clk_core at the centre
                +-------------------------------------------------------+
    west edge:  | strip, about 30 um high:                              |
    cmd_        |  west end: cmd_in, range_check, issue, counters,      |
