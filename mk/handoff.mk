@@ -1,25 +1,7 @@
 # What chip integration receives besides the routed layouts: the views of
 # both levels under build/handoff/, the pin orders, and the power and IR
-# reports (doc/integration.rst says what each file is).
-#
-#   make handoff-views    views of mdaq_lane and mdaq_top under build/handoff/LEVEL/
-#   make handoff-pins     pin-order files of both levels and the check of the pin order
-#   make handoff-power    power by group (clock tree, registers, logic, macros) of the
-#                         idle, partial and workload runs, and the ratios to full load
-#   make handoff-mem      memory enables per macro in each run, both levels
-#   make handoff-ir       static IR at 1.25 x full load, each level and summed, each
-#                         rail, and a picture of the drop map of each level
-#   make handoff          all of the above
-#   make handoff-test     the pin-order check and the other hand-off scripts seen
-#                         to fail on bad inputs (tests/scripts/test_pin_order.sh)
-#
-# Every input path is a variable, so that the same targets run on another
-# build (for example a kept copy of a signed-off build):
-#   make handoff-pins HANDOFF_LANE=/path/lane HANDOFF_TOP=/path/top HANDOFF_VIEW_DEPS=
-# A missing input fails the target. The short excerpts that are kept in the
-# repository go to HANDOFF_RUNS (runs/handoff/); each starts with the run,
-# the commit and the script that made it. The views themselves are not
-# kept there, only their listing (views_LEVEL.txt).
+# reports (doc/integration.rst says what each file is). Every input path is a
+# variable, and a missing input fails the target.
 
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_RUNS ?= runs/handoff
@@ -37,7 +19,8 @@ HANDOFF_THREADS ?= 3
 HANDOFF_PY_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 # The flow targets that write the inputs of handoff-views; empty when the
 # inputs come from another build.
-HANDOFF_VIEW_DEPS ?= lane-views top-views
+# top-grid-ir writes the bump map (build/top/bumps.txt) that the top's views carry.
+HANDOFF_VIEW_DEPS ?= lane-views top-views top-grid-ir
 # Words about the inputs, written into every excerpt (for example which
 # build and commit they come from).
 HANDOFF_INPUTS_NOTE ?= the flow's build at the checkout's commit
