@@ -43,6 +43,17 @@ their plusargs: ``mdaq_tb +test=NAME`` (top) and ``mdaq_lane_tb
      - date
      - commit
      - result
+   * - R1.0
+     - Release 1.0: ``make signoff THREADS=8`` on a clean checkout with an
+       empty ``build/``: both levels rebuilt from RTL to GDS, then
+       ``signoff run signoff/mdaq_lane.toml --record -j 8`` and
+       ``signoff run signoff/mdaq_top.toml --record -j 8`` (signoff 1.6d),
+       then every script of the project (``runs/release_1_0.rst``).
+     - 2026-12-25 00:41 to 03:20
+     - 454880b
+     - ``mdaq_lane`` SIGNOFF PASS (28 checks), ``mdaq_top`` SIGNOFF PASS
+       (29 checks, goals and levels included; ``ld_rate`` 2.000);
+       ``runs/mdaq_lane.signoff.txt``, ``runs/mdaq_top.signoff.txt``
    * - SO-TOP
      - ``signoff run signoff/mdaq_top.toml -j 12 --record`` (signoff 1.6d).
        Its ``bench`` check runs the 12 runs of ``mdaq_tb`` on the RTL; its
@@ -230,8 +241,10 @@ their plusargs: ``mdaq_tb +test=NAME`` (top) and ``mdaq_lane_tb
        ``+test=vload256``; the assertion "rcrd (O6)" of
        ``tb/mdaq_tb_mem.sv`` (rows credited again within 24 cycles of a
        load's last beat in every lane).
-     - open (SO-TOP, goal ``bench_ld_rate``): ``ld_rate`` 1.982 (goal
-       2.0; ``tb/pending``), ``st_rate`` 1.000, ``vload256_cycles`` 16.
+     - closed (R1.0): ``ld_rate`` 2.000, ``st_rate`` 1.000,
+       ``vload256_cycles`` 16, after the load queues allocate ahead of the
+       releases (row A1). Before it, SO-TOP read ``ld_rate`` 1.982 (goal
+       2.0), ``st_rate`` 1.000, ``vload256_cycles`` 16.
        The bench's memory returned requests after 98.3 cycles on average,
        and a row's round trip took 120.7 cycles on average and 186 at most
        (figures of the same run); 128 rows a stream cover 128 cycles. The
@@ -583,11 +596,11 @@ farthest lane taking a descriptor and the first possible return beat from
        ``+test=random`` part R2b; ``mdaq_lane_tb +test=workload``; the
        memory model's assertion of the 96-row bound at each request;
        ``mdaq_issue_path_tb`` (``LD_ALLOC`` bound per lane).
-     - closed at RTL level (RATE-BENCH, RATE-SO): ``ld_rate`` 2.000 in
-       the top and lane ``workload`` runs (1.982 and 1.994 before), with
-       memory latencies of 20 to 100 cycles; ``credit`` and ``random``
-       pass. Synthesis, layout, gate-level and full sign-off runs of this
-       RTL have not been made.
+     - closed (RATE-BENCH, RATE-SO, R1.0): ``ld_rate`` 2.000 in the top
+       and lane ``workload`` runs (1.982 and 1.994 before), with memory
+       latencies of 20 to 100 cycles; ``credit`` and ``random`` pass; the
+       rebuilt layouts of this RTL pass the whole sign-off at both levels
+       in R1.0, gate-level runs included.
    * - F1 (high)
      - Architecture plan section 2, interface 6 and the integration notes
        spoke of credits per row index ("memory sends beats only for rows
@@ -802,10 +815,6 @@ variant). Each row gives what the model found and what changed.
 8. What is not yet run
 ======================
 
-* O6 and A1: ``ld_rate`` is 2.000 at RTL (RATE-BENCH, RATE-SO) since the
-  load queues allocate ahead of the releases; the RTL of 8b86f3b has not
-  been synthesized, laid out or signed off in full, so SO-TOP (1.982,
-  open) is the last full sign-off.
 * F3: a return beat sent against the count rule while more than 128 rows
   of a stream are outstanding is taken as another load's data, and
   ``CNT_PROTO`` no longer counts it; no run injects such a beat.

@@ -465,24 +465,23 @@ solve takes each partition as one instance, shown as a dot.
 10. Open items
 ==============
 
-* ``ld_rate``: 1.982 load beats a lane and cycle against the goal of 2.0
-  in the signed-off build (``tests/run_bench.sh top``, commit 7cfebcd);
-  the top's sign-off is therefore SIGNOFF OPEN (T-SO). Since the load
-  queues allocate up to 224 rows ahead of the releases and word 1 carries
-  the allocation count (commit 8b86f3b), the RTL benches give 2.000 (top
-  and lane workloads); that RTL has not been synthesized, laid out or
-  signed off, so the views and figures of this datasheet are of the
-  earlier RTL.
-* Flat timing across the hierarchy (``make measure-flat``, 2026-12-24,
-  4fe2919): FF hold misses up to 6.4 ps on 1,030 ends at the top's return
-  registers, which the top's sign-off with the lane's Liberty model does
-  not see (+1.6 ps); 236 drivers without parasitics make the script's
-  verdict CANNOT MEASURE. A flat timing run on the netlists and SPEF of
-  both levels shows these ends.
-* Thin timing margin of the top: +2.7 ps setup at SS, +1.6 ps hold at FF
-  (T-SO).
+Release 1.0 (commit 454880b, ``runs/release_1_0.rst``; run R1.0) gives
+SIGNOFF PASS at both levels, ``ld_rate`` 2.000 included. Open after it:
+
+* Clock slew in the top's ``clk_core`` trunk (``make measure-clock-slew``,
+  R1.0): 87.5 ps at SS at the input of one trunk wire-stage buffer and
+  73.3 ps at the trunk root, against the 60 ps that the project holds the
+  top's clock network to; sign-off's clock-pin slew at TT passes at
+  32.4 ps. The chip's clock driver into ``clk_core`` sets the port's own
+  slew (73.2 ps with the BUFx4 driver of the limits).
+* Thin timing margin of the top in R1.0: +5.2 ps setup at SS, +4.0 ps hold
+  at FF; flat timing across the hierarchy gives the same figures in
+  ``func`` (``make measure-flat``, R1.0).
 * Macro power is the requirements' estimate (1.8 mW at full access); there
   is no power model of the macro, and its layout is an empty cell (1.1).
-* The views and figures of this datasheet come from the signed-off builds
-  (runs L-SO, T-SO, T-VIEWS, HO). They are to be written again from the
-  release build with ``make views handoff`` (section 1).
+* Figures in the sections above name their runs. Those named L-SO, T-SO,
+  T-VIEWS and HO come from the builds signed off before release 1.0 (the
+  RTL before the load queues allocated ahead of the releases); the
+  release's own figures are in ``README.md`` and ``runs/release_1_0.rst``,
+  and its power, enable and IR excerpts in ``runs/handoff/`` where their
+  headers name R1.0.

@@ -1,46 +1,48 @@
 name,figure,value
 mdaq_lane,bench_idle_port_changes,0
-mdaq_lane,bench_ld_rate,1.994
+mdaq_lane,bench_ld_rate,2
 mdaq_lane,bench_partial_ld_rate,0.25
 mdaq_lane,bench_ret_to_exl_max_cycles,6
 mdaq_lane,bench_st_rate,1
 mdaq_lane,bench_steady_from_ns,325.3
 mdaq_lane,bench_steady_to_ns,1213.3
-mdaq_lane,cell_area_um2,4774.61
+mdaq_lane,cell_area_um2,4820.67
 mdaq_lane,core_area_um2,9870.54
 mdaq_lane,die_area_um2,10023.6
 mdaq_lane,excepted_endpoints,0
 mdaq_lane,exceptions,4
-mdaq_lane,hold_slack_ns,0.009503
+mdaq_lane,hold_slack_ns,0.009325
 mdaq_lane,period_ns,0.7407
-mdaq_lane,power_mw,28.9826
-mdaq_lane,setup_slack_ns,0.043766
+mdaq_lane,power_mw,29.2243
+mdaq_lane,setup_slack_ns,0.041609
 mdaq_lane,synth_cells,20862
 mdaq_lane,timed_endpoints,32462
-mdaq_lane,wire_length_um,179225
+mdaq_lane,wire_length_um,176559
 mdaq_top,bench_idle_port_changes,0
-mdaq_top,bench_ld_rate,1.982
-mdaq_top,bench_ld_rate_rows_shuffled,1.898
-mdaq_top,bench_memory_latency_mean_cycles,98.3
+mdaq_top,bench_ld_gap_latency,0
+mdaq_top,bench_ld_gap_other,0
+mdaq_top,bench_ld_rate,2
+mdaq_top,bench_ld_rate_rows_shuffled,2
+mdaq_top,bench_memory_latency_mean_cycles,156.8
 mdaq_top,bench_one_cycle_visibility_pairs,11
 mdaq_top,bench_partial_ld_rate,0.243
 mdaq_top,bench_ret_to_exl_max_cycles,7
-mdaq_top,bench_row_round_trip_max_cycles,186
-mdaq_top,bench_row_round_trip_mean_cycles,120.7
+mdaq_top,bench_row_round_trip_max_cycles,222
+mdaq_top,bench_row_round_trip_mean_cycles,182.3
 mdaq_top,bench_st_rate,1
 mdaq_top,bench_steady_from_ns,329.8
 mdaq_top,bench_steady_to_ns,1217.8
 mdaq_top,bench_vload256_cycles,16
-mdaq_top,cell_area_um2,8787.88
+mdaq_top,cell_area_um2,8567.7
 mdaq_top,core_area_um2,112403
 mdaq_top,die_area_um2,114143
 mdaq_top,excepted_endpoints,244
 mdaq_top,exceptions,16
-mdaq_top,hold_slack_ns,0.001601
+mdaq_top,hold_slack_ns,0.00395
 mdaq_top,max_delays_ns,5.7407
 mdaq_top,period_ns,0.7407
-mdaq_top,power_mw,266.508
-mdaq_top,setup_slack_ns,0.00273
-mdaq_top,synth_cells,26213
-mdaq_top,timed_endpoints,52248
-mdaq_top,wire_length_um,489809
+mdaq_top,power_mw,267.385
+mdaq_top,setup_slack_ns,0.005245
+mdaq_top,synth_cells,26490
+mdaq_top,timed_endpoints,52300
+mdaq_top,wire_length_um,482629
