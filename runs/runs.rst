@@ -13,6 +13,11 @@ could be read when the table was written:
   22:27, top 22:28 to 22:34), with the same figures as the signed-off
   layouts.
 
+* ``mdaq_top`` of release 1.0 (454880b). The lane of the same run has no
+  row: its routing stage wrote no congestion report (the global router
+  writes one only where congestion is left), and ``scripts/run_table.py``
+  refuses a missing report rather than read it as zero.
+
 The earlier builds were written over by later ones; their records below
 take their figures from the commit messages and the sign-off excerpts.
 
