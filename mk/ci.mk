@@ -10,7 +10,7 @@ CI_ONLY ?= lock,design,bench,mutants,coverage,equiv,rtl,constrained,exceptions,m
 # of an hour; its --early run judges both on the placed layout.
 CI_ONLY_TOP ?= lock,design,bench,mutants,coverage,equiv,rtl,macros,grid,routing,slack
 
-CI_STEPS ?= lane-flow=lane-views top-flow=top-final flow-reports=ci-flow-reports \
+CI_STEPS ?= lane-flow=lane-views top-flow=top-final bumps=top-bumps-check flow-reports=ci-flow-reports \
 	targets=check-targets early-lane=ci-early-lane only-lane=ci-only-lane \
 	early-top=ci-early-top only-top=ci-only-top
 CI_REPORTS := early-lane:$(CI_DIR)/early-lane/report.json early-top:$(CI_DIR)/early-top/report.json \

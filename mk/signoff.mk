@@ -8,7 +8,7 @@ SIGNOFF_REPORTS := signoff-lane:$(BUILD)/signoff/mdaq_lane/report.json \
 	signoff-top:$(BUILD)/signoff/mdaq_top/report.json
 
 # One word a step: NAME=TARGET+TARGET..., run in this order.
-SIGNOFF_STEPS ?= lane-build=lane-build top-build=top-build \
+SIGNOFF_STEPS ?= lane-build=lane-build top-build=top-build bumps=top-bumps-check \
 	signoff-lane=signoff-lane signoff-top=signoff-top \
 	measure-flat=measure-flat \
 	lane-scan-flush=lane-scan-flush top-scan-flush=top-scan-flush \
