@@ -559,6 +559,19 @@ reports and scripts while this table was written.
      - ``scripts/run_table.py`` on the signed lane.
      - closed for the comment; the area of the final lane is read from
        SO-LANE (``cell_area_um2`` 4,774.6 um2).
+   * - P10
+     - ``signoff/mdaq_top.bumps.toml``, the bump feed points that the top's
+       sign-off takes as its power sources, was written at commit 91de3c2
+       for an earlier die (604.638 x 177.660 um, 48 bumps) and never
+       written again; the die as built is 625.374 x 182.520 um with 52
+       bumps. SO-TOP and R1.0 computed the top's IR drop from the old
+       points. Found while building the views after R1.0.
+     - Map written again by ``make top-bumps`` (commit b4beb41);
+       ``make signoff`` and ``make ci`` now compare it with the floorplan
+       (``top-bumps-check``).
+     - ``signoff run signoff/mdaq_top.toml --only ir`` on the R1.0 layout
+       with the new map (``runs/release_1_0.rst``, section "Bump map").
+     - as that section gives.
 
 5. Load queues allocated ahead of the releases
 ==============================================
