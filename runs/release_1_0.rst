@@ -84,3 +84,30 @@ flow reports 1 s, targets 11 s, ``--early`` 97 s and 153 s, ``--only``
 615 s and 1,377 s), then ``make test`` passed in 1,197 s (278 unit checks,
 lane bench 5 of 5, top bench 12 of 12, design and bench groups at both
 levels).
+
+Hand-off reports
+================
+
+``make handoff-power handoff-mem handoff-ir HANDOFF_VIEW_DEPS=`` on the
+release build (commit 27a9816 checked out in it, which changes only
+``mk/handoff.mk``), 2026-12-25 03:30 to 03:38: the excerpts and drop maps
+in ``runs/handoff/``. Their IR figures are those of the release's sign-off
+run, with the old bump map (next section).
+
+Bump map
+========
+
+``signoff/mdaq_top.bumps.toml`` (the top's ``power.sources``) was written
+at commit 91de3c2 for an earlier die of 604.638 x 177.660 um with 48
+bumps; the die as built is 625.374 x 182.520 um with 52 bumps. The
+release's top IR figure (0.572% VDD, 0.567% VSS at full load, 592 feed
+points) used the old map. Commit b4beb41 writes the map again from the
+floorplan; ``signoff run signoff/mdaq_top.toml --only ir -j 8`` on the
+release layout with the new map (640 feed points), 2026-12-25 03:29 to
+03:42, passed: VDD 0.529% (3.71 mV), VSS 0.554% (3.88 mV) at full load,
+limit 2%. With the lane's drop at 1.25 x full load (``make measure-ir``
+of the release: VDD 2.344 mV, VSS 2.075 mV) the levels sum at 1.25 x to
+VDD 6.98 mV (1.108%) and VSS 6.93 mV (1.099%), limit 3%; by hand from the
+two runs' figures, since ``make measure-ir`` reads the sign-off folder of
+the whole run. The whole sign-off of the top was not repeated with the
+new map.

@@ -24,8 +24,8 @@ Sign-off is the machine's `signoff` command (signoff 1.6d); the other figures co
 | flat timing across the hierarchy, SS and FF, func and shift | >= 0 ps | MET: func setup +5.2 ps (SS), hold +4.0 ps (FF); shift hold +26.2 ps (SS), +4.1 ps (FF); equal to the top's own sign-off in func | R1.0 (`make measure-flat`), 454880b |
 | clock slew at clock pins, TT (sign-off) | <= 60 ps | lane 33.0 ps, top 32.4 ps | R1.0, 454880b |
 | clock slew at every pin of the clock network, every corner and mode (own script) | <= 60 ps (lane: its SDC's limit; top: the project's choice, its SDC sets none) | lane MET (worst 48.4 ps at SS); **top NOT MET**: 87.5 ps at SS on the input of one trunk wire-stage buffer, 73.3 ps at the trunk root and 73.2 ps at the `clk_core` port (3 pins at SS, 1 at TT and FF, of 12,102) | R1.0 (`make measure-clock-slew`), 454880b |
-| static IR drop, each level | lane <= 0.4%, top <= 2.0% | lane 0.268%, top 0.572%; an estimate with 1.8 mW a macro | R1.0, 454880b |
-| static IR at 1.25 x full load, levels summed, each rail | <= 3% | VDD 1.166% (lane 0.372% + top 0.794%), VSS 1.117% (0.329% + 0.788%); an estimate with 1.8 mW a macro | R1.0 (`make measure-ir`), 454880b |
+| static IR drop, each level | lane <= 0.4%, top <= 2.0% | lane 0.268%; top 0.554% (0.572% in R1.0, whose top bump map was of an earlier die; `runs/release_1_0.rst`, "Bump map"); an estimate with 1.8 mW a macro | R1.0; top: `signoff run signoff/mdaq_top.toml --only ir` on the R1.0 layout, b4beb41 |
+| static IR at 1.25 x full load, levels summed, each rail | <= 3% | VDD 1.108%, VSS 1.099% with the top's bump map as built (R1.0 with the old map: 1.166% and 1.117%); an estimate with 1.8 mW a macro | R1.0 (`make measure-ir`) and the `--only ir` run above, b4beb41 |
 | idle / partial standard-cell power against full load | <= 15% / <= 35% | lane 1.45% / 12.80%; top's own cells 8.74% / 25.33% (2.449 / 7.097 / 28.02 mW at TT); whole design 2.56% / 14.70% (4.719 / 27.08 / 184.2 mW) | R1.0 (`make bench-vcd-gl measure-power`), 454880b |
 | macro enables | none in idle; only the active stream's in partial | met at both levels: no macro enabled in idle; in partial only LDQ0's macros (16 of 48 at the top, in 35.23% of macro-cycles) | R1.0 (`make bench-vcd measure-mem`), 454880b |
 | flops behind clock gates | >= 92% each level | lane 99.63% (7,468 of 7,496), top 97.55% (8,947 of 9,172) | R1.0 (`make measure-gating`), 454880b |
@@ -56,6 +56,7 @@ Open:
 - The top closes timing with a few ps to spare (+5.2 ps setup, +4.0 ps hold). The return registers' window is narrow by construction: the timer gives an input delay's reference register no credit for the clock path it shares with the capturing register, so the 5% derates take about 10% of the clock latency at each corner (`runs/timing_return_registers.rst`).
 - Mutants 93 and 96 (`rtl/mdaq_stq.sv` line 212) survive in the top's draw; the reading that they change no output is proved only in part (`doc/design_review.rst`, section 6).
 - Flat timing in shift mode is not compared end by end with sign-off: about 340 ends at SS and 110 at FF differ by more than 3 ps without an explanation (`runs/timing_flat_reference.rst`).
+- The top's bump map (`signoff/mdaq_top.bumps.toml`) was of an earlier die until after release 1.0; the top's IR was checked again with the map as built (`--only ir`, passes), not by a whole sign-off run.
 - The macro power (1.8 mW each at full access) is the requirements' estimate; the kit's macro has no power model, and every power and IR figure that includes macros is an estimate.
 - CI takes about 65 minutes, over the 30 minutes aimed at (below).
 - The review table lists the other open findings (`doc/design_review.rst`, sections 7 and 8).
