@@ -38,6 +38,12 @@ esac
 want=("$@")
 
 threads=${BENCH_THREADS:-4}
+# The C++ of the bench is compiled without optimisation and split into many
+# files: the top's bench then builds in about a minute, where -Os took
+# eleven (one file of the model alone took seven), and its runs, short as
+# they are, take seconds either way. The VCD runs of tests/vcd/bench_vcd.sh
+# set -Os (BENCH_CXX_OPT), since their gate-level runs are long.
+cxx_opt=${BENCH_CXX_OPT:--O0}
 period=0.7407
 passed=0
 failed=0
@@ -79,6 +85,7 @@ EOF
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
   if ! verilator --binary --timing -j "$threads" --timescale 1ns/1ps \
+      -MAKEFLAGS "OPT_FAST=$cxx_opt OPT_SLOW=$cxx_opt" --output-split 5000 \
       -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
       --x-assign unique --x-initial unique \
       --top-module "$top" -Mdir "$out/obj" -o sim ${BENCH_VFLAGS:-} \

@@ -140,7 +140,7 @@ fi
 # Build and runs. The bench build of tests/run_bench.sh, with the dump bound
 # in and the trace on.
 log=$build/run_bench.txt
-env BENCH_OUT="$build" BENCH_THREADS="${VCD_THREADS:-4}" BENCH_FILES="$files" \
+env BENCH_OUT="$build" BENCH_THREADS="${VCD_THREADS:-4}" BENCH_FILES="$files" BENCH_CXX_OPT=-Os \
   BENCH_VFLAGS="--trace --trace-underscore $vlt tests/vcd/mdaq_vcd_dump.sv tests/vcd/mdaq_vcd_bind_${level}.sv" \
   BENCH_PLUSARGS="+vcd=$build/$level/{run}.vcd" \
   bash tests/run_bench.sh "$level" "${runs[@]/#/test=}" >"$log" 2>&1
