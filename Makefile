@@ -35,10 +35,14 @@ bench: bench-lane bench-top
 
 # signoff's own checks that need only the sources.
 check-design: | $(BUILD)
-	signoff run signoff/mdaq_lane.toml --only design,bench --out $(BUILD)/signoff/mdaq_lane.design
-	signoff run signoff/mdaq_top.toml --only design,bench --out $(BUILD)/signoff/mdaq_top.design
+	signoff run signoff/mdaq_lane.toml --only design,bench -j $(THREADS) --out $(BUILD)/signoff/mdaq_lane.design
+	signoff run signoff/mdaq_top.toml --only design,bench -j $(THREADS) --out $(BUILD)/signoff/mdaq_top.design
 
-test: unit bench check-design
+# The parts of make test share no files: TEST_JOBS of them run side by
+# side, each one's output printed whole when it ends.
+TEST_JOBS ?= 2
+test: | $(BUILD)
+	@$(MAKE) --no-print-directory -j $(TEST_JOBS) -O unit bench-lane bench-top check-design
 
 # A whole run at each level, recorded in runs/signoff.csv. Each builds its
 # level first (lane-build, top-build in mk/signoff.mk); make signoff runs

@@ -10,18 +10,54 @@ CI_ONLY ?= lock,design,bench,mutants,coverage,equiv,rtl,constrained,exceptions,m
 # of an hour; its --early run judges both on the placed layout.
 CI_ONLY_TOP ?= lock,design,bench,mutants,coverage,equiv,rtl,macros,grid,routing,slack
 
-CI_STEPS ?= lane-flow=lane-views top-flow=top-final bumps=top-bumps-check flow-reports=ci-flow-reports \
-	targets=check-targets early-lane=ci-early-lane only-lane=ci-only-lane \
-	early-top=ci-early-top only-top=ci-only-top
+# The flows and the checks on their reports run one after the other; the
+# sign-off runs on the built layouts then run in two groups side by side:
+# the lane's runs with the top's --early run, and the top's --only run,
+# whose mutants take most of CI's time, on CI_TOP_JOBS cores.
+CI_FLOW_STEPS ?= lane-flow=lane-views top-flow=top-final bumps=top-bumps-check flow-reports=ci-flow-reports \
+	targets=check-targets
+CI_LANE_STEPS ?= early-lane=ci-early-lane only-lane=ci-only-lane early-top=ci-early-top
+CI_TOP_STEPS ?= only-top=ci-only-top
+CI_TOP_JOBS ?= $(CI_JOBS)
 CI_REPORTS := early-lane:$(CI_DIR)/early-lane/report.json early-top:$(CI_DIR)/early-top/report.json \
 	only-lane:$(CI_DIR)/only-lane/report.json only-top:$(CI_DIR)/only-top/report.json
 
 CI_PENDING := --pending signoff/pending --pending tb/pending
 
-.PHONY: ci ci-flow-reports ci-early-lane ci-early-top ci-only-lane ci-only-top
+.PHONY: ci ci-flows ci-checks ci-checks-lane ci-checks-top ci-flow-reports ci-early-lane ci-early-top \
+	ci-only-lane ci-only-top
 
+# The summary lists every step of both parts; a step that did not run
+# because the flows failed is listed as not run.
 ci:
-	$(call run_steps,make ci,$(CI_SUMMARY),$(CI_STEPS),$(CI_REPORTS))
+	@mkdir -p $(CI_DIR); rm -f $(CI_DIR)/flows.txt $(CI_DIR)/checks-lane.txt $(CI_DIR)/checks-top.txt; \
+	status=0; $(MAKE) --no-print-directory ci-flows || status=1; \
+	if [ $$status -eq 0 ]; then $(MAKE) --no-print-directory ci-checks || status=1; \
+	else for step in $(CI_LANE_STEPS) $(CI_TOP_STEPS); do echo "NOT RUN $${step%%=*} (after the failed flows)"; done > $(CI_DIR)/checks-lane.txt; fi; \
+	cat $(CI_DIR)/flows.txt $(CI_DIR)/checks-lane.txt $(CI_DIR)/checks-top.txt > $(CI_SUMMARY) 2>/dev/null; \
+	echo "=== make ci summary ($(CI_SUMMARY), commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)):"; \
+	cat $(CI_SUMMARY); \
+	echo "make ci: $$(grep -c '^PASS' $(CI_SUMMARY)) of $$(wc -l < $(CI_SUMMARY)) steps passed"; \
+	exit $$status
+
+ci-flows:
+	$(call run_steps,make ci-flows,$(CI_DIR)/flows.txt,$(CI_FLOW_STEPS),)
+
+# Both groups run to their end; each writes its log, printed when both are
+# done, and either one's failure fails the target.
+ci-checks:
+	@mkdir -p $(CI_DIR); \
+	$(MAKE) --no-print-directory ci-checks-lane > $(CI_DIR)/checks-lane.log 2>&1 & lane=$$!; \
+	$(MAKE) --no-print-directory ci-checks-top > $(CI_DIR)/checks-top.log 2>&1 & top=$$!; \
+	wait $$lane; lane_status=$$?; wait $$top; top_status=$$?; \
+	cat $(CI_DIR)/checks-lane.log $(CI_DIR)/checks-top.log; \
+	[ $$lane_status -eq 0 ] && [ $$top_status -eq 0 ]
+
+ci-checks-lane:
+	$(call run_steps,make ci-checks-lane,$(CI_DIR)/checks-lane.txt,$(CI_LANE_STEPS),$(CI_REPORTS))
+
+ci-checks-top:
+	$(call run_steps,make ci-checks-top,$(CI_DIR)/checks-top.txt,$(CI_TOP_STEPS),$(CI_REPORTS))
 
 ci-flow-reports:
 	python3 scripts/check_flow.py --name mdaq_lane $(CI_PENDING) \
@@ -41,4 +77,4 @@ ci-only-lane:
 	signoff run signoff/mdaq_lane.toml --only $(CI_ONLY) -j $(CI_JOBS) --out $(CI_DIR)/only-lane
 
 ci-only-top:
-	signoff run signoff/mdaq_top.toml --only $(CI_ONLY_TOP) -j $(CI_JOBS) --out $(CI_DIR)/only-top
+	signoff run signoff/mdaq_top.toml --only $(CI_ONLY_TOP) -j $(CI_TOP_JOBS) --out $(CI_DIR)/only-top
