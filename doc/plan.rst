@@ -507,8 +507,10 @@ clock (port)   ``func``                shift  enters at                 reaches
                asynchronous                                             reset synchronizer
 =============  ======================  =====  ========================  ==========================================
 
-* Top tree: a buffered trunk along the strip from the entry, with one tap
-  over each partition's clock pin (centre of its north edge) and leaf
+* Top tree: ``clk_core`` drives one buffer next to its pin (the pin
+  stage), so that the port sees one input and a few um of wire; behind it,
+  a buffered trunk along the strip from the entry, with one tap
+  over each partition's clock pin (centre of its north edge), and leaf
   clusters for the strip's registers. The trunk is balanced to the
   partitions' insertion delay as their timing views give it.
 * Partition tree: from the clock pin, one root gate for each stream path

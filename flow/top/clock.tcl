@@ -1,8 +1,8 @@
 # The clock trunk of mdaq_top (doc/plan.rst, section 6.1), and the
 # procedures that measure and balance it. Sourced by flow/top/cts.tcl.
 #
-# clk_core enters at the centre of the north edge. From there two trees
-# start next to the pin:
+# clk_core enters at the centre of the north edge. The port drives one
+# buffer next to the pin (the pin stage), and from there two trees start:
 #
 #   partition trunk   a buffered trunk along the foot of the strip, laid out
 #                     as a binary tree over the partitions' clock pins, so
@@ -34,6 +34,14 @@ namespace eval mdaq_top_clock {
   # Cells: root and nodes of the trunk, the taps, and the delay buffers
   # that balancing adds.
   variable root_cell BUFx16f_ASAP7_75t_L
+  # The pin stage: the only load of the clock port. The port is driven by
+  # the SDC's driving cell (a BUFx4) and sees one input and a few um of
+  # wire; the pin stage drives the trunk's root and the register tree's
+  # chain. Driven from the port straight, those two inputs and the wire to
+  # the first wire stage gave 73 ps of slew at the port and 87.5 ps at that
+  # stage at SS, over the 60 ps limit of the clock paths
+  # (runs/release_1_0.rst).
+  variable pin_cell BUFx16f_ASAP7_75t_L
   variable node_cell BUFx16f_ASAP7_75t_L
   variable tap_cell BUFx12f_ASAP7_75t_L
   variable delay_cell BUFx4_ASAP7_75t_L
@@ -194,6 +202,7 @@ namespace eval mdaq_top_clock {
   # of them is longer than max_len um. Returns the trunk's instance names.
   proc build_trunk {clock max_len} {
     variable root_cell
+    variable pin_cell
     variable stem
     set bterm [[block] findBTerm $clock]
     set port_net [$bterm getNet]
@@ -220,8 +229,21 @@ namespace eval mdaq_top_clock {
         set top_y $y
       }
     }
-    set made [list ${stem}_root]
-    set root_out [buffer ${stem}_root $root_cell $px $top_y $port_net]
+    # The pin stage takes over every load of the port: the register tree's
+    # root, built by the tree builder before the trunk.
+    set loads {}
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set pin_out [buffer ${stem}_pin $pin_cell $px $top_y $port_net]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $pin_out
+    }
+    set made [list ${stem}_pin ${stem}_root]
+    set root_out [buffer ${stem}_root $root_cell $px $top_y $pin_out]
     subtree $pins $root_out $px $top_y 1 $row_y $max_len made
     foreach name $made {
       set inst [[block] findInst $name]
@@ -279,6 +301,11 @@ namespace eval mdaq_top_clock {
   proc chain {clock side} {
     variable stem
     set net [[[block] findBTerm $clock] getNet]
+    # Both chains start behind the pin stage, where there is one.
+    set pin [[block] findInst ${stem}_pin]
+    if {$pin ne "NULL"} {
+      set net [[$pin findITerm Y] getNet]
+    }
     set buffers {}
     while {1} {
       set next ""
@@ -368,11 +395,16 @@ namespace eval mdaq_top_clock {
     set load_inst [$load getInst]
     set touch [$load_inst isDoNotTouch]
     $load_inst setDoNotTouch 0
+    # So is the net that feeds it, behind the pin stage.
+    set load_net [$load getNet]
+    set net_touch [$load_net isDoNotTouch]
+    $load_net setDoNotTouch 0
     set new [insert_buffer -buffer_cell $cell \
       -load_pins [list "[$load_inst getName]/[[$load getMTerm] getName]"] \
       -location [list [um $x] [um $y]] \
       -buffer_name ${stem}_${side}_${kind} -net_name ${stem}_${side}_${kind}_net]
     $load_inst setDoNotTouch $touch
+    $load_net setDoNotTouch $net_touch
     set db_inst [[block] findInst [get_full_name $new]]
     $db_inst setDoNotTouch 1
     set out_net [[$db_inst findITerm Y] getNet]
@@ -405,10 +437,24 @@ namespace eval mdaq_top_clock {
       error "clock: the $side chain of $clock has no $kind stage"
     }
     $last setDoNotTouch 0
-    note_net [[$last findITerm A] getNet]
-    note_net [[$last findITerm Y] getNet]
+    set touched {}
+    foreach pin {A Y} {
+      set net [[$last findITerm $pin] getNet]
+      note_net $net
+      if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        lappend touched [$net getName]
+      }
+    }
     set name [$last getName]
     remove_buffers [list $name]
+    # The nets that were kept as built stay so, where they remain.
+    foreach net_name $touched {
+      set net [[block] findNet $net_name]
+      if {$net ne "NULL"} {
+        $net setDoNotTouch 1
+      }
+    }
     return $name
   }
 

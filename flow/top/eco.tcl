@@ -66,23 +66,24 @@ mdaq_top_set_rc
 set_dont_use $TOP_DONT_USE
 set latency [mdaq_top_clock::read_latency $out/lane_latency.txt]
 set_routing_layers -signal ${TOP_MIN_LAYER}-${TOP_MAX_LAYER} -clock $TOP_CLOCK_LAYERS
-# The register from which the constraints just read count the port budgets
-# (at_mean_arrival with the three corners loaded).
-set port_reference [lindex [at_mean_arrival clk_core] 3]
 # Correlation with sign-off at the partitions' clock pins: sign-off reads
 # the partition trunk slower at FF than this flow's extraction
 # (rcx_patterns.rules) does (runs/timing_lane_inputs.rst). Checks captured
 # at the partitions' clock pins therefore get TOP_ECO_LANE_HOLD_EXTRA ps of hold
 # uncertainty on top of the constraints' 8 ps, in this session only, so
 # that the ECO mends their hold as sign-off will read it.
-proc mdaq_top_eco_lane_hold_margin {} {
+proc mdaq_top_eco_lane_pins {} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] eq $::TOP_LANE_CELL} {
       lappend pins "[$inst getName]/clk_core"
     }
   }
-  set_clock_uncertainty -hold [expr {8.0 + $::TOP_ECO_LANE_HOLD_EXTRA}] [get_pins $pins]
+  return [get_pins $pins]
+}
+
+proc mdaq_top_eco_lane_hold_margin {} {
+  set_clock_uncertainty -hold [expr {8.0 + $::TOP_ECO_LANE_HOLD_EXTRA}] [mdaq_top_eco_lane_pins]
 }
 
 # The return registers and their clock gates (mdaq_top g_ret): their D and
@@ -126,7 +127,8 @@ proc mdaq_top_eco_scene_reference {sinks scene} {
   return [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
 }
 
-# Sets the extra uncertainty at the return registers (see above); ours is
+# Sets the extra uncertainty at the return registers (see above), and at
+# the partitions' clock pins for setup; ours is
 # the reference pin that this session's constraints took. Returns a line
 # for the report.
 proc mdaq_top_eco_ret_correlation {clock ours} {
@@ -144,6 +146,11 @@ proc mdaq_top_eco_ret_correlation {clock ours} {
   set pins [get_pins [mdaq_top_eco_ret_pins]]
   set_clock_uncertainty -setup [expr {22.0 + $setup_shift + $::TOP_ECO_RET_MARGIN_PS}] $pins
   set_clock_uncertainty -hold [expr {8.0 + $hold_shift + $::TOP_ECO_RET_MARGIN_PS}] $pins
+  # The inputs into the partitions count from the same reference: their
+  # setup at the partitions' clock pins gets the same shift and margin
+  # (paths from the strip's registers into the partitions get it too,
+  # which only adds margin to them).
+  set_clock_uncertainty -setup [expr {22.0 + $setup_shift + $::TOP_ECO_RET_MARGIN_PS}] [mdaq_top_eco_lane_pins]
   return [format "port reference here %s; sign-off's at ss %s, at ff %s; sign-off reads the return registers' setup at ss %+.1f ps and their hold at ff %+.1f ps from this session's figures; margin %.1f ps on each side" \
     [get_full_name $ours] [get_full_name $ref_ss] [get_full_name $ref_ff] [expr {-$setup_shift}] [expr {-$hold_shift}] $::TOP_ECO_RET_MARGIN_PS]
 }
@@ -152,7 +159,10 @@ proc mdaq_top_eco_ret_correlation {clock ours} {
 # patches): the stage's result when nothing fails.
 mdaq_top_save 5_4_eco
 set_extraction_rules_file $KIT_PLATFORM/rcx_patterns.rules
-mdaq_pnr::extract
+mdaq_top_constrain_extracted $TOP_SDC
+# The register from which the constraints count the port budgets
+# (at_mean_arrival on the extracted wires, with the three corners loaded).
+set port_reference [lindex [at_mean_arrival clk_core] 3]
 # Counts of what fails: setup and hold ends below 0 at any corner, slew and
 # capacitance violations.
 proc mdaq_top_eco_failures {} {

@@ -44,7 +44,7 @@ read_sdc constraints/mdaq_top/$mode.sdc
 set_propagated_clock [all_clocks]
 mdaq_top_set_rc
 set_extraction_rules_file $KIT_PLATFORM/rcx_patterns.rules
-mdaq_pnr::extract
+mdaq_top_constrain_extracted constraints/mdaq_top/$mode.sdc
 if {$mode eq "func"} {
   write_spef $out/6_final_$corner.spef
 }

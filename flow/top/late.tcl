@@ -89,7 +89,8 @@ set TOP_ECO_PAD_RATIO 1.7
 # (runs/timing_lane_inputs.rst), rounded up.
 set TOP_ECO_LANE_HOLD_EXTRA 13.0
 # Margin (ps) on each side, setup at SS and hold at FF, of the checks at the
-# top's return registers in the ECO stage, over the reading that the stage
+# top's return registers in the ECO stage (and of setup at the partitions'
+# clock pins, where the inputs into the partitions are captured), over the reading that the stage
 # computes for sign-off's port references on the tree at hand (eco.tcl,
 # mdaq_top_eco_ret_correlation): for the differences between this stage's
 # extraction and sign-off's, and the final routing pass, which moved these

@@ -52,6 +52,23 @@ proc mdaq_top_read_final {corner} {
   read_db $::TOP_BUILD/6_final.odb
 }
 
+# Reads a mode's constraints again on the extracted wires, in the order in
+# which sign-off reads them: parasitics first, so that the port budgets
+# (at_mean_arrival) count from the register nearest the mean arrival of
+# the extracted clock tree; then the parasitics once more, since a net's
+# delay model, once timed, does not see a later set_load. Read before the
+# parasitics, as the stages did up to release 1.0, the constraints took
+# their reference from unannotated arrivals: a register 3 ps later at SS
+# than sign-off's, which made the flow read the inputs into the
+# partitions 3 ps better than sign-off did (runs/timing_port_reference.rst).
+proc mdaq_top_constrain_extracted {sdc} {
+  set ::clock_tree_built 1
+  mdaq_pnr::extract
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  mdaq_pnr::extract
+}
+
 # The layer and via resistances of the platform (setRC.tcl), with M8 and M9
 # given M7's figure per um of their minimum width; the tool's own drop
 # analysis stops on a layer without resistance (PSM-0021).
