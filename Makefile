@@ -44,14 +44,15 @@ TEST_JOBS ?= 2
 test: | $(BUILD)
 	@$(MAKE) --no-print-directory -j $(TEST_JOBS) -O unit bench-lane bench-top check-design
 
-# A whole run at each level, recorded in runs/signoff.csv. Each builds its
+# A whole run at each level with the release bars (an open item fails it),
+# recorded in runs/signoff.csv. Each builds its
 # level first (lane-build, top-build in mk/signoff.mk); make signoff runs
 # both and the scripts after them (mk/signoff.mk).
 signoff-lane:
-	signoff run signoff/mdaq_lane.toml --record -j $(THREADS)
+	signoff run signoff/mdaq_lane.toml --release --record -j $(THREADS)
 
 signoff-top:
-	signoff run signoff/mdaq_top.toml --record -j $(THREADS)
+	signoff run signoff/mdaq_top.toml --release --record -j $(THREADS)
 
 # Hand-off views of both levels: GDS, LEF, Liberty (a model a corner),
 # netlist, SPEF and SDC, under build/lane/views and build/top/views.

@@ -7,18 +7,21 @@ SIGNOFF_SUMMARY := $(BUILD)/signoff/summary.txt
 SIGNOFF_REPORTS := signoff-lane:$(BUILD)/signoff/mdaq_lane/report.json \
 	signoff-top:$(BUILD)/signoff/mdaq_top/report.json
 
-# One word a step: NAME=TARGET+TARGET..., run in this order.
-SIGNOFF_STEPS ?= lane-build=lane-build top-build=top-build bumps=top-bumps-check \
-	signoff-lane=signoff-lane signoff-top=signoff-top \
-	measure-flat=measure-flat \
-	lane-scan-flush=lane-scan-flush top-scan-flush=top-scan-flush \
+# One word a step: NAME=TARGET+TARGET... . The builds come first, one after
+# the other; then two groups side by side, each in its order: the sign-off
+# runs with the scripts that read their results, and the scripts that read
+# only the build (the gate-level VCD runs among them); last, the power
+# ratios, which need both.
+SIGNOFF_BUILD_STEPS ?= lane-build=lane-build top-build=top-build bumps=top-bumps-check
+SIGNOFF_RUN_STEPS ?= signoff-lane=signoff-lane signoff-top=signoff-top \
+	measure-flat=measure-flat measure-clock-slew=measure-clock-slew measure-ir=measure-ir
+SIGNOFF_SCRIPT_STEPS ?= lane-scan-flush=lane-scan-flush top-scan-flush=top-scan-flush \
 	lane-xprop=lane-xprop top-xprop=top-xprop \
-	measure-clock-slew=measure-clock-slew \
-	measure-power=bench-vcd-gl+measure-power \
-	measure-mem=bench-vcd+measure-mem \
+	gl-vcd=bench-vcd-gl measure-mem=bench-vcd+measure-mem \
 	measure-gating=measure-gating measure-vt=measure-vt \
-	measure-util=measure-util measure-ir=measure-ir \
-	pin-order=handoff-pins check-targets=check-targets
+	measure-util=measure-util pin-order=handoff-pins check-targets=check-targets
+SIGNOFF_LAST_STEPS ?= measure-power=measure-power
+SIGNOFF_STEPS_DIR := $(BUILD)/signoff/steps
 
 .PHONY: lane-build top-build check-targets
 
@@ -66,8 +69,35 @@ define run_steps
 	exit $$status
 endef
 
+# The summary lists every step of the four parts; steps after failed
+# builds are listed as not run.
 signoff:
-	$(call run_steps,make signoff,$(SIGNOFF_SUMMARY),$(SIGNOFF_STEPS),$(SIGNOFF_REPORTS))
+	@mkdir -p $(SIGNOFF_STEPS_DIR); rm -f $(SIGNOFF_STEPS_DIR)/*.txt $(SIGNOFF_STEPS_DIR)/*.log; status=0; \
+	$(MAKE) --no-print-directory signoff-builds || status=1; \
+	if [ $$status -eq 0 ]; then \
+	  $(MAKE) --no-print-directory signoff-runs > $(SIGNOFF_STEPS_DIR)/2_runs.log 2>&1 & runs=$$!; \
+	  $(MAKE) --no-print-directory signoff-scripts > $(SIGNOFF_STEPS_DIR)/3_scripts.log 2>&1 & scripts=$$!; \
+	  wait $$runs || status=1; wait $$scripts || status=1; \
+	  cat $(SIGNOFF_STEPS_DIR)/2_runs.log $(SIGNOFF_STEPS_DIR)/3_scripts.log; \
+	  $(MAKE) --no-print-directory signoff-last || status=1; \
+	else for step in $(SIGNOFF_RUN_STEPS) $(SIGNOFF_SCRIPT_STEPS) $(SIGNOFF_LAST_STEPS); do \
+	  echo "NOT RUN $${step%%=*} (after the failed builds)"; done > $(SIGNOFF_STEPS_DIR)/2_runs.txt; fi; \
+	cat $(SIGNOFF_STEPS_DIR)/1_builds.txt $(SIGNOFF_STEPS_DIR)/2_runs.txt $(SIGNOFF_STEPS_DIR)/3_scripts.txt \
+	  $(SIGNOFF_STEPS_DIR)/4_last.txt > $(SIGNOFF_SUMMARY) 2>/dev/null; \
+	echo "=== make signoff summary ($(SIGNOFF_SUMMARY), commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)):"; \
+	cat $(SIGNOFF_SUMMARY); \
+	echo "make signoff: $$(grep -c '^PASS' $(SIGNOFF_SUMMARY)) of $$(wc -l < $(SIGNOFF_SUMMARY)) steps passed"; \
+	exit $$status
+
+.PHONY: signoff-builds signoff-runs signoff-scripts signoff-last
+signoff-builds:
+	$(call run_steps,make signoff-builds,$(SIGNOFF_STEPS_DIR)/1_builds.txt,$(SIGNOFF_BUILD_STEPS),)
+signoff-runs:
+	$(call run_steps,make signoff-runs,$(SIGNOFF_STEPS_DIR)/2_runs.txt,$(SIGNOFF_RUN_STEPS),$(SIGNOFF_REPORTS))
+signoff-scripts:
+	$(call run_steps,make signoff-scripts,$(SIGNOFF_STEPS_DIR)/3_scripts.txt,$(SIGNOFF_SCRIPT_STEPS),)
+signoff-last:
+	$(call run_steps,make signoff-last,$(SIGNOFF_STEPS_DIR)/4_last.txt,$(SIGNOFF_LAST_STEPS),)
 
 # The floorplan and scan targets (scripts/check_targets.py) on the placed
 # layouts, with the routed layouts' wires held to the layer limits.
