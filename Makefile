@@ -5,7 +5,7 @@ SHELL := /bin/bash
 BUILD := build
 THREADS ?= 4
 
-.PHONY: all test unit bench bench-lane bench-top check-design early signoff signoff-lane signoff-top views kit clean-stamps
+.PHONY: all test unit bench bench-lane bench-top check-design early signoff signoff-lane signoff-top signoff-release views kit clean-stamps
 
 all: test lane top
 
@@ -44,15 +44,22 @@ TEST_JOBS ?= 2
 test: | $(BUILD)
 	@$(MAKE) --no-print-directory -j $(TEST_JOBS) -O unit bench-lane bench-top check-design
 
-# A whole run at each level with the release bars (an open item fails it),
-# recorded in runs/signoff.csv. Each builds its
+# A whole run at each level, recorded in runs/signoff.csv. Each builds its
 # level first (lane-build, top-build in mk/signoff.mk); make signoff runs
 # both and the scripts after them (mk/signoff.mk).
 signoff-lane:
-	signoff run signoff/mdaq_lane.toml --release --record -j $(THREADS)
+	signoff run signoff/mdaq_lane.toml --record -j $(THREADS)
 
 signoff-top:
-	signoff run signoff/mdaq_top.toml --release --record -j $(THREADS)
+	signoff run signoff/mdaq_top.toml --record -j $(THREADS)
+
+# A whole run at each level with the release bars: an open item fails it,
+# and its figures must lie within 2% of those that runs/signoff.csv holds,
+# so it follows a recorded run of the same layout (sign-off refuses to
+# record and compare in one run). Output in build/signoff/NAME.release.
+signoff-release:
+	signoff run signoff/mdaq_lane.toml --release -j $(THREADS) --out $(BUILD)/signoff/mdaq_lane.release
+	signoff run signoff/mdaq_top.toml --release -j $(THREADS) --out $(BUILD)/signoff/mdaq_top.release
 
 # Hand-off views of both levels: GDS, LEF, Liberty (a model a corner),
 # netlist, SPEF and SDC, under build/lane/views and build/top/views.

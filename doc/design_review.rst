@@ -572,6 +572,43 @@ reports and scripts while this table was written.
      - ``signoff run signoff/mdaq_top.toml --only ir`` on the R1.0 layout
        with the new map (``runs/release_1_0.rst``, section "Bump map").
      - as that section gives.
+   * - P11
+     - The top's ``clk_core`` port drove the partition trunk's root and a
+       wire stage 50 um away through the SDC's driving cell (a BUFx4):
+       87.5 ps of slew at SS at that stage, 73 ps at the port, against the
+       60 ps that ``make measure-clock-slew`` applies (R1.0's failed step).
+     - A pin stage (one BUFx16f next to the pin) takes every load of the
+       port (``flow/top/clock.tcl``; ``runs/top_clock_pin_stage.rst``).
+     - ``make measure-clock-slew`` on a sign-off run of the rebuilt top
+       (2026-12-25): worst 58.0 ps at SS; then R1.1.
+     - as R1.1 gives.
+   * - P12
+     - The top's ECO and final stages read the SDC before the parasitics,
+       so ``at_mean_arrival`` chose the port reference on arrivals without
+       wires, a register up to 3 ps from the one sign-off chooses; the
+       flow read an input into a partition at +0.9 ps where sign-off read
+       -1.0 ps.
+     - Both stages read the SDC again on the extracted wires; the ECO gives
+       the partitions' clock pins the same setup shift and margin as the
+       return registers (``runs/timing_port_reference.rst``). The lane's
+       stages still read the SDC first (section 8).
+     - Final stage of the rebuilt top: +5.5 ps at SS; sign-off's slack
+       check on it passed (48 of 48 items); then R1.1.
+     - as R1.1 gives.
+   * - P13
+     - ``make measure-flat`` in shift mode timed 1,124 of 151,545 ends and
+       printed MET (R1.0): with ``scan_mode`` held at 1, the kit's clock
+       gates' conditional falling-edge arc disabled their unconditioned
+       arc, so no rising clock edge passed a clock gate; 21,740 ends that
+       sign-off times were untimed, and the port reference moved.
+     - The flat and clock-slew scripts read the clock gates' Liberty
+       without that condition, and the flat script fails when an end that
+       the top's sign-off times is untimed (``runs/timing_flat_shift.rst``).
+     - ``tests/scripts/test_flat_timing.sh`` (five new cases, three of them
+       failing cases); a run of the flat session with the corrected
+       Liberty on the R1.0 layouts equals the top's shift sign-off; then
+       R1.1.
+     - as R1.1 gives.
 
 5. Load queues allocated ahead of the releases
 ==============================================
@@ -838,5 +875,8 @@ variant). Each row gives what the model found and what changed.
 * Mutants 93 and 96 survive (section 6): no test catches them and the
   proof that they change no output is not complete.
 * P7 and P8.
+* P12 at the lane: ``flow/lane/eco.tcl``, ``final.tcl`` and ``route.tcl``
+  read the SDC before the parasitics; the lane was not rebuilt with the
+  fix of the top.
 * No run with the store aligner broken (O1); no bench at 4 or 6 lanes
   (C6).

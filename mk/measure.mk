@@ -169,5 +169,6 @@ measure-flat:
 	  --block-spef '$(MEASURE_SIGNOFF_LANE)/parasitics/{corner}.spef' \
 	  $(foreach pattern,$(MEASURE_LIB_PATTERNS),--lib '$(pattern)') \
 	  --mode func=constraints/mdaq_top/func.sdc --mode shift=constraints/mdaq_top/shift.sdc \
-	  --top-report $(MEASURE_SIGNOFF_TOP)/report.json --logs $(MEASURE_DIR)/flat_timing \
+	  --top-report $(MEASURE_SIGNOFF_TOP)/report.json --top-timing $(MEASURE_SIGNOFF_TOP)/timing \
+	  --logs $(MEASURE_DIR)/flat_timing \
 	  | tee $(MEASURE_DIR)/flat_timing.txt ; $(MEASURE_END)

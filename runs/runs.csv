@@ -4,3 +4,4 @@ mdaq_top,2026-12-24 20:49,4fe2919,final,3.9,0.0,-2.1,108,0,114143.3,signed-off l
 mdaq_lane,2026-12-24 22:27,4aa67c4,final,36.4,0.0,10.1,1,0,10023.6,rebuild on main (make lane)
 mdaq_top,2026-12-24 22:33,4aa67c4,final,3.9,0.0,-2.1,108,0,114143.3,rebuild on main (make top)
 mdaq_top,2026-12-25 00:46,454880b,final,2.0,0.0,2.9,97,0,114143.3,release 1.0 (make signoff on a clean checkout)
+mdaq_top,2026-12-25 05:13,574712a,final,5.5,0.0,7.6,94,0,114143.3,"rebuild on main (make top), pin stage and constraints on extracted wires"

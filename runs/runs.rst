@@ -18,6 +18,10 @@ could be read when the table was written:
   writes one only where congestion is left), and ``scripts/run_table.py``
   refuses a missing report rather than read it as zero.
 
+* ``mdaq_top`` rebuilt on main with the pin stage and the constraints
+  read on extracted wires (574712a, 2026-12-25 05:50 to 05:55; the date
+  column is the script's, from the oldest report it reads).
+
 The earlier builds were written over by later ones; their records below
 take their figures from the commit messages and the sign-off excerpts.
 

@@ -29,7 +29,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from measure_common import CannotMeasure, expand_libs, run, run_tool, spef_mismatch, verdict  # noqa: E402
+from measure_common import CannotMeasure, expand_libs, icg_unconditioned, run, run_tool, spef_mismatch, verdict  # noqa: E402
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 
@@ -60,7 +60,9 @@ def main():
 
     rows, details, failures = [], [], []
     for corner in corners:
-        libs = expand_libs(args.lib, corner)
+        # Clock gates pass the rising edge in the shift mode too (see
+        # measure_common.icg_unconditioned).
+        libs = icg_unconditioned(expand_libs(args.lib, corner), os.path.join(args.logs, f"libs_{corner}"))
         for mode, sdc in modes:
             env = {"SLEW_LIBS": " ".join(libs), "SLEW_VERILOG": args.netlist, "SLEW_TOP": args.top,
                    "SLEW_SPEF": args.spef.replace("{corner}", corner), "SLEW_SDC": sdc,

@@ -9,6 +9,7 @@
         --lib 'build/kit/lib/*_{corner}_*.lib' --lib build/kit/lib/fakeregfile_128x64.lib
         --mode func=constraints/mdaq_top/func.sdc --mode shift=constraints/mdaq_top/shift.sdc
         [--corner SS --corner FF] [--top-report build/signoff/mdaq_top/report.json]
+        [--top-timing build/signoff/mdaq_top/timing]
         [--max-unannotated 0] [--tool sta] [--jobs 1] [--logs DIR]
 
 For each corner and mode it runs scripts/flat_timing.tcl in its own sta
@@ -19,10 +20,17 @@ timing view), the top's SPEF, the partition's SPEF once for each instance
 total negative setup and hold slack in ns for each, next to the top's own
 figures from sign-off's report.json (setup_slack_MODE_CORNER_ns and
 hold_slack_MODE_CORNER_ns) when that report is given and holds them.
+The Liberty files with clock gates are read as copies without the gates'
+falling-edge condition (measure_common.icg_unconditioned), so that the
+registers behind a clock gate are timed in the shift mode too. With
+--top-timing, every end that the top's sign-off times (its sta.tsv of the
+same mode and corner) must be timed in the flat session as well, or the
+measurement fails.
 
 Exit 0 when every worst slack is at least 0, 1 when one is negative, 2 when
 a session could not run (a missing file, a SPEF that does not fit, more
-unannotated drivers than --max-unannotated, a tool error).
+unannotated drivers than --max-unannotated, a tool error, an end that
+sign-off times left untimed).
 """
 
 import argparse
@@ -34,7 +42,9 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from measure_common import CannotMeasure, expand_libs, read_text, run, run_tool, spef_mismatch, verdict  # noqa: E402
+from measure_common import (CannotMeasure, expand_libs, icg_unconditioned, read_text, run, run_tool,  # noqa: E402
+                            spef_mismatch, verdict)
+import flat_compare  # noqa: E402
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 
@@ -67,6 +77,8 @@ def main():
     parser.add_argument("--mode", action="append", required=True, help="NAME=SDC; repeat")
     parser.add_argument("--corner", action="append", help="corner name (default SS and FF)")
     parser.add_argument("--top-report", help="the top's sign-off report.json, for its own slack figures")
+    parser.add_argument("--top-timing", help="the top's sign-off timing folder (MODE/CORNER/sta.tsv): every end that "
+                        "sign-off times must be timed here too")
     parser.add_argument("--max-unannotated", type=int, default=0, help="most drivers left without parasitics (default 0)")
     parser.add_argument("--paths", type=int, default=5, help="worst end points listed per check (default 5)")
     parser.add_argument("--tool", default="sta", choices=("sta", "openroad"))
@@ -90,7 +102,7 @@ def main():
     rows, failures, reports, sessions = [], [], [], []
     pool = concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs))
     for corner in corners:
-        libs = expand_libs(args.lib, corner)
+        libs = icg_unconditioned(expand_libs(args.lib, corner), os.path.join(args.logs, f"libs_{corner}"))
         for mode, sdc in modes:
             env = {"FLAT_LIBS": " ".join(libs), "FLAT_TOP": args.top, "FLAT_TOP_NETLIST": args.top_netlist,
                    "FLAT_BLOCK": args.block, "FLAT_BLOCK_NETLIST": args.block_netlist,
@@ -120,6 +132,22 @@ def main():
             failures.append(f"{corner} {mode}: {unannotated} drivers without parasitics and {partial} partly without "
                             f"(most {args.max_unannotated}); see {log}")
             continue
+        # Every end that the top's sign-off times must be timed here: an end
+        # left untimed (INF) would pass unseen.
+        if args.top_timing:
+            table = os.path.join(args.top_timing, mode, corner, "sta.tsv")
+            try:
+                flat_ends = flat_compare.read_flat(os.path.join(args.logs, f"{corner}_{mode}.ends.tsv"))
+                signoff_ends = flat_compare.read_signoff(table)
+            except flat_compare.Unreadable as error:
+                failures.append(f"{corner} {mode}: {error}")
+                continue
+            untimed = sorted({end for side, index in (("max", 0), ("min", 1)) for end in signoff_ends[side]
+                              if end in flat_ends and flat_ends[end][index] is None})
+            if untimed:
+                failures.append(f"{corner} {mode}: {len(untimed)} ends that sign-off times ({table}) are untimed "
+                                f"here, for example {', '.join(untimed[:3])}")
+                continue
         rows.append((corner, mode, float(values[0]), float(values[1]), int(values[2]),
                      float(values[3]), float(values[4]), int(values[5]), int(values[6])))
         ends = re.findall(r"^(\S+ \(.*?\)|\S+ \((?:in|out)put\))\s+\S+\s+\S+\s+(-?\d+\.\d+) \((VIOLATED|MET)\)$", output, re.M)

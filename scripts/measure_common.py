@@ -12,6 +12,7 @@ with their limits and exits with one of three codes:
 
 import gzip
 import os
+import re
 import sys
 
 MET = 0
@@ -68,6 +69,60 @@ def expand_libs(patterns, corner):
             raise CannotMeasure(f"no Liberty file matches {pattern.replace('{corner}', corner)}")
         found += [path for path in matches if path not in found]
     return found
+
+
+# The kit's clock gates (ICG*) carry a CLK to GCLK timing arc that passes
+# the falling edge only, under the condition "(ENA) + (!ENA * SE)". Where SE
+# is held at 1 (scan_mode in the shift mode), the timer takes that condition
+# as always true and disables the unconditioned arc beside it, so no rising
+# clock edge passes any clock gate and every register behind one is left
+# untimed. The copies that icg_unconditioned writes drop that condition from
+# the timing groups of the GCLK pin (the CLK pin's pulse-width check and the
+# power groups keep theirs), so that the unconditioned arc stays in force.
+ICG_CONDITION = re.compile(r'^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\s*$')
+GROUP = re.compile(r"^\s*(cell|pin|timing|internal_power|leakage_power)\s*\(")
+
+
+def icg_unconditioned(libs, folder):
+    """Liberty files for the timer: each file that defines clock gates
+    (cells named ICG*) is copied into folder without the condition above in
+    their timing groups; the others are returned as they are. A file with
+    clock gates and no such condition cannot be measured (the kit is not the
+    one this was written for)."""
+    os.makedirs(folder, exist_ok=True)
+    out = []
+    for path in libs:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt", encoding="utf-8", errors="replace") as stream:
+            lines = stream.read().split("\n")
+        cell, pin, group = "", "", ""
+        kept, removed, gates = [], 0, 0
+        for line in lines:
+            found = GROUP.match(line)
+            if found:
+                group = found.group(1)
+                name = re.sub(r'^\s*\w+\s*\(\s*"?|"?\s*\).*$', "", line)
+                if group == "cell":
+                    cell, pin = name, ""
+                    if cell.startswith("ICG"):
+                        gates += 1
+                elif group == "pin":
+                    pin = name
+            if cell.startswith("ICG") and pin == "GCLK" and group == "timing" and ICG_CONDITION.match(line):
+                removed += 1
+                continue
+            kept.append(line)
+        if gates == 0:
+            out.append(path)
+            continue
+        if removed == 0:
+            raise CannotMeasure(f"{path}: {gates} clock gates and no CLK to GCLK condition to drop")
+        copy = os.path.join(folder, os.path.basename(path).removesuffix(".gz"))
+        with open(copy, "w", encoding="utf-8") as stream:
+            stream.write("\n".join(kept))
+        print(f"  {os.path.basename(path)}: {gates} clock gates, {removed} timing conditions dropped in {copy}")
+        out.append(copy)
+    return out
 
 
 def run_tool(tool, script, env, log):

@@ -25,3 +25,12 @@ check flat.reference 0 'port budgets of clk count from r_(in|o0|o1)/CLK' -- flat
 check flat.open_output 0 '2 output pins on no net' -- flat --block-netlist $T/blk_open.v --block-spef $T/blk_open.spef --mode ok=$T/chip.sdc
 check flat.idle_net 0 '2 drivers of nets with no load' -- flat --block-netlist $T/blk_dangling.v --block-spef $T/blk_open.spef --mode ok=$T/chip.sdc
 check flat.load_missing 2 'CANNOT MEASURE: .*0 drivers without parasitics and 2 partly without' -- flat --block-netlist $T/blk_open.v --block-spef $T/blk.spef --mode ok=$T/chip.sdc
+# Every end that the top's sign-off times (its sta.tsv) must be timed flat:
+# with r_in/D a false path in the flat run, the measurement fails.
+check flat.signoff_ends_timed 0 'RESULT flat_timing: MET' -- flat --block-spef $T/blk.spef --mode ok=$T/chip.sdc --top-timing $T/timing
+check flat.signoff_end_untimed 2 'CANNOT MEASURE: .*1 ends that sign-off times .* are untimed here, for example r_in/D' -- flat --block-spef $T/blk.spef --mode untimed=$T/chip_untimed.sdc --top-timing $T/timing
+check flat.signoff_table_missing 2 'CANNOT MEASURE: .*missing file: .*nothere/ok/SS/sta.tsv' -- flat --block-spef $T/blk.spef --mode ok=$T/chip.sdc --top-timing $T/nothere
+# The kit's clock gates are read without their falling-edge condition; a
+# clock gate without it cannot be measured.
+check flat.icg_condition_dropped 0 'SEQ_LVT_SS_nldm_220123.lib: 10 clock gates, 10 timing conditions dropped' -- flat --block-spef $T/blk.spef --mode ok=$T/chip.sdc
+check flat.icg_no_condition 2 'CANNOT MEASURE: .*icg_nocond.lib: 1 clock gates and no CLK to GCLK condition to drop' -- python3 -c "import sys; sys.path.insert(0, 'scripts'); import measure_common as m; m.run(lambda: m.icg_unconditioned(['$T/icg_nocond.lib'], '$SCRIPTS_OUT/icg_nocond') and 0)"
