@@ -31,6 +31,8 @@
 //
 // Plusargs: +flops=N (required), +seed=S (default 1).
 // Prints SCAN FLUSH PASS or SCAN FLUSH FAIL and calls $fatal on a failure.
+// The top's signals and idle inputs are in tests/common/mdaq_top_dut.svh,
+// steps 1 to 3 and the verdict in tests/common/scan_flush_steps.svh.
 
 `timescale 1ns/1ps
 
@@ -40,73 +42,15 @@ module mdaq_top_scan_tb;
   localparam int CORE_CHAINS = 4;
   localparam real HALF_NS = 5.0;
 
-  logic            ahb_hready;
-  logic            ahb_hreadyout;
-  logic            ahb_hresp;
-  logic            ahb_hsel;
-  logic            ahb_hwrite;
-  logic            clk_core;
-  logic            clk_fab;
-  logic            cmd_ready;
-  logic            cmd_valid;
-  logic            rcrd_rst;
-  logic            req_last;
-  logic            req_ready;
-  logic            req_valid;
-  logic            rst_core_n;
-  logic            rst_fab_n;
-  logic            scan_en;
-  logic            scan_mode;
-  logic [31:0]     ahb_haddr;
-  logic [2:0]      ahb_hburst;
-  logic [3:0]      ahb_hprot;
-  logic [31:0]     ahb_hrdata;
-  logic [2:0]      ahb_hsize;
-  logic [1:0]      ahb_htrans;
-  logic [31:0]     ahb_hwdata;
-  logic [127:0]    cmd_data;
-  logic [7:0]      drn_credit;
-  logic [1023:0]   drn_data;
-  logic [127:0]    drn_mask;
-  logic [7:0]      drn_rst;
-  logic [55:0]     drn_slot;
-  logic [7:0]      drn_valid;
-  logic [1023:0]   exl0_data;
-  logic [7:0]      exl0_last;
-  logic [7:0]      exl0_ready;
-  logic [7:0]      exl0_valid;
-  logic [1023:0]   exl1_data;
-  logic [7:0]      exl1_last;
-  logic [7:0]      exl1_ready;
-  logic [7:0]      exl1_valid;
-  logic [1023:0]   exs_data;
-  logic [127:0]    exs_mask;
-  logic [7:0]      exs_ready;
-  logic [7:0]      exs_valid;
-  logic [7:0]      rcrd_cnt0;
-  logic [7:0]      rcrd_cnt1;
-  logic [63:0]     req_data;
-  logic [1023:0]   ret0_data;
-  logic [55:0]     ret0_slot;
-  logic [7:0]      ret0_valid;
-  logic [1023:0]   ret1_data;
-  logic [55:0]     ret1_slot;
-  logic [7:0]      ret1_valid;
-  logic [68:0]     scan_in;
-  logic [68:0]     scan_out;
-
-  mdaq_top dut (.*);
+  `include "mdaq_top_dut.svh"
 
   // The top's chains: scan port bits [FIRST +: CHAINS].
   localparam int FIRST = $bits(scan_in) - CHAINS;
 
-  int flops;
-  int seed;
-  int errors;
-  int fill;
-  int pattern_bits;
-  int length [CHAINS];
-  logic inversion [CHAINS];
+  // The netlist's name in the messages.
+  localparam string NETLIST = "the top's netlist";
+
+  `include "bench_common.svh"
 
   // One shift clock; each domain's clock follows it while its enable is 1.
   // The enables change only while the shift clock is low.
@@ -134,17 +78,12 @@ module mdaq_top_scan_tb;
     @(posedge shift_clk);
   endtask
 
-  task automatic fail(input string text);
-    errors++;
-    if (errors <= 20) begin
-      $display("ERROR: %s", text);
-    end
-  endtask
-
   function automatic string chain_name(input int c);
     return $sformatf("chain %0d (scan bit %0d, %s)", c, FIRST + c,
                      c < CORE_CHAINS ? "clk_core" : "clk_fab");
   endfunction
+
+  `include "scan_flush_steps.svh"
 
   // Step 4 for one clock: a 1 then zeros with only that clock running.
   task automatic clock_step(input logic core_runs);
@@ -191,137 +130,15 @@ module mdaq_top_scan_tb;
   endtask
 
   initial begin
-    logic [CHAINS-1:0] seen;
-    logic [CHAINS-1:0] pattern [];
-    logic [CHAINS-1:0] outputs [];
-    int left [CHAINS];
     int total;
     int longest;
 
     errors = 0;
     core_on = 1'b1;
     fab_on = 1'b1;
-    if (!$value$plusargs("flops=%d", flops) || flops <= 0) begin
-      $display("ERROR: +flops=N is required");
-      $display("SCAN FLUSH FAIL");
-      $fatal(1, "no +flops");
-    end
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
-    end
-    fill = flops + 16;
-
-    rst_core_n = 1'b1;
-    rst_fab_n = 1'b1;
-    scan_en = 1'b1;
-    scan_mode = 1'b1;
-    scan_in = '0;
-    ahb_hready = 1'b0;
-    ahb_hsel = 1'b0;
-    ahb_hwrite = 1'b0;
-    ahb_haddr = '0;
-    ahb_hburst = '0;
-    ahb_hprot = '0;
-    ahb_hsize = '0;
-    ahb_htrans = '0;
-    ahb_hwdata = '0;
-    cmd_valid = 1'b0;
-    cmd_data = '0;
-    req_ready = 1'b0;
-    drn_credit = '0;
-    exl0_ready = '0;
-    exl1_ready = '0;
-    exs_data = '0;
-    exs_mask = '0;
-    exs_valid = '0;
-    ret0_data = '0;
-    ret0_slot = '0;
-    ret0_valid = '0;
-    ret1_data = '0;
-    ret1_slot = '0;
-    ret1_valid = '0;
-
-    // 1. Clear every chain with zeros.
-    for (int t = 0; t < fill; t++) begin
-      shift_cycle('0, seen);
-    end
-    for (int c = 0; c < CHAINS; c++) begin
-      if ($isunknown(seen[c])) begin
-        fail($sformatf("%s: scan_out is %b after %0d cycles of 0", chain_name(c), seen[c], fill));
-      end
-      inversion[c] = seen[c];
-      length[c] = -1;
-    end
-
-    // 2. One 1, then zeros: the cycle in which each output leaves its
-    //    constant is the chain's length.
-    for (int t = 0; t < fill; t++) begin
-      shift_cycle(t == 0 ? '1 : '0, seen);
-      for (int c = 0; c < CHAINS; c++) begin
-        if ($isunknown(seen[c])) begin
-          fail($sformatf("%s: scan_out is %b in cycle %0d of the length step", chain_name(c), seen[c], t));
-        end else if (seen[c] != inversion[c]) begin
-          if (length[c] < 0) begin
-            length[c] = t;
-          end else begin
-            fail($sformatf("%s: scan_out left %b again in cycle %0d (first in %0d)",
-                           chain_name(c), inversion[c], t, length[c]));
-          end
-        end
-      end
-    end
-    total = 0;
-    longest = 0;
-    for (int c = 0; c < CHAINS; c++) begin
-      if (length[c] < 1) begin
-        fail($sformatf("%s: the 1 never reached scan_out in %0d cycles", chain_name(c), fill));
-      end else begin
-        $display("%s: %0d flops, %s", chain_name(c), length[c],
-                 inversion[c] ? "inverting" : "not inverting");
-        total += length[c];
-        longest = (length[c] > longest) ? length[c] : longest;
-      end
-    end
-    if (total != flops) begin
-      fail($sformatf("the chains hold %0d flops, the top's netlist has %0d scan flops", total, flops));
-    end
-
-    // 3. A random pattern longer than the longest chain, then zeros to
-    //    bring it all out.
-    pattern_bits = longest + 64;
-    pattern = new[pattern_bits + longest + 1];
-    outputs = new[pattern_bits + longest + 1];
-    void'($urandom(seed));
-    for (int t = 0; t < pattern.size(); t++) begin
-      pattern[t] = (t < pattern_bits) ? CHAINS'($urandom) : '0;
-    end
-    for (int t = 0; t < pattern.size(); t++) begin
-      shift_cycle(pattern[t], seen);
-      outputs[t] = seen;
-    end
-    for (int c = 0; c < CHAINS; c++) begin
-      left[c] = 0;
-      if (length[c] < 1) begin
-        continue;
-      end
-      for (int t = 0; t < pattern_bits; t++) begin
-        logic want;
-        logic got;
-        want = pattern[t][c] ^ inversion[c];
-        got = outputs[t + length[c]][c];
-        if ($isunknown(got) || got !== want) begin
-          left[c]++;
-          if (left[c] <= 3) begin
-            fail($sformatf("%s: pattern bit %0d came out as %b, not %b", chain_name(c), t, got, want));
-          end
-        end
-      end
-      $display("%s: %0d of %0d pattern bits came out intact", chain_name(c),
-               pattern_bits - left[c], pattern_bits);
-      if (left[c] > 3) begin
-        fail($sformatf("%s: %0d pattern bits wrong in all", chain_name(c), left[c]));
-      end
-    end
+    read_plusargs();
+    idle_inputs(1'b1, 1'b0);
+    flush_steps(total, longest);
 
     // 4. Each chain on its own clock. The chains hold zeros after step 3.
     if (errors == 0) begin
@@ -329,14 +146,7 @@ module mdaq_top_scan_tb;
       clock_step(1'b0);
     end
 
-    $display("scan flush: %0d chains, %0d flops in all, longest %0d, pattern %0d bits, seed %0d",
-             CHAINS, total, longest, pattern_bits, seed);
-    if (errors == 0) begin
-      $display("SCAN FLUSH PASS");
-      $finish;
-    end
-    $display("SCAN FLUSH FAIL (%0d errors)", errors);
-    $fatal(1, "scan flush failed");
+    flush_verdict(total, longest);
   end
 
 endmodule

@@ -56,7 +56,7 @@ flush() {
     return
   fi
   start=$(date +%s)
-  tools/hooks/sim.sh --threads "$threads" --timescale 1ns/1ps \
+  tools/hooks/sim.sh --threads "$threads" --timescale 1ns/1ps +incdir+tests/common \
     "${gl_model_files[@]}" "$lane_netlist" "$file" tests/scan/mdaq_top_scan_tb.sv --top mdaq_top_scan_tb \
     "+flops=$flops" "+seed=$seed" >"$log" 2>&1
   rc=$?

@@ -29,6 +29,9 @@
 // Plusargs: +rst_cycles=N, +settle=N, +after_cycles=N.
 // Prints one line per check and XPROP PASS or XPROP FAIL; calls $fatal on a
 // failure.
+// The lane's signals and idle inputs are in tests/common/mdaq_lane_dut.svh,
+// the notes of unknown and wrong outputs and the count of wrong samples in
+// tests/common/xprop_checks.svh.
 
 `timescale 1ns/1ps
 
@@ -37,68 +40,13 @@ module mdaq_lane_xprop_tb;
   localparam real PERIOD_NS = 0.7407;
   localparam real SAMPLE_NS = 0.05;
 
-  logic         clk_core;
-  logic         rst_core_n;
-  logic         scan_en;
-  logic         scan_mode;
-  logic [7:0]   scan_in;
-  logic [7:0]   scan_out;
-  logic [2:0]   cfg_lane;
-  logic         alc_valid;
-  logic [1:0]   alc_queue;
-  logic [6:0]   alc_first;
-  logic [5:0]   alc_rows;
-  logic [3:0]   alc_off;
-  logic [1:0]   alc_eew;
-  logic [1:0]   alc_sew;
-  logic         alc_sext;
-  logic [8:0]   alc_vl;
-  logic         alc_null;
-  logic         alc_perm;
-  logic [7:0]   rel_rows_ldq0;
-  logic [7:0]   rel_rows_ldq1;
-  logic [7:0]   rel_rows_sdq;
-  logic [5:0]   rel_desc_ldq0;
-  logic [5:0]   rel_desc_ldq1;
-  logic [5:0]   rel_desc_sdq;
-  logic         evt_ret0;
-  logic         evt_ret1;
-  logic         evt_exl0;
-  logic         evt_exl1;
-  logic         evt_exs;
-  logic         evt_drn;
-  logic         evt_proto;
-  logic         ret0_valid;
-  logic [6:0]   ret0_slot;
-  logic [127:0] ret0_data;
-  logic         ret1_valid;
-  logic [6:0]   ret1_slot;
-  logic [127:0] ret1_data;
-  logic         drn_valid;
-  logic [6:0]   drn_slot;
-  logic [127:0] drn_data;
-  logic [15:0]  drn_mask;
-  logic         drn_credit;
-  logic         drn_rst;
-  logic         exl0_valid;
-  logic         exl0_ready;
-  logic [127:0] exl0_data;
-  logic         exl0_last;
-  logic         exl1_valid;
-  logic         exl1_ready;
-  logic [127:0] exl1_data;
-  logic         exl1_last;
-  logic         exs_valid;
-  logic         exs_ready;
-  logic [127:0] exs_data;
-  logic [15:0]  exs_mask;
-
-  mdaq_lane dut (.*);
+  `include "mdaq_lane_dut.svh"
+  `include "bench_common.svh"
+  `include "xprop_checks.svh"
 
   int rst_cycles;
   int settle;
   int after_cycles;
-  int errors;
   int checks;
 
   initial begin
@@ -108,102 +56,27 @@ module mdaq_lane_xprop_tb;
     end
   end
 
-  task automatic fail(input string text);
-    errors++;
-    if (errors <= 20) begin
-      $display("ERROR: %s", text);
-    end
-  endtask
-
   // The control outputs that are X or Z, with their names: first the
   // valid, ready and reset outputs, then the release counts and events.
   function automatic string unknown_outputs();
-    string s;
-    s = "";
-    if ($isunknown(exl0_valid)) begin
-      s = {s, $sformatf(" exl0_valid=%b", exl0_valid)};
-    end
-    if ($isunknown(exl1_valid)) begin
-      s = {s, $sformatf(" exl1_valid=%b", exl1_valid)};
-    end
-    if ($isunknown(exs_ready)) begin
-      s = {s, $sformatf(" exs_ready=%b", exs_ready)};
-    end
-    if ($isunknown(drn_valid)) begin
-      s = {s, $sformatf(" drn_valid=%b", drn_valid)};
-    end
-    if ($isunknown(drn_rst)) begin
-      s = {s, $sformatf(" drn_rst=%b", drn_rst)};
-    end
-    return {s, unknown_counts()};
+    return {lane_control_unknown(), unknown_counts()};
   endfunction
 
+  // The release counts and events that are X or Z.
   function automatic string unknown_counts();
-    string s;
-    s = "";
-    if ($isunknown(rel_rows_ldq0)) begin
-      s = {s, $sformatf(" rel_rows_ldq0=%b", rel_rows_ldq0)};
-    end
-    if ($isunknown(rel_rows_ldq1)) begin
-      s = {s, $sformatf(" rel_rows_ldq1=%b", rel_rows_ldq1)};
-    end
-    if ($isunknown(rel_rows_sdq)) begin
-      s = {s, $sformatf(" rel_rows_sdq=%b", rel_rows_sdq)};
-    end
-    if ($isunknown(rel_desc_ldq0)) begin
-      s = {s, $sformatf(" rel_desc_ldq0=%b", rel_desc_ldq0)};
-    end
-    if ($isunknown(rel_desc_ldq1)) begin
-      s = {s, $sformatf(" rel_desc_ldq1=%b", rel_desc_ldq1)};
-    end
-    if ($isunknown(rel_desc_sdq)) begin
-      s = {s, $sformatf(" rel_desc_sdq=%b", rel_desc_sdq)};
-    end
-    if ($isunknown(evt_ret0)) begin
-      s = {s, $sformatf(" evt_ret0=%b", evt_ret0)};
-    end
-    if ($isunknown(evt_ret1)) begin
-      s = {s, $sformatf(" evt_ret1=%b", evt_ret1)};
-    end
-    if ($isunknown(evt_exl0)) begin
-      s = {s, $sformatf(" evt_exl0=%b", evt_exl0)};
-    end
-    if ($isunknown(evt_exl1)) begin
-      s = {s, $sformatf(" evt_exl1=%b", evt_exl1)};
-    end
-    if ($isunknown(evt_exs)) begin
-      s = {s, $sformatf(" evt_exs=%b", evt_exs)};
-    end
-    if ($isunknown(evt_drn)) begin
-      s = {s, $sformatf(" evt_drn=%b", evt_drn)};
-    end
-    if ($isunknown(evt_proto)) begin
-      s = {s, $sformatf(" evt_proto=%b", evt_proto)};
-    end
-    return s;
-  endfunction
-
-  // The outputs whose value in reset doc/interface.rst gives, where they
-  // differ from it.
-  function automatic string wrong_in_reset();
-    string s;
-    s = "";
-    if (exl0_valid !== 1'b0) begin
-      s = {s, $sformatf(" exl0_valid=%b", exl0_valid)};
-    end
-    if (exl1_valid !== 1'b0) begin
-      s = {s, $sformatf(" exl1_valid=%b", exl1_valid)};
-    end
-    if (exs_ready !== 1'b0) begin
-      s = {s, $sformatf(" exs_ready=%b", exs_ready)};
-    end
-    if (drn_valid !== 1'b0) begin
-      s = {s, $sformatf(" drn_valid=%b", drn_valid)};
-    end
-    if (drn_rst !== 1'b1) begin
-      s = {s, $sformatf(" drn_rst=%b", drn_rst)};
-    end
-    return s;
+    return {`XPROP_UNKNOWN(rel_rows_ldq0),
+            `XPROP_UNKNOWN(rel_rows_ldq1),
+            `XPROP_UNKNOWN(rel_rows_sdq),
+            `XPROP_UNKNOWN(rel_desc_ldq0),
+            `XPROP_UNKNOWN(rel_desc_ldq1),
+            `XPROP_UNKNOWN(rel_desc_sdq),
+            `XPROP_UNKNOWN(evt_ret0),
+            `XPROP_UNKNOWN(evt_ret1),
+            `XPROP_UNKNOWN(evt_exl0),
+            `XPROP_UNKNOWN(evt_exl1),
+            `XPROP_UNKNOWN(evt_exs),
+            `XPROP_UNKNOWN(evt_drn),
+            `XPROP_UNKNOWN(evt_proto)};
   endfunction
 
   // Waits for the sample point before the next rising edge.
@@ -219,44 +92,11 @@ module mdaq_lane_xprop_tb;
 
     errors = 0;
     checks = 0;
-    if (!$value$plusargs("rst_cycles=%d", rst_cycles)) begin
-      rst_cycles = 32;
-    end
-    if (!$value$plusargs("settle=%d", settle)) begin
-      settle = 6;
-    end
-    if (!$value$plusargs("after_cycles=%d", after_cycles)) begin
-      after_cycles = 200;
-    end
+    rst_cycles = plusarg_int("rst_cycles=%d", 32);
+    settle = plusarg_int("settle=%d", 6);
+    after_cycles = plusarg_int("after_cycles=%d", 200);
 
-    rst_core_n = 1'b1;
-    scan_en = 1'b0;
-    scan_mode = 1'b0;
-    scan_in = '0;
-    cfg_lane = 3'd0;
-    alc_valid = 1'b0;
-    alc_queue = '0;
-    alc_first = '0;
-    alc_rows = '0;
-    alc_off = '0;
-    alc_eew = '0;
-    alc_sew = '0;
-    alc_sext = 1'b0;
-    alc_vl = '0;
-    alc_null = 1'b0;
-    alc_perm = 1'b0;
-    ret0_valid = 1'b0;
-    ret0_slot = '0;
-    ret0_data = '0;
-    ret1_valid = 1'b0;
-    ret1_slot = '0;
-    ret1_data = '0;
-    drn_credit = 1'b0;
-    exl0_ready = 1'b1;
-    exl1_ready = 1'b1;
-    exs_valid = 1'b0;
-    exs_data = '0;
-    exs_mask = '0;
+    idle_inputs(1'b0, 1'b1);
 
     // Four cycles from the four-state start, then the reset. What is unknown
     // before the reset is printed, to show the start.
@@ -274,16 +114,8 @@ module mdaq_lane_xprop_tb;
       #(PERIOD_NS / 2.0 - SAMPLE_NS);
       if (k > settle) begin
         checks++;
-        what = {wrong_in_reset(), unknown_counts()};
-        if (what != "") begin
-          bad++;
-          if (first_bad < 0) begin
-            first_bad = k;
-          end
-          if (bad <= 3) begin
-            fail($sformatf("in reset, before rising edge %0d after the fall:%s", k, what));
-          end
-        end
+        what = {lane_control_wrong_in_reset(), unknown_counts()};
+        count_sample(what, k, "in reset, before rising edge", "after the fall", bad, first_bad);
       end
       @(posedge clk_core);
       #(PERIOD_NS / 2.0);
@@ -304,15 +136,7 @@ module mdaq_lane_xprop_tb;
       #(PERIOD_NS / 2.0 - SAMPLE_NS);
       checks++;
       what = unknown_outputs();
-      if (what != "") begin
-        bad++;
-        if (first_bad < 0) begin
-          first_bad = k;
-        end
-        if (bad <= 3) begin
-          fail($sformatf("after reset, before rising edge %0d after the rise:%s", k, what));
-        end
-      end
+      count_sample(what, k, "after reset, before rising edge", "after the rise", bad, first_bad);
       @(posedge clk_core);
       #(PERIOD_NS / 2.0);
     end
@@ -327,12 +151,7 @@ module mdaq_lane_xprop_tb;
     $display("at the end: exl0_valid=%b exl1_valid=%b exs_ready=%b drn_valid=%b drn_rst=%b rel_rows_ldq0=%0d rel_rows_sdq=%0d",
              exl0_valid, exl1_valid, exs_ready, drn_valid, drn_rst, rel_rows_ldq0, rel_rows_sdq);
     $display("xprop lane: rst_core_n %0d cycles, %0d samples, %0d errors", rst_cycles, checks, errors);
-    if (errors == 0) begin
-      $display("XPROP PASS");
-      $finish;
-    end
-    $display("XPROP FAIL (%0d errors)", errors);
-    $fatal(1, "xprop failed");
+    bench_verdict("XPROP", "xprop");
   end
 
 endmodule

@@ -45,6 +45,9 @@
 // +core_after=N (200), +fab_after=N (60).
 // Prints one line per check and XPROP PASS or XPROP FAIL; calls $fatal on a
 // failure.
+// The top's signals and idle inputs are in tests/common/mdaq_top_dut.svh,
+// the notes of unknown and wrong outputs and the count of wrong samples in
+// tests/common/xprop_checks.svh.
 
 `timescale 1ns/1ps
 
@@ -55,62 +58,9 @@ module mdaq_top_xprop_tb;
   localparam real FAB_START_NS = 0.3;
   localparam real SAMPLE_NS = 0.05;
 
-  logic             ahb_hready;
-  logic             ahb_hreadyout;
-  logic             ahb_hresp;
-  logic             ahb_hsel;
-  logic             ahb_hwrite;
-  logic             clk_core;
-  logic             clk_fab;
-  logic             cmd_ready;
-  logic             cmd_valid;
-  logic             rcrd_rst;
-  logic             req_last;
-  logic             req_ready;
-  logic             req_valid;
-  logic             rst_core_n;
-  logic             rst_fab_n;
-  logic             scan_en;
-  logic             scan_mode;
-  logic [31:0]      ahb_haddr;
-  logic [2:0]       ahb_hburst;
-  logic [3:0]       ahb_hprot;
-  logic [31:0]      ahb_hrdata;
-  logic [2:0]       ahb_hsize;
-  logic [1:0]       ahb_htrans;
-  logic [31:0]      ahb_hwdata;
-  logic [127:0]     cmd_data;
-  logic [7:0]       drn_credit;
-  logic [1023:0]    drn_data;
-  logic [127:0]     drn_mask;
-  logic [7:0]       drn_rst;
-  logic [55:0]      drn_slot;
-  logic [7:0]       drn_valid;
-  logic [1023:0]    exl0_data;
-  logic [7:0]       exl0_last;
-  logic [7:0]       exl0_ready;
-  logic [7:0]       exl0_valid;
-  logic [1023:0]    exl1_data;
-  logic [7:0]       exl1_last;
-  logic [7:0]       exl1_ready;
-  logic [7:0]       exl1_valid;
-  logic [1023:0]    exs_data;
-  logic [127:0]     exs_mask;
-  logic [7:0]       exs_ready;
-  logic [7:0]       exs_valid;
-  logic [7:0]       rcrd_cnt0;
-  logic [7:0]       rcrd_cnt1;
-  logic [63:0]      req_data;
-  logic [1023:0]    ret0_data;
-  logic [55:0]      ret0_slot;
-  logic [7:0]       ret0_valid;
-  logic [1023:0]    ret1_data;
-  logic [55:0]      ret1_slot;
-  logic [7:0]       ret1_valid;
-  logic [68:0]      scan_in;
-  logic [68:0]      scan_out;
-
-  mdaq_top dut (.*);
+  `include "mdaq_top_dut.svh"
+  `include "bench_common.svh"
+  `include "xprop_checks.svh"
 
   string mode;
   logic do_core;
@@ -121,7 +71,6 @@ module mdaq_top_xprop_tb;
   int fab_settle;
   int core_after;
   int fab_after;
-  int errors;
 
   // Phase of each domain: 0 before its reset, 1 in reset, 2 after it, 3 done
   // (or never reset).
@@ -151,107 +100,37 @@ module mdaq_top_xprop_tb;
     end
   end
 
-  task automatic fail(input string text);
-    errors++;
-    if (errors <= 20) begin
-      $display("ERROR: %s", text);
-    end
-  endtask
-
+  // The core domain's control outputs that are X or Z.
   function automatic string core_unknown();
-    string s;
-    s = "";
-    if ($isunknown(cmd_ready)) begin
-      s = {s, $sformatf(" cmd_ready=%b", cmd_ready)};
-    end
-    if ($isunknown(req_valid)) begin
-      s = {s, $sformatf(" req_valid=%b", req_valid)};
-    end
-    if ($isunknown(rcrd_cnt0)) begin
-      s = {s, $sformatf(" rcrd_cnt0=%b", rcrd_cnt0)};
-    end
-    if ($isunknown(rcrd_cnt1)) begin
-      s = {s, $sformatf(" rcrd_cnt1=%b", rcrd_cnt1)};
-    end
-    if ($isunknown(rcrd_rst)) begin
-      s = {s, $sformatf(" rcrd_rst=%b", rcrd_rst)};
-    end
-    if ($isunknown(exl0_valid)) begin
-      s = {s, $sformatf(" exl0_valid=%b", exl0_valid)};
-    end
-    if ($isunknown(exl1_valid)) begin
-      s = {s, $sformatf(" exl1_valid=%b", exl1_valid)};
-    end
-    if ($isunknown(exs_ready)) begin
-      s = {s, $sformatf(" exs_ready=%b", exs_ready)};
-    end
-    if ($isunknown(drn_valid)) begin
-      s = {s, $sformatf(" drn_valid=%b", drn_valid)};
-    end
-    if ($isunknown(drn_rst)) begin
-      s = {s, $sformatf(" drn_rst=%b", drn_rst)};
-    end
-    return s;
+    return {`XPROP_UNKNOWN(cmd_ready),
+            `XPROP_UNKNOWN(req_valid),
+            `XPROP_UNKNOWN(rcrd_cnt0),
+            `XPROP_UNKNOWN(rcrd_cnt1),
+            `XPROP_UNKNOWN(rcrd_rst),
+            lane_control_unknown()};
   endfunction
 
+  // The core domain's control outputs where they differ from their value
+  // in reset.
   function automatic string core_wrong_in_reset();
-    string s;
-    s = "";
-    if (cmd_ready !== 1'b0) begin
-      s = {s, $sformatf(" cmd_ready=%b", cmd_ready)};
-    end
-    if (req_valid !== 1'b0) begin
-      s = {s, $sformatf(" req_valid=%b", req_valid)};
-    end
-    if (rcrd_cnt0 !== 8'd0) begin
-      s = {s, $sformatf(" rcrd_cnt0=%b", rcrd_cnt0)};
-    end
-    if (rcrd_cnt1 !== 8'd0) begin
-      s = {s, $sformatf(" rcrd_cnt1=%b", rcrd_cnt1)};
-    end
-    if (rcrd_rst !== 1'b1) begin
-      s = {s, $sformatf(" rcrd_rst=%b", rcrd_rst)};
-    end
-    if (exl0_valid !== 8'd0) begin
-      s = {s, $sformatf(" exl0_valid=%b", exl0_valid)};
-    end
-    if (exl1_valid !== 8'd0) begin
-      s = {s, $sformatf(" exl1_valid=%b", exl1_valid)};
-    end
-    if (exs_ready !== 8'd0) begin
-      s = {s, $sformatf(" exs_ready=%b", exs_ready)};
-    end
-    if (drn_valid !== 8'd0) begin
-      s = {s, $sformatf(" drn_valid=%b", drn_valid)};
-    end
-    if (drn_rst !== 8'hff) begin
-      s = {s, $sformatf(" drn_rst=%b", drn_rst)};
-    end
-    return s;
+    return {`XPROP_WRONG(cmd_ready, 1'b0),
+            `XPROP_WRONG(req_valid, 1'b0),
+            `XPROP_WRONG(rcrd_cnt0, 8'd0),
+            `XPROP_WRONG(rcrd_cnt1, 8'd0),
+            `XPROP_WRONG(rcrd_rst, 1'b1),
+            lane_control_wrong_in_reset()};
   endfunction
 
+  // The AHB outputs that are X or Z.
   function automatic string fab_unknown();
-    string s;
-    s = "";
-    if ($isunknown(ahb_hreadyout)) begin
-      s = {s, $sformatf(" ahb_hreadyout=%b", ahb_hreadyout)};
-    end
-    if ($isunknown(ahb_hresp)) begin
-      s = {s, $sformatf(" ahb_hresp=%b", ahb_hresp)};
-    end
-    return s;
+    return {`XPROP_UNKNOWN(ahb_hreadyout),
+            `XPROP_UNKNOWN(ahb_hresp)};
   endfunction
 
+  // The AHB outputs where they differ from their value in reset.
   function automatic string fab_wrong_in_reset();
-    string s;
-    s = "";
-    if (ahb_hreadyout !== 1'b1) begin
-      s = {s, $sformatf(" ahb_hreadyout=%b", ahb_hreadyout)};
-    end
-    if (ahb_hresp !== 1'b0) begin
-      s = {s, $sformatf(" ahb_hresp=%b", ahb_hresp)};
-    end
-    return s;
+    return {`XPROP_WRONG(ahb_hreadyout, 1'b1),
+            `XPROP_WRONG(ahb_hresp, 1'b0)};
   endfunction
 
   // Rising edges of each clock since the domain's reset fell (phase 1) or
@@ -279,27 +158,11 @@ module mdaq_top_xprop_tb;
     if (core_phase == 1 && k > core_settle) begin
       core_samples[0]++;
       what = core_wrong_in_reset();
-      if (what != "") begin
-        core_bad[0]++;
-        if (core_first[0] < 0) begin
-          core_first[0] = k;
-        end
-        if (core_bad[0] <= 3) begin
-          fail($sformatf("core reset, before clk_core edge %0d after the fall:%s", k, what));
-        end
-      end
+      count_sample(what, k, "core reset, before clk_core edge", "after the fall", core_bad[0], core_first[0]);
     end else if (core_phase == 2) begin
       core_samples[1]++;
       what = core_unknown();
-      if (what != "") begin
-        core_bad[1]++;
-        if (core_first[1] < 0) begin
-          core_first[1] = k;
-        end
-        if (core_bad[1] <= 3) begin
-          fail($sformatf("after the core reset, before clk_core edge %0d after the rise:%s", k, what));
-        end
-      end
+      count_sample(what, k, "after the core reset, before clk_core edge", "after the rise", core_bad[1], core_first[1]);
       if (k >= core_after) begin
         core_phase = 3;
       end
@@ -317,27 +180,11 @@ module mdaq_top_xprop_tb;
     if (fab_phase == 1 && k > fab_settle) begin
       fab_samples[0]++;
       what = fab_wrong_in_reset();
-      if (what != "") begin
-        fab_bad[0]++;
-        if (fab_first[0] < 0) begin
-          fab_first[0] = k;
-        end
-        if (fab_bad[0] <= 3) begin
-          fail($sformatf("fabric reset, before clk_fab edge %0d after the fall:%s", k, what));
-        end
-      end
+      count_sample(what, k, "fabric reset, before clk_fab edge", "after the fall", fab_bad[0], fab_first[0]);
     end else if (fab_phase == 2) begin
       fab_samples[1]++;
       what = fab_unknown();
-      if (what != "") begin
-        fab_bad[1]++;
-        if (fab_first[1] < 0) begin
-          fab_first[1] = k;
-        end
-        if (fab_bad[1] <= 3) begin
-          fail($sformatf("after the fabric reset, before clk_fab edge %0d after the rise:%s", k, what));
-        end
-      end
+      count_sample(what, k, "after the fabric reset, before clk_fab edge", "after the rise", fab_bad[1], fab_first[1]);
       if (k >= fab_after) begin
         fab_phase = 3;
       end
@@ -407,54 +254,16 @@ module mdaq_top_xprop_tb;
       $display("XPROP FAIL");
       $fatal(1, "no +reset");
     end
-    if (!$value$plusargs("core_cycles=%d", core_cycles)) begin
-      core_cycles = 32;
-    end
-    if (!$value$plusargs("fab_cycles=%d", fab_cycles)) begin
-      fab_cycles = 8;
-    end
-    if (!$value$plusargs("core_settle=%d", core_settle)) begin
-      core_settle = 6;
-    end
-    if (!$value$plusargs("fab_settle=%d", fab_settle)) begin
-      fab_settle = 2;
-    end
-    if (!$value$plusargs("core_after=%d", core_after)) begin
-      core_after = 200;
-    end
-    if (!$value$plusargs("fab_after=%d", fab_after)) begin
-      fab_after = 60;
-    end
+    core_cycles = plusarg_int("core_cycles=%d", 32);
+    fab_cycles = plusarg_int("fab_cycles=%d", 8);
+    core_settle = plusarg_int("core_settle=%d", 6);
+    fab_settle = plusarg_int("fab_settle=%d", 2);
+    core_after = plusarg_int("core_after=%d", 200);
+    fab_after = plusarg_int("fab_after=%d", 60);
 
-    rst_core_n = 1'b1;
-    rst_fab_n = 1'b1;
-    scan_en = 1'b0;
-    scan_mode = 1'b0;
-    scan_in = '0;
-    ahb_hready = 1'b1;
-    ahb_hsel = 1'b0;
-    ahb_hwrite = 1'b0;
-    ahb_haddr = '0;
-    ahb_hburst = '0;
-    ahb_hprot = '0;
+    idle_inputs(1'b0, 1'b1);
+    // A word size on the idle AHB port.
     ahb_hsize = 3'd2;
-    ahb_htrans = 2'b00;
-    ahb_hwdata = '0;
-    cmd_valid = 1'b0;
-    cmd_data = '0;
-    req_ready = 1'b1;
-    drn_credit = '0;
-    exl0_ready = '1;
-    exl1_ready = '1;
-    exs_data = '0;
-    exs_mask = '0;
-    exs_valid = '0;
-    ret0_data = '0;
-    ret0_slot = '0;
-    ret0_valid = '0;
-    ret1_data = '0;
-    ret1_slot = '0;
-    ret1_valid = '0;
 
     // Four clk_core cycles from the four-state start; what is unknown then
     // is printed, to show the start.
@@ -505,12 +314,7 @@ module mdaq_top_xprop_tb;
     end
     $display("xprop top: +reset=%s, rst_core_n %0d clk_core cycles, rst_fab_n %0d clk_fab cycles, %0d errors",
              mode, do_core ? core_cycles : 0, do_fab ? fab_cycles : 0, errors);
-    if (errors == 0) begin
-      $display("XPROP PASS");
-      $finish;
-    end
-    $display("XPROP FAIL (%0d errors)", errors);
-    $fatal(1, "xprop failed");
+    bench_verdict("XPROP", "xprop");
   end
 
 endmodule
