@@ -33,16 +33,16 @@ mdaq_top,bench_st_rate,1
 mdaq_top,bench_steady_from_ns,329.8
 mdaq_top,bench_steady_to_ns,1217.8
 mdaq_top,bench_vload256_cycles,16
-mdaq_top,cell_area_um2,8567.7
+mdaq_top,cell_area_um2,8234.46
 mdaq_top,core_area_um2,112403
 mdaq_top,die_area_um2,114143
 mdaq_top,excepted_endpoints,244
 mdaq_top,exceptions,16
-mdaq_top,hold_slack_ns,0.00395
+mdaq_top,hold_slack_ns,0.005669
 mdaq_top,max_delays_ns,5.7407
 mdaq_top,period_ns,0.7407
-mdaq_top,power_mw,267.385
-mdaq_top,setup_slack_ns,0.005245
+mdaq_top,power_mw,266.224
+mdaq_top,setup_slack_ns,0.00525
 mdaq_top,synth_cells,26490
 mdaq_top,timed_endpoints,52300
-mdaq_top,wire_length_um,482629
+mdaq_top,wire_length_um,474150
