@@ -43,6 +43,15 @@ their plusargs: ``mdaq_tb +test=NAME`` (top) and ``mdaq_lane_tb
      - date
      - commit
      - result
+   * - R1.1
+     - Release 1.1: ``make signoff THREADS=8`` on a clean checkout with an
+       empty ``build/``: both levels rebuilt from RTL to GDS, the whole
+       sign-off at each level (``--record``, signoff 1.6d), then every
+       script of the project (``runs/release_1_1.rst``).
+     - 2026-12-25 05:53 to 07:17
+     - bbac704
+     - ``mdaq_lane`` SIGNOFF PASS (28 checks), ``mdaq_top`` SIGNOFF PASS
+       (29 checks); ``make signoff`` 20 of 20 steps passed
    * - R1.0
      - Release 1.0: ``make signoff THREADS=8`` on a clean checkout with an
        empty ``build/``: both levels rebuilt from RTL to GDS, then
@@ -580,8 +589,8 @@ reports and scripts while this table was written.
      - A pin stage (one BUFx16f next to the pin) takes every load of the
        port (``flow/top/clock.tcl``; ``runs/top_clock_pin_stage.rst``).
      - ``make measure-clock-slew`` on a sign-off run of the rebuilt top
-       (2026-12-25): worst 58.0 ps at SS; then R1.1.
-     - as R1.1 gives.
+       (2026-12-25), and in R1.1: worst 58.0 ps at SS, no pin over 60 ps.
+     - closed (R1.1).
    * - P12
      - The top's ECO and final stages read the SDC before the parasitics,
        so ``at_mean_arrival`` chose the port reference on arrivals without
@@ -593,8 +602,9 @@ reports and scripts while this table was written.
        return registers (``runs/timing_port_reference.rst``). The lane's
        stages still read the SDC first (section 8).
      - Final stage of the rebuilt top: +5.5 ps at SS; sign-off's slack
-       check on it passed (48 of 48 items); then R1.1.
-     - as R1.1 gives.
+       check on it passed (48 of 48 items); R1.1: sign-off +5.25 ps setup
+       at SS, +5.67 ps hold at FF.
+     - closed at the top (R1.1); open at the lane (section 8).
    * - P13
      - ``make measure-flat`` in shift mode timed 1,124 of 151,545 ends and
        printed MET (R1.0): with ``scan_mode`` held at 1, the kit's clock
@@ -606,9 +616,10 @@ reports and scripts while this table was written.
        the top's sign-off times is untimed (``runs/timing_flat_shift.rst``).
      - ``tests/scripts/test_flat_timing.sh`` (five new cases, three of them
        failing cases); a run of the flat session with the corrected
-       Liberty on the R1.0 layouts equals the top's shift sign-off; then
-       R1.1.
-     - as R1.1 gives.
+       Liberty on the R1.0 layouts equals the top's shift sign-off; R1.1
+       (``make measure-flat``): every end that sign-off times is timed,
+       and the four worst slacks equal the top's own.
+     - closed (R1.1).
 
 5. Load queues allocated ahead of the releases
 ==============================================
@@ -765,13 +776,24 @@ draw numbers its mutants anew. The design was not changed for any mutant.
        mutants survived the check of 2026-12-24 12:49 on the RTL of
        477a013.
      - open: they survived again in the ``--only mutants`` run above
-       (18 caught, 2 survived, 1 proved equivalent in the control draw).
-       A proof that the aligner gives the same outputs whenever ``d_eew``
-       agrees while ``d_valid`` is 1 passed (SymbiYosys, abc pdr, 137 s);
-       the register invariant that ``sa_d_eew`` equals ``f_eew[ap]``
-       while ``sa_d_valid`` is 1 passed a bounded check of 12 steps and
-       was undecided after 25 minutes of abc pdr. Not proved; no test at
-       the ports catches them.
+       and in R1.1 (18 caught, 2 survived, 1 proved equivalent in the
+       control draw). ``make formal-stq-eew`` (``tests/formal/``, commit
+       dd1dcec; SymbiYosys, k-induction on z3, 7 of 7 in 650 s): the
+       invariant that ``sa_d_eew`` equals ``f_eew[ap]`` while
+       ``sa_d_valid`` is 1 holds, and a miter of the store queue with the
+       mutant shows every output and register but ``sa_d_eew`` equal at
+       all times, and ``sa_d_eew`` equal while ``sa_d_valid`` is 1; after a
+       reset, until the first push, the mutant's ``sa_d_eew`` differs
+       while ``sa_d_valid`` is 0 (a bounded check finds it at step 1).
+       Five variants that must fail do (a dropped assumption, a wrong
+       invariant, ``sa_d_rows`` mutated too, a missed bypass, the
+       comparison while not valid). The proofs assume no push while 16
+       descriptors are held, which the RTL asserts in simulation only
+       (``rtl/mdaq_stq.sv``); Yices left the miter undecided in 900 s. That
+       the store aligner never reads ``d_eew`` while ``d_valid`` is 0 was
+       proved once outside the repository (abc pdr, 137 s) and is not
+       re-run; no composed proof of the lane exists, and no test at the
+       ports catches the mutants.
    * - 9, 30, 100 (proved)
      - ``rtl/mdaq_counters.sv`` line 245 (reset value of ``sum_exs``);
        ``rtl/mdaq_issue.sv`` line 286 (``d_gap[0]`` stuck at 0);
@@ -872,8 +894,9 @@ variant). Each row gives what the model found and what changed.
   ahead of the releases (row M5); no model run holds a load back at the
   ``LD_ALLOC`` limit, and the credit path's latency is not modelled.
 * B1: the 0.37 mW between the lane's macro share and 6 x 1.8 mW.
-* Mutants 93 and 96 survive (section 6): no test catches them and the
-  proof that they change no output is not complete.
+* Mutants 93 and 96 survive (section 6): no test catches them; the
+  store queue's proof (``make formal-stq-eew``) is complete under its
+  assumption, the aligner's part is not in the repository.
 * P7 and P8.
 * P12 at the lane: ``flow/lane/eco.tcl``, ``final.tcl`` and ``route.tcl``
   read the SDC before the parasitics; the lane was not rebuilt with the

@@ -22,6 +22,11 @@ Every figure below names one of these runs.
 =========  ==========================================================================================
 run        what was run, on which files
 =========  ==========================================================================================
+R1.1       Release 1.1: ``make signoff THREADS=8`` on a clean checkout of commit bbac704 with an
+           empty ``build/``, 2026-12-25 from 05:53 (``runs/release_1_1.rst``)
+R1.1-FLOW  the final stage of the top in R1.1's build (``flow/top/final_corner.tcl``, one
+           session a corner; ``build/top/reports/6_final_CORNER.clocks`` and
+           ``build/top/lane_latency.txt``)
 L-SO       ``signoff run signoff/mdaq_lane.toml --record``, 2026-12-24 17:04, commit fdd5dad:
            SIGNOFF PASS
 T-SO       ``signoff run signoff/mdaq_top.toml --record``, 2026-12-24 20:40, commit 4fe2919:
@@ -169,30 +174,33 @@ clock (port)   ``func``              shift  enters at           reaches
 Insertion delay, from the port to the registers' clock pins (mean of
 early and late arrival, extracted parasitics), in ps:
 
-=============================================  =====  =====  =====  ======
+=============================================  =====  =====  =====  =========
 clock path                                     SS     TT     FF     run
-=============================================  =====  =====  =====  ======
-``clk_core`` to the top's strip registers      461.0  349.6  286.8  T-SO
-``clk_core`` to the partitions' clock pins     224.5  168.9  137.6  T-FLOW
-inside ``mdaq_lane``, pin to its registers     213.8  160.9  131.3  T-FLOW
-inside ``mdaq_lane``, sign-off's reading       233.4  172.6  138.8  L-SO
-``clk_fab`` to its 105 registers               88.2   64.9   51.7   T-SO
-=============================================  =====  =====  =====  ======
+=============================================  =====  =====  =====  =========
+``clk_core`` to the top's strip registers      432.4  325.5  264.5  R1.1-FLOW
+``clk_core`` to the partitions' clock pins     216.0  166.2  137.8  R1.1-FLOW
+inside ``mdaq_lane``, pin to its registers     203.9  153.2  125.0  R1.1-FLOW
+``clk_fab`` to its 105 registers               82.4   60.9   48.8   R1.1-FLOW
+=============================================  =====  =====  =====  =========
 
-At SS the 8 partitions' clock pins are reached between 217.4 and 233.0 ps,
-and inside a lane its 7,502 clock pins (flops and macros) between 206.6
-and 222.0 ps after its own pin (T-FLOW). Sign-off's reading of the lane
-(L-SO) reads its constraints with the ``BUFx4_ASAP7_75t_L`` driver on the
-clock port; the flow's reading (T-FLOW) reads them without drivers, as the
-timing models are written (``flow/top/lane_latency.tcl``).
+``clk_core`` drives one buffer next to its pin (the pin stage,
+``runs/top_clock_pin_stage.rst``); the port sees that buffer's input and a
+few um of wire. At SS the 8 partitions' clock pins are reached between
+211.3 and 223.8 ps, the strip's 9,067 registers between 419.5 and 446.0
+ps, and inside a lane its 7,502 clock pins (flops and macros) between
+198.3 and 212.5 ps after its own pin (R1.1-FLOW). The flow reads the
+lane's constraints without drivers, as the timing models are written
+(``flow/top/lane_latency.tcl``).
 
-The top's trunk is balanced to the partitions' insertion delay: at SS the
-strip's registers sit 24.5 ps after the partitions' registers (T-FLOW).
-Skew: lane 15.2 ps (L-SO), top 29.5 ps (T-SO). Worst clock slew at a clock
-pin at TT: lane 34.4 ps, top 32.9 ps (L-SO, T-SO); at SS the top's worst
-is 52.4 ps (T-FLOW), under the 60 ps of the constraints. The same
-insertion holds in shift (T-SO, L-SO). The chip supplies ``clk_core``
-with no phase relation to ``clk_fab``.
+The top's trunk is balanced to the partitions' insertion delay: the
+strip's registers sit 12.5 ps (SS), 6.1 ps (TT) and 1.7 ps (FF) after the
+partitions' registers (R1.1-FLOW). Worst clock slew at a clock pin of a
+register or clock gate: 50.0 ps at SS, 37.2 ps at TT, 32.9 ps at FF
+(R1.1-FLOW); at any pin of the clock network, ``make measure-clock-slew``
+in R1.1 gives the figures of ``README.md``. Skew at the registers
+(sign-off's clock check, R1.1): lane 13.0 ps, top 26.2 ps. The same
+insertion holds in shift. The chip supplies ``clk_core`` with no phase relation to
+``clk_fab``.
 
 3. Resets
 =========
@@ -425,7 +433,7 @@ of the whole design is 266.5 mW at TT with its own activity and that
 estimate (T-SO).
 
 Memory enables per macro and run (``scripts/mem_enables.py`` on the RTL
-benches' VCDs, run HO; ``runs/handoff/mem_enables.txt``): in idle no
+benches' VCDs, R1.1; ``runs/handoff/mem_enables.txt``): in idle no
 macro is enabled in any cycle (0 of 6 in the lane bench, 0 of 48 in the
 top bench); in partial load only the active stream's macros, LDQ0's (2 a
 lane, 16 in the top), are enabled, in 41.85% (lane) and 35.23% (top) of
@@ -435,28 +443,31 @@ met.
 
 Static IR at 1.25 times full-load power, each rail (sign-off's solve at
 full load, scaled; static drop is linear in current), percent of 0.63 V
-(``scripts/ir_scaled.py``, run HO on the reports of L-SO and T-SO;
+(``scripts/ir_scaled.py`` on the sign-off reports of R1.1;
 ``runs/handoff/ir.txt``):
 
 =========  ====  =============  ============  ===============  ===========================
 level      rail  at full load   at 1.25 x     of 0.63 V        limit at 1.25 x
 =========  ====  =============  ============  ===============  ===========================
-lane       VDD   1.510 mV       1.887 mV      0.300%           0.5% (plan 10: 0.4% x 1.25)
-lane       VSS   1.692 mV       2.115 mV      0.336%           0.5%
-top        VDD   4.429 mV       5.536 mV      0.879%           2.5% (2.0% x 1.25)
-top        VSS   4.090 mV       5.112 mV      0.812%           2.5%
-summed     VDD                  7.424 mV      1.178%           3%
-summed     VSS                  7.227 mV      1.147%           3%
+lane       VDD   1.875 mV       2.344 mV      0.372%           0.5% (plan 10: 0.4% x 1.25)
+lane       VSS   1.660 mV       2.075 mV      0.329%           0.5%
+top        VDD   3.800 mV       4.750 mV      0.754%           2.5% (2.0% x 1.25)
+top        VSS   3.926 mV       4.907 mV      0.779%           2.5%
+summed     VDD                  7.094 mV      1.126%           3%
+summed     VSS                  6.982 mV      1.108%           3%
 =========  ====  =============  ============  ===============  ===========================
 
-The worst pins (``scripts/ir_map.py``, run HO): in the lane, VDD at a
-clock buffer at (46.28, 4.05) um and VSS at one at (9.99, 104.22) um; in
-the top, VDD at a clock buffer of the strip at (23.06, 175.77) um and VSS
-at (184.14, 174.96) um. The lane figures are measured from its M6 supply
-pins, the top's from the bumps to the partitions' pins (plan 10).
+The top's drop is solved from the 640 feed points of its 52 bumps as
+built (``signoff/mdaq_top.bumps.toml``).
+
+The worst pins (sign-off's IR check, R1.1): in the lane, VDD at a clock
+buffer at (11.502, 68.85) um and VSS at one at (10.314, 137.7) um; in
+the top, VDD at a clock buffer of the strip at (416.016, 175.23) um and
+VSS at (269.46, 175.5) um. The lane figures are measured from its M6
+supply pins, the top's from the bumps to the partitions' pins (plan 10).
 
 Every IR figure counts the macros at 1.8 mW each: an estimate, so the
-drops are estimates too. The drop maps of run HO, both rails at 1.25 times
+drops are estimates too. The drop maps of R1.1, both rails at 1.25 times
 full load, are ``runs/handoff/mdaq_lane_ir.png`` and
 ``runs/handoff/mdaq_top_ir.png`` (``scripts/ir_map.py``, from sign-off's
 per-pin voltages). In the top's map the partitions are grey: the top's
@@ -465,23 +476,21 @@ solve takes each partition as one instance, shown as a dot.
 10. Open items
 ==============
 
-Release 1.0 (commit 454880b, ``runs/release_1_0.rst``; run R1.0) gives
-SIGNOFF PASS at both levels, ``ld_rate`` 2.000 included. Open after it:
+Release 1.1 (commit bbac704, ``runs/release_1_1.rst``; run R1.1) gives
+SIGNOFF PASS at both levels, ``ld_rate`` 2.000 included, and every step of
+``make signoff``. Open after it:
 
-* Clock slew in the top's ``clk_core`` trunk (``make measure-clock-slew``,
-  R1.0): 87.5 ps at SS at the input of one trunk wire-stage buffer and
-  73.3 ps at the trunk root, against the 60 ps that the project holds the
-  top's clock network to; sign-off's clock-pin slew at TT passes at
-  32.4 ps. The chip's clock driver into ``clk_core`` sets the port's own
-  slew (73.2 ps with the BUFx4 driver of the limits).
-* Thin timing margin of the top in R1.0: +5.2 ps setup at SS, +4.0 ps hold
-  at FF; flat timing across the hierarchy gives the same figures in
-  ``func`` (``make measure-flat``, R1.0).
+* Thin timing margin of the top: +5.2 ps setup at SS, +5.7 ps hold at FF
+  (R1.1); flat timing across the hierarchy gives the same figures in both
+  modes (``make measure-flat``, R1.1).
+* The top's clock network reaches 58.0 ps of slew at SS at one trunk
+  buffer's input, against the 60 ps that the project holds it to
+  (R1.1); the chip's clock driver into ``clk_core`` sees one buffer input.
 * Macro power is the requirements' estimate (1.8 mW at full access); there
   is no power model of the macro, and its layout is an empty cell (1.1).
 * Figures in the sections above name their runs. Those named L-SO, T-SO,
   T-VIEWS and HO come from the builds signed off before release 1.0 (the
   RTL before the load queues allocated ahead of the releases); the
-  release's own figures are in ``README.md`` and ``runs/release_1_0.rst``,
-  and its power, enable and IR excerpts in ``runs/handoff/`` where their
-  headers name R1.0.
+  releases' own figures are in ``README.md``, ``runs/release_1_1.rst`` and
+  ``runs/release_1_0.rst``, and the power, enable and IR excerpts in
+  ``runs/handoff/`` name their run in their headers.
