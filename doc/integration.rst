@@ -53,8 +53,9 @@ them under ``build/handoff/mdaq_lane/`` and ``build/handoff/mdaq_top/``
 and writes ``MANIFEST.txt`` there (file, size, MD5, what was checked:
 each Liberty names its cell, the LEF its macro and size, the netlist its
 module, each SPEF its design, each SDC a clock). Views are built, never
-committed; the listings of run HO are ``runs/handoff/views_mdaq_lane.txt``
-and ``runs/handoff/views_mdaq_top.txt``.
+committed; the listings of R1.1's build (``make handoff-views`` on it at
+commit c1263c2, which changes no flow file) are
+``runs/handoff/views_mdaq_lane.txt`` and ``runs/handoff/views_mdaq_top.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -270,9 +271,10 @@ in the top (plan 11.2; ``constraints/mdaq_lane/func.sdc``):
 =========================================  =======  =========================================
 
 Hold: each lane input holds 2% of the period (14.8 ps) after the mean
-clock arrival. Slack at the worst end: lane setup +43.8 ps (SS), hold
-+9.5 ps (FF) (L-SO); top setup +2.7 ps (SS), hold +1.6 ps (FF), with the
-lane's Liberty models (T-SO).
+clock arrival. Slack at the worst end: lane setup +41.6 ps (SS), hold
++9.3 ps (FF); top setup +5.2 ps (SS), hold +5.7 ps (FF), with the lane's
+Liberty models; flat timing across both netlists gives the top's figures
+(R1.1).
 
 5. Memory-side protocols and ordering
 =====================================
@@ -357,14 +359,13 @@ shift  1              1            both ports 10 ns  ``constraints/LEVEL/shift.s
   partition L; 4 on ``clk_core`` and 1 on ``clk_fab`` in the top, ports
   ``scan_in[64 +: 5]`` and ``scan_out[64 +: 5]`` on the west edge with
   ``scan_en`` and ``scan_mode``. 69 chains.
-* Lengths (plan 8, from the scan stitch of L-SO's and T-SO's builds): 937
-  flops in each lane chain (7,496 a lane); 2,263 or 2,264 in each of the
-  top's ``clk_core`` chains and 99 in its ``clk_fab`` chain.
+* Lengths (plan 8, from the scan flushes of R1.1): 937 flops in each lane
+  chain (7,496 a lane); 2,265 or 2,266 in each of the top's ``clk_core``
+  chains and 99 in its ``clk_fab`` chain (9,162 flops).
 * ``scan_mode`` = 1 forces every functional clock gate open, takes the
   reset synchronizers out and holds the macro enables low. The macros and
   the synchronizer stages are not in the chains.
-* Shift timing: setup +4.53 ns (lane, L-SO) and +4.34 ns (top, T-SO) at
-  SS. In ``func`` each ``scan_out`` carries the last flop of its chain,
+* Shift timing: setup +4.52 ns (lane) and +4.44 ns (top) at SS (R1.1). In ``func`` each ``scan_out`` carries the last flop of its chain,
   timed at 50% of the ``clk_core`` period.
 
 8. Pin orders
@@ -400,37 +401,39 @@ east of the west third, up to 218.96 um against 208.46 um (run HO).
 9. Power and IR
 ===============
 
-Power at TT from the routed layouts of L-SO and T-SO with each level's
+Power at TT from the routed layouts of R1.1 with each level's
 gate-level activity of the benches' idle, partial-load (one load stream at
 a quarter of its rate, no stores) and workload runs
-(``scripts/power_run.tcl``, run HO; ``runs/handoff/power.txt``), in mW:
+(``scripts/power_run.tcl``, ``make handoff-power`` on R1.1's build at
+commit c1263c2; ``runs/handoff/power.txt``), in mW:
 
 =======================  ========  ======  =========  ======  ==========  ============
 level                    run       clock   registers  logic   std. cells  of full load
 =======================  ========  ======  =========  ======  ==========  ============
-``mdaq_lane``            idle      0.168   0.070      0.043   0.281       1.46%
-``mdaq_lane``            partial   1.278   0.809      0.414   2.501       13.01%
-``mdaq_lane``            workload  6.961   7.573      4.688   19.222      100%
-``mdaq_top``, own cells  idle      2.135   0.362      0.167   2.664       9.24%
-``mdaq_top``, own cells  partial   4.398   1.915      1.309   7.622       26.43%
-``mdaq_top``, own cells  workload  7.957   8.790      12.094  28.841      100%
-top + 8 lanes            idle      3.479   0.924      0.512   4.915       2.69%
-top + 8 lanes            partial   14.623  8.390      4.619   27.633      15.13%
-top + 8 lanes            workload  63.642  69.375     49.594  182.617     100%
+``mdaq_lane``            idle      0.166   0.070      0.048   0.284       1.45%
+``mdaq_lane``            partial   1.265   0.810      0.423   2.498       12.80%
+``mdaq_lane``            workload  7.291   7.544      4.689   19.524      100%
+``mdaq_top``, own cells  idle      1.977   0.362      0.129   2.468       8.20%
+``mdaq_top``, own cells  partial   4.012   1.915      1.277   7.204       23.95%
+``mdaq_top``, own cells  workload  7.577   8.897      13.612  30.087      100%
+top + 8 lanes            idle      3.302   0.924      0.511   4.738       2.54%
+top + 8 lanes            partial   14.133  8.395      4.663   27.191      14.60%
+top + 8 lanes            workload  65.902  69.252     51.122  186.279     100%
 =======================  ========  ======  =========  ======  ==========  ============
 
 Clock is report_power's clock-network group (tree buffers, inverters and
 clock gates); registers are the flops, their clock pins included; logic
 is the combinational cells. The limits, at most 15% in idle and 35% in
 partial load, are met at each level and for the whole design
-(``scripts/power_ratio.py``). The same figures came out of ``make
-measure-power`` on the same inputs (2026-12-24, 4fe2919).
+(``scripts/power_ratio.py``). The same ratios came out of ``make
+measure-power`` in R1.1.
 
 Macros: the macro's Liberty has no power data, so the report's macro row
 reads 0. At full access each macro counts 1.8 mW, the requirements'
-estimate: 10.8 mW a lane, 86.4 mW for the 48 macros. Sign-off's full load
-of the whole design is 266.5 mW at TT with its own activity and that
-estimate (T-SO).
+estimate: 10.8 mW a lane, 86.4 mW for the 48 macros (272.7 mW for the
+whole design at full load with the standard cells above). Sign-off's full
+load of the whole design is 266.2 mW at TT with its own activity and that
+estimate (R1.1).
 
 Memory enables per macro and run (``scripts/mem_enables.py`` on the RTL
 benches' VCDs, R1.1; ``runs/handoff/mem_enables.txt``): in idle no
