@@ -51,7 +51,9 @@ their plusargs: ``mdaq_tb +test=NAME`` (top) and ``mdaq_lane_tb
      - 2026-12-25 05:53 to 07:17
      - bbac704
      - ``mdaq_lane`` SIGNOFF PASS (28 checks), ``mdaq_top`` SIGNOFF PASS
-       (29 checks); ``make signoff`` 20 of 20 steps passed
+       (29 checks); ``make signoff`` 20 of 20 steps passed; then
+       ``make signoff-release`` on the same build (07:41 to 08:31,
+       c1263c2): SIGNOFF PASS at both levels with the release bars
    * - R1.0
      - Release 1.0: ``make signoff THREADS=8`` on a clean checkout with an
        empty ``build/``: both levels rebuilt from RTL to GDS, then

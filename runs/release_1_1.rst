@@ -122,3 +122,14 @@ Coverage and mutants (sign-off): lane lines 100%, branches 99.55%; top
 100% and 99.42%. Mutants caught: lane 100% and 100%; top 100% (all) and
 90% (control: mutants 93 and 96 survive, ``doc/design_review.rst``
 section 6).
+
+Release bars
+============
+
+``make signoff-release THREADS=8`` on the same build, with the checkout
+moved to commit c1263c2 (which changes no flow or constraint file; the
+build was not rebuilt) and ``runs/signoff.csv`` holding this run's record,
+2026-12-25 07:41 to 08:31: ``signoff run --release`` at each level (no
+open item allowed, figures within 2% of the record). ``mdaq_lane``
+SIGNOFF PASS (29 checks, record 21 of 21 figures), ``mdaq_top`` SIGNOFF
+PASS (30 checks, record 30 of 30 figures).

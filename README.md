@@ -8,7 +8,7 @@ The specification, floorplan and clocking are in `doc/plan.rst`, the ports, prot
 
 ## Release 1.1
 
-Release 1.1 is commit bbac704, built and judged on 2026-12-25 from 05:53 to 07:17 UTC by one `make signoff THREADS=8` on a clean checkout with an empty `build/` (both levels rebuilt from RTL to GDS with their ECO stages, the whole `signoff run` at each level, then every script of the project). Verdicts: **`mdaq_lane` SIGNOFF PASS** (28 checks passed, 6 not applicable) and **`mdaq_top` SIGNOFF PASS** (29 checks passed, 5 not applicable); `make signoff` passed all of its 20 steps. Every figure in the table below comes from that run unless its row names another. Excerpts of both sign-off runs are in `runs/mdaq_lane.signoff.txt` and `runs/mdaq_top.signoff.txt`, the run's record in `runs/release_1_1.rst` (release 1.0, whose clock-slew step failed, in `runs/release_1_0.rst`).
+Release 1.1 is commit bbac704, built and judged on 2026-12-25 from 05:53 to 07:17 UTC by one `make signoff THREADS=8` on a clean checkout with an empty `build/` (both levels rebuilt from RTL to GDS with their ECO stages, the whole `signoff run` at each level, then every script of the project). Verdicts: **`mdaq_lane` SIGNOFF PASS** (28 checks passed, 6 not applicable) and **`mdaq_top` SIGNOFF PASS** (29 checks passed, 5 not applicable); `make signoff` passed all of its 20 steps. With the release bars (`make signoff-release` on the same build: no open item, every recorded figure within 2%), both levels again gave SIGNOFF PASS (lane 29 checks, top 30). Every figure in the table below comes from that run unless its row names another. Excerpts of both sign-off runs are in `runs/mdaq_lane.signoff.txt` and `runs/mdaq_top.signoff.txt`, the run's record in `runs/release_1_1.rst` (release 1.0, whose clock-slew step failed, in `runs/release_1_0.rst`).
 
 ## Targets and results
 
