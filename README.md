@@ -68,7 +68,7 @@ The project needs the machine's `signoff` command (the sign-off; nothing in this
 ## Commands
 
 - Test command: `make test` — the unit benches and script tests, both system benches, and `signoff run ... --only design,bench` at both levels, two parts at a time.
-- CI (`.ci/run`): `make ci-flows`, then `make ci-checks` beside `make test`. `make ci-flows` takes both levels through detailed routing (the lane, then the top on the lane's views) and checks the router's reports, the bump map and the floorplan and scan targets (`scripts/check_targets.py`); `make ci-checks` runs `signoff run --early` on each placed layout and `signoff run --only lock,design,bench,mutants,coverage,equiv,rtl,macros,grid,routing,slack` on each final layout (the lane's also `constrained,exceptions`), in two groups side by side. `make ci` runs both parts. Measured: `.ci/run` from a fresh clone of cec6063 with an empty HOME passed in 1,264 s, about 21 minutes, within the 30 minutes aimed at (`make ci-flows` 393 s; then `make ci-checks` 869 s, its top `--only` run 868 s on 6 cores, with `make test` beside it: 283 unit checks, lane 5 and top 12 bench runs, design and bench groups at both levels).
+- CI (`.ci/run`): `make ci-flows`, then `make ci-checks` beside `make test`. `make ci-flows` takes both levels through detailed routing (the lane, then the top on the lane's views) and checks the router's reports, the bump map and the floorplan and scan targets (`scripts/check_targets.py`); `make ci-checks` runs `signoff run --early` on each placed layout and `signoff run --only lock,design,bench,mutants,coverage,equiv,rtl,macros,grid,routing,slack` on each final layout (the lane's also `constrained,exceptions`), in two groups side by side. `make ci` runs both parts. Measured: `.ci/run` from a fresh clone of e4f657e with an empty HOME passed in 1,322 s, about 22 minutes, within the 30 minutes aimed at (`make ci-flows` 423 s; then `make ci-checks` 897 s, its top `--only` run 895 s on 6 cores, with `make test` beside it, 293 s: 283 unit checks, lane 5 and top 12 bench runs, design and bench groups at both levels). An earlier run on cec6063 took 1,264 s.
 - `make signoff`: from an empty `build/`, both levels rebuilt to GDS, the whole sign-off at each level (`--record`), and every measurement and check script, in parts side by side, with a summary in `build/signoff/summary.txt`; it fails where any step fails or cannot run. `make signoff-release` then runs sign-off at each level with the release bars (no open item, figures within 2% of `runs/signoff.csv`).
 - `make views`: the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode, the top's bump map) under `build/handoff/`; `doc/integration.rst` lists them.
 - `make lane`, `make top`: each level from RTL to its routed layout and views. Stages restart from the one whose inputs' content changed (hashes under `build/*/stamps`).
