@@ -17,10 +17,12 @@ gds = "build/lane_eco1/6_final.gds"
 
 # The start is the release 1.1 layout, rebuilt by make lane from the frozen
 # RTL and scripts. The partition keeps its ports, pin shapes, pin order and
-# outline, so the top's abstract of it does not change.
+# outline, so the top's abstract of it keeps its pins, and every cell of the
+# start keeps its place (the ECO only adds cells; the fill cells where they
+# stand are taken out, which sign-off does not count).
 [frozen]
 start = "build/lane/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
 # The ECO's own targets, set before the run from the change's estimate
 # (runs/eco1_store_release.rst, "Estimate"): seven flops of the second

@@ -7,7 +7,13 @@ set corner $::env(LANE_VIEW_CORNER)
 if {$corner ni {SS TT FF}} {
   error "views: LANE_VIEW_CORNER must be SS, TT or FF, not $corner"
 }
+# The layout whose views are written: the release's (build/lane) unless
+# LANE_VIEW_BUILD names another folder that holds a 6_final.odb (the ECO's,
+# build/lane_eco1, mk/eco1.mk).
 set out $LANE_BUILD
+if {[info exists ::env(LANE_VIEW_BUILD)] && $::env(LANE_VIEW_BUILD) ne ""} {
+  set out $::env(LANE_VIEW_BUILD)
+}
 set views $out/views
 file mkdir $views
 

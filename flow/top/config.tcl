@@ -106,9 +106,16 @@ set TOP_MAX_LAYER M7
 # the partition's outline (flow/lane/outline.tcl), its pins where its own
 # pin table puts them (flow/lane/pin_order.tcl) and supply pins on M6 at the
 # pitch of its grid (flow/lane/pdn.tcl).
+# MDAQ_LANE_BUILD names another partition build than build/lane: the ECO's
+# final stage of the top takes the ECO partition's views and GDS from
+# build/lane_eco1 (mk/eco1.mk).
+set TOP_LANE_BUILD build/lane
+if {[info exists ::env(MDAQ_LANE_BUILD)] && $::env(MDAQ_LANE_BUILD) ne ""} {
+  set TOP_LANE_BUILD $::env(MDAQ_LANE_BUILD)
+}
 set TOP_LANE_CELL mdaq_lane
-set TOP_LANE_LEF_BUILT build/lane/views/mdaq_lane.lef
-set TOP_LANE_LIB_BUILT {slow build/lane/views/mdaq_lane_SS.lib typical build/lane/views/mdaq_lane_TT.lib fast build/lane/views/mdaq_lane_FF.lib}
+set TOP_LANE_LEF_BUILT $TOP_LANE_BUILD/views/mdaq_lane.lef
+set TOP_LANE_LIB_BUILT [list slow $TOP_LANE_BUILD/views/mdaq_lane_SS.lib typical $TOP_LANE_BUILD/views/mdaq_lane_TT.lib fast $TOP_LANE_BUILD/views/mdaq_lane_FF.lib]
 set TOP_LANE_LEF_PLAN $TOP_BUILD/plan/mdaq_lane_plan.lef
 # The partition's M6 supply straps (flow/lane/pdn.tcl: width 0.288 um,
 # 0.096 um between VDD and VSS, pairs every 5.4 um, 0.8 um above its core,

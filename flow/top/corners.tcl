@@ -10,7 +10,7 @@ foreach {corner kit_corner} {ss SS tt TT ff FF} {
   foreach lib [set TOP_LIBS_$kit_corner] {
     read_liberty -corner $corner $lib
   }
-  set lane_lib build/lane/views/mdaq_lane_$kit_corner.lib
+  set lane_lib $TOP_LANE_BUILD/views/mdaq_lane_$kit_corner.lib
   if {![file exists $lane_lib]} {
     error "corners: $lane_lib is missing (make lane-views writes it)"
   }

@@ -23,7 +23,12 @@ set corner $::env(MDAQ_CORNER)
 if {$corner ni {SS TT FF}} {
   error "lane_latency: MDAQ_CORNER must be SS, TT or FF, not $corner"
 }
-set sdc build/lane/views/func_no_driver_$corner.sdc
+# MDAQ_LANE_BUILD names another partition build than build/lane (the ECO's,
+# build/lane_eco1: mk/eco1.mk).
+if {[info exists ::env(MDAQ_LANE_BUILD)] && $::env(MDAQ_LANE_BUILD) ne ""} {
+  set LANE_BUILD $::env(MDAQ_LANE_BUILD)
+}
+set sdc $LANE_BUILD/views/func_no_driver_$corner.sdc
 if {![file exists $sdc]} {
   error "lane_latency: $sdc is missing (make lane-views writes it)"
 }

@@ -65,7 +65,7 @@ set TOP_FILL {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL
 
 # The partition's layout, from the partition flow (mk/lane.mk, lane-final),
 # merged into the top's GDS for its instances.
-set TOP_LANE_GDS build/lane/6_final.gds
+set TOP_LANE_GDS $TOP_LANE_BUILD/6_final.gds
 
 # Buffer sizes that the ECO stage may give a buffer on a path that fails
 # hold (eco.tcl, step 3): LVT and SLVT, BUFx2 to BUFx12f.

@@ -48,7 +48,7 @@ proc mdaq_top_read_final {corner} {
   foreach lib [set ::TOP_LIBS_$corner] {
     read_liberty $lib
   }
-  read_liberty build/lane/views/mdaq_lane_$corner.lib
+  read_liberty $::TOP_LANE_BUILD/views/mdaq_lane_$corner.lib
   read_db $::TOP_BUILD/6_final.odb
 }
 
