@@ -806,6 +806,31 @@ The top carries ``alc_`` to each lane and ``rel_``/``evt_`` back through
 register stages, so every value is later by a fixed number of cycles; the
 protocol depends on no such number except the request delay of section 5.
 
+Store queue, as built from release 1.2 (ECO 1, ``eco/eco1/``):
+
+* ``rel_rows_sdq`` counts a row at the ``clk_core`` edge that puts the row
+  on ``drn_`` (the edge at which ``drn_valid`` and ``drn_slot`` show it),
+  never before: the count is in ``rel_rows_sdq`` from the cycle in which
+  the row is on ``drn_``.
+* A store's unused rows (``rows_L`` to ``R - 1`` of its run) are counted
+  with its last row, at the same edge. A store with no row in the lane
+  (``cnt_L = 0``, or a null store, whose ``R`` is 0) passes its run no
+  earlier than the edge that puts the older stores' last row on ``drn_``:
+  once it is the lane's oldest store, its beats have been taken (none for
+  ``cnt_L = 0``) and, unless it is null, its drain permission has come.
+* ``rel_desc_sdq`` counts a store at the same edge as its last row, or, for
+  a store with no row in the lane, at the edge at which it passes its run.
+
+So no count of a store row or of a store reaches the top before the row
+is on ``drn_``, whatever the latency of the top's register stages, and a
+load held on the store sends its request after the row (decision 3 of
+section 13). Release 1.1 (``rtl/`` as released) counted both one edge
+earlier, at the edge that loads the row into the read register next to
+the macro. The store release check of both benches
+(``mdaq_tb_sdq_rel``, ``runs/eco1_store_release.rst``) fails a count that
+comes before its row: it fails on release 1.1 and passes on release 1.2.
+It checks only this bound, not how much later a count may come.
+
 13. Decisions taken for the protocol models
 ===========================================
 
@@ -829,12 +854,20 @@ specification, and the models check them.
    access ends with OKAY and carries its own answer, which the core gave
    before its reset took effect (section 9 states the same).
 3. A store descriptor's completion (section 12) reaches the top later
-   than its last row leaves on ``drn_``. The design counts it at the drain
-   read, two edges before the row is on ``drn_``, and relies on the fixed
-   latency of the release path (at least the ``rel_`` flop, ``mdaq_pipe``,
-   the pair register, ``done_q``, the pending test, the hold flag, the
-   issue queue, the ``alc_`` register and the request delay of section 5)
-   to send a held load's request after the row. The models take the order
-   of section 12: the report follows the row. That the design meets this
-   order only through the fixed latency of its release path is a listed
-   weakness (``doc/design_review.rst``).
+   than its last row leaves on ``drn_``, so a load held on the store sends
+   its request after the row. As built from release 1.2 (ECO 1,
+   ``eco/eco1/rtl.patch``), the lane counts the row and the completion at
+   the edge that puts the row on ``drn_`` (section 12): the order holds
+   whatever the latency of the release path. Release 1.1 counted both at
+   the edge after the drain read, one edge before the row is on ``drn_``,
+   and met the order only through the fixed latency of that path (the
+   ``rel_`` flop, ``mdaq_pipe``, the pair register, ``done_q``, the pending
+   test, the hold flag, the issue queue, the ``alc_`` register and the
+   request delay of section 5); the review listed that as a weakness (row
+   M3 of ``doc/design_review.rst``). The store release check
+   (``mdaq_tb_sdq_rel`` in both benches: ``make eco1-bench``, and
+   ``make eco1-check-fails`` on the release 1.1 RTL) tests the order at
+   each lane's ports (``runs/eco1_store_release.rst``). The message model
+   takes the same order (``doc/models.rst``); its variant
+   ``messages_bad8``, with the report before the row and any latency,
+   fails.

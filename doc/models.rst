@@ -173,7 +173,11 @@ order, so every latency is arbitrary:
   here);
 * store beat on ``exs_`` (in program order of the lane), row complete,
   in-order drain with a permission and a drain credit, ``drn_`` row to
-  memory, ``rel_`` report; drain credits granted by memory;
+  memory with its ``rel_`` report queued in the same step (the order as
+  built from release 1.2: ``rel_rows_sdq`` and ``rel_desc_sdq`` move at the
+  edge that puts the row on ``drn_``, ``doc/interface.rst``, section 12;
+  the report then takes any number of steps to reach the top); drain
+  credits granted by memory;
 * the core reset in two phases: the reset level ``rcrd_rst`` (memory may
   drop this core's requests, beats and return credits at any time from
   here) while the lanes and the request port still run, then the cleared
@@ -245,7 +249,11 @@ would multiply the states. Value aliasing: store values repeat every two
 stores.
 
 Results (``make model BUILD=/var/cache/mdaq-models2``, 2026-12-25, 4
-threads; the defaults are ``ROWS=1 LDA=2 CM=2 OPS=2 LOADONLY=0``):
+threads; the defaults are ``ROWS=1 LDA=2 CM=2 OPS=2 LOADONLY=0``; run
+again on 2026-12-25 at 11:28 UTC, after the variant ``BROKEN = 8`` was
+added for ECO 1, which adds no state at ``BROKEN = 0``: the same state and
+rule counts in every configuration, the range check included, ``make
+model`` 6 min 44 s on a machine shared with other jobs):
 
 =============================  ===============================  ==========  =======  ==============
 configuration                  switches                         states      time     verdict
@@ -345,6 +353,20 @@ all ten; states to the error):
   after the run instead of before it. rumur: "memory: the count of request
   word 1 differs from the running sum of R", 444 states, at the first load
   request.
+* ``messages_bad8`` (``BROKEN=8``): a lane reports a store row's release
+  on ``rel_`` at the drain read, in a step of its own before the row is
+  sent on ``drn_`` (release 1.1's order, without the fixed latencies of
+  the release path that kept its effect behind the row). rumur: invariant
+  "memory holds the program-order image when nothing is in flight"
+  failed, 21,443 states, 0.5 s (2026-12-25, 11:34 UTC; all eleven variants
+  of ``make model-check-bad`` failed as required, in 1 min 40 s). Trace:
+  one store at base 0 taken and issued, both lanes take its descriptor,
+  memory takes its request, both lanes take the permission and the store
+  beat, memory grants the drain credits, both lanes report the release at
+  the drain read, and the top takes both reports: the store counts as done
+  in every lane and is freed while neither of its rows has reached memory.
+  With any latency on the release path, the top may free the store's range
+  table entry and issue a load held on it before the rows land.
 
 
 4. Findings
@@ -396,14 +418,19 @@ model does not check.
 Differences between the RTL and the documents
 ---------------------------------------------
 
-* Store completion: interface section 12 completes a store descriptor
-  "when its last row is sent"; ``mdaq_stq`` counts it at the drain read
-  (cycle 4), two edges before the row is on ``drn_`` (cycle 6). A held
-  load's request still follows the row, because the report passes the
-  ``rel_`` flop, ``mdaq_pipe``, the pair register, ``done_q``, ``pend_q``,
-  the hold flag, the issue queue, the ``alc_`` register and the request
-  delay of 3 edges; the order rests on that latency. The message model
-  takes the documented order (the report after the row).
+* Store completion (closed by ECO 1, release 1.2): interface section 12
+  completes a store descriptor "when its last row is sent". In release 1.1
+  ``mdaq_lane_ctl`` registered the store queue's amount and completion at
+  the drain read and added them at the next edge, one edge before the row
+  is on ``drn_``; a held load's request still followed the row, because
+  the report passes the ``rel_`` flop, ``mdaq_pipe``, the pair register,
+  ``done_q``, ``pend_q``, the hold flag, the issue queue, the ``alc_``
+  register and the request delay of 3 edges, so the order rested on that
+  latency. ECO 1 (``eco/eco1/rtl.patch``) adds one register stage, and the
+  counts move at the edge that puts the row on ``drn_``: the RTL now has
+  the order that the message model takes (the report after the row), and
+  ``messages_bad8`` shows the model failing without it. The benches check
+  the order at each lane's ports (``runs/eco1_store_release.rst``).
 * Crossing and core reset: interface section 9 ended an access waiting when
   the core reset begins with ERROR; it now states the RTL's outcome. In
   ``mdaq_cdc`` the access ends with

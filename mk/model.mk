@@ -31,6 +31,7 @@ model-check-bad:
 	$(MODEL_RUN) messages_bad5 models/messages.m "data: a load sees a value other than program order gives" BROKEN=5 LOADONLY=1 || rc=1; \
 	$(MODEL_RUN) messages_bad6 models/messages.m "memory: a row sent before its credit by count" BROKEN=6 || rc=1; \
 	$(MODEL_RUN) messages_bad7 models/messages.m "memory: the count of request word 1 differs from the running sum of R" BROKEN=7 || rc=1; \
+	$(MODEL_RUN) messages_bad8 models/messages.m "memory holds the program-order image when nothing is in flight" BROKEN=8 || rc=1; \
 	exit $$rc
 
 model-reset-gap:

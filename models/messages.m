@@ -51,6 +51,10 @@
 --               credits received reach count + k (not exceed it);
 --   BROKEN = 7  word 1 carries the allocation count after the run (count +
 --               R) instead of before it;
+--   BROKEN = 8  a lane reports a store row's release (rel_) at the drain
+--               read, before the row is sent on drn_ (release 1.1's
+--               order, without its fixed latencies), in place of the order
+--               as built: the report in the step that sends the row;
 --   LOADONLY = 1  every command is a load and memory starts with the value
 --               a at address a (so loads of different bases see different
 --               values); for the size with three loads in flight;
@@ -159,6 +163,8 @@ var
   sdata : array [lane_t] of array [row_t] of val_t;
   perms : array [lane_t] of 0..OPS;
   lcred : array [lane_t] of 0..1;
+  srep : array [lane_t] of boolean;          -- BROKEN = 8: head's release reported
+  srow : array [lane_t] of row_t;            -- BROKEN = 8: the row it reported
   -- memory
   mem : array [addr_t] of val_t;
   mcnt : cnt_t;                              -- return credits received, modulo CM
@@ -332,6 +338,8 @@ begin
     exl_v[l] := false; undefine exl_op[l]; undefine exl_d[l];
     perms[l] := 0;
     lcred[l] := 0;
+    srep[l] := false;
+    undefine srow[l];
   endfor;
 end;
 
@@ -622,14 +630,33 @@ begin
 end;
 end;
 
+-- The lane reports a store row's release on rel_ in the step that sends
+-- the row on drn_ (doc/interface.rst, section 12): in the RTL after ECO 1,
+-- rel_rows_sdq and rel_desc_sdq move at the edge that puts the row on
+-- drn_, so memory has the row before the top can see its release.
+-- BROKEN = 8 reports it at the drain read, in a step of its own before
+-- the row is sent.
+rule "SDQ head reports its release at the drain read (BROKEN = 8)"
+  BROKEN = 8 & phase != CLEARED & sdq_n[l] > 0 & perms[l] > 0 & lcred[l] > 0 & rel_n[l] < OPS
+  & comp[l][op[sdq[l][0]].row] & !srep[l]
+==>
+begin
+  srep[l] := true;
+  srow[l] := op[sdq[l][0]].row;
+  rel[l][rel_n[l]] := sdq[l][0]; rel_n[l] := rel_n[l] + 1;
+end;
+
 rule "drn_ row sent"
-  phase != CLEARED & sdq_n[l] > 0 & perms[l] > 0 & lcred[l] > 0 & rel_n[l] < OPS
-  & comp[l][op[sdq[l][0]].row]
+  phase != CLEARED & sdq_n[l] > 0 & perms[l] > 0 & lcred[l] > 0
+  & (BROKEN = 8 -> srep[l])
+  & (BROKEN != 8 -> (rel_n[l] < OPS & comp[l][op[sdq[l][0]].row]))
 ==>
 var o : op_t; r : row_t;
 begin
   o := sdq[l][0];
-  r := op[o].row;
+  -- (BROKEN = 8: the operation may have been freed once every lane
+  -- reported it, so the row comes from the report)
+  if BROKEN = 8 then r := srow[l]; else r := op[o].row; endif;
   -- memory receives the row
   if phase = LEVEL & STRICT = 0 then
     -- decision: memory discards a row that arrives while rcrd_rst is 1
@@ -652,7 +679,12 @@ begin
   perms[l] := perms[l] - 1;
   comp[l][r] := false; undefine sdata[l][r];
   pop_sdq(l);
-  rel[l][rel_n[l]] := o; rel_n[l] := rel_n[l] + 1;
+  if BROKEN = 8 then
+    srep[l] := false;
+    undefine srow[l];
+  else
+    rel[l][rel_n[l]] := o; rel_n[l] := rel_n[l] + 1;
+  endif;
 end;
 
 rule "drn_credit granted by memory"

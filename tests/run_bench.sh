@@ -21,6 +21,12 @@
 #
 # For trials on a changed copy of the RTL: BENCH_RTL=DIR takes the design's
 # files from DIR in place of rtl/, and BENCH_OUT=DIR builds in DIR/LEVEL.
+# For another design file: BENCH_DESIGN=FILE reads FILE in place of
+# designs/mdaq_LEVEL.json, with {level} in FILE standing for the level
+# (designs/mdaq_{level}_eco1.json); BENCH_MAP=OLD=NEW then replaces the
+# leading OLD of every RTL and bench file that it names with NEW
+# (build/eco1/src/=build/eco1/src_check/), and BENCH_EXTRA_FILES="F ..."
+# adds bench files after the design's (BENCH_MAP applies to them too).
 # For the VCD runs of tests/vcd/bench_vcd.sh: BENCH_FILES="F ..." replaces the
 # design's files (a netlist with its cell models, for example), BENCH_VFLAGS
 # adds Verilator options and files, and BENCH_PLUSARGS adds plusargs to every
@@ -50,6 +56,9 @@ failed=0
 
 for level in "${levels[@]}"; do
   json="designs/mdaq_${level}.json"
+  if [ -n "${BENCH_DESIGN:-}" ]; then
+    json=${BENCH_DESIGN//\{level\}/$level}
+  fi
   out="${BENCH_OUT:-build/bench}/${level}"
   mkdir -p "$out"
   # Source files, bench top and runs from the design file.
@@ -76,7 +85,13 @@ EOF
   if [ -n "${BENCH_FILES:-}" ]; then
     rtl=$BENCH_FILES
   fi
-  bench=$(sed -n 3p "$out/files.txt")
+  bench="$(sed -n 3p "$out/files.txt") ${BENCH_EXTRA_FILES:-}"
+  if [ -n "${BENCH_MAP:-}" ]; then
+    map_old=${BENCH_MAP%%=*}
+    map_new=${BENCH_MAP#*=}
+    rtl=$(for f in $rtl; do echo "${f/#$map_old/$map_new}"; done | tr '\n' ' ')
+    bench=$(for f in $bench; do echo "${f/#$map_old/$map_new}"; done | tr '\n' ' ')
+  fi
   mapfile -t runs < <(sed -n '4,$p' "$out/files.txt")
 
   # The kit's cells and macro are not in the repository's file lists:
