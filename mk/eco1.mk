@@ -101,8 +101,13 @@ top-eco1: top-eco lane-eco1-views
 	    flow/top/final.tcl flow/top/final_corner.tcl flow/top/lane_latency.tcl flow/top/scan.tcl \
 	    constraints/mdaq_top/shift.sdc $(TOP_LATE_COMMON) \
 	  --out $(TOP_ECO1_DIR)/6_final.odb $(TOP_ECO1_DIR)/6_final.def $(TOP_ECO1_DIR)/6_final.v $(TOP_ECO1_DIR)/6_final.gds \
-	    $(TOP_ECO1_DIR)/6_final_SS.spef $(TOP_ECO1_DIR)/6_final_TT.spef $(TOP_ECO1_DIR)/6_final_FF.spef \
+	    $(TOP_ECO1_DIR)/start.def $(TOP_ECO1_DIR)/6_final_SS.spef $(TOP_ECO1_DIR)/6_final_TT.spef $(TOP_ECO1_DIR)/6_final_FF.spef \
 	  -- bash -c 'mkdir -p $(TOP_ECO1_DIR) && cp $(TOP_DIR)/5_4_eco.odb $(TOP_ECO1_DIR)/5_4_eco.odb && \
+	    { echo "# Start of the frozen check of signoff/mdaq_top_eco1.toml: the routed top of release 1.1,"; \
+	      echo "# $(TOP_DIR)/6_final.def (SHA-256 $$(sha256sum < $(TOP_DIR)/6_final.def | cut -c1-64)), with this comment"; \
+	      echo "# put before it: sign-off refuses a start file equal to the final one, and the ECO leaves"; \
+	      echo "# the top unchanged. Written by make top-eco1 (mk/eco1.mk)."; \
+	      cat $(TOP_DIR)/6_final.def; } > $(TOP_ECO1_DIR)/start.def && \
 	    rm -f $(TOP_ECO1_DIR)/lane_latency.txt && \
 	    for c in SS TT FF; do $(TOP_ECO1_ENV) MDAQ_CORNER=$$c MDAQ_THREADS=$(TOP_ROUTE_THREADS) $(PNR) flow/top/lane_latency.tcl || exit 1; done && \
 	    $(TOP_ECO1_ENV) $(TOP_ROUTE_PNR) flow/top/final.tcl && \

@@ -17,8 +17,12 @@ release has and the patched synthesis drops, fails with exit 1: the layout
 script (flow/lane/eco1.tcl) makes this one shape of change only.
 
 PLAN.tcl sets eco1_plan to a list of {NEW_INSTANCE SOURCE_INSTANCE
-INVERSIONS}, with instance names as the layout holds them (the synthesis
-names, without the escaping backslash). Generated file: it says so.
+INVERSIONS}, with instance names as the layout holds them: the synthesis
+names without the escaping backslash, and with each bus bracket escaped by
+a backslash, as the database writes a name read from an escaped Verilog
+identifier (u_ctl.amt_sdq_q\[0\]$_SDFF_PP0_), so that the DEF and the
+parasitics do not read the bracket as a bus index. Generated file: it says
+so.
 """
 
 import argparse
@@ -68,6 +72,11 @@ def netlist(path):
             else:
                 loads.setdefault(net, []).append((inst, pin))
     return insts, drivers, loads
+
+
+def layout_name(name):
+    """The name as the layout database holds it: bus brackets escaped."""
+    return name.replace("[", "\\[").replace("]", "\\]")
 
 
 def main():
@@ -135,7 +144,7 @@ def main():
                 % (a.old_registers, a.new_registers, a.netlist))
         f.write("set eco1_plan {\n")
         for inst, source, inversions in plan:
-            f.write("  {{%s} {%s} %d}\n" % (inst, source, inversions))
+            f.write("  {{%s} {%s} %d}\n" % (layout_name(inst), layout_name(source), inversions))
         f.write("}\n")
     return 0
 
