@@ -550,17 +550,45 @@ reports and scripts while this table was written.
        +1.6 ps.
      - Not explained. The ECO stage moves the return registers' checks by
        offsets measured against sign-off (commit 4fe2919); whether that
-       explains the hold difference was not read.
-     - Sign-off is the judge (SO-TOP passes both).
-     - open: the cause of the output difference has not been read.
+       explains the hold difference was not read. Since R1.1 the final
+       stage times one corner a session and reads the constraints on the
+       extracted wires, as sign-off does (P12).
+     - Sign-off is the judge (SO-TOP passes both). R1.1 (flow:
+       ``6_final_*_func.summary`` of the release run, and the slack of
+       single ends read in the same kind of session on its final layout,
+       2026-12-25; sign-off: the end slacks of its timing run): the worst
+       ends agree, setup at SS flow +5.5 ps, sign-off +5.25 ps (both on
+       ``ret0_data`` into ``g_ret``; on ``g_ret[2].g_data[4].d0_q[14]``
+       +5.5 and +5.25 ps), hold at FF flow +7.6 ps, sign-off +5.67 ps (on
+       ``g_ret[7].g_data[5].d1_q[13]`` the flow reads +8.3 ps: 2.6 ps
+       better than sign-off). The outputs still differ the other way:
+       setup at SS ``drn_data[912]`` flow +129.3 ps, sign-off +192.2 ps;
+       ``scan_out[43]`` +122.4 and +185.6 ps; ``rcrd_cnt1[5]`` +37.8 and
+       +88.0 ps.
+     - open: in R1.1 the flow's worst figures are within 2.6 ps of
+       sign-off's, with the flow the better by up to 2.6 ps on hold; the
+       flow reads the outputs 50 to 63 ps worse than sign-off, and the
+       cause of that difference has not been read.
    * - P8
-     - ``flow/top/report_late.tcl`` counts 0 congestion edges and 0 DRC
-       markers when the report file is missing, so a missing report reads
+     - ``flow/top/report_late.tcl`` counted 0 congestion edges and 0 DRC
+       markers when the report file was missing, so a missing report read
        as clean in ``5_1_grt.verdict`` and the stage counts.
-     - A missing report should stop the stage. ``scripts/run_table.py``
-       refuses a missing report.
-     - None yet.
-     - open.
+     - A missing or unreadable report, and a congestion entry without its
+       capacity and usage, now stop the stage. The router writes no
+       congestion report when no congestion is left (the lane's routing
+       stage of R1.1 wrote none): a top whose global routes end with no
+       entry will stop at its global-route stage until that stage tells
+       this case apart.
+     - ``tests/scripts/test_report_late.sh`` (8 checks, run by
+       ``tests/unit/run_scripts.sh``): both readers on good reports, on a
+       missing report and a folder, and an entry without figures. On the
+       R1.1 top's reports: 84 edges over the adjusted capacity, 0 over
+       the real tracks, 0 markers in ``5_2_route.drc_check.rpt``,
+       ``5_4_eco.drc.rpt`` and ``6_final.drc.rpt``; on a copy without
+       ``5_1_grt.congestion_final.rpt`` and ``6_final.drc.rpt`` both
+       readers stop ("no congestion report", "no design-rule report").
+     - closed for the readers; no top stage was run with them in this change (the
+       file is an input of every top stage from the clock tree on).
    * - P9
      - The signed lane's stage reports give no standard-cell area at the
        final stage (``6_final.summary`` has slacks and the instance count
@@ -602,11 +630,18 @@ reports and scripts while this table was written.
      - Both stages read the SDC again on the extracted wires; the ECO gives
        the partitions' clock pins the same setup shift and margin as the
        return registers (``runs/timing_port_reference.rst``). The lane's
-       stages still read the SDC first (section 8).
+       stages still read the SDC first (section 8): its released scripts
+       stay as they are. The ECO's own stage of the lane
+       (``flow/lane/eco1.tcl``) reads the partition's parasitics before
+       its constraints, and after each edit extracts again and reads the
+       constraints again, as the top's stages do (read in the script; no
+       run of it is recorded here).
      - Final stage of the rebuilt top: +5.5 ps at SS; sign-off's slack
        check on it passed (48 of 48 items); R1.1: sign-off +5.25 ps setup
        at SS, +5.67 ps hold at FF.
-     - closed at the top (R1.1); open at the lane (section 8).
+     - closed at the top (R1.1); open at the lane (section 8), whose
+       frozen stages keep the old order; the ECO's lane stage reads the
+       constraints on extracted wires.
    * - P13
      - ``make measure-flat`` in shift mode timed 1,124 of 151,545 ends and
        printed MET (R1.0): with ``scan_mode`` held at 1, the kit's clock
@@ -791,11 +826,19 @@ draw numbers its mutants anew. The design was not changed for any mutant.
        invariant, ``sa_d_rows`` mutated too, a missed bypass, the
        comparison while not valid). The proofs assume no push while 16
        descriptors are held, which the RTL asserts in simulation only
-       (``rtl/mdaq_stq.sv``); Yices left the miter undecided in 900 s. That
-       the store aligner never reads ``d_eew`` while ``d_valid`` is 0 was
-       proved once outside the repository (abc pdr, 137 s) and is not
-       re-run; no composed proof of the lane exists, and no test at the
-       ports catches the mutants.
+       (``rtl/mdaq_stq.sv``); Yices left the miter undecided in 900 s.
+       ``make formal-stq-eew`` now first runs ``make
+       formal-st-align-eew`` (``tests/formal/st_align_eew.sby``): two
+       copies of ``mdaq_st_align`` on the same inputs, whose ``d_eew``
+       differ freely while ``d_valid`` is 0, keep every register and
+       output equal from a common state, with every input free (k-induction
+       on z3); the variants with ``d_eew`` free also while ``d_valid`` is
+       1, and with a copy whose ``nleft`` also loads while ``d_valid`` is
+       0, fail. Run of 2026-12-25: aligner 3 of 3 (proof 9 s), store queue
+       7 of 7 (miter 488 s). The two proofs are joined by reading:
+       ``sa_d_eew`` and ``sa_d_valid`` drive only the aligner's ``d_eew``
+       and ``d_valid`` (``rtl/mdaq_lane.sv``); no single proof of the lane
+       exists, and no test at the ports catches the mutants.
    * - 9, 30, 100 (proved)
      - ``rtl/mdaq_counters.sv`` line 245 (reset value of ``sum_exs``);
        ``rtl/mdaq_issue.sv`` line 286 (``d_gap[0]`` stuck at 0);
@@ -850,10 +893,33 @@ variant). Each row gives what the model found and what changed.
        row only because the release path to the top is longer than that.
        Interface 12 says the protocol rests on no fixed delay but the
        request delay.
-     - Stated in interface 13 (decision 3); the models check the
-       documented order (report after the row).
-     - open weakness: the order rests on the release path's latency; no
-       RTL change in this revision.
+     - Release 1.2 (ECO 1, ``eco/eco1/``): ``rtl.patch`` registers the
+       store queue's amount and completion once more (``amt_sdq_q2``,
+       ``fin_sdq_q2`` in ``mdaq_lane_ctl``), so ``rel_rows_sdq`` and
+       ``rel_desc_sdq`` move at the edge that puts the row on ``drn_``
+       (interface 12 and 13, decision 3, now state this). ``bench.patch``
+       adds the store release check ``mdaq_tb_sdq_rel``: no row or store
+       counted before its row is on ``drn_``, at each lane's ports, in the
+       lane's bench and, bound to every lane, in a build of the top's
+       bench of its own (sign-off's design check refuses the bind). The
+       measured timing of release 1.1 was one edge before the row, not
+       two as this row said.
+     - closed by ECO 1 (``runs/eco1_store_release.rst``, 2026-12-25):
+       ``make eco1-check-fails`` on the release 1.1 RTL with the check:
+       lane 3 of 5 runs and top 9 of 12 fail on the check's message
+       alone, the first at lane 0, edge 50, ``rel_rows_sdq has released 1
+       rows, drn_ has sent or passed 0`` (the runs without stores pass);
+       ``make eco1-bench`` on the patched RTL: lane 5 of 5 and top 12 of
+       12 pass, ``ld_rate`` 2.000, ``st_rate`` 1.000, ``vload256_cycles``
+       16, as in release 1.1; ``signoff run
+       signoff/mdaq_lane_eco1.toml --only design,bench,coverage,mutants``
+       and the same for ``mdaq_top_eco1``: SIGNOFF PARTIAL, the four
+       groups pass (lines 100% at both levels, branches 99.55% and
+       99.42%, mutants 30 of 30 and 20 of 20 in the lane, 30 of 30 and 18
+       of 20 at the top, where 93 and 96 survive as in R1.1; the top's
+       sign-off bench runs without the check); ``messages_bad8`` (report
+       before the row) fails the message model. Closed at RTL; the layout
+       of release 1.2 and its gate-level runs are not part of this row.
    * - M4
      - ``messages_bad3``: with a fabric reset shorter than the crossing's
        round trip, an abandoned acknowledge is taken as the next access's
@@ -897,9 +963,13 @@ variant). Each row gives what the model found and what changed.
   ``LD_ALLOC`` limit, and the credit path's latency is not modelled.
 * B1: the 0.37 mW between the lane's macro share and 6 x 1.8 mW.
 * Mutants 93 and 96 survive (section 6): no test catches them; the
-  store queue's proof (``make formal-stq-eew``) is complete under its
-  assumption, the aligner's part is not in the repository.
-* P7 and P8.
+  store queue's proof (``make formal-stq-eew``) holds under its
+  assumption and the aligner's (``make formal-st-align-eew``) without
+  one; the two are joined by reading, not by one proof of the lane.
+* P7: the flow reads the top's outputs 50 to 63 ps worse than sign-off
+  (R1.1), for a cause not read. P8: no top stage was run with the
+  stricter readers in that change; a global route that ends with no
+  congestion entry will stop the top's global-route stage.
 * P12 at the lane: ``flow/lane/eco.tcl``, ``final.tcl`` and ``route.tcl``
   read the SDC before the parasitics; the lane was not rebuilt with the
   fix of the top.

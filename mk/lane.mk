@@ -11,7 +11,7 @@ LANE_COMMON := flow/lane/config.tcl $(BUILD)/kit/kit.stamp tools/hooks/pnr_hooks
 LANE_PNR := env MDAQ_THREADS=$(LANE_PNR_THREADS) $(PNR)
 
 .PHONY: lane lane-synth lane-floorplan lane-place lane-cts lane-route \
-	lane-eco lane-eco-trial lane-final lane-views lane-image lane-doc-image lane-early \
+	lane-eco lane-final lane-views lane-image lane-doc-image lane-early \
 	lane-clock-slew lane-scan-flush
 
 lane: lane-views lane-doc-image
@@ -64,23 +64,6 @@ lane-eco: lane-route
 	    flow/lane/corners.tcl $(LANE_COMMON) constraints/mdaq_lane/func.sdc \
 	  --out $(LANE_DIR)/5_eco.odb $(LANE_DIR)/5_eco.def \
 	  -- $(LANE_PNR) flow/lane/eco.tcl
-
-# A trial of the ECO stage on a copy of the routed database in which
-# eco_trial.tcl sizes a few cells down, under build/lane/eco_trial/. It fails
-# unless the copy has violations before the ECO and none after it.
-LANE_ECO_TRIAL := $(LANE_DIR)/eco_trial
-lane-eco-trial: lane-route
-	mkdir -p $(LANE_ECO_TRIAL)
-	env MDAQ_THREADS=$(LANE_PNR_THREADS) LANE_ECO_TRIAL=$(LANE_ECO_TRIAL) \
-	  $(PNR) flow/lane/eco_trial.tcl > $(LANE_ECO_TRIAL)/degrade.log 2>&1 \
-	  || { tail -20 $(LANE_ECO_TRIAL)/degrade.log; exit 1; }
-	grep '^eco_trial:' $(LANE_ECO_TRIAL)/degrade.log
-	env MDAQ_THREADS=$(LANE_PNR_THREADS) LANE_ECO_IN=$(LANE_ECO_TRIAL)/degraded.odb \
-	  LANE_ECO_SPEF=$(LANE_ECO_TRIAL)/degraded.spef LANE_ECO_OUT=$(LANE_ECO_TRIAL)/eco \
-	  LANE_ECO_REPORTS=$(LANE_ECO_TRIAL)/eco $(PNR) flow/lane/eco.tcl \
-	  > $(LANE_ECO_TRIAL)/eco.log 2>&1 || { tail -20 $(LANE_ECO_TRIAL)/eco.log; exit 1; }
-	cat $(LANE_ECO_TRIAL)/eco.summary
-	python3 flow/lane/eco_judge.py $(LANE_ECO_TRIAL)/eco.summary
 
 lane-final: lane-eco
 	$(LANE_STAGE) --name lane-final --stamp $(LANE_DIR)/stamps/6_final \

@@ -3,5 +3,8 @@ mdaq_lane,2026-12-24 16:37,fdd5dad,final,36.4,0.0,10.1,1,0,10023.6,signed-off la
 mdaq_top,2026-12-24 20:49,4fe2919,final,3.9,0.0,-2.1,108,0,114143.3,signed-off layout (top sign-off of 2026-12-24 20:40)
 mdaq_lane,2026-12-24 22:27,4aa67c4,final,36.4,0.0,10.1,1,0,10023.6,rebuild on main (make lane)
 mdaq_top,2026-12-24 22:33,4aa67c4,final,3.9,0.0,-2.1,108,0,114143.3,rebuild on main (make top)
+mdaq_lane,2026-12-25 00:42,454880b,final,33.1,0.0,10.0,no report,0,10023.6,"release 1.0 (make signoff on a clean checkout); typed in: build not kept, figures of the release 1.1 lane (same inputs, same sign-off figures)"
 mdaq_top,2026-12-25 00:46,454880b,final,2.0,0.0,2.9,97,0,114143.3,release 1.0 (make signoff on a clean checkout)
 mdaq_top,2026-12-25 05:13,574712a,final,5.5,0.0,7.6,94,0,114143.3,"rebuild on main (make top), pin stage and constraints on extracted wires"
+mdaq_lane,2026-12-25 05:54,bbac704,final,33.1,0.0,10.0,no report,0,10023.6,release 1.1 (make signoff on a clean checkout); typed in from its reports: the router wrote no congestion report
+mdaq_top,2026-12-25 05:57,bbac704,final,5.5,0.0,7.6,94,0,114143.3,release 1.1 (make signoff on a clean checkout)

@@ -13,14 +13,34 @@ could be read when the table was written:
   22:27, top 22:28 to 22:34), with the same figures as the signed-off
   layouts.
 
-* ``mdaq_top`` of release 1.0 (454880b). The lane of the same run has no
-  row: its routing stage wrote no congestion report (the global router
+* ``mdaq_top`` of release 1.0 (454880b). The script wrote no row for the
+  lane of the same run: its routing stage wrote no congestion report (the global router
   writes one only where congestion is left), and ``scripts/run_table.py``
   refuses a missing report rather than read it as zero.
 
 * ``mdaq_top`` rebuilt on main with the pin stage and the constraints
   read on extracted wires (574712a, 2026-12-25 05:50 to 05:55; the date
   column is the script's, from the oldest report it reads).
+
+* ``mdaq_top`` of release 1.1 (bbac704, ``runs/release_1_1.rst``), written
+  by the script from the release run's build folder (top built 05:55 to
+  05:58).
+
+* ``mdaq_lane`` of releases 1.0 (454880b) and 1.1 (bbac704), typed in, not
+  written by the script, which refuses these folders for the reason given
+  above for release 1.0. The 1.1 row's figures are read from the release
+  run's lane reports (``6_final.summary``, ``6_final.drc.rpt``, empty;
+  ``2_floorplan.txt``; final report written 05:54); its routing stage wrote
+  no congestion report, hence ``no report`` in ``grt_overflow_edges``. The
+  folder of release 1.0 is gone: its row repeats the 1.1 lane's figures,
+  because the lane's inputs did not change between the two commits (``git
+  diff 454880b bbac704`` on ``rtl/``, ``flow/lane/``, ``flow/common/``,
+  ``constraints/mdaq_lane/``, ``tools/``, ``designs/mdaq_lane.json`` and
+  ``mk/lane.mk`` is empty) and the figures line of the two lane sign-off
+  excerpts (``runs/mdaq_lane.signoff.txt`` at 8caf3cb and at fa90fa1:
+  setup +41.6 ps, hold +9.3 ps, wire length 176,560 um, 32,462 timed ends)
+  is the same. Its date is the run's start (00:41) plus the lane build's
+  86 s (``runs/release_1_0.rst``), to the minute.
 
 The earlier builds were written over by later ones; their records below
 take their figures from the commit messages and the sign-off excerpts.
@@ -35,6 +55,8 @@ Commands (the folders are the build copies of each run)::
     --source "rebuild on main (make lane)" --csv runs/runs.csv
   python3 scripts/run_table.py TOP_BUILD --level top --commit 4aa67c4 \
     --source "rebuild on main (make top)" --csv runs/runs.csv
+  python3 scripts/run_table.py TOP_BUILD --level top --commit bbac704 \
+    --source "release 1.1 (make signoff on a clean checkout)" --csv runs/runs.csv
 
 Columns:
 
@@ -63,4 +85,6 @@ it. Records of the runs that decided something:
 * ``top_first_layout.rst``, ``top_crossings.rst``,
   ``top_return_inputs.rst``, ``top_eco_hold.rst``,
   ``top_signoff_1838.rst``, ``top_eco_offsets.rst``, ``top_signoff.rst``;
-* ``first_synthesis.rst``, ``credit_loop.rst``.
+* ``first_synthesis.rst``, ``credit_loop.rst``;
+* ``release_1_0.rst``, ``release_1_1.rst``, ``top_grt_overflow.rst``,
+  ``cmd_decision.rst``.

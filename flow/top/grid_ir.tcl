@@ -1,5 +1,5 @@
 # Grid-only static drop of mdaq_top before placement (doc/plan.rst,
-# section 10; doc/review.rst, finding B2).
+# section 10; doc/design_review.rst, finding B2).
 #
 #   openroad -exit -no_init flow/top/grid_ir.tcl   (from the repository root)
 #

@@ -103,21 +103,38 @@ namespace eval mdaq_top_report {
 }
 
 namespace eval mdaq_top_report {
-  # Overflow of the global routes, from the router's congestion report
-  # (one entry a gcell edge over its capacity, with 'capacity:C usage:U').
-  # The capacity there is the one cut by the layer adjustment (adj); an
-  # edge counts as over its real tracks when U > C / (1 - adj). Returns
-  # {edges_over_adjusted_capacity edges_over_real_tracks}.
-  proc overflow {file adj} {
-    if {![file exists $file]} {
-      return {0 0}
+  # The text of a report that a stage has just had written. A report that
+  # is missing or cannot be read is an error: a check that cannot run must
+  # not count as clean.
+  proc read_report {file what} {
+    if {![file isfile $file]} {
+      error "report_late: no $what report at $file"
     }
-    set f [open $file r]
+    if {[catch {open $file r} f]} {
+      error "report_late: cannot read the $what report $file: $f"
+    }
     set text [read $f]
     close $f
+    return $text
+  }
+
+  # Overflow of the global routes, from the router's congestion report
+  # (one entry a gcell edge over its capacity: a 'violation type' line and
+  # a 'capacity:C usage:U' comment). The capacity there is the one cut by
+  # the layer adjustment (adj); an edge counts as over its real tracks when
+  # U > C / (1 - adj). A missing or unreadable report, or an entry without
+  # its capacity and usage, is an error. Returns
+  # {edges_over_adjusted_capacity edges_over_real_tracks}.
+  proc overflow {file adj} {
+    set text [read_report $file congestion]
+    set entries [regexp -all -line {^\s*violation type:} $text]
+    set pairs [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text]
+    if {[llength $pairs] != 3 * $entries} {
+      error "report_late: $file has $entries entries but [expr {[llength $pairs] / 3}] capacity and usage figures"
+    }
     set adjusted 0
     set real 0
-    foreach {all cap use} [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text] {
+    foreach {all cap use} $pairs {
       if {$use > $cap} {
         incr adjusted
       }
@@ -131,14 +148,9 @@ namespace eval mdaq_top_report {
 
 namespace eval mdaq_top_report {
   # Violations in a report of the router's checker (one 'violation type'
-  # line each); 0 when the checker wrote no report.
+  # line each). The checker writes its report, empty when it finds
+  # nothing; a missing or unreadable report is an error.
   proc drc_count {file} {
-    if {![file exists $file]} {
-      return 0
-    }
-    set f [open $file r]
-    set n [regexp -all -line {^\s*violation type:} [read $f]]
-    close $f
-    return $n
+    return [regexp -all -line {^\s*violation type:} [read_report $file "design-rule"]]
   }
 }

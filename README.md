@@ -56,7 +56,7 @@ Closed:
 Open:
 - The top closes timing with a few ps to spare (+5.2 ps setup, +5.7 ps hold). The return registers' window is narrow by construction: the timer gives an input delay's reference register no credit for the clock path it shares with the capturing register, so the 5% derates take about 10% of the clock latency at each corner (`runs/timing_return_registers.rst`).
 - The lane's route and ECO stages still read their constraints before the parasitics (the top's stages no longer do); the lane closes with +41.6 ps and +9.3 ps at sign-off (`doc/design_review.rst`, section 8).
-- Mutants 93 and 96 (`rtl/mdaq_stq.sv` line 212) survive in the top's draw. `make formal-stq-eew` proves that they change no output of the store queue except `sa_d_eew` while `sa_d_valid` is 0, under the assumption that no push comes while 16 descriptors are held (the RTL asserts it in simulation only); that the store aligner never reads `d_eew` while `d_valid` is 0 was proved earlier outside the repository and is not re-run here.
+- Mutants 93 and 96 (`rtl/mdaq_stq.sv` line 212) survive in the top's draw. `make formal-stq-eew` proves that they change no output of the store queue except `sa_d_eew` while `sa_d_valid` is 0, under the assumption that no push comes while 16 descriptors are held (the RTL asserts it in simulation only); `make formal-st-align-eew`, which `make formal-stq-eew` runs first, proves that the store aligner never reads `d_eew` while `d_valid` is 0 (`tests/formal/st_align_eew.sby`, with two variants that must fail and do). The two proofs are joined by reading, not by one proof of the lane.
 - Flat timing differs from the top's sign-off by up to 12.3 ps at ends whose paths start inside a partition (the partition's Liberty view against its cells); none is near a miss (`runs/timing_flat_reference.rst`, `runs/timing_flat_shift.rst`).
 - The macro power (1.8 mW each at full access) is the requirements' estimate; the kit's macro has no power model, and every power and IR figure that includes macros is an estimate.
 - The review table lists the other open findings (`doc/design_review.rst`, sections 7 and 8).
