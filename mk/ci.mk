@@ -1,22 +1,32 @@
 # What continuous integration adds to make test (.ci/run runs both): the
-# flows of both levels through routing and the checks on their results
+# flows of both levels through routing, at release 1.1 and then the stages
+# of ECO 1 (release 1.2, mk/eco1.mk), and the checks on their results
 # (README.md, "Commands"). Each step runs in a make of its own.
 
 CI_DIR := $(BUILD)/ci
 CI_SUMMARY := $(CI_DIR)/summary.txt
 CI_JOBS ?= $(THREADS)
-CI_ONLY ?= lock,design,bench,mutants,coverage,equiv,rtl,constrained,exceptions,macros,grid,routing,slack
+# The --only groups run on the ECO's configurations (signoff/mdaq_lane_eco1.toml,
+# signoff/mdaq_top_eco1.toml), frozen among them; the --early runs judge the
+# release configurations on the placed layouts, which the ECO keeps.
+CI_ONLY ?= lock,design,bench,mutants,coverage,equiv,rtl,constrained,exceptions,frozen,macros,grid,routing,slack
 # The top's constrained and exceptions checks on the routed layout take most
 # of an hour; its --early run judges both on the placed layout.
-CI_ONLY_TOP ?= lock,design,bench,mutants,coverage,equiv,rtl,macros,grid,routing,slack
+CI_ONLY_TOP ?= lock,design,bench,mutants,coverage,equiv,rtl,frozen,macros,grid,routing,slack
 
-# The flows and the checks on their reports run one after the other; the
+# The flows and the checks on their reports run one after the other, the
+# floorplan and scan targets with the ECO's routed DEFs (CI_FLOW_VARS); the
 # sign-off runs on the built layouts then run in two groups side by side:
-# the lane's runs with the top's --early run, and the top's --only run,
-# whose mutants take most of CI's time, on CI_TOP_JOBS cores.
-CI_FLOW_STEPS ?= lane-flow=lane-views top-flow=top-final bumps=top-bumps-check flow-reports=ci-flow-reports \
-	targets=check-targets
-CI_LANE_STEPS ?= early-lane=ci-early-lane only-lane=ci-only-lane early-top=ci-early-top
+# the lane's runs with the top's --early run, the equivalence of the ECO's
+# netlists with the patched RTL (mk/equiv.mk) and the check that the ECO's
+# bench check fails on the released RTL (mk/eco1_bench.mk); and the top's
+# --only run, whose mutants take most of CI's time, on CI_TOP_JOBS cores.
+CI_FLOW_STEPS ?= lane-flow=lane-views top-flow=ci-top-flow lane-eco1-flow=lane-eco1-views top-eco1-flow=top-eco1 \
+	bumps=top-bumps-check flow-reports=ci-flow-reports targets=check-targets
+CI_FLOW_VARS = TARGETS_LANE_ROUTED=$(BUILD)/lane_eco1/6_final.def TARGETS_TOP_ROUTED=$(BUILD)/top_eco1/6_final.def \
+	TARGETS_LANE_LEF=$(BUILD)/lane_eco1/views/mdaq_lane.lef
+CI_LANE_STEPS ?= early-lane=ci-early-lane only-lane=ci-only-lane early-top=ci-early-top \
+	lane-eco1-equiv=lane-eco1-equiv top-eco1-equiv=top-eco1-equiv eco1-check-fails=eco1-check-fails
 CI_TOP_STEPS ?= only-top=ci-only-top
 CI_TOP_JOBS ?= $(CI_JOBS)
 CI_REPORTS := early-lane:$(CI_DIR)/early-lane/report.json early-top:$(CI_DIR)/early-top/report.json \
@@ -24,7 +34,7 @@ CI_REPORTS := early-lane:$(CI_DIR)/early-lane/report.json early-top:$(CI_DIR)/ea
 
 CI_PENDING := --pending signoff/pending --pending tb/pending
 
-.PHONY: ci ci-flows ci-checks ci-checks-lane ci-checks-top ci-flow-reports ci-early-lane ci-early-top \
+.PHONY: ci ci-flows ci-top-flow ci-checks ci-checks-lane ci-checks-top ci-flow-reports ci-early-lane ci-early-top \
 	ci-only-lane ci-only-top
 
 # The summary lists every step of both parts; a step that did not run
@@ -41,7 +51,12 @@ ci:
 	exit $$status
 
 ci-flows:
-	$(call run_steps,make ci-flows,$(CI_DIR)/flows.txt,$(CI_FLOW_STEPS),)
+	$(call run_steps,make ci-flows,$(CI_DIR)/flows.txt,$(CI_FLOW_STEPS),,$(CI_FLOW_VARS))
+
+# The synthesis of the patched lane (lane-eco1-synth) reads no layout: it
+# runs beside the top's flow, two jobs of make, each printed whole.
+ci-top-flow:
+	$(MAKE) --no-print-directory -j 2 -O top-final lane-eco1-synth
 
 # Both groups run to their end; each writes its log, printed when both are
 # done, and either one's failure fails the target.
@@ -53,11 +68,13 @@ ci-checks:
 	cat $(CI_DIR)/checks-lane.log $(CI_DIR)/checks-top.log; \
 	[ $$lane_status -eq 0 ] && [ $$top_status -eq 0 ]
 
+# The two groups run side by side and read the patched sources that
+# ci-flows made: neither copies them again (SIGNOFF_KEEP_SRC, mk/signoff.mk).
 ci-checks-lane:
-	$(call run_steps,make ci-checks-lane,$(CI_DIR)/checks-lane.txt,$(CI_LANE_STEPS),$(CI_REPORTS))
+	$(call run_steps,make ci-checks-lane,$(CI_DIR)/checks-lane.txt,$(CI_LANE_STEPS),$(CI_REPORTS),$(SIGNOFF_KEEP_SRC))
 
 ci-checks-top:
-	$(call run_steps,make ci-checks-top,$(CI_DIR)/checks-top.txt,$(CI_TOP_STEPS),$(CI_REPORTS))
+	$(call run_steps,make ci-checks-top,$(CI_DIR)/checks-top.txt,$(CI_TOP_STEPS),$(CI_REPORTS),$(SIGNOFF_KEEP_SRC))
 
 ci-flow-reports:
 	python3 scripts/check_flow.py --name mdaq_lane $(CI_PENDING) \
@@ -66,6 +83,10 @@ ci-flow-reports:
 	python3 scripts/check_flow.py --name mdaq_top $(CI_PENDING) \
 	  --drc $(BUILD)/top/reports/5_2_route.drc.rpt --drc $(BUILD)/top/reports/5_4_eco.drc.rpt \
 	  --drc $(BUILD)/top/reports/6_final.drc.rpt --counts $(BUILD)/top/reports/6_final.counts
+	python3 scripts/check_flow.py --name mdaq_lane_eco1 $(CI_PENDING) \
+	  --drc $(BUILD)/lane_eco1/reports/eco1.drc.rpt --drc $(BUILD)/lane_eco1/reports/eco1.drc_check.rpt
+	python3 scripts/check_flow.py --name mdaq_top_eco1 $(CI_PENDING) \
+	  --drc $(BUILD)/top_eco1/reports/6_final.drc.rpt --counts $(BUILD)/top_eco1/reports/6_final.counts
 
 ci-early-lane:
 	signoff run signoff/mdaq_lane.toml --early $(BUILD)/lane/3_place.def -j $(CI_JOBS) --out $(CI_DIR)/early-lane
@@ -74,7 +95,7 @@ ci-early-top:
 	signoff run signoff/mdaq_top.toml --early $(BUILD)/top/3_place.def -j $(CI_JOBS) --out $(CI_DIR)/early-top
 
 ci-only-lane:
-	signoff run signoff/mdaq_lane.toml --only $(CI_ONLY) -j $(CI_JOBS) --out $(CI_DIR)/only-lane
+	signoff run signoff/mdaq_lane_eco1.toml --only $(CI_ONLY) -j $(CI_JOBS) --out $(CI_DIR)/only-lane
 
 ci-only-top:
-	signoff run signoff/mdaq_top.toml --only $(CI_ONLY_TOP) -j $(CI_TOP_JOBS) --out $(CI_DIR)/only-top
+	signoff run signoff/mdaq_top_eco1.toml --only $(CI_ONLY_TOP) -j $(CI_TOP_JOBS) --out $(CI_DIR)/only-top

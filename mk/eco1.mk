@@ -16,12 +16,15 @@ ECO1_PATCHES := eco/eco1/rtl.patch eco/eco1/bench.patch
 .PHONY: eco1-src eco1-src-check
 
 # Copies rtl/ and tb/ into DIR and applies the patches named, with patch -p1;
-# any patch that does not apply cleanly fails the target.
+# any patch that does not apply cleanly fails the target. DIR is replaced
+# only when the new copy differs from it, so that runs that read DIR
+# beside a make that asks for it again see no change.
 #   $(call eco1_copy,DIR,PATCHES)
 define eco1_copy
 rm -rf $(1).new && mkdir -p $(1).new && cp -r rtl tb $(1).new/ && \
 	for p in $(2); do patch -s -p1 --no-backup-if-mismatch -F0 -d $(1).new < $$p || exit 1; done && \
-	rm -rf $(1) && mv $(1).new $(1)
+	if [ -d $(1) ] && diff -r -q $(1) $(1).new > /dev/null; then rm -rf $(1).new; \
+	else rm -rf $(1) && mv $(1).new $(1); fi
 endef
 
 eco1-src: | $(BUILD)

@@ -1,7 +1,10 @@
 # What chip integration receives besides the routed layouts: the views of
 # both levels under build/handoff/, the pin orders, and the power and IR
 # reports (doc/integration.rst says what each file is). Every input path is a
-# variable, and a missing input fails the target.
+# variable, and a missing input fails the target. The defaults are the
+# release 1.1 layouts; make views and make signoff name those of ECO 1
+# (release 1.2: build/lane_eco1, build/top_eco1, their sign-off runs and
+# VCDs; SIGNOFF_ECO1_VARS in mk/signoff.mk).
 
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_RUNS ?= runs/handoff
@@ -19,8 +22,11 @@ HANDOFF_THREADS ?= 3
 HANDOFF_PY_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 # The flow targets that write the inputs of handoff-views; empty when the
 # inputs come from another build.
-# top-grid-ir writes the bump map (build/top/bumps.txt) that the top's views carry.
+# top-grid-ir writes the bump map (build/top/bumps.txt) that the top's views
+# carry. ECO 1 does not change the top's grid or bumps: its views carry the
+# release's map (HANDOFF_BUMPS).
 HANDOFF_VIEW_DEPS ?= lane-views top-views top-grid-ir
+HANDOFF_BUMPS ?= $(HANDOFF_TOP)/bumps.txt
 # Words about the inputs, written into every excerpt (for example which
 # build and commit they come from).
 HANDOFF_INPUTS_NOTE ?= the flow's build at the checkout's commit
@@ -32,12 +38,17 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_RUN_NAMES := idle partial workload
 
-.PHONY: handoff handoff-views handoff-views-lane handoff-views-top handoff-pins \
+.PHONY: handoff handoff-eco1 handoff-views handoff-views-lane handoff-views-top handoff-pins \
 	handoff-power handoff-mem handoff-ir handoff-test
 
-views: handoff-views
-
 handoff: handoff-views handoff-pins handoff-power handoff-mem handoff-ir
+
+# The same for release 1.2, on the ECO's layouts, sign-off runs and VCDs
+# (after make signoff): the release's partition views first, as make views
+# does (Makefile).
+handoff-eco1:
+	$(MAKE) --no-print-directory lane-views
+	$(MAKE) --no-print-directory handoff $(SIGNOFF_ECO1_VARS)
 
 handoff-views: handoff-views-lane handoff-views-top
 
@@ -75,8 +86,8 @@ handoff-views-lane: $(HANDOFF_VIEW_DEPS)
 	mkdir -p $(HANDOFF_RUNS); cp $$o/MANIFEST.txt $(HANDOFF_RUNS)/views_mdaq_lane.txt
 
 # mdaq_top: top-views writes every view (build/top/views/); here they are
-# collected with the bump map (build/top/bumps.txt, flow/top/bumps.tcl), and
-# the GDS is checked to hold the partition's layout.
+# collected with the bump map (HANDOFF_BUMPS, build/top/bumps.txt written by
+# flow/top/bumps.tcl), and the GDS is checked to hold the partition's layout.
 HANDOFF_TOP_OUT = $(HANDOFF_DIR)/mdaq_top
 HANDOFF_TOP_VIEWS := mdaq_top.gds mdaq_top.v mdaq_top.lef \
 	$(foreach c,$(HANDOFF_CORNERS),mdaq_top_$(c).lib mdaq_top_$(c).spef) \
@@ -86,8 +97,8 @@ handoff-views-top: $(HANDOFF_VIEW_DEPS)
 	for f in $(HANDOFF_TOP_VIEWS); do \
 	  [ -s $(HANDOFF_TOP)/views/$$f ] || { echo "handoff-views-top: missing input $(HANDOFF_TOP)/views/$$f"; exit 2; }; \
 	  cp $(HANDOFF_TOP)/views/$$f $$o/$$f; done; \
-	[ -s $(HANDOFF_TOP)/bumps.txt ] || { echo "handoff-views-top: missing input $(HANDOFF_TOP)/bumps.txt"; exit 2; }; \
-	cp $(HANDOFF_TOP)/bumps.txt $$o/mdaq_top.bumps.txt; \
+	[ -s $(HANDOFF_BUMPS) ] || { echo "handoff-views-top: missing input $(HANDOFF_BUMPS)"; exit 2; }; \
+	cp $(HANDOFF_BUMPS) $$o/mdaq_top.bumps.txt; \
 	$(HANDOFF_PY_KLAYOUT) scripts/handoff_manifest.py --level mdaq_top --dir $$o --inputs "$(HANDOFF_INPUTS_NOTE)" \
 	  --commit $(HANDOFF_COMMIT) --merged-gds mdaq_lane --merged-count $(HANDOFF_LANES) \
 	  --report-empty fakeregfile_128x64; \

@@ -2,14 +2,16 @@
 # Scan tests of the final lane: the flush of its eight chains in a
 # gate-level simulation, on the netlist and on a copy with one link broken,
 # and the clock gates' test pins on the database, with one gate broken.
+# SCAN_LANE_NETLIST and SCAN_LANE_ODB name another final netlist and
+# database [build/lane/6_final.v, build/lane/6_final.odb].
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root" || exit 1
 out=${OUT_DIR:-build/lane/scan}
 seed=${SCAN_SEED:-1}
-netlist=build/lane/6_final.v
-odb=build/lane/6_final.odb
+netlist=${SCAN_LANE_NETLIST:-build/lane/6_final.v}
+odb=${SCAN_LANE_ODB:-build/lane/6_final.odb}
 threads=4
 
 passed=0
