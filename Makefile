@@ -5,7 +5,7 @@ SHELL := /bin/bash
 BUILD := build
 THREADS ?= 4
 
-.PHONY: all test unit bench bench-lane bench-top check-design early signoff signoff-lane signoff-top \
+.PHONY: all test unit bench bench-lane bench-top check-design check-design-eco1 early signoff signoff-lane signoff-top \
 	signoff-lane-eco1 signoff-top-eco1 signoff-release signoff-release-r11 views kit clean-stamps
 
 all: test lane top
@@ -39,11 +39,21 @@ check-design: | $(BUILD)
 	signoff run signoff/mdaq_lane.toml --only design,bench -j $(THREADS) --out $(BUILD)/signoff/mdaq_lane.design
 	signoff run signoff/mdaq_top.toml --only design,bench -j $(THREADS) --out $(BUILD)/signoff/mdaq_top.design
 
+# The same checks on the sources of release 1.2 (the ECO's patched RTL and
+# benches, build/eco1/src: mk/eco1.mk).
+check-design-eco1: eco1-src
+	signoff run signoff/mdaq_lane_eco1.toml --only design,bench -j $(THREADS) --out $(BUILD)/signoff/mdaq_lane_eco1.design
+	signoff run signoff/mdaq_top_eco1.toml --only design,bench -j $(THREADS) --out $(BUILD)/signoff/mdaq_top_eco1.design
+
 # The parts of make test share no files: TEST_JOBS of them run side by
-# side, each one's output printed whole when it ends.
+# side, each one's output printed whole when it ends. The release benches
+# (bench-lane, bench-top, check-design) and those of release 1.2: both
+# benches on the patched sources with the store-release check
+# (eco1-bench, mk/eco1_bench.mk) and sign-off's design and bench checks of
+# the ECO's configurations.
 TEST_JOBS ?= 2
 test: | $(BUILD)
-	@$(MAKE) --no-print-directory -j $(TEST_JOBS) -O unit bench-lane bench-top check-design
+	@$(MAKE) --no-print-directory -j $(TEST_JOBS) -O unit bench-lane bench-top check-design eco1-bench check-design-eco1
 
 # A whole run at each level, recorded in runs/signoff.csv. Each builds its
 # level first (lane-build, lane-eco1-build ... in mk/signoff.mk). Release
