@@ -18,6 +18,25 @@ mdaq_lane,setup_slack_ns,0.041609
 mdaq_lane,synth_cells,20862
 mdaq_lane,timed_endpoints,32462
 mdaq_lane,wire_length_um,176559
+mdaq_lane_eco1,bench_idle_port_changes,0
+mdaq_lane_eco1,bench_ld_rate,2
+mdaq_lane_eco1,bench_partial_ld_rate,0.25
+mdaq_lane_eco1,bench_ret_to_exl_max_cycles,6
+mdaq_lane_eco1,bench_st_rate,1
+mdaq_lane_eco1,bench_steady_from_ns,325.3
+mdaq_lane_eco1,bench_steady_to_ns,1213.3
+mdaq_lane_eco1,cell_area_um2,4823.76
+mdaq_lane_eco1,core_area_um2,9870.54
+mdaq_lane_eco1,die_area_um2,10023.6
+mdaq_lane_eco1,excepted_endpoints,0
+mdaq_lane_eco1,exceptions,4
+mdaq_lane_eco1,hold_slack_ns,0.009433
+mdaq_lane_eco1,period_ns,0.7407
+mdaq_lane_eco1,power_mw,29.2337
+mdaq_lane_eco1,setup_slack_ns,0.041803
+mdaq_lane_eco1,synth_cells,20810
+mdaq_lane_eco1,timed_endpoints,32490
+mdaq_lane_eco1,wire_length_um,176596
 mdaq_top,bench_idle_port_changes,0
 mdaq_top,bench_ld_gap_latency,0
 mdaq_top,bench_ld_gap_other,0
@@ -46,3 +65,31 @@ mdaq_top,setup_slack_ns,0.00525
 mdaq_top,synth_cells,26490
 mdaq_top,timed_endpoints,52300
 mdaq_top,wire_length_um,474150
+mdaq_top_eco1,bench_idle_port_changes,0
+mdaq_top_eco1,bench_ld_gap_latency,0
+mdaq_top_eco1,bench_ld_gap_other,0
+mdaq_top_eco1,bench_ld_rate,2
+mdaq_top_eco1,bench_ld_rate_rows_shuffled,2
+mdaq_top_eco1,bench_memory_latency_mean_cycles,156.8
+mdaq_top_eco1,bench_one_cycle_visibility_pairs,11
+mdaq_top_eco1,bench_partial_ld_rate,0.243
+mdaq_top_eco1,bench_ret_to_exl_max_cycles,7
+mdaq_top_eco1,bench_row_round_trip_max_cycles,221
+mdaq_top_eco1,bench_row_round_trip_mean_cycles,182.3
+mdaq_top_eco1,bench_st_rate,1
+mdaq_top_eco1,bench_steady_from_ns,329.8
+mdaq_top_eco1,bench_steady_to_ns,1217.8
+mdaq_top_eco1,bench_vload256_cycles,16
+mdaq_top_eco1,cell_area_um2,8234.46
+mdaq_top_eco1,core_area_um2,112403
+mdaq_top_eco1,die_area_um2,114143
+mdaq_top_eco1,excepted_endpoints,244
+mdaq_top_eco1,exceptions,16
+mdaq_top_eco1,hold_slack_ns,0.005669
+mdaq_top_eco1,max_delays_ns,5.7407
+mdaq_top_eco1,period_ns,0.7407
+mdaq_top_eco1,power_mw,266.299
+mdaq_top_eco1,setup_slack_ns,0.00525
+mdaq_top_eco1,synth_cells,26490
+mdaq_top_eco1,timed_endpoints,52300
+mdaq_top_eco1,wire_length_um,474150
