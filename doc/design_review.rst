@@ -43,6 +43,19 @@ their plusargs: ``mdaq_tb +test=NAME`` (top) and ``mdaq_lane_tb
      - date
      - commit
      - result
+   * - R1.2
+     - Release 1.2: ``make signoff THREADS=8`` on a clean checkout with an
+       empty ``build/``: both levels rebuilt at release 1.1 and checked
+       against its DEFs, the stages of ECO 1, the whole sign-off of
+       ``mdaq_lane_eco1`` and ``mdaq_top_eco1`` (``--record``, signoff
+       1.6d), the equivalence checker on both ECO netlists, then every
+       script of the project on the ECO's layouts
+       (``runs/release_1_2.rst``).
+     - 2026-12-25 13:05 to 14:28
+     - 5ee0ade
+     - ``mdaq_lane_eco1`` SIGNOFF PASS (28 checks), ``mdaq_top_eco1``
+       SIGNOFF PASS (29 checks); ``make signoff`` 25 of 25 steps passed;
+       ``runs/mdaq_lane_eco1.signoff.txt``, ``runs/mdaq_top_eco1.signoff.txt``
    * - R1.1
      - Release 1.1: ``make signoff THREADS=8`` on a clean checkout with an
        empty ``build/``: both levels rebuilt from RTL to GDS, the whole
@@ -484,7 +497,8 @@ named check had to fail; the row gives the change and the message.
 
 P1 to P6 are contract decisions of the interface specification that
 differ from the architecture plan. P7 to P9 are weaknesses found in the
-reports and scripts while this table was written.
+reports and scripts while this table was written; P10 to P17 came with
+the later releases and their runs.
 
 .. list-table::
    :header-rows: 1
@@ -634,8 +648,9 @@ reports and scripts while this table was written.
        stay as they are. The ECO's own stage of the lane
        (``flow/lane/eco1.tcl``) reads the partition's parasitics before
        its constraints, and after each edit extracts again and reads the
-       constraints again, as the top's stages do (read in the script; no
-       run of it is recorded here).
+       constraints again, as the top's stages do (R1.2: its final reading,
+       +32.9 ps setup at SS and +10.0 ps hold at FF with the stage's 10 ps
+       margin, and sign-off's +41.8 ps and +9.4 ps on the same layout).
      - Final stage of the rebuilt top: +5.5 ps at SS; sign-off's slack
        check on it passed (48 of 48 items); R1.1: sign-off +5.25 ps setup
        at SS, +5.67 ps hold at FF.
@@ -657,6 +672,56 @@ reports and scripts while this table was written.
        (``make measure-flat``): every end that sign-off times is timed,
        and the four worst slacks equal the top's own.
      - closed (R1.1).
+   * - P14
+     - Load command to release decision (limit 4 cycles) had no bench
+       figure. Measured from the edge at which ``cmd_`` takes a load to
+       the edge that loads the range check's decision register: up to 849
+       cycles in the random runs (mean 29.7 over 1,927 loads), since the
+       input register, skid buffer and C1 take up to three commands while
+       an older command holds C2; 3 cycles at most while the pipeline
+       moves.
+     - Kept as a listed miss: the fix (``cmd_ready`` low while C2 holds,
+       or a decision that does not wait for the older command) changes the
+       top's RTL, which release 1.2 keeps frozen.
+     - ``make decision`` (fails on the 4-cycle limit; its broken-input
+       case, ``make decision-fails``, fails as it must);
+       ``runs/cmd_decision.rst``.
+     - open.
+   * - P15
+     - A first whole run of ``mdaq_lane_eco1`` failed ``parasitics``,
+       ``power`` and ``ir``: the ECO had named its new flops with
+       unescaped bus brackets (``u_ctl.amt_sdq_q2[0]$_DFF_P_``), which the
+       database's other registers carry escaped, and the parasitics then
+       named pins that the layout's reader did not find (22 nets
+       "partial").
+     - ``flow/lane/eco1_plan.py`` writes the names as the database holds
+       them (commit 31bed63).
+     - Lane sign-off on the rebuilt ECO layout, and R1.2: ``parasitics``
+       3 of 3, ``power``, ``ir`` pass.
+     - closed (R1.2).
+   * - P16
+     - The ECO leaves the top's DEF byte-identical to release 1.1's, and
+       sign-off refuses a frozen start equal to the final layout
+       ("frozen.start is the final layout itself").
+     - The start is release 1.1's DEF with four comment lines before it
+       that name the file and its SHA-256 (``make top-eco1``). An
+       ``.odb`` start could not serve: sign-off's reader refuses the
+       router's database schema.
+     - R1.2: the top's ``frozen`` check, 5 of 5 items.
+     - closed (R1.2); the comment lines are the only difference.
+   * - P17
+     - Equivalence of the final netlists by the equivalence checker: one
+       job from the top's RTL to its final netlist found no relation
+       between the registers (four tries, 12 to 44 minutes); the ECO
+       lane's proof ends with no answer when its new registers are
+       renamed.
+     - The top is proved in two steps (RTL to synthesized netlist, then to
+       the final netlist); the top's jobs run with ``control_rule: off``
+       (two clocks), so glitches and crossings are not checked there.
+     - ``make equiv``; R1.2: ``lane-eco1-equiv`` and ``top-eco1-equiv``
+       proved; each job seen to fail on a netlist with one gate changed.
+     - closed for the proofs; the name dependence and the top's unchecked
+       crossings stay listed (section 8).
 
 5. Load queues allocated ahead of the releases
 ==============================================
@@ -967,9 +1032,15 @@ variant). Each row gives what the model found and what changed.
   assumption and the aligner's (``make formal-st-align-eew``) without
   one; the two are joined by reading, not by one proof of the lane.
 * P7: the flow reads the top's outputs 50 to 63 ps worse than sign-off
-  (R1.1), for a cause not read. P8: no top stage was run with the
-  stricter readers in that change; a global route that ends with no
-  congestion entry will stop the top's global-route stage.
+  (R1.1), for a cause not read. P8: the top's stages ran with the
+  stricter readers in R1.2 (its global route left 84 edges over the
+  adjusted capacity, none over the real tracks); a global route that ends
+  with no congestion entry will stop the top's global-route stage.
+* P14: load command to release decision misses 4 cycles behind a held
+  command (``make decision`` fails).
+* P17: the ECO lane's equivalence proof depends in practice on the new
+  registers' synthesis names; the top's proof does not check glitches or
+  crossings.
 * P12 at the lane: ``flow/lane/eco.tcl``, ``final.tcl`` and ``route.tcl``
   read the SDC before the parasitics; the lane was not rebuilt with the
   fix of the top.

@@ -14,6 +14,43 @@ clocking* (``doc/plan.rst``, "plan"). Figures are at ``LANES`` = 8.
 .. contents::
    :local:
 
+What changed in release 1.2
+===========================
+
+Release 1.2 is release 1.1 with one functional ECO made on its routed
+database (ECO 1, ``eco/eco1/``, record ``runs/eco1_store_release.rst``):
+each lane partition now counts a store row's release (``rel_rows_sdq``)
+and a store's completion (``rel_desc_sdq``) at the ``clk_core`` edge that
+puts the row on ``drn_``, where release 1.1 counted them one edge before
+(interface 12; decision 3 of interface 13).
+
+* Ports, pins, pin order and outline of both levels are unchanged
+  (sign-off's ``frozen`` check of ``mdaq_lane_eco1`` and ``mdaq_top_eco1``).
+  The partition's abstract has the same pins; only its obstructions on M1
+  to M5 around the 14 new cells and 4 hold buffers differ. The top's own
+  netlist and DEF are those of release 1.1, byte for byte; its GDS holds
+  the new partition layout.
+* What is seen at the ports: a store's completion reaches the top one
+  ``clk_core`` cycle later than in release 1.1, and with it the store
+  queue's rows return to the top's credit pools one cycle later. A load
+  held on an overlapping store therefore sends its request on ``req_`` one
+  cycle later after that store's last row on ``drn_`` than before; the
+  order that memory relies on (a row sent on ``drn_`` is visible to every
+  read requested on ``req_`` after it, interface 8) now holds by the
+  lane's construction, whatever the latency of the top's release path. No
+  protocol, register or budget changes: ``st_rate`` 1.000, ``ld_rate``
+  2.000, ``vload256_cycles`` 16 and the return latency (7 cycles at the
+  top) are as in release 1.1 (``make eco1-bench``).
+* Timing views: the partition's Liberty models differ from release 1.1's by
+  fractions of a ps; the top closes with the same figures (section 2 and
+  the README).
+* ``make views`` builds the hand-off views of release 1.2 from the ECO's
+  layouts (``build/lane_eco1``, ``build/top_eco1``; the table of section 1
+  names the release's stages, whose ECO counterparts are ``lane-eco1``,
+  ``lane-eco1-views``, ``top-eco1`` and ``top-eco1-views`` in
+  ``mk/eco1.mk``). Release 1.1's views are still built by ``make
+  lane-views top-views``.
+
 0. Runs cited
 =============
 
@@ -22,6 +59,9 @@ Every figure below names one of these runs.
 =========  ==========================================================================================
 run        what was run, on which files
 =========  ==========================================================================================
+R1.2       Release 1.2: ``make signoff THREADS=8`` on a clean checkout of commit 5ee0ade with an
+           empty ``build/``, 2026-12-25 from 13:05 (``runs/release_1_2.rst``): the ECO's
+           layouts (``build/lane_eco1``, ``build/top_eco1``) and their sign-off runs
 R1.1       Release 1.1: ``make signoff THREADS=8`` on a clean checkout of commit bbac704 with an
            empty ``build/``, 2026-12-25 from 05:53 (``runs/release_1_1.rst``)
 R1.1-FLOW  the final stage of the top in R1.1's build (``flow/top/final_corner.tcl``, one

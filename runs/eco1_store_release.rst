@@ -181,9 +181,10 @@ figure                             release 1.1   release 1.2   target
 (top hazard)
 =================================  ============  ============  =========
 
-The release 1.1 figures equal the README's (R1.1). No bench prints the
-load command to release decision latency (3 cycles by construction,
-``doc/plan.rst``; the ECO does not touch that path). Runs whose length
+The release 1.1 figures equal the README's (R1.1). The bench of the
+top does not print the load command to release decision latency; ``make
+decision`` measures it on the patched sources (``runs/cmd_decision.rst``;
+the ECO does not touch that path). Runs whose length
 depends on the store releases take other cycle counts: top ``hazard``
 17,750 to 17,912 cycles, ``random`` seed 1 19,385 to 18,270, lane
 ``random`` 10,553 to 9,415, lane ``directed`` 9,538 to 9,537.
@@ -217,4 +218,141 @@ Sign-off's function checks on the patched sources (signoff 1.6d, ``-j
 Not run here: ``gatesim`` and every layout check, and the check on a
 netlist.
 
-Layout ECO: see below
+Layout ECO
+==========
+
+Estimate and targets
+--------------------
+
+Set in ``signoff/mdaq_lane_eco1.toml`` before the layout was changed
+(commit 7e96348), from the patch: 7 flops of the second release stage, each
+with an inverter in front of it (the scan flops have QN only, and the
+patched synthesis, ``build/lane_eco1/synth/1_synth.v``, gives each new
+register its source register's QN through one inverter), and up to two hold
+buffers on each new D input: at most 28 cells, goal ``cells_added`` <= 40;
+no cell of the start moves, goal ``cells_moved`` = 0; the nets routed again
+are the 21 new ones, the 7 source QN nets, the clock leaf and scan-enable
+nets that gain a pin and those of the hold buffers, about 45, goal
+``nets_rerouted`` <= 80. The top's own layout does not change: goals
+``cells_added``, ``cells_moved`` and ``nets_rerouted`` = 0 in
+``signoff/mdaq_top_eco1.toml``.
+
+The stage
+---------
+
+``make lane-eco1`` (``mk/eco1.mk``; ``flow/lane/eco1.tcl``), on
+``build/lane/6_final.odb`` and its parasitics, which ``make lane`` rebuilds
+from the frozen RTL and scripts (``make release-1.1-check``: the lane's and
+the top's final DEFs equal release 1.1's by SHA-256):
+
+1. ``flow/lane/eco1_plan.py`` compares the register records of the release
+   synthesis and of the patched synthesis: 7 registers are new
+   (``u_ctl.amt_sdq_q2[0..5]``, ``u_ctl.fin_sdq_q2``), none is dropped, and
+   in the patched netlist each new register's D comes from one release
+   register's QN (``amt_sdq_q[i]``, ``fin_sdq_q``) through one inverter,
+   and that QN drives nothing else. Any other shape of change stops the
+   stage (seen: on the release synthesis against itself it stops with
+   "the patched synthesis adds no register").
+2. The parasitics of the start are read before the constraints, so that the
+   port budgets count from the extracted clock tree, as sign-off reads them.
+3. For each new register: a scan flop of its source's cell
+   (``SDFHx1_ASAP7_75t_L``) and an ``INVx1_ASAP7_75t_L``, both started at
+   the source's place, on the source's clock leaf (``clknet_leaf_7``, ``8``
+   or ``9`` of ``clk_core``, the free-running clock, as the source's) and
+   scan-enable net; every load of the source's QN moves to the new flop's
+   QN (the counters' logic and the scan link that followed the source);
+   the new flop's SI is the source's QN, so it joins its source's chain
+   right after it. The fillers are taken out, every other cell is LOCKED,
+   and ``detailed_placement`` puts the 14 cells on the nearest free sites;
+   each filler that no new cell covers goes back with its name and place.
+4. The touched nets lose their wires, the incremental global route and
+   ``detailed_route`` route them, and the whole layout is extracted again:
+   setup +32.9 ps at SS, hold +9.4 ps at FF at two ends, under the stage's
+   10 ps margin (the lane keeps 10 ps of hold for the top's flat timing,
+   ``runs/timing_lane_hold.rst``).
+5. One repair round (``repair_timing -hold``, in place, every cell of the
+   start held): 4 hold buffers (``HB1xp67``), on the scan inputs of
+   ``u_ctl.amt_sdq_q[0]``, ``u_ctl.fin_sdq_q`` and ``u_stq.credit_q`` and
+   on ``raddr_in[6]`` of the store queue's high macro: ends of the start
+   whose hold fell from 10.0 to 9.4 ps when the 7 new flops loaded the
+   clock leaves 7 to 9. Then setup +32.9 ps, hold +10.0 ps, no slew,
+   capacitance or fanout miss.
+6. 13 new fillers (``ECO1_FILLER_*``) in the gaps; grid, wiring, the
+   router's rule check, the 8 scan chains (7,503 flops, chain 4 now 7
+   longer) and the clock gates' test pins checked; final database, DEF,
+   netlist, GDS and SPEF written (``build/lane_eco1/``), then the views,
+   one session a corner (``make lane-eco1-views``, the release's
+   ``flow/lane/views.tcl``).
+
+The stage took about 50 s on 8 threads. Its summary
+(``build/lane_eco1/reports/eco1.summary``): cells added 31 (18 logic, 13
+fillers), 113 fillers removed, 0 resized, 0 moved, 34 nets routed.
+
+The abstract of the ECO lane (``build/lane_eco1/views/mdaq_lane.lef``) has
+the release's pins; only its obstructions on M1 to M5 around the new cells
+differ. The timing views differ by fractions of a ps.
+
+The top: ``make top-eco1`` takes the release top's routed database
+(``build/top/5_4_eco.odb``) through the release's final stage
+(``flow/top/final.tcl``, then ``flow/top/final_corner.tcl`` a corner and
+mode at a time) with the ECO lane's views, GDS and clock latency
+(``MDAQ_LANE_BUILD=build/lane_eco1``). Nothing of the top's own changes:
+its final DEF and netlist are byte-identical to release 1.1's, the GDS
+differs only in the partition's cell. The lanes' insertion delay is
+unchanged (203.9 ps mean at SS, 125.0 at FF; 7,509 registers against
+7,502). Sign-off refuses a frozen start equal to the final layout, so
+``make top-eco1`` writes the start as the release DEF with four comment
+lines before it (``build/top_eco1/start.def``; the lines name the file and
+its SHA-256).
+
+Frozen figures against the targets
+----------------------------------
+
+From sign-off's ``frozen`` check (trial runs of 2026-12-25 on the layouts
+above: ``signoff run signoff/mdaq_lane_eco1.toml -j 8``, 11:51 to 12:02,
+and ``signoff run signoff/mdaq_top_eco1.toml -j 8``, 12:02 to 12:57; the
+release run repeats them, below):
+
+======================  ===========  =============  ===========  ============
+figure                  lane target  lane measured  top target   top measured
+======================  ===========  =============  ===========  ============
+``cells_added``         <= 40        18             0            0
+``cells_removed``       (none)       0              (none)       0
+``cells_resized``       (none)       0              (none)       0
+``cells_moved``         0            0              0            0
+``nets_rerouted``       <= 80        37             0            0
+======================  ===========  =============  ===========  ============
+
+Kept and passed: the lane's ports, pins, pin order, outline and placement
+(5 of 5 items); the top's logic, placement, pins, pin order and outline (5
+of 5).
+
+Sign-off counts no fill cell. The lane's 37 nets are the stage's 34 (18
+new, 16 with changed pins) and 3 nets whose pins did not change
+(``_00017_``, ``_00638_``, ``_09492_``, beside the new cells) that the
+detailed router routed again while it routed the others: a comparison of
+the NETS sections of the two DEFs finds exactly these 37.
+
+Timing before and after
+-----------------------
+
+Sign-off's figures (release 1.1: ``runs/signoff.csv``, run R1.1; release
+1.2: the trial runs above, repeated by the release run):
+
+==================================  ============  ============
+figure                              release 1.1   ECO 1
+==================================  ============  ============
+lane setup, SS, func                +41.6 ps      +41.8 ps
+lane hold, FF, func                 +9.3 ps       +9.4 ps
+lane clock slew at TT               33.0 ps       33.0 ps
+lane power (sign-off, TT)           29.22 mW      29.23 mW
+lane IR drop                        0.268%        0.268%
+top setup, SS, func (flow's final)  +5.5 ps       +5.5 ps
+top hold, FF, func (flow's final)   +7.6 ps       +7.6 ps
+==================================  ============  ============
+
+Sign-off's checks in the trial runs: the lane passed every check but
+``record`` (no row of ``mdaq_lane_eco1`` in ``runs/signoff.csv`` before a
+run with ``--record``); the top passed every check but ``record`` and
+``levels``, which read the lane's report (FAIL for want of that row).
+``make signoff`` records both.
