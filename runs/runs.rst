@@ -42,6 +42,17 @@ could be read when the table was written:
   is the same. Its date is the run's start (00:41) plus the lane build's
   86 s (``runs/release_1_0.rst``), to the minute.
 
+* ``mdaq_lane_eco1`` and ``mdaq_top_eco1`` of release 1.2 (5ee0ade,
+  ``runs/release_1_2.rst``), typed in: the script reads only a level's
+  whole build folder and refuses ``build/lane_eco1`` and
+  ``build/top_eco1``, which hold the ECO's stages alone. The lane row is
+  the ECO stage's final reading (``eco1.summary``; its rule check,
+  ``eco1.drc_check.rpt``, is empty; no global route of the whole layout,
+  only the incremental route of 34 nets); the top row is the final stage's
+  SS and FF readings (``6_final_SS_func.summary``,
+  ``6_final_FF_func.summary``; ``6_final.counts``: 0 router violations);
+  the top is not routed again. Dates are those of the reports.
+
 The earlier builds were written over by later ones; their records below
 take their figures from the commit messages and the sign-off excerpts.
 
