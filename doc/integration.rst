@@ -93,8 +93,8 @@ them under ``build/handoff/mdaq_lane/`` and ``build/handoff/mdaq_top/``
 and writes ``MANIFEST.txt`` there (file, size, MD5, what was checked:
 each Liberty names its cell, the LEF its macro and size, the netlist its
 module, each SPEF its design, each SDC a clock). Views are built, never
-committed; the listings of R1.1's build (``make handoff-views`` on it at
-commit c1263c2, which changes no flow file) are
+committed; the listings of R1.2's build (``make handoff-eco1`` on it,
+2026-12-25 15:09, which makes the views as ``make views`` does) are
 ``runs/handoff/views_mdaq_lane.txt`` and ``runs/handoff/views_mdaq_top.txt``.
 
 .. list-table::
@@ -399,13 +399,14 @@ shift  1              1            both ports 10 ns  ``constraints/LEVEL/shift.s
   partition L; 4 on ``clk_core`` and 1 on ``clk_fab`` in the top, ports
   ``scan_in[64 +: 5]`` and ``scan_out[64 +: 5]`` on the west edge with
   ``scan_en`` and ``scan_mode``. 69 chains.
-* Lengths (plan 8, from the scan flushes of R1.1): 937 flops in each lane
-  chain (7,496 a lane); 2,265 or 2,266 in each of the top's ``clk_core``
+* Lengths (plan 8, from the scan flushes of R1.2): 937 flops in each lane
+  chain but chain 4, which holds the 7 flops that ECO 1 added beside their
+  source registers (944; 7,503 a lane); 2,265 or 2,266 in each of the top's ``clk_core``
   chains and 99 in its ``clk_fab`` chain (9,162 flops).
 * ``scan_mode`` = 1 forces every functional clock gate open, takes the
   reset synchronizers out and holds the macro enables low. The macros and
   the synchronizer stages are not in the chains.
-* Shift timing: setup +4.52 ns (lane) and +4.44 ns (top) at SS (R1.1). In ``func`` each ``scan_out`` carries the last flop of its chain,
+* Shift timing: setup +4.52 ns (lane) and +4.44 ns (top) at SS (R1.2, as R1.1). In ``func`` each ``scan_out`` carries the last flop of its chain,
   timed at 50% of the ``clk_core`` period.
 
 8. Pin orders
@@ -441,24 +442,24 @@ east of the west third, up to 218.96 um against 208.46 um (run HO).
 9. Power and IR
 ===============
 
-Power at TT from the routed layouts of R1.1 with each level's
+Power at TT from the routed layouts of R1.2 (the ECO's) with each level's
 gate-level activity of the benches' idle, partial-load (one load stream at
 a quarter of its rate, no stores) and workload runs
-(``scripts/power_run.tcl``, ``make handoff-power`` on R1.1's build at
-commit c1263c2; ``runs/handoff/power.txt``), in mW:
+(``scripts/power_run.tcl``, ``make handoff-eco1`` on R1.2's build,
+2026-12-25 15:09; ``runs/handoff/power.txt``), in mW:
 
 =======================  ========  ======  =========  ======  ==========  ============
 level                    run       clock   registers  logic   std. cells  of full load
 =======================  ========  ======  =========  ======  ==========  ============
-``mdaq_lane``            idle      0.166   0.070      0.048   0.284       1.45%
-``mdaq_lane``            partial   1.265   0.810      0.423   2.498       12.80%
-``mdaq_lane``            workload  7.291   7.544      4.689   19.524      100%
+``mdaq_lane``            idle      0.168   0.082      0.048   0.299       1.53%
+``mdaq_lane``            partial   1.268   0.822      0.423   2.513       12.86%
+``mdaq_lane``            workload  7.293   7.566      4.689   19.547      100%
 ``mdaq_top``, own cells  idle      1.977   0.362      0.129   2.468       8.20%
 ``mdaq_top``, own cells  partial   4.012   1.915      1.277   7.204       23.95%
-``mdaq_top``, own cells  workload  7.577   8.897      13.612  30.087      100%
-top + 8 lanes            idle      3.302   0.924      0.511   4.738       2.54%
-top + 8 lanes            partial   14.133  8.395      4.663   27.191      14.60%
-top + 8 lanes            workload  65.902  69.252     51.122  186.279     100%
+``mdaq_top``, own cells  workload  7.577   8.897      13.607  30.082      100%
+top + 8 lanes            idle      3.323   1.021      0.511   4.856       2.60%
+top + 8 lanes            partial   14.154  8.492      4.663   27.310      14.65%
+top + 8 lanes            workload  65.923  69.421     51.116  186.458     100%
 =======================  ========  ======  =========  ======  ==========  ============
 
 Clock is report_power's clock-network group (tree buffers, inverters and
@@ -466,17 +467,19 @@ clock gates); registers are the flops, their clock pins included; logic
 is the combinational cells. The limits, at most 15% in idle and 35% in
 partial load, are met at each level and for the whole design
 (``scripts/power_ratio.py``). The same ratios came out of ``make
-measure-power`` in R1.1.
+measure-power`` in R1.2. Against R1.1 the lane's idle power rose from
+0.284 to 0.299 mW: the 7 flops that ECO 1 adds are on the free-running
+clock, as the registers they copy.
 
 Macros: the macro's Liberty has no power data, so the report's macro row
 reads 0. At full access each macro counts 1.8 mW, the requirements'
-estimate: 10.8 mW a lane, 86.4 mW for the 48 macros (272.7 mW for the
+estimate: 10.8 mW a lane, 86.4 mW for the 48 macros (272.9 mW for the
 whole design at full load with the standard cells above). Sign-off's full
-load of the whole design is 266.2 mW at TT with its own activity and that
-estimate (R1.1).
+load of the whole design is 266.3 mW at TT with its own activity and that
+estimate (R1.2).
 
 Memory enables per macro and run (``scripts/mem_enables.py`` on the RTL
-benches' VCDs, R1.1; ``runs/handoff/mem_enables.txt``): in idle no
+benches' VCDs of the patched sources, R1.2; ``runs/handoff/mem_enables.txt``): in idle no
 macro is enabled in any cycle (0 of 6 in the lane bench, 0 of 48 in the
 top bench); in partial load only the active stream's macros, LDQ0's (2 a
 lane, 16 in the top), are enabled, in 41.85% (lane) and 35.23% (top) of
@@ -486,7 +489,7 @@ met.
 
 Static IR at 1.25 times full-load power, each rail (sign-off's solve at
 full load, scaled; static drop is linear in current), percent of 0.63 V
-(``scripts/ir_scaled.py`` on the sign-off reports of R1.1;
+(``scripts/ir_scaled.py`` on the sign-off reports of R1.2;
 ``runs/handoff/ir.txt``):
 
 =========  ====  =============  ============  ===============  ===========================
@@ -495,22 +498,22 @@ level      rail  at full load   at 1.25 x     of 0.63 V        limit at 1.25 x
 lane       VDD   1.875 mV       2.344 mV      0.372%           0.5% (plan 10: 0.4% x 1.25)
 lane       VSS   1.660 mV       2.075 mV      0.329%           0.5%
 top        VDD   3.800 mV       4.750 mV      0.754%           2.5% (2.0% x 1.25)
-top        VSS   3.926 mV       4.907 mV      0.779%           2.5%
+top        VSS   3.927 mV       4.909 mV      0.779%           2.5%
 summed     VDD                  7.094 mV      1.126%           3%
-summed     VSS                  6.982 mV      1.108%           3%
+summed     VSS                  6.984 mV      1.109%           3%
 =========  ====  =============  ============  ===============  ===========================
 
 The top's drop is solved from the 640 feed points of its 52 bumps as
 built (``signoff/mdaq_top.bumps.toml``).
 
-The worst pins (sign-off's IR check, R1.1): in the lane, VDD at a clock
+The worst pins (sign-off's IR check, R1.2): in the lane, VDD at a clock
 buffer at (11.502, 68.85) um and VSS at one at (10.314, 137.7) um; in
 the top, VDD at a clock buffer of the strip at (416.016, 175.23) um and
 VSS at (269.46, 175.5) um. The lane figures are measured from its M6
 supply pins, the top's from the bumps to the partitions' pins (plan 10).
 
 Every IR figure counts the macros at 1.8 mW each: an estimate, so the
-drops are estimates too. The drop maps of R1.1, both rails at 1.25 times
+drops are estimates too. The drop maps of R1.2, both rails at 1.25 times
 full load, are ``runs/handoff/mdaq_lane_ir.png`` and
 ``runs/handoff/mdaq_top_ir.png`` (``scripts/ir_map.py``, from sign-off's
 per-pin voltages). In the top's map the partitions are grey: the top's
@@ -519,21 +522,27 @@ solve takes each partition as one instance, shown as a dot.
 10. Open items
 ==============
 
-Release 1.1 (commit bbac704, ``runs/release_1_1.rst``; run R1.1) gives
-SIGNOFF PASS at both levels, ``ld_rate`` 2.000 included, and every step of
-``make signoff``. Open after it:
+Release 1.2 (commit 5ee0ade, ``runs/release_1_2.rst``; run R1.2) gives
+SIGNOFF PASS for ``mdaq_lane_eco1`` and ``mdaq_top_eco1``, ``ld_rate``
+2.000 included, and every step of ``make signoff``. Open after it:
 
-* Thin timing margin of the top: +5.2 ps setup at SS, +5.7 ps hold at FF
-  (R1.1); flat timing across the hierarchy gives the same figures in both
-  modes (``make measure-flat``, R1.1).
+* Load command to release decision: 3 cycles while the range check's
+  pipeline moves, but a command taken while an older one holds stage C2
+  waits for it (up to 849 cycles in the random runs; ``make decision``,
+  ``runs/cmd_decision.rst``). The integrator who needs the 4-cycle bound
+  at every command should know that ``cmd_ready`` stays high while up to
+  three commands wait behind a held one.
+* Thin timing margin of the top: +5.25 ps setup at SS, +5.67 ps hold at FF
+  (R1.2, as R1.1); flat timing across the hierarchy gives the same figures
+  in both modes (``make measure-flat``, R1.2).
 * The top's clock network reaches 58.0 ps of slew at SS at one trunk
   buffer's input, against the 60 ps that the project holds it to
-  (R1.1); the chip's clock driver into ``clk_core`` sees one buffer input.
+  (R1.2); the chip's clock driver into ``clk_core`` sees one buffer input.
 * Macro power is the requirements' estimate (1.8 mW at full access); there
   is no power model of the macro, and its layout is an empty cell (1.1).
 * Figures in the sections above name their runs. Those named L-SO, T-SO,
   T-VIEWS and HO come from the builds signed off before release 1.0 (the
   RTL before the load queues allocated ahead of the releases); the
-  releases' own figures are in ``README.md``, ``runs/release_1_1.rst`` and
-  ``runs/release_1_0.rst``, and the power, enable and IR excerpts in
+  releases' own figures are in ``README.md``, ``runs/release_1_2.rst``,
+  ``runs/release_1_1.rst`` and ``runs/release_1_0.rst``, and the power, enable and IR excerpts in
   ``runs/handoff/`` name their run in their headers.
