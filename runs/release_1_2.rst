@@ -67,8 +67,8 @@ goals included; not applicable: lock, antenna, rebuilt, levels, faults,
 record), ``mdaq_top_eco1`` SIGNOFF PASS (29 checks passed, frozen, levels
 and goals included; not applicable: lock, antenna, rebuilt, faults,
 record). ``lock`` was not applicable because the clean checkout had no
-``../shared/lock`` beside it ("there is no ../shared/lock, so nothing was
-compared"); in the runs of both configurations from the working checkout
+locked copy of the specification's files beside it, so sign-off compared
+nothing; in the runs of both configurations from the working checkout
 on the same layouts (trial runs of ``runs/eco1_store_release.rst``) and in
 the release-bar runs below it passed, 2 of 2 items. ``record`` writes and
 does not compare in a run with ``--record``. Excerpts:

@@ -10,7 +10,7 @@ The specification, floorplan and clocking are in `doc/plan.rst`, the ports, prot
 
 Release 1.2 is release 1.1 with one functional ECO made on its routed databases: each lane partition now counts a store row's release and a store's completion (`rel_rows_sdq`, `rel_desc_sdq`) at the edge that puts the row on `drn_`, as `doc/interface.rst` section 12 specifies, where release 1.1 counted them one edge before and relied on the fixed latency of the top's release path. The change and its test are patches in `eco/eco1/` that make applies to copies; `rtl/` and the release benches stay as released, and `make lane` and `make top` still rebuild release 1.1's layouts unchanged (`make release-1.1-check`). The ECO adds 7 flops, 7 inverters and 4 hold buffers to the lane's routed database and moves no cell; the top's own layout is unchanged and takes the ECO lane's views and GDS. The record is `runs/eco1_store_release.rst` (the test failing on the release RTL, the change, the frozen figures against their targets, timing before and after).
 
-Release 1.2 is commit 5ee0ade, built and judged on 2026-12-25 from 13:05 to 14:28 UTC by one `make signoff THREADS=8` on a clean checkout with an empty `build/` (both levels rebuilt at release 1.1 and checked against its DEFs, the ECO stages, the whole `signoff run` of both ECO configurations, the equivalence checker on both ECO netlists, then every script of the project on the ECO's layouts). Verdicts: **`mdaq_lane_eco1` SIGNOFF PASS** (28 checks passed) and **`mdaq_top_eco1` SIGNOFF PASS** (29 checks passed, frozen, levels and goals included); `make signoff` passed all of its 25 steps. In that clean checkout sign-off's `lock` check had no `../shared/lock` to compare and said so (not applicable); it passed in the runs from the working checkout. Every figure in the table below comes from that run unless its row names another. Excerpts: `runs/mdaq_lane_eco1.signoff.txt`, `runs/mdaq_top_eco1.signoff.txt`; the run's record: `runs/release_1_2.rst` (release 1.1 in `runs/release_1_1.rst`, release 1.0 in `runs/release_1_0.rst`).
+Release 1.2 is commit 5ee0ade, built and judged on 2026-12-25 from 13:05 to 14:28 UTC by one `make signoff THREADS=8` on a clean checkout with an empty `build/` (both levels rebuilt at release 1.1 and checked against its DEFs, the ECO stages, the whole `signoff run` of both ECO configurations, the equivalence checker on both ECO netlists, then every script of the project on the ECO's layouts). Verdicts: **`mdaq_lane_eco1` SIGNOFF PASS** (28 checks passed) and **`mdaq_top_eco1` SIGNOFF PASS** (29 checks passed, frozen, levels and goals included); `make signoff` passed all of its 25 steps. In that clean checkout sign-off's `lock` check found no locked copy of the specification's files beside the checkout and said so (not applicable); it passed in the runs from the working checkout and in the release-bar runs. Every figure in the table below comes from that run unless its row names another. Excerpts: `runs/mdaq_lane_eco1.signoff.txt`, `runs/mdaq_top_eco1.signoff.txt`; the run's record: `runs/release_1_2.rst` (release 1.1 in `runs/release_1_1.rst`, release 1.0 in `runs/release_1_0.rst`).
 
 ## Targets and results
 
@@ -59,7 +59,7 @@ Closed:
 
 Open:
 - Load command to release decision: 3 cycles while the range check's pipeline moves, but a command taken while an older command holds stage C2 waits for it, up to 849 cycles in the random runs; `make decision` fails and stays as a listed miss (`runs/cmd_decision.rst`). A fix changes the top's RTL (for example, `cmd_ready` low while C2 holds), which a later release would make as an ECO.
-- In the release run's clean checkout, sign-off's `lock` check was not applicable (no `../shared/lock` beside it); it passed in the working checkout's runs on the same layouts.
+- In the release run's clean checkout, sign-off's `lock` check was not applicable (no locked copy of the specification's files beside it); it passed in the working checkout's runs on the same layouts.
 - The top closes timing with a few ps to spare (+5.25 ps setup, +5.67 ps hold). The return registers' window is narrow by construction: the timer gives an input delay's reference register no credit for the clock path it shares with the capturing register, so the 5% derates take about 10% of the clock latency at each corner (`runs/timing_return_registers.rst`).
 - The lane's frozen route and ECO stages read their constraints before the parasitics (the top's stages and the lane's ECO 1 stage do not); the lane closes with +41.8 ps and +9.4 ps at sign-off (review row P12).
 - Sign-off refuses a frozen start equal to the final layout, and the ECO leaves the top's DEF unchanged: the top's start is release 1.1's DEF with a four-line comment before it (`signoff/mdaq_top_eco1.toml`).
