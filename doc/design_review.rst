@@ -55,7 +55,9 @@ their plusargs: ``mdaq_tb +test=NAME`` (top) and ``mdaq_lane_tb
      - 5ee0ade
      - ``mdaq_lane_eco1`` SIGNOFF PASS (28 checks), ``mdaq_top_eco1``
        SIGNOFF PASS (29 checks); ``make signoff`` 25 of 25 steps passed;
-       ``runs/mdaq_lane_eco1.signoff.txt``, ``runs/mdaq_top_eco1.signoff.txt``
+       ``runs/mdaq_lane_eco1.signoff.txt``, ``runs/mdaq_top_eco1.signoff.txt``;
+       then ``make signoff-release`` on the same build (15:03 to 16:00,
+       337f218): SIGNOFF PASS at both levels with the release bars
    * - R1.1
      - Release 1.1: ``make signoff THREADS=8`` on a clean checkout with an
        empty ``build/``: both levels rebuilt from RTL to GDS, the whole

@@ -157,3 +157,17 @@ section 6).
 Bench (sign-off's runs): ``ld_rate`` 2.000 at both levels, ``st_rate``
 1.000, ``vload256_cycles`` 16, return port to execution 7 cycles (top),
 6 (lane).
+
+Release bars
+============
+
+``make signoff-release THREADS=8`` on the same build, from a checkout of
+commit 337f218 (which changes no flow, constraint or design file; the build
+was not rebuilt) that had the locked files beside it and
+``runs/signoff.csv`` holding this run's record, 2026-12-25 15:03 to 16:00:
+``signoff run --release`` on both ECO configurations (no open item allowed,
+figures within 2% of the record). ``mdaq_lane_eco1`` SIGNOFF PASS (30
+checks, lock and record included; record 21 of 21 figures),
+``mdaq_top_eco1`` SIGNOFF PASS (31 checks, lock, frozen, levels, goals and
+record included; record 30 of 30 figures).
+

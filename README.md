@@ -10,7 +10,7 @@ The specification, floorplan and clocking are in `doc/plan.rst`, the ports, prot
 
 Release 1.2 is release 1.1 with one functional ECO made on its routed databases: each lane partition now counts a store row's release and a store's completion (`rel_rows_sdq`, `rel_desc_sdq`) at the edge that puts the row on `drn_`, as `doc/interface.rst` section 12 specifies, where release 1.1 counted them one edge before and relied on the fixed latency of the top's release path. The change and its test are patches in `eco/eco1/` that make applies to copies; `rtl/` and the release benches stay as released, and `make lane` and `make top` still rebuild release 1.1's layouts unchanged (`make release-1.1-check`). The ECO adds 7 flops, 7 inverters and 4 hold buffers to the lane's routed database and moves no cell; the top's own layout is unchanged and takes the ECO lane's views and GDS. The record is `runs/eco1_store_release.rst` (the test failing on the release RTL, the change, the frozen figures against their targets, timing before and after).
 
-Release 1.2 is commit 5ee0ade, built and judged on 2026-12-25 from 13:05 to 14:28 UTC by one `make signoff THREADS=8` on a clean checkout with an empty `build/` (both levels rebuilt at release 1.1 and checked against its DEFs, the ECO stages, the whole `signoff run` of both ECO configurations, the equivalence checker on both ECO netlists, then every script of the project on the ECO's layouts). Verdicts: **`mdaq_lane_eco1` SIGNOFF PASS** (28 checks passed) and **`mdaq_top_eco1` SIGNOFF PASS** (29 checks passed, frozen, levels and goals included); `make signoff` passed all of its 25 steps. In that clean checkout sign-off's `lock` check found no locked copy of the specification's files beside the checkout and said so (not applicable); it passed in the runs from the working checkout and in the release-bar runs. Every figure in the table below comes from that run unless its row names another. Excerpts: `runs/mdaq_lane_eco1.signoff.txt`, `runs/mdaq_top_eco1.signoff.txt`; the run's record: `runs/release_1_2.rst` (release 1.1 in `runs/release_1_1.rst`, release 1.0 in `runs/release_1_0.rst`).
+Release 1.2 is commit 5ee0ade, built and judged on 2026-12-25 from 13:05 to 14:28 UTC by one `make signoff THREADS=8` on a clean checkout with an empty `build/` (both levels rebuilt at release 1.1 and checked against its DEFs, the ECO stages, the whole `signoff run` of both ECO configurations, the equivalence checker on both ECO netlists, then every script of the project on the ECO's layouts). Verdicts: **`mdaq_lane_eco1` SIGNOFF PASS** (28 checks passed) and **`mdaq_top_eco1` SIGNOFF PASS** (29 checks passed, frozen, levels and goals included); `make signoff` passed all of its 25 steps. With the release bars (`make signoff-release` on the same build, 15:03 to 16:00: no open item, every recorded figure within 2%), both configurations again gave SIGNOFF PASS (lane 30 checks, top 31, lock included). In that clean checkout sign-off's `lock` check found no locked copy of the specification's files beside the checkout and said so (not applicable); it passed in the runs from the working checkout and in the release-bar runs. Every figure in the table below comes from that run unless its row names another. Excerpts: `runs/mdaq_lane_eco1.signoff.txt`, `runs/mdaq_top_eco1.signoff.txt`; the run's record: `runs/release_1_2.rst` (release 1.1 in `runs/release_1_1.rst`, release 1.0 in `runs/release_1_0.rst`).
 
 ## Targets and results
 
