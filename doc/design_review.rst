@@ -380,7 +380,8 @@ their plusargs: ``mdaq_tb +test=NAME`` (top) and ``mdaq_lane_tb
      - closed (SO-TOP): the worst output of all in ``func`` at SS has
        +68.7 ps (``drn_data[912]``), so every ``scan_out`` has at least
        that; the worst output hold is ``scan_out[68]``, +42.3 ps at FF. See
-       P7: the flow's own report reads these outputs about 64 ps worse.
+       P7: the flow's own report reads these outputs about 64 ps worse
+       (cause in ``runs/top_output_reference.rst``).
    * - B5
      - Testing the partition in place simulates all eight gate-level
        copies (about 224,000 cells) for each netlist and start state.
@@ -581,10 +582,22 @@ the later releases and their runs.
        setup at SS ``drn_data[912]`` flow +129.3 ps, sign-off +192.2 ps;
        ``scan_out[43]`` +122.4 and +185.6 ps; ``rcrd_cnt1[5]`` +37.8 and
        +88.0 ps.
-     - open: in R1.1 the flow's worst figures are within 2.6 ps of
-       sign-off's, with the flow the better by up to 2.6 ps on hold; the
-       flow reads the outputs 50 to 63 ps worse than sign-off, and the
-       cause of that difference has not been read.
+     - closed with its cause (``runs/top_output_reference.rst``, make
+       ``top-eco1-output-reference`` on R1.2's top, 2026-12-25 16:30): the
+       router and OpenROAD (the timer that sign-off runs) read an output
+       delay with a ``-reference_pin`` on opposite sides of the
+       reference register's clock window. The router takes the early
+       arrival for setup and the late one for hold, with reconvergence
+       credit; OpenROAD the late one for setup and the early one for hold,
+       without. On the same DEF, SPEF and constraints OpenROAD gives
+       +192.77, +87.29 and +183.03 ps of setup at ``drn_data[912]``,
+       ``rcrd_cnt1[5]`` and ``scan_out[43]`` (sign-off +192.19, +88.04,
+       +182.70), the router +129.25, +37.78 and +119.49. Against the mean
+       arrival that ``signoff help timing`` names, sign-off's reading of
+       the outputs is about 34 ps lenient at SS and the flow's about 34 ps
+       strict; the outputs meet under the strict one (worst setup
+       +37.78 ps, hold +61.34 ps of these three). The inputs agree (+5.5
+       and +5.25 ps).
    * - P8
      - ``flow/top/report_late.tcl`` counted 0 congestion edges and 0 DRC
        markers when the report file was missing, so a missing report read
@@ -1033,8 +1046,11 @@ variant). Each row gives what the model found and what changed.
   store queue's proof (``make formal-stq-eew``) holds under its
   assumption and the aligner's (``make formal-st-align-eew``) without
   one; the two are joined by reading, not by one proof of the lane.
-* P7: the flow reads the top's outputs 50 to 63 ps worse than sign-off
-  (R1.1), for a cause not read. P8: the top's stages ran with the
+* P7 (closed with its cause, ``runs/top_output_reference.rst``): at the
+  top's outputs sign-off's timer counts the budgets from a point about
+  34 ps more lenient at SS than the mean clock arrival that ``signoff help
+  timing`` states; only SS, the functional mode and three outputs were
+  read, and the lane's outputs were not. P8: the top's stages ran with the
   stricter readers in R1.2 (its global route left 84 edges over the
   adjusted capacity, none over the real tracks); a global route that ends
   with no congestion entry will stop the top's global-route stage.

@@ -316,6 +316,17 @@ clock arrival. Slack at the worst end: lane setup +41.6 ps (SS), hold
 Liberty models; flat timing across both netlists gives the top's figures
 (R1.1).
 
+The outputs' margins that sign-off reports are larger than the budgets'
+rule gives. Its timer takes an output delay's reference register at the
+late end of that register's clock window for setup and at the early end
+for hold, about 34 ps (SS) beyond the mean arrival on each side; the
+flow's timer takes the opposite ends. At ``drn_data[912]``,
+``rcrd_cnt1[5]`` and ``scan_out[43]`` sign-off reads +192.2, +88.0 and
++182.7 ps of setup at SS, the flow's final report +129.3, +37.8 and
++119.5 ps; the top's outputs are to be read with the flow's figures
+(``runs/top_output_reference.rst``, R1.2's top). The inputs agree between
+the two.
+
 5. Memory-side protocols and ordering
 =====================================
 

@@ -134,6 +134,22 @@ top-eco1-views: top-eco1
 	    for c in SS TT FF; do $(TOP_ECO1_ENV) MDAQ_CORNER=$$c $(TOP_ROUTE_PNR) flow/top/views_model.tcl || exit 1; done && \
 	    ls -l $(TOP_ECO1_DIR)/views'
 
+# The setup and hold checks at three of the top's outputs, timed by the
+# router and by OpenROAD (the timer that sign-off runs) on the same DEF,
+# SPEF and constraints (runs/top_output_reference.tcl and .rst: finding
+# P7). Each run must print its six lines, else the target fails.
+TOP_ECO1_OUTREF := $(TOP_ECO1_DIR)/reports/output_reference
+.PHONY: top-eco1-output-reference
+top-eco1-output-reference: top-eco1
+	@mkdir -p $(TOP_ECO1_DIR)/reports
+	$(TOP_ECO1_ENV) MDAQ_THREADS=$(TOP_ROUTE_THREADS) $(PNR) runs/top_output_reference.tcl > $(TOP_ECO1_OUTREF)_router.log 2>&1
+	$(TOP_ECO1_ENV) openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit runs/top_output_reference.tcl > $(TOP_ECO1_OUTREF)_openroad.log 2>&1
+	@for t in router openroad; do \
+	  grep '^output_reference ' $(TOP_ECO1_OUTREF)_$$t.log > $(TOP_ECO1_OUTREF)_$$t.txt; \
+	  n=$$(wc -l < $(TOP_ECO1_OUTREF)_$$t.txt); \
+	  if [ "$$n" -ne 6 ]; then echo "top-eco1-output-reference: $$t printed $$n of 6 lines ($(TOP_ECO1_OUTREF)_$$t.log)"; exit 1; fi; \
+	  echo "== $$t"; cat $(TOP_ECO1_OUTREF)_$$t.txt; done
+
 # The released design stays buildable: the final DEFs that make lane and
 # make top rebuild from the frozen RTL and scripts equal those of release
 # 1.1 by content (their SHA-256, taken from the build of the release run of

@@ -56,6 +56,7 @@ Closed:
 - The lane's store release follows interface section 12: the new check fails on release 1.1's RTL and passes on release 1.2's, and the order that memory relies on no longer rests on the latency of the top's release path (review row M3).
 - The ECO is made in place: no cell of the release lane moves, the top's own netlist and DEF are release 1.1's byte for byte, and the equivalence checker proves both ECO netlists equal to the patched RTL.
 - Findings on main at e7795aa: the top's late-stage report readers fail on a missing report (P8); the aligner's half of the mutant 93/96 argument is a committed proof; the scripted degradation test of the lane's ECO stage and the review redirect page are gone; `runs/runs.csv` has rows for releases 1.0 and 1.1; the top's global-route overflow is recorded (`runs/top_grt_overflow.rst`).
+- The flow's final report and sign-off disagree at the top's outputs because their two timers read an output delay with a reference register on opposite sides of its clock window: sign-off's timer counts the outputs' budgets from about 34 ps (SS) more leniently than the mean clock arrival that sign-off's own help states, the flow's from about 34 ps more strictly; the outputs meet under the strict reading, worst setup +37.8 ps (`rcrd_cnt1[5]`) and hold +61.3 ps of the three read (`runs/top_output_reference.rst`, `make top-eco1-output-reference`; review row P7).
 
 Open:
 - Load command to release decision: 3 cycles while the range check's pipeline moves, but a command taken while an older command holds stage C2 waits for it, up to 849 cycles in the random runs; `make decision` fails and stays as a listed miss (`runs/cmd_decision.rst`). A fix changes the top's RTL (for example, `cmd_ready` low while C2 holds), which a later release would make as an ECO.
