@@ -79,7 +79,7 @@ The project needs the machine's `signoff` command (the sign-off; nothing in this
 ## Commands
 
 - Test command: `make test` — the unit benches and script tests, both system benches (release sources), `signoff run ... --only design,bench` at both levels of both configurations, and both benches on the patched sources of release 1.2 with the store release check (`make eco1-bench`), two parts at a time; it passed in 381 s with `THREADS=4` on commit 3922d22.
-- CI (`.ci/run`): `make ci-flows`, then `make ci-checks` beside `make test`. `make ci-flows` takes both levels through detailed routing at release 1.1, then the ECO stages (`lane-eco1-views`, `top-eco1`), and checks the router's reports of both, the bump map and the floorplan and scan targets (`scripts/check_targets.py`); `make ci-checks` runs `signoff run --early` on each placed layout, `signoff run --only lock,design,bench,mutants,coverage,equiv,rtl,frozen,macros,grid,routing,slack` on each ECO configuration (the lane's also `constrained,exceptions`), the equivalence checker on both ECO netlists and `make eco1-check-fails`, in two groups side by side. `make ci` runs both parts. Measured: `.ci/run` from a fresh clone of 6f57a1f with an empty HOME passed in 1,511 s, about 25 minutes, within the 30 minutes aimed at (`make ci-flows` 553 s, 7 of 7 steps; then `make ci-checks` 958 s, 7 of 7 steps, its top `--only` run 955 s on 6 cores, with `make test` beside it, 416 s: 291 unit checks, lane 5 and top 12 bench runs of each release, design and bench groups of all four configurations). Release 1.1's CI took 1,322 s.
+- CI (`.ci/run`): `make ci-flows`, then `make ci-checks` beside `make test`. `make ci-flows` takes both levels through detailed routing at release 1.1, then the ECO stages (`lane-eco1-views`, `top-eco1`), and checks the router's reports of both, the bump map and the floorplan and scan targets (`scripts/check_targets.py`); `make ci-checks` runs `signoff run --early` on each placed layout, `signoff run --only lock,design,bench,mutants,coverage,equiv,rtl,frozen,macros,grid,routing,slack` on each ECO configuration (the lane's also `constrained,exceptions`), the equivalence checker on both ECO netlists and `make eco1-check-fails`, in two groups side by side. `make ci` runs both parts. Measured: `.ci/run` from a fresh clone of b878e01 with an empty HOME passed in 1,367 s, about 23 minutes, within the 30 minutes aimed at (`make ci-flows` 476 s, 7 of 7 steps; then `make ci-checks` 891 s, 7 of 7 steps, its top `--only` run 891 s on 6 cores, with `make test` beside it, 385 s: 291 unit checks, lane 5 and top 12 bench runs of each release, design and bench groups of all four configurations). `build/` grew to 9.5 GB at its peak; `.ci/run` stops before any step when less than 11 GB is free (a CI run of 0f8d3f1 filled its disk and failed halfway). Release 1.1's CI took 1,322 s.
 - `make signoff`: from an empty `build/`, both levels rebuilt to GDS at release 1.1 and checked against its DEFs, the ECO stages, the whole sign-off of `mdaq_lane_eco1` and then `mdaq_top_eco1` (`--record`), and every measurement and check script on the ECO's layouts, in parts side by side, with a summary in `build/signoff/summary.txt`; it fails where any step fails or cannot run (83 minutes in R1.2). `make signoff-release` then runs both ECO configurations with the release bars (no open item, figures within 2% of `runs/signoff.csv`); `make signoff-release-r11` does the same for release 1.1's configurations.
 - `make views`: the hand-off views of release 1.2 (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode, the top's bump map) under `build/handoff/`, from the ECO's layouts; `doc/integration.rst` lists them and says what changed for integration. `make handoff-eco1` adds the pin orders and the power, memory-enable and IR excerpts.
 - `make lane`, `make top`: each level from RTL to its routed layout and views at release 1.1 (`make release-1.1-check` compares their final DEFs with release 1.1's). `make lane-eco1 lane-eco1-views top-eco1 top-eco1-views`: the ECO's stages on them (`mk/eco1.mk`). Stages restart from the one whose inputs' content changed (hashes under `build/*/stamps`).
