@@ -88,4 +88,10 @@ Not done
   Only SS and the functional mode were read, and only these three
   outputs; the other outputs were not listed one by one. The lane's
   outputs (``constraints/mdaq_lane/func.sdc`` uses the same budgets) were
-  not read this way.
+  not read this way. The lane's ECO stage times every end of the lane,
+  its outputs among them, with the router (the strict reading): its worst
+  ends in R1.2 were +32.9 ps of setup at SS and +10.0 ps of hold at FF
+  (``build/lane_eco1/reports/eco1.summary``, both on inputs or internal
+  ends), so the lane's outputs meet under that reading too; sign-off reads
+  the lane's worst output at +90.0 ps of setup (``drn_valid``, SS) and
+  +49.6 ps of hold (``drn_mask[5]``, FF).
