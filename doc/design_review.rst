@@ -722,7 +722,10 @@ the later releases and their runs.
        that name the file and its SHA-256 (``make top-eco1``). An
        ``.odb`` start could not serve: sign-off's reader refuses the
        router's database schema.
-     - R1.2: the top's ``frozen`` check, 5 of 5 items.
+     - R1.2: the top's ``frozen`` check, 5 of 5 items. Tried again with
+       sign-off 1.6d (2026-12-25 16:35, ``--only frozen`` with the start
+       set to ``build/top/6_final.def`` itself): it still stops with
+       "frozen.start is the final layout itself".
      - closed (R1.2); the comment lines are the only difference.
    * - P17
      - Equivalence of the final netlists by the equivalence checker: one
