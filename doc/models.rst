@@ -5,15 +5,19 @@ Madagascar-DAQ: protocol models
 Two Murphi models are checked with rumur, an explicit-state model checker
 (Debian package ``rumur``). They are not part of ``make test`` or CI.
 
-* ``models/range_check.m``: the pipeline model of ``mdaq_range_check``,
-  one rule firing per ``clk_core`` edge.
+* ``models/range_check.m``: the cycle model of the command pipeline of
+  release 1.3 (C0 to C2, the range table, the decision register and the
+  decision queue), one rule
+  firing per ``clk_core`` edge. Its constants (section 1) set the sizes;
+  ``BROKEN`` selects a broken rule (section 3).
 * ``models/messages.m``: the message model of the ports and of the
   ``alc_``/``rel_`` traffic between the top and the lanes, with the core
   reset, and the clock crossing of ``mdaq_cdc`` with both resets.
 * ``models/run_models.sh``: turns one configuration into C (rumur, 4
-  threads, or ``MODEL_THREADS``; 1 thread for a broken-rule variant), compiles it with
-  ``gcc -O2 -mcx16``, runs it with a 300 s limit and prints one line with
-  the state count, run time and verdict. It fails on a missing tool, a
+  threads, or ``MODEL_THREADS``; 1 thread for a broken-rule variant),
+  compiles it with ``gcc -O2 -mcx16``, runs it with a time limit (300 s, or
+  ``MODEL_TIMEOUT``; ``mk/model.mk`` gives ``range_check_table4`` 2,400 s)
+  and prints one line with the state count, run time and verdict. It fails on a missing tool, a
   translation or compile error, a time-out, a summary it cannot read, or any
   outcome other than the expected one.
 * ``mk/model.mk``: the make targets.
@@ -28,81 +32,242 @@ The verifiers, logs and counterexample traces are written to
 ``$(BUILD)/model``. Idle fields are left undefined (Murphi ``undefine``),
 so that stale values do not multiply the states.
 
-1. Pipeline model of mdaq_range_check
-=====================================
+1. Pipeline model of the command pipeline and range check
+==========================================================
+
+The model describes the command pipeline of release 1.3 (ECO 2,
+``eco/eco2/rtl.patch``) in its final form: C0, C1 and C2 never wait, the
+decision register ``d_*`` is loaded at the end of C2 and moves into a
+5-entry decision queue at the next edge, and ``cmd_ready`` counts the
+queue and the table with registered terms. A load command gets its
+release decision at most 4 cycles after its ``cmd_`` handshake under every
+back-pressure. The model was rewritten on 2026-12-25 from
+``rtl/mdaq_cmd_in.sv`` and ``rtl/mdaq_range_check.sv`` with ECO 1 and
+ECO 2 applied to a scratch copy of ``rtl/`` (both files read in full),
+and from ``doc/plan.rst``, section 3.3. One rule firing is one
+``clk_core`` edge.
 
 What it holds
 -------------
 
-The RTL of ``rtl/mdaq_range_check.sv``, register by register: the table
-(valid, ``lo``, ``hi``, kind, queue, descriptor sequence number and the
-registered pending test ``pend_q`` of every entry), the registered
-table-full flag, the three sequence counters, the decision register (hold
-slot) with its hold flag and overlap mask. Only the stalls and bypasses of
-*Madagascar-DAQ: specification, floorplan and clocking* (``doc/plan.rst``),
-section 3.3, are in it: a legal command takes the lowest free entry at the
-end of its C2 whatever the decision; C2 stalls on the registered full flag
-and on an occupied decision register that does not move on; the decision
-register moves on when it is not held and the issue queue's registered room
-flag is 1; a held command's mask bit clears when its entry retires. The
-environment is the C1 result register of ``mdaq_cmd_in`` (loaded with any
-command, or none, when it is empty or C2 advances), the two-entry input
-queue of ``mdaq_issue`` with its room flag and descriptor pools, and the
-lanes, which complete descriptors in order, at most one per queue and
-cycle. The lanes' completed counts reach the range check through two
-registers, the pair register and ``done_q`` of ``mdaq_issue``.
+* C0: the ``cmd_ready`` flop ``ready_q`` and the input register (no skid
+  buffer). A command is taken when the environment offers one and
+  ``ready_q`` is 1. ``cfg_cmd_enable`` is held at 1.
+* C1: the C1 result register, loaded from the input register at every
+  edge (C1 never stalls).
+* C2: the compare of the C1 result register with the live table entries
+  (a load with store entries, a store with load and store entries); C2
+  never stalls. A legal command takes a free table entry at the end of its
+  C2 whatever the decision; every command that is not no-length loads the
+  decision register (``d_valid``, ``d_mask`` = the overlap bits); a
+  no-length command is consumed at C2.
+* The table: valid, ``lo``, ``hi``, kind, queue, descriptor sequence
+  number and the registered pending test ``pend_q`` of every entry; an
+  entry retires one cycle after the completed count passes it. The three
+  sequence counters.
+* The decision register: at every edge its command moves into the queue
+  (``d_valid <= c2_load``).
+* The decision queue of ``DQ`` entries, in order, each with its mask, its
+  registered hold flag ``q_held`` and the command's class and queue. An
+  entry is written from the decision register with ``mask = d_mask &
+  live`` and ``q_held = |(d_mask & live)``; every other entry takes ``mask
+  & live`` and ``q_held = |(mask & live)`` at every edge. The head leaves
+  to ``mdaq_issue`` when ``q_held`` is 0 and ``mdaq_issue``'s room flag (a
+  flop) is 1; younger entries wait behind it.
+* The ``cmd_ready`` accounting, computed at the edge that ends cycle t-1
+  for cycle t (``cfg_cmd_enable`` is 1)::
+
+     ready_q <= (dq_used - dq_pop + m_valid + ready_q + 1 <= DQ)
+              & (table_room_q >= ins_q + (c1_valid & c1_legal)
+                                 + m_valid + ready_q + 1)
+
+  ``dq_used`` = queue count + ``d_valid`` + (the command in C2 is not
+  no-length); ``dq_pop`` = the head leaves at this edge.
+  ``table_room_q`` is a register loaded at every edge with the number of
+  free table entries of that cycle, saturated at ``TSAT``, and ``ins_q`` a
+  register loaded at the same edge with (a legal command is in C2); in
+  cycle t-1 both describe cycle t-2. At reset ``table_room_q`` holds the
+  count of the empty table (the RTL's ``'1``, 5 or more) and ``ins_q`` 0.
+* The environment: the two-entry input queue of ``mdaq_issue`` with its
+  registered room flag and descriptor pools; the input ``go`` stands for
+  rows and request room (``mdaq_issue`` fires its head when ``go`` is 1
+  and the head's descriptor pool has an entry); the lanes complete
+  descriptors in order, at most one a queue and cycle; the completed counts
+  reach the range check through the pair register and ``done_q`` of
+  ``mdaq_issue``.
+* Ghost state (not in the RTL): for every table entry the legal operation
+  that owns it, with its rank in program order among the table's
+  operations, its descriptor number (given at issue) and whether the lanes
+  have completed it; for every command in flight its rank in program order
+  among the commands in flight and, in C0 and C1, the number of edges since
+  its handshake; the store that took an entry at the last edge; and a
+  progress counter (below).
 
 Commands: legal loads (LDQ0) and stores over every range, null loads and
-stores (a descriptor, no entry) and no-length commands (consumed at C2).
+stores (a descriptor, no table entry) and no-length commands.
+
+Sizes
+-----
+
+================  =======================  =======================  ==================
+constant          ``range_check``          ``range_check_table4``   RTL
+================  =======================  =======================  ==================
+``N``             2 table entries          4 table entries          32
+``DQ``            5                        5                        5
+``TSAT``          5                        5                        5
+``AMAX``          1: ranges [0,0],         0: range [0,0]           48-bit addresses
+                  [0,1], [1,1]
+``M``, ``HALF``   16, 8                    16, 8                    64, 32
+``DESCS``         1                        1                        16
+``PROGRESS``      11                       11                       (none)
+================  =======================  =======================  ==================
+
+Why these sizes:
+
+* ``DQ`` = 5 and ``TSAT`` = 5, as in the RTL. The queue term counts the
+  queue and the decision register after the edge, C1, the command taken
+  now and the command admitted for the next cycle; a command with no
+  overlap spends one cycle in the decision register and one in the queue,
+  so 2 + 1 + 1 + 1 = 5 and the RTL's queue is the smallest with which one
+  command a cycle passes while nothing is held. With a smaller queue the
+  term would hold the model below one command a cycle, and the full-rate
+  case, in which the queue count is exact, would not be reached.
+* The table term compares the registered free count, saturated at 5,
+  with up to 5 commands (``ins_q``, C2, C1, taken now, admitted). With
+  ``N`` <= 4 the free count never reaches the saturation, so the model
+  checks the term with the exact count at its table size; the saturation
+  itself is not exercised. It is safe by construction (min(count, 5) is
+  never above the count) and loses no admission, since the term never asks
+  for more than 5; this is reasoning, not a result of the model. Reaching
+  it would need ``N`` >= 6, which was not tried (``N`` = 4 with one
+  address already takes the longest run below).
+* ``range_check`` keeps all three ranges of two addresses (disjoint and
+  partial overlaps) with ``N`` = 2. At this size a held command never has
+  a younger command behind it in the queue: while it is held it and the
+  operation it waits on fill the table, and the table term admits nothing.
+  A held head with younger entries behind it is reached only at ``N`` >= 3
+  (variant 8 in section 3 runs at ``N`` = 3).
+* ``range_check_table4`` runs at ``N`` = 4 with one address (every pair
+  of legal ranges overlaps; a load is held by every older store, a store by
+  every older operation): the free count takes every value from 0 to 4,
+  and a held head can have younger entries behind it.
+* The pending window: in the RTL an entry is at most 1 + 5 + 2
+  descriptors of its queue waiting between C2 and the lanes plus 16 in the
+  lanes ahead of ``done_q``, 24 in a window of 32 (modulo 64). In the
+  model a count of places gives at most 8 (2 issued and not yet in
+  ``done_q``, 2 in the issue queue, 4 older in the decision register and
+  queue) in a window of 8 (modulo 16). The model does not measure the
+  largest distance reached; an entry at distance 8 would read as not
+  pending and be freed before its operation completes, which is checked,
+  so the passing runs show that no reachable state gets there.
 
 What it checks
 --------------
 
-* A store that took an entry in one cycle is in the overlap mask of an
-  overlapping command checked in the next cycle (the one-cycle visibility).
-* A command leaves the decision register only when every older
+* Latency (``a_decision_latency``): every command leaves C2 exactly at the
+  third edge after its handshake (edges t, t+1, t+2), so its decision is
+  in the decision register at most 4 cycles after ``cmd_`` takes it.
+* Room (``a_push_room``): when the decision register moves into the
+  queue, the queue's count before the edge is below ``DQ``, whether or not
+  the head leaves at the same edge (the RTL's assertion:
+  ``d_valid |-> q_cnt < 5``).
+* Free entry (``a_insert_free``): a legal command in C2 always finds a free
+  table entry (a valid bit at 0 in the C2 cycle).
+* Order: C2 decides, the decision queue releases and ``mdaq_issue``
+  issues in program order (each time, the command's rank equals the number
+  of older commands still downstream, the decision register included).
+* Hazard: a command leaves the decision queue only when every older
   overlapping store (for a load) or older overlapping load or store (for a
-  store) has completed in every lane.
-* An entry is freed only once and only after its operation has completed
-  in every lane; no command takes an entry that still holds a pending
+  store) has completed in every lane; a store that took an entry in one
+  cycle is in the overlap mask of an overlapping command in C2 in the next
+  cycle (the store taken in cycle t is seen by the command taken in t+1,
+  since both leave C2 exactly 3 edges after their handshakes).
+* Table: an entry is freed once and only after its operation has
+  completed; no command takes an entry that still holds a pending
   operation; every pending operation keeps its entry with its own range,
   kind, queue and descriptor number.
-* The RTL's own assertions ``a_mask_valid``, ``a_held_mask``,
-  ``a_insert_free`` and ``a_iq_push``.
-* No hold lasts forever: a held command waits only on older operations,
-  which have left the decision register and complete.
+* The RTL's assertions ``a_d_mask_valid`` (a bit of ``d_mask`` only for
+  a valid entry) and ``a_mask_valid`` (a queue mask bit only for a valid
+  entry) of ``mdaq_range_check`` and ``a_iq_push`` (the issue queue is not
+  pushed while full) of ``mdaq_issue``. The model's own: an entry whose
+  hold flag is set has a mask bit (named ``a_held_mask`` in the model; the
+  RTL has no assertion of that name, and in it ``q_held`` is always the OR
+  of ``q_mask``); a decision, in the decision register or in a held queue
+  entry, names only operations older than its own.
+* Progress (a bounded counter, not rumur's ``liveness``): the counter
+  counts consecutive cycles in which the queue is not empty, its head does
+  not leave, and the environment drains (``go`` is 1 whenever the issue
+  queue has a head, and each queue with a descriptor outstanding in the
+  lanes completes one). Any other cycle clears it. The check fails when the
+  head has waited ``PROGRESS`` such cycles and does not leave in the next
+  one. ``PROGRESS`` = 11 is the least value that passes at the sizes of
+  ``make model``: with 10, ``range_check_bound`` fails (at ``AMAX`` = 0,
+  section 3). rumur's ``liveness`` property asks that from every reachable
+  state some path reaches a state where it holds; it cannot require the
+  environment to drain.
 
 What it leaves out
 ------------------
 
-* Sizes: 2 table entries (32), addresses 0 and 1 with the three ranges
-  [0,0], [0,1], [1,1] (48-bit), descriptor counts modulo 16 with the
-  pending window of 8 (modulo 64, window 32), 1 descriptor entry a queue
-  (16). The RTL bounds a pending entry at 16 + 3 = 19 descriptors ahead of
-  ``done_q`` in a window of 32; here 1 + 3 = 4 in a window of 8. With 2
-  descriptor entries the state space grew past 20 million states without
-  finishing in 5 minutes, so 1 was kept.
-* LDQ1: loads use LDQ0 only (the queue selects only which count an entry
-  compares with; LDQ1's count is held at 0).
-* The four copies of the range (one per group of eight entries; they are
-  loaded together and equal) and the byte-wise magnitude compare, which is
-  taken as ``<=``.
-* C0 and the skid buffer of ``mdaq_cmd_in``; the register stages of
-  ``mdaq_pipe`` before the pair register (pure delays of a count that only
-  grows); rows and the request port (``go`` stands for rows and request
-  room); reset; the status outputs.
-* Liveness over the whole state graph: rumur's liveness check did not end
-  within 15 minutes at this size, so the invariant on held commands above
-  stands in for it.
+* The circular pointers of the decision queue and of ``mdaq_issue``'s
+  input queue: both are modelled as ordered lists with the head first. The
+  RTL's head selection by ``q_rp``, its ``q_valid`` bits and the
+  assertion ``a_count`` are not checked here.
+* The lowest-free-entry choice and the thermometer adder tree of the free
+  count: a legal command takes any free entry (the RTL's choice is one of
+  them), and the free count is a number. The entries are a Murphi
+  ``scalarset``, and rumur's symmetry reduction merges states that differ
+  only in the numbering of the entries.
+* The saturation of ``table_room_q`` at 5 (not reached at ``N`` <= 4, see
+  Sizes).
+* Throughput: no check asks that one command a cycle passes while nothing
+  is held. The model checks that the accounting admits no command too many
+  (variants 4, 5 and 10 show each term failing when one of its counts is
+  left out), not that it admits enough. With ``N`` = 2 the table term
+  (which counts C1 and the command taken now whatever their class) keeps
+  ``cmd_ready`` below one command a cycle even for null commands, as the
+  traces of section 3 show.
+* LDQ1 (the queue selects only which count an entry compares with); the
+  four copies of the range and the byte-wise compare (taken as ``<=``);
+  ``cfg_cmd_enable`` (held at 1); reset in mid-traffic; ``STATUS.held``,
+  ``CNT_HOLD``, ``busy``, ``evt_cmd`` and the malformed-command report; the
+  fields that the decision register and queue carry to ``mdaq_issue``
+  (eew, sew, vl, rows, base); the register stages of ``mdaq_pipe`` before
+  the pair register; rows and the request port (``go``).
+* The environment's timing: lanes complete at most one descriptor per
+  queue and cycle, with one descriptor entry per queue. The cycle counts of
+  the traces in section 3 are exact for C0, C1, C2, the decision register,
+  the decision queue and ``cmd_ready`` at the model's table size; those of
+  issue and completion are the model's.
+* Progress while the environment drains only now and then (the counter is
+  cleared by every cycle that does not drain).
 * Counts of one queue are shifted after each edge so that ``done_q`` is 0.
   The logic uses only differences modulo 16 and equalities of these
   counts, so the shifted state behaves as the original; wrap-around is
   still reached.
 
-Result (``make model BUILD=/var/cache/mdaq-models``, 2026-12-24): 913,761
-states, 8,758,014 rules fired, 46 s on 4 threads; no error found. Run
-again on 2026-12-25 (``BUILD=/var/cache/mdaq-models2``): the same counts,
-47 s.
+Results
+-------
+
+``make model BUILD=/work/main/build`` on the working tree with this model,
+2026-12-25 (20:25 to 20:46 UTC), rumur 2025.02.02, 4 threads, on a machine
+shared with layout runs; the whole target, the message model included,
+took 20 min 52 s and passed (the message model's state counts are those of
+section 2):
+
+========================  =====================  ==========  ===========  =======  ==============
+configuration             switches               states      rules fired  time     verdict
+========================  =====================  ==========  ===========  =======  ==============
+``range_check``           (defaults)             3,979,494   21,317,706   162.1 s  no error found
+``range_check_table4``    ``N=4 AMAX=0``         11,155,271  85,968,330   918.2 s  no error found
+========================  =====================  ==========  ===========  =======  ==============
+
+``range_check_table4`` takes far longer than the 300 s default limit, so
+``mk/model.mk`` gives it 2,400 s (``MODEL_TIMEOUT``). A run of it by hand
+on 2 threads with a 1,500 s limit earlier the same day ended at the limit
+without a verdict. The model of the first revision (a 4-entry queue
+written at C2, no decision register) had 1,393,584 and 2,307,192 states at
+these sizes (19:38 UTC the same day).
 
 2. Message model
 ================
@@ -268,6 +433,11 @@ configuration                  switches                         states      time
 ``messages_cdc``               ``CDC=1``                        4,440       0.0 s    no error found
 =============================  ===============================  ==========  =======  ==============
 
+Run again on 2026-12-25 at 19:38 UTC (``make model
+BUILD=/work/main/build``, working tree with the release 1.3 range check
+model): the same state and rule counts in every configuration of the
+message model.
+
 Two owners of one row index are reached in ``messages_deadlock`` and
 ``messages_reset`` (row 0, counts c and c + 1) and in the two
 ``messages_loads3`` configurations (counts c and c + 2); ``messages_rows2``
@@ -292,24 +462,132 @@ reaches the ``LDA`` limit with a further load waiting for it (that needs
 ==========================================
 
 Each variant changes one rule through a constant of the model; each run
-must report its named error, on one thread, or the target fails. Results
-of 2026-12-24, and of 2026-12-25 for the message model at its new
-defaults (``make model-check-bad BUILD=/var/cache/mdaq-models2``, 55 s for
-all ten; states to the error):
+must report its named error, on one thread, or the target fails. The
+message model's results are those of 2026-12-25 at its new defaults
+(``make model-check-bad BUILD=/var/cache/mdaq-models2``, 55 s for the ten
+variants of then; states to the error). The range check's are those of
+``make model-check-bad BUILD=/work/main/build`` on the working tree,
+2026-12-25 (20:15 to 20:24 UTC, rumur 2025.02.02); that run took 8 min 21 s
+for all twenty-one variants (thirteen of the range check, eight of the
+message model), each failed as required, and the message model's variants
+gave the same state counts as before. The range check's variants run at the
+default sizes of section 1 (``N`` = 2, ``AMAX`` = 1) unless named; those
+that fill the queue or wait long run at ``AMAX`` = 0, where they fail in
+under 140 s on one thread (``range_check_bad4`` at the default sizes took
+172.9 s, by hand, 2026-12-25). Variants 10 to 12 are new with the final
+design; variant 11 fails with the message of variant 1 and variant 12 with
+that of variant 6, by different traces. rumur's traces are in
+``$(BUILD)/model/range_check_bad*.log`` and
+``$(BUILD)/model/range_check_bound.log``; the cycles below count from the
+first cycle after reset (cycle 0), and a command is taken in the cycle
+named.
 
 * ``range_check_bad1`` (``BROKEN=1``): a store is compared with store
   entries only (``kinds = c2_legal & e_store``). rumur: "a command is
-  released before an older overlapping operation has completed", 961
-  states. Trace: load [0,0], then store [0,0] one cycle later; the store
-  leaves the decision register two edges later while the load is pending.
+  released before an older overlapping operation has completed", 1,825
+  states, 0.1 s. Trace: load [0,0] taken in cycle 1, store [0,0] in cycle
+  2; the store is in C2 in cycle 4, is not held, enters the queue at the
+  end of cycle 5 and leaves it at the end of cycle 6 while the load is
+  pending.
 * ``range_check_bad2`` (``BROKEN=2``): the table entry is written one cycle
   after C2. rumur: "a store that entered the table in the last cycle is not
-  seen by the command checked now", 371 states. Trace: store [0,0] in C2,
-  load [0,0] in C2 in the next cycle.
+  seen by the command checked now", 257 states, 0.0 s. Trace: store [0,0]
+  taken in cycle 1, load [0,0] in cycle 2; the load is in C2 in cycle 4
+  and misses the store's entry.
 * ``range_check_bad3`` (``BROKEN=3``): an entry takes the sequence number
   after its own. rumur: invariant "an entry holds the range, kind and
-  descriptor number of its operation" failed, 811 states, when the load
-  issues with descriptor 0 and its entry holds 1.
+  descriptor number of its operation" failed, 1,792 states, 0.1 s, when the
+  load issues at the end of cycle 6 with descriptor 0 and its entry holds 1.
+* ``range_check_bad4`` (``BROKEN=4``, at ``AMAX=0``): the queue term of the
+  ``cmd_ready`` accounting leaves out ``ready_q`` (the command that may be
+  taken in this cycle). rumur: "a write into the decision queue finds it
+  full (a_push_room)", 313,301 states, 41.9 s. Trace: with ``mdaq_issue``
+  unable to fire, six null loads wait in the issue queue (2), the decision
+  queue (2), the decision register and C2; at the edge that ends cycle 10 the queue holds 2, the decision
+  register 1 and C2 1, a load is taken, and the correct count 2 + 1 + 1 + 1
+  + 1 = 6 would clear ``cmd_ready``; the broken count gives 5 and a second
+  load is taken in cycle 11. The first load fills the queue at the end of
+  cycle 14 and the second, in the decision register in cycle 14, finds it
+  full.
+* ``range_check_bad5`` (``BROKEN=5``): the table term leaves out
+  ``ready_q``. rumur: "a legal command in C2 finds no free table entry
+  (a_insert_free)", 3,962 states, 0.2 s. Trace: three loads taken in
+  cycles 1, 2 and 3 with two free entries; the correct count at the edge
+  that ends cycle 2 (0 + 0 + 1 + 1 + 1 = 3 > 2) clears ``cmd_ready`` in
+  cycle 3; the third load finds no entry in C2 in cycle 5.
+* ``range_check_bad6`` (``BROKEN=6``): a queue entry keeps the mask and
+  hold flag of its write (they are not loaded with ``mask & live`` and
+  ``|(mask & live)``). rumur: invariant "a mask bit is set only for a valid
+  entry (a_mask_valid)" failed, 232,848 states, 25.5 s. Trace: load [0,0]
+  taken in cycle 1, issued at the end of cycle 6 and completed in cycle 7;
+  store [0,0] taken in cycle 6 is in C2 in cycle 8, before the load's
+  completion has reached the pending test, and enters the queue held on the
+  load's entry; the entry retires in cycle 11 and the store's mask still
+  names it in cycle 12. The store would never be released; the progress
+  check is seen to fail on variant 9 instead.
+* ``range_check_bad7`` (``BROKEN=7``, at ``AMAX=0``): the design that the
+  accounting replaces: ``cmd_ready`` does not count the queue, the decision
+  register moves into the queue only while the queue is not full, and C2
+  waits while the decision register stays (``cmd_ready`` also falls in a
+  cycle in which the input register cannot move on). rumur: "a command is
+  not decided exactly 3 cycles after its handshake (a_decision_latency)",
+  904,280 states, 131.8 s. Trace: with ``mdaq_issue`` firing once (cycle
+  14), seven null loads and a load fill the issue queue, the decision
+  queue and the decision register; the load taken in cycle 13 is in C2 in
+  cycle 15, cannot leave it at the end of cycle 15 (the third edge after
+  its handshake) because the decision register stays, and leaves it at the
+  end of cycle 16, the fourth edge; with the issue side blocked longer the
+  wait has no bound.
+* ``range_check_bad8`` (``BROKEN=8``, at ``N=3 AMAX=0``): the oldest entry
+  that is not held leaves the queue, so younger entries pass a held head.
+  rumur: "commands leave the decision queue out of program order", 12,778
+  states, 0.8 s. Trace: load [0,0] (cycle 1), store [0,0] (cycle 2, held
+  on the load), null load (cycle 3); the null load leaves the queue ahead
+  of the held store at the end of cycle 7.
+* ``range_check_bad9`` (``BROKEN=9``, at ``AMAX=0``): the head leaves only
+  when no entry of the queue is held (the OR of the hold flags, as
+  ``STATUS.held``, in place of the head's own flag). rumur: "no progress:
+  the head of the decision queue is not released within PROGRESS draining
+  cycles", 617,107 states, 89.9 s. Trace: two null loads, then load [0,0]
+  and store [0,0] in consecutive cycles (4 and 5); the store enters the
+  queue behind the load, held on it, at the end of cycle 8; the load is the
+  head, not held, and ``mdaq_issue`` has room from cycle 9, but the load
+  cannot leave while the store is held: a deadlock, reported at the end of
+  cycle 19.
+* ``range_check_bad10`` (``BROKEN=10``, new): the table term leaves out
+  ``ins_q`` (the insertion at the end of the cycle that ``table_room_q``
+  counts). rumur: "a legal command in C2 finds no free table entry
+  (a_insert_free)", 9,259 states, 0.3 s. Trace: with two free entries a
+  load is taken in cycle 1 and takes an entry at the end of cycle 3; at
+  the edge that ends cycle 4 ``table_room_q`` still counts 2 (cycle 3) and
+  the correct count 1 + 0 + 0 + 1 + 1 = 3 would clear ``cmd_ready``; loads
+  are taken in cycles 4 and 5, the first takes the last entry at the end of
+  cycle 6 and the second finds none in C2 in cycle 7.
+* ``range_check_bad11`` (``BROKEN=11``, new): the hold flag is written as
+  0 when the decision register enters the queue (the mask is written
+  correctly). rumur: "a command is released before an older overlapping
+  operation has completed", 1,825 states, 0.1 s. Trace: as variant 1 with
+  the correct compare: the store's mask names the load's entry, but its
+  hold flag is 0 in cycle 6 and it leaves the queue at the end of cycle 6
+  while the load is pending.
+* ``range_check_bad12`` (``BROKEN=12``, new): the queue entry is written
+  with ``d_mask`` in place of ``d_mask & live``. rumur: invariant "a mask
+  bit is set only for a valid entry (a_mask_valid)" failed, 232,809
+  states, 25.5 s. Trace: load [0,0] taken in cycle 1, issued at the end of
+  cycle 6 and completed in cycle 7; store [0,0] taken in cycle 8 is in C2
+  in cycle 10, while the load's entry is still live, and is in the
+  decision register with that bit in cycle 11, when the entry retires; the
+  queue entry written at the end of cycle 11 keeps the bit, which names a
+  free entry in cycle 12.
+* ``range_check_bound`` (``PROGRESS=10``, at ``AMAX=0``): not a broken rule
+  but the bound one below the least that passes. rumur: the same error as
+  variant 9, 596,215 states, 87.7 s. Trace: null loads in cycles 1 and 2,
+  load [0,0] in cycle 4, store [0,0] in cycle 5; the store, held on the
+  load, is the head from cycle 9 while the null loads and the load issue
+  one after another (one descriptor entry per queue) and complete; the
+  load completes in cycle 15, its entry retires in cycle 19 and the store
+  would leave at the end of cycle 20, after 11 draining cycles of
+  waiting.
 * ``messages_bad1`` (``BROKEN=1``): a request leaves before every lane has
   taken its descriptor. rumur: "lane: a return beat for a row that the lane
   has not allocated", 201 states (2026-12-25). Trace: load taken, issued, request taken

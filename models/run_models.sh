@@ -1,12 +1,15 @@
 #!/bin/bash
-# Runs one configuration of a Murphi model with rumur.
+# =============================================================================
+# models/run_models.sh: runs one Murphi model configuration with rumur
+# =============================================================================
 #
 #   models/run_models.sh OUTDIR NAME MODEL EXPECT [CONST=VALUE ...]
 #
 # MODEL is models/range_check.m or models/messages.m. Each CONST=VALUE
 # replaces the value of a constant declared as "  CONST : 0;" (or 1) in the
 # model; the variant is written to OUTDIR/NAME.m, translated by rumur into
-# C (4 threads, or MODEL_THREADS; 1 for a broken-rule variant), compiled with -O2 -mcx16 and run with a 300 s limit.
+# C (4 threads, or MODEL_THREADS; 1 for a broken-rule variant), compiled with
+# -O2 -mcx16 and run with a time limit of MODEL_TIMEOUT seconds (300 if unset).
 # EXPECT is "pass" (the run must end with "No error found") or the text of
 # the error that the run must report (a broken-rule variant). The script
 # prints one line "MODEL NAME: states S, rules R, T s, VERDICT" and exits 0
@@ -64,15 +67,16 @@ if ! gcc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread >"$out/$name.gcc.lo
   echo "MODEL $name: FAIL, gcc could not compile $out/$name.c (see $out/$name.gcc.log)"
   exit 1
 fi
+limit=${MODEL_TIMEOUT:-300}
 start=$(date +%s.%N)
-timeout 300 "$out/$name" >"$log" 2>&1
+timeout "$limit" "$out/$name" >"$log" 2>&1
 rc=$?
 end=$(date +%s.%N)
 secs=$(printf "%.1f" "$(echo "$end - $start" | bc)")
 
 summary=$(grep -E "^[[:space:]]+[0-9]+ states, [0-9]+ rules fired" "$log" | tail -1)
 if [ "$rc" -eq 124 ]; then
-  echo "MODEL $name: FAIL, time-out after 300 s"
+  echo "MODEL $name: FAIL, time-out after $limit s"
   exit 1
 fi
 if [ -z "$summary" ]; then
