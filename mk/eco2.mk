@@ -33,6 +33,9 @@ top-eco2-synth: eco2-src kit
 # The plan: the changed logic, from the start's netlist and the patched
 # synthesis (flow/top/eco2_plan.py; runs/eco2_decision_queue.rst).
 TOP_ECO2_ENV := env MDAQ_TOP_BUILD=$(TOP_ECO2_DIR) MDAQ_LANE_BUILD=$(LANE_ECO1_DIR)
+# Threads of the ECO's own sessions (the top's stages keep theirs).
+TOP_ECO2_THREADS ?= $(TOP_ROUTE_THREADS)
+TOP_ECO2_PNR = env MDAQ_THREADS=$(TOP_ECO2_THREADS) $(PNR)
 ECO2_PLAN_LIBS = $(foreach l,$(sort $(wildcard $(BUILD)/kit/lib/*_SS_*.lib)),--lib $(l))
 
 .PHONY: top-eco2-plan top-eco2 top-eco2-views
@@ -65,8 +68,9 @@ top-eco2: top-eco2-plan
 	    $(TOP_ECO2_DIR)/6_final.gds $(TOP_ECO2_DIR)/6_final_SS.spef $(TOP_ECO2_DIR)/6_final_TT.spef $(TOP_ECO2_DIR)/6_final_FF.spef \
 	  -- bash -c 'rm -f $(TOP_ECO2_DIR)/lane_latency.txt && \
 	    for c in SS TT FF; do $(TOP_ECO2_ENV) MDAQ_CORNER=$$c MDAQ_THREADS=$(TOP_ROUTE_THREADS) $(PNR) flow/top/lane_latency.tcl || exit 1; done && \
-	    $(TOP_ECO2_ENV) MDAQ_ECO2_START=$(TOP_ECO1_DIR) $(TOP_ROUTE_PNR) flow/top/eco2.tcl && \
-	    for c in FF SS SS FF; do $(TOP_ECO2_ENV) MDAQ_CORNER=$$c $(TOP_ROUTE_PNR) flow/top/eco2_fix.tcl || exit 1; done && \
+	    $(TOP_ECO2_ENV) MDAQ_ECO2_START=$(TOP_ECO1_DIR) $(TOP_ECO2_PNR) flow/top/eco2.tcl && \
+	    i=0; for c in FF SS SS FF; do i=$$((i + 1)); \
+	      $(TOP_ECO2_ENV) MDAQ_CORNER=$$c MDAQ_ECO2_PASS=$$i $(TOP_ECO2_PNR) flow/top/eco2_fix.tcl || exit 1; done && \
 	    $(TOP_ECO2_ENV) $(TOP_ROUTE_PNR) flow/top/final.tcl && \
 	    for c in SS TT FF; do for m in func shift; do $(TOP_ECO2_ENV) MDAQ_CORNER=$$c MDAQ_MODE=$$m $(TOP_ROUTE_PNR) flow/top/final_corner.tcl || exit 1; done; done'
 
@@ -92,8 +96,11 @@ top-eco2-views: top-eco2
 # Equivalence of the ECO's top with the patched RTL, mdaq_lane a black box,
 # in the two steps of the release's top (RTL to the patched synthesis, then
 # to the final netlist); the same job on a copy of the final netlist with
-# one gate changed must fail, and so must the job on release 1.2's final
-# netlist, which lacks the change.
+# one gate changed must fail (the first AND5x2 of the netlist, a cell of
+# the new logic, made an OR5x2; with the first NAND2x1, a cell of release
+# 1.2's logic, the checker found no relation between the registers and gave
+# no answer), and so must the job on release 1.2's final netlist, which
+# lacks the change.
 .PHONY: top-eco2-equiv top-eco2-equiv-check-fails top-eco2-equiv-sees-change
 
 top-eco2-equiv: top-eco2
@@ -106,7 +113,7 @@ top-eco2-equiv-check-fails: top-eco2
 	$(EQUIV_RUN) --name top-eco2-equiv-check-fails --design designs/mdaq_top_eco2.json \
 	  --netlist $(TOP_ECO2_DIR)/6_final.v --via $(TOP_ECO2_DIR)/synth/1_synth.v --hints $(TOP_ECO2_DIR)/synth/hints \
 	  --template tools/equiv/top.yaml --require-box mdaq_lane $(EQUIV_SCAN) --wall $(EQUIV_WALL_S) \
-	  --swap-first NAND2x1_ASAP7_75t_L:AND2x2_ASAP7_75t_L --expect fail \
+	  --swap-first AND5x2_ASAP7_75t_L:OR5x2_ASAP7_75t_L --expect fail \
 	  --work $(EQUIV_DIR)/top_eco2_broken
 
 top-eco2-equiv-sees-change: top-eco1 top-eco2-synth
