@@ -1,12 +1,14 @@
-# Madagascar-DAQ: one entry point for every result (README.md, "Commands").
-# build/ may be a link to a folder under /var/cache; it is made here when missing.
+# =============================================================================
+# Makefile: every result and the hand-off views
+# =============================================================================
 
 SHELL := /bin/bash
 BUILD := build
 THREADS ?= 4
 
-.PHONY: all test unit bench bench-lane bench-top check-design check-design-eco1 early signoff signoff-lane signoff-top \
-	signoff-lane-eco1 signoff-top-eco1 signoff-release signoff-release-r11 views kit clean-stamps
+.PHONY: all test unit bench bench-lane bench-top check-design check-design-eco1 check-design-eco2 early signoff \
+	signoff-lane signoff-top signoff-lane-eco1 signoff-top-eco1 signoff-top-eco2 signoff-release signoff-release-r12 \
+	signoff-release-r11 views kit clean-stamps
 
 all: test lane top
 
@@ -45,28 +47,30 @@ check-design-eco1: eco1-src
 	signoff run signoff/mdaq_lane_eco1.toml --only design,bench -j $(THREADS) --out $(BUILD)/signoff/mdaq_lane_eco1.design
 	signoff run signoff/mdaq_top_eco1.toml --only design,bench -j $(THREADS) --out $(BUILD)/signoff/mdaq_top_eco1.design
 
+# The same checks on the top of release 1.3 (ECO 2's patched RTL and bench,
+# build/eco2/src: mk/eco2.mk).
+check-design-eco2: eco2-src
+	signoff run signoff/mdaq_top_eco2.toml --only design,bench -j $(THREADS) --out $(BUILD)/signoff/mdaq_top_eco2.design
+
 # The parts of make test share no files: TEST_JOBS of them run side by
-# side, each one's output printed whole when it ends. The release benches
-# (bench-lane, bench-top, check-design) and those of release 1.2: both
-# benches on the patched sources with the store-release check
-# (eco1-bench, mk/eco1_bench.mk) and sign-off's design and bench checks of
-# the ECO's configurations.
+# side, each one's output printed whole when it ends (README.md, "Tests").
 TEST_JOBS ?= 2
 test: | $(BUILD)
-	@$(MAKE) --no-print-directory -j $(TEST_JOBS) -O unit bench-lane bench-top check-design eco1-bench check-design-eco1
+	@$(MAKE) --no-print-directory -j $(TEST_JOBS) -O unit bench-lane bench-top check-design eco1-bench \
+	  check-design-eco1 check-design-eco2
 
-# A whole run at each level, recorded in runs/signoff.csv. Each builds its
-# level first (lane-build, lane-eco1-build ... in mk/signoff.mk). Release
-# 1.2 is ECO 1 on release 1.1 (mk/eco1.mk): signoff-lane-eco1 and
-# signoff-top-eco1 judge its layouts, the lane's first, since the top's
-# levels check reads the lane's report; make signoff runs both and the
-# scripts after them (mk/signoff.mk). signoff-lane and signoff-top judge
-# the release 1.1 layouts with their own configurations.
+# A whole run at each level, recorded in runs/signoff.csv; each builds its
+# level first (mk/signoff.mk). Release 1.3 is the lane of ECO 1 and the top
+# of ECO 2 (signoff-lane-eco1, signoff-top-eco2, the lane's first: the
+# top's levels check reads the lane's report).
 signoff-lane-eco1:
 	signoff run signoff/mdaq_lane_eco1.toml --record -j $(THREADS)
 
 signoff-top-eco1:
 	signoff run signoff/mdaq_top_eco1.toml --record -j $(THREADS)
+
+signoff-top-eco2:
+	signoff run signoff/mdaq_top_eco2.toml --record -j $(THREADS)
 
 signoff-lane:
 	signoff run signoff/mdaq_lane.toml --record -j $(THREADS)
@@ -74,13 +78,16 @@ signoff-lane:
 signoff-top:
 	signoff run signoff/mdaq_top.toml --record -j $(THREADS)
 
-# A whole run at each level of release 1.2 with the release bars: an open
-# item fails it, and its figures must lie within 2% of those that
-# runs/signoff.csv holds, so it follows a recorded run of the same layout
-# (sign-off refuses to record and compare in one run). Output in
-# build/signoff/NAME.release. signoff-release-r11 does the same for the
-# release 1.1 configurations on the release 1.1 layouts.
+# A whole run at each level of release 1.3 with the release bars (an open
+# item fails it; figures within 2% of the recorded run of the same layout),
+# into build/signoff/NAME.release, then the command-to-decision figure;
+# the same runs for release 1.2 and 1.1.
 signoff-release:
+	signoff run signoff/mdaq_lane_eco1.toml --release -j $(THREADS) --out $(BUILD)/signoff/mdaq_lane_eco1.release
+	signoff run signoff/mdaq_top_eco2.toml --release -j $(THREADS) --out $(BUILD)/signoff/mdaq_top_eco2.release
+	$(MAKE) --no-print-directory decision $(SIGNOFF_KEEP_SRC)
+
+signoff-release-r12:
 	signoff run signoff/mdaq_lane_eco1.toml --release -j $(THREADS) --out $(BUILD)/signoff/mdaq_lane_eco1.release
 	signoff run signoff/mdaq_top_eco1.toml --release -j $(THREADS) --out $(BUILD)/signoff/mdaq_top_eco1.release
 
@@ -88,11 +95,9 @@ signoff-release-r11:
 	signoff run signoff/mdaq_lane.toml --release -j $(THREADS) --out $(BUILD)/signoff/mdaq_lane.release
 	signoff run signoff/mdaq_top.toml --release -j $(THREADS) --out $(BUILD)/signoff/mdaq_top.release
 
-# Hand-off views of release 1.2, the ECO's layouts: GDS, LEF, Liberty (a
-# model a corner), netlist, SPEF and SDC under build/handoff/
-# (mk/handoff.mk). The release's partition views first, so that the make
-# that builds the ECO's top reads them (as top-build does), then the
-# collection with the ECO's files named (SIGNOFF_ECO1_VARS, mk/signoff.mk).
+# Hand-off views of release 1.3 under build/handoff/ (mk/handoff.mk): the
+# partition's views first, then the collection with release 1.3's files
+# named (SIGNOFF_VARS, mk/signoff.mk).
 views:
 	$(MAKE) --no-print-directory lane-views
-	$(MAKE) --no-print-directory handoff-views $(SIGNOFF_ECO1_VARS)
+	$(MAKE) --no-print-directory handoff-views $(SIGNOFF_VARS)

@@ -1,32 +1,25 @@
-# What continuous integration adds to make test (.ci/run runs both): the
-# flows of both levels through routing, at release 1.1 and then the stages
-# of ECO 1 (release 1.2, mk/eco1.mk), and the checks on their results
-# (README.md, "Commands"). Each step runs in a make of its own.
+# =============================================================================
+# mk/ci.mk: what continuous integration adds to make test
+# =============================================================================
 
 CI_DIR := $(BUILD)/ci
 CI_SUMMARY := $(CI_DIR)/summary.txt
 CI_JOBS ?= $(THREADS)
-# The --only groups run on the ECO's configurations (signoff/mdaq_lane_eco1.toml,
-# signoff/mdaq_top_eco1.toml), frozen among them; the --early runs judge the
-# release configurations on the placed layouts, which the ECO keeps.
+# The --only groups run on the newest configuration of each level
+# (mdaq_lane_eco1, mdaq_top_eco2); the --early runs judge release 1.1's
+# configurations on the placed layouts (README.md, "Continuous integration").
 CI_ONLY ?= lock,design,bench,mutants,coverage,equiv,rtl,constrained,exceptions,frozen,macros,grid,routing,slack
 # The top's constrained and exceptions checks on the routed layout take most
 # of an hour; its --early run judges both on the placed layout.
 CI_ONLY_TOP ?= lock,design,bench,mutants,coverage,equiv,rtl,frozen,macros,grid,routing,slack
 
-# The flows and the checks on their reports run one after the other, the
-# floorplan and scan targets with the ECO's routed DEFs (CI_FLOW_VARS); the
-# sign-off runs on the built layouts then run in two groups side by side:
-# the lane's runs with the top's --early run, the equivalence of the ECO's
-# netlists with the patched RTL (mk/equiv.mk) and the check that the ECO's
-# bench check fails on the released RTL (mk/eco1_bench.mk); and the top's
-# --only run, whose mutants take most of CI's time, on CI_TOP_JOBS cores.
 CI_FLOW_STEPS ?= lane-flow=lane-views top-flow=ci-top-flow lane-eco1-flow=lane-eco1-views top-eco1-flow=top-eco1 \
-	bumps=top-bumps-check flow-reports=ci-flow-reports targets=check-targets
-CI_FLOW_VARS = TARGETS_LANE_ROUTED=$(BUILD)/lane_eco1/6_final.def TARGETS_TOP_ROUTED=$(BUILD)/top_eco1/6_final.def \
+	top-eco2-flow=top-eco2 bumps=top-bumps-check flow-reports=ci-flow-reports targets=check-targets
+CI_FLOW_VARS = TARGETS_LANE_ROUTED=$(BUILD)/lane_eco1/6_final.def TARGETS_TOP_ROUTED=$(BUILD)/top_eco2/6_final.def \
 	TARGETS_LANE_LEF=$(BUILD)/lane_eco1/views/mdaq_lane.lef
 CI_LANE_STEPS ?= early-lane=ci-early-lane only-lane=ci-only-lane early-top=ci-early-top \
-	lane-eco1-equiv=lane-eco1-equiv top-eco1-equiv=top-eco1-equiv eco1-check-fails=eco1-check-fails
+	lane-eco1-equiv=lane-eco1-equiv top-eco2-equiv=top-eco2-equiv eco1-check-fails=eco1-check-fails \
+	decision=decision+decision-fails
 CI_TOP_STEPS ?= only-top=ci-only-top
 CI_TOP_JOBS ?= $(CI_JOBS)
 CI_REPORTS := early-lane:$(CI_DIR)/early-lane/report.json early-top:$(CI_DIR)/early-top/report.json \
@@ -53,10 +46,10 @@ ci:
 ci-flows:
 	$(call run_steps,make ci-flows,$(CI_DIR)/flows.txt,$(CI_FLOW_STEPS),,$(CI_FLOW_VARS))
 
-# The synthesis of the patched lane (lane-eco1-synth) reads no layout: it
-# runs beside the top's flow, two jobs of make, each printed whole.
+# The syntheses of the patched lane and top read no layout: they run beside
+# the top's flow, jobs of make, each printed whole.
 ci-top-flow:
-	$(MAKE) --no-print-directory -j 2 -O top-final lane-eco1-synth
+	$(MAKE) --no-print-directory -j 3 -O top-final lane-eco1-synth top-eco2-synth
 
 # Both groups run to their end; each writes its log, printed when both are
 # done, and either one's failure fails the target.
@@ -87,6 +80,9 @@ ci-flow-reports:
 	  --drc $(BUILD)/lane_eco1/reports/eco1.drc.rpt --drc $(BUILD)/lane_eco1/reports/eco1.drc_check.rpt
 	python3 scripts/check_flow.py --name mdaq_top_eco1 $(CI_PENDING) \
 	  --drc $(BUILD)/top_eco1/reports/6_final.drc.rpt --counts $(BUILD)/top_eco1/reports/6_final.counts
+	python3 scripts/check_flow.py --name mdaq_top_eco2 $(CI_PENDING) \
+	  --drc $(BUILD)/top_eco2/reports/eco2.drc.rpt \
+	  --drc $(BUILD)/top_eco2/reports/6_final.drc.rpt --counts $(BUILD)/top_eco2/reports/6_final.counts
 
 ci-early-lane:
 	signoff run signoff/mdaq_lane.toml --early $(BUILD)/lane/3_place.def -j $(CI_JOBS) --out $(CI_DIR)/early-lane
@@ -98,4 +94,4 @@ ci-only-lane:
 	signoff run signoff/mdaq_lane_eco1.toml --only $(CI_ONLY) -j $(CI_JOBS) --out $(CI_DIR)/only-lane
 
 ci-only-top:
-	signoff run signoff/mdaq_top_eco1.toml --only $(CI_ONLY_TOP) -j $(CI_TOP_JOBS) --out $(CI_DIR)/only-top
+	signoff run signoff/mdaq_top_eco2.toml --only $(CI_ONLY_TOP) -j $(CI_TOP_JOBS) --out $(CI_DIR)/only-top

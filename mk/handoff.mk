@@ -1,10 +1,6 @@
-# What chip integration receives besides the routed layouts: the views of
-# both levels under build/handoff/, the pin orders, and the power and IR
-# reports (doc/integration.rst says what each file is). Every input path is a
-# variable, and a missing input fails the target. The defaults are the
-# release 1.1 layouts; make views and make signoff name those of ECO 1
-# (release 1.2: build/lane_eco1, build/top_eco1, their sign-off runs and
-# VCDs; SIGNOFF_ECO1_VARS in mk/signoff.mk).
+# =============================================================================
+# mk/handoff.mk: hand-off views, pin orders, power and IR reports
+# =============================================================================
 
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_RUNS ?= runs/handoff
@@ -38,17 +34,17 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_RUN_NAMES := idle partial workload
 
-.PHONY: handoff handoff-eco1 handoff-views handoff-views-lane handoff-views-top handoff-pins \
+.PHONY: handoff handoff-release handoff-views handoff-views-lane handoff-views-top handoff-pins \
 	handoff-power handoff-mem handoff-ir handoff-test
 
 handoff: handoff-views handoff-pins handoff-power handoff-mem handoff-ir
 
-# The same for release 1.2, on the ECO's layouts, sign-off runs and VCDs
-# (after make signoff): the release's partition views first, as make views
-# does (Makefile).
-handoff-eco1:
+# The same for the current release (1.3: the lane of ECO 1, the top of
+# ECO 2), on its layouts, sign-off runs and VCDs (after make signoff); the
+# partition views first, as make views does (Makefile).
+handoff-release:
 	$(MAKE) --no-print-directory lane-views
-	$(MAKE) --no-print-directory handoff $(SIGNOFF_ECO1_VARS)
+	$(MAKE) --no-print-directory handoff $(SIGNOFF_VARS)
 
 handoff-views: handoff-views-lane handoff-views-top
 

@@ -1,28 +1,21 @@
-# make signoff: both levels rebuilt from an empty build/ at release 1.1,
-# then the stages of ECO 1 (mk/eco1.mk), a whole sign-off run at each level
-# of the ECO's configurations (signoff/mdaq_lane_eco1.toml,
-# signoff/mdaq_top_eco1.toml), and every measurement and check script of
-# the project on the ECO's layouts (README.md, "Commands"). A failed build
-# stops the later steps; any other failed step fails make signoff at the end.
+# =============================================================================
+# mk/signoff.mk: make signoff, the release run of release 1.3
+# =============================================================================
 
 SIGNOFF_SUMMARY := $(BUILD)/signoff/summary.txt
 SIGNOFF_REPORTS := signoff-lane-eco1:$(BUILD)/signoff/mdaq_lane_eco1/report.json \
-	signoff-top-eco1:$(BUILD)/signoff/mdaq_top_eco1/report.json
+	signoff-top-eco2:$(BUILD)/signoff/mdaq_top_eco2/report.json
 
-# One word a step: NAME=TARGET+TARGET... . The builds come first, one after
-# the other: the release 1.1 layouts, the check that their DEFs are release
-# 1.1's, and the ECO's stages; then two groups side by side, each in its
-# order: the sign-off runs with the scripts that read their results and the
-# equivalence of the ECO's netlists with the patched RTL, and the scripts
-# that read only the build (the gate-level VCD runs among them); last, the
-# power ratios, which need both. The top's run follows the lane's, since its
-# levels check reads the lane's report.
+# One word a step: NAME=TARGET+TARGET... (runs/release_1_3.rst says what
+# each step is and in which order they run).
 SIGNOFF_BUILD_STEPS ?= lane-build=lane-build top-build=top-build release-1.1=release-1.1-check \
-	lane-eco1-build=lane-eco1-build top-eco1-build=top-eco1-build bumps=top-bumps-check
-SIGNOFF_RUN_STEPS ?= signoff-lane-eco1=signoff-lane-eco1 signoff-top-eco1=signoff-top-eco1 \
+	lane-eco1-build=lane-eco1-build top-eco1-build=top-eco1-build release-1.2=release-1.2-check \
+	top-eco2-build=top-eco2-build bumps=top-bumps-check
+SIGNOFF_RUN_STEPS ?= signoff-lane-eco1=signoff-lane-eco1 signoff-top-eco2=signoff-top-eco2 \
 	measure-flat=measure-flat measure-clock-slew=measure-clock-slew measure-ir=measure-ir \
-	lane-eco1-equiv=lane-eco1-equiv top-eco1-equiv=top-eco1-equiv
-SIGNOFF_SCRIPT_STEPS ?= lane-scan-flush=lane-scan-flush top-scan-flush=top-scan-flush \
+	lane-eco1-equiv=lane-eco1-equiv top-eco2-equiv=top-eco2-equiv+top-eco2-equiv-check-fails
+SIGNOFF_SCRIPT_STEPS ?= decision=decision+decision-fails+decision-r12-fails \
+	lane-scan-flush=lane-scan-flush top-scan-flush=top-scan-flush \
 	lane-xprop=lane-xprop top-xprop=top-xprop \
 	gl-vcd=bench-vcd-gl measure-mem=bench-vcd+measure-mem \
 	measure-gating=measure-gating measure-vt=measure-vt \
@@ -30,53 +23,38 @@ SIGNOFF_SCRIPT_STEPS ?= lane-scan-flush=lane-scan-flush top-scan-flush=top-scan-
 SIGNOFF_LAST_STEPS ?= measure-power=measure-power
 SIGNOFF_STEPS_DIR := $(BUILD)/signoff/steps
 
-# The files of ECO 1 that the scripts read in place of the release's, given
-# on the command line of each step after the builds (and of make views, in
-# the Makefile), so that every make below sees them. Used alone, each target
-# keeps its defaults, the release layouts. Steps run side by side, so none
-# may build again what the builds made: a build in one of them would change
-# the files that another reads. With SIGNOFF_NO_BUILD and VERIF_NO_BUILD at
-# 1 the sign-off runs and gate-level checks build nothing first, and
-# SIGNOFF_KEEP_SRC keeps the equivalence targets (mk/equiv.mk, through
-# lane-eco1) from copying the patched sources again: eco1-src empties
-# build/eco1/src before it fills it, while the sign-off runs and the VCD
-# runs read it. The flow stages that those targets depend on run only when
-# their inputs changed (flow/common/stage.py), which the builds rule out.
-SIGNOFF_KEEP_SRC := -o eco1-src
-# The ECO does not place again: utilization, channels and the floorplan
-# targets read the release's placed DEFs (3_place.def), and only the layer
-# limits of check-targets read the ECO's routed DEFs. The top's power grid
-# and bumps do not change either: its bump map is the release's
-# (build/top/bumps.txt, top-grid-ir).
-SIGNOFF_ECO1_LANE = $(BUILD)/lane_eco1
-SIGNOFF_ECO1_TOP = $(BUILD)/top_eco1
-SIGNOFF_ECO1_LANE_RUN = $(BUILD)/signoff/mdaq_lane_eco1
-SIGNOFF_ECO1_TOP_RUN = $(BUILD)/signoff/mdaq_top_eco1
-SIGNOFF_ECO1_MEM_VCD = $(BUILD)/bench/vcd_eco1
-SIGNOFF_ECO1_POWER_VCD = $(BUILD)/bench/vcd_gl_eco1
-SIGNOFF_ECO1_VARS = SIGNOFF_NO_BUILD=1 VERIF_NO_BUILD=1 \
-	MEASURE_SIGNOFF_LANE=$(SIGNOFF_ECO1_LANE_RUN) MEASURE_SIGNOFF_TOP=$(SIGNOFF_ECO1_TOP_RUN) \
-	MEASURE_LANE_NETLIST=$(SIGNOFF_ECO1_LANE)/6_final.v MEASURE_TOP_NETLIST=$(SIGNOFF_ECO1_TOP)/6_final.v \
-	MEASURE_LANE_PLACED=$(BUILD)/lane/3_place.def MEASURE_TOP_PLACED=$(BUILD)/top/3_place.def \
-	MEASURE_LANE_LEF=$(SIGNOFF_ECO1_LANE)/views/mdaq_lane.lef \
-	'MEASURE_LANE_VIEW_LIB=$(SIGNOFF_ECO1_LANE)/views/mdaq_lane_{corner}.lib' \
-	MEASURE_MEM_VCD_DIR=$(SIGNOFF_ECO1_MEM_VCD) MEASURE_POWER_VCD_DIR=$(SIGNOFF_ECO1_POWER_VCD) \
+# The files that the scripts read in place of release 1.1's: the lane of
+# ECO 1 and the top of ECO 2 (runs/release_1_3.rst, "Steps").
+SIGNOFF_KEEP_SRC := -o eco1-src -o eco2-src
+SIGNOFF_LANE = $(BUILD)/lane_eco1
+SIGNOFF_TOP = $(BUILD)/top_eco2
+SIGNOFF_LANE_RUN = $(BUILD)/signoff/mdaq_lane_eco1
+SIGNOFF_TOP_RUN = $(BUILD)/signoff/mdaq_top_eco2
+SIGNOFF_MEM_VCD = $(BUILD)/bench/vcd_eco1
+SIGNOFF_POWER_VCD = $(BUILD)/bench/vcd_gl_eco1
+SIGNOFF_VARS = SIGNOFF_NO_BUILD=1 VERIF_NO_BUILD=1 \
+	MEASURE_SIGNOFF_LANE=$(SIGNOFF_LANE_RUN) MEASURE_SIGNOFF_TOP=$(SIGNOFF_TOP_RUN) \
+	MEASURE_LANE_NETLIST=$(SIGNOFF_LANE)/6_final.v MEASURE_TOP_NETLIST=$(SIGNOFF_TOP)/6_final.v \
+	MEASURE_LANE_PLACED=$(BUILD)/lane/3_place.def MEASURE_TOP_PLACED=$(SIGNOFF_TOP)/6_final.def \
+	MEASURE_LANE_LEF=$(SIGNOFF_LANE)/views/mdaq_lane.lef \
+	'MEASURE_LANE_VIEW_LIB=$(SIGNOFF_LANE)/views/mdaq_lane_{corner}.lib' \
+	MEASURE_MEM_VCD_DIR=$(SIGNOFF_MEM_VCD) MEASURE_POWER_VCD_DIR=$(SIGNOFF_POWER_VCD) \
 	BENCH_VCD_BUILD=$(BUILD)/bench/vcd_build_eco1 \
-	BENCH_VCD_LANE_NETLIST=$(SIGNOFF_ECO1_LANE)/6_final.v BENCH_VCD_TOP_NETLIST=$(SIGNOFF_ECO1_TOP)/6_final.v \
-	'BENCH_VCD_DESIGN=designs/mdaq_{level}_eco1.json' BENCH_VCD_MAP=rtl/=$(dir $(firstword $(LANE_ECO1_RTL))) \
-	VERIF_LANE_NETLIST=$(SIGNOFF_ECO1_LANE)/6_final.v VERIF_LANE_ODB=$(SIGNOFF_ECO1_LANE)/6_final.odb \
-	VERIF_TOP_NETLIST=$(SIGNOFF_ECO1_TOP)/6_final.v VERIF_LANE_SCAN_OUT=$(SIGNOFF_ECO1_LANE)/scan \
-	VERIF_SCAN_OUT=$(SIGNOFF_ECO1_TOP)/scan_flush VERIF_LANE_XPROP_OUT=$(SIGNOFF_ECO1_LANE)/xprop \
-	VERIF_TOP_XPROP_OUT=$(SIGNOFF_ECO1_TOP)/xprop \
-	HANDOFF_LANE=$(SIGNOFF_ECO1_LANE) HANDOFF_TOP=$(SIGNOFF_ECO1_TOP) HANDOFF_BUMPS=$(BUILD)/top/bumps.txt \
-	HANDOFF_SIGNOFF_LANE=$(SIGNOFF_ECO1_LANE_RUN) HANDOFF_SIGNOFF_TOP=$(SIGNOFF_ECO1_TOP_RUN) \
-	HANDOFF_MEM_VCD_DIR=$(SIGNOFF_ECO1_MEM_VCD) HANDOFF_POWER_VCD_DIR=$(SIGNOFF_ECO1_POWER_VCD) \
-	'HANDOFF_VIEW_DEPS=lane-eco1-views top-eco1-views top-grid-ir' \
-	'HANDOFF_INPUTS_NOTE=the layouts of ECO 1 (release 1.2; $(SIGNOFF_ECO1_LANE) and $(SIGNOFF_ECO1_TOP)) at the commit of the checkout' \
-	TARGETS_LANE_ROUTED=$(SIGNOFF_ECO1_LANE)/6_final.def TARGETS_TOP_ROUTED=$(SIGNOFF_ECO1_TOP)/6_final.def \
-	TARGETS_LANE_LEF=$(SIGNOFF_ECO1_LANE)/views/mdaq_lane.lef
+	BENCH_VCD_LANE_NETLIST=$(SIGNOFF_LANE)/6_final.v BENCH_VCD_TOP_NETLIST=$(SIGNOFF_TOP)/6_final.v \
+	'BENCH_VCD_DESIGN=designs/mdaq_{level}_eco1.json' BENCH_VCD_MAP=rtl/=$(BUILD)/eco2/src/rtl/ \
+	VERIF_LANE_NETLIST=$(SIGNOFF_LANE)/6_final.v VERIF_LANE_ODB=$(SIGNOFF_LANE)/6_final.odb \
+	VERIF_TOP_NETLIST=$(SIGNOFF_TOP)/6_final.v VERIF_LANE_SCAN_OUT=$(SIGNOFF_LANE)/scan \
+	VERIF_SCAN_OUT=$(SIGNOFF_TOP)/scan_flush VERIF_LANE_XPROP_OUT=$(SIGNOFF_LANE)/xprop \
+	VERIF_TOP_XPROP_OUT=$(SIGNOFF_TOP)/xprop \
+	HANDOFF_LANE=$(SIGNOFF_LANE) HANDOFF_TOP=$(SIGNOFF_TOP) HANDOFF_BUMPS=$(BUILD)/top/bumps.txt \
+	HANDOFF_SIGNOFF_LANE=$(SIGNOFF_LANE_RUN) HANDOFF_SIGNOFF_TOP=$(SIGNOFF_TOP_RUN) \
+	HANDOFF_MEM_VCD_DIR=$(SIGNOFF_MEM_VCD) HANDOFF_POWER_VCD_DIR=$(SIGNOFF_POWER_VCD) \
+	'HANDOFF_VIEW_DEPS=lane-eco1-views top-eco2-views top-grid-ir' \
+	'HANDOFF_INPUTS_NOTE=the layouts of release 1.3 (ECO 1 of the lane, $(SIGNOFF_LANE); ECO 2 of the top, $(SIGNOFF_TOP)) at the commit of the checkout' \
+	TARGETS_LANE_ROUTED=$(SIGNOFF_LANE)/6_final.def TARGETS_TOP_ROUTED=$(SIGNOFF_TOP)/6_final.def \
+	TARGETS_LANE_LEF=$(SIGNOFF_LANE)/views/mdaq_lane.lef
 
-.PHONY: lane-build top-build lane-eco1-build top-eco1-build check-targets
+.PHONY: lane-build top-build lane-eco1-build top-eco1-build top-eco2-build check-targets
 
 # The partition to its views and the picture in doc/; then the top, in a
 # make of its own once the partition's views exist, to its views. The ECO's
@@ -93,12 +71,16 @@ lane-eco1-build: lane-build
 top-eco1-build: lane-eco1-build top-build
 	$(MAKE) --no-print-directory top-eco1 top-eco1-views
 
+top-eco2-build: top-eco1-build
+	$(MAKE) --no-print-directory top-eco2 top-eco2-views
+
 # Used alone, a whole sign-off run (Makefile) builds its level first.
 ifneq ($(SIGNOFF_NO_BUILD),1)
 signoff-lane: lane-build
 signoff-top: top-build
 signoff-lane-eco1: lane-eco1-build
 signoff-top-eco1: top-eco1-build
+signoff-top-eco2: top-eco2-build
 endif
 
 # Runs make STEPS (words NAME=TARGET+TARGET...) one after another, each in a
@@ -159,16 +141,16 @@ signoff:
 signoff-builds:
 	$(call run_steps,make signoff-builds,$(SIGNOFF_STEPS_DIR)/1_builds.txt,$(SIGNOFF_BUILD_STEPS),)
 signoff-runs:
-	$(call run_steps,make signoff-runs,$(SIGNOFF_STEPS_DIR)/2_runs.txt,$(SIGNOFF_RUN_STEPS),$(SIGNOFF_REPORTS),$(SIGNOFF_ECO1_VARS) $(SIGNOFF_KEEP_SRC))
+	$(call run_steps,make signoff-runs,$(SIGNOFF_STEPS_DIR)/2_runs.txt,$(SIGNOFF_RUN_STEPS),$(SIGNOFF_REPORTS),$(SIGNOFF_VARS) $(SIGNOFF_KEEP_SRC))
 signoff-scripts:
-	$(call run_steps,make signoff-scripts,$(SIGNOFF_STEPS_DIR)/3_scripts.txt,$(SIGNOFF_SCRIPT_STEPS),,$(SIGNOFF_ECO1_VARS) $(SIGNOFF_KEEP_SRC))
+	$(call run_steps,make signoff-scripts,$(SIGNOFF_STEPS_DIR)/3_scripts.txt,$(SIGNOFF_SCRIPT_STEPS),,$(SIGNOFF_VARS) $(SIGNOFF_KEEP_SRC))
 signoff-last:
-	$(call run_steps,make signoff-last,$(SIGNOFF_STEPS_DIR)/4_last.txt,$(SIGNOFF_LAST_STEPS),,$(SIGNOFF_ECO1_VARS) $(SIGNOFF_KEEP_SRC))
+	$(call run_steps,make signoff-last,$(SIGNOFF_STEPS_DIR)/4_last.txt,$(SIGNOFF_LAST_STEPS),,$(SIGNOFF_VARS) $(SIGNOFF_KEEP_SRC))
 
 # The floorplan and scan targets (scripts/check_targets.py) on the placed
 # layouts, with the routed layouts' wires held to the layer limits. make
 # signoff names the ECO's routed DEFs and partition abstract
-# (SIGNOFF_ECO1_VARS); the placed DEFs stay the release's, since the ECO
+# (SIGNOFF_VARS); the placed DEFs stay the release's, since the ECO
 # does not place again.
 TARGETS_LANES := $(shell sed -n 's/.*localparam[[:space:]]*int[[:space:]]*LANES[[:space:]]*=[[:space:]]*\([0-9]*\).*/\1/p' rtl/mdaq_pkg.sv)
 TARGETS_LEFS = $(foreach lef,$(MEASURE_LEFS),--lef $(lef))
