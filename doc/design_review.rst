@@ -695,13 +695,16 @@ the later releases and their runs.
        input register, skid buffer and C1 take up to three commands while
        an older command holds C2; 3 cycles at most while the pipeline
        moves.
-     - Kept as a listed miss: the fix (``cmd_ready`` low while C2 holds,
-       or a decision that does not wait for the older command) changes the
-       top's RTL, which release 1.2 keeps frozen.
-     - ``make decision`` (fails on the 4-cycle limit; its broken-input
-       case, ``make decision-fails``, fails as it must);
+     - Release 1.2 kept it as a listed miss (its RTL was frozen). Release
+       1.3 closes it with ECO 2 of the top: C0 to C2 never wait, decisions
+       wait in a queue of five after a decision register, and
+       ``cmd_ready`` falls ahead of time (plan 3.3; section 9 below).
+     - ``make decision`` on release 1.3 (3 cycles in every run, the
+       stalled cycles counted), ``make decision-fails`` (a watch two
+       cycles late fails), ``make decision-r12-fails`` (release 1.2's RTL
+       still fails, 849 cycles); ``runs/eco2_decision.rst``,
        ``runs/cmd_decision.rst``.
-     - open.
+     - closed (R1.3).
    * - P15
      - A first whole run of ``mdaq_lane_eco1`` failed ``parasitics``,
        ``power`` and ``ir``: the ECO had named its new flops with
@@ -1057,8 +1060,14 @@ variant). Each row gives what the model found and what changed.
   stricter readers in R1.2 (its global route left 84 edges over the
   adjusted capacity, none over the real tracks); a global route that ends
   with no congestion entry will stop the top's global-route stage.
-* P14: load command to release decision misses 4 cycles behind a held
-  command (``make decision`` fails).
+* Release 1.3's command pipeline (section 9): no formal proof of
+  ``a_push_room`` and ``a_insert_free`` with free inputs (Q1, the bench
+  runs and the model hold them); the two assertions on mask owners of Q5
+  are not written; the sequence-number bound (Q6) has no assertion; no
+  bench run measures the command rate with 28 to 31 table entries in use
+  (Q3); one hand-made mutant (a held command released one cycle late)
+  survives with the assertions off, since interface section 4 states no
+  cycle for a release (``runs/eco2_decision.rst``).
 * P17: the ECO lane's equivalence proof depends in practice on the new
   registers' synthesis names; the top's proof does not check glitches or
   crossings.
@@ -1067,3 +1076,177 @@ variant). Each row gives what the model found and what changed.
   fix of the top.
 * No run with the store aligner broken (O1); no bench at 4 or 6 lanes
   (C6).
+
+9. Review of release 1.3's command pipeline
+============================================
+
+The command pipeline of release 1.3 (*Madagascar-DAQ: specification,
+floorplan and clocking*, section 3.3) was read by a reviewer with no part
+in the change, given only the requirements, the plan and the interface
+specification, and asked to break it. The reviewer checked the plan's
+``cmd_ready`` arithmetic with a cycle model of its own (traces, 3,000
+random runs and a search of the 31,082 states reachable from every table
+occupancy with all inputs free; not kept in the repository). No fault of a
+requirement was shown on the plan as written. The findings, each with what
+was done:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 34 30
+
+   * - id
+     - finding
+     - decision or change
+     - test or run, status
+   * - Q1
+     - The table condition did not say which command ``c1_valid &
+       c1_legal`` is; read as the command in C1 (counted twice) it lets a
+       third command in with two free entries, and the table overflows.
+     - The plan names every term by stage (the legal command in C2; the C1
+       result register is C2's input). The RTL reads the C1 result
+       register (``mdaq_cmd_in``), as the reviewer's passing reading.
+     - Assertion ``a_insert_free`` in every bench run; mutant
+       ``M03_table_no_c2`` of ``make decision-mutants`` drops the term and
+       is caught. Not done: a formal proof of ``a_insert_free`` and
+       ``a_push_room`` with free inputs (section 8). Closed for the text.
+   * - Q2
+     - "Falls when ``mdaq_issue`` has no room for two cycles" was wrong: at
+       full rate one cycle without a pop makes the queue term 6.
+     - Plan corrected: it falls for a cycle for each cycle in which the
+       head is present and does not leave while commands arrive.
+     - ``+test=backpressure`` B2 (``runs/eco2_decision.rst``). Closed.
+   * - Q3
+     - Full rate needs 5 free table entries counted two cycles before: with
+       28 to 31 in use ``cmd_ready`` falls with nothing held and the table
+       not full (model: 0.97 commands a cycle at 28 in use, 0.86 at 32).
+     - Kept: the cost of deciding ``cmd_ready`` three stages ahead from
+       registers. Interface section 3 and 4 and the plan now state it.
+     - Command rate of the random runs before and after
+       (``runs/eco2_decision.rst``). No bench run measures the rate with
+       28 to 31 entries in use. Open as a stated limit.
+   * - Q4
+     - The room flag of ``mdaq_issue``'s two-entry input queue has no
+       equation in the plan; a flag that ignored the pop of the same edge
+       could overflow it.
+     - Unchanged RTL of release 1.2: ``iq_room_q <= ~(iq_v_next[0] &
+       iq_v_next[1])`` reads the next state, push and pop of the edge
+       included; assertion ``dq_push |-> iq_room_q`` of ``mdaq_issue``.
+     - Every bench run (assertion). Closed.
+   * - Q5
+     - The mask scheme relies on an unstated contract: ``live`` one
+       register after the pending test, no entry freed and taken at one
+       edge. Another register on ``live`` would let a load skip the store
+       taken the cycle before; reusing an entry at its freeing edge could
+       deadlock.
+     - The contract is written into plan section 3.3 and holds in the RTL
+       (the entry chosen at C2 reads the registered valid bits).
+     - ``hazard`` run (one-cycle visibility pairs); mutant
+       ``M11_mask_kept``. Not done: the two assertions that the reviewer
+       proposed (a mask bit names an older owner; a bit is never 0 while
+       its owner is pending). Open as a weakness.
+   * - Q6
+     - The sequence-number window: section 5.3 defines none of it; the
+       bound 23 of 32 assumes that issue and the pending test read the same
+       completed count.
+     - The bound is given in plan section 3.3 with its terms (at most five
+       in the decision register and queue together). Unchanged in kind
+       from release 1.2, where it was 19.
+     - Not done: an assertion of the bound. Open as a weakness (margin 9).
+   * - Q7
+     - ``STATUS.held``, ``table_full``, ``busy`` and ``CNT_HOLD`` had no
+       release 1.3 meaning with up to five decided commands waiting.
+     - Interface section 9 defines them: ``held`` is any hold flag of the
+       decision queue (registered), ``table_full`` all 32 entries in use,
+       ``busy`` any command taken and not issued or any table entry in use,
+       ``CNT_HOLD`` cycles with ``held`` at 1.
+     - Bench checks of STATUS in the reset cases and H8
+       (``runs/eco2_decision.rst``). The reference model does not compute
+       ``CNT_HOLD`` cycle by cycle (a growth bound only). Closed for the
+       definitions.
+   * - Q8
+     - The 4-cycle figure is met from the handshake; the wait of release
+       1.2 has moved in front of it (``cmd_ready`` low), and
+       ``a_decision_latency`` cannot fail by construction.
+     - The figure is counted from the handshake to the registered decision
+       (the overlap mask), as the requirement's target is defined for this
+       release; the wait before the handshake is stated in interface
+       section 3 and is not bounded.
+     - ``make decision`` (3 cycles); its broken watch and release 1.2's RTL
+       fail it. ``a_decision_latency`` fails on mutant ``M15_c1_waits`` of
+       ``tests/decision/decision_mutants.py`` (C1 waits one cycle after a
+       command: the assertion fires in 10 of 13 runs, 2026-12-25). Closed.
+   * - Q9
+     - One cycle with ``cmd_enable`` 0 and ``cmd_ready`` 1 (the flop reads
+       the register's value of the cycle before).
+     - Interface section 3 states it: low from the cycle after
+       ``CTRL.cmd_enable`` becomes 0 in the core domain; commands already
+       taken are decided and issued.
+     - ``+test=backpressure`` B4. Closed for the text.
+   * - Q10
+     - Reset values of the new registers and the order in which the units
+       leave reset were not stated.
+     - Reset values: ``cmd_ready`` 0, ``d_valid`` 0, queue valid and hold
+       bits 0, ``ins_q`` 0, ``table_room`` all ones (32 free). The three
+       units share the core reset of ``mdaq_rst``'s west stage (release
+       1.2, unchanged).
+     - ``reset_core`` and ``reset_both`` with decisions waiting at each
+       reset (``runs/eco2_decision.rst``). Closed.
+   * - Q11
+     - A command without hazard reaches ``mdaq_issue`` one cycle later than
+       in release 1.2; the plan's rate figures name an older commit.
+     - Kept; no target counts that latency.
+     - ``ld_rate``, ``st_rate`` and ``vload256_cycles`` of release 1.3
+       (README, runs/release_1_3.rst). Closed.
+   * - Q12
+     - Interface section 3 should state what ``cmd_ready`` guarantees.
+     - Section 3 now states when it falls, what it does not depend on, and
+       that a taken command is decided 3 cycles later.
+     - Closed.
+
+10. Findings of a reading of main at 03abd84
+=============================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 34 28
+
+   * - id
+     - finding
+     - decision or change
+     - status
+   * - S1
+     - ``make decision`` was outside ``make signoff``: release 1.2's
+       ``make signoff`` (25 of 25 steps) did not run the one script whose
+       figure missed.
+     - ``make signoff`` runs ``decision``, ``decision-fails`` and
+       ``decision-r12-fails`` as one step; ``make signoff-release`` runs
+       ``make decision`` after its two sign-off runs; ``signoff/pending``
+       listed the miss (key ``cmd_decision``) until release 1.3 met it.
+     - closed (R1.3).
+   * - S2
+     - Source files opened with long summaries of their steps, reads,
+       writes or options instead of one ruled banner with the file's name
+       and a description of under ten words (``flow/lane/eco1.tcl``,
+       ``mk/eco1.mk`` and most scripts).
+     - Every file that release 1.3 adds or changes opens with such a
+       banner, its explanations moved to ``runs/`` or ``doc/`` (the RTL
+       headers of ``mdaq_cmd_in``, ``mdaq_range_check`` and ``mdaq_top``
+       to plan section 3.3 and the files' own comments; the make files'
+       summaries to the README and ``runs/release_1_3.rst``). The files of
+       release 1.1 and 1.2 that this release does not change
+       (``flow/lane/eco1.tcl``, ``mk/eco1.mk`` among them) keep theirs:
+       changing them would change the stages that rebuild the frozen
+       releases.
+     - closed for the files of release 1.3; the others stay as released.
+   * - S3
+     - The 7 flops that ECO 1 added to the lane run on the free-running
+       clock (lane idle share 1.53% against 1.45%).
+     - The lane does not change in release 1.3.
+     - listed (section 8).
+   * - S4
+     - P12 at the lane's frozen stages and the top's global-route
+       overflow (84 edges over the adjusted capacity, none over the real
+       tracks).
+     - Unchanged: the lane is not rebuilt; ECO 2 routes only the touched
+       nets of the top, incrementally.
+     - listed (section 8).

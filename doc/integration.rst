@@ -14,6 +14,43 @@ clocking* (``doc/plan.rst``, "plan"). Figures are at ``LANES`` = 8.
 .. contents::
    :local:
 
+What changed in release 1.3
+===========================
+
+Release 1.3 is release 1.2 with a functional ECO of the top made on its
+routed database (ECO 2, ``eco/eco2/``, record
+``runs/eco2_decision_queue.rst``; the lane is release 1.2's, ECO 1): the
+command pipeline no longer waits behind a held decision, so every command
+taken on ``cmd_`` has its release decision registered 3 cycles later
+(limit 4; release 1.2 measured up to 849 cycles behind a held command).
+
+* What is seen at the ports: ``cmd_ready`` now falls ahead of time
+  instead of after the fact. It is 0 in a cycle unless the DAQ has room
+  for every command that can still be taken before it decides them: five
+  places for decided commands waiting to issue, and free range-table
+  entries (counted two cycles before) for every legal command in flight
+  (interface 3 and 4). So ``cmd_ready`` falls for a cycle for each cycle in
+  which the oldest decided command does not leave for issue while commands
+  arrive one a cycle (a hazard, or no room for issue), stays 0 while five
+  decided commands wait, and may fall with 28 or more table entries in use
+  although the table is not full; with no hazard, room for issue and free
+  table entries it stays 1 and one command a cycle is taken. It still
+  comes from a flop, does not depend on ``cmd_valid`` or ``cmd_data``, is
+  0 in reset and from the cycle after ``CTRL.cmd_enable`` becomes 0 in the
+  core domain, and a command once taken is never refused later. The address
+  processor must offer a command until ``cmd_ready`` is 1, as before.
+* ``STATUS.held`` and ``CNT_HOLD`` now count a decided command waiting on a
+  hazard in the decision queue (interface 9); ``STATUS.table_full`` is
+  still all 32 entries in use.
+* Nothing else at the ports changes: no port, pin, pin order, outline,
+  budget, protocol or other register (sign-off's ``frozen`` check of
+  ``mdaq_top_eco2``: pins, pin order and outline kept; no cell of release
+  1.2's top that stays has moved). ``ld_rate``, ``st_rate``,
+  ``vload256_cycles`` and the return latency are unchanged (README).
+* ``make views`` builds the hand-off views of release 1.3 (``build/lane_eco1``
+  and ``build/top_eco2``); ``make handoff-release`` adds the pin orders and
+  the power, memory-enable and IR excerpts.
+
 What changed in release 1.2
 ===========================
 
@@ -93,7 +130,8 @@ them under ``build/handoff/mdaq_lane/`` and ``build/handoff/mdaq_top/``
 and writes ``MANIFEST.txt`` there (file, size, MD5, what was checked:
 each Liberty names its cell, the LEF its macro and size, the netlist its
 module, each SPEF its design, each SDC a clock). Views are built, never
-committed; the listings of R1.2's build (``make handoff-eco1`` on it,
+committed; the listings of R1.2's build (``make handoff-eco1``, the target's name
+in release 1.2, on it,
 2026-12-25 15:09, which makes the views as ``make views`` does) are
 ``runs/handoff/views_mdaq_lane.txt`` and ``runs/handoff/views_mdaq_top.txt``.
 
@@ -456,7 +494,7 @@ east of the west third, up to 218.96 um against 208.46 um (run HO).
 Power at TT from the routed layouts of R1.2 (the ECO's) with each level's
 gate-level activity of the benches' idle, partial-load (one load stream at
 a quarter of its rate, no stores) and workload runs
-(``scripts/power_run.tcl``, ``make handoff-eco1`` on R1.2's build,
+(``scripts/power_run.tcl``, ``make handoff-eco1`` (the target's name in release 1.2) on R1.2's build,
 2026-12-25 15:09; ``runs/handoff/power.txt``), in mW:
 
 =======================  ========  ======  =========  ======  ==========  ============

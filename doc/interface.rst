@@ -91,8 +91,10 @@ owner, the allocation count does.
    * - ``cmd_ready``
      - out
      - 1
-     - the DAQ takes it in this cycle; low while the core domain is in reset
-       and while ``CTRL.cmd_enable`` is 0
+     - the DAQ takes it in this cycle; from a register. Low while the core
+       domain is in reset, from the cycle after ``CTRL.cmd_enable`` becomes
+       0 in the core domain, and while the commands already taken could
+       fill the decision queue or the range table (below)
    * - ``cmd_data``
      - in
      - 128
@@ -186,6 +188,23 @@ moves no memory data.
   ``eew``; for code 3 as given). A null store takes its store beats on
   ``exs_`` in every lane and discards them.
 
+``cmd_ready`` (release 1.3) is 1 in cycle t only if, at the edge that ends
+cycle t-1, ``CTRL.cmd_enable`` was 1 and the DAQ had room for every command
+that can still be taken before it decides them: the decision queue of five
+commands holds the commands decided and not yet issued, and the range
+table's free entries (counted two cycles before, section 4) cover every
+legal command taken and not yet checked, counting a command that may be
+taken in cycle t-1 as taken. It therefore falls for a cycle whenever the
+oldest decided command does not leave for issue while commands arrive one a
+cycle (a command held on a hazard, or no room for issue: rows or a
+descriptor entry in some lane, or a request word), and stays low while five
+commands wait decided. With no hazard, room for issue and at least five
+free table entries, it stays 1 and one command a cycle is taken. A taken
+command is never refused later: each is checked 2 cycles after it is taken
+and its decision registered at the end of that cycle, 3 cycles in all
+(section 4). The memory model of the benches and the address processor
+must not depend on ``cmd_ready`` staying 1 in any other case.
+
 4. Ordering and hazards
 =======================
 
@@ -215,12 +234,22 @@ Commands are taken in order and issued in order, one per cycle at most.
 The range table has 32 entries, shared by pending loads and stores; an
 entry is taken by each legal load and store at its check and freed when the
 operation has completed in every lane (a load: all its rows read out of every
-lane's queue; a store: its last row sent in every lane). When all 32 are in
-use, commands wait. Each queue has 16 descriptor entries, so at most 16
+lane's queue; a store: its last row sent in every lane). The command port
+takes a command only while the free entries, as counted two cycles before,
+exceed the legal commands taken since and not yet checked (section 3): at
+one command a cycle that needs five free entries, so with 28 or more in use
+``cmd_ready`` may fall although the table is not full, and with one entry
+free and nothing in flight it is 1 every other cycle. Each queue has 16 descriptor entries, so at most 16
 stores and 32 loads can be issued and pending at once.
 
-From command to release decision (issue or hold) takes 3 cycles: taken in
-cycle C0, decoded in C1, checked in C2, decision registered at the end of C2.
+From command to release decision (issue or hold) takes 3 cycles in every
+case: taken in cycle C0, decoded in C1, checked in C2, decision (the set of
+table entries that the command overlaps; empty means issue) registered at
+the end of C2. No stage from C0 to C2 waits (release 1.3; release 1.2
+stalled them behind a held decision). Decided commands wait in order in a
+queue of five; the oldest is issued once none of the entries in its
+decision is pending and issue has room. A command whose decision is empty
+reaches issue 2 cycles after its check.
 
 5. Request port (``req_``, north)
 =================================
@@ -591,9 +620,14 @@ ignored):
      - ``STATUS``
      - core
      - RO
-     - [0] ``busy`` (an operation is in flight), [1] ``held`` (a command waits
-       on a hazard), [2] ``table_full``, [3] ``malformed`` (copy of
-       ``ERR_INFO[31]``)
+     - [0] ``busy`` (an operation is in flight: a command taken and not yet
+       issued, an entry of the range table in use, or issue, request or
+       lane work outstanding), [1] ``held`` (a decided command in the
+       decision queue waits on a hazard: 1 from the second cycle after the
+       edge that registers its decision up to the edge at which the last
+       entry that it overlaps is freed),
+       [2] ``table_full`` (all 32 range-table entries in use),
+       [3] ``malformed`` (copy of ``ERR_INFO[31]``)
    * - 0x108
      - ``ERR_INFO``
      - core
@@ -629,7 +663,8 @@ ignored):
      - ``CNT_HOLD``
      - core
      - RO
-     - cycles in which a command was held on a hazard
+     - cycles in which ``STATUS.held`` was 1 (one count a cycle, however
+       many commands wait)
    * - 0x154
      - ``CNT_REQ``
      - core

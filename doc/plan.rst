@@ -111,8 +111,9 @@ row names another run.
      - 7 cycles (bench ``ret_to_exl_max_cycles``)
    * - command to release decision
      - at most 4 cycles (3 by design)
-     - 3 cycles: assertion ``a_decision_latency`` of ``mdaq_top`` holds in
-       every run of ``mdaq_tb``
+     - 3 cycles in every case from release 1.3 (``make decision``;
+       assertion ``a_decision_latency`` of ``mdaq_top`` in every run of
+       ``mdaq_tb``); release 1.2: up to 849 cycles under back-pressure
    * - ``vload256_cycles``
      - at most 16 cycles
      - 16
@@ -221,10 +222,11 @@ aligned.
 ====================  =====================================================  ===============
 unit                  function                                               place
 ====================  =====================================================  ===============
-``mdaq_cmd_in``       input register and skid buffer (C0); decode, range     west end
+``mdaq_cmd_in``       input register and ``cmd_ready`` (C0); decode, range   west end
                       end and malformed check (C1)
-``mdaq_range_check``  32-entry table of loads and stores; compare and hold   west, beside
-                      decision (C2); hold slot with the overlap mask         ``mdaq_cmd_in``
+``mdaq_range_check``  32-entry table of loads and stores; compare and        west, beside
+                      decision register (C2); decision queue of five         ``mdaq_cmd_in``
+                      commands with their overlap masks
 ``mdaq_issue``        per-lane credit pools (rows, descriptor entries),      west third
                       lockstep allocation, request words, ``alc_``
                       descriptors, drain permissions
@@ -276,31 +278,97 @@ kit cell or a macro.
 =====  ======================  ==================================================================
 stage  unit                    work
 =====  ======================  ==================================================================
-C0     ``mdaq_cmd_in``         handshake on ``cmd_``, input register, skid buffer
+C0     ``mdaq_cmd_in``         handshake on ``cmd_``, input register; ``cmd_ready`` from a flop
 C1     ``mdaq_cmd_in``         decode; ``hi = base + vl*EB - 1`` (48-bit add) and its carry out
                                of bit 47; malformed check (interface specification, section
                                3.2); the range register copied once per group of eight entries
-C2     ``mdaq_range_check``    compare ``[lo, hi]`` with all 32 entries, OR of the overlaps,
-                               hold decision, registered at the end of C2
+C2     ``mdaq_range_check``    compare ``[lo, hi]`` with all 32 entries; the overlap bits (the
+                               decision) registered at the end of C2 in the decision register
+D      ``mdaq_range_check``    the decision register moves into the decision queue (5 entries)
+Q      ``mdaq_range_check``    the queue's head leaves for ``mdaq_issue`` when its mask names no
+                               live table entry and ``mdaq_issue`` has room
 =====  ======================  ==================================================================
 
-From command to release decision takes 3 cycles. The limit is 4.
+From command to release decision takes 3 cycles, in every case: C0, C1
+and C2 never wait (release 1.3). The limit is 4. Release 1.2 stalled C2 and
+the stages before it while its one decision register held a command, or
+``mdaq_issue`` had no room, or the table was full; up to 849 cycles were
+measured from the handshake to the decision (``runs/cmd_decision.rst``).
 
 * A legal load or store takes its table entry at the end of its C2. A store
   taken in cycle t enters the table at the end of t+2. The command taken in
   t+1 compares in t+3 and sees it. This is the one-cycle visibility of the
   interface specification, section 4.
-* A held command moves into the hold slot with the mask of the entries it
-  overlapped. It issues when all of them have been freed.
-* The stall of C0 to C2 comes from the registered hold, not from the
-  compare in the same cycle. The compare stays within one cycle (section
-  11.3).
+* The decision register (``d_valid``, ``d_mask`` and the command's fields)
+  is loaded at the end of C2 by every command that is not no-length (a
+  no-length command is consumed at C2). Each overlap bit loads one flop, as
+  in release 1.2. At the next edge the command moves into the decision
+  queue, always.
+* The decision queue holds five commands in order. An entry is written
+  from the decision register with ``mask = d_mask & live`` and its hold
+  flag ``held = |(d_mask & live)``; in every later cycle ``mask <= mask &
+  live`` and ``held <= |(mask & live)``, where ``live`` is the registered
+  pending state of each table entry. A mask bit thus clears at the edge at
+  which its table entry is freed and never names a later owner of that
+  entry. The head leaves when ``held`` is 0 and ``mdaq_issue``'s room flag
+  (a flop) is 1; the entries behind it wait (in-order issue). A command
+  with no overlap is in the decision register one cycle and in the queue
+  one cycle.
+* ``cmd_ready`` is a flop. At the edge that ends cycle t-1 it is set for
+  cycle t when ``CTRL.cmd_enable`` is 1 and both hold:
+
+  - the queue: ``dq_used - dq_pop + m_valid + ready_q + 1 <= 5``, where
+    ``dq_used`` counts the queue's entries, the decision register and the
+    command in C2 that will be loaded into it at this edge, and ``dq_pop``
+    is 1 when the head leaves at this edge (it comes last, through a final
+    selection);
+  - the table: ``table_room >= ins_q + (c1_valid & c1_legal) + m_valid +
+    ready_q + 1``, where ``table_room`` is a register holding the number of
+    free table entries as a thermometer code saturated at 5 and ``ins_q``
+    a register that says whether an entry was taken at the end of the same
+    cycle; both describe cycle t-2.
+
+  The terms by stage, in cycle t-1: ``c1_valid & c1_legal`` is the legal
+  command in C2 (the C1 result register is C2's input; "legal" is a
+  command that takes a table entry: not null, not no-length), ``m_valid``
+  the command in C1 (the input register), ``ready_q`` a command that may be
+  taken in cycle t-1 (counted as taken whether or not ``cmd_valid`` is 1,
+  and whatever its class, since it is not decoded yet), and the 1 the
+  command that the new value admits. Every command
+  counted ends in the queue, whose five entries take all of them, and a
+  place freed on the way only adds room: so every command that reaches C2
+  finds a place in the decision register and queue and, if legal, a free
+  table entry. Assertions ``a_push_room`` and ``a_insert_free`` of
+  ``mdaq_range_check`` check both in every bench run.
+* One command a cycle: with no hazard and ``mdaq_issue`` keeping up, two
+  commands are in the decision register and queue after each edge, and
+  2 + 1 + 1 + 1 = 5, so ``cmd_ready`` stays 1. It falls for a cycle for
+  each cycle in which the head is present and does not leave (held, or no
+  room in ``mdaq_issue``) while commands arrive at full rate, and while the
+  table has fewer free entries than the commands in flight need: at one
+  command a cycle that is 5 free entries as counted two cycles before, so
+  with 28 or more entries in use ``cmd_ready`` may fall although the table
+  is not full (review finding Q3, section 9 of the review table). With one
+  free table entry and nothing in flight it is 1 every other cycle, so the
+  last entry is still taken.
+* Timing contract of the table that the masks rely on (review finding Q5):
+  ``live`` of an entry is one register after its pending test (``pend_q``
+  and the valid bit), the entry chosen at C2 is the lowest free one by the
+  valid bits of the C2 cycle, and an entry freed at an edge is never taken
+  at the same edge (it is free only from the next cycle). A store that
+  enters the table at the end of t+2 is live in t+3, when the load taken in
+  t+1 compares, and still live in t+4, when that load's mask moves from the
+  decision register into the queue.
 * After the decision, ``mdaq_issue`` waits until every lane has the run of
   rows and one descriptor entry free. A null operation needs only the
   entry. It then allocates the run in lockstep, sends the descriptor on
   ``alc_`` and queues the request's two words (section 5.1). While it
-  waits, C0 to C2 stall as for a hold.
+  waits, the decision queue fills and ``cmd_ready`` falls.
 * Commands are taken and issued in order, one per cycle at most.
+* Descriptor sequence numbers (section 5.3): at most five commands are in
+  the decision register and queue together, two in ``mdaq_issue``'s input
+  queue and 16 in the lanes, 23 descriptors of one queue ahead of its
+  completed count, inside the window of 32 that the pending test reads.
 
 3.4 Load-return pipeline
 ------------------------

@@ -6,11 +6,13 @@ Madagascar-DAQ is the decoupled access-execute queue unit of a long-vector proce
 
 The specification, floorplan and clocking are in `doc/plan.rst`, the ports, protocols and registers in `doc/interface.rst`, the datasheet for chip integration in `doc/integration.rst`, the protocol models in `doc/models.rst`, and the review table, with every finding and the run that covers it, in `doc/design_review.rst`.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is release 1.1 with one functional ECO made on its routed databases: each lane partition now counts a store row's release and a store's completion (`rel_rows_sdq`, `rel_desc_sdq`) at the edge that puts the row on `drn_`, as `doc/interface.rst` section 12 specifies, where release 1.1 counted them one edge before and relied on the fixed latency of the top's release path. The change and its test are patches in `eco/eco1/` that make applies to copies; `rtl/` and the release benches stay as released, and `make lane` and `make top` still rebuild release 1.1's layouts unchanged (`make release-1.1-check`). The ECO adds 7 flops, 7 inverters and 4 hold buffers to the lane's routed database and moves no cell; the top's own layout is unchanged and takes the ECO lane's views and GDS. The record is `runs/eco1_store_release.rst` (the test failing on the release RTL, the change, the frozen figures against their targets, timing before and after).
+Release 1.3 is release 1.2 with a functional ECO of the top made on its routed database (ECO 2): the command pipeline no longer waits behind a held decision, so every command taken on `cmd_` has its release decision (the set of range-table entries it overlaps) registered 3 cycles later, where release 1.2 measured up to 849 cycles behind a held command. C0 to C2 never stall; each decision goes from a decision register into an in-order queue of five, and `cmd_ready` falls ahead of time so that every command that can still be taken has a place there and in the range table (`doc/plan.rst` section 3.3; `doc/interface.rst` sections 3, 4 and 9; `doc/integration.rst` says what changed at the ports). The change and its tests are patches in `eco/eco2/` that make applies after `eco/eco1/`; `rtl/`, `tb/` and `eco/eco1/` stay as released, and make rebuilds release 1.2 unchanged from them (`make release-1.2-check`). The ECO stage (`flow/top/eco2.tcl`, `eco2_fix.tcl`, planned by `flow/top/eco2_plan.py`) adds the changed logic beside the command pipeline, removes what it replaces, and moves no cell of release 1.2's top; partitions, macros, pins, pin order, grid and bumps are unchanged, and the lane is release 1.2's. The record is `runs/eco2_decision_queue.rst` (the change, its revisions and the layout trials) and `runs/eco2_decision.rst` (the figure, its tests, the command rate); the review of the new pipeline is section 9 of `doc/design_review.rst`.
 
-Release 1.2 is commit 5ee0ade, built and judged on 2026-12-25 from 13:05 to 14:28 UTC by one `make signoff THREADS=8` on a clean checkout with an empty `build/` (both levels rebuilt at release 1.1 and checked against its DEFs, the ECO stages, the whole `signoff run` of both ECO configurations, the equivalence checker on both ECO netlists, then every script of the project on the ECO's layouts). Verdicts: **`mdaq_lane_eco1` SIGNOFF PASS** (28 checks passed) and **`mdaq_top_eco1` SIGNOFF PASS** (29 checks passed, frozen, levels and goals included); `make signoff` passed all of its 25 steps. With the release bars (`make signoff-release` on the same build, 15:03 to 16:00: no open item, every recorded figure within 2%), both configurations again gave SIGNOFF PASS (lane 30 checks, top 31, lock included). In that clean checkout sign-off's `lock` check found no locked copy of the specification's files beside the checkout and said so (not applicable); it passed in the runs from the working checkout and in the release-bar runs. Every figure in the table below comes from that run unless its row names another. Excerpts: `runs/mdaq_lane_eco1.signoff.txt`, `runs/mdaq_top_eco1.signoff.txt`; the run's record: `runs/release_1_2.rst` (release 1.1 in `runs/release_1_1.rst`, release 1.0 in `runs/release_1_0.rst`).
+The release run of release 1.3 (`make signoff` from a clean checkout with an empty `build/`) had not ended when this text was written; until its record (`runs/release_1_3.rst`) gives its verdicts, the figures in the table below are release 1.2's, but for the rows that name release 1.3's runs. On the working tree of the release candidate the ECO top passed sign-off's `frozen`, `slack` (setup +3.0 ps at SS, hold +2.75 ps at FF) and `electrical` groups, and the equivalence checker proved its netlist equal to the patched RTL.
+
+Release 1.2 is commit 5ee0ade (`runs/release_1_2.rst`: `mdaq_lane_eco1` and `mdaq_top_eco1` SIGNOFF PASS, `make signoff` 25 of 25 steps); that `make signoff` did not run `make decision`, whose figure missed the target on release 1.2 (849 cycles), so its 25 steps did not include the one script that failed.
 
 ## Targets and results
 
@@ -42,7 +44,7 @@ Sign-off is the machine's `signoff` command (signoff 1.6d); the other figures co
 | `ld_rate` | >= 2.0 | 2.000 at both levels | R1.2, 5ee0ade |
 | `st_rate` | >= 1.0 | 1.000 | R1.2, 5ee0ade |
 | return port to element at execution | <= 8 cycles | top 7, lane 6 | R1.2, 5ee0ade |
-| load command to release decision | <= 4 cycles | **missed behind a held command**: 3 cycles at most while the range check's pipeline moves (`cmd_decision_unstalled_cycles_max` 3, mean 2.96); counted from the edge at which `cmd_` takes the command, up to 849 cycles (mean 29.7, 1,927 loads), since up to three commands are taken while an older command holds stage C2 | `make decision` (fails, a listed miss; `runs/cmd_decision.rst`), 3e60c85 |
+| load command to release decision | <= 4 cycles | release 1.3: 3 cycles for every load in 12 bench runs (3,632 loads; stalls counted), the watch two cycles late fails it; release 1.2: up to 849 cycles behind a held command | `make decision decision-fails decision-r12-fails` on the release 1.3 candidate (working tree after a3dbb0f, 2026-12-25) |
 | line / branch coverage | >= 90% | lane 100% / 99.55%; top 100% / 99.42% | R1.2, 5ee0ade |
 | mutants caught, all / control | >= 85% / >= 70% | lane 100% / 100%; top 100% / 90% (mutants 93 and 96 survive; `make formal-stq-eew` proves they change no output of the store queue but one register read only while not valid, and that the store aligner never reads that register while not valid; `doc/design_review.rst` section 6) | R1.2, 5ee0ade |
 | scan chains | all flops on chains | lane 8 chains (7,503 flops) flushed, top 5 chains (9,162 flops) flushed; each fails with one link broken | R1.2 (`make lane-scan-flush top-scan-flush`), 5ee0ade |
@@ -78,11 +80,11 @@ The project needs the machine's `signoff` command (the sign-off; nothing in this
 
 ## Commands
 
-- Test command: `make test` — the unit benches and script tests, both system benches (release sources), `signoff run ... --only design,bench` at both levels of both configurations, and both benches on the patched sources of release 1.2 with the store release check (`make eco1-bench`), two parts at a time; it passed in 381 s with `THREADS=4` on commit 3922d22.
-- CI (`.ci/run`): `make ci-flows`, then `make ci-checks` beside `make test`. `make ci-flows` takes both levels through detailed routing at release 1.1, then the ECO stages (`lane-eco1-views`, `top-eco1`), and checks the router's reports of both, the bump map and the floorplan and scan targets (`scripts/check_targets.py`); `make ci-checks` runs `signoff run --early` on each placed layout, `signoff run --only lock,design,bench,mutants,coverage,equiv,rtl,frozen,macros,grid,routing,slack` on each ECO configuration (the lane's also `constrained,exceptions`), the equivalence checker on both ECO netlists and `make eco1-check-fails`, in two groups side by side. `make ci` runs both parts. Measured: `.ci/run` from a fresh clone of b878e01 with an empty HOME passed in 1,367 s, about 23 minutes, within the 30 minutes aimed at (`make ci-flows` 476 s, 7 of 7 steps; then `make ci-checks` 891 s, 7 of 7 steps, its top `--only` run 891 s on 6 cores, with `make test` beside it, 385 s: 291 unit checks, lane 5 and top 12 bench runs of each release, design and bench groups of all four configurations). `build/` grew to 9.5 GB at its peak; `.ci/run` stops before any step when less than 11 GB is free (a CI run of 0f8d3f1 filled its disk and failed halfway). Release 1.1's CI took 1,322 s.
-- `make signoff`: from an empty `build/`, both levels rebuilt to GDS at release 1.1 and checked against its DEFs, the ECO stages, the whole sign-off of `mdaq_lane_eco1` and then `mdaq_top_eco1` (`--record`), and every measurement and check script on the ECO's layouts, in parts side by side, with a summary in `build/signoff/summary.txt`; it fails where any step fails or cannot run (83 minutes in R1.2). `make signoff-release` then runs both ECO configurations with the release bars (no open item, figures within 2% of `runs/signoff.csv`); `make signoff-release-r11` does the same for release 1.1's configurations.
-- `make views`: the hand-off views of release 1.2 (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode, the top's bump map) under `build/handoff/`, from the ECO's layouts; `doc/integration.rst` lists them and says what changed for integration. `make handoff-eco1` adds the pin orders and the power, memory-enable and IR excerpts.
-- `make lane`, `make top`: each level from RTL to its routed layout and views at release 1.1 (`make release-1.1-check` compares their final DEFs with release 1.1's). `make lane-eco1 lane-eco1-views top-eco1 top-eco1-views`: the ECO's stages on them (`mk/eco1.mk`). Stages restart from the one whose inputs' content changed (hashes under `build/*/stamps`).
-- `make eco1-bench`, `make eco1-check-fails`: both benches with the store release check on the patched sources (must pass) and on release 1.1's RTL (must fail on that check alone). `make equiv`: the equivalence checker on the release and ECO netlists of both levels, with the cases that must fail. `make decision`: the command-to-decision figure (fails: a listed miss).
-- `make model`: the protocol models; `make formal-stq-eew`: the store queue's and the store aligner's proofs (about 11 minutes). Neither is part of CI.
+- Test command: `make test` — the unit benches and script tests, both system benches (release sources), `signoff run ... --only design,bench` on every configuration (release 1.1, both of release 1.2, and `mdaq_top_eco2`), and both benches on release 1.2's sources with the store release check (`make eco1-bench`), two parts at a time.
+- CI (`.ci/run`): `make ci-flows`, then `make ci-checks` beside `make test`. `make ci-flows` takes both levels through detailed routing at release 1.1, then ECO 1 (`lane-eco1-views`, `top-eco1`) and ECO 2 (`top-eco2`), and checks the router's reports, the bump map and the floorplan and scan targets (`scripts/check_targets.py`) on the newest layouts; `make ci-checks` runs `signoff run --early` on each placed layout of release 1.1, `signoff run --only lock,design,bench,mutants,coverage,equiv,rtl,frozen,macros,grid,routing,slack` on `mdaq_lane_eco1` (also `constrained,exceptions`) and `mdaq_top_eco2`, the equivalence checker on the lane's ECO netlist and on ECO 2's top, `make decision decision-fails` and `make eco1-check-fails`, in two groups side by side. `.ci/run` stops before any step when less than 15 GB is free for `build/`.
+- `make signoff`: from an empty `build/`, both levels rebuilt to GDS at release 1.1 and checked against its DEFs, ECO 1 and a check of release 1.2's DEFs, ECO 2 of the top, the whole sign-off of `mdaq_lane_eco1` and then `mdaq_top_eco2` (`--record`), the equivalence checker on both ECO netlists (with the job seen to fail on a netlist with one gate changed), and every measurement and check script on release 1.3's layouts, `make decision` among them, in parts side by side, with a summary in `build/signoff/summary.txt`; it fails where any step fails or cannot run. `make signoff-release` then runs both configurations with the release bars (no open item, figures within 2% of `runs/signoff.csv`) and `make decision`; `make signoff-release-r12` and `-r11` do the same for the earlier releases' configurations.
+- `make views`: the hand-off views of release 1.3 (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode, the top's bump map) under `build/handoff/`; `doc/integration.rst` lists them and says what changed for integration. `make handoff-release` adds the pin orders and the power, memory-enable and IR excerpts.
+- `make lane`, `make top`: each level from RTL to its routed layout and views at release 1.1 (`make release-1.1-check`). `make lane-eco1 lane-eco1-views top-eco1 top-eco1-views`: release 1.2's stages (`mk/eco1.mk`; `make release-1.2-check`). `make top-eco2-synth top-eco2-plan top-eco2 top-eco2-views`: ECO 2 of the top (`mk/eco2.mk`). Stages restart from the one whose inputs' content changed (hashes under `build/*/stamps`).
+- `make decision`: the command-to-decision figure of release 1.3 over 12 bench runs (limit 4 cycles); `make decision-fails` (a watch two cycles late must fail it), `make decision-r12-fails` (release 1.2's RTL must fail it), `make decision-mutants` (hand-made mutants of the new pipeline). `make eco1-bench`, `make eco1-check-fails`: the store release check of release 1.2. `make equiv`, `make top-eco2-equiv top-eco2-equiv-check-fails top-eco2-equiv-sees-change`: the equivalence checker, with the cases that must fail.
+- `make model`: the protocol models (about 21 minutes); `make formal-stq-eew`: the store queue's and the store aligner's proofs (about 11 minutes). Neither is part of CI.
 - `build/` may be a link to a folder under `/var/cache`; everything under it is rebuilt from the committed files.
