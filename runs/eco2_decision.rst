@@ -61,8 +61,7 @@ Results
   with one run that had no BENCH PASS ("failed on something other than
   the figure").
 
-Command rate (FIGURE lines ``cmd_rate_*``: commands taken per cycle after
-reset, and per cycle in which ``cmd_valid`` was 1)
+Command rate (FIGURE lines ``cmd_rate_*``: commands taken per cycle after reset, and per cycle in which ``cmd_valid`` was 1)
   ::
 
     run                    1.2 taken/cycle  1.2 /offered  1.3 taken/cycle  1.3 /offered
@@ -81,8 +80,7 @@ reset, and per cycle in which ``cmd_valid`` was 1)
   against 17,403) more cycles on release 1.3: it refuses a command that
   release 1.2 took into its skid buffer and C2 while an older one waited.
 
-Back-pressure causes (``DECISION_CAUSE`` lines, cycles in which the cause
-held before a refused offer)
+Back-pressure causes (``DECISION_CAUSE`` lines, cycles in which the cause held before a refused offer)
   Release 1.3 (``make decision``): a held queue head in ``hazard`` (2,296),
   ``random`` and ``backpressure`` (576); ``mdaq_issue`` without room in
   ``random`` seed 1 (1,251), ``credit`` (144) and ``backpressure`` (320);
@@ -121,10 +119,7 @@ Resets with decisions waiting (``eco/eco2/bench.patch``, ``run_reset``)
   of these two where none does (seen failing on ``reset_both`` before
   the change).
 
-Sign-off function checks on release 1.3 (``signoff run CONFIG --only
-design,bench,coverage,mutants -j 5``, a configuration outside the
-repository that includes ``signoff/mdaq_top_eco2.limits.toml``,
-``mdaq_top.bumps.toml`` and ``mdaq_top.impl.toml``)
+Sign-off function checks on release 1.3 (``signoff run CONFIG --only design,bench,coverage,mutants -j 5``, a configuration outside the repository that includes ``signoff/mdaq_top_eco2.limits.toml``, ``mdaq_top.bumps.toml`` and ``mdaq_top.impl.toml``)
   ::
 
                                  lines            branches        mutants   control
