@@ -66,10 +66,10 @@ top-eco2: top-eco2-plan
 	    constraints/mdaq_top/shift.sdc $(TOP_LATE_COMMON) \
 	  --out $(TOP_ECO2_DIR)/5_4_eco.odb $(TOP_ECO2_DIR)/6_final.odb $(TOP_ECO2_DIR)/6_final.def $(TOP_ECO2_DIR)/6_final.v \
 	    $(TOP_ECO2_DIR)/6_final.gds $(TOP_ECO2_DIR)/6_final_SS.spef $(TOP_ECO2_DIR)/6_final_TT.spef $(TOP_ECO2_DIR)/6_final_FF.spef \
-	  -- bash -c 'rm -f $(TOP_ECO2_DIR)/lane_latency.txt && \
+	  -- bash -c 'set -e; rm -f $(TOP_ECO2_DIR)/lane_latency.txt && \
 	    for c in SS TT FF; do $(TOP_ECO2_ENV) MDAQ_CORNER=$$c MDAQ_THREADS=$(TOP_ROUTE_THREADS) $(PNR) flow/top/lane_latency.tcl || exit 1; done && \
 	    $(TOP_ECO2_ENV) MDAQ_ECO2_START=$(TOP_ECO1_DIR) $(TOP_ECO2_PNR) flow/top/eco2.tcl && \
-	    i=0; for c in FF SS SS FF; do i=$$((i + 1)); \
+	    i=0 && for c in FF SS SS FF; do i=$$((i + 1)); \
 	      $(TOP_ECO2_ENV) MDAQ_CORNER=$$c MDAQ_ECO2_PASS=$$i $(TOP_ECO2_PNR) flow/top/eco2_fix.tcl || exit 1; done && \
 	    $(TOP_ECO2_ENV) $(TOP_ROUTE_PNR) flow/top/final.tcl && \
 	    for c in SS TT FF; do for m in func shift; do $(TOP_ECO2_ENV) MDAQ_CORNER=$$c MDAQ_MODE=$$m $(TOP_ROUTE_PNR) flow/top/final_corner.tcl || exit 1; done; done'
@@ -130,3 +130,15 @@ top-eco2-equiv-sees-change: top-eco1 top-eco2-synth
 .PHONY: release-1.2-check
 release-1.2-check:
 	sha256sum --strict -c eco/eco2/release_1_2.sha256
+
+# -----------------------------------------------------------------------------
+# The picture of ECO 2's routed top in doc/images, as make top draws
+# release 1.1's (flow/top/image.tcl).
+TOP_ECO2_IMAGE_NOTE := mdaq_top of release 1.3 after ECO 2 ($(TOP_ECO2_DIR)/6_final.def), drawn by make top-eco2-image: flow/top/image.tcl, openroad save_image at 2400 pixels, scaled to 800 by ImageMagick. Generated file.
+.PHONY: top-eco2-image
+top-eco2-image: top-eco2
+	$(TOP_STAGE) --name top-eco2-image --stamp $(TOP_ECO2_DIR)/stamps/6_image \
+	  --log $(TOP_ECO2_DIR)/logs/6_image.log \
+	  --in $(TOP_ECO2_DIR)/6_final.def $(TOP_LANE_LEF) flow/top/image.tcl flow/top/config.tcl flow/lane/png_note.tcl \
+	  --out $(TOP_ECO2_DIR)/6_final.png doc/images/mdaq_top_eco2_routed.png \
+	  -- sh -c 'mkdir -p doc/images && env QT_QPA_PLATFORM=offscreen MDAQ_IMAGE_DEF=$(TOP_ECO2_DIR)/6_final.def MDAQ_IMAGE_PNG=$(TOP_ECO2_DIR)/6_final.png MDAQ_IMAGE_WIDTH=2400 openroad -exit -no_init flow/top/image.tcl && convert $(TOP_ECO2_DIR)/6_final.png -resize 800x -strip -colors 128 PNG8:doc/images/mdaq_top_eco2_routed.png && env PNG_MAX_BYTES=300000 tclsh flow/lane/png_note.tcl doc/images/mdaq_top_eco2_routed.png "$(TOP_ECO2_IMAGE_NOTE)" || { rm -f doc/images/mdaq_top_eco2_routed.png; exit 1; }'

@@ -186,6 +186,25 @@ proc eco2_nearest {items x y} {
   return $best
 }
 
+# The nearest of ITEMS ({net x y} each) whose net has room for one more
+# sink in the dict ROOM (net name -> sinks it may still take); takes that
+# room. An error when no net has room.
+proc eco2_nearest_room {items x y room_var} {
+  upvar $room_var room
+  set open {}
+  foreach item $items {
+    if {[dict get $room [[lindex $item 0] getName]] > 0} {
+      lappend open $item
+    }
+  }
+  if {[llength $open] == 0} {
+    error "eco2: no clock net of [llength $items] has room for another clock gate"
+  }
+  set net [eco2_nearest $open $x $y]
+  dict incr room [$net getName] -1
+  return $net
+}
+
 # Figures of the design as timed now.
 proc eco2_worst {scene side} {
   set worst 1e9
@@ -545,6 +564,7 @@ dict for {gname points} $gate_sinks {
 # Clocks of the new registers and gates: the nearest leaf of their gate's
 # tree in the start, or a new gate's output.
 set gate_leaves [dict create]
+set leaf_room [dict create]
 foreach entry $eco2_clocks {
   lassign $entry name kind src
   set inst [dict get $eco2_new_cell $name]
@@ -553,27 +573,61 @@ foreach entry $eco2_clocks {
     gate {
       if {[string match ICG* [[$inst getMaster] getName]]} {
         # A new clock gate hangs where the start's gates of the same tree
-        # hang: on the clock input net of the nearest of them.
+        # hang: on the clock input net of the nearest of them that drives
+        # no clock buffer (a buffer there would carry the new load down its
+        # own tree) and that has room. A net has room while its sinks stay
+        # within the most that the tree builder gave any such net of the
+        # tree. The first build of release 1.3 hung 14 new gates on one net
+        # of 6 sinks (69.8 ps of slew at SS); leaves of their own for the
+        # new gates, tried next, needed up to three new buffers on one net
+        # of the tree near them, which then reached 62 ps
+        # (runs/release_1_3.rst).
         if {![dict exists $gate_leaves gates:$src]} {
           set root [[[eco2_find_inst $src] findITerm GCLK] getNet]
           set inputs {}
+          set leaf_sinks [dict create]
           foreach item [eco2_gate_leaves $root] {
-            foreach it [[lindex $item 0] getITerms] {
+            set leaf [lindex $item 0]
+            set sinks 0
+            set buffers 0
+            foreach it [$leaf getITerms] {
+              if {[$it isInputSignal]} {
+                incr sinks
+                if {[regexp {^(BUF|INV|HB|CKINV)} [[[$it getInst] getMaster] getName]]} {
+                  incr buffers
+                }
+              }
+            }
+            if {$buffers > 0} {
+              continue
+            }
+            set gates {}
+            foreach it [$leaf getITerms] {
               set g [$it getInst]
               if {[$it isInputSignal] && [[$it getMTerm] getName] eq "CLK"
                   && [string match ICG* [[$g getMaster] getName]]
                   && [dict exists $was_master [$g getName]]} {
                 lassign [eco2_xy $g] gx gy
-                lappend inputs [list [lindex $item 0] $gx $gy]
+                lappend gates [list $leaf $gx $gy]
               }
+            }
+            if {[llength $gates] > 0} {
+              lappend inputs {*}$gates
+              dict set leaf_sinks [$leaf getName] $sinks
             }
           }
           if {[llength $inputs] == 0} {
-            set inputs [eco2_gate_leaves $root]
+            error "eco2: the tree of $src has no clock net of gates without a buffer"
           }
+          set most [tcl::mathfunc::max {*}[dict values $leaf_sinks]]
+          foreach {leaf_name leaf_count} $leaf_sinks {
+            dict set leaf_room $leaf_name [expr {$most - $leaf_count}]
+          }
+          lappend summary "clock_gate_nets_of_${src} [dict size $leaf_sinks] most_sinks $most"
           dict set gate_leaves gates:$src $inputs
         }
-        set net [eco2_nearest [dict get $gate_leaves gates:$src] $x $y]
+        set net [eco2_nearest_room [dict get $gate_leaves gates:$src] $x $y leaf_room]
+        lappend changes "clock of new gate $name from [$net getName]"
       } else {
         if {![dict exists $gate_leaves $src]} {
           dict set gate_leaves $src [eco2_gate_leaves [[[eco2_find_inst $src] findITerm GCLK] getNet]]
@@ -910,6 +964,236 @@ for {set round 1} {$round <= 2} {incr round} {
   puts "eco2: after round $round: [eco2_figure_text $now]"
   lappend summary "round_${round}_figures [eco2_figure_text $now]"
 }
+
+# ---------------------------------------------------------------- trunk
+# A clock trunk net that reaches a sink more than ECO2_TRUNK_REACH from its
+# driver gets a repeater of the driver's master for that sink, at the point
+# of the net's longest wire segment nearest to the middle between them. In
+# the top this is the trunk's branch to the strip's own tree (126 um, a
+# wire made long on purpose by the clock stage to delay that branch): its
+# far end read 56.7 ps of slew at SS in release 1.2 and 60.7 ps to 64.2 ps
+# with ECO 2's wires near it, against the 60 ps limit; with the repeater
+# 25.6 ps in a trial (runs/release_1_3.rst). The repeater adds delay to
+# the branch, so the delay buffer behind the far sink (the trunk's cell
+# between it and the first cell of the tree below) is replaced by a new
+# cell of the buffer master, or left out with the far sink resized, so
+# that the arrival at that tree's first output comes nearest to what it was
+# before the edit. The trunk's cells and nets are
+# marked dont_touch by the clock stage; the ones edited here are freed for
+# the edit and marked again after it.
+set ECO2_TRUNK_REACH [expr {100 * [$block getDbUnitsPerMicron]}]
+set ECO2_TRUNK_DELAYS {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
+  BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+proc eco2_is_trunk {net} {
+  set rule [$net getNonDefaultRule]
+  return [expr {$rule ne "NULL" && [$rule getName] eq "clk_trunk"}]
+}
+set trunk_edits {}
+foreach net [$block getNets] {
+  if {![eco2_is_trunk $net]} {
+    continue
+  }
+  set drv [[$net getFirstDriverTerm] getInst]
+  lassign [eco2_xy $drv] dx dy
+  set far ""
+  set reach 0
+  foreach it [$net getITerms] {
+    if {[$it isInputSignal]} {
+      lassign [eco2_xy [$it getInst]] x y
+      set d [expr {abs($x - $dx) + abs($y - $dy)}]
+      if {$d > $reach} {
+        set reach $d
+        set far $it
+      }
+    }
+  }
+  if {$reach > $ECO2_TRUNK_REACH} {
+    lappend trunk_edits [list $net $drv $far]
+  }
+}
+foreach edit $trunk_edits {
+  lassign $edit net drv far
+  set far_inst [$far getInst]
+  # The delay buffer behind the far sink (the last buffer of the trunk,
+  # one whose output net is the trunk's) and the tree input behind it.
+  set delay ""
+  set target ""
+  set below [[$far_inst findITerm Y] getNet]
+  while {$target eq ""} {
+    set sinks {}
+    foreach it [$below getITerms] {
+      if {[$it isInputSignal]} {
+        lappend sinks $it
+      }
+    }
+    if {[llength $sinks] != 1} {
+      error "eco2: the trunk behind [$far_inst getName] fans out before a tree starts"
+    }
+    set it [lindex $sinks 0]
+    set next [$it getInst]
+    set next_out [$next findITerm Y]
+    if {[regexp {^BUF} [[$next getMaster] getName]] && $next_out ne "NULL" && [eco2_is_trunk [$next_out getNet]]} {
+      set delay $next
+      set below [$next_out getNet]
+    } else {
+      set target $it
+    }
+  }
+  if {$delay eq ""} {
+    error "eco2: no delay buffer of the trunk behind [$far_inst getName]"
+  }
+  # The arrival is read at the tree's first output, which also takes in
+  # the slew at its input: matched at that cell's input in a trial, the
+  # paths from ports to the partitions lost up to 14 ps of setup slack,
+  # since the ports' budgets count from the mean clock arrival at the
+  # strip's registers (runs/release_1_3.rst).
+  set target_out [[$target getInst] getFirstOutput]
+  if {$target_out eq "NULL" || $target_out eq ""} {
+    error "eco2: the tree's first cell [[$target getInst] getName] has no output"
+  }
+  set target_pin "[[$target getInst] getName]/[[$target_out getMTerm] getName]"
+  set arrival_before [get_property [get_pins $target_pin] arrival_max_rise]
+  # The point: on the longest wire segment, nearest to the middle.
+  lassign [eco2_xy $drv] dx dy
+  lassign [eco2_xy $far_inst] fx fy
+  set mx [expr {($dx + $fx) / 2}]
+  set my [expr {($dy + $fy) / 2}]
+  set it [odb::dbWireShapeItr]
+  $it begin [$net getWire]
+  set shape [odb::dbShape]
+  set longest 0
+  while {[$it next $shape]} {
+    if {[$shape isVia]} {
+      continue
+    }
+    set len [expr {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
+    if {$len > $longest} {
+      set longest $len
+      set px [expr {min(max($mx, [$shape xMin]), [$shape xMax])}]
+      set py [expr {min(max($my, [$shape yMin]), [$shape yMax])}]
+    }
+  }
+  set pins_before [eco2_pins_now $block]
+  global_route -start_incremental
+  foreach obj [list $net $far_inst $delay [[$delay findITerm A] getNet] [[$delay findITerm Y] getNet]] {
+    $obj setDoNotTouch 0
+  }
+  set rep [odb::dbInst_create $block [$drv getMaster] "${ECO2_PREFIX}trunk_repeater_[llength $changes]"]
+  set rep_net [odb::dbNet_create $block "[$rep getName]_net"]
+  $rep_net setSigType CLOCK
+  $rep_net setNonDefaultRule [$net getNonDefaultRule]
+  $far disconnect
+  $far connect $rep_net
+  [$rep findITerm A] connect $net
+  [$rep findITerm Y] connect $rep_net
+  $rep setLocation $px $py
+  $rep setPlacementStatus PLACED
+  dict set eco2_new_cell_names [$rep getName] 1
+  # The delay buffer: a new cell in its place, first of its own master.
+  set din [[$delay findITerm A] getNet]
+  set dout [[$delay findITerm Y] getNet]
+  set dloc [$delay getLocation]
+  set dmaster [[$delay getMaster] getName]
+  set dname [$delay getName]
+  odb::dbInst_destroy $delay
+  set newdelay [odb::dbInst_create $block [$db findMaster $dmaster] "${ECO2_PREFIX}trunk_delay_[llength $changes]"]
+  [$newdelay findITerm A] connect $din
+  [$newdelay findITerm Y] connect $dout
+  $newdelay setLocation {*}$dloc
+  $newdelay setPlacementStatus PLACED
+  dict set eco2_new_cell_names [$newdelay getName] 1
+  set held [eco2_hold_start $block $was_master]
+  detailed_placement
+  eco2_free_start $held
+  set rerouted [lsort -unique [concat $rerouted [eco2_route $block $pins_before]]]
+  # Choices for the branch's delay: the new delay buffer of each master,
+  # or no delay buffer and the far sink of each master no wider than its
+  # own (it stays where it is); the one nearest the arrival before wins.
+  set trunk_name [$net getName]
+  set rep_name [$rep getName]
+  set rep_net_name [$rep_net getName]
+  set delay_name [$newdelay getName]
+  set din_name [$din getName]
+  set dout_name [$dout getName]
+  set far_name [$far_inst getName]
+  set far_master [[$far_inst getMaster] getName]
+  set far_width [[$far_inst getMaster] getWidth]
+  set target_inst [[$target getInst] getName]
+  set target_term [[$target getMTerm] getName]
+  set keep_best ""
+  foreach m $ECO2_TRUNK_DELAYS {
+    replace_cell $delay_name $m
+    set a [get_property [get_pins $target_pin] arrival_max_rise]
+    puts [format "eco2: trunk delay %s: arrival at %s %.2f ps (before the edit %.2f)" $m $target_pin $a $arrival_before]
+    if {$keep_best eq "" || abs($a - $arrival_before) < $keep_gap} {
+      set keep_best $m
+      set keep_gap [expr {abs($a - $arrival_before)}]
+    }
+  }
+  replace_cell $delay_name $dmaster
+  proc eco2_trunk_merge {block delay_name dout_name din_name target_inst target_term} {
+    set t [[$block findInst $target_inst] findITerm $target_term]
+    $t disconnect
+    $t connect [$block findNet $din_name]
+    odb::dbInst_destroy [$block findInst $delay_name]
+    odb::dbNet_destroy [$block findNet $dout_name]
+  }
+  begin_trial
+  set pins_trial [eco2_pins_now $block]
+  global_route -start_incremental
+  eco2_trunk_merge $block $delay_name $dout_name $din_name $target_inst $target_term
+  eco2_route $block $pins_trial
+  set merge_best ""
+  foreach m $ECO2_TRUNK_DELAYS {
+    if {[[$db findMaster $m] getWidth] > $far_width} {
+      continue
+    }
+    replace_cell $far_name $m
+    set a [get_property [get_pins $target_pin] arrival_max_rise]
+    puts [format "eco2: no trunk delay, far sink %s: arrival at %s %.2f ps (before the edit %.2f)" $m $target_pin $a $arrival_before]
+    if {$merge_best eq "" || abs($a - $arrival_before) < $merge_gap} {
+      set merge_best $m
+      set merge_gap [expr {abs($a - $arrival_before)}]
+    }
+  }
+  end_trial -undo
+  set pins_before [eco2_pins_now $block]
+  global_route -start_incremental
+  if {$merge_best ne "" && $merge_gap < $keep_gap} {
+    eco2_trunk_merge $block $delay_name $dout_name $din_name $target_inst $target_term
+    replace_cell $far_name $merge_best
+    set choice "delay buffer $dname ($dmaster) removed; $far_name $far_master -> $merge_best"
+  } else {
+    replace_cell $delay_name $keep_best
+    set choice "delay buffer $dname ($dmaster) replaced by $delay_name ($keep_best)"
+    dict set eco2_new_cell_names $delay_name 1
+  }
+  if {[$block findInst $delay_name] eq "NULL"} {
+    dict unset eco2_new_cell_names $delay_name
+  }
+  set held [eco2_hold_start $block $was_master]
+  detailed_placement
+  eco2_free_start $held
+  set rerouted [lsort -unique [concat $rerouted [eco2_route $block $pins_before]]]
+  set arrival_after [get_property [get_pins $target_pin] arrival_max_rise]
+  foreach name [list $din_name $trunk_name $rep_net_name] {
+    [$block findNet $name] setDoNotTouch 1
+  }
+  foreach name [list $rep_name $far_name $delay_name] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setDoNotTouch 1
+    }
+  }
+  set rep [$block findInst $rep_name]
+  lappend changes "trunk repeater $rep_name ([[$rep getMaster] getName]) for $far_name at [$rep getLocation]; $choice"
+  lappend summary [format "trunk_repeater %s for %s: %s; arrival at %s %.2f ps, before %.2f ps" \
+    $rep_name $far_name $choice $target_pin $arrival_after $arrival_before]
+  puts "eco2: [lindex $summary end]"
+}
+set now [eco2_figures]
+puts "eco2: after the trunk's repeaters: [eco2_figure_text $now]"
+lappend summary "trunk_figures [eco2_figure_text $now]"
 
 # ---------------------------------------------------------------- fill
 foreach name [eco2_restore_fillers $block $eco2_fillers $was_master $was_place $ECO2_FILL_PREFIX] {

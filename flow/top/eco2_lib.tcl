@@ -57,8 +57,107 @@ proc eco2_touched {block was_pins} {
   return [lsort $touched]
 }
 
+# The clock trunk: the clock nets under the non-default rule clk_trunk,
+# which flow/top/cts.tcl makes for the trunk (twice the width and spacing);
+# the leaves' rule (CTS_NDR_0) is not the trunk's. Returns
+# {corridors below}: the boxes around the trunk's wire segments longer than
+# EXTENT (dbu), grown by MARGIN (dbu), and the routing layer just below the
+# lowest layer that those segments use.
+proc eco2_trunk_corridors {block margin extent} {
+  set tech [[ord::get_db] getTech]
+  set boxes {}
+  set lowest 1000
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {[$net getSigType] ne "CLOCK" || $rule eq "NULL" || [$rule getName] ne "clk_trunk"} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL" || $wire eq ""} {
+      continue
+    }
+    set it [odb::dbWireShapeItr]
+    $it begin $wire
+    set shape [odb::dbShape]
+    while {[$it next $shape]} {
+      if {[$shape isVia]} {
+        continue
+      }
+      set x0 [$shape xMin]
+      set y0 [$shape yMin]
+      set x1 [$shape xMax]
+      set y1 [$shape yMax]
+      if {max($x1 - $x0, $y1 - $y0) < $extent} {
+        continue
+      }
+      set lowest [expr {min($lowest, [[$shape getTechLayer] getRoutingLevel])}]
+      lappend boxes [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+    }
+  }
+  set below ""
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] == $lowest - 1} {
+      set below [$layer getName]
+    }
+  }
+  return [list $boxes $below]
+}
+
+# The ECO's signal wires keep off the clock trunk's layers where they pass
+# near it: a routed signal net whose pins' box meets a corridor of 1 um
+# around a trunk segment longer than 2 um is routed below the trunk's
+# layers. The first build of release 1.3 laid new wires beside the trunk on
+# M6 (from 124 um to 216 um of wire within 0.2 um of its longest net), and
+# the extra coupling raised the trunk's slew at SS from 56.7 ps to 64.2 ps
+# at sign-off, over the 60 ps limit (runs/release_1_3.rst). Clock nets keep
+# their own layers (M4 to M7): the new gates' leaves span up to 65 um, and
+# kept below the trunk they reached 69.5 ps (on M2 to M5) and 77.8 ps (on
+# M4 and M5) at SS in trials, against 54 to 57 ps on their own layers; a
+# bound to M2 to M4 for the signal nets took the trunk's own figure no
+# lower than M2 to M5 did. Returns the number of nets so bounded.
+proc eco2_keep_off_trunk {block names} {
+  if {![info exists ::eco2_trunk]} {
+    set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    set ::eco2_trunk [eco2_trunk_corridors $block [expr {1 * $dbu}] [expr {2 * $dbu}]]
+    puts "eco2: clock trunk: [llength [lindex $::eco2_trunk 0]] segments; signal nets near them routed up to\
+      [lindex $::eco2_trunk 1]"
+  }
+  lassign $::eco2_trunk boxes below
+  if {$below eq "" || [llength $boxes] == 0} {
+    error "eco2: no clock trunk found to keep the ECO's wires off"
+  }
+  set bounded {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {[$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set b [$net getTermBBox]
+    set x0 [$b xMin]
+    set y0 [$b yMin]
+    set x1 [$b xMax]
+    set y1 [$b yMax]
+    foreach box $boxes {
+      lassign $box a0 b0 a1 b1
+      if {$x0 <= $a1 && $a0 <= $x1 && $y0 <= $b1 && $b0 <= $y1} {
+        set found [get_nets -quiet $name]
+        if {[llength $found] != 1} {
+          error "eco2: the timer finds [llength $found] nets named $name"
+        }
+        lappend bounded $found
+        break
+      }
+    }
+  }
+  if {[llength $bounded] > 0} {
+    set_net_routing -layers ${::TOP_MIN_LAYER}-$below $bounded
+  }
+  return [llength $bounded]
+}
+
 # Removes the wires of the nets whose pins changed since PINS_BEFORE (or
-# that are new) and routes them globally; returns their names.
+# that are new) and routes them globally, those near the clock trunk below
+# its layers; returns their names.
 proc eco2_global_route {block pins_before args} {
   set nets [eco2_touched $block $pins_before]
   foreach name $nets {
@@ -68,6 +167,8 @@ proc eco2_global_route {block pins_before args} {
       odb::dbWire_destroy $wire
     }
   }
+  set near [eco2_keep_off_trunk $block $nets]
+  puts "eco2: [llength $nets] nets to route, $near of them near the clock trunk"
   global_route -end_incremental {*}$args
   return $nets
 }
