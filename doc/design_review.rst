@@ -1076,6 +1076,11 @@ variant). Each row gives what the model found and what changed.
   fix of the top.
 * No run with the store aligner broken (O1); no bench at 4 or 6 lanes
   (C6).
+* T3: ECO 2's stage moves new inputs onto copies of their nets behind the
+  start's buffers without skipping clock nets; no clock buffer is added
+  before that pass in release 1.3. T4: one trunk net of the top keeps
+  0.37 ps of clock-slew margin at SS, after the router moved a net of the
+  start beside it (section 11).
 
 9. Review of release 1.3's command pipeline
 ============================================
@@ -1249,4 +1254,57 @@ was done:
        tracks).
      - Unchanged: the lane is not rebuilt; ECO 2 routes only the touched
        nets of the top, incrementally.
+     - listed (section 8).
+
+11. Findings of release 1.3's first release run
+================================================
+
+Read on the first release run of release 1.3 (2c7d93b) and on the
+development build that followed (``runs/release_1_3.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 34 28
+
+   * - id
+     - finding
+     - decision or change
+     - status
+   * - T1
+     - ``make measure-clock-slew`` failed on the top: 23 pins over 60 ps
+       at SS, 69.8 ps at the new clock gates (14 of them on one leaf net
+       of 6 sinks) and 64.2 ps at the far end of the trunk's 126 um branch
+       to the strip's tree, where the ECO's wires ran beside it (56.7 ps in
+       release 1.2).
+     - New gates take the nearest leaf of gates with room; the ECO's
+       signal nets near the trunk are routed below its layers; the branch
+       gets a repeater, its delay made up by the timer's choice of delay
+       stage (arrival at the strip's tree 1.0 ps later than before).
+       Trial 10 of the development build: 0 pins over, worst 59.63 ps at
+       SS by sign-off's parasitics.
+     - closed (R1.3, cb537c8: ``make measure-clock-slew`` passes, worst
+       59.63 ps at SS; T4 lists the margin left).
+   * - T2
+     - The stage's recipe ran the repair sessions, the final stage and the
+       stamp after a failed edit session (``&& i=0; for``).
+     - ``set -e`` and ``&& i=0 &&``; seen to fail with a stand-in router
+       whose edit session fails (old recipe: "done", exit 0, stamp; new:
+       failed, no stamp).
+     - closed.
+   * - T3
+     - The pass that moves a new cell's input to the nearest copy of its
+       net behind the start's buffers (``eco2_copies``) does not skip
+       clock nets: a clock buffer added before it on a net of the start's
+       tree would be moved onto its own output. Found by reading; it
+       would explain the edit session that ran out of memory (31 GB) in a
+       trial of the previous session, which was not run again.
+     - No clock buffer of release 1.3's stage is added before that pass
+       (the trunk repeater comes after it); the pass is unchanged.
+     - listed (section 8).
+   * - T4
+     - The trunk net ``clk_core_trunk_n1_159_out`` (the partitions' half)
+       keeps 0.37 ps at SS (59.63 ps): the detailed router rerouted a net
+       of the start that the ECO does not touch (``net7582``) beside it,
+       and the corridor rule binds only the nets that the ECO routes.
+     - Unchanged in release 1.3.
      - listed (section 8).

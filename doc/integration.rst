@@ -47,6 +47,14 @@ taken on ``cmd_`` has its release decision registered 3 cycles later
   ``mdaq_top_eco2``: pins, pin order and outline kept; no cell of release
   1.2's top that stays has moved). ``ld_rate``, ``st_rate``,
   ``vload256_cycles`` and the return latency are unchanged (README).
+* Inside the top, ECO 2 also changed the clock trunk's branch to the
+  strip's own tree (126 um of wire, long on purpose to delay that branch):
+  a repeater halfway along it, and its delay buffer taken out with its far
+  buffer made a BUFx8, so that its slew stays within the project's 60 ps
+  with the ECO's wires beside it; the stage's timer puts the arrival at the
+  strip's tree 1.0 ps later than before the edit at SS
+  (``runs/release_1_3.rst``). The chip's clock driver into ``clk_core``
+  still sees one buffer input.
 * ``make views`` builds the hand-off views of release 1.3 (``build/lane_eco1``
   and ``build/top_eco2``); ``make handoff-release`` adds the pin orders and
   the power, memory-enable and IR excerpts.
@@ -96,6 +104,9 @@ Every figure below names one of these runs.
 =========  ==========================================================================================
 run        what was run, on which files
 =========  ==========================================================================================
+R1.3       Release 1.3: ``make signoff THREADS=8 TOP_ECO2_THREADS=8`` on a clean checkout of commit
+           cb537c8 with an empty ``build/``, 2026-12-26 from 01:14 (``runs/release_1_3.rst``):
+           release 1.2's lane (``build/lane_eco1``) and ECO 2's top (``build/top_eco2``)
 R1.2       Release 1.2: ``make signoff THREADS=8`` on a clean checkout of commit 5ee0ade with an
            empty ``build/``, 2026-12-25 from 13:05 (``runs/release_1_2.rst``): the ECO's
            layouts (``build/lane_eco1``, ``build/top_eco1``) and their sign-off runs
@@ -538,7 +549,7 @@ met.
 
 Static IR at 1.25 times full-load power, each rail (sign-off's solve at
 full load, scaled; static drop is linear in current), percent of 0.63 V
-(``scripts/ir_scaled.py`` on the sign-off reports of R1.2;
+(``scripts/ir_scaled.py`` on the sign-off reports of R1.3;
 ``runs/handoff/ir.txt``):
 
 =========  ====  =============  ============  ===============  ===========================
@@ -546,10 +557,10 @@ level      rail  at full load   at 1.25 x     of 0.63 V        limit at 1.25 x
 =========  ====  =============  ============  ===============  ===========================
 lane       VDD   1.875 mV       2.344 mV      0.372%           0.5% (plan 10: 0.4% x 1.25)
 lane       VSS   1.660 mV       2.075 mV      0.329%           0.5%
-top        VDD   3.800 mV       4.750 mV      0.754%           2.5% (2.0% x 1.25)
-top        VSS   3.927 mV       4.909 mV      0.779%           2.5%
-summed     VDD                  7.094 mV      1.126%           3%
-summed     VSS                  6.984 mV      1.109%           3%
+top        VDD   3.810 mV       4.763 mV      0.756%           2.5% (2.0% x 1.25)
+top        VSS   3.962 mV       4.953 mV      0.786%           2.5%
+summed     VDD                  7.106 mV      1.128%           3%
+summed     VSS                  7.027 mV      1.115%           3%
 =========  ====  =============  ============  ===============  ===========================
 
 The top's drop is solved from the 640 feed points of its 52 bumps as
@@ -562,7 +573,7 @@ VSS at (269.46, 175.5) um. The lane figures are measured from its M6
 supply pins, the top's from the bumps to the partitions' pins (plan 10).
 
 Every IR figure counts the macros at 1.8 mW each: an estimate, so the
-drops are estimates too. The drop maps of R1.2, both rails at 1.25 times
+drops are estimates too. The drop maps of R1.3, both rails at 1.25 times
 full load, are ``runs/handoff/mdaq_lane_ir.png`` and
 ``runs/handoff/mdaq_top_ir.png`` (``scripts/ir_map.py``, from sign-off's
 per-pin voltages). In the top's map the partitions are grey: the top's
@@ -571,27 +582,28 @@ solve takes each partition as one instance, shown as a dot.
 10. Open items
 ==============
 
-Release 1.2 (commit 5ee0ade, ``runs/release_1_2.rst``; run R1.2) gives
-SIGNOFF PASS for ``mdaq_lane_eco1`` and ``mdaq_top_eco1``, ``ld_rate``
-2.000 included, and every step of ``make signoff``. Open after it:
+Release 1.3 (commit cb537c8, ``runs/release_1_3.rst``; run R1.3) gives
+SIGNOFF PASS for ``mdaq_lane_eco1`` and ``mdaq_top_eco2`` and every step of
+``make signoff`` (28 of 28), the 4-cycle bound from a load command to its
+release decision included (3 cycles for every load). Open after it:
 
-* Load command to release decision: 3 cycles while the range check's
-  pipeline moves, but a command taken while an older one holds stage C2
-  waits for it (up to 849 cycles in the random runs; ``make decision``,
-  ``runs/cmd_decision.rst``). The integrator who needs the 4-cycle bound
-  at every command should know that ``cmd_ready`` stays high while up to
-  three commands wait behind a held one.
-* Thin timing margin of the top: +5.25 ps setup at SS, +5.67 ps hold at FF
-  (R1.2, as R1.1); flat timing across the hierarchy gives the same figures
-  in both modes (``make measure-flat``, R1.2).
-* The top's clock network reaches 58.0 ps of slew at SS at one trunk
-  buffer's input, against the 60 ps that the project holds it to
-  (R1.2); the chip's clock driver into ``clk_core`` sees one buffer input.
+* Thin timing margin of the top: +2.76 ps setup at SS, +2.87 ps hold at FF
+  (R1.3); flat timing across the hierarchy gives +2.2 ps setup at SS and
+  +2.9 ps hold at FF (``make measure-flat``, R1.3). Sign-off's worst setup
+  ends are the return registers behind ``ret0_data`` (+2.76 ps at
+  ``ret0_data[365]``; ``runs/timing_return_registers.rst``).
+* ``cmd_ready`` may fall with 28 or more range-table entries in use
+  although the table is not full (interface 3; review row Q3).
+* The top's clock network reaches 59.63 ps of slew at SS at one trunk
+  buffer's input (``clk_core_trunk_n2_82/A``), against the 60 ps that the
+  project holds it to (R1.3); the chip's clock driver into ``clk_core``
+  sees one buffer input.
 * Macro power is the requirements' estimate (1.8 mW at full access); there
   is no power model of the macro, and its layout is an empty cell (1.1).
 * Figures in the sections above name their runs. Those named L-SO, T-SO,
   T-VIEWS and HO come from the builds signed off before release 1.0 (the
   RTL before the load queues allocated ahead of the releases); the
-  releases' own figures are in ``README.md``, ``runs/release_1_2.rst``,
+  releases' own figures are in ``README.md``, ``runs/release_1_3.rst``,
+  ``runs/release_1_2.rst``,
   ``runs/release_1_1.rst`` and ``runs/release_1_0.rst``, and the power, enable and IR excerpts in
   ``runs/handoff/`` name their run in their headers.

@@ -580,7 +580,11 @@ clock (port)   ``func``                shift  enters at                 reaches
   a buffered trunk along the strip from the entry, with one tap
   over each partition's clock pin (centre of its north edge), and leaf
   clusters for the strip's registers. The trunk is balanced to the
-  partitions' insertion delay as their timing views give it.
+  partitions' insertion delay as their timing views give it; its branch to
+  the strip's own tree is a long wire that delays it to that balance.
+  From release 1.3 that branch carries a repeater halfway along and no
+  delay buffer, its far buffer sized to keep the branch's delay
+  (``flow/top/eco2.tcl``, ``runs/release_1_3.rst``).
 * Partition tree: from the clock pin, one root gate for each stream path
   (LDQ0, LDQ1, SDQ) and an ungated branch (section 7). Register-bank gates
   and the macro clock gates follow.

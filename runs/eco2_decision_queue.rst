@@ -82,15 +82,22 @@ The ECO stage (``flow/top/eco2.tcl``, ``eco2_fix.tcl``, ``eco2_plan.py``; ``make
     them with timing- and routability-driven global placement at density
     0.75 with every cell of the start LOCKED, and legalizes them;
   * hangs each new clock gate on the clock input net of the nearest gate
-    of the start in the same tree and drives its registers through one
-    BUFx16f at their centre, as the tree builder did for every gate of the
-    start; new registers on a root gate take the nearest leaf of its tree;
+    of the start in the same tree that drives no clock buffer and has room
+    (up to the most sinks that the tree builder gave such a net, 10; from
+    commit cb537c8, ``runs/release_1_3.rst``) and drives its registers
+    through one BUFx16f at their centre, as the tree builder did for every
+    gate of the start; new registers on a root gate take the nearest leaf
+    of its tree;
   * chains the new registers in four runs (ordered by clock net, then from
     west to east) into the four core chains after the nearest register;
-  * routes the touched nets globally, repairs design rules, setup and
-    hold (missed ends only) with the start's cells held, routes in detail,
-    extracts, repairs once more on the routed layout, fills, and checks
-    the router's rules, the wiring and the scan chains;
+  * routes the touched nets globally (from cb537c8 the signal nets among
+    them that pass within 1 um of the clock trunk on M2 to M5, below the
+    trunk's layers), repairs design rules, setup and hold (missed ends
+    only) with the start's cells held, routes in detail, extracts, repairs
+    once more on the routed layout;
+  * from cb537c8, puts a repeater on the trunk's 126 um branch to the
+    strip's tree and makes up its delay (``runs/release_1_3.rst``);
+  * fills, and checks the router's rules, the wiring and the scan chains;
   * then, in sessions of one corner each, as sign-off times them
     (``flow/top/eco2_fix.tcl``: FF, SS, SS, FF; a session with nothing
     under its target changes nothing): at FF the hold of the ends under
