@@ -354,3 +354,19 @@ release 1.2's, power ratios, memory enables and IR at 1.25 x met; the
 excerpts are under ``runs/handoff/``. Their headers read "cb537c8-dirty":
 the only changes in that checkout were the files under ``runs/handoff/``
 that the run itself had written.
+
+CI
+--
+
+``.ci/run`` from a fresh clone of cb537c8 with an empty HOME, run beside
+the release run, failed: in ``make ci-checks`` the top's ``signoff run
+--only`` group stopped at ``routing`` with the router's process killed by
+the machine's out-of-memory killer (the two runs together needed more than
+its 47 GB; the kernel's log names the kill); every other step of it passed,
+``make test`` included (555 s). Run again alone, from a fresh clone of
+36631fb (release 1.3's files with this record; no flow, constraint or
+design file changed since cb537c8) with an empty HOME, 2026-12-26 04:22:47
+to 04:50:25 UTC: PASS in 1,656 s (``make ci-flows`` 758 s, 8 of 8 steps,
+ECO 2's flow 284 s; ``make ci-checks`` 898 s, 8 of 8 steps, the top's
+``--only`` run 896 s; ``make test`` 372 s beside it); ``build/`` 12.1 GB
+at the end.

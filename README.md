@@ -82,8 +82,8 @@ The project needs the machine's `signoff` command (the sign-off; nothing in this
 
 ## Commands
 
-- Test command: `make test` — the unit benches and script tests, both system benches (release sources), `signoff run ... --only design,bench` on every configuration (release 1.1, both of release 1.2, and `mdaq_top_eco2`), and both benches on release 1.2's sources with the store release check (`make eco1-bench`), two parts at a time; it passed in 456 s inside the CI run of 2c7d93b.
-- CI (`.ci/run`): `make ci-flows`, then `make ci-checks` beside `make test`. `make ci-flows` takes both levels through detailed routing at release 1.1, then ECO 1 (`lane-eco1-views`, `top-eco1`) and ECO 2 (`top-eco2`), and checks the router's reports, the bump map and the floorplan and scan targets (`scripts/check_targets.py`) on the newest layouts; `make ci-checks` runs `signoff run --early` on each placed layout of release 1.1, `signoff run --only lock,design,bench,mutants,coverage,equiv,rtl,frozen,macros,grid,routing,slack` on `mdaq_lane_eco1` (also `constrained,exceptions`) and `mdaq_top_eco2`, the equivalence checker on the lane's ECO netlist and on ECO 2's top, `make decision decision-fails` and `make eco1-check-fails`, in two groups side by side. Measured: `.ci/run` from a fresh clone of 2c7d93b with an empty HOME passed in 1,696 s, about 28 minutes, within the 30 minutes aimed at (`make ci-flows` 663 s, 8 of 8 steps, ECO 2's flow 242 s; then `make ci-checks` 1,033 s, 8 of 8 steps, its top `--only` run 1,031 s on 6 cores, beside `make test` 456 s); `build/` held 12.0 GB at the end. `.ci/run` stops before any step when less than 15 GB is free for `build/`.
+- Test command: `make test` — the unit benches and script tests, both system benches (release sources), `signoff run ... --only design,bench` on every configuration (release 1.1, both of release 1.2, and `mdaq_top_eco2`), and both benches on release 1.2's sources with the store release check (`make eco1-bench`), two parts at a time; it passed in 372 s inside the CI run of 36631fb.
+- CI (`.ci/run`): `make ci-flows`, then `make ci-checks` beside `make test`. `make ci-flows` takes both levels through detailed routing at release 1.1, then ECO 1 (`lane-eco1-views`, `top-eco1`) and ECO 2 (`top-eco2`), and checks the router's reports, the bump map and the floorplan and scan targets (`scripts/check_targets.py`) on the newest layouts; `make ci-checks` runs `signoff run --early` on each placed layout of release 1.1, `signoff run --only lock,design,bench,mutants,coverage,equiv,rtl,frozen,macros,grid,routing,slack` on `mdaq_lane_eco1` (also `constrained,exceptions`) and `mdaq_top_eco2`, the equivalence checker on the lane's ECO netlist and on ECO 2's top, `make decision decision-fails` and `make eco1-check-fails`, in two groups side by side. Measured: `.ci/run` from a fresh clone of 36631fb (release 1.3's files, with its record) with an empty HOME passed in 1,656 s, about 28 minutes, within the 30 minutes aimed at (`make ci-flows` 758 s, 8 of 8 steps, ECO 2's flow 284 s; then `make ci-checks` 898 s, 8 of 8 steps, its top `--only` run 896 s on 6 cores, beside `make test` 372 s); `build/` held 12.1 GB at the end. A run from a fresh clone of cb537c8 beside that commit's release run failed: the top's `--only` group lost its router to the machine's out-of-memory killer (both runs together needed more than its 47 GB); every other step passed. `.ci/run` stops before any step when less than 15 GB is free for `build/`.
 - `make signoff`: from an empty `build/`, both levels rebuilt to GDS at release 1.1 and checked against its DEFs, ECO 1 and a check of release 1.2's DEFs, ECO 2 of the top, the whole sign-off of `mdaq_lane_eco1` and then `mdaq_top_eco2` (`--record`), the equivalence checker on both ECO netlists (with the job seen to fail on a netlist with one gate changed), and every measurement and check script on release 1.3's layouts, `make decision` among them, in parts side by side, with a summary in `build/signoff/summary.txt`; it fails where any step fails or cannot run. `make signoff-release` then runs both configurations with the release bars (no open item, figures within 2% of `runs/signoff.csv`) and `make decision`; `make signoff-release-r12` and `-r11` do the same for the earlier releases' configurations.
 - `make views`: the hand-off views of release 1.3 (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode, the top's bump map) under `build/handoff/`; `doc/integration.rst` lists them and says what changed for integration. `make handoff-release` adds the pin orders and the power, memory-enable and IR excerpts.
 - `make lane`, `make top`: each level from RTL to its routed layout and views at release 1.1 (`make release-1.1-check`). `make lane-eco1 lane-eco1-views top-eco1 top-eco1-views`: release 1.2's stages (`mk/eco1.mk`; `make release-1.2-check`). `make top-eco2-synth top-eco2-plan top-eco2 top-eco2-views`: ECO 2 of the top (`mk/eco2.mk`). Stages restart from the one whose inputs' content changed (hashes under `build/*/stamps`).
