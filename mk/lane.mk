@@ -16,71 +16,80 @@ LANE_PNR := env MDAQ_THREADS=$(LANE_PNR_THREADS) $(PNR)
 
 lane: lane-views lane-doc-image
 
-lane-synth: kit
-	$(LANE_STAGE) --name lane-synth --stamp $(LANE_DIR)/stamps/1_synth \
-	  --log $(LANE_DIR)/logs/1_synth.log \
-	  --in $(LANE_RTL) designs/mdaq_lane.json \
-	    tools/synth/mdaq_lane.tcl $(LANE_COMMON) constraints/mdaq_lane/func.sdc \
-	  --out $(LANE_DIR)/synth/1_synth.v \
-	  -- env MDAQ_THREADS=$(LANE_THREADS) $(SYNTH) tools/synth/mdaq_lane.tcl $(LANE_DIR)/synth $(LANE_RTL)
+# The stages of one build of the partition, from its RTL to its views:
+#   $(call lane_stages,PREFIX,DIR,RTL_FILES,DESIGN_JSON,ENV_WORDS,SYNTH_DEPS)
+# PREFIX names the targets (PREFIX-synth ... PREFIX-views), DIR the build
+# folder; ENV_WORDS go before each tool's command (release 2.0 names its
+# folder and release there: mk/r2.mk).
+define lane_stages
+$(1)-synth: kit $(6)
+	$$(LANE_STAGE) --name $(1)-synth --stamp $(2)/stamps/1_synth \
+	  --log $(2)/logs/1_synth.log \
+	  --in $(3) $(4) \
+	    tools/synth/mdaq_lane.tcl $$(LANE_COMMON) constraints/mdaq_lane/func.sdc \
+	  --out $(2)/synth/1_synth.v \
+	  -- env $(5) MDAQ_THREADS=$$(LANE_THREADS) $$(SYNTH) tools/synth/mdaq_lane.tcl $(2)/synth $(3)
 
-lane-floorplan: lane-synth
-	$(LANE_STAGE) --name lane-floorplan --stamp $(LANE_DIR)/stamps/2_floorplan \
-	  --log $(LANE_DIR)/logs/2_floorplan.log \
-	  --in $(LANE_DIR)/synth/1_synth.v flow/lane/floorplan.tcl flow/lane/outline.tcl \
+$(1)-floorplan: $(1)-synth
+	$$(LANE_STAGE) --name $(1)-floorplan --stamp $(2)/stamps/2_floorplan \
+	  --log $(2)/logs/2_floorplan.log \
+	  --in $(2)/synth/1_synth.v flow/lane/floorplan.tcl flow/lane/outline.tcl \
 	    flow/lane/pin_order.tcl flow/lane/macros.tcl flow/lane/pdn.tcl \
-	    flow/lane/scan.tcl $(LANE_COMMON) constraints/mdaq_lane/func.sdc \
-	  --out $(LANE_DIR)/2_floorplan.odb $(LANE_DIR)/2_floorplan.def \
-	  -- $(LANE_PNR) flow/lane/floorplan.tcl
+	    flow/lane/scan.tcl $$(LANE_COMMON) constraints/mdaq_lane/func.sdc \
+	  --out $(2)/2_floorplan.odb $(2)/2_floorplan.def \
+	  -- $(if $(5),env $(5) )$$(LANE_PNR) flow/lane/floorplan.tcl
 
-lane-place: lane-floorplan
-	$(LANE_STAGE) --name lane-place --stamp $(LANE_DIR)/stamps/3_place \
-	  --log $(LANE_DIR)/logs/3_place.log \
-	  --in $(LANE_DIR)/2_floorplan.odb flow/lane/place.tcl flow/lane/outline.tcl flow/lane/scan.tcl \
-	    flow/lane/report.tcl flow/lane/corners.tcl $(LANE_COMMON) constraints/mdaq_lane/func.sdc \
-	  --out $(LANE_DIR)/3_place.odb $(LANE_DIR)/3_place.def \
-	  -- $(LANE_PNR) flow/lane/place.tcl
+$(1)-place: $(1)-floorplan
+	$$(LANE_STAGE) --name $(1)-place --stamp $(2)/stamps/3_place \
+	  --log $(2)/logs/3_place.log \
+	  --in $(2)/2_floorplan.odb flow/lane/place.tcl flow/lane/outline.tcl flow/lane/scan.tcl \
+	    flow/lane/report.tcl flow/lane/corners.tcl $$(LANE_COMMON) constraints/mdaq_lane/func.sdc \
+	  --out $(2)/3_place.odb $(2)/3_place.def \
+	  -- $(if $(5),env $(5) )$$(LANE_PNR) flow/lane/place.tcl
 
-lane-cts: lane-place
-	$(LANE_STAGE) --name lane-cts --stamp $(LANE_DIR)/stamps/4_cts \
-	  --log $(LANE_DIR)/logs/4_cts.log \
-	  --in $(LANE_DIR)/3_place.odb flow/lane/cts.tcl flow/lane/report.tcl flow/lane/corners.tcl \
-	    $(LANE_COMMON) constraints/mdaq_lane/func.sdc \
-	  --out $(LANE_DIR)/4_cts.odb $(LANE_DIR)/4_cts.def \
-	  -- $(LANE_PNR) flow/lane/cts.tcl
+$(1)-cts: $(1)-place
+	$$(LANE_STAGE) --name $(1)-cts --stamp $(2)/stamps/4_cts \
+	  --log $(2)/logs/4_cts.log \
+	  --in $(2)/3_place.odb flow/lane/cts.tcl flow/lane/report.tcl flow/lane/corners.tcl \
+	    $$(LANE_COMMON) constraints/mdaq_lane/func.sdc \
+	  --out $(2)/4_cts.odb $(2)/4_cts.def \
+	  -- $(if $(5),env $(5) )$$(LANE_PNR) flow/lane/cts.tcl
 
-lane-route: lane-cts
-	$(LANE_STAGE) --name lane-route --stamp $(LANE_DIR)/stamps/5_route \
-	  --log $(LANE_DIR)/logs/5_route.log \
-	  --in $(LANE_DIR)/4_cts.odb flow/lane/route.tcl flow/lane/report.tcl flow/lane/corners.tcl \
-	    $(LANE_COMMON) constraints/mdaq_lane/func.sdc \
-	  --out $(LANE_DIR)/5_route.odb $(LANE_DIR)/5_route.def $(LANE_DIR)/5_route.spef \
-	  -- $(LANE_PNR) flow/lane/route.tcl
+$(1)-route: $(1)-cts
+	$$(LANE_STAGE) --name $(1)-route --stamp $(2)/stamps/5_route \
+	  --log $(2)/logs/5_route.log \
+	  --in $(2)/4_cts.odb flow/lane/route.tcl flow/lane/report.tcl flow/lane/corners.tcl \
+	    $$(LANE_COMMON) constraints/mdaq_lane/func.sdc \
+	  --out $(2)/5_route.odb $(2)/5_route.def $(2)/5_route.spef \
+	  -- $(if $(5),env $(5) )$$(LANE_PNR) flow/lane/route.tcl
 
-lane-eco: lane-route
-	$(LANE_STAGE) --name lane-eco --stamp $(LANE_DIR)/stamps/5_eco \
-	  --log $(LANE_DIR)/logs/5_eco.log \
-	  --in $(LANE_DIR)/5_route.odb $(LANE_DIR)/5_route.spef flow/lane/eco.tcl flow/lane/report.tcl \
-	    flow/lane/corners.tcl $(LANE_COMMON) constraints/mdaq_lane/func.sdc \
-	  --out $(LANE_DIR)/5_eco.odb $(LANE_DIR)/5_eco.def \
-	  -- $(LANE_PNR) flow/lane/eco.tcl
+$(1)-eco: $(1)-route
+	$$(LANE_STAGE) --name $(1)-eco --stamp $(2)/stamps/5_eco \
+	  --log $(2)/logs/5_eco.log \
+	  --in $(2)/5_route.odb $(2)/5_route.spef flow/lane/eco.tcl flow/lane/report.tcl \
+	    flow/lane/corners.tcl $$(LANE_COMMON) constraints/mdaq_lane/func.sdc \
+	  --out $(2)/5_eco.odb $(2)/5_eco.def \
+	  -- $(if $(5),env $(5) )$$(LANE_PNR) flow/lane/eco.tcl
 
-lane-final: lane-eco
-	$(LANE_STAGE) --name lane-final --stamp $(LANE_DIR)/stamps/6_final \
-	  --log $(LANE_DIR)/logs/6_final.log \
-	  --in $(LANE_DIR)/5_eco.odb flow/lane/final.tcl flow/lane/report.tcl flow/lane/corners.tcl flow/lane/scan.tcl \
-	    $(LANE_COMMON) constraints/mdaq_lane/func.sdc \
-	  --out $(LANE_DIR)/6_final.odb $(LANE_DIR)/6_final.def $(LANE_DIR)/6_final.gds $(LANE_DIR)/6_final.v \
-	    $(LANE_DIR)/6_final.spef $(LANE_DIR)/reports/6_final.scan_gates \
-	  -- $(LANE_PNR) flow/lane/final.tcl
+$(1)-final: $(1)-eco
+	$$(LANE_STAGE) --name $(1)-final --stamp $(2)/stamps/6_final \
+	  --log $(2)/logs/6_final.log \
+	  --in $(2)/5_eco.odb flow/lane/final.tcl flow/lane/report.tcl flow/lane/corners.tcl flow/lane/scan.tcl \
+	    $$(LANE_COMMON) constraints/mdaq_lane/func.sdc \
+	  --out $(2)/6_final.odb $(2)/6_final.def $(2)/6_final.gds $(2)/6_final.v \
+	    $(2)/6_final.spef $(2)/reports/6_final.scan_gates \
+	  -- $(if $(5),env $(5) )$$(LANE_PNR) flow/lane/final.tcl
 
-lane-views: lane-final
-	$(LANE_STAGE) --name lane-views --stamp $(LANE_DIR)/stamps/7_views \
-	  --log $(LANE_DIR)/logs/7_views.log \
-	  --in $(LANE_DIR)/6_final.odb flow/lane/views.tcl \
-	    $(LANE_COMMON) constraints/mdaq_lane/func.sdc \
-	  --out $(LANE_DIR)/views/mdaq_lane.lef $(LANE_DIR)/views/mdaq_lane_SS.lib $(LANE_DIR)/views/mdaq_lane_TT.lib $(LANE_DIR)/views/mdaq_lane_FF.lib \
-	  -- bash -c 'for c in SS TT FF; do env LANE_VIEW_CORNER=$$c MDAQ_THREADS=$(LANE_PNR_THREADS) $(PNR) flow/lane/views.tcl || exit 1; done'
+$(1)-views: $(1)-final
+	$$(LANE_STAGE) --name $(1)-views --stamp $(2)/stamps/7_views \
+	  --log $(2)/logs/7_views.log \
+	  --in $(2)/6_final.odb flow/lane/views.tcl \
+	    $$(LANE_COMMON) constraints/mdaq_lane/func.sdc \
+	  --out $(2)/views/mdaq_lane.lef $(2)/views/mdaq_lane_SS.lib $(2)/views/mdaq_lane_TT.lib $(2)/views/mdaq_lane_FF.lib \
+	  -- bash -c 'for c in SS TT FF; do env $(5) LANE_VIEW_CORNER=$$$$c MDAQ_THREADS=$$(LANE_PNR_THREADS) $$(PNR) flow/lane/views.tcl || exit 1; done'
+endef
+
+$(eval $(call lane_stages,lane,$(LANE_DIR),$(LANE_RTL),designs/mdaq_lane.json,,))
 
 lane-image: lane-place
 	$(LANE_STAGE) --name lane-image --stamp $(LANE_DIR)/stamps/3_image \

@@ -21,8 +21,10 @@ TOP_ROUTE_THREADS ?= $(TOP_PNR_THREADS)
 TOP_ROUTE_PNR := env MDAQ_THREADS=$(TOP_ROUTE_THREADS) $(PNR)
 TOP_LANE_LIBS := $(BUILD)/lane/views/mdaq_lane_SS.lib $(BUILD)/lane/views/mdaq_lane_TT.lib $(BUILD)/lane/views/mdaq_lane_FF.lib
 # Inputs of every stage from the clock tree on.
-TOP_LATE_COMMON := $(TOP_COMMON) $(TOP_LANE_LEF) $(TOP_LANE_LIBS) flow/top/corners.tcl \
-	flow/top/report.tcl flow/top/report_late.tcl flow/top/clock.tcl flow/top/late.tcl $(TOP_DIR)/lane_latency.txt constraints/mdaq_top/func.sdc
+TOP_LATE_SCRIPTS := flow/top/corners.tcl flow/top/report.tcl flow/top/report_late.tcl flow/top/clock.tcl \
+	flow/top/late.tcl
+TOP_LATE_COMMON := $(TOP_COMMON) $(TOP_LANE_LEF) $(TOP_LANE_LIBS) $(TOP_LATE_SCRIPTS) $(TOP_DIR)/lane_latency.txt \
+	constraints/mdaq_top/func.sdc
 
 .PHONY: top top-synth top-plan-lef top-floorplan top-grid-ir top-bumps \
 	top-bumps-check top-place top-image top-early top-logic top-lane-latency \
@@ -30,13 +32,118 @@ TOP_LATE_COMMON := $(TOP_COMMON) $(TOP_LANE_LEF) $(TOP_LANE_LIBS) flow/top/corne
 
 top: top-final top-routed-image
 
-top-synth: kit
-	$(TOP_STAGE) --name top-synth --stamp $(TOP_DIR)/stamps/1_synth \
-	  --log $(TOP_DIR)/logs/1_synth.log \
-	  --in $(TOP_RTL) designs/mdaq_top.json tools/synth/mdaq_top.tcl tools/synth/count_cells.py \
-	    $(TOP_COMMON) constraints/mdaq_top/func.sdc \
-	  --out $(TOP_DIR)/1_synth.v $(TOP_DIR)/1_synth.counts \
-	  -- sh -c 'env MDAQ_THREADS=$(TOP_THREADS) $(SYNTH) tools/synth/mdaq_top.tcl $(TOP_DIR) $(TOP_RTL) && python3 tools/synth/count_cells.py $(TOP_DIR)/1_synth.stat > $(TOP_DIR)/1_synth.counts && cat $(TOP_DIR)/1_synth.counts'
+# The stages of one build of the top, from its RTL to its views:
+#   $(call top_stages,PREFIX,DIR,LANE_DIR,RTL_FILES,DESIGN_JSON,ENV_WORDS,SYNTH_DEPS,
+#     LANE_LEF,LANE_LEF_RULE,LANE_SS_LIB,LANE_LATENCY_DEPS)
+# PREFIX names the targets (PREFIX-synth ... PREFIX-views), DIR the build
+# folder, LANE_DIR the partition's build whose views, layout and GDS the top
+# takes; ENV_WORDS go before each tool's command (release 2.0: mk/r2.mk).
+define top_stages
+$(1)-synth: kit $(7)
+	$$(TOP_STAGE) --name $(1)-synth --stamp $(2)/stamps/1_synth \
+	  --log $(2)/logs/1_synth.log \
+	  --in $(4) $(5) tools/synth/mdaq_top.tcl tools/synth/count_cells.py \
+	    $$(TOP_COMMON) constraints/mdaq_top/func.sdc \
+	  --out $(2)/1_synth.v $(2)/1_synth.counts \
+	  -- sh -c 'env $(6) MDAQ_THREADS=$$(TOP_THREADS) $$(SYNTH) tools/synth/mdaq_top.tcl $(2) $(4) && python3 tools/synth/count_cells.py $(2)/1_synth.stat > $(2)/1_synth.counts && cat $(2)/1_synth.counts'
+
+$(1)-floorplan: $(1)-synth $(9)
+	$$(TOP_STAGE) --name $(1)-floorplan --stamp $(2)/stamps/2_floorplan \
+	  --log $(2)/logs/2_floorplan.log \
+	  --in $(2)/1_synth.v $(8) $(10) flow/top/floorplan.tcl \
+	    flow/top/pins.tcl flow/top/pdn.tcl flow/top/scan.tcl flow/lane/pin_order.tcl $$(TOP_COMMON) \
+	    constraints/mdaq_top/func.sdc \
+	  --out $(2)/2_floorplan.odb $(2)/2_floorplan.def $(2)/2_floorplan.geometry.tcl \
+	  -- $(if $(6),env $(6) )$$(TOP_PNR) flow/top/floorplan.tcl
+
+$(1)-grid-ir: $(1)-floorplan
+	$$(TOP_STAGE) --name $(1)-grid-ir --stamp $(2)/stamps/grid_ir \
+	  --log $(2)/logs/grid_ir.log \
+	  --in $(2)/2_floorplan.def $(8) flow/top/grid_ir.tcl flow/top/bumps.tcl \
+	    $$(TOP_COMMON) \
+	  --out $(2)/grid_ir/grid_ir.rpt $(2)/mdaq_top.bumps.toml \
+	  -- env $(6) MDAQ_THREADS=$$(TOP_THREADS) openroad -exit -no_init flow/top/grid_ir.tcl
+
+$(1)-place: $(1)-floorplan
+	$$(TOP_STAGE) --name $(1)-place --stamp $(2)/stamps/3_place \
+	  --log $(2)/logs/3_place.log \
+	  --in $(2)/2_floorplan.odb $(2)/2_floorplan.geometry.tcl $(8) $(10) \
+	    flow/top/place.tcl flow/top/scan.tcl flow/top/regions.tcl flow/top/report.tcl \
+	    $$(TOP_COMMON) constraints/mdaq_top/func.sdc \
+	  --out $(2)/3_place.odb $(2)/3_place.def $(2)/reports/3_place.timing.rpt \
+	  -- $(if $(6),env $(6) )$$(TOP_PNR) flow/top/place.tcl
+
+$(1)-lane-latency: kit $(11)
+	$$(TOP_STAGE) --name $(1)-lane-latency --stamp $(2)/stamps/lane_latency \
+	  --log $(2)/logs/lane_latency.log \
+	  --in $(3)/6_final.odb $(3)/views/func_no_driver_SS.sdc \
+	    $(3)/views/func_no_driver_TT.sdc $(3)/views/func_no_driver_FF.sdc \
+	    flow/top/lane_latency.tcl flow/lane/config.tcl $$(BUILD)/kit/kit.stamp \
+	  --out $(2)/lane_latency.txt \
+	  -- bash -c 'rm -f $(2)/lane_latency.txt && for c in SS TT FF; do env $(6) MDAQ_CORNER=$$$$c MDAQ_THREADS=$$(TOP_ROUTE_THREADS) $$(PNR) flow/top/lane_latency.tcl || exit 1; done && cat $(2)/lane_latency.txt'
+
+$(1)-cts: $(1)-place $(1)-lane-latency
+	$$(TOP_STAGE) --name $(1)-cts --stamp $(2)/stamps/4_cts \
+	  --log $(2)/logs/4_cts.log \
+	  --in $(2)/3_place.odb flow/top/cts.tcl $$(TOP_COMMON) $(8) $(3)/views/mdaq_lane_SS.lib $(3)/views/mdaq_lane_TT.lib $(3)/views/mdaq_lane_FF.lib $$(TOP_LATE_SCRIPTS) $(2)/lane_latency.txt constraints/mdaq_top/func.sdc \
+	  --out $(2)/4_cts.odb $(2)/4_cts.def $(2)/reports/4_cts.summary \
+	  -- $(if $(6),env $(6) )$$(TOP_ROUTE_PNR) flow/top/cts.tcl
+
+$(1)-grt: $(1)-cts
+	$$(TOP_STAGE) --name $(1)-grt --stamp $(2)/stamps/5_1_grt \
+	  --log $(2)/logs/5_1_grt.log \
+	  --in $(2)/4_cts.odb flow/top/grt.tcl $$(TOP_COMMON) $(8) $(3)/views/mdaq_lane_SS.lib $(3)/views/mdaq_lane_TT.lib $(3)/views/mdaq_lane_FF.lib $$(TOP_LATE_SCRIPTS) $(2)/lane_latency.txt constraints/mdaq_top/func.sdc \
+	  --out $(2)/5_1_grt.odb $(2)/reports/5_1_grt.verdict \
+	  -- $(if $(6),env $(6) )$$(TOP_ROUTE_PNR) flow/top/grt.tcl
+
+$(1)-route: $(1)-grt
+	$$(TOP_STAGE) --name $(1)-route --stamp $(2)/stamps/5_2_route \
+	  --log $(2)/logs/5_2_route.log \
+	  --in $(2)/5_1_grt.odb flow/top/route.tcl $$(TOP_COMMON) $(8) $(3)/views/mdaq_lane_SS.lib $(3)/views/mdaq_lane_TT.lib $(3)/views/mdaq_lane_FF.lib $$(TOP_LATE_SCRIPTS) $(2)/lane_latency.txt constraints/mdaq_top/func.sdc \
+	  --out $(2)/5_2_route.odb $(2)/5_2_route.def $(2)/reports/5_2_route.summary \
+	  -- $(if $(6),env $(6) )$$(TOP_ROUTE_PNR) flow/top/route.tcl
+
+$(1)-fill: $(1)-route
+	$$(TOP_STAGE) --name $(1)-fill --stamp $(2)/stamps/5_3_fill \
+	  --log $(2)/logs/5_3_fill.log \
+	  --in $(2)/5_2_route.odb flow/top/fill.tcl $$(TOP_COMMON) $(8) $(3)/views/mdaq_lane_SS.lib $(3)/views/mdaq_lane_TT.lib $(3)/views/mdaq_lane_FF.lib $$(TOP_LATE_SCRIPTS) $(2)/lane_latency.txt constraints/mdaq_top/func.sdc \
+	  --out $(2)/5_3_fill.odb $(2)/5_3_fill.def \
+	  -- $(if $(6),env $(6) )$$(TOP_ROUTE_PNR) flow/top/fill.tcl
+
+$(1)-eco: $(1)-fill
+	$$(TOP_STAGE) --name $(1)-eco --stamp $(2)/stamps/5_4_eco \
+	  --log $(2)/logs/5_4_eco.log \
+	  --in $(2)/5_3_fill.odb flow/top/eco.tcl $$(TOP_COMMON) $(8) $(3)/views/mdaq_lane_SS.lib $(3)/views/mdaq_lane_TT.lib $(3)/views/mdaq_lane_FF.lib $$(TOP_LATE_SCRIPTS) $(2)/lane_latency.txt constraints/mdaq_top/func.sdc \
+	  --out $(2)/5_4_eco.odb $(2)/5_4_eco.def $(2)/reports/5_4_eco.summary \
+	  -- $(if $(6),env $(6) )$$(TOP_ROUTE_PNR) flow/top/eco.tcl
+
+# The final layout, then one session a corner (SPEF, timing, clocks).
+$(1)-final: $(1)-eco
+	$$(TOP_STAGE) --name $(1)-final --stamp $(2)/stamps/6_final \
+	  --log $(2)/logs/6_final.log \
+	  --in $(2)/5_4_eco.odb flow/top/final.tcl flow/top/final_corner.tcl flow/top/scan.tcl \
+	    constraints/mdaq_top/shift.sdc $(3)/6_final.gds $$(TOP_COMMON) $(8) $(3)/views/mdaq_lane_SS.lib $(3)/views/mdaq_lane_TT.lib $(3)/views/mdaq_lane_FF.lib $$(TOP_LATE_SCRIPTS) $(2)/lane_latency.txt constraints/mdaq_top/func.sdc \
+	  --out $(2)/6_final.odb $(2)/6_final.def $(2)/6_final.v $(2)/6_final.gds \
+	    $(2)/6_final_SS.spef $(2)/6_final_TT.spef $(2)/6_final_FF.spef \
+	  -- bash -c '$(if $(6),env $(6) )$$(TOP_ROUTE_PNR) flow/top/final.tcl && for c in SS TT FF; do for m in func shift; do env $(6) MDAQ_CORNER=$$$$c MDAQ_MODE=$$$$m $$(TOP_ROUTE_PNR) flow/top/final_corner.tcl || exit 1; done; done'
+
+# Hand-off views: copies of the final GDS, netlist and SPEF, the abstract
+# LEF and a Liberty timing model a corner (views_model.tcl), and the
+# constraints of each mode as read on the final layout (write_sdc).
+$(1)-views: $(1)-final
+	$$(TOP_STAGE) --name $(1)-views --stamp $(2)/stamps/7_views \
+	  --log $(2)/logs/7_views.log \
+	  --in $(2)/6_final.odb $(2)/6_final.gds $(2)/6_final.v \
+	    $(2)/6_final_SS.spef $(2)/6_final_TT.spef $(2)/6_final_FF.spef \
+	    flow/top/views.tcl flow/top/views_model.tcl constraints/mdaq_top/shift.sdc $$(TOP_COMMON) $(8) $(3)/views/mdaq_lane_SS.lib $(3)/views/mdaq_lane_TT.lib $(3)/views/mdaq_lane_FF.lib $$(TOP_LATE_SCRIPTS) $(2)/lane_latency.txt constraints/mdaq_top/func.sdc \
+	  --out $(2)/views/mdaq_top.gds $(2)/views/mdaq_top.v \
+	    $(2)/views/mdaq_top.lef $(2)/views/mdaq_top_SS.lib $(2)/views/mdaq_top_TT.lib $(2)/views/mdaq_top_FF.lib \
+	    $(2)/views/mdaq_top_SS.spef $(2)/views/mdaq_top_TT.spef $(2)/views/mdaq_top_FF.spef \
+	    $(2)/views/mdaq_top_func.sdc $(2)/views/mdaq_top_shift.sdc \
+	  -- bash -c 'mkdir -p $(2)/views && cp $(2)/6_final.gds $(2)/views/mdaq_top.gds && cp $(2)/6_final.v $(2)/views/mdaq_top.v && for c in SS TT FF; do cp $(2)/6_final_$$$$c.spef $(2)/views/mdaq_top_$$$$c.spef || exit 1; done && for m in func shift; do env $(6) MDAQ_MODE=$$$$m $$(TOP_ROUTE_PNR) flow/top/views.tcl || exit 1; done && for c in SS TT FF; do env $(6) MDAQ_CORNER=$$$$c $$(TOP_ROUTE_PNR) flow/top/views_model.tcl || exit 1; done && ls -l $(2)/views'
+endef
+
+$(eval $(call top_stages,top,$(TOP_DIR),$(BUILD)/lane,$(TOP_RTL),designs/mdaq_top.json,,,$(TOP_LANE_LEF),$(TOP_LANE_LEF_RULE),$(TOP_LANE_LIB),))
 
 top-plan-lef: kit
 	$(TOP_STAGE) --name top-plan-lef --stamp $(TOP_DIR)/stamps/plan_lef \
@@ -46,37 +153,11 @@ top-plan-lef: kit
 	  --out $(TOP_DIR)/plan/mdaq_lane_plan.lef \
 	  -- sh -c 'mkdir -p $(TOP_DIR)/plan && tools/hooks/ports.sh mdaq_lane $(TOP_DIR)/plan/mdaq_lane.ports.json rtl/mdaq_pkg.sv rtl/mdaq_lane.sv && tclsh flow/top/lane_plan_lef.tcl $(TOP_DIR)/plan/mdaq_lane.ports.json $(TOP_DIR)/plan/mdaq_lane_plan.lef'
 
-top-floorplan: top-synth $(TOP_LANE_LEF_RULE)
-	$(TOP_STAGE) --name top-floorplan --stamp $(TOP_DIR)/stamps/2_floorplan \
-	  --log $(TOP_DIR)/logs/2_floorplan.log \
-	  --in $(TOP_DIR)/1_synth.v $(TOP_LANE_LEF) $(TOP_LANE_LIB) flow/top/floorplan.tcl \
-	    flow/top/pins.tcl flow/top/pdn.tcl flow/top/scan.tcl flow/lane/pin_order.tcl $(TOP_COMMON) \
-	    constraints/mdaq_top/func.sdc \
-	  --out $(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/2_floorplan.def $(TOP_DIR)/2_floorplan.geometry.tcl \
-	  -- $(TOP_PNR) flow/top/floorplan.tcl
-
-top-grid-ir: top-floorplan
-	$(TOP_STAGE) --name top-grid-ir --stamp $(TOP_DIR)/stamps/grid_ir \
-	  --log $(TOP_DIR)/logs/grid_ir.log \
-	  --in $(TOP_DIR)/2_floorplan.def $(TOP_LANE_LEF) flow/top/grid_ir.tcl flow/top/bumps.tcl \
-	    $(TOP_COMMON) \
-	  --out $(TOP_DIR)/grid_ir/grid_ir.rpt $(TOP_DIR)/mdaq_top.bumps.toml \
-	  -- env MDAQ_THREADS=$(TOP_THREADS) openroad -exit -no_init flow/top/grid_ir.tcl
-
 top-bumps: top-grid-ir
 	cp $(TOP_DIR)/mdaq_top.bumps.toml signoff/mdaq_top.bumps.toml
 
 top-bumps-check: top-grid-ir
 	cmp $(TOP_DIR)/mdaq_top.bumps.toml signoff/mdaq_top.bumps.toml
-
-top-place: top-floorplan
-	$(TOP_STAGE) --name top-place --stamp $(TOP_DIR)/stamps/3_place \
-	  --log $(TOP_DIR)/logs/3_place.log \
-	  --in $(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/2_floorplan.geometry.tcl $(TOP_LANE_LEF) $(TOP_LANE_LIB) \
-	    flow/top/place.tcl flow/top/scan.tcl flow/top/regions.tcl flow/top/report.tcl \
-	    $(TOP_COMMON) constraints/mdaq_top/func.sdc \
-	  --out $(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.def $(TOP_DIR)/reports/3_place.timing.rpt \
-	  -- $(TOP_PNR) flow/top/place.tcl
 
 # The picture of the placement stays in the build; the document's picture is
 # the routed one (top-routed-image).
@@ -96,75 +177,6 @@ top-early: top-place
 top-logic: top-place
 	signoff run signoff/mdaq_top.toml --only size,structure,crossings -D stage=3_place \
 	  --out $(TOP_DIR)/signoff_logic
-
-top-lane-latency: kit
-	$(TOP_STAGE) --name top-lane-latency --stamp $(TOP_DIR)/stamps/lane_latency \
-	  --log $(TOP_DIR)/logs/lane_latency.log \
-	  --in $(BUILD)/lane/6_final.odb $(BUILD)/lane/views/func_no_driver_SS.sdc \
-	    $(BUILD)/lane/views/func_no_driver_TT.sdc $(BUILD)/lane/views/func_no_driver_FF.sdc \
-	    flow/top/lane_latency.tcl flow/lane/config.tcl $(BUILD)/kit/kit.stamp \
-	  --out $(TOP_DIR)/lane_latency.txt \
-	  -- bash -c 'rm -f $(TOP_DIR)/lane_latency.txt && for c in SS TT FF; do env MDAQ_CORNER=$$c MDAQ_THREADS=$(TOP_ROUTE_THREADS) $(PNR) flow/top/lane_latency.tcl || exit 1; done && cat $(TOP_DIR)/lane_latency.txt'
-
-top-cts: top-place top-lane-latency
-	$(TOP_STAGE) --name top-cts --stamp $(TOP_DIR)/stamps/4_cts \
-	  --log $(TOP_DIR)/logs/4_cts.log \
-	  --in $(TOP_DIR)/3_place.odb flow/top/cts.tcl $(TOP_LATE_COMMON) \
-	  --out $(TOP_DIR)/4_cts.odb $(TOP_DIR)/4_cts.def $(TOP_DIR)/reports/4_cts.summary \
-	  -- $(TOP_ROUTE_PNR) flow/top/cts.tcl
-
-top-grt: top-cts
-	$(TOP_STAGE) --name top-grt --stamp $(TOP_DIR)/stamps/5_1_grt \
-	  --log $(TOP_DIR)/logs/5_1_grt.log \
-	  --in $(TOP_DIR)/4_cts.odb flow/top/grt.tcl $(TOP_LATE_COMMON) \
-	  --out $(TOP_DIR)/5_1_grt.odb $(TOP_DIR)/reports/5_1_grt.verdict \
-	  -- $(TOP_ROUTE_PNR) flow/top/grt.tcl
-
-top-route: top-grt
-	$(TOP_STAGE) --name top-route --stamp $(TOP_DIR)/stamps/5_2_route \
-	  --log $(TOP_DIR)/logs/5_2_route.log \
-	  --in $(TOP_DIR)/5_1_grt.odb flow/top/route.tcl $(TOP_LATE_COMMON) \
-	  --out $(TOP_DIR)/5_2_route.odb $(TOP_DIR)/5_2_route.def $(TOP_DIR)/reports/5_2_route.summary \
-	  -- $(TOP_ROUTE_PNR) flow/top/route.tcl
-
-top-fill: top-route
-	$(TOP_STAGE) --name top-fill --stamp $(TOP_DIR)/stamps/5_3_fill \
-	  --log $(TOP_DIR)/logs/5_3_fill.log \
-	  --in $(TOP_DIR)/5_2_route.odb flow/top/fill.tcl $(TOP_LATE_COMMON) \
-	  --out $(TOP_DIR)/5_3_fill.odb $(TOP_DIR)/5_3_fill.def \
-	  -- $(TOP_ROUTE_PNR) flow/top/fill.tcl
-
-top-eco: top-fill
-	$(TOP_STAGE) --name top-eco --stamp $(TOP_DIR)/stamps/5_4_eco \
-	  --log $(TOP_DIR)/logs/5_4_eco.log \
-	  --in $(TOP_DIR)/5_3_fill.odb flow/top/eco.tcl $(TOP_LATE_COMMON) \
-	  --out $(TOP_DIR)/5_4_eco.odb $(TOP_DIR)/5_4_eco.def $(TOP_DIR)/reports/5_4_eco.summary \
-	  -- $(TOP_ROUTE_PNR) flow/top/eco.tcl
-
-# The final layout, then one session a corner (SPEF, timing, clocks).
-top-final: top-eco
-	$(TOP_STAGE) --name top-final --stamp $(TOP_DIR)/stamps/6_final \
-	  --log $(TOP_DIR)/logs/6_final.log \
-	  --in $(TOP_DIR)/5_4_eco.odb flow/top/final.tcl flow/top/final_corner.tcl flow/top/scan.tcl \
-	    constraints/mdaq_top/shift.sdc $(BUILD)/lane/6_final.gds $(TOP_LATE_COMMON) \
-	  --out $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.gds \
-	    $(TOP_DIR)/6_final_SS.spef $(TOP_DIR)/6_final_TT.spef $(TOP_DIR)/6_final_FF.spef \
-	  -- bash -c '$(TOP_ROUTE_PNR) flow/top/final.tcl && for c in SS TT FF; do for m in func shift; do env MDAQ_CORNER=$$c MDAQ_MODE=$$m $(TOP_ROUTE_PNR) flow/top/final_corner.tcl || exit 1; done; done'
-
-# Hand-off views: copies of the final GDS, netlist and SPEF, the abstract
-# LEF and a Liberty timing model a corner (views_model.tcl), and the
-# constraints of each mode as read on the final layout (write_sdc).
-top-views: top-final
-	$(TOP_STAGE) --name top-views --stamp $(TOP_DIR)/stamps/7_views \
-	  --log $(TOP_DIR)/logs/7_views.log \
-	  --in $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.v \
-	    $(TOP_DIR)/6_final_SS.spef $(TOP_DIR)/6_final_TT.spef $(TOP_DIR)/6_final_FF.spef \
-	    flow/top/views.tcl flow/top/views_model.tcl constraints/mdaq_top/shift.sdc $(TOP_LATE_COMMON) \
-	  --out $(TOP_DIR)/views/mdaq_top.gds $(TOP_DIR)/views/mdaq_top.v \
-	    $(TOP_DIR)/views/mdaq_top.lef $(TOP_DIR)/views/mdaq_top_SS.lib $(TOP_DIR)/views/mdaq_top_TT.lib $(TOP_DIR)/views/mdaq_top_FF.lib \
-	    $(TOP_DIR)/views/mdaq_top_SS.spef $(TOP_DIR)/views/mdaq_top_TT.spef $(TOP_DIR)/views/mdaq_top_FF.spef \
-	    $(TOP_DIR)/views/mdaq_top_func.sdc $(TOP_DIR)/views/mdaq_top_shift.sdc \
-	  -- bash -c 'mkdir -p $(TOP_DIR)/views && cp $(TOP_DIR)/6_final.gds $(TOP_DIR)/views/mdaq_top.gds && cp $(TOP_DIR)/6_final.v $(TOP_DIR)/views/mdaq_top.v && for c in SS TT FF; do cp $(TOP_DIR)/6_final_$$c.spef $(TOP_DIR)/views/mdaq_top_$$c.spef || exit 1; done && for m in func shift; do env MDAQ_MODE=$$m $(TOP_ROUTE_PNR) flow/top/views.tcl || exit 1; done && for c in SS TT FF; do env MDAQ_CORNER=$$c $(TOP_ROUTE_PNR) flow/top/views_model.tcl || exit 1; done && ls -l $(TOP_DIR)/views'
 
 # The picture of the routed top, drawn from the final DEF at 2400 pixels,
 # and its copy in doc/images/ scaled to 800 pixels in 128 colours by

@@ -4,6 +4,13 @@ source tools/hooks/pnr_hooks.tcl
 
 set LANE_TOP mdaq_lane
 set LANE_BUILD build/lane
+# MDAQ_LANE_BUILD names another build folder (release 2.0: build/lane_r2).
+if {[info exists ::env(MDAQ_LANE_BUILD)] && $::env(MDAQ_LANE_BUILD) ne ""} {
+  set LANE_BUILD $::env(MDAQ_LANE_BUILD)
+}
+# MDAQ_RELEASE 2 selects the settings of release 2.0 (doc/plan.rst, section
+# on release 2.0); release 1.x builds run without it and are unchanged.
+set LANE_R2 [expr {[info exists ::env(MDAQ_RELEASE)] && $::env(MDAQ_RELEASE) >= 2}]
 
 # Threads: 4 unless MDAQ_THREADS says otherwise (placement and routing may be
 # given 8 when the machine is free).
@@ -81,6 +88,23 @@ set LANE_FILL {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL
 # paths; sign-off times shift mode from constraints/mdaq_lane/shift.sdc.
 set LANE_SDC constraints/mdaq_lane/func.sdc
 
+# Release 2.0's setup margin of the repairs (ps): the sign-off goal of 30
+# ps and 5 ps for sign-off's own reading; the routed wires gave about 10 ps
+# more than the global routes' estimate in the first runs of release 2.0
+# (runs/release_2_0.rst). The ECO stage mends setup below 5 ps less.
+set LANE_R2_SETUP_MARGIN 35
+
 # Routing layers (locked: signals on M1 to M6).
 set LANE_MIN_LAYER M2
 set LANE_MAX_LAYER M6
+
+# Release 2.0: the constraints read on parasitics extracted from the wires,
+# so that the port reference (at_mean_arrival) follows the routed tree; the
+# parasitics read again after the constraints' loads (review row P12).
+proc mdaq_lane_constrain_extracted {sdc} {
+  set ::clock_tree_built 1
+  mdaq_pnr::extract
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  mdaq_pnr::extract
+}

@@ -95,7 +95,7 @@ estimate_parasitics -placement
 # Setup first, then hold at the fast corner with 10 ps in hand for the
 # flat timing at the top (a block's hold reads 4 to 6 ps worse there) and
 # for the routed wires (see eco.tcl).
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin [expr {$LANE_R2 ? $LANE_R2_SETUP_MARGIN : 5}]
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -report_file_name $out/reports/4_cts.check

@@ -52,6 +52,8 @@ set eco_spef [eco_env LANE_ECO_SPEF $out/5_route.spef]
 set eco_out [eco_env LANE_ECO_OUT $out/5_eco]
 set eco_rpt [eco_env LANE_ECO_REPORTS $out/reports/5_eco]
 set LANE_ECO_HOLD_MARGIN 10.0
+# Release 2.0: setup under this margin (ps) is mended too (config.tcl).
+set LANE_ECO_SETUP_MARGIN [expr {$LANE_R2 ? $LANE_R2_SETUP_MARGIN - 5.0 : 0.0}]
 file mkdir [file dirname $eco_out] [file dirname $eco_rpt]
 
 foreach lef $LANE_LEFS {
@@ -71,6 +73,13 @@ set_routing_layers -signal ${LANE_MIN_LAYER}-${LANE_MAX_LAYER} -clock M4-${LANE_
 # ASAP7 has one set of extraction rules, so the one file serves both corners.
 read_spef -corner ss $eco_spef
 read_spef -corner ff $eco_spef
+# Release 2.0: the constraints again on the routed wires, then the wires.
+if {$LANE_R2} {
+  read_sdc $LANE_SDC
+  set_propagated_clock [all_clocks]
+  read_spef -corner ss $eco_spef
+  read_spef -corner ff $eco_spef
+}
 
 # Figures of the design as timed now: {setup_ps hold_ps setup_ends hold_ends
 # slew cap fanout}.
@@ -103,7 +112,7 @@ proc eco_figure_text {figures} {
 
 proc eco_needed {figures hold_margin} {
   lassign $figures setup hold setup_ends hold_ends slew cap fanout
-  return [expr {$setup < 0.0 || $hold < $hold_margin || $slew > 0 || $cap > 0 || $fanout > 0}]
+  return [expr {$setup < $::LANE_ECO_SETUP_MARGIN || $hold < $hold_margin || $slew > 0 || $cap > 0 || $fanout > 0}]
 }
 
 set block [ord::get_db_block]
@@ -160,8 +169,8 @@ if {![eco_needed $before $LANE_ECO_HOLD_MARGIN]} {
     repair_design -slew_margin 10 -cap_margin 10
     lappend summary "ran repair_design"
   }
-  if {$setup < 0.0} {
-    mdaq_pnr::repair_in_place -setup -setup_margin 0
+  if {$setup < $LANE_ECO_SETUP_MARGIN} {
+    mdaq_pnr::repair_in_place -setup -setup_margin $LANE_ECO_SETUP_MARGIN
     lappend summary "ran repair_timing -setup"
   }
   if {$hold < $LANE_ECO_HOLD_MARGIN} {
@@ -333,7 +342,11 @@ write_db $eco_out.odb
 write_def $eco_out.def
 
 # The result, timed on parasitics extracted afresh from the wires.
-mdaq_pnr::extract
+if {$LANE_R2} {
+  mdaq_lane_constrain_extracted $LANE_SDC
+} else {
+  mdaq_pnr::extract
+}
 set after [eco_figures $LANE_ECO_HOLD_MARGIN]
 puts "eco: after: [eco_figure_text $after]"
 lappend summary "after_extracted [eco_figure_text $after]"

@@ -48,7 +48,11 @@ mdaq_pnr::write_gds $KIT_PLATFORM/KLayout/asap7.lyt \
 
 # One SPEF serves every corner: ASAP7 has one set of extraction rules.
 set_extraction_rules_file $KIT_PLATFORM/rcx_patterns.rules
-mdaq_pnr::extract
+if {$LANE_R2} {
+  mdaq_lane_constrain_extracted $LANE_SDC
+} else {
+  mdaq_pnr::extract
+}
 write_spef $out/6_final.spef
 mdaq_lane_report::summary $out/reports/6_final.summary final
 mdaq_lane_report::paths $out/reports/6_final.paths 10

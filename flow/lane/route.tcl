@@ -26,7 +26,7 @@ set_routing_layers -signal ${LANE_MIN_LAYER}-${LANE_MAX_LAYER} -clock M4-${LANE_
 
 global_route -congestion_report_file $out/reports/5_route.congestion.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 3
+repair_timing -setup -setup_margin [expr {$LANE_R2 ? $LANE_R2_SETUP_MARGIN : 3}]
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -report_file_name $out/reports/5_route.check
@@ -42,7 +42,11 @@ write_def $out/5_route.def
 
 # The parasitics of the routed wires, for the ECO stage (flow/lane/eco.tcl).
 set_extraction_rules_file $KIT_PLATFORM/rcx_patterns.rules
-mdaq_pnr::extract
+if {$LANE_R2} {
+  mdaq_lane_constrain_extracted $LANE_SDC
+} else {
+  mdaq_pnr::extract
+}
 write_spef $out/5_route.spef
 mdaq_lane_report::summary $out/reports/5_route.summary route
 mdaq_lane_report::paths $out/reports/5_route.paths 10

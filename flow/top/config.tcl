@@ -18,6 +18,10 @@ if {[info exists ::env(MDAQ_TOP_BUILD)] && $::env(MDAQ_TOP_BUILD) ne ""} {
   set TOP_BUILD $::env(MDAQ_TOP_BUILD)
 }
 
+# MDAQ_RELEASE 2 selects the settings of release 2.0 (doc/plan.rst, section
+# on release 2.0); release 1.x builds run without it and are unchanged.
+set TOP_R2 [expr {[info exists ::env(MDAQ_RELEASE)] && $::env(MDAQ_RELEASE) >= 2}]
+
 set TOP_THREADS 4
 if {[info exists ::env(MDAQ_THREADS)] && $::env(MDAQ_THREADS) ne ""} {
   set TOP_THREADS $::env(MDAQ_THREADS)
@@ -193,6 +197,16 @@ set TOP_FENCE_HEAD 2.0
 set TOP_FENCE_RET 8.0
 # Target density of global placement (cells over free rows).
 set TOP_PLACE_DENSITY 0.60
+# Release 2.0: the timing-driven placement also swells cells where the
+# global routes crowd (the strip's horizontal layers over the credit
+# arithmetic and the west end, runs/top_grt_overflow.rst).
+set TOP_R2_PLACE_ROUTABILITY 1
+# Release 2.0: the input buffer of each port that opens the return
+# registers' clock gates (ret0_valid, ret1_valid: nine gates and the valid
+# flop each), and the wire from the port to it, which hold repair leaves
+# alone, so that hold buffers for the valid flop go on its own branch.
+set TOP_R2_RET_VALID_PORTS {ret0_valid* ret1_valid*}
+set TOP_R2_RET_VALID_BUFFER BUFx6f_ASAP7_75t_L
 
 # ---------------------------------------------------------------------------
 # Power grid and bumps (um)

@@ -83,7 +83,7 @@ proc mdaq_top_eco_lane_pins {} {
 }
 
 proc mdaq_top_eco_lane_hold_margin {} {
-  set_clock_uncertainty -hold [expr {8.0 + $::TOP_ECO_LANE_HOLD_EXTRA}] [mdaq_top_eco_lane_pins]
+  set_clock_uncertainty -hold [expr {8.0 + $::TOP_ECO_LANE_HOLD_EXTRA + $::TOP_ECO_HOLD_GOAL_PS}] [mdaq_top_eco_lane_pins]
 }
 
 # The return registers and their clock gates (mdaq_top g_ret): their D and
@@ -144,13 +144,13 @@ proc mdaq_top_eco_ret_correlation {clock ours} {
   set setup_shift [expr {$late_ss - $late_ours}]
   set hold_shift [expr {$early_ours - $early_ff}]
   set pins [get_pins [mdaq_top_eco_ret_pins]]
-  set_clock_uncertainty -setup [expr {22.0 + $setup_shift + $::TOP_ECO_RET_MARGIN_PS}] $pins
-  set_clock_uncertainty -hold [expr {8.0 + $hold_shift + $::TOP_ECO_RET_MARGIN_PS}] $pins
+  set_clock_uncertainty -setup [expr {22.0 + $setup_shift + $::TOP_ECO_RET_MARGIN_PS + $::TOP_ECO_SETUP_GOAL_PS}] $pins
+  set_clock_uncertainty -hold [expr {8.0 + $hold_shift + $::TOP_ECO_RET_MARGIN_PS + $::TOP_ECO_HOLD_GOAL_PS}] $pins
   # The inputs into the partitions count from the same reference: their
   # setup at the partitions' clock pins gets the same shift and margin
   # (paths from the strip's registers into the partitions get it too,
   # which only adds margin to them).
-  set_clock_uncertainty -setup [expr {22.0 + $setup_shift + $::TOP_ECO_RET_MARGIN_PS}] [mdaq_top_eco_lane_pins]
+  set_clock_uncertainty -setup [expr {22.0 + $setup_shift + $::TOP_ECO_RET_MARGIN_PS + $::TOP_ECO_SETUP_GOAL_PS}] [mdaq_top_eco_lane_pins]
   return [format "port reference here %s; sign-off's at ss %s, at ff %s; sign-off reads the return registers' setup at ss %+.1f ps and their hold at ff %+.1f ps from this session's figures; margin %.1f ps on each side" \
     [get_full_name $ours] [get_full_name $ref_ss] [get_full_name $ref_ff] [expr {-$setup_shift}] [expr {-$hold_shift}] $::TOP_ECO_RET_MARGIN_PS]
 }
@@ -163,6 +163,13 @@ mdaq_top_constrain_extracted $TOP_SDC
 # The register from which the constraints count the port budgets
 # (at_mean_arrival on the extracted wires, with the three corners loaded).
 set port_reference [lindex [at_mean_arrival clk_core] 3]
+# Release 2.0: the goals' margins on every check of this session.
+if {$TOP_ECO_SETUP_GOAL_PS > 0 || $TOP_ECO_HOLD_GOAL_PS > 0} {
+  foreach clock [all_clocks] {
+    set_clock_uncertainty -setup [expr {22.0 + $TOP_ECO_SETUP_GOAL_PS}] $clock
+    set_clock_uncertainty -hold [expr {8.0 + $TOP_ECO_HOLD_GOAL_PS}] $clock
+  }
+}
 # Counts of what fails: setup and hold ends below 0 at any corner, slew and
 # capacitance violations.
 proc mdaq_top_eco_failures {} {
@@ -316,7 +323,8 @@ proc mdaq_top_eco_offset {ratio} {
   }
   set best ""
   set log {}
-  for {set i -100} {$i <= 100} {incr i} {
+  set steps [expr {int(round(2 * $::TOP_ECO_OFFSET_MAX_PS))}]
+  for {set i -$steps} {$i <= $steps} {incr i} {
     set d [expr {$i / 2.0}]
     set short 0.0
     set shorts 0

@@ -105,11 +105,14 @@ puts $f [format "worst_hold_ps %.1f (without the inputs into the partitions)" $w
 puts $f [format "worst_hold_with_partition_inputs_ps %.1f (left to the ECO stage)" $ret_hold]
 puts $f "limit_ps $TOP_GRT_SLACK_LIMIT"
 set go [expr {$overflow == 0 && $worst_setup >= $TOP_GRT_SLACK_LIMIT && $worst_hold >= $TOP_GRT_SLACK_LIMIT}]
+if {$TOP_GRT_ADJUSTED_LIMIT >= 0 && $over_adjusted > $TOP_GRT_ADJUSTED_LIMIT} {
+  set go 0
+}
 puts $f "detailed_routing [expr {$go ? "may start" : "must not start"}]"
 close $f
 
 mdaq_top_save 5_1_grt
 if {!$go} {
-  error "grt: overflow $overflow, worst setup [format %.1f $worst_setup] ps, worst hold [format %.1f $worst_hold] ps (limit $TOP_GRT_SLACK_LIMIT ps): detailed routing must not start"
+  error "grt: overflow $overflow, $over_adjusted edges over the adjusted capacity, worst setup [format %.1f $worst_setup] ps, worst hold [format %.1f $worst_hold] ps (limit $TOP_GRT_SLACK_LIMIT ps): detailed routing must not start"
 }
 puts "grt: done"

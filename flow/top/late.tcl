@@ -96,3 +96,21 @@ set TOP_ECO_LANE_HOLD_EXTRA 13.0
 # extraction and sign-off's, and the final routing pass, which moved these
 # ends by up to 2 ps (runs/timing_return_registers.rst).
 set TOP_ECO_RET_MARGIN_PS 3.0
+
+# Release 2.0: margins of the ECO stage over the constraints (ps), for the
+# sign-off goals of signoff/mdaq_top_r2.toml (setup 15 ps, hold 5 ps) and
+# the differences between this stage's reading and sign-off's: every check
+# of the stage counts these as extra setup and hold uncertainty. Release
+# 1.x: none.
+set TOP_ECO_SETUP_GOAL_PS [expr {$TOP_R2 ? 20.0 : 0.0}]
+set TOP_ECO_HOLD_GOAL_PS [expr {$TOP_R2 ? 7.0 : 0.0}]
+# Largest shift (ps at ss) of the strip registers' clock that the ECO stage
+# may choose for the inputs into the partitions (eco.tcl,
+# mdaq_top_eco_offset). Release 2.0 keeps the strip near the partitions'
+# registers and pads those inputs instead: a later strip adds its delay to
+# the clock latency of every port path of the top, whose derates grow with
+# it (doc/plan.rst, section on release 2.0).
+set TOP_ECO_OFFSET_MAX_PS [expr {$TOP_R2 ? 10.0 : 50.0}]
+# Release 2.0: detailed routing starts only with no edge over the adjusted
+# capacity (grt.tcl); release 1.x needs none over the real tracks.
+set TOP_GRT_ADJUSTED_LIMIT [expr {$TOP_R2 ? 0 : -1}]

@@ -141,3 +141,41 @@ proc mdaq_top_save {stem} {
   write_def $::TOP_BUILD/$stem.def
   puts "saved $::TOP_BUILD/$stem.odb and $::TOP_BUILD/$stem.def"
 }
+
+# Release 2.0: each port of PATTERNS drives one input buffer, which gets the
+# size SIZE; the buffer and the nets on both sides of it are kept as they
+# are (no hold buffer, no other size), so that the clock gates' enables see
+# the port through one strong buffer, and hold repair puts the delay that
+# the valid flop needs behind its own gate (runs/release_2_0.rst, "Return
+# valids"). Returns the buffers' names.
+proc mdaq_top_ret_valid_buffers {patterns size} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $size]
+  set done {}
+  foreach port [get_ports $patterns] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set net [$bterm getNet]
+    set loads {}
+    foreach it [$net getITerms] {
+      if {[$it isInputSignal]} {
+        lappend loads $it
+      }
+    }
+    if {[llength $loads] != 1} {
+      error "load: port [get_full_name $port] drives [llength $loads] pins, not one input buffer"
+    }
+    set buf [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$buf getMaster] getName]]} {
+      error "load: port [get_full_name $port] drives [$buf getName], not a buffer"
+    }
+    $buf swapMaster $master
+    $buf setDoNotTouch 1
+    $net setDoNotTouch 1
+    [[$buf findITerm Y] getNet] setDoNotTouch 1
+    lappend done [$buf getName]
+  }
+  if {[llength $done] == 0} {
+    error "load: no port matches $patterns"
+  }
+  return $done
+}

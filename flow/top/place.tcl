@@ -72,7 +72,12 @@ mdaq_top_scan::stitch $TOP_LANES 4
 mdaq_top_scan::check $TOP_LANES 4
 
 # 2. Timing-driven global placement from these places, with the chains.
-mdaq_pnr::global_place $seed -timing_driven -skip_initial_place -density $TOP_PLACE_DENSITY
+if {$TOP_R2 && $TOP_R2_PLACE_ROUTABILITY} {
+  mdaq_pnr::global_place $seed -timing_driven -routability_driven -skip_initial_place \
+    -density $TOP_PLACE_DENSITY
+} else {
+  mdaq_pnr::global_place $seed -timing_driven -skip_initial_place -density $TOP_PLACE_DENSITY
+}
 if {$TOP_PLACE_FENCES} {
   mdaq_top_regions::release
 }
@@ -84,6 +89,9 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
+if {$TOP_R2} {
+  mdaq_top_ret_valid_buffers $TOP_R2_RET_VALID_PORTS $TOP_R2_RET_VALID_BUFFER
+}
 detailed_placement
 # Supply pins of the cells added since the grid (scan port buffers).
 global_connect
