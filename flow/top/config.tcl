@@ -188,7 +188,12 @@ set TOP_FENCE_FOOT 4.0
 # 1: stage 1 of each lane's rel_ stages is fenced over its lane, as
 # doc/plan.rst section 3.1 places it; 0: it is free (its path to the credit summary at the centre is
 # the longest wire of that cycle).
-if {![info exists ::env(MDAQ_FENCE_REL0)]} { set TOP_FENCE_REL0 0 } else { set TOP_FENCE_REL0 $::env(MDAQ_FENCE_REL0) }
+# Release 2.0 fences it (1): left free, five lanes' stage 1 (49 flops each)
+# gathered at x 240 to 270 um over the east edge of the issue unit's box,
+# where the global routes overflowed most (113 edges over the adjusted
+# capacity in its first run, 72 with the stages over their lanes;
+# runs/release_2_0.rst).
+if {![info exists ::env(MDAQ_FENCE_REL0)]} { set TOP_FENCE_REL0 $TOP_R2 } else { set TOP_FENCE_REL0 $::env(MDAQ_FENCE_REL0) }
 set TOP_FENCE_HEAD 2.0
 # Height of the band along the top of the strip (um) that holds the return
 # registers of each lane (mdaq_top g_ret) over their lane: about 150 um2 of
