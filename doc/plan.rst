@@ -1212,3 +1212,154 @@ each with the report that called for it:
 
 After the freeze an RTL change needs a reason from a report, a review or
 a failing test, named in its commit.
+
+15. Release 2.0: the plan before the runs
+=========================================
+
+Release 1.3 is release 1.1's layout with two functional ECOs on it. Release
+2.0 implements both levels again from release 1.3's RTL (rtl/ with
+``eco/eco1/``, ``eco/eco2/`` and ``eco/r2/rtl.patch``, ``make r2-src``) in
+one flow each (``mk/r2.mk``: ``build/lane_r2``, ``build/top_r2``), with the
+release's stage scripts and the settings that ``MDAQ_RELEASE=2`` selects in
+``flow/lane/config.tcl``, ``flow/top/config.tcl`` and ``flow/top/late.tcl``.
+This section was written from release 1.3's reports and the first trial
+runs of the new flow (the trials are listed in ``runs/release_2_0.rst``).
+
+15.1 Where the period goes in release 1.3
+-----------------------------------------
+
+``make r13-path-classes`` times release 1.3's final layouts
+(``build/top_eco2``, ``build/lane_eco1``) one corner a session, on the
+constraints as sign-off reads them, and splits the worst path of each class
+(``flow/top/path_classes.tcl``, ``flow/lane/path_classes.tcl``,
+``scripts/path_budget.py``). Figures in ps; setup at SS, hold at FF. Launch
+and capture are the clock arrivals (for a port, at its reference register);
+derates are what the 5% derates take of the two clock paths, less the
+credit for their common part; pads are hold buffers; logic includes the
+input and output buffers and, at a partition pin, the partition's own arc.
+
+==============================  =====  =====  ======  =======  =======  ====  ====  =====
+class (flow reading)            check  slack  launch  capture  derates  pads  wire  logic
+==============================  =====  =====  ======  =======  =======  ====  ====  =====
+return inputs to ``g_ret``      setup    4.0   470.9    406.5     43.8 122.8   2.3   24.6
+return inputs to ``g_ret``      hold     9.0   247.3    291.0     26.9  52.3   1.3   11.4
+credit outputs (``rcrd_``)      setup   38.9   468.1    404.4     25.6  34.1   0.6  118.1
+credit outputs (``rcrd_``)      hold    25.1   243.8    285.8     15.2  15.1   1.4   47.5
+``exl*_ready`` to partitions    setup    1.5   470.9    193.6     32.6  33.8   2.8   16.8
+``exl*_ready`` to partitions    hold    13.3   247.3    151.4     20.2  13.3   1.1   11.2
+``exs_``, ``drn_credit`` in     setup    5.5   470.9    194.2     32.6  53.2   1.5   20.2
+command pipeline                setup   12.0   470.9    400.8     43.5   0.0  46.0  187.0
+command pipeline                hold     4.3   248.6    293.9      0.0   0.0   0.1   33.6
+issue and requests              setup   11.5   461.4    404.2     25.2  46.7  16.7  581.0
+issue and requests              hold     3.1   244.4    296.3      0.0   0.0   0.2   38.4
+lane registers                  setup   33.1   243.4    210.0      1.3   0.0   3.5  638.8
+lane registers                  hold    10.0   122.2    144.6      0.0   0.0   0.1   27.9
+lane return inputs              hold    13.8   122.4    144.9     13.3  19.6   0.5   13.4
+==============================  =====  =====  ======  =======  =======  ====  ====  =====
+
+What the table says:
+
+* Every port path of the top pays the derates on its whole clock latency:
+  its budget counts from a reference register (``at_mean_arrival``) whose
+  clock path shares nothing with the capturing register's for the timer.
+  At SS the strip's registers sat at 437.6 ps on average (sign-off's
+  layout, ``6_final_SS.clocks``), so each port path lost about 44 ps of
+  setup at SS and 27 ps of hold at FF to the derates alone.
+* The return inputs are bound by their window: 35% of the period less the
+  derates leaves room for the hold pads that FF needs (52.3 ps there,
+  122.8 ps of the same pads at SS) and little more. A pad's delay at SS is
+  2.1 to 2.4 times its delay at FF (LVT ``BUFx2`` to ``BUFx4``), so each ps
+  of hold bought at FF costs over 2 ps of setup at SS.
+* The inputs straight into the partitions (``exl*_ready``, ``exs_``,
+  ``drn_credit``) have setup to spare inside their 40% budget once the
+  partition's own setup arc (65 to 90 ps) is paid; their hold at FF is
+  what binds them. Release 1.3's ECO mended it by clocking the strip's
+  registers later (a shift of the register tree of up to 50 ps), which
+  adds that delay to the latency of every other port path.
+* The internal paths of the strip (command pipeline, issue) get the
+  credit for their common clock path; they bind on logic depth, not on the
+  clock.
+
+15.2 Clock plan
+---------------
+
+Insertion delay at SS, release 1.3 (final layout) and the target of release
+2.0, from its parts:
+
+=====================================  ===========  ============================================
+point                                  release 1.3  release 2.0 target and why
+=====================================  ===========  ============================================
+partition clock pins                   214.8        at most 215: the trunk stays (pin stage, root,
+                                                    a repeater, two nodes, a tap: six BUFx16f-class
+                                                    stages and about 40 ps of wire); a longer
+                                                    segment would remove the repeater but raise the
+                                                    slew at the nodes over the 54 ps aimed at
+partition registers (pin + lane tree)  418.7        at most 435: the lane's tree stays (two gate
+                                                    levels, eight to nine levels in all); three
+                                                    trials of its settings moved it by 5 ps at most
+strip registers, mean                  437.6        the partition registers' mean within 10 ps
+                                                    (``TOP_ECO_OFFSET_MAX_PS``), not up to 50 ps
+                                                    later; spread at most 30 ps (90.3 in 1.3)
+=====================================  ===========  ============================================
+
+What it gives back: each 10 ps of latency at the strip's registers is about
+1 ps of setup at SS and 0.6 ps of hold at FF on every port path of the top.
+Holding the strip within 10 ps of the partition registers, where release
+1.3's own ECO stage chose up to 50 ps, keeps up to 4 ps of setup on every
+port path; the inputs into the partitions then get LVT hold pads, for
+which their setup has room. The structure is the release's: the balanced
+trunk to the partitions' pins, the tree builder's tree for the strip's
+registers, the lane's tree; a shallower lane tree (both gate levels driven
+without the buffer levels in front of them) would give back up to 6 ps
+more on every port path, but needs a tree built by hand and is not part of
+this release.
+
+15.3 Floorplan
+--------------
+
+* Command pipeline and range check (``west_end`` box, 0 to 0.28 of the die
+  width) and credit arithmetic (``issue`` box, 0.28 to 0.40): the boxes
+  stay. Wider boxes were tried (0.30 and 0.32 for the west end, issue to
+  0.43 to 0.45) and raised the global-route overflow (127 to 453 edges
+  against 72 to 113), since the two units' own wires and the wires between
+  them grow with the box. Thinner bands for the return registers (5 um in
+  place of 8) and a thinner foot band (2 um in place of 4) raised it too
+  (150 to 561 edges).
+* Return registers: in their band along the top of the strip over their
+  lane, as in release 1.3. Each return valid port drives its nine clock
+  gates through an input buffer and a second buffer of their own, both
+  ``BUFx6f``; hold repair may pad ahead of the gates' driver and on the
+  valid flop's own branch, never on the port's wire (in the first run of
+  release 2.0 three hold buffers on that wire, shared with the gates,
+  took the gates' enables 29 ps short of setup at SS).
+* Release stage 1 of each lane (``g_rel[L]``, 49 flops) is fenced over its
+  lane (``TOP_FENCE_REL0``): left free, five lanes' stages gathered at x =
+  240 to 270 um, where the global routes overflowed most.
+* Partitions, macros, pins and pin order, outline, bumps and the grid are
+  placed as in release 1.3; no reason was found to move them.
+
+15.4 Goals
+----------
+
+=======================================  ==============  ==================================================
+goal                                     target          estimate it rests on
+=======================================  ==============  ==================================================
+lane setup at SS (sign-off)              >= 30 ps        repair to 35 ps on global routes; the first run of
+                                                         release 2.0 read +51 ps after routing (margin 40)
+lane hold at FF (sign-off)               >= 5 ps         hold repaired to 10 ps, as in release 1.3 (+9.4)
+top setup at SS (sign-off)               >= 15 ps        the ECO stage repairs to 20 ps over the
+                                                         constraints; the return inputs' window (15.1)
+                                                         holds 18 ps of setup and 7 ps of hold with LVT pads
+top hold at FF (sign-off)                >= 5 ps         the ECO stage repairs to 7 ps
+clock slew, every clock pin, SS          <= 54 ps        lane 48.4 and top 59.6 ps in release 1.3; the top's
+                                                         worst was a trunk pin beside an ECO net that the
+                                                         new implementation does not have
+flat timing                              >= +7.4 / +3 ps the levels' own margins less up to 12 ps at ends
+                                                         inside a partition (section on flat timing)
+SLVT share                               <= 6.10 / 7.39% no SLVT buffer at the top from the tree on
+full-load standard-cell power (TT)       <= 187.1 mW     the same logic; fewer SLVT cells leak less
+lane gated share                         >= 99.53%       ECO 1's seven flops behind a register-bank gate
+global routing                           no edge over    fences as above; detailed routing waits for it
+                                         the adjusted
+                                         capacity
+=======================================  ==============  ==================================================

@@ -65,3 +65,89 @@ r13-path-classes: top-eco2-views
 
 r2-path-classes: top-r2-final
 	$(call path_classes,r2,$(TOP_R2_DIR),$(LANE_R2_DIR))
+
+# -----------------------------------------------------------------------------
+# Equivalence of release 2.0's final netlists with its RTL (mk/equiv.mk's
+# jobs): the lane whole; the top with each partition a black box, through
+# its synthesized netlist; each job again on a copy of its netlist with one
+# gate's function changed, where only a found difference passes.
+.PHONY: lane-r2-equiv top-r2-equiv lane-r2-equiv-check-fails top-r2-equiv-check-fails r2-equiv
+
+r2-equiv: lane-r2-equiv top-r2-equiv lane-r2-equiv-check-fails top-r2-equiv-check-fails
+
+R2_LANE_EQUIV = $(EQUIV_RUN) --design designs/mdaq_lane_r2.json \
+	  --netlist $(LANE_R2_DIR)/6_final.v --hints $(LANE_R2_DIR)/synth/hints \
+	  --template tools/equiv/lane.yaml $(EQUIV_SCAN) --wall $(EQUIV_WALL_S)
+R2_TOP_EQUIV = $(EQUIV_RUN) --design designs/mdaq_top_r2.json \
+	  --netlist $(TOP_R2_DIR)/6_final.v --via $(TOP_R2_DIR)/1_synth.v --hints $(TOP_R2_DIR)/hints \
+	  --template tools/equiv/top.yaml --require-box mdaq_lane $(EQUIV_SCAN) --wall $(EQUIV_WALL_S)
+R2_EQUIV_BREAK := --swap-first NAND2x1_ASAP7_75t_L:AND2x2_ASAP7_75t_L --expect fail
+
+lane-r2-equiv: lane-r2-final
+	$(R2_LANE_EQUIV) --name lane-r2-equiv --work $(EQUIV_DIR)/lane_r2
+
+lane-r2-equiv-check-fails: lane-r2-final
+	$(R2_LANE_EQUIV) --name lane-r2-equiv-check-fails $(R2_EQUIV_BREAK) --work $(EQUIV_DIR)/lane_r2_broken
+
+top-r2-equiv: top-r2-final
+	$(R2_TOP_EQUIV) --name top-r2-equiv --work $(EQUIV_DIR)/top_r2
+
+top-r2-equiv-check-fails: top-r2-final
+	$(R2_TOP_EQUIV) --name top-r2-equiv-check-fails $(R2_EQUIV_BREAK) --work $(EQUIV_DIR)/top_r2_broken
+
+# -----------------------------------------------------------------------------
+# The command-to-decision figure (mk/decision.mk) on release 2.0's sources,
+# and its check with the watch two cycles late, which must fail.
+.PHONY: decision-r2 decision-r2-fails
+decision-r2: r2-src
+	$(call decision_run,designs/mdaq_top_r2.json,$(R2_SRC),mdaq_decision_bind_top.sv,$(DECISION_RUNS_R13),$(DECISION_OUT)/watch_r2,)
+
+decision-r2-fails: r2-src
+	@$(call decision_must_fail,$@,designs/mdaq_top_r2.json,$(R2_SRC),mdaq_decision_bind_top.sv,$(DECISION_RUNS_R13),$(DECISION_OUT)/delayed_r2,+define+DECISION_DELAY=2)
+
+# -----------------------------------------------------------------------------
+# Builds, the pictures, sign-off runs and the design and bench checks of
+# release 2.0.
+.PHONY: lane-r2-build top-r2-build top-r2-routed-image lane-r2-doc-image signoff-lane-r2 \
+	signoff-top-r2 check-design-r2 top-r2-bumps-check
+
+lane-r2-build:
+	$(MAKE) --no-print-directory lane-r2-views lane-r2-doc-image
+
+top-r2-build: lane-r2-build
+	$(MAKE) --no-print-directory top-r2-views top-r2-routed-image
+
+top-r2-bumps-check: top-r2-grid-ir
+	cmp $(TOP_R2_DIR)/mdaq_top.bumps.toml signoff/mdaq_top.bumps.toml
+
+TOP_R2_IMAGE_NOTE := mdaq_top of release 2.0 after routing (build/top_r2/6_final.def), drawn by make top-r2-routed-image: flow/top/image.tcl, openroad save_image at 2400 pixels, scaled to 800 by ImageMagick. Generated file.
+top-r2-routed-image: top-r2-final
+	$(TOP_STAGE) --name top-r2-routed-image --stamp $(TOP_R2_DIR)/stamps/6_image \
+	  --log $(TOP_R2_DIR)/logs/6_image.log \
+	  --in $(TOP_R2_DIR)/6_final.def $(LANE_R2_DIR)/views/mdaq_lane.lef flow/top/image.tcl flow/top/config.tcl \
+	    flow/lane/png_note.tcl \
+	  --out $(TOP_R2_DIR)/6_final.png doc/images/mdaq_top_r2_routed.png \
+	  -- sh -c 'mkdir -p doc/images && env $(TOP_R2_ENV) QT_QPA_PLATFORM=offscreen MDAQ_IMAGE_DEF=$(TOP_R2_DIR)/6_final.def MDAQ_IMAGE_PNG=$(TOP_R2_DIR)/6_final.png MDAQ_IMAGE_WIDTH=2400 openroad -exit -no_init flow/top/image.tcl && convert $(TOP_R2_DIR)/6_final.png -resize 800x -strip -colors 128 PNG8:doc/images/mdaq_top_r2_routed.png && env PNG_MAX_BYTES=300000 tclsh flow/lane/png_note.tcl doc/images/mdaq_top_r2_routed.png "$(TOP_R2_IMAGE_NOTE)" || { rm -f doc/images/mdaq_top_r2_routed.png; exit 1; }'
+
+lane-r2-doc-image: lane-r2-place
+	mkdir -p doc/images
+	$(LANE_STAGE) --name lane-r2-doc-image --stamp $(LANE_R2_DIR)/stamps/3_doc_image \
+	  --log $(LANE_R2_DIR)/logs/3_doc_image.log \
+	  --in $(LANE_R2_DIR)/3_place.def flow/lane/image.tcl flow/lane/png_note.tcl $(LANE_COMMON) \
+	  --out doc/images/mdaq_lane_r2_placed.png \
+	  -- bash -c 'env QT_QPA_PLATFORM=offscreen LANE_DEF=$(LANE_R2_DIR)/3_place.def LANE_PNG=doc/images/mdaq_lane_r2_placed.png LANE_RES=0.26 openroad -exit flow/lane/image.tcl && env PNG_MAX_BYTES=300000 tclsh flow/lane/png_note.tcl doc/images/mdaq_lane_r2_placed.png "mdaq_lane of release 2.0 after placement (build/lane_r2/3_place.def), drawn by make lane-r2-doc-image: flow/lane/image.tcl, openroad save_image at 0.26 um per pixel. Generated file."'
+
+signoff-lane-r2:
+	signoff run signoff/mdaq_lane_r2.toml --record -j $(THREADS)
+
+signoff-top-r2:
+	signoff run signoff/mdaq_top_r2.toml --record -j $(THREADS)
+
+ifneq ($(SIGNOFF_NO_BUILD),1)
+signoff-lane-r2: lane-r2-build
+signoff-top-r2: top-r2-build
+endif
+
+check-design-r2: r2-src
+	signoff run signoff/mdaq_lane_r2.toml --only design,bench -j $(THREADS) --out $(BUILD)/signoff/mdaq_lane_r2.design
+	signoff run signoff/mdaq_top_r2.toml --only design,bench -j $(THREADS) --out $(BUILD)/signoff/mdaq_top_r2.design

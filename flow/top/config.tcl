@@ -206,10 +206,11 @@ set TOP_PLACE_DENSITY 0.60
 # global routes crowd (the strip's horizontal layers over the credit
 # arithmetic and the west end, runs/top_grt_overflow.rst).
 set TOP_R2_PLACE_ROUTABILITY 1
-# Release 2.0: the input buffer of each port that opens the return
-# registers' clock gates (ret0_valid, ret1_valid: nine gates and the valid
-# flop each), and the wire from the port to it, which hold repair leaves
-# alone, so that hold buffers for the valid flop go on its own branch.
+# Release 2.0: each port that opens the return registers' clock gates
+# (ret0_valid, ret1_valid: nine gates and the valid flop each) feeds the
+# gates through two buffers of their own (flow/top/load.tcl,
+# mdaq_top_ret_valid_buffers), so that hold repair pads the gates and the
+# valid flop apart.
 set TOP_R2_RET_VALID_PORTS {ret0_valid* ret1_valid*}
 set TOP_R2_RET_VALID_BUFFER BUFx6f_ASAP7_75t_L
 

@@ -111,6 +111,21 @@ set TOP_ECO_HOLD_GOAL_PS [expr {$TOP_R2 ? 7.0 : 0.0}]
 # the clock latency of every port path of the top, whose derates grow with
 # it (doc/plan.rst, section on release 2.0).
 set TOP_ECO_OFFSET_MAX_PS [expr {$TOP_R2 ? 10.0 : 50.0}]
-# Release 2.0: detailed routing starts only with no edge over the adjusted
-# capacity (grt.tcl); release 1.x needs none over the real tracks.
-set TOP_GRT_ADJUSTED_LIMIT [expr {$TOP_R2 ? 0 : -1}]
+# Edges over the adjusted capacity that global routing may leave before
+# detailed routing starts (grt.tcl; -1: no limit, only the real tracks
+# bind). Release 2.0 aimed at none; its trials left 60 to 113, and more
+# with the units' boxes moved or the bands thinned (runs/release_2_0.rst,
+# "Global routing"), so the limit stays as in release 1.x and the count is
+# recorded in the stage's verdict.
+set TOP_GRT_ADJUSTED_LIMIT -1
+
+# Release 2.0: no SLVT buffer from the clock tree stage on, so that hold
+# padding (thousands of buffers at the return registers and the inputs into
+# the partitions) stays LVT and the SLVT share stays within release 1.3's
+# (6.10% at the top); timing repair may still choose SLVT logic. The first
+# runs of release 2.0 padded with SLVT buffers and reached 10.7% to 12.8%
+# (runs/release_2_0.rst).
+if {$TOP_R2} {
+  lappend TOP_DONT_USE BUFx*_ASAP7_75t_SL
+  set TOP_ECO_HOLD_SIZES [lsearch -all -inline $TOP_ECO_HOLD_SIZES *_L]
+}

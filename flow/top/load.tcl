@@ -142,18 +142,21 @@ proc mdaq_top_save {stem} {
   puts "saved $::TOP_BUILD/$stem.odb and $::TOP_BUILD/$stem.def"
 }
 
-# Release 2.0: each port of PATTERNS drives one input buffer, which gets the
-# size SIZE; the buffer and the nets on both sides of it are kept as they
-# are (no hold buffer, no other size), so that the clock gates' enables see
-# the port through one strong buffer, and hold repair puts the delay that
-# the valid flop needs behind its own gate (runs/release_2_0.rst, "Return
-# valids"). Returns the buffers' names.
+# Release 2.0: each port of PATTERNS (the return valids) feeds its clock-gate
+# enables through two buffers of the size SIZE of their own, next to the
+# port's input buffer, which keeps the port's other loads (the valid flop).
+# The wire from the port, both new buffers and the net from the second one
+# to the enables are kept as they are; hold repair may pad the net between
+# the two, which serves the enables alone, and the valid flop's branch,
+# each by what it needs (runs/release_2_0.rst, "Return valids"). Returns
+# the names of the enables' drivers.
 proc mdaq_top_ret_valid_buffers {patterns size} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $size]
   set done {}
   foreach port [get_ports $patterns] {
-    set bterm [$block findBTerm [get_full_name $port]]
+    set pname [get_full_name $port]
+    set bterm [$block findBTerm $pname]
     set net [$bterm getNet]
     set loads {}
     foreach it [$net getITerms] {
@@ -162,17 +165,43 @@ proc mdaq_top_ret_valid_buffers {patterns size} {
       }
     }
     if {[llength $loads] != 1} {
-      error "load: port [get_full_name $port] drives [llength $loads] pins, not one input buffer"
+      error "load: port $pname drives [llength $loads] pins, not one input buffer"
     }
     set buf [[lindex $loads 0] getInst]
     if {![string match BUF* [[$buf getMaster] getName]]} {
-      error "load: port [get_full_name $port] drives [$buf getName], not a buffer"
+      error "load: port $pname drives [$buf getName], not a buffer"
     }
-    $buf swapMaster $master
-    $buf setDoNotTouch 1
+    set mid [[$buf findITerm Y] getNet]
+    set enables {}
+    foreach it [$mid getITerms] {
+      if {[$it isInputSignal] && [[$it getMTerm] getName] eq "ENA"} {
+        lappend enables $it
+      }
+    }
+    if {[llength $enables] == 0 || [llength $enables] == [llength [$mid getITerms]] - 1} {
+      error "load: port $pname does not reach both clock-gate enables and other loads through [$buf getName]"
+    }
+    set stem "ret_valid_gates_[regsub -all {[^A-Za-z0-9]} $pname _]"
+    set first [odb::dbInst_create $block $master ${stem}_in]
+    set between [odb::dbNet_create $block ${stem}_in_out]
+    set drv [odb::dbInst_create $block $master $stem]
+    set out [odb::dbNet_create $block ${stem}_out]
+    [$first findITerm A] connect $net
+    [$first findITerm Y] connect $between
+    [$drv findITerm A] connect $between
+    [$drv findITerm Y] connect $out
+    foreach it $enables {
+      $it disconnect
+      $it connect $out
+    }
+    foreach inst [list $first $drv] {
+      $inst setLocation {*}[$buf getLocation]
+      $inst setPlacementStatus PLACED
+      $inst setDoNotTouch 1
+    }
     $net setDoNotTouch 1
-    [[$buf findITerm Y] getNet] setDoNotTouch 1
-    lappend done [$buf getName]
+    $out setDoNotTouch 1
+    lappend done $stem
   }
   if {[llength $done] == 0} {
     error "load: no port matches $patterns"
