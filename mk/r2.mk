@@ -98,7 +98,16 @@ top-r2-equiv-check-fails: top-r2-final
 # -----------------------------------------------------------------------------
 # The command-to-decision figure (mk/decision.mk) on release 2.0's sources,
 # and its check with the watch two cycles late, which must fail.
-.PHONY: decision-r2 decision-r2-fails
+# The runs also hold the range check's sequence window and mask owners
+# (tests/decision/mdaq_range_check_props.sv, review rows Q5 and Q6);
+# decision-r2-props-fail shows each kind of property failing: the window
+# bound lowered to 2, and the range check with mutant M11_mask_kept
+# (tests/decision/decision_mutants.py: a mask bit kept after its owner
+# retires), with its own assertions a_mask_valid and a_held_valid made
+# covers, which would else stop the run first.
+R2_PROPS := tests/decision/mdaq_range_check_props.sv
+.PHONY: decision-r2 decision-r2-fails decision-r2-props-fail
+decision-r2 decision-r2-fails decision-r2-props-fail: export DECISION_EXTRA = $(R2_PROPS)
 decision-r2: r2-src
 	$(call decision_run,designs/mdaq_top_r2.json,$(R2_SRC),mdaq_decision_bind_top.sv,$(DECISION_RUNS_R13),$(DECISION_OUT)/watch_r2,)
 
@@ -151,3 +160,23 @@ endif
 check-design-r2: r2-src
 	signoff run signoff/mdaq_lane_r2.toml --only design,bench -j $(THREADS) --out $(BUILD)/signoff/mdaq_lane_r2.design
 	signoff run signoff/mdaq_top_r2.toml --only design,bench -j $(THREADS) --out $(BUILD)/signoff/mdaq_top_r2.design
+
+R2_SRC_M11 := $(R2_DIR)/src_m11
+decision-r2-props-fail: r2-src
+	@rm -rf $(R2_SRC_M11) && cp -r $(R2_SRC) $(R2_SRC_M11) && \
+	  grep -q 'q_mask\[i\] <= q_mask\[i\] & live;' $(R2_SRC_M11)/rtl/mdaq_range_check.sv && \
+	  sed -i -e 's/q_mask\[i\] <= q_mask\[i\] & live;/q_mask[i] <= q_mask[i];/' \
+	    -e 's/a_mask_valid: assert property/a_mask_valid: cover property/' \
+	    -e 's/a_held_valid: assert property/a_held_valid: cover property/' $(R2_SRC_M11)/rtl/mdaq_range_check.sv
+	@for v in seq m11; do \
+	  if [ $$v = seq ]; then src=$(R2_SRC); flags=+define+PROPS_SEQ_MAX=2; pat='a_seq_window'; \
+	  else src=$(R2_SRC_M11); flags=; pat='a_q_owner_older|a_d_owner_older'; fi; \
+	  out=$(DECISION_OUT)/props_$$v; \
+	  if env DECISION_THREADS=$(DECISION_THREADS) 'DECISION_RUNS=+test=hazard;+test=random +seed=1' \
+	      DECISION_VFLAGS="$$flags" bash tests/decision/run_decision.sh designs/mdaq_top_r2.json $$src \
+	      tests/decision/mdaq_decision_bind_top.sv $$out > $$out.txt 2>&1; then \
+	    cat $$out.txt; echo "decision-r2-props-fail: FAIL: the $$v variant passed"; exit 1; fi; \
+	  if ! grep -h -E "$$pat" $$out/*.log > /dev/null 2>&1; then \
+	    cat $$out.txt; echo "decision-r2-props-fail: FAIL: the $$v variant failed, but not on $$pat"; exit 1; fi; \
+	  echo "decision-r2-props-fail: the $$v variant fails on $$(grep -h -o -E "$$pat" $$out/*.log | sort | uniq -c | tr -s ' ' | paste -sd, -)"; \
+	done

@@ -225,6 +225,21 @@ proc mdaq_top_eco_score {hold setup} {
 proc mdaq_top_eco_size_window {sizes} {
   set block [ord::get_db_block]
   set changed 0
+  # SLVT cells now, and the most that the sizes below may bring it to
+  # (TOP_ECO_SLVT_SHARE_MAX percent of the cells).
+  set cells 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set m [$inst getMaster]
+    if {[$m getType] ne "CORE" || [string match FILLER* [$m getName]] || [string match TAPCELL* [$m getName]]} {
+      continue
+    }
+    incr cells
+    if {[string match *_SL [$m getName]]} {
+      incr slvt
+    }
+  }
+  set slvt_max [expr {int(floor($::TOP_ECO_SLVT_SHARE_MAX / 100.0 * $cells))}]
   # Names first: a path object goes stale once a cell changes.
   set todo {}
   foreach scene {ff tt ss} {
@@ -275,6 +290,10 @@ proc mdaq_top_eco_size_window {sizes} {
         if {$cand eq $master} {
           continue
         }
+        if {[string match *_SL $cand] && ![string match *_SL $master] &&
+            ($slvt >= $slvt_max || ![string match $::TOP_ECO_SLVT_ENDS $end_name])} {
+          continue
+        }
         replace_cell $name $cand
         lassign [mdaq_top_eco_slacks [get_pins $end_name] $hscene] h s
         set score [mdaq_top_eco_score $h $s]
@@ -286,6 +305,7 @@ proc mdaq_top_eco_size_window {sizes} {
       replace_cell $name $best
       if {$best ne $master} {
         incr changed
+        set slvt [expr {$slvt + [string match *_SL $best] - [string match *_SL $master]}]
         set inst [$block findInst $name]
         mdaq_top_clock::note_net [[$inst findITerm A] getNet]
         mdaq_top_clock::note_net [[$inst findITerm Y] getNet]
@@ -430,7 +450,7 @@ if {[dict size $fail] > 0} {
     foreach inst [[ord::get_db_block] getInsts] {
       dict set had [$inst getName] 1
     }
-    repair_timing -hold -hold_margin 2 -max_buffer_percent $TOP_HOLD_BUFFER_PERCENT -allow_setup_violations
+    mdaq_top_hold_repair -hold_margin 2 -max_buffer_percent $TOP_HOLD_BUFFER_PERCENT -allow_setup_violations
     # The nets of every new buffer lose their wires (mdaq_top_eco_reroute).
     foreach inst [[ord::get_db_block] getInsts] {
       if {![dict exists $had [$inst getName]]} {
@@ -445,8 +465,14 @@ if {[dict size $fail] > 0} {
     lappend edits "hold repair on the routed layout: failing before [list $fail], after [list [mdaq_top_eco_failures]]"
     set fail [mdaq_top_eco_failures]
   }
+  if {[llength $TOP_HOLD_DONT_USE] > 0} {
+    set_dont_use $TOP_HOLD_DONT_USE
+  }
   mdaq_pnr::repair_routed 2 2 $TOP_HOLD_BUFFER_PERCENT $TOP_MIN_LAYER $TOP_MAX_LAYER \
     $KIT_PLATFORM/rcx_patterns.rules
+  if {[llength $TOP_HOLD_DONT_USE] > 0} {
+    unset_dont_use $TOP_HOLD_DONT_USE
+  }
   lappend edits "timing repair on the routed layout: failing before [list $fail], after [list [mdaq_top_eco_failures]]"
 }
 

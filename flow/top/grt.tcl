@@ -69,7 +69,7 @@ repair_timing -setup -setup_margin 3
 # only, their hold is not timed, so that estimates do not pad them with
 # delay that their setup at SS cannot spare.
 set_false_path -hold -from [get_ports $TOP_ECO_HOLD_INPUTS]
-repair_timing -hold -hold_margin 5 -max_buffer_percent $TOP_HOLD_BUFFER_PERCENT
+mdaq_top_hold_repair -hold_margin 5 -max_buffer_percent $TOP_HOLD_BUFFER_PERCENT
 unset_path_exceptions -hold -from [get_ports $TOP_ECO_HOLD_INPUTS]
 detailed_placement
 global_connect

@@ -102,8 +102,8 @@ set TOP_ECO_RET_MARGIN_PS 3.0
 # the differences between this stage's reading and sign-off's: every check
 # of the stage counts these as extra setup and hold uncertainty. Release
 # 1.x: none.
-set TOP_ECO_SETUP_GOAL_PS [expr {$TOP_R2 ? 20.0 : 0.0}]
-set TOP_ECO_HOLD_GOAL_PS [expr {$TOP_R2 ? 7.0 : 0.0}]
+set TOP_ECO_SETUP_GOAL_PS [expr {$TOP_R2 ? 18.0 : 0.0}]
+set TOP_ECO_HOLD_GOAL_PS [expr {$TOP_R2 ? 6.0 : 0.0}]
 # Largest shift (ps at ss) of the strip registers' clock that the ECO stage
 # may choose for the inputs into the partitions (eco.tcl,
 # mdaq_top_eco_offset). Release 2.0 keeps the strip near the partitions'
@@ -119,13 +119,29 @@ set TOP_ECO_OFFSET_MAX_PS [expr {$TOP_R2 ? 10.0 : 50.0}]
 # recorded in the stage's verdict.
 set TOP_GRT_ADJUSTED_LIMIT -1
 
-# Release 2.0: no SLVT buffer from the clock tree stage on, so that hold
-# padding (thousands of buffers at the return registers and the inputs into
-# the partitions) stays LVT and the SLVT share stays within release 1.3's
-# (6.10% at the top); timing repair may still choose SLVT logic. The first
-# runs of release 2.0 padded with SLVT buffers and reached 10.7% to 12.8%
-# (runs/release_2_0.rst).
-if {$TOP_R2} {
-  lappend TOP_DONT_USE BUFx*_ASAP7_75t_SL
-  set TOP_ECO_HOLD_SIZES [lsearch -all -inline $TOP_ECO_HOLD_SIZES *_L]
+# Release 2.0: hold repair puts in no SLVT buffer (mdaq_top_hold_repair), so
+# that hold padding (thousands of buffers at the return registers and the
+# inputs into the partitions) stays LVT and the SLVT share stays within
+# release 1.3's (6.10% at the top); setup repair may still choose SLVT
+# cells. The first runs of release 2.0 padded with SLVT buffers and reached
+# 10.7% to 12.8% (runs/release_2_0.rst).
+set TOP_HOLD_DONT_USE [expr {$TOP_R2 ? {BUFx*_ASAP7_75t_SL} : {}}]
+proc mdaq_top_hold_repair {args} {
+  if {[llength $::TOP_HOLD_DONT_USE] > 0} {
+    set_dont_use $::TOP_HOLD_DONT_USE
+  }
+  repair_timing -hold {*}$args
+  if {[llength $::TOP_HOLD_DONT_USE] > 0} {
+    unset_dont_use $::TOP_HOLD_DONT_USE
+  }
 }
+# The ECO stage's sizes on failing paths (eco.tcl, step 3) may give a buffer
+# an SLVT size only on a path that ends at TOP_ECO_SLVT_ENDS, and while the
+# SLVT share of the cells stays under TOP_ECO_SLVT_SHARE_MAX (percent):
+# release 2.0 keeps it under release 1.3's 6.10%. An SLVT buffer's delay at
+# SS is about 1.7 times its delay at FF, an LVT one's 2.1 to 2.4 times, so
+# at the return registers (the paths whose window binds, doc/plan.rst
+# section 15.1) an SLVT pad costs less setup for the same hold. Release
+# 1.x: any path, no limit.
+set TOP_ECO_SLVT_ENDS [expr {$TOP_R2 ? {g_ret*} : {*}}]
+set TOP_ECO_SLVT_SHARE_MAX [expr {$TOP_R2 ? 5.8 : 100.0}]

@@ -15,6 +15,8 @@ if [ -z "$design" ] || [ -z "$src" ] || [ -z "$bind" ] || [ -z "$out" ]; then
 fi
 threads=${DECISION_THREADS:-4}
 vflags=${DECISION_VFLAGS:-}
+# Further bench files (property modules with their binds), built with the watch.
+extra=${DECISION_EXTRA:-}
 runs_spec=${DECISION_RUNS:-+test=workload;+test=random +seed=1;+test=random +seed=2}
 passed=0
 failed=0
@@ -73,7 +75,7 @@ rtl=$(sed -n 2p "$out/files.txt")
 bench=$(sed -n 3p "$out/files.txt")
 mapfile -t runs < <(sed -n '4,$p' "$out/files.txt")
 missing=""
-for f in $rtl $bench tests/decision/mdaq_decision_watch.sv "$bind"; do
+for f in $rtl $bench tests/decision/mdaq_decision_watch.sv "$bind" $extra; do
   [ -s "$f" ] || missing="$missing $f"
 done
 if [ -n "$missing" ]; then
@@ -93,7 +95,7 @@ if verilator --binary --timing -j "$threads" --timescale 1ns/1ps \
     --x-assign unique --x-initial unique \
     --top-module "$top" -Mdir "$out/obj" -o sim $vflags \
     tb/models/asap7_cells.sv tb/models/fakeregfile_128x64.sv $rtl $bench \
-    tests/decision/mdaq_decision_watch.sv "$bind" >"$out/build.log" 2>&1; then
+    tests/decision/mdaq_decision_watch.sv "$bind" $extra >"$out/build.log" 2>&1; then
   pass "build of $top with $bind"
 else
   fail "build of $top with $bind (log $out/build.log)"
