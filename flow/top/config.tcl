@@ -188,12 +188,11 @@ set TOP_FENCE_FOOT 4.0
 # 1: stage 1 of each lane's rel_ stages is fenced over its lane, as
 # doc/plan.rst section 3.1 places it; 0: it is free (its path to the credit summary at the centre is
 # the longest wire of that cycle).
-# Release 2.0 fences it (1): left free, five lanes' stage 1 (49 flops each)
-# gathered at x 240 to 270 um over the east edge of the issue unit's box,
-# where the global routes overflowed most (113 edges over the adjusted
-# capacity in its first run, 72 with the stages over their lanes;
-# runs/release_2_0.rst).
-if {![info exists ::env(MDAQ_FENCE_REL0)]} { set TOP_FENCE_REL0 $TOP_R2 } else { set TOP_FENCE_REL0 $::env(MDAQ_FENCE_REL0) }
+# Release 2.0 leaves it free too: fenced over its lane, it lowered the
+# global-route overflow (113 to 72 edges in one pair of trials) but the
+# stage's own clock gate then took its enable over 305 um of wire, 24 ps
+# short of setup at SS (runs/release_2_0.rst).
+if {![info exists ::env(MDAQ_FENCE_REL0)]} { set TOP_FENCE_REL0 0 } else { set TOP_FENCE_REL0 $::env(MDAQ_FENCE_REL0) }
 set TOP_FENCE_HEAD 2.0
 # Height of the band along the top of the strip (um) that holds the return
 # registers of each lane (mdaq_top g_ret) over their lane: about 150 um2 of
@@ -213,6 +212,10 @@ set TOP_R2_PLACE_ROUTABILITY 1
 # valid flop apart.
 set TOP_R2_RET_VALID_PORTS {ret0_valid* ret1_valid*}
 set TOP_R2_RET_VALID_BUFFER BUFx6f_ASAP7_75t_L
+# Those gates become the SLVT ICGx2 (same pins and footprint), whose setup
+# time at SS is about 10 ps shorter, as the partition's gates with an
+# enable from a port do (flow/lane/cts.tcl): 144 cells, 0.2% of the top's.
+set TOP_R2_RET_VALID_GATE ICGx2_ASAP7_75t_SL
 
 # ---------------------------------------------------------------------------
 # Power grid and bumps (um)

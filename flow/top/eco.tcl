@@ -201,6 +201,15 @@ proc mdaq_top_eco_write {file stage} {
   close $f
 }
 
+# An end by its name: a pin, or an output port (scan_out in func mode).
+proc mdaq_top_eco_end {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] > 0} {
+    return $pin
+  }
+  return [get_ports $name]
+}
+
 # Hold slack (at scene) and setup slack (at ss) of the worst path to a pin.
 proc mdaq_top_eco_slacks {pin scene} {
   set h [find_timing_paths -to $pin -path_delay min -scene $scene]
@@ -255,13 +264,13 @@ proc mdaq_top_eco_size_window {sizes} {
   foreach item $todo {
     lassign $item end_name side scene
     set hscene [expr {$side eq "min" ? $scene : "ff"}]
-    lassign [mdaq_top_eco_slacks [get_pins $end_name] $hscene] hold setup
+    lassign [mdaq_top_eco_slacks [mdaq_top_eco_end $end_name] $hscene] hold setup
     if {$hold >= 0 && $setup >= 0} {
       continue
     }
     # The single-load buffers on the worst path of the failing side.
     set bufs {}
-    set path [lindex [find_timing_paths -to [get_pins $end_name] -path_delay $side -scene $scene] 0]
+    set path [lindex [find_timing_paths -to [mdaq_top_eco_end $end_name] -path_delay $side -scene $scene] 0]
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
@@ -295,7 +304,7 @@ proc mdaq_top_eco_size_window {sizes} {
           continue
         }
         replace_cell $name $cand
-        lassign [mdaq_top_eco_slacks [get_pins $end_name] $hscene] h s
+        lassign [mdaq_top_eco_slacks [mdaq_top_eco_end $end_name] $hscene] h s
         set score [mdaq_top_eco_score $h $s]
         if {$score > $best_score + 0.05} {
           set best $cand
@@ -310,7 +319,7 @@ proc mdaq_top_eco_size_window {sizes} {
         mdaq_top_clock::note_net [[$inst findITerm A] getNet]
         mdaq_top_clock::note_net [[$inst findITerm Y] getNet]
       }
-      lassign [mdaq_top_eco_slacks [get_pins $end_name] $hscene] hold setup
+      lassign [mdaq_top_eco_slacks [mdaq_top_eco_end $end_name] $hscene] hold setup
       if {$hold >= 0 && $setup >= 0} {
         break
       }

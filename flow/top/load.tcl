@@ -148,11 +148,12 @@ proc mdaq_top_save {stem} {
 # The wire from the port, both new buffers and the net from the second one
 # to the enables are kept as they are; hold repair may pad the net between
 # the two, which serves the enables alone, and the valid flop's branch,
-# each by what it needs (runs/release_2_0.rst, "Return valids"). Returns
-# the names of the enables' drivers.
-proc mdaq_top_ret_valid_buffers {patterns size} {
+# each by what it needs (runs/release_2_0.rst, "Return valids"). The gates
+# take the cell GATE. Returns the names of the enables' drivers.
+proc mdaq_top_ret_valid_buffers {patterns size gate} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $size]
+  set gate_master [[ord::get_db] findMaster $gate]
   set done {}
   foreach port [get_ports $patterns] {
     set pname [get_full_name $port]
@@ -193,6 +194,7 @@ proc mdaq_top_ret_valid_buffers {patterns size} {
     foreach it $enables {
       $it disconnect
       $it connect $out
+      [$it getInst] swapMaster $gate_master
     }
     foreach inst [list $first $drv] {
       $inst setLocation {*}[$buf getLocation]
