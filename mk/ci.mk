@@ -5,21 +5,24 @@
 CI_DIR := $(BUILD)/ci
 CI_SUMMARY := $(CI_DIR)/summary.txt
 CI_JOBS ?= $(THREADS)
-# The --only groups run on the newest configuration of each level
-# (mdaq_lane_eco1, mdaq_top_eco2); the --early runs judge release 1.1's
-# configurations on the placed layouts (README.md, "Continuous integration").
-CI_ONLY ?= lock,design,bench,mutants,coverage,equiv,rtl,constrained,exceptions,frozen,macros,grid,routing,slack
+# Release 2.0 (README.md, "Continuous integration"): both levels through
+# detailed routing and their final stages (mk/r2.mk), the --early runs on
+# the placed layouts and the --only groups on the final ones. The flows of
+# release 1.x are not run here: make top-eco2-build builds release 1.3's,
+# and its own commit signs it off (README.md, "Releases").
+CI_ONLY ?= lock,design,bench,mutants,coverage,equiv,rtl,constrained,exceptions,macros,grid,routing,slack
 # The top's constrained and exceptions checks on the routed layout take most
 # of an hour; its --early run judges both on the placed layout.
-CI_ONLY_TOP ?= lock,design,bench,mutants,coverage,equiv,rtl,frozen,macros,grid,routing,slack
+CI_ONLY_TOP ?= lock,design,bench,mutants,coverage,equiv,rtl,macros,grid,routing,slack
 
-CI_FLOW_STEPS ?= lane-flow=lane-views top-flow=ci-top-flow lane-eco1-flow=lane-eco1-views top-eco1-flow=top-eco1 \
-	top-eco2-flow=top-eco2 bumps=top-bumps-check flow-reports=ci-flow-reports targets=check-targets
-CI_FLOW_VARS = TARGETS_LANE_ROUTED=$(BUILD)/lane_eco1/6_final.def TARGETS_TOP_ROUTED=$(BUILD)/top_eco2/6_final.def \
-	TARGETS_LANE_LEF=$(BUILD)/lane_eco1/views/mdaq_lane.lef
+CI_FLOW_STEPS ?= lane-flow=lane-r2-views top-flow=top-r2-final bumps=top-r2-bumps-check \
+	flow-reports=ci-flow-reports targets=check-targets
+CI_FLOW_VARS = TARGETS_LANE_PLACED=$(BUILD)/lane_r2/3_place.def TARGETS_TOP_PLACED=$(BUILD)/top_r2/3_place.def \
+	TARGETS_LANE_ROUTED=$(BUILD)/lane_r2/6_final.def TARGETS_TOP_ROUTED=$(BUILD)/top_r2/6_final.def \
+	TARGETS_LANE_LEF=$(BUILD)/lane_r2/views/mdaq_lane.lef
 CI_LANE_STEPS ?= early-lane=ci-early-lane only-lane=ci-only-lane early-top=ci-early-top \
-	lane-eco1-equiv=lane-eco1-equiv top-eco2-equiv=top-eco2-equiv eco1-check-fails=eco1-check-fails \
-	decision=decision+decision-fails
+	lane-r2-equiv=lane-r2-equiv+lane-r2-equiv-check-fails top-r2-equiv=top-r2-equiv \
+	decision=decision-r2+decision-r2-fails
 CI_TOP_STEPS ?= only-top=ci-only-top
 CI_TOP_JOBS ?= $(CI_JOBS)
 CI_REPORTS := early-lane:$(CI_DIR)/early-lane/report.json early-top:$(CI_DIR)/early-top/report.json \
@@ -27,7 +30,7 @@ CI_REPORTS := early-lane:$(CI_DIR)/early-lane/report.json early-top:$(CI_DIR)/ea
 
 CI_PENDING := --pending signoff/pending --pending tb/pending
 
-.PHONY: ci ci-flows ci-top-flow ci-checks ci-checks-lane ci-checks-top ci-flow-reports ci-early-lane ci-early-top \
+.PHONY: ci ci-flows ci-checks ci-checks-lane ci-checks-top ci-flow-reports ci-early-lane ci-early-top \
 	ci-only-lane ci-only-top
 
 # The summary lists every step of both parts; a step that did not run
@@ -45,11 +48,6 @@ ci:
 
 ci-flows:
 	$(call run_steps,make ci-flows,$(CI_DIR)/flows.txt,$(CI_FLOW_STEPS),,$(CI_FLOW_VARS))
-
-# The syntheses of the patched lane and top read no layout: they run beside
-# the top's flow, jobs of make, each printed whole.
-ci-top-flow:
-	$(MAKE) --no-print-directory -j 3 -O top-final lane-eco1-synth top-eco2-synth
 
 # Both groups run to their end; each writes its log, printed when both are
 # done, and either one's failure fails the target.
@@ -70,28 +68,21 @@ ci-checks-top:
 	$(call run_steps,make ci-checks-top,$(CI_DIR)/checks-top.txt,$(CI_TOP_STEPS),$(CI_REPORTS),$(SIGNOFF_KEEP_SRC))
 
 ci-flow-reports:
-	python3 scripts/check_flow.py --name mdaq_lane $(CI_PENDING) \
-	  --drc $(BUILD)/lane/reports/5_route.drc.rpt --drc $(BUILD)/lane/reports/5_eco.drc.rpt \
-	  --drc $(BUILD)/lane/reports/6_final.drc.rpt
-	python3 scripts/check_flow.py --name mdaq_top $(CI_PENDING) \
-	  --drc $(BUILD)/top/reports/5_2_route.drc.rpt --drc $(BUILD)/top/reports/5_4_eco.drc.rpt \
-	  --drc $(BUILD)/top/reports/6_final.drc.rpt --counts $(BUILD)/top/reports/6_final.counts
-	python3 scripts/check_flow.py --name mdaq_lane_eco1 $(CI_PENDING) \
-	  --drc $(BUILD)/lane_eco1/reports/eco1.drc.rpt --drc $(BUILD)/lane_eco1/reports/eco1.drc_check.rpt
-	python3 scripts/check_flow.py --name mdaq_top_eco1 $(CI_PENDING) \
-	  --drc $(BUILD)/top_eco1/reports/6_final.drc.rpt --counts $(BUILD)/top_eco1/reports/6_final.counts
-	python3 scripts/check_flow.py --name mdaq_top_eco2 $(CI_PENDING) \
-	  --drc $(BUILD)/top_eco2/reports/eco2.drc.rpt \
-	  --drc $(BUILD)/top_eco2/reports/6_final.drc.rpt --counts $(BUILD)/top_eco2/reports/6_final.counts
+	python3 scripts/check_flow.py --name mdaq_lane_r2 $(CI_PENDING) \
+	  --drc $(BUILD)/lane_r2/reports/5_route.drc.rpt --drc $(BUILD)/lane_r2/reports/5_eco.drc.rpt \
+	  --drc $(BUILD)/lane_r2/reports/6_final.drc.rpt
+	python3 scripts/check_flow.py --name mdaq_top_r2 $(CI_PENDING) \
+	  --drc $(BUILD)/top_r2/reports/5_2_route.drc.rpt --drc $(BUILD)/top_r2/reports/5_4_eco.drc.rpt \
+	  --drc $(BUILD)/top_r2/reports/6_final.drc.rpt --counts $(BUILD)/top_r2/reports/6_final.counts
 
 ci-early-lane:
-	signoff run signoff/mdaq_lane.toml --early $(BUILD)/lane/3_place.def -j $(CI_JOBS) --out $(CI_DIR)/early-lane
+	signoff run signoff/mdaq_lane_r2.toml --early $(BUILD)/lane_r2/3_place.def -j $(CI_JOBS) --out $(CI_DIR)/early-lane
 
 ci-early-top:
-	signoff run signoff/mdaq_top.toml --early $(BUILD)/top/3_place.def -j $(CI_JOBS) --out $(CI_DIR)/early-top
+	signoff run signoff/mdaq_top_r2.toml --early $(BUILD)/top_r2/3_place.def -j $(CI_JOBS) --out $(CI_DIR)/early-top
 
 ci-only-lane:
-	signoff run signoff/mdaq_lane_eco1.toml --only $(CI_ONLY) -j $(CI_JOBS) --out $(CI_DIR)/only-lane
+	signoff run signoff/mdaq_lane_r2.toml --only $(CI_ONLY) -j $(CI_JOBS) --out $(CI_DIR)/only-lane
 
 ci-only-top:
-	signoff run signoff/mdaq_top_eco2.toml --only $(CI_ONLY_TOP) -j $(CI_TOP_JOBS) --out $(CI_DIR)/only-top
+	signoff run signoff/mdaq_top_r2.toml --only $(CI_ONLY_TOP) -j $(CI_TOP_JOBS) --out $(CI_DIR)/only-top

@@ -87,6 +87,10 @@ foreach name $trunk {
   mdaq_pnr::route_net_on_layers $TOP_CLOCK_TRUNK_LAYERS [get_nets [$net getName]]
 }
 
+if {$TOP_R2} {
+  puts "cts: [mdaq_top_ret_valid_gates $TOP_R2_RET_VALID_GATE] return-valid clock gates at $TOP_R2_RET_VALID_GATE"
+}
+
 # Port budgets follow the tree from here on (at_mean_arrival).
 set ::clock_tree_built 1
 read_sdc $TOP_SDC
@@ -109,7 +113,7 @@ estimate_parasitics -placement
 mdaq_top_report::corners $out/reports/4_cts.summary_before_repair cts_before_repair
 
 # Setup first, then hold, with a few ps in hand for the routed wires.
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin [expr {$TOP_R2 ? $TOP_R2_SETUP_MARGIN : 5}]
 # The inputs into the partitions get their hold on extracted wires, in the
 # ECO stage (see late.tcl, TOP_CLOCK_BALANCE_PS): here, in this session
 # only, their hold is not timed, so that estimates do not pad them with

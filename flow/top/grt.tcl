@@ -63,7 +63,7 @@ lassign [mdaq_top_clock::balance2 clk_core $latency $TOP_CLOCK_BALANCE_PS $TOP_C
 mdaq_top_clock::write_balance $out/reports/5_1_grt.balance "global routes" $diff $log
 mdaq_top_report::corners $out/reports/5_1_grt.summary_before_repair grt_before_repair
 
-repair_timing -setup -setup_margin 3
+repair_timing -setup -setup_margin [expr {$TOP_R2 ? $TOP_R2_SETUP_MARGIN : 3}]
 # The inputs into the partitions get their hold on extracted wires, in the
 # ECO stage (see late.tcl, TOP_CLOCK_BALANCE_PS): here, in this session
 # only, their hold is not timed, so that estimates do not pad them with

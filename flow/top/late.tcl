@@ -103,6 +103,11 @@ set TOP_ECO_RET_MARGIN_PS 3.0
 # of the stage counts these as extra setup and hold uncertainty. Release
 # 1.x: none.
 set TOP_ECO_SETUP_GOAL_PS [expr {$TOP_R2 ? 18.0 : 0.0}]
+# Release 2.0: setup margin (ps) of the repairs at the tree and global
+# route, so that the logic reaches the routed stages near the ECO's goal
+# (the first runs repaired to 5 and 3 ps and left counters and credit
+# paths 7 to 10 ps short of it after routing).
+set TOP_R2_SETUP_MARGIN 15.0
 set TOP_ECO_HOLD_GOAL_PS [expr {$TOP_R2 ? 6.0 : 0.0}]
 # Largest shift (ps at ss) of the strip registers' clock that the ECO stage
 # may choose for the inputs into the partitions (eco.tcl,

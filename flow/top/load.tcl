@@ -210,3 +210,28 @@ proc mdaq_top_ret_valid_buffers {patterns size gate} {
   }
   return $done
 }
+
+# Release 2.0: the clock gates behind the return valids' own drivers
+# (mdaq_top_ret_valid_buffers) take the cell GATE again: the tree builder
+# sizes clock gates and put 78 of the 144 back to the LVT cell in the first
+# run that swapped them at placement. Returns the number of gates.
+proc mdaq_top_ret_valid_gates {gate} {
+  set block [ord::get_db_block]
+  set gate_master [[ord::get_db] findMaster $gate]
+  set n 0
+  foreach inst [$block getInsts] {
+    if {![string match ret_valid_gates_*_ [$inst getName]]} {
+      continue
+    }
+    foreach it [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$it isInputSignal] && [[$it getMTerm] getName] eq "ENA"} {
+        [$it getInst] swapMaster $gate_master
+        incr n
+      }
+    }
+  }
+  if {$n == 0} {
+    error "load: no clock gate behind a return valid's driver"
+  }
+  return $n
+}
