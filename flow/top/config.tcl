@@ -207,11 +207,12 @@ set TOP_PLACE_DENSITY 0.60
 set TOP_R2_PLACE_ROUTABILITY 1
 # Release 2.0: each port that opens the return registers' clock gates
 # (ret0_valid, ret1_valid: nine gates and the valid flop each) feeds the
-# gates through two buffers of their own (flow/top/load.tcl,
-# mdaq_top_ret_valid_buffers), so that hold repair pads the gates and the
-# valid flop apart.
+# gates through a buffer of their own and one buffer for each gate
+# (flow/top/load.tcl, mdaq_top_ret_valid_buffers), so that hold repair pads
+# each gate and the valid flop apart.
 set TOP_R2_RET_VALID_PORTS {ret0_valid* ret1_valid*}
 set TOP_R2_RET_VALID_BUFFER BUFx6f_ASAP7_75t_L
+set TOP_R2_RET_VALID_EACH BUFx2_ASAP7_75t_L
 # Those gates become the SLVT ICGx2 (same pins and footprint), whose setup
 # time at SS is about 10 ps shorter, as the partition's gates with an
 # enable from a port do (flow/lane/cts.tcl): 144 cells, 0.2% of the top's.

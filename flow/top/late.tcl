@@ -104,9 +104,11 @@ set TOP_ECO_RET_MARGIN_PS 3.0
 # 1.x: none.
 set TOP_ECO_SETUP_GOAL_PS [expr {$TOP_R2 ? 18.0 : 0.0}]
 # Release 2.0: setup margin (ps) of the repairs at the tree and global
-# route, so that the logic reaches the routed stages near the ECO's goal
-# (the first runs repaired to 5 and 3 ps and left counters and credit
-# paths 7 to 10 ps short of it after routing).
+# route, so that the logic reaches the routed stages nearer the ECO's goal:
+# at 5 and 3 ps (release 1.x) counters and credit paths ended 7 to 10 ps
+# short of it after routing; at 25 ps the repair took the SLVT share to
+# 7.15%, over release 1.3's 6.10%; 15 ps kept it at 5.80%
+# (runs/release_2_0.rst).
 set TOP_R2_SETUP_MARGIN 15.0
 set TOP_ECO_HOLD_GOAL_PS [expr {$TOP_R2 ? 6.0 : 0.0}]
 # Largest shift (ps at ss) of the strip registers' clock that the ECO stage

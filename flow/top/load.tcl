@@ -143,18 +143,22 @@ proc mdaq_top_save {stem} {
 }
 
 # Release 2.0: each port of PATTERNS (the return valids) feeds its clock-gate
-# enables through two buffers of the size SIZE of their own, next to the
-# port's input buffer, which keeps the port's other loads (the valid flop).
-# The wire from the port, both new buffers and the net from the second one
-# to the enables are kept as they are; hold repair may pad the net between
-# the two, which serves the enables alone, and the valid flop's branch,
-# each by what it needs (runs/release_2_0.rst, "Return valids"). The gates
-# take the cell GATE. Returns the names of the enables' drivers.
-proc mdaq_top_ret_valid_buffers {patterns size gate} {
+# enables through a buffer of the size SIZE of their own, next to the
+# port's input buffer (which keeps the port's other loads, the valid flop),
+# and that buffer drives one buffer of the size EACH for every gate. The
+# wire from the port, these buffers and the net between them are kept as
+# they are; hold repair may pad each gate's own net and the valid flop's
+# branch, each by what it needs: the nine gates of a stream were clocked up
+# to 57 ps apart at SS (lane 0 in one run), so that a pad shared by all of
+# them cost the earliest gate's setup what the latest gate's hold needed (runs/release_2_0.rst,
+# "Return valids"). The gates take the cell GATE. Returns the number of
+# gates.
+proc mdaq_top_ret_valid_buffers {patterns size each gate} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $size]
+  set each_master [[ord::get_db] findMaster $each]
   set gate_master [[ord::get_db] findMaster $gate]
-  set done {}
+  set done 0
   foreach port [get_ports $patterns] {
     set pname [get_full_name $port]
     set bterm [$block findBTerm $pname]
@@ -183,29 +187,34 @@ proc mdaq_top_ret_valid_buffers {patterns size gate} {
       error "load: port $pname does not reach both clock-gate enables and other loads through [$buf getName]"
     }
     set stem "ret_valid_gates_[regsub -all {[^A-Za-z0-9]} $pname _]"
-    set first [odb::dbInst_create $block $master ${stem}_in]
-    set between [odb::dbNet_create $block ${stem}_in_out]
-    set drv [odb::dbInst_create $block $master $stem]
-    set out [odb::dbNet_create $block ${stem}_out]
+    set first [odb::dbInst_create $block $master $stem]
+    set between [odb::dbNet_create $block ${stem}_out]
     [$first findITerm A] connect $net
     [$first findITerm Y] connect $between
-    [$drv findITerm A] connect $between
-    [$drv findITerm Y] connect $out
+    set made [list $first]
+    set k 0
     foreach it $enables {
+      set name "ret_valid_gate_[regsub -all {[^A-Za-z0-9]} $pname _]_$k"
+      set drv [odb::dbInst_create $block $each_master $name]
+      set out [odb::dbNet_create $block ${name}_out]
+      [$drv findITerm A] connect $between
+      [$drv findITerm Y] connect $out
       $it disconnect
       $it connect $out
       [$it getInst] swapMaster $gate_master
+      lappend made $drv
+      incr k
+      incr done
     }
-    foreach inst [list $first $drv] {
+    foreach inst $made {
       $inst setLocation {*}[$buf getLocation]
       $inst setPlacementStatus PLACED
       $inst setDoNotTouch 1
     }
     $net setDoNotTouch 1
-    $out setDoNotTouch 1
-    lappend done $stem
+    $between setDoNotTouch 1
   }
-  if {[llength $done] == 0} {
+  if {$done == 0} {
     error "load: no port matches $patterns"
   }
   return $done
@@ -220,7 +229,7 @@ proc mdaq_top_ret_valid_gates {gate} {
   set gate_master [[ord::get_db] findMaster $gate]
   set n 0
   foreach inst [$block getInsts] {
-    if {![string match ret_valid_gates_*_ [$inst getName]]} {
+    if {![string match ret_valid_gate_* [$inst getName]] || [string match ret_valid_gates_* [$inst getName]]} {
       continue
     }
     foreach it [[[$inst findITerm Y] getNet] getITerms] {

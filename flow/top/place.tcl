@@ -90,7 +90,8 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 if {$TOP_R2} {
-  mdaq_top_ret_valid_buffers $TOP_R2_RET_VALID_PORTS $TOP_R2_RET_VALID_BUFFER $TOP_R2_RET_VALID_GATE
+  mdaq_top_ret_valid_buffers $TOP_R2_RET_VALID_PORTS $TOP_R2_RET_VALID_BUFFER \
+    $TOP_R2_RET_VALID_EACH $TOP_R2_RET_VALID_GATE
 }
 detailed_placement
 # Supply pins of the cells added since the grid (scan port buffers).
