@@ -180,3 +180,11 @@ decision-r2-props-fail: r2-src
 	    cat $$out.txt; echo "decision-r2-props-fail: FAIL: the $$v variant failed, but not on $$pat"; exit 1; fi; \
 	  echo "decision-r2-props-fail: the $$v variant fails on $$(grep -h -o -E "$$pat" $$out/*.log | sort | uniq -c | tr -s ' ' | paste -sd, -)"; \
 	done
+
+# Release 1.3's final DEFs, as make top-eco2-build rebuilds them: the
+# lane of ECO 1 and the top of ECO 2 (eco/r2/release_1_3.sha256, written
+# from a build of release 1.3's own commit 4f16d48 and found equal on main,
+# runs/release_2_0.rst, "Release 1.3 kept").
+.PHONY: release-1.3-check
+release-1.3-check:
+	sha256sum --strict -c eco/r2/release_1_3.sha256
