@@ -191,7 +191,6 @@ proc mdaq_top_ret_valid_buffers {patterns size each gate} {
     set between [odb::dbNet_create $block ${stem}_out]
     [$first findITerm A] connect $net
     [$first findITerm Y] connect $between
-    set made [list $first]
     set k 0
     foreach it $enables {
       set name "ret_valid_gate_[regsub -all {[^A-Za-z0-9]} $pname _]_$k"
@@ -202,15 +201,17 @@ proc mdaq_top_ret_valid_buffers {patterns size each gate} {
       $it disconnect
       $it connect $out
       [$it getInst] swapMaster $gate_master
-      lappend made $drv
+      # Next to its gate, so that the gates' common net fans out as the
+      # port's net did and each gate's own net stays short.
+      $drv setLocation {*}[[$it getInst] getLocation]
+      $drv setPlacementStatus PLACED
+      $drv setDoNotTouch 1
       incr k
       incr done
     }
-    foreach inst $made {
-      $inst setLocation {*}[$buf getLocation]
-      $inst setPlacementStatus PLACED
-      $inst setDoNotTouch 1
-    }
+    $first setLocation {*}[$buf getLocation]
+    $first setPlacementStatus PLACED
+    $first setDoNotTouch 1
     $net setDoNotTouch 1
     $between setDoNotTouch 1
   }
