@@ -16,7 +16,13 @@ set TOP_CLOCK_TRUNK_LAYERS M6-M7
 # ways) is the compromise (runs/timing_clock_trunk.rst).
 set TOP_CLOCK_TRUNK_SEGMENT 100.0
 # Longest wire between two cells of the register tree (cts.tcl), in um.
-set TOP_CLOCK_TREE_WIRE 80.0
+# Release 2.0: 50 um. At 80 um a leaf net of the strip's tree (nine
+# loads, buffers and two gates, spread along it) reached 68.6 ps of slew
+# at SS once routed in the first release run of release 2.0, over the 60
+# ps that make measure-clock-slew allows at every corner; a larger driver
+# did not help (74.2 ps with a BUFx24: the wire's own delay), so the wire
+# is cut shorter.
+set TOP_CLOCK_TREE_WIRE [expr {$TOP_R2 ? 50.0 : 80.0}]
 # Targets of the balance of the two clk_core trees (clock.tcl, balance2):
 # the strip registers' mean arrival less the partition registers'
 # (partition pins plus insertion delay), in ps, at SS and at FF. The inputs
