@@ -1062,8 +1062,9 @@ variant). Each row gives what the model found and what changed.
   with no congestion entry will stop the top's global-route stage.
 * Release 1.3's command pipeline (section 9): no formal proof of
   ``a_push_room`` and ``a_insert_free`` with free inputs (Q1, the bench
-  runs and the model hold them); the two assertions on mask owners of Q5
-  are not written; the sequence-number bound (Q6) has no assertion; no
+  runs and the model hold them); the assertions on mask owners of Q5 and
+  on the sequence-number bound (Q6) are written in release 2.0's decision
+  runs (section 12, R6); no
   bench run measures the command rate with 28 to 31 table entries in use
   (Q3); one hand-made mutant (a held command released one cycle late)
   survives with the assertions off, since interface section 4 states no
@@ -1071,9 +1072,9 @@ variant). Each row gives what the model found and what changed.
 * P17: the ECO lane's equivalence proof depends in practice on the new
   registers' synthesis names; the top's proof does not check glitches or
   crossings.
-* P12 at the lane: ``flow/lane/eco.tcl``, ``final.tcl`` and ``route.tcl``
-  read the SDC before the parasitics; the lane was not rebuilt with the
-  fix of the top.
+* P12 at the lane: release 1.x's ``flow/lane/eco.tcl``, ``final.tcl`` and
+  ``route.tcl`` read the SDC before the parasitics; release 2.0 reads it on
+  extracted parasitics (section 12, R4).
 * No run with the store aligner broken (O1); no bench at 4 or 6 lanes
   (C6).
 * T3: ECO 2's stage moves new inputs onto copies of their nets behind the
@@ -1308,3 +1309,111 @@ development build that followed (``runs/release_1_3.rst``).
        and the corridor rule binds only the nets that the ECO routes.
      - Unchanged in release 1.3.
      - listed (section 8).
+
+12. Release 2.0
+===============
+
+Release 2.0 implements both levels again from release 1.3's RTL
+(``runs/release_2_0.rst``; plan section 15). The rows below are the
+findings of a reading of main at 4f16d48 that asked for this release, and
+those that its runs raised. Figures of the release run "R2.0" are in
+``runs/release_2_0.rst`` and ``README.md``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 34 28
+
+   * - id
+     - finding
+     - decision or change
+     - status
+   * - R1
+     - Thin top margins of release 1.3 (setup +2.76 ps at SS, hold +2.87
+       ps at FF), partly from 209 cells of release 1.2's top swapped to
+       their SLVT twins in the ECO.
+     - The top is built again from synthesis; its ECO stage works to 18 ps
+       of setup and 6 ps of hold over the constraints; no cell is swapped
+       by hand; the repairs choose Vt, and the ECO stage's SLVT sizes are
+       kept to paths into the return registers and to 5.8% of the cells.
+       Goals in ``signoff/mdaq_top_r2.toml``: setup 15 ps, hold 5 ps.
+     - hold met; setup open (``signoff/pending``, figures in the README).
+   * - R2
+     - Clock slew of the top 0.37 ps under 60 ps (T3, T4).
+     - The trunk's long branch and ECO 2's gates are gone with the new
+       implementation; T3's pass is not part of the release 2.0 flow.
+     - figures in the README (``make measure-clock-slew``, R2.0).
+   * - R3
+     - The top entered detailed routing with 84 global-route edges over
+       the adjusted capacity.
+     - Tried: routability-driven placement, release stage 1 fenced over
+       its lane, wider boxes for the west end and the issue unit, thinner
+       bands for the return registers and the foot of the strip, no
+       fences, clock nets without their spacing rule, 100 congestion
+       rounds (``runs/release_2_0.rst``, "Global routing": 60 to 561
+       edges, none at 0). The stage keeps release 1.x's rule (no edge over
+       the real tracks) and records the count.
+     - open (128 edges over the adjusted capacity in R2.0, none over the
+       real tracks).
+   * - R4
+     - P12: the lane's route and ECO stages read the constraints before
+       the parasitics.
+     - Release 2.0's route, ECO and final stages of the lane read the
+       constraints on extracted parasitics and the parasitics again after
+       them (``mdaq_lane_constrain_extracted``).
+     - closed (R2.0).
+   * - R5
+     - ECO 1's seven flops of the store release ran on the free-running
+       clock.
+     - ``eco/r2/rtl.patch``: the second release stage loads only when its
+       source differs, behind a register-bank gate; the same value in every
+       cycle.
+     - closed: lane gated share 99.55% (7,469 of 7,503 flops; R2.0).
+   * - R6
+     - Q5 and Q6: the mask-owner and sequence-number assertions were not
+       written.
+     - ``tests/decision/mdaq_range_check_props.sv``, bound in the decision
+       runs of release 2.0: each queue's descriptors ahead of its completed
+       count stay at 23 or fewer; each mask bit of the decision register
+       and queue names an owner inserted before the command's decision;
+       a bit stays while its owner is live, and is written when the owner
+       is live at the queue's write.
+     - closed: ``make decision-r2`` passes with them (12 runs);
+       ``make decision-r2-props-fail`` sees the window assertion fail with
+       its bound at 2 and the owner assertion fail on mutant
+       ``M11_mask_kept``.
+   * - R7
+     - Q1: ``a_push_room`` and ``a_insert_free`` are held by the bench runs
+       and the model, not proved with free inputs.
+     - Not attempted in this release: the proof would take
+       ``mdaq_cmd_in`` and the 32-entry table of ``mdaq_range_check``
+       with free addresses.
+     - listed.
+   * - R8
+     - Q3: ``cmd_ready`` falls with 28 or more entries in use before the
+       table is full.
+     - The pipeline is unchanged (section 0 of the release's task allows
+       no cycle change).
+     - listed.
+   * - R9
+     - The nine clock gates of a return stream share one enable from the
+       port, and are clocked up to 57 ps apart at SS; one hold pad shared
+       by them took the earliest gate's enable 20 ps short of setup
+       (development runs of release 2.0).
+     - Each gate gets a buffer of its own behind a common buffer, placed
+       next to it, and the gates are the SLVT ``ICGx2``; hold repair pads
+       each gate alone; the port's wire and the common buffer are kept.
+     - closed for hold; the earliest gate of lane 0 binds the top's setup
+       (R2.0).
+   * - R10
+     - Release stage 1 fenced over its lane lowered the global-route
+       overflow (113 to 72 edges) but took its clock gate's enable over
+       305 um of wire.
+     - Stage 1 stays free, as in release 1.x.
+     - closed by the choice; the overflow is R3.
+   * - R11
+     - The SLVT share of the top: the repairs at the tree and global route
+       with 15 ps of setup margin, and the ECO's sizes, give more SLVT
+       cells than release 1.3.
+     - Hold repair uses no SLVT buffer; the ECO's SLVT sizes stop at 5.8%
+       of the cells; setup repair chooses Vt freely.
+     - open (figures in the README).

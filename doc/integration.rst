@@ -14,6 +14,39 @@ clocking* (``doc/plan.rst``, "plan"). Figures are at ``LANES`` = 8.
 .. contents::
    :local:
 
+What changed in release 2.0
+===========================
+
+Release 2.0 is release 1.3's RTL implemented again from synthesis at both
+levels (``runs/release_2_0.rst``; plan section 15). For integration:
+
+* Ports, pins, pin order, outline, bumps, grid pitch, budgets, protocols
+  and registers are those of release 1.3; ``make handoff-pins`` in the
+  release run R2.0 kept both levels' pin orders. The one RTL change
+  (``eco/r2/rtl.patch``, a clock-gate enable on ECO 1's second release
+  stage) changes no value in any cycle.
+* Insertion delay (mean of early and late arrival on extracted
+  parasitics, the final stage's reports of R2.0), in ps:
+
+  =============================================  =====  =====  =====
+  clock path                                     SS     TT     FF
+  =============================================  =====  =====  =====
+  ``clk_core`` to the top's strip registers      396.5  298.6  243.3
+  ``clk_core`` to the partitions' clock pins     211.8  164.0  137.0
+  inside ``mdaq_lane``, pin to its registers     216.9  163.8  134.1
+  ``clk_fab`` to its 105 registers               90.7   66.6   52.9
+  =============================================  =====  =====  =====
+
+  The strip's registers are reached 41 ps earlier at SS than in release
+  1.3 (437.6 ps), and sit 32 ps before the partitions' registers (release
+  1.3: 19 ps after); the lane's own tree is 13 ps longer (203.9 ps). The
+  chip's clock driver into ``clk_core`` still sees one buffer input.
+* The lane's timing views (``mdaq_lane_SS.lib`` and the others) and the
+  top's are new; arcs and their values differ from release 1.3's.
+* ``make views`` builds release 2.0's hand-off views (``build/lane_r2``,
+  ``build/top_r2``); ``make handoff-release`` adds the pin orders and the
+  power, memory-enable and IR excerpts.
+
 What changed in release 1.3
 ===========================
 

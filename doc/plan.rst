@@ -1314,6 +1314,11 @@ without the buffer levels in front of them) would give back up to 6 ps
 more on every port path, but needs a tree built by hand and is not part of
 this release.
 
+Added after the runs (``runs/release_2_0.rst``, "Clock slew"): the strip's
+register tree keeps its wires between cells at 50 um or less, for the
+clock slew at SS; and the return valids' clock gates are the SLVT
+``ICGx2`` with one enable buffer each ("Return valids").
+
 15.3 Floorplan
 --------------
 

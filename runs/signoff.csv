@@ -37,6 +37,25 @@ mdaq_lane_eco1,setup_slack_ns,0.041803
 mdaq_lane_eco1,synth_cells,20810
 mdaq_lane_eco1,timed_endpoints,32490
 mdaq_lane_eco1,wire_length_um,176596
+mdaq_lane_r2,bench_idle_port_changes,0
+mdaq_lane_r2,bench_ld_rate,2
+mdaq_lane_r2,bench_partial_ld_rate,0.25
+mdaq_lane_r2,bench_ret_to_exl_max_cycles,6
+mdaq_lane_r2,bench_st_rate,1
+mdaq_lane_r2,bench_steady_from_ns,325.3
+mdaq_lane_r2,bench_steady_to_ns,1213.3
+mdaq_lane_r2,cell_area_um2,4815.02
+mdaq_lane_r2,core_area_um2,9870.54
+mdaq_lane_r2,die_area_um2,10023.6
+mdaq_lane_r2,excepted_endpoints,0
+mdaq_lane_r2,exceptions,4
+mdaq_lane_r2,hold_slack_ns,0.009519
+mdaq_lane_r2,period_ns,0.7407
+mdaq_lane_r2,power_mw,29.41
+mdaq_lane_r2,setup_slack_ns,0.067447
+mdaq_lane_r2,synth_cells,20878
+mdaq_lane_r2,timed_endpoints,32490
+mdaq_lane_r2,wire_length_um,181092
 mdaq_top,bench_idle_port_changes,0
 mdaq_top,bench_ld_gap_latency,0
 mdaq_top,bench_ld_gap_other,0
@@ -121,3 +140,31 @@ mdaq_top_eco2,setup_slack_ns,0.002757
 mdaq_top_eco2,synth_cells,27622
 mdaq_top_eco2,timed_endpoints,53992
 mdaq_top_eco2,wire_length_um,508798
+mdaq_top_r2,bench_idle_port_changes,0
+mdaq_top_r2,bench_ld_gap_latency,0
+mdaq_top_r2,bench_ld_gap_other,0
+mdaq_top_r2,bench_ld_rate,2
+mdaq_top_r2,bench_ld_rate_rows_shuffled,2
+mdaq_top_r2,bench_memory_latency_mean_cycles,143.4
+mdaq_top_r2,bench_one_cycle_visibility_pairs,11
+mdaq_top_r2,bench_partial_ld_rate,0.245
+mdaq_top_r2,bench_ret_to_exl_max_cycles,7
+mdaq_top_r2,bench_row_round_trip_max_cycles,199
+mdaq_top_r2,bench_row_round_trip_mean_cycles,168.8
+mdaq_top_r2,bench_st_rate,1
+mdaq_top_r2,bench_steady_from_ns,329.8
+mdaq_top_r2,bench_steady_to_ns,1217.8
+mdaq_top_r2,bench_vload256_cycles,16
+mdaq_top_r2,cell_area_um2,8700.5
+mdaq_top_r2,core_area_um2,112403
+mdaq_top_r2,die_area_um2,114143
+mdaq_top_r2,excepted_endpoints,244
+mdaq_top_r2,exceptions,16
+mdaq_top_r2,hold_slack_ns,0.007115
+mdaq_top_r2,max_delays_ns,5.7407
+mdaq_top_r2,period_ns,0.7407
+mdaq_top_r2,power_mw,270.845
+mdaq_top_r2,setup_slack_ns,0.013237
+mdaq_top_r2,synth_cells,27622
+mdaq_top_r2,timed_endpoints,53992
+mdaq_top_r2,wire_length_um,506149

@@ -1,80 +1,74 @@
 # Madagascar-DAQ
 
-Madagascar-DAQ is the decoupled access-execute queue unit of a long-vector processor. It takes vector load and store commands, checks each against the older ones in flight, issues memory requests, lands the returned rows out of order and hands the elements to execution in order, and drains the store rows to memory. It is built in ASAP7 at 1.35 GHz (SS, 0.63 V, 100 C): eight hardened `mdaq_lane` partitions, each with six fakeregfile_128x64 macros, under the `mdaq_top` strip (48 macros; 192,883 logic cells of both levels by sign-off's count of the synthesized netlists, 20,800 a lane and 26,483 in the top's own logic).
+Madagascar-DAQ is the decoupled access-execute queue unit of a long-vector processor. It takes vector load and store commands, checks each against the older ones in flight, issues memory requests, lands the returned rows out of order and hands the elements to execution in order, and drains the store rows to memory. It is built in ASAP7 at 1.35 GHz (SS, 0.63 V, 100 C): eight hardened `mdaq_lane` partitions, each with six fakeregfile_128x64 macros, under the `mdaq_top` strip (48 macros; 194,559 logic cells of both levels by sign-off's count of the synthesized netlists of release 2.0, 20,868 a lane and 27,615 in the top's own logic).
 
-![mdaq_top of release 1.3 after routing and ECO 2](doc/images/mdaq_top_eco2_routed.png)
+![mdaq_top of release 2.0 after routing](doc/images/mdaq_top_r2_routed.png)
 
-The specification, floorplan and clocking are in `doc/plan.rst`, the ports, protocols and registers in `doc/interface.rst`, the datasheet for chip integration in `doc/integration.rst`, the protocol models in `doc/models.rst`, and the review table, with every finding and the run that covers it, in `doc/design_review.rst`.
+The specification, floorplan and clocking are in `doc/plan.rst` (release 2.0's plan is its section 15), the ports, protocols and registers in `doc/interface.rst`, the datasheet for chip integration in `doc/integration.rst`, the protocol models in `doc/models.rst`, and the review table, with every finding and the run that covers it, in `doc/design_review.rst`.
 
-## Release 1.3
+## Release 2.0
 
-Release 1.3 is release 1.2 with a functional ECO of the top made on its routed database (ECO 2): the command pipeline no longer waits behind a held decision, so every command taken on `cmd_` has its release decision (the set of range-table entries it overlaps) registered 3 cycles later, where release 1.2 measured up to 849 cycles behind a held command. C0 to C2 never stall; each decision goes from a decision register into an in-order queue of five, and `cmd_ready` falls ahead of time so that every command that can still be taken has a place there and in the range table (`doc/plan.rst` section 3.3; `doc/interface.rst` sections 3, 4 and 9; `doc/integration.rst` says what changed at the ports). The change and its tests are patches in `eco/eco2/` that make applies after `eco/eco1/`; `rtl/`, `tb/` and `eco/eco1/` stay as released, and make rebuilds release 1.2 unchanged from them (`make release-1.2-check`). The ECO stage (`flow/top/eco2.tcl`, `eco2_fix.tcl`, planned by `flow/top/eco2_plan.py`) adds the changed logic beside the command pipeline, removes what it replaces, and moves no cell of release 1.2's top; partitions, macros, pins, pin order, grid and bumps are unchanged, and the lane is release 1.2's. The record is `runs/eco2_decision_queue.rst` (the change, its revisions and the layout trials) and `runs/eco2_decision.rst` (the figure, its tests, the command rate); the review of the new pipeline is section 9 of `doc/design_review.rst`.
+Release 2.0 implements both levels again from release 1.3's RTL, in one flow each from synthesis to GDS, so that the two functional ECOs of release 1.3 are folded into one implementation with margin for the next ECO (`runs/release_2_0.rst`). Its RTL is release 1.3's with one further patch, `eco/r2/rtl.patch`, which puts ECO 1's seven store-release flops behind a register-bank clock gate without changing their value in any cycle; `rtl/`, `tb/`, `eco/eco1/` and `eco/eco2/` stay as released. The flow is the release's stage scripts with the settings that `MDAQ_RELEASE=2` selects (`mk/r2.mk`; `build/lane_r2`, `build/top_r2`): the lane's route and ECO stages read the constraints on extracted parasitics; the return valids' clock gates get enable buffers of their own; the strip's clock tree keeps its wires under 50 um; the top's ECO stage works to 18 ps of setup and 6 ps of hold over the constraints.
 
-Release 1.3 is commit cb537c8. One `make signoff THREADS=8 TOP_ECO2_THREADS=8` on a clean checkout with an empty `build/` (2026-12-26, 01:14 to 02:43 UTC; `runs/release_1_3.rst`, run "R1.3" below) gave **SIGNOFF PASS** for `mdaq_lane_eco1` (28 checks passed) and **SIGNOFF PASS** for `mdaq_top_eco2` (29 checks passed, frozen, levels and goals among them), and **28 of 28 steps** passed, `make decision` and the clock-slew reading among them. `make signoff-release` on the same build (2026-12-26, 03:32 to 04:22 UTC; the release bars: no open item, figures within 2% of the run's record) gave SIGNOFF PASS for `mdaq_lane_eco1` (29 checks) and `mdaq_top_eco2` (30 checks, record 30 of 30 figures), and `make decision` passed 25 of 25; `make handoff-release` built the views of release 1.3 (11 a level) and kept the pin orders. An earlier release run, on commit 2c7d93b, gave both SIGNOFF PASS too but failed the project's own clock-slew reading of the top (23 pins over 60 ps at SS: 14 of ECO 2's 27 new clock gates on one leaf net, and its wires beside the clock trunk); commit cb537c8 spreads the new gates over the leaves with room, keeps the ECO's signal wires below the trunk's layers near it, and gives the trunk's long branch to the strip's tree a repeater with its delay made up (`runs/release_1_3.rst`; review section 11).
+Release 2.0 is commit a0a06d0. One `make signoff THREADS=8` on a clean checkout with an empty `build/` (2026-12-26, 07:38 to 09:00 UTC; run "R2.0" below) passed **24 of 24 steps** (builds, both sign-off runs, flat timing, the clock-slew reading, IR, both equivalence proofs, `make decision-r2`, scan flushes, four-state runs, activity runs, memory enables, gated and SLVT shares, utilization, pin orders, floorplan and scan targets, path classes, power ratios) and gave **SIGNOFF PASS** for `mdaq_lane_r2` (27 checks, its goals of 30 ps setup and 5 ps hold among them) and **SIGNOFF OPEN** for `mdaq_top_r2`: every check passed but one goal, setup at SS, which reads **+13.2 ps against the goal of 15 ps** and stands in `signoff/pending` (hold +7.1 ps against 5 ps is met; setup and hold limits of sign-off pass). `make signoff-release` on the same build: SIGNOFF_RELEASE_RESULT.
 
-Release 1.2 is commit 5ee0ade (`runs/release_1_2.rst`: `mdaq_lane_eco1` and `mdaq_top_eco1` SIGNOFF PASS, `make signoff` 25 of 25 steps); that `make signoff` did not run `make decision`, whose figure missed the target on release 1.2 (849 cycles), so its 25 steps did not include the one script that failed.
+So release 2.0 is not signed off at every goal, and **release 1.3 (commit cb537c8, record 4f16d48) stays the signed-off hand-off**; release 2.0 is the better-margined implementation beside it (top setup +13.2 ps against +2.76 ps, hold +7.1 ps against +2.87 ps). What release 2.0 misses of its own task: the top's setup goal (15 ps), the top's SLVT share (7.08% against release 1.3's 6.10%), the top's worst clock slew aimed at 54 ps (56.3 ps at SS, under the 60 ps limit), the full-load standard-cell power aimed at release 1.3's 187.1 mW (192.8 mW), and global routing ending with no edge over the adjusted capacity (90 edges, none over the real tracks). Each is in the table and in `runs/release_2_0.rst` with what was tried.
+
+Release 1.3 is kept buildable on main: `make top-eco2-build release-1.1-check release-1.2-check release-1.3-check` rebuilds release 1.1, 1.2 and 1.3 and checks their final DEFs byte for byte (release 1.3's against a build of its own commit 4f16d48, `eco/r2/release_1_3.sha256`); its sign-off is `make signoff` on its own commit (`git checkout 4f16d48 && make signoff THREADS=8 TOP_ECO2_THREADS=8`, `runs/release_1_3.rst`), since `make signoff` on main builds and judges release 2.0; `make signoff-release-r13` runs its configurations with the release bars on a build made by `make top-eco2-build`.
 
 ## Targets and results
 
-Sign-off is the machine's `signoff` command (signoff 1.6d); the other figures come from the project's own scripts (`make signoff` runs them all; `mk/measure.mk`, `mk/verif.mk`, `mk/handoff.mk`, `mk/equiv.mk`) and benches. "R1.3" is the release run above, on commit cb537c8; rows that name other runs say so.
+Sign-off is the machine's `signoff` command (signoff 1.6d); the other figures come from the project's own scripts (`make signoff` runs them all; `mk/measure.mk`, `mk/verif.mk`, `mk/handoff.mk`, `mk/r2.mk`) and benches. "R2.0" is the release run above, on commit a0a06d0; "R1.3" is release 1.3's release run on commit cb537c8 (`runs/release_1_3.rst`). Goals of release 2.0's task that are not sign-off limits are marked "(2.0 goal)".
 
-| target | limit | measured | run, commit |
+| target | limit | release 2.0 (R2.0, a0a06d0) | release 1.3 (R1.3, cb537c8) |
 |---|---|---|---|
-| sign-off, `mdaq_lane_eco1` | SIGNOFF PASS | **SIGNOFF PASS** (frozen and goals included) | R1.3 (`signoff run signoff/mdaq_lane_eco1.toml --record`), cb537c8 |
-| sign-off, `mdaq_top_eco2` | SIGNOFF PASS | **SIGNOFF PASS** (frozen, levels and goals included) | R1.3 (`signoff run signoff/mdaq_top_eco2.toml --record`), cb537c8 |
-| ECO figures against the start (frozen) | lane <= 40 added / 0 moved / <= 80 nets; top <= 5,600 added / <= 4,400 removed / 0 moved / <= 16,000 nets (goals) | lane 18 / 0 / 37 (release 1.2's ECO 1); top 4,864 added / 3,349 removed / 209 resized / 0 moved / 14,350 nets routed again; kept: ports, pins, pin order, outline | R1.3, cb537c8 |
-| load command to release decision | <= 4 cycles | 3 cycles for every load in 12 bench runs (3,632 loads; stalled cycles counted); the watch two cycles late fails it (5 cycles); release 1.2's RTL fails it (849 cycles) | R1.3 (`make decision decision-fails decision-r12-fails`), cb537c8 |
-| store release at the drain row | no count before its row is on `drn_` | fails on release 1.1's RTL (lane 3 of 5, top 9 of 12 runs, on the check alone); passes on release 1.2 (lane 5 of 5, top 12 of 12) | `make eco1-check-fails`, `make eco1-bench`, c8cc5b1 |
-| equivalence of the ECO netlists (equivalence checker) | proved | lane: final netlist = patched RTL, 1,366 of 1,366 points; top: ECO 2's netlist = patched RTL, each partition a black box, in two steps; the job fails on a netlist with one gate changed | R1.3 (`make lane-eco1-equiv top-eco2-equiv`), cb537c8 |
-| lane setup (SS) / hold (FF), func | >= 0 ps | +41.8 ps / +9.4 ps | R1.3, cb537c8 |
-| top setup (SS) / hold (FF), func | >= 0 ps | +2.76 ps / +2.87 ps | R1.3, cb537c8 |
-| scan shift (10 ns), setup (SS) | >= 0 | lane +4.52 ns, top +4.44 ns | R1.3, cb537c8 |
-| flat timing across the hierarchy, SS and FF, func and shift | >= 0 ps, every end that sign-off times timed | MET: func setup +2.2 ps (SS; the top's own sign-off +2.8 ps), hold +2.9 ps (FF); shift setup +4.44 ns (SS), hold +19.2 ps (SS), +2.9 ps (FF) | R1.3 (`make measure-flat`), cb537c8 |
-| clock slew at clock pins, TT (sign-off) | <= 60 ps | lane 33.0 ps, top 45.6 ps | R1.3, cb537c8 |
-| clock slew at every pin of the clock network, every corner and mode (own script) | <= 60 ps (lane: its SDC's limit; top: the project's choice, its SDC sets none) | lane 48.4 ps, top 59.63 ps (both at SS; the top's at a trunk buffer of the partitions' half, `clk_core_trunk_n2_82/A`); no pin over | R1.3 (`make measure-clock-slew`), cb537c8 |
-| static IR drop, each level | lane <= 0.4%, top <= 2.0% | lane 0.268%, top 0.566%; an estimate with 1.8 mW a macro | R1.3, cb537c8 |
-| static IR at 1.25 x full load, levels summed, each rail | <= 3% | VDD 1.128%, VSS 1.115%; an estimate with 1.8 mW a macro | R1.3 (`make measure-ir`), cb537c8 |
-| idle / partial standard-cell power against full load | <= 15% / <= 35% | lane 1.53% / 12.86%; top's own cells 8.03% / 24.89% (2.47 / 7.658 / 30.77 mW at TT); whole design 2.60% / 14.83% (4.858 / 27.76 / 187.1 mW) | R1.3 (`make bench-vcd-gl measure-power`), cb537c8 |
-| macro enables | none in idle; only the active stream's in partial | met at both levels: no macro enabled in idle; in partial only LDQ0's macros (16 of 48 at the top, in 35.23% of macro-cycles) | R1.3 (`make bench-vcd measure-mem`), cb537c8 |
-| flops behind clock gates | >= 92% each level | lane 99.53% (7,468 of 7,503), top 97.66% (9,362 of 9,586) | R1.3 (`make measure-gating`), cb537c8 |
-| SLVT share of cells | <= 28% each level | lane 7.39%, top 6.10% | R1.3 (`make measure-vt`), cb537c8 |
-| lane utilization at placement | 63% | 61.95% (the ECOs do not place again) | R1.3 (`make measure-util`), cb537c8 |
-| channels / south band | <= 12 um | 6.048 um / 10.800 um | R1.3 (`make measure-util`), cb537c8 |
-| outline (locked goals) | lane <= 10,100 um2, top <= 114,500 um2 | lane 10,024 um2 (70.848 x 141.480 um), top 114,143 um2 (unchanged by the ECOs) | R1.2, 5ee0ade; R1.3 sign-off's `frozen` check keeps it |
-| `vload256_cycles` | <= 16 | 16 | R1.3 (bench of the top's sign-off), cb537c8 |
-| `ld_rate` | >= 2.0 | 2.000 at both levels | R1.3, cb537c8 |
-| `st_rate` | >= 1.0 | 1.000 | R1.3, cb537c8 |
-| return port to element at execution | <= 8 cycles | top 7, lane 6 | R1.3, cb537c8 |
-| line / branch coverage | >= 90% | lane 100% / 99.55%; top 100% / 99.44% | R1.3, cb537c8 |
-| mutants caught, all / control | >= 85% / >= 70% | lane 100% / 100%; top 100% / 90% (mutants 93 and 97, `mdaq_stq.sv` line 212 in two lanes, survive; `make formal-stq-eew` proves they change no output of the store queue but one register read only while not valid, and that the store aligner never reads that register while not valid; `doc/design_review.rst` section 6) | R1.3, cb537c8 |
-| scan chains | all flops on chains | lane 8 chains (7,503 flops) flushed, top 5 chains (9,576 flops) flushed; each fails with one link broken | R1.3 (`make lane-scan-flush top-scan-flush`), cb537c8 |
-| control outputs after each reset | never unknown | passed at both levels; each fails on its broken variant | R1.3 (`make lane-xprop top-xprop`), cb537c8 |
-| protocol models | no error | range check of release 1.3 (decision queue and its stalls): order, ownership and deadlock held, 12 broken-rule variants each fail; message model up to 6.9 million states, no error, eleven broken-rule variants each fail | `make model`, `make model-check-bad`: range check 21434bc, message model c8cc5b1 |
+| sign-off, lane | SIGNOFF PASS | **SIGNOFF PASS** `mdaq_lane_r2` (goals included) | SIGNOFF PASS `mdaq_lane_eco1` |
+| sign-off, top | SIGNOFF PASS | **SIGNOFF OPEN** `mdaq_top_r2`: the setup goal only (`signoff/pending`) | SIGNOFF PASS `mdaq_top_eco2` |
+| lane setup (SS) / hold (FF), func | >= 0 ps; goals 30 / 5 ps | +67.4 ps / +9.5 ps | +41.8 ps / +9.4 ps |
+| top setup (SS) / hold (FF), func | >= 0 ps; goals 15 / 5 ps | **+13.2 ps** (goal missed) / +7.1 ps | +2.76 ps / +2.87 ps |
+| scan shift (10 ns), setup (SS) | >= 0 | lane +4.56 ns, top +4.40 ns | lane +4.52 ns, top +4.44 ns |
+| flat timing across the hierarchy, func | >= 0; 2.0 goal +7.4 / +3 ps | setup +13.2 ps (SS), hold +7.1 ps (FF) | +2.2 ps / +2.9 ps |
+| clock slew at clock pins, TT (sign-off) | <= 60 ps | lane 32.3 ps, top 33.7 ps | lane 33.0 ps, top 45.6 ps |
+| clock slew at every pin of the clock network, every corner and mode (own script) | <= 60 ps; 2.0 goal 54 ps at SS | lane 47.3 ps, top **56.3 ps** (at SS, trunk repeater `clk_core_trunk_n1_159_r1/A`); no pin over 60 | lane 48.4 ps, top 59.63 ps |
+| insertion at SS: strip registers / partition pins / lane tree | plan 15.2 | 396.5 / 211.8 / 216.9 ps (strip 32 ps before the partitions' registers, plan: within 10) | 437.6 / 214.8 / 203.9 ps |
+| global-route edges over the adjusted capacity, top | 2.0 goal: none | **90** (none over the real tracks) | 84 (release 1.1) |
+| load command to release decision | <= 4 cycles | 3 cycles over 3,632 loads (12 runs), with the range check's Q5/Q6 assertions; the late watch and release 1.2's RTL fail it | 3 cycles |
+| equivalence of the final netlists (equivalence checker) | proved | lane 1,366 of 1,366 points; top (partitions black boxes) 7,726 then 28,212 points; each job finds a one-gate change | proved (ECO netlists) |
+| static IR drop, each level | lane <= 0.4%, top <= 2.0% | lane 0.237%, top 0.575% (estimate: 1.8 mW a macro) | 0.268% / 0.566% |
+| static IR at 1.25 x full load, levels summed | <= 3% | VDD 1.016%, VSS 1.128% (estimate) | 1.128% / 1.115% |
+| idle / partial standard-cell power against full load | <= 15% / <= 35% | whole design 4.12% / 16.61% (7.951 / 32.02 / 192.8 mW at TT); lane 3.00% / 14.75%; top 9.18% / 25.01% | 2.60% / 14.83% (4.858 / 27.76 / 187.1 mW) |
+| full-load standard-cell power, whole design, TT | 2.0 goal: <= 187.1 mW | **192.8 mW** | 187.1 mW |
+| macro enables | none in idle; only the active stream's in partial | met at both levels (in partial only LDQ0's macros) | met |
+| flops behind clock gates | >= 92%; 2.0 goal lane >= 99.53% | lane 99.55% (7,469 of 7,503), top 97.66% (9,362 of 9,586) | 99.53% / 97.66% |
+| SLVT share of cells | <= 28%; 2.0 goal <= release 1.3's | lane 6.04%, top **7.08%** | lane 7.39%, top 6.10% |
+| lane utilization at placement / channels / south band | 63% / <= 12 um | 61.94% / 6.048 um / 10.800 um | 61.95% / 6.048 / 10.800 |
+| outline (locked goals) | lane <= 10,100 um2, top <= 114,500 um2 | lane 10,024 um2, top 114,143 um2 | the same |
+| `vload256_cycles` / `ld_rate` / `st_rate` / return to execution | <= 16 / >= 2.0 / >= 1.0 / <= 8 | 16 / 2.000 / 1.000 / top 7, lane 6 | the same |
+| line / branch coverage | >= 90% | lane 100% / 99.56%; top 100% / 99.44% | 100 / 99.55; 100 / 99.44 |
+| mutants caught, all / control | >= 85% / >= 70% | lane 100% / 100%; top 100% / 90% | the same |
+| scan chains | all flops on chains | lane 8 chains (7,503 flops), top 5 chains (9,576 flops) flushed; each fails with one link broken | the same counts |
+| control outputs after each reset | never unknown | passed at both levels; each fails on its broken variant | passed |
+| pin orders | kept | both levels kept (`runs/handoff/pin_check.txt`) | kept |
 
 ## What is closed and what is open
 
-Closed:
-- Release 1.3 is signed off: one clean `make signoff` gave SIGNOFF PASS for both configurations and passed all 28 steps, the project's clock-slew reading of every pin of the clock network at every corner and mode among them (R1.3).
-- The clock-slew miss of the first release run of 1.3 (review row T1) and the ECO stage's recipe that went on after a failed edit session (row T2; seen to fail with a stand-in router, `runs/release_1_3.rst`).
-- Load command to release decision: 3 cycles for every command from release 1.3, under every back-pressure of the benches (a held command, a full range table, `mdaq_issue` without room, a reset of either domain, `cmd_enable` falling); release 1.2's RTL still fails the same check (849 cycles) and the figure fails with a watch two cycles late (`runs/eco2_decision.rst`; review rows P14 and S1, section 9).
-- ECO 2 is made in place on release 1.2's routed top: no cell of it that stays has moved, partitions, macros, pins, pin order, grid and bumps are unchanged, and the equivalence checker proves the ECO's netlist equal to the patched RTL and finds a one-gate change (`runs/eco2_decision_queue.rst`).
-- An outside reading of the new pipeline (plan and interface only) found no broken requirement; its 12 findings and what was done with each are in `doc/design_review.rst` section 9.
-- Every file that release 1.3 adds or changes opens with a one-line banner (review row S2).
-- From earlier releases: the lane's store release at the drain row (release 1.2, review row M3); the flow's and sign-off's readings of the top's outputs (review row P7).
+Closed in release 2.0 (`doc/design_review.rst` section 12):
+- Both levels are implemented from release 1.3's RTL in one flow each; every script of the project passed on them in one clean `make signoff` (24 of 24 steps), and the equivalence checker proves both final netlists equal to release 2.0's RTL.
+- The lane meets its goals with room: setup +67.4 ps, hold +9.5 ps (R2.0).
+- The top's margins: setup +13.2 ps and hold +7.1 ps at sign-off against +2.76 and +2.87 ps, with no cell swapped by hand (R1).
+- P12: the lane's route, ECO and final stages read the constraints on extracted parasitics (R4). ECO 1's seven flops are behind a clock gate (R5).
+- Q5 and Q6: the mask-owner and sequence-window assertions hold in the decision runs and are seen to fail on a broken bound and on a mutant (R6).
+- The return valids' clock gates: one enable buffer each, SLVT gates, so that hold pads no longer take the earliest gate's setup (R9).
+- The top's clock slew: no pin of the clock network over 60 ps at any corner (56.3 ps worst, 59.63 ps in release 1.3; T3 and T4 belong to ECO 2's flow, which release 2.0 does not use).
+- Release 1.3 stays buildable: its DEFs rebuild byte for byte on main.
 
 Open:
-- Release 1.3's pipeline (review section 9): `cmd_ready` falls with 28 or more range-table entries in use although the table is not full, since it counts two-cycles-old free entries against every command in flight (Q3; no bench run measures the command rate there); the assertions on mask owners (Q5) and on the sequence-number bound (Q6) are not written, and `a_push_room` and `a_insert_free` are held by the bench runs and the model, not by a proof with free inputs (Q1); one hand-made mutant (a held command released one cycle late) survives with the assertions off, since the interface states no cycle for that release.
-- The ECO reaches its timing with thin margins at the top (setup +2.76 ps at SS, hold +2.87 ps at FF, R1.3), partly by 209 cells of release 1.2's top swapped to their SLVT twin of the same footprint; the stage's own SLVT window aimed at 4 ps and stopped at 1.5 ps (paths from `exl0_ready` ports to two partitions); the ECO's goals on the frozen figures were set again after the first revision of the change missed them (`signoff/mdaq_top_eco2.toml`).
-- The top's clock network keeps 0.37 ps of its 60 ps at SS (59.63 ps at `clk_core_trunk_n2_82/A`, R1.3): the detailed router moved a net of the start that the ECO does not touch beside that trunk net, which the ECO's corridor rule does not reach (review row T4). The stage's pass that moves new inputs onto copies of their nets behind the start's buffers does not skip clock nets; no clock buffer comes before it in this release (row T3).
-- In a release run's clean checkout sign-off's `lock` check finds no locked copy of the specification's files beside it and says so (not applicable).
-- The lane's frozen route and ECO stages read their constraints before the parasitics (review row P12); the 7 flops that ECO 1 added to the lane run on the free-running clock (lane idle share 1.53%); the lane does not change in this release.
-- The store release check runs in sign-off's bench of the lane only; the top's check runs in a build of its own (`make eco1-bench`).
-- The top's equivalence proof is in two steps, without glitch or crossing checks; the ECO lane's proof depends in practice on its new registers' synthesis names (`tools/README.rst`).
-- Mutants 93 and 97 of the top's draw in R1.3 (`rtl/mdaq_stq.sv` line 212, in two lanes) survive; the store queue's and the aligner's proofs are joined by reading.
-- Flat timing differs from the top's sign-off by up to 12.3 ps at ends whose paths start inside a partition (`runs/timing_flat_reference.rst`).
-- The top started detailed routing with 84 edges over the adjusted capacity at global route in release 1.1 (none over the real tracks); ECO 2 routes incrementally on that layout (`runs/top_grt_overflow.rst`).
-- The macro power (1.8 mW each at full access) is the requirements' estimate; every power and IR figure that includes macros is an estimate.
-- The review table lists the other open findings (`doc/design_review.rst`, sections 7 to 11).
+- The top's setup goal: +13.2 ps against 15 ps (`signoff/pending`), at one end alone in sign-off's reading: the clock-gate enable of `g_ret[0].g_gate[4].u_gate0` from `ret0_valid[0]` (a gate clocked earlier than its siblings, behind two enable buffers that the flow holds as they are, so the ECO stage could not size them); the next ends read +18.9 ps (`exl1_ready` into partitions) and +20.6 ps (a release stage's gate). The derates take about 40 ps of every port path at a strip latency of about 400 ps; a shallower lane tree was estimated to give up to 6 ps more but was not built (plan section 15.2).
+- Release 2.0's own goals missed: the top's SLVT share 7.08% (6.10% in 1.3), the top's worst clock slew 56.3 ps (aim 54 ps), full-load power 192.8 mW (187.1 mW in 1.3), the strip 32 ps before the partitions' registers (plan: within 10 ps), and global routing with 90 edges over the adjusted capacity (none over the real tracks; trials in `runs/release_2_0.rst`).
+- `make signoff-release` does not pass on release 2.0: the release bars allow no open item.
+- Q1 (`a_push_room`, `a_insert_free` not proved with free inputs) and Q3 (`cmd_ready` falls with 28 or more table entries in use) stay listed (R7, R8).
+- The lane's idle share rose to 3.00% of its full load (1.53% in release 1.3; 0.593 mW a lane at TT); the cause was not analysed.
+- From release 1.3 and earlier: the store release check runs in sign-off's bench of the lane only; the top's equivalence proof is in two steps, without glitch or crossing checks; flat timing differs from the top's sign-off at ends inside a partition (`runs/timing_flat_reference.rst`); the macro power (1.8 mW each) is the requirements' estimate, so every power and IR figure that includes macros is an estimate; the review table lists the other open findings (`doc/design_review.rst`, sections 7 to 12).
 
 ## Tools
 
@@ -82,11 +76,11 @@ The project needs the machine's `signoff` command (the sign-off; nothing in this
 
 ## Commands
 
-- Test command: `make test` — the unit benches and script tests, both system benches (release sources), `signoff run ... --only design,bench` on every configuration (release 1.1, both of release 1.2, and `mdaq_top_eco2`), and both benches on release 1.2's sources with the store release check (`make eco1-bench`), two parts at a time; it passed in 372 s inside the CI run of 36631fb.
-- CI (`.ci/run`): `make ci-flows`, then `make ci-checks` beside `make test`. `make ci-flows` takes both levels through detailed routing at release 1.1, then ECO 1 (`lane-eco1-views`, `top-eco1`) and ECO 2 (`top-eco2`), and checks the router's reports, the bump map and the floorplan and scan targets (`scripts/check_targets.py`) on the newest layouts; `make ci-checks` runs `signoff run --early` on each placed layout of release 1.1, `signoff run --only lock,design,bench,mutants,coverage,equiv,rtl,frozen,macros,grid,routing,slack` on `mdaq_lane_eco1` (also `constrained,exceptions`) and `mdaq_top_eco2`, the equivalence checker on the lane's ECO netlist and on ECO 2's top, `make decision decision-fails` and `make eco1-check-fails`, in two groups side by side. Measured: `.ci/run` from a fresh clone of 36631fb (release 1.3's files, with its record) with an empty HOME passed in 1,656 s, about 28 minutes, within the 30 minutes aimed at (`make ci-flows` 758 s, 8 of 8 steps, ECO 2's flow 284 s; then `make ci-checks` 898 s, 8 of 8 steps, its top `--only` run 896 s on 6 cores, beside `make test` 372 s); `build/` held 12.1 GB at the end. A run from a fresh clone of cb537c8 beside that commit's release run failed: the top's `--only` group lost its router to the machine's out-of-memory killer (both runs together needed more than its 47 GB); every other step passed. `.ci/run` stops before any step when less than 15 GB is free for `build/`.
-- `make signoff`: from an empty `build/`, both levels rebuilt to GDS at release 1.1 and checked against its DEFs, ECO 1 and a check of release 1.2's DEFs, ECO 2 of the top, the whole sign-off of `mdaq_lane_eco1` and then `mdaq_top_eco2` (`--record`), the equivalence checker on both ECO netlists (with the job seen to fail on a netlist with one gate changed), and every measurement and check script on release 1.3's layouts, `make decision` among them, in parts side by side, with a summary in `build/signoff/summary.txt`; it fails where any step fails or cannot run. `make signoff-release` then runs both configurations with the release bars (no open item, figures within 2% of `runs/signoff.csv`) and `make decision`; `make signoff-release-r12` and `-r11` do the same for the earlier releases' configurations.
-- `make views`: the hand-off views of release 1.3 (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode, the top's bump map) under `build/handoff/`; `doc/integration.rst` lists them and says what changed for integration. `make handoff-release` adds the pin orders and the power, memory-enable and IR excerpts.
-- `make lane`, `make top`: each level from RTL to its routed layout and views at release 1.1 (`make release-1.1-check`). `make lane-eco1 lane-eco1-views top-eco1 top-eco1-views`: release 1.2's stages (`mk/eco1.mk`; `make release-1.2-check`). `make top-eco2-synth top-eco2-plan top-eco2 top-eco2-views`: ECO 2 of the top (`mk/eco2.mk`). Stages restart from the one whose inputs' content changed (hashes under `build/*/stamps`).
-- `make decision`: the command-to-decision figure of release 1.3 over 12 bench runs (limit 4 cycles); `make decision-fails` (a watch two cycles late must fail it), `make decision-r12-fails` (release 1.2's RTL must fail it), `make decision-mutants` (hand-made mutants of the new pipeline). `make eco1-bench`, `make eco1-check-fails`: the store release check of release 1.2. `make equiv`, `make top-eco2-equiv top-eco2-equiv-check-fails top-eco2-equiv-sees-change`: the equivalence checker, with the cases that must fail.
+- Test command: `make test` — the unit benches and script tests, both system benches (release sources), `signoff run ... --only design,bench` on every configuration (release 1.1, both of release 1.2, `mdaq_top_eco2` and both of release 2.0), and both benches on release 1.2's sources with the store release check (`make eco1-bench`), two parts at a time.
+- CI (`.ci/run`): `make ci-flows`, then `make ci-checks` beside `make test`. `make ci-flows` takes release 2.0 at both levels from synthesis through detailed routing and its final stage, and checks the router's reports, the bump map and the floorplan and scan targets; `make ci-checks` runs `signoff run --early` on each placed layout, `signoff run --only lock,design,bench,mutants,coverage,equiv,rtl,macros,grid,routing,slack` on `mdaq_lane_r2` (also `constrained,exceptions`) and `mdaq_top_r2`, the equivalence checker on both final netlists (the lane's also on a netlist with one gate changed), and `make decision-r2 decision-r2-fails`, in two groups side by side. The flows of release 1.x are not in CI; `make top-eco2-build` runs them. CI_RESULT `.ci/run` stops before any step when less than 15 GB is free for `build/`.
+- `make signoff`: from an empty `build/`, release 2.0 at both levels to GDS and its views, the bump map's check, the whole sign-off of `mdaq_lane_r2` and then `mdaq_top_r2` (`--record`), flat timing, clock slew, IR at 1.25 x, the equivalence checker on both final netlists (each job also seen to fail on a netlist with one gate changed), and every measurement and check script on release 2.0's layouts (`make decision-r2` among them), in parts side by side, with a summary in `build/signoff/summary.txt`; it fails where any step fails or cannot run. `make signoff-release` then runs both configurations of release 2.0 with the release bars (no open item, figures within 2% of `runs/signoff.csv`) and `make decision-r2`; `make signoff-release-r13`, `-r12` and `-r11` do the same for the earlier releases' configurations on their builds.
+- `make views`: the hand-off views of release 2.0 (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode, the top's bump map) under `build/handoff/`; `doc/integration.rst` lists them and says what changed for integration. `make handoff-release` adds the pin orders and the power, memory-enable and IR excerpts.
+- Release 2.0's stages: `make lane-r2-views top-r2-final top-r2-views` (`mk/r2.mk`, from `make r2-src`); `make r2-path-classes` and `make r13-path-classes` split the worst path of each class of the final layouts (`scripts/path_budget.py`); `make decision-r2 decision-r2-fails decision-r2-props-fail`; `make lane-r2-equiv top-r2-equiv lane-r2-equiv-check-fails top-r2-equiv-check-fails`. Stages restart from the one whose inputs' content changed (hashes under `build/*/stamps`).
+- Earlier releases: `make lane`, `make top` (release 1.1, `make release-1.1-check`); `make lane-eco1 lane-eco1-views top-eco1 top-eco1-views` (release 1.2, `make release-1.2-check`); `make top-eco2-synth top-eco2-plan top-eco2 top-eco2-views` (release 1.3, `make release-1.3-check`); `make decision`, `make eco1-bench`, `make eco1-check-fails`, `make equiv` and the ECO targets of `mk/equiv.mk` as in those releases.
 - `make model`: the protocol models (about 21 minutes); `make formal-stq-eew`: the store queue's and the store aligner's proofs (about 11 minutes). Neither is part of CI.
 - `build/` may be a link to a folder under `/var/cache`; everything under it is rebuilt from the committed files.
