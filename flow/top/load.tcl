@@ -146,7 +146,7 @@ proc mdaq_top_save {stem} {
 # enables through a buffer of the size SIZE of their own, next to the
 # port's input buffer (which keeps the port's other loads, the valid flop),
 # and that buffer drives one buffer of the size EACH for every gate. The
-# wire from the port, these buffers and the net between them are kept as
+# wire from the port, the common buffer and the net behind it are kept as
 # they are; hold repair may pad each gate's own net and the valid flop's
 # branch, each by what it needs: the nine gates of a stream were clocked up
 # to 57 ps apart at SS (lane 0 in one run), so that a pad shared by all of
@@ -202,10 +202,12 @@ proc mdaq_top_ret_valid_buffers {patterns size each gate} {
       $it connect $out
       [$it getInst] swapMaster $gate_master
       # Next to its gate, so that the gates' common net fans out as the
-      # port's net did and each gate's own net stays short.
+      # port's net did and each gate's own net stays short. Left free for
+      # the repairs' sizes (the ECO stage's sizes take single-load buffers
+      # on a failing path): held, it kept lane 0's earliest gate at +13.2 ps
+      # of setup in the release run of a0a06d0.
       $drv setLocation {*}[[$it getInst] getLocation]
       $drv setPlacementStatus PLACED
-      $drv setDoNotTouch 1
       incr k
       incr done
     }
