@@ -1336,12 +1336,16 @@ those that its runs raised. Figures of the release run "R2.0" are in
        by hand; the repairs choose Vt, and the ECO stage's SLVT sizes are
        kept to paths into the return registers and to 5.8% of the cells.
        Goals in ``signoff/mdaq_top_r2.toml``: setup 15 ps, hold 5 ps.
-     - hold met; setup open (``signoff/pending``, figures in the README).
+     - closed: ``mdaq_top_r2`` SIGNOFF PASS with its goals, setup +19.2
+       ps, hold +7.2 ps (R2.0, 6a06b3b; the first run, a0a06d0, read
+       +13.2 ps at one end, mended by R9).
    * - R2
      - Clock slew of the top 0.37 ps under 60 ps (T3, T4).
      - The trunk's long branch and ECO 2's gates are gone with the new
        implementation; T3's pass is not part of the release 2.0 flow.
-     - figures in the README (``make measure-clock-slew``, R2.0).
+     - closed for the limit: worst 57.5 ps at SS (a trunk repeater's
+       input; ``make measure-clock-slew``, R2.0); the release's own aim of
+       54 ps is missed (README).
    * - R3
      - The top entered detailed routing with 84 global-route edges over
        the adjusted capacity.
@@ -1352,7 +1356,7 @@ those that its runs raised. Figures of the release run "R2.0" are in
        rounds (``runs/release_2_0.rst``, "Global routing": 60 to 561
        edges, none at 0). The stage keeps release 1.x's rule (no edge over
        the real tracks) and records the count.
-     - open (128 edges over the adjusted capacity in R2.0, none over the
+     - open (116 edges over the adjusted capacity in R2.0, none over the
        real tracks).
    * - R4
      - P12: the lane's route and ECO stages read the constraints before
@@ -1401,9 +1405,11 @@ those that its runs raised. Figures of the release run "R2.0" are in
        (development runs of release 2.0).
      - Each gate gets a buffer of its own behind a common buffer, placed
        next to it, and the gates are the SLVT ``ICGx2``; hold repair pads
-       each gate alone; the port's wire and the common buffer are kept.
-     - closed for hold; the earliest gate of lane 0 binds the top's setup
-       (R2.0).
+       each gate alone; the port's wire and the common buffer are kept,
+       the gate's own buffer is left to the repairs' sizes (held in
+       a0a06d0, it kept lane 0's earliest gate at +13.2 ps).
+     - closed (R2.0: the return-valid gates are no longer among the top's
+       worst ends).
    * - R10
      - Release stage 1 fenced over its lane lowered the global-route
        overflow (113 to 72 edges) but took its clock gate's enable over
@@ -1416,4 +1422,4 @@ those that its runs raised. Figures of the release run "R2.0" are in
        cells than release 1.3.
      - Hold repair uses no SLVT buffer; the ECO's SLVT sizes stop at 5.8%
        of the cells; setup repair chooses Vt freely.
-     - open (figures in the README).
+     - open: 7.00% at the top (6.10% in release 1.3), lane 6.04% (R2.0).

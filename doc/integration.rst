@@ -31,14 +31,14 @@ levels (``runs/release_2_0.rst``; plan section 15). For integration:
   =============================================  =====  =====  =====
   clock path                                     SS     TT     FF
   =============================================  =====  =====  =====
-  ``clk_core`` to the top's strip registers      396.5  298.6  243.3
-  ``clk_core`` to the partitions' clock pins     211.8  164.0  137.0
+  ``clk_core`` to the top's strip registers      400.1  301.3  245.8
+  ``clk_core`` to the partitions' clock pins     210.9  163.2  136.2
   inside ``mdaq_lane``, pin to its registers     216.9  163.8  134.1
-  ``clk_fab`` to its 105 registers               90.7   66.6   52.9
+  ``clk_fab`` to its 105 registers               91.1   67.0   53.2
   =============================================  =====  =====  =====
 
-  The strip's registers are reached 41 ps earlier at SS than in release
-  1.3 (437.6 ps), and sit 32 ps before the partitions' registers (release
+  The strip's registers are reached 38 ps earlier at SS than in release
+  1.3 (437.6 ps), and sit 28 ps before the partitions' registers (release
   1.3: 19 ps after); the lane's own tree is 13 ps longer (203.9 ps). The
   chip's clock driver into ``clk_core`` still sees one buffer input.
 * The lane's timing views (``mdaq_lane_SS.lib`` and the others) and the

@@ -42,7 +42,8 @@ release-1.1-check release-1.2-check`` on 58e4e70), with the settings that
   parasitics again after them (review row P12).
 * Top (``flow/top/config.tcl``, ``late.tcl``, ``load.tcl``): placement
   also driven by routability; the return valids' clock gates fed through
-  buffers of their own, one a gate, and made the SLVT ``ICGx2``
+  buffers of their own, one a gate (the common one held, each gate's own
+  free for the repairs' sizes), and made the SLVT ``ICGx2``
   (``mdaq_top_ret_valid_buffers``, ``mdaq_top_ret_valid_gates``); setup
   repaired to 25 ps at the tree and global route; hold repair with no SLVT
   buffer; the ECO stage works to 18 ps of setup and 6 ps of hold over the
@@ -128,15 +129,13 @@ Three attempts at the 15 ps goal, each from synthesis (``build/top_r2``):
 * v8: one buffer a gate, repairs at 25 ps: +9.0 ps at SS, hold +8.1 ps at
   FF, but SLVT 7.15% and 152 GR edges.
 
-The release keeps 15 ps (``late.tcl``) and lists the goal in
-``signoff/pending``. The release run read +13.2 ps at sign-off, at one end
-alone: the enable of ``g_ret[0].g_gate[4].u_gate0`` from
-``ret0_valid[0]``, through the common and the gate's own buffer, which the
-flow holds (``setDoNotTouch``), so that the ECO stage's sizes, which take
-single-load buffers on a failing path, could not reach it; the next ends
-read +18.9 ps (``exl1_ready[3]`` into lane 3) and +20.6 ps (lane 0's
-release stage gate). Freeing the gate's own buffer for the ECO's sizes is
-the next step; it was not run in this session.
+The release keeps 15 ps (``late.tcl``). The first complete release run
+(R2.0-a, a0a06d0) read +13.2 ps at sign-off at one end alone, the enable of
+``g_ret[0].g_gate[4].u_gate0`` from ``ret0_valid[0]``, through the common
+and the gate's own buffer, which the flow then held (``setDoNotTouch``),
+so that the ECO stage's sizes, which take single-load buffers on a failing
+path, could not reach it. The fourth attempt (6a06b3b) leaves the gate's
+own buffer free: R2.0 reads +19.2 ps.
 
 Clock slew
 ----------
@@ -177,52 +176,70 @@ sign-off configurations were not run again in this session.
 Release run (R2.0)
 ==================
 
-On a clean clone of commit a0a06d0 with an empty ``build/`` (a link to a
-fresh folder under ``/var/cache``), 2026-12-26 from 07:38:45 to 09:00 UTC::
+On a clean clone of commit 6a06b3b with an empty ``build/`` (a link to a
+fresh folder under ``/var/cache``), 2026-12-26 from 09:17:08 to 10:50:26
+UTC::
 
    make signoff THREADS=8
 
 Summary (``build/signoff/summary.txt`` of the run)::
 
-   PASS lane-r2-build (79 s)
-   PASS top-r2-build (359 s)
-   PASS bumps (143 s)
-   PASS signoff-lane-r2 (416 s, verdict PASS)
-   PASS signoff-top-r2 (2551 s, verdict OPEN)
-   PASS measure-flat (447 s)
-   PASS measure-clock-slew (329 s)
-   PASS measure-ir (1 s)
-   PASS lane-r2-equiv (69 s)
-   PASS top-r2-equiv (98 s)
-   PASS decision (214 s)
-   PASS lane-scan-flush (54 s)
-   PASS top-scan-flush (649 s)
-   PASS lane-xprop (1 s)
-   PASS top-xprop (16 s)
-   PASS gl-vcd (988 s)
-   PASS measure-mem (793 s)
-   PASS measure-gating (21 s)
-   PASS measure-vt (7 s)
+   PASS lane-r2-build (75 s)
+   PASS top-r2-build (344 s)
+   PASS bumps (148 s)
+   PASS signoff-lane-r2 (453 s, verdict PASS)
+   PASS signoff-top-r2 (2965 s, verdict PASS)
+   PASS measure-flat (508 s)
+   PASS measure-clock-slew (400 s)
+   PASS measure-ir (2 s)
+   PASS lane-r2-equiv (77 s)
+   PASS top-r2-equiv (120 s)
+   PASS decision (230 s)
+   PASS lane-scan-flush (50 s)
+   PASS top-scan-flush (902 s)
+   PASS lane-xprop (2 s)
+   PASS top-xprop (14 s)
+   PASS gl-vcd (1190 s)
+   PASS measure-mem (1094 s)
+   PASS measure-gating (22 s)
+   PASS measure-vt (8 s)
    PASS measure-util (2 s)
-   PASS pin-order (6 s)
+   PASS pin-order (8 s)
    PASS check-targets (12 s)
-   PASS path-classes (16 s)
-   PASS measure-power (359 s)
+   PASS path-classes (21 s)
+   PASS measure-power (501 s)
    make signoff: 24 of 24 steps passed
 
 Verdicts: ``mdaq_lane_r2`` SIGNOFF PASS (27 checks passed, goals among
-them); ``mdaq_top_r2`` SIGNOFF OPEN (27 checks passed; ``goals`` open:
-``setup_slack_ns`` 0.013237 against at least 0.015, the row of
-``signoff/pending``; ``hold_slack_ns`` 0.007115 meets 0.005). Excerpts:
-``runs/mdaq_lane_r2.signoff.txt``, ``runs/mdaq_top_r2.signoff.txt``. The
-run wrote ``runs/signoff.csv`` (rows of ``mdaq_lane_r2`` and
-``mdaq_top_r2``), the pin-order files under ``runs/handoff/`` (content
-unchanged, new headers) and the two pictures under ``doc/images/``, copied
-back into the repository after it. A first release run on 283892c was
-stopped by hand after its build: its top read 68.6 ps of clock slew at SS
-(above), and the run on 8d8063e before it failed at global route with 2
-edges over the real tracks (the return valids' 144 new buffers placed at
-the ports; 283892c places each next to its gate).
+them: setup +67.4 ps, hold +9.5 ps); ``mdaq_top_r2`` SIGNOFF PASS (28
+checks passed, levels and goals among them: setup +19.2 ps, hold +7.2 ps;
+its worst setup ends at SS are return data into ``g_ret[1]`` and
+``g_ret[4]`` at +19.2 ps and ``exl1_ready[0]`` into lane 0 at +19.6 ps).
+Excerpts: ``runs/mdaq_lane_r2.signoff.txt``,
+``runs/mdaq_top_r2.signoff.txt``. The run wrote ``runs/signoff.csv`` (rows
+of ``mdaq_lane_r2`` and ``mdaq_top_r2``), the pin-order files under
+``runs/handoff/`` (content unchanged, new headers) and the two pictures
+under ``doc/images/``, copied back into the repository after it.
+
+Earlier release runs
+  * 8d8063e: failed at the top's global route with 2 edges over the real
+    tracks (the return valids' 144 new buffers placed at the ports;
+    283892c places each next to its gate).
+  * 283892c: stopped by hand after its build, whose top read 68.6 ps of
+    clock slew at SS (above).
+  * a0a06d0 (R2.0-a, 07:38 to 09:00 UTC): 24 of 24 steps passed;
+    ``mdaq_lane_r2`` SIGNOFF PASS; ``mdaq_top_r2`` SIGNOFF OPEN on its
+    setup goal alone, +13.2 ps at one end, the enable of
+    ``g_ret[0].g_gate[4].u_gate0`` from ``ret0_valid[0]`` through two
+    buffers that the flow held (``setDoNotTouch``), so that the ECO
+    stage's sizes could not reach them; hold +7.1 ps; its row in
+    ``signoff/pending`` (since removed). ``make signoff-release`` on its
+    build passed the lane (28 checks, record 21 of 21) and was stopped
+    during the top. 6a06b3b leaves the gates' own buffers to the repairs;
+    a trial from R2.0-a's placement read the top's worst setup in the ECO
+    stage at -5.5 ps with the goal's 18 ps margin, the gate no longer
+    among the worst. The pending row was taken out before the run, since
+    sign-off fails a row under which nothing fails (seen on a test row).
 
 The plan's budgets against the outcome
 ======================================
@@ -230,29 +247,30 @@ The plan's budgets against the outcome
 ==========================================  ===========================  ==============================
 figure                                      plan (section 15)            R2.0
 ==========================================  ===========================  ==============================
-partition clock pins at SS                  at most 215 ps               211.8 ps
+partition clock pins at SS                  at most 215 ps               210.9 ps
 lane tree at SS                             at most 220 ps               216.9 ps
-strip registers at SS                       within 10 ps of the          396.5 ps, 32 ps before the
+strip registers at SS                       within 10 ps of the          400.1 ps, 28 ps before the
                                             partitions' registers        partitions' registers
-                                                                         (428.7 ps)
-strip registers' spread at SS               at most 30 ps                35.7 ps
+                                                                         (427.8 ps)
+strip registers' spread at SS               at most 30 ps                39.9 ps
 lane setup / hold (sign-off)                30 / 5 ps                    +67.4 / +9.5 ps
-top setup / hold (sign-off)                 15 / 5 ps                    +13.2 / +7.1 ps
-clock slew, every clock-network pin at SS   at most 54 ps                lane 47.3, top 56.3 ps
-flat timing                                 +7.4 / +3 ps                 +13.2 / +7.1 ps
-SLVT share                                  6.10% / 7.39%                top 7.08%, lane 6.04%
-full-load standard-cell power (TT)          at most 187.1 mW             192.8 mW
+top setup / hold (sign-off)                 15 / 5 ps                    +19.2 / +7.2 ps
+clock slew, every clock-network pin at SS   at most 54 ps                lane 47.3, top 57.5 ps
+flat timing                                 +7.4 / +3 ps                 +19.2 / +7.2 ps
+SLVT share                                  6.10% / 7.39%                top 7.00%, lane 6.04%
+full-load standard-cell power (TT)          at most 187.1 mW             195.9 mW
 lane gated share                            at least 99.53%              99.55%
-global-route edges over adjusted capacity   none                         90 (none over real tracks)
+global-route edges over adjusted capacity   none                         116 (none over real tracks)
 ==========================================  ===========================  ==============================
 
-The strip sits 32 ps before the partitions' registers rather than within
-10 ps: the ECO stage balanced the trees to -11.6 ps at SS on its own
-extraction, and the final stage's reading on the rebuilt tree with its
-repairs is the one above; the port paths' derates shrink with the earlier
-strip (396.5 ps at SS against 437.6 ps in release 1.3), and the paths
-from the strip into the partitions, which have setup to spare (+128 ps),
-take the difference.
+The strip sits 28 ps before the partitions' registers rather than within
+10 ps: the ECO stage balanced the trees to -18.4 ps at SS on its own
+extraction (the offset that suited the inputs into the partitions best
+within its 10 ps of shift), and the final stage's reading on the rebuilt
+tree with its repairs is the one above; the port paths' derates shrink
+with the earlier strip (400.1 ps at SS against 437.6 ps in release 1.3),
+and the paths from the strip into the partitions, which have setup to
+spare (+142 ps), take the difference.
 
 Timing by path class
 ====================
@@ -264,25 +282,27 @@ flow's reading with the constraints as sign-off reads them; ps):
 ==============================  =====  ==================  ==================
 class                           check  release 1.3 slack   release 2.0 slack
 ==============================  =====  ==================  ==================
-return inputs (``g_ret``)       setup  4.0                 9.8
-return inputs (``g_ret``)       hold   9.0                 9.7
-credit outputs                  setup  38.9                18.5
-credit outputs                  hold   25.1                35.8
-``exl*_ready`` to partitions    setup  1.5                 13.1
-``exl*_ready`` to partitions    hold   13.3                19.2
-``exs_``, ``drn_credit`` in     setup  5.5                 29.9
-``exs_``, ``drn_credit`` in     hold   29.7                24.1
-command pipeline                setup  12.0                32.8
+return inputs (``g_ret``)       setup  4.0                 17.2
+return inputs (``g_ret``)       hold   9.0                 11.2
+credit outputs                  setup  38.9                29.1
+credit outputs                  hold   25.1                30.3
+``exl*_ready`` to partitions    setup  1.5                 14.2
+``exl*_ready`` to partitions    hold   13.3                21.3
+``exs_``, ``drn_credit`` in     setup  5.5                 22.8
+``exs_``, ``drn_credit`` in     hold   29.7                24.8
+command pipeline                setup  12.0                23.6
 command pipeline                hold   4.3                 8.1
-issue and requests              setup  11.5                19.9
+issue and requests              setup  11.5                24.2
 issue and requests              hold   3.1                 8.1
-strip to partitions             setup  94.1                128.0
-partitions to strip             setup  174.3               108.6
+strip to partitions             setup  94.1                142.2
+partitions to strip             setup  174.3               107.7
 lane registers                  setup  33.1                67.1
 lane registers                  hold   10.0                10.1
 ==============================  =====  ==================  ==================
 
-The worst setup of the return inputs in release 2.0 is lane 0's earliest
-return-valid gate (an enable path of two buffers, its gate clocked 125 ps
-before the port reference with the derates); the top's worst setup end at
-sign-off, +13.2 ps, is of the same kind.
+Figures are the flow's reading (the sign-off of R2.0 reads the top's worst
+setup at +19.2 ps). In R2.0-a the worst setup of the return inputs was
+lane 0's earliest return-valid gate at +9.8 ps in this reading (an enable
+path of two held buffers, the gate clocked 125 ps before the port
+reference with the derates); in R2.0 the class's worst is return data at
++17.2 ps.

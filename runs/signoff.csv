@@ -155,16 +155,16 @@ mdaq_top_r2,bench_st_rate,1
 mdaq_top_r2,bench_steady_from_ns,329.8
 mdaq_top_r2,bench_steady_to_ns,1217.8
 mdaq_top_r2,bench_vload256_cycles,16
-mdaq_top_r2,cell_area_um2,8700.5
+mdaq_top_r2,cell_area_um2,9277.25
 mdaq_top_r2,core_area_um2,112403
 mdaq_top_r2,die_area_um2,114143
 mdaq_top_r2,excepted_endpoints,244
 mdaq_top_r2,exceptions,16
-mdaq_top_r2,hold_slack_ns,0.007115
+mdaq_top_r2,hold_slack_ns,0.007152
 mdaq_top_r2,max_delays_ns,5.7407
 mdaq_top_r2,period_ns,0.7407
-mdaq_top_r2,power_mw,270.845
-mdaq_top_r2,setup_slack_ns,0.013237
+mdaq_top_r2,power_mw,273.57
+mdaq_top_r2,setup_slack_ns,0.019163
 mdaq_top_r2,synth_cells,27622
 mdaq_top_r2,timed_endpoints,53992
-mdaq_top_r2,wire_length_um,506149
+mdaq_top_r2,wire_length_um,529206

@@ -10,42 +10,42 @@ The specification, floorplan and clocking are in `doc/plan.rst` (release 2.0's p
 
 Release 2.0 implements both levels again from release 1.3's RTL, in one flow each from synthesis to GDS, so that the two functional ECOs of release 1.3 are folded into one implementation with margin for the next ECO (`runs/release_2_0.rst`). Its RTL is release 1.3's with one further patch, `eco/r2/rtl.patch`, which puts ECO 1's seven store-release flops behind a register-bank clock gate without changing their value in any cycle; `rtl/`, `tb/`, `eco/eco1/` and `eco/eco2/` stay as released. The flow is the release's stage scripts with the settings that `MDAQ_RELEASE=2` selects (`mk/r2.mk`; `build/lane_r2`, `build/top_r2`): the lane's route and ECO stages read the constraints on extracted parasitics; the return valids' clock gates get enable buffers of their own; the strip's clock tree keeps its wires under 50 um; the top's ECO stage works to 18 ps of setup and 6 ps of hold over the constraints.
 
-Release 2.0 is commit a0a06d0. One `make signoff THREADS=8` on a clean checkout with an empty `build/` (2026-12-26, 07:38 to 09:00 UTC; run "R2.0" below) passed **24 of 24 steps** (builds, both sign-off runs, flat timing, the clock-slew reading, IR, both equivalence proofs, `make decision-r2`, scan flushes, four-state runs, activity runs, memory enables, gated and SLVT shares, utilization, pin orders, floorplan and scan targets, path classes, power ratios) and gave **SIGNOFF PASS** for `mdaq_lane_r2` (27 checks, its goals of 30 ps setup and 5 ps hold among them) and **SIGNOFF OPEN** for `mdaq_top_r2`: every check passed but one goal, setup at SS, which reads **+13.2 ps against the goal of 15 ps** and stands in `signoff/pending` (hold +7.1 ps against 5 ps is met; setup and hold limits of sign-off pass). `make signoff-release` on the same build: SIGNOFF_RELEASE_RESULT.
+Release 2.0 is commit 6a06b3b. One `make signoff THREADS=8` on a clean checkout with an empty `build/` (2026-12-26, 09:17 to 10:50 UTC; run "R2.0" below) passed **24 of 24 steps** (builds, both sign-off runs, flat timing, the clock-slew reading, IR, both equivalence proofs, `make decision-r2`, scan flushes, four-state runs, activity runs, memory enables, gated and SLVT shares, utilization, pin orders, floorplan and scan targets, path classes, power ratios) and gave **SIGNOFF PASS** for `mdaq_lane_r2` (27 checks, its goals of 30 ps setup and 5 ps hold among them: +67.4 / +9.5 ps) and **SIGNOFF PASS** for `mdaq_top_r2` (28 checks, levels and its goals of 15 ps setup and 5 ps hold among them: **+19.2 / +7.2 ps**, against +2.76 / +2.87 ps in release 1.3). `make signoff-release` on the same build: SIGNOFF_RELEASE_RESULT. A first complete release run, on a0a06d0 (R2.0-a), gave the same lane and SIGNOFF OPEN for the top on its setup goal alone (+13.2 ps at one return-valid gate of lane 0 whose enable buffers the flow held; `runs/release_2_0.rst`); 6a06b3b leaves those buffers to the repairs' sizes.
 
-So release 2.0 is not signed off at every goal, and **release 1.3 (commit cb537c8, record 4f16d48) stays the signed-off hand-off**; release 2.0 is the better-margined implementation beside it (top setup +13.2 ps against +2.76 ps, hold +7.1 ps against +2.87 ps). What release 2.0 misses of its own task: the top's setup goal (15 ps), the top's SLVT share (7.08% against release 1.3's 6.10%), the top's worst clock slew aimed at 54 ps (56.3 ps at SS, under the 60 ps limit), the full-load standard-cell power aimed at release 1.3's 187.1 mW (192.8 mW), and global routing ending with no edge over the adjusted capacity (90 edges, none over the real tracks). Each is in the table and in `runs/release_2_0.rst` with what was tried.
+Release 2.0 misses some aims of its own task, listed in the table and in `runs/release_2_0.rst` with what was tried: the top's SLVT share (7.00% against release 1.3's 6.10%), the top's worst clock slew aimed at 54 ps (57.5 ps at SS, under the 60 ps limit), full-load standard-cell power aimed at release 1.3's 187.1 mW (195.9 mW), the strip's registers within 10 ps of the partitions' (28 ps before them), and global routing with no edge over the adjusted capacity (116 edges, none over the real tracks).
 
 Release 1.3 is kept buildable on main: `make top-eco2-build release-1.1-check release-1.2-check release-1.3-check` rebuilds release 1.1, 1.2 and 1.3 and checks their final DEFs byte for byte (release 1.3's against a build of its own commit 4f16d48, `eco/r2/release_1_3.sha256`); its sign-off is `make signoff` on its own commit (`git checkout 4f16d48 && make signoff THREADS=8 TOP_ECO2_THREADS=8`, `runs/release_1_3.rst`), since `make signoff` on main builds and judges release 2.0; `make signoff-release-r13` runs its configurations with the release bars on a build made by `make top-eco2-build`.
 
 ## Targets and results
 
-Sign-off is the machine's `signoff` command (signoff 1.6d); the other figures come from the project's own scripts (`make signoff` runs them all; `mk/measure.mk`, `mk/verif.mk`, `mk/handoff.mk`, `mk/r2.mk`) and benches. "R2.0" is the release run above, on commit a0a06d0; "R1.3" is release 1.3's release run on commit cb537c8 (`runs/release_1_3.rst`). Goals of release 2.0's task that are not sign-off limits are marked "(2.0 goal)".
+Sign-off is the machine's `signoff` command (signoff 1.6d); the other figures come from the project's own scripts (`make signoff` runs them all; `mk/measure.mk`, `mk/verif.mk`, `mk/handoff.mk`, `mk/r2.mk`) and benches. "R2.0" is the release run above, on commit 6a06b3b; "R1.3" is release 1.3's release run on commit cb537c8 (`runs/release_1_3.rst`). Aims of release 2.0's task that are not sign-off limits are marked "(2.0 aim)".
 
-| target | limit | release 2.0 (R2.0, a0a06d0) | release 1.3 (R1.3, cb537c8) |
+| target | limit | release 2.0 (R2.0, 6a06b3b) | release 1.3 (R1.3, cb537c8) |
 |---|---|---|---|
 | sign-off, lane | SIGNOFF PASS | **SIGNOFF PASS** `mdaq_lane_r2` (goals included) | SIGNOFF PASS `mdaq_lane_eco1` |
-| sign-off, top | SIGNOFF PASS | **SIGNOFF OPEN** `mdaq_top_r2`: the setup goal only (`signoff/pending`) | SIGNOFF PASS `mdaq_top_eco2` |
+| sign-off, top | SIGNOFF PASS | **SIGNOFF PASS** `mdaq_top_r2` (levels and goals included) | SIGNOFF PASS `mdaq_top_eco2` |
 | lane setup (SS) / hold (FF), func | >= 0 ps; goals 30 / 5 ps | +67.4 ps / +9.5 ps | +41.8 ps / +9.4 ps |
-| top setup (SS) / hold (FF), func | >= 0 ps; goals 15 / 5 ps | **+13.2 ps** (goal missed) / +7.1 ps | +2.76 ps / +2.87 ps |
-| scan shift (10 ns), setup (SS) | >= 0 | lane +4.56 ns, top +4.40 ns | lane +4.52 ns, top +4.44 ns |
-| flat timing across the hierarchy, func | >= 0; 2.0 goal +7.4 / +3 ps | setup +13.2 ps (SS), hold +7.1 ps (FF) | +2.2 ps / +2.9 ps |
+| top setup (SS) / hold (FF), func | >= 0 ps; goals 15 / 5 ps | +19.2 ps / +7.2 ps | +2.76 ps / +2.87 ps |
+| scan shift (10 ns), setup (SS) | >= 0 | lane +4.56 ns, top +4.39 ns | lane +4.52 ns, top +4.44 ns |
+| flat timing across the hierarchy, func | >= 0; 2.0 aim +7.4 / +3 ps | setup +19.2 ps (SS), hold +7.2 ps (FF) | +2.2 ps / +2.9 ps |
 | clock slew at clock pins, TT (sign-off) | <= 60 ps | lane 32.3 ps, top 33.7 ps | lane 33.0 ps, top 45.6 ps |
-| clock slew at every pin of the clock network, every corner and mode (own script) | <= 60 ps; 2.0 goal 54 ps at SS | lane 47.3 ps, top **56.3 ps** (at SS, trunk repeater `clk_core_trunk_n1_159_r1/A`); no pin over 60 | lane 48.4 ps, top 59.63 ps |
-| insertion at SS: strip registers / partition pins / lane tree | plan 15.2 | 396.5 / 211.8 / 216.9 ps (strip 32 ps before the partitions' registers, plan: within 10) | 437.6 / 214.8 / 203.9 ps |
-| global-route edges over the adjusted capacity, top | 2.0 goal: none | **90** (none over the real tracks) | 84 (release 1.1) |
+| clock slew at every pin of the clock network, every corner and mode (own script) | <= 60 ps; 2.0 aim 54 ps at SS | lane 47.3 ps, top **57.5 ps** (at SS, trunk repeater `clk_core_trunk_n1_159_r1/A`); no pin over 60 | lane 48.4 ps, top 59.63 ps |
+| insertion at SS: strip registers / partition pins / lane tree | plan 15.2 | 400.1 / 210.9 / 216.9 ps (strip 28 ps before the partitions' registers; plan: within 10) | 437.6 / 214.8 / 203.9 ps |
+| global-route edges over the adjusted capacity, top | 2.0 aim: none | **116** (none over the real tracks) | 84 (release 1.1) |
 | load command to release decision | <= 4 cycles | 3 cycles over 3,632 loads (12 runs), with the range check's Q5/Q6 assertions; the late watch and release 1.2's RTL fail it | 3 cycles |
 | equivalence of the final netlists (equivalence checker) | proved | lane 1,366 of 1,366 points; top (partitions black boxes) 7,726 then 28,212 points; each job finds a one-gate change | proved (ECO netlists) |
-| static IR drop, each level | lane <= 0.4%, top <= 2.0% | lane 0.237%, top 0.575% (estimate: 1.8 mW a macro) | 0.268% / 0.566% |
-| static IR at 1.25 x full load, levels summed | <= 3% | VDD 1.016%, VSS 1.128% (estimate) | 1.128% / 1.115% |
-| idle / partial standard-cell power against full load | <= 15% / <= 35% | whole design 4.12% / 16.61% (7.951 / 32.02 / 192.8 mW at TT); lane 3.00% / 14.75%; top 9.18% / 25.01% | 2.60% / 14.83% (4.858 / 27.76 / 187.1 mW) |
-| full-load standard-cell power, whole design, TT | 2.0 goal: <= 187.1 mW | **192.8 mW** | 187.1 mW |
+| static IR drop, each level | lane <= 0.4%, top <= 2.0% | lane 0.237%, top 0.588% (estimate: 1.8 mW a macro) | 0.268% / 0.566% |
+| static IR at 1.25 x full load, levels summed | <= 3% | VDD 1.036%, VSS 1.145% (estimate) | 1.128% / 1.115% |
+| idle / partial standard-cell power against full load | <= 15% / <= 35% | whole design 4.07% / 16.49% (7.979 / 32.30 / 195.9 mW at TT); lane 3.00% / 14.75%; top 8.50% / 23.71% | 2.60% / 14.83% (4.858 / 27.76 / 187.1 mW) |
+| full-load standard-cell power, whole design, TT | 2.0 aim: <= 187.1 mW | **195.9 mW** | 187.1 mW |
 | macro enables | none in idle; only the active stream's in partial | met at both levels (in partial only LDQ0's macros) | met |
-| flops behind clock gates | >= 92%; 2.0 goal lane >= 99.53% | lane 99.55% (7,469 of 7,503), top 97.66% (9,362 of 9,586) | 99.53% / 97.66% |
-| SLVT share of cells | <= 28%; 2.0 goal <= release 1.3's | lane 6.04%, top **7.08%** | lane 7.39%, top 6.10% |
+| flops behind clock gates | >= 92%; 2.0 aim lane >= 99.53% | lane 99.55% (7,469 of 7,503), top 97.66% (9,362 of 9,586) | 99.53% / 97.66% |
+| SLVT share of cells | <= 28%; 2.0 aim <= release 1.3's | lane 6.04%, top **7.00%** | lane 7.39%, top 6.10% |
 | lane utilization at placement / channels / south band | 63% / <= 12 um | 61.94% / 6.048 um / 10.800 um | 61.95% / 6.048 / 10.800 |
 | outline (locked goals) | lane <= 10,100 um2, top <= 114,500 um2 | lane 10,024 um2, top 114,143 um2 | the same |
 | `vload256_cycles` / `ld_rate` / `st_rate` / return to execution | <= 16 / >= 2.0 / >= 1.0 / <= 8 | 16 / 2.000 / 1.000 / top 7, lane 6 | the same |
 | line / branch coverage | >= 90% | lane 100% / 99.56%; top 100% / 99.44% | 100 / 99.55; 100 / 99.44 |
-| mutants caught, all / control | >= 85% / >= 70% | lane 100% / 100%; top 100% / 90% | the same |
+| mutants caught, all / control | >= 85% / >= 70% | lane 100% / 100%; top 100% / 90% (mutants 93 and 97, `mdaq_stq.sv` line 212, survive as in release 1.3; `make formal-stq-eew`) | the same |
 | scan chains | all flops on chains | lane 8 chains (7,503 flops), top 5 chains (9,576 flops) flushed; each fails with one link broken | the same counts |
 | control outputs after each reset | never unknown | passed at both levels; each fails on its broken variant | passed |
 | pin orders | kept | both levels kept (`runs/handoff/pin_check.txt`) | kept |
@@ -53,19 +53,16 @@ Sign-off is the machine's `signoff` command (signoff 1.6d); the other figures co
 ## What is closed and what is open
 
 Closed in release 2.0 (`doc/design_review.rst` section 12):
-- Both levels are implemented from release 1.3's RTL in one flow each; every script of the project passed on them in one clean `make signoff` (24 of 24 steps), and the equivalence checker proves both final netlists equal to release 2.0's RTL.
-- The lane meets its goals with room: setup +67.4 ps, hold +9.5 ps (R2.0).
-- The top's margins: setup +13.2 ps and hold +7.1 ps at sign-off against +2.76 and +2.87 ps, with no cell swapped by hand (R1).
+- Release 2.0 is signed off: one clean `make signoff` gave SIGNOFF PASS for both configurations, goals included, and passed all 24 steps (R2.0); the equivalence checker proves both final netlists equal to release 2.0's RTL.
+- Margins: the lane keeps +67.4 ps of setup and +9.5 ps of hold; the top +19.2 ps and +7.2 ps at sign-off, against +2.76 and +2.87 ps in release 1.3, with no cell swapped by hand (R1); flat timing +19.2 / +7.2 ps.
 - P12: the lane's route, ECO and final stages read the constraints on extracted parasitics (R4). ECO 1's seven flops are behind a clock gate (R5).
 - Q5 and Q6: the mask-owner and sequence-window assertions hold in the decision runs and are seen to fail on a broken bound and on a mutant (R6).
 - The return valids' clock gates: one enable buffer each, SLVT gates, so that hold pads no longer take the earliest gate's setup (R9).
-- The top's clock slew: no pin of the clock network over 60 ps at any corner (56.3 ps worst, 59.63 ps in release 1.3; T3 and T4 belong to ECO 2's flow, which release 2.0 does not use).
+- The top's clock slew: no pin of the clock network over 60 ps at any corner (57.5 ps worst; T3 and T4 belong to ECO 2's flow, which release 2.0 does not use).
 - Release 1.3 stays buildable: its DEFs rebuild byte for byte on main.
 
 Open:
-- The top's setup goal: +13.2 ps against 15 ps (`signoff/pending`), at one end alone in sign-off's reading: the clock-gate enable of `g_ret[0].g_gate[4].u_gate0` from `ret0_valid[0]` (a gate clocked earlier than its siblings, behind two enable buffers that the flow holds as they are, so the ECO stage could not size them); the next ends read +18.9 ps (`exl1_ready` into partitions) and +20.6 ps (a release stage's gate). The derates take about 40 ps of every port path at a strip latency of about 400 ps; a shallower lane tree was estimated to give up to 6 ps more but was not built (plan section 15.2).
-- Release 2.0's own goals missed: the top's SLVT share 7.08% (6.10% in 1.3), the top's worst clock slew 56.3 ps (aim 54 ps), full-load power 192.8 mW (187.1 mW in 1.3), the strip 32 ps before the partitions' registers (plan: within 10 ps), and global routing with 90 edges over the adjusted capacity (none over the real tracks; trials in `runs/release_2_0.rst`).
-- `make signoff-release` does not pass on release 2.0: the release bars allow no open item.
+- Aims of release 2.0's task missed: the top's SLVT share 7.00% (6.10% in 1.3), the top's worst clock slew 57.5 ps (aim 54 ps; at a trunk repeater's input), full-load power 195.9 mW (187.1 mW in 1.3; the top's own cells 38.1 mW against 30.8 mW, its hold pads among them), the strip 28 ps before the partitions' registers (plan: within 10 ps), and global routing with 116 edges over the adjusted capacity (none over the real tracks; trials in `runs/release_2_0.rst`). A shallower lane tree, estimated to give back up to 6 ps on every port path, was not built (plan section 15.2).
 - Q1 (`a_push_room`, `a_insert_free` not proved with free inputs) and Q3 (`cmd_ready` falls with 28 or more table entries in use) stay listed (R7, R8).
 - The lane's idle share rose to 3.00% of its full load (1.53% in release 1.3; 0.593 mW a lane at TT); the cause was not analysed.
 - From release 1.3 and earlier: the store release check runs in sign-off's bench of the lane only; the top's equivalence proof is in two steps, without glitch or crossing checks; flat timing differs from the top's sign-off at ends inside a partition (`runs/timing_flat_reference.rst`); the macro power (1.8 mW each) is the requirements' estimate, so every power and IR figure that includes macros is an estimate; the review table lists the other open findings (`doc/design_review.rst`, sections 7 to 12).
