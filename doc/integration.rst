@@ -45,7 +45,12 @@ levels (``runs/release_2_0.rst``; plan section 15). For integration:
   top's are new; arcs and their values differ from release 1.3's.
 * ``make views`` builds release 2.0's hand-off views (``build/lane_r2``,
   ``build/top_r2``); ``make handoff-release`` adds the pin orders and the
-  power, memory-enable and IR excerpts.
+  power, memory-enable and IR excerpts. On the release run's build (the
+  clean checkout of 6a06b3b after ``make signoff``, 2026-12-26 10:53 to
+  10:54 UTC) it wrote and checked 11 views a level; the top's GDS holds
+  ``mdaq_lane`` placed 8 times. Listings: ``runs/handoff/views_mdaq_lane.txt``
+  and ``runs/handoff/views_mdaq_top.txt`` (the checkout shows as dirty
+  there because the run had written its records under ``runs/``).
 
 What changed in release 1.3
 ===========================
@@ -174,10 +179,10 @@ them under ``build/handoff/mdaq_lane/`` and ``build/handoff/mdaq_top/``
 and writes ``MANIFEST.txt`` there (file, size, MD5, what was checked:
 each Liberty names its cell, the LEF its macro and size, the netlist its
 module, each SPEF its design, each SDC a clock). Views are built, never
-committed; the listings of R1.2's build (``make handoff-eco1``, the target's name
-in release 1.2, on it,
-2026-12-25 15:09, which makes the views as ``make views`` does) are
-``runs/handoff/views_mdaq_lane.txt`` and ``runs/handoff/views_mdaq_top.txt``.
+committed; the listings of release 2.0's build (``make views``,
+2026-12-26 10:53 UTC) are ``runs/handoff/views_mdaq_lane.txt`` and
+``runs/handoff/views_mdaq_top.txt``; earlier releases' listings are in the
+history of those files.
 
 .. list-table::
    :header-rows: 1

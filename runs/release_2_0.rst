@@ -221,6 +221,28 @@ of ``mdaq_lane_r2`` and ``mdaq_top_r2``), the pin-order files under
 ``runs/handoff/`` (content unchanged, new headers) and the two pictures
 under ``doc/images/``, copied back into the repository after it.
 
+After it, on the same build:
+
+* ``make signoff-release`` (10:35:02 to 11:34:27 UTC): ``signoff run
+  --release`` of ``mdaq_lane_r2``, SIGNOFF PASS (28 checks passed, record
+  21 of 21; lane setup +67.4 ps, hold +9.5 ps), and of ``mdaq_top_r2``,
+  SIGNOFF PASS (29 checks passed, goals 6 of 6, record 30 of 30; setup
+  +19.2 ps, hold +7.2 ps), then ``make decision-r2`` (25 of 25 passed, at
+  most 3 cycles from load command to release decision over 3,632 loads).
+  ``lock`` is not applicable in that checkout, which has no locked copy
+  beside it.
+* ``make views`` (10:53:00 to 10:54:05 UTC, beside the top's release
+  run): 11 views a level written and checked (listings
+  ``runs/handoff/views_mdaq_lane.txt``, ``runs/handoff/views_mdaq_top.txt``).
+
+CI, ``.ci/run`` from a fresh clone of 301a515 (6a06b3b with the pin-order
+tests reading release 2.0's layouts) with an empty HOME, 10:27:53 to
+10:57:09 UTC beside the release runs: PASS in 1,754 s (``make ci-flows``
+572 s, 5 of 5 steps; ``make ci-checks`` 1,182 s, 7 of 7 steps, beside
+``make test`` 728 s). The CI run of 6a06b3b before it took 1,779 s and
+failed ``make test`` on the six top cases of the pin-order script tests,
+which read release 1.1's layout (``build/top``) that CI no longer builds.
+
 Earlier release runs
   * 8d8063e: failed at the top's global route with 2 edges over the real
     tracks (the return valids' 144 new buffers placed at the ports;

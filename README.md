@@ -10,7 +10,7 @@ The specification, floorplan and clocking are in `doc/plan.rst` (release 2.0's p
 
 Release 2.0 implements both levels again from release 1.3's RTL, in one flow each from synthesis to GDS, so that the two functional ECOs of release 1.3 are folded into one implementation with margin for the next ECO (`runs/release_2_0.rst`). Its RTL is release 1.3's with one further patch, `eco/r2/rtl.patch`, which puts ECO 1's seven store-release flops behind a register-bank clock gate without changing their value in any cycle; `rtl/`, `tb/`, `eco/eco1/` and `eco/eco2/` stay as released. The flow is the release's stage scripts with the settings that `MDAQ_RELEASE=2` selects (`mk/r2.mk`; `build/lane_r2`, `build/top_r2`): the lane's route and ECO stages read the constraints on extracted parasitics; the return valids' clock gates get enable buffers of their own; the strip's clock tree keeps its wires under 50 um; the top's ECO stage works to 18 ps of setup and 6 ps of hold over the constraints.
 
-Release 2.0 is commit 6a06b3b. One `make signoff THREADS=8` on a clean checkout with an empty `build/` (2026-12-26, 09:17 to 10:50 UTC; run "R2.0" below) passed **24 of 24 steps** (builds, both sign-off runs, flat timing, the clock-slew reading, IR, both equivalence proofs, `make decision-r2`, scan flushes, four-state runs, activity runs, memory enables, gated and SLVT shares, utilization, pin orders, floorplan and scan targets, path classes, power ratios) and gave **SIGNOFF PASS** for `mdaq_lane_r2` (27 checks, its goals of 30 ps setup and 5 ps hold among them: +67.4 / +9.5 ps) and **SIGNOFF PASS** for `mdaq_top_r2` (28 checks, levels and its goals of 15 ps setup and 5 ps hold among them: **+19.2 / +7.2 ps**, against +2.76 / +2.87 ps in release 1.3). `make signoff-release` on the same build: SIGNOFF_RELEASE_RESULT. A first complete release run, on a0a06d0 (R2.0-a), gave the same lane and SIGNOFF OPEN for the top on its setup goal alone (+13.2 ps at one return-valid gate of lane 0 whose enable buffers the flow held; `runs/release_2_0.rst`); 6a06b3b leaves those buffers to the repairs' sizes.
+Release 2.0 is commit 6a06b3b. One `make signoff THREADS=8` on a clean checkout with an empty `build/` (2026-12-26, 09:17 to 10:50 UTC; run "R2.0" below) passed **24 of 24 steps** (builds, both sign-off runs, flat timing, the clock-slew reading, IR, both equivalence proofs, `make decision-r2`, scan flushes, four-state runs, activity runs, memory enables, gated and SLVT shares, utilization, pin orders, floorplan and scan targets, path classes, power ratios) and gave **SIGNOFF PASS** for `mdaq_lane_r2` (27 checks, its goals of 30 ps setup and 5 ps hold among them: +67.4 / +9.5 ps) and **SIGNOFF PASS** for `mdaq_top_r2` (28 checks, levels and its goals of 15 ps setup and 5 ps hold among them: **+19.2 / +7.2 ps**, against +2.76 / +2.87 ps in release 1.3). `make signoff-release` on the same build: **SIGNOFF PASS** for `mdaq_lane_r2` (28 checks) and **SIGNOFF PASS** for `mdaq_top_r2` (29 checks, goals 6 of 6, record 30 of 30) with `--release`, then `make decision-r2` (25 of 25 passed; 10:35:02 to 11:34:27 UTC; `lock` not applicable there, since the clean checkout has no locked copy beside it). A first complete release run, on a0a06d0 (R2.0-a), gave the same lane and SIGNOFF OPEN for the top on its setup goal alone (+13.2 ps at one return-valid gate of lane 0 whose enable buffers the flow held; `runs/release_2_0.rst`); 6a06b3b leaves those buffers to the repairs' sizes.
 
 Release 2.0 misses some aims of its own task, listed in the table and in `runs/release_2_0.rst` with what was tried: the top's SLVT share (7.00% against release 1.3's 6.10%), the top's worst clock slew aimed at 54 ps (57.5 ps at SS, under the 60 ps limit), full-load standard-cell power aimed at release 1.3's 187.1 mW (195.9 mW), the strip's registers within 10 ps of the partitions' (28 ps before them), and global routing with no edge over the adjusted capacity (116 edges, none over the real tracks).
 
@@ -49,6 +49,7 @@ Sign-off is the machine's `signoff` command (signoff 1.6d); the other figures co
 | scan chains | all flops on chains | lane 8 chains (7,503 flops), top 5 chains (9,576 flops) flushed; each fails with one link broken | the same counts |
 | control outputs after each reset | never unknown | passed at both levels; each fails on its broken variant | passed |
 | pin orders | kept | both levels kept (`runs/handoff/pin_check.txt`) | kept |
+| CI (`.ci/run`) from a fresh clone, empty HOME | 2.0 aim: 30 min | PASS in 1,754 s (29.2 min) on 301a515 (6a06b3b with the pin-order tests' defaults moved to release 2.0's layouts) | not recorded in release 1.3's README |
 
 ## What is closed and what is open
 
@@ -74,9 +75,9 @@ The project needs the machine's `signoff` command (the sign-off; nothing in this
 ## Commands
 
 - Test command: `make test` — the unit benches and script tests, both system benches (release sources), `signoff run ... --only design,bench` on every configuration (release 1.1, both of release 1.2, `mdaq_top_eco2` and both of release 2.0), and both benches on release 1.2's sources with the store release check (`make eco1-bench`), two parts at a time.
-- CI (`.ci/run`): `make ci-flows`, then `make ci-checks` beside `make test`. `make ci-flows` takes release 2.0 at both levels from synthesis through detailed routing and its final stage, and checks the router's reports, the bump map and the floorplan and scan targets; `make ci-checks` runs `signoff run --early` on each placed layout, `signoff run --only lock,design,bench,mutants,coverage,equiv,rtl,macros,grid,routing,slack` on `mdaq_lane_r2` (also `constrained,exceptions`) and `mdaq_top_r2`, the equivalence checker on both final netlists (the lane's also on a netlist with one gate changed), and `make decision-r2 decision-r2-fails`, in two groups side by side. The flows of release 1.x are not in CI; `make top-eco2-build` runs them. CI_RESULT `.ci/run` stops before any step when less than 15 GB is free for `build/`.
+- CI (`.ci/run`): `make ci-flows`, then `make ci-checks` beside `make test`. `make ci-flows` takes release 2.0 at both levels from synthesis through detailed routing and its final stage, and checks the router's reports, the bump map and the floorplan and scan targets; `make ci-checks` runs `signoff run --early` on each placed layout, `signoff run --only lock,design,bench,mutants,coverage,equiv,rtl,macros,grid,routing,slack` on `mdaq_lane_r2` (also `constrained,exceptions`) and `mdaq_top_r2`, the equivalence checker on both final netlists (the lane's also on a netlist with one gate changed), and `make decision-r2 decision-r2-fails`, in two groups side by side. The flows of release 1.x are not in CI; `make top-eco2-build` runs them. `.ci/run` from a fresh clone of 301a515 with an empty HOME, beside the release runs (2026-12-26, 10:27:53 to 10:57:09 UTC): **PASS in 1754 s** (29.2 min; `make ci-flows` 572 s, 5 of 5 steps; then `make ci-checks` 1182 s, 7 of 7 steps, beside `make test` 728 s), within the 30-minute aim. The run before it, on 6a06b3b, took 1779 s and failed `make test` on the six top cases of the pin-order script tests, which read release 1.1's layout that CI no longer builds (fixed in 301a515). `.ci/run` stops before any step when less than 15 GB is free for `build/`.
 - `make signoff`: from an empty `build/`, release 2.0 at both levels to GDS and its views, the bump map's check, the whole sign-off of `mdaq_lane_r2` and then `mdaq_top_r2` (`--record`), flat timing, clock slew, IR at 1.25 x, the equivalence checker on both final netlists (each job also seen to fail on a netlist with one gate changed), and every measurement and check script on release 2.0's layouts (`make decision-r2` among them), in parts side by side, with a summary in `build/signoff/summary.txt`; it fails where any step fails or cannot run. `make signoff-release` then runs both configurations of release 2.0 with the release bars (no open item, figures within 2% of `runs/signoff.csv`) and `make decision-r2`; `make signoff-release-r13`, `-r12` and `-r11` do the same for the earlier releases' configurations on their builds.
-- `make views`: the hand-off views of release 2.0 (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode, the top's bump map) under `build/handoff/`; `doc/integration.rst` lists them and says what changed for integration. `make handoff-release` adds the pin orders and the power, memory-enable and IR excerpts.
+- `make views`: the hand-off views of release 2.0 (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode, the top's bump map) under `build/handoff/`; `doc/integration.rst` lists them and says what changed for integration. Run on R2.0's build (2026-12-26 10:53 UTC, 65 s): 11 views a level written and checked (`runs/handoff/views_mdaq_lane.txt`, `runs/handoff/views_mdaq_top.txt`). `make handoff-release` adds the pin orders and the power, memory-enable and IR excerpts.
 - Release 2.0's stages: `make lane-r2-views top-r2-final top-r2-views` (`mk/r2.mk`, from `make r2-src`); `make r2-path-classes` and `make r13-path-classes` split the worst path of each class of the final layouts (`scripts/path_budget.py`); `make decision-r2 decision-r2-fails decision-r2-props-fail`; `make lane-r2-equiv top-r2-equiv lane-r2-equiv-check-fails top-r2-equiv-check-fails`. Stages restart from the one whose inputs' content changed (hashes under `build/*/stamps`).
 - Earlier releases: `make lane`, `make top` (release 1.1, `make release-1.1-check`); `make lane-eco1 lane-eco1-views top-eco1 top-eco1-views` (release 1.2, `make release-1.2-check`); `make top-eco2-synth top-eco2-plan top-eco2 top-eco2-views` (release 1.3, `make release-1.3-check`); `make decision`, `make eco1-bench`, `make eco1-check-fails`, `make equiv` and the ECO targets of `mk/equiv.mk` as in those releases.
 - `make model`: the protocol models (about 21 minutes); `make formal-stq-eew`: the store queue's and the store aligner's proofs (about 11 minutes). Neither is part of CI.
