@@ -1020,7 +1020,7 @@ variant). Each row gives what the model found and what changed.
        beyond the physical rows: 1 + 1 with stores, 2 + 1 with three
        loads), ``count`` in word 1 against memory's running sum, a ghost
        check of each beat against its credit by count and against the
-       oldest owner of its row index. ``make model BUILD=/var/cache/mdaq-models2``
+       oldest owner of its row index. ``make model BUILD=$SCRATCH/mdaq-models2``
        (2026-12-25): no error found in any of its seven configurations
        (4,440 to 6,923,012 states, each under 90 s; ``doc/models.rst``,
        section 2).

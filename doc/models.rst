@@ -22,11 +22,11 @@ Two Murphi models are checked with rumur, an explicit-state model checker
   outcome other than the expected one.
 * ``mk/model.mk``: the make targets.
 
-Commands::
+Commands (``$SCRATCH``: any folder outside the checkout)::
 
-   make model BUILD=/var/cache/mdaq-models            # both models, must pass
-   make model-check-bad BUILD=/var/cache/mdaq-models  # broken rules, must fail
-   make model-reset-gap BUILD=/var/cache/mdaq-models  # without decision 1, must fail
+   make model BUILD=$SCRATCH/mdaq-models            # both models, must pass
+   make model-check-bad BUILD=$SCRATCH/mdaq-models  # broken rules, must fail
+   make model-reset-gap BUILD=$SCRATCH/mdaq-models  # without decision 1, must fail
 
 The verifiers, logs and counterexample traces are written to
 ``$(BUILD)/model``. Idle fields are left undefined (Murphi ``undefine``),
@@ -249,7 +249,7 @@ What it leaves out
 Results
 -------
 
-``make model BUILD=/work/main/build`` on the working tree with this model,
+``make model BUILD=build`` on the working tree with this model,
 2026-12-25 (20:25 to 20:46 UTC), rumur 2025.02.02, 4 threads, on a machine
 shared with layout runs; the whole target, the message model included,
 took 20 min 52 s and passed (the message model's state counts are those of
@@ -413,7 +413,7 @@ with no command), since they meet only in the core reset and their product
 would multiply the states. Value aliasing: store values repeat every two
 stores.
 
-Results (``make model BUILD=/var/cache/mdaq-models2``, 2026-12-25, 4
+Results (``make model BUILD=$SCRATCH/mdaq-models2``, 2026-12-25, 4
 threads; the defaults are ``ROWS=1 LDA=2 CM=2 OPS=2 LOADONLY=0``; run
 again on 2026-12-25 at 11:28 UTC, after the variant ``BROKEN = 8`` was
 added for ECO 1, which adds no state at ``BROKEN = 0``: the same state and
@@ -434,7 +434,7 @@ configuration                  switches                         states      time
 =============================  ===============================  ==========  =======  ==============
 
 Run again on 2026-12-25 at 19:38 UTC (``make model
-BUILD=/work/main/build``, working tree with the release 1.3 range check
+BUILD=build``, working tree with the release 1.3 range check
 model): the same state and rule counts in every configuration of the
 message model.
 
@@ -464,9 +464,9 @@ reaches the ``LDA`` limit with a further load waiting for it (that needs
 Each variant changes one rule through a constant of the model; each run
 must report its named error, on one thread, or the target fails. The
 message model's results are those of 2026-12-25 at its new defaults
-(``make model-check-bad BUILD=/var/cache/mdaq-models2``, 55 s for the ten
+(``make model-check-bad BUILD=$SCRATCH/mdaq-models2``, 55 s for the ten
 variants of then; states to the error). The range check's are those of
-``make model-check-bad BUILD=/work/main/build`` on the working tree,
+``make model-check-bad BUILD=build`` on the working tree,
 2026-12-25 (20:15 to 20:24 UTC, rumur 2025.02.02); that run took 8 min 21 s
 for all twenty-one variants (thirteen of the range check, eight of the
 message model), each failed as required, and the message model's variants

@@ -6,14 +6,15 @@ Run
 ===
 
 Command, at commit d00cb26 (the bench of commit 3150786 with the
-``ld_gap`` classification added to ``test=workload``; RTL unchanged)::
+``ld_gap`` classification added to ``test=workload``; RTL unchanged;
+``$SCRATCH`` is a folder outside the checkout)::
 
-   BENCH_OUT=/var/cache/mdaq-rate/diag2 BENCH_THREADS=1 tests/run_bench.sh top workload
+   BENCH_OUT=$SCRATCH/mdaq-rate/diag2 BENCH_THREADS=1 tests/run_bench.sh top workload
 
 Result: ``PASS test=workload``, ``ld_rate`` 1.982 (19,024 return beats in
 the 1,200-cycle steady window, 19,200 at full rate), ``st_rate`` 1.000.
 The table is the ``ld_gap:`` block of
-``/var/cache/mdaq-rate/diag2/top/test_workload.log``.
+``$SCRATCH/mdaq-rate/diag2/top/test_workload.log``.
 
 Method
 ======
@@ -126,7 +127,7 @@ with the bench's existing plusarg ``+lat_max=N`` (default 100; the
 sign-off runs of ``designs/mdaq_top.json`` are unchanged) and ``+seed=S``
 for the draw of the latencies, on the bench built above::
 
-   /var/cache/mdaq-rate/base/top/obj/sim +test=workload +seed=S +lat_max=N \
+   $SCRATCH/mdaq-rate/base/top/obj/sim +test=workload +seed=S +lat_max=N \
        +verilator+rand+reset+2 +verilator+seed+1 +period_ns=0.7407
 
 * Seeds 1 to 3 at ``lat_max`` 100, 96, 92, 90, 88, 86, 84, 82, 80, 76, 72,
