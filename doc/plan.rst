@@ -1368,3 +1368,183 @@ global routing                           no edge over    fences as above; detail
                                          the adjusted
                                          capacity
 =======================================  ==============  ==================================================
+
+16. Release 2.1: the plan before the runs
+=========================================
+
+Release 2.0 met its margins and paid for them in power. Release 2.1 takes
+the same RTL (release 2.0's: ``build/r2/src``, ``make r2-src``) through
+the same stages again (``mk/r21.mk``: ``build/lane_r21``,
+``build/top_r21``), with the settings that ``MDAQ_RELEASE=2.1`` adds to
+release 2.0's in ``flow/lane/config.tcl``, ``flow/lane/cts.tcl``,
+``flow/top/config.tcl``, ``flow/top/cts.tcl`` and ``flow/top/late.tcl``.
+No clock gate or function is removed, no constraint or margin is eased,
+and the power figures use the same bench runs (idle, partial, sustained)
+and activity as release 2.0. This section was written from release 2.0's
+and release 1.3's power reports and from trials of the clock tree stage
+on release 2.0's placements, before the first layout of release 2.1.
+
+16.1 Where the power goes
+-------------------------
+
+Standard-cell power at TT on the sustained run (``scripts/power_run.tcl``
+with ``POWER_INSTANCES``, one table of every instance, summed by
+``scripts/power_breakdown.py``), in mW. Release 2.0: its signed-off
+layouts, sign-off's TT parasitics and the bench's gate-level activity, as
+in ``runs/handoff/power.txt``. Release 1.3: its final layouts
+(``build/lane_eco1``, ``build/top_eco2``, found equal to the release by
+``make release-1.3-check``) with the flow's own extraction, since its
+sign-off folders were not kept, and activity from a gate-level bench run
+of its netlists (``make bench-vcd-gl`` with release 1.3's files); its
+totals are within 1.2% of its release run (lane 19.77 against 19.55 mW).
+The clock group holds the buffers and gates of the clock network and the
+wire and pin load that they drive; the registers' own internal power at
+their clock pins stays with the registers. Sign-off's
+``power/instances.tsv`` of release 2.0 (its own activity) gives the same
+order: hold pads 12.7 of the top's 38.3 mW.
+
+=================  ===========  ===========  ===========  ===========
+group              lane R1.3    lane R2.0    top R1.3     top R2.0
+=================  ===========  ===========  ===========  ===========
+clock buffers      6.469        6.531        6.900        7.690
+clock gates        0.893        0.894        0.999        1.002
+registers          7.615        7.542        9.252        9.386
+hold pads          0.755        0.720        8.953        14.169
+repair buffers     0.293        0.340        0.582        0.730
+port buffers       0.604        0.600        1.993        2.815
+logic              3.144        3.097        2.507        2.290
+total              19.773       19.726       31.186       38.082
+leakage LVT        0.039        0.039        0.087        0.093
+leakage SLVT       0.031        0.035        0.052        0.078
+=================  ===========  ===========  ===========  ===========
+
+The top rose by 6.9 mW from release 1.3, 5.2 mW of it in hold pads (23,862
+in release 1.3). Counts: the lane has 671 clock buffers in release 2.0 (632 in 1.3), of
+which 339 are ``BUFx16f``; the top's register tree has 550 ``BUFx16f``.
+The top has 29,789 hold pads in release 2.0 (17,911 ``BUFx2``, 6,200
+``BUFx4``, 3,570 ``BUFx3``, 1,899 ``BUFx6f`` and a few larger), the lane
+3,260 (all ``HB1xp67`` to ``HB4xp67``).
+
+The top's hold pads by path class (``scripts/hold_pads.tcl``: from each
+pad back through buffers to the first other driver, and forward to every
+other load), release 2.0, sustained run:
+
+==========================================  =====  =====
+class                                       pads   mW
+==========================================  =====  =====
+return data ports to ``g_ret`` registers    9,621  6.646
+store data ports into the partitions        6,692  3.747
+``g_ret`` registers into the partitions     4,070  2.060
+``g_ret`` registers to the range check        820  0.488
+store mask ports into the partitions          817  0.442
+return slot ports to ``g_ret`` registers      531  0.217
+102 other classes                           7,238  0.570
+==========================================  =====  =====
+
+What calls for them: every input's minimum delay is 0 from its reference,
+the registers' mean arrival (``at_mean_arrival``), so a port path needs
+pads for the hold uncertainty (8 ps), the 5% derates on the clock latency
+that the reference and the capturing register do not share (about 27 ps
+at FF for the strip's registers at 245.8 ps; ``6_final_FF.clocks``), the
+register's hold time and the flow's margins (the ECO stage's 6 ps goal and
+3 ps for the return registers). The paths from the strip into the
+partitions pay the difference of the arrivals: the strip's registers sit
+24.4 ps before the partitions' at FF (27.7 ps at SS). Release 1.3's ECO clocked the strip up to 50 ps later, and had 2,752 pads
+on the store data and 814 on the ``g_ret`` outputs into the partitions
+(9,066 on the return data); release 2.0 holds the strip within 10 ps and
+pads the inputs into the partitions instead (6,692 and 4,070), as its plan
+chose for the port paths' setup (section 15.2). Moving the strip later
+moves pads from the paths into the partitions to the return data ports,
+bit for bit, so the strip's offset changes the sum little; the delay that
+each pad gives for its power does.
+
+The lane's idle rise, named at its instances: at idle every clock gate is
+closed and the clock runs only through the part of the lane's tree that
+feeds the gates' clock pins and the 34 free-running registers (events,
+valids, enables, the reset flop). In release 1.3 that part had 18 buffers
+(one ``BUFx16f``, four ``BUFx12f``, nine ``BUFx4``, four ``BUFx8``); in
+release 2.0 it has 70 (one ``BUFx16f``, 19 ``BUFx12f``, 15 ``BUFx8``, 35
+``BUFx4``), for the same 47 loads: the tree builder laid release 2.0's
+ungated loads out as a branch of seven levels (``clkbuf_7_*``) where
+release 1.3's was joined in twos to fours (message CTS-0995 in its log). The
+idle run reads 0.450 mW in clock buffers against 0.161 mW, 70 of the 671
+buffers toggling (``clkbuf_0_clk_core`` 22 uW, each ``BUFx12f`` about 10
+uW, most of it internal power), and 13 leaf buffers drive one clock gate
+each.
+
+16.2 Savings
+------------
+
+Each saving with its estimate (full load, TT, sustained run), what it rests
+on, and what it costs in timing.
+
+* Top, hold pads from the delay cells ``HB1xp67`` to ``HB4xp67``, which the
+  platform's ``*xp*`` rule barred at the top (the lane uses them):
+  **-9 mW**. At FF an ``HB4xp67`` gives 30.6 ps for 0.094 of internal
+  energy and 0.85 fF of input, a ``BUFx2`` 13.0 ps for 0.248 and 0.60 fF
+  (the kit's Liberty, smallest slew and load): a third of the energy per ps
+  or less. A trial of the tree stage on release 2.0's placement put 2,414
+  pads (2,411 of them HB) where release 2.0 put 3,711 buffers. Cost: none
+  expected; an HB cell's SS to FF delay ratio is that of a buffer (1.79
+  against 1.80 for ``BUFx2``), so the return window keeps its setup; weak
+  drivers on long wires are left to the repair, which still takes buffer
+  sizes there.
+* Top, register tree without a root buffer of its own for each gated
+  branch: **-1.9 mW**. 550 of its buffers are the ``BUFx16f`` that
+  ``-root_buf`` put behind each gated branch; the trial gives 582
+  ``BUFx4``, 239 ``BUFx8`` and 166 ``BUFx12f`` instead; the estimate is a
+  quarter of the clock buffers' 7.7 mW, by the lane's trial. Cost: the
+  strip's registers about 30 ps later at SS (trial: 416 to 442 ps against
+  386 to 410), within 10 ps of the partitions' registers; the port paths'
+  derates grow by about 1.5 ps at FF and 3 ps at SS.
+* Lane, tree without root buffers, a skew limit of 40 ps, leaves aimed at
+  45 ps: **-2.0 mW a lane**. Trial on release 2.0's placement (estimated
+  wires, release 2.0's activity): 589 buffers, clock group 7.52 -> 5.18 mW,
+  idle 0.593 -> 0.334 mW, the ungated part 39 buffers. Cost: the registers
+  spread 29 ps at the tree (14 ps in release 2.0), latency 234 to 264 ps
+  (252 to 266 ps); 130 more hold pads (+0.03 mW); the leaves' slew aim is
+  lower.
+* Lane, setup margin of the repairs 35 -> 15 ps at the tree and global
+  route, the ECO stage mending setup below 10 ps: **-0.05 mW**. Releases
+  1.3 (margin 5 ps) and 2.0 (35 ps) have the same logic and repair power
+  (3.44 mW); the margin bought SLVT cells (leakage 0.035 against 0.031 mW).
+  Cost: setup at sign-off expected near +45 ps (release 2.0: +67.4 ps with
+  35 ps; release 1.3: +33 ps with 5 ps), against the goal of 30 ps.
+* Vt and sizes where slack allows: **small**. Leakage is 0.07 mW a lane and
+  0.17 mW at the top at TT, so swaps to LVT save under 0.1 mW. Not planned
+  unless a level misses its power goal.
+
+Together: the top about 38.1 - 10.9 = 27 mW, a lane about 19.7 - 2.1 = 17.6
+mW, the whole design about 168 mW at full load, sustained run, TT.
+
+16.3 Goals
+----------
+
+====================================================  =================  ==========================================
+goal                                                  target             estimate it rests on
+====================================================  =================  ==========================================
+lane setup / hold at sign-off                         >= 30 / 5 ps       margin 15 ps at the repairs (16.2); hold
+                                                                         repaired to 10 ps as before
+top setup / hold at sign-off                          >= 15 / 5 ps       the ECO stage's goals as in release 2.0
+lane's own standard-cell power at sign-off            <= 16.7 mW         release 2.0's sign-off figure 18.24 mW
+(``power_mw - macro_power_mw``)                                          (power less macros) less a planned 1.5
+                                                                         mW, three quarters of 16.2's estimate
+top's own standard-cell power at sign-off             <= 30.3 mW         release 2.0's 38.29 mW less a planned 8
+(``power_mw - macro_power_mw``, partitions out)                          mW, three quarters of 16.2's estimate
+whole design at full load (project's figure)          <= 180.0 mW        about 168 mW (16.2)
+top's own cells / a lane at full load                 <= 31.0 / 18.6 mW  about 27 / 17.6 mW
+lane idle                                             <= 0.30 mW         0.334 mW in the trial: the ungated part
+                                                                         keeps 39 buffers; this one is at risk
+idle / partial shares                                 <= 15% / 35%       idle falls with the clock; partial about
+                                                                         as in 2.0
+gated share lane / top                                >= 99.53 / 97.66%  registers and gates unchanged
+SLVT share top / lane                                 <= 6.10 / 6.04%    fewer setup repairs at the lane; no SLVT
+                                                                         pad at the top
+clock slew at SS, every clock pin                     <= 54 ps, and      lane leaves aimed at 45 ps (trial: 45.2 at
+                                                      top <= 57.5, lane  the tree); the top's worst in 2.0 is a
+                                                      <= 47.3            trunk pin, which stays: at risk
+top global route                                      <= 116 edges over  fewer pads (2,414 against 3,711 at the
+                                                      adjusted capacity  tree) free room in the strip
+flat timing                                           >= +7.4 / +3 ps    the levels' margins as in release 2.0
+IR at 1.25 x full load, levels summed                 <= 3% per rail     less current than release 2.0 (1.036%)
+====================================================  =================  ==========================================

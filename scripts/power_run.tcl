@@ -22,6 +22,11 @@
 #                  (default: fakeregfile_* mdaq_lane)
 #   POWER_MIN_ANNOTATED  least share of pins with activity from the VCD, in
 #                  percent (default 90); below it the script fails
+#   POWER_INSTANCES  if set, a table of every leaf instance is written there
+#                  (tab-separated: instance, cell, clock, internal_w,
+#                  switching_w, leakage_w, total_w; clock is 1 where an output
+#                  pin of the instance carries a clock), for
+#                  scripts/power_breakdown.py
 #
 # The report holds OpenSTA's report_power table, the activity annotation
 # counts, and one summary line that power_ratio.py reads:
@@ -131,11 +136,28 @@ proc power_run_main {} {
   set total 0.0
   set macro 0.0
   set scene [sta::cmd_scene]
+  set table ""
+  if {[power_run_env POWER_INSTANCES] ne ""} {
+    file mkdir [file dirname [power_run_env POWER_INSTANCES]]
+    set table [open [power_run_env POWER_INSTANCES] w]
+    puts $table "instance\tcell\tclock\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+  }
   foreach inst [sta::network_leaf_instances] {
     set cell [get_property $inst ref_name]
-    set watts [lindex [sta::instance_power $inst $scene] 3]
+    set parts [sta::instance_power $inst $scene]
+    set watts [lindex $parts 3]
     if {![string is double -strict $watts]} {
       error "no power for instance [get_full_name $inst] ($cell)"
+    }
+    if {$table ne ""} {
+      set clock 0
+      foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+        if {[llength [get_property $pin clocks]]} {
+          set clock 1
+          break
+        }
+      }
+      puts $table [join [list [string map {\\ {}} [get_full_name $inst]] $cell $clock {*}$parts] \t]
     }
     set total [expr {$total + $watts}]
     foreach pattern $macros {
@@ -144,6 +166,9 @@ proc power_run_main {} {
         break
       }
     }
+  }
+  if {$table ne ""} {
+    close $table
   }
   puts [format "power_run: run %s, total %.4g mW, macros %.4g mW (their Liberty power only), standard cells %.4g mW, %.2f %% of %d pins annotated from the VCD" \
           $run [expr {$total * 1e3}] [expr {$macro * 1e3}] [expr {($total - $macro) * 1e3}] $annotated_pct $pins]
