@@ -5,23 +5,24 @@
 CI_DIR := $(BUILD)/ci
 CI_SUMMARY := $(CI_DIR)/summary.txt
 CI_JOBS ?= $(THREADS)
-# Release 2.0 (README.md, "Continuous integration"): both levels through
-# detailed routing and their final stages (mk/r2.mk), the --early runs on
+# Release 2.1 (README.md, "Continuous integration"): both levels through
+# detailed routing and their final stages (mk/r21.mk), the --early runs on
 # the placed layouts and the --only groups on the final ones. The flows of
-# release 1.x are not run here: make top-eco2-build builds release 1.3's,
-# and its own commit signs it off (README.md, "Releases").
+# release 2.0 and 1.x are not run here: make top-r2-build and make
+# top-eco2-build build them, and their own commits sign them off
+# (README.md, "Releases").
 CI_ONLY ?= lock,design,bench,mutants,coverage,equiv,rtl,constrained,exceptions,macros,grid,routing,slack
 # The top's constrained and exceptions checks on the routed layout take most
 # of an hour; its --early run judges both on the placed layout.
 CI_ONLY_TOP ?= lock,design,bench,mutants,coverage,equiv,rtl,macros,grid,routing,slack
 
-CI_FLOW_STEPS ?= lane-flow=lane-r2-views top-flow=top-r2-final bumps=top-r2-bumps-check \
+CI_FLOW_STEPS ?= lane-flow=lane-r21-views top-flow=top-r21-final bumps=top-r21-bumps-check \
 	flow-reports=ci-flow-reports targets=check-targets
-CI_FLOW_VARS = TARGETS_LANE_PLACED=$(BUILD)/lane_r2/3_place.def TARGETS_TOP_PLACED=$(BUILD)/top_r2/3_place.def \
-	TARGETS_LANE_ROUTED=$(BUILD)/lane_r2/6_final.def TARGETS_TOP_ROUTED=$(BUILD)/top_r2/6_final.def \
-	TARGETS_LANE_LEF=$(BUILD)/lane_r2/views/mdaq_lane.lef
+CI_FLOW_VARS = TARGETS_LANE_PLACED=$(BUILD)/lane_r21/3_place.def TARGETS_TOP_PLACED=$(BUILD)/top_r21/3_place.def \
+	TARGETS_LANE_ROUTED=$(BUILD)/lane_r21/6_final.def TARGETS_TOP_ROUTED=$(BUILD)/top_r21/6_final.def \
+	TARGETS_LANE_LEF=$(BUILD)/lane_r21/views/mdaq_lane.lef
 CI_LANE_STEPS ?= early-lane=ci-early-lane only-lane=ci-only-lane early-top=ci-early-top \
-	lane-r2-equiv=lane-r2-equiv+lane-r2-equiv-check-fails top-r2-equiv=top-r2-equiv \
+	lane-r21-equiv=lane-r21-equiv+lane-r21-equiv-check-fails top-r21-equiv=top-r21-equiv \
 	decision=decision-r2+decision-r2-fails
 CI_TOP_STEPS ?= only-top=ci-only-top
 CI_TOP_JOBS ?= $(CI_JOBS)
@@ -68,21 +69,21 @@ ci-checks-top:
 	$(call run_steps,make ci-checks-top,$(CI_DIR)/checks-top.txt,$(CI_TOP_STEPS),$(CI_REPORTS),$(SIGNOFF_KEEP_SRC))
 
 ci-flow-reports:
-	python3 scripts/check_flow.py --name mdaq_lane_r2 $(CI_PENDING) \
-	  --drc $(BUILD)/lane_r2/reports/5_route.drc.rpt --drc $(BUILD)/lane_r2/reports/5_eco.drc.rpt \
-	  --drc $(BUILD)/lane_r2/reports/6_final.drc.rpt
-	python3 scripts/check_flow.py --name mdaq_top_r2 $(CI_PENDING) \
-	  --drc $(BUILD)/top_r2/reports/5_2_route.drc.rpt --drc $(BUILD)/top_r2/reports/5_4_eco.drc.rpt \
-	  --drc $(BUILD)/top_r2/reports/6_final.drc.rpt --counts $(BUILD)/top_r2/reports/6_final.counts
+	python3 scripts/check_flow.py --name mdaq_lane_r21 $(CI_PENDING) \
+	  --drc $(BUILD)/lane_r21/reports/5_route.drc.rpt --drc $(BUILD)/lane_r21/reports/5_eco.drc.rpt \
+	  --drc $(BUILD)/lane_r21/reports/6_final.drc.rpt
+	python3 scripts/check_flow.py --name mdaq_top_r21 $(CI_PENDING) \
+	  --drc $(BUILD)/top_r21/reports/5_2_route.drc.rpt --drc $(BUILD)/top_r21/reports/5_4_eco.drc.rpt \
+	  --drc $(BUILD)/top_r21/reports/6_final.drc.rpt --counts $(BUILD)/top_r21/reports/6_final.counts
 
 ci-early-lane:
-	signoff run signoff/mdaq_lane_r2.toml --early $(BUILD)/lane_r2/3_place.def -j $(CI_JOBS) --out $(CI_DIR)/early-lane
+	signoff run signoff/mdaq_lane_r21.toml --early $(BUILD)/lane_r21/3_place.def -j $(CI_JOBS) --out $(CI_DIR)/early-lane
 
 ci-early-top:
-	signoff run signoff/mdaq_top_r2.toml --early $(BUILD)/top_r2/3_place.def -j $(CI_JOBS) --out $(CI_DIR)/early-top
+	signoff run signoff/mdaq_top_r21.toml --early $(BUILD)/top_r21/3_place.def -j $(CI_JOBS) --out $(CI_DIR)/early-top
 
 ci-only-lane:
-	signoff run signoff/mdaq_lane_r2.toml --only $(CI_ONLY) -j $(CI_JOBS) --out $(CI_DIR)/only-lane
+	signoff run signoff/mdaq_lane_r21.toml --only $(CI_ONLY) -j $(CI_JOBS) --out $(CI_DIR)/only-lane
 
 ci-only-top:
-	signoff run signoff/mdaq_top_r2.toml --only $(CI_ONLY_TOP) -j $(CI_TOP_JOBS) --out $(CI_DIR)/only-top
+	signoff run signoff/mdaq_top_r21.toml --only $(CI_ONLY_TOP) -j $(CI_TOP_JOBS) --out $(CI_DIR)/only-top

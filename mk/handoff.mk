@@ -39,11 +39,11 @@ HANDOFF_RUN_NAMES := idle partial workload
 
 handoff: handoff-views handoff-pins handoff-power handoff-mem handoff-ir
 
-# The same for the current release (1.3: the lane of ECO 1, the top of
-# ECO 2), on its layouts, sign-off runs and VCDs (after make signoff); the
+# The same for the current release (2.1), on its layouts, sign-off runs
+# and VCDs (after make signoff; SIGNOFF_VARS, mk/signoff.mk); the
 # partition views first, as make views does (Makefile).
 handoff-release:
-	$(MAKE) --no-print-directory lane-views
+	$(MAKE) --no-print-directory lane-r21-views
 	$(MAKE) --no-print-directory handoff $(SIGNOFF_VARS)
 
 handoff-views: handoff-views-lane handoff-views-top

@@ -75,25 +75,31 @@ r2-path-classes: top-r2-final
 
 r2-equiv: lane-r2-equiv top-r2-equiv lane-r2-equiv-check-fails top-r2-equiv-check-fails
 
-R2_LANE_EQUIV = $(EQUIV_RUN) --design designs/mdaq_lane_r2.json \
-	  --netlist $(LANE_R2_DIR)/6_final.v --hints $(LANE_R2_DIR)/synth/hints \
-	  --template tools/equiv/lane.yaml $(EQUIV_SCAN) --wall $(EQUIV_WALL_S)
-R2_TOP_EQUIV = $(EQUIV_RUN) --design designs/mdaq_top_r2.json \
-	  --netlist $(TOP_R2_DIR)/6_final.v --via $(TOP_R2_DIR)/1_synth.v --hints $(TOP_R2_DIR)/hints \
-	  --template tools/equiv/top.yaml --require-box mdaq_lane $(EQUIV_SCAN) --wall $(EQUIV_WALL_S)
+# $(call release_equiv,TAG,VAR): the jobs above for the final netlists in
+# LANE_VAR_DIR and TOP_VAR_DIR, with designs/mdaq_LEVEL_TAG.json.
+define release_equiv
+$(3)_LANE_EQUIV = $$(EQUIV_RUN) --design designs/mdaq_lane_$(1).json \
+	  --netlist $$(LANE_$(2)_DIR)/6_final.v --hints $$(LANE_$(2)_DIR)/synth/hints \
+	  --template tools/equiv/lane.yaml $$(EQUIV_SCAN) --wall $$(EQUIV_WALL_S)
+$(3)_TOP_EQUIV = $$(EQUIV_RUN) --design designs/mdaq_top_$(1).json \
+	  --netlist $$(TOP_$(2)_DIR)/6_final.v --via $$(TOP_$(2)_DIR)/1_synth.v --hints $$(TOP_$(2)_DIR)/hints \
+	  --template tools/equiv/top.yaml --require-box mdaq_lane $$(EQUIV_SCAN) --wall $$(EQUIV_WALL_S)
+
+lane-$(1)-equiv: lane-$(1)-final
+	$$($(3)_LANE_EQUIV) --name lane-$(1)-equiv --work $$(EQUIV_DIR)/lane_$(1)
+
+lane-$(1)-equiv-check-fails: lane-$(1)-final
+	$$($(3)_LANE_EQUIV) --name lane-$(1)-equiv-check-fails $$(R2_EQUIV_BREAK) --work $$(EQUIV_DIR)/lane_$(1)_broken
+
+top-$(1)-equiv: top-$(1)-final
+	$$($(3)_TOP_EQUIV) --name top-$(1)-equiv --work $$(EQUIV_DIR)/top_$(1)
+
+top-$(1)-equiv-check-fails: top-$(1)-final
+	$$($(3)_TOP_EQUIV) --name top-$(1)-equiv-check-fails $$(R2_EQUIV_BREAK) --work $$(EQUIV_DIR)/top_$(1)_broken
+endef
+
 R2_EQUIV_BREAK := --swap-first NAND2x1_ASAP7_75t_L:AND2x2_ASAP7_75t_L --expect fail
-
-lane-r2-equiv: lane-r2-final
-	$(R2_LANE_EQUIV) --name lane-r2-equiv --work $(EQUIV_DIR)/lane_r2
-
-lane-r2-equiv-check-fails: lane-r2-final
-	$(R2_LANE_EQUIV) --name lane-r2-equiv-check-fails $(R2_EQUIV_BREAK) --work $(EQUIV_DIR)/lane_r2_broken
-
-top-r2-equiv: top-r2-final
-	$(R2_TOP_EQUIV) --name top-r2-equiv --work $(EQUIV_DIR)/top_r2
-
-top-r2-equiv-check-fails: top-r2-final
-	$(R2_TOP_EQUIV) --name top-r2-equiv-check-fails $(R2_EQUIV_BREAK) --work $(EQUIV_DIR)/top_r2_broken
+$(eval $(call release_equiv,r2,R2,R2))
 
 # -----------------------------------------------------------------------------
 # The command-to-decision figure (mk/decision.mk) on release 2.0's sources,
@@ -120,46 +126,54 @@ decision-r2-fails: r2-src
 .PHONY: lane-r2-build top-r2-build top-r2-routed-image lane-r2-doc-image signoff-lane-r2 \
 	signoff-top-r2 check-design-r2 top-r2-bumps-check
 
-lane-r2-build:
-	$(MAKE) --no-print-directory lane-r2-views lane-r2-doc-image
+# $(call release_targets,TAG,RELEASE,VAR): the targets above for the
+# build folders and environment LANE_VAR_DIR, TOP_VAR_DIR, TOP_VAR_ENV,
+# named with TAG (r2: lane-r2-build and so on; release 2.1 uses it too,
+# mk/r21.mk).
+define release_targets
+lane-$(1)-build:
+	$$(MAKE) --no-print-directory lane-$(1)-views lane-$(1)-doc-image
 
-top-r2-build: lane-r2-build
-	$(MAKE) --no-print-directory top-r2-views top-r2-routed-image
+top-$(1)-build: lane-$(1)-build
+	$$(MAKE) --no-print-directory top-$(1)-views top-$(1)-routed-image
 
-top-r2-bumps-check: top-r2-grid-ir
-	cmp $(TOP_R2_DIR)/mdaq_top.bumps.toml signoff/mdaq_top.bumps.toml
+top-$(1)-bumps-check: top-$(1)-grid-ir
+	cmp $$(TOP_$(3)_DIR)/mdaq_top.bumps.toml signoff/mdaq_top.bumps.toml
 
-TOP_R2_IMAGE_NOTE := mdaq_top of release 2.0 after routing (build/top_r2/6_final.def), drawn by make top-r2-routed-image: flow/top/image.tcl, openroad save_image at 2400 pixels, scaled to 800 by ImageMagick. Generated file.
-top-r2-routed-image: top-r2-final
-	$(TOP_STAGE) --name top-r2-routed-image --stamp $(TOP_R2_DIR)/stamps/6_image \
-	  --log $(TOP_R2_DIR)/logs/6_image.log \
-	  --in $(TOP_R2_DIR)/6_final.def $(LANE_R2_DIR)/views/mdaq_lane.lef flow/top/image.tcl flow/top/config.tcl \
+TOP_$(3)_IMAGE_NOTE := mdaq_top of release $(2) after routing (build/top_$(1)/6_final.def), drawn by make top-$(1)-routed-image: flow/top/image.tcl, openroad save_image at 2400 pixels, scaled to 800 by ImageMagick. Generated file.
+top-$(1)-routed-image: top-$(1)-final
+	$$(TOP_STAGE) --name top-$(1)-routed-image --stamp $$(TOP_$(3)_DIR)/stamps/6_image \
+	  --log $$(TOP_$(3)_DIR)/logs/6_image.log \
+	  --in $$(TOP_$(3)_DIR)/6_final.def $$(LANE_$(3)_DIR)/views/mdaq_lane.lef flow/top/image.tcl flow/top/config.tcl \
 	    flow/lane/png_note.tcl \
-	  --out $(TOP_R2_DIR)/6_final.png doc/images/mdaq_top_r2_routed.png \
-	  -- sh -c 'mkdir -p doc/images && env $(TOP_R2_ENV) QT_QPA_PLATFORM=offscreen MDAQ_IMAGE_DEF=$(TOP_R2_DIR)/6_final.def MDAQ_IMAGE_PNG=$(TOP_R2_DIR)/6_final.png MDAQ_IMAGE_WIDTH=2400 openroad -exit -no_init flow/top/image.tcl && convert $(TOP_R2_DIR)/6_final.png -resize 800x -strip -colors 128 PNG8:doc/images/mdaq_top_r2_routed.png && env PNG_MAX_BYTES=300000 tclsh flow/lane/png_note.tcl doc/images/mdaq_top_r2_routed.png "$(TOP_R2_IMAGE_NOTE)" || { rm -f doc/images/mdaq_top_r2_routed.png; exit 1; }'
+	  --out $$(TOP_$(3)_DIR)/6_final.png doc/images/mdaq_top_$(1)_routed.png \
+	  -- sh -c 'mkdir -p doc/images && env $$(TOP_$(3)_ENV) QT_QPA_PLATFORM=offscreen MDAQ_IMAGE_DEF=$$(TOP_$(3)_DIR)/6_final.def MDAQ_IMAGE_PNG=$$(TOP_$(3)_DIR)/6_final.png MDAQ_IMAGE_WIDTH=2400 openroad -exit -no_init flow/top/image.tcl && convert $$(TOP_$(3)_DIR)/6_final.png -resize 800x -strip -colors 128 PNG8:doc/images/mdaq_top_$(1)_routed.png && env PNG_MAX_BYTES=300000 tclsh flow/lane/png_note.tcl doc/images/mdaq_top_$(1)_routed.png "$$(TOP_$(3)_IMAGE_NOTE)" || { rm -f doc/images/mdaq_top_$(1)_routed.png; exit 1; }'
 
-lane-r2-doc-image: lane-r2-place
+lane-$(1)-doc-image: lane-$(1)-place
 	mkdir -p doc/images
-	$(LANE_STAGE) --name lane-r2-doc-image --stamp $(LANE_R2_DIR)/stamps/3_doc_image \
-	  --log $(LANE_R2_DIR)/logs/3_doc_image.log \
-	  --in $(LANE_R2_DIR)/3_place.def flow/lane/image.tcl flow/lane/png_note.tcl $(LANE_COMMON) \
-	  --out doc/images/mdaq_lane_r2_placed.png \
-	  -- bash -c 'env QT_QPA_PLATFORM=offscreen LANE_DEF=$(LANE_R2_DIR)/3_place.def LANE_PNG=doc/images/mdaq_lane_r2_placed.png LANE_RES=0.26 openroad -exit flow/lane/image.tcl && env PNG_MAX_BYTES=300000 tclsh flow/lane/png_note.tcl doc/images/mdaq_lane_r2_placed.png "mdaq_lane of release 2.0 after placement (build/lane_r2/3_place.def), drawn by make lane-r2-doc-image: flow/lane/image.tcl, openroad save_image at 0.26 um per pixel. Generated file."'
+	$$(LANE_STAGE) --name lane-$(1)-doc-image --stamp $$(LANE_$(3)_DIR)/stamps/3_doc_image \
+	  --log $$(LANE_$(3)_DIR)/logs/3_doc_image.log \
+	  --in $$(LANE_$(3)_DIR)/3_place.def flow/lane/image.tcl flow/lane/png_note.tcl $$(LANE_COMMON) \
+	  --out doc/images/mdaq_lane_$(1)_placed.png \
+	  -- bash -c 'env QT_QPA_PLATFORM=offscreen LANE_DEF=$$(LANE_$(3)_DIR)/3_place.def LANE_PNG=doc/images/mdaq_lane_$(1)_placed.png LANE_RES=0.26 openroad -exit flow/lane/image.tcl && env PNG_MAX_BYTES=300000 tclsh flow/lane/png_note.tcl doc/images/mdaq_lane_$(1)_placed.png "mdaq_lane of release $(2) after placement (build/lane_$(1)/3_place.def), drawn by make lane-$(1)-doc-image: flow/lane/image.tcl, openroad save_image at 0.26 um per pixel. Generated file."'
 
-signoff-lane-r2:
-	signoff run signoff/mdaq_lane_r2.toml --record -j $(THREADS)
+signoff-lane-$(1):
+	signoff run signoff/mdaq_lane_$(1).toml --record -j $$(THREADS)
 
-signoff-top-r2:
-	signoff run signoff/mdaq_top_r2.toml --record -j $(THREADS)
+signoff-top-$(1):
+	signoff run signoff/mdaq_top_$(1).toml --record -j $$(THREADS)
 
-ifneq ($(SIGNOFF_NO_BUILD),1)
-signoff-lane-r2: lane-r2-build
-signoff-top-r2: top-r2-build
+ifneq ($$(SIGNOFF_NO_BUILD),1)
+signoff-lane-$(1): lane-$(1)-build
+signoff-top-$(1): top-$(1)-build
 endif
 
-check-design-r2: r2-src
-	signoff run signoff/mdaq_lane_r2.toml --only design,bench -j $(THREADS) --out $(BUILD)/signoff/mdaq_lane_r2.design
-	signoff run signoff/mdaq_top_r2.toml --only design,bench -j $(THREADS) --out $(BUILD)/signoff/mdaq_top_r2.design
+check-design-$(1): r2-src
+	signoff run signoff/mdaq_lane_$(1).toml --only design,bench -j $$(THREADS) --out $$(BUILD)/signoff/mdaq_lane_$(1).design
+	signoff run signoff/mdaq_top_$(1).toml --only design,bench -j $$(THREADS) --out $$(BUILD)/signoff/mdaq_top_$(1).design
+endef
+
+$(eval $(call release_targets,r2,2.0,R2))
 
 R2_SRC_M11 := $(R2_DIR)/src_m11
 decision-r2-props-fail: r2-src

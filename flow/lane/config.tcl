@@ -11,6 +11,9 @@ if {[info exists ::env(MDAQ_LANE_BUILD)] && $::env(MDAQ_LANE_BUILD) ne ""} {
 # MDAQ_RELEASE 2 selects the settings of release 2.0 (doc/plan.rst, section
 # on release 2.0); release 1.x builds run without it and are unchanged.
 set LANE_R2 [expr {[info exists ::env(MDAQ_RELEASE)] && $::env(MDAQ_RELEASE) >= 2}]
+# MDAQ_RELEASE 2.1 adds release 2.1's settings to release 2.0's (doc/plan.rst,
+# section on release 2.1); release 2.0 builds run with 2 and are unchanged.
+set LANE_R21 [expr {[info exists ::env(MDAQ_RELEASE)] && $::env(MDAQ_RELEASE) >= 2.1}]
 
 # Threads: 4 unless MDAQ_THREADS says otherwise (placement and routing may be
 # given 8 when the machine is free).
@@ -93,6 +96,12 @@ set LANE_SDC constraints/mdaq_lane/func.sdc
 # more than the global routes' estimate in the first runs of release 2.0
 # (runs/release_2_0.rst). The ECO stage mends setup below 5 ps less.
 set LANE_R2_SETUP_MARGIN 35
+# Release 2.1: 15 ps. With 35 ps the lane signed off at +67.4 ps against
+# its goal of 30 ps, and the sizes bought for the surplus cost power
+# (doc/plan.rst, section on release 2.1).
+if {$LANE_R21} {
+  set LANE_R2_SETUP_MARGIN 15
+}
 
 # Routing layers (locked: signals on M1 to M6).
 set LANE_MIN_LAYER M2

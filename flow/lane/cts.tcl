@@ -82,9 +82,18 @@ estimate_parasitics -placement
 # port paths near the mean arrival that the port budgets count from. The
 # tree aims at 50 ps of slew on the register clock pins, 10 ps under the
 # SDC's clock-path limit of 60 ps (set_max_transition -clock_path).
-mdaq_pnr::clock_tree 25 50 \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -root_buf BUFx16f_ASAP7_75t_L
+# Release 2.1: no -root_buf, which put a BUFx16f behind each gated branch
+# (339 of them in release 2.0, where each drives one or two leaf buffers),
+# a skew limit of 40 ps and leaves aimed at 45 ps (doc/plan.rst, section on
+# release 2.1).
+if {$LANE_R21} {
+  mdaq_pnr::clock_tree 40 45 \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+} else {
+  mdaq_pnr::clock_tree 25 50 \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -root_buf BUFx16f_ASAP7_75t_L
+}
 
 # Port budgets follow the tree from here on (at_mean_arrival).
 set ::clock_tree_built 1

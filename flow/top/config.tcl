@@ -21,6 +21,9 @@ if {[info exists ::env(MDAQ_TOP_BUILD)] && $::env(MDAQ_TOP_BUILD) ne ""} {
 # MDAQ_RELEASE 2 selects the settings of release 2.0 (doc/plan.rst, section
 # on release 2.0); release 1.x builds run without it and are unchanged.
 set TOP_R2 [expr {[info exists ::env(MDAQ_RELEASE)] && $::env(MDAQ_RELEASE) >= 2}]
+# MDAQ_RELEASE 2.1 adds release 2.1's settings to release 2.0's (doc/plan.rst,
+# section on release 2.1); release 2.0 builds run with 2 and are unchanged.
+set TOP_R21 [expr {[info exists ::env(MDAQ_RELEASE)] && $::env(MDAQ_RELEASE) >= 2.1}]
 
 set TOP_THREADS 4
 if {[info exists ::env(MDAQ_THREADS)] && $::env(MDAQ_THREADS) ne ""} {

@@ -71,12 +71,22 @@ estimate_parasitics -placement
 
 # 1 and 2: the register tree.
 mdaq_top_clock::detach_lanes clk_core
-mdaq_pnr::clock_tree 25 50 \
-  -buf_list $TOP_CLOCK_BUFFERS \
-  -root_buf $TOP_CLOCK_ROOT \
-  -sink_clustering_size 24 \
-  -sink_clustering_max_diameter 40 \
-  -distance_between_buffers $TOP_CLOCK_TREE_WIRE
+# Release 2.1: no -root_buf, which put a BUFx16f behind each gated branch
+# (doc/plan.rst, section on release 2.1).
+if {$TOP_R21} {
+  mdaq_pnr::clock_tree 25 50 \
+    -buf_list $TOP_CLOCK_BUFFERS \
+    -sink_clustering_size 24 \
+    -sink_clustering_max_diameter 40 \
+    -distance_between_buffers $TOP_CLOCK_TREE_WIRE
+} else {
+  mdaq_pnr::clock_tree 25 50 \
+    -buf_list $TOP_CLOCK_BUFFERS \
+    -root_buf $TOP_CLOCK_ROOT \
+    -sink_clustering_size 24 \
+    -sink_clustering_max_diameter 40 \
+    -distance_between_buffers $TOP_CLOCK_TREE_WIRE
+}
 
 # 3: the partition trunk.
 set trunk [mdaq_top_clock::build_trunk clk_core $TOP_CLOCK_TRUNK_SEGMENT]

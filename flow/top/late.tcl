@@ -139,11 +139,25 @@ set TOP_GRT_ADJUSTED_LIMIT -1
 # cells. The first runs of release 2.0 padded with SLVT buffers and reached
 # 10.7% to 12.8% (runs/release_2_0.rst).
 set TOP_HOLD_DONT_USE [expr {$TOP_R2 ? {BUFx*_ASAP7_75t_SL} : {}}]
+# Release 2.1: hold repair may also use the LVT delay cells HB1xp67 to
+# HB4xp67, which the platform's rule on *xp* cells bars (TOP_DONT_USE). At
+# the fast corner an HB4xp67 gives about 31 ps for 0.09 of internal energy
+# against a BUFx2's 13 ps for 0.25 (the kit's Liberty, smallest slew and
+# load), so the pads' power falls for the same hold (doc/plan.rst, section
+# on release 2.1). Release 2.0 padded with buffers: 29,789 at the top,
+# 14.2 mW of its 38.1 mW at full load.
+set TOP_HOLD_DELAY_CELLS [expr {$TOP_R21 ? {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L} : {}}]
 proc mdaq_top_hold_repair {args} {
   if {[llength $::TOP_HOLD_DONT_USE] > 0} {
     set_dont_use $::TOP_HOLD_DONT_USE
   }
+  if {[llength $::TOP_HOLD_DELAY_CELLS] > 0} {
+    unset_dont_use $::TOP_HOLD_DELAY_CELLS
+  }
   repair_timing -hold {*}$args
+  if {[llength $::TOP_HOLD_DELAY_CELLS] > 0} {
+    set_dont_use $::TOP_HOLD_DELAY_CELLS
+  }
   if {[llength $::TOP_HOLD_DONT_USE] > 0} {
     unset_dont_use $::TOP_HOLD_DONT_USE
   }

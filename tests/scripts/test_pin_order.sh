@@ -7,7 +7,7 @@
 # (tests/cases/pins/edit_def.py), which must pass, and copies of it with one
 # fault each, which must fail. Final-layout cases: the final DEFs of both
 # levels (PINS_LANE_DEF, PINS_TOP_DEF and PINS_LANE_LEF, default release
-# 2.0's in build/lane_r2 and build/top_r2, which CI builds), which must pass, and copies with two pins swapped or one pin
+# 2.1's in build/lane_r21 and build/top_r21, which CI builds), which must pass, and copies with two pins swapped or one pin
 # moved, which must fail. A missing final DEF fails those checks. Then the
 # other scripts of make handoff (handoff_manifest.py, ir_map.py,
 # power_groups.py) on small inputs written by this file, good and bad.
@@ -22,9 +22,9 @@ fi
 P=tests/cases/pins
 PO="$SCRIPTS_OUT/pins"
 mkdir -p "$PO"
-PINS_LANE_DEF=${PINS_LANE_DEF:-build/lane_r2/6_final.def}
-PINS_TOP_DEF=${PINS_TOP_DEF:-build/top_r2/6_final.def}
-PINS_LANE_LEF=${PINS_LANE_LEF:-build/lane_r2/views/mdaq_lane.lef}
+PINS_LANE_DEF=${PINS_LANE_DEF:-build/lane_r21/6_final.def}
+PINS_TOP_DEF=${PINS_TOP_DEF:-build/top_r21/6_final.def}
+PINS_LANE_LEF=${PINS_LANE_LEF:-build/lane_r21/views/mdaq_lane.lef}
 W=70.848
 
 edit() { python3 $P/edit_def.py "$@"; }
