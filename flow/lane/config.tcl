@@ -96,12 +96,6 @@ set LANE_SDC constraints/mdaq_lane/func.sdc
 # more than the global routes' estimate in the first runs of release 2.0
 # (runs/release_2_0.rst). The ECO stage mends setup below 5 ps less.
 set LANE_R2_SETUP_MARGIN 35
-# Release 2.1: 15 ps. With 35 ps the lane signed off at +67.4 ps against
-# its goal of 30 ps, and the sizes bought for the surplus cost power
-# (doc/plan.rst, section on release 2.1).
-if {$LANE_R21} {
-  set LANE_R2_SETUP_MARGIN 15
-}
 
 # Routing layers (locked: signals on M1 to M6).
 set LANE_MIN_LAYER M2

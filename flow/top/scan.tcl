@@ -393,11 +393,13 @@ namespace eval mdaq_top_scan {
 
   # The net on the other side of the port's buffer: fwd from an input
   # port's net to the buffer's output, bwd from an output port's net to the
-  # buffer's input. Fails when the port has no buffer.
+  # buffer's input. The buffer may be an HB* delay cell, which hold repair
+  # puts at a port (release 2.1). Fails when the port has no buffer.
   proc through_buffer {net dir} {
     foreach it [$net getITerms] {
       set inst [$it getInst]
-      if {![string match BUF* [[$inst getMaster] getName]]} {
+      set master [[$inst getMaster] getName]
+      if {![string match BUF* $master] && ![string match HB* $master]} {
         continue
       }
       if {$dir eq "fwd" && [$it isInputSignal]} {
