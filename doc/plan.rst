@@ -1548,3 +1548,26 @@ top global route                                      <= 116 edges over  fewer p
 flat timing                                           >= +7.4 / +3 ps    the levels' margins as in release 2.0
 IR at 1.25 x full load, levels summed                 <= 3% per rail     less current than release 2.0 (1.036%)
 ====================================================  =================  ==========================================
+
+16.4 Added after the trials
+---------------------------
+
+The trials before the release run (``runs/release_2_1.rst``, "Trials")
+changed three of the plan's settings; the goals stay as set above.
+
+* The HB delay cells pad every end but the inputs whose window binds both
+  ways: the return inputs (``ret0_*``, ``ret1_*``), ``exl0_ready``,
+  ``exl1_ready``, ``exs_valid`` and the scan ports keep buffer pads
+  (``TOP_R21_BUFFER_PAD_PORTS``). An HB cell's delay at SS with its load
+  and wire is about 2.1 times its delay at FF, a buffer's 1.7 times, and
+  the return registers' window at the top has no room for the difference.
+  The saving planned for the pads is then about a third of the estimate:
+  the return data's 9,000 pads stay buffers.
+* The top's register tree keeps release 2.0's root buffers: without them
+  the strip's registers came 50 ps later, and the ports' reference with
+  them, which broke a scan-enable path into the fabric registers.
+* The lane's tree keeps its skew limit at 30 ps rather than 40 ps (the
+  window of ``exl0_ready`` at the top), and both levels' ECO stages make
+  SLVT cells with slack to spare LVT (``flow/common/vt_relax.tcl``), since
+  the new lane tree and the HB pads raised both levels' SLVT shares over
+  their aims.

@@ -67,7 +67,7 @@ $(1)-eco: $(1)-route
 	$$(LANE_STAGE) --name $(1)-eco --stamp $(2)/stamps/5_eco \
 	  --log $(2)/logs/5_eco.log \
 	  --in $(2)/5_route.odb $(2)/5_route.spef flow/lane/eco.tcl flow/lane/report.tcl \
-	    flow/lane/corners.tcl $$(LANE_COMMON) constraints/mdaq_lane/func.sdc \
+	    flow/lane/corners.tcl flow/common/vt_relax.tcl $$(LANE_COMMON) constraints/mdaq_lane/func.sdc \
 	  --out $(2)/5_eco.odb $(2)/5_eco.def \
 	  -- $(if $(5),env $(5) )$$(LANE_PNR) flow/lane/eco.tcl
 

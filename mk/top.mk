@@ -22,7 +22,7 @@ TOP_ROUTE_PNR := env MDAQ_THREADS=$(TOP_ROUTE_THREADS) $(PNR)
 TOP_LANE_LIBS := $(BUILD)/lane/views/mdaq_lane_SS.lib $(BUILD)/lane/views/mdaq_lane_TT.lib $(BUILD)/lane/views/mdaq_lane_FF.lib
 # Inputs of every stage from the clock tree on.
 TOP_LATE_SCRIPTS := flow/top/corners.tcl flow/top/report.tcl flow/top/report_late.tcl flow/top/clock.tcl \
-	flow/top/late.tcl
+	flow/top/late.tcl flow/common/vt_relax.tcl
 TOP_LATE_COMMON := $(TOP_COMMON) $(TOP_LANE_LEF) $(TOP_LANE_LIBS) $(TOP_LATE_SCRIPTS) $(TOP_DIR)/lane_latency.txt \
 	constraints/mdaq_top/func.sdc
 

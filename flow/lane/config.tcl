@@ -96,6 +96,17 @@ set LANE_SDC constraints/mdaq_lane/func.sdc
 # more than the global routes' estimate in the first runs of release 2.0
 # (runs/release_2_0.rst). The ECO stage mends setup below 5 ps less.
 set LANE_R2_SETUP_MARGIN 35
+# Release 2.1: the ECO stage's threshold voltage recovery
+# (flow/common/vt_relax.tcl) makes LVT, in batches of 100, the SLVT cells
+# with over 50 ps of setup slack while the worst setup slack stays at 40
+# ps (the goal's 30 ps and 10 for sign-off's reading) or what it was, until
+# the SLVT share is 5.5% (the aim is release 2.0's 6.04% at most). The
+# lane's tree of release 2.1 took its SLVT share to 7.64% through the
+# repairs at the tree (runs/release_2_1.rst).
+set LANE_R21_VT_RELAX_PS 50.0
+set LANE_R21_VT_RELAX_BATCH 100
+set LANE_R21_VT_FLOOR_PS 40.0
+set LANE_R21_VT_SHARE_AIM 5.5
 
 # Routing layers (locked: signals on M1 to M6).
 set LANE_MIN_LAYER M2

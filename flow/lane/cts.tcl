@@ -84,10 +84,12 @@ estimate_parasitics -placement
 # SDC's clock-path limit of 60 ps (set_max_transition -clock_path).
 # Release 2.1: no -root_buf, which put a BUFx16f behind each gated branch
 # (339 of them in release 2.0, where each drives one or two leaf buffers),
-# a skew limit of 40 ps and leaves aimed at 45 ps (doc/plan.rst, section on
-# release 2.1).
+# a skew limit of 30 ps and leaves aimed at 45 ps (doc/plan.rst, section on
+# release 2.1). With 40 ps, registers behind shallow gated branches came
+# 50 ps before the mean and the inputs exl0_ready and exl1_ready lost about
+# 25 ps of their window at the top (runs/release_2_1.rst, trials).
 if {$LANE_R21} {
-  mdaq_pnr::clock_tree 40 45 \
+  mdaq_pnr::clock_tree 30 45 \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 } else {
   mdaq_pnr::clock_tree 25 50 \

@@ -336,6 +336,15 @@ if {$opens != 0} {
   error "eco: the wiring check found $opens faults"
 }
 
+# Release 2.1: threshold voltage recovery (flow/common/vt_relax.tcl): SLVT
+# cells with setup to spare take their LVT twin, of the same footprint, so
+# the wires stay (doc/plan.rst, section on release 2.1).
+if {$LANE_R21} {
+  source flow/common/vt_relax.tcl
+  set relaxed [mdaq_vt_relax $LANE_R21_VT_RELAX_PS $LANE_R21_VT_RELAX_BATCH $LANE_R21_VT_FLOOR_PS $LANE_R21_VT_SHARE_AIM]
+  lappend summary "vt_relax $relaxed SLVT cells made LVT"
+}
+
 # The database and DEF are written before extraction, which drops the
 # router's patches.
 write_db $eco_out.odb

@@ -613,6 +613,29 @@ namespace eval mdaq_top_clock {
   }
 
   # The trunk's and the delay buffers' instances, for reports.
+  # detailed_placement with the trunk's cells free for it, then held
+  # again (FIRM): a stage that balance2 sized up in place (its fine step)
+  # can overlap its neighbour, which a held cell keeps (release 2.1's
+  # trial v8 stopped on it at global route). Release 2.0: detailed_placement
+  # alone.
+  proc place_legal {} {
+    if {!$::TOP_R21} {
+      detailed_placement
+      return
+    }
+    set held {}
+    foreach inst [trunk_insts] {
+      if {[$inst getPlacementStatus] eq "FIRM"} {
+        $inst setPlacementStatus PLACED
+        lappend held $inst
+      }
+    }
+    detailed_placement
+    foreach inst $held {
+      $inst setPlacementStatus FIRM
+    }
+  }
+
   proc trunk_insts {} {
     variable stem
     set out {}

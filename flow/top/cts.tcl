@@ -71,22 +71,12 @@ estimate_parasitics -placement
 
 # 1 and 2: the register tree.
 mdaq_top_clock::detach_lanes clk_core
-# Release 2.1: no -root_buf, which put a BUFx16f behind each gated branch
-# (doc/plan.rst, section on release 2.1).
-if {$TOP_R21} {
-  mdaq_pnr::clock_tree 25 50 \
-    -buf_list $TOP_CLOCK_BUFFERS \
-    -sink_clustering_size 24 \
-    -sink_clustering_max_diameter 40 \
-    -distance_between_buffers $TOP_CLOCK_TREE_WIRE
-} else {
-  mdaq_pnr::clock_tree 25 50 \
-    -buf_list $TOP_CLOCK_BUFFERS \
-    -root_buf $TOP_CLOCK_ROOT \
-    -sink_clustering_size 24 \
-    -sink_clustering_max_diameter 40 \
-    -distance_between_buffers $TOP_CLOCK_TREE_WIRE
-}
+mdaq_pnr::clock_tree 25 50 \
+  -buf_list $TOP_CLOCK_BUFFERS \
+  -root_buf $TOP_CLOCK_ROOT \
+  -sink_clustering_size 24 \
+  -sink_clustering_max_diameter 40 \
+  -distance_between_buffers $TOP_CLOCK_TREE_WIRE
 
 # 3: the partition trunk.
 set trunk [mdaq_top_clock::build_trunk clk_core $TOP_CLOCK_TRUNK_SEGMENT]
@@ -129,7 +119,7 @@ repair_timing -setup -setup_margin [expr {$TOP_R2 ? $TOP_R2_SETUP_MARGIN : 5}]
 # only, their hold is not timed, so that estimates do not pad them with
 # delay that their setup at SS cannot spare.
 set_false_path -hold -from [get_ports $TOP_ECO_HOLD_INPUTS]
-mdaq_top_hold_repair -hold_margin 5 -max_buffer_percent $TOP_HOLD_BUFFER_PERCENT
+mdaq_top_hold_repair -left_out $TOP_ECO_HOLD_INPUTS -hold_margin 5 -max_buffer_percent $TOP_HOLD_BUFFER_PERCENT
 unset_path_exceptions -hold -from [get_ports $TOP_ECO_HOLD_INPUTS]
 detailed_placement
 global_connect

@@ -236,18 +236,7 @@ proc mdaq_top_eco_size_window {sizes} {
   set changed 0
   # SLVT cells now, and the most that the sizes below may bring it to
   # (TOP_ECO_SLVT_SHARE_MAX percent of the cells).
-  set cells 0
-  set slvt 0
-  foreach inst [$block getInsts] {
-    set m [$inst getMaster]
-    if {[$m getType] ne "CORE" || [string match FILLER* [$m getName]] || [string match TAPCELL* [$m getName]]} {
-      continue
-    }
-    incr cells
-    if {[string match *_SL [$m getName]]} {
-      incr slvt
-    }
-  }
+  lassign [mdaq_vt_counts] slvt cells
   set slvt_max [expr {int(floor($::TOP_ECO_SLVT_SHARE_MAX / 100.0 * $cells))}]
   # Names first: a path object goes stale once a cell changes.
   set todo {}
@@ -280,7 +269,7 @@ proc mdaq_top_eco_size_window {sizes} {
       if {$inst eq "NULL" || [$inst isDoNotTouch]} {
         continue
       }
-      if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName]]} {
+      if {![regexp $::TOP_ECO_SIZED_MASTERS [[$inst getMaster] getName]]} {
         continue
       }
       if {[llength [[[$inst findITerm Y] getNet] getITerms]] != 2} {
@@ -326,6 +315,40 @@ proc mdaq_top_eco_size_window {sizes} {
     }
   }
   return $changed
+}
+
+# Release 2.1: the worse of the worst setup slack at ss and the worst hold
+# slack over the corners, for judging a round of sizes.
+proc mdaq_top_eco_round_score {} {
+  set hold [worst_slack -min -scene ss]
+  foreach scene {tt ff} {
+    set hold [expr {min($hold, [worst_slack -min -scene $scene])}]
+  }
+  return [expr {min([worst_slack -max -scene ss], $hold)}]
+}
+
+# The masters of the cells that the sizes may change, and their restoring.
+proc mdaq_top_eco_sizes_now {} {
+  set sizes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp $::TOP_ECO_SIZED_MASTERS $master]} {
+      lappend sizes [$inst getName] $master
+    }
+  }
+  return $sizes
+}
+
+proc mdaq_top_eco_sizes_restore {sizes} {
+  set block [ord::get_db_block]
+  foreach {name master} $sizes {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
+      replace_cell $name $master
+      mdaq_top_clock::note_net [[$inst findITerm A] getNet]
+      mdaq_top_clock::note_net [[$inst findITerm Y] getNet]
+    }
+  }
 }
 
 # The shift of the strip registers' clock (ps at ss, later positive) that
@@ -395,7 +418,7 @@ set fillers_removed 0
 # Edits of a routed layout: the wires of the touched nets go, and the nets
 # are routed again.
 proc mdaq_top_eco_reroute {} {
-  detailed_placement
+  mdaq_top_clock::place_legal
   foreach name [lsort -unique $mdaq_top_clock::edited_nets] {
     set net [[ord::get_db_block] findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -485,8 +508,26 @@ if {[dict size $fail] > 0} {
   lappend edits "timing repair on the routed layout: failing before [list $fail], after [list [mdaq_top_eco_failures]]"
 }
 
+# 2b. Release 2.1: threshold voltage recovery. SLVT cells on paths with
+#    setup to spare take their LVT twin (the same footprint, so the wires
+#    stay; flow/common/vt_relax.tcl), for the SLVT share and leakage
+#    (doc/plan.rst, section on release 2.1). Before step 3, so that its
+#    sizes may again give SLVT buffers to the return registers' paths
+#    under TOP_ECO_SLVT_SHARE_MAX.
+if {$TOP_R21} {
+  set before [mdaq_top_vt_count]
+  set relaxed [mdaq_vt_relax $TOP_R21_VT_RELAX_PS $TOP_R21_VT_RELAX_BATCH 0.0 $TOP_R21_VT_SHARE_AIM]
+  if {$relaxed > 0 && !$fillers_removed} {
+    # The router's last pass below runs only after an edit.
+    remove_fillers
+    set fillers_removed 1
+  }
+  lappend edits "threshold voltage recovery: SLVT cells $before before, [mdaq_top_vt_count] after; failing after [list [mdaq_top_eco_failures]]"
+}
+
 # 3. Ends that repair left failing, hold at a corner or setup at ss: on
 #    the worst path of each, one buffer after another (BUFx2 to BUFx12f,
+#    and in release 2.1 the HB delay cells too,
 #    LVT or SLVT, single load only) gets the size that leaves most of the
 #    smaller of its hold slack (at the failing corner, else ff) and its
 #    setup slack at ss. Sizes move delay in steps of a few ps, finer than a
@@ -499,11 +540,24 @@ if {[llength [lsearch -all -inline -regexp [dict keys $fail] {_(min|max)$}]] > 0
     set fillers_removed 1
   }
   # Two rounds: the routes of the first round move the slacks a little.
-  for {set round 1} {$round <= 2} {incr round} {
+  # Release 2.1: three rounds (its second round of trial v14 gained 7 ps
+  # at the return registers and left them 5 ps short of the goal's
+  # margin), and a round that leaves the worse of the worst setup at ss
+  # and the worst hold more than 0.5 ps lower than before is taken back.
+  for {set round 1} {$round <= ($TOP_R21 ? 3 : 2)} {incr round} {
     global_route -start_incremental
+    if {$TOP_R21} {
+      set was_score [mdaq_top_eco_round_score]
+      set was_sizes [mdaq_top_eco_sizes_now]
+    }
     set sized [mdaq_top_eco_size_window $TOP_ECO_HOLD_SIZES]
+    set back ""
+    if {$TOP_R21 && $sized > 0 && [mdaq_top_eco_round_score] < $was_score - 0.5} {
+      mdaq_top_eco_sizes_restore $was_sizes
+      set back " (taken back: it left [format %.1f [mdaq_top_eco_round_score]] against [format %.1f $was_score] ps)"
+    }
     mdaq_top_eco_reroute
-    lappend edits "buffer sizes on failing paths, round $round: $sized buffers resized; failing before [list $fail], after [list [mdaq_top_eco_failures]]"
+    lappend edits "buffer sizes on failing paths, round $round: $sized buffers resized$back; failing before [list $fail], after [list [mdaq_top_eco_failures]]"
     set fail [mdaq_top_eco_failures]
     if {[llength [lsearch -all -inline -regexp [dict keys $fail] {_(min|max)$}]] == 0} {
       break

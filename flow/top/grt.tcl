@@ -59,7 +59,7 @@ estimate_parasitics -global_routing
 # CTS stage in the runs of 2026-12-24.
 lassign [mdaq_top_clock::balance2 clk_core $latency $TOP_CLOCK_BALANCE_PS $TOP_CLOCK_BALANCE_FF_PS 6 \
   {global_route -start_incremental} \
-  {detailed_placement; global_route -end_incremental; estimate_parasitics -global_routing}] diff log
+  {mdaq_top_clock::place_legal; global_route -end_incremental; estimate_parasitics -global_routing}] diff log
 mdaq_top_clock::write_balance $out/reports/5_1_grt.balance "global routes" $diff $log
 mdaq_top_report::corners $out/reports/5_1_grt.summary_before_repair grt_before_repair
 
@@ -69,7 +69,7 @@ repair_timing -setup -setup_margin [expr {$TOP_R2 ? $TOP_R2_SETUP_MARGIN : 3}]
 # only, their hold is not timed, so that estimates do not pad them with
 # delay that their setup at SS cannot spare.
 set_false_path -hold -from [get_ports $TOP_ECO_HOLD_INPUTS]
-mdaq_top_hold_repair -hold_margin 5 -max_buffer_percent $TOP_HOLD_BUFFER_PERCENT
+mdaq_top_hold_repair -left_out $TOP_ECO_HOLD_INPUTS -hold_margin 5 -max_buffer_percent $TOP_HOLD_BUFFER_PERCENT
 unset_path_exceptions -hold -from [get_ports $TOP_ECO_HOLD_INPUTS]
 detailed_placement
 global_connect

@@ -83,6 +83,14 @@ set TOP_ECO_HOLD_SIZES {
   BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
 }
 
+# Release 2.1: the delay cells that hold repair now puts in (HB1xp67 to
+# HB4xp67) may take these sizes too, so that a weak HB cell on a long wire
+# can become a buffer; no buffer is made an HB cell, whose delay at SS is a
+# larger multiple of its delay at FF (trials v11 and v12 lost 10 ps of
+# setup at the return registers in the second round of sizes with them,
+# runs/release_2_1.rst).
+set TOP_ECO_SIZED_MASTERS [expr {$TOP_R21 ? {^(BUFx[0-9]+f?|HB[1-4]xp67)_ASAP7_75t_(L|SL)$} : {^BUFx[0-9]+f?_ASAP7_75t_(L|SL)$}}]
+
 # Delay of the delay and hold buffers at SS over that at FF (a BUFx4 with
 # its wire in the routed runs), for the ECO stage's choice of the clock
 # offset (eco.tcl, mdaq_top_eco_offset).
@@ -147,17 +155,50 @@ set TOP_HOLD_DONT_USE [expr {$TOP_R2 ? {BUFx*_ASAP7_75t_SL} : {}}]
 # on release 2.1). Release 2.0 padded with buffers: 29,789 at the top,
 # 14.2 mW of its 38.1 mW at full load.
 set TOP_HOLD_DELAY_CELLS [expr {$TOP_R21 ? {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L} : {}}]
+# Release 2.1: ports whose hold is padded with buffers alone, as in
+# release 2.0, in a second pass of mdaq_top_hold_repair; every other end
+# takes the HB delay cells in the first pass. The inputs whose window binds
+# both ways (setup at SS after the hold pads that FF needs, doc/plan.rst
+# section 15.1): in trial v2 an HB3xp67 driving 108 um to a partition pin
+# took 67 ps at SS and exl0_ready missed setup by 61 ps. scan_en and
+# scan_mode, whose nets run 300 um: in trial v4 HB pads on scan_en left
+# the fabric registers' scan enables 23 ps short at global route
+# (runs/release_2_1.rst).
+set TOP_R21_BUFFER_PAD_PORTS {ret0_* ret1_* exl0_ready* exl1_ready* exs_valid* scan_en scan_mode}
+# Release 2.1: the least setup slack (ps, with the ECO stage's margins) at
+# which an SLVT cell may be made LVT in the ECO stage, and the batch size
+# (flow/common/vt_relax.tcl); an SLVT-to-LVT swap costs a few ps a cell at
+# SS.
+set TOP_R21_VT_RELAX_PS 40.0
+set TOP_R21_VT_RELAX_BATCH 100
+# and the SLVT share at which it ends (the aim is release 1.3's 6.10% at
+# most): release 2.1's trial v10 made 1,400 cells LVT with 20 ps, to 4.17%,
+# and left an internal path at its floor.
+set TOP_R21_VT_SHARE_AIM 5.0
+# mdaq_top_hold_repair ?-left_out PORTS? ARGS: repair_timing -hold ARGS.
+# PORTS are the ports whose hold the caller has left out by a false path
+# (set_false_path -hold -from); they stay left out in both passes.
 proc mdaq_top_hold_repair {args} {
+  set left_out {}
+  if {[lindex $args 0] eq "-left_out"} {
+    set left_out [lindex $args 1]
+    set args [lrange $args 2 end]
+  }
   if {[llength $::TOP_HOLD_DONT_USE] > 0} {
     set_dont_use $::TOP_HOLD_DONT_USE
   }
   if {[llength $::TOP_HOLD_DELAY_CELLS] > 0} {
+    set ports [get_ports $::TOP_R21_BUFFER_PAD_PORTS]
+    set_false_path -hold -from $ports
     unset_dont_use $::TOP_HOLD_DELAY_CELLS
+    repair_timing -hold {*}$args
+    set_dont_use $::TOP_HOLD_DELAY_CELLS
+    unset_path_exceptions -hold -from $ports
+    if {[llength $left_out] > 0} {
+      set_false_path -hold -from [get_ports $left_out]
+    }
   }
   repair_timing -hold {*}$args
-  if {[llength $::TOP_HOLD_DELAY_CELLS] > 0} {
-    set_dont_use $::TOP_HOLD_DELAY_CELLS
-  }
   if {[llength $::TOP_HOLD_DONT_USE] > 0} {
     unset_dont_use $::TOP_HOLD_DONT_USE
   }
@@ -172,3 +213,21 @@ proc mdaq_top_hold_repair {args} {
 # 1.x: any path, no limit.
 set TOP_ECO_SLVT_ENDS [expr {$TOP_R2 ? {g_ret*} : {*}}]
 set TOP_ECO_SLVT_SHARE_MAX [expr {$TOP_R2 ? 5.8 : 100.0}]
+# Release 2.1: 6.0%, under release 1.3's 6.10%, after the threshold voltage
+# recovery has brought the share to TOP_R21_VT_SHARE_AIM: in trial v14 the
+# sizes reached 5.8% with three return registers of lane 0 still 1 ps short
+# of the 15 ps goal at sign-off (runs/release_2_1.rst).
+if {$TOP_R21} {
+  set TOP_ECO_SLVT_SHARE_MAX 6.0
+}
+
+# SLVT cells of the layout, of all its cells but fillers, taps and the
+# partitions: "SLVT of ALL".
+proc mdaq_top_vt_count {} {
+  lassign [mdaq_vt_counts] slvt cells
+  return "$slvt of $cells"
+}
+
+# Release 2.1: threshold voltage recovery in the ECO stage
+# (flow/common/vt_relax.tcl).
+source flow/common/vt_relax.tcl
