@@ -1423,3 +1423,78 @@ those that its runs raised. Figures of the release run "R2.0" are in
      - Hold repair uses no SLVT buffer; the ECO's SLVT sizes stop at 5.8%
        of the cells; setup repair chooses Vt freely.
      - open: 7.00% at the top (6.10% in release 1.3), lane 6.04% (R2.0).
+
+13. Release 2.1
+===============
+
+Release 2.1 implements both levels again from release 2.0's RTL for power
+(``runs/release_2_1.rst``; plan section 16). The rows below are the
+findings of the reading of release 2.0 that asked for it and those that
+its trials raised. Figures of the release run "R2.1" are in
+``runs/release_2_1.rst`` and ``README.md``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 34 28
+
+   * - id
+     - finding
+     - decision or change
+     - status
+   * - S1
+     - A lane's idle power doubled in release 2.0 (0.593 against 0.299
+       mW); not analysed then.
+     - Named at its instances (plan 16.1): the part of the lane's tree
+       that runs at idle, ahead of the clock gates and at the 34
+       free-running registers, grew from 18 to 70 buffers. The tree is
+       built without a root buffer behind each gated branch.
+     - open: 0.362 mW in R2.1 (aim 0.30; 0.330 with a 40 ps skew limit,
+       which costs the top's window, S5); its ungated part has 42 buffers.
+   * - S2
+     - The top's hold pads took 14.2 of its 38.1 mW: buffers, since the
+       platform's ``*xp*`` rule bars the HB delay cells at the top.
+     - Hold repair pads with ``HB1xp67`` to ``HB4xp67`` except at the
+       ports whose window binds both ways (return inputs,
+       ``exl*_ready``, ``exs_valid``, scan ports), which keep buffers.
+     - open: the top's hold pads 8.71 mW (14.17 in release 2.0), its own
+       cells 31.68 mW (aim 31.0) and 32.70 mW at sign-off against the goal
+       of 30.3 mW (pending row ``mdaq_top_r21:goals:top_cell_power_mw``);
+       three attempts in ``runs/release_2_1.rst``.
+   * - S3
+     - 339 of the lane's 671 clock buffers are ``BUFx16f`` behind the
+       gated branches (``-root_buf``), each driving one or two leaf
+       buffers.
+     - The lane's tree is built without ``-root_buf``, skew limit 30 ps,
+       leaves aimed at 45 ps.
+     - closed: a lane at full load 17.64 mW (R2.1; 19.73 in release
+       2.0), its clock buffers 4.68 against 6.53 mW.
+   * - S4
+     - The new lane tree raised the lane's SLVT share to 7.64%, and the
+       top's fewer pads raised the top's share (fewer cells).
+     - Both ECO stages make SLVT cells with setup to spare LVT, in
+       batches that keep the worst setup slack
+       (``flow/common/vt_relax.tcl``).
+     - closed: lane 5.42%, top 6.00% (R2.1).
+   * - S5
+     - With a lane skew limit of 40 ps, registers behind shallow gated
+       branches came 50 ps early, and ``exl0_ready`` lost 25 ps of its
+       window at the top (top setup -17.8 to -60.6 ps in trials v1 to
+       v3).
+     - Skew limit 30 ps; the window measured as the lane's setup arc at
+       SS plus 1.8 times its hold arc at FF on five lane trials.
+     - closed: windows 217.5 / 216.9 / 230.8 ps (release 2.0: 224.2 /
+       225.3 / 207.6 ps; ``exs_valid`` keeps buffer pads).
+   * - S6
+     - The top's scan-chain check stopped on a port whose buffer hold
+       repair had made an HB cell; two trunk delay cells that the
+       balance had sized in place overlapped, held.
+     - The check takes an HB cell as a port's buffer; the balance's
+       legalization frees the trunk's cells for a moment
+       (``place_legal``, release 2.1 only).
+     - closed.
+   * - S7
+     - The top's global route ends with 186 edges over the adjusted
+       capacity (release 2.0: 116; none over the real tracks).
+     - The count moved between 89 and 186 over the trials with the
+       partition's views; no setting was tried for it in this release.
+     - open.

@@ -14,6 +14,44 @@ clocking* (``doc/plan.rst``, "plan"). Figures are at ``LANES`` = 8.
 .. contents::
    :local:
 
+What changed in release 2.1
+===========================
+
+Release 2.1 is release 2.0's RTL implemented again for power
+(``runs/release_2_1.rst``; plan section 16). Its top is not signed off
+(its own power goal stays open, ``signoff/pending``), so the hand-off
+remains release 2.0, whose files ``runs/handoff/`` holds; ``make views``
+and ``make handoff-release`` on main build release 2.1's. For
+integration:
+
+* Ports, pins, pin order, outline, bumps, grid pitch, budgets, protocols
+  and registers are those of release 2.0: the RTL is the same, and the
+  floorplan scripts are unchanged.
+* Insertion delay (mean of early and late arrival on extracted
+  parasitics, the final stage's reports of the release build R2.1), in
+  ps:
+
+  =============================================  =====  =====  =====
+  clock path                                     SS     TT     FF
+  =============================================  =====  =====  =====
+  ``clk_core`` to the top's strip registers      418.1  313.1  253.4
+  ``clk_core`` to the partitions' clock pins     210.7  163.2  136.2
+  inside ``mdaq_lane``, pin to its registers     215.4  161.1  130.5
+  ``clk_fab`` to its 105 registers               96.1   71.2   57.2
+  =============================================  =====  =====  =====
+
+  The lane's registers now spread 33 ps at SS (193.2 to 226.1 ps; 22 ps
+  in release 2.0): its tree has no root buffer behind the gated branches
+  and a skew limit of 30 ps. The strip's registers sit 8 ps before the
+  partitions' (28 ps in release 2.0).
+* The lane's timing views are new: its clock-pin power falls with the
+  tree (the Liberty's internal power of ``clk_core``), and the setup and
+  hold arcs of its inputs move by up to 20 ps (``exl0_ready`` at SS: setup
+  63.4 against 39.4 ps, hold at FF 85.7 against 102.7 ps).
+* The top's hold pads are mostly ``HB1xp67`` to ``HB4xp67`` delay cells
+  (LVT), buffers at the return inputs and the inputs into the partitions
+  whose windows bind.
+
 What changed in release 2.0
 ===========================
 

@@ -1561,8 +1561,9 @@ changed three of the plan's settings; the goals stay as set above.
   (``TOP_R21_BUFFER_PAD_PORTS``). An HB cell's delay at SS with its load
   and wire is about 2.1 times its delay at FF, a buffer's 1.7 times, and
   the return registers' window at the top has no room for the difference.
-  The saving planned for the pads is then about a third of the estimate:
-  the return data's 9,000 pads stay buffers.
+  The saving on the pads is then smaller than planned, since the return
+  data's 9,000 pads stay buffers (the outcome by group is in
+  ``runs/release_2_1.rst``).
 * The top's register tree keeps release 2.0's root buffers: without them
   the strip's registers came 50 ps later, and the ports' reference with
   them, which broke a scan-enable path into the fabric registers.

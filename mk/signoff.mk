@@ -34,6 +34,10 @@ SIGNOFF_LANE_RUN = $(BUILD)/signoff/mdaq_lane_r21
 SIGNOFF_TOP_RUN = $(BUILD)/signoff/mdaq_top_r21
 SIGNOFF_MEM_VCD = $(BUILD)/bench/vcd_r21
 SIGNOFF_POWER_VCD = $(BUILD)/bench/vcd_gl_r21
+# runs/handoff/ holds the reports of the signed-off hand-off, release 2.0
+# (README.md): release 2.1's top is not signed off (signoff/pending), so
+# its excerpts go under build/.
+SIGNOFF_HANDOFF_RUNS := $(BUILD)/handoff/runs_r21
 SIGNOFF_VARS = SIGNOFF_NO_BUILD=1 VERIF_NO_BUILD=1 \
 	MEASURE_SIGNOFF_LANE=$(SIGNOFF_LANE_RUN) MEASURE_SIGNOFF_TOP=$(SIGNOFF_TOP_RUN) \
 	MEASURE_LANE_NETLIST=$(SIGNOFF_LANE)/6_final.v MEASURE_TOP_NETLIST=$(SIGNOFF_TOP)/6_final.v \
@@ -53,6 +57,7 @@ SIGNOFF_VARS = SIGNOFF_NO_BUILD=1 VERIF_NO_BUILD=1 \
 	HANDOFF_MEM_VCD_DIR=$(SIGNOFF_MEM_VCD) HANDOFF_POWER_VCD_DIR=$(SIGNOFF_POWER_VCD) \
 	'HANDOFF_VIEW_DEPS=lane-r21-views top-r21-views top-r21-grid-ir' \
 	'HANDOFF_INPUTS_NOTE=the layouts of release 2.1 ($(SIGNOFF_LANE), $(SIGNOFF_TOP)) at the commit of the checkout' \
+	HANDOFF_RUNS=$(SIGNOFF_HANDOFF_RUNS) \
 	TARGETS_LANE_PLACED=$(SIGNOFF_LANE)/3_place.def TARGETS_TOP_PLACED=$(SIGNOFF_TOP)/3_place.def \
 	TARGETS_LANE_ROUTED=$(SIGNOFF_LANE)/6_final.def TARGETS_TOP_ROUTED=$(SIGNOFF_TOP)/6_final.def \
 	TARGETS_LANE_LEF=$(SIGNOFF_LANE)/views/mdaq_lane.lef

@@ -56,7 +56,7 @@ placement, release 2.0's settings otherwise; clock group by ``report_power``
 with estimated wires and release 2.0's gate-level sustained activity:
 
 =====  =========================================  =======  ===========  =====  =====  ========
-trial  tree options                               buffers  latency (ps)  skew   slew   clock mW
+trial  tree options                               buffers  latency ps   skew   slew   clock mW
 =====  =========================================  =======  ===========  =====  =====  ========
 a      release 2.0 (root BUFx16f, skew 25, 50)    671      252 to 266   14.0   49.2   7.52
 d      skew 40                                    512      227 to 254   27.4   50.5   6.11
@@ -147,3 +147,204 @@ v16    SLVT cap of the sizes 6.0%, recovery aim     flow +16.4 / +8.5 ps; sign-o
 =====  ===========================================  ====================================================
 
 The release takes v16's settings.
+
+Releases 2.0 and 1.3 kept
+=========================
+
+Release 2.0's settings are untouched where ``MDAQ_RELEASE`` is 2: every
+change of this release stands under ``LANE_R21`` or ``TOP_R21``.
+``make top-r2-build release-2.0-check`` on this branch rebuilt release
+2.0's final DEFs and found them equal to those of a build of its own
+commit 6a06b3b (``tests/cases/release_2_0.sha256``), once as the trials
+began (12:46 UTC) and again on 3867a2d after all of them (2026-12-26,
+14:43 UTC).
+Release 1.3's check (``make release-1.3-check``) is as it was; its DEFs
+were found equal on main at the start of this work.
+
+Steps
+=====
+
+``make signoff`` (``mk/signoff.mk``) on release 2.1, in four parts: the
+builds (``lane-r21-build``, ``top-r21-build``, the bump map's check); the
+whole sign-off of ``mdaq_lane_r21`` and then ``mdaq_top_r21``
+(``--record``), flat timing, clock slew, IR at 1.25 times full load and
+the equivalence checker on both final netlists (each job also on a
+netlist with one gate changed), beside the scripts (``make decision-r2``
+on the RTL, which is release 2.0's, both scan flushes, both four-state
+runs, the gate-level activity runs, memory enables, gated and SLVT
+shares, utilization and channels, pin orders, floorplan and scan targets,
+path classes); then the power ratios.
+
+Release run (R2.1)
+==================
+
+``make signoff THREADS=8`` on a clean clone of 3867a2d with an empty
+``build/`` (a fresh folder outside the checkout), 2026-12-26 from
+14:27:40 to 15:51:55 UTC::
+
+   PASS lane-r21-build (88 s)
+   PASS top-r21-build (377 s)
+   PASS bumps (137 s)
+   PASS signoff-lane-r21 (473 s, verdict PASS)
+   PASS signoff-top-r21 (2702 s, verdict OPEN)
+   PASS measure-flat (427 s)
+   PASS measure-clock-slew (323 s)
+   PASS measure-ir (1 s)
+   PASS lane-r21-equiv (67 s)
+   PASS top-r21-equiv (93 s)
+   PASS decision (247 s)
+   PASS lane-scan-flush (60 s)
+   PASS top-scan-flush (927 s)
+   PASS lane-xprop (3 s)
+   PASS top-xprop (16 s)
+   PASS gl-vcd (1204 s)
+   PASS measure-mem (767 s)
+   PASS measure-gating (19 s)
+   PASS measure-vt (8 s)
+   PASS measure-util (1 s)
+   PASS pin-order (5 s)
+   PASS check-targets (11 s)
+   PASS path-classes (16 s)
+   PASS measure-power (361 s)
+   make signoff: 24 of 24 steps passed
+
+``mdaq_lane_r21``: SIGNOFF PASS, 27 checks passed (goals 4 of 4: setup
++58.2 ps at SS, hold +9.4 ps at FF, its own cells 16.31 mW against at
+most 16.7 mW). ``mdaq_top_r21``: SIGNOFF OPEN, 27 checks passed; goals 6
+of 7: setup +16.0 ps and hold +7.4 ps met, its own cells 32.70 mW against
+at most 30.3 mW, under its row in ``signoff/pending`` (excerpts:
+``runs/mdaq_lane_r21.signoff.txt``, ``runs/mdaq_top_r21.signoff.txt``).
+The step ``signoff-top-r21`` passes because sign-off exits 0 on OPEN; the
+verdict is on its line. The release's DEFs are those of trial v16 byte for
+byte.
+
+``make signoff-release`` on the same build (from 15:53:27 UTC):
+``mdaq_lane_r21`` SIGNOFF PASS with ``--release`` (28 checks); the top's
+run with the release bars was still going when this was written. ``make
+views`` on the same build (16:07:39 to 16:08:03 UTC): 11 views a level
+written and checked.
+
+CI (``.ci/run``) from a fresh clone of 3867a2d with an empty HOME, beside
+the release runs (15:41:15 to 16:06:59 UTC): PASS in 1,542 s (``make
+ci-flows`` 546 s, 5 of 5 steps; ``make ci-checks`` 996 s, 7 of 7 steps,
+beside ``make test`` 557 s).
+
+The plan's savings against the outcome
+======================================
+
+Standard-cell power at TT on the sustained run, mW (``scripts/power_run.tcl``
+with ``POWER_INSTANCES`` on the release run's signed-off layouts, sign-off's
+TT parasitics and the bench's gate-level activity, summed by
+``scripts/power_breakdown.py``; release 2.0 from section 16.1 of the plan):
+
+=================  ========  ========  ========  ========
+group              lane 2.0  lane 2.1  top 2.0   top 2.1
+=================  ========  ========  ========  ========
+clock buffers      6.531     4.680     7.690     7.666
+clock gates        0.894     0.702     1.002     1.006
+registers          7.542     7.538     9.386     9.298
+hold pads          0.720     0.719     14.169    8.712
+repair buffers     0.340     0.320     0.730     0.741
+port buffers       0.600     0.604     2.815     1.957
+logic              3.097     3.074     2.290     2.295
+total              19.726    17.638    38.082    31.676
+leakage LVT        0.039     0.038     0.093     0.078
+leakage SLVT       0.035     0.026     0.078     0.055
+=================  ========  ========  ========  ========
+
+==========================================  =========  =========  ==========================================
+saving (plan section 16.2)                  planned    outcome    why they differ
+==========================================  =========  =========  ==========================================
+top: hold pads from HB delay cells          -9 mW      -5.46 mW   the return inputs (8,956 pads, 6.07 mW)
+                                                                  keep buffers: an HB cell's SS to FF ratio
+                                                                  with its load is about 2.1, a buffer's
+                                                                  1.7, and their window has no room for it;
+                                                                  the port buffers fell by 0.86 mW with the
+                                                                  pads behind them
+top: register tree without root buffers     -1.9 mW    0          not taken: the strip came 50 ps later and
+                                                                  moved the ports' reference (v4, v5)
+lane: tree without root buffers             -2.0 mW    -2.04 mW   clock buffers -1.85, clock gates -0.19
+                                                                  (their loads)
+lane: setup margin 15 ps                    -0.05 mW   0          not taken: 35 ps kept (v2), the tree binds
+Vt and sizes                                small      -0.04 mW   leakage: lane -0.010, top -0.038 (SLVT
+                                                                  cells made LVT, S4)
+whole design                                about      -23.1 mW   195.9 -> 172.8 mW
+                                            -27 mW
+==========================================  =========  =========  ==========================================
+
+Power and timing before and after
+=================================
+
+===============================================  ==============  ==============
+figure                                           R2.0            R2.1
+===============================================  ==============  ==============
+whole design at full load (TT)                   195.9 mW        172.8 mW
+top's own cells / a lane at full load            38.08 / 19.73   31.68 / 17.64
+a lane at idle / partial                         0.593 / 2.909   0.362 / 2.351
+top at idle / partial                            3.238 / 9.028   3.201 / 8.586
+idle / partial shares, whole design              4.07 / 16.49%   3.53 / 15.85%
+top's / lane's own cells at sign-off             38.29 / 18.24   32.70 / 16.31
+lane setup / hold at sign-off                    +67.4 / +9.5    +58.2 / +9.4
+top setup / hold at sign-off                     +19.2 / +7.2    +16.0 / +7.4
+flat timing setup / hold                         +19.2 / +7.2    +16.0 / +7.4
+SLVT share top / lane                            7.00 / 6.04%    6.00 / 5.42%
+worst clock slew at SS top / lane                57.5 / 47.3     57.9 / 48.4
+global-route edges over the adjusted capacity    116             186
+IR at 1.25 x, VDD / VSS (levels summed)          1.036 / 1.145%  1.040 / 1.078%
+strip registers at SS, before the partitions'    28 ps           8 ps
+strip registers' spread at SS                    39.9 ps         38.0 ps
+===============================================  ==============  ==============
+
+Timing by path class
+====================
+
+``make r21-path-classes`` in the release run (the flow's reading with the
+constraints as sign-off reads them; ps; release 2.0's from
+``runs/release_2_0.rst``):
+
+==============================  =====  ==================  ==================
+class                           check  release 2.0 slack   release 2.1 slack
+==============================  =====  ==================  ==================
+return inputs (``g_ret``)       setup  17.2                16.4
+return inputs (``g_ret``)       hold   11.2                9.5
+credit outputs                  setup  29.1                20.8
+credit outputs                  hold   30.3                27.0
+``exl*_ready`` to partitions    setup  14.2                21.5
+``exl*_ready`` to partitions    hold   21.3                21.6
+``exs_``, ``drn_credit`` in     setup  22.8                22.1
+``exs_``, ``drn_credit`` in     hold   24.8                25.0
+command pipeline                setup  23.6                26.2
+command pipeline                hold   8.1                 8.6
+issue and requests              setup  24.2                22.9
+issue and requests              hold   8.1                 8.7
+strip to partitions             setup  142.2               90.4
+partitions to strip             setup  107.7               121.0
+lane registers                  setup  67.1                51.9
+lane registers                  hold   10.1                10.0
+==============================  =====  ==================  ==================
+
+Targets missed
+==============
+
+Each with its best figure and what limits it:
+
+* The top's own cells' power goal at sign-off, 30.3 mW: 32.70 mW; three
+  attempts (HB pads everywhere, v1 to v3; HB pads on the return inputs,
+  v6 and v9; the register tree without root buffers, v4, v5 and v12), in
+  ``signoff/pending``. The project's figure, 31.68 mW against the aim of
+  31.0, has the same cause.
+* A lane's idle power, 0.30 mW: 0.362 mW in the release (0.330 mW in v1
+  with a 40 ps skew limit, which cost the top 25 ps of ``exl0_ready``'s
+  window; sink clusters of at most 50 um or 30 sinks read 0.331 and
+  0.324 mW at the tree stage on v4's placement, and the first, v8's lane,
+  moved the lane's latency to 201 ps and left the top 3.3 ps short of
+  setup in v9). The ungated part of the tree keeps 42 buffers, 18 in
+  release 1.3, for the 47 loads that run at idle.
+* Clock slew at SS at most 54 ps and not above release 2.0's: top 57.9 ps
+  (the trunk repeater ``clk_core_trunk_n1_159_r1/A``, as in release 2.0,
+  whose trunk this release keeps), lane 48.4 ps (a clock gate's clock
+  pin in the ungated part of the tree; the leaves' aim of 45 ps binds the
+  registers' pins only). No attempt beyond the lane's leaf aim was made.
+* The top's global route, at most 116 edges over the adjusted capacity:
+  186 (none over the real tracks); the count moved between 89 and 186 over
+  the trials with the partition's views, and no setting was tried for it.
