@@ -218,11 +218,21 @@ The step ``signoff-top-r21`` passes because sign-off exits 0 on OPEN; the
 verdict is on its line. The release's DEFs are those of trial v16 byte for
 byte.
 
-``make signoff-release`` on the same build (from 15:53:27 UTC):
-``mdaq_lane_r21`` SIGNOFF PASS with ``--release`` (28 checks); the top's
-run with the release bars was still going when this was written. ``make
-views`` on the same build (16:07:39 to 16:08:03 UTC): 11 views a level
-written and checked.
+``make signoff-release`` on the same build (15:53:27 to 16:48:09 UTC):
+``mdaq_lane_r21`` SIGNOFF PASS with ``--release`` (28 checks);
+``mdaq_top_r21`` SIGNOFF FAIL (28 checks passed, record 31 of 31 within
+2% of the recorded run; goals 6 of 7: the release bars fail the open power
+goal, 32.703 mW against at most 30.3), which ends the target before its
+``make decision-r2``; that ran in ``make signoff`` (25 of 25 passed, 3
+cycles from load command to release decision) and again on the same build
+afterwards (16:54:39 UTC: 25 of 25 passed, at most 3 cycles over 3,632 loads). ``make views`` on the same build (16:07:39
+to 16:08:03 UTC): 11 views a level written and checked. ``make
+handoff-release`` (16:08 to 16:14:28 UTC) wrote release 2.1's pin orders
+(both kept) and its power, memory-enable and IR excerpts; their figures
+equal those above. In the clean checkout of 3867a2d they were written
+under ``runs/handoff/`` and not taken into the repository, which keeps
+release 2.0's there; on main, ``make signoff`` and ``make
+handoff-release`` write release 2.1's under ``build/handoff/runs_r21/``.
 
 CI (``.ci/run``) from a fresh clone of 3867a2d with an empty HOME, beside
 the release runs (15:41:15 to 16:06:59 UTC): PASS in 1,542 s (``make

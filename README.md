@@ -10,7 +10,7 @@ The specification, floorplan and clocking are in `doc/plan.rst` (release 2.1's p
 
 Release 2.1 is power recovery on release 2.0: both levels implemented again from release 2.0's RTL (no RTL change) with the savings taken at their causes and release 2.0's margins kept (`runs/release_2_1.rst`; plan section 16). The flow is release 2.0's stage scripts with the settings that `MDAQ_RELEASE=2.1` adds (`mk/r21.mk`; `build/lane_r21`, `build/top_r21`): the lane's clock tree without the `BUFx16f` that stood behind each gated branch (skew limit 30 ps, leaves at 45 ps); the top's hold pads from the HB delay cells except at the ports whose timing window binds (the return inputs among them); both ECO stages make SLVT cells with slack to spare LVT (`flow/common/vt_relax.tcl`).
 
-Release 2.1 is commit 3867a2d. One `make signoff THREADS=8` on a clean checkout with an empty `build/` (2026-12-26, 14:27:40 to 15:51:55 UTC; run "R2.1" below) passed **24 of 24 steps** and gave **SIGNOFF PASS** for `mdaq_lane_r21` (27 checks, goals 4 of 4: setup +58.2 ps, hold +9.4 ps, its own cells 16.31 mW against at most 16.7) and **SIGNOFF OPEN** for `mdaq_top_r21` (27 checks passed; its goals of 15 ps setup and 5 ps hold met, **+16.0 / +7.4 ps**; its own cells' power **32.70 mW** against the goal of at most 30.3 mW, which stays in `signoff/pending` after three attempts). `make signoff-release` on the same build: SIGNOFF PASS for `mdaq_lane_r21` with `--release` (28 checks); the top's run with the release bars was still going when this commit was written.
+Release 2.1 is commit 3867a2d. One `make signoff THREADS=8` on a clean checkout with an empty `build/` (2026-12-26, 14:27:40 to 15:51:55 UTC; run "R2.1" below) passed **24 of 24 steps** and gave **SIGNOFF PASS** for `mdaq_lane_r21` (27 checks, goals 4 of 4: setup +58.2 ps, hold +9.4 ps, its own cells 16.31 mW against at most 16.7) and **SIGNOFF OPEN** for `mdaq_top_r21` (27 checks passed; its goals of 15 ps setup and 5 ps hold met, **+16.0 / +7.4 ps**; its own cells' power **32.70 mW** against the goal of at most 30.3 mW, which stays in `signoff/pending` after three attempts). `make signoff-release` on the same build (15:53:27 to 16:48:09 UTC): **SIGNOFF PASS** for `mdaq_lane_r21` with `--release` (28 checks) and **SIGNOFF FAIL** for `mdaq_top_r21` (28 checks passed, record 31 of 31; the release bars fail its open power goal), which ends the target before its `make decision-r2`; that ran in `make signoff` (25 of 25 passed, 3 cycles) and again on the same build after it (16:54:39 UTC: 25 of 25 passed, at most 3 cycles over 3,632 loads). `make views` (16:07:39 to 16:08:03 UTC) wrote and checked 11 views a level; `make handoff-release` (to 16:14:28 UTC) wrote release 2.1's pin orders and power, memory-enable and IR excerpts, whose figures equal the table's.
 
 **The signed-off hand-off stays release 2.0** (commit 6a06b3b): release 2.1's top is not signed off, so `runs/handoff/` holds release 2.0's reports, headed with its commit, and `make views` and `make handoff-release` on main write release 2.1's under `build/handoff/`. Release 2.1's own figures: the whole design at full load 172.8 mW (release 2.0: 195.9 mW), the top's own cells 31.68 mW (aim 31.0), a lane 17.64 mW (aim 18.6); a lane's idle 0.362 mW (aim 0.30); SLVT 6.00% at the top and 5.42% in the lane; clock slew at SS 57.9 ps at the top and 48.4 ps in the lane (aims 54 ps and release 2.0's 57.5 / 47.3 ps); 186 global-route edges over the adjusted capacity at the top (aim at most 116).
 
@@ -18,11 +18,11 @@ Release 2.0 stays buildable on main: `make top-r2-build release-2.0-check` rebui
 
 ### Release 2.0
 
-Release 2.0 is commit 6a06b3b. One `make signoff THREADS=8` on a clean checkout with an empty `build/` (2026-12-26, 09:17 to 10:50 UTC; run "R2.0" below) passed **24 of 24 steps** (builds, both sign-off runs, flat timing, the clock-slew reading, IR, both equivalence proofs, `make decision-r2`, scan flushes, four-state runs, activity runs, memory enables, gated and SLVT shares, utilization, pin orders, floorplan and scan targets, path classes, power ratios) and gave **SIGNOFF PASS** for `mdaq_lane_r2` (27 checks, its goals of 30 ps setup and 5 ps hold among them: +67.4 / +9.5 ps) and **SIGNOFF PASS** for `mdaq_top_r2` (28 checks, levels and its goals of 15 ps setup and 5 ps hold among them: **+19.2 / +7.2 ps**, against +2.76 / +2.87 ps in release 1.3). `make signoff-release` on the same build: **SIGNOFF PASS** for `mdaq_lane_r2` (28 checks) and **SIGNOFF PASS** for `mdaq_top_r2` (29 checks, goals 6 of 6, record 30 of 30) with `--release`, then `make decision-r2` (25 of 25 passed; 10:35:02 to 11:34:27 UTC; `lock` not applicable there, since the clean checkout has no locked copy beside it). A first complete release run, on a0a06d0 (R2.0-a), gave the same lane and SIGNOFF OPEN for the top on its setup goal alone (+13.2 ps at one return-valid gate of lane 0 whose enable buffers the flow held; `runs/release_2_0.rst`); 6a06b3b leaves those buffers to the repairs' sizes.
+Release 2.0 is commit 6a06b3b. One `make signoff THREADS=8` on a clean checkout with an empty `build/` (2026-12-26, 09:17 to 10:50 UTC; run "R2.0" below) passed **24 of 24 steps** (builds, both sign-off runs, flat timing, the clock-slew reading, IR, both equivalence proofs, `make decision-r2`, scan flushes, four-state runs, activity runs, memory enables, gated and SLVT shares, utilization, pin orders, floorplan and scan targets, path classes, power ratios) and gave **SIGNOFF PASS** for `mdaq_lane_r2` (27 checks, its goals of 30 ps setup and 5 ps hold among them: +67.4 / +9.5 ps) and **SIGNOFF PASS** for `mdaq_top_r2` (28 checks, levels and its goals of 15 ps setup and 5 ps hold among them: **+19.2 / +7.2 ps**, against +2.76 / +2.87 ps in release 1.3). `make signoff-release` on the same build (on main now `make signoff-release-r20`): **SIGNOFF PASS** for `mdaq_lane_r2` (28 checks) and **SIGNOFF PASS** for `mdaq_top_r2` (29 checks, goals 6 of 6, record 30 of 30) with `--release`, then `make decision-r2` (25 of 25 passed; 10:35:02 to 11:34:27 UTC; `lock` not applicable there, since the clean checkout has no locked copy beside it). A first complete release run, on a0a06d0 (R2.0-a), gave the same lane and SIGNOFF OPEN for the top on its setup goal alone (+13.2 ps at one return-valid gate of lane 0 whose enable buffers the flow held; `runs/release_2_0.rst`); 6a06b3b leaves those buffers to the repairs' sizes.
 
 Release 2.0 misses some aims of its own task, listed in the table and in `runs/release_2_0.rst` with what was tried: the top's SLVT share (7.00% against release 1.3's 6.10%), the top's worst clock slew aimed at 54 ps (57.5 ps at SS, under the 60 ps limit), full-load standard-cell power aimed at release 1.3's 187.1 mW (195.9 mW), the strip's registers within 10 ps of the partitions' (28 ps before them), and global routing with no edge over the adjusted capacity (116 edges, none over the real tracks).
 
-Release 1.3 is kept buildable on main: `make top-eco2-build release-1.1-check release-1.2-check release-1.3-check` rebuilds release 1.1, 1.2 and 1.3 and checks their final DEFs byte for byte (release 1.3's against a build of its own commit 4f16d48, `eco/r2/release_1_3.sha256`); its sign-off is `make signoff` on its own commit (`git checkout 4f16d48 && make signoff THREADS=8 TOP_ECO2_THREADS=8`, `runs/release_1_3.rst`), since `make signoff` on main builds and judges release 2.0; `make signoff-release-r13` runs its configurations with the release bars on a build made by `make top-eco2-build`.
+Release 1.3 is kept buildable on main: `make top-eco2-build release-1.1-check release-1.2-check release-1.3-check` rebuilds release 1.1, 1.2 and 1.3 and checks their final DEFs byte for byte (release 1.3's against a build of its own commit 4f16d48, `eco/r2/release_1_3.sha256`); its sign-off is `make signoff` on its own commit (`git checkout 4f16d48 && make signoff THREADS=8 TOP_ECO2_THREADS=8`, `runs/release_1_3.rst`), since `make signoff` on main builds and judges release 2.1; `make signoff-release-r13` runs its configurations with the release bars on a build made by `make top-eco2-build`.
 
 ## Targets and results
 
