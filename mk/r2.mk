@@ -126,10 +126,11 @@ decision-r2-fails: r2-src
 .PHONY: lane-r2-build top-r2-build top-r2-routed-image lane-r2-doc-image signoff-lane-r2 \
 	signoff-top-r2 check-design-r2 top-r2-bumps-check
 
-# $(call release_targets,TAG,RELEASE,VAR): the targets above for the
+# $(call release_targets,TAG,RELEASE,VAR[,SRC]): the targets above for the
 # build folders and environment LANE_VAR_DIR, TOP_VAR_DIR, TOP_VAR_ENV,
-# named with TAG (r2: lane-r2-build and so on; release 2.1 uses it too,
-# mk/r21.mk).
+# named with TAG (r2: lane-r2-build and so on; releases 2.1 and 3.0 use it
+# too, mk/r21.mk and mk/r3.mk); SRC is the target that makes the sources
+# (r2-src when not given).
 define release_targets
 lane-$(1)-build:
 	$$(MAKE) --no-print-directory lane-$(1)-views lane-$(1)-doc-image
@@ -168,7 +169,7 @@ signoff-lane-$(1): lane-$(1)-build
 signoff-top-$(1): top-$(1)-build
 endif
 
-check-design-$(1): r2-src
+check-design-$(1): $(if $(4),$(4),r2-src)
 	signoff run signoff/mdaq_lane_$(1).toml --only design,bench -j $$(THREADS) --out $$(BUILD)/signoff/mdaq_lane_$(1).design
 	signoff run signoff/mdaq_top_$(1).toml --only design,bench -j $$(THREADS) --out $$(BUILD)/signoff/mdaq_top_$(1).design
 endef

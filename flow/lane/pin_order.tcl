@@ -42,6 +42,16 @@ namespace eval mdaq_lane_pins {
   # Least distance between two pins of one layer, in tracks.
   variable MIN_TRACKS 2
 
+  # Release 3.0 (MDAQ_RELEASE 3 or later) widens evt_proto to two bits and
+  # adds rel_busy (doc/interface.rst, section 12); earlier releases keep
+  # their one-bit evt_proto.
+  proc status_ports {} {
+    if {[info exists ::env(MDAQ_RELEASE)] && $::env(MDAQ_RELEASE) >= 3} {
+      return [concat [bits evt_proto 1] rel_busy]
+    }
+    return [list evt_proto]
+  }
+
   proc bits {name msb {lsb 0}} {
     set out {}
     for {set i $lsb} {$i <= $msb} {incr i} {
@@ -70,7 +80,7 @@ namespace eval mdaq_lane_pins {
       [bits alc_vl 8] alc_null alc_perm [bits cfg_lane 2] rst_core_n \
       [bits rel_rows_ldq0 7] [bits rel_rows_ldq1 7] [bits rel_rows_sdq 7] \
       [bits rel_desc_ldq0 5] [bits rel_desc_ldq1 5] [bits rel_desc_sdq 5] \
-      evt_ret0 evt_ret1 evt_exl0 evt_exl1 evt_exs evt_drn evt_proto \
+      evt_ret0 evt_ret1 evt_exl0 evt_exl1 evt_exs evt_drn [status_ports] \
       scan_en scan_mode [bits scan_in 7] [bits scan_out 7]]]
     lappend g [list north M3 0.67 1.00 [concat \
       [lrange [bits drn_mask 15] 8 end] [lrange [bits drn_data 127] 64 end]]]
