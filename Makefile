@@ -7,7 +7,7 @@ BUILD := build
 THREADS ?= 4
 
 .PHONY: all test unit bench bench-lane bench-top check-design check-design-eco1 check-design-eco2 early signoff \
-	signoff-lane signoff-top signoff-lane-eco1 signoff-top-eco1 signoff-top-eco2 signoff-release signoff-release-r20 signoff-release-r13 \
+	signoff-lane signoff-top signoff-lane-eco1 signoff-top-eco1 signoff-top-eco2 signoff-release signoff-release-r21 signoff-release-r20 signoff-release-r13 \
 	signoff-release-r12 signoff-release-r11 views kit clean-stamps
 
 all: test lane top
@@ -57,13 +57,14 @@ check-design-eco2: eco2-src
 TEST_JOBS ?= 2
 test: | $(BUILD)
 	@$(MAKE) --no-print-directory -j $(TEST_JOBS) -O unit bench-lane bench-top check-design eco1-bench \
-	  check-design-eco1 check-design-eco2 check-design-r21
+	  check-design-eco1 check-design-eco2 check-design-r3
 
 # A whole run at each level, recorded in runs/signoff.csv; each builds its
-# level first (mk/signoff.mk). Release 2.1: signoff-lane-r21 and
-# signoff-top-r21 (mk/r21.mk), the lane's first (the top's levels check
-# reads the lane's report); release 2.0: signoff-lane-r2 and signoff-top-r2
-# (mk/r2.mk). Release 1.3 is the lane of ECO 1 and the top of ECO 2
+# level first (mk/signoff.mk). Release 3.0: signoff-lane-r3 and
+# signoff-top-r3 (mk/r3.mk), the lane's first (the top's levels check
+# reads the lane's report); release 2.1: signoff-lane-r21 and
+# signoff-top-r21 (mk/r21.mk); release 2.0: signoff-lane-r2 and
+# signoff-top-r2 (mk/r2.mk). Release 1.3 is the lane of ECO 1 and the top of ECO 2
 # (signoff-lane-eco1, signoff-top-eco2).
 signoff-lane-eco1:
 	signoff run signoff/mdaq_lane_eco1.toml --record -j $(THREADS)
@@ -80,13 +81,18 @@ signoff-lane:
 signoff-top:
 	signoff run signoff/mdaq_top.toml --record -j $(THREADS)
 
-# A whole run at each level of release 2.1 with the release bars (an open
+# A whole run at each level of release 3.0 with the release bars (an open
 # item fails it; figures within 2% of the recorded run of the same layout),
-# into build/signoff/NAME.release, then the command-to-decision figure
-# (release 2.1's RTL is release 2.0's); the same runs for releases 2.0,
-# 1.3, 1.2 and 1.1 (their layouts built first by make top-r2-build, make
+# into build/signoff/NAME.release, then the command-to-decision figure on
+# release 3.0's RTL; the same runs for releases 2.1, 2.0, 1.3, 1.2 and 1.1
+# (their layouts built first by make top-r21-build, make top-r2-build, make
 # top-eco2-build, make top-eco1-build, make top-build).
 signoff-release:
+	signoff run signoff/mdaq_lane_r3.toml --release -j $(THREADS) --out $(BUILD)/signoff/mdaq_lane_r3.release
+	signoff run signoff/mdaq_top_r3.toml --release -j $(THREADS) --out $(BUILD)/signoff/mdaq_top_r3.release
+	$(MAKE) --no-print-directory decision-r3 $(SIGNOFF_KEEP_SRC)
+
+signoff-release-r21:
 	signoff run signoff/mdaq_lane_r21.toml --release -j $(THREADS) --out $(BUILD)/signoff/mdaq_lane_r21.release
 	signoff run signoff/mdaq_top_r21.toml --release -j $(THREADS) --out $(BUILD)/signoff/mdaq_top_r21.release
 	$(MAKE) --no-print-directory decision-r2 $(SIGNOFF_KEEP_SRC)
@@ -109,9 +115,9 @@ signoff-release-r11:
 	signoff run signoff/mdaq_lane.toml --release -j $(THREADS) --out $(BUILD)/signoff/mdaq_lane.release
 	signoff run signoff/mdaq_top.toml --release -j $(THREADS) --out $(BUILD)/signoff/mdaq_top.release
 
-# Hand-off views of release 2.1 under build/handoff/ (mk/handoff.mk): the
-# partition's views first, then the collection with release 2.1's files
+# Hand-off views of release 3.0 under build/handoff/ (mk/handoff.mk): the
+# partition's views first, then the collection with release 3.0's files
 # named (SIGNOFF_VARS, mk/signoff.mk).
 views:
-	$(MAKE) --no-print-directory lane-r21-views
+	$(MAKE) --no-print-directory lane-r3-views
 	$(MAKE) --no-print-directory handoff-views $(SIGNOFF_VARS)

@@ -5,25 +5,25 @@
 CI_DIR := $(BUILD)/ci
 CI_SUMMARY := $(CI_DIR)/summary.txt
 CI_JOBS ?= $(THREADS)
-# Release 2.1 (README.md, "Continuous integration"): both levels through
-# detailed routing and their final stages (mk/r21.mk), the --early runs on
+# Release 3.0 (README.md, "Continuous integration"): both levels through
+# detailed routing and their final stages (mk/r3.mk), the --early runs on
 # the placed layouts and the --only groups on the final ones. The flows of
-# release 2.0 and 1.x are not run here: make top-r2-build and make
-# top-eco2-build build them, and their own commits sign them off
-# (README.md, "Releases").
+# releases 2.1, 2.0 and 1.x are not run here: make top-r21-build, make
+# top-r2-build and make top-eco2-build build them, and their own commits
+# sign them off (README.md, "Releases").
 CI_ONLY ?= lock,design,bench,mutants,coverage,equiv,rtl,constrained,exceptions,macros,grid,routing,slack
 # The top's constrained and exceptions checks on the routed layout take most
 # of an hour; its --early run judges both on the placed layout.
 CI_ONLY_TOP ?= lock,design,bench,mutants,coverage,equiv,rtl,macros,grid,routing,slack
 
-CI_FLOW_STEPS ?= lane-flow=lane-r21-views top-flow=top-r21-final bumps=top-r21-bumps-check \
+CI_FLOW_STEPS ?= lane-flow=lane-r3-views top-flow=top-r3-final bumps=top-r3-bumps-check \
 	flow-reports=ci-flow-reports targets=check-targets
-CI_FLOW_VARS = TARGETS_LANE_PLACED=$(BUILD)/lane_r21/3_place.def TARGETS_TOP_PLACED=$(BUILD)/top_r21/3_place.def \
-	TARGETS_LANE_ROUTED=$(BUILD)/lane_r21/6_final.def TARGETS_TOP_ROUTED=$(BUILD)/top_r21/6_final.def \
-	TARGETS_LANE_LEF=$(BUILD)/lane_r21/views/mdaq_lane.lef
+CI_FLOW_VARS = TARGETS_LANE_PLACED=$(BUILD)/lane_r3/3_place.def TARGETS_TOP_PLACED=$(BUILD)/top_r3/3_place.def \
+	TARGETS_LANE_ROUTED=$(BUILD)/lane_r3/6_final.def TARGETS_TOP_ROUTED=$(BUILD)/top_r3/6_final.def \
+	TARGETS_LANE_LEF=$(BUILD)/lane_r3/views/mdaq_lane.lef
 CI_LANE_STEPS ?= early-lane=ci-early-lane only-lane=ci-only-lane early-top=ci-early-top \
-	lane-r21-equiv=lane-r21-equiv+lane-r21-equiv-check-fails top-r21-equiv=top-r21-equiv \
-	decision=decision-r2+decision-r2-fails
+	lane-r3-equiv=lane-r3-equiv+lane-r3-equiv-check-fails top-r3-equiv=top-r3-equiv \
+	decision=decision-r3+decision-r3-fails
 CI_TOP_STEPS ?= only-top=ci-only-top
 CI_TOP_JOBS ?= $(CI_JOBS)
 CI_REPORTS := early-lane:$(CI_DIR)/early-lane/report.json early-top:$(CI_DIR)/early-top/report.json \
@@ -69,21 +69,21 @@ ci-checks-top:
 	$(call run_steps,make ci-checks-top,$(CI_DIR)/checks-top.txt,$(CI_TOP_STEPS),$(CI_REPORTS),$(SIGNOFF_KEEP_SRC))
 
 ci-flow-reports:
-	python3 scripts/check_flow.py --name mdaq_lane_r21 $(CI_PENDING) \
-	  --drc $(BUILD)/lane_r21/reports/5_route.drc.rpt --drc $(BUILD)/lane_r21/reports/5_eco.drc.rpt \
-	  --drc $(BUILD)/lane_r21/reports/6_final.drc.rpt
-	python3 scripts/check_flow.py --name mdaq_top_r21 $(CI_PENDING) \
-	  --drc $(BUILD)/top_r21/reports/5_2_route.drc.rpt --drc $(BUILD)/top_r21/reports/5_4_eco.drc.rpt \
-	  --drc $(BUILD)/top_r21/reports/6_final.drc.rpt --counts $(BUILD)/top_r21/reports/6_final.counts
+	python3 scripts/check_flow.py --name mdaq_lane_r3 $(CI_PENDING) \
+	  --drc $(BUILD)/lane_r3/reports/5_route.drc.rpt --drc $(BUILD)/lane_r3/reports/5_eco.drc.rpt \
+	  --drc $(BUILD)/lane_r3/reports/6_final.drc.rpt
+	python3 scripts/check_flow.py --name mdaq_top_r3 $(CI_PENDING) \
+	  --drc $(BUILD)/top_r3/reports/5_2_route.drc.rpt --drc $(BUILD)/top_r3/reports/5_4_eco.drc.rpt \
+	  --drc $(BUILD)/top_r3/reports/6_final.drc.rpt --counts $(BUILD)/top_r3/reports/6_final.counts
 
 ci-early-lane:
-	signoff run signoff/mdaq_lane_r21.toml --early $(BUILD)/lane_r21/3_place.def -j $(CI_JOBS) --out $(CI_DIR)/early-lane
+	signoff run signoff/mdaq_lane_r3.toml --early $(BUILD)/lane_r3/3_place.def -j $(CI_JOBS) --out $(CI_DIR)/early-lane
 
 ci-early-top:
-	signoff run signoff/mdaq_top_r21.toml --early $(BUILD)/top_r21/3_place.def -j $(CI_JOBS) --out $(CI_DIR)/early-top
+	signoff run signoff/mdaq_top_r3.toml --early $(BUILD)/top_r3/3_place.def -j $(CI_JOBS) --out $(CI_DIR)/early-top
 
 ci-only-lane:
-	signoff run signoff/mdaq_lane_r21.toml --only $(CI_ONLY) -j $(CI_JOBS) --out $(CI_DIR)/only-lane
+	signoff run signoff/mdaq_lane_r3.toml --only $(CI_ONLY) -j $(CI_JOBS) --out $(CI_DIR)/only-lane
 
 ci-only-top:
-	signoff run signoff/mdaq_top_r21.toml --only $(CI_ONLY_TOP) -j $(CI_TOP_JOBS) --out $(CI_DIR)/only-top
+	signoff run signoff/mdaq_top_r3.toml --only $(CI_ONLY_TOP) -j $(CI_TOP_JOBS) --out $(CI_DIR)/only-top

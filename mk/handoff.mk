@@ -30,6 +30,11 @@ HANDOFF_COMMIT := $(shell git describe --always --dirty --abbrev=7 2>/dev/null |
 HANDOFF_HEADER = python3 scripts/handoff_header.py --target $@ --commit $(HANDOFF_COMMIT) \
 	--inputs "$(HANDOFF_INPUTS_NOTE)"
 
+# Environment of the pin-order checks (MDAQ_RELEASE=3 selects release
+# 3.0's partition ports in flow/lane/pin_order.tcl).
+HANDOFF_PIN_ENV ?=
+HANDOFF_PIN_CMD = $(if $(HANDOFF_PIN_ENV),env $(HANDOFF_PIN_ENV) )python3
+
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_RUN_NAMES := idle partial workload
@@ -39,11 +44,11 @@ HANDOFF_RUN_NAMES := idle partial workload
 
 handoff: handoff-views handoff-pins handoff-power handoff-mem handoff-ir
 
-# The same for the current release (2.1), on its layouts, sign-off runs
+# The same for the current release (3.0), on its layouts, sign-off runs
 # and VCDs (after make signoff; SIGNOFF_VARS, mk/signoff.mk); the
 # partition views first, as make views does (Makefile).
 handoff-release:
-	$(MAKE) --no-print-directory lane-r21-views
+	$(MAKE) --no-print-directory lane-r3-views
 	$(MAKE) --no-print-directory handoff $(SIGNOFF_VARS)
 
 handoff-views: handoff-views-lane handoff-views-top
@@ -107,10 +112,10 @@ HANDOFF_TOP_DEF ?= $(HANDOFF_TOP)/6_final.def
 HANDOFF_LANE_LEF ?= $(HANDOFF_LANE)/views/mdaq_lane.lef
 handoff-pins:
 	@set -o pipefail; mkdir -p $(HANDOFF_DIR)/pins $(HANDOFF_RUNS); \
-	python3 scripts/pin_order.py lane --def $(HANDOFF_LANE_DEF) \
+	$(HANDOFF_PIN_CMD) scripts/pin_order.py lane --def $(HANDOFF_LANE_DEF) \
 	  --out $(HANDOFF_DIR)/pins/mdaq_lane.pins --header "$$($(HANDOFF_HEADER) --script scripts/pin_order.py)" \
 	  | tee $(HANDOFF_DIR)/pins/check_lane.txt; lane=$$?; \
-	python3 scripts/pin_order.py top --def $(HANDOFF_TOP_DEF) --lane-lef $(HANDOFF_LANE_LEF) --lanes $(HANDOFF_LANES) \
+	$(HANDOFF_PIN_CMD) scripts/pin_order.py top --def $(HANDOFF_TOP_DEF) --lane-lef $(HANDOFF_LANE_LEF) --lanes $(HANDOFF_LANES) \
 	  --out $(HANDOFF_DIR)/pins/mdaq_top.pins --header "$$($(HANDOFF_HEADER) --script scripts/pin_order.py)" \
 	  | tee $(HANDOFF_DIR)/pins/check_top.txt; top=$$?; \
 	[ $$lane -eq 0 ] && [ $$top -eq 0 ] || exit $$(( lane > top ? lane : top )); \
@@ -122,7 +127,7 @@ handoff-pins:
 # final DEFs as handoff-pins; the log goes to HANDOFF_RUNS.
 handoff-test:
 	@set -o pipefail; mkdir -p $(HANDOFF_DIR)/tests $(HANDOFF_RUNS); \
-	env SCRIPTS_OUT=$(HANDOFF_DIR)/tests PINS_LANE_DEF=$(HANDOFF_LANE_DEF) PINS_TOP_DEF=$(HANDOFF_TOP_DEF) \
+	env $(HANDOFF_PIN_ENV) SCRIPTS_OUT=$(HANDOFF_DIR)/tests PINS_LANE_DEF=$(HANDOFF_LANE_DEF) PINS_TOP_DEF=$(HANDOFF_TOP_DEF) \
 	  PINS_LANE_LEF=$(HANDOFF_LANE_LEF) bash tests/scripts/test_pin_order.sh | tee $(HANDOFF_DIR)/tests/test_pin_order.txt; s=$$?; \
 	{ $(HANDOFF_HEADER) --script tests/scripts/test_pin_order.sh; echo "# final DEFs: $(HANDOFF_LANE_DEF), $(HANDOFF_TOP_DEF)"; \
 	  cat $(HANDOFF_DIR)/tests/test_pin_order.txt; } > $(HANDOFF_RUNS)/test_pin_order.txt; exit $$s

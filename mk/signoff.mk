@@ -1,43 +1,42 @@
 # =============================================================================
-# mk/signoff.mk: make signoff, the release run of release 2.1
+# mk/signoff.mk: make signoff, the release run of release 3.0
 # =============================================================================
 
 SIGNOFF_SUMMARY := $(BUILD)/signoff/summary.txt
 
-# Release 2.1 (runs/release_2_1.rst, "Steps"): both levels built from
-# release 2.0's RTL (mk/r21.mk), the whole sign-off of mdaq_lane_r21 and
-# then mdaq_top_r21, and every script of the project on their layouts. One
-# word a step: NAME=TARGET+TARGET... The command-to-decision figure runs on
-# the RTL, which is release 2.0's (decision-r2).
-SIGNOFF_REPORTS := signoff-lane-r21:$(BUILD)/signoff/mdaq_lane_r21/report.json \
-	signoff-top-r21:$(BUILD)/signoff/mdaq_top_r21/report.json
-SIGNOFF_BUILD_STEPS ?= lane-r21-build=lane-r21-build top-r21-build=top-r21-build bumps=top-r21-bumps-check
-SIGNOFF_RUN_STEPS ?= signoff-lane-r21=signoff-lane-r21 signoff-top-r21=signoff-top-r21 \
+# Release 3.0 (runs/release_3_0.rst, "Steps"): both levels built from
+# release 3.0's RTL (mk/r3.mk), the whole sign-off of mdaq_lane_r3 and then
+# mdaq_top_r3, and every script of the project on their layouts. One word a
+# step: NAME=TARGET+TARGET... The command-to-decision figure runs on
+# release 3.0's RTL (decision-r3), and the bench's tests of the six port
+# repairs at 8, 6 and 4 lanes (ports-r3).
+SIGNOFF_REPORTS := signoff-lane-r3:$(BUILD)/signoff/mdaq_lane_r3/report.json \
+	signoff-top-r3:$(BUILD)/signoff/mdaq_top_r3/report.json
+SIGNOFF_BUILD_STEPS ?= lane-r3-build=lane-r3-build top-r3-build=top-r3-build bumps=top-r3-bumps-check
+SIGNOFF_RUN_STEPS ?= signoff-lane-r3=signoff-lane-r3 signoff-top-r3=signoff-top-r3 \
 	measure-flat=measure-flat measure-clock-slew=measure-clock-slew measure-ir=measure-ir \
-	lane-r21-equiv=lane-r21-equiv+lane-r21-equiv-check-fails top-r21-equiv=top-r21-equiv+top-r21-equiv-check-fails
-SIGNOFF_SCRIPT_STEPS ?= decision=decision-r2+decision-r2-fails+decision-r12-fails \
+	lane-r3-equiv=lane-r3-equiv+lane-r3-equiv-check-fails top-r3-equiv=top-r3-equiv+top-r3-equiv-check-fails
+SIGNOFF_SCRIPT_STEPS ?= decision=decision-r3+decision-r3-fails+decision-r12-fails ports=ports-r3+ports-r3-fails \
 	lane-scan-flush=lane-scan-flush top-scan-flush=top-scan-flush \
 	lane-xprop=lane-xprop top-xprop=top-xprop \
 	gl-vcd=bench-vcd-gl measure-mem=bench-vcd+measure-mem \
 	measure-gating=measure-gating measure-vt=measure-vt \
 	measure-util=measure-util pin-order=handoff-pins check-targets=check-targets \
-	path-classes=r21-path-classes
+	path-classes=r3-path-classes
 SIGNOFF_LAST_STEPS ?= measure-power=measure-power
 SIGNOFF_STEPS_DIR := $(BUILD)/signoff/steps
 
-# The files that the scripts read: release 2.1's layouts (build/lane_r21,
-# build/top_r21) and sign-off runs.
-SIGNOFF_KEEP_SRC := -o r2-src -o eco1-src -o eco2-src
-SIGNOFF_LANE = $(BUILD)/lane_r21
-SIGNOFF_TOP = $(BUILD)/top_r21
-SIGNOFF_LANE_RUN = $(BUILD)/signoff/mdaq_lane_r21
-SIGNOFF_TOP_RUN = $(BUILD)/signoff/mdaq_top_r21
-SIGNOFF_MEM_VCD = $(BUILD)/bench/vcd_r21
-SIGNOFF_POWER_VCD = $(BUILD)/bench/vcd_gl_r21
-# runs/handoff/ holds the reports of the signed-off hand-off, release 2.0
-# (README.md): release 2.1's top is not signed off (signoff/pending), so
-# its excerpts go under build/.
-SIGNOFF_HANDOFF_RUNS := $(BUILD)/handoff/runs_r21
+# The files that the scripts read: release 3.0's layouts (build/lane_r3,
+# build/top_r3) and sign-off runs.
+SIGNOFF_KEEP_SRC := -o r3-src -o r2-src -o eco1-src -o eco2-src
+SIGNOFF_LANE = $(BUILD)/lane_r3
+SIGNOFF_TOP = $(BUILD)/top_r3
+SIGNOFF_LANE_RUN = $(BUILD)/signoff/mdaq_lane_r3
+SIGNOFF_TOP_RUN = $(BUILD)/signoff/mdaq_top_r3
+SIGNOFF_MEM_VCD = $(BUILD)/bench/vcd_r3
+SIGNOFF_POWER_VCD = $(BUILD)/bench/vcd_gl_r3
+# runs/handoff/ holds the reports of the hand-off, release 3.0 (README.md).
+SIGNOFF_HANDOFF_RUNS := runs/handoff
 SIGNOFF_VARS = SIGNOFF_NO_BUILD=1 VERIF_NO_BUILD=1 \
 	MEASURE_SIGNOFF_LANE=$(SIGNOFF_LANE_RUN) MEASURE_SIGNOFF_TOP=$(SIGNOFF_TOP_RUN) \
 	MEASURE_LANE_NETLIST=$(SIGNOFF_LANE)/6_final.v MEASURE_TOP_NETLIST=$(SIGNOFF_TOP)/6_final.v \
@@ -45,9 +44,9 @@ SIGNOFF_VARS = SIGNOFF_NO_BUILD=1 VERIF_NO_BUILD=1 \
 	MEASURE_LANE_LEF=$(SIGNOFF_LANE)/views/mdaq_lane.lef \
 	'MEASURE_LANE_VIEW_LIB=$(SIGNOFF_LANE)/views/mdaq_lane_{corner}.lib' \
 	MEASURE_MEM_VCD_DIR=$(SIGNOFF_MEM_VCD) MEASURE_POWER_VCD_DIR=$(SIGNOFF_POWER_VCD) \
-	BENCH_VCD_BUILD=$(BUILD)/bench/vcd_build_r21 \
+	BENCH_VCD_BUILD=$(BUILD)/bench/vcd_build_r3 \
 	BENCH_VCD_LANE_NETLIST=$(SIGNOFF_LANE)/6_final.v BENCH_VCD_TOP_NETLIST=$(SIGNOFF_TOP)/6_final.v \
-	'BENCH_VCD_DESIGN=designs/mdaq_{level}_r21.json' BENCH_VCD_MAP=rtl/=$(BUILD)/r2/src/rtl/ \
+	'BENCH_VCD_DESIGN=designs/mdaq_{level}_r3.json' BENCH_VCD_MAP=rtl/=$(BUILD)/r3/src/rtl/ \
 	VERIF_LANE_NETLIST=$(SIGNOFF_LANE)/6_final.v VERIF_LANE_ODB=$(SIGNOFF_LANE)/6_final.odb \
 	VERIF_TOP_NETLIST=$(SIGNOFF_TOP)/6_final.v VERIF_LANE_SCAN_OUT=$(SIGNOFF_LANE)/scan \
 	VERIF_SCAN_OUT=$(SIGNOFF_TOP)/scan_flush VERIF_LANE_XPROP_OUT=$(SIGNOFF_LANE)/xprop \
@@ -55,8 +54,9 @@ SIGNOFF_VARS = SIGNOFF_NO_BUILD=1 VERIF_NO_BUILD=1 \
 	HANDOFF_LANE=$(SIGNOFF_LANE) HANDOFF_TOP=$(SIGNOFF_TOP) HANDOFF_BUMPS=$(SIGNOFF_TOP)/bumps.txt \
 	HANDOFF_SIGNOFF_LANE=$(SIGNOFF_LANE_RUN) HANDOFF_SIGNOFF_TOP=$(SIGNOFF_TOP_RUN) \
 	HANDOFF_MEM_VCD_DIR=$(SIGNOFF_MEM_VCD) HANDOFF_POWER_VCD_DIR=$(SIGNOFF_POWER_VCD) \
-	'HANDOFF_VIEW_DEPS=lane-r21-views top-r21-views top-r21-grid-ir' \
-	'HANDOFF_INPUTS_NOTE=the layouts of release 2.1 ($(SIGNOFF_LANE), $(SIGNOFF_TOP)) at the commit of the checkout' \
+	'HANDOFF_VIEW_DEPS=lane-r3-views top-r3-views top-r3-grid-ir' \
+	'HANDOFF_INPUTS_NOTE=the layouts of release 3.0 ($(SIGNOFF_LANE), $(SIGNOFF_TOP)) at the commit of the checkout' \
+	HANDOFF_PIN_ENV=MDAQ_RELEASE=3 VERIF_LANE_DEFINES=+define+MDAQ_LANE_R3 \
 	HANDOFF_RUNS=$(SIGNOFF_HANDOFF_RUNS) \
 	TARGETS_LANE_PLACED=$(SIGNOFF_LANE)/3_place.def TARGETS_TOP_PLACED=$(SIGNOFF_TOP)/3_place.def \
 	TARGETS_LANE_ROUTED=$(SIGNOFF_LANE)/6_final.def TARGETS_TOP_ROUTED=$(SIGNOFF_TOP)/6_final.def \

@@ -17,6 +17,9 @@ VERIF_SCAN_OUT ?= $(BUILD)/top/scan_flush
 VERIF_LANE_SCAN_OUT ?= $(BUILD)/lane/scan
 VERIF_LANE_XPROP_OUT ?= $(BUILD)/lane/xprop
 VERIF_TOP_XPROP_OUT ?= $(BUILD)/top/xprop
+# Defines of the lane-level gate benches (+define+MDAQ_LANE_R3: release
+# 3.0's partition ports, tests/common/mdaq_lane_dut.svh).
+VERIF_LANE_DEFINES ?=
 
 ifeq ($(VERIF_NO_BUILD),1)
 VERIF_LANE_DEPS :=
@@ -34,7 +37,7 @@ top-scan-flush: $(VERIF_TOP_DEPS)
 	  SCAN_KIT_LIB=$(VERIF_KIT_LIB) bash tests/scan/run_scan_top.sh
 
 lane-xprop: $(VERIF_LANE_DEPS)
-	env OUT_DIR=$(VERIF_LANE_XPROP_OUT) XPROP_THREADS=$(VERIF_THREADS) \
+	env OUT_DIR=$(VERIF_LANE_XPROP_OUT) XPROP_THREADS=$(VERIF_THREADS) GL_DEFINES=$(VERIF_LANE_DEFINES) \
 	  XPROP_LANE_NETLIST=$(VERIF_LANE_NETLIST) XPROP_KIT_LIB=$(VERIF_KIT_LIB) \
 	  bash tests/xprop/run_xprop.sh lane
 
@@ -48,3 +51,4 @@ top-xprop: $(VERIF_TOP_DEPS)
 lane-scan-flush: private export SCAN_LANE_NETLIST = $(VERIF_LANE_NETLIST)
 lane-scan-flush: private export SCAN_LANE_ODB = $(VERIF_LANE_ODB)
 lane-scan-flush: private export OUT_DIR = $(VERIF_LANE_SCAN_OUT)
+lane-scan-flush: private export GL_DEFINES = $(VERIF_LANE_DEFINES)

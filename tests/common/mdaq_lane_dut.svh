@@ -34,7 +34,13 @@
   logic         evt_exl1;
   logic         evt_exs;
   logic         evt_drn;
+`ifdef MDAQ_LANE_R3
+  // Release 3.0's partition: evt_proto counts drops (0 to 2), rel_busy.
+  logic [1:0]   evt_proto;
+  logic         rel_busy;
+`else
   logic         evt_proto;
+`endif
   logic         ret0_valid;
   logic [6:0]   ret0_slot;
   logic [127:0] ret0_data;

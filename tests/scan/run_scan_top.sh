@@ -98,12 +98,13 @@ else
 fi
 
 # 5. A copy with one flop on the wrong clock: the same scan flop's CLK is
-#    moved to the clock net of the fabric's hreadyout register (clk_fab).
+#    moved to the clock net of the fabric's hreadyout register (clk_fab;
+#    u_ahb.ahb_hreadyout up to release 2.1, u_ahb.hreadyout_q from 3.0).
 #    Shifted with both clocks in phase, steps 1 to 3 still pass; step 4,
 #    with clk_fab stopped, must fail.
 wrong=$out/6_final_wrong_clock.v
 fab_clk=$(awk '
-  /^[ \t]*SDFH[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ / { inside = ($2 ~ /^\\u_ahb\.ahb_hreadyout/) }
+  /^[ \t]*SDFH[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ / { inside = ($2 ~ /^\\u_ahb\.(ahb_hreadyout|hreadyout_q)/) }
   inside && /\.CLK\(/ { match($0, /\.CLK\([^)]*\)/); print substr($0, RSTART + 5, RLENGTH - 6); exit }
 ' "$top_netlist")
 if [ -n "$fab_clk" ]; then

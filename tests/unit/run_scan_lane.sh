@@ -67,7 +67,7 @@ count_flops() {
 flush() {
   local name=$1 file=$2 expect=$3 log=$out/flush_$1.log rc flops
   flops=$(count_flops "$file")
-  tools/hooks/sim.sh --threads $threads --timescale 1ns/1ps +incdir+tests/common \
+  tools/hooks/sim.sh --threads $threads --timescale 1ns/1ps +incdir+tests/common ${GL_DEFINES:-} \
     "${models[@]}" "$file" tests/scan/mdaq_lane_scan_tb.sv --top mdaq_lane_scan_tb \
     "+flops=$flops" "+seed=$seed" >"$log" 2>&1
   rc=$?

@@ -76,6 +76,9 @@ module mdaq_lane_xprop_tb;
             `XPROP_UNKNOWN(evt_exl1),
             `XPROP_UNKNOWN(evt_exs),
             `XPROP_UNKNOWN(evt_drn),
+`ifdef MDAQ_LANE_R3
+            `XPROP_UNKNOWN(rel_busy),
+`endif
             `XPROP_UNKNOWN(evt_proto)};
   endfunction
 

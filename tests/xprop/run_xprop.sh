@@ -67,7 +67,7 @@ run() {
   local files=("$lane_file")
   [ "$top_file" = - ] || files+=("$top_file")
   start=$(date +%s)
-  tools/hooks/sim.sh --threads "$threads" --timescale 1ns/1ps +incdir+tests/common \
+  tools/hooks/sim.sh --threads "$threads" --timescale 1ns/1ps +incdir+tests/common ${GL_DEFINES:-} \
     "${gl_model_files[@]}" "${files[@]}" "tests/xprop/$tb.sv" --top "$tb" "$@" >"$log" 2>&1
   rc=$?
   secs=$(( $(date +%s) - start ))
