@@ -14,15 +14,39 @@ clocking* (``doc/plan.rst``, "plan"). Figures are at ``LANES`` = 8.
 .. contents::
    :local:
 
+What changed in release 3.0
+===========================
+
+Release 3.0 repairs six faults at the ports in the RTL of both levels and
+implements both levels again from it with release 2.1's flow settings
+(``runs/release_3_0.rst``; plan section 17). It is the hand-off:
+``runs/handoff/`` holds its reports, and ``make views`` and ``make
+handoff-release`` build its files. For integration:
+
+* ``mdaq_top``'s ports, pin order, outline, bumps, grid and budgets are
+  release 2.0's. The partition ``mdaq_lane`` has two more pins at the
+  centre of its north edge (``evt_proto[1]``, ``rel_busy``), which the top
+  connects; its pin table is ``flow/lane/pin_order.tcl``.
+* Behaviour at the ports (interface 3.2, 6 to 10): a return beat's first
+  beat reaches ``exlS_`` 7 cycles after it whatever the older loads' shares
+  of the lane; ``STATUS.busy`` stays 1 until the last beat is taken on
+  ``exlS_`` and the last row sent on ``drn_``; ``CNT_PROTO`` counts every
+  dropped beat; a null load of code 3 with ``sew`` below ``eew`` sends
+  ``sew``-bit zero elements; an AHB transfer is taken from the first
+  ``clk_fab`` cycle after ``rst_fab_n`` rises, with wait states until the
+  fabric registers leave reset.
+* Memory's drain-credit contract has a bound: at most 65,535 credits of a
+  lane granted and not yet used by a row (interface 8); the lane's count is
+  16 bits.
+* Timing views, netlists, SPEF and GDS are new at both levels.
+
 What changed in release 2.1
 ===========================
 
 Release 2.1 is release 2.0's RTL implemented again for power
-(``runs/release_2_1.rst``; plan section 16). Its top is not signed off
-(its own power goal stays open, ``signoff/pending``), so the hand-off
-remains release 2.0, whose files ``runs/handoff/`` holds; ``make views``
-and ``make handoff-release`` on main build release 2.1's. For
-integration:
+(``runs/release_2_1.rst``; plan section 16). Its top was not signed off
+(its own power goal stayed open), so the hand-off stayed release 2.0
+until release 3.0. For integration:
 
 * Ports, pins, pin order, outline, bumps, grid pitch, budgets, protocols
   and registers are those of release 2.0: the RTL is the same, and the
@@ -382,16 +406,21 @@ reset           minimum assertion            time      in the other clock
 ``rst_fab_n``   8 ``clk_fab`` cycles         20 ns     27 ``clk_core`` cycles
 ==============  ===========================  ========  ======================
 
-Each length covers the synchronizer, the reset pipeline to the farthest
-lane, the clearing of every register behind a clock gate, the crossing
-handshake and the memory ports' 16-cycle reset protocol (interface 10;
-the budget of each is in plan 6.3). While the core is in reset,
-``cmd_ready``, ``exs_ready`` and ``req_valid`` are 0, no credit is
+At other clock frequencies a reset lasts at least both of its cycle
+counts. Each length covers the synchronizer, the reset pipeline to the
+farthest lane, the clearing of every register behind a clock gate, the
+crossing handshake and the memory ports' 16-cycle reset protocol
+(interface 10; the budget of each is in plan 6.3). While the core is in
+reset, ``cmd_ready``, ``exs_ready`` and ``req_valid`` are 0, no credit is
 granted, ``rcrd_rst`` and every ``drn_rst`` are 1, and AHB accesses to
 core registers get ERROR (``FAB_STATUS.core_in_reset``, interface 9).
 Every core-domain port is in its reset state within 6 ``clk_core`` cycles
-of ``rst_core_n`` falling. The first cycle after a reset ends accepts an
-access. A partition's ``rst_core_n`` is internal: it is synchronous to
+of ``rst_core_n`` falling. The first cycle after the core reset ends
+accepts a command. An AHB transfer is taken from the first ``clk_fab``
+cycle after ``rst_fab_n`` rises (the master is reset by the same pin);
+until the fabric registers have left reset, at the third edge after the
+pin rises, it gets wait states, then completes as usual (interface 10). A
+partition's ``rst_core_n`` is internal: it is synchronous to
 ``clk_core``, from the top's reset pipeline.
 
 4. Port budgets
@@ -479,8 +508,9 @@ check are interface 4. In short, and binding only as worded there:
 * A load's request can arrive with up to 96 of its rows not yet credited
   (they are still held by older loads); memory keeps it, up to 16 requests
   per stream, and may run its latency meanwhile (interface 6).
-* ``drn_``: one credit a row; a row sent on ``drn_`` is visible to every
-  read requested on ``req_`` after it (interface 8).
+* ``drn_``: one credit a row, at most 65,535 credits of a lane granted and
+  not yet used; a row sent on ``drn_`` is visible to every read requested on
+  ``req_`` after it (interface 8).
 * Reset levels: ``rcrd_rst`` is 1 from the third ``clk_core`` edge after
   ``rst_core_n`` falls until the core's reset ends; ``drn_rst`` of a lane
   is 1 while that lane is in reset. Memory drops its state for this core
@@ -490,7 +520,8 @@ check are interface 4. In short, and binding only as worded there:
   its rows, so memory's latency overlaps the wait for them. The bench's
   memory answers in 20 to 100 cycles; its workload (256-element loads on
   both streams and stores, back to back) runs at full rate with latencies
-  drawn from 20 up to 116 cycles. A longer round trip lowers the rate and
+  drawn from 20 up to 100 cycles when memory sends the oldest due
+  request's rows first. A longer round trip lowers the rate and
   breaks no protocol (interface 5).
 * AHB-Lite: single words only (``ahb_hsize`` = 2); other sizes get ERROR
   (interface 9).

@@ -55,7 +55,8 @@ Every operation takes the same run of ``R = rows_0`` consecutive rows (modulo
 128) of its queue in every lane, starting at row ``first``. Lane 0 has the
 most elements, so ``R`` is the largest ``rows_L``; at 8 lanes ``R`` is at most
 17. A lane uses rows ``first .. first+rows_L-1`` and releases the rest of the
-run itself. A null operation (section 3.3) takes ``R = 0`` rows.
+run itself, all at once (section 12). A null operation (section 3.2) takes
+``R = 0`` rows.
 
 Queues: LDQ0 (load stream 0), LDQ1 (load stream 1), SDQ (stores). Each has
 128 rows and 16 descriptor entries in every lane. The DAQ allocates the rows
@@ -185,13 +186,16 @@ moves no memory data.
   descriptor entry (no rows) in every lane. A null load delivers its
   ``cnt_L`` elements in every lane as beats of zeros on ``exlS_`` with the
   stream, ``eew`` and ``sew`` as decoded (for code 5, ``sew`` is taken as
-  ``eew``; for code 3 as given). A null store takes its store beats on
+  ``eew``; for code 3 as given, also below ``eew``: ``ceil(cnt_L*SB/16)``
+  beats of ``cnt_L`` elements of ``sew`` bits). A null store takes its store
+  beats on
   ``exs_`` in every lane and discards them.
 
 ``cmd_ready`` (release 1.3) is 1 in cycle t only if, at the edge that ends
 cycle t-1, ``CTRL.cmd_enable`` was 1 and the DAQ had room for every command
 that can still be taken before it decides them: the decision queue of five
-commands holds the commands decided and not yet issued, and the range
+commands holds the commands decided and not yet passed to issue, whose
+input queue holds two more, and the range
 table's free entries (counted two cycles before, section 4) cover every
 legal command taken and not yet checked, counting a command that may be
 taken in cycle t-1 as taken. It therefore falls for a cycle whenever the
@@ -234,7 +238,9 @@ Commands are taken in order and issued in order, one per cycle at most.
 The range table has 32 entries, shared by pending loads and stores; an
 entry is taken by each legal load and store at its check and freed when the
 operation has completed in every lane (a load: all its rows read out of every
-lane's queue; a store: its last row sent in every lane). The command port
+lane's queue; a store: its last row sent in every lane). A load's entry is
+freed at most 8 ``clk_core`` cycles after the credits for its last row are
+on ``rcrd_``. The command port
 takes a command only while the free entries, as counted two cycles before,
 exceed the legal commands taken since and not yet checked (section 3): at
 one command a cycle that needs five free entries, so with 28 or more in use
@@ -297,7 +303,8 @@ does not need it.
 
 From ``base``, ``eew`` and ``vl`` memory computes ``cnt_L``, ``rows_L`` and
 every row address of section 2. A load's request leaves only after its
-descriptor has reached every lane. A store's rows are drained only after its
+descriptor has reached every lane. The delay from a command to its request
+is not specified. A store's rows are drained only after its
 request's last word has been taken (section 8).
 
 Memory's contracts:
@@ -312,7 +319,8 @@ Memory's contracts:
   released its rows (section 6), so memory's latency overlaps the wait for
   them. The bench's memory answers in 20 to 100 cycles; the workload of
   the bench (256-element loads on both streams and stores, back to back)
-  runs at full rate with latencies drawn from 20 up to 116 cycles.
+  runs at full rate with latencies drawn from 20 up to 100 cycles when
+  memory sends the oldest due request's rows first.
 
 6. Load returns (``ret0_``, ``ret1_``, north, over each lane) and credits (``rcrd_``, north centre)
 ===================================================================================================
@@ -494,10 +502,13 @@ last bytes of the segment spill into a row that no beat starts, which needs
 ``off`` not 0), the lane writes that row from its carry register and takes
 no beat for one cycle at the end of that store.
 
-Latency: a return beat at ``retS_`` in cycle t has every element that it
-completes valid on ``exlS_`` by cycle t+8 when execution is ready (7 cycles
-by design: one in the top's return register, six in the lane; section 3 of
-the plan).
+Latency: a return beat at ``retS_`` in cycle t has the first beat that it
+completes valid on ``exlS_`` by cycle t+8 when execution is ready, whatever
+the older loads' shares of the lane (7 cycles by design: one in the top's
+return register, six in the lane; section 3 of the plan); a widening row's
+other beats follow, one a cycle. With ``exlS_`` stalled, a lane reads at
+most 6 rows of the stream out of its queue, so its credits run at most 6
+used rows ahead of the beats taken.
 
 8. Store drain (``drn_``, north, over each lane)
 ================================================
@@ -546,8 +557,10 @@ on ``req_`` after it. Two stores that overlap are never both pending (the
 younger is held), so rows of different lanes never land out of order on one
 address.
 
-Credits: the lane's credit count is 0 after reset; each ``drn_credit`` pulse
-adds one, each row sent takes one. ``drn_rst`` is 1 while the lane's reset
+Credits: the lane's credit count (16 bits) is 0 after reset; each
+``drn_credit`` pulse adds one, each row sent takes one. Memory holds at most
+65,535 drain credits granted to a lane and not yet used by a row.
+``drn_rst`` is 1 while the lane's reset
 is active; on it memory forgets the credits it has granted to this lane
 within 16 cycles and grants new ones only after it falls.
 
@@ -564,7 +577,9 @@ accesses; IDLE and BUSY get a zero-wait OKAY.
 Responses:
 
 * An access of another size, or to an address not in the map, gets ERROR
-  (two cycles: ``hresp`` = 1 with ``hreadyout`` = 0, then 1 and 1).
+  (two cycles: ``hresp`` = 1 with ``hreadyout`` = 0, then 1 and 1). An
+  offset from 0x100 to 0x1FF that the map does not name gets its ERROR
+  after the core's wait states.
 * Fabric registers answer with no wait state.
 * Core registers cross to ``clk_core`` by a four-phase handshake: wait states
   until the answer returns (4 to 8 ``clk_fab`` cycles at 400 MHz and
@@ -579,7 +594,7 @@ Responses:
 * A write to a read-only register is ignored with OKAY.
 
 Register map (byte offsets in ``ahb_haddr[11:0]``; bits [31:12] are
-ignored):
+ignored). Bits without a field read 0; writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -622,10 +637,13 @@ ignored):
      - RO
      - [0] ``busy`` (an operation is in flight: a command taken and not yet
        issued, an entry of the range table in use, or issue, request or
-       lane work outstanding), [1] ``held`` (a decided command in the
+       lane work outstanding; 1 until a few ``clk_core`` cycles after the
+       last beat is taken on ``exlS_`` and the last row sent on ``drn_``),
+       [1] ``held`` (a decided command in the
        decision queue waits on a hazard: 1 from the second cycle after the
-       edge that registers its decision up to the edge at which the last
-       entry that it overlaps is freed),
+       edge that registers its decision up to the edge that ends the first
+       cycle in which the check (C2) of a new command no longer finds the
+       last entry that it overlaps),
        [2] ``table_full`` (all 32 range-table entries in use),
        [3] ``malformed`` (copy of ``ERR_INFO[31]``)
    * - 0x108
@@ -633,7 +651,9 @@ ignored):
      - core
      - RW1C
      - [31] ``malformed``: set by the first malformed command, cleared by
-       writing 1; [3:0] its code (section 3.2), held while [31] is 1
+       writing 1; [3:0] its code (section 3.2), held while [31] is 1. While
+       [31] is 0, [3:0] and ``ERR_CMD`` keep the last recorded values (0
+       after reset)
    * - 0x10C
      - ``ERR_CMD``
      - core
@@ -697,10 +717,17 @@ ignored):
      - return beats dropped (section 6)
 
 Counters are 32 bits, wrap, and count every event of a cycle (up to
-``2*LANES`` beats a cycle for ``CNT_RET``). A counter read and an event in the
-same cycle: the read returns the value before or after the event (stated
-freedom). ``cnt_clear`` and an event in the same cycle: the counter is 0
-afterwards.
+``2*LANES`` beats a cycle for ``CNT_RET`` and ``CNT_PROTO``, two of them in
+one lane). An event is in its counter at most 7 ``clk_core`` edges after the
+cycle in which it is at a port, counting the edge that ends that cycle (a
+return beat in lane 6 or 7, landed or dropped: the top's return register, the
+lane's land and event registers, two ``evt_`` stages, and the counter block's
+sum and count registers; a malformed command counts from the cycle in which it
+is taken). A read returns each core register (``STATUS`` too) as it stood in
+one ``clk_core`` cycle inside the access's wait states. A counter read and an
+event in the same cycle: the read returns the value before or after the event
+(stated freedom). ``cnt_clear`` and an event in the same cycle: the counter is
+0 afterwards.
 
 10. Clocks and resets
 =====================
@@ -711,7 +738,8 @@ afterwards.
   released through two-flop synchronizers in their own domains. Minimum
   assertion: ``rst_core_n`` 32 ``clk_core`` cycles (23.7 ns, 9 ``clk_fab``
   cycles); ``rst_fab_n`` 8 ``clk_fab`` cycles (20 ns, 27 ``clk_core``
-  cycles). Each length covers the synchronizer, the reset pipeline to the
+  cycles). At other clock frequencies a reset lasts at least both of its
+  cycle counts. Each length covers the synchronizer, the reset pipeline to the
   farthest lane, the clearing of every register behind a clock gate (gates
   are forced open in reset), the crossing handshake and the memory ports'
   16-cycle reset protocol.
@@ -721,16 +749,20 @@ afterwards.
   are 1; every operation in flight is lost, memory drops its state; the
   fabric domain runs on, answering core registers with ERROR.
 * ``rst_fab_n`` alone: the fabric registers (``SCRATCH``) return to reset;
-  ``hreadyout`` is 1 and ``hresp`` 0 and no transfer is taken (the AHB master
-  is reset by the same ``rst_fab_n``; a transfer offered during the reset is
-  ignored); an access in flight is abandoned (a write may or may not have
-  reached its core register); the core runs on.
+  while the pin is low, ``hreadyout`` is 1 and ``hresp`` 0 and no transfer
+  is taken (the AHB master is reset by the same ``rst_fab_n`` and drives
+  IDLE meanwhile); an access in flight is abandoned (a write may or may not
+  have reached its core register); the core runs on.
 * Within 6 ``clk_core`` cycles of ``rst_core_n`` falling, every core-domain
   port is in its reset state (``cmd_ready``, ``exs_ready``, ``req_valid``,
   ``exlS_valid`` and ``drn_valid`` 0, ``rcrd_rst`` and ``drn_rst`` 1); the
   bench checks this bound.
-* The first cycle after a reset ends (``cmd_ready`` high, or ``hreadyout``
-  high with the core out of reset) accepts an access.
+* The first cycle after the core reset ends (``cmd_ready`` high) accepts a
+  command. An AHB transfer is taken from the first ``clk_fab`` cycle after
+  ``rst_fab_n`` rises (its address phase sampled at the second edge at
+  which the pin is high, or later); until the fabric registers have left
+  reset, at the third edge after the pin rises, it gets wait states
+  (``hreadyout`` 0, ``hresp`` 0), then completes as usual.
 
 11. Test ports
 ==============
@@ -826,20 +858,36 @@ The lane has the lane slice of every lane bus above under the same names
      - out
      - 6
      - descriptors of the queue completed since reset, modulo 64
+   * - ``rel_busy``
+     - out
+     - 1
+     - the lane has a descriptor arriving or work outstanding on one of its
+       three paths (a load until its last beat is taken on ``exlS_``, a
+       store until its last row is sent on ``drn_``)
    * - ``evt_ret0``, ``evt_ret1``, ``evt_exl0``, ``evt_exl1``, ``evt_exs``,
-       ``evt_drn``, ``evt_proto``
+       ``evt_drn``
      - out
      - 1
      - one-cycle event pulses for the counters
+   * - ``evt_proto``
+     - out
+     - 2
+     - return beats dropped in the cycle, 0 to 2
 
 A row is released when its contents have left the macro (LDQ: read into the
-aligner; SDQ: sent on ``drn_``) or, for the unused rows of a run, when the
-lane passes them. A load descriptor completes when all its rows are
-released; a store descriptor when its last row is sent (a null store: when
-its last beat is taken). All ``rel_`` and ``evt_`` outputs leave from flops.
-The top carries ``alc_`` to each lane and ``rel_``/``evt_`` back through
-register stages, so every value is later by a fixed number of cycles; the
-protocol depends on no such number except the request delay of section 5.
+aligner; SDQ: sent on ``drn_``). The unused rows of a run are released at
+once, with its last used row: in LDQ, when the head takes the next descriptor,
+or the queue is empty, it releases every row up to that descriptor's first row
+(or up to the end of the rows allocated), the runs of loads with no elements
+in the lane included. ``rel_rows_*`` and ``rel_desc_*`` can therefore grow by
+more than one in a cycle (``rel_rows_ldqS`` by up to 224). A load descriptor
+completes when all its rows are released (a load with no elements in the lane:
+with the descriptor before it in the queue, or at once when the queue holds
+nothing older); a store descriptor when its last row is sent (a null store:
+when its last beat is taken). All ``rel_`` and ``evt_`` outputs leave from
+flops. The top carries ``alc_`` to each lane and ``rel_``/``evt_`` back
+through register stages, so every value is later by a fixed number of cycles;
+the protocol depends on no such number except the request delay of section 5.
 
 Store queue, as built from release 1.2 (ECO 1, ``eco/eco1/``):
 
