@@ -111,7 +111,59 @@
      end
      $finish;
    endtask
-@@ -1604,6 +1609,478 @@
+@@ -594,11 +599,28 @@
+   // (oldest due request first, latencies 20 to 100 cycles) for the figure
+   // window; a second window, with each request's rows in random order in
+   // every lane, gives ld_rate_rows_shuffled.
++  // Lanes that hold N_EL elements of a 256-element operation.
++  localparam int FULL_L = 256 / mdaq_pkg::N_EL;
++
++  // Return beats (store: store beats taken) so far in those lanes.
++  function automatic longint full_lane_beats(input bit store);
++    longint n;
++    n = 0;
++    for (int i = 0; i < FULL_L; i++) begin
++      n += store ? u_exe.exs_beats_l[i] : u_mem.ret_beats_l[i];
++    end
++    return n;
++  endfunction
++
+   task automatic run_workload();
+     longint b0;
+     longint s0;
+     longint b1;
+     longint s1;
++    longint fb0;
++    longint fs0;
++    longint fb1;
++    longint fs1;
+     int nops;
+     int window;
+     real ld_rate;
+@@ -616,14 +638,20 @@
+     $display("FIGURE steady_from_ns %0.1f", $realtime);
+     b0 = u_mem.ret_beats;
+     s0 = u_exe.exs_beats;
++    fb0 = full_lane_beats(1'b0);
++    fs0 = full_lane_beats(1'b1);
+     diag_on = 1'b1;
+     wait_core(window);
+     diag_on = 1'b0;
+     $display("FIGURE steady_to_ns %0.1f", $realtime);
+     b1 = u_mem.ret_beats;
+     s1 = u_exe.exs_beats;
+-    ld_rate = real'(b1 - b0) / real'(L * window);
+-    st_rate = real'(s1 - s0) / real'(L * window);
++    fb1 = full_lane_beats(1'b0);
++    fs1 = full_lane_beats(1'b1);
++    // The rates count the lanes that hold N_EL elements of a 256-element
++    // operation (all of them at 4 and 8 lanes, five at 6: plan section 12.3).
++    ld_rate = real'(fb1 - fb0) / real'(FULL_L * window);
++    st_rate = real'(fs1 - fs0) / real'(FULL_L * window);
+     $display("FIGURE ld_rate %0.3f", ld_rate);
+     $display("FIGURE st_rate %0.3f", st_rate);
+     // The counts behind the two rates: full rate is two return beats and one
+@@ -1604,6 +1632,478 @@
    endtask
  
    // ---------------------------------------------------------------------
@@ -590,7 +642,7 @@
    // Bench checks block, start: range-table entries (H8), credit pools (the
    // credit run), dropped return beats around a core reset.
    // ---------------------------------------------------------------------
-@@ -2267,6 +2744,13 @@
+@@ -2267,6 +2767,13 @@
        "ahb": run_ahb();
        "credit": run_credit();
        "backpressure": run_backpressure();
@@ -642,6 +694,24 @@
    task automatic read(input bit [31:0] addr, output bit [31:0] data, output bit resp);
      add(1'b1, NONSEQ, addr, 1'b0, 3'd2, 32'h0);
      run();
+--- a/tb/mdaq_tb_exe.sv
++++ b/tb/mdaq_tb_exe.sv
+@@ -60,6 +60,7 @@
+   // Counts and figures.
+   longint        exl_beats[2] = '{0, 0};
+   longint        exs_beats = 0;
++  longint        exs_beats_l[NL];
+   longint        exl_first[NL][2];
+   longint        exl_last_t[NL][2];
+ 
+@@ -143,6 +144,7 @@
+       end
+       if (active && exs_valid[i] && exs_ready[i] && offered[i]) begin
+         exs_beats++;
++        exs_beats_l[i]++;
+         offered[i] = 1'b0;
+         gap_left[i] = exs_gap;
+         if (exs_allow[i] > 0) begin
 --- a/tb/mdaq_tb_mem.sv
 +++ b/tb/mdaq_tb_mem.sv
 @@ -97,6 +97,10 @@
@@ -655,7 +725,15 @@
    bit          oldest_first = 1'b1; // among due beats, the oldest request's first; 0: any due beat at random
    bit          rows_in_order = 1'b0; // with oldest_first: a request's rows in row order, else at random
    int          snap_pct = 0;      // share of loads read when the request is taken
-@@ -407,7 +411,7 @@
+@@ -128,6 +132,7 @@
+   // Figures and counts.
+   longint      ret_beats = 0;     // beats sent, both streams, all NL lanes
+   longint      ret_beats_s[2] = '{0, 0};
++  longint      ret_beats_l[NL];   // beats sent, both streams, by lane
+   longint      req_words = 0;
+   longint      drn_rows = 0;
+   longint      inj_beats = 0;
+@@ -407,7 +412,7 @@
        lat = (lat_next >= 0) ? lat_next : rnd_range(lat_min, lat_max);
        lat_next = -1;
        if (b2b) begin
@@ -664,3 +742,11 @@
        end
        r.due = cyc + longint'(lat);
        if (snap_next >= 0) begin
+@@ -546,6 +551,7 @@
+             bt = cur[i][s];
+             ret_beats++;
+             ret_beats_s[s]++;
++            ret_beats_l[i]++;
+             if (rm != null) begin
+               rm.note_land(lane_base + i, s, bt.aidx, cyc);
+             end
