@@ -1041,19 +1041,21 @@
  endmodule
 --- a/rtl/mdaq_rst.sv
 +++ b/rtl/mdaq_rst.sv
-@@ -17,7 +17,10 @@
+@@ -17,7 +17,12 @@
  // the synchronizer asserts (west_n[1] first, then core_gate_force).
  //
  // Fabric domain. rst_fab_n is released through a two-flop synchronizer and
 -// one register stage, fab_rst_n.
 +// one register stage, fab_rst_n: the synchronizer's output (fab_rel_n)
 +// rises on the second clk_fab edge after rst_fab_n rises, fab_rst_n on the
-+// third. fab_rel_n goes to mdaq_ahb_regs, which reads it only while
-+// fab_rst_n is 0, to keep an address phase taken in that window.
++// third. fab_rel_n goes to mdaq_ahb_regs, to keep an address phase taken in
++// that window. It is the synchronizer's own output, not the scan-mode
++// choice after it, so that no path runs from the rst_fab_n pin through
++// logic to a register's D or to a port.
  //
  // core_in_reset_fab carries mem_rst into clk_fab through a two-flop
  // synchronizer that has no reset, so that a fabric reset alone never shows
-@@ -38,6 +41,7 @@
+@@ -38,6 +43,7 @@
    output logic             mem_rst,
    output logic             core_gate_force,
    output logic             fab_rst_n,
@@ -1061,11 +1063,11 @@
    output logic             core_in_reset_fab
  );
  
-@@ -138,6 +142,7 @@
+@@ -138,6 +144,7 @@
    );
  
    assign fab_src_n = scan_mode ? rst_fab_n : fab_sync_n;
-+  assign fab_rel_n = fab_src_n;
++  assign fab_rel_n = fab_sync_n;
  
    always_ff @(posedge clk_fab) begin
      fab_rst_n <= fab_src_n;
