@@ -24,6 +24,10 @@ set TOP_R2 [expr {[info exists ::env(MDAQ_RELEASE)] && $::env(MDAQ_RELEASE) >= 2
 # MDAQ_RELEASE 2.1 adds release 2.1's settings to release 2.0's (doc/plan.rst,
 # section on release 2.1); release 2.0 builds run with 2 and are unchanged.
 set TOP_R21 [expr {[info exists ::env(MDAQ_RELEASE)] && $::env(MDAQ_RELEASE) >= 2.1}]
+# MDAQ_RELEASE 3 adds release 3.0's ECO step (pads taken out of ends short
+# of setup whose hold has room, flow/top/eco.tcl step 4) to release 2.1's
+# settings; release 2.1 builds run with 2.1 and are unchanged.
+set TOP_R3 [expr {[info exists ::env(MDAQ_RELEASE)] && $::env(MDAQ_RELEASE) >= 3}]
 
 set TOP_THREADS 4
 if {[info exists ::env(MDAQ_THREADS)] && $::env(MDAQ_THREADS) ne ""} {

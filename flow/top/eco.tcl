@@ -229,6 +229,31 @@ proc mdaq_top_eco_score {hold setup} {
   return [expr {min($hold, $setup)}]
 }
 
+# The names of the buffers that the sizes may change (TOP_ECO_SIZED_MASTERS,
+# not dont_touch) with a single load, along a timing path, from its start.
+proc mdaq_top_eco_path_buffers {path} {
+  set block [ord::get_db_block]
+  set bufs {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+      continue
+    }
+    if {![regexp $::TOP_ECO_SIZED_MASTERS [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[llength [[[$inst findITerm Y] getNet] getITerms]] != 2} {
+      continue
+    }
+    lappend bufs [$inst getName]
+  }
+  return $bufs
+}
+
 # Sizes buffers on the paths of the ends that fail hold at a corner or
 # setup at ss (step 3 below). Returns the number of buffers resized.
 proc mdaq_top_eco_size_window {sizes} {
@@ -258,25 +283,8 @@ proc mdaq_top_eco_size_window {sizes} {
       continue
     }
     # The single-load buffers on the worst path of the failing side.
-    set bufs {}
     set path [lindex [find_timing_paths -to [mdaq_top_eco_end $end_name] -path_delay $side -scene $scene] 0]
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
-        continue
-      }
-      set inst [$block findInst [get_full_name [get_property $pin instance]]]
-      if {$inst eq "NULL" || [$inst isDoNotTouch]} {
-        continue
-      }
-      if {![regexp $::TOP_ECO_SIZED_MASTERS [[$inst getMaster] getName]]} {
-        continue
-      }
-      if {[llength [[[$inst findITerm Y] getNet] getITerms]] != 2} {
-        continue
-      }
-      lappend bufs [$inst getName]
-    }
+    set bufs [mdaq_top_eco_path_buffers $path]
     foreach name $bufs {
       set inst [$block findInst $name]
       set master [[$inst getMaster] getName]
@@ -563,6 +571,116 @@ if {[llength [lsearch -all -inline -regexp [dict keys $fail] {_(min|max)$}]] > 0
       break
     }
   }
+}
+
+# 4. Release 3.0: ends short of setup at ss whose hold has room for it at
+#    every corner lose hold pads. The hold repair of step 2 pads the
+#    inputs into the partitions with whole buffers (about 18 ps at ss and
+#    9 ps at ff each, TOP_ECO_PAD_RATIO apart), and the sizes of step 3,
+#    which mend hold first, may leave an end with more hold than its goal
+#    and less setup. This step and the sizes after it judge hold at the
+#    partitions' clock pins without TOP_ECO_LANE_HOLD_EXTRA, the 13 ps that
+#    the stage adds there for sign-off's slower reading of the partition
+#    trunk at FF on release 1.1's top: on release 3.0's layout sign-off's
+#    hold at FF on the inputs into lanes 0 to 3 read 21.3 to 22.8 ps where
+#    the flow read 20.7 to 21.3 ps (runs/release_3_0.rst, "Trials"), so
+#    the extra margin there keeps pads that sign-off does not need. On the worst setup path of each such end, a single-load
+#    buffer whose delay at every corner is below that corner's hold slack
+#    of the end (with the goals' margins of this session) less
+#    TOP_R3_UNPAD_KEEP_PS is removed, one at a time, the slacks read again
+#    after each. Nothing is removed where hold would go short.
+proc mdaq_top_eco_unpad {keep} {
+  set block [ord::get_db_block]
+  set removed 0
+  set ends {}
+  foreach e [find_timing_paths -path_delay max -scene ss -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 0] {
+    lappend ends [get_full_name [get_property $e endpoint]]
+  }
+  foreach end_name $ends {
+    while {1} {
+      set end [mdaq_top_eco_end $end_name]
+      set spath [lindex [find_timing_paths -to $end -path_delay max -scene ss] 0]
+      if {$spath eq "" || [get_property $spath slack] >= 0} {
+        break
+      }
+      set holds {}
+      foreach scene {ss tt ff} {
+        set h [lindex [find_timing_paths -to $end -path_delay min -scene $scene] 0]
+        dict set holds $scene [expr {$h eq "" ? 1e6 : [get_property $h slack]}]
+      }
+      set pick ""
+      foreach name [mdaq_top_eco_path_buffers $spath] {
+        set inst [$block findInst $name]
+        # The buffer's delay at each corner, on its own arc.
+        set ok 1
+        foreach scene {ss tt ff} {
+          set arc [find_timing_paths -through [get_pins [$inst getName]/Y] -path_delay min -scene $scene]
+          if {$arc eq ""} {
+            set ok 0
+            break
+          }
+          set d 0.0
+          set at_a ""
+          foreach pt [get_property [lindex $arc 0] points] {
+            set n [get_full_name [get_property $pt pin]]
+            if {$n eq "[$inst getName]/A"} {
+              set at_a [get_property $pt arrival]
+            } elseif {$n eq "[$inst getName]/Y" && $at_a ne ""} {
+              set d [expr {[get_property $pt arrival] - $at_a}]
+            }
+          }
+          if {$d <= 0.0 || [dict get $holds $scene] - $d < $keep} {
+            set ok 0
+            break
+          }
+        }
+        if {$ok} {
+          set pick [$inst getName]
+          break
+        }
+      }
+      if {$pick eq ""} {
+        break
+      }
+      set inst [$block findInst $pick]
+      mdaq_top_clock::note_net [[$inst findITerm A] getNet]
+      mdaq_top_clock::note_net [[$inst findITerm Y] getNet]
+      remove_buffers [get_cells $pick]
+      incr removed
+    }
+  }
+  return $removed
+}
+
+set fail [mdaq_top_eco_failures]
+if {$TOP_R3 && [dict exists $fail ss_max]} {
+  if {!$fillers_removed} {
+    remove_fillers
+    set fillers_removed 1
+  }
+  global_route -start_incremental
+  set_clock_uncertainty -hold [expr {8.0 + $TOP_ECO_HOLD_GOAL_PS}] [mdaq_top_eco_lane_pins]
+  set unpadded [mdaq_top_eco_unpad $TOP_R3_UNPAD_KEEP_PS]
+  mdaq_top_eco_reroute
+  lappend edits "hold pads taken out of ends short of setup: $unpadded buffers removed; failing before [list $fail], after [list [mdaq_top_eco_failures]]"
+  # One more round of step 3's sizes on what still fails, taken back if it
+  # leaves the worse of the worst setup and hold more than 0.5 ps lower.
+  set fail [mdaq_top_eco_failures]
+  if {$unpadded > 0 && [llength [lsearch -all -inline -regexp [dict keys $fail] {_(min|max)$}]] > 0} {
+    global_route -start_incremental
+    set was_score [mdaq_top_eco_round_score]
+    set was_sizes [mdaq_top_eco_sizes_now]
+    set sized [mdaq_top_eco_size_window $TOP_ECO_HOLD_SIZES]
+    set back ""
+    if {$sized > 0 && [mdaq_top_eco_round_score] < $was_score - 0.5} {
+      mdaq_top_eco_sizes_restore $was_sizes
+      set back " (taken back: it left [format %.1f [mdaq_top_eco_round_score]] against [format %.1f $was_score] ps)"
+    }
+    mdaq_top_eco_reroute
+    lappend edits "buffer sizes after the pads' removal: $sized buffers resized$back; failing before [list $fail], after [list [mdaq_top_eco_failures]]"
+  }
+  mdaq_top_eco_lane_hold_margin
 }
 
 if {$fillers_removed} {

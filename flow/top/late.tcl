@@ -125,6 +125,10 @@ set TOP_ECO_SETUP_GOAL_PS [expr {$TOP_R2 ? 18.0 : 0.0}]
 # (runs/release_2_0.rst).
 set TOP_R2_SETUP_MARGIN 15.0
 set TOP_ECO_HOLD_GOAL_PS [expr {$TOP_R2 ? 6.0 : 0.0}]
+
+# Release 3.0: hold slack (ps, with the goals' margins) that a hold pad's
+# removal must leave at every corner (flow/top/eco.tcl, step 4).
+set TOP_R3_UNPAD_KEEP_PS 1.0
 # Largest shift (ps at ss) of the strip registers' clock that the ECO stage
 # may choose for the inputs into the partitions (eco.tcl,
 # mdaq_top_eco_offset). Release 2.0 keeps the strip near the partitions'
