@@ -7,8 +7,9 @@
 # (tests/cases/pins/edit_def.py), which must pass, and copies of it with one
 # fault each, which must fail. Final-layout cases: the final DEFs of both
 # levels (PINS_LANE_DEF, PINS_TOP_DEF and PINS_LANE_LEF, default release
-# 2.1's in build/lane_r21 and build/top_r21, which CI builds), which must pass, and copies with two pins swapped or one pin
-# moved, which must fail. A missing final DEF fails those checks. Then the
+# 3.0's in build/lane_r3 and build/top_r3, which CI builds, with the
+# partition's pin table of PINS_RELEASE, default 3), which must pass, and
+# copies with two pins swapped or one pin moved, which must fail. A missing final DEF fails those checks. Then the
 # other scripts of make handoff (handoff_manifest.py, ir_map.py,
 # power_groups.py) on small inputs written by this file, good and bad.
 
@@ -22,9 +23,13 @@ fi
 P=tests/cases/pins
 PO="$SCRIPTS_OUT/pins"
 mkdir -p "$PO"
-PINS_LANE_DEF=${PINS_LANE_DEF:-build/lane_r21/6_final.def}
-PINS_TOP_DEF=${PINS_TOP_DEF:-build/top_r21/6_final.def}
-PINS_LANE_LEF=${PINS_LANE_LEF:-build/lane_r21/views/mdaq_lane.lef}
+PINS_LANE_DEF=${PINS_LANE_DEF:-build/lane_r3/6_final.def}
+PINS_TOP_DEF=${PINS_TOP_DEF:-build/top_r3/6_final.def}
+PINS_LANE_LEF=${PINS_LANE_LEF:-build/lane_r3/views/mdaq_lane.lef}
+# The partition's pin table (flow/lane/pin_order.tcl) of the release whose
+# DEFs these are, for every case of this file; restored at its end.
+pins_release_was=${MDAQ_RELEASE-unset}
+export MDAQ_RELEASE=${PINS_RELEASE:-${MDAQ_RELEASE:-3}}
 W=70.848
 
 edit() { python3 $P/edit_def.py "$@"; }
@@ -122,6 +127,12 @@ check power_groups.estimate_marked 0 '6 x 1\.8 mW = 10\.80 mW \(ESTIMATE' -- pyt
 grep -v '^Clock' "$PG/lane_idle.rpt" > "$PG/lane_noclock.rpt"
 check power_groups.no_clock_row 2 'CANNOT MEASURE: .*no row Clock' -- python3 scripts/power_groups.py --lanes 8 --macros lane=6 --report lane:idle=$PG/lane_noclock.rpt --report lane:partial=$PG/lane_partial.rpt --report lane:workload=$PG/lane_workload.rpt
 check power_groups.missing_run 2 'CANNOT MEASURE: no report for lane partial' -- python3 scripts/power_groups.py --lanes 8 --macros lane=6 --report lane:idle=$PG/lane_idle.rpt --report lane:workload=$PG/lane_workload.rpt
+
+if [ "$pins_release_was" = unset ]; then
+  unset MDAQ_RELEASE
+else
+  export MDAQ_RELEASE=$pins_release_was
+fi
 
 if [ -n "${pins_alone:-}" ]; then
   echo "$passed passed, $failed failed"
