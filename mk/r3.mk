@@ -102,7 +102,11 @@ ports-r3: r3-src
 	@status=0; for n in $(PORTS_LANES); do \
 	  bash tests/ports/run_ports.sh $(R3_SRC) $$n $(PORTS_OUT)/r3_l$$n $(PORTS_RUNS) || status=1; done; exit $$status
 
-ports-r3-fails: r3-src r2-src
-	@rm -rf $(R3_SRC_R2RTL) && mkdir -p $(R3_SRC_R2RTL) && cp -r $(R2_SRC)/rtl $(R3_SRC)/tb $(R3_SRC_R2RTL)/
+# Release 2.0's RTL is patched here into a folder of its own, since make
+# signoff keeps r2-src from running (SIGNOFF_KEEP_SRC).
+R3_R2_SRC := $(R3_DIR)/src_r2
+ports-r3-fails: r3-src
+	@$(call eco1_copy,$(R3_R2_SRC),$(R2_PATCHES))
+	@rm -rf $(R3_SRC_R2RTL) && mkdir -p $(R3_SRC_R2RTL) && cp -r $(R3_R2_SRC)/rtl $(R3_SRC)/tb $(R3_SRC_R2RTL)/
 	@status=0; for n in $(PORTS_LANES); do \
 	  bash tests/ports/run_ports.sh --expect-fail $(R3_SRC_R2RTL) $$n $(PORTS_OUT)/r2_l$$n || status=1; done; exit $$status
