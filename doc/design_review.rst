@@ -650,6 +650,29 @@ the later releases and their runs.
      - ``make measure-clock-slew`` on a sign-off run of the rebuilt top
        (2026-12-25), and in R1.1: worst 58.0 ps at SS, no pin over 60 ps.
      - closed (R1.1).
+   * - P10
+     - ``signoff/mdaq_top.bumps.toml``, the bump feed points that the top's
+       sign-off takes as its power sources, was written at commit 91de3c2
+       for an earlier die (604.638 x 177.660 um, 48 bumps) and never
+       written again; the die as built is 625.374 x 182.520 um with 52
+       bumps. SO-TOP and R1.0 computed the top's IR drop from the old
+       points. Found while building the views after R1.0.
+     - Map written again by ``make top-bumps`` (commit b4beb41);
+       ``make signoff`` and ``make ci`` now compare it with the floorplan
+       (``top-bumps-check``).
+     - ``signoff run signoff/mdaq_top.toml --only ir`` on the R1.0 layout
+       with the new map (``runs/release_1_0.rst``, section "Bump map").
+     - as that section gives.
+   * - P11
+     - The top's ``clk_core`` port drove the partition trunk's root and a
+       wire stage 50 um away through the SDC's driving cell (a BUFx4):
+       87.5 ps of slew at SS at that stage, 73 ps at the port, against the
+       60 ps that ``make measure-clock-slew`` applies (R1.0's failed step).
+     - A pin stage (one BUFx16f next to the pin) takes every load of the
+       port (``flow/top/clock.tcl``; ``runs/top_clock_pin_stage.rst``).
+     - ``make measure-clock-slew`` on a sign-off run of the rebuilt top
+       (2026-12-25), and in R1.1: worst 58.0 ps at SS, no pin over 60 ps.
+     - closed (R1.1).
    * - P12
      - The top's ECO and final stages read the SDC before the parasitics,
        so ``at_mean_arrival`` chose the port reference on arrivals without
@@ -1497,4 +1520,136 @@ its trials raised. Figures of the release run "R2.1" are in
        capacity (release 2.0: 116; none over the real tracks).
      - The count moved between 89 and 186 over the trials with the
        partition's views; no setting was tried for it in this release.
+     - open.
+
+14. Release 3.0
+===============
+
+Release 3.0 repairs six faults seen at ``mdaq_top``'s ports in the RTL of
+both levels and implements both levels again (``runs/release_3_0.rst``;
+plan section 17); the interface specification was corrected where it was
+false of the design or left a reader to guess. The rows name the bench run
+of each repair (``make ports-r3``, ``make ports-r3-fails``); every run fails
+on release 2.0's RTL (releases 2.0 and 2.1) and passes on release 3.0's at
+8, 6 and 4 lanes, unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 34 28
+
+   * - id
+     - finding
+     - decision or change
+     - status
+   * - P1
+     - A return beat waited behind the unused rows of older loads: the
+       load queue's head released them one a cycle (93 cycles from
+       ``ret0_`` to ``exl0_`` at 8 lanes, 92 at 6, 90 at 4; limit 8).
+     - The head moves over every row it passes in the cycle of its last
+       step; a load with no elements in the lane takes no FIFO entry and
+       completes in order (``mdaq_ldq``).
+     - closed: ``ret_skip_latency`` 7 cycles in every lane.
+   * - P2
+     - ``STATUS.busy`` fell while lanes owed beats: the top ORed its own
+       units only.
+     - ``rel_busy`` from each lane through the ``rel_`` stages, and an
+       8-cycle hold after the top's term falls.
+     - closed: ``status_busy_lanes`` (0x9 with beats owed, 0x8 after).
+       How soon busy falls after the last beat is not measured: an AHB
+       read takes about 20 core cycles.
+   * - P3
+     - ``CNT_PROTO`` lost drops of both streams of one lane in one cycle
+       (+23 for 40).
+     - ``evt_proto`` carries 0 to 2 drops a cycle; the counters sum them.
+     - closed: ``proto_two_drops`` +40 for 40 in each case.
+   * - P4
+     - The 256th drain credit wrapped the lane's 8-bit count; the drain
+       hung (0 of 1,536 rows).
+     - A 16-bit count; memory's contract bounds the credits of a lane at
+       65,535 (interface 8), where the assertion stands.
+     - closed: ``drain_credits_256`` 1,536 of 1,536 rows. The bound itself
+       is asserted, not run: the bench grants 256.
+   * - P5
+     - A null load of code 3 with ``sew`` below ``eew`` sent beats without
+       ``exlS_last`` and tripped ``mdaq_ldq``'s assertion.
+     - Its descriptor carries ``sew`` as ``eew`` (``mdaq_cmd_in``).
+     - closed: ``null_narrow_sew``.
+   * - P6
+     - AHB transfers at the second and third ``clk_fab`` edge after
+       ``rst_fab_n`` rose ended OKAY without effect.
+     - The slave keeps such an address phase and gives wait states until
+       its registers leave reset (``mdaq_ahb_regs``, ``mdaq_rst``).
+     - closed: ``ahb_after_fab_reset`` (2, 1 and 0 wait states for a
+       fabric register at the second, third and fourth edge).
+   * - P7
+     - A first version of P6's repair held ``hreadyout`` at 0 during the
+       fabric reset when a master offered a transfer then (a trial run
+       outside the bench), and made the top's unknown-output run with the
+       core reset alone fail (the kept phase stayed unknown with the
+       fabric domain never reset).
+     - ``hreadyout`` is held by the kept phase only with the
+       synchronizer's output high, and the phase is kept over an edge
+       only while ``ahb_hready`` is 0 (its own data phase).
+     - closed: ``ahb_during_fab_reset`` (passes on release 2.0's RTL too,
+       fails on the first version); the unknown-output runs pass.
+   * - P8
+     - A second version took the synchronizer's output after the
+       scan-mode multiplexer, so the ``rst_fab_n`` pin reached
+       ``ahb_hreadyout`` through logic (-1,062.9 ps after global routing
+       in a trial build).
+     - The synchronizer's own output.
+     - closed (the release run's top timing).
+   * - P9
+     - The first version of P1's load queue added 134 um2 a queue; the
+       lane's floorplan stopped at 62.9% before taps (limit 60.5%).
+     - The FIFO entry keeps a first row position and the count of the
+       loads without elements before it and forms rows and beats again
+       at the head.
+     - closed: 60.4% before taps, 62.93% placed (limit 63%); little
+       room is left for a later change of the lane's logic.
+   * - P12
+     - The first release run of release 3.0 (58cce89) ended the top's ECO
+       stage with the inputs into lanes 0 to 3 (``exl0_ready``) short of
+       setup (-3.4 ps in the flow, +4.9 ps at sign-off against the goal of
+       15 ps): five whole hold pads on each, kept by the stage's extra 13
+       ps of hold margin at the partitions' clock pins, while sign-off's
+       parasitics read their hold at FF at 21.3 to 22.8 ps.
+     - ECO step 4 (release 3.0): on ends short of setup, hold pads whose
+       delay leaves hold with its goal's margin at every corner are taken
+       out, hold at the partitions' pins judged without the extra 13 ps
+       (``flow/top/eco.tcl``).
+     - open: the release run (b1b2318) read setup +17.5 ps but hold +2.2
+       ps at ``exl0_ready[1]`` against the goal of 5 ps: sign-off's port
+       reference at FF after the edits read those paths 7 ps earlier than
+       the flow's, so one pad of about 9 ps at FF was more than their
+       window left (``signoff/pending``). The extra 13 ps
+       (``TOP_ECO_LANE_HOLD_EXTRA``) still pads the other inputs into the
+       partitions.
+   * - P10
+     - At 6 lanes ``ret_skip_latency`` on release 2.0's RTL reads 92
+       cycles in the last lane where the fault report gave 98; the same
+       setup reproduces 93 and 90 at 8 and 4 lanes.
+     - Not explained; the run fails on release 2.0's RTL and passes on
+       release 3.0's either way.
+     - open.
+   * - P11
+     - The partition bench's ``random`` and ``directed`` runs fail at 4 and
+       6 lanes on release 2.0's and 3.0's RTL alike: their expectations
+       assume 8 lanes.
+     - Left as they are: the partition is built at 8 lanes.
+     - open.
+   * - P13
+     - A mutant of one constant bit of the load queue's thermometer code
+       (``mdaq_ldq.sv`` line 288) survives at the top's sign-off: a wrong
+       bit leaves or clears the landed flop of a row passed, which shows
+       only with a beat for an unused row, which memory must not send.
+     - A test would send such a beat and check the row's next owner; not
+       written in this release.
+     - open.
+   * - P14
+     - The project's clock-slew reading of the release run: 7 pins of the
+       top's clock tree over 60 ps at SS (62.3 ps at
+       ``clkbuf_leaf_2_clk_core/A``; release 2.1's worst was 57.9 ps).
+     - Not examined in this release: whether the re-routing of the ECO
+       stage's step 4 moved wires beside those buffers is open.
      - open.

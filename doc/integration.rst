@@ -38,7 +38,24 @@ handoff-release`` build its files. For integration:
 * Memory's drain-credit contract has a bound: at most 65,535 credits of a
   lane granted and not yet used by a row (interface 8); the lane's count is
   16 bits.
-* Timing views, netlists, SPEF and GDS are new at both levels.
+* Timing views, netlists, SPEF and GDS are new at both levels. Insertion
+  delay (mean of early and late arrival on extracted parasitics, the final
+  stage's reports of the release build R3.0), in ps:
+
+  =============================================  =====  =====  =====
+  clock path                                     SS     TT     FF
+  =============================================  =====  =====  =====
+  ``clk_core`` to the top's strip registers      454.8  335.1  266.9
+  ``clk_core`` to the partitions' clock pins     257.6  198.0  163.7
+  inside ``mdaq_lane``, pin to its registers     208.0  154.0  123.8
+  ``clk_fab`` to its 122 registers               101.3  74.1   58.6
+  =============================================  =====  =====  =====
+
+* Open at hand-off: the top's hold at FF on ``exl0_ready`` into lanes 0 to 2
+  is +2.2 to +2.4 ps at sign-off (limit 0, the release's goal 5 ps), and
+  seven pins of the top's clock tree reach 60.5 to 62.3 ps of slew at SS
+  (the project's limit 60 ps; sign-off's own reading at TT passes);
+  ``runs/release_3_0.rst``.
 
 What changed in release 2.1
 ===========================
@@ -204,6 +221,9 @@ Every figure below names one of these runs.
 =========  ==========================================================================================
 run        what was run, on which files
 =========  ==========================================================================================
+R3.0       Release 3.0: ``make signoff THREADS=8`` on a clean checkout of commit b1b2318 with an
+           empty ``build/``, 2026-12-27 from 03:36 (``runs/release_3_0.rst``), then ``make views``
+           and ``make handoff-release`` on the same build (``runs/handoff/``)
 R1.3       Release 1.3: ``make signoff THREADS=8 TOP_ECO2_THREADS=8`` on a clean checkout of commit
            cb537c8 with an empty ``build/``, 2026-12-26 from 01:14 (``runs/release_1_3.rst``):
            release 1.2's lane (``build/lane_eco1``) and ECO 2's top (``build/top_eco2``)

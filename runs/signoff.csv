@@ -76,6 +76,26 @@ mdaq_lane_r21,setup_slack_ns,0.058198
 mdaq_lane_r21,synth_cells,20878
 mdaq_lane_r21,timed_endpoints,32490
 mdaq_lane_r21,wire_length_um,179392
+mdaq_lane_r3,bench_idle_port_changes,0
+mdaq_lane_r3,bench_ld_rate,2
+mdaq_lane_r3,bench_partial_ld_rate,0.25
+mdaq_lane_r3,bench_ret_to_exl_max_cycles,6
+mdaq_lane_r3,bench_st_rate,1
+mdaq_lane_r3,bench_steady_from_ns,325.3
+mdaq_lane_r3,bench_steady_to_ns,1213.3
+mdaq_lane_r3,cell_area_um2,4837.95
+mdaq_lane_r3,core_area_um2,9870.54
+mdaq_lane_r3,die_area_um2,10023.6
+mdaq_lane_r3,excepted_endpoints,0
+mdaq_lane_r3,exceptions,4
+mdaq_lane_r3,hold_slack_ns,0.009426
+mdaq_lane_r3,lane_cell_power_mw,16.2278
+mdaq_lane_r3,period_ns,0.7407
+mdaq_lane_r3,power_mw,27.3672
+mdaq_lane_r3,setup_slack_ns,0.054645
+mdaq_lane_r3,synth_cells,22141
+mdaq_lane_r3,timed_endpoints,31816
+mdaq_lane_r3,wire_length_um,186539
 mdaq_top,bench_idle_port_changes,0
 mdaq_top,bench_ld_gap_latency,0
 mdaq_top,bench_ld_gap_other,0
@@ -217,3 +237,31 @@ mdaq_top_r21,synth_cells,27622
 mdaq_top_r21,timed_endpoints,53992
 mdaq_top_r21,top_cell_power_mw,32.7029
 mdaq_top_r21,wire_length_um,520081
+mdaq_top_r3,bench_idle_port_changes,0
+mdaq_top_r3,bench_ld_gap_latency,0
+mdaq_top_r3,bench_ld_gap_other,0
+mdaq_top_r3,bench_ld_rate,2
+mdaq_top_r3,bench_ld_rate_rows_shuffled,2
+mdaq_top_r3,bench_memory_latency_mean_cycles,143.4
+mdaq_top_r3,bench_one_cycle_visibility_pairs,11
+mdaq_top_r3,bench_partial_ld_rate,0.245
+mdaq_top_r3,bench_ret_to_exl_max_cycles,7
+mdaq_top_r3,bench_row_round_trip_max_cycles,199
+mdaq_top_r3,bench_row_round_trip_mean_cycles,168.8
+mdaq_top_r3,bench_st_rate,1
+mdaq_top_r3,bench_steady_from_ns,329.8
+mdaq_top_r3,bench_steady_to_ns,1217.8
+mdaq_top_r3,bench_vload256_cycles,16
+mdaq_top_r3,cell_area_um2,8509.08
+mdaq_top_r3,core_area_um2,112403
+mdaq_top_r3,die_area_um2,114143
+mdaq_top_r3,excepted_endpoints,248
+mdaq_top_r3,exceptions,16
+mdaq_top_r3,hold_slack_ns,0.002219
+mdaq_top_r3,max_delays_ns,5.7407
+mdaq_top_r3,period_ns,0.7407
+mdaq_top_r3,power_mw,250.645
+mdaq_top_r3,setup_slack_ns,0.017502
+mdaq_top_r3,synth_cells,27777
+mdaq_top_r3,timed_endpoints,54174
+mdaq_top_r3,wire_length_um,509689
