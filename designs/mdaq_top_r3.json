@@ -75,7 +75,8 @@
       "+test=reset_fab",
       "+test=reset_both",
       "+test=ahb",
-      "+test=credit"
+      "+test=credit",
+      "+test=ldq_row_reuse"
     ]
   },
   "spec": "doc/plan.rst",

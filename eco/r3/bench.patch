@@ -163,7 +163,7 @@
      $display("FIGURE ld_rate %0.3f", ld_rate);
      $display("FIGURE st_rate %0.3f", st_rate);
      // The counts behind the two rates: full rate is two return beats and one
-@@ -1604,6 +1632,478 @@
+@@ -1604,6 +1632,708 @@
    endtask
  
    // ---------------------------------------------------------------------
@@ -639,10 +639,240 @@
 +  endtask
 +
 +  // ---------------------------------------------------------------------
++  // Reuse of load-queue rows (interface.rst sections 2 and 6; plan, load
++  // queue), in lane 3 on stream 1. A lane clears a row's landed flag when
++  // its head reads the row or passes it, and keeps the flag of a row that a
++  // younger load has landed on ahead of the head. Two parts:
++  //
++  //   wraps: full-lane byte loads (every lane uses the whole run of r2 rows)
++  //   back to back for r2 + 1 wraps of the 128-row ring, wrap w starting
++  //   with a w-row load of lane 0 alone, so that over the wraps a load's
++  //   last row falls on every row index from r2 - 1 to 127 - r2, and the
++  //   next wrap uses that row index again as a data row of another address.
++  //   A flag left set after the read takes the next owner's row as landed:
++  //   old data on exl1_, its beat dropped (CNT_PROTO).
++  //
++  //   ahead: for each row r = 34, 38, 42, ..., 62, a load H whose one row in
++  //   lane 3 is at row r (allocation count h) is held in memory (the memory
++  //   model's gate); loads of lane 0 alone take the counts up to
++  //   h + 127 - rn, and a full-lane 16-bit load N from byte 8 of a row takes
++  //   the last rn counts up to h + 127 (rn = 5 at 8 lanes), so its rows in
++  //   lane 3 end at rows r - 2 and r - 1. Their credits need only the
++  //   releases of the counts below h, so memory may return N at once
++  //   (section 6, count rule), and it does, with latencies of 0 to 3 cycles:
++  //   N's rows land 128 counts ahead of the releases while the head waits on
++  //   row r. Once N's beats have come on every row of N in lane 3, and 16
++  //   cycles more, memory sends H. The head then reads row r and passes to
++  //   N's first row; N's rows must keep their flags. N's first row is read
++  //   as soon as the head moves to it; over the cases N's other rows, r - 4
++  //   to r - 1 at 8 lanes, cover rows 30 to 61. A case takes about 130
++  //   cycles (lane 0 reads all 128 rows of it), and all runs of the bench
++  //   together must stay under 40 s, so the cases cover a quarter of the
++  //   ring. The run checks from the ports that N's beats on rows r - 2 and
++  //   r - 1 of lane 3 came before H's beat on row r, so that the case was
++  //   formed, and that lane 3 then sends every beat of H and N on exl1_
++  //   within 1000 cycles. The next case follows at once (N's row r - 1 is
++  //   at count h + 127, and the next H at h + 132).
++  //
++  // Every beat's data and last are checked by the bench's model, and the
++  // end checks (quiet ports, counters, image) apply.
++  localparam int RR_LANE = 3;
++  localparam int RR_NAHEAD = 8;
++  bit              rr_mon = 1'b0;
++  longint          rr_t[QROWS];
++  longint unsigned rr_addr = 64'h0000_7000_0000;
++  int              rr_loads = 0;
++  // Allocation count of stream 1 after the loads pushed so far, and memory's
++  // count of load requests taken once they have all been taken.
++  longint          rr_cnt = 0;
++  longint          rr_req = 0;
++
++  // The clk_core cycle of the last ret1_ beat of lane RR_LANE on each slot.
++  always @(posedge clk_core) begin
++    if (rr_mon && ret1_valid[RR_LANE] === 1'b1) begin
++      rr_t[int'(ret1_slot[7*RR_LANE +: 7])] = cyc;
++    end
++  end
++
++  // A stream-1 load at the next free address (4 KB apart, so that no two
++  // loads of the run read the same bytes).
++  task automatic rr_push(input int eew, input int vl, input int off);
++    u_cmd.push(mk_load(1, eew, eew, 1'b0, vl, rr_addr + 64'(off)), 0);
++    rr_addr += 64'h1000;
++    rr_loads++;
++    rr_req++;
++    rr_cnt += longint'(lane_rows(off, lane_cnt(vl, 0, NEL), 1 << eew));
++  endtask
++
++  // Loads of lane 0 alone that take `rows` rows of stream 1: 64-bit
++  // elements, two a row, at most NEL / 2 rows a load.
++  task automatic rr_pad(input int rows);
++    int k;
++    while (rows > 0) begin
++      k = (rows < NEL / 2) ? rows : NEL / 2;
++      rr_push(3, 2 * k, 0);
++      rows -= k;
++    end
++  endtask
++
++  function automatic int rr_pos();
++    return int'(rr_cnt % QROWS);
++  endfunction
++
++  // Waits until memory has taken the request of every load pushed.
++  task automatic rr_wait_req(input int limit, input string what);
++    int k;
++    k = 0;
++    while (u_mem.n_ld_req < rr_req && k < limit) begin
++      @(posedge clk_core);
++      k++;
++    end
++    if (u_mem.n_ld_req < rr_req) begin
++      fail($sformatf("ldq_row_reuse: %s: %0d of %0d load requests taken after %0d cycles", what,
++                     u_mem.n_ld_req, rr_req, limit));
++    end
++  endtask
++
++  task automatic rr_wraps(output int first_end, output int last_end);
++    int r2;
++    int used;
++    r2 = lane_rows(0, NEL, 1);
++    first_end = r2 - 1;
++    last_end = 127 - r2;
++    rr_pad((QROWS - rr_pos()) % QROWS);
++    for (int w = 0; w <= r2; w++) begin
++      used = 0;
++      if (w > 0) begin
++        rr_pad(w);
++        used = w;
++      end
++      while (used + r2 <= QROWS) begin
++        rr_push(0, 256, 0);
++        used += r2;
++      end
++      rr_pad(QROWS - used);
++    end
++    wait_quiet(20000);
++  endtask
++
++  task automatic rr_ahead(input int r, output bit formed, output string fig);
++    int rh;
++    int rn;
++    int k;
++    int n_rows;
++    longint t0;
++    rh = lane_rows(0, NEL, 1);
++    rn = lane_rows(8, NEL, 2);
++    rr_pad((r - rr_pos() + QROWS) % QROWS);
++    // H must be the next request that memory takes, for the gate.
++    rr_wait_req(4000, $sformatf("row %0d, before H", r));
++    for (int j = 0; j < QROWS; j++) begin
++      rr_t[j] = -1;
++    end
++    t0 = cyc;
++    rr_mon = 1'b1;
++    u_mem.gate_left = 1;
++    // H: lanes 0 to RR_LANE - 1 full, lane RR_LANE 16 bytes (one row).
++    rr_push(0, RR_LANE * NEL + 16, 0);
++    rr_pad(QROWS - rh - rn);
++    // N: every lane full, rn rows each.
++    rr_push(1, 256, 8);
++    // N's beats on its rn rows in lane RR_LANE, then H.
++    k = 0;
++    n_rows = 0;
++    while (n_rows < rn && k < 4000) begin
++      @(posedge clk_core);
++      k++;
++      n_rows = 0;
++      for (int j = 1; j <= rn; j++) begin
++        if (rr_t[(r + QROWS - j) % QROWS] > t0) begin
++          n_rows++;
++        end
++      end
++    end
++    if (n_rows < rn) begin
++      fail($sformatf("ldq_row_reuse: row %0d: N's beats came on %0d of its %0d rows of lane %0d in %0d cycles with H held (rows of lane %0d not released?)",
++                     r, n_rows, rn, RR_LANE, k, RR_LANE));
++    end
++    wait_core(16);
++    u_mem.gate_open = u_mem.gate_seq;
++    k = 0;
++    while (rr_t[r] <= t0 && k < 4000) begin
++      @(posedge clk_core);
++      k++;
++    end
++    rr_mon = 1'b0;
++    // Then every beat of H and N in lane RR_LANE (the bench's model checks
++    // their data and last as they come).
++    k = 0;
++    while (rm.exl_q[RR_LANE][1].size() != 0 && k < 1000) begin
++      @(posedge clk_core);
++      k++;
++    end
++    if (rm.exl_q[RR_LANE][1].size() != 0) begin
++      fail($sformatf("ldq_row_reuse: row %0d: hang: lane %0d still owes %0d beats on exl1_ %0d cycles after H's beat on row %0d",
++                     r, RR_LANE, rm.exl_q[RR_LANE][1].size(), k, r));
++    end
++    formed = (rr_t[r] > t0) && (rr_t[(r + QROWS - 1) % QROWS] > t0) && (rr_t[(r + QROWS - 2) % QROWS] > t0)
++             && (rr_t[(r + QROWS - 1) % QROWS] < rr_t[r]) && (rr_t[(r + QROWS - 2) % QROWS] < rr_t[r]);
++    fig = $sformatf(" row %0d: beats on rows %0d, %0d, %0d at cycles %0d, %0d, %0d after H was pushed;", r,
++                    (r + QROWS - 2) % QROWS, (r + QROWS - 1) % QROWS, r, rr_t[(r + QROWS - 2) % QROWS] - t0,
++                    rr_t[(r + QROWS - 1) % QROWS] - t0, rr_t[r] - t0);
++  endtask
++
++  task automatic run_ldq_row_reuse();
++    int first_end;
++    int last_end;
++    int n_formed;
++    bit formed;
++    string fig;
++    string f1;
++    int e0;
++    int n_done;
++    port_exit = 1'b1;
++    u_mem.lat_min = 0;
++    u_mem.lat_max = 3;
++    rr_cnt = u_mem.alloc_tot[1];
++    rr_req = u_mem.n_ld_req;
++    rr_wraps(first_end, last_end);
++    if (rr_cnt != u_mem.alloc_tot[1]) begin
++      fail($sformatf("ldq_row_reuse: stream 1 allocation count %0d after the wraps, the run counted %0d",
++                     u_mem.alloc_tot[1], rr_cnt));
++    end
++    e0 = int'(n_errors);
++    $display("NOTE: ldq_row_reuse: wraps: %0d loads, last rows at row indices %0d to %0d, %0d errors, cycle %0d",
++             rr_loads, first_end, last_end, e0, cyc);
++    n_formed = 0;
++    n_done = 0;
++    fig = "";
++    // After a case with errors (a hang or wrong data) the later cases are
++    // not run, and the end checks read the registers without waiting for
++    // quiet ports, so that the run ends with its own line before the
++    // watchdog.
++    for (int j = 0; j < RR_NAHEAD && n_errors == 0; j++) begin
++      rr_ahead(34 + 4 * j, formed, f1);
++      fig = {fig, f1};
++      n_done++;
++      if (formed) begin
++        n_formed++;
++      end
++    end
++    if (n_errors == 0) begin
++      final_checks();
++    end else begin
++      dump_pending();
++      check_all_regs();
++    end
++    port_verdict("ldq_row_reuse", (n_errors == 0) && (n_formed == RR_NAHEAD),
++                 $sformatf("LANES %0d: lane %0d, stream 1: %0d loads; wraps: last rows at row indices %0d to %0d, %0d errors after them; ahead: %0d of %0d cases run, %0d formed (a younger load's rows landed 128 counts ahead before the beat of the row the head waits on), %0d errors in all;%s",
++                           L, RR_LANE, rr_loads, first_end, last_end, e0, n_done, RR_NAHEAD, n_formed, n_errors, fig));
++  endtask
++
++  // ---------------------------------------------------------------------
    // Bench checks block, start: range-table entries (H8), credit pools (the
    // credit run), dropped return beats around a core reset.
    // ---------------------------------------------------------------------
-@@ -2267,6 +2767,13 @@
+@@ -2267,6 +2997,14 @@
        "ahb": run_ahb();
        "credit": run_credit();
        "backpressure": run_backpressure();
@@ -653,6 +883,7 @@
 +      "null_narrow_sew": run_null_narrow_sew();
 +      "ahb_after_fab_reset": run_ahb_after_fab_reset();
 +      "ahb_during_fab_reset": run_ahb_during_fab_reset();
++      "ldq_row_reuse": run_ldq_row_reuse();
        default: fail($sformatf("no run named %s", test));
      endcase
      finish_run();
