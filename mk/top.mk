@@ -113,7 +113,7 @@ $(1)-fill: $(1)-route
 $(1)-eco: $(1)-fill
 	$$(TOP_STAGE) --name $(1)-eco --stamp $(2)/stamps/5_4_eco \
 	  --log $(2)/logs/5_4_eco.log \
-	  --in $(2)/5_3_fill.odb flow/top/eco.tcl $$(TOP_COMMON) $(8) $(3)/views/mdaq_lane_SS.lib $(3)/views/mdaq_lane_TT.lib $(3)/views/mdaq_lane_FF.lib $$(TOP_LATE_SCRIPTS) $(2)/lane_latency.txt constraints/mdaq_top/func.sdc \
+	  --in $(2)/5_3_fill.odb flow/top/eco.tcl flow/top/clock_rcx.tcl flow/common/rcx_spef.tcl flow/common/spef_keep_nets.py $$(TOP_COMMON) $(8) $(3)/views/mdaq_lane_SS.lib $(3)/views/mdaq_lane_TT.lib $(3)/views/mdaq_lane_FF.lib $$(TOP_LATE_SCRIPTS) $(2)/lane_latency.txt constraints/mdaq_top/func.sdc \
 	  --out $(2)/5_4_eco.odb $(2)/5_4_eco.def $(2)/reports/5_4_eco.summary \
 	  -- $(if $(6),env $(6) )$$(TOP_ROUTE_PNR) flow/top/eco.tcl
 

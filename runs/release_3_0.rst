@@ -273,6 +273,94 @@ clears a landed flop of a row passed, which shows only with a beat for an
 unused row, which memory must not send and no bench sends (review row
 P13; no test added in this release).
 
+Correlation
+===========
+
+After the release run, the top's hold at ``exl0_ready[1]`` was read on
+the release layout of b1b2318 (``build/top_r3``, ``6_final.odb``) in
+sessions of the router with one corner loaded, as the final stage reads
+it (2026-12-27, 07:25 to 07:50 UTC, scratch scripts, not in the
+repository):
+
+* the router's own extraction (as ``flow/top/final_corner.tcl``): hold
+  +9.64 ps at FF, setup +22.26 ps at SS;
+* sign-off's parasitics of that run (``parasitics/FF.spef`` and
+  ``SS.spef`` read in place of the extraction): hold +3.43 ps, setup
+  +32.96 ps; sign-off's own timing read +2.2 ps and +30.8 ps
+  (``timing/func/*/sta.tsv``).
+
+The data path from the port to the partition's pin took the same time
+in both (44.5 and 44.3 ps at FF). The partitions' clock pins came 3.8 to
+6.2 ps later at FF and 3.5 to 6.0 ps later at SS with sign-off's
+parasitics, and the strip registers' mean arrival 0.9 ps (FF) and 3.6 ps
+(SS) earlier. Sign-off extracts with OpenROAD's extractor (OpenRCX) and
+the same rules file (``rcx_patterns.rules``) and cut resistances as the
+flow (17.2 ohm for V1 to V3, as the platform's ``setRC.tcl`` gives in
+the flow's sessions); the net from the first-level node
+``clk_core_trunk_n1_159`` to its two loads had 2,124 ohm and 35.2 fF in
+the router's extraction (48 resistors) and 2,135 ohm and 34.9 fF in
+OpenRCX's (14 resistors, 25 fF of it as couplings), so the two agree on
+totals and differ in how the network is built. The router's options
+``-max_res`` (50, 200, 1,000 ohm) and ``-cc_model 12`` moved the
+partitions' clock pins by 1 ps at most.
+
+With OpenRCX's parasitics of the 1,599 clock nets laid over the router's
+extraction (``flow/top/clock_rcx.tcl``: the layout written as DEF,
+``flow/common/rcx_spef.tcl`` in openroad, 45 to 49 s a run, the clock
+nets' sections kept by ``flow/common/spef_keep_nets.py`` and read with
+read_spef), the same session read the partitions' clock pins as with
+sign-off's whole SPEF to 0.01 ps, and hold at ``exl0_ready[1]`` +3.58
+ps. The 1.2 ps left to sign-off's +2.2 ps come from the port reference
+(sign-off took ``u_rc.e_lo[29][10]`` at 247.4 ps, the session a register
+at 248.6 ps; sign-off's sessions also load the RVT libraries and its own
+copies of the sequential ones).
+
+Clock slew
+==========
+
+The project's clock-slew reading of the release run (``make
+measure-clock-slew``, on sign-off's parasitics) found 7 pins of the top's
+clock network over 60 ps at SS: the loads of the register tree's buffer
+``clkbuf_7_0__f_clk_core`` (a BUFx4; 61.8 to 62.3 ps, its own output 60.6
+ps) and the loads of the partition trunk's root and of the western
+first-level node ``clk_core_trunk_n1_159`` (60.5 to 62.1 ps). The final
+stage's own clock report had read 53.5 ps at worst: it took the timer's
+``is_clock`` property, which holds for the registers' clock pins alone,
+and so never read a buffer of the tree; it now takes ``sta::is_clock``, as
+the measurement does.
+
+The trunk's non-default rule asked for twice the width and spacing on
+every layer. M6 and M7, the trunk's layers, allow only the widths of their
+LEF58_WIDTHTABLE (0.032, 0.16, 0.288, ... um), and the route stage's log
+of the release run says that the router wrote every wire of such a rule
+at the least width, as taper (DRT-9973; 1,226 um of trunk wire). The
+153 um net from ``clk_core_trunk_n1_159`` to its two loads had 2.1 kohm.
+
+Trials after the release run, each a build of the top from the tree
+stage on (the lane as released), judged by ``signoff run ... --only
+slack`` and the project's clock-slew script on that run's parasitics
+(2026-12-27, 08:00 to 09:05 UTC):
+
+* BUFx24 at the root and at every trunk node, built so in the tree
+  stage: global routing 2 edges over the real tracks (stopped there).
+  The same cells put in by the ECO stage instead, on the root and on
+  ``clk_core_trunk_n1_159`` (with one buffer of the register tree grown
+  a size): no pin over 60 ps in the final stage,
+  but sign-off read setup +8.5 ps at ``exl0_ready[2]`` (goal 15). BUFx24
+  made the partitions' clock pins 3.8 ps later at SS and 7.7 ps later at
+  FF: the hold pads that FF then asked cost their setup at SS.
+* The rule's width on M6 alone set to 0.16 um, the next entry of the
+  width table (0.08 um spacing): global routing 2 edges over the real
+  tracks (3 with M7 too), beside the trunk's row; stopped there.
+* Pieces of at most 75 um (``TOP_CLOCK_TRUNK_SEGMENT``; 24 trunk
+  buffers where 100 um gave 18): each way of 76 um from the root and
+  from a first-level node gets a repeater, so that a fork drives two
+  pieces of about 38 um. Global routing 134 edges over the adjusted
+  capacity, none over the real tracks; after the ECO stage, sign-off
+  read setup +19.0 ps and hold +7.4 ps (goals 15 and 5), and the clock-slew
+  script read 49.2 ps at SS at worst (a counter's clock pin), 38.9 ps at
+  TT and 35.3 ps at FF, no pin over 60. This is release 3.0's setting.
+
 Release 2.0 kept
 ================
 

@@ -18,7 +18,12 @@
 #   edits     what the stage changed, or that it changed nothing
 #   drc       the router's check of the result
 #
+# Release 3.0 reads the clock nets with OpenRCX's parasitics, over the
+# router's extraction, from the start of the stage on (clock_rcx.tcl), as
+# sign-off's parasitics read them.
 # What it does, in order, each step only where something fails:
+#   0. Release 3.0: register-tree buffers whose clock pins read more than
+#      TOP_ECO_CLOCK_SLEW_PS of slew at SS grow a size.
 #   1. The clk_core trees are balanced again at the slow and fast corners on the
 #      extracted wires (clock.tcl), to the offset that leaves the inputs
 #      into the partitions least short of setup at SS and hold at FF
@@ -46,6 +51,7 @@ source flow/top/load.tcl
 source flow/top/report.tcl
 source flow/top/report_late.tcl
 source flow/top/clock.tcl
+source flow/top/clock_rcx.tcl
 
 set out $TOP_BUILD
 file mkdir $out/reports
@@ -150,9 +156,16 @@ proc mdaq_top_eco_ret_correlation {clock ours} {
   # setup at the partitions' clock pins gets the same shift and margin
   # (paths from the strip's registers into the partitions get it too,
   # which only adds margin to them).
-  set_clock_uncertainty -setup [expr {22.0 + $setup_shift + $::TOP_ECO_RET_MARGIN_PS + $::TOP_ECO_SETUP_GOAL_PS}] [mdaq_top_eco_lane_pins]
+  set_clock_uncertainty -setup [expr {22.0 + $setup_shift + $::TOP_ECO_LANE_SETUP_MARGIN_PS + $::TOP_ECO_SETUP_GOAL_PS}] [mdaq_top_eco_lane_pins]
   return [format "port reference here %s; sign-off's at ss %s, at ff %s; sign-off reads the return registers' setup at ss %+.1f ps and their hold at ff %+.1f ps from this session's figures; margin %.1f ps on each side" \
     [get_full_name $ours] [get_full_name $ref_ss] [get_full_name $ref_ff] [expr {-$setup_shift}] [expr {-$hold_shift}] $::TOP_ECO_RET_MARGIN_PS]
+}
+
+# The router's extraction, with OpenRCX's clock nets laid over it once
+# they have been extracted (release 3.0, flow/top/clock_rcx.tcl).
+proc mdaq_top_eco_extract {} {
+  mdaq_pnr::extract
+  mdaq_top_clock_rcx::overlay
 }
 
 # The layout as it came, saved before extraction (which drops the router's
@@ -160,6 +173,16 @@ proc mdaq_top_eco_ret_correlation {clock ours} {
 mdaq_top_save 5_4_eco
 set_extraction_rules_file $KIT_PLATFORM/rcx_patterns.rules
 mdaq_top_constrain_extracted $TOP_SDC
+# Release 3.0: OpenRCX's parasitics of the clock nets over the router's
+# own (flow/top/clock_rcx.tcl), and the constraints read again on them, so
+# that the port references and every clock arrival of this stage are
+# those that sign-off's parasitics give.
+if {$TOP_R3} {
+  mdaq_top_clock_rcx::refresh $out/eco_rcx
+  read_sdc $TOP_SDC
+  set_propagated_clock [all_clocks]
+  mdaq_top_eco_extract
+}
 # The register from which the constraints count the port budgets
 # (at_mean_arrival on the extracted wires, with the three corners loaded).
 set port_reference [lindex [at_mean_arrival clk_core] 3]
@@ -436,7 +459,131 @@ proc mdaq_top_eco_reroute {} {
   set mdaq_top_clock::edited_nets {}
   global_route -end_incremental
   detailed_route -bottom_routing_layer $::TOP_MIN_LAYER -top_routing_layer $::TOP_MAX_LAYER -verbose 0
-  mdaq_pnr::extract
+  mdaq_top_eco_extract
+}
+
+# 0. Release 3.0: clock slew at SS. make measure-clock-slew allows 60 ps at
+#    every pin of the clock network at every corner; release 3.0's first
+#    release layout read up to 62.3 ps at SS on the register tree's upper
+#    buffers and on the partition trunk, where the flow had not looked
+#    (runs/release_3_0.rst, "Clock slew"). On OpenRCX's parasitics of the
+#    clock nets, a clock buffer whose output or any load pin reads more
+#    than TOP_ECO_CLOCK_SLEW_PS at ss takes the next larger size: of
+#    TOP_CLOCK_BUFFERS and then TOP_CLOCK_ROOT in the register tree, of
+#    TOP_ECO_TRUNK_SIZES on the partition trunk. Rounds of all such
+#    buffers go on until none is over or none can grow; the nets they
+#    touch are routed again and OpenRCX's parasitics taken again. Before
+#    the balance (step 1), which then reads the arrivals that the new
+#    sizes give.
+# The sizes that a clock buffer may take, smallest first: those of
+# TOP_ECO_TRUNK_SIZES for a cell of the partition trunk (clock.tcl, kept
+# dont-touch), those of the register tree otherwise; none for another
+# dont-touch cell.
+proc mdaq_top_eco_clock_sizes {inst} {
+  if {[string match "${::mdaq_top_clock::stem}_*" [$inst getName]]} {
+    return $::TOP_ECO_TRUNK_SIZES
+  }
+  if {[$inst isDoNotTouch]} {
+    return {}
+  }
+  return [concat $::TOP_CLOCK_BUFFERS [list $::TOP_CLOCK_ROOT]]
+}
+
+proc mdaq_top_eco_clock_slew_over {limit} {
+  set block [ord::get_db_block]
+  set over {}
+  foreach name [mdaq_top_clock_rcx::nets] {
+    set net [$block findNet $name]
+    set driver ""
+    foreach it [$net getITerms] {
+      if {[$it isOutputSignal]} {
+        set driver $it
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set inst [$driver getInst]
+    set index [lsearch -exact [mdaq_top_eco_clock_sizes $inst] [[$inst getMaster] getName]]
+    if {$index < 0} {
+      continue
+    }
+    # The net's pins in the timer (by the net, whose name is plain, not by
+    # pin names, whose brackets get_pins would read as patterns).
+    set snet [get_nets -quiet $name]
+    if {[llength $snet] == 0} {
+      set snet [get_nets -quiet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {[llength $snet] == 0} {
+      error "eco: the timer has no net $name"
+    }
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects $snet] {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > $limit} {
+      lappend over [list [$inst getName] $index $worst]
+    }
+  }
+  return $over
+}
+
+proc mdaq_top_eco_clock_slew {limit max_rounds} {
+  set block [ord::get_db_block]
+  set log {}
+  for {set round 1} {$round <= $max_rounds} {incr round} {
+    set over [mdaq_top_eco_clock_slew_over $limit]
+    if {[llength $over] == 0} {
+      lappend log "round $round: no clock net over [format %.1f $limit] ps at ss"
+      break
+    }
+    set grown 0
+    set stuck {}
+    set names {}
+    foreach item $over {
+      lassign $item name index worst
+      set inst [$block findInst $name]
+      set sizes [mdaq_top_eco_clock_sizes $inst]
+      if {$index + 1 >= [llength $sizes]} {
+        lappend stuck [format "%s %.1f" $name $worst]
+        continue
+      }
+      if {$grown == 0} {
+        if {!$::fillers_removed} {
+          remove_fillers
+          set ::fillers_removed 1
+        }
+        global_route -start_incremental
+      }
+      mdaq_top_clock::note_net [[$inst findITerm A] getNet]
+      mdaq_top_clock::note_net [[$inst findITerm Y] getNet]
+      # A trunk cell is dont-touch: the flag is lifted for the swap only.
+      set touch [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      replace_cell [get_cells $name] [lindex $sizes [expr {$index + 1}]]
+      $inst setDoNotTouch $touch
+      lappend names [format "%s %.1f ps, %s to %s" $name $worst [lindex $sizes $index] [lindex $sizes [expr {$index + 1}]]]
+      incr grown
+    }
+    lappend log [format "round %d: %d buffers over %.1f ps, %d grown (%s), at the largest size: %s" \
+      $round [llength $over] $limit $grown [expr {[llength $names] ? [join $names ", "] : "none"}] \
+      [expr {[llength $stuck] ? [join $stuck ", "] : "none"}]]
+    if {$grown == 0} {
+      break
+    }
+    mdaq_top_clock_rcx::drop
+    mdaq_top_eco_reroute
+    mdaq_top_clock_rcx::refresh $::TOP_BUILD/eco_rcx
+  }
+  return $log
+}
+
+if {$TOP_R3} {
+  set slew_log [mdaq_top_eco_clock_slew $TOP_ECO_CLOCK_SLEW_PS 3]
+  set f [open $out/reports/5_4_eco.clock_slew w]
+  puts $f [join $slew_log \n]
+  close $f
+  lappend edits "clock slew at ss: [join $slew_log {; }]"
 }
 
 # 1. Clock balance, to the offset that suits the inputs into the
@@ -455,8 +602,14 @@ close $f
 if {abs($delta) > 3.0} {
   remove_fillers
   set fillers_removed 1
+  # The clock nets change: OpenRCX's parasitics of them are taken again
+  # after the balance.
+  mdaq_top_clock_rcx::drop
   lassign [mdaq_top_clock::balance2 clk_core $latency $target $target_ff 4 \
     {global_route -start_incremental} {mdaq_top_eco_reroute}] diff log
+  if {$TOP_R3} {
+    mdaq_top_clock_rcx::refresh $out/eco_rcx
+  }
   lappend edits "clock balance to [format %.1f $target] ps at ss: [lindex $log end]"
 } else {
   set log [list "step 0: ss: $text; ff: $text_ff" [format "within 3 ps of the target %.1f ps at ss: no edit" $target]]
@@ -510,6 +663,7 @@ if {[dict size $fail] > 0} {
   }
   mdaq_pnr::repair_routed 2 2 $TOP_HOLD_BUFFER_PERCENT $TOP_MIN_LAYER $TOP_MAX_LAYER \
     $KIT_PLATFORM/rcx_patterns.rules
+  mdaq_top_clock_rcx::overlay
   if {[llength $TOP_HOLD_DONT_USE] > 0} {
     unset_dont_use $TOP_HOLD_DONT_USE
   }
@@ -579,16 +733,25 @@ if {[llength [lsearch -all -inline -regexp [dict keys $fail] {_(min|max)$}]] > 0
 #    9 ps at ff each, TOP_ECO_PAD_RATIO apart), and the sizes of step 3,
 #    which mend hold first, may leave an end with more hold than its goal
 #    and less setup. This step and the sizes after it judge hold at the
-#    partitions' clock pins without TOP_ECO_LANE_HOLD_EXTRA, the 13 ps that
-#    the stage adds there for sign-off's slower reading of the partition
-#    trunk at FF on release 1.1's top: on release 3.0's layout sign-off's
-#    hold at FF on the inputs into lanes 0 to 3 read 21.3 to 22.8 ps where
-#    the flow read 20.7 to 21.3 ps (runs/release_3_0.rst, "Trials"), so
-#    the extra margin there keeps pads that sign-off does not need. On the worst setup path of each such end, a single-load
+#    partitions' clock pins without TOP_ECO_LANE_HOLD_EXTRA, on OpenRCX's
+#    parasitics of the clock nets (flow/top/clock_rcx.tcl; the first release run of
+#    release 3.0 judged it on the router's, which read the partition trunk
+#    about 5 ps early at FF, and sign-off then read 2.2 ps of hold where
+#    the flow read 9.6: runs/release_3_0.rst, "Correlation"). On the worst setup path of each such end, a single-load
 #    buffer whose delay at every corner is below that corner's hold slack
 #    of the end (with the goals' margins of this session) less
 #    TOP_R3_UNPAD_KEEP_PS is removed, one at a time, the slacks read again
 #    after each. Nothing is removed where hold would go short.
+# Whether an input port is one whose hold the stage pads.
+proc mdaq_top_eco_padded_input {port} {
+  foreach pattern $::TOP_ECO_HOLD_INPUTS {
+    if {[string match $pattern $port]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc mdaq_top_eco_unpad {keep} {
   set block [ord::get_db_block]
   set removed 0
@@ -598,12 +761,26 @@ proc mdaq_top_eco_unpad {keep} {
     lappend ends [get_full_name [get_property $e endpoint]]
   }
   foreach end_name $ends {
+    set last_setup ""
     while {1} {
       set end [mdaq_top_eco_end $end_name]
       set spath [lindex [find_timing_paths -to $end -path_delay max -scene ss] 0]
       if {$spath eq "" || [get_property $spath slack] >= 0} {
         break
       }
+      # Only the inputs whose hold the stage pads (TOP_ECO_HOLD_INPUTS),
+      # and only while each removal gains setup: the first release run of
+      # this step's second version took a buffer off a 298 um path from a
+      # partition to a clock gate, which lost 17 ps of setup there.
+      set start [get_property $spath startpoint]
+      if {![get_property $start is_port] || ![mdaq_top_eco_padded_input [get_full_name $start]]} {
+        break
+      }
+      set setup_now [get_property $spath slack]
+      if {$last_setup ne "" && $setup_now <= $last_setup} {
+        break
+      }
+      set last_setup $setup_now
       set holds {}
       foreach scene {ss tt ff} {
         set h [lindex [find_timing_paths -to $end -path_delay min -scene $scene] 0]
@@ -611,6 +788,10 @@ proc mdaq_top_eco_unpad {keep} {
       }
       set pick ""
       foreach name [mdaq_top_eco_path_buffers $spath] {
+        # Hold pads only: the buffers that hold repair added (hold*).
+        if {![string match hold* $name]} {
+          continue
+        }
         set inst [$block findInst $name]
         # The buffer's delay at each corner, on its own arc.
         set ok 1
@@ -705,6 +886,11 @@ if {$fillers_removed} {
   }
   mdaq_top_save 5_4_eco
   mdaq_pnr::extract
+  # The last routing pass may move clock wires: the report below reads
+  # OpenRCX's parasitics of the clock nets as they now stand.
+  if {$TOP_R3} {
+    mdaq_top_clock_rcx::refresh $out/eco_rcx
+  }
 } else {
   mdaq_pnr::check_drc $out/reports/5_4_eco.drc.rpt
 }

@@ -96,8 +96,12 @@ set worst 0.0
 set worst_pin ""
 set count 0
 set over 0
+# Every input pin that carries a clock (sta::is_clock), as make
+# measure-clock-slew reads them: up to release 3.0's first release run this
+# loop took is_clock of get_property, which holds for the registers' clock
+# pins alone, and read 53.5 ps at SS where the buffers of the tree read 62.3.
 foreach pin [get_pins -hierarchical *] {
-  if {[get_property $pin direction] ne "input" || ![get_property $pin is_clock]} {
+  if {[get_property $pin direction] ne "input" || ![sta::is_clock $pin]} {
     continue
   }
   incr count

@@ -13,8 +13,15 @@ set TOP_CLOCK_TRUNK_LAYERS M6-M7
 # trees (mostly cells) do, so long pieces make the trunk late at FF; each
 # repeater adds latency, of which the derates take about 10% from the
 # inputs into the partitions. 100 um (one repeater on each of the root's
-# ways) is the compromise (runs/timing_clock_trunk.rst).
-set TOP_CLOCK_TRUNK_SEGMENT 100.0
+# ways) is the compromise (runs/timing_clock_trunk.rst). Release 3.0: 75 um.
+# At 100 um the root and each first-level node drive two ways of 76 um
+# from one output, and release 3.0's first release layout read 60.5 to
+# 62.2 ps of slew at SS at their loads, over the 60 ps of make
+# measure-clock-slew. At 75 um each of those ways gets a repeater, so that
+# a fork drives two pieces of 38 um; the balance takes out delay stages
+# ahead of the trunk for the latency that the repeaters add
+# (runs/release_3_0.rst, "Clock slew").
+set TOP_CLOCK_TRUNK_SEGMENT [expr {$TOP_R3 ? 75.0 : 100.0}]
 # Longest wire between two cells of the register tree (cts.tcl), in um.
 # Release 2.0: 50 um. At 80 um a leaf net of the strip's tree (nine
 # loads, buffers and two gates, spread along it) reached 68.6 ps of slew
@@ -100,8 +107,12 @@ set TOP_ECO_PAD_RATIO 1.7
 # pins, for the correlation with sign-off's reading of the partition trunk
 # (eco.tcl, mdaq_top_eco_lane_hold_margin): sign-off's extraction reads the
 # trunk slower at FF than the flow's, by 12.5 ps on a routed top
-# (runs/timing_lane_inputs.rst), rounded up.
-set TOP_ECO_LANE_HOLD_EXTRA 13.0
+# (runs/timing_lane_inputs.rst), rounded up. Release 3.0 reads the clock
+# nets with OpenRCX's parasitics in the ECO stage (flow/top/clock_rcx.tcl),
+# as sign-off does, which leaves about 1.2 ps between the two readings of
+# those inputs at FF (the port references' registers; sign-off the later):
+# 1 ps, beside the goal's own 1 ps over sign-off's 5.
+set TOP_ECO_LANE_HOLD_EXTRA [expr {$TOP_R3 ? 1.0 : 13.0}]
 # Margin (ps) on each side, setup at SS and hold at FF, of the checks at the
 # top's return registers in the ECO stage (and of setup at the partitions'
 # clock pins, where the inputs into the partitions are captured), over the reading that the stage
@@ -110,6 +121,14 @@ set TOP_ECO_LANE_HOLD_EXTRA 13.0
 # extraction and sign-off's, and the final routing pass, which moved these
 # ends by up to 2 ps (runs/timing_return_registers.rst).
 set TOP_ECO_RET_MARGIN_PS 3.0
+# The same margin for setup at the partitions' clock pins. Release 3.0:
+# none, since the clock nets are read with OpenRCX's parasitics there
+# (clock_rcx.tcl) and the goal's own 3 ps over sign-off's 15 ps cover the
+# 1.8 ps by which sign-off read those inputs' setup below the flow's on
+# release 3.0's first release layout (runs/release_3_0.rst,
+# "Correlation"); their window between setup at SS and hold at FF has no
+# room for more.
+set TOP_ECO_LANE_SETUP_MARGIN_PS [expr {$TOP_R3 ? 0.0 : $TOP_ECO_RET_MARGIN_PS}]
 
 # Release 2.0: margins of the ECO stage over the constraints (ps), for the
 # sign-off goals of signoff/mdaq_top_r2.toml (setup 15 ps, hold 5 ps) and
@@ -127,8 +146,22 @@ set TOP_R2_SETUP_MARGIN 15.0
 set TOP_ECO_HOLD_GOAL_PS [expr {$TOP_R2 ? 6.0 : 0.0}]
 
 # Release 3.0: hold slack (ps, with the goals' margins) that a hold pad's
-# removal must leave at every corner (flow/top/eco.tcl, step 4).
-set TOP_R3_UNPAD_KEEP_PS 1.0
+# removal must leave at every corner (flow/top/eco.tcl, step 4). 1 ps in
+# the first release run, where the stage read the clock nets with the
+# router's parasitics; 2 ps with OpenRCX's, for the 1.2 ps that the port
+# references still differ by at FF (runs/release_3_0.rst, "Correlation").
+set TOP_R3_UNPAD_KEEP_PS 2.0
+# Release 3.0: slew (ps) at SS over which the ECO stage gives a buffer of the
+# register tree the next size (flow/top/eco.tcl, step 0): 4 ps under the 60
+# ps that make measure-clock-slew allows, for the last routing pass.
+set TOP_ECO_CLOCK_SLEW_PS 56.0
+# Sizes of the partition trunk's cells for that step, smallest first: the
+# root and the first-level nodes, BUFx16f as built, each drive two ways of
+# 77 um on the row; BUFx24 there read 56.8 to 58.5 ps where BUFx16f read
+# 60.5 to 62.2 ps on release 3.0's first release layout (runs/release_3_0.rst,
+# "Clock slew"). Built so in the tree stage instead, the larger cells left
+# global routing 2 edges over the real tracks.
+set TOP_ECO_TRUNK_SIZES {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 # Largest shift (ps at ss) of the strip registers' clock that the ECO stage
 # may choose for the inputs into the partitions (eco.tcl,
 # mdaq_top_eco_offset). Release 2.0 keeps the strip near the partitions'
