@@ -75,8 +75,7 @@
       "+test=reset_fab",
       "+test=reset_both",
       "+test=ahb",
-      "+test=credit",
-      "+test=ldq_row_reuse"
+      "+test=credit"
     ]
   },
   "spec": "doc/plan.rst",

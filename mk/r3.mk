@@ -90,12 +90,15 @@ $(eval $(call release_targets,r3,3.0,R3,r3-src))
 # release 2.0's RTL (that of releases 2.0 and 2.1) with release 3.0's bench,
 # where each must fail by its own check. ports-r3 also runs
 # ahb_during_fab_reset (hreadyout stays 1 during the fabric reset with a
-# transfer offered), which release 2.0's RTL passes too.
+# transfer offered), which release 2.0's RTL passes too, and
+# ldq_row_reuse (the load queue's row reuse in lane 3, stream 1), which
+# stands here and not in sign-off's list of bench runs: sign-off allows
+# at most 12 runs, and the top's list has 12.
 PORTS_OUT := $(BUILD)/ports
 R3_SRC_R2RTL := $(R3_DIR)/src_r2rtl
 PORTS_LANES := 8 6 4
 PORTS_RUNS := ret_skip_latency status_busy_lanes proto_two_drops drain_credits_256 null_narrow_sew \
-	ahb_after_fab_reset ahb_during_fab_reset
+	ahb_after_fab_reset ahb_during_fab_reset ldq_row_reuse
 
 .PHONY: ports-r3 ports-r3-fails
 ports-r3: r3-src
