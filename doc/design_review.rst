@@ -1610,21 +1610,21 @@ on release 2.0's RTL (releases 2.0 and 2.1) and passes on release 3.0's at
    * - P12
      - The first release run of release 3.0 (58cce89) ended the top's ECO
        stage with the inputs into lanes 0 to 3 (``exl0_ready``) short of
-       setup (-3.4 ps in the flow, +4.9 ps at sign-off against the goal of
-       15 ps): five whole hold pads on each, kept by the stage's extra 13
-       ps of hold margin at the partitions' clock pins, while sign-off's
-       parasitics read their hold at FF at 21.3 to 22.8 ps.
-     - ECO step 4 (release 3.0): on ends short of setup, hold pads whose
-       delay leaves hold with its goal's margin at every corner are taken
-       out, hold at the partitions' pins judged without the extra 13 ps
-       (``flow/top/eco.tcl``).
-     - open: the release run (b1b2318) read setup +17.5 ps but hold +2.2
-       ps at ``exl0_ready[1]`` against the goal of 5 ps: sign-off's port
-       reference at FF after the edits read those paths 7 ps earlier than
-       the flow's, so one pad of about 9 ps at FF was more than their
-       window left (``signoff/pending``). The extra 13 ps
-       (``TOP_ECO_LANE_HOLD_EXTRA``) still pads the other inputs into the
-       partitions.
+       setup (+4.9 ps at sign-off against the goal of 15 ps); with ECO
+       step 4 (b1b2318, release run R3.0-a) sign-off read setup +17.5 ps
+       but hold +2.2 ps at ``exl0_ready[1]`` against the goal of 5 ps, where
+       the flow read +9.6 ps. The router's extraction read the partitions'
+       clock pins 3.5 to 6.2 ps earlier than sign-off's OpenRCX parasitics
+       (same rules and cut resistances, a different network).
+     - The ECO stage reads the clock nets with OpenRCX's parasitics laid
+       over its own (``flow/top/clock_rcx.tcl``) and its margins at the
+       partitions' pins shrink to match (1 ps extra hold, no extra setup);
+       step 4 takes only hold pads of padded inputs (``runs/release_3_0.rst``,
+       "Correlation").
+     - closed: the release run R3.0 (6e49bf5, the top's sign-off on
+       9ab9091) read hold +7.4 ps and setup +19.0 ps (goals 5 and 15);
+       the flow's ECO stage had read the same layout's clock pins as
+       sign-off does.
    * - P10
      - At 6 lanes ``ret_skip_latency`` on release 2.0's RTL reads 92
        cycles in the last lane where the fault report gave 98; the same
@@ -1640,16 +1640,58 @@ on release 2.0's RTL (releases 2.0 and 2.1) and passes on release 3.0's at
      - open.
    * - P13
      - A mutant of one constant bit of the load queue's thermometer code
-       (``mdaq_ldq.sv`` line 288) survives at the top's sign-off: a wrong
-       bit leaves or clears the landed flop of a row passed, which shows
-       only with a beat for an unused row, which memory must not send.
-     - A test would send such a beat and check the row's next owner; not
-       written in this release.
-     - open.
+       (``mdaq_ldq.sv`` line 288, lane 3's LDQ1) survived at the top's
+       sign-off in R3.0-a. Legal input shows it: a row cleared early
+       loses a younger load's landed row (a hang), and a flag kept after
+       the read takes the row's next owner as landed (old data).
+     - A run of the top bench, ``ldq_row_reuse``, drives both cases; each
+       of the 32 variants of that comparator (i = 32 to 63), applied by
+       hand to that instance in a scratch copy, fails it.
+     - open: the run stands in ``make ports-r3``, not in sign-off's
+       list of bench runs, which takes at most 12 (with it as a 13th,
+       the release run's first top sign-off caught 30 of 30 mutants and
+       failed its design check on the count); sign-off's run of record
+       keeps this survivor. The run's 8 cases reach rows 30 to 61:
+       variants that clear a row early elsewhere in the ring are not
+       caught.
    * - P14
-     - The project's clock-slew reading of the release run: 7 pins of the
-       top's clock tree over 60 ps at SS (62.3 ps at
-       ``clkbuf_leaf_2_clk_core/A``; release 2.1's worst was 57.9 ps).
-     - Not examined in this release: whether the re-routing of the ECO
-       stage's step 4 moved wires beside those buffers is open.
-     - open.
+     - The project's clock-slew reading of R3.0-a: 7 pins of the top's
+       clock tree over 60 ps at SS (62.3 ps at
+       ``clkbuf_leaf_2_clk_core/A``; release 2.1's worst was 57.9 ps): the
+       loads of a BUFx4 of the register tree, and of the trunk's root and a
+       first-level node, each of which drove two ways of 76 um from one
+       output. The final stage's own clock report had read 53.5 ps: it
+       took the registers' clock pins alone.
+     - Trunk pieces of at most 75 um (a repeater on each such way); ECO
+       step 0 grows a clock buffer over 56 ps at SS; the final stage's
+       report reads every clock-network pin (``runs/release_3_0.rst``,
+       "Clock slew").
+     - closed: R3.0's clock-slew reading, top 49.2 ps at SS (TT 38.9,
+       FF 35.3), no pin over 60; the ECO stage grew one BUFx4 of the
+       register tree to BUFx8.
+   * - P15
+     - The trunk's non-default rule (twice width and spacing) was never
+       applied on M6 and M7: their width table has no 0.064 um, and the
+       router wrote every trunk wire at the least width, as taper
+       (DRT-9973 in the route stage's log). A rule of 0.16 um, the table's
+       next width, left global routing 2 edges over the real tracks in a
+       trial.
+     - The rule stays as it is, so that earlier releases build unchanged;
+       release 3.0's trunk meets the slew limit with shorter pieces.
+     - listed.
+   * - P16
+     - In a trial of the changed ECO stage, step 4 took a buffer off a 298
+       um path from a partition to a clock gate's enable, which was not a
+       hold pad, and lost 17 ps of setup there.
+     - Step 4 takes only ``hold*`` pads on paths from the inputs that the
+       stage pads, and stops on an end when a removal gains no setup.
+     - closed: in the release run step 4 took 2 pads out, and the
+       stage's worst setup and hold stayed as they were (-1.7 ps and
+       -0.07 ps against its own margins).
+   * - P17
+     - Only the top's ECO stage reads OpenRCX's parasitics of the clock
+       nets; the top's final stage, its views and every stage of the lane
+       read the router's extraction.
+     - Left so: sign-off judges each level on its own extraction, and the
+       lane passes with margin.
+     - listed.

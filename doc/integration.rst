@@ -18,8 +18,9 @@ What changed in release 3.0
 ===========================
 
 Release 3.0 repairs six faults at the ports in the RTL of both levels and
-implements both levels again from it with release 2.1's flow settings
-(``runs/release_3_0.rst``; plan section 17). It is the hand-off:
+implements both levels again from it with release 2.1's flow settings and
+the top's clock and ECO changes of plan section 17.3
+(``runs/release_3_0.rst``). It is the hand-off:
 ``runs/handoff/`` holds its reports, and ``make views`` and ``make
 handoff-release`` build its files. For integration:
 
@@ -38,6 +39,9 @@ handoff-release`` build its files. For integration:
 * Memory's drain-credit contract has a bound: at most 65,535 credits of a
   lane granted and not yet used by a row (interface 8); the lane's count is
   16 bits.
+* The top's partition trunk has 24 buffers (18 before): pieces of at most
+  75 um between two of them. Its latency to the partitions' clock pins is
+  about what it was (table below).
 * Timing views, netlists, SPEF and GDS are new at both levels. Insertion
   delay (mean of early and late arrival on extracted parasitics, the final
   stage's reports of the release build R3.0), in ps:
@@ -45,16 +49,15 @@ handoff-release`` build its files. For integration:
   =============================================  =====  =====  =====
   clock path                                     SS     TT     FF
   =============================================  =====  =====  =====
-  ``clk_core`` to the top's strip registers      454.8  335.1  266.9
-  ``clk_core`` to the partitions' clock pins     257.6  198.0  163.7
+  ``clk_core`` to the top's strip registers      453.8  334.4  266.5
+  ``clk_core`` to the partitions' clock pins     257.4  196.8  162.5
   inside ``mdaq_lane``, pin to its registers     208.0  154.0  123.8
-  ``clk_fab`` to its 122 registers               101.3  74.1   58.6
+  ``clk_fab`` to its 122 registers               100.2  73.2   57.7
   =============================================  =====  =====  =====
 
-* Open at hand-off: the top's hold at FF on ``exl0_ready`` into lanes 0 to 2
-  is +2.2 to +2.4 ps at sign-off (limit 0, the release's goal 5 ps), and
-  seven pins of the top's clock tree reach 60.5 to 62.3 ps of slew at SS
-  (the project's limit 60 ps; sign-off's own reading at TT passes);
+* Both levels are signed off (``mdaq_lane_r3``, ``mdaq_top_r3``: SIGNOFF
+  PASS); the top's setup +19.0 ps at SS and hold +7.4 ps at FF, and every
+  clock-network pin of the top under 60 ps of slew at SS (49.2 ps);
   ``runs/release_3_0.rst``.
 
 What changed in release 2.1
@@ -221,9 +224,12 @@ Every figure below names one of these runs.
 =========  ==========================================================================================
 run        what was run, on which files
 =========  ==========================================================================================
-R3.0       Release 3.0: ``make signoff THREADS=8`` on a clean checkout of commit b1b2318 with an
-           empty ``build/``, 2026-12-27 from 03:36 (``runs/release_3_0.rst``), then ``make views``
-           and ``make handoff-release`` on the same build (``runs/handoff/``)
+R3.0       Release 3.0: ``make signoff THREADS=8`` on a clean checkout of commit 6e49bf5 with an
+           empty ``build/``, 2026-12-27 from 09:18, the top's sign-off run again on commit 9ab9091
+           over the same build (``runs/release_3_0.rst``), then ``make views`` and ``make
+           handoff-release`` on that build (``runs/handoff/``)
+R3.0-a     Release 3.0's first release run: ``make signoff THREADS=8`` on a clean checkout of
+           commit b1b2318, 2026-12-27 from 03:36 (``runs/release_3_0.rst``)
 R1.3       Release 1.3: ``make signoff THREADS=8 TOP_ECO2_THREADS=8`` on a clean checkout of commit
            cb537c8 with an empty ``build/``, 2026-12-26 from 01:14 (``runs/release_1_3.rst``):
            release 1.2's lane (``build/lane_eco1``) and ECO 2's top (``build/top_eco2``)

@@ -1260,24 +1260,24 @@ derates are what the 5% derates take of the two clock paths, less the
 credit for their common part; pads are hold buffers; logic includes the
 input and output buffers and, at a partition pin, the partition's own arc.
 
-==============================  =====  =====  ======  =======  =======  ====  ====  =====
-class (flow reading)            check  slack  launch  capture  derates  pads  wire  logic
-==============================  =====  =====  ======  =======  =======  ====  ====  =====
-return inputs to ``g_ret``      setup    4.0   470.9    406.5     43.8 122.8   2.3   24.6
-return inputs to ``g_ret``      hold     9.0   247.3    291.0     26.9  52.3   1.3   11.4
-credit outputs (``rcrd_``)      setup   38.9   468.1    404.4     25.6  34.1   0.6  118.1
-credit outputs (``rcrd_``)      hold    25.1   243.8    285.8     15.2  15.1   1.4   47.5
-``exl*_ready`` to partitions    setup    1.5   470.9    193.6     32.6  33.8   2.8   16.8
-``exl*_ready`` to partitions    hold    13.3   247.3    151.4     20.2  13.3   1.1   11.2
-``exs_``, ``drn_credit`` in     setup    5.5   470.9    194.2     32.6  53.2   1.5   20.2
-command pipeline                setup   12.0   470.9    400.8     43.5   0.0  46.0  187.0
-command pipeline                hold     4.3   248.6    293.9      0.0   0.0   0.1   33.6
-issue and requests              setup   11.5   461.4    404.2     25.2  46.7  16.7  581.0
-issue and requests              hold     3.1   244.4    296.3      0.0   0.0   0.2   38.4
-lane registers                  setup   33.1   243.4    210.0      1.3   0.0   3.5  638.8
-lane registers                  hold    10.0   122.2    144.6      0.0   0.0   0.1   27.9
-lane return inputs              hold    13.8   122.4    144.9     13.3  19.6   0.5   13.4
-==============================  =====  =====  ======  =======  =======  ====  ====  =====
+==============================  =====  =====  ======  =======  =======  =====  ====  =====
+class (flow reading)            check  slack  launch  capture  derates   pads  wire  logic
+==============================  =====  =====  ======  =======  =======  =====  ====  =====
+return inputs to ``g_ret``      setup    4.0   470.9    406.5     43.8  122.8   2.3   24.6
+return inputs to ``g_ret``      hold     9.0   247.3    291.0     26.9   52.3   1.3   11.4
+credit outputs (``rcrd_``)      setup   38.9   468.1    404.4     25.6   34.1   0.6  118.1
+credit outputs (``rcrd_``)      hold    25.1   243.8    285.8     15.2   15.1   1.4   47.5
+``exl*_ready`` to partitions    setup    1.5   470.9    193.6     32.6   33.8   2.8   16.8
+``exl*_ready`` to partitions    hold    13.3   247.3    151.4     20.2   13.3   1.1   11.2
+``exs_``, ``drn_credit`` in     setup    5.5   470.9    194.2     32.6   53.2   1.5   20.2
+command pipeline                setup   12.0   470.9    400.8     43.5    0.0  46.0  187.0
+command pipeline                hold     4.3   248.6    293.9      0.0    0.0   0.1   33.6
+issue and requests              setup   11.5   461.4    404.2     25.2   46.7  16.7  581.0
+issue and requests              hold     3.1   244.4    296.3      0.0    0.0   0.2   38.4
+lane registers                  setup   33.1   243.4    210.0      1.3    0.0   3.5  638.8
+lane registers                  hold    10.0   122.2    144.6      0.0    0.0   0.1   27.9
+lane return inputs              hold    13.8   122.4    144.9     13.3   19.6   0.5   13.4
+==============================  =====  =====  ======  =======  =======  =====  ====  =====
 
 What the table says:
 
@@ -1368,28 +1368,28 @@ clock slew at SS; and the return valids' clock gates are the SLVT
 15.4 Goals
 ----------
 
-=======================================  ==============  ==================================================
-goal                                     target          estimate it rests on
-=======================================  ==============  ==================================================
-lane setup at SS (sign-off)              >= 30 ps        repair to 35 ps on global routes; the first run of
-                                                         release 2.0 read +51 ps after routing (margin 40)
-lane hold at FF (sign-off)               >= 5 ps         hold repaired to 10 ps, as in release 1.3 (+9.4)
-top setup at SS (sign-off)               >= 15 ps        the ECO stage repairs to 20 ps over the
-                                                         constraints; the return inputs' window (15.1)
-                                                         holds 18 ps of setup and 7 ps of hold with LVT pads
-top hold at FF (sign-off)                >= 5 ps         the ECO stage repairs to 7 ps
-clock slew, every clock pin, SS          <= 54 ps        lane 48.4 and top 59.6 ps in release 1.3; the top's
-                                                         worst was a trunk pin beside an ECO net that the
-                                                         new implementation does not have
-flat timing                              >= +7.4 / +3 ps the levels' own margins less up to 12 ps at ends
-                                                         inside a partition (section on flat timing)
-SLVT share                               <= 6.10 / 7.39% no SLVT buffer at the top from the tree on
-full-load standard-cell power (TT)       <= 187.1 mW     the same logic; fewer SLVT cells leak less
-lane gated share                         >= 99.53%       ECO 1's seven flops behind a register-bank gate
-global routing                           no edge over    fences as above; detailed routing waits for it
+=======================================  ===============  ==================================================
+goal                                     target           estimate it rests on
+=======================================  ===============  ==================================================
+lane setup at SS (sign-off)              >= 30 ps         repair to 35 ps on global routes; the first run of
+                                                          release 2.0 read +51 ps after routing (margin 40)
+lane hold at FF (sign-off)               >= 5 ps          hold repaired to 10 ps, as in release 1.3 (+9.4)
+top setup at SS (sign-off)               >= 15 ps         the ECO stage repairs to 20 ps over the
+                                                          constraints; the return inputs' window (15.1)
+                                                          holds 18 ps of setup and 7 ps of hold with LVT pads
+top hold at FF (sign-off)                >= 5 ps          the ECO stage repairs to 7 ps
+clock slew, every clock pin, SS          <= 54 ps         lane 48.4 and top 59.6 ps in release 1.3; the top's
+                                                          worst was a trunk pin beside an ECO net that the
+                                                          new implementation does not have
+flat timing                              >= +7.4 / +3 ps  the levels' own margins less up to 12 ps at ends
+                                                          inside a partition (section on flat timing)
+SLVT share                               <= 6.10 / 7.39%  no SLVT buffer at the top from the tree on
+full-load standard-cell power (TT)       <= 187.1 mW      the same logic; fewer SLVT cells leak less
+lane gated share                         >= 99.53%        ECO 1's seven flops behind a register-bank gate
+global routing                           no edge over     fences as above; detailed routing waits for it
                                          the adjusted
                                          capacity
-=======================================  ==============  ==================================================
+=======================================  ===============  ==================================================
 
 16. Release 2.1: the plan before the runs
 =========================================
@@ -1602,8 +1602,8 @@ Release 3.0 repairs six faults that showed at ``mdaq_top``'s ports with
 legal input, in the RTL of both levels, and implements both levels once
 more from the repaired RTL. The RTL is release 2.0's with
 ``eco/r3/rtl.patch`` (``build/r3/src``, ``make r3-src``); the benches get
-``eco/r3/bench.patch``. The flow runs release 2.1's settings unchanged
-(``MDAQ_RELEASE=3``, ``mk/r3.mk``: ``build/lane_r3``, ``build/top_r3``);
+``eco/r3/bench.patch``. The flow runs release 2.1's settings with the top's changes of section
+17.3 (``MDAQ_RELEASE=3``, ``mk/r3.mk``: ``build/lane_r3``, ``build/top_r3``);
 the partition's pin table adds ``evt_proto[1]`` and ``rel_busy`` to the
 control group at the centre of the north edge (``flow/lane/pin_order.tcl``).
 No target, margin or constraint is eased.
@@ -1655,3 +1655,26 @@ the lane's own cells at most 16.7 mW; top setup at least 15 ps and hold at
 least 5 ps. Release 2.1's aim for the top's own cells (at most 30.3 mW) was
 not met by release 2.1's layout; it is not a goal of release 3.0's sign-off
 configuration, and the figure is recorded against it.
+
+17.3 The top's clock and ECO stage
+----------------------------------
+
+Release 3.0's first release layout (commit b1b2318) missed the top's hold
+goal at the inputs into lanes 0 to 2 and the 60 ps clock-slew limit at SS
+(``runs/release_3_0.rst``). Release 3.0 changes the top's flow, with
+``MDAQ_RELEASE=3`` only:
+
+* The partition trunk is cut into pieces of at most 75 um (100 um in
+  release 2.1), so that neither the root nor a first-level node drives a
+  fork of two 76 um ways from one output: each way gets a repeater, and
+  the trunk has 24 buffers where it had 18. The balance takes the added
+  latency out of the delay stages ahead of the trunk.
+* The ECO stage reads the clock nets with OpenRCX's parasitics, the
+  extractor that sign-off's parasitics come from, laid over the router's
+  own extraction (``flow/top/clock_rcx.tcl``): the router's extraction read
+  the partitions' clock pins 3.5 to 6.2 ps early. Its margins at the
+  partitions' clock pins shrink to match: 1 ps of extra hold uncertainty
+  (13 ps before) and no extra setup margin beyond the goal's own 3 ps.
+* The ECO stage grows a clock buffer whose net reads more than 56 ps of
+  slew at SS (step 0), and takes hold pads out only of the inputs whose
+  hold it pads, and only while a removal gains setup (step 4).

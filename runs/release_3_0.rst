@@ -4,7 +4,9 @@ Release 3.0
 
 Release 3.0 repairs six faults that showed at ``mdaq_top``'s ports with
 legal input, in the RTL of both levels, and implements both levels once
-more from the repaired RTL with release 2.1's flow settings. Its plan is
+more from the repaired RTL with release 2.1's flow settings and the
+changes to the top's clock trunk and ECO stage that its first release run
+called for (sections "Correlation" and "Clock slew"). Its plan is
 section 17 of *Madagascar-DAQ: specification, floorplan and clocking*
 (``doc/plan.rst``); the ports and registers as repaired are in
 *Madagascar-DAQ: ports, protocols, registers* (``doc/interface.rst``).
@@ -172,8 +174,8 @@ the scan flushes, the unknown-output runs, the activity runs and memory
 enables, the gated and SLVT shares, utilization, pin orders, the floorplan
 and scan targets, the path classes, and the power ratios.
 
-Release run (R3.0)
-==================
+First release run (R3.0-a)
+==========================
 
 ``make signoff THREADS=8`` on a clean clone of b1b2318 with an empty
 ``build/`` (a fresh folder outside the checkout), 2026-12-27 from 03:36:10
@@ -360,6 +362,107 @@ slack`` and the project's clock-slew script on that run's parasitics
   read setup +19.0 ps and hold +7.4 ps (goals 15 and 5), and the clock-slew
   script read 49.2 ps at SS at worst (a counter's clock pin), 38.9 ps at
   TT and 35.3 ps at FF, no pin over 60. This is release 3.0's setting.
+
+Release run (R3.0)
+==================
+
+``make signoff THREADS=8`` on a clean clone of 6e49bf5 with an empty
+``build/`` (a fresh folder outside the checkout), 2026-12-27 from
+09:18:21 to 11:35:38 UTC::
+
+   PASS lane-r3-build (141 s)
+   PASS top-r3-build (746 s)
+   PASS bumps (224 s)
+   PASS signoff-lane-r3 (705 s, verdict PASS)
+   FAIL signoff-top-r3 (exit 2, 3665 s, verdict FAIL)
+   PASS measure-flat (695 s)
+   PASS measure-clock-slew (514 s)
+   PASS measure-ir (3 s)
+   PASS lane-r3-equiv (114 s)
+   PASS top-r3-equiv (133 s)
+   PASS decision (381 s)
+   PASS ports (553 s)
+   PASS lane-scan-flush (85 s)
+   PASS top-scan-flush (1492 s)
+   PASS lane-xprop (4 s)
+   PASS top-xprop (20 s)
+   PASS gl-vcd (2062 s)
+   PASS measure-mem (1864 s)
+   PASS measure-gating (31 s)
+   PASS measure-vt (13 s)
+   PASS measure-util (3 s)
+   PASS pin-order (10 s)
+   PASS check-targets (17 s)
+   PASS path-classes (26 s)
+   PASS measure-power (555 s)
+   make signoff: 24 of 25 steps passed
+
+The build reproduced the trial of the section above byte for byte (the
+top's final DEF). ``mdaq_lane_r3``: SIGNOFF PASS, 27 checks (goals 4 of 4:
+setup +54.6 ps at SS, hold +9.4 ps at FF, its own cells 16.23 mW; the lane
+is the first release run's, unchanged). ``mdaq_top_r3``: SIGNOFF FAIL on
+its design check alone, "bench/runs: 13 runs (at most 12)": the run
+``ldq_row_reuse`` (26b3c35) had joined sign-off's list of the top's bench
+runs, and sign-off takes at most 12. Its 27 other checks passed, levels
+and goals 6 of 6 among them: setup +19.0 ps at ``exl0_ready[1]``, hold
++7.4 ps at ``exl0_ready[6]`` (goals 15 and 5); with the thirteenth run its
+mutation check caught 30 of 30 mutants of all and 18 of 20 control
+mutants.
+
+9ab9091 moves ``ldq_row_reuse`` from sign-off's list to the port step
+(``make ports-r3``) and changes nothing else that a step reads. On a clean
+clone of 9ab9091 whose ``build`` is the release run's, ``signoff run
+signoff/mdaq_top_r3.toml --record -j 8`` (into a folder of its own,
+2026-12-27, 10:59:16 to 12:03 UTC): **SIGNOFF PASS**, 28 checks passed
+(levels and goals 6 of 6: setup +19.0 ps, hold +7.4 ps, ``vload256_cycles``
+16, ``ld_rate`` 2, ``st_rate`` 1, die area 114,143 um2); coverage lines
+99.56%, branches 98.59%; mutants 96.7% of all (29 of 30: the thermometer-bit
+mutant of review row P13 survives, since the run that catches it is not
+in sign-off's list) and 90% of the control mutants (the two at
+``mdaq_stq.sv`` line 212, as in earlier releases). ``ldq_row_reuse`` on
+the release build's sources (``tests/ports/run_ports.sh``) passed at 8, 6
+and 4 lanes; the release run's port step had run the seven other port
+runs at each and the six fault runs on release 2.0's RTL, as expected.
+
+The ECO stage (``build/top_r3/reports/5_4_eco.edits``): step 0 grew
+``clkbuf_7_0__f_clk_core`` from BUFx4 to BUFx8 (62.7 ps at SS on
+OpenRCX's parasitics); the balance moved to -22.0 ps at SS with one delay
+stage ahead of the trunk; hold repair, timing repair, threshold recovery
+(SLVT cells 4,005 to 3,157) and three rounds of sizes left the stage's
+worst setup 1.3 ps and hold 0.3 ps short of its own margins over the
+constraints (the goals' 18 ps of setup and 6 ps of hold at every end, and
+more at the return registers and the partitions' pins); step 4 took 2
+pads out. Global routing: 134 edges over the adjusted capacity, none over
+the real tracks.
+
+Other figures of the run: flat timing setup +18.7 ps, hold +7.6 ps; clock
+slew over every clock-network pin (project's script, sign-off's
+parasitics): top 49.2 ps at SS (a counter's clock pin), 38.9 ps at TT,
+35.3 ps at FF, the lane 52.6 ps at SS, no pin over 60; sign-off's own
+clock-pin slew at TT lane 30.4 ps, top 33.8 ps; IR at 1.25 x full load,
+levels summed, VDD 0.950% and VSS 1.096% (each level: lane 0.232%, top
+0.557%; estimates, 1.8 mW a macro); standard-cell power at TT, sustained
+run: whole design 170.7 mW (top 30.29 mW, a lane 17.56 mW), idle 3.00% and
+partial 15.32% of it, a lane's idle 0.315 mW; the top's own cells at
+sign-off 250.50 - 218.94 = 31.56 mW; gated shares lane 99.56%, top 97.66%;
+SLVT lane 5.44%, top 6.00%; lane utilization 62.93%; memory enables met
+(no macro in idle, only LDQ0's in partial); both pin orders kept; the
+equivalence checker proved the lane (1,368 points) and the top (7,726 then
+28,309 points), each job failing on a netlist with one gate changed; make
+decision-r3 3 cycles over 3,630 loads; the scan flushes of 8 lane chains
+(7,317 flops) and 5 top chains (9,620 flops), each failing with one link
+broken; the unknown-output runs at both levels. Insertion at SS: the
+strip's registers 453.8 ps on average (spread 37.2 ps), the partitions'
+pins 257.4 ps, the lane's tree 208.0 ps (the strip 11.6 ps before the
+partitions' registers).
+
+``make views`` on the same build, from the clean checkout of 9ab9091 (to
+12:10 UTC): 11 views a level written and checked. ``make handoff-release``
+(the top's sign-off input the run of 9ab9091) then wrote release 3.0's pin
+orders (both kept) and its power, memory-enable and IR excerpts under
+``runs/handoff/``, and ``make handoff-test`` passed 33 of 33 pin-order
+script checks on release 3.0's final DEFs (to 12:21 UTC); both taken into
+the repository with their headers.
 
 Release 2.0 kept
 ================

@@ -252,16 +252,16 @@ mdaq_top_r3,bench_st_rate,1
 mdaq_top_r3,bench_steady_from_ns,329.8
 mdaq_top_r3,bench_steady_to_ns,1217.8
 mdaq_top_r3,bench_vload256_cycles,16
-mdaq_top_r3,cell_area_um2,8509.08
+mdaq_top_r3,cell_area_um2,8415.69
 mdaq_top_r3,core_area_um2,112403
 mdaq_top_r3,die_area_um2,114143
 mdaq_top_r3,excepted_endpoints,248
 mdaq_top_r3,exceptions,16
-mdaq_top_r3,hold_slack_ns,0.002219
+mdaq_top_r3,hold_slack_ns,0.007443
 mdaq_top_r3,max_delays_ns,5.7407
 mdaq_top_r3,period_ns,0.7407
-mdaq_top_r3,power_mw,250.645
-mdaq_top_r3,setup_slack_ns,0.017502
+mdaq_top_r3,power_mw,250.503
+mdaq_top_r3,setup_slack_ns,0.018993
 mdaq_top_r3,synth_cells,27777
 mdaq_top_r3,timed_endpoints,54174
-mdaq_top_r3,wire_length_um,509689
+mdaq_top_r3,wire_length_um,505359
