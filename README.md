@@ -44,7 +44,7 @@ Sign-off is the machine's `signoff` command (signoff 1.6d); the other figures co
 | scan chains | all flops on chains | lane 8 chains (7,317 flops), top 5 chains (9,620 flops) flushed; each fails with one link broken, the top also with one flop on the wrong clock | lane 8 chains (7,503 flops), top 5 chains (9,576 flops) flushed; each fails with one link broken | lane 8 chains (7,503 flops), top 5 chains (9,576 flops) flushed; each fails with one link broken |
 | control outputs after each reset | never unknown | passed at both levels; each fails on its broken variant | passed at both levels | passed at both levels; each fails on its broken variant |
 | pin orders | kept | both levels kept (the release run's `make handoff-pins`) | both levels kept (the release run's `make handoff-pins`) | both levels kept (`runs/handoff/pin_check.txt`) |
-| CI (`.ci/run`) from a fresh clone, empty HOME | aim: 30 min | PASS in 2,713 s (45.2 min) on a900ff8, beside the release run's last steps and its hand-off runs (aim missed) | PASS in 1,542 s (25.7 min) on 3867a2d, beside the release runs | PASS in 1,754 s (29.2 min) on 301a515 (6a06b3b with the pin-order tests' defaults moved to release 2.0's layouts) |
+| CI (`.ci/run`) from a fresh clone, empty HOME | aim: 30 min | PASS in 2,733 s (45.6 min) on 9ab9091, beside the release build's views and hand-off runs for its first minutes (aim missed) | PASS in 1,542 s (25.7 min) on 3867a2d, beside the release runs | PASS in 1,754 s (29.2 min) on 301a515 (6a06b3b with the pin-order tests' defaults moved to release 2.0's layouts) |
 
 ## Release 3.0
 
@@ -101,7 +101,7 @@ The project needs the machine's `signoff` command (the sign-off; nothing in this
 ## Commands
 
 - Test command: `make test` — the unit benches and script tests, both system benches (release sources), `signoff run ... --only design,bench` on every configuration (release 1.1, both of release 1.2, `mdaq_top_eco2` and both of release 3.0), and both benches on release 1.2's sources with the store release check (`make eco1-bench`), two parts at a time.
-- CI (`.ci/run`): `make ci-flows`, then `make ci-checks` beside `make test`. `make ci-flows` takes release 3.0 at both levels from synthesis through detailed routing and its final stage, and checks the router's reports, the bump map and the floorplan and scan targets; `make ci-checks` runs `signoff run --early` on each placed layout, `signoff run --only lock,design,bench,mutants,coverage,equiv,rtl,macros,grid,routing,slack` on `mdaq_lane_r3` (also `constrained,exceptions`) and `mdaq_top_r3`, the equivalence checker on both final netlists (the lane's also on a netlist with one gate changed), and `make decision-r3 decision-r3-fails`, in two groups side by side. The flows of releases 2.1, 2.0 and 1.x are not in CI; `make top-r21-build`, `make top-r2-build` and `make top-eco2-build` run them. `.ci/run` from a fresh clone of a900ff8 with an empty HOME (2026-12-27, 05:44:30 to 06:29 UTC), beside the release run's last steps, its port step and its hand-off runs: **PASS in 2,713 s** (`make ci-flows` 1,012 s, 5 of 5 steps; then `make ci-checks` 1,701 s, 7 of 7 steps, beside `make test` 880 s), over the 30-minute aim; a first `.ci/run`, of b19d577 beside the release run's top sign-off, failed when the top's routing check was killed for memory (exit -9), with `make test` passing. `.ci/run` stops before any step when less than 15 GB is free for `build/`.
+- CI (`.ci/run`): `make ci-flows`, then `make ci-checks` beside `make test`. `make ci-flows` takes release 3.0 at both levels from synthesis through detailed routing and its final stage, and checks the router's reports, the bump map and the floorplan and scan targets; `make ci-checks` runs `signoff run --early` on each placed layout, `signoff run --only lock,design,bench,mutants,coverage,equiv,rtl,macros,grid,routing,slack` on `mdaq_lane_r3` (also `constrained,exceptions`) and `mdaq_top_r3`, the equivalence checker on both final netlists (the lane's also on a netlist with one gate changed), and `make decision-r3 decision-r3-fails`, in two groups side by side. The flows of releases 2.1, 2.0 and 1.x are not in CI; `make top-r21-build`, `make top-r2-build` and `make top-eco2-build` run them. `.ci/run` from a fresh clone of 9ab9091 with an empty HOME (2026-12-27, 12:03:32 to 12:49:09 UTC), beside `make views`, `make handoff-release` and `make handoff-test` on the release build for its first 18 minutes: **PASS in 2,733 s** (`make ci-flows` 1,149 s, 5 of 5 steps; then `make ci-checks` 1,584 s beside `make test` 783 s), over the 30-minute aim. `.ci/run` stops before any step when less than 15 GB is free for `build/`.
 - `make signoff`: from an empty `build/`, release 3.0 at both levels to GDS and its views, the bump map's check, the whole sign-off of `mdaq_lane_r3` and then `mdaq_top_r3` (`--record`), flat timing, clock slew, IR at 1.25 x, the equivalence checker on both final netlists (each job also seen to fail on a netlist with one gate changed), the port tests at 8, 6 and 4 lanes (`make ports-r3 ports-r3-fails`), and every measurement and check script on release 3.0's layouts (`make decision-r3` among them), in parts side by side, with a summary in `build/signoff/summary.txt`; it fails where any step fails or cannot run (a SIGNOFF OPEN verdict is printed on its step's line). `make signoff-release` then runs both configurations of release 3.0 with the release bars (no open item, figures within 2% of `runs/signoff.csv`) and `make decision-r3`; `make signoff-release-r21`, `-r20`, `-r13`, `-r12` and `-r11` do the same for the earlier releases' configurations on their builds.
 - `make views`: the hand-off views of release 3.0 (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode, the top's bump map) under `build/handoff/`; `doc/integration.rst` lists them and says what changed for integration. `make handoff-release` adds the pin orders and the power, memory-enable and IR excerpts under `runs/handoff/`. On R3.0's build (2026-12-27, to 12:21 UTC): 11 views a level written and checked; `make handoff-release` wrote the pin orders (both kept) and the power, memory-enable and IR excerpts, and `make handoff-test` passed 33 of 33 checks, taken into `runs/handoff/`.
 - Release 3.0's stages: `make lane-r3-views top-r3-final top-r3-views` (`mk/r3.mk`, from `make r3-src`); `make r3-path-classes`; `make lane-r3-equiv top-r3-equiv lane-r3-equiv-check-fails top-r3-equiv-check-fails`; `make ports-r3 ports-r3-fails` (`tests/ports/run_ports.sh SRC LANES OUT [run ...]` for one LANES). Release 2.1's: `make lane-r21-views top-r21-final top-r21-views` (`mk/r21.mk`, from `make r2-src`), `make r21-path-classes`, `make lane-r21-equiv top-r21-equiv`. Release 2.0's: `make lane-r2-views top-r2-final top-r2-views` (`mk/r2.mk`), `make release-2.0-check`, `make r2-path-classes`, `make r13-path-classes`, `make decision-r2 decision-r2-fails decision-r2-props-fail`, `make lane-r2-equiv top-r2-equiv lane-r2-equiv-check-fails top-r2-equiv-check-fails`. Stages restart from the one whose inputs' content changed (hashes under `build/*/stamps`).
